@@ -718,9 +718,43 @@ When the port's link is down or its tx domain is in reset, the egress
 discards: every token is taken from the queue as soon as its frame is
 ready, its buffer released and ``frame_discarded(flow)`` reported.
 
-Audio frames are the only frames built so far. The gate that lets host and
-transit frames start only when they end before the next audio batch, less
-the reserve, is part of the switch and is not built yet.
+Audio frames are the only frames built so far. The gate below belongs to
+the switch and is not built yet.
+
+Egress gate and queues
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port sends audio frames first, then PTP frames from the host, then
+other host frames, then transit frames, each class from its own queue. A
+non-audio frame starts only if its last byte leaves before the line must be
+free for audio. That moment is the next audio batch's deadline less the
+wire time of the batch up to its last payload byte (sums rounded up to
+whole core cycles), less ``EGRESS_LATENCY``, less ``EGRESS_RESERVE``. The
+egress looks at least two ticks ahead in the calendar's wire-time sums.
+
+Every non-audio queue has an age limit. A frame that has waited longer is
+dropped and counted, so a frame too long for any window cannot hold its
+queue. This applies to host frames as well as transit frames. PTP frames
+have their own queue ahead of other host frames, so a long host frame
+never delays a PTP message by more than its own age limit.
+
+.. list-table:: Age limits
+   :header-rows: 1
+
+   * - Queue
+     - Default
+   * - PTP
+     - 1 ms
+   * - other host frames
+     - 2 ms
+   * - transit
+     - 2 ms
+
+A port with 24 flows of 6 × 8 and 96 flows of 48 × 4 spread evenly has
+four short and two long frames due every tick, 2196 bytes, 17.6 µs. No
+window then exceeds about 9 µs, so a full-size host frame (12.3 µs) never
+fits and is dropped at its age limit, while PTP frames (at most 126 bytes,
+1 µs) still fit every window.
 
 Transmit bridge and MAC
 -----------------------
