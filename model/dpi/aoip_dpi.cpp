@@ -1,0 +1,54 @@
+#include "dpi/aoip_dpi.h"
+
+#include <cstdio>
+#include <memory>
+
+#include "scoreboard.h"
+
+namespace {
+
+std::unique_ptr<aoip::Scoreboard> board;
+
+// Calls before aoip_setup get the stated load, so a testbench that forgets it still sees its errors.
+aoip::Scoreboard &scoreboard() {
+  if (!board) {
+    std::printf("aoip_sb: aoip_setup not called, stated load assumed\n");
+    board.reset(new aoip::Scoreboard());
+  }
+  return *board;
+}
+
+}  // namespace
+
+void aoip_setup(int variant, int trim_ppb) {
+  if (variant != 0 && variant != 1) std::printf("aoip_sb: variant %d unknown, stated load used\n", variant);
+  board.reset(new aoip::Scoreboard(variant == 1 ? aoip::Variant::one_bank : aoip::Variant::stated, trim_ppb));
+}
+
+int aoip_flow_word(int flow, int word) {
+  if (flow < 0 || flow >= aoip::num_flows || word < 0 || word >= aoip::shadow_words) return 0;
+  return int(aoip::encode_flow_word(scoreboard().flows()[flow], word));
+}
+
+int aoip_port_word(int port, int word) {
+  if (port < 0 || port >= aoip::num_ports) return 0;
+  return int(aoip::encode_port_word(scoreboard().port(port), word));
+}
+
+int aoip_sample(int channel, long long mc) { return int(aoip::tdm_sample(channel, uint64_t(mc))); }
+
+void aoip_commit(long long t) { scoreboard().commit(t); }
+
+void aoip_tick(long long mc, long long t, int jump) { scoreboard().tick(uint64_t(mc), t, jump != 0); }
+
+void aoip_audio(int valid, long long valid_from, long long t) {
+  scoreboard().audio(valid != 0, uint64_t(valid_from), t);
+}
+
+void aoip_frame_begin(int port, long long t) { scoreboard().frame_begin(port, t); }
+
+void aoip_frame_byte(int value, long long t) { scoreboard().frame_byte(value & 0xff, t); }
+
+int aoip_frame_end(long long t) { return aoip::count_errors(scoreboard().frame_end(t)); }
+
+int aoip_finish(long long t) { return scoreboard().finish(t); }

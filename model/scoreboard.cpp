@@ -1,0 +1,421 @@
+#include "scoreboard.h"
+
+#include <cstdarg>
+#include <algorithm>
+#include <cstdio>
+#include <tuple>
+
+namespace aoip {
+
+namespace {
+
+const char *const error_names[] = {"runt",     "fcs",   "unknown flow", "wrong port", "first sample", "sequence",
+                                   "duplicate", "bytes", "order",        "late",       "before due tick"};
+
+uint32_t get32(const Bytes &b, size_t at) {
+  return uint32_t(b[at]) << 24 | uint32_t(b[at + 1]) << 16 | uint32_t(b[at + 2]) << 8 | b[at + 3];
+}
+
+double us(int64_t ps) { return double(ps) / double(ps_per_us); }
+
+}  // namespace
+
+std::string describe(unsigned errors) {
+  std::string text;
+  for (unsigned bit = 0; bit < sizeof(error_names) / sizeof(error_names[0]); ++bit) {
+    if (!(errors >> bit & 1)) continue;
+    if (!text.empty()) text += ", ";
+    text += error_names[bit];
+  }
+  return text;
+}
+
+int count_errors(unsigned errors) {
+  int n = 0;
+  for (; errors; errors &= errors - 1) ++n;
+  return n;
+}
+
+Scoreboard::Scoreboard(Variant variant, int trim_ppb)
+    : flows_(stated_load(variant)), calendar_(flows_), trim_ppb_(trim_ppb), tracks_(num_flows) {
+  for (int p = 0; p < num_ports; ++p) ports_[p] = stated_port(p);
+  for (int f = 0; f < num_flows; ++f) flow_of_ssrc_[flows_[f].ssrc] = f;
+  calendar_.set_jump_either_tick(true);
+}
+
+int64_t Scoreboard::failed() const {
+  return stats_[0].failed + stats_[1].failed + interface_errors_;
+}
+
+void Scoreboard::report(const char *format, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, format);
+  vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  if (messages_.size() < 1000) messages_.emplace_back(text);
+  if (!quiet_ && reported_ < 50) {
+    std::printf("aoip_sb: %s\n", text);
+    if (reported_ == 49) std::printf("aoip_sb: further messages suppressed\n");
+    std::fflush(stdout);
+  }
+  ++reported_;
+}
+
+void Scoreboard::interface_error(const char *what) {
+  ++interface_errors_;
+  report("interface error: %s", what);
+}
+
+// TIME
+uint64_t Scoreboard::extend(uint64_t value) const {
+  if (value >> 32 || !have_tick_) return value;
+  const int32_t delta = int32_t(uint32_t(value) - uint32_t(last_mc_));
+  return last_mc_ + int64_t(delta);
+}
+
+// A due tick that was never reported (skipped by a jump) takes the time of the next reported tick.
+bool Scoreboard::due_time(uint64_t due, int64_t &time, bool *exact) const {
+  const auto it = tick_time_.lower_bound(due);
+  if (it == tick_time_.end()) return false;
+  time = it->second;
+  if (exact) *exact = it->first == due;
+  return true;
+}
+
+// CALENDAR
+void Scoreboard::commit(int64_t t) {
+  commit_seen_ = true;
+  commit_waiting_ = true;
+  commit_time_ = t;
+}
+
+void Scoreboard::step_calendar(uint64_t mc, bool jump) {
+  for (ScheduledPacket &packet : calendar_.tick(mc, jump)) {
+    if (!packet.optional) {
+      DueGroup &group = due_groups_[{packet.port(), packet.due}];
+      group.six += packet.cfg.packet_time == 6;
+      group.forty_eight += packet.cfg.packet_time == 48;
+    }
+    tracks_[packet.flow].expected.push_back(packet);
+  }
+}
+
+void Scoreboard::tick(uint64_t mc, int64_t t, bool jump) {
+  if (have_tick_ && !jump && mc != last_mc_ + 1) {
+    if (mc > last_mc_ && mc - last_mc_ <= 64) {
+      report("tick %llu follows %llu without a jump, slots in between processed", (unsigned long long)mc,
+             (unsigned long long)last_mc_);
+      for (uint64_t m = last_mc_ + 1; m < mc; ++m) step_calendar(m, false);
+    } else {
+      report("tick %llu follows %llu without a jump, taken as a jump", (unsigned long long)mc,
+             (unsigned long long)last_mc_);
+      jump = true;
+    }
+  }
+  if (jump && have_tick_ && mc <= last_mc_) {
+    order_ = {};
+    tick_time_.erase(tick_time_.lower_bound(mc), tick_time_.end());
+  }
+
+  // Commit, taken at the first tick at least 1 us after it
+  if (commit_deferred_) {
+    calendar_.commit(true);
+    commit_deferred_ = false;
+  } else if (commit_waiting_) {
+    commit_waiting_ = false;
+    if (t - commit_time_ >= commit_window_ps)
+      calendar_.commit(false);
+    else
+      commit_deferred_ = true;
+  }
+
+  tick_time_[mc] = t;
+  have_tick_ = true;
+  last_mc_ = mc;
+  resolve_deferred(false);
+  step_calendar(mc, jump);
+  expire(t);
+}
+
+void Scoreboard::audio(bool valid, uint64_t valid_from, int64_t t) {
+  (void)t;
+  const uint64_t from = extend(valid_from);
+  calendar_.set_audio(valid, from);
+  if (valid) return;
+
+  // Packets not yet due may be stalled or discarded, so they are no longer required
+  for (FlowTrack &track : tracks_)
+    for (ScheduledPacket &packet : track.expected)
+      if (packet.due >= last_mc_) packet.optional = true;
+}
+
+void Scoreboard::expire(int64_t now) {
+  for (int f = 0; f < num_flows; ++f) {
+    auto &expected = tracks_[f].expected;
+    while (!expected.empty()) {
+      const ScheduledPacket &packet = expected.front();
+      int64_t due = 0;
+      if (!due_time(packet.due, due) || now <= due + missing_ps) break;
+      if (!packet.optional) {
+        PortStats &s = stats_[packet.port()];
+        ++s.missing;
+        ++s.failed;
+        report("port %d flow %d: packet n=%llu due %llu missing", packet.port(), f,
+               (unsigned long long)packet.first_mc, (unsigned long long)packet.due);
+        tracks_[f].gap = true;
+      }
+      expected.pop_front();
+    }
+  }
+}
+
+// FRAMES
+void Scoreboard::frame_begin(int port, int64_t t) {
+  if (port < 0 || port >= num_ports) {
+    interface_error("frame_begin with a port out of range");
+    current_port_ = -1;
+    return;
+  }
+  if (current_port_ >= 0 && open_[current_port_].open) {
+    interface_error(current_port_ == port ? "frame_begin before the previous frame_end"
+                                          : "frame_begin while the other port's frame is open, calls interleave");
+    open_[current_port_].open = false;
+  }
+  OpenFrame &frame = open_[port];
+  frame.open = true;
+  frame.begin = t;
+  frame.bytes.clear();
+  frame.times.clear();
+  current_port_ = port;
+}
+
+void Scoreboard::frame_byte(int value, int64_t t) {
+  if (current_port_ < 0 || !open_[current_port_].open) {
+    interface_error("frame_byte outside a frame");
+    return;
+  }
+  open_[current_port_].bytes.push_back(uint8_t(value));
+  open_[current_port_].times.push_back(t);
+}
+
+unsigned Scoreboard::frame_end(int64_t t) {
+  (void)t;
+  if (current_port_ < 0 || !open_[current_port_].open) {
+    interface_error("frame_end outside a frame");
+    return error_unknown;
+  }
+  const int port = current_port_;
+  OpenFrame &frame = open_[port];
+  frame.open = false;
+  current_port_ = -1;
+  expire(frame.times.empty() ? frame.begin : frame.times.back());
+
+  const unsigned errors = check_frame(port, frame);
+  PortStats &s = stats_[port];
+  ++s.frames;
+  if (errors) {
+    ++s.failed;
+    s.late += (errors & error_late) != 0;
+    s.mismatched += (errors & (error_bytes | error_fcs | error_runt)) != 0;
+    s.other += (errors & ~(error_late | error_bytes | error_fcs | error_runt)) != 0;
+  } else {
+    ++s.passed;
+  }
+  return errors;
+}
+
+unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
+  const Bytes &bytes = frame.bytes;
+  unsigned errors = 0;
+  if (bytes.size() < size_t(header_bytes + 4)) {
+    report("port %d: runt frame of %zu bytes at %lld ps", port, bytes.size(), (long long)frame.begin);
+    return error_runt;
+  }
+  if (!fcs_good(bytes)) errors |= error_fcs;
+
+  // Flow
+  const auto it = flow_of_ssrc_.find(get32(bytes, 50));
+  if (it == flow_of_ssrc_.end() || !calendar_.state(it->second).active) {
+    report("port %d: frame at %lld ps matches no active flow (%s)", port, (long long)frame.begin,
+           describe(errors | error_unknown).c_str());
+    return errors | error_unknown;
+  }
+  const int flow = it->second;
+  FlowTrack &track = tracks_[flow];
+  const FlowConfig &cfg = calendar_.state(flow).current();
+  if (cfg.port != port) errors |= error_port;
+
+  // Expected packet, earlier required ones are missing
+  const uint64_t first_mc = extend(get32(bytes, 46));
+  const uint16_t seq = uint16_t(bytes[44] << 8 | bytes[45]);
+  ScheduledPacket packet;
+  bool matched = false;
+  for (size_t i = 0; i < track.expected.size(); ++i) {
+    if (track.expected[i].first_mc != first_mc) continue;
+    for (size_t j = 0; j < i; ++j) {
+      const ScheduledPacket &skipped = track.expected[j];
+      if (skipped.optional) continue;
+      ++stats_[port].missing;
+      ++stats_[port].failed;
+      report("port %d flow %d: packet n=%llu skipped", port, flow, (unsigned long long)skipped.first_mc);
+      errors |= error_first_sample;
+    }
+    packet = track.expected[i];
+    track.expected.erase(track.expected.begin(), track.expected.begin() + i + 1);
+    matched = true;
+    break;
+  }
+  if (track.gap) errors |= error_first_sample;
+  track.gap = false;
+  if (!matched) {
+    errors |= error_first_sample;
+    packet.flow = flow;
+    packet.cfg = cfg;
+    packet.first_mc = first_mc;
+    packet.due = first_mc + cfg.packet_time;
+    packet.valid_from = calendar_.valid_from();
+  }
+
+  // Sequence
+  const uint16_t want_seq = track.seen ? uint16_t(track.last_seq + 1) : cfg.initial_seq;
+  if (seq != want_seq) {
+    const bool repeated = track.seen && int16_t(seq - track.last_seq) <= 0;
+    errors |= repeated ? error_duplicate : error_sequence;
+  }
+  if (!(errors & error_duplicate)) {
+    track.seen = true;
+    track.last_seq = seq;
+  }
+
+  // Bytes
+  Bytes model = build_frame(packet.cfg, ports_[port], packet.first_mc, want_seq, packet.valid_from);
+  append_fcs(model);
+  size_t first_difference = 0;
+  if (model != bytes) {
+    errors |= error_bytes;
+    while (first_difference < bytes.size() && first_difference < model.size() &&
+           bytes[first_difference] == model[first_difference])
+      ++first_difference;
+  }
+
+  // Order on the port
+  OrderKey &last = order_[port];
+  const OrderKey key{true, packet.due, wire_bytes(packet.cfg.packet_time, packet.cfg.channels), flow};
+  if (last.valid && std::make_tuple(key.due, key.wire, key.flow) <= std::make_tuple(last.due, last.wire, last.flow))
+    errors |= error_order;
+  last = key;
+
+  // Deadline of the last payload byte
+  int64_t due = 0;
+  bool exact = false;
+  const int64_t last_payload = frame.times[bytes.size() - 5];
+  if (!due_time(packet.due, due, &exact))
+    deferred_.push_back({port, flow, packet.first_mc, packet.due, last_payload, errors == 0});
+  else if (exact && last_payload < due)
+    errors |= error_early;
+  else
+    errors |= judge_deadline(port, flow, packet.first_mc, packet.due, due, last_payload);
+
+  if (errors & ~unsigned(error_late))
+    report("port %d flow %d: frame n=%llu seq %u at %lld ps: %s%s", port, flow, (unsigned long long)first_mc, seq,
+           (long long)frame.begin, describe(errors).c_str(),
+           errors & error_bytes ? (" from byte " + std::to_string(first_difference)).c_str() : "");
+  return errors;
+}
+
+unsigned Scoreboard::judge_deadline(int port, int flow, uint64_t first_mc, uint64_t due, int64_t due_time,
+                                    int64_t last_payload) {
+  PortStats &s = stats_[port];
+  const int64_t margin = due_time + deadline_ps - last_payload;
+  s.margin_all = std::min(s.margin_all, margin);
+  auto group = due_groups_.find({port, due});
+  if (group != due_groups_.end() && group->second.six == 3 && group->second.forty_eight == 3) {
+    s.margin_worst = std::min(s.margin_worst, margin);
+    if (!group->second.counted) ++s.worst_ticks;
+    group->second.counted = true;
+  }
+  if (margin >= 0) return 0;
+  report("port %d flow %d: n=%llu last payload byte %.3f us after D, limit 25 us", port, flow,
+         (unsigned long long)first_mc, us(last_payload - due_time));
+  return error_late;
+}
+
+// A frame due at a tick the testbench never reported may leave before the next reported tick. It is
+// judged against that tick. If the next tick is its own due tick, the frame left before D.
+void Scoreboard::resolve_deferred(bool at_finish) {
+  auto keep = deferred_.begin();
+  for (Deferred &d : deferred_) {
+    int64_t due = 0;
+    bool exact = false;
+    if (!due_time(d.due, due, &exact) && !at_finish) {
+      *keep++ = d;
+      continue;
+    }
+    unsigned errors = 0;
+    if (at_finish && !due_time(d.due, due, &exact)) {
+      errors = error_early;
+    } else if (exact && d.last_payload < due) {
+      errors = error_early;
+    } else {
+      errors = judge_deadline(d.port, d.flow, d.first_mc, d.due, due, d.last_payload);
+    }
+    if (!errors) continue;
+    PortStats &s = stats_[d.port];
+    if (errors & error_early) {
+      ++s.other;
+      report("port %d flow %d: frame n=%llu left before its due tick", d.port, d.flow,
+             (unsigned long long)d.first_mc);
+    }
+    s.late += (errors & error_late) != 0;
+    if (d.passed) {
+      --s.passed;
+      ++s.failed;
+    }
+  }
+  deferred_.erase(keep, deferred_.end());
+}
+
+// SUMMARY
+int Scoreboard::finish(int64_t t) {
+  expire(t);
+  resolve_deferred(true);
+  for (int p = 0; p < num_ports; ++p)
+    if (open_[p].open) interface_error("frame still open at finish");
+
+  int64_t frames = 0;
+  for (int p = 0; p < num_ports; ++p) {
+    const PortStats &s = stats_[p];
+    frames += s.frames;
+    char worst[64], all[64];
+    if (s.worst_ticks)
+      std::snprintf(worst, sizeof worst, "%.3f us over %lld 3+3 ticks", us(s.margin_worst), (long long)s.worst_ticks);
+    else
+      std::snprintf(worst, sizeof worst, "no 3+3 tick seen");
+    if (s.margin_all != INT64_MAX)
+      std::snprintf(all, sizeof all, "%.3f us", us(s.margin_all));
+    else
+      std::snprintf(all, sizeof all, "none");
+    if (quiet_) continue;
+    std::printf("port %d: %lld frames checked, %lld late, %lld missing, %lld mismatched, %lld other errors, "
+                "smallest margin to D + 25 us %s, overall %s\n",
+                p, (long long)s.frames, (long long)s.late, (long long)s.missing, (long long)s.mismatched,
+                (long long)s.other, worst, all);
+  }
+  if (interface_errors_ && !quiet_) std::printf("%lld interface errors\n", (long long)interface_errors_);
+
+  // A run that checked no frame fails
+  int64_t failed_count = failed();
+  if (frames == 0) ++failed_count;
+  if (!quiet_) {
+    if (frames == 0) std::printf("no frame was checked\n");
+    std::printf("%lld passed, %lld failed\n", (long long)passed(), (long long)failed_count);
+    std::fflush(stdout);
+  }
+
+  int64_t total = interface_errors_ + (frames == 0);
+  for (const PortStats &s : stats_) total += s.failed;
+  return int(std::min<int64_t>(total, INT32_MAX));
+}
+
+}  // namespace aoip

@@ -1,0 +1,378 @@
+#include <algorithm>
+#include <functional>
+
+#include "scoreboard.h"
+#include "unit_test.h"
+
+using namespace aoip;
+
+namespace {
+
+constexpr int64_t core_ps = 20000;
+constexpr int64_t byte_ps = 8000;
+constexpr int64_t egress_start_ps = 1100000;  // D to first preamble byte
+constexpr uint64_t start_mc = 480000;
+
+struct WireFrame {
+  ScheduledPacket packet;
+  Bytes bytes;
+  int64_t delay = 0;
+};
+
+struct Tick {
+  uint64_t mc;
+  int64_t time;
+  bool jump;
+  bool reported;  // false where the testbench sees no reference edge
+};
+
+// Ticks at exact 50 MHz cycle times, audio valid from the start, one commit, and every frame a calendar
+// of its own schedules, sent by an ideal egress. A mutation edits the frame lists before they are timed.
+struct Run {
+  Variant variant = Variant::stated;
+  uint64_t ticks = 150;
+  int64_t commit_offset = 5 * ps_per_us;  // after the tick below
+  uint64_t commit_after = start_mc + 5;
+  uint64_t hardware_commit_tick = start_mc + 6;
+  size_t jump_index = 0;                  // tick that jumps, none if zero
+  int64_t jump_by = 0;
+  bool jump_reported = true;
+  bool quiet = true;
+  std::function<void(std::array<std::vector<WireFrame>, num_ports> &)> mutate;
+
+  Scoreboard board{Variant::stated};
+  unsigned errors = 0;
+  int total = 0;
+  std::vector<Tick> tick_list;
+
+  static int64_t tick_time(uint64_t index) { return int64_t(index * 3125 / 3) * core_ps + 1000000; }
+
+  int64_t due_time(uint64_t due) const {
+    for (const Tick &t : tick_list)
+      if (t.mc >= due) return t.time;
+    return INT64_MAX / 2;
+  }
+
+  void go() {
+    board = Scoreboard(variant);
+    board.set_quiet(quiet);
+    const uint64_t valid_from = start_mc + 2;
+
+    // Tick list
+    tick_list.clear();
+    uint64_t mc = start_mc;
+    for (uint64_t i = 0; i <= ticks; ++i, ++mc) {
+      const bool jump = jump_index && i == jump_index;
+      if (jump) mc += jump_by - 1;
+      tick_list.push_back({mc, tick_time(i), jump, !jump || jump_reported});
+      if (jump && !jump_reported) tick_list.push_back({mc + 1, tick_time(++i), false, true}), ++mc;
+    }
+
+    // Hardware schedule
+    Calendar hardware(board.flows());
+    hardware.set_audio(true, valid_from);
+    std::array<std::vector<ScheduledPacket>, num_ports> schedule;
+    for (const Tick &t : tick_list) {
+      if (t.mc == hardware_commit_tick) hardware.commit();
+      for (const ScheduledPacket &p : hardware.tick(t.mc, t.jump))
+        if (p.due <= tick_list.back().mc) schedule[p.port()].push_back(p);
+    }
+    for (auto &list : schedule) std::stable_sort(list.begin(), list.end(), heap_before);
+
+    std::array<std::vector<WireFrame>, num_ports> wire;
+    for (int p = 0; p < num_ports; ++p)
+      for (const ScheduledPacket &packet : schedule[p]) {
+        WireFrame frame{packet, build_frame(packet.cfg, board.port(p), packet.first_mc, packet.seq,
+                                            packet.valid_from)};
+        append_fcs(frame.bytes);
+        wire[p].push_back(frame);
+      }
+    if (mutate) mutate(wire);
+
+    struct Event {
+      int64_t time;
+      int order;
+      std::function<void()> call;
+    };
+    std::vector<Event> events;
+    for (size_t i = 0; i < tick_list.size(); ++i) {
+      const Tick t = tick_list[i];
+      if (!t.reported) continue;
+      const bool jump = t.jump || (i && !tick_list[i - 1].reported);
+      events.push_back({t.time, 0, [this, t, jump] { board.tick(t.mc, t.time, jump); }});
+    }
+    events.push_back({tick_time(0) + 10 * core_ps, 0, [this, valid_from] {
+                        board.audio(true, valid_from, tick_time(0) + 10 * core_ps);
+                      }});
+    const int64_t commit_time = tick_time(commit_after - start_mc) + commit_offset;
+    events.push_back({commit_time, 0, [this, commit_time] { board.commit(commit_time); }});
+
+    for (int p = 0; p < num_ports; ++p) {
+      int64_t line_free = 0;
+      for (const WireFrame &frame : wire[p]) {
+        const int64_t start = std::max(due_time(frame.packet.due) + egress_start_ps, line_free) + frame.delay;
+        const int64_t sfd = start + 8 * byte_ps;
+        line_free = sfd + int64_t(frame.bytes.size() + 12) * byte_ps;
+        const int64_t end = sfd + int64_t(frame.bytes.size()) * byte_ps;
+        events.push_back({end, 1, [this, p, sfd, end, bytes = frame.bytes] {
+                            board.frame_begin(p, sfd);
+                            for (size_t i = 0; i < bytes.size(); ++i)
+                              board.frame_byte(bytes[i], sfd + int64_t(i + 1) * byte_ps);
+                            errors |= board.frame_end(end);
+                          }});
+      }
+    }
+    std::stable_sort(events.begin(), events.end(), [](const Event &a, const Event &b) {
+      return a.time != b.time ? a.time < b.time : a.order < b.order;
+    });
+    for (Event &e : events) e.call();
+    total = board.finish(tick_list.back().time + 100 * ps_per_us);
+  }
+};
+
+WireFrame &frame_of(std::vector<WireFrame> &list, size_t index) { return list.at(index); }
+
+void rebuild(WireFrame &frame, const PortConfig &port, uint64_t first_mc, uint16_t seq) {
+  frame.bytes = build_frame(frame.packet.cfg, port, first_mc, seq, frame.packet.valid_from);
+  append_fcs(frame.bytes);
+}
+
+// Index of the first frame on the port that belongs to a tick with three plus three frames
+size_t first_worst(const std::vector<WireFrame> &list) {
+  for (size_t i = 0; i + 5 < list.size(); ++i)
+    if (list[i].packet.due == list[i + 5].packet.due && (i == 0 || list[i - 1].packet.due != list[i].packet.due))
+      return i;
+  return 0;
+}
+
+}  // namespace
+
+// CLEAN RUNS
+TEST(scoreboard_clean_stated) {
+  Run run;
+  run.quiet = false;
+  run.go();
+  CHECK_EQ(run.errors, 0u);
+  CHECK_EQ(run.total, 0);
+  CHECK(run.board.passed() > 1000);
+  for (int p = 0; p < num_ports; ++p) {
+    const auto &s = run.board.stats(p);
+    CHECK(s.worst_ticks >= 15);
+    // Six frames back to back from D + 1.1 us end 2628 - 16 bytes later, which leaves 3.0 us.
+    CHECK_EQ(s.margin_worst, deadline_ps - egress_start_ps - (2628 - 16) * byte_ps);
+    CHECK(s.margin_all >= s.margin_worst);
+  }
+}
+
+TEST(scoreboard_clean_one_bank) {
+  Run run;
+  run.variant = Variant::one_bank;
+  run.go();
+  CHECK_EQ(run.total, 0);
+  CHECK(run.board.passed() > 1000);
+}
+
+// A commit within 1 us of the next tick may be taken at that tick or the one after.
+TEST(scoreboard_commit_window) {
+  for (uint64_t tick : {start_mc + 6, start_mc + 7}) {
+    Run run;
+    run.commit_offset = 20833 * 1000 - 500000;
+    run.hardware_commit_tick = tick;
+    run.go();
+    CHECK_EQ(run.total, 0);
+  }
+}
+
+TEST(scoreboard_late_activation) {
+  Run run;
+  run.commit_offset = 20833 * 1000 - 1500000;
+  run.hardware_commit_tick = start_mc + 7;
+  run.go();
+  CHECK_EQ(run.errors, unsigned(error_first_sample));
+  CHECK(run.board.stats(0).missing > 0);
+}
+
+// EACH CHECK ON BAD INPUT
+TEST(scoreboard_flipped_payload_byte) {
+  Run run;
+  run.mutate = [](auto &wire) {
+    WireFrame &f = frame_of(wire[0], 40);
+    f.bytes[header_bytes + 7] ^= 0x10;
+    f.bytes.resize(f.bytes.size() - 4);
+    append_fcs(f.bytes);
+  };
+  run.go();
+  CHECK_EQ(run.errors, unsigned(error_bytes));
+  CHECK_EQ(run.board.stats(0).mismatched, 1);
+  CHECK_EQ(run.board.failed(), 1);
+}
+
+TEST(scoreboard_bad_fcs) {
+  Run run;
+  run.mutate = [](auto &wire) { frame_of(wire[1], 50).bytes.back() ^= 0x01; };
+  run.go();
+  CHECK(run.errors & error_fcs);
+  CHECK_EQ(run.board.stats(1).mismatched, 1);
+  CHECK_EQ(run.board.failed(), 1);
+}
+
+TEST(scoreboard_late_frame) {
+  Run run;
+  run.mutate = [](auto &wire) {
+    const size_t i = first_worst(wire[0]) + 5;
+    frame_of(wire[0], i).delay = 3100000;
+  };
+  run.go();
+  CHECK_EQ(run.errors, unsigned(error_late));
+  CHECK_EQ(run.board.stats(0).late, 1);
+  CHECK(run.board.stats(0).margin_worst < 0);
+}
+
+TEST(scoreboard_missing_packet) {
+  Run run;
+  run.mutate = [](auto &wire) { wire[1].erase(wire[1].begin() + 30); };
+  run.go();
+  CHECK_EQ(run.board.stats(1).missing, 1);
+  // The flow's next frame carries the sequence number the missing one should have had.
+  CHECK(run.errors & error_sequence);
+  CHECK(run.total >= 2);
+}
+
+TEST(scoreboard_missing_at_end) {
+  Run run;
+  run.mutate = [](auto &wire) { wire[0].pop_back(); };
+  run.go();
+  CHECK_EQ(run.board.stats(0).missing, 1);
+  CHECK_EQ(run.board.failed(), 1);
+}
+
+TEST(scoreboard_out_of_order) {
+  Run run;
+  run.mutate = [](auto &wire) {
+    const size_t i = first_worst(wire[0]);
+    std::swap(wire[0][i], wire[0][i + 1]);
+  };
+  run.go();
+  CHECK_EQ(run.errors, unsigned(error_order));
+  CHECK_EQ(run.board.failed(), 1);
+}
+
+TEST(scoreboard_duplicate_sequence) {
+  Run run;
+  run.mutate = [&run](auto &wire) {
+    // The second frame of flow 3 repeats the first frame's sequence number.
+    std::vector<size_t> of_flow;
+    for (size_t i = 0; i < wire[0].size(); ++i)
+      if (wire[0][i].packet.flow == 3) of_flow.push_back(i);
+    WireFrame &second = wire[0][of_flow.at(1)];
+    rebuild(second, run.board.port(0), second.packet.first_mc, wire[0][of_flow.at(0)].packet.seq);
+  };
+  run.go();
+  CHECK(run.errors & error_duplicate);
+  CHECK(run.board.failed() >= 1);
+}
+
+TEST(scoreboard_wrong_timestamp) {
+  Run run;
+  run.mutate = [&run](auto &wire) {
+    WireFrame &f = frame_of(wire[1], 60);
+    rebuild(f, run.board.port(1), f.packet.first_mc + 1, f.packet.seq);
+  };
+  run.go();
+  CHECK(run.errors & error_first_sample);
+  CHECK_EQ(run.board.stats(1).missing, 1);
+}
+
+TEST(scoreboard_before_due_tick) {
+  Run run;
+  run.mutate = [](auto &wire) {
+    const size_t i = first_worst(wire[0]);
+    frame_of(wire[0], i).delay = -5 * ps_per_us;
+  };
+  run.go();
+  CHECK_EQ(run.errors, 0u);  // judged at the due tick, after frame_end returned
+  CHECK_EQ(run.board.stats(0).other, 1);
+  CHECK_EQ(run.board.failed(), 1);
+}
+
+TEST(scoreboard_wrong_port) {
+  Run run;
+  run.mutate = [&run](auto &wire) {
+    // Flow 20 of port 0 appears on port 1 in place of flow 148, whose bytes are otherwise equal.
+    for (auto &f : wire[1])
+      if (f.packet.flow == 148) {
+        FlowConfig cfg = run.board.flows()[20];
+        f.bytes = build_frame(cfg, run.board.port(1), f.packet.first_mc, cfg.initial_seq, f.packet.valid_from);
+        append_fcs(f.bytes);
+        break;
+      }
+  };
+  run.go();
+  CHECK(run.errors & error_port);
+}
+
+TEST(scoreboard_unknown_frame) {
+  Run run;
+  run.mutate = [&run](auto &wire) {
+    WireFrame extra = wire[0][10];
+    extra.packet.cfg.ssrc = 0x01020304;
+    rebuild(extra, run.board.port(0), extra.packet.first_mc, extra.packet.seq);
+    wire[0].insert(wire[0].begin() + 11, extra);
+  };
+  run.go();
+  CHECK(run.errors & error_unknown);
+}
+
+TEST(scoreboard_first_frame_sequence) {
+  Run run;
+  run.mutate = [&run](auto &wire) {
+    for (auto &f : wire[1])
+      if (f.packet.flow == 200) {
+        rebuild(f, run.board.port(1), f.packet.first_mc, uint16_t(f.packet.seq + 1));
+      }
+  };
+  run.go();
+  CHECK(run.errors & error_sequence);
+}
+
+// JUMPS
+TEST(scoreboard_jump) {
+  for (int64_t by : {2, 1000}) {
+    Run run;
+    run.jump_index = 60;
+    run.jump_by = by;
+    run.go();
+    CHECK_EQ(run.total, 0);
+    CHECK(run.board.passed() > 800);
+  }
+}
+
+// The jump tick itself has no reference edge when the phase was below 2^47, so the testbench reports
+// the jump one tick late.
+TEST(scoreboard_jump_seen_late) {
+  for (int64_t by : {2, 1000, 1001, 1002}) {
+    Run run;
+    run.jump_index = 60;
+    run.jump_by = by;
+    run.jump_reported = false;
+    run.go();
+    CHECK_EQ(run.total, 0);
+  }
+}
+
+// INTERFACE
+TEST(scoreboard_interleaved_calls) {
+  Scoreboard board;
+  board.set_quiet(true);
+  board.frame_begin(0, 100);
+  board.frame_byte(1, 108);
+  board.frame_begin(1, 110);
+  CHECK_EQ(board.interface_errors(), 1);
+  CHECK(board.finish(200) > 0);
+}
+
+TEST(scoreboard_nothing_checked_fails) {
+  Scoreboard board;
+  board.set_quiet(true);
+  CHECK(board.finish(0) > 0);
+}

@@ -1,0 +1,82 @@
+# Reference model
+
+The model is a C++17 description of the media clock, the flow schedule and the audio frames, written
+from the specification's own arithmetic so that the RTL can be compared with it bit for bit. It
+contains no cycle timing of the core beyond the timebase. The top-level testbench reaches it through
+the DPI functions of the verification plan, and the same code generates the stated load, the shadow
+words and the TDM pattern that the testbench drives.
+
+## Parts
+
+| File | Contents |
+|---|---|
+| `timebase` | cycle stepper: wallclock, NCO, media count, re-alignment at the second, time set, `tick_in_second`, `ref_48k`, `pps` |
+| `flow` | `FlowConfig`, shadow and port words, stated load (both variants), legal packet times, `tdm_sample` |
+| `frame` | frame bytes, IPv4 and UDP checksums, FCS, wire sizes |
+| `schedule` | `Calendar` (activation, send rule, commit with two generations, jump), `port_schedule` |
+| `scoreboard` | checks of every frame seen on the pins, summary |
+| `dpi/aoip_dpi` | C entry points with the signatures of the verification plan |
+
+## Build and test
+
+`make model-test` builds into `build/model`, regenerates the known-answer frames there and runs every
+unit test. The last line is `N passed, N failed`, and any failure makes the target fail. The
+known-answer frames in `tests/cases/kat` come from `gen_kat.py`, which shares no code with the model.
+A test fails when the committed files differ from what the generator writes now. `make kat` rewrites
+them. `make model-dpi` compiles the imports as the testbench declares them together with
+`MODEL_DPI_SRC` in Verilator, so a signature mismatch shows at link time.
+
+The testbench adds `$(MODEL_DPI_SRC)` to its Verilator sources and `-I$(MODEL_INC)` to its C flags.
+Both paths are absolute.
+
+## Scoreboard
+
+The scoreboard runs its own `Calendar` on the ticks it is given and expects exactly the packets that
+calendar sends. A frame is found by its SSRC and compared with the model's frame byte for byte,
+including the FCS. Sequence numbers are checked against the flow's previous frame, so a packet that
+the hardware drops before it starts costs no sequence number, as the specification requires.
+
+We use these conventions at the interface:
+
+- `aoip_frame_byte` and `aoip_frame_end` belong to the frame opened by the latest
+  `aoip_frame_begin`. Both ports transmit at once, so the testbench must collect each frame and make
+  its calls when TX_EN falls, with the times it recorded. A `frame_begin` while the other port's frame
+  is open is counted as an interface error, and the run fails.
+- A commit is taken at the first tick at least 1 µs after it. When a tick comes within 1 µs, the
+  activation at that tick and at the next one are both accepted.
+- A tick whose media count skips values without the jump flag is treated as the missing ticks in
+  order. A due tick that was never reported takes the time of the next reported tick as its `D`.
+- At a reported jump the calendar is derived again from that tick. The derivation from the tick
+  before is accepted as well, because a jump tick can lack its reference edge (see below).
+- When `audio_valid` falls, packets not yet due are no longer required. A frame that arrives for one
+  of them is still checked.
+- A packet is missing when no frame for it has arrived 55 µs after its `D`. A run in which no frame
+  was checked fails.
+
+## Readings of the specification
+
+Where the specification leaves a choice, the model takes the following reading.
+
+- At the second, `tick_jump` is asserted when the new media count is not the old count plus one. If
+  the NCO carries in the cycle of the second and the count is still one short, the count steps by
+  two, so the flows must be derived again.
+- A time set clears the wallclock fraction. The media count is loaded in the fortieth cycle after
+  the cycle of the write, and in that cycle the load takes precedence over a second.
+- A commit takes a copy of the shadow at `FLOW_COMMIT`. The model counts a packet as dispatched
+  by its due tick, so a commit is deferred only when a test sets a dispatch lag.
+- With the stated offsets, three six-sample and three 48-sample frames fall due together whenever
+  `T mod 6` is 0 or 3, which is every third tick and not every sixth.
+
+## Known weaknesses
+
+- `ref_48k` has no rising edge for a re-alignment or jump tick when the phase before it was below
+  2^47. After a time set with a fractional sample, the tick of the next second is then invisible at
+  the pin. A testbench that reports ticks only at reference edges sees such a tick late. The
+  scoreboard accepts a gap without the jump flag and a jump seen one tick late. A missed
+  re-alignment tick that the testbench reports as a jump still gives false errors.
+- A time set loads `floor(N × 3 / 62500)` with phase zero forty cycles after the wallclock. The NCO
+  therefore starts up to 1.04 ticks behind. When the fraction of `N × 48e-6` exceeds 0.9616, the
+  next second finds the count two short and steps over one value with `tick_jump`.
+- The 64-bit trim product wraps for trims beyond about ±7,947,000 ppb. The model wraps as well.
+- The scoreboard assumes both links stay up and that the whole stated table is committed once. A
+  backward jump clears the per-port order check, and no test covers it.
