@@ -1,0 +1,162 @@
+// TDM front end: 32 TDM8 lanes aligned to the 48 kHz reference, slots handed to the core.
+module tdm_frontend
+  import aoip_pkg::*;
+(
+  // AUDIO DOMAIN
+  input  logic                 clk_audio,
+  input  logic                 rst_audio_n,
+  input  logic [NUM_LANES-1:0] tdm_sdin,
+  output logic [3:0]           tdm_bclk,
+  output logic [3:0]           tdm_fs,
+
+  // FROM THE CORE, ASYNCHRONOUS HERE
+  input  logic                 ref_48k,
+  input  logic                 realign_toggle,
+
+  // CORE DOMAIN
+  input  logic                 clk_core,
+  input  logic                 rst_core_n,
+  output logic                 slot_valid,      // one cycle per slot
+  output slot_record_t         slot_record,
+  output logic                 slot_aligned,    // slot of a valid frame
+  output logic                 slot_slip,       // slip since the previous slot
+  output logic                 slot_link_up     // crossing out of reset on both sides
+);
+
+  // Distance of the frame start from the tick, counted in audio cycles. The
+  // reference edge is detected two to three audio cycles after its tick, so
+  // the tick is taken as three cycles before the detect cycle.
+  localparam int EDGE_LATENCY = 3;
+  localparam int SLIP_LIMIT   = 8;
+  localparam logic signed [8:0] EARLIEST = 9'(EDGE_LATENCY - SLIP_LIMIT);   // frame position at the edge
+  localparam logic signed [8:0] LATEST   = 9'(EDGE_LATENCY + SLIP_LIMIT);
+  localparam int RECORD_BITS = $bits(slot_record_t) + 2;
+
+  logic       capture;
+  logic [8:0] position;
+  logic [2:0] slot;
+  logic [4:0] bit_index;
+  logic       start;
+
+  logic       ref_seen;
+  logic       ref_last;
+  logic       ref_edge;
+  logic       realign_seen;
+  logic       realign_level;
+  logic       realign;
+
+  logic              locked;                    // frame started on a reference edge
+  logic              frame_valid;               // its FS came after the alignment
+  logic              slip;
+  logic              slip_pending;
+  logic [7:0]        frame_count;
+  logic signed [8:0] offset;
+  logic              in_window;
+
+  logic [NUM_LANES-1:0][SAMPLE_BITS-1:0] samples;
+
+  logic                   push;
+  logic                   push_ready;
+  slot_record_t           push_record;
+  logic [RECORD_BITS-1:0] push_data;
+  logic [RECORD_BITS-1:0] core_data;
+
+  // DIVIDER
+  audio_clock_divider #(.OUTPUTS(4)) u_divider (
+    .clk       (clk_audio),
+    .rst_n     (rst_audio_n),
+    .start     (start),
+    .bclk      (tdm_bclk),
+    .fs        (tdm_fs),
+    .capture   (capture),
+    .position  (position),
+    .slot      (slot),
+    .bit_index (bit_index)
+  );
+
+  // LANES
+  // SDATA is taken at the end of the cycle in which BCLK fell, which leaves
+  // one whole audio cycle for the round trip through the codec.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    tdm_lane u_lane (
+      .clk     (clk_audio),
+      .capture (capture),
+      .shift   (~capture),
+      .sdin    (tdm_sdin[lane]),
+      .sample  (samples[lane])
+    );
+  end
+
+  // REFERENCE EDGE AND RE-ALIGN REQUEST
+  // The reference synchronizer resets high so that a reference already high
+  // at the release is not taken as an edge.
+  sync_bit #(.RESET_VALUE(1'b1)) u_ref_sync     (.clk(clk_audio), .rst_n(rst_audio_n), .d(ref_48k),        .q(ref_seen));
+  sync_bit #(.RESET_VALUE(1'b0)) u_realign_sync (.clk(clk_audio), .rst_n(rst_audio_n), .d(realign_toggle), .q(realign_seen));
+
+  always_ff @(posedge clk_audio or negedge rst_audio_n) begin
+    if (!rst_audio_n) begin
+      ref_last      <= 1'b1;
+      realign_level <= 1'b0;
+    end else begin
+      ref_last      <= ref_seen;
+      realign_level <= realign_seen;
+    end
+  end
+
+  assign ref_edge = ref_seen & ~ref_last;
+  assign realign  = realign_seen ^ realign_level;
+
+  // ALIGNMENT AND SLIP
+  // An aligned frame is at position 511 in the detect cycle. The window is
+  // taken on the position read as a signed number.
+  assign offset    = $signed(position);
+  assign in_window = (offset >= EARLIEST) && (offset <= LATEST);
+  assign slip      = ref_edge & locked & ~realign & ~in_window;
+  assign start     = ref_edge & (~locked | realign | ~in_window);
+
+  always_ff @(posedge clk_audio or negedge rst_audio_n) begin
+    if (!rst_audio_n) begin
+      locked      <= 1'b0;
+      frame_valid <= 1'b0;
+      frame_count <= '0;
+    end else begin
+      if (start)        locked <= 1'b1;
+      else if (realign) locked <= 1'b0;
+
+      if (start || realign) frame_valid <= 1'b0;
+      else if (&position)   frame_valid <= locked;
+
+      if (start || &position) frame_count <= frame_count + 8'd1;
+    end
+  end
+
+  // SLOT HAND-OVER
+  assign push = ~capture && (bit_index == 5'(SAMPLE_BITS - 1));
+
+  always_ff @(posedge clk_audio or negedge rst_audio_n) begin
+    if (!rst_audio_n)            slip_pending <= 1'b0;
+    else if (push && push_ready) slip_pending <= 1'b0;
+    else if (slip)               slip_pending <= 1'b1;
+  end
+
+  assign push_record.slot    = slot;
+  assign push_record.frame   = frame_count;
+  assign push_record.samples = samples;
+  assign push_data = {frame_valid & ~realign, slip_pending | slip, push_record};
+
+  cdc_handshake #(.WIDTH(RECORD_BITS)) u_crossing (
+    .clk_src   (clk_audio),
+    .rst_src_n (rst_audio_n),
+    .src_valid (push),
+    .src_data  (push_data),
+    .src_ready (push_ready),
+    .clk_dst   (clk_core),
+    .rst_dst_n (rst_core_n),
+    .dst_valid (slot_valid),
+    .dst_data  (core_data),
+    .dst_ready (slot_link_up)
+  );
+
+  assign {slot_aligned, slot_slip, slot_record} = core_data;
+
+endmodule
