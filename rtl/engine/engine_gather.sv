@@ -1,0 +1,174 @@
+// Sample gather for the two jobs of a packet engine through one crossbar read port.
+module engine_gather
+  import aoip_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // JOBS
+  input  logic [1:0]             start,          // job registered in its slot last cycle
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the gather fields of the job record are used here.
+  input  engine_job_t [1:0]      job,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // SAMPLE WRITER
+  input  logic                   audio_valid,
+  input  logic [31:0]            valid_from,
+  input  logic [31:0]            written_mc,
+
+  // CROSSBAR READ PORT
+  output logic                   rd_req_valid,
+  output logic [7:0]             rd_req_channel,
+  output logic [6:0]             rd_req_index,
+  output logic                   rd_req_port,
+  output logic [7:0]             rd_req_order,
+  input  logic                   rd_req_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  // Responses are aligned by the fixed latency, so rd_rsp_valid is not used. The unit
+  // testbench compares it with the alignment tag.
+  input  logic                   rd_rsp_valid,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [SAMPLE_BITS-1:0] rd_rsp_data,
+
+  // SAMPLES IN FRAME ORDER
+  output logic                   sample_valid,
+  output logic                   sample_slot,
+  output logic                   sample_last,
+  output logic [SAMPLE_BITS-1:0] sample_data
+);
+
+  // SLOT COUNTERS
+  logic [1:0]       active;
+  logic [1:0][5:0]  sample_index;                // k, sample within the packet
+  logic [1:0][2:0]  position;                    // j, channel position
+  logic [1:0][31:0] sample_mc;                   // first_mc + k
+
+  logic [1:0]       below_valid;
+  logic [1:0]       written;
+  logic [1:0]       can_issue;
+  logic [1:0]       last_of_job;
+  logic [1:0][7:0]  channel;
+
+  function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
+    return $signed(a - b) < 32'sd0;
+  endfunction
+
+  // A written sample is read only while audio_valid is high, so a frame
+  // written during re-alignment is never taken before valid_from moves.
+  for (genvar s = 0; s < 2; s++) begin : g_check
+    logic [63:0] map;
+
+    assign map            = job[s].cfg.channel_map;
+    assign channel[s]     = map[8*position[s] +: 8];
+    assign below_valid[s] = earlier(sample_mc[s], valid_from);
+    assign written[s]     = audio_valid && !earlier(written_mc, sample_mc[s]);
+    assign can_issue[s]   = active[s] && (below_valid[s] || written[s]);
+    assign last_of_job[s] = (sample_index[s] == job[s].cfg.packet_time - 6'd1)
+                         && ({1'b0, position[s]} == job[s].cfg.channels - 4'd1);
+  end
+
+  // SLOT CHOICE
+  // The older job goes first whenever both can proceed.
+  logic       slot_one_older;
+  logic       issue;
+  logic       issue_slot;
+
+  assign slot_one_older   = earlier({job[1].order, 24'd0}, {job[0].order, 24'd0});
+  assign issue_slot       = can_issue[1] && (!can_issue[0] || slot_one_older);
+
+  // REQUEST REGISTER
+  // A zero sample takes the register like a read but never reaches the
+  // crossbar, so it keeps its place among the reads of its job.
+  logic       request_valid;
+  logic       request_zero;
+  logic       request_slot;
+  logic       request_last;
+  logic       request_accept;
+  logic       request_load;
+
+  assign request_accept = request_valid && (request_zero || rd_req_ready);
+  assign request_load   = !request_valid || request_accept;
+  assign issue          = request_load && (can_issue != 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else if (request_load) begin
+      request_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      request_zero   <= below_valid[issue_slot];
+      request_slot   <= issue_slot;
+      request_last   <= last_of_job[issue_slot];
+      rd_req_channel <= issue_slot ? channel[1] : channel[0];
+      rd_req_index   <= issue_slot ? sample_mc[1][6:0] : sample_mc[0][6:0];
+      rd_req_port    <= issue_slot ? job[1].cfg.port : job[0].cfg.port;
+      rd_req_order   <= issue_slot ? job[1].order : job[0].order;
+    end
+  end
+
+  assign rd_req_valid = request_valid && !request_zero;
+
+  // COUNTER ADVANCE
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic step;
+
+    assign step = issue && (issue_slot == 1'(s));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active[s] <= 1'b0;
+      end else if (start[s]) begin
+        active[s] <= 1'b1;
+      end else if (step && last_of_job[s]) begin
+        active[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start[s]) begin
+        sample_index[s] <= '0;
+        position[s]     <= '0;
+        sample_mc[s]    <= job[s].first_mc;
+      end else if (step) begin
+        if ({1'b0, position[s]} == job[s].cfg.channels - 4'd1) begin
+          position[s]     <= '0;
+          sample_index[s] <= sample_index[s] + 6'd1;
+          sample_mc[s]    <= sample_mc[s] + 32'd1;
+        end else begin
+          position[s]     <= position[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // RESPONSE ALIGNMENT
+  logic [XBAR_READ_LATENCY-1:0] tag_valid;
+  logic [XBAR_READ_LATENCY-1:0] tag_zero;
+  logic [XBAR_READ_LATENCY-1:0] tag_slot;
+  logic [XBAR_READ_LATENCY-1:0] tag_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid    <= '0;
+      sample_valid <= 1'b0;
+    end else begin
+      tag_valid    <= {tag_valid[XBAR_READ_LATENCY-2:0], request_accept};
+      sample_valid <= tag_valid[XBAR_READ_LATENCY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_zero    <= {tag_zero[XBAR_READ_LATENCY-2:0], request_zero};
+    tag_slot    <= {tag_slot[XBAR_READ_LATENCY-2:0], request_slot};
+    tag_last    <= {tag_last[XBAR_READ_LATENCY-2:0], request_last};
+    sample_slot <= tag_slot[XBAR_READ_LATENCY-1];
+    sample_last <= tag_last[XBAR_READ_LATENCY-1] && tag_valid[XBAR_READ_LATENCY-1];
+    sample_data <= tag_zero[XBAR_READ_LATENCY-1] ? '0 : rd_rsp_data;
+  end
+
+endmodule
