@@ -1,0 +1,17 @@
+// Double-data-rate input register on IDDRX1F.
+module ddr_in (
+  input  logic clk,
+  input  logic d,
+  output logic q0,
+  output logic q1
+);
+
+  IDDRX1F u_iddr (
+    .D    (d),
+    .SCLK (clk),
+    .RST  (1'b0),
+    .Q0   (q0),
+    .Q1   (q1)
+  );
+
+endmodule
