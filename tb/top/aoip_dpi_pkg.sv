@@ -1,0 +1,20 @@
+package aoip_dpi_pkg;
+
+  // SETUP AND CONFIGURATION WORDS
+  import "DPI-C" function void aoip_setup(input int variant, input int trim_ppb);
+  import "DPI-C" function int  aoip_flow_word(input int flow, input int word);
+  import "DPI-C" function int  aoip_port_word(input int port, input int word);
+
+  // STIMULUS AND EVENTS
+  import "DPI-C" function int  aoip_sample(input int channel, input longint mc);
+  import "DPI-C" function void aoip_commit(input longint t);
+  import "DPI-C" function void aoip_tick(input longint mc, input longint t, input int jump);
+  import "DPI-C" function void aoip_audio(input int valid, input longint valid_from, input longint t);
+
+  // FRAMES
+  import "DPI-C" function void aoip_frame_begin(input int port, input longint t);
+  import "DPI-C" function void aoip_frame_byte(input int value, input longint t);
+  import "DPI-C" function int  aoip_frame_end(input longint t);
+  import "DPI-C" function int  aoip_finish(input longint t);
+
+endpackage

@@ -1,0 +1,444 @@
+`timescale 1ps/1ps
+module tb_top;
+  import aoip_dpi_pkg::*;
+
+  localparam longint CorePeriod  = 20000;
+  localparam longint ClockHalf   = 20000;   // 25 MHz oscillator
+  localparam longint Microsecond = 1000000;
+  localparam real    AudioPeriod = 1.0e12 / 24.576e6;
+  localparam int     FramesPerMs = 240;   // stated load, per port
+
+  // REGISTERS
+  localparam logic [15:0] RegId            = 16'h0000;
+  localparam logic [15:0] RegVersion       = 16'h0001;
+  localparam logic [15:0] RegStatus        = 16'h0003;
+  localparam logic [15:0] RegTimeTrim      = 16'h0100;
+  localparam logic [15:0] RegTimeSetSecHi  = 16'h0101;
+  localparam logic [15:0] RegSlipCount     = 16'h0203;
+  localparam logic [15:0] RegAudioLost     = 16'h0204;
+  localparam logic [15:0] RegPortBase      = 16'h0300;
+  localparam logic [15:0] RegFlowCommit    = 16'h0500;
+  localparam logic [15:0] RegFlowStatus    = 16'h0501;
+  localparam logic [15:0] RegFlowError     = 16'h0502;
+  localparam logic [15:0] RegFlowShadow    = 16'h1000;
+
+  localparam logic [15:0] PortStatus       = 16'h03;
+  localparam logic [15:0] PortFramesSent   = 16'h04;
+  localparam logic [15:0] PortFramesLate   = 16'h05;
+  localparam logic [15:0] PortDiscarded    = 16'h06;
+  localparam logic [15:0] PortStale        = 16'h07;
+  localparam logic [15:0] PortOverload     = 16'h08;
+
+  localparam logic [31:0] ChipId           = 32'h414F_4950;
+  localparam logic [31:0] ChipVersion      = 32'h0001_0000;
+  localparam logic [31:0] StatusAllUp      = 32'h0000_01FF;
+  localparam logic [31:0] PortUp           = 32'h0000_000D;   // link, 1000 Mb/s, full duplex
+
+  // Time set of the second case, 3 ms before a second boundary
+  localparam longint SetSeconds     = 64'h1234_5678;
+  localparam longint SetNanoseconds = 997_000_000;
+
+  // PINS
+  logic        clk_25m = 1'b0;
+  logic        reset_n = 1'b0;
+  wire         rgmii0_txc, rgmii0_tx_ctl, rgmii0_rxc, rgmii0_rx_ctl;
+  wire  [3:0]  rgmii0_txd, rgmii0_rxd;
+  wire         rgmii1_txc, rgmii1_tx_ctl, rgmii1_rxc, rgmii1_rx_ctl;
+  wire  [3:0]  rgmii1_txd, rgmii1_rxd;
+  wire         phy0_mdc, phy0_mdio, phy0_reset_n;
+  wire         phy1_mdc, phy1_mdio, phy1_reset_n;
+  wire  [31:0] tdm_sdin;
+  wire  [3:0]  tdm_bclk, tdm_fs;
+  wire         audio_clk, jc_lock, ref_48k;
+  wire         hr_ck, hr_ck_n, hr_cs_n, hr_reset_n, hr_rwds;
+  wire  [7:0]  hr_dq;
+  wire         spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq_n, pps;
+
+  aoip_top dut (
+    .clk_25m, .reset_n,
+    .rgmii0_txc, .rgmii0_txd, .rgmii0_tx_ctl, .rgmii0_rxc, .rgmii0_rxd, .rgmii0_rx_ctl,
+    .phy0_mdc, .phy0_mdio, .phy0_reset_n,
+    .rgmii1_txc, .rgmii1_txd, .rgmii1_tx_ctl, .rgmii1_rxc, .rgmii1_rxd, .rgmii1_rx_ctl,
+    .phy1_mdc, .phy1_mdio, .phy1_reset_n,
+    .tdm_sdin, .tdm_bclk, .tdm_fs, .audio_clk, .jc_lock, .ref_48k,
+    .hr_ck, .hr_ck_n, .hr_cs_n, .hr_reset_n, .hr_rwds, .hr_dq,
+    .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .pps
+  );
+
+  // DESIGN PROBES
+  // The only signals read inside the design. AOIP_NO_PROBES is set by the
+  // build while the core has no timebase or sample writer, and the run
+  // then fails.
+`ifdef AOIP_NO_PROBES
+  wire [63:0] probe_media_count = '0;
+  wire        probe_audio_valid = 1'b0;
+  wire [31:0] probe_valid_from  = '0;
+`else
+  wire [63:0] probe_media_count = dut.u_core.u_timebase.media_count;
+  wire        probe_audio_valid = dut.u_core.u_sample_writer.audio_valid;
+  wire [31:0] probe_valid_from  = dut.u_core.u_sample_writer.valid_from;
+`endif
+
+  // BOARD MODELS
+  always #(ClockHalf) clk_25m = ~clk_25m;
+
+  rgmii_phy_model #(.PORT(0), .RX_PPM(50.0)) phy0 (
+    .txc(rgmii0_txc), .txd(rgmii0_txd), .tx_ctl(rgmii0_tx_ctl),
+    .rxc(rgmii0_rxc), .rxd(rgmii0_rxd), .rx_ctl(rgmii0_rx_ctl)
+  );
+
+  rgmii_phy_model #(.PORT(1), .RX_PPM(-50.0)) phy1 (
+    .txc(rgmii1_txc), .txd(rgmii1_txd), .tx_ctl(rgmii1_tx_ctl),
+    .rxc(rgmii1_rxc), .rxd(rgmii1_rxd), .rx_ctl(rgmii1_rx_ctl)
+  );
+
+  tdm_codec_model #(.CORE_PERIOD(CorePeriod)) codec (
+    .bclk(tdm_bclk), .fs(tdm_fs), .ref_48k, .media_count(probe_media_count), .sdin(tdm_sdin)
+  );
+
+  jitter_cleaner_model jitter (
+    .ref_48k, .frame_sync(tdm_fs[0]), .audio_clk, .jc_lock
+  );
+
+  spi_host_model spi (
+    .sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso)
+  );
+
+  // RUN STATE
+  string  case_name  = "stated";
+  int     traffic_us = 2000;
+  int     trim       = 0;
+  int     errors     = 0;
+  string  stage      = "reset";
+  bit     host_up    = 0;
+  longint watchdog   = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 50)
+      $display("%0t ps tb_top: ERROR %s", $time, message);
+  endtask
+
+  task automatic note(input string message);
+    $display("%0t ps tb_top: %s", $time, message);
+  endtask
+
+  // MEDIA TICKS
+  longint tick_count     = -1;   // media count of the last reported tick
+  longint ticks          = 0;
+  longint jump_expected  = -1;   // media count a time set will load
+  longint boundary       = -1;
+  int     boundary_ticks = 0;
+
+  task automatic report_tick(input longint count, input longint at);
+    int jump = 0;
+    if (tick_count >= 0 && count != tick_count + 1) begin
+      jump = 1;
+      if (count == jump_expected)
+        jump_expected = -1;
+      else
+        fail($sformatf("media count stepped from %0d to %0d", tick_count, count));
+    end
+    if (count == boundary)
+      boundary_ticks++;
+    aoip_tick(count, at, jump);
+    tick_count = count;
+    ticks++;
+  endtask
+
+  always @(posedge ref_48k)
+    if (reset_n && longint'(probe_media_count) != tick_count)
+      report_tick(longint'(probe_media_count), $time - CorePeriod);
+
+  // A time set with the NCO phase in its lower half leaves the reference
+  // high, so no edge marks the jump tick. It is reported from the count
+  // itself when no edge has followed within two core cycles.
+  always @(probe_media_count) begin
+    automatic longint count   = longint'(probe_media_count);
+    automatic longint changed = $time;
+    if (reset_n && tick_count >= 0 && count != tick_count && count != tick_count + 1) begin
+      #(2 * CorePeriod + 1);
+      if (tick_count != count && longint'(probe_media_count) == count)
+        report_tick(count, changed);
+    end
+  end
+
+  // AUDIO VALID
+  int audio_changes = 0;
+
+  always @(probe_audio_valid) begin
+    automatic longint from = {tick_count[63:32], probe_valid_from};
+    if (tick_count >= 0 && from > tick_count + 64'h8000_0000)
+      from -= 64'h1_0000_0000;
+    if (reset_n) begin
+      aoip_audio(int'(probe_audio_valid), from, $time);
+      audio_changes++;
+    end
+  end
+
+  // INTERRUPT
+  always @(negedge irq_n)
+    if (host_up)
+      fail("IRQ_N asserted with IRQ_ENABLE at zero");
+
+  // REGISTER ACCESS
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    spi.read_word(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+  endtask
+
+  task automatic port_register(input int port, input logic [15:0] offset, output logic [31:0] value);
+    spi.read_word(RegPortBase + 16'(256 * port) + offset, value);
+  endtask
+
+  // BRING-UP
+  task automatic bring_up();
+    logic [31:0] value;
+    stage = "bring-up";
+    for (int attempt = 0; ; attempt++) begin
+      spi.read_word(RegId, value);
+      if (value == ChipId)
+        break;
+      if (attempt == 50) begin
+        fail($sformatf("ID reads %08h after %0d attempts", value, attempt + 1));
+        finish_run();
+      end
+      #(10 * Microsecond);
+    end
+    host_up = 1;
+    phy0.checking = 1;
+    phy1.checking = 1;
+    note("host interface up");
+    expect_register(RegVersion, ChipVersion, "VERSION");
+  endtask
+
+  // CONFIGURATION
+  int active_expected = 0;
+
+  task automatic configure();
+    logic [31:0] words [$];
+    logic [31:0] readback [$];
+
+    stage = "configuration";
+    if (trim != 0 || case_name == "second")
+      spi.write_word(RegTimeTrim, 32'(trim) & 32'h00FF_FFFF);
+
+    for (int port = 0; port < 2; port++) begin
+      words.delete();
+      for (int w = 0; w < 3; w++)
+        words.push_back(aoip_port_word(port, w));
+      spi.write_burst(RegPortBase + 16'(256 * port), words);
+      spi.read_burst(RegPortBase + 16'(256 * port), 3, readback);
+      if (readback != words)
+        fail($sformatf("port %0d MAC and IP read back %p, written %p", port, readback, words));
+    end
+
+    for (int flow = 0; flow < 256; flow++) begin
+      words.delete();
+      for (int w = 0; w < 10; w++)
+        words.push_back(aoip_flow_word(flow, w));
+      spi.write_burst(RegFlowShadow + 16'(16 * flow), words);
+      if (words[0][0])
+        active_expected++;
+      if (flow == 0 || flow == 255) begin
+        spi.read_burst(RegFlowShadow + 16'(16 * flow), 10, readback);
+        if (readback != words)
+          fail($sformatf("flow %0d shadow reads back %p, written %p", flow, readback, words));
+      end
+    end
+    note($sformatf("%0d flows written, %0d enabled", 256, active_expected));
+  endtask
+
+  task automatic wait_status();
+    logic [31:0] value;
+    stage = "status";
+    for (int attempt = 0; ; attempt++) begin
+      spi.read_word(RegStatus, value);
+      if (value == StatusAllUp)
+        break;
+      if (attempt == 100) begin
+        fail($sformatf("STATUS reads %08h, expected %08h", value, StatusAllUp));
+        finish_run();
+      end
+      #(20 * Microsecond);
+    end
+    for (int port = 0; port < 2; port++)
+      expect_register(RegPortBase + 16'(256 * port) + PortStatus, PortUp, $sformatf("PORT_STATUS %0d", port));
+  endtask
+
+  task automatic commit();
+    logic [31:0] value;
+    logic [31:0] expected;
+    stage = "commit";
+    spi.write_word(RegFlowCommit, 32'd1);
+    aoip_commit($time);
+    note("flows committed");
+
+    expected = active_expected > 0 ? 32'((active_expected - 1) << 8) : 32'h0001_0000;
+    for (int attempt = 0; ; attempt++) begin
+      spi.read_word(RegFlowStatus, value);
+      if (value == expected)
+        break;
+      if (attempt == 100) begin
+        fail($sformatf("FLOW_STATUS reads %08h, expected %08h", value, expected));
+        finish_run();
+      end
+      #(5 * Microsecond);
+    end
+    expect_register(RegFlowError, 32'd0, "FLOW_ERROR");
+  endtask
+
+  task automatic wait_first_frames();
+    longint limit = $time + 3000 * Microsecond;
+    stage = "first frames";
+    while (phy0.frames == 0 || phy1.frames == 0) begin
+      if ($time > limit) begin
+        fail($sformatf("no frame within 3 ms of the commit, %0d on port 0, %0d on port 1", phy0.frames, phy1.frames));
+        finish_run();
+      end
+      #(Microsecond);
+    end
+    note("first frames on both ports");
+  endtask
+
+  // TIME SET
+  task automatic time_set();
+    logic [31:0] words [$];
+    stage = "time set";
+    boundary      = (SetSeconds + 1) * 48000;
+    jump_expected = SetSeconds * 48000 + SetNanoseconds * 3 / 62500;
+    words.push_back(32'(SetSeconds >> 32));
+    words.push_back(32'(SetSeconds));
+    words.push_back(32'(SetNanoseconds));
+    words.push_back(32'd1);
+    spi.write_burst(RegTimeSetSecHi, words);
+    note($sformatf("time set to %0d s %0d ns", SetSeconds, SetNanoseconds));
+
+    while (tick_count < boundary)
+      #(10 * Microsecond);
+    if (jump_expected >= 0)
+      fail($sformatf("no tick loaded media count %0d", jump_expected));
+    note("second boundary passed");
+  endtask
+
+  // FINAL CHECKS
+  task automatic final_checks();
+    logic [31:0] value;
+    int          seen_first;
+    int          seen_last;
+    int          least;
+
+    stage = "final checks";
+    expect_register(RegStatus, StatusAllUp, "STATUS");
+    for (int port = 0; port < 2; port++) begin
+      expect_register(RegPortBase + 16'(256 * port) + PortStatus, PortUp, $sformatf("PORT_STATUS %0d", port));
+      expect_register(RegPortBase + 16'(256 * port) + PortFramesLate, 0, $sformatf("FRAMES_LATE %0d", port));
+      expect_register(RegPortBase + 16'(256 * port) + PortDiscarded, 0, $sformatf("FRAMES_DISCARDED %0d", port));
+      expect_register(RegPortBase + 16'(256 * port) + PortStale, 0, $sformatf("FRAMES_STALE %0d", port));
+      port_register(port, PortOverload, value);
+      if (value[0])
+        fail($sformatf("OVERLOAD %0d reads %08h", port, value));
+
+      // A frame counts as sent when its first word enters the bridge, so
+      // up to two may have started without having ended at the pins.
+      seen_first = port == 0 ? phy0.frames : phy1.frames;
+      port_register(port, PortFramesSent, value);
+      seen_last = port == 0 ? phy0.frames : phy1.frames;
+      if (int'(value) < seen_first || int'(value) > seen_last + 2)
+        fail($sformatf("FRAMES_SENT %0d reads %0d, %0d to %0d frames seen", port, value, seen_first, seen_last));
+    end
+    expect_register(RegFlowError, 0, "FLOW_ERROR");
+    if (case_name != "second") begin
+      expect_register(RegSlipCount, 0, "SLIP_COUNT");
+      expect_register(RegAudioLost, 0, "AUDIO_LOST_COUNT");
+    end
+
+    // Floor against a scoreboard that checks nothing
+    least = case_name == "second" ? FramesPerMs * traffic_us / 2000 : FramesPerMs * traffic_us * 9 / 10000;
+    if (phy0.frames < least || phy1.frames < least)
+      fail($sformatf("%0d and %0d frames seen, at least %0d expected per port", phy0.frames, phy1.frames, least));
+
+    if (case_name == "slip" && (codec.lag_min < 7.0 || codec.lag_max > 9.0))
+      fail($sformatf("frames started %.2f to %.2f audio cycles after their tick, not held at 8",
+                     codec.lag_min, codec.lag_max));
+    if (case_name == "second" && boundary_ticks != 1)
+      fail($sformatf("the boundary tick %0d was reported %0d times", boundary, boundary_ticks));
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    int model_errors;
+    int total;
+
+    `ifdef AOIP_NO_PROBES
+    fail("design probes absent, media count and audio valid were not read");
+    `endif
+    model_errors = aoip_finish($time);
+    total = errors + phy0.errors + phy1.errors + codec.errors + model_errors;
+
+    $display("tb_top: case %s, trim %0d ppb, %0d us simulated, stage %s", case_name, trim, $time / Microsecond, stage);
+    $display("tb_top: frames %0d on port 0, %0d on port 1, %0d ticks, %0d audio valid changes",
+             phy0.frames, phy1.frames, ticks, audio_changes);
+    if (phy0.frames > 0 && phy1.frames > 0)
+      $display("tb_top: worst TXC setup and hold %0d ps and %0d ps on port 0, %0d ps and %0d ps on port 1",
+               phy0.setup_seen, phy0.hold_seen, phy1.setup_seen, phy1.hold_seen);
+    if (codec.lag_min <= codec.lag_max)
+      $display("tb_top: TDM frames started %.2f to %.2f audio cycles after their tick during traffic",
+               codec.lag_min, codec.lag_max);
+    $display("tb_top: %0d testbench, %0d PHY, %0d TDM, %0d scoreboard errors",
+             errors, phy0.errors + phy1.errors, codec.errors, model_errors);
+    if (total > 0)
+      $fatal(1, "tb_top: FAIL");
+    $display("tb_top: PASS");
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    wait (watchdog > 0);
+    #(watchdog);
+    fail($sformatf("watchdog expired in stage %s", stage));
+    finish_run();
+  end
+
+  // MAIN SEQUENCE
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("traffic_us=%d", traffic_us));
+    void'($value$plusargs("trim=%d", trim));
+    if (case_name != "stated" && case_name != "one_bank" && case_name != "slip" && case_name != "second")
+      $fatal(1, "tb_top: unknown case %s", case_name);
+
+    aoip_setup(case_name == "one_bank" ? 1 : 0, trim);
+    watchdog = (30000 + 2 * longint'(traffic_us)) * Microsecond;
+    // The tick lies one core period before its reference edge at the pin
+    if (case_name == "slip")
+      jitter.hold_lag(8.0 * AudioPeriod - real'(CorePeriod));
+    note($sformatf("case %s, %0d us of traffic, trim %0d ppb", case_name, traffic_us, trim));
+
+    #(Microsecond);
+    reset_n = 1'b1;
+
+    bring_up();
+    configure();
+    wait_status();
+    commit();
+    wait_first_frames();
+
+    stage = "traffic";
+    codec.lag_min = 1.0e9;
+    codec.lag_max = -1.0e9;
+    if (case_name == "second") begin
+      #(200 * Microsecond);
+      time_set();
+      stage = "traffic";
+    end
+    #(longint'(traffic_us) * Microsecond);
+
+    final_checks();
+    finish_run();
+  end
+
+endmodule
