@@ -123,6 +123,9 @@ module rgmii_phy_model
   end
 
   task automatic take_byte(input logic [7:0] value, input longint at);
+    // Bytes before the host interface is up come from outputs still in reset
+    if (!checking)
+      return;
     case (state)
       IDLE: begin
         if (checking && frames > 0 && idle_bytes < GapMin)

@@ -355,8 +355,11 @@ module tb_top;
       expect_register(RegAudioLost, 0, "AUDIO_LOST_COUNT");
     end
 
-    // Floor against a scoreboard that checks nothing
-    least = case_name == "second" ? FramesPerMs * traffic_us / 2000 : FramesPerMs * traffic_us * 9 / 10000;
+    // Floor against a scoreboard that checks nothing. The 48-sample flows
+    // start up to two packet times after the commit, so the first 2 ms of
+    // traffic count at the six-sample flows' share alone (128 frames per ms).
+    least = traffic_us > 2000 ? FramesPerMs * (traffic_us - 2000) / 1000 + 128 * 2 : 128 * traffic_us / 1000;
+    least = case_name == "second" ? least / 2 : least * 9 / 10;
     if (phy0.frames < least || phy1.frames < least)
       fail($sformatf("%0d and %0d frames seen, at least %0d expected per port", phy0.frames, phy1.frames, least));
 
@@ -415,7 +418,7 @@ module tb_top;
     watchdog = (30000 + 2 * longint'(traffic_us)) * Microsecond;
     // The tick lies one core period before its reference edge at the pin
     if (case_name == "slip")
-      jitter.hold_lag(8.0 * AudioPeriod - real'(CorePeriod));
+      jitter.hold_lag(7.8 * AudioPeriod - real'(CorePeriod));
     note($sformatf("case %s, %0d us of traffic, trim %0d ppb", case_name, traffic_us, trim));
 
     #(Microsecond);

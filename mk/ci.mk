@@ -1,0 +1,4 @@
+# CI
+.PHONY: test
+test:
+	tests/run_ci.sh

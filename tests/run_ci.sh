@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs every CI stage, several at once, and counts the stages that pass.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+logs=$build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+stages=(lint model-test test-time test-host test-audio test-store test-sched test-engine test-mac sim-short synth-pack)
+
+run_stage() {
+  local stage=$1 logs=$2 start=$SECONDS
+  if [ "$stage" = synth-pack ]; then
+    make --no-print-directory synth pack >"$logs/$stage.log" 2>&1
+  else
+    make --no-print-directory "$stage" >"$logs/$stage.log" 2>&1
+  fi
+  local status=$?
+  echo "$status $((SECONDS - start))" >"$logs/$stage.status"
+}
+export -f run_stage
+
+# Synthesis and the top-level cases are the long stages, so they start first.
+printf '%s\n' synth-pack sim-short "${stages[@]}" | awk '!seen[$0]++' |
+  xargs -P "${CI_JOBS:-6}" -I{} bash -c 'run_stage "$@"' _ {} "$logs"
+
+passed=0
+failed=0
+for stage in "${stages[@]}"; do
+  if [ ! -f "$logs/$stage.status" ]; then
+    echo "FAIL $stage (no status)"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r status seconds <"$logs/$stage.status"
+  if [ "$status" -eq 0 ]; then
+    echo "pass $stage (${seconds} s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $stage (${seconds} s), last lines of $logs/$stage.log:"
+    tail -n 25 "$logs/$stage.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+done
+
+echo "stages: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
