@@ -13,3 +13,7 @@ WRAP_ECP5    := $(sort $(wildcard rtl/wrap/ecp5/*.sv))
 all: test
 
 include $(sort $(wildcard mk/*.mk))
+
+.PHONY: print-sources
+print-sources:
+	@echo $(RTL_SRC) $(WRAP_ECP5)

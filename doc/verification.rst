@@ -60,7 +60,7 @@ All times are in picoseconds of simulation time.
    * - ``void aoip_commit(longint t)``
      - when the SPI write of ``FLOW_COMMIT`` ends (CS# rises)
    * - ``void aoip_tick(longint mc, longint t, int jump)``
-     - at each rising edge of ``REF_48K``, ``t`` the edge time less one core period, so ``t`` is ``D`` for due tick ``mc``
+     - at each rising edge of ``REF_48K``, ``t`` the edge time less two core periods (the timebase flop and the pin flop), so ``t`` is ``D`` for due tick ``mc``
    * - ``void aoip_audio(int valid, longint valid_from, longint t)``
      - when ``audio_valid`` changes
    * - ``void aoip_frame_begin(int port, longint t)``

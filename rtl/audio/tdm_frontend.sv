@@ -24,9 +24,11 @@ module tdm_frontend
 );
 
   // Distance of the frame start from the tick, counted in audio cycles. The
-  // reference edge is detected two to three audio cycles after its tick, so
-  // the tick is taken as three cycles before the detect cycle.
-  localparam int EDGE_LATENCY = 3;
+  // timebase raises ref_48k one core cycle (0.49 audio cycles) after the tick
+  // and the synchronizer adds one to two audio cycles, so the detect cycle
+  // starts 1.49 to 2.49 audio cycles after the tick. Taking the tick as two
+  // cycles before it keeps a frame 8.0 cycles late or early inside the window.
+  localparam int EDGE_LATENCY = 2;
   localparam int SLIP_LIMIT   = 8;
   localparam logic signed [8:0] EARLIEST = 9'(EDGE_LATENCY - SLIP_LIMIT);   // frame position at the edge
   localparam logic signed [8:0] LATEST   = 9'(EDGE_LATENCY + SLIP_LIMIT);

@@ -3,6 +3,7 @@ module tb_top;
   import aoip_dpi_pkg::*;
 
   localparam longint CorePeriod  = 20000;
+  localparam longint RefDelay    = 2 * CorePeriod;   // tick cycle to the REF_48K edge at the pin
   localparam longint ClockHalf   = 20000;   // 25 MHz oscillator
   localparam longint Microsecond = 1000000;
   localparam real    AudioPeriod = 1.0e12 / 24.576e6;
@@ -92,7 +93,7 @@ module tb_top;
     .rxc(rgmii1_rxc), .rxd(rgmii1_rxd), .rx_ctl(rgmii1_rx_ctl)
   );
 
-  tdm_codec_model #(.CORE_PERIOD(CorePeriod)) codec (
+  tdm_codec_model #(.REF_DELAY(RefDelay)) codec (
     .bclk(tdm_bclk), .fs(tdm_fs), .ref_48k, .media_count(probe_media_count), .sdin(tdm_sdin)
   );
 
@@ -148,7 +149,7 @@ module tb_top;
 
   always @(posedge ref_48k)
     if (reset_n && longint'(probe_media_count) != tick_count)
-      report_tick(longint'(probe_media_count), $time - CorePeriod);
+      report_tick(longint'(probe_media_count), $time - RefDelay);
 
   // A time set with the NCO phase in its lower half leaves the reference
   // high, so no edge marks the jump tick. It is reported from the count
@@ -157,7 +158,7 @@ module tb_top;
     automatic longint count   = longint'(probe_media_count);
     automatic longint changed = $time;
     if (reset_n && tick_count >= 0 && count != tick_count && count != tick_count + 1) begin
-      #(2 * CorePeriod + 1);
+      #(RefDelay + CorePeriod);
       if (tick_count != count && longint'(probe_media_count) == count)
         report_tick(count, changed);
     end
@@ -416,9 +417,9 @@ module tb_top;
 
     aoip_setup(case_name == "one_bank" ? 1 : 0, trim);
     watchdog = (30000 + 2 * longint'(traffic_us)) * Microsecond;
-    // The tick lies one core period before its reference edge at the pin
+    // Held 0.2 audio cycles inside the slip limit, the model's own jitter
     if (case_name == "slip")
-      jitter.hold_lag(7.8 * AudioPeriod - real'(CorePeriod));
+      jitter.hold_lag(7.8 * AudioPeriod - real'(RefDelay));
     note($sformatf("case %s, %0d us of traffic, trim %0d ppb", case_name, traffic_us, trim));
 
     #(Microsecond);

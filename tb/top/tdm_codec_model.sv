@@ -3,7 +3,7 @@ module tdm_codec_model
   import aoip_dpi_pkg::*;
 #(
   parameter longint OUTPUT_DELAY = 15000,  // assumed codec SDATA delay after BCLK fall
-  parameter longint CORE_PERIOD  = 20000
+  parameter longint REF_DELAY    = 40000
 ) (
   input  logic [3:0]  bclk,
   input  logic [3:0]  fs,
@@ -68,7 +68,7 @@ module tdm_codec_model
             samples[lane][s] = 24'(aoip_sample(64 * g + 8 * lane + s, count));
         bit_index = 0;
         if (g == 0 && edge_time >= 0) begin
-          automatic real lag = real'($time - edge_time + CORE_PERIOD);
+          automatic real lag = real'($time - edge_time + REF_DELAY);
           if (lag > ReferencePeriod / 2)
             lag -= ReferencePeriod;
           lag /= AudioPeriod;

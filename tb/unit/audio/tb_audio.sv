@@ -37,9 +37,9 @@ module tb_audio;
 
   // Jitter cleaner model: the audio clock runs on the ideal tick timeline,
   // with a rising edge 80 ns after every ideal tick when unshifted. The
-  // reference edge comes 40 to 60 ns after the ideal tick, so it is always
-  // taken by that edge, and a frame then starts as late after its tick as
-  // the synchronizer allows.
+  // reference edge comes 20 to 40 ns after the ideal tick, as the timebase
+  // gives it, so it is always taken by that edge, and a frame then starts as
+  // late after its tick as the synchronizer allows.
   bit  audio_run          = 1'b1;
   real audio_shift        = 0.0;
   real audio_shift_target = 0.0;
@@ -71,7 +71,7 @@ module tb_audio;
   logic [31:0] media_count = MC_START;
   logic        tick        = 1'b0;
   logic        tick_jump   = 1'b0;
-  logic [1:0]  ref_pipe    = '0;
+  logic        ref_pipe    = 1'b0;
   logic        ref_48k;
   bit          jump_request = 1'b0;
   logic [31:0] jump_target;
@@ -99,10 +99,10 @@ module tb_audio;
         last_tick_mc   = media_count + 32'd1;
       end
     end
-    ref_pipe <= {ref_pipe[0], ~nco_phase[47]};
+    ref_pipe <= ~nco_phase[47];
   end
 
-  assign ref_48k = ref_pipe[1];
+  assign ref_48k = ref_pipe;
 
   longint      last_ref_time = -100000000;
   logic [31:0] last_ref_mc   = MC_START;
@@ -799,7 +799,7 @@ module tb_audio;
     $display("[%0t ps] frame held at the slip limit", $time);
     lag_check    = 1'b0;
     margin_phase = 2;
-    ramp_shift(4.0);
+    ramp_shift(5.0);
     lag_check    = 1'b1;
     lag_low      = 7.0;
     lag_high     = 8.0;
@@ -817,7 +817,7 @@ module tb_audio;
     margin_phase = 2;
     slips_before = slip_events;
     lost_before  = lost_events;
-    ramp_shift(1.0);
+    ramp_shift(1.5);
     wait_ticks(2);
     check(slip_events == slips_before + 1, "slip: one slip_event at 9 cycles behind the tick");
     check(lost_events == lost_before + 1, "slip: audio_valid dropped once");
@@ -833,7 +833,7 @@ module tb_audio;
     lag_check    = 1'b0;
     margin_phase = 2;
     slips_before = slip_events;
-    ramp_shift(-12.0);
+    ramp_shift(-10.5);
     wait_ticks(1);
     margin_phase = 3;
     wait_ticks(10);
