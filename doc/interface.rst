@@ -60,7 +60,7 @@ seen a rising edge of SCLK, and the host takes it at the next rising edge.
      - 200 ns
      -
    * - MOSI setup and hold around SCLK rise
-     - 10 ns
+     - 20 ns
      -
    * - MISO valid after SCLK rise
      -

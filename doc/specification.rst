@@ -230,10 +230,24 @@ wrap falls one cycle before, in, or one cycle after the second, and the
 once-a-second re-alignment never swallows a tick.
 
 A time set loads the wallclock with ``(S, N)`` in the cycle the host writes
-``TIME_SET_CTRL``. Forty cycles later the media count is set to ``S × 48000
-+ floor(N × 3 / 62500)`` (``N`` as loaded), the phase to zero, and a tick
-with ``tick_jump`` is issued. A jump tick is treated like an audio clock
-return.
+``TIME_SET_CTRL`` and clears its fraction. The media count follows at a
+sample boundary of the new time, so the NCO starts in step with the
+wallclock. We follow the nominal wallclock in thirds of a nanosecond, where
+a sample is 62,500 units and a core cycle 60. In cycle ``k`` after the
+write its position is ``A + 60 k`` with ``A = 3 N``. The count is loaded in
+the first cycle ``k ≥ TIME_SET_DELAY`` (40) in which ``floor((A + 60 k) /
+62500)`` is greater than ``floor((A + 60 (k - 1)) / 62500)``. In that cycle
+the media count becomes ``S × 48000 + floor((A + 60 k) / 62500)``, the
+phase zero, and a tick with ``tick_jump`` is issued. The load comes 40 to
+1,082 cycles after the write, and the old count runs on until then.
+
+A wallclock second in the load cycle or before it cancels the load, and
+the second's own re-alignment sets the count. A new time set restarts the
+sequence. The trim is left out of the nominal position, so at the load the
+NCO is behind the wallclock by less than one core cycle plus ``|trim| ×
+1082`` cycles (0.027 cycles at 25,000 ppb). The next second therefore moves
+the reference edge by no more than that. A jump tick is treated like an
+audio clock return.
 
 .. list-table:: ``timebase`` outputs (core domain)
    :header-rows: 1
@@ -289,10 +303,20 @@ BCLK level, the FS level and a capture enable. After reset or a re-align
 request the divider waits for a rising edge of the synchronized reference
 and starts a frame on it, so the frame for media count ``m`` starts within
 four audio cycles of tick ``m``. After that it measures, at each reference
-edge, how far its frame start lies from the edge. When the distance
+edge, how far its frame start lies from the tick. When the distance
 exceeds eight audio cycles it raises ``slip``, re-aligns on that edge and
 counts the event. The first frame after an alignment whose FS pulse was
 issued after the alignment is the first valid frame.
+
+The reference reaches the audio domain one core cycle after the tick
+(0.49 audio cycles) and its synchronizer adds one to two audio cycles, so
+the cycle that sees the edge starts 1.49 to 2.49 audio cycles after the
+tick. The front end takes the tick as two cycles before that cycle. A
+frame that starts up to 8.0 audio cycles after or before its tick is
+therefore never re-aligned, one that starts 9.5 or more cycles away always
+is, and in between the outcome depends on the synchronizer. The frame
+start is the FS fall at the pin, and the tick is the ``REF_48K`` rise at
+the pin less two core cycles.
 
 Slot hand-over
 ~~~~~~~~~~~~~~
@@ -305,6 +329,10 @@ the remaining 8 BCLKs of the slot (650 ns, 32 core cycles).
 
 Sample writer
 ~~~~~~~~~~~~~
+
+Besides the slot record the crossing carries two bits: the slot belongs to
+a valid frame, and a slip happened since the previous slot. No slot for
+192 core cycles while ``audio_valid`` is high counts as a missing slot.
 
 The core tags each received slot with the current media count. Slots of
 frame ``m`` reach the core between tick ``m`` + 1.6 µs and tick ``m + 1``
@@ -577,13 +605,25 @@ Packet engines
 --------------
 
 An engine gathers samples in frame order, sample 0 to ``P - 1``, channel
-position 0 to ``C - 1`` within each. Before reading sample ``m`` it waits
-until ``written_mc`` has reached ``m``. A sample below ``valid_from`` is
-zero and is not read. A job is dispatched during the tick before its due
-tick, so all but the last sample are gathered before ``D`` and only ``C``
-reads and the header remain after it. An engine holds two jobs, one per
-buffer. When the job in progress waits for a sample, the engine works on
-the other job if that one can proceed, older job first.
+position 0 to ``C - 1`` within each. While ``audio_valid`` is high it waits
+before reading sample ``m`` until ``written_mc`` has reached ``m``. An
+engine never waits while ``audio_valid`` is low. A sample it cannot read is
+sent as zero without a read:
+
+* a sample below ``valid_from``;
+* while ``audio_valid`` is low, a sample that ``written_mc`` has not
+  reached.
+
+A job is dispatched during the tick before its due tick, so all but the
+last sample are gathered before ``D`` and only ``C`` reads and the header
+remain after it. An engine holds two jobs, one per buffer. When the job in
+progress waits for a sample, the engine works on the other job if that one
+can proceed, older job first.
+
+During a loss ``written_mc`` holds the last frame written before it, so a
+job in flight at an audio loss or a jump completes at once. Its samples are
+correct up to that frame and zero after it, and it keeps its sequence
+number. Samples written before the loss are still read.
 
 The UDP checksum is summed on the fly. After the last sample the engine
 writes the headers in front of the payload and reports the frame ready
@@ -713,6 +753,14 @@ buffer. The egress counts a frame late when its estimated last payload
 byte, the cycle of its first word plus its wire time in core cycles plus
 the bridge and MAC latency (``EGRESS_LATENCY``, 40 cycles), falls after
 ``tick_cycle(T) + 1250``.
+
+A frame whose due tick belongs to the count before a jump is not judged,
+because the tick times of that count are gone. The egress takes
+``tick_jump`` with the tick and keeps the count of the last jump tick. For
+64 ticks after it, a frame with ``T`` below that count in serial arithmetic
+is never counted late, whether it was dispatched before the jump or after
+it from a heap. After a backward jump such frames compare as not yet due
+and are not counted either.
 
 When the port's link is down or its tx domain is in reset, the egress
 discards: every token is taken from the queue as soon as its frame is
@@ -853,9 +901,10 @@ Worst tick
 ~~~~~~~~~~
 
 With the stated offsets a port has ``3, 3, 2, 3, 3, 2`` six-sample frames
-and ``3, 2, 2`` forty-eight-sample frames due at successive ticks, so every
-sixth tick both groups give three frames: ``3 × 654 + 3 × 222 = 2628``
-bytes, 21.02 µs on the wire. Both ports reach it at the same tick.
+and ``3, 2, 2`` forty-eight-sample frames due at successive ticks, so on
+every third tick (due tick ``T`` with ``T mod 6`` of 0 or 3) both groups
+give three frames: ``3 × 654 + 3 × 222 = 2628`` bytes, 21.02 µs on the
+wire. Both ports reach it at the same tick.
 
 .. list-table:: From ``D``, worst tick, one port
    :header-rows: 1
@@ -863,15 +912,15 @@ bytes, 21.02 µs on the wire. Both ports reach it at the same tick.
    * - Step
      - Ends at
    * - last slot handed over at the 8-cycle slip limit, crossing, bank write
-     - ``D`` - 0.2 µs
-   * - last ``C`` reads, checksum, header of the first frame (pre-gathered)
-     - ``D`` + 0.6 µs
+     - ``D`` - 0.15 µs
+   * - last ``C`` reads, checksum, header of the first frame (pre-gathered, ``C + 9`` cycles)
+     - ``D`` + 0.2 µs
    * - egress, bridge start threshold, MAC and RGMII pipeline
-     - ``D`` + 1.1 µs
+     - ``D`` + 0.9 µs
    * - six frames back to back, up to the last payload byte
-     - ``D`` + 22.1 µs
+     - ``D`` + 21.9 µs
    * - margin
-     - 2.9 µs
+     - 3.1 µs
 
 Only four buffers per port can be filled before ``D``. The fifth and sixth
 frames (48 × 4) are built when the first two frames drain, at 192 reads
@@ -1006,12 +1055,13 @@ drives the pins through the I/O wrappers ``ddr_out``, ``ddr_in`` and
      - ``clock_reset``
      - PLL 0 lock, PLL 1 lock, audio, rx0, rx1 clock present, core domain
 
-A clock monitor counts the changes of one bit of a free-running counter in
+A clock monitor counts both edges of one bit of a free-running counter in
 the monitored domain, synchronized into the core domain, over windows of
-256 core cycles. The bit is chosen so that it changes about 6 to 8 million
-times a second (bit 1 for the audio clock, bit 3 for rx), well below the
-core's sampling rate. The clock is present while a window holds at least a
-quarter of the nominal count, and counts as back after four consecutive
-windows with it (20 µs, about 500 audio cycles). A missing clock holds its
-domain in reset. The counter has no reset, so a monitor always sees its
-clock.
+256 core cycles. The bit toggles at 6.1 MHz (bit 1 of the audio clock's
+counter) or 7.8 MHz (bit 3 for rx), well below the core's sampling rate,
+which gives 62.9 and 80 edges a window. The clock is present while a
+window holds at least a quarter of that (15 and 20), and counts as back
+after four consecutive such windows (20 µs, about 500 audio cycles). A
+missing clock holds its domain in reset. The counter is reset from the
+reset pin alone, never from the domain reset it controls, so a monitor
+always sees its clock and a four-state simulation starts known.

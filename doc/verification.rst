@@ -72,6 +72,11 @@ All times are in picoseconds of simulation time.
    * - ``int aoip_finish(longint t)``
      - at the end. Prints the summary and returns the total error count
 
+A frame's calls carry no port after ``aoip_frame_begin``, so each PHY
+model hands a frame over whole, with the times it recorded, when TX_EN
+falls. A jump tick whose phase leaves ``REF_48K`` high has no edge. The
+testbench then reports it from the media count itself.
+
 Checks
 ------
 
@@ -90,9 +95,21 @@ For every frame the scoreboard finds the flow by its SSRC and checks:
   sample is the first boundary with ``T ≥ valid_from + 2`` and ``T ≥ t_jump
   + 2 + P``, and the sequence still advances by exactly one;
 * per port, ``(T, wire bytes, flow)`` strictly increasing from frame to
-  frame;
+  frame, where frames of a count before a jump come ahead of the later
+  count's;
 * the last payload byte (the byte before the FCS) leaves by ``D(T) + 25
   µs``.
+
+A frame is matched to its packet by the 32 bits of its timestamp, so frames
+of the count before a jump, which are legal after it, find their packets.
+Some packets may be in an engine when audio is lost or the count jumps. Let
+``c`` be the last tick reported before ``audio_valid`` fell, or before the
+jump tick. A packet of that count with due tick ``T`` from ``c - 1`` to
+``c + 1`` may carry a payload that matches the model up to some sample and
+is zero in that sample and every later one, with the UDP checksum and FCS
+of those bytes. Its sequence number must still follow the flow's previous
+frame. Where a jump replaced the due tick, ``D(T)`` is the time of tick
+``c`` plus ``T - c`` tick periods at the run's trim (20.833 µs at zero).
 
 A packet that should have been sent and has not appeared by ``D(T) + 25
 µs + 30 µs`` is reported missing. A frame that matches no flow, or repeats

@@ -18,6 +18,7 @@ lint-engine:
 	yosys -q -p "read_slang $(EGRESS_RTL) --top audio_egress; hierarchy -top audio_egress; proc"
 
 $(ENGINE_SIM): $(ENGINE_RTL) $(EGRESS_RTL) $(ENGINE_TB) $(ENGINE_VLT)
+	mkdir -p $(ENGINE_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 3 \
 	  --top-module tb_packet_engine -Mdir $(ENGINE_BUILD)/tb -o tb_packet_engine \
 	  $(ENGINE_VLT) $(ENGINE_RTL) rtl/engine/audio_egress.sv $(ENGINE_TB)
@@ -27,6 +28,8 @@ $(ENGINE_RESET): $(ENGINE_RTL) $(EGRESS_RTL) tb/unit/engine/tb_engine_reset.sv
 	iverilog -g2012 -o $@ $(ENGINE_RTL) rtl/engine/audio_egress.sv tb/unit/engine/tb_engine_reset.sv
 
 # The second run corrupts one sample on the crossbar and must fail on the frame check.
+# The next two hide the audio loss from the engines and the jump from the egresses, and
+# must fail on the loss and jump cases.
 # The four-state reset check must fail likewise with the job record left unknown.
 test-engine: lint-engine $(ENGINE_SIM) $(ENGINE_RESET)
 	set -o pipefail; $(ENGINE_SIM) +verilator+seed+1 | tee $(ENGINE_BUILD)/test.log
@@ -34,6 +37,10 @@ test-engine: lint-engine $(ENGINE_SIM) $(ENGINE_RESET)
 	! $(ENGINE_SIM) +verilator+seed+1 +corrupt +rounds=1 > $(ENGINE_BUILD)/test_corrupt.log 2>&1
 	grep 'FAIL .*matches the reference' $(ENGINE_BUILD)/test_corrupt.log
 	grep '^[0-9][0-9]* passed, [1-9][0-9]* failed$$' $(ENGINE_BUILD)/test_corrupt.log
+	! $(ENGINE_SIM) +verilator+seed+1 +old_gather_rule +rounds=1 > $(ENGINE_BUILD)/test_gather_rule.log 2>&1
+	grep 'FAIL .*frame ready within 300 cycles' $(ENGINE_BUILD)/test_gather_rule.log
+	! $(ENGINE_SIM) +verilator+seed+1 +old_egress_rule +rounds=1 > $(ENGINE_BUILD)/test_egress_rule.log 2>&1
+	grep 'FAIL .*only the frame of the new count is late' $(ENGINE_BUILD)/test_egress_rule.log
 	vvp -n $(ENGINE_RESET) | tee $(ENGINE_BUILD)/test_reset.log
 	grep -q '^[0-9][0-9]* passed, 0 failed$$' $(ENGINE_BUILD)/test_reset.log
 	! vvp -n $(ENGINE_RESET) +unknown_job > $(ENGINE_BUILD)/test_reset_unknown.log 2>&1

@@ -17,10 +17,14 @@ $(TIME_BUILD)/tb_timebase: $(TIME_RTL) $(TIME_TB) $(TIME_VLT)
 	  --top-module tb_timebase --Mdir $(TIME_BUILD)/obj -o ../tb_timebase > $(TIME_BUILD)/build.log 2>&1 \
 	  || { cat $(TIME_BUILD)/build.log; exit 1; }
 
-# CI form: one second crossed per time set
+# CI form: one second crossed per time set. The second run holds the NCO
+# for forty cycles after each time-set load and must fail the reference shift check.
 test-time: lint-time $(TIME_BUILD)/tb_timebase
 	$(TIME_BUILD)/tb_timebase +short | tee $(TIME_BUILD)/test.log
 	tail -n 1 $(TIME_BUILD)/test.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
+	! $(TIME_BUILD)/tb_timebase +short +stall_after_set > $(TIME_BUILD)/test_stall.log 2>&1
+	grep -q 'FAIL .*moves the reference edge' $(TIME_BUILD)/test_stall.log
+	tail -n 1 $(TIME_BUILD)/test_stall.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'
 
 # adds three seconds in a row at +25,000 ppb
 test-time-long: lint-time $(TIME_BUILD)/tb_timebase

@@ -15,6 +15,8 @@ struct ScheduledPacket {
   uint16_t seq = 0;
   uint64_t valid_from = 0;
   bool optional = false;   // the hardware may leave it out
+  int epoch = 0;           // media count epoch, advanced at each jump, set by the scoreboard
+  bool zero_tail = false;  // in flight at an audio loss or a jump, its payload may end in zeros
   FlowConfig cfg;
 
   int port() const { return cfg.port; }

@@ -41,6 +41,7 @@ Scoreboard::Scoreboard(Variant variant, int trim_ppb)
   for (int p = 0; p < num_ports; ++p) ports_[p] = stated_port(p);
   for (int f = 0; f < num_flows; ++f) flow_of_ssrc_[flows_[f].ssrc] = f;
   calendar_.set_jump_either_tick(true);
+  tick_period_ = int64_t(1e12 / 48000.0 / (1.0 + double(trim_ppb) * 1e-9));
 }
 
 int64_t Scoreboard::failed() const {
@@ -74,13 +75,31 @@ uint64_t Scoreboard::extend(uint64_t value) const {
   return last_mc_ + int64_t(delta);
 }
 
-// A due tick that was never reported (skipped by a jump) takes the time of the next reported tick.
-bool Scoreboard::due_time(uint64_t due, int64_t &time, bool *exact) const {
-  const auto it = tick_time_.lower_bound(due);
-  if (it == tick_time_.end()) return false;
-  time = it->second;
-  if (exact) *exact = it->first == due;
+// A due tick that was never reported takes the time of the next reported tick of its epoch. Past the
+// last tick of an epoch that a jump ended, the old count's ticks are extrapolated at the tick period.
+bool Scoreboard::due_time(int epoch, uint64_t due, int64_t &time, bool *exact) const {
+  const auto &times = tick_time_[epoch];
+  const auto it = times.lower_bound(due);
+  if (it != times.end()) {
+    time = it->second;
+    if (exact) *exact = it->first == due;
+    return true;
+  }
+  if (epoch == epoch_ || times.empty()) return false;
+  const auto last = times.rbegin();
+  time = last->second + int64_t(due - last->first) * tick_period_;
+  if (exact) *exact = false;
   return true;
+}
+
+// Packets due from the tick before the last reported one to the tick after it may be in an engine when
+// audio is lost or the count jumps. Their samples not yet written are sent as zero.
+void Scoreboard::allow_zero_tail(const char *event) {
+  (void)event;
+  if (!have_tick_) return;
+  for (FlowTrack &track : tracks_)
+    for (ScheduledPacket &packet : track.expected)
+      if (packet.epoch == epoch_ && packet.due + 1 >= last_mc_ && packet.due <= last_mc_ + 1) packet.zero_tail = true;
 }
 
 // CALENDAR
@@ -92,8 +111,9 @@ void Scoreboard::commit(int64_t t) {
 
 void Scoreboard::step_calendar(uint64_t mc, bool jump) {
   for (ScheduledPacket &packet : calendar_.tick(mc, jump)) {
+    packet.epoch = epoch_;
     if (!packet.optional) {
-      DueGroup &group = due_groups_[{packet.port(), packet.due}];
+      DueGroup &group = due_groups_[{packet.port(), epoch_, packet.due}];
       group.six += packet.cfg.packet_time == 6;
       group.forty_eight += packet.cfg.packet_time == 48;
     }
@@ -113,9 +133,10 @@ void Scoreboard::tick(uint64_t mc, int64_t t, bool jump) {
       jump = true;
     }
   }
-  if (jump && have_tick_ && mc <= last_mc_) {
-    order_ = {};
-    tick_time_.erase(tick_time_.lower_bound(mc), tick_time_.end());
+  if (jump && have_tick_) {
+    allow_zero_tail("jump");
+    ++epoch_;
+    tick_time_.emplace_back();
   }
 
   // Commit, taken at the first tick at least 1 us after it
@@ -130,7 +151,7 @@ void Scoreboard::tick(uint64_t mc, int64_t t, bool jump) {
       commit_deferred_ = true;
   }
 
-  tick_time_[mc] = t;
+  tick_time_[epoch_][mc] = t;
   have_tick_ = true;
   last_mc_ = mc;
   resolve_deferred(false);
@@ -143,6 +164,7 @@ void Scoreboard::audio(bool valid, uint64_t valid_from, int64_t t) {
   const uint64_t from = extend(valid_from);
   calendar_.set_audio(valid, from);
   if (valid) return;
+  allow_zero_tail("audio loss");
 
   // Packets not yet due may be stalled or discarded, so they are no longer required
   for (FlowTrack &track : tracks_)
@@ -156,7 +178,7 @@ void Scoreboard::expire(int64_t now) {
     while (!expected.empty()) {
       const ScheduledPacket &packet = expected.front();
       int64_t due = 0;
-      if (!due_time(packet.due, due) || now <= due + missing_ps) break;
+      if (!due_time(packet.epoch, packet.due, due) || now <= due + missing_ps) break;
       if (!packet.optional) {
         PortStats &s = stats_[packet.port()];
         ++s.missing;
@@ -247,12 +269,15 @@ unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
   if (cfg.port != port) errors |= error_port;
 
   // Expected packet, earlier required ones are missing
-  const uint64_t first_mc = extend(get32(bytes, 46));
+  // Timestamps are matched on their 32 bits, so a frame of the count before a jump finds its packet.
+  const uint32_t stamp = get32(bytes, 46);
+  uint64_t first_mc = extend(stamp);
   const uint16_t seq = uint16_t(bytes[44] << 8 | bytes[45]);
   ScheduledPacket packet;
   bool matched = false;
   for (size_t i = 0; i < track.expected.size(); ++i) {
-    if (track.expected[i].first_mc != first_mc) continue;
+    if (uint32_t(track.expected[i].first_mc) != stamp) continue;
+    first_mc = track.expected[i].first_mc;
     for (size_t j = 0; j < i; ++j) {
       const ScheduledPacket &skipped = track.expected[j];
       if (skipped.optional) continue;
@@ -275,6 +300,7 @@ unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
     packet.first_mc = first_mc;
     packet.due = first_mc + cfg.packet_time;
     packet.valid_from = calendar_.valid_from();
+    packet.epoch = epoch_;
   }
 
   // Sequence
@@ -292,7 +318,12 @@ unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
   Bytes model = build_frame(packet.cfg, ports_[port], packet.first_mc, want_seq, packet.valid_from);
   append_fcs(model);
   size_t first_difference = 0;
-  if (model != bytes) {
+  int zero_from = 0;
+  if (model != bytes && matched && packet.zero_tail && zero_tail_matches(packet, port, want_seq, bytes, zero_from)) {
+    ++stats_[port].zero_tail;
+    report("port %d flow %d: frame n=%llu in flight at an audio loss or jump, zero from sample %d", port, flow,
+           (unsigned long long)first_mc, zero_from);
+  } else if (model != bytes) {
     errors |= error_bytes;
     while (first_difference < bytes.size() && first_difference < model.size() &&
            bytes[first_difference] == model[first_difference])
@@ -301,8 +332,9 @@ unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
 
   // Order on the port
   OrderKey &last = order_[port];
-  const OrderKey key{true, packet.due, wire_bytes(packet.cfg.packet_time, packet.cfg.channels), flow};
-  if (last.valid && std::make_tuple(key.due, key.wire, key.flow) <= std::make_tuple(last.due, last.wire, last.flow))
+  const OrderKey key{true, packet.epoch, packet.due, wire_bytes(packet.cfg.packet_time, packet.cfg.channels), flow};
+  if (last.valid && std::make_tuple(key.epoch, key.due, key.wire, key.flow) <=
+                        std::make_tuple(last.epoch, last.due, last.wire, last.flow))
     errors |= error_order;
   last = key;
 
@@ -310,12 +342,12 @@ unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
   int64_t due = 0;
   bool exact = false;
   const int64_t last_payload = frame.times[bytes.size() - 5];
-  if (!due_time(packet.due, due, &exact))
-    deferred_.push_back({port, flow, packet.first_mc, packet.due, last_payload, errors == 0});
+  if (!due_time(packet.epoch, packet.due, due, &exact))
+    deferred_.push_back({port, flow, packet.epoch, packet.first_mc, packet.due, last_payload, errors == 0});
   else if (exact && last_payload < due)
     errors |= error_early;
   else
-    errors |= judge_deadline(port, flow, packet.first_mc, packet.due, due, last_payload);
+    errors |= judge_deadline(port, flow, packet.epoch, packet.first_mc, packet.due, due, last_payload);
 
   if (errors & ~unsigned(error_late))
     report("port %d flow %d: frame n=%llu seq %u at %lld ps: %s%s", port, flow, (unsigned long long)first_mc, seq,
@@ -324,12 +356,12 @@ unsigned Scoreboard::check_frame(int port, const OpenFrame &frame) {
   return errors;
 }
 
-unsigned Scoreboard::judge_deadline(int port, int flow, uint64_t first_mc, uint64_t due, int64_t due_time,
-                                    int64_t last_payload) {
+unsigned Scoreboard::judge_deadline(int port, int flow, int epoch, uint64_t first_mc, uint64_t due,
+                                    int64_t due_time, int64_t last_payload) {
   PortStats &s = stats_[port];
   const int64_t margin = due_time + deadline_ps - last_payload;
   s.margin_all = std::min(s.margin_all, margin);
-  auto group = due_groups_.find({port, due});
+  auto group = due_groups_.find({port, epoch, due});
   if (group != due_groups_.end() && group->second.six == 3 && group->second.forty_eight == 3) {
     s.margin_worst = std::min(s.margin_worst, margin);
     if (!group->second.counted) ++s.worst_ticks;
@@ -348,17 +380,17 @@ void Scoreboard::resolve_deferred(bool at_finish) {
   for (Deferred &d : deferred_) {
     int64_t due = 0;
     bool exact = false;
-    if (!due_time(d.due, due, &exact) && !at_finish) {
+    if (!due_time(d.epoch, d.due, due, &exact) && !at_finish) {
       *keep++ = d;
       continue;
     }
     unsigned errors = 0;
-    if (at_finish && !due_time(d.due, due, &exact)) {
+    if (at_finish && !due_time(d.epoch, d.due, due, &exact)) {
       errors = error_early;
     } else if (exact && d.last_payload < due) {
       errors = error_early;
     } else {
-      errors = judge_deadline(d.port, d.flow, d.first_mc, d.due, due, d.last_payload);
+      errors = judge_deadline(d.port, d.flow, d.epoch, d.first_mc, d.due, due, d.last_payload);
     }
     if (!errors) continue;
     PortStats &s = stats_[d.port];
@@ -374,6 +406,27 @@ void Scoreboard::resolve_deferred(bool at_finish) {
     }
   }
   deferred_.erase(keep, deferred_.end());
+}
+
+// A frame in flight at an audio loss or a jump must match the model up to some sample and carry zero
+// in every later sample, with the UDP checksum and FCS of those bytes.
+bool Scoreboard::zero_tail_matches(const ScheduledPacket &packet, int port, uint16_t seq, const Bytes &bytes,
+                                   int &from) const {
+  Bytes model = build_frame(packet.cfg, ports_[port], packet.first_mc, seq, packet.valid_from);
+  if (bytes.size() != model.size() + 4) return false;
+  const size_t sample_bytes = size_t(3 * packet.cfg.channels);
+  from = 0;
+  while (from < packet.cfg.packet_time &&
+         std::equal(model.begin() + header_bytes + from * sample_bytes,
+                    model.begin() + header_bytes + (from + 1) * sample_bytes,
+                    bytes.begin() + header_bytes + from * sample_bytes))
+    ++from;
+  std::fill(model.begin() + header_bytes + from * sample_bytes, model.end(), uint8_t(0));
+  const uint16_t check = udp_checksum(model.data() + 14, model.data() + 34, model.size() - 34);
+  model[40] = uint8_t(check >> 8);
+  model[41] = uint8_t(check);
+  append_fcs(model);
+  return model == bytes;
 }
 
 // SUMMARY
@@ -398,9 +451,9 @@ int Scoreboard::finish(int64_t t) {
       std::snprintf(all, sizeof all, "none");
     if (quiet_) continue;
     std::printf("port %d: %lld frames checked, %lld late, %lld missing, %lld mismatched, %lld other errors, "
-                "smallest margin to D + 25 us %s, overall %s\n",
+                "%lld zero-filled at a loss or jump, smallest margin to D + 25 us %s, overall %s\n",
                 p, (long long)s.frames, (long long)s.late, (long long)s.missing, (long long)s.mismatched,
-                (long long)s.other, worst, all);
+                (long long)s.other, (long long)s.zero_tail, worst, all);
   }
   if (interface_errors_ && !quiet_) std::printf("%lld interface errors\n", (long long)interface_errors_);
 

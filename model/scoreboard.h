@@ -4,6 +4,7 @@
 #include <deque>
 #include <map>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "flow.h"
@@ -16,6 +17,7 @@ constexpr int64_t ps_per_us = 1000000;
 constexpr int64_t deadline_ps = 25 * ps_per_us;
 constexpr int64_t missing_ps = deadline_ps + 30 * ps_per_us;
 constexpr int64_t commit_window_ps = 1 * ps_per_us;
+constexpr int64_t tick_ps = 1000000000000 / 48000;  // nominal, rounded down
 
 enum FrameError : unsigned {
   error_runt = 1u << 0,
@@ -44,6 +46,7 @@ class Scoreboard {
     int64_t missing = 0;
     int64_t mismatched = 0;
     int64_t other = 0;
+    int64_t zero_tail = 0;              // frames accepted with a zero-filled end after a loss or jump
     int64_t worst_ticks = 0;            // ticks with three plus three frames seen
     int64_t margin_all = INT64_MAX;     // ps to D + 25 us, smallest
     int64_t margin_worst = INT64_MAX;   // same, over ticks with three plus three frames
@@ -84,6 +87,7 @@ class Scoreboard {
   };
   struct OrderKey {
     bool valid = false;
+    int epoch = 0;
     uint64_t due = 0;
     int wire = 0;
     int flow = 0;
@@ -92,6 +96,7 @@ class Scoreboard {
   struct Deferred {  // a frame that ended before any tick at or after its due tick was reported
     int port;
     int flow;
+    int epoch;
     uint64_t first_mc;
     uint64_t due;
     int64_t last_payload;
@@ -99,9 +104,12 @@ class Scoreboard {
   };
 
   uint64_t extend(uint64_t value) const;  // 32-bit count to 64 bits near the last tick
-  unsigned judge_deadline(int port, int flow, uint64_t first_mc, uint64_t due, int64_t due_time, int64_t last_payload);
+  unsigned judge_deadline(int port, int flow, int epoch, uint64_t first_mc, uint64_t due, int64_t due_time,
+                          int64_t last_payload);
   void resolve_deferred(bool at_finish);
-  bool due_time(uint64_t due, int64_t &time, bool *exact = nullptr) const;
+  bool due_time(int epoch, uint64_t due, int64_t &time, bool *exact = nullptr) const;
+  void allow_zero_tail(const char *event);
+  bool zero_tail_matches(const ScheduledPacket &packet, int port, uint16_t seq, const Bytes &bytes, int &from) const;
   void step_calendar(uint64_t mc, bool jump);
   void expire(int64_t now);
   unsigned check_frame(int port, const OpenFrame &frame);
@@ -121,13 +129,15 @@ class Scoreboard {
 
   bool have_tick_ = false;
   uint64_t last_mc_ = 0;
-  std::map<uint64_t, int64_t> tick_time_;
+  std::vector<std::map<uint64_t, int64_t>> tick_time_{1};  // reported tick times per epoch
+  int epoch_ = 0;
+  int64_t tick_period_ = tick_ps;  // at the trim of the run
   struct DueGroup {
     int six = 0;
     int forty_eight = 0;
     bool counted = false;
   };
-  std::map<std::pair<int, uint64_t>, DueGroup> due_groups_;  // per port and due tick
+  std::map<std::tuple<int, int, uint64_t>, DueGroup> due_groups_;  // per port, epoch and due tick
 
   std::vector<Deferred> deferred_;
   std::vector<FlowTrack> tracks_;

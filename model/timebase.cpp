@@ -42,7 +42,14 @@ void Timebase::step() {
   const bool old_first_10ms = nanoseconds < 10000000;
   tick = tick_jump = second_pulse = false;
   ++cycle;
-  const bool load_now = load_countdown_ > 0 && --load_countdown_ == 0;
+
+  // NOMINAL POSITION AFTER A TIME SET
+  bool load_now = false;
+  if (load_pending_) {
+    ++load_cycles_;
+    position_ += cycle_units;
+    load_now = load_cycles_ >= time_set_delay && position_ % sample_units < cycle_units;
+  }
 
   // WALLCLOCK
   if (set_request_) {
@@ -50,8 +57,10 @@ void Timebase::step() {
     seconds = set_seconds_ & ((uint64_t(1) << 48) - 1);
     nanoseconds = set_ns_;
     fraction = 0;
-    load_countdown_ = time_set_delay;
-    load_value_ = seconds * 48000 + nanoseconds * 3 / 62500;
+    load_now = false;
+    load_pending_ = true;
+    load_cycles_ = 0;
+    position_ = nanoseconds * 3;
   } else {
     uint64_t total = (nanoseconds << 32 | fraction) + uint64_t(wc_step_);
     if (total >> 32 >= ns_per_second) {
@@ -73,7 +82,10 @@ void Timebase::step() {
   }
 
   // RE-ALIGNMENT AT THE SECOND
+  // A second before or with the media count load cancels the load.
   if (second_pulse) {
+    load_pending_ = false;
+    load_now = false;
     const uint64_t target = seconds * 48000;
     phase = 0;
     if (media_count != target) {
@@ -85,8 +97,9 @@ void Timebase::step() {
 
   // MEDIA COUNT LOAD AFTER A TIME SET
   if (load_now) {
+    load_pending_ = false;
     phase = 0;
-    load_count(load_value_);
+    load_count(seconds * 48000 + position_ / sample_units);
     tick = true;
     tick_jump = true;
   }

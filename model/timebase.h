@@ -8,6 +8,8 @@ constexpr int64_t wc_trim_k = 368934881474;
 constexpr int64_t nco_nominal = 270215977642;  // floor(2^48 * 48000 / 50e6)
 constexpr int64_t nco_trim_k = 1160568786829;
 constexpr int time_set_delay = 40;
+constexpr uint64_t sample_units = 62500;  // a sample in thirds of a nanosecond
+constexpr uint64_t cycle_units = 60;      // a nominal core cycle in the same units
 constexpr uint64_t ns_per_second = 1000000000;
 constexpr uint64_t core_hz = 50000000;
 
@@ -42,8 +44,9 @@ class Timebase {
   bool set_request_ = false;
   uint64_t set_seconds_ = 0;
   uint64_t set_ns_ = 0;
-  int load_countdown_ = 0;
-  uint64_t load_value_ = 0;
+  bool load_pending_ = false;
+  int load_cycles_ = 0;     // cycles since the write
+  uint64_t position_ = 0;   // nominal wallclock in thirds of a nanosecond
 };
 
 }  // namespace aoip

@@ -360,6 +360,93 @@ TEST(scoreboard_jump_seen_late) {
   }
 }
 
+// IN FLIGHT AT A JUMP
+namespace {
+
+// Zeroes a frame's samples from the given one on, with the UDP checksum and FCS that the engine would send.
+void zero_tail(WireFrame &frame, int from) {
+  Bytes &b = frame.bytes;
+  b.resize(b.size() - 4);
+  const size_t sample_bytes = size_t(3 * frame.packet.cfg.channels);
+  std::fill(b.begin() + header_bytes + from * sample_bytes, b.end(), uint8_t(0));
+  const uint16_t check = udp_checksum(b.data() + 14, b.data() + 34, b.size() - 34);
+  b[40] = uint8_t(check >> 8);
+  b[41] = uint8_t(check);
+  append_fcs(b);
+}
+
+// The first frame on port 0 due at the given tick
+WireFrame &due_at(std::vector<WireFrame> &list, uint64_t due) {
+  for (WireFrame &f : list)
+    if (f.packet.due == due) return f;
+  return list.front();
+}
+
+constexpr size_t jump_at = 60;
+constexpr uint64_t last_old_tick = start_mc + jump_at - 1;
+
+}  // namespace
+
+// A packet due at the tick the jump replaced may end in zeros, and its deadline is the old count's tick
+// extrapolated from the last one reported.
+TEST(scoreboard_zero_tail_at_jump) {
+  for (int64_t by : {2, 1000}) {
+    Run run;
+    run.jump_index = jump_at;
+    run.jump_by = by;
+    run.mutate = [](auto &wire) {
+      zero_tail(due_at(wire[0], last_old_tick + 1), 2);
+      zero_tail(due_at(wire[1], last_old_tick + 1), 0);
+    };
+    run.go();
+    CHECK_EQ(run.total, 0);
+    CHECK_EQ(run.board.stats(0).zero_tail, 1);
+    CHECK_EQ(run.board.stats(1).zero_tail, 1);
+  }
+}
+
+TEST(scoreboard_zero_tail_outside_window) {
+  Run run;
+  run.jump_index = jump_at;
+  run.jump_by = 1000;
+  run.mutate = [](auto &wire) { zero_tail(due_at(wire[0], last_old_tick - 2), 1); };
+  run.go();
+  CHECK_EQ(run.errors, unsigned(error_bytes));
+  CHECK_EQ(run.board.stats(0).zero_tail, 0);
+  CHECK_EQ(run.board.failed(), 1);
+}
+
+// Zeros must run to the end of the payload.
+TEST(scoreboard_zero_tail_gap) {
+  Run run;
+  run.jump_index = jump_at;
+  run.jump_by = 1000;
+  run.mutate = [](auto &wire) {
+    WireFrame &f = due_at(wire[0], last_old_tick + 1);
+    const Bytes whole = f.bytes;
+    zero_tail(f, 1);
+    const size_t last = header_bytes + size_t(3 * f.packet.cfg.channels * (f.packet.cfg.packet_time - 1));
+    f.bytes.resize(f.bytes.size() - 4);
+    std::copy(whole.begin() + last, whole.begin() + last + 3, f.bytes.begin() + last);
+    const uint16_t check = udp_checksum(f.bytes.data() + 14, f.bytes.data() + 34, f.bytes.size() - 34);
+    f.bytes[40] = uint8_t(check >> 8);
+    f.bytes[41] = uint8_t(check);
+    append_fcs(f.bytes);
+  };
+  run.go();
+  CHECK_EQ(run.errors, unsigned(error_bytes));
+}
+
+TEST(scoreboard_late_after_jump) {
+  Run run;
+  run.jump_index = jump_at;
+  run.jump_by = 1000;
+  run.mutate = [](auto &wire) { due_at(wire[0], last_old_tick + 1).delay = 24 * ps_per_us; };
+  run.go();
+  CHECK(run.errors & error_late);
+  CHECK(run.board.stats(0).late >= 1);  // the frames behind it on the line are late too
+}
+
 // INTERFACE
 TEST(scoreboard_interleaved_calls) {
   Scoreboard board;

@@ -1,3 +1,4 @@
+#include <cmath>
 #include <map>
 
 #include "timebase.h"
@@ -202,52 +203,105 @@ TEST(timebase_second_far_behind) {
 }
 
 // TIME SET
+namespace {
+
+struct SetCase {
+  uint64_t ns;
+  int32_t trim;
+  uint64_t load_delay;  // cycles from the write to the media count load, zero where the second comes first
+  uint64_t sample;      // sample within the second that the load sets
+};
+
+// Shift of the reference edge at a second, in core cycles, from the state before the second's cycle.
+double second_shift(const Timebase &before, int32_t trim, uint64_t target) {
+  const uint64_t sum = before.phase + uint64_t(nco_increment(trim));
+  const int64_t carried = int64_t(before.media_count + (sum >> 48));
+  const double units = double(carried - int64_t(target)) * 281474976710656.0 + double(sum & ((uint64_t(1) << 48) - 1));
+  return units / double(nco_increment(trim));
+}
+
+}  // namespace
+
+// The load comes at the first nominal sample boundary at least 40 cycles after the write, so the next
+// second finds the NCO within a cycle of its wrap.
 TEST(timebase_time_set) {
-  for (uint64_t ns : {997000000ull, 997010000ull, 997020833ull}) {
+  const SetCase cases[] = {
+      {997000000, 0, 1042, 47857},     // 3 N on a boundary at the write
+      {997010000, 0, 542, 47857},
+      {997020833, 0, 1042, 47858},
+      {61700, 0, 40, 3},               // boundary in the fortieth cycle
+      {61720, 0, 1081, 4},             // boundary in the thirty-ninth cycle
+      {999812292, 0, 1053, 47992},
+      {997000000, 25000, 1042, 47857},
+      {999999600, 0, 0, 0},            // the second comes first
+      {999990000, 25000, 0, 0},        // the second comes in the load cycle
+  };
+  for (const SetCase &c : cases) {
     Monitor m;
+    m.tb.set_trim(c.trim);
     for (int i = 0; i < 1000; ++i) m.step();
-    m.tb.time_set(1000, ns);
+    m.tb.time_set(1000, c.ns);
     m.step();
     CHECK_EQ(m.tb.seconds, uint64_t(1000));
-    CHECK_EQ(m.tb.nanoseconds, ns);
+    CHECK_EQ(m.tb.nanoseconds, c.ns);
     CHECK_EQ(m.tb.fraction, uint64_t(0));
-    const uint64_t before = m.tb.media_count;
-    for (int i = 1; i < time_set_delay; ++i) {
-      m.step();
-      CHECK(!m.tb.tick_jump);
-    }
-    CHECK(m.tb.media_count - before <= 1);
-    m.step();
-    const uint64_t loaded = 1000 * 48000 + ns * 3 / 62500;
-    CHECK(m.tb.tick && m.tb.tick_jump);
-    CHECK_EQ(m.tb.media_count, loaded);
-    CHECK_EQ(m.tb.tick_in_second, uint32_t(loaded % 48000));
-    CHECK_EQ(m.tb.phase, uint64_t(0));
 
-    // The count starts up to one tick plus 40 cycles behind the wallclock, so the second finds it one
-    // or two short. Two short is a step of two with tick_jump. Either way 1001 * 48000 comes once.
-    const double lag = double(ns * 3 % 62500) / 62500 + time_set_delay * 48000.0 / 50e6;
-    const int64_t jumps = lag >= 1 ? 1 : 0;
-    m.bad_count = m.jumps = 0;
-    m.last_count = loaded;
-    int64_t target_ticks = 0;
+    // Until the load the old count runs on
+    uint64_t cycles = 0;
+    int64_t edges_missing = 0;
+    bool loaded = false;
+    Timebase before = m.tb;
     while (m.seconds == 0) {
+      before = m.tb;
       m.step();
-      target_ticks += m.tb.tick && m.tb.media_count == 1001 * 48000;
+      ++cycles;
+      if (m.tb.tick_jump && !m.tb.second_pulse) {
+        CHECK(!loaded);
+        loaded = true;
+        CHECK_EQ(cycles, c.load_delay);
+        CHECK_EQ(m.tb.media_count, 1000 * 48000 + c.sample);
+        CHECK_EQ(m.tb.tick_in_second, uint32_t(c.sample));
+        CHECK_EQ(m.tb.phase, uint64_t(0));
+        m.bad_count = m.jumps = 0;
+        m.last_count = m.tb.media_count;
+        m.step();  // the load tick's own edge, if any, is seen here
+        ++cycles;
+        edges_missing = m.ticks_without_edge;
+      }
+      if (!loaded) CHECK(!m.tb.tick || m.tb.media_count == before.media_count + 1 || m.tb.second_pulse);
     }
-    for (int i = 0; i < 5000; ++i) {
-      m.step();
-      target_ticks += m.tb.tick && m.tb.media_count == 1001 * 48000;
-    }
-    CHECK_EQ(m.bad_count, jumps);
-    CHECK_EQ(m.jumps, jumps);
-    CHECK_EQ(m.bad_second, 0);
-    CHECK_EQ(target_ticks, 1);
+    CHECK_EQ(loaded, c.load_delay != 0);
 
-    // With about half a tick of lag the phase is below 2^47 at the second, so its tick has no
-    // ref_48k edge.
-    CHECK_EQ(m.ticks_without_edge, ns == 997010000 ? 1 : 0);
+    // The second after a load moves the reference edge by less than one cycle plus the trim over the load
+    // delay, and its tick is no jump.
+    if (loaded) {
+      const double shift = second_shift(before, c.trim, 1001 * 48000);
+      const double bound = 1.0 + double(time_set_delay + 1042) * std::abs(double(c.trim)) * 1e-9;
+      CHECK(std::abs(shift) <= bound);
+      CHECK_EQ(m.jumps, 0);
+      CHECK_EQ(m.bad_count, 0);
+      m.step();
+      CHECK_EQ(m.ticks_without_edge, edges_missing);
+    }
+    CHECK_EQ(m.tb.media_count, uint64_t(1001 * 48000));
+    CHECK_EQ(m.bad_second, 0);
   }
+}
+
+// A second time set while a load is pending restarts the count of cycles and the nominal position.
+TEST(timebase_time_set_restart) {
+  Timebase tb;
+  for (int i = 0; i < 100; ++i) tb.step();
+  tb.time_set(4000, 500000000);
+  for (int i = 0; i < 10; ++i) tb.step();
+  tb.time_set(4100, 61700);
+  uint64_t cycles = 0;
+  do {
+    tb.step();
+    ++cycles;
+  } while (!tb.tick_jump && cycles < 5000);
+  CHECK_EQ(cycles, uint64_t(41));
+  CHECK_EQ(tb.media_count, uint64_t(4100) * 48000 + 3);
 }
 
 TEST(timebase_outputs) {

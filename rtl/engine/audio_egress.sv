@@ -25,6 +25,7 @@ module audio_egress
 
   // TIMEBASE
   input  logic                               tick,
+  input  logic                               tick_jump,
   input  logic [31:0]                        media_count,
 
   // EVENTS
@@ -247,17 +248,31 @@ module audio_egress
   logic [1:0]        stamp_valid;              // [0] latest tick, [1] the one before
   logic [1:0][31:0]  stamp_count;
   logic [1:0][15:0]  stamp_cycle;
+  logic              jump_recent;              // a jump tick within the last 64 ticks
+  logic [5:0]        jump_ticks;
+  logic [31:0]       jump_count;               // count set by the last jump tick
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle          <= '0;
       stamp_valid[0] <= 1'b0;
       stamp_valid[1] <= 1'b0;
+      jump_recent    <= 1'b0;
+      jump_ticks     <= '0;
     end else begin
       cycle <= cycle + 16'd1;
       if (tick) begin
         stamp_valid[0] <= 1'b1;
         stamp_valid[1] <= stamp_valid[0];
+      end
+      // Frames of the count before a jump are gone long before 64 ticks, and
+      // the serial compare with jump_count must not outlive half the count range.
+      if (tick && tick_jump) begin
+        jump_recent <= 1'b1;
+        jump_ticks  <= '0;
+      end else if (tick && jump_recent) begin
+        jump_ticks <= jump_ticks + 6'd1;
+        if (jump_ticks == 6'd63) jump_recent <= 1'b0;
       end
     end
   end
@@ -269,6 +284,7 @@ module audio_egress
       stamp_count[1] <= stamp_count[0];
       stamp_cycle[1] <= stamp_cycle[0];
     end
+    if (tick && tick_jump) jump_count <= media_count;
   end
 
   // LATE ESTIMATE
@@ -276,13 +292,16 @@ module audio_egress
   // start_cycle + ceil(2 wire / 5) + EGRESS_LATENCY > tick_cycle(T) + DEADLINE_CYCLES,
   // which is 2 wire > 5 slack with slack = tick_cycle(T) + 1210 - start_cycle.
   // A due tick not yet reached cannot be late. One older than both stamps is
-  // more than a tick period behind, so it is late.
+  // more than a tick period behind, so it is late. A due tick below the
+  // count of the last jump belongs to the count before it, whose tick times
+  // are gone, so the frame is not judged.
   logic        check_valid;
   logic [15:0] check_cycle;
   logic [31:0] check_due;
   logic [11:0] check_wire;
   logic        slack_valid;
   logic        slack_future;
+  logic        slack_stale;
   logic        slack_known;
   logic [15:0] slack;
   logic [11:0] slack_wire;
@@ -296,7 +315,7 @@ module audio_egress
     end else begin
       check_valid <= accept_first;
       slack_valid <= check_valid;
-      frame_late  <= slack_valid && !slack_future
+      frame_late  <= slack_valid && !slack_future && !slack_stale
                   && (!slack_known || $signed({7'd0, slack_wire, 1'b0}) > $signed(slack_times_five));
     end
   end
@@ -309,6 +328,7 @@ module audio_egress
     check_wire   <= 12'(frame_bytes) + 12'(WIRE_OVERHEAD - HEADER_BYTES);
 
     slack_future <= !stamp_valid[0] || earlier(stamp_count[0], check_due);
+    slack_stale  <= jump_recent && earlier(check_due, jump_count);
     slack_known  <= (stamp_valid[0] && stamp_count[0] == check_due)
                  || (stamp_valid[1] && stamp_count[1] == check_due);
     slack        <= ((stamp_count[0] == check_due) ? stamp_cycle[0] : stamp_cycle[1])

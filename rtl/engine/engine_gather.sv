@@ -46,6 +46,7 @@ module engine_gather
 
   logic [1:0]       below_valid;
   logic [1:0]       written;
+  logic [1:0]       zero;                        // sent as zero without a read
   logic [1:0]       can_issue;
   logic [1:0]       last_of_job;
   logic [1:0][7:0]  channel;
@@ -54,16 +55,19 @@ module engine_gather
     return $signed(a - b) < 32'sd0;
   endfunction
 
-  // A written sample is read only while audio_valid is high, so a frame
-  // written during re-alignment is never taken before valid_from moves.
+  // While audio_valid is low written_mc holds the last frame before the
+  // loss, so a sample not yet written then will not come in this count. It
+  // is sent as zero at once, and a job in flight at a loss or a jump ends
+  // without waiting for the resume.
   for (genvar s = 0; s < 2; s++) begin : g_check
     logic [63:0] map;
 
     assign map            = job[s].cfg.channel_map;
     assign channel[s]     = map[8*position[s] +: 8];
     assign below_valid[s] = earlier(sample_mc[s], valid_from);
-    assign written[s]     = audio_valid && !earlier(written_mc, sample_mc[s]);
-    assign can_issue[s]   = active[s] && (below_valid[s] || written[s]);
+    assign written[s]     = !earlier(written_mc, sample_mc[s]);
+    assign zero[s]        = below_valid[s] || (!audio_valid && !written[s]);
+    assign can_issue[s]   = active[s] && (zero[s] || written[s]);
     assign last_of_job[s] = (sample_index[s] == job[s].cfg.packet_time - 6'd1)
                          && ({1'b0, position[s]} == job[s].cfg.channels - 4'd1);
   end
@@ -101,7 +105,7 @@ module engine_gather
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      request_zero   <= below_valid[issue_slot];
+      request_zero   <= zero[issue_slot];
       request_slot   <= issue_slot;
       request_last   <= last_of_job[issue_slot];
       rd_req_channel <= issue_slot ? channel[1] : channel[0];

@@ -173,13 +173,21 @@ module timebase
   end
 
   // TIME SET DIVIDER
-  // floor(3 N / 62500) by restoring division. 3 N is below 2^32 and its top
-  // half below 62500, so sixteen steps give the quotient.
+  // The divider starts from 3 N + 60 DIVIDE_CYCLES, the nominal position of
+  // the cycle after its last step, so its quotient and remainder can step
+  // on from there by 60 a cycle. 3 N + 1020 is below 2^32 and its top half
+  // below 62500, so sixteen steps give the quotient.
+  localparam int          DIVIDE_CYCLES   = 17;
+  localparam logic [15:0] SAMPLE_UNITS    = 16'd62_500;   // thirds of a nanosecond per sample
+  localparam logic [15:0] CYCLE_UNITS     = 16'd60;
+  localparam logic [15:0] CROSSING_REMAIN = SAMPLE_UNITS - CYCLE_UNITS;
+
   logic [63:0] load_base;
   logic [15:0] dividend_low;
   logic [15:0] remainder;                       // below 62500
   logic [15:0] quotient;
   logic [4:0]  divide_steps;
+  logic        boundary_next;                   // the next cycle crosses a sample boundary
   logic [63:0] load_media_count;
   logic [15:0] load_tick_in_second;
   logic [5:0]  load_countdown;
@@ -188,10 +196,13 @@ module timebase
   logic [31:0] dividend;
   logic [16:0] remainder_shifted;
   logic [16:0] remainder_less;
+  logic [15:0] quotient_next;
 
-  assign dividend          = {time_set_nanoseconds, 1'b0} + {2'b0, time_set_nanoseconds};
+  assign dividend          = {time_set_nanoseconds, 1'b0} + {2'b0, time_set_nanoseconds}
+                           + 32'(DIVIDE_CYCLES) * 32'(CYCLE_UNITS);
   assign remainder_shifted = {remainder, dividend_low[15]};
-  assign remainder_less    = remainder_shifted - 17'd62_500;
+  assign remainder_less    = remainder_shifted - {1'b0, SAMPLE_UNITS};
+  assign quotient_next     = quotient + 16'd1;
 
   always_ff @(posedge clk) begin
     if (time_set) begin
@@ -203,11 +214,29 @@ module timebase
       dividend_low <= dividend_low << 1;
       quotient     <= {quotient[14:0], !remainder_less[16]};
       remainder    <= remainder_less[16] ? remainder_shifted[15:0] : remainder_less[15:0];
-    end else begin
-      load_media_count    <= load_base + 64'(quotient);
-      load_tick_in_second <= quotient;
+    end else if (load_pending) begin
+      // running nominal position, one cycle ahead of the load decision
+      boundary_next       <= remainder >= CROSSING_REMAIN;
+      load_media_count    <= load_base + 64'(quotient_next);
+      load_tick_in_second <= quotient_next == 16'(TICKS_SECOND) ? '0 : quotient_next;
+      if (remainder >= CROSSING_REMAIN) begin
+        remainder <= remainder - CROSSING_REMAIN;
+        quotient  <= quotient_next;
+      end else begin
+        remainder <= remainder + CYCLE_UNITS;
+      end
     end
   end
+
+  // TIME SET LOAD
+  // The media count is loaded at the first sample boundary of the nominal
+  // wallclock at least TIME_SET_DELAY cycles after the write. A second that
+  // comes first, or in the same cycle, cancels the load and re-aligns the
+  // count itself.
+  logic media_load;
+  logic advance;                                // the seconds advance this cycle
+
+  assign media_load = load_pending && load_countdown == 0 && boundary_next && !advance && !time_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,12 +250,9 @@ module timebase
     end else begin
       if (divide_steps != 0)   divide_steps   <= divide_steps - 5'd1;
       if (load_countdown != 0) load_countdown <= load_countdown - 6'd1;
-      else                     load_pending   <= 1'b0;
+      if (media_load || advance) load_pending <= 1'b0;
     end
   end
-
-  logic media_load;
-  assign media_load = load_pending && load_countdown == 0 && !time_set;
 
   // NCO
   logic [47:0] nco_phase;
@@ -239,7 +265,6 @@ module timebase
   // next_target is (wc_seconds + 1) * 48000, the media count due at the next
   // second, and next_target_less is one below it.
   logic [63:0] next_target, next_target_less;
-  logic        advance;                        // the seconds advance this cycle
 
   assign advance = second_crossing && !time_set;
 

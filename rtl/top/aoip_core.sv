@@ -358,6 +358,7 @@ module aoip_core
       .port_up               (port_up[port]),
       .bridge_reset          (!tx_up[port]),
       .tick                  (tick),
+      .tick_jump             (tick_jump),
       .media_count           (media_count[31:0]),
       .frame_started_valid   (frame_started_valid[port]),
       .frame_started_flow    (frame_started_flow[port]),

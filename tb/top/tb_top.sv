@@ -307,9 +307,15 @@ module tb_top;
   // TIME SET
   task automatic time_set();
     logic [31:0] words [$];
+    longint      position;
     stage = "time set";
     boundary      = (SetSeconds + 1) * 48000;
-    jump_expected = SetSeconds * 48000 + SetNanoseconds * 3 / 62500;
+    // The count loads at the first sample boundary of the nominal wallclock
+    // at least 40 cycles after the write, in thirds of a nanosecond
+    position = 3 * SetNanoseconds + 60 * 40;
+    while (position % 62500 >= 60)
+      position += 60;
+    jump_expected = SetSeconds * 48000 + position / 62500;
     words.push_back(32'(SetSeconds >> 32));
     words.push_back(32'(SetSeconds));
     words.push_back(32'(SetNanoseconds));

@@ -39,8 +39,11 @@ package frame_golden_pkg;
   endfunction
 
   // FRAME
+  // With limited set, samples after written_limit are zero as well, as for
+  // a job that meets audio_valid low with written_mc at written_limit.
   function automatic byte_queue_t build_frame(engine_job_t job, logic [47:0] source_mac,
-                                              logic [31:0] source_ip, logic [31:0] valid_from);
+                                              logic [31:0] source_ip, logic [31:0] valid_from,
+                                              bit limited = 1'b0, logic [31:0] written_limit = '0);
     byte_queue_t frame;
     byte_queue_t ip_header;
     byte_queue_t udp_part;
@@ -85,7 +88,8 @@ package frame_golden_pkg;
         logic [31:0] mc;
         logic [23:0] sample;
         mc = job.first_mc + 32'(k);
-        sample = below(mc, valid_from) ? 24'h0 : pattern(int'(job.cfg.channel_map[j]), mc);
+        sample = below(mc, valid_from) || (limited && below(written_limit, mc)) ? 24'h0
+               : pattern(int'(job.cfg.channel_map[j]), mc);
         udp_part.push_back(sample[23:16]);
         udp_part.push_back(sample[15:8]);
         udp_part.push_back(sample[7:0]);

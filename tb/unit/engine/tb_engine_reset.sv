@@ -79,6 +79,7 @@ module tb_engine_reset;
     .port_up               (1'b1),
     .bridge_reset          (1'b0),
     .tick                  (1'b0),
+    .tick_jump             (1'b0),
     .media_count           (32'd0),
     .frame_started_valid   (started_valid),
     .frame_started_flow    (started_flow),

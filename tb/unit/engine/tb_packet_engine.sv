@@ -43,6 +43,8 @@ module tb_packet_engine;
     logic [31:0] due;
     byte_queue_t golden;
     int          cursor;                         // next sample index for the read check
+    bit          limited;                        // samples after written_limit are zero
+    logic [31:0] written_limit;
     longint      ready_cycle = -1;
     longint      release_cycle = -1;
     longint      accept_cycle = -1;
@@ -55,6 +57,19 @@ module tb_packet_engine;
   logic [31:0]                valid_from = '0;
   logic [31:0]                written_mc = '0;
   logic                       tick = 1'b0;
+  logic                       tick_jump = 1'b0;
+
+  // Each plusarg restores an earlier behaviour, which the testbench must
+  // catch. With +old_gather_rule the engines never see audio_valid fall, so
+  // an unwritten sample waits. With +old_egress_rule the egresses never see
+  // a jump, so they judge frames across it.
+  bit                         old_gather_rule = $test$plusargs("old_gather_rule");
+  bit                         old_egress_rule = $test$plusargs("old_egress_rule");
+  logic                       engine_audio_valid;
+  logic                       egress_tick_jump;
+
+  assign engine_audio_valid = audio_valid || old_gather_rule;
+  assign egress_tick_jump   = tick_jump && !old_egress_rule;
   logic [31:0]                media_count = 32'hFFFF_FFD0;  // wraps during the run
 
   // ENGINE SIGNALS
@@ -105,7 +120,7 @@ module tb_packet_engine;
       .job            (job[e]),
       .port_mac       (port_mac),
       .port_ip        (port_ip),
-      .audio_valid    (audio_valid),
+      .audio_valid    (engine_audio_valid),
       .valid_from     (valid_from),
       .written_mc     (written_mc),
       .rd_req_valid   (rd_req_valid[e]),
@@ -158,6 +173,7 @@ module tb_packet_engine;
       .port_up               (port_up[p]),
       .bridge_reset          (bridge_reset[p]),
       .tick                  (tick),
+      .tick_jump             (egress_tick_jump),
       .media_count           (media_count),
       .frame_started_valid   (started_valid[p]),
       .frame_started_flow    (started_flow[p]),
@@ -238,7 +254,8 @@ module tb_packet_engine;
       k  = f.cursor / int'(f.job.cfg.channels);
       j  = f.cursor % int'(f.job.cfg.channels);
       mc = f.job.first_mc + 32'(k);
-      if (!below(mc, valid_from)) break;
+      if (k >= int'(f.job.cfg.packet_time)) break;
+      if (!below(mc, valid_from) && !(f.limited && below(f.written_limit, mc))) break;
       f.cursor++;
     end
     check(k < int'(f.job.cfg.packet_time) && rd_req_channel[e] == f.job.cfg.channel_map[j]
@@ -332,6 +349,7 @@ module tb_packet_engine;
   function automatic bit expected_late(Frame f, longint start);
     longint due_cycle;
     longint wire_time;
+    if (jump_ticks_since < 64 && below(f.due, jump_count)) return 1'b0;
     if (!tick_cycle.exists(longint'(f.due)) || tick_cycle[longint'(f.due)] > start) return 1'b0;
     due_cycle = tick_cycle[longint'(f.due)];
     wire_time = (2 * (longint'(f.golden.size()) + longint'(WIRE_OVERHEAD) - longint'(HEADER_BYTES)) + 4) / 5;
@@ -441,15 +459,29 @@ module tb_packet_engine;
   end
 
   // TICKS
-  // One tick every 1041 or 1042 cycles, 48 kHz at 50 MHz.
-  int tick_countdown = 1042;
-  int tick_phase = 0;
+  // One tick every 1041 or 1042 cycles, 48 kHz at 50 MHz. A jump request
+  // makes the next tick step the count by that amount with tick_jump.
+  int          tick_countdown = 1042;
+  int          tick_phase = 0;
+  int          jump_request = 0;
+  logic [31:0] jump_count = '0;
+  int          jump_ticks_since = 64;
 
   always @(negedge clk) begin
     tick_countdown--;
+    tick_jump = 1'b0;
     if (tick_countdown == 0) begin
       tick        = 1'b1;
-      media_count = media_count + 32'd1;
+      if (jump_request != 0) begin
+        media_count = media_count + 32'(jump_request);
+        tick_jump   = 1'b1;
+        jump_count  = media_count;
+        jump_request = 0;
+        jump_ticks_since = 0;
+      end else begin
+        media_count = media_count + 32'd1;
+        if (jump_ticks_since < 64) jump_ticks_since++;
+      end
       tick_cycle[longint'(media_count)] = cycle;
       tick_phase  = (tick_phase + 1) % 3;
       tick_countdown = (tick_phase == 2) ? 1041 : 1042;
@@ -672,20 +704,101 @@ module tb_packet_engine;
     wait_idle();
   endtask
 
+  // Sets up a frame whose samples after written_mc are zero, as for a job
+  // that meets audio_valid low.
+  function automatic void limit_frame(Frame f);
+    f.limited       = 1'b1;
+    f.written_limit = written_mc;
+    f.golden        = build_frame(f.job, port_mac[f.port], port_ip[f.port], valid_from, 1'b1, written_mc);
+  endfunction
+
+  function automatic int reads_of(int engine, logic [7:0] order);
+    int count;
+    count = 0;
+    foreach (request_log_order[i])
+      if (request_log_engine[i] == engine && request_log_order[i] == order) count++;
+    return count;
+  endfunction
+
+  // While audio_valid is low a written sample is read and an unwritten one
+  // is sent as zero at once, so no job waits for the resume.
   task automatic case_audio_valid();
-    Frame f;
-    int   reads_before;
+    Frame   part;
+    Frame   none;
+    Frame   caught;
+    longint waited;
     $display("case audio_valid");
     xbar_ready_percent = 100;
     write_samples(written_mc + 60);
+    request_log_cycle.delete();
+    request_log_engine.delete();
+    request_log_order.delete();
+
+    // job dispatched during the loss, four of six samples written
     audio_valid = 1'b0;
-    f = make_frame(1, 1, 1, 6, 4, written_mc - 10, media_count + 1);
-    reads_before = accepted_reads;
-    dispatch(f);
-    repeat (100) @(negedge clk);
-    check(accepted_reads == reads_before && f.ready_cycle < 0, "no read while audio_valid is low");
-    audio_valid = 1'b1;
+    part = make_frame(1, 1, 1, 6, 4, written_mc - 3, media_count + 1);
+    none = make_frame(1, 0, 0, 8, 2, written_mc + 1, media_count + 1);
+    limit_frame(part);
+    limit_frame(none);
+    dispatch(part);
+    dispatch(none);
+    wait_ready(part, 300);
+    wait_ready(none, 300);
+    check(reads_of(1, part.job.order) == 16 && reads_of(1, none.job.order) == 0,
+          $sformatf("written samples read and unwritten ones not during the loss (%0d, %0d reads)",
+                    reads_of(1, part.job.order), reads_of(1, none.job.order)));
+    write_samples(written_mc + 10);
     wait_idle();
+
+    // job in flight when audio_valid falls
+    audio_valid = 1'b1;
+    caught = make_frame(0, 1, 0, 12, 3, written_mc - 2, media_count + 1);
+    dispatch(caught);
+    repeat (200) @(negedge clk);
+    check(caught.ready_cycle < 0 && reads_of(0, caught.job.order) == 9,
+          $sformatf("job waits for samples while audio_valid is high (%0d reads)", reads_of(0, caught.job.order)));
+    limit_frame(caught);
+    audio_valid = 1'b0;
+    waited = cycle;
+    wait_ready(caught, 300);
+    $display("  job in flight at the loss ready %0d cycles after audio_valid fell", caught.ready_cycle - waited);
+    audio_valid = 1'b1;
+    write_samples(written_mc + 10);
+    wait_idle();
+  endtask
+
+  // Frames of the count before a jump are not judged late by the egress,
+  // whether they were dispatched before the jump or after it.
+  task automatic case_jump();
+    Frame        before_jump;
+    Frame        after_jump;
+    Frame        current;
+    logic [31:0] old_count;
+    int          late_before;
+    $display("case jump");
+    xbar_ready_percent  = 100;
+    tx_ready_percent[0] = 100;
+    write_samples(written_mc + 60);
+    tx_hold[0] = 1'b1;
+    wait_tick();
+    old_count   = media_count;
+    before_jump = make_frame(0, 0, 0, 48, 8, written_mc - 50, old_count);
+    dispatch(before_jump);
+    wait_ready(before_jump);
+    jump_request = 1000;
+    while (jump_request != 0) @(negedge clk);
+    repeat (1300) @(negedge clk);
+    after_jump = make_frame(0, 1, 0, 6, 8, written_mc - 10, old_count + 1);
+    current    = make_frame(1, 0, 0, 48, 8, written_mc - 50, jump_count);
+    dispatch(after_jump);
+    dispatch(current);
+    wait_ready(after_jump);
+    wait_ready(current);
+    late_before = frames_late[0];
+    tx_hold[0] = 1'b0;
+    wait_idle();
+    check(frames_late[0] - late_before == 1,
+          $sformatf("only the frame of the new count is late after the jump (%0d late)", frames_late[0] - late_before));
   endtask
 
   task automatic case_both_busy();
@@ -918,6 +1031,7 @@ module tb_packet_engine;
   initial begin
     int rounds;
     corrupt = $test$plusargs("corrupt");
+
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 20;
     for (int p = 0; p < PORTS; p++) begin
       port_mac[p] = {40'h02_00_00_00_00, 8'(p + 1)};
@@ -944,6 +1058,7 @@ module tb_packet_engine;
     case_both_busy();
     case_discard();
     case_late();
+    case_jump();
     case_random(rounds, 20);
     case_reset();
 

@@ -39,6 +39,7 @@ module tb_timebase;
   int failed = 0;
   bit bad_golden;
   bit bad_set_timing;
+  bit stall_after_set;
 
   function automatic void check(input bit ok, input string what);
     if (ok) passed++;
@@ -56,8 +57,18 @@ module tb_timebase;
     return nominal + longint'(product >>> 32);
   endfunction
 
-  function automatic longint time_set_count(input logic [47:0] seconds, input logic [29:0] nanoseconds);
-    return longint'(seconds) * 48000 + longint'(nanoseconds) * 3 / 62500;
+  // The media count load of a time set: the first cycle k >= TIME_SET_DELAY
+  // after the write in which 3 N + 60 k crosses a multiple of 62500.
+  function automatic void time_set_load(input logic [47:0] seconds, input logic [29:0] nanoseconds,
+                                        output longint load_delay, output longint count);
+    longint position;
+    load_delay = longint'(TIME_SET_DELAY);
+    position   = 3 * longint'(nanoseconds) + 60 * load_delay;
+    while (position % 62500 >= 60) begin
+      load_delay++;
+      position += 60;
+    end
+    count = longint'(seconds) * 48000 + position / 62500;
   endfunction
 
   // GOLDEN STATE
@@ -69,9 +80,10 @@ module tb_timebase;
   logic        g_tick, g_jump, g_second;
   logic        g_ref, g_pps;
   logic [63:0] g_wc_increment, g_nco_increment;
-  int          g_countdown;
+  bit          g_pending;
+  int          g_load_cycles;
+  longint      g_position;           // nominal wallclock after a time set, thirds of a nanosecond
   logic [47:0] g_set_seconds;
-  logic [29:0] g_set_nanoseconds;
   bit          g_valid = 0;
   bit          g_force = 0;          // nco_phase held by force this cycle
   logic [47:0] g_force_value;
@@ -95,7 +107,7 @@ module tb_timebase;
     g_pps = 1'b0;
     g_wc_increment = 64'(WC_NOMINAL);
     g_nco_increment = 64'(NCO_NOMINAL);
-    g_countdown = 0;
+    g_pending = 0;
   endtask
 
   // One core cycle of the specification's arithmetic, from the state after
@@ -122,12 +134,18 @@ module tb_timebase;
     end
 
     if (time_set) begin
-      g_countdown       = TIME_SET_DELAY;
-      g_set_seconds     = time_set_seconds;
-      g_set_nanoseconds = time_set_nanoseconds;
-    end else if (g_countdown > 0) begin
-      g_countdown--;
-      media_load = g_countdown == 0;
+      g_pending     = 1;
+      g_load_cycles = 0;
+      g_position    = 3 * longint'(time_set_nanoseconds);
+      g_set_seconds = time_set_seconds;
+    end else if (g_pending) begin
+      g_load_cycles++;
+      g_position += 60;
+      media_load = g_load_cycles >= TIME_SET_DELAY && g_position % 62500 < 60;
+    end
+    if (crossing) begin
+      g_pending  = 0;
+      media_load = 0;
     end
 
     phase_sum = {1'b0, g_phase} + 49'(g_nco_increment);
@@ -137,7 +155,8 @@ module tb_timebase;
     g_phase   = phase_sum[47:0];
 
     if (media_load) begin
-      g_count = 64'(time_set_count(g_set_seconds, g_set_nanoseconds));
+      g_pending = 0;
+      g_count   = 64'(longint'(g_set_seconds) * 48000 + g_position / 62500);
       if (bad_golden) g_count = g_count + 1;
       g_phase = '0;
       g_tick  = 1'b1;
@@ -237,6 +256,42 @@ module tb_timebase;
     end
     ref_previous  = ref_48k;
     tick_previous = tick;
+  end
+
+  // REFERENCE SHIFT AT THE SECOND
+  // The first second after a time-set load must move the reference edge by
+  // no more than one core cycle plus the trim over the load delay. It is
+  // read from the design's own NCO, so it holds whatever the golden says.
+  localparam longint LOAD_DELAY_MAX = longint'(TIME_SET_DELAY) + 1042;
+  bit  set_loaded = 0;
+  real shift_worst = 0.0;
+  int  shift_checked = 0;
+
+  function automatic real magnitude(input real value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [48:0] phase_sum;
+    longint      offset;
+    real         shift, bound;
+    if (!rst_n || time_set) begin
+      set_loaded = 0;
+    end else if (u_dut.media_load) begin
+      set_loaded = 1;
+    end else if (u_dut.advance && set_loaded) begin
+      set_loaded = 0;
+      phase_sum = {1'b0, u_dut.nco_phase} + {9'd0, u_dut.nco_step};
+      offset    = longint'(u_dut.media_count) + longint'(phase_sum[48]) - longint'(u_dut.next_target);
+      shift     = (real'(offset) * 2.0 ** 48 + real'(phase_sum[47:0])) / real'(u_dut.nco_step);
+      bound     = 1.0 + real'(LOAD_DELAY_MAX) * magnitude(real'(signed'(trim_written))) * 1.0e-9;
+      shift_checked++;
+      if (magnitude(shift) > magnitude(shift_worst)) shift_worst = shift;
+      $display("second at cycle %0d moves the reference edge by %.3f cycles, trim %0d", cycle, shift,
+               signed'(trim_written));
+      check(magnitude(shift) <= bound,
+            $sformatf("second after a time set moves the reference edge by %.3f cycles, limit %.3f", shift, bound));
+    end
   end
 
   // TICK RECORD
@@ -346,20 +401,57 @@ module tb_timebase;
              second_values.size());
   endtask
 
-  // The jump tick of a time set carries S * 48000 + floor(3 N / 62500) and
-  // comes TIME_SET_DELAY cycles after the wallclock shows the new time.
+  // The jump tick of a time set comes at the load cycle of time_set_load
+  // unless a second comes first or in that cycle, which cancels it.
   task automatic check_time_set(input string name, input logic [47:0] seconds, input logic [29:0] nanoseconds,
                                 input longint load_cycle);
-    bit found = 0;
+    longint load_delay;
+    longint count;
+    bit     cancelled = 0;
+    bit     found = 0;
+    int     early_jumps = 0;
+    time_set_load(seconds, nanoseconds, load_delay, count);
+    foreach (second_cycles[s]) if (second_cycles[s] > load_cycle && second_cycles[s] <= load_cycle + load_delay) cancelled = 1;
     foreach (tick_cycles[t]) begin
-      if (tick_cycles[t] == load_cycle + longint'(TIME_SET_DELAY)) begin
+      if (tick_cycles[t] == load_cycle + load_delay) begin
         found = 1;
-        check(tick_jumps[t] && tick_counts[t] == 64'(time_set_count(seconds, nanoseconds)),
-              $sformatf("%s: tick %0d (jump %b) %0d cycles after the load, expected %0d with jump", name,
-                        tick_counts[t], tick_jumps[t], TIME_SET_DELAY, time_set_count(seconds, nanoseconds)));
+        if (!cancelled)
+          check(tick_jumps[t] && tick_counts[t] == 64'(count),
+                $sformatf("%s: tick %0d (jump %b) %0d cycles after the load, expected %0d with jump", name,
+                          tick_counts[t], tick_jumps[t], load_delay, count));
       end
+      if (tick_jumps[t] && tick_cycles[t] > load_cycle && tick_cycles[t] < load_cycle + load_delay
+          && !(cancelled && tick_counts[t] == 64'(seconds + 1) * 64'd48000))
+        early_jumps++;
     end
-    check(found, $sformatf("%s: time-set tick %0d cycles after the load", name, TIME_SET_DELAY));
+    if (cancelled) begin
+      check(early_jumps == 0, $sformatf("%s: load cancelled by the second, %0d other jump ticks", name, early_jumps));
+      $display("%s: media count load cancelled by the second", name);
+    end else begin
+      check(found, $sformatf("%s: time-set tick %0d cycles after the load", name, load_delay));
+      check(early_jumps == 0, $sformatf("%s: %0d jump ticks before the load", name, early_jumps));
+      $display("%s: media count %0d loaded %0d cycles after the write", name, 64'(count), load_delay);
+    end
+  endtask
+
+  // With +stall_after_set the NCO is held at zero phase for TIME_SET_DELAY
+  // cycles after each load, as if the count were loaded in the fortieth
+  // cycle with the sample fraction dropped. The reference shift check must
+  // then fail.
+  task automatic stall_nco_after_load(input longint limit, output longint spent);
+    spent = 0;
+    while (!(tick && tick_jump) && spent < limit) begin
+      @(negedge clk);
+      spent++;
+    end
+    g_force_value = '0;
+    g_force = 1;
+    forced_cycle = cycle;
+    force u_dut.nco_phase = '0;
+    cycles(longint'(TIME_SET_DELAY));
+    release u_dut.nco_phase;
+    g_force = 0;
+    spent += longint'(TIME_SET_DELAY);
   endtask
 
   // Time set to a little before a second, run across it, check.
@@ -371,6 +463,11 @@ module tb_timebase;
     set_time(seconds, 30'(NS_PER_SECOND - before_ns));
     load_cycle = cycle;
     run = before_ns / 20 + 3000 + longint'(follow_seconds) * CYCLES_SECOND;
+    if (stall_after_set) begin
+      longint spent;
+      stall_nco_after_load(run, spent);
+      run -= spent;
+    end
     cycles(run);
     check_time_set(name, seconds, 30'(NS_PER_SECOND - before_ns), load_cycle);
     check_segment(name, 1 + follow_seconds, expect_once);
@@ -390,6 +487,7 @@ module tb_timebase;
     force u_dut.nco_phase = g_force_value;
     g_force = 1;
     forced_cycle = cycle;
+    set_loaded = 0;
     @(negedge clk);
     release u_dut.nco_phase;
     g_force = 0;
@@ -407,6 +505,7 @@ module tb_timebase;
     bit          long_run;
     bad_golden     = $test$plusargs("bad_golden");
     bad_set_timing = $test$plusargs("bad_set_timing");
+    stall_after_set = $test$plusargs("stall_after_set");
     long_run       = !$test$plusargs("short");
 
     cycles(5);
@@ -441,7 +540,7 @@ module tb_timebase;
     run_forced_wrap("wrap three cycles before the second", 48'd600, -3);
     run_forced_wrap("wrap in the second's cycle", 48'd601, 0);
     run_forced_wrap("wrap one cycle after the second", 48'd602, 1);
-    run_second("count lagging more than one tick", 48'd603, 187_708, 0);
+    run_second("time set at 0.99 of a sample", 48'd603, 187_708, 0);
 
     // trim written during a multiplication, and right before a second
     write_trim(-3000);
@@ -455,20 +554,27 @@ module tb_timebase;
     cycles(3000);
     check_segment("trim written before a second", 1);
 
-    // time set at 0 ns
+    // time set at 0 ns, and with the sample boundary in the fortieth cycle
+    // and in the one before
     clear_record();
     set_time(48'd5, 30'd0);
     cycles(2000);
     check_time_set("time set at 0 ns", 48'd5, 30'd0, cycle - 2000);
     check_segment("time set at 0 ns", 0);
+    clear_record();
+    set_time(48'd6, 30'd61_700);
+    cycles(2000);
+    check_time_set("boundary in the fortieth cycle", 48'd6, 30'd61_700, cycle - 2000);
+    clear_record();
+    set_time(48'd7, 30'd61_720);
+    cycles(2000);
+    check_time_set("boundary in the thirty-ninth cycle", 48'd7, 30'd61_720, cycle - 2000);
 
-    // A second that falls between the wallclock load and the media count
-    // load steps the count back, so S * 48000 is issued twice. The
-    // specification's arithmetic does this and the golden follows it, so
-    // these cases are compared cycle by cycle but not held to the once rule.
-    run_second("time set 400 ns before a second", 48'd900, 400, 0, 0);
-    run_second("time set 20 ns before a second", 48'd1000, 20, 0, 0);
-    run_second("time set 1 ns before a second", 48'd1001, 1, 0, 0);
+    // a second between the wallclock load and the media count load cancels
+    // the load
+    run_second("time set 400 ns before a second", 48'd900, 400, 0);
+    run_second("time set 20 ns before a second", 48'd1000, 20, 0);
+    run_second("time set 1 ns before a second", 48'd1001, 1, 0);
 
     // a second time set while the first is pending
     clear_record();
@@ -504,6 +610,9 @@ module tb_timebase;
     check(mismatches == 0, $sformatf("%0d of %0d cycles differ from the golden", mismatches, compared));
     check(trim_latency_worst <= 64, $sformatf("trim took effect within %0d cycles", trim_latency_worst));
     check(set_unsteady == 0, "time-set levels held from two cycles before each pulse");
+    check(shift_checked >= 20, $sformatf("reference shift checked at %0d seconds after a time set", shift_checked));
+    $display("reference shift at the second after a time set: %0d seconds, worst %.3f cycles", shift_checked,
+             shift_worst);
     check(ref_edges > 0 && ref_edges_alone == 0,
           $sformatf("%0d of %0d ref_48k rising edges without a tick in the cycle before", ref_edges_alone, ref_edges));
     check(case_carry_in > 0 && case_early > 0 && case_late > 0 && case_jump > 0,

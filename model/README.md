@@ -46,10 +46,16 @@ We use these conventions at the interface:
   activation at that tick and at the next one are both accepted.
 - A tick whose media count skips values without the jump flag is treated as the missing ticks in
   order. A due tick that was never reported takes the time of the next reported tick as its `D`.
+- Each jump starts a new epoch of the count, with its own tick times. A due tick past the last tick
+  of an ended epoch takes that tick's time plus whole tick periods at the run's trim.
 - At a reported jump the calendar is derived again from that tick. The derivation from the tick
   before is accepted as well, because a jump tick can lack its reference edge (see below).
 - When `audio_valid` falls, packets not yet due are no longer required. A frame that arrives for one
   of them is still checked.
+- Frames are matched to packets on the 32 bits of the timestamp, among the flow's expected packets.
+- At an audio loss or a jump, packets of the current epoch due from one tick before the last reported
+  tick to one after it may end in zeros from any sample on. Such frames are counted per port in the
+  summary.
 - A packet is missing when no frame for it has arrived 55 µs after its `D`. A run in which no frame
   was checked fails.
 
@@ -60,8 +66,9 @@ Where the specification leaves a choice, the model takes the following reading.
 - At the second, `tick_jump` is asserted when the new media count is not the old count plus one. If
   the NCO carries in the cycle of the second and the count is still one short, the count steps by
   two, so the flows must be derived again.
-- A time set clears the wallclock fraction. The media count is loaded in the fortieth cycle after
-  the cycle of the write, and in that cycle the load takes precedence over a second.
+- A time set clears the wallclock fraction. A second in the cycle of the media count load cancels the
+  load, as one before it does, and the two would set the same count when the load crosses into the
+  next second.
 - A commit takes a copy of the shadow at `FLOW_COMMIT`. The model counts a packet as dispatched
   by its due tick, so a commit is deferred only when a test sets a dispatch lag.
 - With the stated offsets, three six-sample and three 48-sample frames fall due together whenever
@@ -69,14 +76,12 @@ Where the specification leaves a choice, the model takes the following reading.
 
 ## Known weaknesses
 
-- `ref_48k` has no rising edge for a re-alignment or jump tick when the phase before it was below
-  2^47. After a time set with a fractional sample, the tick of the next second is then invisible at
-  the pin. A testbench that reports ticks only at reference edges sees such a tick late. The
-  scoreboard accepts a gap without the jump flag and a jump seen one tick late. A missed
-  re-alignment tick that the testbench reports as a jump still gives false errors.
-- A time set loads `floor(N × 3 / 62500)` with phase zero forty cycles after the wallclock. The NCO
-  therefore starts up to 1.04 ticks behind. When the fraction of `N × 48e-6` exceeds 0.9616, the
-  next second finds the count two short and steps over one value with `tick_jump`.
+- `ref_48k` has no rising edge for a time set's jump tick when the phase before it was below 2^47.
+  A testbench that reports ticks only at reference edges sees such a tick late. The scoreboard
+  accepts a gap without the jump flag and a jump seen one tick late.
 - The 64-bit trim product wraps for trims beyond about ±7,947,000 ppb. The model wraps as well.
-- The scoreboard assumes both links stay up and that the whole stated table is committed once. A
-  backward jump clears the per-port order check, and no test covers it.
+- The scoreboard assumes both links stay up and that the whole stated table is committed once. No
+  test covers a backward jump. The order check puts every frame of an earlier epoch first, which a
+  heap ordered by serial due tick would not do after a backward jump.
+- The zero-tail window is a rule of the scoreboard, not a measurement. A frame that the hardware
+  zero-fills outside it is reported as a byte mismatch.
