@@ -1,0 +1,46 @@
+# SCHEDULER SOURCES
+SCHED_RTL   := rtl/sched/wire_time.sv rtl/sched/port_heap.sv rtl/sched/sequence_state.sv \
+               rtl/sched/flow_table.sv rtl/sched/calendar.sv rtl/sched/dispatcher.sv rtl/sched/scheduler.sv
+SCHED_WRAP  := rtl/wrap/generic/ram_sdp_512x36.sv rtl/wrap/generic/ram_tdp_2kx9.sv
+SCHED_BUILD := $(BUILD)/sched
+SCHED_VERILATOR := verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: lint-sched test-sched test-sched-bad
+
+# LINT
+lint-sched:
+	verilator --lint-only -Wall tb/unit/sched/lint.vlt $(RTL_PKG) $(SCHED_WRAP) $(SCHED_RTL) --top-module scheduler
+	TMPDIR=/tmp yosys -q -p "read_slang $(RTL_PKG) $(SCHED_WRAP) $(SCHED_RTL) --top scheduler; hierarchy -top scheduler; proc"
+
+# UNIT TESTS
+# A run counts only if it ends with its summary line and no failure.
+$(SCHED_BUILD)/heap_tb/port_heap_tb: $(SCHED_WRAP) rtl/sched/port_heap.sv tb/unit/sched/port_heap_tb.sv
+	$(SCHED_VERILATOR) --top-module port_heap_tb -Mdir $(SCHED_BUILD)/heap_tb -o port_heap_tb $^
+
+$(SCHED_BUILD)/unit_tb/scheduler_tb: $(RTL_PKG) $(SCHED_WRAP) $(SCHED_RTL) tb/unit/sched/scheduler_tb.sv
+	$(SCHED_VERILATOR) --top-module scheduler_tb -Mdir $(SCHED_BUILD)/unit_tb -o scheduler_tb $^
+
+test-sched: lint-sched $(SCHED_BUILD)/heap_tb/port_heap_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
+	$(SCHED_BUILD)/heap_tb/port_heap_tb | tee $(SCHED_BUILD)/port_heap_tb.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SCHED_BUILD)/port_heap_tb.log
+	$(SCHED_BUILD)/unit_tb/scheduler_tb | tee $(SCHED_BUILD)/scheduler_tb.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SCHED_BUILD)/scheduler_tb.log
+
+# Each checker must reject a bad input: a heap reference that removes the
+# wrong entry, and a dispatch list out of order.
+test-sched-bad: $(SCHED_BUILD)/heap_tb/port_heap_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
+	! $(SCHED_BUILD)/heap_tb/port_heap_tb +bad_model > $(SCHED_BUILD)/port_heap_tb_bad.log 2>&1
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SCHED_BUILD)/port_heap_tb_bad.log
+	! $(SCHED_BUILD)/unit_tb/scheduler_tb +bad_checker > $(SCHED_BUILD)/scheduler_tb_bad.log 2>&1
+	grep -Eq '^[0-9]+ passed, 1 failed$$' $(SCHED_BUILD)/scheduler_tb_bad.log
+	grep -q 'FAIL bad input: port 0 dispatches' $(SCHED_BUILD)/scheduler_tb_bad.log
+
+# OUT-OF-CONTEXT TIMING
+# Run by the flow's ooc-% rule with the ECP5 memory bodies: make ooc-heap, make ooc-sched.
+OOC_TOP_heap    := port_heap
+OOC_SRC_heap    := rtl/wrap/ecp5/ram_sdp_512x36.sv rtl/sched/port_heap.sv
+OOC_FREQ_heap   := 67
+OOC_TOP_sched   := scheduler
+OOC_SRC_sched   := $(RTL_PKG) rtl/wrap/ecp5/ram_sdp_512x36.sv rtl/wrap/ecp5/ram_tdp_2kx9.sv $(SCHED_RTL)
+OOC_FREQ_sched  := 50
+OOC_SEEDS_sched := 1 2

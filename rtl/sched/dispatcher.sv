@@ -1,0 +1,370 @@
+// Dispatcher that takes port heads by latest start, holds the buffer pool and builds engine jobs.
+module dispatcher
+  import aoip_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [31:0]                     media_count,
+
+  // HEAPS
+  input  logic [NUM_PORTS-1:0]            head_valid,
+  input  logic [NUM_PORTS-1:0][51:0]      head_entry,
+  input  logic [NUM_PORTS-1:0]            pop_allowed,
+  input  logic [NUM_PORTS-1:0]            heap_changed,      // an operation was accepted this cycle
+  output logic [NUM_PORTS-1:0]            pop,
+  input  logic                            inserting,
+  input  logic [31:0]                     inserting_tick,
+
+  // WIRE-TIME SUMS
+  output logic                            sum_read,
+  output logic [5:0]                      sum_slot,
+  input  logic [NUM_PORTS-1:0][16:0]     sum_data,
+
+  // FLOW TABLE
+  output logic                            config_read,
+  output logic [7:0]                      config_flow,
+  output logic                            config_generation,
+  input  flow_config_t                    config_data,
+
+  // SEQUENCE STATE
+  output logic                            seq_request,
+  output logic [7:0]                      seq_flow,
+  input  logic                            seq_grant,
+  input  logic [15:0]                     seq_value,
+
+  // DISPATCHED COUNTS
+  input  logic                            count_read,
+  input  logic [8:0]                      count_address,
+  output logic [4:0]                      count_data,
+
+  // ENGINES
+  output logic [NUM_ENGINES-1:0]          job_valid,
+  input  logic [NUM_ENGINES-1:0]          job_ready,
+  output engine_job_t [NUM_ENGINES-1:0]   job,
+
+  // EGRESS
+  output logic [NUM_PORTS-1:0]            token_valid,
+  output egress_token_t [NUM_PORTS-1:0]   token,
+  input  logic [NUM_BUFFERS-1:0]          buffer_release,
+
+  output logic [NUM_PORTS-1:0]            stale_event
+);
+
+  typedef enum logic [3:0] {
+    DISPATCH_SWEEP,
+    DISPATCH_IDLE,
+    DISPATCH_DECIDE,
+    DISPATCH_FETCH,
+    DISPATCH_CHECK,
+    DISPATCH_JUDGE,
+    DISPATCH_SEQUENCE,
+    DISPATCH_RESULT,
+    DISPATCH_OFFER
+  } dispatch_state_t;
+
+  dispatch_state_t state;
+
+  // BUFFER POOL
+  logic [NUM_BUFFERS-1:0]          busy;
+  logic [NUM_BUFFERS-1:0]          owner;
+  logic [NUM_PORTS-1:0][2:0]       held;
+  logic                            buffer_free;
+  logic [2:0]                      free_buffer;
+
+  always_comb begin
+    logic [1:0] fewest;
+    fewest      = 2'd2;
+    free_buffer = '0;
+    for (int engine = NUM_ENGINES - 1; engine >= 0; engine--) begin
+      logic [1:0] jobs;
+      jobs = 2'(busy[2*engine]) + 2'(busy[2*engine+1]);
+      if (jobs <= fewest && jobs != 2'd2) begin
+        fewest      = jobs;
+        free_buffer = 3'(2 * engine) + 3'(busy[2*engine]);
+      end
+    end
+    buffer_free = fewest != 2'd2;
+  end
+
+  // REMAINING WIRE TIME OF EACH HEAD'S TICK
+  logic [NUM_PORTS-1:0][16:0]      remaining;
+  logic [NUM_PORTS-1:0][31:0]      remaining_tick;
+  logic [NUM_PORTS-1:0]            remaining_loaded;
+  logic [NUM_PORTS-1:0]            sealed;
+  logic [NUM_PORTS-1:0]            needs_load;
+  logic [NUM_PORTS-1:0][15:0]      head_cycles;
+  logic                            load_pending;
+  logic [31:0]                     load_tick;
+  logic [31:0]                     load_next;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : head
+    assign sealed[port]      = !(inserting && head_entry[port][51:20] == inserting_tick);
+    assign needs_load[port]  = head_valid[port] && sealed[port]
+                               && (!remaining_loaded[port] || remaining_tick[port] != head_entry[port][51:20])
+                               && !load_pending;
+
+    wire_time head_wire_time (
+      .wire_bytes (head_entry[port][19:9]),
+      .cycles     (head_cycles[port])
+    );
+  end
+
+  // One read returns both ports' sums of a tick, and each head of that tick
+  // takes its own unless it already holds that tick's count.
+  assign sum_read = |needs_load;
+  assign sum_slot = load_next[5:0];
+  assign load_next = needs_load[0] ? head_entry[0][51:20] : head_entry[1][51:20];
+
+  logic [NUM_PORTS-1:0] landing;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : land
+    assign landing[port] = load_pending && head_entry[port][51:20] == load_tick
+                           && !(remaining_loaded[port] && remaining_tick[port] == load_tick);
+  end
+
+  // PORT CHOICE
+  logic [NUM_PORTS-1:0]            eligible;
+  logic signed [20:0]              lead;          // latest start of port 0 less port 1, a tick taken as 1042 cycles
+  logic signed [31:0]              tick_distance;
+  logic signed [7:0]               clamped;
+  logic                            tie_next;      // port to take on the next tie
+  logic                            chosen;
+  logic                            choose;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : ready
+    assign eligible[port] = state == DISPATCH_IDLE && head_valid[port] && pop_allowed[port] && sealed[port]
+                            && remaining_loaded[port] && remaining_tick[port] == head_entry[port][51:20]
+                            && !load_pending
+                            && held[port] < 3'(PORT_QUOTA) && buffer_free;
+  end
+
+  always_comb begin
+    tick_distance = head_entry[0][51:20] - head_entry[1][51:20];
+    if (tick_distance > 32'sd127)       clamped = 8'sd127;
+    else if (tick_distance < -32'sd128) clamped = -8'sd128;
+    else                                clamped = 8'(tick_distance);
+    lead = (21'(clamped) <<< 10) + (21'(clamped) <<< 4) + (21'(clamped) <<< 1)
+           - 21'(remaining[0]) + 21'(remaining[1]);
+  end
+
+  always_comb begin
+    chosen = 1'b0;
+    if (eligible[0] && eligible[1]) chosen = (lead == 0) ? tie_next : lead > 0;
+    else                            chosen = !eligible[0];
+  end
+
+  assign choose = |eligible;
+
+  // The choice is registered and the pop follows a cycle later, provided
+  // neither head has changed in between, to keep the latest-start arithmetic
+  // out of the heaps' accept path.
+  logic decide_port;
+  logic [2:0] decide_buffer;
+  logic decide_tie;
+  logic decide_unchanged;
+  logic take;
+
+  assign take = state == DISPATCH_DECIDE && decide_unchanged && pop_allowed[decide_port] && head_valid[decide_port];
+
+  always_ff @(posedge clk) begin
+    if (state == DISPATCH_IDLE) begin
+      decide_port      <= chosen;
+      decide_buffer    <= free_buffer;
+      decide_tie       <= eligible[0] && eligible[1] && lead == 0;
+      decide_unchanged <= !(|heap_changed);
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : pop_port
+    assign pop[port] = take && decide_port == 1'(port);
+  end
+
+  // JOB UNDER CONSTRUCTION
+  logic [31:0]      entry_tick;
+  logic [7:0]       entry_flow;
+  logic             entry_generation;
+  logic             entry_port;
+  logic [2:0]       entry_buffer;
+  logic [7:0]       order;
+  engine_job_t      built;
+  logic [5:0]       packet_time;
+  logic signed [31:0] since_due;     // t - T when the configuration is read
+  logic signed [31:0] stale_limit;
+  logic             stale;
+
+  // The oldest sample n = T - P is stale when t - n > 128 - P - 2, that is
+  // when t - T > 126 - 2P. The decision is registered and acted on a cycle later.
+  assign packet_time = config_data.packet_time;
+  assign stale_limit = 32'sd126 - 32'(7'(packet_time) << 1);
+
+  always_ff @(posedge clk) begin
+    if (state == DISPATCH_FETCH) since_due <= media_count - entry_tick;
+    if (state == DISPATCH_CHECK) stale     <= since_due > stale_limit;
+  end
+
+  assign config_read       = state == DISPATCH_FETCH;
+  assign config_flow       = entry_flow;
+  assign config_generation = entry_generation;
+  assign seq_request       = state == DISPATCH_SEQUENCE;
+  assign seq_flow          = entry_flow;
+
+  // DISPATCHED COUNTS
+  logic        count_enable;
+  logic        count_write;
+  logic [10:0] count_write_address;
+  logic [8:0]  count_write_data;
+  logic [8:0]  count_rmw_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  count_read_data;     // counts wrap at 32, bits 8:5 are not used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]  sweep_address;
+
+  always_comb begin
+    count_enable        = 1'b0;
+    count_write         = 1'b0;
+    count_write_address = {2'b0, entry_generation, entry_flow};
+    count_write_data    = count_rmw_data + 9'd1;
+    case (state)
+      DISPATCH_SWEEP: begin
+        count_enable        = 1'b1;
+        count_write         = 1'b1;
+        count_write_address = {2'b0, sweep_address};
+        count_write_data    = '0;
+      end
+      DISPATCH_FETCH: count_enable = 1'b1;
+      DISPATCH_CHECK: begin
+        count_enable = 1'b1;
+        count_write  = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  ram_tdp_2kx9 counts (
+    .clk      (clk),
+    .a_enable (count_enable),
+    .a_write  (count_write),
+    .a_addr   (count_write_address),
+    .a_wdata  (count_write_data),
+    .a_rdata  (count_rmw_data),
+    .b_enable (count_read),
+    .b_write  (1'b0),
+    .b_addr   ({2'b0, count_address}),
+    .b_wdata  (9'b0),
+    .b_rdata  (count_read_data)
+  );
+
+  assign count_data = count_read_data[4:0];
+
+  // BUFFER AND QUOTA UPDATES
+  logic [NUM_BUFFERS-1:0]    busy_next;
+  logic [NUM_PORTS-1:0][2:0] held_next;
+  logic                      undo;
+
+  assign undo = state == DISPATCH_JUDGE && stale;
+
+  always_comb begin
+    busy_next = busy;
+    held_next = held;
+    for (int buffer = 0; buffer < NUM_BUFFERS; buffer++) begin
+      if (buffer_release[buffer] && busy[buffer]) begin
+        busy_next[buffer]       = 1'b0;
+        held_next[owner[buffer]] = held_next[owner[buffer]] - 3'd1;
+      end
+    end
+    if (take) begin
+      busy_next[decide_buffer] = 1'b1;
+      held_next[decide_port]   = held_next[decide_port] + 3'd1;
+    end
+    if (undo) begin
+      busy_next[entry_buffer] = 1'b0;
+      held_next[entry_port]   = held_next[entry_port] - 3'd1;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state            <= DISPATCH_SWEEP;
+      sweep_address    <= '0;
+      busy             <= '0;
+      held             <= '0;
+      remaining_loaded <= '0;
+      load_pending     <= 1'b0;
+      tie_next         <= 1'b0;
+      order            <= '0;
+      stale_event      <= '0;
+    end else begin
+      busy         <= busy_next;
+      held         <= held_next;
+      stale_event  <= undo ? NUM_PORTS'(1) << entry_port : '0;
+      load_pending <= sum_read;
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (landing[port]) remaining_loaded[port] <= 1'b1;
+      if (take && decide_tie) tie_next <= !decide_port;
+
+      case (state)
+        DISPATCH_SWEEP: begin
+          sweep_address <= sweep_address + 9'd1;
+          if (sweep_address == 9'd511) state <= DISPATCH_IDLE;
+        end
+        DISPATCH_IDLE:     if (choose) state <= DISPATCH_DECIDE;
+        DISPATCH_DECIDE:   state <= take ? DISPATCH_FETCH : DISPATCH_IDLE;
+        DISPATCH_FETCH:    state <= DISPATCH_CHECK;
+        DISPATCH_CHECK:    state <= DISPATCH_JUDGE;
+        DISPATCH_JUDGE:    state <= stale ? DISPATCH_IDLE : DISPATCH_SEQUENCE;
+        DISPATCH_SEQUENCE: if (seq_grant) state <= DISPATCH_RESULT;
+        DISPATCH_RESULT:   state <= DISPATCH_OFFER;
+        DISPATCH_OFFER: if (job_ready[entry_buffer[2:1]]) begin
+          order <= order + 8'd1;
+          state <= DISPATCH_IDLE;
+        end
+        default: state <= DISPATCH_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_read) load_tick <= load_next;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (landing[port]) begin
+        remaining[port]      <= sum_data[port];
+        remaining_tick[port] <= load_tick;
+      end
+    end
+
+    if (take) begin
+      entry_tick             <= head_entry[decide_port][51:20];
+      entry_flow             <= head_entry[decide_port][8:1];
+      entry_generation       <= head_entry[decide_port][0];
+      entry_port             <= decide_port;
+      entry_buffer           <= decide_buffer;
+      owner[decide_buffer]   <= decide_port;
+      remaining[decide_port] <= (remaining[decide_port] > 17'(head_cycles[decide_port]))
+                                ? remaining[decide_port] - 17'(head_cycles[decide_port]) : 17'd0;
+    end
+
+    if (state == DISPATCH_CHECK) begin
+      built.buffer   <= entry_buffer[0];
+      built.flow     <= entry_flow;
+      built.order    <= order;
+      built.first_mc <= entry_tick - 32'(packet_time);
+      built.cfg      <= config_data;
+    end
+    if (state == DISPATCH_RESULT) built.seq <= seq_value;
+
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : egress
+    assign token_valid[port]    = state == DISPATCH_OFFER && job_ready[entry_buffer[2:1]] && entry_port == 1'(port);
+    assign token[port].buffer   = entry_buffer;
+    assign token[port].flow     = entry_flow;
+    assign token[port].due_tick = entry_tick;
+  end
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : offer
+    assign job_valid[engine] = state == DISPATCH_OFFER && entry_buffer[2:1] == 2'(engine);
+    assign job[engine]       = built;
+  end
+
+endmodule
