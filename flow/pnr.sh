@@ -1,0 +1,23 @@
+#!/bin/sh
+# Usage: flow/pnr.sh JSON LPF SEED OUT_DIR
+# The exit status of nextpnr is kept in OUT_DIR/exit_status, so the report can tell a
+# timing failure from a run that stopped early.
+set -u
+json=$1
+lpf=$2
+seed=$3
+out=$4
+mkdir -p "$out"
+rm -f "$out/report.json" "$out/exit_status"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$json" --lpf "$lpf" \
+  --placer static --seed "$seed" \
+  --report "$out/report.json" \
+  --write "$out/routed.json" \
+  --textcfg "$out/aoip.config" \
+  -q -l "$out/pnr.log"
+status=$?
+
+echo "$status" > "$out/exit_status"
+exit "$status"
