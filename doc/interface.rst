@@ -293,7 +293,7 @@ Flow table control
    * - 0x0500
      - ``FLOW_COMMIT``
      - WO
-     - write 1: every flow with shadow writes since its last commit gets a commit request
+     - write 1 to bit 0: every flow with shadow writes since its last commit gets a commit request. Requests are taken at the next tick pulse
    * - 0x0501
      - ``FLOW_STATUS``
      - RO
@@ -306,8 +306,11 @@ Flow table control
 Flow shadow configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Flow ``f`` at ``0x1000 + 16 f``. Any write here marks the flow pending.
-Reads return the shadow. Offsets 10 to 15 read as zero and ignore writes.
+Flow ``f`` at ``0x1000 + 16 f``. A write to offsets 0 to 9 marks the flow
+pending. Reads return the shadow. Offsets 10 to 15 read as zero and ignore
+writes. A write that arrives after ``FLOW_COMMIT`` and before the commit
+is taken belongs to the next commit, because the commit works on a staged
+copy of the shadow.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +365,7 @@ Flow ``f`` at ``0x2000 + 16 f``, read only.
      - [0] active, [1] current generation, [2] commit requested, [3] skip bit of the wheel entry
    * - 1
      - ``FLOW_SEQ_STATE``
-     - [15:0] ``seq_sent``, [17:16] ``in_flight``
+     - [15:0] ``seq_sent``, [18:16] ``in_flight`` (0 to 4)
    * - 2
      - ``FLOW_NEXT_DUE``
      - low 32 bits of the due tick of the wheel entry

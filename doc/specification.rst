@@ -561,7 +561,14 @@ first. A head whose oldest sample is more than ``128 - P - 2`` ticks old is
 dropped instead, counted and flagged.
 
 Each heap takes one insert or one pop every two cycles at least. A tick
-with every flow due (256 inserts) is processed within one tick period.
+with every flow due (256 inserts) is processed within one tick period. The
+heads due at ``T = t + 1`` are offered only once both ports' inserts for
+that tick are done, so the per-port order holds and equal latest starts
+meet at the same moment. ``tick_cycle`` of a head is taken as the current
+tick's cycle plus 1042 cycles per tick of distance, clamped to 127 ticks.
+A packet that finds its heap full is skipped, uses no sequence number and
+is counted as stale. The stale check is made when a buffer has been
+reserved for the head, because it needs the packet's ``P``.
 
 Dispatch builds a job for the engine:
 
@@ -593,7 +600,8 @@ Dispatch builds a job for the engine:
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
-Live state per flow holds ``seq_sent`` and ``in_flight`` (0 to 2). A job
+Live state per flow holds ``seq_sent`` and ``in_flight`` (0 to 4, because
+under overload one flow can hold all four of its port's buffers). A job
 gets ``seq = seq_sent + in_flight`` and increments ``in_flight``. When the
 egress starts the frame, ``seq_sent`` advances and ``in_flight`` drops.
 When a frame is discarded, ``in_flight`` drops alone. So a flow's sequence
