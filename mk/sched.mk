@@ -15,9 +15,11 @@ lint-sched:
 # UNIT TESTS
 # A run counts only if it ends with its summary line and no failure.
 $(SCHED_BUILD)/heap_tb/port_heap_tb: $(SCHED_WRAP) rtl/sched/port_heap.sv tb/unit/sched/port_heap_tb.sv
+	@mkdir -p $(SCHED_BUILD)/heap_tb
 	$(SCHED_VERILATOR) --top-module port_heap_tb -Mdir $(SCHED_BUILD)/heap_tb -o port_heap_tb $^
 
 $(SCHED_BUILD)/unit_tb/scheduler_tb: $(RTL_PKG) $(SCHED_WRAP) $(SCHED_RTL) tb/unit/sched/scheduler_tb.sv
+	@mkdir -p $(SCHED_BUILD)/unit_tb
 	$(SCHED_VERILATOR) --top-module scheduler_tb -Mdir $(SCHED_BUILD)/unit_tb -o scheduler_tb $^
 
 test-sched: lint-sched $(SCHED_BUILD)/heap_tb/port_heap_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
