@@ -81,41 +81,62 @@ module engine_gather
   assign slot_one_older   = earlier({job[1].order, 24'd0}, {job[0].order, 24'd0});
   assign issue_slot       = can_issue[1] && (!can_issue[0] || slot_one_older);
 
-  // REQUEST REGISTER
-  // A zero sample takes the register like a read but never reaches the
-  // crossbar, so it keeps its place among the reads of its job.
-  logic       request_valid;
-  logic       request_zero;
-  logic       request_slot;
-  logic       request_last;
-  logic       request_accept;
-  logic       request_load;
+  // REQUEST QUEUE
+  // Two entries, so that issuing depends only on the registered count and
+  // never on rd_req_ready, which the crossbar forms in the same cycle. A
+  // zero sample takes an entry like a read but never reaches the crossbar,
+  // so it keeps its place among the reads of its job.
+  typedef struct packed {
+    logic       zero;
+    logic       slot;
+    logic       last;
+    logic [7:0] channel;
+    logic [6:0] index;
+    logic       port;
+    logic [7:0] order;
+  } request_t;
 
-  assign request_accept = request_valid && (request_zero || rd_req_ready);
-  assign request_load   = !request_valid || request_accept;
-  assign issue          = request_load && (can_issue != 2'b00);
+  request_t [1:0] queue;
+  logic     [1:0] count;                         // entries held, 0 to 2
+  request_t       head;
+  request_t       incoming;
+  logic           request_accept;
+  logic           push;
+  logic           pop;
+
+  assign head           = queue[0];
+  assign request_accept = count != 2'd0 && (head.zero || rd_req_ready);
+  assign issue          = count != 2'd2 && (can_issue != 2'b00);
+  assign push           = issue;
+  assign pop            = request_accept;
+
+  assign incoming.zero    = zero[issue_slot];
+  assign incoming.slot    = issue_slot;
+  assign incoming.last    = last_of_job[issue_slot];
+  assign incoming.channel = issue_slot ? channel[1] : channel[0];
+  assign incoming.index   = issue_slot ? sample_mc[1][6:0] : sample_mc[0][6:0];
+  assign incoming.port    = issue_slot ? job[1].cfg.port : job[0].cfg.port;
+  assign incoming.order   = issue_slot ? job[1].order : job[0].order;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-    end else if (request_load) begin
-      request_valid <= issue;
-    end
+    if (!rst_n) count <= '0;
+    else        count <= count + 2'(push) - 2'(pop);
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      request_zero   <= zero[issue_slot];
-      request_slot   <= issue_slot;
-      request_last   <= last_of_job[issue_slot];
-      rd_req_channel <= issue_slot ? channel[1] : channel[0];
-      rd_req_index   <= issue_slot ? sample_mc[1][6:0] : sample_mc[0][6:0];
-      rd_req_port    <= issue_slot ? job[1].cfg.port : job[0].cfg.port;
-      rd_req_order   <= issue_slot ? job[1].order : job[0].order;
-    end
+    case ({push, pop})
+      2'b10: queue[count[0]] <= incoming;
+      2'b01: queue[0]        <= queue[1];
+      2'b11: queue[0]        <= incoming;    // a push needs count below two, so the head leaves
+      default: ;
+    endcase
   end
 
-  assign rd_req_valid = request_valid && !request_zero;
+  assign rd_req_valid   = count != 2'd0 && !head.zero;
+  assign rd_req_channel = head.channel;
+  assign rd_req_index   = head.index;
+  assign rd_req_port    = head.port;
+  assign rd_req_order   = head.order;
 
   // COUNTER ADVANCE
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -167,9 +188,9 @@ module engine_gather
   end
 
   always_ff @(posedge clk) begin
-    tag_zero    <= {tag_zero[XBAR_READ_LATENCY-2:0], request_zero};
-    tag_slot    <= {tag_slot[XBAR_READ_LATENCY-2:0], request_slot};
-    tag_last    <= {tag_last[XBAR_READ_LATENCY-2:0], request_last};
+    tag_zero    <= {tag_zero[XBAR_READ_LATENCY-2:0], head.zero};
+    tag_slot    <= {tag_slot[XBAR_READ_LATENCY-2:0], head.slot};
+    tag_last    <= {tag_last[XBAR_READ_LATENCY-2:0], head.last};
     sample_slot <= tag_slot[XBAR_READ_LATENCY-1];
     sample_last <= tag_last[XBAR_READ_LATENCY-1] && tag_valid[XBAR_READ_LATENCY-1];
     sample_data <= tag_zero[XBAR_READ_LATENCY-1] ? '0 : rd_rsp_data;
