@@ -71,7 +71,7 @@ The unit testbench results are from commit 28e48ac.
      - Two 48 × 8 flows alone on a port, due together, were gathered only after ``D``, so the second frame's last byte left at about ``D`` + 28.4 µs.
      - high
      - Dispatch during the tick before ``D``, gather all samples already written, and leave only ``C`` reads and the header after ``D``.
-     - ``tb_packet_engine``: a pre-gathered 48 × 8 job is ready 17 cycles after its last sample is written. Top-level directed case: not built
+     - top-level case ``two_large`` (two 48 × 8 flows at offset 0 on each port): 20 frames, smallest margin 5.074 µs. ``tb_packet_engine``: a pre-gathered 48 × 8 job is ready 17 cycles after its last sample is written
    * - 12
      - One heap for both ports let port 0's overload backlog sit at the top while port 1's flows waited behind it, about 100 µs late and growing.
      - high

@@ -50,7 +50,7 @@ All times are in picoseconds of simulation time.
    * - DPI function
      - Called
    * - ``void aoip_setup(int variant, int trim_ppb)``
-     - once. Variant 0 is the stated load, 1 the one-bank map
+     - once. Variant 0 is the stated load, 1 the one-bank map, 2 two 48 × 8 flows at offset 0 on each port (flows 0, 1, 128 and 129) with every other flow disabled
    * - ``int aoip_flow_word(int flow, int word)``
      - shadow configuration word 0 to 9 of a flow, as written over SPI
    * - ``int aoip_port_word(int port, int word)``
@@ -140,6 +140,10 @@ Top-level cases
      - the jitter cleaner holds the TDM frame 8 audio cycles behind its tick, the slip limit, without a re-alignment
      - 2 ms
      - 20 ms
+   * - ``two_large``
+     - two 48 × 8 flows due at the same tick on each port and no other flow: both frames leave by ``D + 25 µs`` because all but the last sample are gathered before ``D``
+     - 4 ms
+     -
    * - ``second``
      - a time set to 3 ms before a second boundary with a trim: the tick of the boundary is issued once, no packet is lost or late across it
      - trims 0 and +25,000 ppb

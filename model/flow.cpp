@@ -90,6 +90,15 @@ std::vector<FlowConfig> stated_load(Variant variant) {
       }
       if (variant == Variant::one_bank)
         for (int j = 0; j < cfg.channels; ++j) cfg.channel_map[j] %= 16;
+
+      // Two 48 x 8 flows due together on each port and nothing else
+      if (variant == Variant::two_large) {
+        cfg.enable = i < 2;
+        cfg.packet_time = 48;
+        cfg.channels = 8;
+        cfg.offset = 0;
+        for (int j = 0; j < 8; ++j) cfg.channel_map[j] = uint8_t((8 * i + j + 128 * p) % 256);
+      }
       cfg.dst_mac = 0x01005e400000ull | uint64_t(p) << 8 | uint64_t(i);
       cfg.dst_ip = 0xef400000u | uint32_t(p) << 8 | uint32_t(i);
       cfg.src_udp_port = 5004;

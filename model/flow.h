@@ -37,7 +37,7 @@ struct PortConfig {
   uint32_t ip = 0;
 };
 
-enum class Variant { stated = 0, one_bank = 1 };
+enum class Variant { stated = 0, one_bank = 1, two_large = 2 };
 
 // SHADOW AND PORT WORDS
 uint32_t encode_flow_word(const FlowConfig &cfg, int word);

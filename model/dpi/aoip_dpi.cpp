@@ -21,8 +21,11 @@ aoip::Scoreboard &scoreboard() {
 }  // namespace
 
 void aoip_setup(int variant, int trim_ppb) {
-  if (variant != 0 && variant != 1) std::printf("aoip_sb: variant %d unknown, stated load used\n", variant);
-  board.reset(new aoip::Scoreboard(variant == 1 ? aoip::Variant::one_bank : aoip::Variant::stated, trim_ppb));
+  if (variant < 0 || variant > 2) std::printf("aoip_sb: variant %d unknown, stated load used\n", variant);
+  const aoip::Variant chosen = variant == 1 ? aoip::Variant::one_bank
+                             : variant == 2 ? aoip::Variant::two_large
+                                            : aoip::Variant::stated;
+  board.reset(new aoip::Scoreboard(chosen, trim_ppb));
 }
 
 int aoip_flow_word(int flow, int word) {

@@ -367,6 +367,9 @@ module tb_top;
     // traffic count at the six-sample flows' share alone (128 frames per ms).
     least = traffic_us > 2000 ? FramesPerMs * (traffic_us - 2000) / 1000 + 128 * 2 : 128 * traffic_us / 1000;
     least = case_name == "second" ? least / 2 : least * 9 / 10;
+    // Two 48-sample flows per port send two frames a millisecond
+    if (case_name == "two_large")
+      least = traffic_us > 2000 ? 2 * (traffic_us - 2000) / 1000 : 0;
     if (phy0.frames < least || phy1.frames < least)
       fail($sformatf("%0d and %0d frames seen, at least %0d expected per port", phy0.frames, phy1.frames, least));
 
@@ -418,10 +421,11 @@ module tb_top;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("traffic_us=%d", traffic_us));
     void'($value$plusargs("trim=%d", trim));
-    if (case_name != "stated" && case_name != "one_bank" && case_name != "slip" && case_name != "second")
+    if (case_name != "stated" && case_name != "one_bank" && case_name != "slip" && case_name != "second"
+        && case_name != "two_large")
       $fatal(1, "tb_top: unknown case %s", case_name);
 
-    aoip_setup(case_name == "one_bank" ? 1 : 0, trim);
+    aoip_setup(case_name == "one_bank" ? 1 : case_name == "two_large" ? 2 : 0, trim);
     watchdog = (30000 + 2 * longint'(traffic_us)) * Microsecond;
     // Held 0.2 audio cycles inside the slip limit, the model's own jitter
     if (case_name == "slip")
