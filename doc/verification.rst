@@ -154,3 +154,30 @@ Unit testbenches
 
 Each unit has its own testbench under ``tb/unit/``, written with the unit.
 They are development checks. The top-level cases are the acceptance tests.
+
+Cases not yet built
+-------------------
+
+These cases need parts that are not built yet, or top-level stimulus the
+testbench does not have yet. Each is specified here so the test can be
+written from this list.
+
+* Transit traffic at line rate on both ports under the stated load, with
+  mixed lengths: the smallest margin of every 3 + 3 batch and the transit
+  frames forwarded by length (review row 2).
+* Host frames: a port with 24 flows of 6 × 8 and 96 flows of 48 × 4 spread
+  evenly, one full-size host frame queued, and PTP frames behind it. The
+  host frame is dropped at its age limit and counted, and every PTP frame
+  leaves within its own age limit (review row 14).
+* Audio clock stop and return in mid-traffic: flows resume within 2 ms of
+  the return with unbroken sequence numbers, samples below ``valid_from``
+  zero, and the resume flag raised. Four jitter-cleaner flaps in a row, and
+  an audio reset of 1 ms with the clock running (review rows 4 and 8).
+* Each PHY clock stop and return, and port 0 link down at a 3 + 3 tick and
+  back 100 ms later: port 1 meets every deadline, port 0 resumes with
+  unbroken sequence numbers (review row 6).
+* Each domain reset alone in mid-traffic, and a register access or frame
+  in the first cycle after each reset ends (review row 5).
+* An overcommitted table on port 0 with the stated load on port 1 (review
+  rows 7 and 12), and a commit of a live flow from 6 × 8 to 48 × 8 while a
+  packet waits (review row 13), at the top level.
