@@ -152,6 +152,8 @@ module cdc_fifo #(
   logic [ADDR:0] write_marks_gray_at_read;
   logic          read_run;
   logic          read_accept;
+  logic [ADDR:0] write_count_at_read;
+  logic [ADDR:0] write_marks_at_read;
 
   (* async_reg = "true" *) logic [1:0][ADDR:0] write_gray_stages;
   (* async_reg = "true" *) logic [1:0][ADDR:0] write_marks_stages;
@@ -159,10 +161,14 @@ module cdc_fifo #(
   assign write_gray_at_read       = write_gray_stages[1];
   assign write_marks_gray_at_read = write_marks_stages[1];
 
+  // rd_valid compares the gray pointers directly. The counts are decoded from
+  // gray in a register stage of their own and so lag by one read cycle,
+  // which can only make a count look smaller, because a gray decode and a
+  // subtraction in front of the read enable did not fit the 125 MHz period.
   assign read_run    = read_up && write_up_at_read;
-  assign rd_words    = read_run ? from_gray(write_gray_at_read) - read_count : '0;
-  assign rd_marks    = read_run ? from_gray(write_marks_gray_at_read) - read_marks : '0;
-  assign rd_valid    = rd_words != '0;
+  assign rd_words    = read_run ? write_count_at_read - read_count : '0;
+  assign rd_marks    = read_run ? write_marks_at_read - read_marks : '0;
+  assign rd_valid    = read_run && write_gray_at_read != read_gray;
   assign {rd_mark, rd_data} = storage[read_count[ADDR-1:0]];
   assign read_accept = rd_valid && rd_ready;
 
@@ -173,6 +179,16 @@ module cdc_fifo #(
     end else begin
       write_gray_stages  <= {write_gray_stages[0], write_gray};
       write_marks_stages <= {write_marks_stages[0], write_marks_gray};
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      write_count_at_read <= '0;
+      write_marks_at_read <= '0;
+    end else begin
+      write_count_at_read <= from_gray(write_gray_at_read);
+      write_marks_at_read <= from_gray(write_marks_gray_at_read);
     end
   end
 
