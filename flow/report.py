@@ -16,7 +16,7 @@ UTILISATION = [
     ("PLL", ("EHXPLLL",)),
 ]
 
-FMAX = re.compile(r"^Info: Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
                   r"\((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 HOLD = re.compile(r"^(?:Info|Warning|ERROR): (?P<count>\d+) Hold/min time violations")
 DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of (?P<mhz>[0-9.]+) MHz for net (?P<net>\S+)$")
