@@ -10,9 +10,10 @@ out=$4
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/exit_status"
 
+# The static placer packs this design too densely for router1 to finish, so the full chip uses HeAP.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --placer heap --seed "$seed" \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/aoip.config" \
