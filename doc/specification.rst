@@ -209,7 +209,8 @@ Both are trimmed by the same signed ppb value ``trim`` (24 bits, from
    wc_increment  = 85899345920  + ((trim * 368934881474)  >>> 32)
    nco_increment = 270215977642 + ((trim * 1160568786829) >>> 32)
 
-``>>>`` is an arithmetic shift of the 64-bit signed product (floor).
+``>>>`` is an arithmetic shift of the exact signed product (floor), which
+needs 65 bits at the ends of the 24-bit trim range.
 ``85899345920`` is 20 ns with 32 fraction bits, ``270215977642`` is
 ``floor(2^48 × 48000 / 50e6)``, and each constant ``K`` is the nominal
 increment × 2^32 / 1e9, rounded. A new trim takes effect within 64 cycles
@@ -224,8 +225,8 @@ At every wallclock second (the cycle in which the seconds advance, new
 value ``S``) the NCO is re-aligned. Let ``c`` be the media count after this
 cycle's own carry, if any, and ``target = S × 48000``. The phase is set to
 zero. If ``c ≠ target`` the media count is set to ``target`` and a tick is
-issued in this cycle. ``tick_jump`` is asserted with it when ``target ≠ c +
-1``. So a tick is issued exactly once for ``target`` whether the 48,000th
+issued in this cycle. ``tick_jump`` is asserted with it when the new count
+is not the count before this cycle plus one. So a tick is issued exactly once for ``target`` whether the 48,000th
 wrap falls one cycle before, in, or one cycle after the second, and the
 once-a-second re-alignment never swallows a tick.
 

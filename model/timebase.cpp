@@ -7,12 +7,12 @@ namespace {
 constexpr uint64_t phase_mask = (uint64_t(1) << 48) - 1;
 constexpr uint64_t fraction_one = uint64_t(1) << 32;
 
-// The specified 64-bit product wraps for |trim| above about 7.9e6 ppb, and the model wraps with it.
+// The product needs 65 bits at the ends of the 24-bit trim range, so it is formed in 128 bits.
 // The arithmetic shift floors.
 int64_t trim_term(int32_t trim_ppb, int64_t k) {
   const int64_t trim = int32_t(uint32_t(trim_ppb) << 8) >> 8;  // sign-extend 24 bits
-  const int64_t product = int64_t(uint64_t(trim) * uint64_t(k));
-  return product >> 32;
+  const __int128 product = __int128(trim) * k;
+  return int64_t(product >> 32);
 }
 
 }  // namespace

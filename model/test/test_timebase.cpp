@@ -97,11 +97,13 @@ TEST(timebase_increments) {
 }
 
 // The 64-bit product of the specification wraps for |trim| above 7,947,000 ppb.
-TEST(timebase_trim_product_wraps) {
-  const int32_t trim = 8388607;
-  const int64_t wrapped = int64_t(uint64_t(int64_t(trim)) * uint64_t(nco_trim_k)) >> 32;
-  CHECK_EQ(nco_increment(trim), nco_nominal + wrapped);
-  CHECK(nco_increment(trim) != nco_nominal + reference_term(trim, nco_trim_k));
+TEST(timebase_trim_product_exact) {
+  // At the ends of the range the product needs 65 bits, where a 64-bit one wraps
+  for (const int32_t trim : {8388607, -8388608}) {
+    const int64_t wrapped = int64_t(uint64_t(int64_t(trim)) * uint64_t(nco_trim_k)) >> 32;
+    CHECK_EQ(nco_increment(trim), nco_nominal + reference_term(trim, nco_trim_k));
+    CHECK(nco_increment(trim) != nco_nominal + wrapped);
+  }
 }
 
 // STEADY RUNS
