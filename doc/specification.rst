@@ -200,7 +200,11 @@ Timebase
 --------
 
 The wallclock holds PTP seconds (48 bits) and nanoseconds (30 bits) with 32
-bits of fraction. The NCO is a 48-bit phase accumulator on the core clock.
+bits of fraction. The NCO is a 48-bit phase accumulator on the core clock,
+trimmed in ppb from the same correction as the wallclock, as in the AES67
+FPGA endpoint overview (Technical Notes, PTP clock discipline). Unlike
+there, its MSB is the 48 kHz reference and the media count is kept equal
+to seconds × 48000 at every second.
 Both are trimmed by the same signed ppb value ``trim`` (24 bits, from
 ``TIME_TRIM``). The model and the RTL use this arithmetic exactly:
 
