@@ -97,8 +97,10 @@ Not built yet:
 Unmet or open:
 
 - `clk_tx` missed 125 MHz in the one full-chip route (102.08 MHz at
-  28e48ac) through the transmit bridge's read enable. Commit 43b6d5a
-  shortens that path but has not been routed in the full chip.
+  28e48ac, a 9.80 ns path) through the transmit bridge's read enable.
+  Commit 43b6d5a shortens that path by about 1.3 ns out of context
+  (`runs/pnr_28e48ac.md`) but has not been routed in the full chip, so
+  closure at 125 MHz is not shown.
 - The scheduler is far above its estimate: 20,529 LUT4, 9,236 FF, 46 EBR
   and 4 DSP out of context against 7,000 LUTs and 28 RAMs for flow tables,
   calendar and heaps, and 28,706 packed cells in the full chip. Its

@@ -54,7 +54,15 @@ non-zero test and the read enable, into the clock enables of the read
 side. Commit 43b6d5a takes `rd_valid` from a direct gray compare and
 decodes the counts in a register stage of their own, which removes the
 decode and the subtraction from this path. It has not been routed in the
-full chip yet.
+full chip yet. Out of context (`flow/synth.sh tx_bridge`, then
+`flow/ooc.sh` at 125 MHz on seeds 1 to 3), the transmit bridge alone
+moved as below, about 1.3 ns on its worst path. The full-chip path had
+6.59 ns of routing, so whether 8 ns now holds there is open.
+
+| `cdc_fifo` | `clk_tx`, seeds 1, 2, 3 |
+|---|---|
+| 28e48ac | 180.41, 187.76, 176.37 MHz |
+| 43b6d5a | 226.09, 244.44, 234.14 MHz |
 
 ## Runs that did not finish
 
