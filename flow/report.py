@@ -163,13 +163,13 @@ def met(figures):
 def table(all_figures, mode):
     out = []
     if mode != "pack":
-        out.append(f"{'Run':<10} {'Clock':<28} {'Achieved':>9} {'Target':>8}  Result")
+        out.append(f"{'Run':<10} {'Clock':<32} {'Achieved':>9} {'Target':>8}  Result")
         for figures in all_figures:
             for clock, (achieved, target, verdict) in sorted(figures["clocks"].items()):
-                out.append(f"{figures['run']:<10} {clock:<28} {achieved:>9.2f} {target:>8.3f}  {verdict}")
+                out.append(f"{figures['run']:<10} {clock:<32} {achieved:>9.2f} {target:>8.3f}  {verdict}")
             for net, target in sorted(figures.get("untimed", {}).items()):
-                out.append(f"{figures['run']:<10} {net:<28} {'no path':>9} {target:>8.3f}  constrained")
-            out.append(f"{figures['run']:<10} {'hold violations':<28} {figures['hold']:>9}")
+                out.append(f"{figures['run']:<10} {net:<32} {'no path':>9} {target:>8.3f}  constrained")
+            out.append(f"{figures['run']:<10} {'hold violations':<32} {figures['hold']:>9}")
         out.append("")
     names = list(all_figures[0]["util"])
     out.append(f"{'Run':<10} " + " ".join(f"{n:>14}" for n in names))

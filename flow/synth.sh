@@ -23,6 +23,12 @@ yosys -q -l "$base.log" -p "
 
 grep -q "End of script" "$base.log" || { echo "synth.sh: yosys log of $top is incomplete" >&2; exit 1; }
 
+# An undriven or doubly driven wire is an RTL fault, not a warning.
+if grep -E "is used but has no driver|multiple conflicting drivers" "$base.log" >&2; then
+  echo "synth.sh: driver faults in $top" >&2
+  exit 1
+fi
+
 # Only ECP5 cells may be left, and tri-state buffers on the pins.
 leftover=$(awk '/cells$/ {s=1; next} s && NF==2 && $2 ~ /^\$/ && $2 != "$_TBUF_" {print $2}' "$base.stat")
 if [ -n "$leftover" ]; then

@@ -122,9 +122,11 @@ test-flow:
 	done
 	@if TRELLIS_IODB=/nonexistent/iodb.json python3 flow/make_lpf.py --out $(FLOW_BUILD)/test/bad.lpf \
 	     --table $(FLOW_BUILD)/test/bad.txt 2> /dev/null; then echo "test-flow: missing database accepted"; exit 1; fi
-	@if flow/synth.sh synth_leftover $(FLOW_BUILD)/test/leftover.json tests/cases/synth_leftover.sv \
-	     > /dev/null 2> $(FLOW_BUILD)/test/leftover.err; then echo "test-flow: generic cell accepted"; exit 1; fi
-	@echo "test-flow: synth_leftover rejected: $$(cat $(FLOW_BUILD)/test/leftover.err)"
+	@for case in synth_leftover synth_undriven; do \
+	  if flow/synth.sh $$case $(FLOW_BUILD)/test/$$case.json tests/cases/$$case.sv \
+	       > /dev/null 2> $(FLOW_BUILD)/test/$$case.err; then echo "test-flow: $$case accepted"; exit 1; fi; \
+	  echo "test-flow: $$case rejected: $$(tail -1 $(FLOW_BUILD)/test/$$case.err)"; \
+	done
 	python3 flow/report.py --mode pnr --expect clk_core=50 --untimed clk_tx90=125 --out $(FLOW_BUILD)/test/good.txt tests/cases/report_good > /dev/null
 	@for case in report_unparsed report_no_route report_no_status report_missing_clock report_unconstrained; do \
 	  python3 flow/report.py --mode pnr --expect clk_core=50 --untimed clk_tx90=125 --out $(FLOW_BUILD)/test/bad.txt tests/cases/$$case \

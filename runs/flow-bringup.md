@@ -61,9 +61,27 @@ Info: Max frequency for clock    'clk_tx': 111.57 MHz (FAIL at 125.00 MHz)
 Info: Max frequency for clock  'clk_core': 43.70 MHz (FAIL at 50.00 MHz)
 ```
 
-Router1 had not finished after 6,900 s, with 34,000 of 176,245 arcs still
-to route. A trial with router2 on the same netlist and seed estimated
-`clk_core` at 47.99 MHz after placement. Its overuse stopped falling
-(15,887 overused wires at iteration 9, 16,613 at iteration 14), and it was
-stopped after 97 minutes. The flow keeps router1. The placement picture of this seed shows
-the scheduler, at 28,659 cells, filling the lower half of the device.
+The run was stopped after 12,232 s of routing with 24,492 of 176,245 arcs
+still to route, and the last thousand iterations had cut that by 20 arcs.
+A trial with router2 on the same netlist and seed estimated `clk_core` at
+47.99 MHz after placement. Its overuse stopped falling (15,887 overused
+wires at iteration 9, 16,613 at iteration 14), and it was stopped after
+97 minutes. The placement picture of this seed shows the scheduler, at
+28,659 cells, filling the lower half of the device. The full chip is now
+placed with HeAP (see the record of the first full-chip place and route).
+
+## Report parser on a full-chip run
+
+`flow/report.py` was run on the HeAP run of 28e48ac recorded in
+`runs/pnr_28e48ac.md`, with the five timed clocks and the three untimed
+PLL outputs of `mk/flow.mk`. It read every clock line, the derived
+constraints of `clk_tx90` and both HyperRAM PLL outputs, no hold
+violation, and the utilisation, and returned 1 because `clk_tx` fails
+(102.08 MHz against 125). Its figures agree with that record.
+
+## Not run
+
+- `make pnr-seeds` has not been run on the full chip. Its parts (`flow/pnr.sh`
+  and `flow/report.py`) have, but the four-seed make target only with
+  `make -n`.
+- `ecppack` was not run, because no run meets timing.

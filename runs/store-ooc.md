@@ -12,6 +12,10 @@ than an engine puts there.
 
 All runs are on the working tree on top of commit 2ed81c3, with
 `rtl/store/` not yet committed. Yosys 0.69, nextpnr-ecp5 0.11.1, router1.
+The flow names each out-of-context run by a hash of its sources and
+settings. The figures of the final store RTL are those of input hash
+`0e4415b1370d2409` (`ooc-store`) and of the `ooc-store_bare` run noted
+below.
 
 ## First attempt: the generic RAM body
 
@@ -51,8 +55,9 @@ the 32 bank ports with a one-hot select decoded one stage earlier.
 
 COMB is nextpnr's count of LUT4 sites, carry halves included. Every run
 above met 67 MHz with no hold violation. The harness AND-OR run was made
-again after `flow/synth.sh` gained `chformal -remove` and the check for
-generic cells, and gave the same figures on all three seeds. The bare AND-OR run used two
+twice more, after `flow/synth.sh` gained `chformal -remove` and the check
+for generic cells, and after comment edits in `store_crossbar.sv`, and
+gave the same figures on all three seeds each time. The bare AND-OR run used two
 seeds to stay within the core budget of the machine.
 
 ## Router
