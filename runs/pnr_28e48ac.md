@@ -64,6 +64,12 @@ moved as below, about 1.3 ns on its worst path. The full-chip path had
 | 28e48ac | 180.41, 187.76, 176.37 MHz |
 | 43b6d5a | 226.09, 244.44, 234.14 MHz |
 
+A full-chip run of 43b6d5a (HeAP, seed 1) was placed but had not finished
+routing when this record was written: its placer estimate was 151.45 MHz
+for `clk_tx` and 47.34 MHz for `clk_core`, against 102.43 and 46.68 MHz
+for 28e48ac, whose route then reached 59.24 MHz on `clk_core`. With
+32,349 connections left after 1,734 s of routing it is not a result.
+
 ## Runs that did not finish
 
 The static placer, which used less wire (about 305,000 against 430,000
