@@ -30,7 +30,7 @@ the records.
 | Crossbar, heap and engine out of context at 67 MHz | met | store and crossbar 125.82 to 128.93 MHz, heap 71.17 to 73.68 MHz, engine 122.65 MHz, egress 124.94 MHz | `runs/store-ooc.md`, `runs/second_time_step.md`, scheduler figures in Known issues |
 | Place and route on the LFE5U-85F-8BG554, real LPF, every used clock constrained | routed once, `clk_tx` open | `clk_core` 59.24 MHz (50), `clk_tx` 102.08 MHz (125), `clk_audio` 160.36, `clk_rx0` 332.56, `clk_rx1` 353.98 MHz, no hold violation, 43,983 LUT4 sites, 24,164 FF, 102 EBR | 28e48ac, `runs/pnr_28e48ac.md` |
 | Four seeds, bitstream | not run | | |
-| CI (`.ci/run` on a clean clone) | met | 11 stages passed in 4 min 6 s | 08faa67 |
+| CI (`.ci/run` on a clean clone) | met | 11 stages passed in 3 min 59 s | 5039862 |
 
 ## Building and testing
 
