@@ -440,6 +440,17 @@ wins. When only one egress port is waiting, its two oldest jobs get the two
 bank ports. A port whose request lost is served first in the next cycle on
 the same bank, so no engine starves.
 
+The crossbar grants in the request cycle, registers the grant, drives the
+bank address in the next cycle, registers the block output beside the
+bank, and returns the data through an AND-OR of the 32 bank ports. A
+request accepted in the cycle of ``bank_wr_valid`` returns the old word. A
+request for the address being written in the next cycle is held one cycle,
+because the two would collide inside the block RAM. ``rd_req_ready`` is
+low during reset and in the first cycle after it. Equal ``rd_req_order``
+goes to the lower engine number. An egress port loses only in a write
+cycle with both ports waiting, so the favoured port alternates per bank at
+each such cycle, port 0 first after reset.
+
 Flows and the flow table
 ------------------------
 

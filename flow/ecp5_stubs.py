@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write black-box stubs of the ECP5 primitives that the wrapper bodies instantiate.
-
-read_slang elaborates a primitive instance only against a module with the
-same parameters, so each stub keeps the header, the port directions and the
-parameter defaults of the installed Yosys cell library and drops the rest.
-The output goes to the build folder and is never committed.
-"""
+"""Write black-box stubs of the ECP5 primitives that the wrapper bodies instantiate."""
 
 import argparse
 import os
@@ -41,6 +35,8 @@ def library_modules(directory):
 
 
 def stub(match):
+    # read_slang drops or rejects the parameters of a primitive it has no module for, so each
+    # stub keeps the header, port directions and parameter defaults of the installed library.
     name, header_parameters, ports, body = match.groups()
     lines = ["(* blackbox *)"]
     lines.append(f"module {name} {header_parameters or ''}({' '.join(ports.split())});")
@@ -62,7 +58,7 @@ def stub(match):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--library", default=os.environ.get("YOSYS_ECP5_LIB", "/usr/local/share/yosys/ecp5"))
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="stub file, in the build folder")
     parser.add_argument("sources", nargs="+", help="wrapper bodies to scan for primitives")
     args = parser.parse_args()
 

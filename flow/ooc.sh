@@ -16,5 +16,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   -q -l "$out/pnr.log"
 status=$?
 
+# The report tells a timing failure from a run that stopped early by this status
 echo "$status" > "$out/exit_status"
 exit "$status"

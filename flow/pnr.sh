@@ -1,7 +1,5 @@
 #!/bin/sh
 # Usage: flow/pnr.sh JSON LPF SEED OUT_DIR
-# The exit status of nextpnr is kept in OUT_DIR/exit_status, so the report can tell a
-# timing failure from a run that stopped early.
 set -u
 json=$1
 lpf=$2
@@ -20,5 +18,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   -q -l "$out/pnr.log"
 status=$?
 
+# The report tells a timing failure from a run that stopped early by this status
 echo "$status" > "$out/exit_status"
 exit "$status"

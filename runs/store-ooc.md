@@ -10,12 +10,12 @@ combinational path from `rd_req_valid` to `rd_req_ready`. The harness run
 covers it with a single register behind `rd_req_ready`, which is less logic
 than an engine puts there.
 
-All runs are on the working tree on top of commit 2ed81c3, with
-`rtl/store/` not yet committed. Yosys 0.69, nextpnr-ecp5 0.11.1, router1.
-The flow names each out-of-context run by a hash of its sources and
-settings. The figures of the final store RTL are those of input hash
-`0e4415b1370d2409` (`ooc-store`) and of the `ooc-store_bare` run noted
-below.
+The first runs were made on the working tree on top of commit 2ed81c3,
+before `rtl/store/` was committed. Yosys 0.69, nextpnr-ecp5 0.11.1,
+router1. The flow names each out-of-context run by a hash of its sources
+and scripts. The last runs, on commit 1da29f4 (the store files and scripts
+are unchanged at c59c175), have input hashes `e1278c79de5358c3`
+(`ooc-store`) and `943cd9ab04d3b08f` (`ooc-store_bare`).
 
 ## First attempt: the generic RAM body
 
@@ -54,10 +54,10 @@ the 32 bank ports with a one-hot select decoded one stage earlier.
 | bare, AND-OR (`ooc-store_bare`) | one-hot AND-OR | 3,820 | 3,966 | 1,901 | 48 | 141.18, 137.55 |
 
 COMB is nextpnr's count of LUT4 sites, carry halves included. Every run
-above met 67 MHz with no hold violation. The harness AND-OR run was made
-twice more, after `flow/synth.sh` gained `chformal -remove` and the check
-for generic cells, and after comment edits in `store_crossbar.sv`, and
-gave the same figures on all three seeds each time. The bare AND-OR run used two
+above met 67 MHz with no hold violation. The AND-OR runs were made
+again after `flow/synth.sh` gained `chformal -remove` and its checks for
+generic cells and undriven wires, and after comment edits in
+`store_crossbar.sv`, and gave the same figures on every seed each time. The bare AND-OR run used two
 seeds to stay within the core budget of the machine.
 
 ## Router
