@@ -161,10 +161,13 @@ module cdc_fifo #(
   assign write_gray_at_read       = write_gray_stages[1];
   assign write_marks_gray_at_read = write_marks_stages[1];
 
-  // rd_valid compares the gray pointers directly. The counts are decoded from
-  // gray in a register stage of their own and so lag by one read cycle,
-  // which can only make a count look smaller, because a gray decode and a
+  // rd_valid compares the gray pointers directly, because a gray decode and a
   // subtraction in front of the read enable did not fit the 125 MHz period.
+  // The counts are decoded in a register stage of their own and lag by one
+  // read cycle. The word count can only look smaller. The mark count can go
+  // one below zero for up to three read cycles after an end word is read,
+  // as it could before with the mark's own crossing delay, and the MAC's
+  // 12-byte gap keeps it from starting a frame in that window.
   assign read_run    = read_up && write_up_at_read;
   assign rd_words    = read_run ? write_count_at_read - read_count : '0;
   assign rd_marks    = read_run ? write_marks_at_read - read_marks : '0;
