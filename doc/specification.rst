@@ -61,7 +61,7 @@ Units
    * - Scheduler
      - ``scheduler``
      - core
-     - flow table (shadow, two active generations, live state), calendar with the flow pipeline, two port heaps, dispatcher, buffer pool, sequence state, gate look-ahead
+     - flow table (shadow, two active generations, live state), calendar with the flow pipeline, two port queues, dispatcher, buffer pool, sequence state, gate look-ahead
    * - Packet engines
      - ``packet_engine`` ×4
      - core
@@ -642,7 +642,7 @@ scan and the host's flow accesses. No flop vector holds per-flow state.
    * - dispatched counts
      - ``ram_tdp_2kx9``
      - {generation, flow}
-     - packets taken from a heap, mod 32
+     - packets taken from a port queue, mod 32
    * - sequence state
      - ``ram_sdp_512x36``
      - flow
@@ -650,15 +650,15 @@ scan and the host's flow accesses. No flop vector holds per-flow state.
    * - insert queues
      - ``ram_sdp_512x36`` per port
      - queue pointer
-     - heap entries of the running scan
+     - queue entries of the running scan
    * - slot sums
      - ``ram_sdp_512x36``
      - due tick mod 64
      - wire cycles inserted per port
-   * - heap levels 4 to 7
-     - 2 banks × 3 ``ram_sdp_512x36`` per level and port
-     - pair index
-     - heap nodes
+   * - port queues
+     - 7 blocks per port, see Port queues
+     - entry index, wire length
+     - entries, links, buckets, bucket map, free indices
 
 A core reset leaves the shadow and the active configuration as they are.
 The flow state table is then swept, one flow per cycle from flow 0, and
@@ -712,7 +712,7 @@ t + 1`` by scanning every flow's word in flow order. For each flow due:
 1. The packet ``(n = T - P, P)`` is *sent* when the flow is enabled, its
    entry has no skip bit, ``audio_valid`` is high, ``T ≥ valid_from + 2``,
    and the port's link is up. A sent packet is inserted into its port's
-   heap with the flow's current generation. Otherwise it is skipped and
+   queue with the flow's current generation. Otherwise it is skipped and
    uses no sequence number.
 2. The next entry is made. Without a commit request it is ``T + P``. With
    one, the shadow is copied into the other generation and becomes
@@ -721,7 +721,7 @@ t + 1`` by scanning every flow's word in flow order. For each flow due:
    boundary is then the smallest ``n' ≥ T`` with ``n' mod P' = offset' mod
    P'``. If ``n' = T`` the next entry is ``T + P'``. Otherwise it is ``n'``
    with the skip bit, so no sample is sent twice and the packet already in
-   the heap keeps its old length, packet time and map. A commit with
+   the queue keeps its old length, packet time and map. A commit with
    ``enable = 0`` removes the flow after this packet.
 
 A commit request for an inactive flow with ``enable = 1`` activates it at
@@ -735,10 +735,10 @@ A jump tick ``t``, forward or backward, makes every active flow's entry
 anew in the same way, as the smallest ``n0 ≥ t + 2`` on the flow's
 boundaries with the skip bit, keeping the sequence state. The first packet
 after a jump is therefore due at ``t + 8`` at the earliest. Packets already
-in a heap are judged by the stale rule of Heaps and dispatch. A tick that
+in a queue are judged by the stale rule of Port queues and dispatch. A tick that
 comes before the scan of the previous one has started makes the entries
 anew in the same way. Each jump tick toggles the jump epoch, which every
-insert, heap entry and token carries.
+insert, queue entry and token carries.
 
 Flow pipeline
 ~~~~~~~~~~~~~
@@ -747,7 +747,7 @@ One operation enters the flow pipeline per cycle: a scan step, a host
 access to a flow, or a sweep step after reset. The flow state word is
 read in stage 0, registered beside the memory in stage 2, and written back
 in stage 5. A scan step reads the dispatched count and, for a flow with a
-request, the shadow in stage 2, decides in stage 4 (send, heap room, copy,
+request, the shadow in stage 2, decides in stage 4 (send, queue room, copy,
 validity of the new configuration) and writes the flow state, the insert
 queue, the active configuration and the sequence activation in stages 4
 and 5. A host shadow write copies the shadow to the staged copy in stage 4
@@ -772,7 +772,7 @@ operation otherwise), 256 steps, 17 host operations and 6 cycles to drain:
 
    scan end ≤ 2 + 15 + 256 + 17 + 6 = 296 cycles after the tick pulse
 
-whatever the host does. The inserts of one port take one heap operation
+whatever the host does. The inserts of one port take one queue operation
 per two cycles, at most ``2 × 256 + 8`` cycles, and end within 600 cycles
 of the pulse. Two cases wait longer, and neither has a packet to insert.
 The first tick after a core reset waits for the 256-cycle sweep and ends
@@ -827,19 +827,21 @@ its due tick. A tick shifts the figures in the cycle after it, and other
 events reach them two cycles after they happen. After a jump all figures
 restart at zero, and frames of the earlier jump epoch change none of them.
 
-Heaps and dispatch
-~~~~~~~~~~~~~~~~~~
+Port queues and dispatch
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has its own heap of up to 256 entries ``{T, wire_bytes, flow,
-epoch, generation}``. The heap orders by due tick, then shorter frame
-first, then lower flow number. All frames due at one tick share the
-deadline ``D + 25 µs``, so on one port this is earliest-deadline-first, and
-shortest-first inside a batch gets the line busy soonest.
+Each port has its own deadline queue of up to 256 entries ``{T,
+wire_bytes, flow, epoch, generation}``. The queue gives its entries in
+order of due tick, then shorter frame first, then lower flow number (after
+a backward jump see Port queue structure). All
+frames due at one tick share the deadline ``D + 25 µs``, so on one port
+this is earliest-deadline-first, and shortest-first inside a batch gets the
+line busy soonest.
 
 The latest start of a port's head entry is ``tick_cycle(T) + 1250 -
 remaining(T, port)``, where ``remaining`` is the slot's wire-time sum still
 undispatched, head included. The dispatcher takes the head with the
-earlier latest start among the ports whose heap is non-empty and which
+earlier latest start among the ports whose queue is non-empty and which
 hold fewer than four of the eight frame buffers. Equal latest starts
 alternate ports. A head is dispatched only when a buffer is free. The
 buffer is taken from the engine with the fewest jobs, lower engine number
@@ -864,25 +866,80 @@ reserved for the head, because it needs the packet's ``P``. A packet
 counts as dispatched in the dispatched counts once its job is offered or
 it is dropped, after its configuration and sequence number have been read.
 
-Each heap takes one insert or one pop every two cycles at least. A tick
-with every flow due (256 inserts) is processed within one tick period. The
-heads due at ``T = t + 1`` are offered only once both ports' inserts for
-that tick are done, so the per-port order holds and equal latest starts
-meet at the same moment. ``tick_cycle`` of a head is taken as the current
-tick's cycle plus 1042 cycles per tick of distance, clamped to 127 ticks.
-A packet that finds its heap full is skipped, uses no sequence number and
-is counted as stale.
+The heads due at ``T = t + 1`` are offered only once both ports' inserts
+for that tick are done, so the per-port order holds and equal latest
+starts meet at the same moment. ``tick_cycle`` of a head is taken as the
+current tick's cycle plus 1042 cycles per tick of distance, clamped to 127
+ticks. A packet that finds its queue full is skipped, uses no sequence
+number and is counted as stale.
 
-The heap is a pipeline of eight levels. Levels 0 to 3 are in flops and
-levels 4 to 7 in block RAM, each level in two banks split by the last bit
-of the pair index. A level in RAM is read a step ahead of its use, both
-banks at the grandparent's index: by an insert two levels above, by a pop
-three levels above (a pop needs the children one level early). A cycle
-later the operation has chosen its side or its child, and the word of that
-bank is registered beside the memory, so no block RAM output reaches a
-compare. Operations are at least two levels apart, so another operation can
-write the level in the read cycle and in the cycle after it. Both writes
-are forwarded into the register, the later one first.
+Port queue structure
+~~~~~~~~~~~~~~~~~~~~
+
+Every insert of one scan has the same due tick, ``t + 1`` for the scan of
+tick ``t``, and the scan takes flows in ascending order. A port queue is
+therefore built as a batch of buckets, one per wire length, for the tick
+being inserted, and a ready list behind it, which holds every earlier
+batch already in order:
+
+.. list-table:: Port queue memories, per port
+   :header-rows: 1
+
+   * - Memory
+     - Block
+     - Address
+     - Contents
+   * - entries
+     - 2 × ``ram_sdp_512x36``
+     - entry index (256)
+     - ``{T, wire_bytes, flow, epoch, generation}``
+   * - links
+     - ``ram_tdp_2kx9``
+     - entry index
+     - next entry in its bucket or in the ready list
+   * - bucket heads, bucket tails
+     - ``ram_tdp_2kx9`` each
+     - ``wire_bytes`` (2048)
+     - first and last entry of the bucket
+   * - bucket map
+     - ``ram_sdp_512x36``
+     - ``wire_bytes[10:5]`` (64 words of 32 bits)
+     - one bit per non-empty bucket; a word counts only while its bit in the 64-bit summary register is set
+   * - free entries
+     - ``ram_tdp_2kx9``
+     - FIFO pointer
+     - entry indices released by pops, used once the first 256 indices have been handed out
+
+* **Insert**, one every two cycles, accepted while no drain runs. In the
+  first cycle the entry takes a free index and the bucket's tail and map
+  word are read. In the second the entry is written, appended behind the
+  bucket's tail (or made the bucket's head and tail, and its map bit set,
+  when the bucket was empty), so a bucket keeps its entries in flow order.
+  Every memory word an insert reads was written a cycle or more before, so
+  no memory is read and written at one address in one cycle.
+* **Drain.** When the calendar's ``inserting`` falls, the port's buckets
+  are chained onto the tail of the ready list in ascending ``wire_bytes``:
+  the summary's lowest word is read into a one-word prefetch, the lowest
+  set bit of the current word gives the next bucket, whose head and tail
+  are read, and a cycle later the bucket is linked behind the ready list's
+  tail. A drain takes one cycle per non-empty bucket plus at most one per
+  non-empty map word and 4 to start and end, at most ``256 + 64 + 4 = 324``
+  cycles, and ends within ``600 + 324 = 924`` cycles of the tick pulse,
+  before the next scan can insert. The calendar's inserts for the next tick
+  wait for it in any case.
+* **Pop.** The head of the ready list is held in a register. A pop frees
+  its index, reads its link and then the next entry, so the new head is
+  valid in the third cycle after the pop. A pop of the list's last entry
+  in the cycle a bucket is linked makes that bucket the list. While a
+  port's head is being loaded, or its list is empty and its drain has not
+  yet linked a bucket, neither port is offered to the dispatcher, so a
+  head that is about to appear is never passed over.
+
+Batches enter the ready list in the order of their ticks, so the list is
+in order of due tick as long as the media count does not step backwards.
+After a backward jump the entries of the earlier epoch stay ahead of the
+new ones and leave first; those due more than one tick beyond the jump's
+count are dropped as stale by the rule above, the rest are dispatched.
 
 Dispatch builds a job for the engine:
 
@@ -1106,7 +1163,7 @@ because the tick times of that count are gone. The egress takes
 ``tick_jump`` with the tick and keeps the count of the last jump tick. For
 64 ticks after it, a frame with ``T`` below that count in serial arithmetic
 is never counted late, whether it was dispatched before the jump or after
-it from a heap. After a backward jump such frames compare as not yet due
+it from a queue. After a backward jump such frames compare as not yet due
 and are not counted either.
 
 When the port's link is down or its tx domain is in reset, the egress

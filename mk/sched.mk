@@ -1,5 +1,5 @@
 # SCHEDULER SOURCES
-SCHED_RTL   := rtl/sched/wire_time.sv rtl/sched/port_heap.sv rtl/sched/sequence_state.sv rtl/sched/lookahead.sv \
+SCHED_RTL   := rtl/sched/wire_time.sv rtl/sched/port_queue.sv rtl/sched/sequence_state.sv rtl/sched/lookahead.sv \
                rtl/sched/flow_table.sv rtl/sched/calendar.sv rtl/sched/dispatcher.sv rtl/sched/scheduler.sv
 SCHED_WRAP  := rtl/wrap/generic/ram_sdp_512x36.sv rtl/wrap/generic/ram_tdp_2kx9.sv
 SCHED_BUILD := $(BUILD)/sched
@@ -14,39 +14,39 @@ lint-sched:
 
 # UNIT TESTS
 # A run counts only if it ends with its summary line and no failure.
-$(SCHED_BUILD)/heap_tb/port_heap_tb: $(SCHED_WRAP) rtl/sched/port_heap.sv tb/unit/sched/port_heap_tb.sv
-	@mkdir -p $(SCHED_BUILD)/heap_tb
-	$(SCHED_VERILATOR) --top-module port_heap_tb -Mdir $(SCHED_BUILD)/heap_tb -o port_heap_tb $^
+$(SCHED_BUILD)/queue_tb/port_queue_tb: $(SCHED_WRAP) rtl/sched/port_queue.sv tb/unit/sched/port_queue_tb.sv
+	@mkdir -p $(SCHED_BUILD)/queue_tb
+	$(SCHED_VERILATOR) --top-module port_queue_tb -Mdir $(SCHED_BUILD)/queue_tb -o port_queue_tb $^
 
 $(SCHED_BUILD)/unit_tb/scheduler_tb: $(RTL_PKG) $(SCHED_WRAP) $(SCHED_RTL) tb/unit/sched/scheduler_tb.sv
 	@mkdir -p $(SCHED_BUILD)/unit_tb
 	$(SCHED_VERILATOR) --top-module scheduler_tb -Mdir $(SCHED_BUILD)/unit_tb -o scheduler_tb $^
 
-test-sched: lint-sched $(SCHED_BUILD)/heap_tb/port_heap_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
-	$(SCHED_BUILD)/heap_tb/port_heap_tb | tee $(SCHED_BUILD)/port_heap_tb.log
-	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SCHED_BUILD)/port_heap_tb.log
+test-sched: lint-sched $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
+	$(SCHED_BUILD)/queue_tb/port_queue_tb | tee $(SCHED_BUILD)/port_queue_tb.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SCHED_BUILD)/port_queue_tb.log
 	$(SCHED_BUILD)/unit_tb/scheduler_tb | tee $(SCHED_BUILD)/scheduler_tb.log
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SCHED_BUILD)/scheduler_tb.log
 
-# Each checker must reject a bad input: a heap reference that removes the
-# wrong entry, and a dispatch list out of order.
-test-sched-bad: $(SCHED_BUILD)/heap_tb/port_heap_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
-	! $(SCHED_BUILD)/heap_tb/port_heap_tb +bad_model > $(SCHED_BUILD)/port_heap_tb_bad.log 2>&1
-	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SCHED_BUILD)/port_heap_tb_bad.log
+# Each checker must reject a bad input: a queue reference that orders one
+# wire length by descending flow, and a dispatch list out of order.
+test-sched-bad: $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
+	! $(SCHED_BUILD)/queue_tb/port_queue_tb +bad_model > $(SCHED_BUILD)/port_queue_tb_bad.log 2>&1
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SCHED_BUILD)/port_queue_tb_bad.log
 	! $(SCHED_BUILD)/unit_tb/scheduler_tb +bad_checker > $(SCHED_BUILD)/scheduler_tb_bad.log 2>&1
 	grep -Eq '^[0-9]+ passed, 1 failed$$' $(SCHED_BUILD)/scheduler_tb_bad.log
 	grep -q 'FAIL bad input: port 0 dispatches' $(SCHED_BUILD)/scheduler_tb_bad.log
 
 # OUT-OF-CONTEXT TIMING
 # Run by the flow's ooc-% rule with the ECP5 memory bodies on seeds 1 to 3:
-# make ooc-sched, and one unit each with ooc-heap, ooc-sched_calendar,
+# make ooc-sched, and one unit each with ooc-queue, ooc-sched_calendar,
 # ooc-sched_dispatcher, ooc-sched_sequence and ooc-sched_lookahead. The flow
 # table holds only memories and has no register path of its own.
 SCHED_OOC_SRC := $(RTL_PKG) rtl/wrap/ecp5/ram_sdp_512x36.sv rtl/wrap/ecp5/ram_tdp_2kx9.sv $(SCHED_RTL)
 
-OOC_TOP_heap                := port_heap
-OOC_SRC_heap                := rtl/wrap/ecp5/ram_sdp_512x36.sv rtl/sched/port_heap.sv
-OOC_FREQ_heap               := 67
+OOC_TOP_queue               := port_queue
+OOC_SRC_queue               := rtl/wrap/ecp5/ram_sdp_512x36.sv rtl/wrap/ecp5/ram_tdp_2kx9.sv rtl/sched/port_queue.sv
+OOC_FREQ_queue              := 67
 OOC_TOP_sched               := scheduler
 OOC_SRC_sched               := $(SCHED_OOC_SRC)
 OOC_FREQ_sched              := 67

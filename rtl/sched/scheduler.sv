@@ -1,4 +1,4 @@
-// Scheduler with the flow table, calendar, two port heaps and the dispatcher.
+// Scheduler with the flow table, calendar, two port queues and the dispatcher.
 module scheduler
   import aoip_pkg::*;
 (
@@ -103,7 +103,7 @@ module scheduler
   logic [31:0]                   inserting_tick;
   logic [NUM_PORTS-1:0]          head_valid;
   logic [NUM_PORTS-1:0][52:0]    head_entry;
-  logic [NUM_PORTS-1:0]          heap_ready;
+  logic [NUM_PORTS-1:0]          queue_ready;
   logic [NUM_PORTS-1:0]          pop_allowed;
   logic [NUM_PORTS-1:0]          pop;
   logic [NUM_PORTS-1:0]          heap_changed;
@@ -305,24 +305,32 @@ module scheduler
     .commit_error_flow    (error_flow)
   );
 
-  // PORT HEAPS
-  // Inserts take the heap before pops, so a tick's inserts end in time.
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : heap
-    assign insert_accept[port] = insert_valid[port] && heap_ready[port];
-    assign pop_allowed[port]   = heap_ready[port] && !insert_valid[port];
-    assign heap_changed[port]  = heap_ready[port] && (insert_valid[port] || pop[port]);
+  // PORT QUEUES
+  // A head that is loading, or about to appear from a drain, holds back both
+  // ports, so the dispatcher never passes over it.
+  logic [NUM_PORTS-1:0] head_settling;
+  logic [NUM_PORTS-1:0] head_update;
 
-    port_heap #(.PAYLOAD_BITS(2)) queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .op_valid   (insert_valid[port] || pop[port]),
-      .op_pop     (!insert_valid[port]),
-      .op_entry   (insert_entry[port]),
-      .op_ready   (heap_ready[port]),
-      .head_valid (head_valid[port]),
-      .head_entry (head_entry[port]),
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : queue
+    assign insert_accept[port] = insert_valid[port] && queue_ready[port];
+    assign pop_allowed[port]   = !(|head_settling);
+    assign heap_changed[port]  = pop[port] || head_update[port];
+
+    port_queue #(.PAYLOAD_BITS(2)) entries (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .inserting     (inserting),
+      .insert_valid  (insert_valid[port]),
+      .insert_entry  (insert_entry[port]),
+      .insert_ready  (queue_ready[port]),
+      .head_valid    (head_valid[port]),
+      .head_entry    (head_entry[port]),
+      .head_settling (head_settling[port]),
+      .head_update   (head_update[port]),
+      .pop           (pop[port]),
       /* verilator lint_off PINCONNECTEMPTY */
-      .count      ()                // occupancy is kept by the calendar
+      .draining      (),
+      .count         ()                // occupancy is kept by the calendar
       /* verilator lint_on PINCONNECTEMPTY */
     );
   end
