@@ -50,11 +50,11 @@ module calendar
   output logic [7:0]                      seq_op_flow,
   output logic [15:0]                     seq_op_initial,
 
-  // HEAP INSERTS
+  // PORT QUEUE INSERTS
   output logic [NUM_PORTS-1:0]            insert_valid,
   output logic [NUM_PORTS-1:0][52:0]      insert_entry,
   input  logic [NUM_PORTS-1:0]            insert_accept,
-  input  logic [NUM_PORTS-1:0]            heap_pop,
+  input  logic [NUM_PORTS-1:0]            queue_pop,
   output logic                            inserting,         // inserts for inserting_tick not finished
   output logic [31:0]                     inserting_tick,
 
@@ -967,7 +967,7 @@ module calendar
         occupancy[port]           <= '0;
       end else begin
         queue_count[port] <= remaining + 9'(queue_push[port]);
-        occupancy[port]   <= occupancy[port] + 9'(queue_push[port]) - 9'(heap_pop[port]);
+        occupancy[port]   <= occupancy[port] + 9'(queue_push[port]) - 9'(queue_pop[port]);
         if (queue_push[port]) queue_write_pointer[port] <= queue_write_pointer[port] + 8'd1;
         if (insert_accept[port]) queue_read_pointer[port] <= queue_read_pointer[port] + 8'd1;
         if (queue_read[port]) queue_loaded[port] <= 1'b1;

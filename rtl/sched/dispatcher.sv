@@ -8,11 +8,11 @@ module dispatcher
   input  logic                            epoch,             // flips with every jump tick
   input  logic [31:0]                     jump_tick,         // count the last jump went to
 
-  // HEAPS
+  // PORT QUEUES
   input  logic [NUM_PORTS-1:0]            head_valid,
   input  logic [NUM_PORTS-1:0][52:0]      head_entry,        // {T, wire bytes, flow, epoch, generation}
   input  logic [NUM_PORTS-1:0]            pop_allowed,
-  input  logic [NUM_PORTS-1:0]            heap_changed,      // an operation was accepted this cycle
+  input  logic [NUM_PORTS-1:0]            head_changed,      // a head changes at the next edge
   output logic [NUM_PORTS-1:0]            pop,
   input  logic                            inserting,
   input  logic [31:0]                     inserting_tick,
@@ -143,10 +143,12 @@ module dispatcher
   logic                            chosen;
   logic                            choose;
 
+  // A head whose sum is still to be loaded holds back the other port too, so
+  // a head that has just appeared is never passed over.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ready
     assign eligible[port] = state == DISPATCH_IDLE && head_valid[port] && pop_allowed[port] && sealed[port]
                             && remaining_loaded[port] && remaining_tick[port] == head_entry[port][52:21]
-                            && !load_pending
+                            && !load_pending && !(|needs_load)
                             && held[port] < 3'(PORT_QUOTA) && buffer_free;
   end
 
@@ -169,7 +171,7 @@ module dispatcher
 
   // The choice is registered and the pop follows a cycle later, provided
   // neither head has changed in between, to keep the latest-start arithmetic
-  // out of the heaps' accept path.
+  // out of the queues' accept path.
   logic decide_port;
   logic [2:0] decide_buffer;
   logic decide_tie;
@@ -183,7 +185,7 @@ module dispatcher
       decide_port      <= chosen;
       decide_buffer    <= free_buffer;
       decide_tie       <= eligible[0] && eligible[1] && lead == 0;
-      decide_unchanged <= !(|heap_changed);
+      decide_unchanged <= !(|head_changed);
     end
   end
 

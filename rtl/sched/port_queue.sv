@@ -33,7 +33,7 @@ module port_queue #(
   logic [8:0] free_read_pointer;
   logic       free_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] free_rdata;        // 256 indices, bit 8 is not used
+  logic       free_spare;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0] free_index;
   logic       alloc_available;
@@ -44,7 +44,6 @@ module port_queue #(
 
   assign alloc_available = free_valid || !fresh[8];
   assign alloc_index     = free_valid ? free_index : fresh[7:0];
-  assign free_index      = free_rdata[7:0];
 
   // INSERT STAGES
   logic                  insert_accept;
@@ -56,10 +55,12 @@ module port_queue #(
   logic                  inserting_previous;
   logic                  closing;
   logic                  drain_start;
+  logic                  batch_held;
+  logic                  running;
 
   assign insert_length = insert_entry[LENGTH_LSB +: 11];
   assign hold_length   = insert_hold[LENGTH_LSB +: 11];
-  assign insert_ready  = inserting && !insert_second && !closing && !draining && !count[8] && alloc_available;
+  assign insert_ready  = running && inserting && !insert_second && !closing && !draining && !count[8] && alloc_available;
   assign insert_accept = insert_valid && insert_ready;
 
   // BUCKET MAP
@@ -69,14 +70,13 @@ module port_queue #(
   logic        map_write;
   logic [5:0]  map_write_word;
   logic [31:0] map_write_bits;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] map_rdata;        // bits 35:32 are not used
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] map_bits;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  map_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        bucket_occupied;
 
   assign bucket_occupied = summary[hold_length[10:5]] && map_bits[hold_length[4:0]];
-  assign map_bits        = map_rdata[31:0];
 
   // DRAIN
   // The map word just read stays in the memory's output register until the
@@ -94,20 +94,49 @@ module port_queue #(
   logic        link_valid;
   logic [10:0] emit_length;
 
-  always_comb begin
-    lowest_word = '0;
-    for (int word = 63; word >= 0; word--)
-      if (summary[word]) lowest_word = 6'(word);
-    lowest_bit = '0;
-    for (int bit_index = 31; bit_index >= 0; bit_index--)
-      if (current_bits[bit_index]) lowest_bit = 5'(bit_index);
-  end
+  // Both encoders pick the lowest non-empty group of eight bits and the
+  // lowest bit in every group side by side, to keep them a few LUTs deep.
+  function automatic logic [2:0] lowest_of_8(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int position = 7; position >= 0; position--)
+      if (bits[position]) index = 3'(position);
+    return index;
+  endfunction
+
+  function automatic logic [5:0] lowest_of_64(input logic [63:0] bits);
+    logic [7:0]      any;
+    logic [7:0][2:0] low_in_group;
+    logic [2:0]      group;
+    for (int index = 0; index < 8; index++) begin
+      any[index]    = |bits[8*index +: 8];
+      low_in_group[index] = lowest_of_8(bits[8*index +: 8]);
+    end
+    group = lowest_of_8(any);
+    return {group, low_in_group[group]};
+  endfunction
+
+  function automatic logic [4:0] lowest_of_32(input logic [31:0] bits);
+    logic [3:0]      any;
+    logic [3:0][2:0] low_in_group;
+    logic [1:0]      group;
+    for (int index = 0; index < 4; index++) begin
+      any[index]    = |bits[8*index +: 8];
+      low_in_group[index] = lowest_of_8(bits[8*index +: 8]);
+    end
+    group = 2'(lowest_of_8({4'b0, any}));
+    return {group, low_in_group[group]};
+  endfunction
+
+  assign lowest_word = lowest_of_64(summary);
+  assign lowest_bit  = lowest_of_32(current_bits);
 
   assign emit           = current_bits != 0;
-  assign remaining_bits = current_bits & ~(32'b1 << lowest_bit);
+  assign remaining_bits = current_bits & (current_bits - 32'd1);
   assign take           = prefetch_valid && remaining_bits == 0;
   assign fetch          = draining && summary != 0 && (!prefetch_valid || take);
   assign emit_length    = {current_word, lowest_bit};
+  assign batch_held     = summary != 0 || insert_second;
   assign drain_start    = (closing || (inserting_previous && !inserting)) && !insert_second && !draining;
 
   // READY LIST
@@ -118,13 +147,15 @@ module port_queue #(
   logic       append;
   logic       append_empty;
   logic [8:0] bucket_head;
+  logic [7:0] bucket_tail;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] bucket_tail;
+  logic       tail_spare;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       load_link;       // the popped head's link is being read
   logic       load_entry;      // the new head's entry is being read
+  logic [7:0] link_rdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] link_rdata;
+  logic       link_spare;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       entry_read;
   logic [7:0] entry_read_index;
@@ -136,9 +167,10 @@ module port_queue #(
   assign append_empty = append && (!list_valid || pop_last);
 
   assign entry_read       = load_link || append_empty;
-  assign entry_read_index = load_link ? link_rdata[7:0] : bucket_head[7:0];
+  assign entry_read_index = load_link ? link_rdata : bucket_head[7:0];
 
-  assign head_settling = load_link || load_entry || (!list_valid && (closing || draining || drain_start));
+  assign head_settling = load_link || load_entry
+                         || (!list_valid && (draining || ((closing || (inserting_previous && !inserting)) && batch_held)));
   assign head_update   = load_entry;
 
   // MEMORIES
@@ -170,7 +202,7 @@ module port_queue #(
     .wdata ({4'b0, map_write_bits}),
     .read  (map_read),
     .raddr ({3'b0, map_read_word}),
-    .rdata (map_rdata)
+    .rdata ({map_spare, map_bits})
   );
 
   // A bucket's head is written only by an insert into the empty bucket and
@@ -200,7 +232,7 @@ module port_queue #(
     .b_write  (1'b0),
     .b_addr   (insert_accept ? insert_length : emit_length),
     .b_wdata  (9'b0),
-    .b_rdata  (bucket_tail)
+    .b_rdata  ({tail_spare, bucket_tail})
   );
 
   // Links are written behind a bucket's tail by an insert or behind the
@@ -211,14 +243,14 @@ module port_queue #(
     .clk      (clk),
     .a_enable ((insert_second && bucket_occupied) || (append && !append_empty)),
     .a_write  (1'b1),
-    .a_addr   (insert_second ? {3'b0, bucket_tail[7:0]} : {3'b0, list_tail}),
+    .a_addr   (insert_second ? {3'b0, bucket_tail} : {3'b0, list_tail}),
     .a_wdata  (insert_second ? {1'b0, insert_index} : bucket_head),
     .a_rdata  (),
     .b_enable (pop && !pop_last),
     .b_write  (1'b0),
     .b_addr   ({3'b0, list_head}),
     .b_wdata  (9'b0),
-    .b_rdata  (link_rdata)
+    .b_rdata  ({link_spare, link_rdata})
   );
 
   ram_tdp_2kx9 free_indices (
@@ -232,7 +264,7 @@ module port_queue #(
     .b_write  (1'b0),
     .b_addr   ({3'b0, free_read_pointer[7:0]}),
     .b_wdata  (9'b0),
-    .b_rdata  (free_rdata)
+    .b_rdata  ({free_spare, free_index})
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
@@ -272,6 +304,7 @@ module port_queue #(
   // INSERT AND DRAIN CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running            <= 1'b0;
       insert_second      <= 1'b0;
       inserting_previous <= 1'b0;
       closing            <= 1'b0;
@@ -284,7 +317,9 @@ module port_queue #(
       insert_second      <= insert_accept;
       inserting_previous <= inserting;
 
-      if (inserting_previous && !inserting)
+      running            <= 1'b1;
+
+      if (inserting_previous && !inserting && batch_held)
         closing <= 1'b1;
       if (drain_start) begin
         closing  <= 1'b0;
@@ -341,18 +376,23 @@ module port_queue #(
       else if (load_entry)
         head_valid <= 1'b1;
 
-      if (append_empty) begin
+      if (append_empty)
         list_valid <= 1'b1;
-        list_head  <= bucket_head[7:0];
-        list_tail  <= bucket_tail[7:0];
-      end else begin
-        if (pop_last)
-          list_valid <= 1'b0;
-        if (load_link)
-          list_head <= link_rdata[7:0];
-        if (append)
-          list_tail <= bucket_tail[7:0];
-      end
+      else if (pop_last)
+        list_valid <= 1'b0;
+    end
+  end
+
+  // The list's pointers mean something only while list_valid is high.
+  always_ff @(posedge clk) begin
+    if (append_empty) begin
+      list_head <= bucket_head[7:0];
+      list_tail <= bucket_tail;
+    end else begin
+      if (load_link)
+        list_head <= link_rdata;
+      if (append)
+        list_tail <= bucket_tail;
     end
   end
 
@@ -382,6 +422,21 @@ module port_queue #(
         else $error("port_queue: one batch with two due ticks");
       assert (!(pop && count == 0))
         else $error("port_queue: pop of an empty queue");
+
+      // No memory is read and written at one address in one cycle.
+      assert (!(insert_second && entry_read && insert_index == entry_read_index))
+        else $error("port_queue: entry read and written together");
+      assert (!(map_write && map_read && map_write_word == map_read_word))
+        else $error("port_queue: map word read and written together");
+      assert (!(insert_second && emit && hold_length == emit_length))
+        else $error("port_queue: bucket read and written together");
+      assert (!(insert_second && insert_accept))
+        else $error("port_queue: bucket tail read and written together");
+      assert (!(((insert_second && bucket_occupied) || (append && !append_empty)) && pop && !pop_last
+                && (insert_second ? bucket_tail : list_tail) == list_head))
+        else $error("port_queue: link read and written together");
+      assert (!(pop && fetch_issue && free_write_pointer[7:0] == free_read_pointer[7:0]))
+        else $error("port_queue: free index read and written together");
     end
   end
 `endif

@@ -106,7 +106,7 @@ module scheduler
   logic [NUM_PORTS-1:0]          queue_ready;
   logic [NUM_PORTS-1:0]          pop_allowed;
   logic [NUM_PORTS-1:0]          pop;
-  logic [NUM_PORTS-1:0]          heap_changed;
+  logic [NUM_PORTS-1:0]          head_changed;
   logic                          sum_read;
   logic [5:0]                    sum_slot;
   logic [NUM_PORTS-1:0][16:0]    sum_data;
@@ -282,7 +282,7 @@ module scheduler
     .insert_valid         (insert_valid),
     .insert_entry         (insert_entry),
     .insert_accept        (insert_accept),
-    .heap_pop             (pop),
+    .queue_pop             (pop),
     .inserting            (inserting),
     .inserting_tick       (inserting_tick),
     .sum_read             (sum_read),
@@ -314,7 +314,7 @@ module scheduler
   for (genvar port = 0; port < NUM_PORTS; port++) begin : queue
     assign insert_accept[port] = insert_valid[port] && queue_ready[port];
     assign pop_allowed[port]   = !(|head_settling);
-    assign heap_changed[port]  = pop[port] || head_update[port];
+    assign head_changed[port]  = pop[port] || head_update[port];
 
     port_queue #(.PAYLOAD_BITS(2)) entries (
       .clk           (clk),
@@ -376,7 +376,7 @@ module scheduler
     .head_valid        (head_valid),
     .head_entry        (head_entry),
     .pop_allowed       (pop_allowed),
-    .heap_changed      (heap_changed),
+    .head_changed      (head_changed),
     .pop               (pop),
     .inserting         (inserting),
     .inserting_tick    (inserting_tick),

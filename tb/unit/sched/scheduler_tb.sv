@@ -476,7 +476,7 @@ module scheduler_tb;
 
   // PROCESSING TIME
   // Cycles from each tick pulse to the end of its scan and to the end of its
-  // heap inserts, read from the calendar's state.
+  // queue inserts, read from the calendar's state.
   int     scan_cycles = 0;
   int     insert_cycles = 0;
   int     worst_scan = 0;
@@ -883,7 +883,7 @@ module scheduler_tb;
           first_port.size() >= 8 && alternations == first_port.size() - 1);
   endtask
 
-  // Every flow due at one tick on port 0: 256 inserts into one heap
+  // Every flow due at one tick on port 0: 256 inserts into one port queue
   task automatic all_due();
     int flows [$];
     longint commit_tick;
@@ -1326,7 +1326,7 @@ module scheduler_tb;
     check("port change: no sequence number is started twice", duplicates == 0 && out_of_order == 0);
   endtask
 
-  // TIME RULES: FORWARD JUMP WITH PACKETS HELD IN THE HEAP
+  // TIME RULES: FORWARD JUMP WITH PACKETS HELD IN A PORT QUEUE
   task automatic forward_jump_stale(longint distance, bit expect_stale);
     dispatch_t prior [$];
     dispatch_t after [$];
