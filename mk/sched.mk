@@ -33,6 +33,7 @@ test-sched: lint-sched $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit
 test-sched-bad: $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit_tb/scheduler_tb
 	! $(SCHED_BUILD)/queue_tb/port_queue_tb +bad_model > $(SCHED_BUILD)/port_queue_tb_bad.log 2>&1
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SCHED_BUILD)/port_queue_tb_bad.log
+	grep -q 'FAIL .*every head in reference order' $(SCHED_BUILD)/port_queue_tb_bad.log
 	! $(SCHED_BUILD)/unit_tb/scheduler_tb +bad_checker > $(SCHED_BUILD)/scheduler_tb_bad.log 2>&1
 	grep -Eq '^[0-9]+ passed, 1 failed$$' $(SCHED_BUILD)/scheduler_tb_bad.log
 	grep -q 'FAIL bad input: port 0 dispatches' $(SCHED_BUILD)/scheduler_tb_bad.log

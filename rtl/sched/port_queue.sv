@@ -319,7 +319,8 @@ module port_queue #(
 
       running            <= 1'b1;
 
-      if (inserting_previous && !inserting && batch_held)
+      // Inserts wait for a drain, so a batch that closes during one is empty.
+      if (inserting_previous && !inserting && batch_held && !draining)
         closing <= 1'b1;
       if (drain_start) begin
         closing  <= 1'b0;
