@@ -656,7 +656,7 @@ scan and the host's flow accesses. No flop vector holds per-flow state.
      - due tick mod 64
      - wire cycles inserted per port
    * - port queues
-     - 7 blocks per port, see Port queues
+     - 7 blocks per port, see Port queue structure
      - entry index, wire length
      - entries, links, buckets, bucket map, free indices
 
@@ -832,8 +832,7 @@ Port queues and dispatch
 
 Each port has its own deadline queue of up to 256 entries ``{T,
 wire_bytes, flow, epoch, generation}``. The queue gives its entries in
-order of due tick, then shorter frame first, then lower flow number (after
-a backward jump see Port queue structure). All
+order of due tick, then shorter frame first, then lower flow number. All
 frames due at one tick share the deadline ``D + 25 µs``, so on one port
 this is earliest-deadline-first, and shortest-first inside a batch gets the
 line busy soonest.
@@ -880,7 +879,11 @@ Every insert of one scan has the same due tick, ``t + 1`` for the scan of
 tick ``t``, and the scan takes flows in ascending order. A port queue is
 therefore built as a batch of buckets, one per wire length, for the tick
 being inserted, and a ready list behind it, which holds every earlier
-batch already in order:
+batch already in order. It gives exactly the order of a heap on ``(T,
+wire_bytes, flow)`` for every packet that is dispatched. The plan's
+pipelined heap took about 6,900 LUT4 per port (82a7e48,
+``runs/sched_ram.md``), and this structure takes 7 blocks and about 700
+LUT4 (``runs/sched_queue.md``).
 
 .. list-table:: Port queue memories, per port
    :header-rows: 1
@@ -908,38 +911,52 @@ batch already in order:
    * - free entries
      - ``ram_tdp_2kx9``
      - FIFO pointer
-     - entry indices released by pops, used once the first 256 indices have been handed out
+     - entry indices released by pops; an insert takes one from here when the prefetch holds one, otherwise one of the 256 never used
 
-* **Insert**, one every two cycles, accepted while no drain runs. In the
-  first cycle the entry takes a free index and the bucket's tail and map
-  word are read. In the second the entry is written, appended behind the
-  bucket's tail (or made the bucket's head and tail, and its map bit set,
-  when the bucket was empty), so a bucket keeps its entries in flow order.
-  Every memory word an insert reads was written a cycle or more before, so
-  no memory is read and written at one address in one cycle.
+* **Insert**, one every two cycles, accepted while ``inserting`` is high,
+  no drain runs and fewer than 256 entries are held, and never in reset or
+  in the first cycle after it. In the first cycle the entry takes a free
+  index and the bucket's tail and map word are read. In the second the
+  entry is written, appended behind the bucket's tail (or made the bucket's
+  head and tail, and its map bit set, when the bucket was empty), so a
+  bucket keeps its entries in flow order.
 * **Drain.** When the calendar's ``inserting`` falls, the port's buckets
-  are chained onto the tail of the ready list in ascending ``wire_bytes``:
-  the summary's lowest word is read into a one-word prefetch, the lowest
-  set bit of the current word gives the next bucket, whose head and tail
-  are read, and a cycle later the bucket is linked behind the ready list's
-  tail. A drain takes one cycle per non-empty bucket plus at most one per
-  non-empty map word and 4 to start and end, at most ``256 + 64 + 4 = 324``
-  cycles, and ends within ``600 + 324 = 924`` cycles of the tick pulse,
-  before the next scan can insert. The calendar's inserts for the next tick
-  wait for it in any case.
+  are chained onto the tail of the ready list in ascending ``wire_bytes``.
+  The summary's lowest word is read from the map, whose output register
+  holds it as a prefetch, and the next word is read in the cycle the
+  current one is taken. The lowest set bit of the current word gives the
+  next bucket, whose head and tail are read, and a cycle later the bucket
+  is linked behind the ready list's tail. A drain takes one cycle per
+  non-empty bucket and 4 to start and end, at most ``256 + 4 = 260``
+  cycles. The last insert ends within 600 cycles of the tick pulse,
+  ``inserting`` falls two cycles later and the drain starts in the cycle
+  after, so the drain ends within ``600 + 3 + 260 = 863`` cycles of the
+  pulse, before the next tick (1,033 cycles apart at the end of the trim
+  range). The calendar's inserts for the next tick wait for it in any
+  case. A batch without entries starts no drain.
 * **Pop.** The head of the ready list is held in a register. A pop frees
   its index, reads its link and then the next entry, so the new head is
   valid in the third cycle after the pop. A pop of the list's last entry
-  in the cycle a bucket is linked makes that bucket the list. While a
-  port's head is being loaded, or its list is empty and its drain has not
-  yet linked a bucket, neither port is offered to the dispatcher, so a
-  head that is about to appear is never passed over.
+  in the cycle a bucket is linked makes that bucket the list, and its head
+  is valid in the second cycle. While a port's head is being loaded, or
+  its list is empty and its drain has not yet linked a bucket, neither
+  port is offered to the dispatcher, and neither is while a head's
+  wire-time sum is being loaded, so a head that has just appeared is never
+  passed over.
 
-Batches enter the ready list in the order of their ticks, so the list is
-in order of due tick as long as the media count does not step backwards.
-After a backward jump the entries of the earlier epoch stay ahead of the
-new ones and leave first; those due more than one tick beyond the jump's
-count are dropped as stale by the rule above, the rest are dispatched.
+No memory is read and written at one address in one cycle. Inserts and
+drains never overlap, an insert reads words written a cycle or more
+before, entries are written at a free index and read at a linked one, and
+a drain's link write meets a pop's link read only when the popped head is
+the list's tail, when the read is not made. The queue asserts each of
+these in simulation, because the generic memory bodies return the old word
+where the ECP5 block would not.
+
+Batches enter the ready list in the order of their ticks. After a
+backward jump the entries of the earlier epoch stay ahead of the new ones.
+Those that survive the stale rule are due at most one tick beyond the
+jump's count and the new ones at least eight, so the dispatched order is
+still that of the heap, and only the stale drops come earlier.
 
 Dispatch builds a job for the engine:
 
