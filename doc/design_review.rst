@@ -6,9 +6,12 @@ Each row is a fault shown with a concrete case, the fix taken into the
 specification, and the test or run that covers it. Rows 1 to 9 come from
 the first review, rows 10 to 14 from a second reading of the plan, and
 rows 15 to 26 from an independent review of the scheduler's structure in
-block RAM before its RTL was written. Unit testbench results of rows 1
+block RAM before its RTL was written, and rows 27 to 35 from an
+independent review of the port queues that replaced the plan's pipelined
+heaps. Unit testbench results of rows 1
 to 14 are from commit 28e48ac unless a row names another; the top-level
-cases and rows 15 to 26 are from 99267bc and the commits after it.
+cases and rows 15 to 26 are from 99267bc and the commits after it, and
+rows 27 to 35 from 0785275 and 61cb215.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,48 @@ cases and rows 15 to 26 are from 99267bc and the commits after it.
      - low
      - Written into the Scheduler budget with the slack it leaves at the worst tick (0.7 µs).
      - ``scheduler_tb`` burst: all 128 port 1 flows activated at a worst tick, nothing late
+   * - 27
+     - The plan's two pipelined port heaps took about 6,900 LUT4 each, and the complete chip packed into 70,095 of 83,640 LUT4 sites and did not route in 1.5 h.
+     - high
+     - Port queues of wire-length buckets for the tick being inserted, chained onto a sorted ready list when the inserts end. The order of due tick, wire bytes and flow is kept for every dispatched packet.
+     - ``scheduler_tb`` unchanged, 143 passed; ``port_queue_tb`` 132 passed; all 22 top-level short cases pass on ef52864; ``ooc-queue`` 709 LUT4, 7 EBR, 95.27 to 104.79 MHz (``runs/sched_queue.md``)
+   * - 28
+     - A read word of the bucket map wired to itself made every drain link nothing, the queue filled and scans stopped, and neither lint step reported it because the unused bits were waived for the whole word.
+     - high
+     - Unused memory bits are waived bit by bit, so an undriven or unused read word fails Verilator lint.
+     - ``scheduler_tb`` failed 50 of 143 checks on that file; Verilator ``-Wall`` on a copy with the word disconnected reports UNDRIVEN and with it unused UNUSEDSIGNAL (run by hand, not in CI)
+   * - 29
+     - The 64-way and 32-way lowest-bit encoders were chains of about 21 LUTs and set the scheduler's critical path, 67.09 to 68.35 MHz at 67 MHz.
+     - medium
+     - Encoders built from groups of eight, with the lowest bit of every group found side by side.
+     - ``ooc-sched`` 70.88 to 74.34 MHz on seeds 1 to 3 (``runs/sched_queue.md``)
+   * - 30
+     - ``insert_ready`` was high in reset whenever ``inserting`` was high.
+     - low
+     - A flop cleared by the reset gates the ready, which is low in reset and in the first cycle after it.
+     - ``port_queue_tb`` reset phase, failing on the first RTL
+   * - 31
+     - ``head_settling`` was low for a cycle when ``inserting`` fell in an insert's second cycle, and high for a cycle after every empty batch.
+     - low
+     - Settling counts from the fall of ``inserting`` while the batch holds or is writing an entry.
+     - ``port_queue_tb`` settling checks, failing on the first RTL
+   * - 32
+     - A pop of the list's last entry in the cycle a bucket is linked gives the next head in the second cycle, where the contract said the third.
+     - low
+     - The contract was changed; the dispatcher needs four cycles or more to return after a pop.
+     - ``port_queue_tb`` pop sweep, 8 such pops
+   * - 33
+     - An empty batch that closed during a drain held inserts low for a cycle after the drain.
+     - low
+     - A batch that closes during a drain is empty and starts nothing.
+     - ``port_queue_tb`` phase with ``inserting`` raised during drains, failing on 5f2119b
+   * - 34
+     - A head that had just appeared could be passed over by the other port during the two cycles of its wire-time sum load (the heap had the same window).
+     - low
+     - The dispatcher holds both ports while any head's sum loads.
+     - no directed test; ``scheduler_tb`` passes unchanged
+   * - 35
+     - No queue memory may be read and written at one address in one cycle, but the generic memory bodies return the old word there, so a collision would never show in simulation.
+     - low
+     - Six simulation assertions on the memory ports.
+     - ``test-sched-bad``: planted faults make the entry, link, free-index, bucket-tail and map-word assertions fire; the drain's bucket read against an insert's write is not seen firing
