@@ -30,15 +30,17 @@ test-sched: lint-sched $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit
 
 # Each checker must reject a bad input: a queue reference that orders one
 # wire length by descending flow, a dispatch list out of order, and three
-# faults planted in copies of the queue that the memory collision
-# assertions must report (a pop that never sees the list's last entry, a
-# free-index fetch of the word being written, inserts back to back).
+# faults planted in copies of the queue that its assertions must report (a
+# pop that never sees the list's last entry, a free-index fetch of the word
+# being written, inserts back to back, an insert without a free index).
 QUEUE_FAULT_1 := s/^  assign pop_last     = pop && list_head == list_tail;/  assign pop_last     = pop \&\& list_head != list_head;/
 QUEUE_FAULT_2 := s/^  assign fetch_issue = !free_valid && free_read_pointer != free_write_pointer;/  assign fetch_issue = !free_valid \&\& (free_read_pointer != free_write_pointer || pop);/
 QUEUE_FAULT_3 := s/^  assign insert_ready  = running && inserting && !insert_second && /  assign insert_ready  = running \&\& inserting \&\& /
+QUEUE_FAULT_4 := s/^  assign alloc_available = free_valid || !fresh\[8\];/  assign alloc_available = 1;/
 QUEUE_EXPECT_1 := link read and written together
 QUEUE_EXPECT_2 := free index read and written together
 QUEUE_EXPECT_3 := bucket tail read and written together
+QUEUE_EXPECT_4 := index [0-9]* handed out while in use
 
 $(SCHED_BUILD)/queue_fault%/port_queue_tb: $(SCHED_WRAP) rtl/sched/port_queue.sv tb/unit/sched/port_queue_tb.sv mk/sched.mk
 	@mkdir -p $(@D)
@@ -47,13 +49,14 @@ $(SCHED_BUILD)/queue_fault%/port_queue_tb: $(SCHED_WRAP) rtl/sched/port_queue.sv
 	$(SCHED_VERILATOR) --top-module port_queue_tb -Mdir $(@D) -o port_queue_tb $(SCHED_WRAP) $(@D)/port_queue.sv tb/unit/sched/port_queue_tb.sv
 
 test-sched-bad: $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit_tb/scheduler_tb \
-                $(foreach n,1 2 3,$(SCHED_BUILD)/queue_fault$(n)/port_queue_tb)
-	for n in 1 2 3; do \
+                $(foreach n,1 2 3 4,$(SCHED_BUILD)/queue_fault$(n)/port_queue_tb)
+	for n in 1 2 3 4; do \
 	  ! $(SCHED_BUILD)/queue_fault$$n/port_queue_tb +verilator+error+limit+1000 > $(SCHED_BUILD)/queue_fault$$n.log 2>&1 || exit 1; \
 	done
 	grep -q 'port_queue: $(QUEUE_EXPECT_1)' $(SCHED_BUILD)/queue_fault1.log
 	grep -q 'port_queue: $(QUEUE_EXPECT_2)' $(SCHED_BUILD)/queue_fault2.log
 	grep -q 'port_queue: $(QUEUE_EXPECT_3)' $(SCHED_BUILD)/queue_fault3.log
+	grep -q 'port_queue: $(QUEUE_EXPECT_4)' $(SCHED_BUILD)/queue_fault4.log
 	! $(SCHED_BUILD)/queue_tb/port_queue_tb +bad_model > $(SCHED_BUILD)/port_queue_tb_bad.log 2>&1
 	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SCHED_BUILD)/port_queue_tb_bad.log
 	grep -q 'FAIL .*every head in reference order' $(SCHED_BUILD)/port_queue_tb_bad.log

@@ -406,6 +406,22 @@ module port_queue #(
   // CONTRACT
   logic        batch_open;
   logic [31:0] batch_tick;
+  logic [255:0] in_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_use <= '0;
+    end else begin
+      assert (!(insert_accept && in_use[alloc_index]))
+        else $error("port_queue: index %0d handed out while in use", alloc_index);
+      assert (!(pop && !in_use[list_head]))
+        else $error("port_queue: index %0d freed while not in use", list_head);
+      if (insert_accept)
+        in_use[alloc_index] <= 1'b1;
+      if (pop)
+        in_use[list_head] <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
