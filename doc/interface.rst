@@ -467,7 +467,7 @@ two cycles after it. Timestamp port ``p`` is at ``0x0820 + 0x10 p``.
    * - 0x0802
      - ``HOST_TX_ERROR``
      - RW1C
-     - [0] length out of range, [1] too few free words in the queue, [2] send during a copy, [3] staging write dropped during a copy
+     - [0] length out of range, [1] too few free words in the queue, [2] send during a copy, [3] staging write dropped during a copy, [4] no free descriptor in the queue
    * - 0x0803
      - ``HOST_TX_QUEUED``
      - RO
@@ -479,7 +479,7 @@ two cycles after it. Timestamp port ``p`` is at ``0x0820 + 0x10 p``.
    * - 0x0805
      - ``HOST_TX_DROPPED``
      - RO
-     - frames dropped by a transmit queue at their commit (``frames_dropped_full`` or ``frames_dropped_bad``)
+     - frames dropped by a transmit queue at their commit (``frames_dropped_full`` or ``frames_dropped_bad``); the send checks leave none in normal operation
    * - 0x0808, 0x0809
      - ``HOST_TX_FREE_0``, ``HOST_TX_FREE_1``
      - RO

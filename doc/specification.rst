@@ -1652,7 +1652,8 @@ Parsing
 ~~~~~~~
 
 The ingress takes at most one word per cycle from the receive bridge, with
-``out_ready`` high except while it settles a frame (below). A word taken
+``out_ready`` high except during a core reset, in the first cycle after
+it, and while it settles a frame (below). A word taken
 in cycle ``t`` is written into both queues in cycle ``t + 1``, with ``sop``
 on the ``RX_FIRST`` word, ``eop`` and its lane on the ``RX_LAST`` word, and
 the status word left out. The parser reads these fields, with ``o`` = 12 for
@@ -2527,6 +2528,9 @@ when
   does not pad);
 * the chosen queue has fewer free words than the frame needs,
   ``ceil(length / 4)``;
+* the chosen queue has no free descriptor, that is it holds 16 frames
+  (PTP) or 32 frames (host), each counted from its accepted send until the
+  gate has read it out or dropped it;
 * a copy is still running.
 
 Each refusal sets its bit in ``HOST_TX_ERROR``, counts in
@@ -2534,9 +2538,10 @@ Each refusal sets its bit in ``HOST_TX_ERROR``, counts in
 the ``n = ceil(length / 4)`` words into the queue at one word a cycle and
 commits the frame with its meta, ``{timestamp request, tag}`` in bits 8:0.
 ``HOST_TX_STATUS`` shows the copy busy from the next access on, and the
-copy ends within ``n + 4`` cycles of the write. A queue that runs out of
-descriptors drops the frame at the commit, which ``HOST_TX_DROPPED``
-counts. The frame then waits for its port's gate, under the gate's age
+copy ends within ``n + 4`` cycles of the write. Because words and
+descriptors are both checked at the send, an accepted frame is not dropped
+at its commit, and ``HOST_TX_DROPPED`` counts only a queue fault. The frame
+then waits for its port's gate, under the gate's age
 limit for its class.
 
 The copy of a full-size frame takes 384 cycles, 7.7 µs, about as long as

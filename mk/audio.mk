@@ -2,7 +2,7 @@
 AUDIO_BUILD   := $(BUILD)/audio
 AUDIO_VLT     := tb/unit/audio/lint.vlt
 AUDIO_RTL     := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_handshake.sv \
-                 rtl/audio/tdm_lane.sv rtl/audio/tdm_frontend.sv rtl/audio/sample_writer.sv
+                 rtl/common/settle_counter.sv rtl/audio/tdm_lane.sv rtl/audio/tdm_frontend.sv rtl/audio/sample_writer.sv
 AUDIO_GENERIC := $(AUDIO_RTL) rtl/wrap/generic/audio_clock_divider.sv
 AUDIO_ECP5    := $(AUDIO_RTL) rtl/wrap/ecp5/audio_clock_divider.sv
 AUDIO_TB      := tb/unit/audio/tb_audio.sv
@@ -16,11 +16,11 @@ lint-audio:
 	verilator --lint-only -Wall $(AUDIO_VLT) $(AUDIO_ECP5) --top-module tdm_frontend
 	verilator --lint-only -Wall $(AUDIO_VLT) $(AUDIO_RTL) --top-module sample_writer
 	verilator --lint-only -Wall $(AUDIO_VLT) $(AUDIO_RTL) --top-module sample_writer -GSTORE_WRITE_DELAY=2
-	verilator --lint-only -Wall rtl/common/sync_bit.sv rtl/common/cdc_handshake.sv --top-module cdc_handshake
+	verilator --lint-only -Wall rtl/common/sync_bit.sv rtl/common/cdc_handshake.sv rtl/common/settle_counter.sv --top-module cdc_handshake
 	for top in $(AUDIO_TOPS); do \
 	  yosys -q -p "read_slang $(AUDIO_ECP5); hierarchy -top $$top; proc; check -assert" || exit 1; \
 	done
-	yosys -q -p "read_slang rtl/common/sync_bit.sv rtl/common/cdc_handshake.sv --top cdc_handshake; hierarchy -top cdc_handshake; proc; check -assert"
+	yosys -q -p "read_slang rtl/common/sync_bit.sv rtl/common/cdc_handshake.sv rtl/common/settle_counter.sv --top cdc_handshake; hierarchy -top cdc_handshake; proc; check -assert"
 
 $(AUDIO_SIM): $(AUDIO_TB) $(AUDIO_GENERIC)
 	mkdir -p $(AUDIO_BUILD)/sim

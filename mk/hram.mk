@@ -1,7 +1,7 @@
 # TRACE CAPTURE AND HYPERRAM
 HRAM_BUILD   := $(BUILD)/hram
 HRAM_COMMON  := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-                rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv
+                rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv rtl/common/settle_counter.sv
 HRAM_RTL     := rtl/hram/trace_capture.sv rtl/hram/trace_regs.sv rtl/hram/hyperram_ctrl.sv rtl/hram/trace_unit.sv
 HRAM_GENERIC := $(addprefix rtl/wrap/generic/,ddr_out.sv ddr_in.sv ram_sdp_512x36.sv)
 HRAM_ECP5    := $(addprefix rtl/wrap/ecp5/,ddr_out.sv ddr_in.sv ram_sdp_512x36.sv)

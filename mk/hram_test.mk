@@ -4,7 +4,7 @@ HRAM_TEST_BUILD := $(BUILD)/hram_test
 HRAM_TEST_VLT   := tb/unit/hram/lint.vlt
 HRAM_TEST_MODEL := tb/top/hyperram_model.sv
 HRAM_TEST_RTL   := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-                   rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv \
+                   rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv rtl/common/settle_counter.sv \
                    rtl/wrap/generic/ddr_out.sv rtl/wrap/generic/ddr_in.sv rtl/wrap/generic/ram_sdp_512x36.sv \
                    rtl/hram/trace_capture.sv rtl/hram/trace_regs.sv rtl/hram/hyperram_ctrl.sv rtl/hram/trace_unit.sv
 HRAM_VERILATE    = verilator --binary --timing -O2 -j 3 --timescale 1ns/1fs -Wall -Wno-fatal $(HRAM_TEST_VLT)

@@ -2,7 +2,8 @@
 
 MAC_BUILD   := $(BUILD)/mac
 MAC_VLT     := tb/unit/mac/lint.vlt
-MAC_COMMON  := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv
+MAC_COMMON  := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv \
+               rtl/common/settle_counter.sv
 MAC_RTL     := rtl/mac/crc32_byte.sv rtl/mac/tx_bridge.sv rtl/mac/mac_tx.sv rtl/mac/rgmii_tx.sv rtl/mac/rgmii_rx.sv
 TOP_RTL     := rtl/top/clock_monitor.sv rtl/top/clock_reset.sv
 MAC_GENERIC := $(addprefix rtl/wrap/generic/,ddr_out.sv ddr_in.sv io_delay.sv global_buffer.sv pll_core.sv pll_hram.sv)
@@ -50,7 +51,7 @@ $(MAC_BUILD)/tb_mac_tx: $(MAC_COMMON) $(MAC_RTL) rtl/wrap/generic/ddr_out.sv tb/
 $(MAC_BUILD)/tb_rgmii_rx: rtl/common/sync_bit.sv rtl/mac/rgmii_rx.sv rtl/wrap/generic/io_delay.sv rtl/wrap/generic/ddr_in.sv \
   tb/unit/mac/tb_rgmii_rx.sv
 $(MAC_BUILD)/tb_clock_monitor: rtl/common/sync_bit.sv rtl/top/clock_monitor.sv tb/unit/top/tb_clock_monitor.sv
-$(MAC_BUILD)/tb_clock_reset: rtl/common/sync_bit.sv rtl/common/reset_sync.sv $(TOP_RTL) \
+$(MAC_BUILD)/tb_clock_reset: rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/settle_counter.sv $(TOP_RTL) \
   rtl/wrap/generic/pll_core.sv rtl/wrap/generic/pll_hram.sv rtl/wrap/generic/global_buffer.sv tb/unit/top/tb_clock_reset.sv
 
 $(addprefix $(MAC_BUILD)/,$(MAC_TESTS)): $(MAC_VLT)

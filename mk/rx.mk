@@ -1,6 +1,7 @@
 # Receive MAC and bridge, SFD stamps, wallclock conversion, MAC registers and MDIO: lint and out-of-context timing
 
-RX_COMMON := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv
+RX_COMMON := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv \
+             rtl/common/settle_counter.sv
 RX_RTL    := rtl/mac/crc32_byte.sv rtl/mac/stamp_counter.sv rtl/mac/mac_rx.sv rtl/mac/rx_bridge.sv \
                rtl/mac/rx_path.sv rtl/mac/tx_stamp.sv rtl/mac/port_time.sv rtl/mac/mac_regs.sv rtl/host/mdio_master.sv
 RX_TOPS   := stamp_counter mac_rx rx_bridge rx_path tx_stamp port_time mac_regs mdio_master

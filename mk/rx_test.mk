@@ -3,8 +3,8 @@
 RX_TEST_BUILD := $(BUILD)/rx_test
 RX_TEST_VLT   := tb/unit/rx/lint.vlt
 RX_TEST_RTL   := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv \
-                 rtl/mac/crc32_byte.sv rtl/mac/mac_rx.sv rtl/mac/stamp_counter.sv rtl/mac/rx_bridge.sv \
-                 rtl/mac/tx_stamp.sv rtl/mac/port_time.sv rtl/mac/mac_regs.sv rtl/host/mdio_master.sv
+                 rtl/common/settle_counter.sv rtl/mac/crc32_byte.sv rtl/mac/mac_rx.sv rtl/mac/stamp_counter.sv \
+                 rtl/mac/rx_bridge.sv rtl/mac/tx_stamp.sv rtl/mac/port_time.sv rtl/mac/mac_regs.sv rtl/host/mdio_master.sv
 RX_TESTS      := tb_mac_rx tb_rx_bridge tb_rx_stamp tb_port_time tb_mdio tb_mac_regs
 RX_VERILATE    = verilator --binary --timing -O2 -j 3 --timescale 1ns/1fs -Wall -Wno-fatal $(RX_TEST_VLT)
 

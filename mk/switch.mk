@@ -1,7 +1,8 @@
 # SWITCH
 SWITCH_BUILD   := $(BUILD)/switch
 SWITCH_RTL     := rtl/common/aoip_pkg.sv rtl/switch/frame_queue.sv rtl/switch/learning_table.sv \
-                  rtl/switch/switch_ingress.sv rtl/switch/switch_regs.sv rtl/switch/switch_core.sv
+                  rtl/switch/switch_ingress.sv rtl/switch/switch_regs.sv rtl/switch/switch_core.sv \
+                  rtl/common/settle_counter.sv
 SWITCH_GENERIC := $(SWITCH_RTL) rtl/wrap/generic/ram_sdp_512x36.sv
 SWITCH_ECP5    := $(SWITCH_RTL) rtl/wrap/ecp5/ram_sdp_512x36.sv
 SWITCH_TOPS    := frame_queue learning_table switch_ingress switch_regs switch_core

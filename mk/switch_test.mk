@@ -4,7 +4,7 @@ SWITCH_TEST_BUILD := $(BUILD)/switch_test
 SWITCH_TEST_VLT   := tb/unit/switch/lint.vlt
 SWITCH_TEST_RTL   := rtl/common/aoip_pkg.sv rtl/wrap/generic/ram_sdp_512x36.sv rtl/switch/frame_queue.sv \
                      rtl/switch/learning_table.sv rtl/switch/switch_ingress.sv rtl/switch/switch_regs.sv \
-                     rtl/switch/switch_core.sv
+                     rtl/switch/switch_core.sv rtl/common/settle_counter.sv
 SWITCH_VERILATE    = verilator --binary --timing -O2 -j 3 --timescale 1ns/1ps -Wall -Wno-fatal $(SWITCH_TEST_VLT)
 
 # Two queue shapes: one block with 4 descriptors, and the transit queue's 8 blocks with 64

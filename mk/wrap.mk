@@ -58,7 +58,7 @@ META_MAC    = verilator --binary --timing -O3 -j 3 --timescale 1ns/1ps -Wno-fata
                 -DAOIP_METASTABLE $(MAC_VLT)
 
 $(META_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv tb/unit/mac/tb_tx_bridge.sv
-$(META_BUILD)/tb_clock_reset: rtl/common/sync_bit.sv rtl/common/reset_sync.sv $(TOP_RTL) \
+$(META_BUILD)/tb_clock_reset: rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/settle_counter.sv $(TOP_RTL) \
   rtl/wrap/generic/pll_core.sv rtl/wrap/generic/pll_hram.sv rtl/wrap/generic/global_buffer.sv tb/unit/top/tb_clock_reset.sv
 $(META_BUILD)/tb_clock_monitor: rtl/common/sync_bit.sv rtl/top/clock_monitor.sv tb/unit/top/tb_clock_monitor.sv
 

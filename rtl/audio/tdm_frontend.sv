@@ -172,23 +172,19 @@ module tdm_frontend
   // No slot or re-align request crosses while either domain is in reset.
   // The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  // Flops take their reset only at the first clock edges of a simulation, because a reset
-  // that is low from time zero has no falling edge, so the checks start at the third edge.
-  logic [1:0] settled_clk_audio;
-  logic [1:0] settled_clk_core;
-  initial settled_clk_audio = '0;
-  initial settled_clk_core = '0;
+  logic settled_clk_audio;
+  logic settled_clk_core;
 
-  always @(posedge clk_audio) if (settled_clk_audio != 2'd3) settled_clk_audio <= settled_clk_audio + 2'd1;
-  always @(posedge clk_core) if (settled_clk_core != 2'd3) settled_clk_core <= settled_clk_core + 2'd1;
+  settle_counter u_settle_audio (.clk (clk_audio), .settled (settled_clk_audio));
+  settle_counter u_settle_core  (.clk (clk_core),  .settled (settled_clk_core));
 
   always_ff @(posedge clk_audio) begin
-    if (settled_clk_audio == 2'd3 && push && push_ready) assert (rst_audio_n && rst_core_n) else $error("tdm_frontend: slot taken while a domain is in reset");
-    if (settled_clk_audio == 2'd3 && realign) assert (rst_audio_n && rst_core_n) else $error("tdm_frontend: re-align request taken while a domain is in reset");
+    if (settled_clk_audio && push && push_ready) assert (rst_audio_n && rst_core_n) else $error("tdm_frontend: slot taken while a domain is in reset");
+    if (settled_clk_audio && realign) assert (rst_audio_n && rst_core_n) else $error("tdm_frontend: re-align request taken while a domain is in reset");
   end
 
   always_ff @(posedge clk_core) begin
-    if (settled_clk_core == 2'd3 && slot_valid) assert (rst_core_n && rst_audio_n) else $error("tdm_frontend: slot delivered while a domain is in reset");
+    if (settled_clk_core && slot_valid) assert (rst_core_n && rst_audio_n) else $error("tdm_frontend: slot delivered while a domain is in reset");
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -224,22 +224,18 @@ module cdc_fifo #(
   // No transfer while the logic of either side is in reset.
   // The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  // Flops take their reset only at the first clock edges of a simulation, because a reset
-  // that is low from time zero has no falling edge, so the checks start at the third edge.
-  logic [1:0] settled_wr_clk;
-  logic [1:0] settled_rd_clk;
-  initial settled_wr_clk = '0;
-  initial settled_rd_clk = '0;
+  logic settled_wr_clk;
+  logic settled_rd_clk;
 
-  always @(posedge wr_clk) if (settled_wr_clk != 2'd3) settled_wr_clk <= settled_wr_clk + 2'd1;
-  always @(posedge rd_clk) if (settled_rd_clk != 2'd3) settled_rd_clk <= settled_rd_clk + 2'd1;
+  settle_counter u_settle_wr (.clk (wr_clk), .settled (settled_wr_clk));
+  settle_counter u_settle_rd (.clk (rd_clk), .settled (settled_rd_clk));
 
   always_ff @(posedge wr_clk) begin
-    if (settled_wr_clk == 2'd3 && wr_valid && wr_ready) assert (wr_rst_n && rd_side_rst_n) else $error("cdc_fifo: write taken while a side is in reset");
+    if (settled_wr_clk && wr_valid && wr_ready) assert (wr_rst_n && rd_side_rst_n) else $error("cdc_fifo: write taken while a side is in reset");
   end
 
   always_ff @(posedge rd_clk) begin
-    if (settled_rd_clk == 2'd3 && rd_valid && rd_ready) assert (rd_side_rst_n && wr_rst_n) else $error("cdc_fifo: read taken while a side is in reset");
+    if (settled_rd_clk && rd_valid && rd_ready) assert (rd_side_rst_n && wr_rst_n) else $error("cdc_fifo: read taken while a side is in reset");
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -94,22 +94,18 @@ module cdc_handshake #(
   // No transfer while the logic of either side is in reset.
   // The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  // Flops take their reset only at the first clock edges of a simulation, because a reset
-  // that is low from time zero has no falling edge, so the checks start at the third edge.
-  logic [1:0] settled_clk_src;
-  logic [1:0] settled_clk_dst;
-  initial settled_clk_src = '0;
-  initial settled_clk_dst = '0;
+  logic settled_clk_src;
+  logic settled_clk_dst;
 
-  always @(posedge clk_src) if (settled_clk_src != 2'd3) settled_clk_src <= settled_clk_src + 2'd1;
-  always @(posedge clk_dst) if (settled_clk_dst != 2'd3) settled_clk_dst <= settled_clk_dst + 2'd1;
+  settle_counter u_settle_src (.clk (clk_src), .settled (settled_clk_src));
+  settle_counter u_settle_dst (.clk (clk_dst), .settled (settled_clk_dst));
 
   always_ff @(posedge clk_src) begin
-    if (settled_clk_src == 2'd3 && src_valid && src_ready) assert (rst_src_n && rst_dst_n) else $error("cdc_handshake: source transfer while a side is in reset");
+    if (settled_clk_src && src_valid && src_ready) assert (rst_src_n && rst_dst_n) else $error("cdc_handshake: source transfer while a side is in reset");
   end
 
   always_ff @(posedge clk_dst) begin
-    if (settled_clk_dst == 2'd3 && dst_valid) assert (rst_dst_n && rst_src_n) else $error("cdc_handshake: delivery while a side is in reset");
+    if (settled_clk_dst && dst_valid) assert (rst_dst_n && rst_src_n) else $error("cdc_handshake: delivery while a side is in reset");
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -66,8 +66,10 @@ module host_frames
   output logic [3:0]                           irq_events
 );
 
-  localparam int MIN_BYTES = 60;
-  localparam int MAX_BYTES = 1518;
+  localparam int MIN_BYTES        = 60;
+  localparam int MAX_BYTES        = 1518;
+  localparam int PTP_DESCRIPTORS  = 16;
+  localparam int HOST_DESCRIPTORS = 32;
 
   // ADDRESS DECODE
   logic access;
@@ -119,10 +121,13 @@ module host_frames
   logic [8:0]  send_words;
   logic        length_bad;
   logic        room_short;
+  logic        descriptors_short;
   logic        send_accept;
   logic        send_refuse;
   logic [NUM_PORTS-1:0][13:0] ptp_free;
   logic [NUM_PORTS-1:0][13:0] host_free;
+  logic [NUM_PORTS-1:0]       ptp_full;       // every descriptor is taken
+  logic [NUM_PORTS-1:0]       host_full;
   logic [13:0] target_free;
 
   assign send_bytes  = reg_wdata[10:0];
@@ -132,8 +137,10 @@ module host_frames
   assign length_bad  = send_bytes < 11'(MIN_BYTES) || send_bytes > 11'(MAX_BYTES);
   assign target_free = send_host ? host_free[send_port] : ptp_free[send_port];
   assign room_short  = 14'(send_words) > target_free;
-  assign send_refuse = send_write && (copy_busy || length_bad || room_short);
+  assign send_refuse = send_write && (copy_busy || length_bad || room_short || descriptors_short);
   assign send_accept = send_write && !send_refuse;
+
+  assign descriptors_short = send_host ? host_full[send_port] : ptp_full[send_port];
 
   // COPY INTO THE QUEUE
   logic        copy_port;
@@ -211,7 +218,7 @@ module host_frames
     assign host_write = copy_data_host[p];
 
     // A commit never arrives with a sop word, because frames have at least 15 words.
-    frame_queue #(.RAMS (1), .DESCRIPTORS (16), .META_BITS (9)) u_ptp (
+    frame_queue #(.RAMS (1), .DESCRIPTORS (PTP_DESCRIPTORS), .META_BITS (9)) u_ptp (
       .clk                 (clk),
       .rst_n               (rst_n),
       .now                 (now),
@@ -239,7 +246,7 @@ module host_frames
       /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    frame_queue #(.RAMS (2), .DESCRIPTORS (32), .META_BITS (9)) u_host (
+    frame_queue #(.RAMS (2), .DESCRIPTORS (HOST_DESCRIPTORS), .META_BITS (9)) u_host (
       .clk                 (clk),
       .rst_n               (rst_n),
       .now                 (now),
@@ -271,16 +278,54 @@ module host_frames
     assign host_head_meta[p]   = 16'(host_meta);
     assign queue_dropped[p][0] = |ptp_faults;
     assign queue_dropped[p][1] = |host_faults;
+
+    // DESCRIPTORS IN USE
+    // A frame holds its descriptor from the accepted send until the gate has
+    // read or dropped it, or until the queue drops it at the commit. The send
+    // is counted a cycle late, which keeps the room checks off the count's
+    // adder. The running copy refuses every send in that cycle.
+    logic       ptp_taken;
+    logic       host_taken;
+    logic       ptp_released;
+    logic       host_released;
+    logic [5:0] ptp_held;
+    logic [5:0] host_held;
+    logic [5:0] ptp_held_next;
+    logic [5:0] host_held_next;
+
+    assign ptp_released   = (ptp_head_valid[p] && ptp_drop[p]) || (ptp_valid[p] && ptp_ready[p] && ptp_word[p].eop);
+    assign host_released  = (host_head_valid[p] && host_drop[p]) || (host_valid[p] && host_ready[p] && host_word[p].eop);
+    assign ptp_held_next  = ptp_held + 6'(ptp_taken) - 6'(ptp_released) - 6'(queue_dropped[p][0]);
+    assign host_held_next = host_held + 6'(host_taken) - 6'(host_released) - 6'(queue_dropped[p][1]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ptp_taken    <= 1'b0;
+        host_taken   <= 1'b0;
+        ptp_held     <= '0;
+        host_held    <= '0;
+        ptp_full[p]  <= 1'b0;
+        host_full[p] <= 1'b0;
+      end else begin
+        ptp_taken    <= send_accept && send_port == p[0] && !send_host;
+        host_taken   <= send_accept && send_port == p[0] && send_host;
+        ptp_held     <= ptp_held_next;
+        host_held    <= host_held_next;
+        ptp_full[p]  <= ptp_held_next == 6'(PTP_DESCRIPTORS);
+        host_full[p] <= host_held_next == 6'(HOST_DESCRIPTORS);
+      end
+    end
   end
 
   // TRANSMIT ERRORS AND COUNTERS
-  logic [3:0]  tx_error;
-  logic [3:0]  tx_error_set;
+  logic [4:0]  tx_error;
+  logic [4:0]  tx_error_set;
   logic [31:0] tx_queued;
   logic [31:0] tx_refused;
   logic [31:0] tx_dropped;
 
-  assign tx_error_set = {staging_refused,
+  assign tx_error_set = {send_write && descriptors_short,
+                         staging_refused,
                          send_write && copy_busy,
                          send_write && !length_bad && room_short,
                          send_write && length_bad};
@@ -292,7 +337,7 @@ module host_frames
       tx_refused <= '0;
       tx_dropped <= '0;
     end else begin
-      tx_error <= (tx_error & ~((write_register && reg_addr[7:0] == 8'h02) ? reg_wdata[3:0] : 4'd0)) | tx_error_set;
+      tx_error <= (tx_error & ~((write_register && reg_addr[7:0] == 8'h02) ? reg_wdata[4:0] : 5'd0)) | tx_error_set;
       if (send_accept)         tx_queued  <= tx_queued + 32'd1;
       if (send_refuse)         tx_refused <= tx_refused + 32'd1;
       if (|queue_dropped)      tx_dropped <= tx_dropped + 32'd1;
@@ -569,7 +614,7 @@ module host_frames
     end else begin
       unique case (reg_addr[7:0])
         8'h01:   register_data = {31'd0, copy_busy};
-        8'h02:   register_data = {28'd0, tx_error};
+        8'h02:   register_data = {27'd0, tx_error};
         8'h03:   register_data = tx_queued;
         8'h04:   register_data = tx_refused;
         8'h05:   register_data = tx_dropped;

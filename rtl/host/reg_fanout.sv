@@ -1,8 +1,10 @@
 // Register bus split between the units by address range.
 module reg_fanout #(
-  parameter int                       UNITS = 2,
-  parameter logic [UNITS-1:0][15:0]   BASE  = '0,
-  parameter logic [UNITS-1:0][15:0]   MASK  = '0     // address bits that select the unit
+  parameter int                        UNITS  = 1,
+  parameter int                        RANGES = 1,
+  parameter logic [RANGES-1:0][15:0]   BASE   = '0,
+  parameter logic [RANGES-1:0][15:0]   MASK   = '0,     // address bits that select the range
+  parameter logic [RANGES-1:0][7:0]    OWNER  = '0      // unit that answers the range
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -25,10 +27,28 @@ module reg_fanout #(
 );
 
   // DECODE
-  logic [UNITS-1:0] hit;
+  logic [RANGES-1:0] range_hit;
+  logic [UNITS-1:0]  hit;
+
+  for (genvar r = 0; r < RANGES; r++) begin : g_range
+    if (int'(OWNER[r]) >= UNITS) begin : g_owner_check
+      $error("reg_fanout: range %0d names unit %0d of %0d", r, OWNER[r], UNITS);
+    end
+    assign range_hit[r] = (reg_addr & MASK[r]) == BASE[r];
+  end
+
+  function automatic logic [RANGES-1:0] ranges_of(input int unit);
+    logic [RANGES-1:0] owned;
+    for (int r = 0; r < RANGES; r++) owned[r] = int'(OWNER[r]) == unit;
+    return owned;
+  endfunction
 
   for (genvar u = 0; u < UNITS; u++) begin : g_decode
-    assign hit[u] = (reg_addr & MASK[u]) == BASE[u];
+    localparam logic [RANGES-1:0] OWNED = ranges_of(u);
+    if (OWNED == '0) begin : g_unit_check
+      $error("reg_fanout: unit %0d has no address range", u);
+    end
+    assign hit[u] = |(range_hit & OWNED);
   end
 
   assign unit_valid = reg_valid ? hit : '0;

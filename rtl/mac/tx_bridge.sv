@@ -83,22 +83,18 @@ module tx_bridge
   // No word crosses while either domain is in reset.
   // The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  // Flops take their reset only at the first clock edges of a simulation, because a reset
-  // that is low from time zero has no falling edge, so the checks start at the third edge.
-  logic [1:0] settled_clk_core;
-  logic [1:0] settled_clk_tx;
-  initial settled_clk_core = '0;
-  initial settled_clk_tx = '0;
+  logic settled_clk_core;
+  logic settled_clk_tx;
 
-  always @(posedge clk_core) if (settled_clk_core != 2'd3) settled_clk_core <= settled_clk_core + 2'd1;
-  always @(posedge clk_tx) if (settled_clk_tx != 2'd3) settled_clk_tx <= settled_clk_tx + 2'd1;
+  settle_counter u_settle_core (.clk (clk_core), .settled (settled_clk_core));
+  settle_counter u_settle_tx   (.clk (clk_tx),   .settled (settled_clk_tx));
 
   always_ff @(posedge clk_core) begin
-    if (settled_clk_core == 2'd3 && in_valid && in_ready) assert (rst_core_n && rst_tx_n) else $error("tx_bridge: word taken while a domain is in reset");
+    if (settled_clk_core && in_valid && in_ready) assert (rst_core_n && rst_tx_n) else $error("tx_bridge: word taken while a domain is in reset");
   end
 
   always_ff @(posedge clk_tx) begin
-    if (settled_clk_tx == 2'd3 && out_valid && out_ready) assert (rst_tx_n && rst_core_n) else $error("tx_bridge: word sent while a domain is in reset");
+    if (settled_clk_tx && out_valid && out_ready) assert (rst_tx_n && rst_core_n) else $error("tx_bridge: word sent while a domain is in reset");
   end
   /* verilator lint_on SYNCASYNCNET */
 

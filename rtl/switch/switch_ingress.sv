@@ -91,23 +91,24 @@ module switch_ingress
   logic   cut_now;
   logic   cut_done;                    // count the cut and drop its lookup
   logic   first_blocked;
+  logic   running;                     // low in reset and in the first cycle after it
 
   // An RX_FIRST that finds a frame open is held for one cycle, so the open
-  // frame is aborted in the queues before the new sop is written. Ready is
-  // gated by the reset itself, which keeps it low while the ingress is held
-  // in reset and lets the first cycle after the release take a word.
+  // frame is aborted in the queues before the new sop is written.
   assign first_blocked = in_valid && in_word.kind == RX_FIRST && frame_open;
-  assign in_ready      = rst_n && state == RECEIVE && rx_up && !in_abort && !first_blocked;
+  assign in_ready      = running && state == RECEIVE && rx_up && !in_abort && !first_blocked;
   assign take          = in_valid && in_ready;
   assign cut_now       = frame_open && (in_abort || (rx_up_previous && !rx_up) || first_blocked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running        <= 1'b0;
       frame_open     <= 1'b0;
       orphan_run     <= 1'b0;
       rx_up_previous <= 1'b0;
       cut_done       <= 1'b0;
     end else begin
+      running        <= 1'b1;
       rx_up_previous <= rx_up;
       cut_done       <= cut_now;
       if (cut_now) begin
@@ -445,17 +446,17 @@ module switch_ingress
     end
   end
 
-  // Flops take their reset only at the first clock edges of a simulation, because a reset
-  // that is low from time zero has no falling edge, so the check starts at the third edge.
-  logic [1:0] settled;
-  initial settled = '0;
+  // The reset is sampled on the clock here, which is intended.
+  /* verilator lint_off SYNCASYNCNET */
+  logic settled;
 
-  always @(posedge clk) if (settled != 2'd3) settled <= settled + 2'd1;
+  settle_counter u_settle (.clk (clk), .settled (settled));
 
   always_ff @(posedge clk) begin
-    if (settled == 2'd3 && rst_n && queue_first)
+    if (settled && rst_n && queue_first)
       assert (!transit_open && !host_open && !transit_commit && !transit_abort && !host_commit && !host_abort)
       else $error("switch_ingress: sop written while a queue holds an open frame or closes one");
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -108,14 +108,13 @@ module aoip_core
   );
 
   // UNIT REGISTER BUS
-  localparam int UNITS            = 8;
-  localparam int UNIT_MAC         = 0;
-  localparam int UNIT_MDIO        = 1;
-  localparam int UNIT_SWITCH      = 2;
-  localparam int UNIT_GATE0       = 3;   // port 1 at UNIT_GATE0 + 1
-  localparam int UNIT_HOST        = 5;
-  localparam int UNIT_HOST_WINDOW = 6;
-  localparam int UNIT_TRACE       = 7;
+  localparam int UNITS       = 7;
+  localparam int UNIT_MAC    = 0;
+  localparam int UNIT_MDIO   = 1;
+  localparam int UNIT_SWITCH = 2;
+  localparam int UNIT_GATE0  = 3;   // port 1 at UNIT_GATE0 + 1
+  localparam int UNIT_HOST   = 5;
+  localparam int UNIT_TRACE  = 6;
 
   logic                        unit_reg_valid, unit_reg_write, unit_reg_ready;
   logic [15:0]                 unit_reg_addr;
@@ -657,9 +656,12 @@ module aoip_core
 
   // UNIT REGISTER BUS
   reg_fanout #(
-    .UNITS (UNITS),
-    .BASE  ({16'h0A00, 16'h0C00, 16'h0800, 16'h0740, 16'h0700, 16'h0600, 16'h0900, 16'h0780}),
-    .MASK  ({16'hFF00, 16'hFC00, 16'hFF00, 16'hFFC0, 16'hFFC0, 16'hFF00, 16'hFF00, 16'hFF80})
+    .UNITS  (UNITS),
+    .RANGES (8),
+    .BASE   ({16'h0A00, 16'h0C00, 16'h0800, 16'h0740, 16'h0700, 16'h0600, 16'h0900, 16'h0780}),
+    .MASK   ({16'hFF00, 16'hFC00, 16'hFF00, 16'hFFC0, 16'hFFC0, 16'hFF00, 16'hFF00, 16'hFF80}),
+    .OWNER  ({8'(UNIT_TRACE), 8'(UNIT_HOST), 8'(UNIT_HOST), 8'(UNIT_GATE0 + 1), 8'(UNIT_GATE0), 8'(UNIT_SWITCH),
+              8'(UNIT_MDIO), 8'(UNIT_MAC)})
   ) u_reg_fanout (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
@@ -777,8 +779,6 @@ module aoip_core
   // HOST FRAMES
   // The control block and the data windows are two ranges of one unit.
   logic [3:0]  host_irq;
-  logic        host_reg_ready_unit;
-  logic [31:0] host_reg_rdata_unit;
   logic [NUM_PORTS-1:0][31:0] tx_time_seconds_low;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_seconds
@@ -789,12 +789,12 @@ module aoip_core
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
     .now                 (now),
-    .reg_valid           (unit_valid[UNIT_HOST] | unit_valid[UNIT_HOST_WINDOW]),
+    .reg_valid           (unit_valid[UNIT_HOST]),
     .reg_write           (unit_write),
     .reg_addr            (unit_addr),
     .reg_wdata           (unit_wdata),
-    .reg_ready           (host_reg_ready_unit),
-    .reg_rdata           (host_reg_rdata_unit),
+    .reg_ready           (unit_ready[UNIT_HOST]),
+    .reg_rdata           (unit_rdata[UNIT_HOST]),
     .ptp_head_valid      (ptp_head_valid),
     .ptp_head_bytes      (ptp_head_bytes),
     .ptp_head_meta       (ptp_head_meta),
@@ -833,11 +833,6 @@ module aoip_core
     .tx_time_nanoseconds (tx_time_nanoseconds),
     .irq_events          (host_irq)
   );
-
-  assign unit_ready[UNIT_HOST]        = host_reg_ready_unit;
-  assign unit_ready[UNIT_HOST_WINDOW] = host_reg_ready_unit;
-  assign unit_rdata[UNIT_HOST]        = host_reg_rdata_unit;
-  assign unit_rdata[UNIT_HOST_WINDOW] = host_reg_rdata_unit;
 
   // TRACE CAPTURE
   logic [2:0] trace_irq;

@@ -168,15 +168,12 @@ module clock_reset (
   // crossings rely on this to refuse transfers in the cycle after a hold is set.
   // The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  // Flops take their reset only at the first clock edges of a simulation, because a reset
-  // that is low from time zero has no falling edge, so the checks start at the third edge.
-  logic [1:0] settled_clk_core;
-  initial settled_clk_core = '0;
+  logic settled_clk_core;
 
-  always @(posedge clk_core) if (settled_clk_core != 2'd3) settled_clk_core <= settled_clk_core + 2'd1;
+  settle_counter u_settle_core (.clk (clk_core), .settled (settled_clk_core));
 
   always_ff @(posedge clk_core) begin
-    if (settled_clk_core == 2'd3 && rst_host_n) begin
+    if (settled_clk_core && rst_host_n) begin
       assert (!hold_core  || !rst_core_n)  else $error("clock_reset: core held but not in reset");
       assert (!hold_audio || !rst_audio_n) else $error("clock_reset: audio held but not in reset");
       assert (!hold_tx0   || !rst_tx0_n)   else $error("clock_reset: tx0 held but not in reset");

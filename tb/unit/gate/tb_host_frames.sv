@@ -855,23 +855,35 @@ module tb_host_frames;
     reg_read(HOST_TX_ERROR, value);
     check(value == 0, "staging_drop", $sformatf("HOST_TX_ERROR %h after staging writes that the copy had passed", value));
 
-    // Descriptors run out: 17 PTP frames on port 0, 33 host frames on port 1
+    // Descriptors run out: a send to a PTP queue holding 16 frames or a host queue holding 32
+    // is refused, and a frame read out or dropped by the gate gives its descriptor back
     stage(15);
-    for (int i = 0; i < 17; i++) begin
-      send(0, 0, 60, 1'b0, 8'(i), q);
-      if (i < 16) expect_frame(0, 0, 60, 1'b0, 8'(i), q);
-      wait_cycles(25);
-      queued_accepted++;
-    end
-    check_counter(HOST_TX_DROPPED, 1, "tx_dropped", "HOST_TX_DROPPED after 17 PTP frames");
-    for (int i = 0; i < 33; i++) begin
-      send(1, 1, 60, 1'b0, 8'(i), q);
-      if (i < 32) expect_frame(1, 1, 60, 1'b0, 8'(i), q);
-      wait_cycles(25);
-      queued_accepted++;
-    end
-    check_counter(HOST_TX_DROPPED, 2, "tx_dropped", "HOST_TX_DROPPED after 33 host frames");
+    for (int i = 0; i < 16; i++) send_checked(0, 0, 60, 1'b0, 8'(i));
+    send(0, 0, 60, 1'b0, 8'd16, q);
+    refusals++;
+    reg_read(HOST_TX_ERROR, value);
+    check(value[4] && value[3:0] == 0, "tx_refuse", $sformatf("HOST_TX_ERROR %h after a send to a PTP queue holding 16 frames", value));
+    write_register(HOST_TX_ERROR, 32'h1F);
+    reg_read(HOST_TX_ERROR, value);
+    check(value == 0, "tx_refuse", $sformatf("HOST_TX_ERROR %h after a clearing write", value));
+    send_checked(0, 1, 60, 1'b0, 8'd17);
+    read_out(0, 0);
+    wait_gate();
+    send_checked(0, 0, 60, 1'b0, 8'd18);
+
+    for (int i = 0; i < 32; i++) send_checked(1, 1, 60, 1'b0, 8'(i));
+    send(1, 1, 60, 1'b0, 8'd32, q);
+    refusals++;
+    reg_read(HOST_TX_ERROR, value);
+    check(value[4] && value[3:0] == 0, "tx_refuse", $sformatf("HOST_TX_ERROR %h after a send to a host queue holding 32 frames", value));
+    write_register(HOST_TX_ERROR, 32'h1F);
+    gate_commands.push_back('{port: 1, queue: 1, drop: 1'b1});
+    wait_gate();
+    send_checked(1, 1, 60, 1'b0, 8'd33);
+    check_counter(HOST_TX_DROPPED, 0, "tx_dropped", "HOST_TX_DROPPED after sends to full queues");
+    check_counter(HOST_TX_REFUSED, refusals, "tx_count", "HOST_TX_REFUSED after sends to full queues");
     for (int i = 0; i < 16; i++) read_out(0, 0);
+    read_out(0, 1);
     for (int i = 0; i < 32; i++) read_out(1, 1);
     wait_gate();
 
