@@ -6,12 +6,13 @@ Each row is a fault shown with a concrete case, the fix taken into the
 specification, and the test or run that covers it. Rows 1 to 9 come from
 the first review, rows 10 to 14 from a second reading of the plan, and
 rows 15 to 26 from an independent review of the scheduler's structure in
-block RAM before its RTL was written, and rows 27 to 35 from an
+block RAM before its RTL was written, rows 27 to 35 from an
 independent review of the port queues that replaced the plan's pipelined
-heaps. Unit testbench results of rows 1
+heaps, and rows 36 to 41 from a review of that change that read only the
+requirements, the plan and the changed sections of the specification. Unit testbench results of rows 1
 to 14 are from commit 28e48ac unless a row names another; the top-level
 cases and rows 15 to 26 are from 99267bc and the commits after it, and
-rows 27 to 35 from 0785275 and 61cb215.
+rows 27 to 41 from 0785275 and the commits after it.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,33 @@ rows 27 to 35 from 0785275 and 61cb215.
      - low
      - Six simulation assertions on the memory ports.
      - ``test-sched-bad``: planted faults make the entry, link, free-index, bucket-tail and map-word assertions fire; the drain's bucket read against an insert's write is not seen firing
+   * - 36
+     - An overloaded port's backlog of stale heads always has the earlier latest start, and each drop takes the dispatcher for five cycles: with 250 flows of 48 × 8 at one offset on port 0 and 6 flows of 16 × 8 on port 1, runs of 181 drops left three port 1 frames 3.4 µs late. The heap had the same fault.
+     - high
+     - After a stale drop the other port's head goes first when both are eligible.
+     - ``scheduler_tb`` stale run: fails on dec6f79's dispatcher (3 late, margin -170 cycles), passes with the rule (66 frames, none late, margin 70 cycles, runs of up to 165 drops)
+   * - 37
+     - The free-index rule read as if an insert at a full queue could take an index still in use.
+     - high
+     - The text says an insert waits while no index is at hand, which the RTL already did; a simulation check that no index is handed out twice.
+     - ``test-sched-bad``: an insert allowed without a free index makes the check fire
+   * - 38
+     - A full queue was described both as an insert that waits and as a packet that is skipped.
+     - medium
+     - The calendar counts entries from the scan's decision and skips the 257th packet, so an insert never finds the queue full.
+     - ``port_queue_tb`` full-queue phase; no scheduler-level test of the skip
+   * - 39
+     - Entries queued for a port whose link is down are dispatched, built and discarded at full build speed, and can delay the other port's frames by up to about 7.7 µs in a worst case worked by hand.
+     - medium
+     - Not fixed; listed in the README.
+     - top-level ``link_loss`` keeps the other port on time under the stated load; the worst case is not simulated
+   * - 40
+     - The remaining wire time of a head is read from the 64-slot sums, so a head more than 63 ticks old reads a newer tick's sum (an overload of 110 flows of 30 × 8 on one port reaches 64 to 66 ticks).
+     - low
+     - Not fixed; listed in the README. Only the latest start of an already late head is affected.
+     - none
+   * - 41
+     - The one-bit jump epoch repeats after two time sets close together, so an old frame can reduce a new batch's look-ahead figure.
+     - low
+     - Not fixed; listed in the README.
+     - none

@@ -842,7 +842,11 @@ remaining(T, port)``, where ``remaining`` is the slot's wire-time sum still
 undispatched, head included. The dispatcher takes the head with the
 earlier latest start among the ports whose queue is non-empty and which
 hold fewer than four of the eight frame buffers. Equal latest starts
-alternate ports. A head is dispatched only when a buffer is free. The
+alternate ports. After a stale drop the other port's head goes first when
+both are eligible, because the heads of an overloaded port's backlog
+always have the earlier latest start, and each drop takes the dispatcher
+for five cycles. Without the rule a run of 181 drops on one port left
+three frames of the other port 3.4 µs late (``scheduler_tb`` stale run). A head is dispatched only when a buffer is free. The
 buffer is taken from the engine with the fewest jobs, lower engine number
 first.
 
@@ -869,8 +873,11 @@ The heads due at ``T = t + 1`` are offered only once both ports' inserts
 for that tick are done, so the per-port order holds and equal latest
 starts meet at the same moment. ``tick_cycle`` of a head is taken as the
 current tick's cycle plus 1042 cycles per tick of distance, clamped to 127
-ticks. A packet that finds its queue full is skipped, uses no sequence
-number and is counted as stale.
+ticks. The calendar counts a port's entries from the scan's decision,
+inserts still waiting included, and skips a packet that would be the
+257th: it uses no sequence number and is counted as stale. An insert
+therefore never finds its queue full and waits at most for a free index to
+be fetched, two cycles after a pop.
 
 Port queue structure
 ~~~~~~~~~~~~~~~~~~~~
@@ -911,7 +918,7 @@ LUT4 (``runs/sched_queue.md``).
    * - free entries
      - ``ram_tdp_2kx9``
      - FIFO pointer
-     - entry indices released by pops; an insert takes one from here when the prefetch holds one, otherwise one of the 256 never used
+     - entry indices released by pops; an insert takes one from here when the prefetch holds one, otherwise one of the 256 never used, and waits while neither is at hand
 
 * **Insert**, one every two cycles, accepted while ``inserting`` is high,
   no drain runs and fewer than 256 entries are held, and never in reset or
@@ -939,8 +946,9 @@ LUT4 (``runs/sched_queue.md``).
   valid in the third cycle after the pop. A pop of the list's last entry
   in the cycle a bucket is linked makes that bucket the list, and its head
   is valid in the second cycle. While a port's head is being loaded, or
-  its list is empty and its drain has not yet linked a bucket, neither
-  port is offered to the dispatcher, and neither is while a head's
+  its list is empty and a drain of a batch with entries is starting or has
+  not yet linked its first bucket, neither port is offered to the
+  dispatcher, and neither is while a head's
   wire-time sum is being loaded, so a head that has just appeared is never
   passed over.
 

@@ -140,6 +140,8 @@ module dispatcher
   logic signed [31:0]              tick_distance;
   logic signed [7:0]               clamped;
   logic                            tie_next;      // port to take on the next tie
+  logic                            yield_valid;   // a stale drop was the last decision
+  logic                            yield_port;
   logic                            chosen;
   logic                            choose;
 
@@ -161,9 +163,12 @@ module dispatcher
            - 21'(remaining[0]) + 21'(remaining[1]);
   end
 
+  // After a stale drop the other port goes first, so a backlog of stale
+  // heads, which always has the earlier latest start, holds the other port
+  // back by one drop at a time.
   always_comb begin
     chosen = 1'b0;
-    if (eligible[0] && eligible[1]) chosen = (lead == 0) ? tie_next : lead > 0;
+    if (eligible[0] && eligible[1]) chosen = yield_valid ? !yield_port : (lead == 0) ? tie_next : lead > 0;
     else                            chosen = !eligible[0];
   end
 
@@ -184,7 +189,7 @@ module dispatcher
     if (state == DISPATCH_IDLE) begin
       decide_port      <= chosen;
       decide_buffer    <= free_buffer;
-      decide_tie       <= eligible[0] && eligible[1] && lead == 0;
+      decide_tie       <= eligible[0] && eligible[1] && lead == 0 && !yield_valid;
       decide_unchanged <= !(|head_changed);
     end
   end
@@ -326,6 +331,7 @@ module dispatcher
       remaining_loaded <= '0;
       load_pending     <= 1'b0;
       tie_next         <= 1'b0;
+      yield_valid      <= 1'b0;
       order            <= '0;
       stale_event      <= '0;
     end else begin
@@ -336,6 +342,8 @@ module dispatcher
       for (int port = 0; port < NUM_PORTS; port++)
         if (landing[port]) remaining_loaded[port] <= 1'b1;
       if (take && decide_tie) tie_next <= !decide_port;
+      if (undo) yield_valid <= 1'b1;
+      else if (take) yield_valid <= 1'b0;
 
       case (state)
         DISPATCH_SWEEP: begin
@@ -366,6 +374,8 @@ module dispatcher
         remaining_tick[port] <= load_tick;
       end
     end
+
+    if (undo) yield_port <= entry_port;
 
     if (take) begin
       entry_tick             <= head_entry[decide_port][52:21];

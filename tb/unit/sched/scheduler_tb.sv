@@ -861,6 +861,86 @@ module scheduler_tb;
     return best;
   endfunction
 
+  // STALE RUNS ON AN OVERLOADED PORT
+  // A run is counted from port 0's stale events with no job offered between
+  // them. Port 0 pops taken while port 1 had an eligible head are counted
+  // apart, because the rule after a stale drop keeps those runs short.
+  int  drop_run = 0;
+  int  longest_drop_run = 0;
+  int  drop_runs = 0;
+  bit  port1_waiting = 1'b0;
+  int  passing_run = 0;
+  int  longest_passing_run = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      drop_run    = 0;
+      passing_run = 0;
+    end else begin
+      if ((job_valid & job_ready) != 0 || stale_event[1]) drop_run = 0;
+      if (stale_event[0]) begin
+        drop_run++;
+        if (drop_run == 2) drop_runs++;
+        if (drop_run > longest_drop_run) longest_drop_run = drop_run;
+      end
+      if (dut.dispatch.take) begin
+        if (dut.dispatch.decide_port) passing_run = 0;
+        else if (port1_waiting) passing_run++;
+        if (passing_run > longest_passing_run) longest_passing_run = passing_run;
+      end
+      if (dut.dispatch.choose) port1_waiting = dut.dispatch.eligible[1];
+    end
+  end
+
+  // Each of port 0's 48-tick batches takes about 2.5 ms of wire, so it
+  // passes the age limit of 30 ticks with about 180 heads left, which are
+  // dropped in one tick. Port 1's six frames are due at the next tick. Port
+  // 0 takes 250 flows because with 216 a whole run taken ahead of port 1
+  // still ended exactly at port 1's deadline.
+  task automatic stale_run();
+    int flows [$];
+    longint commit_tick;
+    longint finish;
+    reset_unit(24000);
+    for (int flow = 0; flow < 250; flow++) begin
+      setting[flow] = '{1'b1, 0, 48, 8, 0, flow, 32'h4D41_0000 + 32'(flow)};
+      write_flow(flow, 1'b0);
+    end
+    for (int flow = 250; flow < NUM_FLOWS; flow++) begin
+      setting[flow] = '{1'b1, 1, 16, 8, 0, 3 * flow, 32'h4D41_0000 + 32'(flow)};
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+
+    // activation at a tick t with t + 2 on the 48-tick grid
+    wait_tick(longint'(media_count) + 1 + (44 - longint'(media_count) % 48 + 48) % 48);
+    commit();
+    commit_tick = longint'(media_count) + 1;
+    longest_drop_run    = 0;
+    drop_runs           = 0;
+    longest_passing_run = 0;
+
+    // first batch due at commit_tick + 50, three runs of drops
+    finish = commit_tick + 50 + 2 * 48 + 40;
+    wait_tick(finish);
+    repeat (200) @(posedge clk);
+
+    check_flows("stale run, port 1", flows, commit_tick, finish - 2);
+    check_order("stale run", 1);
+    check_pool("stale run");
+    $display("  stale run: port 0 sent %0d, late %0d, stale %0d in %0d runs, longest run %0d, longest %0d pops ahead of port 1",
+             sent_frames[0], late_frames[0], stale_count[0], drop_runs, longest_drop_run, longest_passing_run);
+    $display("  stale run: port 1 sent %0d, late %0d, smallest margin %0d cycles", sent_frames[1], late_frames[1],
+             worst_margin[1]);
+    check($sformatf("stale run: port 0 drops its backlog in runs (%0d stale, longest run %0d)", stale_count[0],
+                    longest_drop_run), stale_count[0] > 0 && longest_drop_run >= 100);
+    check($sformatf("stale run: port 1 frames by D + 25 us while port 0 drops (%0d late, margin %0d)",
+                    late_frames[1], worst_margin[1]), late_frames[1] == 0 && sent_frames[1] > 0);
+    check($sformatf("stale run: overload and stale events on port 0 only (%0d %0d %0d %0d)", overload_count[0],
+                    overload_count[1], stale_count[0], stale_count[1]),
+          overload_count[0] > 0 && overload_count[1] == 0 && stale_count[1] == 0);
+  endtask
+
   task automatic alternation();
     int first_port [$];
     int alternations = 0;
@@ -1570,6 +1650,7 @@ module scheduler_tb;
       if (run_all || only == "commit")      commit_at_boundary();
       if (run_all || only == "overload")    overload();
       if (run_all || only == "stale")       stale_drop();
+      if (run_all || only == "stalerun")    stale_run();
       if (run_all || only == "alternation") alternation();
       if (run_all || only == "jump")        jump();
       if (run_all || only == "all_due")     all_due();
