@@ -2854,25 +2854,70 @@ at -32,768 after reset:
 * every core cycle, ``line_free`` goes down by 5;
 * in the cycle in which a frame becomes ready, which is the transfer of its
   16th word, or of its last word if it has fewer, the frame's offset is
-  ``offset = max(line_free, 17)`` and ``line_free`` takes that value before
-  the decrement;
+  ``offset = max(line_free, lead)`` and ``line_free`` takes that value
+  before the decrement. ``lead`` is 17 for a frame of 16 words or more and
+  22 for a frame of fewer;
 * in the cycle of its last word, ``line_free`` goes up by ``2 (L + 24)``,
   the frame, its preamble, FCS and gap at 8 ns a byte.
 
 The wire start is the wallclock of the ready cycle plus ``4 × offset`` ns,
-with the nanoseconds carried into the seconds. The rule follows the
-transmit bridge, which starts a frame once it holds 16 words or the whole
-frame, and the MAC, which keeps 12 idle bytes between frames. On a bench of
-``tx_bridge`` and ``mac_tx`` with random frames, lanes, gaps and egress
-stalls, 4,000 frames left ``mac_tx`` 4 × ``offset`` ns after the core
-clock edge that ended the ready cycle, within -10.7 to +13.3 ns, with 14
-units (56 ns) of latency. At the RGMII pins, where the top-level ``trace``
-case takes the TXC rising edge of the first preamble byte, the output
-register and the quarter-period TXC phase add about 12 ns, so the latency
-is 17 units (68 ns). Frames of 60 bytes sent back to back, which become
-ready on their last word, are estimated up to about 22 ns early; the
-top-level check holds the estimate to -10.7 to +13.3 ns and fails on them
-in the long runs.
+with the nanoseconds carried into the seconds. It must be within -10.7 and
++13.3 ns of the TXC rising edge of the first preamble byte.
+
+The rule follows the transmit bridge and the MAC. The MAC starts a frame
+when the bridge holds 16 of its words or its end, and keeps 12 idle bytes
+between frames. The 16th word crosses with the FIFO's write pointer, and
+the first preamble byte is at the pins 42 to 50 ns after the core edge that
+ends the ready cycle: up to 8 ns to the first tx edge, which takes the
+pointer into the synchronizer, four tx cycles through the second flop, the
+count decode, the MAC's start and its byte register, one through
+``ddr_out``, and the 2 ns of ``clk_tx90``. The wallclock of the ready cycle
+is the time of the edge that starts it, so a lead of 68 ns is between 2 ns
+early and 6 ns late.
+
+The end of a frame crosses as a count of end marks, which ``cdc_fifo``
+registers once more on the write side, so it reaches the tx domain exactly
+one core cycle after the word that carries it. A frame of fewer than 16
+words waits for that count and leaves 20 ns later, hence the lead of 22.
+Among frames of 60 bytes or more, only a 60-byte frame at lane 0 (15 words)
+is that short. A frame that waits for the gap of the frame before it is
+timed from that frame's estimate and keeps its error. The estimate is
+therefore exact in core cycles, and its error is the phase of the tx clock
+against the core edge that launched the pointer or the count, one tx
+period wide for every length and spacing.
+
+``tb_wire_start`` (``make test-mac``) runs ``tx_bridge``, ``mac_tx`` and
+``trace_capture`` with the core and tx clocks at their exact ratio and
+compares every record with the pins. It sends 4,640 frames of 60 to 1,514
+bytes at every lane and at sixteen tx phases 0.5 ns apart: back to back,
+spaced so that each becomes ready near the end of the previous gap, alone
+on an idle line, and with egress stalls (``runs/trace_wire_start.md``).
+
+.. list-table:: Wire start error at the pins, ``tb_wire_start``
+   :header-rows: 1
+
+   * - Rule and build
+     - Fewer than 16 words
+     - 16 words or more
+     - Outside the limits
+   * - lead 17 for every frame
+     - -22.0 to +5.5 ns
+     - -22.0 to +5.5 ns
+     - 798 of 4,640
+   * - lead 17, or 22 for fewer than 16 words
+     - -2.0 to +5.5 ns
+     - -2.0 to +5.5 ns
+     - 0 of 4,640
+   * - the same, ``-DAOIP_METASTABLE``, seeds 1 to 3
+     - -2.5 to +5.5 ns
+     - -2.5 to +5.5 ns
+     - 0 of 4,640
+
+With a lead of 17 for every frame, the short frames that the bridge
+started by their end were up to 22 ns early, and the frames sent back to
+back behind them kept that error. In the top-level cases the core and tx
+clocks come from one PLL at a fixed phase, so every record is 2 ns early or
+2 ns late (``runs/trace_wire_start.md``).
 
 Staging
 ~~~~~~~

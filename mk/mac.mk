@@ -14,11 +14,11 @@ ECP5_LIB     = $(shell yosys-config --datdir)/ecp5
 # The ECP5 primitives are read as library cells so that their parameters are known.
 ECP5_CELLS   = -v $(ECP5_LIB)/cells_bb.v -v $(ECP5_LIB)/cells_sim.v -I $(ECP5_LIB) -Wno-duplicate-definition
 
-MAC_TESTS   := tb_tx_bridge tb_mac_tx tb_rgmii_rx tb_clock_monitor tb_clock_reset
+MAC_TESTS   := tb_tx_bridge tb_mac_tx tb_wire_start tb_rgmii_rx tb_clock_monitor tb_clock_reset
 MAC_VERILATE = verilator --binary --timing -O3 -j 3 --timescale 1ns/1ps -Wall -Wno-fatal $(MAC_VLT)
 
 # Injected faults, one per testbench, each of which must make its testbench fail
-MAC_INJECT  := tb_tx_bridge:dropcount tb_mac_tx:txd tb_rgmii_rx:status tb_clock_monitor:loss tb_clock_reset:order
+MAC_INJECT  := tb_tx_bridge:dropcount tb_mac_tx:txd tb_wire_start:early tb_rgmii_rx:status tb_clock_monitor:loss tb_clock_reset:order
 
 .PHONY: test-mac test-mac-inject lint-mac elab-mac
 
@@ -48,6 +48,8 @@ elab-mac:
 # UNIT TESTS
 $(MAC_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv tb/unit/mac/tb_tx_bridge.sv
 $(MAC_BUILD)/tb_mac_tx: $(MAC_COMMON) $(MAC_RTL) rtl/wrap/generic/ddr_out.sv tb/unit/mac/tb_mac_tx.sv
+$(MAC_BUILD)/tb_wire_start: $(MAC_COMMON) $(MAC_RTL) rtl/wrap/generic/ddr_out.sv rtl/wrap/generic/ram_sdp_512x36.sv \
+  rtl/hram/trace_capture.sv tb/unit/mac/tb_wire_start.sv
 $(MAC_BUILD)/tb_rgmii_rx: rtl/common/sync_bit.sv rtl/mac/rgmii_rx.sv rtl/wrap/generic/io_delay.sv rtl/wrap/generic/ddr_in.sv \
   tb/unit/mac/tb_rgmii_rx.sv
 $(MAC_BUILD)/tb_clock_monitor: rtl/common/sync_bit.sv rtl/top/clock_monitor.sv tb/unit/top/tb_clock_monitor.sv

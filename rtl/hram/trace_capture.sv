@@ -47,6 +47,8 @@ module trace_capture
   localparam int          MEMORY_WORDS = 1 << 21;
   localparam int          READY_WORDS  = 16;              // the bridge's start threshold
   localparam logic [15:0] WIRE_LEAD    = 16'd17;          // 68 ns, bridge, MAC and RGMII output
+  localparam logic [15:0] CYCLE_UNITS  = 16'd5;           // one core cycle
+  localparam logic [15:0] MARK_LEAD    = WIRE_LEAD + CYCLE_UNITS;
   localparam logic [7:0]  TYPE_FRAME   = 8'h01;
   localparam logic [7:0]  TYPE_GAP     = 8'h02;
 
@@ -68,6 +70,8 @@ module trace_capture
     logic [4:0]         words_now;
     logic [2:0]         word_bytes;
     logic signed [17:0] line_next;
+    logic               mark_start;
+    logic               line_behind;
     logic signed [15:0] lead;
 
     assign transfer[p]  = tap_valid[p] && tap_ready[p];
@@ -77,7 +81,13 @@ module trace_capture
     assign frame_bytes_now[p] = (tap_word[p].sop ? 13'd0 : bytes) + 13'(word_bytes);
     assign frame_ready[p] = transfer[p] && (tap_word[p].sop || !ready_done)
                             && (words_now == 5'(READY_WORDS) || tap_word[p].eop);
-    assign lead = line_free > $signed(WIRE_LEAD) ? line_free : $signed(WIRE_LEAD);
+
+    // A frame of fewer than 16 words is started by its end mark, which the bridge's FIFO
+    // passes on one core cycle after the last word itself, so it leaves a cycle later.
+    // Both leads are compared with line_free in parallel, because the word count comes late.
+    assign mark_start  = tap_word[p].eop && (tap_word[p].sop || words < 5'(READY_WORDS - 1));
+    assign line_behind = mark_start ? line_free <= $signed(MARK_LEAD) : line_free <= $signed(WIRE_LEAD);
+    assign lead        = !line_behind ? line_free : mark_start ? $signed(MARK_LEAD) : $signed(WIRE_LEAD);
     assign frame_offset[p] = lead;
     assign frame_class_now[p] = tap_frame_start[p] ? tap_frame_class[p] : class_held;
 
@@ -86,7 +96,7 @@ module trace_capture
       if (frame_ready[p]) line_next = 18'(lead);
       if (transfer[p] && tap_word[p].eop)
         line_next = line_next + $signed({4'd0, frame_bytes_now[p], 1'b0}) + 18'sd48;
-      line_next = line_next - 18'sd5;
+      line_next = line_next - $signed(18'(CYCLE_UNITS));
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -465,9 +465,12 @@ module tb_trace_unit;
       inside_frame = (!word.sop || b >= word.lane) && (!word.eop || b <= word.lane);
       if (inside_frame) open_frame[p].data.push_back(word.data[31 - 8 * b -: 8]);
     end
+    // A frame of fewer than 16 words starts from its end mark, one core cycle behind its last word.
     if (open_words[p] == 16 || (word.eop && open_frame[p].ready_cycle < 0)) begin
+      int lead;
       int base;
-      base = (line_free[p] > 17) ? line_free[p] : 17;
+      lead = (open_words[p] < 16) ? 17 + 5 : 17;
+      base = (line_free[p] > lead) ? line_free[p] : lead;
       open_frame[p].ready_cycle = cycle;
       open_frame[p].offset      = base;
       line_free[p] = base;
