@@ -208,7 +208,7 @@ Top-level cases
      - 300 µs outages
      -
    * - ``trace``
-     - a capture of port 1's egress for 1 ms under the stated load, line-rate transit and host frames. Every record in the HyperRAM model must equal the frames at the pins in order (class, port, length, record number, bytes and zero padding), with no gap record and ``TRACE_DROPPED`` zero, from the first frame more than 3 µs after ARM to the last frame more than 16 µs before STOP, and the wire start must be within -10.7 and +13.3 ns of the first preamble byte's TXC edge (the bench figure of the specification's Wire start time, which names no figure for the top level). Trace words from the middle of the capture (256 from ``TRACE_WRITE_POINTER`` / 2 rounded down to 16) and then words 0 to 39 are fetched and read through the window, and must equal the memory, with buffer words 40 to 255 keeping the first fetch's values
+     - a capture of port 1's egress for 1 ms under the stated load, line-rate transit and host frames. Every record in the HyperRAM model must equal the frames at the pins in order (class, port, length, record number, bytes and zero padding), with no gap record and ``TRACE_DROPPED`` zero, from the first frame more than 3 µs after ARM to the last frame more than 16 µs before STOP, and the wire start must be within -10.7 and +13.3 ns of the first preamble byte's TXC edge (the limit of the specification's Wire start time). Trace words from the middle of the capture (256 from ``TRACE_WRITE_POINTER`` / 2 rounded down to 16) and then words 0 to 39 are fetched and read through the window, and must equal the memory, with buffer words 40 to 255 keeping the first fetch's values
      - 1 ms
      - 10 ms of port 0
    * - ``full``
@@ -263,18 +263,200 @@ seeds with a window of 30 % (``tests/cases/top/metastable``). It is not in
 CI.
 
 ``make sim-bad`` runs the bad inputs in ``tests/cases/top/bad``, each of
-which must fail with the message its ``# expect:`` line names: register
-checks that expect the opposite outcome (``+expect_wrong``), a resume limit
-of 500 µs, cut frames not announced, no lateness allowed under overload, a
-``valid_from`` one sample off, and a link loss reported 500 µs late. For
-the host cases they are: a byte of one queued host frame and of one trapped
-frame and the class of another changed in the expectation, every timestamp
-expected 10 ns later, ``HOST_AGED`` expected zero with a PTP wait limit of
-1 µs, the MDIO expectations inverted with a 300 ns setup required of MDIO,
-the receive counters expected one higher, and in the trace one wire byte
-changed, the wire start moved by 40 ns and the read back compared one word
-off. A bad input with several ``# expect:`` lines must give a line for each.
-It is not in CI.
+which must fail with the message its ``# expect:`` line names. For the
+robustness cases they are register checks that expect the opposite outcome
+(``+expect_wrong``), a resume limit of 500 µs, cut frames not announced, no
+lateness allowed under overload, a ``valid_from`` one sample off, and a
+link loss reported 500 µs late. A bad input with several ``# expect:``
+lines must give a line for each. It is not in CI.
+
+Bad inputs of the host cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most bad inputs of the host, MDIO, receive error and trace cases are named
+in ``+bad=``. Each moves one expectation, or disturbs one thing that a
+check sees, at its first use only, so that one check fails with its own
+message while the design runs as before. The testbench prints a line for
+each input it applies, and ``tb/top/run_bad.sh`` counts a case as caught
+only when every input it names was applied and every expected line is in
+the log.
+
+The MDIO line faults are made at port 0's pins, each in one more frame
+after the case's own checks. MDC is forced, and MDIO is driven beside the
+station. Verilator resolves the two drivers as a wired OR, so a fault can
+raise a bit that the station drives low or pull down a bit that nothing
+drives, and the faults are chosen that way. The trace faults from
+``TRACE_TYPE`` to ``TRACE_STOP_FRAME`` each compare the same capture once
+more, with the change at the middle record where it applies, and cost no
+simulated time.
+
+Every check of these cases is listed below with the bad input that was
+seen to make it fail, all in one run of ``make sim-bad`` (22 of 22 caught)
+on the testbench that adds the named inputs, built over 207f048.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Case file
+   * - ``HOST_TX_QUEUED`` equals the sends
+     - one more send expected (``HOST_TX_QUEUED``)
+     - ``host_checks``
+   * - ``HOST_TX_ERROR``, ``HOST_TX_REFUSED`` and ``HOST_TX_DROPPED`` read zero
+     - each expected to read 1 (``HOST_TX_ERROR``, ``HOST_TX_REFUSED``, ``HOST_TX_DROPPED``)
+     - ``host_checks``
+   * - the gate's ``SENT`` counts equal the host frames seen at the pins
+     - one more frame seen (``GATE_SENT``)
+     - ``host_checks``
+   * - the gate's aged and discarded counts equal the queued frames never seen
+     - one more frame not seen (``GATE_DROPPED``)
+     - ``host_checks``
+   * - ``PTP_AGED`` and ``HOST_AGED``
+     - outcome inverted (``+expect_wrong``)
+     - ``host_aged``
+   * - no host frame is wrong at the pins
+     - one more wrong frame counted (``HOST_WRONG``)
+     - ``host_checks``
+   * - each host frame at the pins equals its queued bytes
+     - one expected byte changed (``+host_corrupt``)
+     - ``host_frames``
+   * - each host frame has its queued length
+     - one byte added to an expected PTP frame (``HOST_LENGTH``)
+     - ``host_checks``
+   * - each host frame leaves on the port it names
+     - a frame that names the other port (``HOST_PORT``)
+     - ``host_checks``
+   * - no host frame leaves unqueued or twice
+     - a frame sent without its expectation (``HOST_UNEXPECTED``)
+     - ``host_checks``
+   * - no PTP frame waits more than 25 µs behind the full-size frame
+     - a limit of 1 µs (``+ptp_wait_limit_us=1``)
+     - ``host_aged``
+   * - both host frames behind the full-size frame leave
+     - three expected (``HOST_BEHIND``)
+     - ``host_aged_checks``
+   * - ``TS_DROPPED`` and ``TS_DROPPED_TAG`` name the aged frame
+     - two expected, and the tag's bit 0 changed (``TS_DROPPED``, ``TS_DROPPED_TAG``)
+     - ``host_aged_checks``
+   * - PPS rises at the second boundary after the time set
+     - the time set taken 1 ms later (``PPS``)
+     - ``wallclock``
+   * - transmit and receive timestamps against the pins
+     - every timestamp expected 10 ns later (``+stamp_shift_ns=10``)
+     - ``host_frames``
+   * - ``TS_TAG`` of each timestamp
+     - the tag's bit 0 changed (``TS_TAG``)
+     - ``host_checks``
+   * - every timestamp has a stamped frame, and every stamped frame a timestamp
+     - one stamped frame forgotten (``STAMP_NO_FRAME``), one more expected (``STAMP_MISSING``)
+     - ``host_checks``
+   * - ``IRQ_STATUS`` has timestamp stored, and neither send refused nor receive queue drop
+     - each expectation inverted (``IRQ_STAMP``, ``IRQ_REFUSED``)
+     - ``host_checks``
+   * - every frame in the receive window was sent for the host, and every such frame reaches it
+     - one frame sent forgotten (``RX_NOT_SENT``), one more frame expected (``RX_NEVER_READ``)
+     - ``host_checks``
+   * - ``HOST_RX_FRAME`` length
+     - one byte added to an expected frame (``RX_LENGTH``)
+     - ``host_checks``
+   * - ``HOST_RX_FRAME`` class and tag, ``HOST_RX_TCI``, and the bytes in the window
+     - one class and one expected byte changed (``+host_corrupt``)
+     - ``host_frames``
+   * - window bytes beyond the length are zero
+     - one such byte changed as read (``RX_PADDING``)
+     - ``host_checks``
+   * - the PHY model recorded the frame's pin time, and ``HOST_RX_SECONDS_HI``
+     - the pin time taken as missing (``RX_PIN_TIME``), bit 0 changed (``RX_SECONDS_HI``)
+     - ``host_checks``
+   * - ``HOST_RX_OVERFLOW`` zero, ``HOST_RX_FRAMES`` and ``TO_HOST`` equal to the frames read and sent
+     - one more expected in each (``HOST_RX_OVERFLOW``, ``HOST_RX_FRAMES``, ``TO_HOST``)
+     - ``host_checks``
+   * - ``IRQ_STATUS`` has received frame
+     - expectation inverted (``IRQ_RX_READY``)
+     - ``host_checks``
+   * - MDIO reads of the identifier and of written registers, an absent PHY, a refused command
+     - outcome inverted (``+expect_wrong``)
+     - ``mdio``
+   * - busy ends within 200 µs, and lasts 30 to 40 µs
+     - a limit of 10 µs (``MDIO_BUSY_LIMIT``), at least 41 µs expected (``MDIO_BUSY_TIME``)
+     - ``mdio_checks``
+   * - ``MDIO_COMMAND`` during a write, and the value the PHY model holds after it
+     - bit 0 changed in each (``MDIO_COMMAND``, ``MDIO_PHY_REGISTER``)
+     - ``mdio_checks``
+   * - register 9 after a refused write, register 4 after the write under way, and both ports at once
+     - bit 0 changed in each (``MDIO_REFUSED_WRITE``, ``MDIO_WRITE_UNDER_WAY``, ``MDIO_BOTH_READ``, ``MDIO_BOTH_WRITE``)
+     - ``mdio_checks``
+   * - the PHY models' counts of reads, writes and frames for other addresses
+     - one more read expected (``MDIO_COUNTS``)
+     - ``mdio_checks``
+   * - ``IRQ_STATUS`` has both command ended bits
+     - port 1's bit expected clear (``MDIO_IRQ``)
+     - ``mdio_checks``
+   * - MDIO stable 10 ns before MDC rises
+     - 300 ns required (``+mdio_setup_ps=300000``)
+     - ``mdio``
+   * - MDC period at least 400 ns, high and low at least 160 ns
+     - a rise 370 ns after the last (``MDC_PERIOD``), MDC forced low 100 ns after a rise (``MDC_HIGH``), its fall held to 80 ns before the next rise (``MDC_LOW``)
+     - ``mdio_checks``
+   * - MDIO stable 10 ns after MDC rises
+     - MDIO raised 5 ns after a rise (``MDIO_HOLD``)
+     - ``mdio_checks``
+   * - the PHY model's start, opcode and turnaround fields
+     - the last preamble bit of a read raised, an opcode bit raised, the second turnaround bit of a write raised, the first of a read pulled low (``MDIO_START``, ``MDIO_OPCODE``, ``MDIO_WRITE_TURNAROUND``, ``MDIO_READ_TURNAROUND``)
+     - ``mdio_checks``
+   * - ``RX_FCS_ERRORS`` in both counter blocks
+     - one more expected (``+expect_wrong``)
+     - ``rx_errors``
+   * - the other receive MAC counters, from ``RX_GOOD`` to ``RX_OVERFLOW``
+     - one more expected in each (``MAC_RX_GOOD`` and so on)
+     - ``rx_error_counters``
+   * - the switch counters from ``RX_GOOD`` to ``RX_CUT``, ``FORWARDED``, and ``TO_HOST`` at zero
+     - one more expected in each (``SWITCH_RX_GOOD`` and so on, ``SWITCH_FORWARDED``, ``SWITCH_TO_HOST``)
+     - ``rx_error_counters``
+   * - ``READY`` in ``TRACE_STATUS`` within 1 ms
+     - ``READY`` expected clear (``TRACE_READY``)
+     - ``trace_ready``
+   * - ``TRACE_STATUS`` after ARM, STOP and FETCH, and no longer running 500 µs after STOP
+     - each expectation changed (``TRACE_ARM``, ``TRACE_STOPPED``, ``TRACE_FETCH``, ``TRACE_RUNNING``)
+     - ``trace_checks``
+   * - ``TRACE_DROPPED`` zero
+     - 1 expected (``TRACE_DROPPED``)
+     - ``trace_checks``
+   * - type, number and header of each record
+     - the middle record taken as a gap record, its number expected one higher, its class changed (``TRACE_TYPE``, ``TRACE_NUMBER``, ``TRACE_HEADER``)
+     - ``trace_checks``
+   * - the bytes of each record
+     - one wire byte changed (``+trace_corrupt``)
+     - ``trace``
+   * - the first record matches a frame after ARM, and no frame more than 3 µs after ARM is missing
+     - the search skipped (``TRACE_FIRST``), a frame added to the pins' log 3 µs after ARM (``TRACE_ARM_FRAME``)
+     - ``trace_checks``
+   * - every record has its frame, and no frame more than 16 µs before STOP is missing
+     - the pins' log cut after the third record (``TRACE_NO_FRAME``), STOP taken 50 µs later (``TRACE_STOP_FRAME``)
+     - ``trace_checks``
+   * - zero padding after the last record, ``TRACE_WRITE_POINTER`` a multiple of 64, ``TRACE_RECORDS`` equal to the records, at least one record
+     - the first padding word read as 1 (``TRACE_PADDING``), the pointer one higher (``TRACE_POINTER``), one more record expected (``TRACE_RECORDS``), the capture read as empty (``TRACE_EMPTY``)
+     - ``trace_checks``
+   * - wire start within -10.7 and +13.3 ns, per record and in total
+     - every wire start moved by 40 ns (``+trace_time_shift_ns=40``)
+     - ``trace``, ``trace_checks``
+   * - the read back equals the memory, and buffer words 40 to 255 keep the first fetch
+     - compared one word off (``+readback_offset=1``), buffer word 200 changed in the expectation (``TRACE_KEPT``)
+     - ``trace``, ``trace_checks``
+   * - ``IRQ_STATUS`` after the capture and the fetches
+     - expectation inverted (``TRACE_IRQ``)
+     - ``trace_checks``
+
+Every named input fails its own check alone, except three. ``HOST_PORT``
+and ``HOST_UNEXPECTED`` also fail the ``SENT`` and wrong-frame checks of
+port 1's host queue, because their frames leave without being counted as
+seen, and ``HOST_LENGTH`` also fails the wrong-frame check of port 1's PTP
+queue. The expected lines of ``GATE_SENT`` and ``HOST_WRONG`` name port 0,
+so they still come from their own inputs. Two guards of ``run_host_case`` have no bad
+input: a case name that it does not know never reaches it, because the
+testbench stops at the start on an unknown case, and ``bad input ... never
+applied`` only reports a bad input that missed its check.
 
 Unit testbenches
 ----------------

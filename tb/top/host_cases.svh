@@ -71,6 +71,29 @@
   int     readback_offset      = 0;
   longint ptp_wait_limit       = 25 * Microsecond;
 
+  // Named bad inputs (+bad=NAME,NAME). Each moves one expectation, or disturbs one thing the checks
+  // see, at its first use only, so that exactly one check fails for it.
+  bit bad_inputs [string];
+
+  initial begin
+    string list;
+    int    first;
+    first = 0;
+    if ($value$plusargs("bad=%s", list))
+      for (int k = 0; k <= list.len(); k++)
+        if (k == list.len() || list[k] == ",") begin
+          if (k > first) bad_inputs[list.substr(first, k - 1)] = 1;
+          first = k + 1;
+        end
+  end
+
+  function automatic bit bad(input string name);
+    if (!bad_inputs.exists(name) || !bad_inputs[name]) return 0;
+    bad_inputs[name] = 0;
+    $display("%0t ps tb_top: bad input %s applied", $time, name);
+    return 1;
+  endfunction
+
   function automatic bit is_host_case(input string name);
     return name == "host_frames" || name == "host_aged" || name == "mdio" || name == "rx_errors"
         || name == "trace" || name == "full";
@@ -95,7 +118,7 @@
     wait_us(200);
     set_at = $time;
     time_set(StampSeconds, StampNanoseconds);
-    if (last_pps < set_at) begin
+    if (last_pps < set_at + (bad("PPS") ? 1000 * Microsecond : 0)) begin
       fail("PPS did not rise at the second boundary after the time set");
       finish_run();
     end
@@ -129,6 +152,8 @@
     logic [7:0]  bytes [$];
     logic [31:0] words [$];
     int          id = host_next_id++;
+    bit          wrong_port;
+    bit          unexpected;
     if (queue == 0) push_bytes(bytes, 48'h01_1B_19_00_00_00, 6);
     else            push_bytes(bytes, 48'h02_00_00_00_00_99, 6);
     for (int k = 3; k >= 0; k--) bytes.push_back(HostSource[8 * k +: 8]);
@@ -138,6 +163,11 @@
     bytes.push_back(queue == 0 ? PtpType[7:0] : HostType[7:0]);
     for (int k = 3; k >= 0; k--) bytes.push_back(8'(id >> (8 * k)));
     while (bytes.size() < length) bytes.push_back(8'(bytes.size() * 13 + id));
+
+    // Bad inputs on port 1: a frame that names the other port, and one sent without its expectation
+    wrong_port = port == 1 && queue == 1 && !stamp && bad("HOST_PORT");
+    unexpected = port == 1 && queue == 1 && !stamp && !wrong_port && bad("HOST_UNEXPECTED");
+    if (wrong_port) bytes[11] = 8'h00;
     for (int w = 0; w < (length + 3) / 4; w++) words.push_back(pack_word(bytes, w));
     spi.write_burst(RegStaging, words);
 
@@ -147,7 +177,8 @@
     frame.bytes  = bytes;
     frame.queued = $time + WriteTime;
     if (host_corrupt && id == 2) frame.bytes[40] ^= 8'h10;
-    host_expected[port][queue].push_back(frame);
+    if (port == 1 && queue == 0 && bad("HOST_LENGTH")) frame.bytes.push_back(8'h00);
+    if (!wrong_port && !unexpected) host_expected[port][queue].push_back(frame);
     host_tags[id] = frame.tag;
     spi.write_word(RegHostTxSend, 32'(length) | 32'(port) << 12 | 32'(queue) << 13 | 32'(stamp) << 14
                                   | 32'(frame.tag) << 16);
@@ -160,19 +191,23 @@
     logic [31:0] entry [$];
     longint      error;
     int          id;
+    logic [7:0]  tag;
     spi.read_word(RegStampBase + 16'(16 * port), status);
     for (int n = 0; n < int'(status[4:0]); n++) begin
       spi.read_burst(RegStampBase + 16'(16 * port) + 16'h1, 3, entry);
       spi.write_word(RegStampBase + 16'(16 * port) + 16'h4, 32'd1);
       // The stamp is stored at the SFD and the PHY model hands the frame over at its end
       if (host_stamped[port].size() == 0) #(15 * Microsecond);
-      if (host_stamped[port].size() == 0) begin
+      if (host_stamped[port].size() == 0 || bad("STAMP_NO_FRAME")) begin
+        // A bad input forgets the frame here, and it goes with its stamp so that later stamps still pair up
+        if (host_stamped[port].size() > 0) void'(host_stamped[port].pop_front());
         fail($sformatf("port %0d timestamp with tag %02h and no stamped frame seen", port, entry[0][7:0]));
         continue;
       end
       id = host_stamped[port].pop_front();
-      if (entry[0][8] !== 1'b1 || entry[0][7:0] !== 8'(host_tags[id]))
-        fail($sformatf("port %0d timestamp TS_TAG %08h, frame %0d has tag %02h", port, entry[0], id, host_tags[id]));
+      tag = 8'(host_tags[id]) ^ 8'(bad("TS_TAG"));
+      if (entry[0][8] !== 1'b1 || entry[0][7:0] !== tag)
+        fail($sformatf("port %0d timestamp TS_TAG %08h, frame %0d has tag %02h", port, entry[0], id, tag));
       error = pin_time_of(entry[1], entry[2][29:0]) - host_pin_time[id] - stamp_shift;
       if (error < stamp_error_min) stamp_error_min = error;
       if (error > stamp_error_max) stamp_error_max = error;
@@ -324,11 +359,15 @@
     spi.read_burst(RegReceiveWindow, (length + 3) / 4, words);
     spi.write_word(RegHostRxPop, 32'd1);
     trapped_read[port]++;
-    if (trapped[port].size() == 0) begin
+    if (trapped[port].size() == 0 || bad("RX_NOT_SENT")) begin
+      // A bad input forgets the frame sent, which is dropped here so that later frames still pair up
+      if (trapped[port].size() > 0) void'(trapped[port].pop_front());
       fail($sformatf("port %0d: host received a frame of %0d bytes that was not sent to it", port, length));
       return;
     end
     frame = trapped[port].pop_front();
+    if (bad("RX_LENGTH")) frame.bytes.push_back(8'h00);
+    if (length % 4 != 0 && bad("RX_PADDING")) words[length / 4][7:0] ^= 8'hA5;
     if (length != frame.bytes.size())
       fail($sformatf("port %0d frame %0d: HOST_RX_FRAME length %0d, sent %0d", port, frame.number, length,
                      frame.bytes.size()));
@@ -344,11 +383,11 @@
     for (int n = length; n < 4 * ((length + 3) / 4); n++)
       if (words[n / 4][31 - 8 * (n % 4) -: 8] != 8'h00)
         fail($sformatf("port %0d frame %0d: window byte %0d beyond the length is not zero", port, frame.number, n));
-    if (!rx_pin_time[port].exists(frame.number)) begin
+    if (!rx_pin_time[port].exists(frame.number) || bad("RX_PIN_TIME")) begin
       fail($sformatf("port %0d frame %0d: no pin time recorded", port, frame.number));
       return;
     end
-    if (head[3][31:16] != 16'(StampSeconds >> 32))
+    if (head[3][31:16] != (16'(StampSeconds >> 32) ^ 16'(bad("RX_SECONDS_HI"))))
       fail($sformatf("port %0d frame %0d: HOST_RX_SECONDS_HI %08h", port, frame.number, head[3]));
     // The conversion counts 8 ns a receive cycle, so the drifting clock adds up to 100 ppm of the age
     error = pin_time_of(head[4], head[5][29:0]) - rx_pin_time[port][frame.number] - stamp_shift;
@@ -469,40 +508,49 @@
     logic [31:0] aged;
     logic [31:0] discarded;
     logic [31:0] irq;
+    int          queued;
+    int          expected;
+    int          wrong;
     string       names [2] = '{"PTP", "host"};
-    expect_register(RegHostTxError, 32'd0, "HOST_TX_ERROR");
-    expect_register(RegHostTxRefused, 32'd0, "HOST_TX_REFUSED");
-    expect_register(RegHostTxDropped, 32'd0, "HOST_TX_DROPPED");
+    expect_register(RegHostTxError, 32'(bad("HOST_TX_ERROR")), "HOST_TX_ERROR");
+    expect_register(RegHostTxRefused, 32'(bad("HOST_TX_REFUSED")), "HOST_TX_REFUSED");
+    expect_register(RegHostTxDropped, 32'(bad("HOST_TX_DROPPED")), "HOST_TX_DROPPED");
     spi.read_word(RegHostTxQueued, value);
-    if (int'(value) != host_queued[0][0] + host_queued[0][1] + host_queued[1][0] + host_queued[1][1])
-      fail($sformatf("HOST_TX_QUEUED reads %0d, %0d sent", value,
-                     host_queued[0][0] + host_queued[0][1] + host_queued[1][0] + host_queued[1][1]));
+    queued = host_queued[0][0] + host_queued[0][1] + host_queued[1][0] + host_queued[1][1] + int'(bad("HOST_TX_QUEUED"));
+    if (int'(value) != queued)
+      fail($sformatf("HOST_TX_QUEUED reads %0d, %0d sent", value, queued));
     for (int port = 0; port < 2; port++)
       for (int queue = 0; queue < 2; queue++) begin
         gate_register(port, queue == 0 ? GatePtpSent : GateHostSent, sent_count_reg);
         gate_register(port, queue == 0 ? GatePtpAged : GateHostAged, aged);
         gate_register(port, queue == 0 ? GatePtpDiscarded : GateHostDiscarded, discarded);
         host_skipped[port][queue] += host_expected[port][queue].size();
-        if (int'(sent_count_reg) != host_seen[port][queue] || int'(aged + discarded) != host_skipped[port][queue])
-          fail($sformatf("port %0d %s queue: %0d queued, %0d seen, %0d missing, the gate counts %0d sent, %0d aged, %0d discarded",
-                         port, names[queue], host_queued[port][queue], host_seen[port][queue],
-                         host_skipped[port][queue], sent_count_reg, aged, discarded));
+        expected = host_seen[port][queue] + int'(bad("GATE_SENT"));
+        if (int'(sent_count_reg) != expected)
+          fail($sformatf("port %0d %s queue: the gate counts %0d sent, %0d of %0d queued seen at the pins", port,
+                         names[queue], sent_count_reg, expected, host_queued[port][queue]));
+        expected = host_skipped[port][queue] + int'(bad("GATE_DROPPED"));
+        if (int'(aged + discarded) != expected)
+          fail($sformatf("port %0d %s queue: the gate counts %0d aged and %0d discarded, %0d queued frames not seen", port,
+                         names[queue], aged, discarded, expected));
         if ((int'(aged) != aged_expected[port][queue]) != expect_wrong)
           fail($sformatf("port %0d %s_AGED reads %0d, %0d expected%s", port, names[queue] == "PTP" ? "PTP" : "HOST",
                          aged, aged_expected[port][queue], inverted()));
-        if (host_wrong[port][queue] > 0)
-          fail($sformatf("port %0d %s queue: %0d frames wrong at the pins", port, names[queue], host_wrong[port][queue]));
+        wrong = host_wrong[port][queue] + int'(bad("HOST_WRONG"));
+        if (wrong > 0)
+          fail($sformatf("port %0d %s queue: %0d frames wrong at the pins", port, names[queue], wrong));
         note($sformatf("port %0d %s queue: %0d queued, %0d seen byte for byte, %0d aged, longest wait %0d ns", port,
                        names[queue], host_queued[port][queue], host_seen[port][queue], aged,
                        host_wait_max[port][queue] / 1000));
       end
+    if (bad("STAMP_MISSING")) host_stamped[0].push_back(0);
     for (int port = 0; port < 2; port++)
       if (host_stamped[port].size() > 0)
         fail($sformatf("port %0d: %0d stamped frames without a timestamp", port, host_stamped[port].size()));
     spi.read_word(RegIrqStatus, irq);
-    if (host_stamp_checked > 0 && !irq[IrqStamp])
+    if (host_stamp_checked > 0 && irq[IrqStamp] == bad("IRQ_STAMP"))
       fail($sformatf("IRQ_STATUS %08h without the timestamp stored bit", irq));
-    if (irq[IrqSendRefused] || irq[IrqRxDrop])
+    if ((irq[IrqSendRefused] || irq[IrqRxDrop]) != bad("IRQ_REFUSED"))
       fail($sformatf("IRQ_STATUS %08h with send refused or receive queue drop", irq));
     if (host_stamp_checked > 0)
       note($sformatf("%0d transmit timestamps within %0d to %0d ps of the pins", host_stamp_checked,
@@ -512,22 +560,27 @@
   task automatic trapped_checks();
     logic [31:0] value;
     logic [31:0] irq;
+    trapped_t    never_sent;
+    int          expected;
+    if (bad("RX_NEVER_READ")) trapped[1].push_back(never_sent);
     for (int port = 0; port < 2; port++) begin
       if (trapped[port].size() > 0)
         fail($sformatf("port %0d: %0d frames sent to the host never reached the window", port, trapped[port].size()));
       spi.read_word(RegHostRxOverflow + 16'(port), value);
-      if (value != 0) fail($sformatf("HOST_RX_OVERFLOW_%0d reads %0d", port, value));
+      if (value != 32'(bad("HOST_RX_OVERFLOW"))) fail($sformatf("HOST_RX_OVERFLOW_%0d reads %0d", port, value));
       spi.read_word(RegHostRxFrames + 16'(port), value);
-      if (int'(value) != trapped_read[port])
-        fail($sformatf("HOST_RX_FRAMES_%0d reads %0d, %0d frames read", port, value, trapped_read[port]));
+      expected = trapped_read[port] + int'(bad("HOST_RX_FRAMES"));
+      if (int'(value) != expected)
+        fail($sformatf("HOST_RX_FRAMES_%0d reads %0d, %0d frames read", port, value, expected));
       spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchToHost, value);
-      if (int'(value) != trapped_sent[port])
-        fail($sformatf("TO_HOST %0d reads %0d, %0d frames sent for the host", port, value, trapped_sent[port]));
+      expected = trapped_sent[port] + int'(bad("TO_HOST"));
+      if (int'(value) != expected)
+        fail($sformatf("TO_HOST %0d reads %0d, %0d frames sent for the host", port, value, expected));
       note($sformatf("port %0d: %0d frames trapped and read back byte for byte, %0d multicast frames only forwarded",
                      port, trapped_read[port], forward_only[port]));
     end
     spi.read_word(RegIrqStatus, irq);
-    if (trapped_read[0] + trapped_read[1] > 0 && !irq[IrqRxReady])
+    if (trapped_read[0] + trapped_read[1] > 0 && irq[IrqRxReady] == bad("IRQ_RX_READY"))
       fail($sformatf("IRQ_STATUS %08h without the received frame bit", irq));
     if (rx_error_min <= rx_error_max)
       note($sformatf("%0d receive timestamps within %0d to %0d ps of the pins", trapped_read[0] + trapped_read[1],
@@ -564,6 +617,7 @@
     int     aged [2][2] = '{'{0, 1}, '{0, 1}};
     longint big_queued [2];
     longint first_after [2];
+    int     expected;
     start_wallclock();
     stage = "full-size host frames";
     wait_us(SettleUs);
@@ -594,17 +648,23 @@
       if (host_wait_max[port][0] > ptp_wait_limit)
         fail($sformatf("port %0d: a PTP frame waited %0d ns from its send to the pins, %0d ns allowed", port,
                        host_wait_max[port][0] / 1000, ptp_wait_limit / 1000));
-      if (host_seen[port][1] != 2)
-        fail($sformatf("port %0d: %0d of the 2 host frames behind the full-size one left", port, host_seen[port][1]));
+      expected = 2 + int'(bad("HOST_BEHIND"));
+      if (host_seen[port][1] != expected)
+        fail($sformatf("port %0d: %0d host frames behind the full-size one left, %0d expected", port, host_seen[port][1],
+                       expected));
     end
     for (int port = 0; port < 2; port++) begin
       logic [31:0] dropped;
       logic [31:0] tag;
+      logic [7:0]  aged_tag;
       spi.read_word(RegStampBase + 16'(16 * port) + 16'h6, dropped);
       spi.read_word(RegStampBase + 16'(16 * port) + 16'h7, tag);
-      if (dropped != 1 || tag[7:0] != 8'(host_tags[port == 0 ? 1 : 8]))
-        fail($sformatf("port %0d: TS_DROPPED %0d, TS_DROPPED_TAG %02h, the aged frame had tag %02h", port, dropped,
-                       tag[7:0], host_tags[port == 0 ? 1 : 8]));
+      expected = 1 + int'(bad("TS_DROPPED"));
+      if (dropped != 32'(expected))
+        fail($sformatf("port %0d: TS_DROPPED reads %0d, %0d expected for the aged frame", port, dropped, expected));
+      aged_tag = 8'(host_tags[port == 0 ? 1 : 8]) ^ 8'(bad("TS_DROPPED_TAG"));
+      if (tag[7:0] != aged_tag)
+        fail($sformatf("port %0d: TS_DROPPED_TAG reads %02h, the aged frame had tag %02h", port, tag[7:0], aged_tag));
     end
     host_checks(aged);
   endtask
@@ -626,10 +686,15 @@
 
   task automatic mdio_wait(input int port, output logic [31:0] status, output longint took);
     longint started = $time;
+    longint limit   = bad("MDIO_BUSY_LIMIT") ? 10 * Microsecond : 200 * Microsecond;
     do spi.read_word(RegMdioBase + 16'(16 * port) + 16'h1, status);
-    while (status[31] && $time < started + 200 * Microsecond);
+    while (status[31] && $time < started + limit);
+    if (status[31]) fail($sformatf("MDIO port %0d still busy after %0d us", port, limit / Microsecond));
+
+    // After a bad input's short limit the frame still runs to its end
+    while (status[31] && $time < started + 200 * Microsecond)
+      spi.read_word(RegMdioBase + 16'(16 * port) + 16'h1, status);
     took = $time - started;
-    if (status[31]) fail($sformatf("MDIO port %0d still busy after 200 us", port));
   endtask
 
   task automatic mdio_access(input int port, input bit write, input int phy, input int register_address,
@@ -643,11 +708,74 @@
     end else mdio_absent[port]++;
   endtask
 
+  // MDIO LINE FAULTS
+  // Bad inputs at port 0's pins for the PHY model's own checks, each in one more frame once the case's
+  // checks are done. The MDC faults force the pin and always end on the level it has by then. MDIO is
+  // driven beside the station, and the simulator resolves the two as a wired OR, so a bit the station
+  // drives low can only be raised.
+  string mdio_line_faults [8] = '{"MDC_PERIOD", "MDC_HIGH", "MDC_LOW", "MDIO_HOLD", "MDIO_START", "MDIO_OPCODE",
+                                  "MDIO_WRITE_TURNAROUND", "MDIO_READ_TURNAROUND"};
+  logic  mdio_fault_drive = 1'b0;
+  logic  mdio_fault_value = 1'b0;
+
+  assign phy0_mdio = mdio_fault_drive ? mdio_fault_value : 1'bz;
+
+  // MDC rises 240 ns into each 480 ns bit, and the station moves MDIO as MDC falls.
+  task automatic mdio_line_fault(input string name);
+    bit          read = name == "MDIO_START" || name == "MDIO_READ_TURNAROUND";
+    int          at;
+    logic [31:0] status;
+    longint      took;
+    case (name)
+      "MDIO_HOLD":             at = 36;   // PHY address MSB, driven low
+      "MDIO_START":            at = 31;   // bit 32 raised, so a read's start field seems to be bits 35 and 36
+      "MDIO_OPCODE":           at = 33;   // bit 34 raised, opcode 11
+      "MDIO_WRITE_TURNAROUND": at = 46;   // bit 47 raised, turnaround 11
+      "MDIO_READ_TURNAROUND":  at = 45;   // bit 46 pulled low after the station has let go
+      default:                 at = 40;
+    endcase
+    fork
+      begin
+        repeat (at + 1) @(posedge phy0_mdc);
+        case (name)
+          "MDC_PERIOD": begin   // the next rise 370 ns after this one, with both halves over 160 ns
+            #200000 force phy0_mdc = 1'b0;
+            #170000 force phy0_mdc = 1'b1;
+            #130000 release phy0_mdc;
+          end
+          "MDC_HIGH": begin
+            #100000 force phy0_mdc = 1'b0;
+            #200000 release phy0_mdc;
+          end
+          "MDC_LOW": begin      // the fall held back to 400 ns
+            #200000 force phy0_mdc = 1'b1;
+            #200000 force phy0_mdc = 1'b0;
+            #50000  release phy0_mdc;
+          end
+          "MDIO_HOLD": begin
+            mdio_fault_value = 1'b1;
+            #5000  mdio_fault_drive = 1'b1;
+            #95000 mdio_fault_drive = 1'b0;
+          end
+          default: begin
+            mdio_fault_value = name != "MDIO_READ_TURNAROUND";
+            #300000 mdio_fault_drive = 1'b1;
+            @(posedge phy0_mdc);
+            #50000 mdio_fault_drive = 1'b0;
+          end
+        endcase
+      end
+    join_none
+    mdio_command(0, !read, 1, 30, 16'h0000);
+    mdio_wait(0, status, took);
+  endtask
+
   task automatic case_mdio();
     logic [31:0] status;
     logic [31:0] command;
     logic [31:0] irq;
     longint      took;
+    longint      least;
     logic [15:0] values [2][3] = '{'{16'h0DE1, 16'h0200, 16'hA5C3}, '{16'h05E1, 16'h0300, 16'h5A3C}};
     int          registers [3] = '{4, 9, 31};
     logic [15:0] expected;
@@ -670,13 +798,15 @@
       for (int n = 0; n < 3; n++) begin
         mdio_command(port, 1, phy, registers[n], values[port][n]);
         spi.read_word(RegMdioBase + 16'(16 * port), command);
-        if (command !== (32'hC000_0000 | 32'(phy) << 21 | 32'(registers[n]) << 16 | 32'(values[port][n])))
+        if (command !== ((32'hC000_0000 | 32'(phy) << 21 | 32'(registers[n]) << 16 | 32'(values[port][n]))
+                         ^ 32'(bad("MDIO_COMMAND"))))
           fail($sformatf("MDIO_COMMAND %0d reads %08h during a write", port, command));
         mdio_wait(port, status, took);
         mdio_writes[port]++;
         if (n == 0)
           note($sformatf("MDIO port %0d: busy seen for %0d ns after the command write", port, took / 1000));
-        if (took < 30 * Microsecond || took > 40 * Microsecond)
+        least = bad("MDIO_BUSY_TIME") ? 41 * Microsecond : 30 * Microsecond;
+        if (took < least || took > 40 * Microsecond)
           fail($sformatf("MDIO port %0d busy for %0d ns, 30720 ns expected", port, took / 1000));
       end
       for (int n = 0; n < 3; n++) begin
@@ -686,7 +816,7 @@
           fail($sformatf("MDIO read of register %0d on port %0d: MDIO_STATUS %08h, %04h expected%s", registers[n],
                          port, status, expected, inverted()));
         if ((port == 0 ? phy0_mdio_model.registers[registers[n]] : phy1_mdio_model.registers[registers[n]])
-            !== values[port][n])
+            !== (values[port][n] ^ 16'(bad("MDIO_PHY_REGISTER"))))
           fail($sformatf("MDIO port %0d: the PHY holds %04h in register %0d", port,
                          port == 0 ? phy0_mdio_model.registers[registers[n]] : phy1_mdio_model.registers[registers[n]],
                          registers[n]));
@@ -707,10 +837,10 @@
         fail($sformatf("MDIO port %0d: MDIO_STATUS %08h after a command while busy, refused expected%s", port, status,
                        inverted()));
       mdio_access(port, 0, phy, 9, 16'h0000, status);
-      if (status[15:0] !== values[port][1] || status[17:16] !== 2'b00)
+      if (status[15:0] !== (values[port][1] ^ 16'(bad("MDIO_REFUSED_WRITE"))) || status[17:16] !== 2'b00)
         fail($sformatf("MDIO port %0d: register 9 reads %08h after a refused write", port, status));
       mdio_access(port, 0, phy, 4, 16'h0000, status);
-      if (status[15:0] !== 16'h1234)
+      if (status[15:0] !== (16'h1234 ^ 16'(bad("MDIO_WRITE_UNDER_WAY"))))
         fail($sformatf("MDIO port %0d: register 4 reads %08h after the write under way", port, status));
 
       // a write without the start bit changes nothing
@@ -722,18 +852,19 @@
     mdio_command(0, 0, 1, 31, 16'h0000);
     mdio_command(1, 1, 3, 31, 16'h0F0F);
     mdio_wait(0, status, took);
-    if (status[15:0] !== values[0][2])
+    if (status[15:0] !== (values[0][2] ^ 16'(bad("MDIO_BOTH_READ"))))
       fail($sformatf("MDIO port 0: register 31 reads %08h while port 1 writes", status));
     mdio_wait(1, status, took);
     mdio_reads[0]++;
     mdio_writes[1]++;
-    if (phy1_mdio_model.registers[31] !== 16'h0F0F)
+    if (phy1_mdio_model.registers[31] !== (16'h0F0F ^ 16'(bad("MDIO_BOTH_WRITE"))))
       fail($sformatf("MDIO port 1: the PHY holds %04h in register 31", phy1_mdio_model.registers[31]));
 
     for (int port = 0; port < 2; port++) begin
       int reads   = port == 0 ? phy0_mdio_model.reads : phy1_mdio_model.reads;
       int writes  = port == 0 ? phy0_mdio_model.writes : phy1_mdio_model.writes;
       int foreign = port == 0 ? phy0_mdio_model.foreign : phy1_mdio_model.foreign;
+      if (bad("MDIO_COUNTS")) mdio_reads[port]++;
       if (reads != mdio_reads[port] || writes != mdio_writes[port] || foreign != mdio_absent[port])
         fail($sformatf("MDIO port %0d: the PHY saw %0d reads, %0d writes and %0d frames for others, %0d, %0d and %0d sent",
                        port, reads, writes, foreign, mdio_reads[port], mdio_writes[port], mdio_absent[port]));
@@ -744,8 +875,11 @@
                      (port == 0 ? phy0_mdio_model.hold_seen : phy1_mdio_model.hold_seen) / 1000));
     end
     spi.read_word(RegIrqStatus, irq);
-    if (irq[IrqMdio0 +: 2] !== 2'b11)
+    if (irq[IrqMdio0 +: 2] !== (bad("MDIO_IRQ") ? 2'b01 : 2'b11))
       fail($sformatf("IRQ_STATUS %08h without both MDIO command ended bits", irq));
+
+    foreach (mdio_line_faults[k])
+      if (bad(mdio_line_faults[k])) mdio_line_fault(mdio_line_faults[k]);
   endtask
 
   // CASE: RECEIVE ERRORS
@@ -778,6 +912,7 @@
 
   task automatic case_rx_errors();
     logic [31:0] value;
+    int          expected;
     int          extra [2][7];
     string       mac_names [7] = '{"RX_GOOD", "RX_FCS_ERRORS", "RX_RUNTS", "RX_OVERSIZE", "RX_ER_FRAMES", "RX_CUT",
                                    "RX_OVERFLOW"};
@@ -848,21 +983,23 @@
       for (int k = 0; k < 7; k++) rx_sent[port][k] += extra[port][k] + (expect_wrong && k == 1 ? 1 : 0);
       for (int k = 0; k < 7; k++) begin
         rx_counter(port, 16'(k), value);
-        if (int'(value) != rx_sent[port][k])
-          fail($sformatf("receive MAC %0d: %s reads %0d, %0d sent%s", port, mac_names[k], value, rx_sent[port][k],
-                         inverted()));
+        expected = rx_sent[port][k] + int'(bad({"MAC_", mac_names[k]}));
+        if (int'(value) != expected)
+          fail($sformatf("receive MAC %0d: %s reads %0d, %0d sent%s", port, mac_names[k], value, expected, inverted()));
       end
       for (int k = 0; k < 6; k++) begin
         spi.read_word(RegSwitchPort + 16'(32 * port) + switch_offsets[k], value);
-        if (int'(value) != rx_sent[port][k])
+        expected = rx_sent[port][k] + int'(bad({"SWITCH_", k == 4 ? "RX_ERRORS" : mac_names[k]}));
+        if (int'(value) != expected)
           fail($sformatf("switch port %0d: %s reads %0d, %0d sent%s", port, k == 4 ? "RX_ERRORS" : mac_names[k], value,
-                         rx_sent[port][k], inverted()));
+                         expected, inverted()));
       end
       spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchForwarded, value);
-      if (int'(value) != rx_sent[port][0])
-        fail($sformatf("switch port %0d: FORWARDED reads %0d, %0d good transit frames sent", port, value, rx_sent[port][0]));
+      expected = rx_sent[port][0] + int'(bad("SWITCH_FORWARDED"));
+      if (int'(value) != expected)
+        fail($sformatf("switch port %0d: FORWARDED reads %0d, %0d good transit frames sent", port, value, expected));
       spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchToHost, value);
-      if (value != 0)
+      if (value != 32'(bad("SWITCH_TO_HOST")))
         fail($sformatf("switch port %0d: TO_HOST reads %0d, no frame was for the host", port, value));
       note($sformatf("port %0d received %0d good, %0d FCS errors, %0d runts, %0d oversize, %0d with RX_ER, %0d cut",
                      port, rx_sent[port][0], rx_sent[port][1], rx_sent[port][2], rx_sent[port][3], rx_sent[port][4],
@@ -885,12 +1022,13 @@
 
   task automatic trace_arm(input int port);
     logic [31:0] status;
+    logic        ready = !bad("TRACE_READY");
     for (int attempt = 0; ; attempt++) begin
       spi.read_word(RegTraceStatus, status);
-      if (status[4]) break;
+      if (status[4] == ready) break;
       if (attempt == 50) begin
         fail($sformatf("TRACE_STATUS %08h, the HyperRAM never became ready", status));
-        return;
+        finish_run();
       end
       wait_us(20);
     end
@@ -899,7 +1037,7 @@
     spi.write_word(RegTraceControl, 32'd1);
     trace_armed_at = $time;
     spi.read_word(RegTraceStatus, status);
-    if (status[1:0] != 2'b11)
+    if (status[1:0] != (bad("TRACE_ARM") ? 2'b01 : 2'b11))
       fail($sformatf("TRACE_STATUS %08h after ARM", status));
     note($sformatf("trace of port %0d armed", port));
   endtask
@@ -916,70 +1054,100 @@
     wait_us(20);
     wire_logging[0] = 0;
     wire_logging[1] = 0;
-    if (status[1]) fail($sformatf("TRACE_STATUS %08h, still running 500 us after STOP", status));
-    if (status[3:2] != 2'b00 || status[5]) fail($sformatf("TRACE_STATUS %08h after STOP", status));
+    if (status[1] != bad("TRACE_RUNNING")) fail($sformatf("TRACE_STATUS %08h, still running 500 us after STOP", status));
+    if ((status[3:2] != 2'b00 || status[5]) != bad("TRACE_STOPPED")) fail($sformatf("TRACE_STATUS %08h after STOP", status));
     spi.read_word(RegTracePointer, value);
     words = int'(value);
     spi.read_word(RegTraceDropped, value);
-    if (value != 0) fail($sformatf("TRACE_DROPPED reads %0d", value));
+    if (value != 32'(bad("TRACE_DROPPED"))) fail($sformatf("TRACE_DROPPED reads %0d", value));
     spi.read_word(RegTraceRecords, value);
     trace_records = int'(value);
     note($sformatf("trace stopped: %0d words, %0d records", words, trace_records));
   endtask
 
-  task automatic trace_compare(input int port, input int words);
+  // A pass with a fault named compares again with one expectation moved or one input disturbed, at the
+  // middle record where it applies. Such a pass leaves the wire start to the first pass.
+  string trace_faults [11] = '{"TRACE_TYPE", "TRACE_NUMBER", "TRACE_FIRST", "TRACE_ARM_FRAME", "TRACE_NO_FRAME",
+                               "TRACE_HEADER", "TRACE_PADDING", "TRACE_POINTER", "TRACE_RECORDS", "TRACE_EMPTY",
+                               "TRACE_STOP_FRAME"};
+
+  task automatic trace_compare(input int port, input int words, input string fault);
     int     word = 0;
     int     record = 0;
     int     entry = -1;
     int     length;
     int     first_entry = -1;
+    int     middle = trace_records / 2;
+    int     records_expected = trace_records + int'(fault == "TRACE_RECORDS");
+    int     pointer = words + int'(fault == "TRACE_POINTER");
+    longint stopped = trace_stopped_at + (fault == "TRACE_STOP_FRAME" ? 50 * Microsecond : 0);
     longint start;
     longint error;
     wire_frame_t frame;
+    wire_frame_t log [$] = wire_log[port];
     int     checked_bytes = 0;
     int     wire_outside = 0;
     int     wire_bins [int];      // records by wire start error, in ns
     string  histogram;
     string  worst = "";
-    if (trace_corrupt && wire_log[port].size() > 10) wire_log[port][wire_log[port].size() / 2].bytes[20] ^= 8'h01;
+    if (fault == "TRACE_EMPTY") begin
+      words = 0;
+      records_expected = 0;
+    end
+    if (trace_corrupt && log.size() > 10) begin
+      int half = log.size() / 2;
+      log[half].bytes[20] ^= 8'h01;
+    end
 
     while (word < words) begin
       logic [31:0] header [4];
+      bit          here;
+      here = record == middle;
       for (int k = 0; k < 4; k++) header[k] = hram.peek_trace_word(word + k);
       if (header[0] == 0) break;
-      if (header[0][31:24] != 8'h01) begin
+      if (header[0][31:24] != 8'h01 || (here && fault == "TRACE_TYPE")) begin
         fail($sformatf("trace word %0d: record type %02h, the capture dropped frames", word, header[0][31:24]));
         return;
       end
       length = int'(header[0][15:0]);
-      if (header[1] != 32'(record))
-        fail($sformatf("trace record at word %0d numbered %0d, %0d expected", word, header[1], record));
+      if (header[1] != 32'(record + int'(here && fault == "TRACE_NUMBER")))
+        fail($sformatf("trace record at word %0d numbered %0d, %0d expected", word, header[1],
+                       record + int'(here && fault == "TRACE_NUMBER")));
 
       // The first record is found in the log, later ones follow it
       if (entry < 0) begin
-        for (int n = 0; n < wire_log[port].size(); n++)
-          if (wire_log[port][n].start > trace_armed_at - TraceLead && wire_log[port][n].bytes.size() == length) begin
+        for (int n = 0; n < log.size() && fault != "TRACE_FIRST"; n++)
+          if (log[n].start > trace_armed_at - TraceLead && log[n].bytes.size() == length) begin
             bit same = 1;
             for (int b = 0; b < length && same; b++)
-              if (wire_log[port][n].bytes[b] != hram.peek_trace_word(word + 4 + b / 4)[31 - 8 * (b % 4) -: 8]) same = 0;
+              if (log[n].bytes[b] != hram.peek_trace_word(word + 4 + b / 4)[31 - 8 * (b % 4) -: 8]) same = 0;
             if (same) begin entry = n; break; end
           end
         if (entry < 0) begin
           fail("the first trace record matches no frame seen at the pins after ARM");
           return;
         end
+        if (fault == "TRACE_ARM_FRAME") begin
+          frame = log[entry];
+          frame.start = trace_armed_at + TraceLead + 1000;
+          log.insert(entry, frame);
+          entry++;
+        end
+        if (fault == "TRACE_NO_FRAME")
+          while (log.size() > entry + 3) void'(log.pop_back());
         first_entry = entry;
-        if (entry > 0 && wire_log[port][entry - 1].start > trace_armed_at + TraceLead)
+        if (entry > 0 && log[entry - 1].start > trace_armed_at + TraceLead)
           fail($sformatf("the frame at the pins %0d ns after ARM is not in the trace",
-                         (wire_log[port][entry - 1].start - trace_armed_at) / 1000));
+                         (log[entry - 1].start - trace_armed_at) / 1000));
       end else begin
         entry++;
       end
-      if (entry >= wire_log[port].size()) begin
+      if (entry >= log.size()) begin
         fail($sformatf("trace record %0d has no frame at the pins", record));
         return;
       end
-      frame = wire_log[port][entry];
+      frame = log[entry];
+      if (here && fault == "TRACE_HEADER") frame.kind ^= 1;
       if (header[0][23:22] != 2'(frame.kind) || header[0][21] != 1'(port) || header[0][20:16] != 0
           || length != frame.bytes.size()) begin
         fail($sformatf("trace record %0d header %08h, the pins saw class %0d and %0d bytes", record, header[0],
@@ -1003,15 +1171,15 @@
       else                                      wire_bins[int'(error / 1000)] = 1;
       if (error < wire_error_min + 1000 && error < -WireEarly)
         worst = $sformatf("record %0d, class %0d, %0d bytes, %0d ns idle before it, %0d ns after ARM", record, frame.kind,
-                          length, entry > 0 ? (frame.start - wire_log[port][entry - 1].start) / 1000
-                                              - 8 * (wire_log[port][entry - 1].bytes.size() + 24) : -1,
+                          length, entry > 0 ? (frame.start - log[entry - 1].start) / 1000
+                                              - 8 * (log[entry - 1].bytes.size() + 24) : -1,
                           (frame.start - trace_armed_at) / 1000);
-      if (error < -WireEarly || error > WireLate) begin
+      if ((error < -WireEarly || error > WireLate) && fault == "") begin
         if (wire_outside < 3)
           fail($sformatf("trace record %0d: wire start %0d ps off the first preamble byte at the pins (class %0d, %0d bytes, %0d ns idle before it)",
                          record, error, frame.kind, length,
-                         entry > 0 ? (frame.start - wire_log[port][entry - 1].start) / 1000
-                                     - 8 * (wire_log[port][entry - 1].bytes.size() + 24) : -1));
+                         entry > 0 ? (frame.start - log[entry - 1].start) / 1000
+                                     - 8 * (log[entry - 1].bytes.size() + 24) : -1));
         wire_outside++;
       end
       word += 4 + (length + 3) / 4;
@@ -1020,12 +1188,16 @@
 
     // padding after the last record
     for (int w = word; w < words; w++)
-      if (hram.peek_trace_word(w) != 0) begin
-        fail($sformatf("trace word %0d after the last record is %08h", w, hram.peek_trace_word(w)));
+      if ((hram.peek_trace_word(w) | 32'(w == word && fault == "TRACE_PADDING")) != 0) begin
+        fail($sformatf("trace word %0d after the last record is %08h", w,
+                       hram.peek_trace_word(w) | 32'(w == word && fault == "TRACE_PADDING")));
         break;
       end
-    if (words % 64 != 0) fail($sformatf("TRACE_WRITE_POINTER %0d is not a multiple of 64", words));
-    if (record != trace_records) fail($sformatf("%0d records in the memory, TRACE_RECORDS reads %0d", record, trace_records));
+    if (fault == "TRACE_PADDING" && word == words)
+      note("the last record ends at TRACE_WRITE_POINTER, no padding to disturb");
+    if (pointer % 64 != 0) fail($sformatf("TRACE_WRITE_POINTER %0d is not a multiple of 64", pointer));
+    if (record != records_expected)
+      fail($sformatf("%0d records in the memory, TRACE_RECORDS reads %0d", record, records_expected));
     foreach (wire_bins[b]) histogram = {histogram, $sformatf(" %0d ns: %0d,", b, wire_bins[b])};
     note($sformatf("trace records by wire start error:%s earliest %s", histogram, worst));
     if (wire_outside > 0)
@@ -1035,12 +1207,12 @@
       fail("the trace holds no record");
       return;
     end
-    if (entry + 1 < wire_log[port].size() && wire_log[port][entry + 1].start < trace_stopped_at - TraceTail)
+    if (entry + 1 < log.size() && log[entry + 1].start < stopped - TraceTail)
       fail($sformatf("the frame at the pins %0d ns before STOP is not in the trace",
-                     (trace_stopped_at - wire_log[port][entry + 1].start) / 1000));
+                     (stopped - log[entry + 1].start) / 1000));
     note($sformatf("trace of port %0d: %0d records, %0d frame bytes, equal to the frames at the pins %0d to %0d ns after ARM; wire start %0d to %0d ps off the pins",
-                   port, record, checked_bytes, (wire_log[port][first_entry].start - trace_armed_at) / 1000,
-                   (wire_log[port][entry].start - trace_armed_at) / 1000, wire_error_min, wire_error_max));
+                   port, record, checked_bytes, (log[first_entry].start - trace_armed_at) / 1000,
+                   (log[entry].start - trace_armed_at) / 1000, wire_error_min, wire_error_max));
   endtask
 
   // Fetches count words from address into the buffer and compares the window with the memory. Buffer
@@ -1059,11 +1231,12 @@
     do spi.read_word(RegTraceStatus, status);
     while (status[8] && $time < started + 1000 * Microsecond);
     took = $time - started;
-    if (status[9:8] != 2'b00) begin
+    for (int n = 0; n < count; n++) fetch_buffer[n] = hram.peek_trace_word(address + n + readback_offset);
+    if (count < 256 && bad("TRACE_KEPT")) fetch_buffer[200] ^= 32'h1;
+    if (status[9:8] != (bad("TRACE_FETCH") ? 2'b01 : 2'b00)) begin
       fail($sformatf("TRACE_STATUS %08h after FETCH", status));
       return;
     end
-    for (int n = 0; n < count; n++) fetch_buffer[n] = hram.peek_trace_word(address + n + readback_offset);
     for (int page = 0; page < 2; page++) begin
       spi.write_word(RegTracePage, 32'(page));
       spi.read_burst(RegTraceWindow, 128, words);
@@ -1086,7 +1259,7 @@
     trace_fetch(middle, 256);
     trace_fetch(0, 40);
     spi.read_word(RegIrqStatus, irq);
-    if (irq[IrqTraceEnded] !== 1'b1 || irq[IrqFetchEnded] !== 1'b1 || irq[IrqTraceDrop] !== 1'b0)
+    if ((irq[IrqTraceEnded] !== 1'b1 || irq[IrqFetchEnded] !== 1'b1 || irq[IrqTraceDrop] !== 1'b0) != bad("TRACE_IRQ"))
       fail($sformatf("IRQ_STATUS %08h after the capture and the fetches, capture and fetch ended expected, no drop",
                      irq));
   endtask
@@ -1104,7 +1277,9 @@
     trace_arm(trace_port);
     host_service($time + longint'(trace_us) * Microsecond, 0);
     trace_stop(words);
-    trace_compare(trace_port, words);
+    trace_compare(trace_port, words, "");
+    foreach (trace_faults[k])
+      if (bad(trace_faults[k])) trace_compare(trace_port, words, trace_faults[k]);
     trace_read_back(words);
     host_drain();
     host_checks(aged);
@@ -1131,7 +1306,7 @@
     trace_arm(trace_port);
     host_service($time + longint'(trace_us) * Microsecond, 1);
     trace_stop(words);
-    trace_compare(trace_port, words);
+    trace_compare(trace_port, words, "");
     wire_log[0].delete();
     wire_log[1].delete();
     trace_read_back(words);
@@ -1168,6 +1343,8 @@
       "full":        case_full();
       default: fail($sformatf("no events for case %s", case_name));
     endcase
+    foreach (bad_inputs[name])
+      if (bad_inputs[name]) fail($sformatf("bad input %s never applied", name));
     if (frames_floor < 0) frames_floor = int'(100 * ($time - started) / (1000 * Microsecond));
     stage = "traffic";
   endtask

@@ -21,9 +21,10 @@ shift 2
 mkdir -p "$output"
 
 # ONE CASE
-# A case with several expect lines must fail with a line for each of them.
+# A case with several expect lines must fail with a line for each of them, and each input named in +bad=
+# must have been applied, so that no line comes from another fault alone.
 check_one() {
-  local name log pattern status missing
+  local name log pattern status missing input
   name=$(basename "$1" .args)
   log=$output/$name.log
   if ! grep -q '^# expect: ' "$1"; then
@@ -37,6 +38,9 @@ check_one() {
   while IFS= read -r pattern; do
     grep -Eq "$pattern" "$log" || missing="$missing${missing:+; }$pattern"
   done < <(sed -n 's/^# expect: //p' "$1")
+  for input in $(grep -v '^#' "$1" | grep -o '+bad=[^ ]*' | cut -d= -f2 | tr ',' ' '); do
+    grep -q "bad input $input applied" "$log" || missing="$missing${missing:+; }bad input $input applied"
+  done
   if [ $status -ne 0 ] && [ $status -ne 124 ] && [ -z "$missing" ]; then
     {
       echo "caught $name:"
