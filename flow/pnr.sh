@@ -8,10 +8,11 @@ out=$4
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/exit_status"
 
-# The static placer packs this design too densely for router1 to finish, so the full chip uses HeAP.
+# With the port queues the chip routes after the static placer in about 40 minutes, while
+# HeAP's placement, with a fifth more wire, still had 52,000 arcs to route after 40 minutes.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf "$lpf" \
-  --placer heap --seed "$seed" \
+  --placer static --seed "$seed" \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/aoip.config" \

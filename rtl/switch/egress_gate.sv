@@ -131,14 +131,19 @@ module egress_gate
   logic [15:0] busy_floor;              // max(busy, START_UNITS)
   logic [16:0] busy_next;
 
+  // taken comes late, through the bridge's ready and the egress, so the
+  // three outcomes are formed from registers and taken only selects.
+  logic [16:0] busy_if_first;
+  logic [16:0] busy_if_word;
+  logic [16:0] busy_if_idle;
+
   always_comb begin
-    if (taken && tx_word.sop) begin
-      busy_next = 17'((busy > 16'(LATENCY_UNITS)) ? busy : 16'(LATENCY_UNITS)) + 17'(OVERHEAD_UNITS) + 17'(word_units) - 17'd5;
-    end else if (taken) begin
-      busy_next = (17'(busy) + 17'(word_units) > 17'd5) ? 17'(busy) + 17'(word_units) - 17'd5 : 17'd0;
-    end else begin
-      busy_next = (busy > 16'd5) ? 17'(busy - 16'd5) : 17'd0;
-    end
+    busy_if_first = 17'((busy > 16'(LATENCY_UNITS)) ? busy : 16'(LATENCY_UNITS)) + 17'(OVERHEAD_UNITS) + 17'(word_units) - 17'd5;
+    busy_if_word  = (17'(busy) + 17'(word_units) > 17'd5) ? 17'(busy) + 17'(word_units) - 17'd5 : 17'd0;
+    busy_if_idle  = (busy > 16'd5) ? 17'(busy - 16'd5) : 17'd0;
+    if (taken && tx_word.sop) busy_next = busy_if_first;
+    else if (taken)           busy_next = busy_if_word;
+    else                      busy_next = busy_if_idle;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,11 +192,9 @@ module egress_gate
   logic [19:0]       late;
   logic              late_frame;        // the audio frame on the line began at or after the pulse
   logic              late_word;
-  logic [5:0]        audio_units;
   logic [19:0]       late_loaded;
 
   assign late_word   = taken && pass_audio && (tx_word.sop || (late_frame && !tick));
-  assign audio_units = late_word ? 6'(word_units) + (tx_word.sop ? 6'(OVERHEAD_UNITS) : 6'd0) : 6'd0;
   assign late_loaded = 20'({lookahead[0], 2'b00}) + 20'(lookahead[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,15 +203,23 @@ module egress_gate
     else if (tick)                               late_frame <= 1'b0;
   end
 
+  // As for busy, the worn-down values are formed without taken, which only
+  // selects between them.
+  logic [5:0]  word_charge;
+  logic [19:0] late_base;
+  logic [19:0] late_worn;
+
+  assign word_charge = 6'(word_units) + (tx_word.sop ? 6'(OVERHEAD_UNITS) : 6'd0);
+  assign late_base   = tick ? late_loaded : late;
+  assign late_worn   = (late_base > 20'(word_charge)) ? late_base - 20'(word_charge) : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late <= '0;
-    end else if (tick) begin
-      late <= (late_loaded > 20'(audio_units)) ? late_loaded - 20'(audio_units) : '0;
-    end else if (elapsed_neg <= LATE_END) begin
+    end else if (!tick && elapsed_neg <= LATE_END) begin
       late <= '0;
     end else begin
-      late <= (late > 20'(audio_units)) ? late - 20'(audio_units) : '0;
+      late <= late_word ? late_worn : late_base;
     end
   end
 
