@@ -23,7 +23,7 @@ flow_hash = $(shell { echo '$(1)'; cat $(2) /dev/null; } | sha256sum | cut -c1-1
 YOSYS_VERSION   := $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -1)
 
-.PHONY: lpf lpf-check synth pack pnr pnr-seeds test-flow
+.PHONY: lpf lpf-check synth pack pnr pnr-seeds bitstream test-flow
 
 # PINS
 LPF_INPUTS := flow/make_lpf.py rtl/top/aoip_top.sv $(FLOW_IODB)
@@ -88,6 +88,11 @@ pnr: $(SYNTH_STAMP)
 	$(MAKE) --no-print-directory $(PNR_STAMP_$(FLOW_SEED))
 	python3 flow/placement_png.py $(FLOW_BUILD)/seed$(FLOW_SEED)/routed.json $(FLOW_BUILD)/placement.png > $(FLOW_BUILD)/placement.txt
 	python3 flow/report.py --mode pnr $(FLOW_EXPECT) --out $(FLOW_BUILD)/pnr.txt $(FLOW_BUILD)/seed$(FLOW_SEED)
+
+# The bitstream of the committed seed, made only when its report passes
+bitstream: pnr
+	ecppack $(FLOW_BUILD)/seed$(FLOW_SEED)/aoip.config $(FLOW_BUILD)/aoip.bit
+	@ls -l $(FLOW_BUILD)/aoip.bit
 
 pnr-seeds: $(SYNTH_STAMP)
 	$(MAKE) --no-print-directory -j $(FLOW_JOBS) $(foreach s,$(FLOW_SEEDS),$(PNR_STAMP_$(s)))
