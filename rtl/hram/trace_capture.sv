@@ -52,6 +52,37 @@ module trace_capture
   localparam logic [7:0]  TYPE_FRAME   = 8'h01;
   localparam logic [7:0]  TYPE_GAP     = 8'h02;
 
+  // TAP REGISTER
+  // The tap reaches far across the chip from the bridge's handshake, so it
+  // is registered here together with the wallclock, and the whole capture
+  // runs one cycle late with the times of the transfer cycle.
+  logic [NUM_PORTS-1:0]          seen_valid;
+  logic [NUM_PORTS-1:0]          seen_ready;
+  tx_word_t [NUM_PORTS-1:0]      seen_word;
+  logic [NUM_PORTS-1:0]          seen_frame_start;
+  logic [NUM_PORTS-1:0][1:0]     seen_frame_class;
+  logic [31:0]                   seen_seconds;
+  logic [29:0]                   seen_nanoseconds;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_valid       <= '0;
+      seen_ready       <= '0;
+      seen_frame_start <= '0;
+    end else begin
+      seen_valid       <= tap_valid;
+      seen_ready       <= tap_ready;
+      seen_frame_start <= tap_frame_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_word        <= tap_word;
+    seen_frame_class <= tap_frame_class;
+    seen_seconds     <= wc_seconds;
+    seen_nanoseconds <= wc_nanoseconds;
+  end
+
   // LINE MODEL
   // Each port's line is followed in 4 ns units, so the header can carry the
   // time at which the frame is expected on the wire.
@@ -74,27 +105,27 @@ module trace_capture
     logic               line_behind;
     logic signed [15:0] lead;
 
-    assign transfer[p]  = tap_valid[p] && tap_ready[p];
-    assign words_now    = tap_word[p].sop ? 5'd1 : (words == 5'(READY_WORDS) ? words : words + 1'b1);
-    assign word_bytes   = tap_word[p].sop ? 3'(4 - tap_word[p].lane)
-                        : tap_word[p].eop ? 3'(tap_word[p].lane) + 3'd1 : 3'd4;
-    assign frame_bytes_now[p] = (tap_word[p].sop ? 13'd0 : bytes) + 13'(word_bytes);
-    assign frame_ready[p] = transfer[p] && (tap_word[p].sop || !ready_done)
-                            && (words_now == 5'(READY_WORDS) || tap_word[p].eop);
+    assign transfer[p]  = seen_valid[p] && seen_ready[p];
+    assign words_now    = seen_word[p].sop ? 5'd1 : (words == 5'(READY_WORDS) ? words : words + 1'b1);
+    assign word_bytes   = seen_word[p].sop ? 3'(4 - seen_word[p].lane)
+                        : seen_word[p].eop ? 3'(seen_word[p].lane) + 3'd1 : 3'd4;
+    assign frame_bytes_now[p] = (seen_word[p].sop ? 13'd0 : bytes) + 13'(word_bytes);
+    assign frame_ready[p] = transfer[p] && (seen_word[p].sop || !ready_done)
+                            && (words_now == 5'(READY_WORDS) || seen_word[p].eop);
 
     // A frame of fewer than 16 words is started by its end mark, which the bridge's FIFO
     // passes on one core cycle after the last word itself, so it leaves a cycle later.
     // Both leads are compared with line_free in parallel, because the word count comes late.
-    assign mark_start  = tap_word[p].eop && (tap_word[p].sop || words < 5'(READY_WORDS - 1));
+    assign mark_start  = seen_word[p].eop && (seen_word[p].sop || words < 5'(READY_WORDS - 1));
     assign line_behind = mark_start ? line_free <= $signed(MARK_LEAD) : line_free <= $signed(WIRE_LEAD);
     assign lead        = !line_behind ? line_free : mark_start ? $signed(MARK_LEAD) : $signed(WIRE_LEAD);
     assign frame_offset[p] = lead;
-    assign frame_class_now[p] = tap_frame_start[p] ? tap_frame_class[p] : class_held;
+    assign frame_class_now[p] = seen_frame_start[p] ? seen_frame_class[p] : class_held;
 
     always_comb begin
       line_next = 18'(line_free);
       if (frame_ready[p]) line_next = 18'(lead);
-      if (transfer[p] && tap_word[p].eop)
+      if (transfer[p] && seen_word[p].eop)
         line_next = line_next + $signed({4'd0, frame_bytes_now[p], 1'b0}) + 18'sd48;
       line_next = line_next - $signed(18'(CYCLE_UNITS));
     end
@@ -107,11 +138,11 @@ module trace_capture
         line_free  <= 16'sh8000;
         class_held <= '0;
       end else begin
-        if (tap_frame_start[p]) class_held <= tap_frame_class[p];
+        if (seen_frame_start[p]) class_held <= seen_frame_class[p];
         if (transfer[p]) begin
           words <= words_now;
           bytes <= frame_bytes_now[p];
-          if (tap_word[p].sop) ready_done <= 1'b0;
+          if (seen_word[p].sop) ready_done <= 1'b0;
           if (frame_ready[p])  ready_done <= 1'b1;
         end
         if (line_next > 18'sd32767)       line_free <= 16'sh7FFF;
@@ -127,7 +158,7 @@ module trace_capture
   tx_word_t word;
 
   assign take = transfer[port];
-  assign word = tap_word[port];
+  assign word = seen_word[port];
 
   // WIRE TIME
   // Registered in the ready cycle, so the commit stage after the last word has it.
@@ -135,15 +166,15 @@ module trace_capture
   logic [29:0] wire_nanoseconds;
   logic [30:0] nanosecond_sum;
 
-  assign nanosecond_sum = 31'(wc_nanoseconds) + 31'({frame_offset[port], 2'b00});
+  assign nanosecond_sum = 31'(seen_nanoseconds) + 31'({frame_offset[port], 2'b00});
 
   always_ff @(posedge clk) begin
     if (frame_ready[port]) begin
       if (nanosecond_sum >= 31'd1_000_000_000) begin
-        wire_seconds     <= wc_seconds + 1'b1;
+        wire_seconds     <= seen_seconds + 1'b1;
         wire_nanoseconds <= 30'(nanosecond_sum - 31'd1_000_000_000);
       end else begin
-        wire_seconds     <= wc_seconds;
+        wire_seconds     <= seen_seconds;
         wire_nanoseconds <= 30'(nanosecond_sum);
       end
     end
@@ -308,8 +339,8 @@ module trace_capture
   logic [29:0] last_nanoseconds;
 
   always_ff @(posedge clk) begin
-    last_seconds     <= wc_seconds;
-    last_nanoseconds <= wc_nanoseconds;
+    last_seconds     <= seen_seconds;
+    last_nanoseconds <= seen_nanoseconds;
   end
 
   assign drops      = 2'(cut) + 2'(ring_full_drop) + 2'(commit_drop);
@@ -469,8 +500,8 @@ module trace_capture
         if (!gap_pending || gap_push) begin
           gap_class       <= drop_class;
           gap_port        <= port;
-          gap_seconds     <= commit_drop ? last_seconds : wc_seconds;
-          gap_nanoseconds <= commit_drop ? last_nanoseconds : wc_nanoseconds;
+          gap_seconds     <= commit_drop ? last_seconds : seen_seconds;
+          gap_nanoseconds <= commit_drop ? last_nanoseconds : seen_nanoseconds;
           gap_count       <= 16'(drops);
         end else if (gap_count <= 16'hFFFF - 16'(drops)) begin
           gap_count <= gap_count + 16'(drops);
