@@ -8,11 +8,11 @@ out=$4
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/exit_status"
 
-# With the port queues the chip routes after the static placer in about 40 minutes, while
-# HeAP's placement, with a fifth more wire, still had 52,000 arcs to route after 40 minutes.
+# HeAP's placement takes about 100 minutes to route, against 40 after the static placer, but
+# keeps each port's units together: clk_core routed at 56.69 and 57.59 MHz, against 46.58.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --placer heap --seed "$seed" \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/aoip.config" \
