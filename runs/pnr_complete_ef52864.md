@@ -1,4 +1,4 @@
-# Complete chip, first full route (ef52864)
+# Complete chip, first full routes (ef52864)
 
 The complete chip at ef52864, the first commit with the port queues, was
 synthesized from a clean worktree (`make synth`, 10 minutes) and placed
@@ -6,6 +6,45 @@ and routed on the LFE5U-85F, CABGA554, speed 8, with the committed LPF and
 no allow-fail or allow-unconstrained option. Four HeAP runs (`make
 pnr-seeds`, seeds 1 to 4, the flow's placer then) and one static-placer
 run on seed 1 by hand went side by side.
+
+The committed seed routed with every clock met, setup and hold, and so did
+seed 4. `flow/report.py --mode pnr` on the two:
+
+```
+seed1      clk_audio                           148.10   24.580  PASS
+seed1      clk_core                             56.69   50.000  PASS
+seed1      clk_hram                            137.38  100.000  PASS
+seed1      clk_hram90                          300.84  100.000  PASS
+seed1      clk_rx0                             163.96  125.000  PASS
+seed1      clk_rx1                             165.18  125.000  PASS
+seed1      clk_tx                              126.14  125.000  PASS
+seed1      hold violations                          0
+seed4      clk_audio                           157.21   24.580  PASS
+seed4      clk_core                             57.59   50.000  PASS
+seed4      clk_hram                            136.57  100.000  PASS
+seed4      clk_hram90                          299.22  100.000  PASS
+seed4      clk_rx0                             146.03  125.000  PASS
+seed4      clk_rx1                             156.32  125.000  PASS
+seed4      clk_tx                              132.78  125.000  PASS
+seed4      hold violations                          0
+seed1: met
+seed4: met
+```
+
+| Seed | HeAP | SA refinement | Router1 | Result |
+|---|---|---|---|---|
+| 1 | 487 s | 1,361 s | 5,994 s | every clock met |
+| 2 | | | stopped after about 40 minutes, 60,000 arcs left | not routed |
+| 3 | | | stopped after about 40 minutes, 61,000 arcs left | not routed |
+| 4 | | | 6,330 s | every clock met |
+
+The slowest `clk_core` path of seed 1 (17.64 ns) ran through the port
+queue's 64-way summary encoder into the bucket map's address, which
+5f2119b rebuilt as a tree. `clk_tx` (126.14 MHz on seed 1) runs inside the
+transmit bridge's read side. `ecppack` packed seed 1's configuration into a
+bitstream of 2,226,747 bytes in 3 s; the bitstream is not committed.
+
+![placement, HeAP, seed 1](pnr_complete_ef52864_heap_seed1.png)
 
 | Resource | Used | Device |
 |---|---|---|
@@ -20,7 +59,7 @@ run on seed 1 by hand went side by side.
 At 82a7e48, with the pipelined heaps, the same chip took 70,095 LUT4
 sites and 163 EBR (`runs/pnr_complete_99267bc_82a7e48.md`).
 
-## Static placer, seed 1: routed
+## Static placer, seed 1: routed, clk_core missed
 
 Placement took about 21 minutes and router1 2,560 s, 64 minutes in all on
 a loaded machine. `flow/report.py --mode pnr`:
@@ -53,20 +92,23 @@ ERROR: Max frequency for clock   'clk_core': 46.58 MHz (FAIL at 50.00 MHz)
 The placement below shows why the routing is long: port 0's cells
 (bridge, egress, gate, MAC) lie in several patches across the die.
 
-![placement](pnr_complete_ef52864_placement.png)
+![placement, static placer](pnr_complete_ef52864_static.png)
 
-## HeAP, seeds 1 to 4: not routed
+## Placer
 
-HeAP's placements estimated `clk_core` at 46.83 MHz (seed 1) and had a
-fifth more wire than the static one (legalized 600,000 to 690,000 against
-about 411,000 after refinement). Router1 had 52,000 to 61,000 arcs left on
-each seed after 40 minutes, when the static run had finished; seeds 2 and
-3 were stopped then, seeds 1 and 4 went on in the background.
+HeAP's placements had a fifth more wire than the static one (legalized
+600,000 to 690,000 against about 411,000 after refinement) and took two
+and a half times as long to route, but kept each port's units together,
+and `clk_core` routed 10 MHz faster. ec66e59 moved the flow to the static
+placer when only the static run had finished; e4d8593 moved it back once
+seeds 1 and 4 had routed and met.
 
-## Fix
+## Fixes that followed
 
 ec66e59 forms the gate's three line-estimate outcomes and its worn-down
 late remainder from registers, so the accepted word only selects between
 them (cycle for cycle the same; `make test-gate` passes every run with its
-old counts), and the flow now places with the static placer. The next
-complete run is on ec66e59 and later commits.
+old counts). The static placer's route of ec66e59 then met `clk_core` on
+seed 2 only, at 50.11 MHz, through the trace tap into the wire-time sum,
+and 602426a registers the tap with the wallclock. The routes of the later
+commits are in their own records.
