@@ -467,8 +467,28 @@ They are development checks. The top-level cases are the acceptance tests.
 * ``tb_tx_bridge`` resets the tx side in mid-traffic with a word offered in
   every core cycle, and fails if a word is taken while either side is in
   reset.
+* ``tb_wire_start`` runs ``tx_bridge``, ``mac_tx`` and ``trace_capture``
+  with the core and tx clocks at their exact ratio, sixteen tx phases 0.5
+  ns apart, and compares the wire start of every one of 4,640 records with
+  the first preamble byte at the pins (specification, Wire start time). It
+  fails if any of its nine length and spacing groups has fewer than 20
+  frames, and ``+inject=early`` must make it fail.
+* ``port_queue_tb`` was written from the specification's Port queue
+  structure before its writer read the RTL. A reference in batch, wire
+  length and flow order checks every head, and the bench checks the drain
+  bound, the head's timing after pops, settling, ``count`` and insert
+  readiness through batches of 0 to 256 entries, leftovers of earlier
+  batches, a full queue, pops across drains (the last entry popped in the
+  cycle a bucket is linked), resets in mid-drain and a 220,000-cycle random
+  run. ``+bad_model`` orders one wire length by descending flow and must
+  fail the order checks, and ``make test-sched-bad`` plants four faults in
+  copies of the queue that its assertions must report.
+* ``scheduler_tb`` has a stale run: 250 flows of 48 × 8 at one offset on
+  port 0 fill its queue with heads that go stale, while 6 flows of 16 × 8
+  on port 1 must leave by ``D + 25 µs``. It fails on a dispatcher without
+  the rule that the other port goes first after a stale drop.
 * ``make test-metastable`` runs the crossing testbenches (``tb_tx_bridge``,
-  ``tb_clock_reset``, ``tb_clock_monitor``, ``tb_audio``) built with
+  ``tb_wire_start``, ``tb_clock_reset``, ``tb_clock_monitor``, ``tb_audio``) built with
   ``-DAOIP_METASTABLE`` on three seeds. With that define every
   ``sync_bit`` and ``reset_sync`` takes a change that comes within a tenth
   of a clock period before an edge one edge late at random
