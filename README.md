@@ -19,8 +19,8 @@ of the plan and of the scheduler's structure in `doc/design_review.rst`.
 
 Figures come from the commits and runs named in each row. `runs/` holds
 the records. The three 200 ms rows at 8ecb470 were not run again after the
-scheduler's rework; the 200 ms `full` run at 1d59cfa covers the stated
-load on the current scheduler, beneath transit.
+scheduler's rework; the 200 ms `full` run at ec66e59 covers the stated
+load on the port queues, beneath transit.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
@@ -31,13 +31,13 @@ load on the current scheduler, beneath transit.
 | Clock stop and return, link loss, a reset of each domain alone, overload, re-commit, SPI traffic during the load | met (short forms) | resume 1,012 to 1,085 µs after a return, smallest margin 3.558 µs | f85b9c5, `runs/robust_cases.md` |
 | Second boundary after a time set, trims 0 and +25,000 ppb; two 48 × 8 flows due together | met (short forms) | 3.710 and 3.706 µs; 5.074 µs | dc69c15, 5df65a7, `runs/second_time_step.md` |
 | Switch, host frames, PTP timestamps, MDIO, trace capture | built, unit testbenches pass | see the unit rows of `doc/verification.rst` | 1fb120b |
-| Host frames, PTP timestamps, MDIO, receive errors and trace agreement through the pins | met (short forms) | timestamps within -4.0 to +4.0 ns of the PHY models' SFD times, trace records equal to the pins, wire start within ±2 ns | 1d59cfa, 9e264b4, `runs/full_200ms.md` |
-| 200 ms of the stated load under line-rate transit with PTP and host traffic and a 50 ms trace | met but for the trace's wire start | 48,699 audio frames a port, none late or lost; 13,255 trace records equal to the pins; 26 wire starts of short back-to-back frames up to 34 ns early | 1d59cfa, `runs/full_200ms.md` |
-| Scheduler out of context at 67 MHz, three seeds | met | 68.71 to 69.11 MHz, every unit 77.6 MHz or more, no hold violation; 21,022 LUT4, 73 EBR | 82a7e48, `runs/sched_ram.md` |
-| Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65, switch 78.52, gate 85.52, host frames 109.37, trace 82.01 MHz at 67; receive path 199.80 MHz at 167; HyperRAM controller 174.92 MHz at 133 (worst seeds) | `runs/store-ooc.md`, `runs/switch_ooc.md`, `runs/gate_ooc.md`, `runs/hram_ooc.md`, `runs/rx_ooc.md` |
+| Host frames, PTP timestamps, MDIO, receive errors and trace agreement through the pins | met (short forms); every check of these cases seen failing on a bad input (`make sim-bad`, 22 of 22) | timestamps within -4.0 to +4.0 ns of the PHY models' SFD times, trace records equal to the pins, wire start within ±2 ns | 1d59cfa, 39ca486, c2b4593, `runs/full_200ms.md`, `runs/trace_wire_start.md` |
+| 200 ms of the stated load under line-rate transit with PTP and host traffic and a 50 ms trace | met | 48,699 audio frames a port byte for byte, none late or lost, smallest margin 3.558 µs; 13,255 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | ec66e59, `runs/full_200ms_ec66e59.md` |
+| Scheduler out of context at 67 MHz, three seeds | met | 67.99 to 72.50 MHz, no hold violation; 8,749 LUT4, 39 EBR (21,022 and 73 with the heaps at 82a7e48); port queue 95.27 to 104.79 MHz, 709 LUT4, 7 EBR; the scheduler's units alone not rerun since 82a7e48 | 4d36bb4, 5f2119b, `runs/sched_queue.md` |
+| Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65, switch 78.52, gate 84.31 (ec66e59), host frames 115.7 (dec6f79), trace capture 77.55 (39ca486) MHz at 67; receive path 199.80 MHz at 167; HyperRAM controller 174.92 MHz at 133 (worst seeds); switch ingress not rerun since dec6f79 | `runs/store-ooc.md`, `runs/switch_ooc.md`, `runs/gate_ooc.md`, `runs/hram_ooc.md`, `runs/rx_ooc.md`, `runs/trace_wire_start.md` |
 | Transmit side routed on the LFE5U-85F-8BG554, real LPF, every used clock met | met at 28d47f7 | `clk_core` 56.26 MHz (50), `clk_tx` 140.63 MHz (125), `clk_audio` 146.56, `clk_rx0` 421.41, `clk_rx1` 292.65 MHz, no hold violation, 43,934 LUT4 sites | 28d47f7, `runs/pnr_28d47f7.md` |
-| Complete chip routed, every clock met | open, routing unfinished | 70,095 of 83,640 LUT4 sites, 163 EBR; placement estimate `clk_core` 49.36 MHz (50), other clocks passing | 82a7e48, `runs/pnr_complete_99267bc_82a7e48.md` |
-| Four seeds, bitstream | not run | | |
+| Complete chip routed on the LFE5U-85F-8BG554, real LPF, every clock met | met at ef52864 on the committed seed and on seed 4 | `clk_core` 56.69 MHz (50), `clk_tx` 126.14 (125), `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz, no hold violation; 57,891 of 83,640 LUT4 sites, 129 EBR; router1 100 minutes | ef52864, `runs/pnr_complete_ef52864.md` |
+| Four seeds, bitstream | two of four seeds met at ef52864, two stopped unrouted; `ecppack` of seed 1 made a bitstream | seed 4: `clk_core` 57.59 MHz, every clock met | ef52864, `runs/pnr_complete_ef52864.md` |
 | CI (`.ci/run` on a clean clone) | met | 18 stages passed in 13 min 48 s, 22 top-level short cases among them | 93ba63c |
 
 ## Building and testing
@@ -57,9 +57,9 @@ The tools come with the machine image: Verilator 5.046, Yosys 0.69 with
 | `make test-metastable` | the crossing unit tests with late synchronizer resolution | 2 min |
 | `make test-faults`, `make test-faults-bad` | the planted-fault check of CI, and its own failure cases | 5 min, 15 s |
 | `make sim-short` | the top-level cases in their CI form | 6 min |
-| `make sim-bad`, `make sim-metastable` | the top-level checks on bad inputs, and the reset and clock-stop cases with late synchronizer resolution | 10 min each |
+| `make sim-bad`, `make sim-metastable` | the top-level checks on bad inputs, and the reset and clock-stop cases with late synchronizer resolution | 15 min, 10 min |
 | `make sim-long` | the top-level cases with long traffic | 1 h |
-| `make synth`, `make pack`, `make pnr`, `make pnr-seeds` | synthesis, pack-only, place and route on the committed seed, and on four seeds | 10 min to 3 h |
+| `make synth`, `make pack`, `make pnr`, `make pnr-seeds`, `make bitstream` | synthesis, pack-only, place and route on the committed seed, and on four seeds; `ecppack` of the committed seed once its report passes | 10 min to 2 h |
 | `make ooc-<unit>` | one unit placed and routed out of context on three seeds | 5 to 40 min |
 | `make results` | rebuilds every committed result from the sources: long cases, four-seed place and route, out-of-context timing | about 6 h |
 
@@ -89,34 +89,36 @@ Not built yet:
 - Gate-level smoke test of the synthesized netlist, line coverage of the
   top-level testbench, and a four-state Icarus run of the top level. Icarus
   four-state runs exist for the engine, audio, clock and switch units only.
-- Four-seed place and route and the bitstream (`ecppack`) of the complete
-  chip.
 
 Unmet or open:
 
-- The complete chip (switch, host paths and trace included) has not been
-  shown routed with every clock met. At 82a7e48 it packs into 70,095 of
-  83,640 LUT4 sites and 163 of 208 EBR; HeAP's placement estimate was
-  49.36 MHz for `clk_core` (50), every other clock passing, and neither
-  router1 (on 99267bc) nor router2 had finished routing when the work was
-  landed (`runs/pnr_complete_99267bc_82a7e48.md`). The transmit side alone
-  routes with every clock met at 28d47f7 (`runs/pnr_28d47f7.md`). A heap
-  built on per-tick sorted lists is the planned way to bring the scheduler
-  near its estimate and give the router room.
-- The trace's wire start estimate holds to -10.7 to +13.3 ns of the pins
-  except for frames of 60 bytes sent back to back, which become ready on
-  their last word and are estimated up to about 22 ns early (34 ns before
-  9e264b4's latency change). The 200 ms `full` run failed on 26 such
-  records; it was not run again after the change.
-- About twenty counters and timing figures checked by the host, MDIO and
-  trace cases have not been seen failing on a bad input (listed in
-  `doc/verification.rst`).
-- The scheduler is still far above its estimate. Moving its per-flow
-  state into block RAM (`runs/sched_ram.md`) removed the flag vectors and
-  multipliers, but the two pipelined port heaps are about 6,000 LUT4 each,
-  and the complete chip packs into 70,066 of 83,640 LUT4 sites with 163 of
-  208 EBR (99267bc), against 46,000 LUTs estimated. That makes the complete
-  chip slow to route.
+- The complete chip is shown routed with every clock met at ef52864 only
+  (seeds 1 and 4; seeds 2 and 3 were stopped unrouted after 40 minutes of
+  router1). The commits after it change the port queue's encoders and
+  contract, the dispatcher, the gate's line estimate, the trace tap, the
+  crossings' settle counter, `reg_fanout`, the ingress ready and
+  `HOST_TX_SEND`; FINAL_ROUTE. With HeAP a route takes about 100 minutes
+  of router1, and `clk_tx` met by 1.14 MHz on seed 1. The static placer
+  routes in about 40 minutes but left `clk_core` at 46.58 MHz (ef52864)
+  and 50.11 MHz on the one seed of ec66e59 that finished.
+- Checks never seen failing on a bad input: in the robustness cases
+  `PORT_STATUS` with the link down, the `STATUS` bit checks, the `IRQ_N`
+  checks (never fell, forbidden bits, low after clearing), the `READY`
+  checks after a HyperRAM reset, `FLOW_STATUS` during a core reset and the
+  SPI-load `STATUS` and `FLOW_RTP` checks; in `tb_top.sv` the final and
+  transit checks, bring-up and configuration read-backs, the time set and
+  `IRQ_N` with `IRQ_ENABLE` at zero; most checks of the RGMII and TDM
+  models and of the scoreboard. In the port queue, the assertion on a
+  drain's bucket read against an insert's write and the contract
+  assertions (pop without a settled head, two due ticks in one batch).
+  `RX_CUT` fails in the `rx_counters` bad case, but no expected line names
+  it.
+- The scheduler is 8,804 LUT4 and 39 EBR out of context (5f2119b,
+  `runs/sched_queue.md`), against about 7,000 LUTs and 28 RAMs that the
+  plan estimates for flow tables, calendar and heap; the dispatcher,
+  sequence state and look-ahead are not in that estimate. The two port
+  queues need 14 blocks where the plan's unit table gives 8 to calendar and
+  heap together.
 - At the stated load the egress gate fits no non-audio frame longer than
   826 bytes, so full-size transit and host frames wait at the head of their
   queue until their age limit (2 ms) drops them, and shorter frames behind
@@ -129,11 +131,20 @@ Unmet or open:
   only at the review row 14 load. At the stated load the window before some
   batches holds 579 bytes and the one before a 3 + 2 batch none, so a PTP
   frame's wait there is not bounded to one tick.
-- A stale drop at dispatch pushes no token, so its wire time may stay in
-  the gate's look-ahead until the next tick and keep the gate shut until
-  then. A 48 × 4 frame took 203 to 389 cycles to build after its tick when
-  its engine held an older job, against about 195 cycles in the Scheduler
-  budget.
+- A stale drop at dispatch pushes no token. By reasoning only, this
+  leaves no wire time in the gate's look-ahead: a packet of the current
+  jump epoch is stale only when more than 126 - 2P ticks past its due tick,
+  which is outside the three ticks the look-ahead holds, and the look-ahead
+  ignores other epochs. No test shows it. A 48 × 4 frame took 203 to 389
+  cycles to build after its tick when its engine held an older job, against
+  about 195 cycles in the Scheduler budget.
+- Entries queued for a port whose link is down are still dispatched, built
+  and discarded at full build speed; a worst case worked by hand delays the
+  other port's frames by up to about 7.7 µs (design review row 39). A head
+  more than 63 ticks old reads a newer tick's wire-time sum (row 40). The
+  one-bit jump epoch repeats after two time sets close together, so an old
+  frame can lower a new batch's look-ahead figure (row 41). The stale-drop
+  rule of row 36 is tested at one phase of the drops against the tick only.
 - No clock crossing is bounded in the routed delays. nextpnr does not time
   paths between clocks and its `set_false_path` does nothing, so the
   crossing list in the specification is the only record of them. The
@@ -166,9 +177,8 @@ Unmet or open:
   under sustained traffic. The ingress waits without a time-out for
   `port_time` to answer a host-bound frame. Frames forwarded to a port
   whose link is down wait in its transit queue until their age limit.
-- `HOST_TX_SEND` checks free words but not free descriptors, so a send
-  that finds no descriptor is dropped at commit and counted in
-  `HOST_TX_DROPPED` rather than refused.
+- `switch_ingress` was not timed out of context after its ready was
+  registered (dec6f79); its run stalled in ABC on a loaded machine.
 - The static placer stalls on out-of-context netlists that hold both block
   and distributed RAM (`switch_core`, `frame_queue`, `host_frames`), so
   those units are placed with HeAP (`OOC_PLACER_<unit>`).

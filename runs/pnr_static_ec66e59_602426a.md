@@ -7,7 +7,7 @@ ran seeds 1 to 4 side by side from clean worktrees.
 
 ## ec66e59
 
-Seed 2 routed after 2,460 s of router1 and met every clock, `clk_core`
+Seed 2 routed after 2,275 s of router1 and met every clock, `clk_core`
 with no margin:
 
 ```
