@@ -97,10 +97,12 @@ Unmet or open:
   router1). The commits after it change the port queue's encoders and
   contract, the dispatcher, the gate's line estimate, the trace tap, the
   crossings' settle counter, `reg_fanout`, the ingress ready and
-  `HOST_TX_SEND`; FINAL_ROUTE. With HeAP a route takes about 100 minutes
-  of router1, and `clk_tx` met by 1.14 MHz on seed 1. The static placer
-  routes in about 40 minutes but left `clk_core` at 46.58 MHz (ef52864)
-  and 50.11 MHz on the one seed of ec66e59 that finished.
+  `HOST_TX_SEND`; their complete chip has not been routed with HeAP (the
+  static placer's runs of ec66e59 and 602426a are in
+  `runs/pnr_static_ec66e59_602426a.md`). With HeAP a route takes about
+  100 minutes of router1, and `clk_tx` met by 1.14 MHz on seed 1. The
+  static placer routes in about 40 minutes but left `clk_core` at 46.58
+  MHz (ef52864) and 50.11 MHz on the one seed of ec66e59 that finished.
 - Checks never seen failing on a bad input: in the robustness cases
   `PORT_STATUS` with the link down, the `STATUS` bit checks, the `IRQ_N`
   checks (never fell, forbidden bits, low after clearing), the `READY`
