@@ -50,6 +50,11 @@ readiness, two settling faults, a hold-up after an empty batch and one
 contract mismatch), all fixed or settled in 5f2119b and 0785275. The 22
 top-level short cases passed on ef52864.
 
-Not run: the scheduler's units (calendar, dispatcher, sequence state,
-look-ahead) on their own after the change; the dispatcher changed by one
-term in 5f2119b.
+The dispatcher alone, with the two rules added after the change (a head
+whose sum is loading holds both ports, 5f2119b; the other port first after
+a stale drop, 107ae43), runs at 81.51, 80.48 and 81.93 MHz at 67 MHz
+(`make ooc-sched_dispatcher` on e37b3eb), against 84.94, 84.82 and 82.65
+at 82a7e48. The scheduler as a whole on 4d36bb4: 67.99, 72.50 and 67.54
+MHz, 8,749 LUT4, its slowest path in the calendar's insert queue write.
+Not run: the calendar, sequence state and look-ahead alone after the
+change.
