@@ -33,7 +33,7 @@ load on the port queues, beneath transit.
 | Switch, host frames, PTP timestamps, MDIO, trace capture | built, unit testbenches pass | see the unit rows of `doc/verification.rst` | 1fb120b |
 | Host frames, PTP timestamps, MDIO, receive errors and trace agreement through the pins | met (short forms); every check of these cases seen failing on a bad input (`make sim-bad`, 22 of 22) | timestamps within -4.0 to +4.0 ns of the PHY models' SFD times, trace records equal to the pins, wire start within ±2 ns | 1d59cfa, 39ca486, c2b4593, `runs/full_200ms.md`, `runs/trace_wire_start.md` |
 | 200 ms of the stated load under line-rate transit with PTP and host traffic and a 50 ms trace | met | 48,699 audio frames a port byte for byte, none late or lost, smallest margin 3.558 µs; 13,255 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | ec66e59, `runs/full_200ms_ec66e59.md` |
-| Scheduler out of context at 67 MHz, three seeds | met | 67.99 to 72.50 MHz, no hold violation; 8,749 LUT4, 39 EBR (21,022 and 73 with the heaps at 82a7e48); port queue 95.27 to 104.79 MHz, 709 LUT4, 7 EBR; the scheduler's units alone not rerun since 82a7e48 | 4d36bb4, 5f2119b, `runs/sched_queue.md` |
+| Scheduler out of context at 67 MHz, three seeds | met | 67.99 to 72.50 MHz, no hold violation; 8,749 LUT4, 39 EBR (21,022 and 73 with the heaps at 82a7e48); port queue 95.27 to 104.79 MHz, 709 LUT4, 7 EBR; dispatcher alone 80.48 MHz (e37b3eb), the other scheduler units alone not rerun since 82a7e48 | 4d36bb4, 5f2119b, `runs/sched_queue.md` |
 | Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65, switch 78.52, gate 84.31 (ec66e59), host frames 115.7 (dec6f79), trace capture 77.48 (602426a) MHz at 67; receive path 199.80 MHz at 167; HyperRAM controller 174.92 MHz at 133; switch ingress 87.51 (dec6f79) (worst seeds) | `runs/store-ooc.md`, `runs/switch_ooc.md`, `runs/gate_ooc.md`, `runs/hram_ooc.md`, `runs/rx_ooc.md`, `runs/trace_wire_start.md` |
 | Transmit side routed on the LFE5U-85F-8BG554, real LPF, every used clock met | met at 28d47f7 | `clk_core` 56.26 MHz (50), `clk_tx` 140.63 MHz (125), `clk_audio` 146.56, `clk_rx0` 421.41, `clk_rx1` 292.65 MHz, no hold violation, 43,934 LUT4 sites | 28d47f7, `runs/pnr_28d47f7.md` |
 | Complete chip routed on the LFE5U-85F-8BG554, real LPF, every clock met | met at ef52864 on the committed seed and on seed 4 | `clk_core` 56.69 MHz (50), `clk_tx` 126.14 (125), `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz, no hold violation; 57,891 of 83,640 LUT4 sites, 129 EBR; router1 100 minutes | ef52864, `runs/pnr_complete_ef52864.md` |
