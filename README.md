@@ -28,10 +28,10 @@ load on the port queues, beneath transit.
 | Same with every flow's channels in one bank | met over 200 ms | 95,870 frames, 3.726 µs | 8ecb470, `runs/sim_200ms.md` |
 | Same with the TDM frame at the 8-cycle slip limit | met over 200 ms | 95,870 frames, 3.546 µs, frame 7.62 to 8.01 audio cycles behind | 8ecb470, `runs/sim_200ms.md` |
 | Stated load beneath line-rate transit both ways, every audio and forwarded frame checked, drops counted | met (2 ms short form) | 487 audio frames a port, 3.718 and 3.614 µs; 112 and 94 transit frames forwarded, every missing good frame counted by the chip | 99267bc, `runs/transit_gate.md` |
-| Clock stop and return, link loss, a reset of each domain alone, overload, re-commit, SPI traffic during the load | met (short forms) | resume 1,012 to 1,085 µs after a return, smallest margin 3.558 µs | f85b9c5, `runs/robust_cases.md` |
+| Clock stop and return, link loss, a reset of each domain alone, overload, re-commit, SPI traffic during the load | met (short forms); pass again on the port queues in CI (1c577ec), and the reset and clock-stop cases with late synchronizer resolution (`make sim-metastable`, 14 of 14, dbbc8a8) | resume 1,012 to 1,085 µs after a return, smallest margin 3.558 µs | f85b9c5, `runs/robust_cases.md` |
 | Second boundary after a time set, trims 0 and +25,000 ppb; two 48 × 8 flows due together | met (short forms) | 3.710 and 3.706 µs; 5.074 µs | dc69c15, 5df65a7, `runs/second_time_step.md` |
 | Switch, host frames, PTP timestamps, MDIO, trace capture | built, unit testbenches pass | see the unit rows of `doc/verification.rst` | 1fb120b |
-| Host frames, PTP timestamps, MDIO, receive errors and trace agreement through the pins | met (short forms); every check of these cases seen failing on a bad input (`make sim-bad`, 22 of 22) | timestamps within -4.0 to +4.0 ns of the PHY models' SFD times, trace records equal to the pins, wire start within ±2 ns | 1d59cfa, 39ca486, c2b4593, `runs/full_200ms.md`, `runs/trace_wire_start.md` |
+| Host frames, PTP timestamps, MDIO, receive errors and trace agreement through the pins | met (short forms); every check of these cases seen failing on a bad input (`make sim-bad`, 22 of 22, c2b4593 and again on dbbc8a8) | timestamps within -4.0 to +4.0 ns of the PHY models' SFD times, trace records equal to the pins, wire start within ±2 ns | 1d59cfa, 39ca486, c2b4593, `runs/full_200ms.md`, `runs/trace_wire_start.md` |
 | 200 ms of the stated load under line-rate transit with PTP and host traffic and a 50 ms trace | met | 48,699 audio frames a port byte for byte, none late or lost, smallest margin 3.558 µs; 13,255 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | ec66e59, `runs/full_200ms_ec66e59.md` |
 | Scheduler out of context at 67 MHz, three seeds | met | 67.99 to 72.50 MHz, no hold violation; 8,749 LUT4, 39 EBR (21,022 and 73 with the heaps at 82a7e48); port queue 95.27 to 104.79 MHz, 709 LUT4, 7 EBR; dispatcher alone 80.48 MHz (e37b3eb), the other scheduler units alone not rerun since 82a7e48 | 4d36bb4, 5f2119b, `runs/sched_queue.md` |
 | Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65, switch 78.52, gate 84.31 (ec66e59), host frames 115.7 (dec6f79), trace capture 77.48 (602426a) MHz at 67; receive path 199.80 MHz at 167; HyperRAM controller 174.92 MHz at 133; switch ingress 87.51 (dec6f79) (worst seeds) | `runs/store-ooc.md`, `runs/switch_ooc.md`, `runs/gate_ooc.md`, `runs/hram_ooc.md`, `runs/rx_ooc.md`, `runs/trace_wire_start.md` |
