@@ -37,7 +37,7 @@ load on the port queues, beneath transit.
 | Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65, switch 78.52, gate 84.31 (ec66e59), host frames 115.7 (dec6f79), trace capture 77.48 (602426a) MHz at 67; receive path 199.80 MHz at 167; HyperRAM controller 174.92 MHz at 133; switch ingress 87.51 (dec6f79) (worst seeds) | `runs/store-ooc.md`, `runs/switch_ooc.md`, `runs/gate_ooc.md`, `runs/hram_ooc.md`, `runs/rx_ooc.md`, `runs/trace_wire_start.md` |
 | Transmit side routed on the LFE5U-85F-8BG554, real LPF, every used clock met | met at 28d47f7 | `clk_core` 56.26 MHz (50), `clk_tx` 140.63 MHz (125), `clk_audio` 146.56, `clk_rx0` 421.41, `clk_rx1` 292.65 MHz, no hold violation, 43,934 LUT4 sites | 28d47f7, `runs/pnr_28d47f7.md` |
 | Complete chip routed on the LFE5U-85F-8BG554, real LPF, every clock met | met at ef52864 on the committed seed and on seed 4 | `clk_core` 56.69 MHz (50), `clk_tx` 126.14 (125), `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz, no hold violation; 57,891 of 83,640 LUT4 sites, 129 EBR; router1 100 minutes | ef52864, `runs/pnr_complete_ef52864.md` |
-| Four seeds, bitstream | two of four seeds met at ef52864, two stopped unrouted; `ecppack` of seed 1 made a bitstream | seed 4: `clk_core` 57.59 MHz, every clock met | ef52864, `runs/pnr_complete_ef52864.md` |
+| Four seeds, bitstream | two of four seeds met at ef52864, two stopped unrouted; `ecppack` of seed 1 made a bitstream; the four seeds of e4d8593 unrouted at landing | seed 4: `clk_core` 57.59 MHz, every clock met | ef52864, e4d8593, `runs/pnr_complete_ef52864.md`, `runs/pnr_complete_e4d8593.md` |
 | CI (`.ci/run` on a clean clone, empty environment) | met | 18 stages passed in 11 min 47 s, 22 top-level short cases and 4 planted faults among them | 1c577ec |
 
 ## Building and testing
@@ -97,9 +97,11 @@ Unmet or open:
   router1). The commits after it change the port queue's encoders and
   contract, the dispatcher, the gate's line estimate, the trace tap, the
   crossings' settle counter, `reg_fanout`, the ingress ready and
-  `HOST_TX_SEND`; their complete chip has not been routed with HeAP (the
-  static placer's runs of ec66e59 and 602426a are in
-  `runs/pnr_static_ec66e59_602426a.md`). With HeAP a route takes about
+  `HOST_TX_SEND`. Their complete chip (e4d8593) was placed with HeAP on
+  four seeds, but router1 still had 38,530 to 51,492 arcs left after about
+  63 minutes when the work was landed, so no clock of it is shown met
+  (`runs/pnr_complete_e4d8593.md`; the static placer's runs of ec66e59 and
+  602426a are in `runs/pnr_static_ec66e59_602426a.md`). With HeAP a route takes about
   100 minutes of router1, and `clk_tx` met by 1.14 MHz on seed 1. The
   static placer routes in about 40 minutes but left `clk_core` at 46.58
   MHz (ef52864) and 50.11 MHz on the one seed of ec66e59 that finished.
