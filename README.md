@@ -100,11 +100,12 @@ Unmet or open:
   `HOST_TX_SEND`. Their complete chip (e4d8593) was placed with HeAP on
   four seeds, but router1 still had 38,530 to 51,492 arcs left after about
   63 minutes when the work was landed, so no clock of it is shown met
-  (`runs/pnr_complete_e4d8593.md`; the static placer's runs of ec66e59 and
-  602426a are in `runs/pnr_static_ec66e59_602426a.md`). With HeAP a route takes about
-  100 minutes of router1, and `clk_tx` met by 1.14 MHz on seed 1. The
-  static placer routes in about 40 minutes but left `clk_core` at 46.58
-  MHz (ef52864) and 50.11 MHz on the one seed of ec66e59 that finished.
+  (`runs/pnr_complete_e4d8593.md`; the static placer's runs of ec66e59
+  and 602426a are in `runs/pnr_static_ec66e59_602426a.md`). With HeAP a
+  route takes about 100 minutes of router1, and `clk_tx` met by 1.14 MHz
+  on seed 1. The static placer routes in about 40 minutes but left
+  `clk_core` at 46.58 MHz (ef52864) and 50.11 MHz on the one seed of
+  ec66e59 that finished.
 - Checks never seen failing on a bad input: in the robustness cases
   `PORT_STATUS` with the link down, the `STATUS` bit checks, the `IRQ_N`
   checks (never fell, forbidden bits, low after clearing), the `READY`
@@ -117,7 +118,7 @@ Unmet or open:
   assertions (pop without a settled head, two due ticks in one batch).
   `RX_CUT` fails in the `rx_counters` bad case, but no expected line names
   it.
-- The scheduler is 8,804 LUT4 and 39 EBR out of context (5f2119b,
+- The scheduler is 8,749 LUT4 and 39 EBR out of context (4d36bb4,
   `runs/sched_queue.md`), against about 7,000 LUTs and 28 RAMs that the
   plan estimates for flow tables, calendar and heap; the dispatcher,
   sequence state and look-ahead are not in that estimate. The two port
