@@ -29,7 +29,7 @@ test-sched: lint-sched $(SCHED_BUILD)/queue_tb/port_queue_tb $(SCHED_BUILD)/unit
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SCHED_BUILD)/scheduler_tb.log
 
 # Each checker must reject a bad input: a queue reference that orders one
-# wire length by descending flow, a dispatch list out of order, and three
+# wire length by descending flow, a dispatch list out of order, and four
 # faults planted in copies of the queue that its assertions must report (a
 # pop that never sees the list's last entry, a free-index fetch of the word
 # being written, inserts back to back, an insert without a free index).
