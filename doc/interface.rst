@@ -327,8 +327,9 @@ Egress gate
 Port ``p`` at ``0x0700 + 0x40 p``. Counters are 32 bits and wrap, and a
 core reset clears them. Addresses of the range not listed read as zero and
 ignore writes. Every access is answered in the cycle after the request, and
-a read returns the register as it stood in the request cycle. A new age
-limit is used by the decisions from the second cycle after the write on.
+a read returns the register as it stood in the request cycle. A new age or
+head limit is used by the decisions and drops from the second cycle after
+the write on.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +354,18 @@ limit is used by the decisions from the second cycle after the write on.
      - ``GATE_STATUS``
      - RO
      - [0] ``port_up``, [1] hold after reset or a jump, [2] line limit active (some ``w[k]`` not zero), [3] a frame in progress, [5:4] class of the frame in progress or of the last one
+   * - 0x04
+     - ``GATE_HEAD_PTP``
+     - RW
+     - [23:0] head limit of the PTP queue in core cycles, reset value 25,000 (0.5 ms). A head that has waited longer at the head without ever meeting the start rule is dropped as unfit. 0 turns the rule off
+   * - 0x05
+     - ``GATE_HEAD_HOST``
+     - RW
+     - [23:0] head limit of the host queue, reset value 25,000
+   * - 0x06
+     - ``GATE_HEAD_TRANSIT``
+     - RW
+     - [23:0] head limit of the transit queue, reset value 25,000
    * - 0x08
      - ``PTP_SENT``
      - RO
@@ -365,12 +378,16 @@ limit is used by the decisions from the second cycle after the write on.
      - ``PTP_DISCARDED``
      - RO
      - PTP frames dropped while ``port_up`` was low
-   * - 0x0C, 0x0D, 0x0E
-     - ``HOST_SENT``, ``HOST_AGED``, ``HOST_DISCARDED``
+   * - 0x0B
+     - ``PTP_UNFIT``
+     - RO
+     - PTP frames dropped at their head limit, never having met the start rule
+   * - 0x0C, 0x0D, 0x0E, 0x0F
+     - ``HOST_SENT``, ``HOST_AGED``, ``HOST_DISCARDED``, ``HOST_UNFIT``
      - RO
      - as above, host queue
-   * - 0x10, 0x11, 0x12
-     - ``TRANSIT_SENT``, ``TRANSIT_AGED``, ``TRANSIT_DISCARDED``
+   * - 0x10, 0x11, 0x12, 0x13
+     - ``TRANSIT_SENT``, ``TRANSIT_AGED``, ``TRANSIT_DISCARDED``, ``TRANSIT_UNFIT``
      - RO
      - as above, transit queue
 

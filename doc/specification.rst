@@ -65,7 +65,7 @@ Units
    * - Packet engines
      - ``packet_engine`` ×4
      - core
-     - gather, checksum, header build, two frame buffers
+     - gather with two jobs in progress, checksum, header build, four frame buffers
    * - Audio egress
      - ``audio_egress`` ×2
      - core
@@ -85,7 +85,7 @@ Units
    * - Egress gate
      - ``egress_gate`` ×2
      - core
-     - audio first, then PTP, host and transit frames where they fit before the next audio batch, age limits
+     - audio first, then PTP, host and transit frames where they fit ahead of the audio due, age and head limits
    * - Receive path
      - ``rx_path`` ×2 (``mac_rx``, ``rx_bridge``)
      - rx to core
@@ -644,9 +644,9 @@ scan and the host's flow accesses. No flop vector holds per-flow state.
      - {generation, flow}
      - packets taken from a port queue, mod 32
    * - sequence state
-     - ``ram_sdp_512x36``
+     - 2 × ``ram_sdp_512x36``, 37 bits
      - flow
-     - ``seq_sent``, ``seq_next``, ``in_flight``
+     - ``seq_sent``, ``seq_next``, ``in_flight`` (5 bits)
    * - insert queues
      - ``ram_sdp_512x36`` per port
      - queue pointer
@@ -801,7 +801,7 @@ exceeds ``OVERLOAD_LIMIT`` (default 1145 cycles, 22.9 µs), ``OVERLOAD`` of
 the port is set and the interrupt raised. The hardware still sends.
 
 For the egress gate the scheduler gives, per port, the wire time of the
-audio frames due at the current tick and the two after it that have not
+audio frames due at the current tick and the three after it that have not
 started on the wire:
 
 .. list-table:: Look-ahead output
@@ -811,21 +811,23 @@ started on the wire:
      - Width
      - Meaning
    * - ``gate_wire_cycles[p][k]``
-     - 2 × 3 × 16
+     - 2 × 4 × 16
      - wire cycles of port ``p``'s frames due at tick ``t + k``, ``t`` the media count, saturating at 0xFFFF
 
-The scan of tick ``t`` also sums the wire cycles of every entry due at
-``t + 3`` without the skip bit. These entries are final when read, because
-a scan makes entries at least 7 ticks ahead and activations and
+The scan of tick ``t`` also sums the wire cycles of every entry due at ``t
++ 4`` without the skip bit. These entries are final when read, because a
+scan makes entries at least 7 ticks ahead and activations and
 re-derivations carry the skip bit. The link and audio conditions are left
-out, so the figure can only be too high. At tick ``t + 1`` this sum
-becomes the figure for ``t + 3``. When the inserts for a tick are done,
-the figure for that tick becomes the wire time inserted, so packets the
-scan skipped drop out. A frame's start or discard, reported with the
-token the dispatcher gave it, subtracts its wire cycles from the figure of
-its due tick. A tick shifts the figures in the cycle after it, and other
-events reach them two cycles after they happen. After a jump all figures
-restart at zero, and frames of the earlier jump epoch change none of them.
+out, so the figure can only be too high. At tick ``t + 1`` this sum becomes
+the figure for ``t + 4``, entry 3 of that tick, so the gate has all four
+entries from the fourth cycle after the pulse. When the inserts for a tick
+are done, the figure for that tick becomes the wire time inserted, so
+packets the scan skipped drop out. A frame's start or discard, reported
+with the token the dispatcher gave it, subtracts its wire cycles from the
+figure of its due tick. A tick shifts the figures in the cycle after it,
+and other events reach them two cycles after they happen. After a jump all
+figures restart at zero, and frames of the earlier jump epoch change none
+of them.
 
 Port queues and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -841,14 +843,22 @@ The latest start of a port's head entry is ``tick_cycle(T) + 1250 -
 remaining(T, port)``, where ``remaining`` is the slot's wire-time sum still
 undispatched, head included. The dispatcher takes the head with the
 earlier latest start among the ports whose queue is non-empty and which
-hold fewer than four of the eight frame buffers. Equal latest starts
-alternate ports. After a stale drop the other port's head goes first when
+hold fewer than ``PORT_QUOTA`` (8) of the 16 frame buffers. Equal latest
+starts alternate ports. After a stale drop the other port's head goes first when
 both are eligible, because the heads of an overloaded port's backlog
 always have the earlier latest start, and each drop takes the dispatcher
 for five cycles. Without the rule a run of 181 drops on one port left
-three frames of the other port 3.4 µs late (``scheduler_tb`` stale run). A head is dispatched only when a buffer is free. The
-buffer is taken from the engine with the fewest jobs, lower engine number
-first.
+three frames of the other port 3.4 µs late (``scheduler_tb`` stale run).
+
+A head is dispatched only when some engine has a free buffer and fewer
+than two jobs in progress. A job is in progress from the cycle its buffer
+is reserved until its frame is sealed (``frame_ready``). A built frame
+waiting for the line holds its buffer and is no job in progress. The job
+goes to the engine with the fewest jobs in progress among those, lower
+engine number first, and takes that engine's lowest free buffer. Counting
+jobs in progress rather than buffers held keeps a job whose samples are
+all written off an engine whose older job can still read, which would
+double its build time (Packet engines).
 
 A head is dropped instead of dispatched, counted in ``FRAMES_STALE`` and
 flagged, when at its dispatch at media count ``t``:
@@ -975,8 +985,8 @@ Dispatch builds a job for the engine:
      - Width
      - Meaning
    * - ``buffer``
-     - 1
-     - which of the engine's two buffers
+     - 2
+     - which of the engine's four buffers
    * - ``flow``
      - 8
      -
@@ -1001,7 +1011,8 @@ each job the dispatcher pushes a token ``{flow, T, wire cycles, seq,
 epoch}`` into its port's token queue. The egress takes tokens in order, so
 the k-th start or discard of a port belongs to its k-th token. A token is
 outstanding from dispatch to its start or discard, inside the time its
-buffer is held, so a port has at most four.
+buffer is held, so a port has at most ``PORT_QUOTA``, eight, and its token
+queue holds eight.
 
 * A job gets ``seq = seq_next``. ``seq_next`` and ``in_flight`` advance.
 * When a frame carrying ``x`` starts, ``seq_sent`` becomes ``x + 1`` if
@@ -1021,8 +1032,10 @@ in_flight`` would have sent the newer number twice. After a port change
 the first frames on the new port may start before the last ones on the
 old port, and ``seq_sent`` then keeps the later number. Frames of a flow's
 earlier activation still in flight start or are discarded without moving
-the new numbering, which begins at ``initial_seq``. ``FLOW_SEQ_STATE``
-shows ``in_flight`` saturated at 7 (it can reach 8 after a port change).
+the new numbering, which begins at ``initial_seq``. A flow has at most
+eight frames in flight on one port and sixteen after a port change, so
+``in_flight`` has five bits and the state word 37, held in two blocks.
+``FLOW_SEQ_STATE`` shows ``in_flight`` saturated at 7.
 
 The sequence memory takes one read-modify-write per cycle. The flow
 pipeline's operation (an activation or a host read) goes first, because
@@ -1045,9 +1058,22 @@ sent as zero without a read:
 
 A job is dispatched during the tick before its due tick, so all but the
 last sample are gathered before ``D`` and only ``C`` reads and the header
-remain after it. An engine holds two jobs, one per buffer. When the job in
-progress waits for a sample, the engine works on the other job if that one
-can proceed, older job first.
+remain after it. An engine has four frame buffers and two gather contexts.
+A job holds a buffer from its dispatch until the egress releases it, and a
+context until its frame is sealed, so an engine has at most two jobs in
+progress and up to two more frames built and waiting for the line. The
+engine issues one read a cycle for one of its jobs in progress, the older
+one (in dispatch order) whenever both can proceed and the younger one
+while the older waits for a sample.
+
+Older first keeps a port's frames in deadline order, and it sets the build
+time. A job of ``N = P × C`` reads whose samples are all written when it
+is handed over offers its first word to the egress ``N + 11`` cycles after
+the hand-over when no older job on its engine can read (203 cycles for
+48 × 4). Behind an older job with ``N_o`` reads left it takes ``N_o + N +
+11`` cycles, up to 395 for two 48 × 4 jobs and 779 for two 48 × 8 jobs,
+and every read the crossbar refuses adds a cycle. The Scheduler budget
+gives the build times at the stated load.
 
 During a loss ``written_mc`` holds the last frame written before it, so a
 job in flight at an audio loss or a jump completes at once. Its samples are
@@ -1144,8 +1170,10 @@ Frame buffers
 Each buffer is a 512 × 36 memory with its own read port. The frame starts
 at byte 2 of word 0, so the payload starts at a word boundary (byte 56).
 Byte ``k`` of a word is bits ``31 - 8k`` to ``24 - 8k``. Bits 35:32 are
-unused. Buffer ``2 e + b`` is buffer ``b`` of engine ``e``. The read port
-has one cycle of latency.
+unused. Buffer ``4 e + b`` is buffer ``b`` of engine ``e``, 16 in all.
+The read port has one cycle of latency. The dispatcher counts each
+engine's jobs in progress from its own reservations and the engine's
+``frame_ready`` pulses.
 
 .. list-table:: ``packet_engine`` ports besides the crossbar
    :header-rows: 1
@@ -1155,33 +1183,34 @@ has one cycle of latency.
      - Meaning
    * - ``job_valid``, ``job_ready``, ``job``
      - in, out, in
-     - job hand-over
+     - job hand-over. ``job_ready`` is high while the job's buffer is free and fewer than two jobs are in progress
    * - ``audio_valid``, ``valid_from``, ``written_mc``
      - in
      - from the sample writer
-   * - ``frame_ready[1:0]``, ``frame_length[1:0]``
+   * - ``frame_ready[3:0]``, ``frame_length[3:0]``
      - out
-     - one-cycle pulse per buffer with the length in bytes (11 bits), FCS excluded
-   * - ``buf_rd_addr[1:0]``, ``buf_rd_data[1:0]``
+     - one-cycle pulse per buffer with the length in bytes (11 bits), FCS excluded. The pulse seals the job
+   * - ``buf_rd_addr[3:0]``, ``buf_rd_data[3:0]``
      - in, out
      - per buffer, 9-bit address, 32-bit data
-   * - ``buffer_release[1:0]``
+   * - ``buffer_release[3:0]``
      - in
      - the egress has read the buffer out or discarded it
 
 Audio egress
 ------------
 
-At dispatch the scheduler pushes a token ``{buffer, flow, T}`` into the
-egress queue of the frame's port (depth 8). The egress takes tokens in
-order. It waits for the head's buffer to be reported ready, then reads
-the buffer one word per cycle into the transmit bridge, with ``sop``,
-``eop`` and the byte count. When the first word enters the bridge it
-reports ``frame_started(flow)``. After the last word it releases the
-buffer. The egress counts a frame late when its estimated last payload
-byte, the cycle of its first word plus its wire time in core cycles plus
-the bridge and MAC latency (``EGRESS_LATENCY``, 40 cycles), falls after
-``tick_cycle(T) + 1250``.
+At dispatch the scheduler pushes a token ``{buffer, flow, T}`` (a 4-bit
+buffer number) into the egress queue of the frame's port. The queue holds 8
+tokens, ``PORT_QUOTA``, because a token leaves it before its buffer is
+released. The egress takes tokens in order. It waits for the head's buffer
+to be reported ready, then reads the buffer one word per cycle into the
+transmit bridge, with ``sop``, ``eop`` and the byte count. When the first
+word enters the bridge it reports ``frame_started(flow)``. After the last
+word it releases the buffer. The egress counts a frame late when its
+estimated last payload byte, the cycle of its first word plus its wire time
+in core cycles plus the bridge and MAC latency (``EGRESS_LATENCY``, 40
+cycles), falls after ``tick_cycle(T) + 1250``.
 
 A frame whose due tick belongs to the count before a jump is not judged,
 because the tick times of that count are gone. The egress takes
@@ -1213,22 +1242,27 @@ must be free for the audio that is due next.
      - ``out_frame_class``
      - Queue
      - Age limit (reset value)
+     - Head limit (reset value)
    * - audio
      - 0
      - ``audio_egress`` of ``p``
+     - none
      - none
    * - PTP
      - 1
      - PTP transmit queue of ``p`` in ``host_frames``
      - 50,000 cycles (1 ms)
+     - 25,000 cycles (0.5 ms)
    * - host
      - 2
      - host transmit queue of ``p`` in ``host_frames``
      - 100,000 cycles (2 ms)
+     - 25,000 cycles (0.5 ms)
    * - transit
      - 3
      - transit queue of ``p`` in the switch
      - 100,000 cycles (2 ms)
+     - 25,000 cycles (0.5 ms)
 
 **Audio path.** The gate adds no register to the audio path. When the gate
 is idle and ``audio_egress`` offers a first word, the word goes to the
@@ -1251,9 +1285,10 @@ others.
 
 .. code-block:: text
 
-   L = t0 + min( min over k in K of (d[k] - (w[-1] + w[0] + ... + w[k]) - R),  b[j] )
+   L = t0 + min( min over k in K of (d[k] - (w[-1] + w[0] + ... + w[k]) - R),
+                 b[4] - (w[-1] + w[0] + w[1] + w[2] + w[3]) )
 
-.. list-table:: Terms of the line limit
+.. list-table:: Terms of the line limit (generated by ``doc/windows.py``)
    :header-rows: 1
 
    * - ``k``
@@ -1261,7 +1296,7 @@ others.
      - ``w[k]``
    * - -1
      - 208
-     - the late remainder, below
+     - the late remainder
    * - 0
      - 1250
      - ``gate_wire_cycles[0]``
@@ -1271,35 +1306,44 @@ others.
    * - 2
      - 3333
      - ``gate_wire_cycles[2]``
+   * - 3
+     - 4374
+     - ``gate_wire_cycles[3]``
+   * - horizon
+     - 4216
+     - ``b[4]``, the earliest line start of batch ``t + 4``
 
 ``t0`` is the cycle of the latest tick pulse, ``R`` is ``EGRESS_RESERVE``
 and ``K`` holds the ``k`` whose ``w[k]`` is not zero. ``d[k]`` is the
-deadline of due tick ``t + k``, ``floor(1041.67 k) + 1250`` cycles, rounded
-down. A trim that shortens the tick period brings the real deadlines of
-``t + 1`` and ``t + 2`` forward by up to 2083 cycles times the trim, 0.2
-cycles at 100 ppm, which the rounding covers up to 160 ppm and the reserve
-beyond. Each term asks that all audio due by ``t + k`` and not yet started
-be on the wire before that tick's deadline. A term whose own ``w[k]`` is
-zero is never tighter than the term before it. Because ``w[k]`` counts
-whole frames to the end of their gap, 16 bytes beyond the last payload
-byte, the last payload byte of an audio batch leaves at least ``R`` + 6.4
-cycles before its deadline when a non-audio frame ends exactly at ``L``.
+deadline of due tick ``t + k``. ``b[4]`` is the moment batch ``t + 4``
+would begin on the wire if nothing were in its way, its first audio word
+at ``D`` + 10 cycles (see Worst tick) and ``EGRESS_LATENCY`` later. Both
+count the distance from the pulse of ``t`` to that of ``t + k`` as
+``floor(1041.5625 k)`` cycles, the shortest whole-cycle distance at a trim
+of 100 ppm, and ``d[-1]`` takes the longest, 1042 cycles. The constants are
+exact up to 160 ppm of trim, and the reserve covers a larger one. Each
+deadline term asks that all audio due by ``t + k`` and not yet started be
+on the wire before that tick's deadline, on the assumption that the
+batches then leave back to back, which the frame buffers and the engines'
+build pace make true (Frame buffers and Scheduler under Budgets). A term
+whose own ``w[k]`` is zero is never tighter than the term before it.
+Because ``w[k]`` counts whole frames to the end of their gap, 16 bytes
+beyond the last payload byte, the last payload byte of an audio batch
+leaves at least ``R`` + 6.4 cycles before its deadline when a non-audio
+frame ends exactly at ``L``.
 
-``b[j]`` is the moment the next batch would begin on the wire if nothing
-were in its way, ``floor(1041.67 j) + 50`` cycles after ``t0`` (1091 for
-``j`` = 1, 2133 for ``j`` = 2), where ``j`` is the first of 1 and 2 whose
-``w[j]`` is not zero. The 50 cycles are the first audio word at ``D`` + 10
-cycles (see Worst tick) and ``EGRESS_LATENCY``. The deadline terms alone
-would let a non-audio frame push the next batch up to its own limit, on
-the assumption that its frames then leave back to back. They do not,
-because a port holds at most four frame buffers. A batch pushed late still
-holds buffers at the following tick, so frames of the batch after it are
-dispatched only after their due tick and built at the engines' pace, which
-halves when an engine already holds an older job. The line then idles
-inside the batch, after the reserve has already been spent. With ``b[j]``
-a non-audio frame only uses line time that audio would leave idle, so
-every batch begins as it would without transit. With neither a term nor
-``b[j]`` there is no limit.
+The last term is the horizon. A non-audio frame pushes the batches behind
+it until the line time they leave free has taken up the push, and a
+deadline term can only check a batch that the look-ahead holds. The
+horizon term ends the frame early enough that the audio due by ``t + 3``,
+sent back to back from ``L``, is on the wire before batch ``t + 4`` would
+begin. Batch ``t + 4`` and every later one then leave as they would
+without the frame, and every batch that the frame delays is checked
+against its own deadline. At the stated load the horizon term is never the
+tightest one (Windows). With three entries and the horizon at ``b[3]`` it
+would forbid every full-size window there, because a pushed 3 + 3 batch
+carries the push into the batch due a tick after it. When every ``w[k]``
+is zero there is no limit.
 
 **Start rule.** The head of a non-audio class, ``B`` bytes long, may be
 started by a decision in cycle ``c`` only if
@@ -1313,15 +1357,18 @@ started by a decision in cycle ``c`` only if
 cycle for the bridge. This is the rule of the plan, ``now + wire <=
 line_free`` with ``line_free = L - EGRESS_LATENCY``, extended by the line
 estimate, so that a frame queued in the bridge behind others is not taken
-to start at once.
+to start at once. When the bridge is full the first word waits for room,
+but ``busy`` is then more than 44 cycles ahead (the bridge holds 32 words,
+each 1.6 cycles of line), so the frame still begins at ``busy``. The model
+of Windows checks this at every start.
 
-**Look-ahead.** ``gate_wire_cycles[k]`` comes from the scheduler. It must
-hold, from the fourth cycle after each tick pulse until the next pulse, at
-least the wire cycles (``ceil(2 × wire_bytes / 5)`` per frame) of the
-port's audio frames due at tick ``t + k`` that will still start, ``t``
-being the media count of that pulse. Between pulses it may only fall, as
-frames start. In the cycle before a pulse, entry 0 must still be the
-previous tick's entry.
+**Look-ahead.** ``gate_wire_cycles[k]``, ``k`` from 0 to 3, comes from the
+scheduler. It must hold, from the fourth cycle after each tick pulse until
+the next pulse, at least the wire cycles (``ceil(2 × wire_bytes / 5)`` per
+frame) of the port's audio frames due at tick ``t + k`` that will still
+start, ``t`` being the media count of that pulse. Between pulses it may
+only fall, as frames start. In the cycle before a pulse, entry 0 must still
+be the previous tick's entry.
 
 **Late remainder.** Frames of due tick ``t - 1`` that have not started by
 the pulse of ``t`` are no longer in the look-ahead. At the pulse the gate
@@ -1372,6 +1419,21 @@ becoming the head or of passing the limit, even while another frame is on
 the wire, and counted in the class's ``AGED`` counter. A frame that has
 started is never dropped.
 
+**Unfit heads.** A head that no window can hold would block its queue until
+its age limit. Each class therefore has a head limit (``GATE_HEAD_PTP``,
+``GATE_HEAD_HOST``, ``GATE_HEAD_TRANSIT``). The gate notes the cycle in
+which a frame becomes the head of its queue, the first cycle with
+``queue_head_valid`` high after a cycle in which it was low or in which the
+gate raised ``rd_drop`` for that queue. It also notes whether the head has
+met the start rule in a cycle in which a decision could be taken, chosen or
+not. A head that has been the head for more than its head limit and has
+never met the rule is dropped with ``rd_drop`` within 3 cycles and counted
+in the class's ``UNFIT`` counter. A head that has met the rule once leaves
+only by a start, its age limit or a link loss. A head limit of zero turns
+the rule off. A drop is counted once: as discarded while ``port_up`` is
+low, otherwise as aged when the head is over its age limit, otherwise as
+unfit. The reset value of 25,000 cycles is derived under Windows.
+
 **Link loss.** While ``port_up`` (link up and ``tx_up``) is low, no frame
 starts and every non-audio head is dropped within 3 cycles and counted in
 the class's ``DISCARDED`` counter, so nothing stale is sent when the link
@@ -1387,7 +1449,7 @@ late remainder is taken at a jump pulse as at any other.
 
 **Look-ahead of zero.** With every ``w[k]`` zero there is no limit, and a
 frame waits only for the line estimate. This is the case with no flows on
-the port, and in a tick whose batch has fully started while the next two
+the port, and in a tick whose batch has fully started while the next three
 ticks have nothing due.
 
 .. list-table:: ``egress_gate`` ports (core domain)
@@ -1417,7 +1479,7 @@ ticks have nothing due.
    * - ``tx_up``, ``port_up``
      - in
      - the bridge runs, and link up with the bridge running
-   * - ``gate_wire_cycles[2:0][15:0]``, ``tick``, ``tick_jump``
+   * - ``gate_wire_cycles[3:0][15:0]``, ``tick``, ``tick_jump``
      - in
      - the scheduler's look-ahead of the port, the timebase's tick
    * - ``egress_reserve[15:0]``
@@ -1428,7 +1490,7 @@ ticks have nothing due.
      - in the cycle the bridge takes a frame's first word, with its class and its queue's meta (zero for audio)
    * - ``drop_valid[2:0]``, ``drop_meta[2:0][15:0]``
      - out
-     - per queue, in the cycle of its ``rd_drop`` (aged or discarded), with the dropped head's meta
+     - per queue, in the cycle of its ``rd_drop`` (aged, discarded or unfit), with the dropped head's meta
    * - ``reg_*``
      - 
      - register bus for the port's 64 words at ``0x0700 + 0x40 p``
@@ -1436,9 +1498,10 @@ ticks have nothing due.
      - out
      - one cycle with each drop, an interrupt source
 
-Each class has three 32-bit wrapping counters: ``SENT`` counts frames whose
-first word the bridge took, ``AGED`` and ``DISCARDED`` the drops above. The
-age limits are registers, listed under Egress gate in ``interface.rst``.
+Each class has four 32-bit wrapping counters: ``SENT`` counts frames whose
+first word the bridge took, ``AGED``, ``DISCARDED`` and ``UNFIT`` the drops
+above. The age and head limits are registers, listed under Egress gate in
+``interface.rst``.
 
 Windows
 ~~~~~~~
@@ -1446,64 +1509,312 @@ Windows
 The gate's windows follow from when the audio batches leave. We take the
 first audio word of a batch at ``D`` + 0.2 µs (10 cycles, see Worst tick),
 so by the gate's estimate the batch begins on the wire at ``D`` + 50 cycles,
-and its frames leave back to back. A window opens when the last frame of a
-batch has started and closes at ``b[1]``, when the next batch would begin.
-A non-audio frame never moves a batch, so the windows do not depend on how
-the ones before them were filled. A 3 + 3 batch (1051.2 cycles on the wire)
-runs 9.5 cycles past the start of the next batch, which then follows it
-back to back. At the stated load the deadline terms are never the tighter
-limit.
+and its frames leave back to back. At the stated load a port's batches
+repeat every three ticks as 3 + 3 (2628 bytes, 1051.2 cycles on the wire,
+1053 in the look-ahead), 3 + 2 (1974 bytes, 789.6 and 791) and 2 + 2 (1752
+bytes, 700.8 and 702). The line is free for 583.4 cycles in every three
+ticks (3 × 1041.67 less 2541.6). A 3 + 3 batch runs 9.5 cycles past the
+start of the next batch, which follows it back to back.
 
-.. list-table:: Windows at the stated load
+A non-audio frame may push the batches behind it up to their deadlines
+less the reserve. A window opens when the last word of a batch has been
+taken, and a frame in it must end by ``L``. With no batch pushed the three
+ticks give these windows:
+
+.. list-table:: Windows at the stated load with no batch pushed (generated by ``doc/windows.py``)
    :header-rows: 1
 
-   * - Window before
-     - Opens (cycles after the previous tick)
-     - Length
-     - Longest frame that fits
-   * - 3 + 3 (2628 bytes)
-     - 750.8, after a 2 + 2 batch
-     - 340.2 cycles (6.8 µs)
-     - 826 bytes
-   * - 3 + 2 (1974 bytes)
-     - none, the 3 + 3 batch before it overruns
-     - 0
+   * - After batch ``t``
+     - Opens (cycles after ``t``)
+     - Frame must end by
+     - Length, cycles
+     - Longest frame without FCS (bytes)
+   * - 3 + 3
      - none
-   * - 2 + 2 (1752 bytes)
-     - 848.8 or 849.8, after a 3 + 2 batch that began 9.2 or 10.2 cycles late
-     - 242.2 or 241.2 cycles (4.8 µs)
-     - 581 or 579 bytes
+     -
+     -
+     -
+   * - 3 + 2
+     - 849.8
+     - 1553.0
+     - 703.2
+     - 1734
+   * - 2 + 2
+     - 750.8
+     - 1213.0
+     - 462.2
+     - 1131
 
-Tick pulses fall on whole cycles, 1041 or 1042 apart, so the 3 + 2 batch
-begins 9.2 or 10.2 cycles late by the phase of its tick, and the window
-before the 2 + 2 batch holds 581 or 579 bytes. A frame of up to 579 bytes
-fits it in every phase. The windows add up to 582.1 cycles in every three ticks, all of the 583
-cycles (3 × 1041.67 less 2541.6 cycles of audio) that the line is free,
-less rounding. Frames longer than 826 bytes, full-size frames among them,
-never fit at the stated load. They wait at the head of their queue and
-are dropped and counted in the class's ``AGED`` counter when their age
-limit passes, and smaller frames behind them then go as they fit. We
-accept that, because the only windows that would hold them are made by
-pushing a batch late, which is what made audio late. The reserve ``R``
-does not shape these windows. It keeps its meaning where a batch runs
-close to its deadline even without transit.
+* After a 3 + 3 batch no window opens. The 3 + 2 batch is due at the next
+  pulse, and its first word follows the last word of the 3 + 3 batch while
+  entry 0 is not zero.
+* After a 3 + 2 batch due at ``t`` the tightest term is that of the 3 + 3
+  batch at ``t + 2``, 3333 - (702 + 1053) - 25 = 1553 cycles after ``t0``.
+  The deadline of the 2 + 2 batch gives 1564, the 3 + 2 batch at ``t + 3``
+  gives 4374 - 2546 - 25 = 1803 and the horizon 4216 - 2546 = 1670.
+* After a 2 + 2 batch the 3 + 3 batch at ``t + 1`` gives 2291 - 1053 - 25
+  = 1213.
+
+A full-size frame, 1522 bytes with FCS (``B`` = 1518), holds the line for
+616.8 cycles, more than all the free time of three ticks. It fits only the
+window after a 3 + 2 batch, where it may begin up to 1553 - 616.8 = 936.2
+cycles after the tick, 86.4 cycles after the window opens. It pushes the
+2 + 2 batch to 424.6 cycles after its own tick, and that batch pushes the
+3 + 3 batch, which carries the push past its own tick into the 3 + 2 batch
+at ``t + 3``. That batch then ends 33.4 cycles later than it would (616.8
+less the 583.4 free cycles of three ticks), and the 2 + 2 batch at ``t +
+4`` begins as usual. The next window after a 3 + 2 batch therefore opens
+33.4 cycles later. The second and third full-size frames begin at 883.2 and
+916.6 cycles, and a fourth would begin at 950.0, beyond 936.2. The line
+then has three ticks without one and takes up the push, and the pattern
+repeats every twelve ticks: three full-size frames a port, 0.25 a tick.
+The smallest audio margin, 55.0 cycles to ``D`` + 25 µs (1.10 µs), is that
+of the 3 + 3 batch behind the third frame, which ends 19.6 cycles before
+the limit allows. The horizon term is never the tightest.
+
+.. list-table:: Full-size windows at the stated load, port 0, 1522-byte frames (generated by ``doc/windows.py``)
+   :header-rows: 1
+
+   * - Window
+     - After batch ``t``
+     - Frame on the line from
+     - to
+     - ``t + 1`` begins, margin
+     - ``t + 2`` begins, margin
+     - ``t + 3`` begins, margin
+   * - 1
+     - 3 + 2
+     - 849.8
+     - 1466.6
+     - 424.6, 131.0
+     - 83.4, 121.8
+     - 93.6, 373.2
+   * - 2
+     - 3 + 2
+     - 883.2
+     - 1500.0
+     - 458.0, 97.6
+     - 116.8, 88.4
+     - 127.0, 339.8
+   * - 3
+     - 3 + 2
+     - 916.6
+     - 1533.4
+     - 491.4, 64.2
+     - 150.2, 55.0
+     - 160.4, 306.4
+
+The margins are from the last payload byte of the batch's last frame to
+``D`` + 25 µs. Every batch that a full-size frame delays is in the
+look-ahead when the frame starts. A frame of 1518 bytes with FCS (``B`` =
+1514) takes the same windows, 1.6 cycles shorter.
+
+.. list-table:: Non-audio frames of one length at line rate, stated load (generated by ``doc/windows.py``)
+   :header-rows: 1
+
+   * - Length without FCS (bytes)
+     - Frames a port a tick
+     - Smallest audio margin, cycles
+     - Longest wait at the head, cycles
+   * - 64
+     - 5.528
+     - 98.2 (1.96 µs)
+     - 1859
+   * - 300
+     - 1.500
+     - 44.8 (0.90 µs)
+     - 1840
+   * - 826
+     - 0.500
+     - 58.6 (1.17 µs)
+     - 2687
+   * - 1200
+     - 0.333
+     - 155.2 (3.10 µs)
+     - 2634
+   * - 1514 (1518 with FCS)
+     - 0.250
+     - 59.8 (1.20 µs)
+     - 5569
+   * - 1518 (1522 with FCS)
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 5565
+   * - none
+     - 0
+     - 155.2 (3.10 µs)
+     -
+
+Frames of other lengths use both windows and any push the deadlines allow.
+The table gives, for a queue that always holds frames of one length, the
+frames a port sends a tick, the smallest audio margin and the longest time
+a frame waits at the head of its queue before it starts. A gate that
+kept every batch where it would begin without non-audio frames let no
+frame over 826 bytes start at this load.
+
+.. list-table:: Full-size frames under trim, pulse phase, channel map and dispatch time (generated by ``doc/windows.py``)
+   :header-rows: 1
+
+   * - Case
+     - Frames a port a tick
+     - Smallest audio margin, cycles
+     - Longest late 48 × 4 build
+     - Smallest slack of a late frame
+     - Buffers held, a port and in all
+   * - zero trim, pulse phase 0
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - zero trim, pulse phase 1/3
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - zero trim, pulse phase 2/3
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - +100 ppm
+     - 0.250
+     - 54.0 (1.08 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - -100 ppm
+     - 0.250
+     - 56.0 (1.12 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - one-bank channel map
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 387
+     - 298
+     - 8, 16
+   * - dispatch opens 863 cycles after the pulse
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 379
+     - 298
+     - 7, 14
+   * - without the horizon term
+     - 0.250
+     - 55.0 (1.10 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - three entries, horizon term at ``b[3]``
+     - 0.000
+     - 155.2 (3.10 µs)
+     - 203
+     - 298
+     - 7, 14
+
+The rate of full-size frames does not change with the trim, the phase of
+the 1041 and 1042-cycle tick periods, the one-bank channel map or a
+dispatch that opens only at the 863-cycle bound of Port queue structure,
+and the smallest margin moves by one cycle at most. Without the horizon
+term the results are the same, because at the stated load the term never
+binds. With a look-ahead of three entries and the horizon at ``b[3]``
+(3174 cycles), the term after a 3 + 2 batch is 3174 - (702 + 1053) = 1419,
+so a full-size frame would have to begin by 802, before the window opens,
+and no full-size frame leaves at all.
+
+The figures come from ``doc/windows.py``, which runs both ports cycle by
+cycle for 168 ticks and reports ticks 56 to 163, after every 48-sample
+flow has sent. Its parts are:
+
+* tick pulses at the NCO's carries, whole cycles 1041 or 1042 apart, with
+  a trim of 0 or ±100 ppm and three starting phases;
+* the last sample of a packet readable 8 cycles before its pulse, so that
+  the first 6 × 8 frame of a batch offers its first word at ``D`` + 10;
+* heads of tick ``t + 1`` offered 300 cycles after the pulse of ``t``, an
+  assumed figure (the scan alone takes 269 cycles at the stated load, Flow
+  pipeline), or at the bound of 863, one dispatch every 8 cycles, the job
+  at the engine 7 cycles after the choice, and the rules of Port queues and
+  dispatch;
+* engines as in Packet engines, one read a cycle, the first word ready 11
+  cycles after the last read. The crossbar grants every read except in the
+  one-bank map, where the two bank ports are shared by the per-port grant.
+  Bank writes (16 cycles a tick) are left out;
+* the egress with 3 idle cycles between frames, one word a cycle into a
+  bridge of 32 words, from which the MAC takes each word as it begins its
+  first byte and the writer sees the room two cycles later, and buffers
+  free two cycles after their last word;
+* the line by the gate's estimate, and the gate as specified above, with
+  the limit from values 6 cycles old, ``due_started`` 2 cycles old, starts
+  seen by the look-ahead 4 cycles after their first word, no decision in
+  the 12 cycles after a pulse, and the frame offered at ``c + 3``.
+
+The model also checks that no audio frame of these cases ends inside the
+reserve, that every non-audio frame begins where the start rule assumed,
+that no line time is lost inside a batch, and that with the chosen
+buffers no head waits for one. ``python3 doc/windows.py --check``
+compares every table marked as generated by it with this document and
+fails on any difference or failed check.
 
 With 24 flows of 6 × 8 and 96 flows of 48 × 4 per port, the offsets
 ``floor(i / 4)`` and ``floor(k / 2)`` make four short and two long frames
 due at every tick, 2196 bytes, 878.4 cycles on the wire and 880 in the
-look-ahead. Batch ``T`` ends 50 + 878.4 = 928.4 cycles after its tick, and
-the next one begins at 1091, so every window is 162.6 cycles long (3.3 µs)
-and fits frames up to 382 bytes. Hence:
+look-ahead. Batch ``t`` ends 50 + 878.4 = 928.4 cycles after its tick,
+163.3 cycles before the next one would begin, and the next batch's term
+gives 2291 - 880 - 25 = 1386. A frame therefore has 457.6 cycles, 1144
+bytes on the wire, and frames of up to 1120 bytes fit once every three
+ticks, as the push they leave takes two ticks to clear.
 
-* A full-size host frame never fits. It stays at the head of the host
-  queue, frames of that queue behind it wait, and it is dropped when its
-  age passes 100,000 cycles (2 ms, 96 ticks) and counted in ``HOST_AGED``.
-  The frames behind it then go as they fit, unless they have aged too.
+A full-size frame never fits there, and no buffering changes that. It
+cannot begin before batch ``t`` has ended, because that batch cannot begin
+before ``D`` + 50, and batch ``t + 1`` must begin by ``D`` + 378 of its own
+tick for its last payload byte to leave by ``D`` + 25 µs even with no
+reserve (1250 + 6.4 - 878.4). The frame has at most 1041.7 + 378 - 928.4 =
+491.3 cycles, against 616.8, and every gap between two batches is the same.
+
+.. list-table:: Non-audio frames of one length at line rate, row 14 load (generated by ``doc/windows.py``)
+   :header-rows: 1
+
+   * - Length without FCS (bytes)
+     - Frames a port a tick
+     - Smallest audio margin, cycles
+   * - none
+     - 0.000
+     - 328.0 (6.56 µs)
+   * - 1120
+     - 0.333
+     - 34.0 (0.68 µs)
+   * - 1121
+     - 0.000
+     - 328.0 (6.56 µs)
+   * - 1518 (1522 with FCS)
+     - 0.000
+     - 328.0 (6.56 µs)
+
+A head that no window can hold would block its queue until its age limit,
+and the head limit of the gate drops it sooner. A head is only dropped as unfit if it has
+never met the start rule, so a frame that lost its window to a frame of
+an earlier class is not. At the stated load each length of the rate table
+starts within 5,569 cycles of reaching the head of its queue, so the reset
+value of 25,000 cycles (0.5 ms, 24 ticks) is more than four times the
+longest wait, while a head that no window can hold leaves its queue after
+a quarter of the 2 ms age limit. At the row 14 load:
+
+* A host frame of more than 1120 bytes never starts. It is dropped 25,000
+  cycles after it reached the head and counted in ``HOST_UNFIT``, and the
+  frames behind it then go as they fit.
 * PTP frames are in their own queue, tried first. The largest common PTP
   message, an Announce over UDP and IPv6, is 126 bytes, 60 cycles on the
-  wire, and two of them fit every window. A PTP frame therefore leaves
-  within about one tick period (20.8 µs) of reaching the head of its queue,
-  far inside its 1 ms limit, whatever the host queue holds.
+  wire, and two of them fit the window after a batch that nothing pushed. A
+  PTP frame that reaches the head just after the gate has chosen a
+  1120-byte host frame, which it can do once the last word of batch ``t``
+  is taken, about 55 cycles before that batch ends, waits for that frame
+  (928.4 to 1386 cycles after the tick) and for the batch behind it (to
+  2264.4). It begins on the line less than 1,400 cycles (28 µs) after it
+  reached the head, far inside its 1 ms limit.
 
 Switch
 ------
@@ -2617,7 +2928,7 @@ A timestamp that finds its FIFO full is lost and counted in
 A frame with a timestamp request that will never have one is counted in
 ``TS_DROPPED``, and its tag is kept in ``TS_DROPPED_TAG``:
 
-* the gate dropped it, aged or discarded (``drop_valid`` of its queue, with its meta);
+* the gate dropped it, aged, discarded or unfit (``drop_valid`` of its queue, with its meta);
 * its port's bridge or stamp crossing went down (``tx_up`` or
   ``tx_stamp_up`` low) after the gate had handed it over. The in-flight
   FIFO is emptied while either is low, because the bridge loses its frames
@@ -3326,10 +3637,15 @@ wire. Both ports reach it at the same tick.
    * - margin
      - 3.1 µs
 
-Only four buffers per port can be filled before ``D``. The fifth and sixth
-frames (48 × 4) are built when the first two frames drain, at 192 reads
-each (3.9 µs with the header), and are needed 9 µs and 14 µs after the
-line starts.
+Both ports' twelve frames meet eight jobs in progress, two an engine, so
+four frames of each port are gathered ahead: the three 6 × 8 frames and the
+first 48 × 4 frame, which have the earliest latest starts. The fifth and
+sixth frames (48 × 4) are dispatched once the first jobs are sealed after
+``D``, each to an engine with no other job in progress, and are built in
+203 cycles (4.1 µs, 192 reads and 11 cycles for the header and the
+hand-over). They are needed 9 µs and 14 µs after the line starts. With
+full-size frames pushing the batches, a frame built after ``D`` still has
+at least 298 cycles (6.0 µs) of slack (Frame buffers, below).
 
 Two 48 × 8 flows alone on a port (1230 bytes each, 19.7 µs together) are
 pre-gathered up to 376 samples each and finish 0.6 µs after ``D``, so the
@@ -3355,18 +3671,146 @@ Frame buffers
 The largest frame is ``54 + 3 × 48 × 8 = 1206`` bytes, 302 words with the
 two leading bytes, in a 512-word buffer.
 
+A batch that a non-audio frame has pushed keeps its buffers past the next
+tick while the batch after it is gathered ahead. After a full-size frame in
+the window before a 2 + 2 batch, a port holds that batch's four frames
+while the six frames of the 3 + 3 batch behind it are dispatched. At every
+3 + 3 and 3 + 2 tick some frames are built after ``D``, because both ports'
+frames meet eight jobs in progress. The table gives what the model of
+Windows holds when every 1522-byte frame that fits is sent on both ports,
+for the buffers of the earlier design, for smaller pools, for the chosen
+one, and for twice the buffers with two and with four jobs in progress an
+engine. A late job is one dispatched after the last sample of its packet
+was written, and its slack runs from its first word being ready to the
+cycle the egress could have taken it.
+
+.. list-table:: Frame buffers and engines with full-size frames at the stated load (generated by ``doc/windows.py``)
+   :header-rows: 1
+
+   * - Quota, buffers an engine, in all, jobs in progress an engine
+     - Held at most, a port and in all
+     - Jobs in progress at most
+     - Cycles a head waits for a buffer
+     - Late 48 × 4 jobs a port in 3 ticks
+     - Longest late 48 × 4 build
+     - Smallest slack of a late frame
+     - Line idle inside a batch
+     - Smallest audio margin, cycles
+     - Frames inside the reserve
+   * - 4, 2, 8, 2
+     - 4, 8
+     - 2
+     - 158139
+     - 4.74
+     - 387
+     - -133
+     - 120.4
+     - 0.6 (0.01 µs)
+     - 1
+   * - 6, 3, 12, 2
+     - 6, 12
+     - 2
+     - 33651
+     - 3.00
+     - 203
+     - 298
+     - none
+     - 55.0 (1.10 µs)
+     - 0
+   * - 7, 4, 16, 2
+     - 7, 14
+     - 2
+     - 8064
+     - 3.00
+     - 203
+     - 298
+     - none
+     - 55.0 (1.10 µs)
+     - 0
+   * - 8, 4, 16, 2
+     - 8, 16
+     - 2
+     - 0
+     - 3.00
+     - 203
+     - 298
+     - none
+     - 55.0 (1.10 µs)
+     - 0
+   * - 16, 8, 32, 2
+     - 8, 16
+     - 2
+     - 0
+     - 3.00
+     - 203
+     - 298
+     - none
+     - 55.0 (1.10 µs)
+     - 0
+   * - 16, 8, 32, 4
+     - 10, 20
+     - 3
+     - 0
+     - 0.00
+     - none
+     - none
+     - none
+     - 55.0 (1.10 µs)
+     - 0
+
+With two jobs in progress an engine no port holds more than eight buffers,
+even with 32 to hold, and with ``PORT_QUOTA`` of 8 and four buffers an
+engine, 16 in all, no head waits for a buffer while an engine could take
+its job. A quota of 7 or 6 still meets every deadline in the model, but its
+frames then wait for buffers, and the time they arrive at the egress
+depends on the build pace again. Three jobs in progress an engine would
+gather every frame ahead and hold up to ten buffers a port, at the cost of
+a third gather context in every engine, and the frames built after ``D`` do
+not need it. The 16 buffers take 16 of the 208 blocks, 8 more than before,
+and the sequence state one more, so the 129 blocks of the chip at e4d8593
+(``runs/pnr_complete_e4d8593.md``) become 138.
+
+The first row has the buffers of the earlier design under the gate of
+Egress gate and queues, and it shows the failure of
+``runs/transit_gate.md`` (gate of c9838ee, on the tree that became 99267bc)
+at its cause. There two audio frames of port 1 left their last payload
+bytes at ``D`` + 25.150 and 25.330 µs. That gate started transit frames in
+the gaps inside a batch, so a 2 + 2 batch due at tick 605 began 147 cycles
+late behind a 1024-byte transit frame, and two more transit frames went
+between its frames. The batch then held all four of the port's buffers past
+tick 606, and the first 48 × 4 frame of tick 606 was dispatched after its
+due tick. Its engine held an older job that could still read, and
+``engine_gather`` issues the older job's reads whenever both can proceed,
+so the frame took 389 cycles to build instead of 203. The line sat idle for
+about 135 cycles inside the batch after the reserve had been spent. The
+line time was there, and the buffers and the build pace were not. In the
+model the same mechanism leaves a late frame 133 cycles behind the egress,
+the line idle for 120.4 cycles inside a batch and a margin of 0.6 cycles,
+inside the reserve.
+
 Scheduler
 ~~~~~~~~~
 
 The scan bound and the host wait are derived in Flow pipeline. An
 activation takes the sequence memory ahead of starts, discards and
 dispatches, so a commit that activates all 128 flows of one port holds the
-other port's dispatches back by up to 128 cycles (2.6 µs). At the worst
-tick the fifth frame is dispatched when the first frame has drained, about
-1.8 µs after the line starts, is built 3.9 µs later and is needed 9 µs
-after the line starts. Its 3.3 µs of slack cover the stall with 0.7 µs
-left. The look-ahead figures lag by the same stall at most, and only while
-a start or discard waits, so they are then too high.
+other port's dispatches back by up to 128 cycles (2.6 µs).
+
+A job whose samples are all written when it is handed over is built in ``N
++ 11`` cycles on an engine where no older job can read, 203 cycles for 48 ×
+4, and in up to 395 behind an older 48 × 4 job, because ``engine_gather``
+issues the older job's reads whenever both can proceed. The dispatcher's
+choice by jobs in progress puts every such job of the stated load on an
+engine of its own in the default channel map, and all are built in 203
+cycles (Frame buffers). In the one-bank map the per-port grant gives a
+port's two late jobs one bank port between them, so the younger waits and
+takes up to 387 cycles. When dispatch opens only at the 863-cycle bound a
+late job can meet a job still gathering ahead on its engine and takes up to
+379. The slack of a late frame stays at 298 cycles (6.0 µs) in every case
+of the table of trims, phases, maps and dispatch times under Windows, and
+the activation stall of 128 cycles fits inside it with 170 left. The
+look-ahead figures lag by the same stall at most, and only while a start or
+discard waits, so they are then too high.
 
 Pins
 ----
