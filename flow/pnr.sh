@@ -13,7 +13,7 @@ rm -f "$out/report.json" "$out/exit_status"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf "$lpf" \
   --placer heap --seed "$seed" \
-  --report "$out/report.json" \
+  --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
   --textcfg "$out/aoip.config" \
   -q -l "$out/pnr.log"
