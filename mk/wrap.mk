@@ -1,13 +1,21 @@
 # RAM WRAPPERS: ECP5 BODIES AGAINST GENERIC BODIES
-# No simulation model of DP16KD or PDPW16KD is installed with the tools, so the ECP5
-# bodies run against tb/unit/wrap/ecp5_ebr_model.sv. Each ECP5 body is copied into the
+# Yosys installs DP16KD (cells_sim.v) and PDPW16KD (cells_bb.v) as black boxes without behaviour, so
+# the ECP5 bodies run against tb/unit/wrap/ecp5_ebr_model.sv. The installed cells are still compiled
+# from where they lie: the model must have their ports and parameter defaults, both bodies must
+# elaborate against them, and their outputs must still float. Each ECP5 body is copied into the
 # build folder with an _ecp5 suffix, so both bodies of a wrapper elaborate in one Icarus run.
 RAM_CHECK_BUILD   := $(BUILD)/wrap
 RAM_CHECK_RAMS    := ram_tdp_2kx9 ram_sdp_512x36
-RAM_CHECK_TB      := tb/unit/wrap/ecp5_ebr_model.sv tb/unit/wrap/tb_ram_wrappers.sv
+RAM_CHECK_MODEL   := tb/unit/wrap/ecp5_ebr_model.sv
+RAM_CHECK_TB      := $(RAM_CHECK_MODEL) tb/unit/wrap/tb_ram_wrappers.sv
 RAM_CHECK_GENERIC := $(addprefix rtl/wrap/generic/,$(addsuffix .sv,$(RAM_CHECK_RAMS)))
 RAM_CHECK_COPIES  := $(addprefix $(RAM_CHECK_BUILD)/ecp5/,$(addsuffix .sv,$(RAM_CHECK_RAMS)))
 RAM_CHECK_PLANTED := $(addprefix $(RAM_CHECK_BUILD)/planted/,$(addsuffix .sv,$(RAM_CHECK_RAMS)))
+RAM_CHECK_CELLS    = $(shell yosys-config --datdir 2>/dev/null)/ecp5
+
+# cells_sim.v reaches cells_ff.vh and cells_io.vh a second time unless NO_INCLUDES is defined,
+# and Icarus refuses the repeated modules.
+RAM_CHECK_INSTALLED = iverilog -g2012 -DNO_INCLUDES -I $(RAM_CHECK_CELLS) $(RAM_CHECK_CELLS)/cells_sim.v $(RAM_CHECK_CELLS)/cells_bb.v
 
 .PHONY: test-wrap test-metastable
 
@@ -36,7 +44,41 @@ $(RAM_CHECK_BUILD)/tb.vvp: $(RAM_CHECK_GENERIC) $(RAM_CHECK_COPIES) $(RAM_CHECK_
 $(RAM_CHECK_BUILD)/tb_planted.vvp: $(RAM_CHECK_GENERIC) $(RAM_CHECK_PLANTED) $(RAM_CHECK_TB)
 	iverilog -g2012 -o $@ -s tb_ram_wrappers $^
 
-test-wrap: $(RAM_CHECK_BUILD)/tb.vvp $(RAM_CHECK_BUILD)/tb_planted.vvp
+# The planted model copy changes one parameter default, which the interface check must refuse.
+$(RAM_CHECK_BUILD)/planted/ecp5_ebr_model.sv: $(RAM_CHECK_MODEL)
+	mkdir -p $(@D)
+	sed 's/parameter WRITEMODE_B         = "NORMAL";/parameter WRITEMODE_B         = "WRITETHROUGH";/' $< > $@
+	grep -q 'WRITEMODE_B         = "WRITETHROUGH"' $@
+
+test-wrap: $(RAM_CHECK_BUILD)/tb.vvp $(RAM_CHECK_BUILD)/tb_planted.vvp $(RAM_CHECK_COPIES) tb/unit/wrap/tb_installed_cells.sv \
+  tb/unit/wrap/compare_cells.py $(RAM_CHECK_BUILD)/planted/ecp5_ebr_model.sv
+	@for file in cells_sim.v:DP16KD cells_bb.v:PDPW16KD; do \
+	  if ! grep -q "^module $${file#*:}\b" $(RAM_CHECK_CELLS)/$${file%:*} 2>/dev/null; then \
+	    echo "test-wrap: no installed $${file#*:} in $(RAM_CHECK_CELLS)/$${file%:*}"; exit 1; \
+	  fi; \
+	done
+	mkdir -p $(RAM_CHECK_BUILD)/cells
+	for cell in DP16KD PDPW16KD; do \
+	  $(RAM_CHECK_INSTALLED) -s $$cell -o $(RAM_CHECK_BUILD)/cells/installed_$$cell.vvp || exit 1; \
+	  iverilog -g2012 -s $$cell -o $(RAM_CHECK_BUILD)/cells/model_$$cell.vvp $(RAM_CHECK_MODEL) || exit 1; \
+	  python3 tb/unit/wrap/compare_cells.py $(RAM_CHECK_BUILD)/cells/installed_$$cell.vvp \
+	    $(RAM_CHECK_BUILD)/cells/model_$$cell.vvp $$cell || exit 1; \
+	done
+	iverilog -g2012 -s DP16KD -o $(RAM_CHECK_BUILD)/cells/planted_DP16KD.vvp $(RAM_CHECK_BUILD)/planted/ecp5_ebr_model.sv
+	if python3 tb/unit/wrap/compare_cells.py $(RAM_CHECK_BUILD)/cells/installed_DP16KD.vvp \
+	     $(RAM_CHECK_BUILD)/cells/planted_DP16KD.vvp DP16KD > $(RAM_CHECK_BUILD)/compare_planted.log; then \
+	  echo "test-wrap: the planted parameter default was not detected"; exit 1; \
+	fi; \
+	grep -m1 '^FAIL' $(RAM_CHECK_BUILD)/compare_planted.log
+	$(RAM_CHECK_INSTALLED) -s tb_installed_cells -o $(RAM_CHECK_BUILD)/installed.vvp $(RAM_CHECK_COPIES) tb/unit/wrap/tb_installed_cells.sv
+	vvp -n $(RAM_CHECK_BUILD)/installed.vvp > $(RAM_CHECK_BUILD)/installed.log 2>&1; status=$$?; cat $(RAM_CHECK_BUILD)/installed.log; exit $$status
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(RAM_CHECK_BUILD)/installed.log
+	iverilog -g2012 -s tb_installed_cells -o $(RAM_CHECK_BUILD)/installed_model.vvp $(RAM_CHECK_MODEL) $(RAM_CHECK_COPIES) \
+	  tb/unit/wrap/tb_installed_cells.sv
+	if vvp -n $(RAM_CHECK_BUILD)/installed_model.vvp > $(RAM_CHECK_BUILD)/installed_model.log 2>&1 \
+	   || ! grep -q '^FAIL .*installed DP16KD drives its outputs' $(RAM_CHECK_BUILD)/installed_model.log; then \
+	  echo "test-wrap: a DP16KD with behaviour passed as a black box"; exit 1; \
+	fi
 	vvp -n $(RAM_CHECK_BUILD)/tb.vvp > $(RAM_CHECK_BUILD)/test.log 2>&1; status=$$?; cat $(RAM_CHECK_BUILD)/test.log; exit $$status
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(RAM_CHECK_BUILD)/test.log
 	vvp -n $(RAM_CHECK_BUILD)/tb_planted.vvp +cycles=20000 > $(RAM_CHECK_BUILD)/test_planted.log 2>&1; status=$$?; \
@@ -46,7 +88,7 @@ test-wrap: $(RAM_CHECK_BUILD)/tb.vvp $(RAM_CHECK_BUILD)/tb_planted.vvp
 	  fi; \
 	  grep -m1 '^FAIL .*tdp port a: ecp5' $(RAM_CHECK_BUILD)/test_planted.log; \
 	  grep -m1 '^FAIL .*sdp: ecp5' $(RAM_CHECK_BUILD)/test_planted.log; \
-	  echo "test-wrap: both planted mismatches were detected"
+	  echo "test-wrap: the planted parameter default, the model taken for an installed cell and both planted mismatches were detected"
 
 # CROSSINGS WITH LATE SYNCHRONIZER RESOLUTION
 # The crossing testbenches again, with every synchronizer resolving a change that comes

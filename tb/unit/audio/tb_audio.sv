@@ -491,6 +491,7 @@ module tb_audio;
     $display("[%0t ps] cdc_handshake alone", $time);
 
     // Normal transfers
+    @(negedge clk_core);
     side_src_rst_n = 1'b1;
     side_dst_rst_n = 1'b1;
     wait (side_ready);
@@ -513,7 +514,9 @@ module tb_audio;
         repeat (offset) @(posedge clk_core);
         #(offset * 3000);
         side_src_rst_n = 1'b0;
-        #(width * 27026);
+        // The release comes 1 ps after the pulse, so that one falling on a clk_side edge takes
+        // effect at the next edge, as a synchronized reset does.
+        #(width * 27026 + 1);
         side_src_rst_n = 1'b1;
         check(!side_ready, "handshake: source not ready in the first cycle after its reset");
         @(negedge clk_side);
@@ -750,6 +753,7 @@ module tb_audio;
     check(direct_audio_valid && direct_valid_from == direct_mc_sent[0], "direct writer: valid after a jump and re-alignment");
 
     // Lost audio clock and crossing down
+    @(negedge clk_core);
     direct_present = 1'b0;
     wait_core(4);
     check(!direct_audio_valid && direct_losts == 7, "direct writer: lost audio clock drops audio_valid");
@@ -760,9 +764,11 @@ module tb_audio;
     direct_send_frame(1'b1, -1, -1, 1);
     wait_core(4);
     check(direct_audio_valid, "direct writer: valid after the clock returns");
+    @(negedge clk_core);
     direct_link_up = 1'b0;
     wait_core(4);
     check(!direct_audio_valid && direct_losts == 8, "direct writer: crossing down drops audio_valid");
+    @(negedge clk_core);
     direct_link_up = 1'b1;
   endtask
 
@@ -915,10 +921,13 @@ module tb_audio;
     $display("[%0t ps] jump tick", $time);
     lost_before = lost_events;
     wait_core(300);
+    @(negedge clk_core);
     jump_target  = media_count + 32'd100003;
     jump_request = 1'b1;
     lag_check    = 1'b0;
+    // Read after the third edge, where the loss is counted
     wait_core(3);
+    @(negedge clk_core);
     check(!audio_valid && lost_events == lost_before + 1, "jump: audio_valid dropped");
     wait_valid(6, "jump: audio_valid back");
     check(valid_from - jump_target < 32'd4, "jump: valid_from follows the new media count");

@@ -1431,7 +1431,10 @@ module tb_egress_gate;
         reset_bench(5);
         set_flows_random();
         start_ticks(7000);
+        // The reserve changes at a falling edge, because Verilator lets an input changed right
+        // after a rising edge reach the design at that same edge.
         for (int round = 0; round < 8; round++) begin
+          @(negedge clk);
           egress_reserve <= 16'((round % 4 == 0) ? 25 : $urandom_range(0, 400));
           audio_delay = $urandom_range(4, 40);
           depth = '{4, 6, 10};
@@ -1451,9 +1454,9 @@ module tb_egress_gate;
         int     probe_next;
         longint count_seen;
         bridge_mode = 1;
+        egress_reserve <= (test_case == "stated") ? 16'd25 : (test_case == "stated_121") ? 16'd121 : 16'd122;
         reset_bench(5);
         set_flows_stated();
-        egress_reserve <= (test_case == "stated") ? 16'd25 : (test_case == "stated_121") ? 16'd121 : 16'd122;
         window_check   = 1;
         window_longest = 826;
         start_ticks((test_case == "stated") ? 6000 : (test_case == "stated_121") ? 6001 : 6002);
@@ -1501,9 +1504,9 @@ module tb_egress_gate;
       "row14": begin
         longint count_seen;
         bridge_mode = 1;
+        egress_reserve <= 16'd25;
         reset_bench(5);
         set_flows_row14();
-        egress_reserve <= 16'd25;
         window_check   = 1;
         window_longest = 382;
         start_ticks(9000);

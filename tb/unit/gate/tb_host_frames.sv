@@ -1050,11 +1050,13 @@ module tb_host_frames;
     end
 
     // Overflow counts and events
+    // Inputs from this sequence change at a falling edge, because Verilator lets an input changed
+    // right after a rising edge reach the design at that same edge.
     irq_counts[1] = 0;
     for (int i = 0; i < 5; i++) begin
-      @(posedge clk);
+      @(negedge clk);
       rx_dropped <= (i == 2) ? 2'b11 : 2'(1 << (i % 2));
-      @(posedge clk);
+      @(negedge clk);
       rx_dropped <= 2'b00;
       wait_cycles(3);
     end
@@ -1196,9 +1198,11 @@ module tb_host_frames;
       wait_cycles(5);
       reg_read(ts_register(1, 0), value);
       check(value[11:8] == 4'd2, "ts_status", $sformatf("TS_STATUS %h with two frames in flight", value));
+      @(negedge clk);
       if (round == 0) tx_up[1] <= 1'b0;
       else tx_stamp_up[1] <= 1'b0;
       wait_cycles(3);
+      @(negedge clk);
       if (round == 0) tx_up[1] <= 1'b1;
       else tx_stamp_up[1] <= 1'b1;
       stamps_on = 1;

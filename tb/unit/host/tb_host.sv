@@ -556,25 +556,32 @@ module tb_host;
     check(host_reset == 7'h41, "host_reset audio and core");
     write_word(16'h0002, 32'h0);
 
+    // Level inputs change at a falling edge, because an SPI transaction ends on a rising edge
+    // and a change made there would reach the design at that same edge in Verilator.
+    @(negedge clk);
     clock_status = 5'b10110;
     audio_valid = 1'b1;
     link_up = 2'b10;
     jc_lock = 1'b0;
     expect_word(16'h0003, 32'h0000_00B6, "STATUS");
+    @(negedge clk);
     clock_status = 5'b11111;
     jc_lock = 1'b1;
     expect_word(16'h0003, 32'h0000_01BF, "STATUS");
 
+    @(negedge clk);
     audio_aligned = 1'b1;
     expect_word(16'h0200, 32'h3, "AUDIO_STATUS");
     expect_word(16'h0201, 32'h1234_5678, "VALID_FROM");
     expect_word(16'h0202, 32'h9ABC_DEF0, "WRITTEN_MC");
 
+    @(negedge clk);
     link_up = 2'b11;
     link_speed = {2'd1, 2'd2};
     link_full_duplex = 2'b01;
     expect_word(16'h0303, 32'h0000_000D, "PORT_STATUS 0");
     expect_word(16'h0403, 32'h0000_0003, "PORT_STATUS 1");
+    @(negedge clk);
     audio_valid = 1'b0;
     audio_aligned = 1'b0;
     link_up = 2'b00;
@@ -680,6 +687,7 @@ module tb_host;
     expect_word(16'h0005, 32'h0000_0010, "IRQ_ENABLE");
 
     // level-derived sources fire on the change only
+    @(negedge clk);
     audio_valid = 1'b0;
     clock_status = 5'b11111;
     link_up = 2'b00;

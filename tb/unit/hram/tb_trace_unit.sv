@@ -205,7 +205,10 @@ module tb_trace_unit;
     int waited;
     while (bus_busy) @(posedge clk_core);
     bus_busy = 1'b1;
+    // Inputs change 1 ns after the edge, because Verilator can let a nonblocking assignment made
+    // at the edge reach the design at that same edge.
     @(posedge clk_core);
+    #1;
     reg_valid <= 1'b1;
     reg_write <= write;
     reg_addr  <= address;
@@ -216,10 +219,10 @@ module tb_trace_unit;
       waited++;
     end while (!reg_ready && waited < 64);
     rdata = reg_rdata;
-    reg_valid <= 1'b0;
     if (waited > reg_wait_max) reg_wait_max = waited;
     check("reg_latency", reg_ready && waited <= ((inject == "reg_latency") ? 0 : 3),
           $sformatf("access to %04h answered after %0d cycles", address, waited));
+    #1 reg_valid <= 1'b0;
     bus_busy = 1'b0;
   endtask
 
@@ -752,9 +755,9 @@ module tb_trace_unit;
     rst_core_n = 1'b0;
     rst_hram_n = 1'b0;
     repeat (5) @(posedge clk_hram);
-    @(posedge clk_hram) rst_hram_n <= 1'b1;
+    @(posedge clk_hram) #1 rst_hram_n = 1'b1;
     repeat (3) @(posedge clk_core);
-    @(posedge clk_core) rst_core_n <= 1'b1;
+    @(posedge clk_core) #1 rst_core_n = 1'b1;
     wait_status(READY, 1'b1, 200, "READY after start-up");
     begin
       txn_t entry;
@@ -910,7 +913,7 @@ module tb_trace_unit;
     rst_core_n = 1'b0;
     rst_hram_n = 1'b0;
     repeat (5) @(posedge clk_core);
-    @(posedge clk_core) rst_core_n <= 1'b1;
+    @(posedge clk_core) #1 rst_core_n = 1'b1;
     quiet(2);
     status(value);
     check("reset_status", (value == 32'h0) != planted("reset_status"), $sformatf("TRACE_STATUS %08h in hram reset", value));
@@ -927,7 +930,7 @@ module tb_trace_unit;
     check("refused_arm", (!value[ARMED] && value[FETCH_ERROR] && !value[FETCH_BUSY]) != planted("refused_arm"),
           $sformatf("ARM and FETCH without READY: TRACE_STATUS %08h", value));
 
-    @(posedge clk_hram) rst_hram_n <= 1'b1;
+    @(posedge clk_hram) #1 rst_hram_n = 1'b1;
     wait_status(READY, 1'b1, 200, "READY");
 
     reg_wr(TRACE_READ_ADDR, 32'hFFFF_FFFF);
@@ -1032,14 +1035,15 @@ module tb_trace_unit;
     // release, then ARM and FETCH in the first core cycle after it
     while (bus_busy) @(posedge clk_core);
     bus_busy = 1'b1;
-    @(posedge clk_hram) rst_hram_n <= 1'b1;
+    @(posedge clk_hram) #1 rst_hram_n = 1'b1;
     @(posedge clk_core);
+    #1;
     reg_valid <= 1'b1;
     reg_write <= 1'b1;
     reg_addr  <= TRACE_CONTROL;
     reg_wdata <= 32'h5;
     do @(posedge clk_core); while (!reg_ready);
-    reg_valid <= 1'b0;
+    #1 reg_valid <= 1'b0;
     bus_busy = 1'b0;
     status(value);
     check("refused_after_reset", (!value[ARMED] && value[FETCH_ERROR] && !value[READY]) != planted("refused_after_reset"),
@@ -1092,6 +1096,7 @@ module tb_trace_unit;
     while (bus_busy) @(posedge clk_core);
     bus_busy = 1'b1;
     @(posedge clk_core);
+    #1;
     rst_core_n <= 1'b1;
     reg_valid  <= 1'b1;
     reg_write  <= 1'b0;
@@ -1103,7 +1108,7 @@ module tb_trace_unit;
                             !reg_rdata[READY]) != planted("first_access"),
             $sformatf("TRACE_STATUS right after the core release: %08h after %0d cycles", reg_rdata, waited));
     end
-    reg_valid <= 1'b0;
+    #1 reg_valid <= 1'b0;
     bus_busy = 1'b0;
     wait_tap_idle();
     reg_rd(TRACE_READ_COUNT, value);

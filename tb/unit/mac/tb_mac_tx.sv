@@ -253,10 +253,12 @@ module tb_mac_tx;
   initial begin
     if (!$value$plusargs("inject=%s", inject)) inject = "";
 
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     repeat (3) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #1 rst_core_n = 1'b1;
     repeat (5) @(posedge clk_tx);
-    rst_tx_n <= 1'b1;
+    #1 rst_tx_n = 1'b1;
     wait (tx_up);
     @(negedge clk_core);
 
@@ -280,7 +282,7 @@ module tb_mac_tx;
         rst_tx_n = 1'b0;
         #100ns;
         @(posedge clk_tx);
-        rst_tx_n <= 1'b1;
+        #1 rst_tx_n = 1'b1;
       end
     join
     wait (tx_up);

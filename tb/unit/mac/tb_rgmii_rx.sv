@@ -87,8 +87,10 @@ module tb_rgmii_rx;
 
     #100ns;
     rst_core_n = 1'b1;
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     @(posedge clk_rx);
-    rst_rx_n <= 1'b1;
+    #1 rst_rx_n = 1'b1;
 
     // Link up at 1000 Mb/s, full duplex
     status(1'b1, 2'd2, 1'b1, 100);
@@ -131,7 +133,7 @@ module tb_rgmii_rx;
     #200ns;
     check(!link_up, "link up held through an rx reset");
     @(posedge clk_rx);
-    rst_rx_n <= 1'b1;
+    #1 rst_rx_n = 1'b1;
     status(1'b1, 2'd2, 1'b1, 100);
     wait_status(1'b1, 2'd2, 1'b1, "link after an rx reset");
 

@@ -226,7 +226,9 @@ module tb_tx_bridge;
   endtask
 
   // RESET DRIVERS
-  // Asserted at any time, released on the own clock as the reset synchronizers do.
+  // Asserted at any time, released on the own clock as the reset synchronizers do. The release
+  // comes 1 ns after the edge, because Verilator lets a nonblocking assignment made at the edge
+  // reach the design at that same edge.
   int lost_frames = 0;                  // frames lost at earlier resets
   int resets_done = 0;
   int reads_expected = 0;
@@ -265,7 +267,7 @@ module tb_tx_bridge;
     reset_epoch++;
     completed_at = eop_read;
     repeat (cycles) @(posedge clk_tx);
-    rst_tx_n <= 1'b1;
+    #1 rst_tx_n = 1'b1;
 
     // The core side counts every frame started and not read out to its end. An end read
     // within the last 200 ns before the reset may be counted as well.
@@ -290,7 +292,7 @@ module tb_tx_bridge;
     rst_core_n = 1'b0;
     reset_epoch++;
     repeat (cycles) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #1 rst_core_n = 1'b1;
     wait_crossing();
     check(dropped_frames == 0, "dropped_frames not cleared by a core reset");
     lost_frames = sop_accepted - eop_read;
@@ -302,9 +304,9 @@ module tb_tx_bridge;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
 
     repeat (3) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #1 rst_core_n = 1'b1;
     repeat (5) @(posedge clk_tx);
-    rst_tx_n <= 1'b1;
+    #1 rst_tx_n = 1'b1;
 
     // Random stalls on both sides
     #200us;

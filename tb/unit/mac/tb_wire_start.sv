@@ -464,8 +464,10 @@ module tb_wire_start;
   initial begin
     if (!$value$plusargs("inject=%s", inject)) inject = "";
 
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     repeat (3) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #1 rst_core_n = 1'b1;
     @(negedge clk_core);
     arm = 1'b1;
     @(negedge clk_core);
@@ -479,7 +481,7 @@ module tb_wire_start;
         #100ns;
       end
       repeat (5) @(posedge clk_tx);
-      rst_tx_n <= 1'b1;
+      #1 rst_tx_n = 1'b1;
       wait (tx_up);
       @(negedge clk_core);
 

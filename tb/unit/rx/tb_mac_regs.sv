@@ -190,8 +190,10 @@ module tb_mac_regs;
     debug = $test$plusargs("debug");
     idle_between = $test$plusargs("idle");
     clear_model();
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1 rst_n = 1'b1;
 
     // Reset values, with an access in the first cycle after reset
     for (int p = 0; p < 2; p++) begin
@@ -228,7 +230,7 @@ module tb_mac_regs;
 
     // rx_up in RX_BRIDGE
     for (int k = 0; k < 4; k++) begin
-      rx_up = 2'(k);
+      #1 rx_up = 2'(k);
       repeat (2) @(posedge clk);
       for (int p = 0; p < 2; p++) begin
         access(0, base(p) + 16'd7, '0, value, request_cycle, answer_cycle);
@@ -252,7 +254,7 @@ module tb_mac_regs;
     events_on = 0;
     offset_settle = 0;
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1 rst_n = 1'b1;
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < COUNTERS; k++) read_counter(p, k);
       read_offsets(p);

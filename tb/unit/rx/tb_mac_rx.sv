@@ -443,8 +443,10 @@ module tb_mac_rx;
 
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     void'($value$plusargs("shown=%d", shown));
+    // Resets are released 1 ns after the edge, because Verilator lets an input changed at the edge
+    // reach the design at that same edge.
     repeat (5) @(posedge clk_rx);
-    rst_rx_n = 1'b1;
+    #1 rst_rx_n = 1'b1;
     repeat (5) @(posedge clk_rx);
 
     // Every body length from 0 to 80 with every preamble length, minimum gap where the previous

@@ -327,8 +327,10 @@ module tb_mdio;
     for (int p = 0; p < 2; p++)
       for (int r = 0; r < 32; r++) phy_registers[p][r] = 16'($urandom);
 
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1 rst_n = 1'b1;
     @(posedge clk);
 
     // Reset values: idle, no flags, zero data
@@ -413,7 +415,7 @@ module tb_mdio;
       no_response_flag = '{0, 0};
       read_data_expected = '{'0, '0};
       repeat (2 * BIT_CYCLES * 3) @(posedge clk);
-      rst_n <= 1'b1;
+      #1 rst_n = 1'b1;
       command(0, 0, PHY_ADDRESS[0], 5'(k + 8), '0);
       command(1, 1, PHY_ADDRESS[1], 5'(k + 8), 16'($urandom));
       wait_idle(0);

@@ -139,8 +139,10 @@ module tb_port_time;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     void'($value$plusargs("shown=%d", shown));
     if (inject == "latency") latency = 3;
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1 rst_n = 1'b1;
     repeat (200000) @(posedge clk);
     check(requests > 100000 && answers == requests - due.num(), $sformatf("%0d requests, %0d answers", requests, answers));
     check(borrows > 1000 && carries > 1000, $sformatf("only %0d borrows and %0d carries", borrows, carries));

@@ -359,9 +359,11 @@ module tb_rx_bridge;
     if (rx_side)   begin rst_rx_n = 1'b0;   last_rx_reset = $realtime; end
     if (core_side) begin rst_core_n = 1'b0; last_core_reset = $realtime; end
     #(length_ns);
+    // Released 1 ns after the own clock edge, because Verilator lets a nonblocking assignment made
+    // at the edge reach the design at that same edge.
     fork
-      if (rx_side)   begin @(posedge clk_rx);   rst_rx_n <= 1'b1;   last_rx_reset = $realtime; end
-      if (core_side) begin @(posedge clk_core); rst_core_n <= 1'b1; last_core_reset = $realtime; end
+      if (rx_side)   begin @(posedge clk_rx);   #1 rst_rx_n = 1'b1;   last_rx_reset = $realtime; end
+      if (core_side) begin @(posedge clk_core); #1 rst_core_n = 1'b1; last_core_reset = $realtime; end
     join
     fork
       begin
@@ -396,8 +398,8 @@ module tb_rx_bridge;
     void'($value$plusargs("shown=%d", shown));
 
     #100;
-    @(posedge clk_rx) rst_rx_n <= 1'b1;
-    @(posedge clk_core) rst_core_n <= 1'b1;
+    @(posedge clk_rx) #1 rst_rx_n = 1'b1;
+    @(posedge clk_core) #1 rst_core_n = 1'b1;
     wait (rx_up);
 
     // Traffic with stalls over a whole sweep of the rx clock

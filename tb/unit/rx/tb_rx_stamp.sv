@@ -289,8 +289,10 @@ module tb_rx_stamp;
     quiet();
 
     // rx reset
+    // Each release comes 1 ns after the own clock edge, because Verilator lets a nonblocking
+    // assignment made at the edge reach the design at that same edge.
     #0.31 rst_rx_n = 1'b0;
-    #200 @(posedge clk_rx) rst_rx_n <= 1'b1;
+    #200 @(posedge clk_rx) #1 rst_rx_n = 1'b1;
     wait (rx_up);
     resume();
     #60us;
@@ -298,7 +300,7 @@ module tb_rx_stamp;
 
     // tx reset
     #0.31 rst_tx_n = 1'b0;
-    #200 @(posedge clk_tx) rst_tx_n <= 1'b1;
+    #200 @(posedge clk_tx) #1 rst_tx_n = 1'b1;
     wait (tx_stamp_up);
     resume();
     #60us;
@@ -308,7 +310,7 @@ module tb_rx_stamp;
     #0.31 rst_core_n = 1'b0;
     rx_request_time = '{};
     tx_request_time = '{};
-    #200 @(posedge clk_core) rst_core_n <= 1'b1;
+    #200 @(posedge clk_core) #1 rst_core_n = 1'b1;
     wait (rx_up && tx_stamp_up);
     resume();
     #60us;

@@ -246,7 +246,16 @@ module tb_sample_store;
     endcase
   endfunction
 
+  // Called at a rising edge. The handshake and the cycle are read there, and the inputs change one
+  // time unit later, because Verilator lets a nonblocking assignment made at the edge reach the
+  // design at that same edge.
   task automatic drive_cycle();
+    logic [NUM_ENGINES-1:0] taken;
+    longint                 now;
+    taken = rd_req_valid & rd_req_ready;
+    now   = cycle;
+    #1;
+
     // Writes, in pairs as the sample writer issues them, or at random
     if (!bank_wr_valid && $urandom_range(0, 99) < write_percent) begin
       bank_wr_valid <= 1'b1;
@@ -259,10 +268,10 @@ module tb_sample_store;
 
     // Requests are held until accepted and never look at ready in the same cycle
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      bit accepted = rd_req_valid[e] && rd_req_ready[e];
+      bit accepted = taken[e];
       if (rd_req_valid[e] && !accepted) continue;
       if (accepted) begin
-        longint waited = cycle - wait_since[e];
+        longint waited = now - wait_since[e];
         if (waited > longest_wait) longest_wait = waited;
         job_left[e]--;
         if (job_left[e] == 0) new_job(e);
@@ -282,7 +291,7 @@ module tb_sample_store;
         end else begin
           rd_req_index[e] <= mode == MODE_HAZARD ? 7'($urandom_range(0, 3)) : 7'($urandom_range(0, 127));
         end
-        wait_since[e] = cycle + 1;
+        wait_since[e] = now + 1;
       end
     end
   endtask
@@ -304,6 +313,7 @@ module tb_sample_store;
 
   task automatic drain();
     @(posedge clk);
+    #1;
     rd_req_valid  <= '0;
     bank_wr_valid <= 1'b0;
     repeat (LATENCY + 2) @(posedge clk);
@@ -319,16 +329,17 @@ module tb_sample_store;
         memory[c][m] = SAMPLE_BITS'((c << 16) | ((m * 40503) % 65536));
 
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1 rst_n <= 1'b1;
     @(posedge clk);
     for (int a = 0; a < 2048; a++) begin
+      #1;
       bank_wr_valid <= 1'b1;
       bank_wr_addr  <= 11'(a);
       for (int b = 0; b < NUM_BANKS; b++)
         bank_wr_data[b] <= memory[16 * b + (a % 16)][a / 16];
       @(posedge clk);
     end
-    bank_wr_valid <= 1'b0;
+    #1 bank_wr_valid <= 1'b0;
     repeat (4) @(posedge clk);
 
     run_phase(MODE_RANDOM, 20000, 30, 10);

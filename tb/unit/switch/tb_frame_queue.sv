@@ -499,8 +499,10 @@ module tb_frame_queue #(
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     void'($value$plusargs("shown=%d", shown));
     debug = $test$plusargs("debug");
+    // Resets are released 1 ns after the edge, because Verilator lets a nonblocking assignment
+    // made at the edge reach the design at that same edge.
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1 rst_n = 1'b1;
     @(posedge clk);
 
     // Reset state

@@ -1,7 +1,7 @@
 // Behavioural DP16KD and PDPW16KD for the shapes the RAM wrappers use, written from their documented behaviour.
 //
-// No simulation model of either primitive is installed with the tools (both are black boxes
-// in the Yosys ECP5 cell library), so this model is only as good as our reading of:
+// Yosys installs both primitives as black boxes without behaviour (DP16KD in cells_sim.v,
+// PDPW16KD in cells_bb.v), so this model is only as good as our reading of:
 // - the Yosys ECP5 block RAM library (lattice/brams_16kd.txt, brams_map_16kd.v): data on
 //   DI[8:0] and word address on AD[13:3] in the 9-bit shape; NORMAL keeps the read register
 //   on a write, WRITETHROUGH loads the written word, READBEFOREWRITE the old one; the read
