@@ -52,7 +52,7 @@ module calendar
 
   // PORT QUEUE INSERTS
   output logic [NUM_PORTS-1:0]            insert_valid,
-  output logic [NUM_PORTS-1:0][52:0]      insert_entry,
+  output logic [NUM_PORTS-1:0][51:0]      insert_entry,
   input  logic [NUM_PORTS-1:0]            insert_accept,
   input  logic [NUM_PORTS-1:0]            queue_pop,
   output logic                            inserting,         // inserts for inserting_tick not finished
@@ -60,19 +60,18 @@ module calendar
 
   // WIRE-TIME SUMS
   input  logic                            sum_read,
-  input  logic [5:0]                      sum_slot,
+  input  logic [6:0]                      sum_slot,          // due tick mod 128
   output logic [NUM_PORTS-1:0][16:0]      sum_data,
+  output logic [1:0]                      sum_tag,           // bits 8:7 of the tick the slot holds
 
-  // JUMP EPOCH AND LOOK-AHEAD
-  output logic                            epoch,
+  // JUMPS AND LOOK-AHEAD
   output logic [31:0]                     jump_tick,
-  output logic                            expected_valid,
+  output logic [NUM_PORTS-1:0]            head_earlier,      // the port's head was queued before the last jump tick
+  output logic                            expected_valid,    // only from scans started after the last jump tick
   output logic [31:0]                     expected_tick,
-  output logic                            expected_epoch,
   output logic [NUM_PORTS-1:0][16:0]      expected_sum,
   output logic                            seal_valid,
   output logic [31:0]                     seal_tick,
-  output logic                            seal_epoch,
   output logic [NUM_PORTS-1:0][16:0]      seal_sum,
 
   // EVENTS
@@ -222,6 +221,9 @@ module calendar
   logic [11:0] pending_commits;
   logic [1:0]  pending_tag;
   logic        start;
+  logic        jump;
+
+  assign jump = tick && tick_jump;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +232,6 @@ module calendar
       pulse_count   <= '0;
       pending       <= 1'b0;
       pending_jump  <= 1'b0;
-      epoch         <= 1'b0;
     end else begin
       if (commit) commits <= commits + 12'd1;
       if (tick) begin
@@ -239,7 +240,6 @@ module calendar
         // A tick that overtakes an unstarted one forces a full re-derivation
         pending       <= 1'b1;
         pending_jump  <= tick_jump || (pending && !start);
-        if (tick_jump) epoch <= !epoch;
       end else if (start) begin
         pending       <= 1'b0;
       end
@@ -253,7 +253,7 @@ module calendar
       pending_commits <= commits;
       pending_tag     <= pulse_count + 2'd1;
     end
-    if (tick && tick_jump) jump_tick <= media_count;
+    if (jump) jump_tick <= media_count;
   end
 
   // PIPELINE OCCUPANCY
@@ -300,7 +300,7 @@ module calendar
   logic        scan_jump;
   logic [11:0] scan_commits;
   logic [1:0]  scan_tag;
-  logic        scan_epoch;
+  logic        scan_current;           // started after the last jump tick
   logic        scanned;
   logic [7:0]  issue_flow;
   logic [3:0]  phase_step;
@@ -406,7 +406,6 @@ module calendar
       scan_jump    <= 1'b0;
       scan_commits <= '0;
       scan_tag     <= '0;
-      scan_epoch   <= 1'b0;
       scanned      <= 1'b0;
       issue_flow   <= '0;
       phase_step   <= '0;
@@ -417,7 +416,6 @@ module calendar
           scan_jump    <= rederive;
           scan_commits <= pending_commits;
           scan_tag     <= pending_tag;
-          scan_epoch   <= epoch;
           scanned      <= 1'b1;
           issue_flow   <= '0;
           phase_step   <= '0;
@@ -434,6 +432,15 @@ module calendar
         SCAN_DRAIN: if (!scan_ops_in_flight) scan_state <= SCAN_IDLE;
       endcase
     end
+  end
+
+  // A scan that starts in the cycle of a jump tick still belongs to the
+  // count before it. Its sums and those of every earlier scan must never
+  // reach the look-ahead windows the jump cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)     scan_current <= 1'b0;
+    else if (jump)  scan_current <= 1'b0;
+    else if (start) scan_current <= 1'b1;
   end
 
   // PHASES
@@ -650,13 +657,12 @@ module calendar
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) expected_valid <= 1'b0;
-    else        expected_valid <= scan_state == SCAN_DRAIN && !scan_ops_in_flight;
+    else        expected_valid <= scan_state == SCAN_DRAIN && !scan_ops_in_flight && scan_current && !jump;
   end
 
   always_ff @(posedge clk) begin
     if (scan_state == SCAN_DRAIN && !scan_ops_in_flight) begin
       expected_tick  <= scan_tick + 32'd3;
-      expected_epoch <= scan_epoch;
       expected_sum   <= scan_jump ? '0 : expected_accumulated;
     end
   end
@@ -950,7 +956,7 @@ module calendar
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : queue
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [35:0] read_word;      // bits 35:21 are written as zero
+    logic [35:0] read_word;      // bits 35:20 are written as zero
     /* verilator lint_on UNUSEDSIGNAL */
     logic [8:0]  remaining;
 
@@ -979,24 +985,49 @@ module calendar
       .clk   (clk),
       .write (queue_push[port]),
       .waddr ({1'b0, queue_write_pointer[port]}),
-      .wdata ({15'b0, insert_wire_4, stage_flow[4], scan_epoch, word_4.generation}),
+      .wdata ({16'b0, insert_wire_4, stage_flow[4], word_4.generation}),
       .read  (queue_read[port]),
       .raddr ({1'b0, queue_read_pointer[port] + 8'(insert_accept[port])}),
       .rdata (read_word)
     );
 
     assign insert_valid[port] = queue_loaded[port];
-    assign insert_entry[port] = {inserting_tick, read_word[20:0]};
+    assign insert_entry[port] = {inserting_tick, read_word[19:0]};
+  end
+
+  // ENTRIES QUEUED BEFORE THE LAST JUMP TICK
+  // The first scan after a jump tick starts only when the earlier scans'
+  // inserts are done, and batches reach the ready list in scan order, so the
+  // entries held at that start are exactly the earlier ones and lie ahead
+  // of every later entry. Until that start every entry is an earlier one.
+  logic                      all_earlier;
+  logic [NUM_PORTS-1:0][8:0] earlier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_earlier <= 1'b0;
+      earlier     <= '0;
+    end else begin
+      if (jump)       all_earlier <= 1'b1;
+      else if (start) all_earlier <= 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (start && !jump && all_earlier)
+          earlier[port] <= occupancy[port] - 9'(queue_pop[port]);
+        else if (queue_pop[port] && earlier[port] != 9'd0)
+          earlier[port] <= earlier[port] - 9'd1;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : earlier_head
+    assign head_earlier[port] = all_earlier || earlier[port] != 9'd0;
   end
 
   // SUMS AND OVERLOAD
   // Both ports' sums for a tick are written together once both queues are
   // empty, so that both heads of one tick become eligible in the same cycle.
   logic        seal;
-  logic        insert_epoch;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] sum_read_word;      // bits 35:34 are written as zero
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0] sum_read_word;
 
   assign seal = inserting && scan_state == SCAN_IDLE && (&queue_empty);
 
@@ -1008,7 +1039,7 @@ module calendar
       seal_valid     <= 1'b0;
     end else begin
       inserting      <= start ? !rederive : inserting && !seal;
-      seal_valid     <= seal;
+      seal_valid     <= seal && scan_current && !jump;
       overload_event <= '0;
       full_event     <= '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1025,31 +1056,32 @@ module calendar
   always_ff @(posedge clk) begin
     if (start) begin
       inserting_tick <= pending_count + 32'd1;
-      insert_epoch   <= epoch;
       accumulated    <= '0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++)
         if (queue_push[port]) accumulated[port] <= accumulated[port] + 17'(word_4.cycles);
     end
     if (seal) begin
-      seal_tick  <= inserting_tick;
-      seal_epoch <= insert_epoch;
-      seal_sum   <= accumulated;
+      seal_tick <= inserting_tick;
+      seal_sum  <= accumulated;
     end
     for (int port = 0; port < NUM_PORTS; port++) overload_tick[port] <= due_tick;
   end
 
+  // Slots cover 128 ticks and carry the next two tick bits, because a head
+  // can wait in its queue for more than 64 ticks in overload.
   ram_sdp_512x36 sums (
     .clk   (clk),
     .write (seal),
-    .waddr ({3'b0, inserting_tick[5:0]}),
-    .wdata ({2'b0, accumulated[1], accumulated[0]}),
+    .waddr ({2'b0, inserting_tick[6:0]}),
+    .wdata ({inserting_tick[8:7], accumulated[1], accumulated[0]}),
     .read  (sum_read),
-    .raddr ({3'b0, sum_slot}),
+    .raddr ({2'b0, sum_slot}),
     .rdata (sum_read_word)
   );
 
   assign sum_data = {sum_read_word[33:17], sum_read_word[16:0]};
+  assign sum_tag  = sum_read_word[35:34];
 
   // CHECKS
   always_ff @(posedge clk or negedge rst_n) begin

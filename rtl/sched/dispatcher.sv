@@ -5,12 +5,14 @@ module dispatcher
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic [31:0]                     media_count,
-  input  logic                            epoch,             // flips with every jump tick
+  input  logic                            jump,              // a jump tick in this cycle
   input  logic [31:0]                     jump_tick,         // count the last jump went to
+  input  logic [NUM_PORTS-1:0]            port_up,           // link up and tx out of reset
 
   // PORT QUEUES
   input  logic [NUM_PORTS-1:0]            head_valid,
-  input  logic [NUM_PORTS-1:0][52:0]      head_entry,        // {T, wire bytes, flow, epoch, generation}
+  input  logic [NUM_PORTS-1:0][51:0]      head_entry,        // {T, wire bytes, flow, generation}
+  input  logic [NUM_PORTS-1:0]            head_earlier,      // queued before the last jump tick
   input  logic [NUM_PORTS-1:0]            pop_allowed,
   input  logic [NUM_PORTS-1:0]            head_changed,      // a head changes at the next edge
   output logic [NUM_PORTS-1:0]            pop,
@@ -19,8 +21,9 @@ module dispatcher
 
   // WIRE-TIME SUMS
   output logic                            sum_read,
-  output logic [5:0]                      sum_slot,
-  input  logic [NUM_PORTS-1:0][16:0]     sum_data,
+  output logic [6:0]                      sum_slot,
+  input  logic [NUM_PORTS-1:0][16:0]      sum_data,
+  input  logic [1:0]                      sum_tag,
 
   // FLOW TABLE
   output logic                            config_read,
@@ -57,10 +60,24 @@ module dispatcher
   output logic [31:0]                     token_due,
   output logic [8:0]                      token_cycles,
   output logic [15:0]                     token_seq,
-  output logic                            token_epoch,
+  output logic                            token_earlier,
 
-  output logic [NUM_PORTS-1:0]            stale_event
+  // DROPS FOR THE LOOK-AHEAD, IN THE CYCLE OF THE COUNT WRITE
+  output logic                            dropped_valid,
+  output logic                            dropped_port,
+  output logic [31:0]                     dropped_due,
+  output logic [8:0]                      dropped_cycles,
+  output logic                            dropped_current,
+
+  output logic [NUM_PORTS-1:0]            stale_event,
+  output logic [NUM_PORTS-1:0]            drop_event         // an entry of a down port dropped
 );
+
+  localparam int PER_ENGINE  = NUM_BUFFERS / NUM_ENGINES;
+  localparam int BUFFER_BITS = $clog2(NUM_BUFFERS);
+  localparam int ENGINE_BITS = $clog2(NUM_ENGINES);
+  localparam int HELD_BITS   = $clog2(PORT_QUOTA + 1);
+  localparam int JOBS_BITS   = $clog2(PER_ENGINE + 1);
 
   typedef enum logic [3:0] {
     DISPATCH_SWEEP,
@@ -71,31 +88,48 @@ module dispatcher
     DISPATCH_JUDGE,
     DISPATCH_SEQUENCE,
     DISPATCH_RESULT,
-    DISPATCH_OFFER
+    DISPATCH_OFFER,
+    DISPATCH_DROP
   } dispatch_state_t;
 
   dispatch_state_t state;
 
   // BUFFER POOL
-  logic [NUM_BUFFERS-1:0]          busy;
-  logic [NUM_BUFFERS-1:0]          owner;
-  logic [NUM_PORTS-1:0][2:0]       held;
-  logic                            buffer_free;
-  logic [2:0]                      free_buffer;
+  // Buffer PER_ENGINE e + b is buffer b of engine e.
+  logic [NUM_BUFFERS-1:0]              busy;
+  logic [NUM_BUFFERS-1:0]              owner;
+  logic [NUM_PORTS-1:0][HELD_BITS-1:0] held;
+  logic                                buffer_free;
+  logic [BUFFER_BITS-1:0]              free_buffer;
 
   always_comb begin
-    logic [1:0] fewest;
-    fewest      = 2'd2;
+    logic [JOBS_BITS-1:0] fewest;
+    fewest      = JOBS_BITS'(PER_ENGINE);
     free_buffer = '0;
     for (int engine = NUM_ENGINES - 1; engine >= 0; engine--) begin
-      logic [1:0] jobs;
-      jobs = 2'(busy[2*engine]) + 2'(busy[2*engine+1]);
-      if (jobs <= fewest && jobs != 2'd2) begin
+      logic [JOBS_BITS-1:0]   jobs;
+      logic [BUFFER_BITS-1:0] lowest;
+      jobs   = '0;
+      lowest = '0;
+      for (int slot = PER_ENGINE - 1; slot >= 0; slot--) begin
+        jobs = jobs + JOBS_BITS'(busy[PER_ENGINE*engine + slot]);
+        if (!busy[PER_ENGINE*engine + slot]) lowest = BUFFER_BITS'(PER_ENGINE*engine + slot);
+      end
+      if (jobs <= fewest && jobs != JOBS_BITS'(PER_ENGINE)) begin
         fewest      = jobs;
-        free_buffer = 3'(2 * engine) + 3'(busy[2*engine]);
+        free_buffer = lowest;
       end
     end
-    buffer_free = fewest != 2'd2;
+    buffer_free = fewest != JOBS_BITS'(PER_ENGINE);
+  end
+
+  // PORT STATE
+  // Registered, so the link state stays out of the choice's timing path.
+  logic [NUM_PORTS-1:0] down;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) down <= '0;
+    else        down <= ~port_up;
   end
 
   // REMAINING WIRE TIME OF EACH HEAD'S TICK
@@ -109,32 +143,36 @@ module dispatcher
   logic [31:0]                     load_tick;
   logic [31:0]                     load_next;
 
+  // A down port's head is dropped without its sum, so it loads none.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : head
-    assign sealed[port]      = !(inserting && head_entry[port][52:21] == inserting_tick);
-    assign needs_load[port]  = head_valid[port] && sealed[port]
-                               && (!remaining_loaded[port] || remaining_tick[port] != head_entry[port][52:21])
+    assign sealed[port]      = !(inserting && head_entry[port][51:20] == inserting_tick);
+    assign needs_load[port]  = head_valid[port] && sealed[port] && !down[port]
+                               && (!remaining_loaded[port] || remaining_tick[port] != head_entry[port][51:20])
                                && !load_pending;
 
     wire_time head_wire_time (
-      .wire_bytes (head_entry[port][20:10]),
+      .wire_bytes (head_entry[port][19:9]),
       .cycles     (head_cycles[port])
     );
   end
 
   // One read returns both ports' sums of a tick, and each head of that tick
-  // takes its own unless it already holds that tick's count.
+  // takes its own unless it already holds that tick's count. A slot whose
+  // tag differs has been written for a later tick, and the head then counts
+  // only its own wire time.
   assign sum_read = |needs_load;
-  assign sum_slot = load_next[5:0];
-  assign load_next = needs_load[0] ? head_entry[0][52:21] : head_entry[1][52:21];
+  assign sum_slot = load_next[6:0];
+  assign load_next = needs_load[0] ? head_entry[0][51:20] : head_entry[1][51:20];
 
   logic [NUM_PORTS-1:0] landing;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : land
-    assign landing[port] = load_pending && head_entry[port][52:21] == load_tick
+    assign landing[port] = load_pending && head_entry[port][51:20] == load_tick
                            && !(remaining_loaded[port] && remaining_tick[port] == load_tick);
   end
 
   // PORT CHOICE
+  logic [NUM_PORTS-1:0]            waiting;
   logic [NUM_PORTS-1:0]            eligible;
   logic signed [20:0]              lead;          // latest start of port 0 less port 1, a tick taken as 1042 cycles
   logic signed [31:0]              tick_distance;
@@ -142,20 +180,26 @@ module dispatcher
   logic                            tie_next;      // port to take on the next tie
   logic                            yield_valid;   // a stale drop was the last decision
   logic                            yield_port;
+  logic                            both;
+  logic                            settled;       // the choice needs no latest start
+  logic                            settled_port;
+  logic                            drop;          // the chosen head's port is down
   logic                            chosen;
   logic                            choose;
 
   // A head whose sum is still to be loaded holds back the other port too, so
-  // a head that has just appeared is never passed over.
+  // a head that has just appeared is never passed over. A down port's head
+  // needs neither a buffer nor its sum.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ready
-    assign eligible[port] = state == DISPATCH_IDLE && head_valid[port] && pop_allowed[port] && sealed[port]
-                            && remaining_loaded[port] && remaining_tick[port] == head_entry[port][52:21]
-                            && !load_pending && !(|needs_load)
-                            && held[port] < 3'(PORT_QUOTA) && buffer_free;
+    assign waiting[port]  = state == DISPATCH_IDLE && head_valid[port] && pop_allowed[port] && sealed[port]
+                            && !load_pending && !(|needs_load);
+    assign eligible[port] = waiting[port]
+                            && (down[port] || (remaining_loaded[port] && remaining_tick[port] == head_entry[port][51:20]
+                                               && held[port] < HELD_BITS'(PORT_QUOTA) && buffer_free));
   end
 
   always_comb begin
-    tick_distance = head_entry[0][52:21] - head_entry[1][52:21];
+    tick_distance = head_entry[0][51:20] - head_entry[1][51:20];
     if (tick_distance > 32'sd127)       clamped = 8'sd127;
     else if (tick_distance < -32'sd128) clamped = -8'sd128;
     else                                clamped = 8'(tick_distance);
@@ -163,13 +207,19 @@ module dispatcher
            - 21'(remaining[0]) + 21'(remaining[1]);
   end
 
-  // After a stale drop the other port goes first, so a backlog of stale
-  // heads, which always has the earlier latest start, holds the other port
-  // back by one drop at a time.
+  // A port that is up goes before a down one, so drops hold its heads back
+  // by at most the one drop in progress. After a stale drop the other port
+  // goes first, so a backlog of stale heads, which always has the earlier
+  // latest start, holds the other port back by one drop at a time. These
+  // choices are settled apart from the latest-start compare, which meets
+  // only the last mux.
+  assign both = eligible[0] && eligible[1];
+
   always_comb begin
-    chosen = 1'b0;
-    if (eligible[0] && eligible[1]) chosen = yield_valid ? !yield_port : (lead == 0) ? tie_next : lead > 0;
-    else                            chosen = !eligible[0];
+    settled      = !both || down[0] || down[1] || yield_valid;
+    settled_port = !both ? !eligible[0] : (down[0] || down[1]) ? down[0] && !down[1] : !yield_port;
+    drop         = both ? down[0] && down[1] : eligible[0] ? down[0] : down[1];
+    chosen       = settled ? settled_port : (lead == 0) ? tie_next : lead > 0;
   end
 
   assign choose = |eligible;
@@ -177,19 +227,23 @@ module dispatcher
   // The choice is registered and the pop follows a cycle later, provided
   // neither head has changed in between, to keep the latest-start arithmetic
   // out of the queues' accept path.
-  logic decide_port;
-  logic [2:0] decide_buffer;
-  logic decide_tie;
-  logic decide_unchanged;
-  logic take;
+  logic                   decide_port;
+  logic [BUFFER_BITS-1:0] decide_buffer;
+  logic                   decide_tie;
+  logic                   decide_drop;
+  logic                   decide_unchanged;
+  logic                   take;
+  logic                   reserve;
 
-  assign take = state == DISPATCH_DECIDE && decide_unchanged && pop_allowed[decide_port] && head_valid[decide_port];
+  assign take    = state == DISPATCH_DECIDE && decide_unchanged && pop_allowed[decide_port] && head_valid[decide_port];
+  assign reserve = take && !decide_drop;
 
   always_ff @(posedge clk) begin
     if (state == DISPATCH_IDLE) begin
       decide_port      <= chosen;
       decide_buffer    <= free_buffer;
-      decide_tie       <= eligible[0] && eligible[1] && lead == 0 && !yield_valid;
+      decide_tie       <= !settled && lead == 0;
+      decide_drop      <= drop;
       decide_unchanged <= !(|head_changed);
     end
   end
@@ -199,20 +253,22 @@ module dispatcher
   end
 
   // JOB UNDER CONSTRUCTION
-  logic [31:0]      entry_tick;
-  logic [7:0]       entry_flow;
-  logic             entry_generation;
-  logic             entry_epoch;
-  logic [8:0]       entry_cycles;
-  logic             entry_port;
-  logic [2:0]       entry_buffer;
-  logic [7:0]       order;
-  engine_job_t      built;
-  logic [5:0]       packet_time;
-  logic signed [31:0] since_due;     // t - T when the configuration is read
-  logic signed [31:0] past_jump;     // T - the count of the last jump
-  logic signed [31:0] stale_limit;
-  logic             stale;
+  logic [31:0]            entry_tick;
+  logic [7:0]             entry_flow;
+  logic                   entry_generation;
+  logic                   entry_earlier;
+  logic                   entry_drop;        // the port was down when the head was chosen
+  logic [8:0]             entry_cycles;
+  logic                   entry_port;
+  logic [BUFFER_BITS-1:0] entry_buffer;
+  logic [ENGINE_BITS-1:0] entry_engine;
+  logic [7:0]             order;
+  engine_job_t            built;
+  logic [5:0]             packet_time;
+  logic signed [31:0]     since_due;         // t - T when the configuration is read
+  logic signed [31:0]     past_jump;         // T - the count of the last jump
+  logic signed [31:0]     stale_limit;
+  logic                   stale;
 
   // The oldest sample n = T - P is stale when t - n > 128 - P - 2, that is
   // when t - T > 126 - 2P. No packet is inserted for a tick beyond t + 1, so
@@ -228,10 +284,11 @@ module dispatcher
       past_jump <= entry_tick - jump_tick;
     end
     if (state == DISPATCH_CHECK)
-      stale <= since_due > stale_limit || since_due < -32'sd1 || (entry_epoch != epoch && past_jump > 32'sd1);
+      stale <= since_due > stale_limit || since_due < -32'sd1 || (entry_earlier && past_jump > 32'sd1);
   end
 
-  assign config_read       = state == DISPATCH_FETCH;
+  assign entry_engine      = ENGINE_BITS'(entry_buffer / BUFFER_BITS'(PER_ENGINE));
+  assign config_read       = state == DISPATCH_FETCH && !entry_drop;
   assign config_flow       = entry_flow;
   assign config_generation = entry_generation;
   assign seq_request       = state == DISPATCH_SEQUENCE;
@@ -266,8 +323,12 @@ module dispatcher
         count_write  = stale;
       end
       DISPATCH_OFFER: begin
-        count_enable = job_ready[entry_buffer[2:1]];
-        count_write  = job_ready[entry_buffer[2:1]];
+        count_enable = job_ready[entry_engine];
+        count_write  = job_ready[entry_engine];
+      end
+      DISPATCH_DROP: begin
+        count_enable = 1'b1;
+        count_write  = 1'b1;
       end
       default: ;
     endcase
@@ -296,9 +357,9 @@ module dispatcher
   end
 
   // BUFFER AND QUOTA UPDATES
-  logic [NUM_BUFFERS-1:0]    busy_next;
-  logic [NUM_PORTS-1:0][2:0] held_next;
-  logic                      undo;
+  logic [NUM_BUFFERS-1:0]              busy_next;
+  logic [NUM_PORTS-1:0][HELD_BITS-1:0] held_next;
+  logic                                undo;
 
   assign undo = state == DISPATCH_JUDGE && stale;
 
@@ -307,17 +368,17 @@ module dispatcher
     held_next = held;
     for (int buffer = 0; buffer < NUM_BUFFERS; buffer++) begin
       if (buffer_release[buffer] && busy[buffer]) begin
-        busy_next[buffer]       = 1'b0;
-        held_next[owner[buffer]] = held_next[owner[buffer]] - 3'd1;
+        busy_next[buffer]        = 1'b0;
+        held_next[owner[buffer]] = held_next[owner[buffer]] - HELD_BITS'(1);
       end
     end
-    if (take) begin
+    if (reserve) begin
       busy_next[decide_buffer] = 1'b1;
-      held_next[decide_port]   = held_next[decide_port] + 3'd1;
+      held_next[decide_port]   = held_next[decide_port] + HELD_BITS'(1);
     end
     if (undo) begin
       busy_next[entry_buffer] = 1'b0;
-      held_next[entry_port]   = held_next[entry_port] - 3'd1;
+      held_next[entry_port]   = held_next[entry_port] - HELD_BITS'(1);
     end
   end
 
@@ -334,16 +395,18 @@ module dispatcher
       yield_valid      <= 1'b0;
       order            <= '0;
       stale_event      <= '0;
+      drop_event       <= '0;
     end else begin
       busy         <= busy_next;
       held         <= held_next;
       stale_event  <= undo ? NUM_PORTS'(1) << entry_port : '0;
+      drop_event   <= (state == DISPATCH_DROP) ? NUM_PORTS'(1) << entry_port : '0;
       load_pending <= sum_read;
       for (int port = 0; port < NUM_PORTS; port++)
         if (landing[port]) remaining_loaded[port] <= 1'b1;
       if (take && decide_tie) tie_next <= !decide_port;
       if (undo) yield_valid <= 1'b1;
-      else if (take) yield_valid <= 1'b0;
+      else if (reserve) yield_valid <= 1'b0;
 
       case (state)
         DISPATCH_SWEEP: begin
@@ -352,15 +415,16 @@ module dispatcher
         end
         DISPATCH_IDLE:     if (choose) state <= DISPATCH_DECIDE;
         DISPATCH_DECIDE:   state <= take ? DISPATCH_FETCH : DISPATCH_IDLE;
-        DISPATCH_FETCH:    state <= DISPATCH_CHECK;
+        DISPATCH_FETCH:    state <= entry_drop ? DISPATCH_DROP : DISPATCH_CHECK;
         DISPATCH_CHECK:    state <= DISPATCH_JUDGE;
         DISPATCH_JUDGE:    state <= stale ? DISPATCH_IDLE : DISPATCH_SEQUENCE;
         DISPATCH_SEQUENCE: if (seq_grant) state <= DISPATCH_RESULT;
         DISPATCH_RESULT:   state <= DISPATCH_OFFER;
-        DISPATCH_OFFER: if (job_ready[entry_buffer[2:1]]) begin
+        DISPATCH_OFFER: if (job_ready[entry_engine]) begin
           order <= order + 8'd1;
           state <= DISPATCH_IDLE;
         end
+        DISPATCH_DROP:     state <= DISPATCH_IDLE;
         default: state <= DISPATCH_IDLE;
       endcase
     end
@@ -370,7 +434,7 @@ module dispatcher
     if (sum_read) load_tick <= load_next;
     for (int port = 0; port < NUM_PORTS; port++) begin
       if (landing[port]) begin
-        remaining[port]      <= sum_data[port];
+        remaining[port]      <= (sum_tag == load_tick[8:7]) ? sum_data[port] : 17'(head_cycles[port]);
         remaining_tick[port] <= load_tick;
       end
     end
@@ -378,20 +442,23 @@ module dispatcher
     if (undo) yield_port <= entry_port;
 
     if (take) begin
-      entry_tick             <= head_entry[decide_port][52:21];
-      entry_flow             <= head_entry[decide_port][9:2];
+      entry_tick             <= head_entry[decide_port][51:20];
+      entry_flow             <= head_entry[decide_port][8:1];
       entry_generation       <= head_entry[decide_port][0];
-      entry_epoch            <= head_entry[decide_port][1];
+      entry_earlier          <= head_earlier[decide_port] || jump;
+      entry_drop             <= decide_drop;
       entry_cycles           <= 9'(head_cycles[decide_port]);
       entry_port             <= decide_port;
       entry_buffer           <= decide_buffer;
-      owner[decide_buffer]   <= decide_port;
       remaining[decide_port] <= (remaining[decide_port] > 17'(head_cycles[decide_port]))
                                 ? remaining[decide_port] - 17'(head_cycles[decide_port]) : 17'd0;
     end
 
+    if (jump && !take) entry_earlier <= 1'b1;
+    if (reserve)       owner[decide_buffer] <= decide_port;
+
     if (state == DISPATCH_CHECK) begin
-      built.buffer   <= entry_buffer[0];
+      built.buffer   <= $bits(built.buffer)'(entry_buffer % BUFFER_BITS'(PER_ENGINE));
       built.flow     <= entry_flow;
       built.order    <= order;
       built.first_mc <= entry_tick - 32'(packet_time);
@@ -402,22 +469,28 @@ module dispatcher
   end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : egress
-    assign token_valid[port]    = state == DISPATCH_OFFER && job_ready[entry_buffer[2:1]] && entry_port == 1'(port);
-    assign token[port].buffer   = entry_buffer;
+    assign token_valid[port]    = state == DISPATCH_OFFER && job_ready[entry_engine] && entry_port == 1'(port);
+    assign token[port].buffer   = $bits(token[port].buffer)'(entry_buffer);
     assign token[port].flow     = entry_flow;
     assign token[port].due_tick = entry_tick;
   end
 
-  assign token_push   = state == DISPATCH_OFFER && job_ready[entry_buffer[2:1]];
-  assign token_port   = entry_port;
-  assign token_flow   = entry_flow;
-  assign token_due    = entry_tick;
-  assign token_cycles = entry_cycles;
-  assign token_seq    = built.seq;
-  assign token_epoch  = entry_epoch;
+  assign dropped_valid   = state == DISPATCH_DROP || undo;
+  assign dropped_port    = entry_port;
+  assign dropped_due     = entry_tick;
+  assign dropped_cycles  = entry_cycles;
+  assign dropped_current = !entry_earlier;
+
+  assign token_push    = state == DISPATCH_OFFER && job_ready[entry_engine];
+  assign token_port    = entry_port;
+  assign token_flow    = entry_flow;
+  assign token_due     = entry_tick;
+  assign token_cycles  = entry_cycles;
+  assign token_seq     = built.seq;
+  assign token_earlier = entry_earlier;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : offer
-    assign job_valid[engine] = state == DISPATCH_OFFER && entry_buffer[2:1] == 2'(engine);
+    assign job_valid[engine] = state == DISPATCH_OFFER && entry_engine == ENGINE_BITS'(engine);
     assign job[engine]       = built;
   end
 

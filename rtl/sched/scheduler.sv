@@ -45,6 +45,7 @@ module scheduler
   output logic [NUM_PORTS-1:0]           overload_event,
   output logic [NUM_PORTS-1:0][31:0]     overload_tick,
   output logic [NUM_PORTS-1:0]           stale_event,
+  output logic [NUM_PORTS-1:0]           discard_event,    // a frame lost to a down port, at dispatch or at the egress
   output logic                           commit_error_event,
   output logic [7:0]                     commit_error_flow,
 
@@ -97,28 +98,28 @@ module scheduler
   logic                          seq_grant;
   logic [15:0]                   seq_value;
   logic [NUM_PORTS-1:0]          insert_valid;
-  logic [NUM_PORTS-1:0][52:0]    insert_entry;
+  logic [NUM_PORTS-1:0][51:0]    insert_entry;
   logic [NUM_PORTS-1:0]          insert_accept;
   logic                          inserting;
   logic [31:0]                   inserting_tick;
   logic [NUM_PORTS-1:0]          head_valid;
-  logic [NUM_PORTS-1:0][52:0]    head_entry;
+  logic [NUM_PORTS-1:0][51:0]    head_entry;
+  logic [NUM_PORTS-1:0]          head_earlier;
   logic [NUM_PORTS-1:0]          queue_ready;
   logic [NUM_PORTS-1:0]          pop_allowed;
   logic [NUM_PORTS-1:0]          pop;
   logic [NUM_PORTS-1:0]          head_changed;
   logic                          sum_read;
-  logic [5:0]                    sum_slot;
+  logic [6:0]                    sum_slot;
   logic [NUM_PORTS-1:0][16:0]    sum_data;
-  logic                          epoch;
+  logic [1:0]                    sum_tag;
+  logic                          jump;
   logic [31:0]                   jump_tick;
   logic                          expected_valid;
   logic [31:0]                   expected_tick;
-  logic                          expected_epoch;
   logic [NUM_PORTS-1:0][16:0]    expected_sum;
   logic                          seal_valid;
   logic [31:0]                   seal_tick;
-  logic                          seal_epoch;
   logic [NUM_PORTS-1:0][16:0]    seal_sum;
   logic                          token_push;
   logic                          token_port;
@@ -126,13 +127,19 @@ module scheduler
   logic [31:0]                   token_due;
   logic [8:0]                    token_cycles;
   logic [15:0]                   token_seq;
-  logic                          token_epoch;
+  logic                          token_earlier;
   logic [NUM_PORTS-1:0]          retire_valid;
   logic [NUM_PORTS-1:0][31:0]    retire_due;
   logic [NUM_PORTS-1:0][8:0]     retire_cycles;
-  logic [NUM_PORTS-1:0]          retire_epoch;
+  logic [NUM_PORTS-1:0]          retire_current;
   logic [NUM_PORTS-1:0]          full_event;
   logic [NUM_PORTS-1:0]          dispatch_stale;
+  logic [NUM_PORTS-1:0]          dispatch_drop;
+  logic                          dropped_valid;
+  logic                          dropped_port;
+  logic [31:0]                   dropped_due;
+  logic [8:0]                    dropped_cycles;
+  logic                          dropped_current;
   logic                          commit_error;
   logic [7:0]                    error_flow;
 
@@ -288,15 +295,14 @@ module scheduler
     .sum_read             (sum_read),
     .sum_slot             (sum_slot),
     .sum_data             (sum_data),
-    .epoch                (epoch),
+    .sum_tag              (sum_tag),
     .jump_tick            (jump_tick),
+    .head_earlier         (head_earlier),
     .expected_valid       (expected_valid),
     .expected_tick        (expected_tick),
-    .expected_epoch       (expected_epoch),
     .expected_sum         (expected_sum),
     .seal_valid           (seal_valid),
     .seal_tick            (seal_tick),
-    .seal_epoch           (seal_epoch),
     .seal_sum             (seal_sum),
     .overload_event       (overload_event),
     .overload_tick        (overload_tick),
@@ -316,7 +322,7 @@ module scheduler
     assign pop_allowed[port]   = !(|head_settling);
     assign head_changed[port]  = pop[port] || head_update[port];
 
-    port_queue #(.PAYLOAD_BITS(2)) entries (
+    port_queue #(.PAYLOAD_BITS(1)) entries (
       .clk           (clk),
       .rst_n         (rst_n),
       .inserting     (inserting),
@@ -336,6 +342,8 @@ module scheduler
   end
 
   // SEQUENCE STATE
+  assign jump = tick && tick_jump;
+
   sequence_state sequence_numbers (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -345,7 +353,8 @@ module scheduler
     .token_due             (token_due),
     .token_cycles          (token_cycles),
     .token_seq             (token_seq),
-    .token_epoch           (token_epoch),
+    .token_earlier         (token_earlier),
+    .jump                  (jump),
     .frame_started_valid   (frame_started_valid),
     .frame_started_flow    (frame_started_flow),
     .frame_discarded_valid (frame_discarded_valid),
@@ -363,7 +372,7 @@ module scheduler
     .retire_valid          (retire_valid),
     .retire_due            (retire_due),
     .retire_cycles         (retire_cycles),
-    .retire_epoch          (retire_epoch)
+    .retire_current        (retire_current)
   );
 
   // DISPATCHER
@@ -371,10 +380,12 @@ module scheduler
     .clk               (clk),
     .rst_n             (rst_n),
     .media_count       (media_count),
-    .epoch             (epoch),
+    .jump              (jump),
     .jump_tick         (jump_tick),
+    .port_up           (port_up),
     .head_valid        (head_valid),
     .head_entry        (head_entry),
+    .head_earlier      (head_earlier),
     .pop_allowed       (pop_allowed),
     .head_changed      (head_changed),
     .pop               (pop),
@@ -383,6 +394,7 @@ module scheduler
     .sum_read          (sum_read),
     .sum_slot          (sum_slot),
     .sum_data          (sum_data),
+    .sum_tag           (sum_tag),
     .config_read       (config_read),
     .config_flow       (config_flow),
     .config_generation (config_generation),
@@ -407,11 +419,38 @@ module scheduler
     .token_due         (token_due),
     .token_cycles      (token_cycles),
     .token_seq         (token_seq),
-    .token_epoch       (token_epoch),
-    .stale_event       (dispatch_stale)
+    .token_earlier     (token_earlier),
+    .dropped_valid     (dropped_valid),
+    .dropped_port      (dropped_port),
+    .dropped_due       (dropped_due),
+    .dropped_cycles    (dropped_cycles),
+    .dropped_current   (dropped_current),
+    .stale_event       (dispatch_stale),
+    .drop_event        (dispatch_drop)
   );
 
   assign stale_event = dispatch_stale | full_event;
+
+  // DISCARDS FOR A DOWN PORT
+  // A drop at dispatch that meets a discard at the egress waits for a free
+  // cycle, so every frame lost to a down port gives exactly one pulse.
+  logic [NUM_PORTS-1:0][3:0] drops_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops_waiting <= '0;
+      discard_event <= '0;
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic [3:0] waiting;
+        waiting = drops_waiting[port] + 4'(dispatch_drop[port]);
+        discard_event[port] <= frame_discarded_valid[port] || waiting != 4'd0;
+        if (!frame_discarded_valid[port] && waiting != 4'd0) waiting = waiting - 4'd1;
+        drops_waiting[port] <= waiting;
+        assert (waiting != 4'd15);
+      end
+    end
+  end
 
   // EGRESS GATE LOOK-AHEAD
   lookahead gate_sums (
@@ -420,19 +459,21 @@ module scheduler
     .tick             (tick),
     .tick_jump        (tick_jump),
     .media_count      (media_count),
-    .epoch            (epoch),
     .expected_valid   (expected_valid),
     .expected_tick    (expected_tick),
-    .expected_epoch   (expected_epoch),
     .expected_sum     (expected_sum),
     .seal_valid       (seal_valid),
     .seal_tick        (seal_tick),
-    .seal_epoch       (seal_epoch),
     .seal_sum         (seal_sum),
     .retire_valid     (retire_valid),
     .retire_due       (retire_due),
     .retire_cycles    (retire_cycles),
-    .retire_epoch     (retire_epoch),
+    .retire_current   (retire_current),
+    .dropped_valid    (dropped_valid),
+    .dropped_port     (dropped_port),
+    .dropped_due      (dropped_due),
+    .dropped_cycles   (dropped_cycles),
+    .dropped_current  (dropped_current),
     .gate_wire_cycles (gate_wire_cycles)
   );
 

@@ -12,7 +12,8 @@ module sequence_state
   input  logic [31:0]                    token_due,
   input  logic [8:0]                     token_cycles,
   input  logic [15:0]                    token_seq,
-  input  logic                           token_epoch,
+  input  logic                           token_earlier,      // its entry was queued before the last jump tick
+  input  logic                           jump,               // a jump tick in this cycle
 
   // EGRESS EVENTS
   input  logic [NUM_PORTS-1:0]           frame_started_valid,
@@ -38,10 +39,15 @@ module sequence_state
   output logic [NUM_PORTS-1:0]           retire_valid,
   output logic [NUM_PORTS-1:0][31:0]     retire_due,
   output logic [NUM_PORTS-1:0][8:0]      retire_cycles,
-  output logic [NUM_PORTS-1:0]           retire_epoch
+  output logic [NUM_PORTS-1:0]           retire_current      // dispatched since the last jump tick
 );
 
-  localparam int DEPTH = PORT_QUOTA;
+  localparam int DEPTH         = PORT_QUOTA;
+  localparam int POINTER_BITS  = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  function automatic logic [POINTER_BITS-1:0] after(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
 
   typedef enum logic [2:0] {
     OP_STARTED,
@@ -56,23 +62,25 @@ module sequence_state
   // its k-th token. A token is outstanding from dispatch to its start or
   // discard, which lies inside the time its buffer is held, so at most
   // PORT_QUOTA tokens are outstanding per port. Tokens of a flow activated
-  // again are foreign: their events leave the sequence state alone.
+  // again are foreign: their events leave the sequence state alone. Tokens
+  // outstanding at a jump tick are earlier ones, whose events leave the
+  // look-ahead alone.
   typedef struct packed {
     logic [7:0]  flow;
     logic [31:0] due;
     logic [8:0]  cycles;
     logic [15:0] seq;
-    logic        epoch;
   } token_t;
 
   logic [NUM_PORTS-1:0][DEPTH-1:0]         token_valid;
   logic [NUM_PORTS-1:0][DEPTH-1:0]         token_done;       // its event has arrived
   logic [NUM_PORTS-1:0][DEPTH-1:0]         token_started;
   logic [NUM_PORTS-1:0][DEPTH-1:0]         token_foreign;
+  logic [NUM_PORTS-1:0][DEPTH-1:0]         token_earlier_flag;
   token_t [NUM_PORTS-1:0][DEPTH-1:0]       tokens;
-  logic [NUM_PORTS-1:0][1:0]               head;
-  logic [NUM_PORTS-1:0][1:0]               tail;
-  logic [NUM_PORTS-1:0][1:0]               marked;           // next token to take an event
+  logic [NUM_PORTS-1:0][POINTER_BITS-1:0]  head;
+  logic [NUM_PORTS-1:0][POINTER_BITS-1:0]  tail;
+  logic [NUM_PORTS-1:0][POINTER_BITS-1:0]  marked;           // next token to take an event
 
   logic [NUM_PORTS-1:0]                    head_ready;       // head token's event has arrived
   logic [NUM_PORTS-1:0]                    head_bypass;      // foreign, retired without the memory
@@ -126,16 +134,17 @@ module sequence_state
     assign retire_valid[port]  = pop[port];
     assign retire_due[port]    = head_token[port].due;
     assign retire_cycles[port] = head_token[port].cycles;
-    assign retire_epoch[port]  = head_token[port].epoch;
+    assign retire_current[port] = !token_earlier_flag[port][head[port]] && !jump;
   end
 
   // TOKEN UPDATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_valid   <= '0;
-      token_done    <= '0;
-      token_foreign <= '0;
-      head          <= '0;
+      token_valid        <= '0;
+      token_done         <= '0;
+      token_foreign      <= '0;
+      token_earlier_flag <= '0;
+      head               <= '0;
       tail          <= '0;
       marked        <= '0;
     end else begin
@@ -143,18 +152,20 @@ module sequence_state
         if (pop[port]) begin
           token_valid[port][head[port]] <= 1'b0;
           token_done[port][head[port]]  <= 1'b0;
-          head[port]                    <= head[port] + 2'd1;
+          head[port]                    <= after(head[port]);
         end
         if (frame_started_valid[port] || frame_discarded_valid[port]) begin
           token_done[port][marked[port]]    <= 1'b1;
           token_started[port][marked[port]] <= frame_started_valid[port];
-          marked[port]                      <= marked[port] + 2'd1;
+          marked[port]                      <= after(marked[port]);
         end
+        if (jump) token_earlier_flag[port] <= '1;
         if (token_push && token_port == 1'(port)) begin
-          token_valid[port][tail[port]]   <= 1'b1;
-          token_foreign[port][tail[port]] <= 1'b0;
-          tokens[port][tail[port]]        <= '{token_flow, token_due, token_cycles, token_seq, token_epoch};
-          tail[port]                      <= tail[port] + 2'd1;
+          token_valid[port][tail[port]]        <= 1'b1;
+          token_foreign[port][tail[port]]      <= 1'b0;
+          token_earlier_flag[port][tail[port]] <= token_earlier || jump;
+          tokens[port][tail[port]]             <= '{token_flow, token_due, token_cycles, token_seq};
+          tail[port]                           <= after(tail[port]);
         end
         for (int entry = 0; entry < DEPTH; entry++)
           if (stage_valid && stage_activate && token_valid[port][entry] && tokens[port][entry].flow == stage_flow)

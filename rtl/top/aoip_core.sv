@@ -249,7 +249,7 @@ module aoip_core
   logic [NUM_PORTS-1:0]                frame_started_valid, frame_discarded_valid, frame_late;
   logic [NUM_PORTS-1:0][7:0]           frame_started_flow, frame_discarded_flow;
   logic [NUM_BUFFERS-1:0]              buffer_release;
-  logic [NUM_PORTS-1:0]                overload_event, stale_event;
+  logic [NUM_PORTS-1:0]                overload_event, stale_event, discard_event;
   logic [NUM_PORTS-1:0][31:0]          overload_tick;
   logic [NUM_PORTS-1:0][15:0]          overload_tick_low;
   logic                                commit_error_event;
@@ -288,6 +288,7 @@ module aoip_core
     .overload_event        (overload_event),
     .overload_tick         (overload_tick),
     .stale_event           (stale_event),
+    .discard_event         (discard_event),
     .commit_error_event    (commit_error_event),
     .commit_error_flow     (commit_error_flow),
     .gate_wire_cycles      (gate_wire_cycles)
@@ -646,7 +647,7 @@ module aoip_core
     .link_full_duplex      (full_duplex),
     .frame_started_event   (frame_started_valid),
     .frame_late_event      (frame_late),
-    .frame_discarded_event (frame_discarded_valid),
+    .frame_discarded_event (discard_event),
     .frame_stale_event     (stale_event),
     .overload_event        (overload_event),
     .overload_tick         (overload_tick_low),

@@ -37,6 +37,7 @@ module scheduler_tb;
   logic [NUM_PORTS-1:0]           overload_event;
   logic [NUM_PORTS-1:0][31:0]     overload_tick;
   logic [NUM_PORTS-1:0]           stale_event;
+  logic [NUM_PORTS-1:0]           discard_event;
   logic                           commit_error_event;
   logic [7:0]                     commit_error_flow;
   logic [NUM_PORTS-1:0][2:0][15:0] gate_wire_cycles;
@@ -57,6 +58,20 @@ module scheduler_tb;
       $display("FAIL %s", name);
     end
   endtask
+
+  // WATCHDOG
+  // A case that hangs fails here, well before the harness's limit.
+  longint watchdog_cycles = 20_000_000;
+  initial void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      failed++;
+      $display("FAIL watchdog: no result after %0d cycles", cycle);
+      $display("%0d passed, %0d failed", passed, failed);
+      $fatal(1, "scheduler_tb timed out");
+    end
+  end
 
   // TIMEBASE STAND-IN
   // Every stand-in samples and drives on the falling edge.
@@ -227,6 +242,7 @@ module scheduler_tb;
     int     port;
     int     wire_bytes;
     int     seq;
+    int     epoch;
   } buffer_model_t;
 
   buffer_model_t buffers [NUM_BUFFERS];
@@ -382,6 +398,7 @@ module scheduler_tb;
               started_seq[head.flow].push_back(buffers[head.buffer].seq);
               started_log.push_back('{port, head.flow, buffers[head.buffer].seq, head.due});
               retired_cycles[port][head.due] += wire_cycles_now;
+              model_retire(port, head.buffer, 1'b1, last_byte);
               if (margin < 0) late_frames[port]++;
               if (margin < worst_margin[port]) worst_margin[port] = margin;
             end else begin
@@ -389,6 +406,7 @@ module scheduler_tb;
               frame_discarded_flow[port]  <= 8'(head.flow);
               discarded_frames[port]++;
               retired_cycles[port][head.due] += cycles_of(buffers[head.buffer].wire_bytes);
+              model_retire(port, head.buffer, 1'b0, 0);
               discarded_log.push_back('{port, head.flow, buffers[head.buffer].seq, head.due});
               release_at[head.buffer]     = cycle + 2;
               if (up_after_discard[port]) begin
@@ -1634,6 +1652,933 @@ module scheduler_tb;
           && overload_count[0] > 0);
   endtask
 
+  // REFERENCE QUEUES
+  // Both port queues are modelled from the flow settings at every tick
+  // pulse. The dispatcher makes one pop at a time, so its jobs and stale drops
+  // in time order take the model's entries in queue order. Counts are
+  // numbered at every jump, so an entry of an earlier count stays apart
+  // however many jumps follow.
+  typedef struct {
+    longint due;
+    int     flow;
+    int     port;
+    int     wire_bytes;
+    int     cycles;
+    int     packet_time;
+    int     epoch;
+  } model_entry_t;
+
+  typedef struct {
+    longint cycle;
+    longint count;
+    int     epoch;
+    longint jump_count;
+  } count_state_t;
+
+  typedef struct {
+    longint       cycle;
+    bit           dropped;
+    model_entry_t entry;
+  } pop_record_t;
+
+  typedef struct {
+    int     port;
+    int     flow;
+    int     epoch;
+    longint due;
+    longint cycle;
+    bit     judged;
+    longint margin;
+  } frame_record_t;
+
+  bit            model_on = 1'b0;
+  bit            model_figures = 1'b0;
+  int            model_flows [$];
+  int            model_epoch = 0;
+  longint        model_start [int];                     // count number -> activation or jump count
+  model_entry_t  model_queue [NUM_PORTS][$];
+  int            model_popped [NUM_PORTS][longint];     // {count number, T} -> wire cycles popped
+  int            model_retired [NUM_PORTS][longint];    // {count number, T} -> wire cycles started or discarded
+  int            model_sums [NUM_PORTS][longint];       // {count number, T} -> wire cycles due
+  longint        epoch_tick_cycle [longint];            // {count number, count} -> cycle of its pulse
+  count_state_t  count_states [$];
+  pop_record_t   pops [NUM_PORTS][$];
+  frame_record_t frame_records [$];
+  longint        figure_quiet [NUM_PORTS];              // no figure compared before this cycle
+  longint        last_pulse = 0;
+  int            pop_mismatches = 0;
+  int            drops_not_stale = 0;
+  int            jobs_stale = 0;
+  int            figure_mismatches = 0;
+  int            figure_checks = 0;
+  int            tokens_without_job = 0;
+  int            token_count [NUM_PORTS];
+  int            job_count [NUM_PORTS];
+  int            yield_violations = 0;
+  int            yield_decisions = 0;
+  int            choice_checked = 0;
+  int            choice_wrong = 0;
+  int            choice_aliased = 0;     // decisions a 64-slot sum would have turned
+
+  // Checker bad inputs of test-sched-bad
+  bit bad_stale_limit = $test$plusargs("bad_stale_limit");     // the model's stale limit one tick lower
+  bit bad_figure      = $test$plusargs("bad_figure");          // one cycle more in the model's port 1 sums
+  bit bad_deadline    = $test$plusargs("bad_deadline");        // frames judged against D + 15 us
+
+  function automatic longint epoch_key(int epoch, longint count);
+    return (longint'(epoch) << 40) + count;
+  endfunction
+
+  function automatic void model_reset(longint activation, int flows [$]);
+    model_on      = 1'b1;
+    model_figures = 1'b0;
+    model_flows   = flows;
+    model_flows.sort();
+    model_epoch   = 0;
+    model_start.delete();
+    model_start[0] = activation;
+    epoch_tick_cycle.delete();
+    count_states.delete();
+    count_states.push_back('{cycle, longint'(media_count), 0, 0});
+    frame_records.delete();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      model_queue[port].delete();
+      model_popped[port].delete();
+      model_retired[port].delete();
+      model_sums[port].delete();
+      pops[port].delete();
+      figure_quiet[port] = 0;
+      token_count[port]  = 0;
+      job_count[port]    = 0;
+    end
+    pop_mismatches     = 0;
+    drops_not_stale    = 0;
+    jobs_stale         = 0;
+    figure_mismatches  = 0;
+    figure_checks      = 0;
+    tokens_without_job = 0;
+    yield_violations   = 0;
+    yield_decisions    = 0;
+    choice_checked     = 0;
+    choice_wrong       = 0;
+    choice_aliased     = 0;
+  endfunction
+
+  function automatic bit flow_due(int flow, int epoch, longint due);
+    flow_setting_t s = setting[flow];
+    longint first;
+    if (!s.enable || !model_start.exists(epoch)) return 1'b0;
+    first = first_boundary(model_start[epoch] + 2, s.packet_time, s.offset) + s.packet_time;
+    return due >= first && due % s.packet_time == s.offset % s.packet_time;
+  endfunction
+
+  function automatic int model_sum(int port, int epoch, longint due);
+    longint key = epoch_key(epoch, due);
+    int sum = 0;
+    if (model_sums[port].exists(key)) return model_sums[port][key];
+    foreach (model_flows[k]) begin
+      flow_setting_t s = setting[model_flows[k]];
+      if (s.port == port && flow_due(model_flows[k], epoch, due)) sum += cycles_of(wire_of(s.packet_time, s.channels));
+    end
+    model_sums[port][key] = sum;
+    return sum;
+  endfunction
+
+  // One batch per port, in wire length and then flow order
+  function automatic void model_insert(longint due);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      model_entry_t batch [$];
+      foreach (model_flows[k]) begin
+        model_entry_t e;
+        int at;
+        flow_setting_t s = setting[model_flows[k]];
+        if (s.port != port || !flow_due(model_flows[k], model_epoch, due)) continue;
+        e.due         = due;
+        e.flow        = model_flows[k];
+        e.port        = port;
+        e.wire_bytes        = wire_of(s.packet_time, s.channels);
+        e.cycles      = cycles_of(e.wire_bytes);
+        e.packet_time = s.packet_time;
+        e.epoch       = model_epoch;
+        at = batch.size();
+        while (at > 0 && batch[at - 1].wire_bytes > e.wire_bytes) at--;
+        batch.insert(at, e);
+      end
+      foreach (batch[k]) model_queue[port].push_back(batch[k]);
+    end
+  endfunction
+
+  function automatic count_state_t state_at(longint when);
+    for (int k = count_states.size() - 1; k >= 0; k--)
+      if (count_states[k].cycle <= when) return count_states[k];
+    return count_states[0];
+  endfunction
+
+  function automatic bit model_stale(model_entry_t e, count_state_t state);
+    int limit = 126 - 2 * e.packet_time - (bad_stale_limit ? 1 : 0);
+    return state.count - e.due > limit || e.due > state.count + 1
+           || (e.epoch < state.epoch && e.due - state.jump_count > 1);
+  endfunction
+
+  function automatic model_entry_t model_take(int port, int flow, longint due, bit dropped);
+    model_entry_t e;
+    longint key;
+    if (model_queue[port].size() != 0 && (dropped || (model_queue[port][0].flow == flow && model_queue[port][0].due == due))) begin
+      e = model_queue[port].pop_front();
+    end else begin
+      int found [$];
+      pop_mismatches++;
+      if (pop_mismatches <= 5)
+        $display("  model: cycle %0d port %0d %s flow %0d T %0d, model head flow %0d T %0d", cycle, port,
+                 dropped ? "drop" : "job", flow, due, model_queue[port].size() ? model_queue[port][0].flow : -1,
+                 model_queue[port].size() ? model_queue[port][0].due : -1);
+      found = model_queue[port].find_first_index(x) with (x.flow == flow && x.due == due);
+      if (found.size() != 0) begin
+        e = model_queue[port][found[0]];
+        model_queue[port].delete(found[0]);
+      end else begin
+        e = '{due, flow, port, 0, 0, 6, model_epoch};
+      end
+    end
+    key = epoch_key(e.epoch, e.due);
+    model_popped[port][key] += e.cycles;
+    pops[port].push_back('{cycle, dropped, e});
+    return e;
+  endfunction
+
+  // A job's head was judged at its fetch, which lies at least four cycles
+  // before the offer and, with the sequence memory busy, up to 150.
+  function automatic void model_job(int engine);
+    model_entry_t e;
+    bit legal;
+    int port = int'(job[engine].cfg.port);
+    int b    = 2 * engine + int'(job[engine].buffer);
+    longint due = longint'(job[engine].first_mc) + longint'(job[engine].cfg.packet_time);
+    job_count[port]++;
+    e = model_take(port, int'(job[engine].flow), due, 1'b0);
+    buffers[b].epoch = e.epoch;
+    legal = !model_stale(e, state_at(cycle - 4));
+    foreach (count_states[k])
+      if (count_states[k].cycle > cycle - 150 && count_states[k].cycle <= cycle - 4 && !model_stale(e, count_states[k]))
+        legal = 1'b1;
+    if (!legal) begin
+      jobs_stale++;
+      if (jobs_stale <= 5)
+        $display("  model: cycle %0d port %0d job of flow %0d T %0d count %0d was stale at mc %0d", cycle, port,
+                 e.flow, e.due, e.epoch, state_at(cycle - 4).count);
+    end
+  endfunction
+
+  // A stale event follows the judgement by one cycle and the fetch by three.
+  function automatic void model_drop(int port);
+    model_entry_t e;
+    e = model_take(port, -1, -1, 1'b1);
+    if (!model_stale(e, state_at(cycle - 1)) && !model_stale(e, state_at(cycle - 2))
+        && !model_stale(e, state_at(cycle - 3))) begin
+      drops_not_stale++;
+      if (drops_not_stale <= 5)
+        $display("  model: cycle %0d port %0d dropped flow %0d T %0d count %0d, not stale at mc %0d", cycle, port,
+                 e.flow, e.due, e.epoch, state_at(cycle - 2).count);
+    end
+  endfunction
+
+  function automatic void model_pulse();
+    longint count = longint'(media_count);
+    longint jump_count = count_states[$].jump_count;
+    last_pulse = cycle;
+    if (tick_jump) begin
+      model_epoch++;
+      model_start[model_epoch] = count;
+      jump_count = count;
+    end
+    epoch_tick_cycle[epoch_key(model_epoch, count)] = cycle;
+    count_states.push_back('{cycle, count, model_epoch, jump_count});
+    if (!tick_jump) model_insert(count + 1);
+  endfunction
+
+  // Start or discard reported by the egress stand-in
+  function automatic void model_retire(int port, int b, bit started, longint last_byte);
+    longint key;
+    if (!model_on) return;
+    key = epoch_key(buffers[b].epoch, buffers[b].due);
+    model_retired[port][key] += cycles_of(buffers[b].wire_bytes);
+    figure_quiet[port] = cycle + 4;
+    if (started) begin
+      frame_record_t r;
+      r.port   = port;
+      r.flow   = buffers[b].flow;
+      r.epoch  = buffers[b].epoch;
+      r.due    = buffers[b].due;
+      r.cycle  = cycle;
+      r.judged = buffers[b].epoch == model_epoch && epoch_tick_cycle.exists(key);
+      r.margin = r.judged ? epoch_tick_cycle[key] + DEADLINE_CYCLES - (bad_deadline ? 500 : 0) - last_byte : 0;
+      frame_records.push_back(r);
+    end
+  endfunction
+
+  // LOOK-AHEAD REFERENCE
+  // From the fourth cycle after a pulse, the wire cycles due at t + k in the
+  // current count that have not started or been discarded. A start or
+  // discard the egress reports at one edge reaches the figures two cycles
+  // after the scheduler takes it, and one more when the other port's event
+  // takes the sequence memory first, so its port is compared again from the
+  // fourth cycle.
+  function automatic void model_check_figures();
+    if (cycle < last_pulse + 4) return;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (cycle < figure_quiet[port]) continue;
+      for (int ahead = 0; ahead < 3; ahead++) begin
+        longint due = longint'(media_count) + ahead;
+        longint key = epoch_key(model_epoch, due);
+        int expected = model_sum(port, model_epoch, due) + ((bad_figure && port == 1) ? 1 : 0);
+        if (model_retired[port].exists(key)) expected -= model_retired[port][key];
+        if (expected < 0) expected = 0;
+        if (expected > 16'hFFFF) expected = 16'hFFFF;
+        figure_checks++;
+        if (int'(gate_wire_cycles[port][ahead]) != expected) begin
+          figure_mismatches++;
+          if (figure_mismatches <= 5)
+            $display("  figure: cycle %0d (pulse + %0d) port %0d due %0d reads %0d, expected %0d", cycle,
+                     cycle - last_pulse, port, due, gate_wire_cycles[port][ahead], expected);
+        end
+      end
+    end
+  endfunction
+
+  // LATEST START OF BOTH HEADS
+  // At a choice with both ports eligible and no stale drop just before, the
+  // head with the earlier latest start must be taken. The aliased figure is
+  // what a 64-slot sum would give once the slot holds T + 64.
+  bit [NUM_PORTS-1:0] yield_armed = '0;
+  bit [NUM_PORTS-1:0] eligible_at_choice = '0;
+  int                 expected_choice = -1;
+
+  function automatic int remaining_of(model_entry_t e, bit aliased);
+    longint key = epoch_key(e.epoch, e.due);
+    int sum = model_sum(e.port, e.epoch, e.due);
+    int popped = model_popped[e.port].exists(key) ? model_popped[e.port][key] : 0;
+    if (aliased && popped == 0 && longint'(media_count) >= e.due + 64) sum = model_sum(e.port, e.epoch, e.due + 64);
+    return (sum > popped) ? sum - popped : 0;
+  endfunction
+
+  function automatic int choice_of(bit aliased);
+    model_entry_t head0 = model_queue[0][0];
+    model_entry_t head1 = model_queue[1][0];
+    longint lead = 1042 * (head0.due - head1.due) - remaining_of(head0, aliased) + remaining_of(head1, aliased);
+    if (lead == 0) return -1;
+    return (lead > 0) ? 1 : 0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && model_on) begin
+      automatic bit [NUM_PORTS-1:0] offered = '0;
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        if (job_valid[engine] && job_ready[engine]) begin
+          offered[int'(job[engine].cfg.port)] = 1'b1;
+          model_job(engine);
+        end
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (stale_event[port]) begin
+          model_drop(port);
+          yield_armed = '0;
+          yield_armed[port] = 1'b1;
+        end
+        if (token_valid[port]) begin
+          token_count[port]++;
+          if (!offered[port]) tokens_without_job++;
+        end
+      end
+      if (tick) model_pulse();
+
+      if (dut.dispatch.take) begin
+        automatic int taken = int'(dut.dispatch.decide_port);
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (yield_armed[port] && eligible_at_choice == '1) begin
+            yield_decisions++;
+            if (taken == port) yield_violations++;
+          end
+        end
+        if (expected_choice >= 0) begin
+          choice_checked++;
+          if (taken != expected_choice) begin
+            choice_wrong++;
+            if (choice_wrong <= 5) $display("  choice: cycle %0d took port %0d, earlier latest start on port %0d", cycle,
+                                           taken, expected_choice);
+          end
+        end
+        yield_armed     = '0;
+        expected_choice = -1;
+      end
+      if (dut.dispatch.choose) begin
+        eligible_at_choice = dut.dispatch.eligible;
+        expected_choice    = -1;
+        if (eligible_at_choice == '1 && yield_armed == '0 && model_queue[0].size() != 0 && model_queue[1].size() != 0
+            && model_queue[0][0].due - model_queue[1][0].due <= 100 && model_queue[1][0].due - model_queue[0][0].due <= 100
+            && model_queue[0][0].epoch == model_epoch && model_queue[1][0].epoch == model_epoch) begin
+          expected_choice = choice_of(1'b0);
+          if (expected_choice >= 0 && choice_of(1'b1) != expected_choice) choice_aliased++;
+        end
+      end
+      if (model_figures) model_check_figures();
+    end
+  end
+
+  // Results shared by the cases below
+  task automatic model_results(string name, bit check_choice);
+    $display("  %s: %0d pops of port 0, %0d of port 1, %0d tokens for %0d and %0d jobs, %0d figures compared",
+             name, pops[0].size(), pops[1].size(), token_count[0] + token_count[1], job_count[0], job_count[1],
+             figure_checks);
+    check($sformatf("%s: every job and stale drop takes the reference queue's head (%0d differ)", name, pop_mismatches),
+          pop_mismatches == 0 && pops[0].size() + pops[1].size() > 0);
+    check($sformatf("%s: every dropped head was stale and no job's head was (%0d, %0d)", name, drops_not_stale,
+                    jobs_stale), drops_not_stale == 0 && jobs_stale == 0);
+    check($sformatf("%s: one token per job on its port and none without one (%0d and %0d tokens, %0d without a job, %0d mismatched)",
+                    name, token_count[0], token_count[1], tokens_without_job, token_mismatches),
+          tokens_without_job == 0 && token_mismatches == 0 && buffer_conflicts == 0
+          && token_count[0] == job_count[0] && token_count[1] == job_count[1]);
+    check($sformatf("%s: look-ahead equals the reference from the fourth cycle after each pulse (%0d of %0d differ)",
+                    name, figure_mismatches, figure_checks), figure_mismatches == 0 && figure_checks > 1000);
+    check($sformatf("%s: after a stale drop the other port goes first when both are eligible (%0d of %0d)", name,
+                    yield_violations, yield_decisions), yield_violations == 0);
+    if (check_choice)
+      check($sformatf("%s: with both eligible the earlier latest start goes first (%0d of %0d differ)", name,
+                      choice_wrong, choice_checked), choice_wrong == 0 && choice_checked > 0);
+  endtask
+
+  // Frames of the current count whose due tick came in that count, by port
+  // and from a due tick on
+  function automatic int late_count(int port, longint from_due, output int judged, output longint smallest);
+    int late = 0;
+    judged   = 0;
+    smallest = 1 << 30;
+    foreach (frame_records[k]) begin
+      frame_record_t r = frame_records[k];
+      if (r.port != port || !r.judged || r.due < from_due) continue;
+      judged++;
+      if (r.margin < 0) late++;
+      if (r.margin < smallest) smallest = r.margin;
+    end
+    return late;
+  endfunction
+
+  // Sequence numbers of each flow's jobs run on by one
+  function automatic int seq_gaps(int flows [$]);
+    int gaps = 0;
+    foreach (flows[k]) begin
+      dispatch_t mine [$];
+      mine = dispatches.find(d) with (d.flow == flows[k]);
+      foreach (mine[j]) if (j > 0 && mine[j].seq != ((mine[j-1].seq + 1) & 16'hFFFF)) gaps++;
+    end
+    return gaps;
+  endfunction
+
+  // STALE DROPS AGAINST THE TICK PULSE
+  // Port 0's egress is held next_in a few of its queued packets pass the stale
+  // limit, then let go so that the first buffer comes back, and the run of
+  // drops starts, at a set distance from a tick pulse. Port 1 carries the
+  // stated load throughout.
+  function automatic longint predicted_pulse(longint count);
+    longint at = cycle + countdown;
+    int phase = tick_phase;
+    for (longint next = longint'(media_count) + 1; next < count; next++) begin
+      at += (phase == 1) ? 1041 : 1042;
+      phase = (phase + 1) % 3;
+    end
+    return at;
+  endfunction
+
+  function automatic string phase_of(longint when);
+    count_state_t s = state_at(when);
+    longint next_in = -1;
+    foreach (count_states[k]) if (count_states[k].cycle > when && next_in < 0) next_in = count_states[k].cycle - when;
+    if (next_in > 0 && next_in <= 20) return "before";
+    if (when - s.cycle <= 3)      return "pulse";
+    if (when - s.cycle <= 296)    return "scan";
+    if (when - s.cycle <= 600)    return "dispatch";
+    return "late";
+  endfunction
+
+  // The first release of a held port 0 buffer comes 82 cycles after the
+  // egress lets its 222-byte frame go, and the first drop 5 cycles later.
+  localparam int RELEASE_TO_DROP = 87;
+
+  task automatic stale_phase(int phase, string wanted, bit with_jump);
+    string name = $sformatf("stale at pulse %s%0d%s", phase < 0 ? "" : "+", phase, with_jump ? " after a jump" : "");
+    int flows [$];
+    int held [$];
+    int dropped_flows [$];
+    longint commit_tick, t_drop, pulse_drop, release_at, jump_to;
+    int phases [string];
+    int late0, late1, judged0, judged1;
+    longint margin0, margin1;
+    reset_unit(40000);
+    for (int flow = 0; flow < 48; flow++) begin
+      setting[flow] = '{1'b1, 0, 48, 1, flow, 1000 + 7 * flow, 32'h5354_0000 + 32'(flow)};
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+    for (int flow = 128; flow < NUM_FLOWS; flow++) begin
+      setting[flow] = stated_flow(flow);
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+    commit();
+    commit_tick = longint'(media_count) + 1;
+    model_reset(commit_tick, flows);
+    wait_tick(commit_tick + 3);
+    model_figures = 1'b1;
+
+    // Port 0 sends one packet a tick from commit_tick + 50; its first four stay in their buffers
+    wait_tick(commit_tick + 49);
+    egress_frozen[0] = 1'b1;
+    while (held_now[0] < PORT_QUOTA) @(negedge clk);
+    foreach (buffers[b]) if (buffers[b].busy && buffers[b].port == 0) held.push_back(int'(buffers[b].due));
+    held.sort();
+
+    // Three queued packets are stale at the drop tick, all queued ones after a jump
+    if (with_jump) begin
+      wait_tick(held[$] + 4);
+      jump_to      = held[0] - 52;
+      jump_target  = jump_to;
+      jump_request = 1'b1;
+      wait (media_count == 32'(jump_to));
+      t_drop = jump_to + 52;
+    end else begin
+      t_drop = held[$] + 1 + 33;
+    end
+    wait_tick(t_drop - 2);
+    @(posedge clk);
+    #1;
+    pulse_drop = predicted_pulse(t_drop);
+    release_at = pulse_drop + phase - RELEASE_TO_DROP;
+    while (cycle < release_at) @(negedge clk);
+    egress_frozen[0] = 1'b0;
+
+    wait_tick(t_drop + 2);
+    foreach (pops[0][k]) if (pops[0][k].dropped && dropped_flows.size() < 3) dropped_flows.push_back(pops[0][k].entry.flow);
+    begin
+      int wrong = 0;
+      foreach (dropped_flows[k]) begin
+        logic [31:0] value;
+        logic [15:0] expected;
+        int flow = dropped_flows[k];
+        reg_read_word(16'h2000 + 16'(16 * flow) + 1, value);
+        expected = started_seq.exists(flow) ? 16'(started_seq[flow][$] + 1) : 16'(setting[flow].initial_seq);
+        if (value != {13'b0, 3'd0, expected}) wrong++;
+      end
+      check($sformatf("%s: FLOW_SEQ_STATE of %0d dropped flows is the last started seq + 1 or initial_seq, none in flight (%0d wrong)",
+                      name, dropped_flows.size(), wrong), wrong == 0 && dropped_flows.size() != 0);
+    end
+    wait_tick(t_drop + 20);
+    model_figures = 1'b0;
+    repeat (200) @(negedge clk);
+    model_on = 1'b0;
+
+    foreach (pops[0][k]) if (pops[0][k].dropped) phases[phase_of(pops[0][k].cycle)]++;
+    $display("  %s: pulse of mc %0d predicted at %0d, came at %0d; drops %0d before, %0d at, %0d in the scan, %0d after it, %0d late",
+             name, t_drop, pulse_drop, epoch_tick_cycle[epoch_key(model_epoch, t_drop)], phases["before"],
+             phases["pulse"], phases["scan"], phases["dispatch"], phases["late"]);
+    foreach (pops[0][k])
+      if (pops[0][k].dropped)
+        $display("    drop at pulse %s%0d: flow %0d T %0d (%s count)",
+                 pops[0][k].cycle >= pulse_drop ? "+" : "", pops[0][k].cycle - pulse_drop, pops[0][k].entry.flow,
+                 pops[0][k].entry.due, pops[0][k].entry.epoch == model_epoch ? "current" : "earlier");
+    check($sformatf("%s: stale drops on port 0 in the phase %s (%0d)", name, wanted, phases[wanted]),
+          phases.exists(wanted) && (with_jump || stale_count[1] == 0));
+    model_results(name, 1'b0);
+    late1 = late_count(1, 0, judged1, margin1);
+    late0 = late_count(0, t_drop + 8, judged0, margin0);
+    $display("  %s: port 1 %0d frames, %0d late, smallest margin %0d; port 0 from T = %0d %0d frames, %0d late, smallest margin %0d",
+             name, judged1, late1, margin1, t_drop + 8, judged0, late0, margin0);
+    check($sformatf("%s: later frames of both ports by D + 25 us (%0d and %0d late)", name, late0, late1),
+          late0 == 0 && late1 == 0 && judged0 > 0 && judged1 > 50);
+    check($sformatf("%s: each flow's jobs number on by one across the drops (%0d gaps)", name, seq_gaps(flows)),
+          seq_gaps(flows) == 0);
+  endtask
+
+  // LINK-DOWN DROPS
+  // Port 0 has 132 flows of 48 x 1 at one offset. Its egress holds the first
+  // four frames of their batch, so 128 entries wait in its queue when the
+  // link goes down. Port 1 carries the stated load less four of its 48 x 4
+  // flows. A baseline run repeats the case with flows 4 to 131 disabled,
+  // so port 1's dispatches can be compared with and without the drops.
+  typedef struct {
+    longint offset;     // cycles from the end of the unit's reset
+    int     flow;
+    longint due;
+  } port_dispatch_t;
+
+  port_dispatch_t link_baseline [$];
+  int             discard_pulses [NUM_PORTS];
+  longint         discard_first [NUM_PORTS];
+  longint         discard_last [NUM_PORTS];
+  int             busy_short = 0;        // cycles with a dispatch drop while fewer than all buffers were held
+  bit             watch_buffers = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (discard_event[port] === 1'b1) begin
+          if (discard_pulses[port] == 0) discard_first[port] = cycle;
+          discard_last[port] = cycle;
+          discard_pulses[port]++;
+        end
+      end
+      if (watch_buffers && discard_event[0] === 1'b1) begin
+        automatic int busy = 0;
+        foreach (buffers[b]) if (buffers[b].busy) busy++;
+        if (busy != NUM_BUFFERS) busy_short++;
+      end
+    end
+  end
+
+  function automatic flow_setting_t port1_flow(int flow);
+    flow_setting_t s;
+    int i = flow - 132;
+    s.enable      = 1'b1;
+    s.port        = 1;
+    s.initial_seq = (flow * 1021) % 65536;
+    s.ssrc        = 32'h4C44_0000 + 32'(flow);
+    if (i < 16) begin
+      s.packet_time = 6;
+      s.channels    = 8;
+      s.offset      = (3 * i) / 8;
+    end else begin
+      s.packet_time = 48;
+      s.channels    = 4;
+      s.offset      = (3 * (i - 16)) / 7;
+    end
+    return s;
+  endfunction
+
+  function automatic int port1_frames(longint activation, longint due);
+    int frames = 0;
+    for (int flow = 132; flow < NUM_FLOWS; flow++) begin
+      flow_setting_t s = setting[flow];
+      longint first = first_boundary(activation + 2, s.packet_time, s.offset) + s.packet_time;
+      if (due >= first && due % s.packet_time == s.offset % s.packet_time) frames++;
+    end
+    return frames;
+  endfunction
+
+  // variant 0: the link goes down as port 1's batch of a 3 + 3 tick is inserted
+  // variant 1: it goes down 200 cycles before that tick, so the drops meet the
+  //            dispatches of the batch's fifth and sixth frames
+  // variant 2: both egresses hold their four buffers, the queued entries are
+  //            stale by then, and two later commits of flow 5 show that the
+  //            drops count as dispatched
+  task automatic link_down(int variant, bit baseline);
+    string name = $sformatf("link down %0d%s", variant, baseline ? " (baseline)" : "");
+    longint base, commit_tick, first_due, worst, loss, back;
+    int stale_before, discarded_before;
+    port_dispatch_t mine [$];
+    reset_unit(50000);
+    for (int flow = 0; flow < 132; flow++) begin
+      setting[flow] = '{!baseline || flow < 4, 0, 48, 1, 0, 2000 + flow, 32'h4C44_0000 + 32'(flow)};
+      write_flow(flow, 1'b1);
+    end
+    for (int flow = 132; flow < NUM_FLOWS; flow++) begin
+      setting[flow] = port1_flow(flow);
+      write_flow(flow, 1'b1);
+    end
+    base = cycle;
+    commit();
+    commit_tick = longint'(media_count) + 1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      discard_pulses[port] = 0;
+      discard_first[port]  = -1;
+      discard_last[port]   = -1;
+    end
+    busy_short = 0;
+
+    // port 0's batch is built and its first four frames are held
+    first_due = first_boundary(commit_tick + 2, 48, 0) + 48;
+    wait_tick(first_due - 2);
+    egress_frozen[0] = 1'b1;
+    worst = first_due + 4;
+    while (port1_frames(commit_tick, worst) != 6) worst++;
+    if (variant == 2) begin
+      wait_tick(first_due + 33);
+      egress_frozen[1] = 1'b1;
+      while (held_now[1] < PORT_QUOTA) @(negedge clk);
+    end else begin
+      wait_tick(worst - 2);
+    end
+    @(posedge clk);
+    #1;
+    case (variant)
+      0:       loss = predicted_pulse(worst - 1) + 250;
+      1:       loss = predicted_pulse(worst) - 200;
+      default: loss = cycle + 20;
+    endcase
+    while (cycle < loss) @(negedge clk);
+    stale_before     = stale_count[0];
+    discarded_before = discarded_frames[0];
+    port_up[0] = 1'b0;
+    if (variant == 2) watch_buffers = 1'b1;
+    else              egress_frozen[0] = 1'b0;
+
+    if (variant == 2) begin
+      repeat (700) @(negedge clk);
+      watch_buffers = 1'b0;
+      $display("  %s: %0d dispatch drops from %0d to %0d cycles after the loss, %0d with a buffer free", name,
+               discard_pulses[0], discard_first[0] - loss, discard_last[0] - loss, busy_short);
+      check($sformatf("%s: 128 entries dropped while every buffer is held (%0d, %0d with a buffer free)", name,
+                      discard_pulses[0], busy_short), discard_pulses[0] == 128 && busy_short == 0);
+      check($sformatf("%s: the drops follow one another every four cycles (%0d cycles for 128)", name,
+                      discard_last[0] - discard_first[0]),
+            discard_pulses[0] == 128 && discard_last[0] - discard_first[0] <= 4 * 127);
+      egress_frozen = '0;
+    end
+    wait_tick(longint'(media_count) + 8);
+    back = cycle;
+    port_up[0] = 1'b1;
+    repeat (600) @(negedge clk);
+
+    // Results of the loss
+    begin
+      int jobs_down = dispatches.find(d) with (d.port == 0 && d.cycle > loss + 3 && d.cycle < back).size();
+      int expected = discarded_frames[0] - discarded_before + (baseline ? 0 : 128);
+      $display("  %s: %0d discard pulses on port 0 (%0d egress discards), %0d stale, %0d port 0 jobs while down",
+               name, discard_pulses[0], discarded_frames[0] - discarded_before, stale_count[0] - stale_before, jobs_down);
+      check($sformatf("%s: no job for the down port (%0d)", name, jobs_down), jobs_down == 0);
+      check($sformatf("%s: FRAMES_DISCARDED pulses are the egress discards and the dropped entries (%0d of %0d), none stale (%0d)",
+                      name, discard_pulses[0], expected, stale_count[0] - stale_before),
+            discard_pulses[0] == expected && stale_count[0] == stale_before);
+    end
+    begin
+      int wrong = 0;
+      for (int flow = 0; flow < 132; flow += 13) begin
+        logic [31:0] value;
+        if (!setting[flow].enable) continue;
+        reg_read_word(16'h2000 + 16'(16 * flow) + 1, value);
+        if (value != {13'b0, 3'd0, 16'(setting[flow].initial_seq)}) wrong++;
+      end
+      check($sformatf("%s: FLOW_SEQ_STATE of port 0 flows holds initial_seq with none in flight (%0d wrong)", name,
+                      wrong), wrong == 0);
+    end
+    if (variant == 2) begin
+      setting[5].ssrc = 32'h4C44_5001;
+      write_flow(5, 1'b1);
+      commit();
+    end
+
+    // Port 1 against the baseline
+    foreach (dispatches[k])
+      if (dispatches[k].port == 1) mine.push_back('{dispatches[k].cycle - base, dispatches[k].flow, dispatches[k].due});
+    if (variant != 2) begin
+      if (baseline) begin
+        link_baseline = mine;
+      end else begin
+        int worse = 0;
+        int differ = 0;
+        int after = 0;
+        longint largest = 0;
+        longint fifth [2] = '{-1, -1};
+        int batch [2] = '{0, 0};
+        foreach (mine[k]) begin
+          longint delay;
+          if (k >= link_baseline.size() || mine[k].flow != link_baseline[k].flow || mine[k].due != link_baseline[k].due) begin
+            differ++;
+            continue;
+          end
+          for (int run = 0; run < 2; run++) begin
+            port_dispatch_t d = run ? link_baseline[k] : mine[k];
+            if (d.due == worst) begin
+              batch[run]++;
+              if (batch[run] == 5) fifth[run] = d.offset;
+            end
+          end
+          if (link_baseline[k].offset < loss - base) continue;
+          after++;
+          delay = mine[k].offset - link_baseline[k].offset;
+          if (delay > largest) largest = delay;
+          if (delay > 3 * after) worse++;
+        end
+        $display("  %s: %0d port 1 dispatches after the loss, largest delay %0d cycles; fifth frame of T %0d at %0d and %0d cycles after the loss",
+                 name, after, largest, worst, fifth[0] - (loss - base), fifth[1] - (loss - base));
+        check($sformatf("%s: port 1 dispatches the same packets as without the drops (%0d differ)", name, differ),
+              differ == 0 && mine.size() == link_baseline.size() && after >= 6);
+        check($sformatf("%s: port 1's k-th dispatch after the loss at most 3k cycles later (%0d over)", name, worse),
+              worse == 0);
+        check($sformatf("%s: the fifth frame of the 3 + 3 tick at most 15 cycles later (%0d)", name, fifth[0] - fifth[1]),
+              fifth[0] >= 0 && fifth[1] >= 0 && fifth[0] - fifth[1] <= 15);
+      end
+      check($sformatf("%s: port 1 frames by D + 25 us (%0d late, smallest margin %0d)", name, late_frames[1],
+                      worst_margin[1]), late_frames[1] == 0 && sent_frames[1] > 0);
+    end
+
+    // After the return every port 0 flow's next packet carries initial_seq.
+    // Its batch of 132 frames takes twelve ticks of wire.
+    wait_tick(first_due + 61);
+    if (variant == 2) begin
+      setting[5].ssrc = 32'h4C44_5002;
+      write_flow(5, 1'b1);
+      commit();
+    end
+    begin
+      int wrong = 0;
+      int seen = 0;
+      for (int flow = 0; flow < 132; flow++) begin
+        dispatch_t again [$];
+        if (!setting[flow].enable) continue;
+        again = dispatches.find(d) with (d.flow == flow && d.due == first_due + 48);
+        seen += again.size();
+        if (again.size() != 1 || again[0].seq != setting[flow].initial_seq) wrong++;
+      end
+      check($sformatf("%s: after the return each port 0 flow's next packet carries initial_seq (%0d wrong, %0d seen)",
+                      name, wrong, seen), wrong == 0 && seen > 0);
+    end
+
+    // The first commit of flow 5 applies after the packet due first_due + 48,
+    // the second after the one due first_due + 96, unless the dropped entry
+    // of the first generation still counts as undispatched.
+    if (variant == 2) begin
+      dispatch_t at [$];
+      wait_tick(first_due + 146);
+      repeat (300) @(negedge clk);
+      at = dispatches.find(d) with (d.flow == 5 && d.due > first_due);
+      foreach (at[k]) $display("    flow 5: T %0d ssrc %08x seq %0d", at[k].due, at[k].ssrc, at[k].seq);
+      at = at.find(d) with (d.due == first_due + 96 || d.due == first_due + 144);
+      check($sformatf("%s: a dropped entry counts as dispatched, so a second commit switches back at the next boundary",
+                      name), at.size() == 2 && at[0].ssrc == 32'h4C44_5001 && at[1].ssrc == 32'h4C44_5002);
+    end
+  endtask
+
+  // HEADS MORE THAN 63 TICKS OLD
+  // Both ports have flows of 30 x 8 (798 bytes, 320 cycles) at offsets 0, 4
+  // and 28: three, one and one on port 0, two, two and one on port 1. Both
+  // egresses hold their first four frames until the batch due at T is 64
+  // ticks old, then start together, so the buffers come back to both ports
+  // in the same cycle and each port's head is chosen against the other's.
+  // The entries due T - 2 keep T's entries from the head until then, so
+  // their sums are read only once the slot of T has been written for
+  // T + 64. At T port 0 has the larger sum, at T + 64 port 1 does.
+  task automatic old_heads();
+    string name = "heads 64 ticks old";
+    int flows [$];
+    longint commit_tick, first_due, batch, start;
+    reset_unit(60000);
+    for (int flow = 0; flow < 5; flow++) begin
+      setting[flow] = '{1'b1, 0, 30, 8, (flow < 3) ? 0 : (flow == 3) ? 4 : 28, 3000 + flow, 32'h3430_0000 + 32'(flow)};
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+    for (int flow = 128; flow < 133; flow++) begin
+      setting[flow] = '{1'b1, 1, 30, 8, (flow < 130) ? 0 : (flow < 132) ? 4 : 28, 3000 + flow, 32'h3430_0000 + 32'(flow)};
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+    commit();
+    commit_tick = longint'(media_count) + 1;
+    model_reset(commit_tick, flows);
+    first_due = first_boundary(commit_tick + 2, 30, 0) + 30;
+    wait_tick(commit_tick + 3);
+    model_figures = 1'b1;
+    wait_tick(first_due - 1);
+    egress_frozen = '1;
+
+    batch = first_due + 30;
+    wait_tick(batch + 64);
+    @(posedge clk);
+    #1;
+    start = predicted_pulse(batch + 65) - 1041 + 100;
+    while (cycle < start) @(negedge clk);
+    egress_frozen = '0;
+    wait_tick(batch + 76);
+    model_figures = 1'b0;
+    repeat (200) @(negedge clk);
+    model_on = 1'b0;
+
+    $display("  %s: %0d choices with both ports eligible checked, %0d of them turned by a sum of T + 64", name,
+             choice_checked, choice_aliased);
+    model_results(name, 1'b1);
+    check($sformatf("%s: the case reaches heads whose choice a newer tick's sum would turn (%0d)", name,
+                    choice_aliased), choice_aliased > 0);
+    begin
+      pop_record_t at [$];
+      at = pops[0].find(p) with (p.entry.due == batch);
+      check($sformatf("%s: port 0's heads due at T are dispatched, not dropped (%0d)", name, at.size()),
+            at.size() == 3 && at.find(p) with (p.dropped).size() == 0);
+    end
+  endtask
+
+  // TWO TIME SETS CLOSE TOGETHER
+  // Port 0 has six flows of 6 x 2 (114 bytes, 46 cycles), one due every
+  // tick, and its egress holds four of their frames, due x to x + 3, with
+  // entries due x + 4 and x + 5 queued behind them. A backward jump and a
+  // second jump some cycles later bring the count to x - 7, so that at
+  // x + 3 the held frame due x + 3 falls in the look-ahead of the second
+  // count and the entry due x + 4 is due at t + 1. Both belong to the first
+  // count: the frame's start must leave the figures alone and the entry must
+  // be dropped by the third stale rule.
+  task automatic double_jump(longint gap);
+    string name = $sformatf("two jumps %0d cycles apart", gap);
+    int flows [$];
+    int held [$];
+    longint commit_tick, x, first_jump, second, release_at;
+    reset_unit(70000);
+    for (int flow = 0; flow < 6; flow++) begin
+      setting[flow] = '{1'b1, 0, 6, 2, flow, 4000 + flow, 32'h4A4A_0000 + 32'(flow)};
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+    for (int flow = 128; flow < 144; flow++) begin
+      setting[flow] = stated_flow(flow);
+      write_flow(flow, 1'b1);
+      flows.push_back(flow);
+    end
+    commit();
+    commit_tick = longint'(media_count) + 1;
+    model_reset(commit_tick, flows);
+    wait_tick(commit_tick + 3);
+    model_figures = 1'b1;
+    wait_tick(commit_tick + 20);
+    egress_frozen[0] = 1'b1;
+    while (held_now[0] < PORT_QUOTA) @(negedge clk);
+    foreach (buffers[b]) if (buffers[b].busy && buffers[b].port == 0) held.push_back(int'(buffers[b].due));
+    held.sort();
+    x = held[0];
+
+    wait_tick(x + 4);
+    @(posedge clk);
+    #1;
+    first_jump = predicted_pulse(x + 4) + 700;
+    second     = x - 7;
+    jump_cycles.push_back(first_jump);
+    jump_targets.push_back(x + 4 - 100);
+    jump_cycles.push_back(first_jump + gap);
+    jump_targets.push_back(second);
+    wait (cycle > first_jump + gap + 2);
+    wait_tick(x + 3);
+    release_at = cycle + 100;
+    while (cycle < release_at) @(negedge clk);
+    egress_frozen[0] = 1'b0;
+    wait_tick(x + 14);
+    model_figures = 1'b0;
+    repeat (200) @(negedge clk);
+    model_on = 1'b0;
+
+    foreach (pops[0][k])
+      if (pops[0][k].entry.epoch == 0 && pops[0][k].cycle > first_jump)
+        $display("    port 0 pop after the jumps: flow %0d T %0d %s at mc %0d", pops[0][k].entry.flow,
+                 pops[0][k].entry.due, pops[0][k].dropped ? "dropped" : "dispatched", state_at(pops[0][k].cycle).count);
+    model_results(name, 1'b0);
+    begin
+      pop_record_t at [$];
+      at = pops[0].find(p) with (p.entry.epoch == 0 && p.entry.due == x + 4);
+      check($sformatf("%s: the first count's entry due t + 1 after the second jump is dropped (%0d popped)", name,
+                      at.size()), at.size() == 1 && at[0].dropped);
+    end
+    begin
+      frame_record_t old [$];
+      old = frame_records.find(r) with (r.port == 0 && r.epoch == 0 && r.due == x + 3 && r.cycle > first_jump + gap);
+      check($sformatf("%s: the held frame due x + 3 started inside the second count's look-ahead (%0d)", name,
+                      old.size()), old.size() == 1);
+    end
+  endtask
+
   initial begin
     string only;
     bit run_all;
@@ -1680,6 +2625,37 @@ module scheduler_tb;
       end
       if (run_all || only == "burst")       activation_burst();
       if (run_all || only == "overflow")    gate_overflow();
+      if (run_all || only == "stalephase") begin
+        stale_phase(-12, "before", 1'b0);
+        stale_phase(0, "pulse", 1'b0);
+        stale_phase(2, "pulse", 1'b0);
+        stale_phase(60, "scan", 1'b0);
+        stale_phase(200, "scan", 1'b0);
+        stale_phase(276, "scan", 1'b0);
+        stale_phase(400, "dispatch", 1'b0);
+        stale_phase(830, "late", 1'b0);
+        stale_phase(-12, "before", 1'b1);
+        stale_phase(0, "pulse", 1'b1);
+        stale_phase(2, "pulse", 1'b1);
+        stale_phase(60, "scan", 1'b1);
+        stale_phase(200, "scan", 1'b1);
+        stale_phase(276, "scan", 1'b1);
+        stale_phase(400, "dispatch", 1'b1);
+        stale_phase(830, "late", 1'b1);
+      end
+      if (run_all || only == "linkdown") begin
+        link_down(0, 1'b1);
+        link_down(0, 1'b0);
+        link_down(1, 1'b1);
+        link_down(1, 1'b0);
+        link_down(2, 1'b0);
+      end
+      if (run_all || only == "oldheads")    old_heads();
+      if (run_all || only == "doublejump") begin
+        double_jump(50);
+        double_jump(400);
+        double_jump(900);
+      end
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "scheduler_tb failed");
