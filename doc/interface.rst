@@ -288,7 +288,7 @@ Port ``p`` at ``0x0300 + 0x100 p``. Counters are 32 bits and wrap.
    * - 0x08
      - ``OVERLOAD``
      - RW1C
-     - [0] a tick's due wire time exceeded ``OVERLOAD_LIMIT``, [31:16] low bits of the first such tick
+     - [0] a tick's due wire time, with the carry of the ticks before it, exceeded ``OVERLOAD_LIMIT`` (specification, Wire-time sums and look-ahead), [31:16] low bits of the first such tick
    * - 0x09
      - ``OVERLOAD_LIMIT``
      - RW
@@ -341,19 +341,19 @@ the write on.
    * - 0x00
      - ``GATE_AGE_PTP``
      - RW
-     - [23:0] age limit of the PTP queue in core cycles, reset value 50,000 (1 ms)
+     - [23:0] age limit of the PTP queue in core cycles, reset value 50,000 (1 ms). A head older than the limit is dropped as aged. 0 turns the rule off
    * - 0x01
      - ``GATE_AGE_HOST``
      - RW
-     - [23:0] age limit of the host queue, reset value 100,000 (2 ms)
+     - [23:0] age limit of the host queue, reset value 100,000 (2 ms), 0 off
    * - 0x02
      - ``GATE_AGE_TRANSIT``
      - RW
-     - [23:0] age limit of the transit queue, reset value 100,000 (2 ms)
+     - [23:0] age limit of the transit queue, reset value 100,000 (2 ms), 0 off
    * - 0x03
      - ``GATE_STATUS``
      - RO
-     - [0] ``port_up``, [1] hold after reset or a jump, [2] line limit active (some ``w[k]`` not zero), [3] a frame in progress, [5:4] class of the frame in progress or of the last one
+     - [0] ``port_up``, [1] hold: after reset, after a jump, or ``gate_hold`` from the scheduler, [2] line limit active (``w[1]``, ``w[2]`` or ``w[3]`` not zero), [3] a frame in progress, [5:4] class of the frame in progress or of the last one
    * - 0x04
      - ``GATE_HEAD_PTP``
      - RW
@@ -377,7 +377,7 @@ the write on.
    * - 0x0A
      - ``PTP_DISCARDED``
      - RO
-     - PTP frames dropped while ``port_up`` was low
+     - PTP frames dropped while ``port_up`` was low, and PTP frames chosen but given up because ``port_up`` or ``tx_up`` fell before their first word was taken
    * - 0x0B
      - ``PTP_UNFIT``
      - RO

@@ -796,13 +796,37 @@ Wire-time sums and look-ahead
 
 The calendar keeps for each wheel slot and port the wire time of the
 packets inserted for it, in core cycles (``ceil(2 × wire_bytes / 5)``).
-The dispatcher reads it for the latest start. When a slot's sum on a port
-exceeds ``OVERLOAD_LIMIT`` (default 1145 cycles, 22.9 µs), ``OVERLOAD`` of
-the port is set and the interrupt raised. The hardware still sends.
+The dispatcher reads it for the latest start.
+
+**Overload.** A batch begins after the batches before it have left, so a
+port can be overloaded by a run of ticks each of which is below the limit.
+Each port therefore keeps a carry, the wire time of its earlier batches
+that spills past the start of the next tick. When the inserts for a tick
+of the current count are done, with ``sum`` the wire time inserted for that
+tick on the port:
+
+.. code-block:: text
+
+   if carry + sum > OVERLOAD_LIMIT:  OVERLOAD of the port is set, with the tick
+   carry = max(0, carry + sum - 1041)
+
+``OVERLOAD_LIMIT`` is 1145 cycles (22.9 µs) by default, and 1041 is the
+shorter of the two tick periods up to 100 ppm of trim, so the carry is
+never too small there. A jump
+tick sets the carry to zero, and a core reset clears it. The interrupt is
+raised with the flag, and the hardware still sends. At the stated load the
+carry is 12 cycles after each 3 + 3 batch and zero after the others, and
+``carry + sum`` is at most 1053. One port with 18 flows of 6 × 8 and 144
+of 48 × 4 has a 3 + 3 batch due at every tick (1053 cycles), below the
+limit each, while the line falls 9.5 cycles further behind at every tick.
+The carry grows by 12 a tick and sets ``OVERLOAD`` at the ninth tick
+(``96 + 1053 > 1145``), long before the seventeenth batch misses its
+deadline.
 
 For the egress gate the scheduler gives, per port, the wire time of the
 audio frames due at the current tick and the three after it that have not
-started on the wire:
+started on the wire, and a hold while frames of the earlier count are
+still to go:
 
 .. list-table:: Look-ahead output
    :header-rows: 1
@@ -813,6 +837,9 @@ started on the wire:
    * - ``gate_wire_cycles[p][k]``
      - 2 × 4 × 16
      - wire cycles of port ``p``'s frames due at tick ``t + k``, ``t`` the media count, saturating at 0xFFFF
+   * - ``gate_hold[p]``
+     - 2
+     - port ``p`` holds an entry or a token of the earlier count, or a jump's first scan has not yet counted its entries
 
 The scan of tick ``t`` also sums the wire cycles of every entry due at ``t
 + 4`` without the skip bit. These entries are final when read, because a
@@ -824,10 +851,39 @@ entries from the fourth cycle after the pulse. When the inserts for a tick
 are done, the figure for that tick becomes the wire time inserted, so
 packets the scan skipped drop out. A frame's start or discard, reported
 with the token the dispatcher gave it, subtracts its wire cycles from the
-figure of its due tick. A tick shifts the figures in the cycle after it,
-and other events reach them two cycles after they happen. After a jump all
-figures restart at zero, and frames of the earlier jump epoch change none
-of them.
+figure of its due tick, and so does a packet dropped at dispatch, stale or
+for a down port. Only tokens and entries of the current count subtract. A
+tick shifts the figures in the cycle after it, starts and discards reach
+them two cycles after they are reported, and a drop at dispatch two cycles
+after its write of the dispatched count. A jump tick sets all figures to
+zero. A current-count packet dropped as stale is due at least 31 ticks
+before the count and is in no figure, so in practice the drops that
+change a figure are those for a down port, which keep the figures exact
+for the port's return.
+
+Each figure is kept in 17 bits and never falls below zero. The largest
+possible figure, 256 frames of 48 × 8 (1,230 bytes, 492 cycles each) due
+at one tick on one port, is 125,952 cycles and fits, so every start
+subtracts from the true sum. The output saturates at 0xFFFF, which the
+gate reads as 65,535 cycles or more.
+
+**Hold after a jump.** Entries and tokens of the earlier count are in no
+figure (Calendar). ``gate_hold[p]`` is a register. It is set in the cycle
+after every jump tick pulse and cleared in the cycle after the first one
+in which all of these hold:
+
+* the first scan after the last jump tick has started, so the port's
+  entries of the earlier count have been counted;
+* port ``p``'s queue holds no entry of the earlier count, and the
+  dispatcher holds none for the port that it has taken and not yet
+  offered as a job or dropped;
+* port ``p`` has no outstanding token of the earlier count, that is, every
+  such frame has been reported started or discarded.
+
+A jump with no earlier entries or tokens on the port holds it until that
+scan has started. The gate takes no decision while the hold is high
+(Egress gate and queues), so the old frames leave back to back as audio
+and the look-ahead of the current count is complete when it falls.
 
 Port queues and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1207,10 +1263,23 @@ released. The egress takes tokens in order. It waits for the head's buffer
 to be reported ready, then reads the buffer one word per cycle into the
 transmit bridge, with ``sop``, ``eop`` and the byte count. When the first
 word enters the bridge it reports ``frame_started(flow)``. After the last
-word it releases the buffer. The egress counts a frame late when its
-estimated last payload byte, the cycle of its first word plus its wire time
-in core cycles plus the bridge and MAC latency (``EGRESS_LATENCY``, 40
-cycles), falls after ``tick_cycle(T) + 1250``.
+word it releases the buffer.
+
+The egress judges a frame late from the gate's estimate of its line start
+(Egress gate and queues), in the gate's units of 4 ns, so that a frame
+queued in the bridge behind others is judged where it really begins. With
+the first word taken in cycle ``a``, ``line_delay`` the gate's
+``out_line_delay`` of that cycle and ``B`` the frame's length without FCS,
+the frame is late when
+
+.. code-block:: text
+
+   5 (a + EGRESS_LATENCY) + line_delay + 2 (B + 8)  >  5 (tick_cycle(T) + 1250)
+
+The left side is the end of the last payload byte (preamble and SFD, then
+``B`` bytes), ``EGRESS_LATENCY`` is 40 cycles and ``tick_cycle(T)`` is the
+cycle of the tick pulse that made the media count ``T``. A frame whose due
+tick is older than both of the last two pulses is late.
 
 A frame whose due tick belongs to the count before a jump is not judged,
 because the tick times of that count are gone. The egress takes
@@ -1279,14 +1348,19 @@ word the bridge takes in cycle ``a`` is assumed to begin on the wire at
 bytes, ``B`` being its length without FCS and 24 the preamble, SFD, FCS
 and gap. ``busy`` grows by 2 units per byte as each word is taken, so
 audio frames, whose length the gate never sees ahead, count like the
-others.
+others. With every first word the gate gives ``out_line_delay``, the line
+start less ``5 (a + EGRESS_LATENCY)`` in units, zero when ``busy`` lies
+before ``a + EGRESS_LATENCY``. It is below 512: at most the 32 words of the
+bridge, the two the writer has not yet seen leave, and the preamble, FCS
+and gap of the three frames they can belong to are ahead of the frame,
+``(34 × 4 + 3 × 24) × 2 = 416`` units. The egress judges lateness from it.
 
 **Line limit.** The line must be free for audio at
 
 .. code-block:: text
 
-   L = t0 + min( min over k in K of (d[k] - (w[-1] + w[0] + ... + w[k]) - R),
-                 b[4] - (w[-1] + w[0] + w[1] + w[2] + w[3]) )
+   L = t0 + min( min over k in K of (d[k] - (w[1] + ... + w[k]) - R),
+                 b[4] - (w[1] + w[2] + w[3]) )
 
 .. list-table:: Terms of the line limit (generated by ``doc/windows.py``)
    :header-rows: 1
@@ -1294,12 +1368,6 @@ others.
    * - ``k``
      - ``d[k]`` (cycles after ``t0``)
      - ``w[k]``
-   * - -1
-     - 208
-     - the late remainder
-   * - 0
-     - 1250
-     - ``gate_wire_cycles[0]``
    * - 1
      - 2291
      - ``gate_wire_cycles[1]``
@@ -1310,40 +1378,46 @@ others.
      - 4374
      - ``gate_wire_cycles[3]``
    * - horizon
-     - 4216
+     - 4176
      - ``b[4]``, the earliest line start of batch ``t + 4``
 
 ``t0`` is the cycle of the latest tick pulse, ``R`` is ``EGRESS_RESERVE``
-and ``K`` holds the ``k`` whose ``w[k]`` is not zero. ``d[k]`` is the
-deadline of due tick ``t + k``. ``b[4]`` is the moment batch ``t + 4``
-would begin on the wire if nothing were in its way, its first audio word
-at ``D`` + 10 cycles (see Worst tick) and ``EGRESS_LATENCY`` later. Both
-count the distance from the pulse of ``t`` to that of ``t + k`` as
-``floor(1041.5625 k)`` cycles, the shortest whole-cycle distance at a trim
-of 100 ppm, and ``d[-1]`` takes the longest, 1042 cycles. The constants are
-exact up to 160 ppm of trim, and the reserve covers a larger one. Each
-deadline term asks that all audio due by ``t + k`` and not yet started be
-on the wire before that tick's deadline, on the assumption that the
-batches then leave back to back, which the frame buffers and the engines'
-build pace make true (Frame buffers and Scheduler under Budgets). A term
-whose own ``w[k]`` is zero is never tighter than the term before it.
-Because ``w[k]`` counts whole frames to the end of their gap, 16 bytes
-beyond the last payload byte, the last payload byte of an audio batch
-leaves at least ``R`` + 6.4 cycles before its deadline when a non-audio
-frame ends exactly at ``L``.
+and ``K`` holds the ``k`` from 1 to 3 whose ``w[k]`` is not zero. When
+``w[1]``, ``w[2]`` and ``w[3]`` are all zero there is no limit. Entry 0
+and the late remainder have no term, because no decision is taken while
+either is non-zero (Evaluation). ``d[k]`` is the deadline of due tick ``t
++ k``, ``1250 + floor(1041.5625 k)``. ``b[4]`` is the earliest moment at
+which batch ``t + 4`` can begin on the wire: ``floor(1041.5625 × 4)``
+cycles to its pulse, less the 41 cycles by which its last sample can be
+readable before that pulse (Worst tick), plus one read and 10 cycles of
+checksum and header for a frame of one channel, plus ``EGRESS_LATENCY``.
+``floor(1041.5625 k)`` is the shortest whole-cycle distance from the pulse
+of ``t`` to that of ``t + k`` at a trim of 100 ppm. The constants are exact
+up to 160 ppm of trim, and the reserve covers a larger one. A figure of
+0xFFFF stands for 65,535 cycles or more, and the limit it gives lies
+before any decision, so nothing starts. Each deadline term asks that all
+audio due by ``t + k`` be on the wire before that tick's deadline, on the
+assumption that the batches then leave back to back, which the frame
+buffers and the engines' build pace make true (Frame buffers and Scheduler
+under Budgets). A term whose own ``w[k]`` is zero is never tighter than
+the term before it. Because ``w[k]`` counts whole frames to the end of
+their gap, 16 bytes beyond the last payload byte, the last payload byte of
+an audio batch leaves at least ``R`` + 6.4 cycles before its deadline when
+a non-audio frame ends exactly at ``L``.
 
 The last term is the horizon. A non-audio frame pushes the batches behind
 it until the line time they leave free has taken up the push, and a
 deadline term can only check a batch that the look-ahead holds. The
 horizon term ends the frame early enough that the audio due by ``t + 3``,
-sent back to back from ``L``, is on the wire before batch ``t + 4`` would
+sent back to back from ``L``, is on the wire before batch ``t + 4`` can
 begin. Batch ``t + 4`` and every later one then leave as they would
 without the frame, and every batch that the frame delays is checked
-against its own deadline. At the stated load the horizon term is never the
-tightest one (Windows). With three entries and the horizon at ``b[3]`` it
-would forbid every full-size window there, because a pushed 3 + 3 batch
-carries the push into the batch due a tick after it. When every ``w[k]``
-is zero there is no limit.
+against its own deadline. The term must use the earliest line start,
+because a batch that begins earlier than ``b[4]`` assumes would take a
+push that no term checks. At the stated load the horizon term is never
+the tightest one (Windows). With three entries and the horizon at
+``b[3]`` it would forbid every full-size window there, because a pushed 3
++ 3 batch carries the push into the batch due a tick after it.
 
 **Start rule.** The head of a non-audio class, ``B`` bytes long, may be
 started by a decision in cycle ``c`` only if
@@ -1385,11 +1459,11 @@ rounding leaves up to 4 units per frame, so ``w[-1]`` can be too large.
 That only keeps the gate closed until the remainder is cleared.
 
 **Evaluation.** The gate evaluates the rule every cycle. The limit is built
-in a pipeline from the look-ahead, ``R`` and the late remainder as they
-stood at most 6 cycles earlier, and the head's length, time and meta as
-they stood in the cycle before the decision. Between tick pulses the
-look-ahead and the remainder only fall, so the older values give an
-earlier limit, never a later one. No decision is taken:
+in a pipeline from the look-ahead and ``R`` as they stood at most 6 cycles
+earlier, and the head's length, time and meta as they stood in the
+cycle before the decision. Between tick pulses the look-ahead only falls,
+so the older values give an earlier limit, never a later one. No decision
+is taken:
 
 * while a frame is in progress, from the decision or from the first audio
   word until its last word is taken;
@@ -1399,36 +1473,48 @@ earlier limit, never a later one. No decision is taken:
   a frame due by the current tick has not started. A gap between the frames
   of a batch (the egress leaves 3 cycles between frames, and a frame built
   late leaves more) is never filled, because a non-audio frame there delays
-  every frame and every buffer release behind it;
+  every frame and every buffer release behind it. Inside a tick both only
+  fall, so a gate that sees them up to 2 cycles late only decides later;
 * from reset until the second tick pulse, and from a tick pulse with
-  ``tick_jump`` until the second pulse after it, because frames of the
-  count before a jump are not in the look-ahead of the new count;
+  ``tick_jump`` until the second pulse after it;
+* while ``gate_hold`` of the port is high (Tick jump, below);
 * while ``port_up`` or ``tx_up`` is low.
 
-Otherwise the classes are tried in order, and the first one whose head is
-valid, not over its age limit and meets the rule is started. A large head
-that does not meet the rule does not stop a smaller head of a later class.
-A head that has met the rule for 8 cycles in a row, with the inputs
-unchanged and none of the conditions above, has been started, or a head
-of an earlier class has.
+A cycle in which none of these holds is a decision cycle. In a decision
+cycle the classes are tried in order, and the first one whose head is
+valid, neither over its age limit nor unfit, and meets the rule is
+started. A large head that does not meet the rule does not stop a smaller
+head of a later class. A head that has met the rule in 8 decision cycles
+in a row, with the inputs unchanged, has been started, or a head of an
+earlier class has. A decision in cycle ``c`` is always followed by
+``rd_start`` in ``c + 1``.
 
 **Age limits.** The age of a head is ``now - rd_head_time`` in cycles,
 with ``now`` the shared cycle count. A head whose age exceeds its class's
 limit is never started. It is dropped with ``rd_drop`` within 3 cycles of
 becoming the head or of passing the limit, even while another frame is on
 the wire, and counted in the class's ``AGED`` counter. A frame that has
-started is never dropped.
+started is never dropped. An age limit of zero turns the rule off for its
+class.
 
 **Unfit heads.** A head that no window can hold would block its queue until
 its age limit. Each class therefore has a head limit (``GATE_HEAD_PTP``,
-``GATE_HEAD_HOST``, ``GATE_HEAD_TRANSIT``). The gate notes the cycle in
-which a frame becomes the head of its queue, the first cycle with
-``queue_head_valid`` high after a cycle in which it was low or in which the
-gate raised ``rd_drop`` for that queue. It also notes whether the head has
-met the start rule in a cycle in which a decision could be taken, chosen or
-not. A head that has been the head for more than its head limit and has
-never met the rule is dropped with ``rd_drop`` within 3 cycles and counted
-in the class's ``UNFIT`` counter. A head that has met the rule once leaves
+``GATE_HEAD_HOST``, ``GATE_HEAD_TRANSIT``). For each queue the gate notes
+the cycle ``h`` in which the present head became the head. A head begins
+
+* in the cycle after one in which the gate raised ``rd_start`` or
+  ``rd_drop`` for that queue, whatever ``queue_head_valid`` does, or
+* in a cycle with ``queue_head_valid`` high after a cycle in which it was
+  low,
+
+and ``h`` is the latest such cycle. A head also carries a flag, cleared in
+cycle ``h`` and set at the end of every decision cycle in which the head is
+valid, is not over its age limit, is not unfit and meets the start rule,
+chosen or not. In cycle ``n`` the head is unfit when ``n - h`` exceeds the
+head limit and the flag is clear, that is, the head met the rule in no
+decision cycle from ``h`` to ``n - 1``. An unfit head is never started,
+also when it meets the rule in cycle ``n``. It is dropped with ``rd_drop`` within 3 cycles of becoming unfit and counted in
+the class's ``UNFIT`` counter. A head that has met the rule once leaves
 only by a start, its age limit or a link loss. A head limit of zero turns
 the rule off. A drop is counted once: as discarded while ``port_up`` is
 low, otherwise as aged when the head is over its age limit, otherwise as
@@ -1437,20 +1523,38 @@ unfit. The reset value of 25,000 cycles is derived under Windows.
 **Link loss.** While ``port_up`` (link up and ``tx_up``) is low, no frame
 starts and every non-audio head is dropped within 3 cycles and counted in
 the class's ``DISCARDED`` counter, so nothing stale is sent when the link
-returns. A head that is also over its age limit counts as discarded. A
-frame already started is finished while the bridge takes its words, as in
-``audio_egress``. When ``tx_up`` falls the bridge is being
-reset. The gate then stops handing words over, reads the rest of a started
-queue frame and throws it away, and returns to idle. The bridge counts the
-cut frame. An audio frame in progress is cut by ``audio_egress`` itself.
+returns. A head that is also over its age limit counts as discarded.
 
-**Tick jump.** Besides the hold above, a jump needs no other action. The
-late remainder is taken at a jump pulse as at any other.
+A frame chosen by a decision in cycle ``c`` has its ``rd_start`` in ``c +
+1``, and the gate hands its first word to the bridge only in a cycle in
+which ``port_up`` and ``tx_up`` are high. When either is low in any cycle
+from ``c + 1`` up to the cycle in which the first word would be taken, the
+frame is read out of its queue and thrown away: the gate takes its words
+with ``rd_ready`` and passes none to the bridge, raises ``drop_valid`` with
+the frame's meta in the first such cycle, and counts it in the class's
+``DISCARDED`` counter, not in ``SENT``. No ``out_frame_start`` is given for
+it.
 
-**Look-ahead of zero.** With every ``w[k]`` zero there is no limit, and a
-frame waits only for the line estimate. This is the case with no flows on
-the port, and in a tick whose batch has fully started while the next three
-ticks have nothing due.
+A frame whose first word the bridge has taken is finished while the
+bridge takes its words, as in ``audio_egress``. When ``tx_up`` falls the
+bridge is being reset. The gate then stops handing words over, reads the
+rest of a started queue frame and throws it away, and returns to idle. The
+bridge counts the cut frame, which stays counted in ``SENT``. An audio
+frame in progress is cut by ``audio_egress`` itself.
+
+**Tick jump.** Frames of the count before a jump are in no figure of the
+look-ahead. The scheduler raises ``gate_hold`` of a port while the port
+has a queue entry or an outstanding token of the earlier count (Wire-time
+sums and look-ahead), and while no decision is taken those frames leave
+back to back as audio. When ``gate_hold`` falls, the look-ahead holds
+every frame still to start. The hold from a jump pulse to the second
+pulse after it covers the cycles before ``gate_hold`` rises. The late
+remainder is taken at a jump pulse as at any other.
+
+**Look-ahead of zero.** With ``w[1]``, ``w[2]`` and ``w[3]`` zero there is
+no limit, and a frame waits only for the line estimate. This is the case
+with no flows on the port, and in a tick whose batch has fully started
+while the next three ticks have nothing due.
 
 .. list-table:: ``egress_gate`` ports (core domain)
    :header-rows: 1
@@ -1479,18 +1583,18 @@ ticks have nothing due.
    * - ``tx_up``, ``port_up``
      - in
      - the bridge runs, and link up with the bridge running
-   * - ``gate_wire_cycles[3:0][15:0]``, ``tick``, ``tick_jump``
+   * - ``gate_wire_cycles[3:0][15:0]``, ``gate_hold``, ``tick``, ``tick_jump``
      - in
-     - the scheduler's look-ahead of the port, the timebase's tick
+     - the scheduler's look-ahead and hold of the port, the timebase's tick
    * - ``egress_reserve[15:0]``
      - in
      - ``EGRESS_RESERVE`` of the port, core cycles
-   * - ``out_frame_start``, ``out_frame_class[1:0]``, ``out_frame_meta[15:0]``
+   * - ``out_frame_start``, ``out_frame_class[1:0]``, ``out_frame_meta[15:0]``, ``out_line_delay[9:0]``
      - out
-     - in the cycle the bridge takes a frame's first word, with its class and its queue's meta (zero for audio)
+     - in the cycle the bridge takes a frame's first word, with its class, its queue's meta (zero for audio) and its line start less ``5 (a + EGRESS_LATENCY)`` in 4 ns units
    * - ``drop_valid[2:0]``, ``drop_meta[2:0][15:0]``
      - out
-     - per queue, in the cycle of its ``rd_drop`` (aged, discarded or unfit), with the dropped head's meta
+     - per queue, in the cycle of its ``rd_drop`` (aged, discarded or unfit), or in the cycle a chosen frame is given up on a port loss (Link loss), with the frame's meta
    * - ``reg_*``
      - 
      - register bus for the port's 64 words at ``0x0700 + 0x40 p``
@@ -1506,71 +1610,103 @@ above. The age and head limits are registers, listed under Egress gate in
 Windows
 ~~~~~~~
 
-The gate's windows follow from when the audio batches leave. We take the
-first audio word of a batch at ``D`` + 0.2 µs (10 cycles, see Worst tick),
-so by the gate's estimate the batch begins on the wire at ``D`` + 50 cycles,
-and its frames leave back to back. At the stated load a port's batches
-repeat every three ticks as 3 + 3 (2628 bytes, 1051.2 cycles on the wire,
-1053 in the look-ahead), 3 + 2 (1974 bytes, 789.6 and 791) and 2 + 2 (1752
-bytes, 700.8 and 702). The line is free for 583.4 cycles in every three
-ticks (3 × 1041.67 less 2541.6). A 3 + 3 batch runs 9.5 cycles past the
-start of the next batch, which follows it back to back.
+The gate's windows follow from when the audio batches leave. The first
+audio word of a batch comes between ``D`` - 23 and ``D`` + 10 cycles, at
+the earliest and the latest hand-over of its last sample (Worst tick), so
+by the gate's estimate the batch begins on the wire between ``D`` + 17
+and ``D`` + 50 cycles, and its frames leave back to back. We give the
+windows at both ends. At the stated load a port's batches repeat every
+three ticks as 3 + 3 (2628 bytes, 1051.2 cycles on the wire, 1053 in the
+look-ahead), 3 + 2 (1974 bytes, 789.6 and 791) and 2 + 2 (1752 bytes,
+700.8 and 702). The line is free for 583.4 cycles in every three ticks (3
+× 1041.67 less 2541.6). A 3 + 3 batch runs 9.5 cycles past the start of
+the next batch, which follows it back to back.
 
 A non-audio frame may push the batches behind it up to their deadlines
 less the reserve. A window opens when the last word of a batch has been
 taken, and a frame in it must end by ``L``. With no batch pushed the three
-ticks give these windows:
+ticks give these windows, over the three pulse phases:
 
 .. list-table:: Windows at the stated load with no batch pushed (generated by ``doc/windows.py``)
    :header-rows: 1
 
    * - After batch ``t``
+     - Hand-over
      - Opens (cycles after ``t``)
      - Frame must end by
      - Length, cycles
      - Longest frame without FCS (bytes)
    * - 3 + 3
+     - latest
      - none
      -
      -
      -
    * - 3 + 2
-     - 849.8
+     - latest
+     - 848.8 to 849.8
      - 1553.0
-     - 703.2
-     - 1734
+     - 703.2 to 704.2
+     - 1734 to 1736
    * - 2 + 2
+     - latest
      - 750.8
      - 1213.0
      - 462.2
      - 1131
+   * - 3 + 3
+     - earliest
+     - 1068.2
+     - 1475.0
+     - 406.8
+     - 993
+   * - 3 + 2
+     - earliest
+     - 815.8 to 816.8
+     - 1553.0
+     - 736.2 to 737.2
+     - 1816 to 1819
+   * - 2 + 2
+     - earliest
+     - 717.8
+     - 1213.0
+     - 495.2
+     - 1214
 
-* After a 3 + 3 batch no window opens. The 3 + 2 batch is due at the next
-  pulse, and its first word follows the last word of the 3 + 3 batch while
-  entry 0 is not zero.
+* After a 3 + 3 batch no window opens at the latest hand-over. The 3 + 2
+  batch is due at the next pulse, and its first word follows the last word
+  of the 3 + 3 batch while entry 0 is not zero. At the earliest hand-over
+  the last word of the 3 + 3 batch is taken before the next pulse, and the
+  term of the 3 + 2 batch at ``t + 1``, 2291 - 791 - 25 = 1475, holds a
+  window until the first word of that batch, which comes 23 cycles before
+  its pulse.
 * After a 3 + 2 batch due at ``t`` the tightest term is that of the 3 + 3
   batch at ``t + 2``, 3333 - (702 + 1053) - 25 = 1553 cycles after ``t0``.
   The deadline of the 2 + 2 batch gives 1564, the 3 + 2 batch at ``t + 3``
-  gives 4374 - 2546 - 25 = 1803 and the horizon 4216 - 2546 = 1670.
+  gives 4374 - 2546 - 25 = 1803 and the horizon 4176 - 2546 = 1630. The
+  window opens 848.8 or 849.8 cycles after the tick, by whether the tick
+  before was 1042 or 1041 cycles long.
 * After a 2 + 2 batch the 3 + 3 batch at ``t + 1`` gives 2291 - 1053 - 25
   = 1213.
 
 A full-size frame, 1522 bytes with FCS (``B`` = 1518), holds the line for
-616.8 cycles, more than all the free time of three ticks. It fits only the
-window after a 3 + 2 batch, where it may begin up to 1553 - 616.8 = 936.2
-cycles after the tick, 86.4 cycles after the window opens. It pushes the
-2 + 2 batch to 424.6 cycles after its own tick, and that batch pushes the
-3 + 3 batch, which carries the push past its own tick into the 3 + 2 batch
-at ``t + 3``. That batch then ends 33.4 cycles later than it would (616.8
-less the 583.4 free cycles of three ticks), and the 2 + 2 batch at ``t +
-4`` begins as usual. The next window after a 3 + 2 batch therefore opens
-33.4 cycles later. The second and third full-size frames begin at 883.2 and
-916.6 cycles, and a fourth would begin at 950.0, beyond 936.2. The line
-then has three ticks without one and takes up the push, and the pattern
-repeats every twelve ticks: three full-size frames a port, 0.25 a tick.
-The smallest audio margin, 55.0 cycles to ``D`` + 25 µs (1.10 µs), is that
-of the 3 + 3 batch behind the third frame, which ends 19.6 cycles before
-the limit allows. The horizon term is never the tightest.
+616.8 cycles, more than all the free time of three ticks. At the latest
+hand-over it fits only the window after a 3 + 2 batch, where it may begin
+up to 1553 - 616.8 = 936.2 cycles after the tick, 86.4 cycles after the
+window opens. It pushes the 2 + 2 batch to 424.6 cycles after its own
+tick, and that batch pushes the 3 + 3 batch, which carries the push past
+its own tick into the 3 + 2 batch at ``t + 3``. That batch then ends 33.4
+cycles later than it would (616.8 less the 583.4 free cycles of three
+ticks), and the 2 + 2 batch at ``t + 4`` begins as usual. The next window
+after a 3 + 2 batch therefore opens 33.4 cycles later. The second and third
+full-size frames begin at 883.2 and 916.6 cycles, and a fourth would begin
+at 950.0, beyond 936.2. The line then has three ticks without one and
+takes up the push, and the pattern repeats every twelve ticks: three
+full-size frames a port, 0.25 a tick. The smallest audio margin, 55.0
+cycles to ``D`` + 25 µs (1.10 µs), is that of the 3 + 3 batch behind the
+third frame, which ends 19.6 cycles before the limit allows. At the
+earliest hand-over every window after a 3 + 2 batch is 33 cycles longer,
+and full-size frames leave a little more often.
 
 .. list-table:: Full-size windows at the stated load, port 0, 1522-byte frames (generated by ``doc/windows.py``)
    :header-rows: 1
@@ -1606,53 +1742,74 @@ the limit allows. The horizon term is never the tightest.
 
 The margins are from the last payload byte of the batch's last frame to
 ``D`` + 25 µs. Every batch that a full-size frame delays is in the
-look-ahead when the frame starts. A frame of 1518 bytes with FCS (``B`` =
-1514) takes the same windows, 1.6 cycles shorter.
+look-ahead when the frame starts.
 
 .. list-table:: Non-audio frames of one length at line rate, stated load (generated by ``doc/windows.py``)
    :header-rows: 1
 
    * - Length without FCS (bytes)
      - Frames a port a tick
-     - Smallest audio margin, cycles
+     - Smallest audio margin, latest hand-over, cycles
+     - Smallest audio margin, earliest hand-over, cycles
      - Longest wait at the head, cycles
    * - 64
-     - 5.528
-     - 98.2 (1.96 µs)
+     - 5.519 to 5.528
+     - 96.6 to 98.4
+     - 119.6 to 121.6
      - 1859
    * - 300
-     - 1.500
-     - 44.8 (0.90 µs)
+     - 1.500 to 1.509
+     - 33.6 to 90.6
+     - 44.4 to 88.4
      - 1840
    * - 826
      - 0.500
-     - 58.6 (1.17 µs)
+     - 58.6
+     - 91.6
      - 2687
    * - 1200
      - 0.333
-     - 155.2 (3.10 µs)
+     - 155.2
+     - 132.6 to 188.2
      - 2634
    * - 1514 (1518 with FCS)
-     - 0.250
-     - 59.8 (1.20 µs)
+     - 0.250 to 0.269
+     - 37.2 to 59.8
+     - 38.4 to 61.0
      - 5569
    * - 1518 (1522 with FCS)
-     - 0.250
-     - 55.0 (1.10 µs)
-     - 5565
+     - 0.250 to 0.269
+     - 55.0
+     - 44.6 to 54.6
+     - 5575
    * - none
      - 0
-     - 155.2 (3.10 µs)
+     - 155.2
+     - 188.2
      -
 
-Frames of other lengths use both windows and any push the deadlines allow.
-The table gives, for a queue that always holds frames of one length, the
-frames a port sends a tick, the smallest audio margin and the longest time
-a frame waits at the head of its queue before it starts. A gate that
-kept every batch where it would begin without non-audio frames let no
-frame over 826 bytes start at this load.
+Frames of other lengths use every window and any push the deadlines
+allow. The table gives, for a queue that always holds frames of one
+length, the frames a port sends a tick, the range of the smallest audio
+margin over the runs described below and the longest time a frame waits
+at the head of its queue before it starts. A
+gate that kept every batch where it would begin without non-audio frames
+let no frame over 826 bytes start at this load.
 
-.. list-table:: Full-size frames under trim, pulse phase, channel map and dispatch time (generated by ``doc/windows.py``)
+The margins of this table depend on the history of the line, not on the
+load alone. A queue of 300-byte frames takes 4.5 frames in every three
+ticks, 583.2 of the 583.4 free cycles, so the push that the batches carry
+is never taken up, and where it settles depends on the tick at which the
+queue first held a frame. Each length therefore runs at the three pulse
+phases and with the queue holding frames from tick 0 and from each of the
+ticks 44 to 55, around the start of the 48-sample flows, 39 runs at each
+hand-over, and the table gives the smallest and the largest of their
+smallest margins. Other histories can give other margins. Only the rule's
+own bound is certain: a non-audio frame that ends exactly at ``L`` leaves
+every audio batch ``R`` + 6.4 cycles (31.4 at the reset value) before its
+deadline.
+
+.. list-table:: Full-size frames under hand-over, trim, pulse phase, channel map and dispatch time (generated by ``doc/windows.py``)
    :header-rows: 1
 
    * - Case
@@ -1661,33 +1818,63 @@ frame over 826 bytes start at this load.
      - Longest late 48 × 4 build
      - Smallest slack of a late frame
      - Buffers held, a port and in all
-   * - zero trim, pulse phase 0
+   * - zero trim, pulse phase 0, latest hand-over
      - 0.250
      - 55.0 (1.10 µs)
      - 203
      - 298
      - 8, 16
-   * - zero trim, pulse phase 1/3
+   * - zero trim, pulse phase 1/3, latest hand-over
      - 0.250
      - 55.0 (1.10 µs)
      - 203
      - 298
      - 8, 16
-   * - zero trim, pulse phase 2/3
+   * - zero trim, pulse phase 2/3, latest hand-over
      - 0.250
      - 55.0 (1.10 µs)
      - 203
      - 298
      - 8, 16
-   * - +100 ppm
+   * - +100 ppm, latest hand-over
      - 0.250
      - 54.0 (1.08 µs)
      - 203
      - 298
      - 8, 16
-   * - -100 ppm
+   * - -100 ppm, latest hand-over
      - 0.250
      - 56.0 (1.12 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - zero trim, pulse phase 0, earliest hand-over
+     - 0.269
+     - 54.6 (1.09 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - zero trim, pulse phase 1/3, earliest hand-over
+     - 0.269
+     - 54.6 (1.09 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - zero trim, pulse phase 2/3, earliest hand-over
+     - 0.269
+     - 54.6 (1.09 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - +100 ppm, earliest hand-over
+     - 0.269
+     - 52.6 (1.05 µs)
+     - 203
+     - 298
+     - 8, 16
+   * - -100 ppm, earliest hand-over
+     - 0.269
+     - 55.6 (1.11 µs)
      - 203
      - 298
      - 8, 16
@@ -1719,11 +1906,12 @@ frame over 826 bytes start at this load.
 The rate of full-size frames does not change with the trim, the phase of
 the 1041 and 1042-cycle tick periods, the one-bank channel map or a
 dispatch that opens only at the 863-cycle bound of Port queue structure,
-and the smallest margin moves by one cycle at most. Without the horizon
+and the smallest margin moves by two cycles at most. The earliest
+hand-over lengthens the windows and raises the rate. Without the horizon
 term the results are the same, because at the stated load the term never
 binds. With a look-ahead of three entries and the horizon at ``b[3]``
-(3174 cycles), the term after a 3 + 2 batch is 3174 - (702 + 1053) = 1419,
-so a full-size frame would have to begin by 802, before the window opens,
+(3134 cycles), the term after a 3 + 2 batch is 3134 - (702 + 1053) = 1379,
+so a full-size frame would have to begin by 762, before the window opens,
 and no full-size frame leaves at all.
 
 The figures come from ``doc/windows.py``, which runs both ports cycle by
@@ -1732,8 +1920,9 @@ flow has sent. Its parts are:
 
 * tick pulses at the NCO's carries, whole cycles 1041 or 1042 apart, with
   a trim of 0 or ±100 ppm and three starting phases;
-* the last sample of a packet readable 8 cycles before its pulse, so that
-  the first 6 × 8 frame of a batch offers its first word at ``D`` + 10;
+* the last sample of a packet readable 8 cycles before its pulse at the
+  latest hand-over and 41 at the earliest, so that the first 6 × 8 frame
+  of a batch offers its first word at ``D`` + 10 or ``D`` - 23;
 * heads of tick ``t + 1`` offered 300 cycles after the pulse of ``t``, an
   assumed figure (the scan alone takes 269 cycles at the stated load, Flow
   pipeline), or at the bound of 863, one dispatch every 8 cycles, the job
@@ -1746,75 +1935,145 @@ flow has sent. Its parts are:
 * the egress with 3 idle cycles between frames, one word a cycle into a
   bridge of 32 words, from which the MAC takes each word as it begins its
   first byte and the writer sees the room two cycles later, and buffers
-  free two cycles after their last word;
+  free two cycles after their last word. Audio frames start at lane 2 and
+  non-audio frames at lane 0, as received;
 * the line by the gate's estimate, and the gate as specified above, with
   the limit from values 6 cycles old, ``due_started`` 2 cycles old, starts
   seen by the look-ahead 4 cycles after their first word, no decision in
-  the 12 cycles after a pulse, and the frame offered at ``c + 3``.
+  the 12 cycles after a pulse, the frame offered at ``c + 3`` and the next
+  head seen 2 cycles after the last word of a frame;
+* a non-audio queue that holds frames from a given tick on, and for the
+  PTP table a PTP frame of 126 bytes that reaches the head of its own queue
+  in the cycle after each host decision when that queue is empty.
 
 The model also checks that no audio frame of these cases ends inside the
-reserve, that every non-audio frame begins where the start rule assumed,
-that no line time is lost inside a batch, and that with the chosen
-buffers no head waits for one. ``python3 doc/windows.py --check``
-compares every table marked as generated by it with this document and
-fails on any difference or failed check.
+reserve, that every non-audio frame begins no later than the start rule
+assumed, that no line time is lost inside a batch, that the view of every
+decision has entry 0 and the late remainder at zero, that
+``out_line_delay`` stays below 512, that with the chosen buffers no head
+waits for one, and that at the row 14 load the longest frame that its
+window holds starts and one byte more never does.
+``python3 doc/windows.py --check`` compares every table marked as
+generated by it with this document and fails on any difference or failed
+check.
 
 With 24 flows of 6 × 8 and 96 flows of 48 × 4 per port, the offsets
 ``floor(i / 4)`` and ``floor(k / 2)`` make four short and two long frames
 due at every tick, 2196 bytes, 878.4 cycles on the wire and 880 in the
-look-ahead. Batch ``t`` ends 50 + 878.4 = 928.4 cycles after its tick,
-163.3 cycles before the next one would begin, and the next batch's term
-gives 2291 - 880 - 25 = 1386. A frame therefore has 457.6 cycles, 1144
-bytes on the wire, and frames of up to 1120 bytes fit once every three
-ticks, as the push they leave takes two ticks to clear.
+look-ahead. At the latest hand-over batch ``t`` ends 50 + 878.4 = 928.4
+cycles after its tick, 163.3 cycles before the next one would begin, and
+the next batch's term gives 2291 - 880 - 25 = 1386. A frame therefore has
+457.6 cycles, 1144 bytes on the wire, and frames of up to 1120 bytes fit
+once every three ticks, as the push they leave takes two ticks to clear.
+At the earliest hand-over the batch ends at 895.4, and frames of up to
+1202 bytes fit.
 
 A full-size frame never fits there, and no buffering changes that. It
 cannot begin before batch ``t`` has ended, because that batch cannot begin
-before ``D`` + 50, and batch ``t + 1`` must begin by ``D`` + 378 of its own
+before ``D`` + 17, and batch ``t + 1`` must begin by ``D`` + 378 of its own
 tick for its last payload byte to leave by ``D`` + 25 µs even with no
-reserve (1250 + 6.4 - 878.4). The frame has at most 1041.7 + 378 - 928.4 =
-491.3 cycles, against 616.8, and every gap between two batches is the same.
+reserve (1250 + 6.4 - 878.4). The frame has at most 1041.7 + 378 - 895.4 =
+524.3 cycles, against 616.8, and every gap between two batches is the same.
 
 .. list-table:: Non-audio frames of one length at line rate, row 14 load (generated by ``doc/windows.py``)
    :header-rows: 1
 
    * - Length without FCS (bytes)
-     - Frames a port a tick
-     - Smallest audio margin, cycles
+     - Frames a port a tick, latest hand-over
+     - Smallest audio margin, latest hand-over
+     - Frames a port a tick, earliest hand-over
+     - Smallest audio margin, earliest hand-over
    * - none
      - 0.000
      - 328.0 (6.56 µs)
+     - 0.000
+     - 361.0 (7.22 µs)
    * - 1120
      - 0.333
-     - 34.0 (0.68 µs)
+     - 33.0 (0.66 µs)
+     - 0.333
+     - 66.0 (1.32 µs)
    * - 1121
      - 0.000
      - 328.0 (6.56 µs)
+     - 0.333
+     - 65.6 (1.31 µs)
+   * - 1202
+     - 0.000
+     - 328.0 (6.56 µs)
+     - 0.250
+     - 33.2 (0.66 µs)
+   * - 1203
+     - 0.000
+     - 328.0 (6.56 µs)
+     - 0.000
+     - 361.0 (7.22 µs)
    * - 1518 (1522 with FCS)
      - 0.000
      - 328.0 (6.56 µs)
+     - 0.000
+     - 361.0 (7.22 µs)
+
+The row 14 figures are the smallest margin and the range of rates over the
+three pulse phases and ±100 ppm.
 
 A head that no window can hold would block its queue until its age limit,
-and the head limit of the gate drops it sooner. A head is only dropped as unfit if it has
-never met the start rule, so a frame that lost its window to a frame of
-an earlier class is not. At the stated load each length of the rate table
-starts within 5,569 cycles of reaching the head of its queue, so the reset
-value of 25,000 cycles (0.5 ms, 24 ticks) is more than four times the
-longest wait, while a head that no window can hold leaves its queue after
-a quarter of the 2 ms age limit. At the row 14 load:
+and the head limit of the gate drops it sooner. A head is only dropped as
+unfit if it has never met the start rule, so a frame that lost its window
+to a frame of an earlier class is not. At the stated load each length of
+the rate table starts within 5,575 cycles of reaching the head of its
+queue, so the reset value of 25,000 cycles (0.5 ms, 24 ticks) is more than
+four times the longest wait, while a head that no window can hold leaves
+its queue after a quarter of the 2 ms age limit. At the row 14 load:
 
-* A host frame of more than 1120 bytes never starts. It is dropped 25,000
-  cycles after it reached the head and counted in ``HOST_UNFIT``, and the
-  frames behind it then go as they fit.
+* A host frame of more than 1202 bytes never starts, and one of 1121 to
+  1202 bytes only where the batches are handed over early. A host frame
+  that never fits is dropped 25,001 to 25,004 cycles after it reached the
+  head and counted in ``HOST_UNFIT``, and the frames behind it then go as
+  they fit.
 * PTP frames are in their own queue, tried first. The largest common PTP
   message, an Announce over UDP and IPv6, is 126 bytes, 60 cycles on the
-  wire, and two of them fit the window after a batch that nothing pushed. A
-  PTP frame that reaches the head just after the gate has chosen a
-  1120-byte host frame, which it can do once the last word of batch ``t``
-  is taken, about 55 cycles before that batch ends, waits for that frame
-  (928.4 to 1386 cycles after the tick) and for the batch behind it (to
-  2264.4). It begins on the line less than 1,400 cycles (28 µs) after it
-  reached the head, far inside its 1 ms limit.
+  wire, and two of them fit the window after a batch that nothing pushed.
+  A PTP frame that reaches the head just after the gate has chosen a
+  1120-byte host frame waits for that frame and for the batch behind it,
+  which the frame pushes until batch ``t + 2`` is due, and then for batch
+  ``t + 2`` as well. It goes in the window after batch ``t + 2``, about
+  2,270 cycles (45 µs) after it reached the head, well inside its 1 ms age
+  limit:
+
+.. list-table:: PTP frames behind 1120-byte host frames, row 14 load (generated by ``doc/windows.py``)
+   :header-rows: 1
+
+   * - Case
+     - Longest PTP wait, latest hand-over
+     - Smallest audio margin, latest hand-over
+     - Longest PTP wait, earliest hand-over
+     - Smallest audio margin, earliest hand-over
+   * - zero trim, pulse phase 0
+     - 2268.8
+     - 33.0 (0.66 µs)
+     - 2269.6
+     - 38.2 (0.76 µs)
+   * - zero trim, pulse phase 1/3
+     - 2268.8
+     - 33.0 (0.66 µs)
+     - 2269.6
+     - 38.2 (0.76 µs)
+   * - zero trim, pulse phase 2/3
+     - 2268.8
+     - 33.0 (0.66 µs)
+     - 2269.6
+     - 38.2 (0.76 µs)
+   * - +100 ppm
+     - 2268.8
+     - 33.0 (0.66 µs)
+     - 2269.6
+     - 38.2 (0.76 µs)
+   * - -100 ppm
+     - 2268.8
+     - 33.0 (0.66 µs)
+     - 2269.6
+     - 39.2 (0.78 µs)
 
 Switch
 ------
@@ -3621,21 +3880,38 @@ every third tick (due tick ``T`` with ``T mod 6`` of 0 or 3) both groups
 give three frames: ``3 × 654 + 3 × 222 = 2628`` bytes, 21.02 µs on the
 wire. Both ports reach it at the same tick.
 
-.. list-table:: From ``D``, worst tick, one port
+The last sample of a packet becomes readable (``written_mc`` reaches it)
+between 41 and 8 cycles before the pulse of its due tick. The latest
+hand-over has the TDM frame at the 8-cycle slip limit behind its tick: the
+last slot reaches the core 0.26 µs before ``D`` (Sample writer) and is
+written by ``D`` - 0.15 µs, which we round to 8 whole cycles. The earliest
+has the frame 8 audio cycles ahead of its tick, 16 audio cycles (32.6 core
+cycles) and one cycle of the crossing sooner, 41 cycles before ``D``. The
+first frame of the batch is a 6 × 8 frame gathered ahead, so its first
+word follows its last ``C`` reads, checksum and header, ``C`` + 10 cycles
+after the sample is readable.
+
+.. list-table:: From ``D``, worst tick, one port (generated by ``doc/windows.py``)
    :header-rows: 1
 
    * - Step
-     - Ends at
-   * - last slot handed over at the 8-cycle slip limit, crossing, bank write
-     - ``D`` - 0.15 µs
-   * - last ``C`` reads, checksum, header of the first frame (pre-gathered, ``C + 9`` cycles)
-     - ``D`` + 0.2 µs
-   * - egress, bridge start threshold, MAC and RGMII pipeline
-     - ``D`` + 0.9 µs
-   * - six frames back to back, up to the last payload byte
-     - ``D`` + 21.9 µs
-   * - margin
-     - 3.1 µs
+     - Latest hand-over
+     - Earliest hand-over
+   * - last sample readable (``written_mc``)
+     - ``D`` - 0.16 µs (8.0 cycles)
+     - ``D`` - 0.82 µs (41.0 cycles)
+   * - first word of the first frame (its last ``C`` reads, checksum and header)
+     - ``D`` + 0.20 µs (10.0 cycles)
+     - ``D`` - 0.46 µs (23.0 cycles)
+   * - line start (egress, bridge, MAC and RGMII pipeline)
+     - ``D`` + 1.00 µs (50.0 cycles)
+     - ``D`` + 0.34 µs (17.0 cycles)
+   * - last payload byte of the sixth frame, back to back
+     - ``D`` + 21.90 µs (1094.8 cycles)
+     - ``D`` + 21.24 µs (1061.8 cycles)
+   * - margin to ``D`` + 25 µs
+     - 155.2 (3.10 µs)
+     - 188.2 (3.76 µs)
 
 Both ports' twelve frames meet eight jobs in progress, two an engine, so
 four frames of each port are gathered ahead: the three 6 × 8 frames and the
@@ -3766,9 +4042,7 @@ frames then wait for buffers, and the time they arrive at the egress
 depends on the build pace again. Three jobs in progress an engine would
 gather every frame ahead and hold up to ten buffers a port, at the cost of
 a third gather context in every engine, and the frames built after ``D`` do
-not need it. The 16 buffers take 16 of the 208 blocks, 8 more than before,
-and the sequence state one more, so the 129 blocks of the chip at e4d8593
-(``runs/pnr_complete_e4d8593.md``) become 138.
+not need it. The 16 buffers take 8 blocks more than before (Block RAM).
 
 The first row has the buffers of the earlier design under the gate of
 Egress gate and queues, and it shows the failure of
@@ -3787,6 +4061,59 @@ line time was there, and the buffers and the build pace were not. In the
 model the same mechanism leaves a late frame 133 cycles behind the egress,
 the line idle for 120.4 cycles inside a batch and a margin of 0.6 cycles,
 inside the reserve.
+
+Block RAM
+~~~~~~~~~
+
+The chip at e4d8593 used 129 of the 208 blocks
+(``runs/pnr_complete_e4d8593.md``). The per-unit counts below are those of
+the memory tables of this specification, which add up to that figure.
+The 16 frame buffers add 8 blocks and the 37-bit sequence state one, so
+the chip needs 138 blocks. That is 8 more than the requirements' estimate
+of 130, because the buffers that let full-size frames through beneath the
+stated load are twice the plan's, and it leaves 70 of the device's blocks
+free. The 138 are counted from the tables and have not yet been seen in a
+synthesis report.
+
+.. list-table:: Blocks of 18 kbit by unit
+   :header-rows: 1
+
+   * - Unit
+     - Requirements' estimate
+     - At e4d8593
+     - With 16 frame buffers
+   * - RGMII MACs, timestamps, speed bridges
+     - 8
+     - 0
+     - 0
+   * - Switch core (transit and host receive queues, learning table)
+     - 28
+     - 23
+     - 23
+   * - Sample banks
+     - 48
+     - 48
+     - 48
+   * - Scheduler (flow tables, calendar, port queues, sequence state)
+     - 28
+     - 39
+     - 40
+   * - Packet engines (frame buffers)
+     - 8
+     - 8
+     - 16
+   * - Wallclock, NCO, PPS
+     - 2
+     - 0
+     - 0
+   * - Host frames and trace capture
+     - 8
+     - 11
+     - 11
+   * - Total, of 208
+     - 130
+     - 129
+     - 138
 
 Scheduler
 ~~~~~~~~~

@@ -196,7 +196,7 @@ Top-level cases
      - 4 + 4 sends and 8 trapped frames per port, transit at half line rate
      - 30 ms, transit at line rate
    * - ``host_aged``
-     - review row 14: 24 flows of 6 × 8 and 96 of 48 × 4 per port, no transit. A full-size host frame on each port never starts and is dropped at its age limit (``HOST_AGED`` 1, ``TS_DROPPED`` with its tag), the two host frames behind it leave after the drop, and PTP frames sent while it waits leave with their timestamps within 25 µs of their ``HOST_TX_SEND`` (our reading of "within about one tick period of reaching the head" in the specification's Windows section, with the copy and the egress latency added)
+     - review row 14: 24 flows of 6 × 8 and 96 of 48 × 4 per port, no transit. A full-size host frame on each port never starts and is dropped as unfit 25,000 cycles (0.5 ms) after it reached the head (``HOST_UNFIT`` 1, ``HOST_AGED`` 0, ``TS_DROPPED`` with its tag), the two host frames behind it leave after the drop, and PTP frames sent while it waits leave with their timestamps within 25 µs of their ``HOST_TX_SEND``. A host frame that never starts pushes no batch, so a PTP frame waits at most for the batch on the line and its window, about one tick period, to which we add the copy and the egress latency
      - 6 ms
      -
    * - ``mdio``
@@ -266,9 +266,10 @@ CI.
 which must fail with the message its ``# expect:`` line names. For the
 robustness cases they are register checks that expect the opposite outcome
 (``+expect_wrong``), a resume limit of 500 µs, cut frames not announced, no
-lateness allowed under overload, a ``valid_from`` one sample off, and a
-link loss reported 500 µs late. A bad input with several ``# expect:``
-lines must give a line for each. It is not in CI.
+lateness allowed under overload, a ``valid_from`` one sample off, a link
+loss reported 500 µs late, and the named inputs of the two sections below.
+A bad input with several ``# expect:`` lines must give a line for each. It
+is not in CI.
 
 Bad inputs of the host cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,16 +454,313 @@ and ``HOST_UNEXPECTED`` also fail the ``SENT`` and wrong-frame checks of
 port 1's host queue, because their frames leave without being counted as
 seen, and ``HOST_LENGTH`` also fails the wrong-frame check of port 1's PTP
 queue. The expected lines of ``GATE_SENT`` and ``HOST_WRONG`` name port 0,
-so they still come from their own inputs. Two guards of ``run_host_case`` have no bad
-input: a case name that it does not know never reaches it, because the
-testbench stops at the start on an unknown case, and ``bad input ... never
-applied`` only reports a bad input that missed its check.
+so they still come from their own inputs. The guard of ``run_host_case``
+for a case name that it does not know has no bad input, because the
+testbench stops at the start on an unknown case.
+
+Bad inputs of the testbench, the robustness cases and the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and its board models share the names of ``+bad=``
+(``transit_pkg``), under the rules of the host cases above. A check that
+ends the run when it fails (the identifier, ``STATUS`` and ``FLOW_STATUS``
+waits and the first frames) lets the run go on under its own bad input, so
+that one run carries the inputs of every later check. The RGMII pin faults
+change what port 0's PHY model sees at TXD and TX_CTL while the chip is
+being configured and sends nothing, and every change they make lies
+halfway between two TXC edges except the one under test. The frame faults
+of the PHY model act on one frame as it is decoded, after 100 to 300 audio
+frames.
+
+The port queue's assertions are shown on copies of the queue with one
+planted fault each (``make test-queue-bad``, ``mk/queue_bad.mk``), as
+``make test-sched-bad`` does for four others. With inserts let in during a
+drain, the bucket assertion fires only on some stimulus seeds, so that
+copy runs on the default seed and on seeds 1 to 8. The scoreboard's checks
+are shown in its unit tests (``make model-test``), which edit the frames of
+an ideal egress before they are timed.
+
+Every check below was seen to fail with the line shown (times left out,
+long lines shortened at ``...``), in one run each of ``make sim-bad`` (29
+of 29 caught), ``make test-queue-bad`` and ``make model-test`` (78
+passed), on the testbench that adds these inputs, built over ddf93b8. The
+case file or target is named with the first input of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure line seen
+   * - ``ID`` at bring-up
+     - the inverse expected (``ID``, ``slip_checks``)
+     - ``ID reads 414f4950 after 51 attempts``
+   * - ``VERSION``
+     - bit 0 changed (``VERSION``)
+     - ``VERSION reads 00010000, expected 00010001``
+   * - ``PORT_MAC_HI`` to ``PORT_IP`` read back
+     - bit 0 of ``PORT_IP`` changed as read (``PORT_READBACK``)
+     - ``port 0 MAC and IP read back '{'h200, 'h1, 'hc0a80a00}, written '{'h200, 'h1, 'hc0a80a01}``
+   * - flow shadow read back
+     - bit 0 of flow 0's ``FLOW_SSRC`` changed as read (``SHADOW_READBACK``)
+     - ``flow 0 shadow reads back '{..., 'h4d410001}, written '{..., 'h4d410000}``
+   * - ``STATUS`` all up before the commit
+     - jitter cleaner lock expected clear (``STATUS_UP``)
+     - ``STATUS reads 000001ff, expected 000000ff``
+   * - ``PORT_STATUS`` before the commit
+     - link expected down on port 0 (``PORT_STATUS_UP``)
+     - ``PORT_STATUS 0 reads 0000000d, expected 0000000c``
+   * - ``FLOW_STATUS`` after the commit
+     - one active flow more expected (``FLOW_STATUS_COMMIT``)
+     - ``FLOW_STATUS reads 0000ff00, expected 00010000``
+   * - ``FLOW_ERROR`` after the commit
+     - 1 expected (``FLOW_ERROR_COMMIT``)
+     - ``FLOW_ERROR reads 00000000, expected 00000001``
+   * - first frames on both ports within 3 ms of the commit
+     - 1 µs allowed (``FIRST_FRAMES``, ``spi_load_checks``)
+     - ``no frame within 1 us of the commit, 0 on port 0, 0 on port 1``
+   * - a step of the media count is the one a time set asked for, and the time set loads it
+     - the expected count one higher (``TIME_SET``, ``second_checks``)
+     - ``media count stepped from 563 to 14660155055857`` and ``no tick loaded media count 14660155055858``
+   * - the tick of the second boundary is reported once
+     - twice expected (``BOUNDARY``)
+     - ``the boundary tick 14660155056000 was reported 1 times``
+   * - ``STATUS`` at the end
+     - bit 0 expected clear (``STATUS_FINAL``, ``slip_checks``)
+     - ``STATUS reads 000001ff, expected 000001fe``
+   * - ``PORT_STATUS`` at the end
+     - full duplex expected clear on port 1 (``PORT_STATUS_FINAL``)
+     - ``PORT_STATUS 1 reads 0000000d, expected 00000005``
+   * - ``FRAMES_LATE`` zero, or not zero where lateness is expected
+     - the other outcome expected (``FRAMES_LATE``)
+     - ``FRAMES_LATE 0 reads 0, some expected``
+   * - ``FRAMES_DISCARDED`` and ``FRAMES_STALE`` zero
+     - 1 expected in each (``FRAMES_DISCARDED``, ``FRAMES_STALE``)
+     - ``FRAMES_DISCARDED 0 reads 00000000, expected 00000001``, and the same for ``FRAMES_STALE``
+   * - ``OVERLOAD`` flag
+     - the flag expected (``OVERLOAD``)
+     - ``OVERLOAD 0 reads 00000000, flag 1 expected``
+   * - ``FRAMES_SENT`` between the frames seen and the slack above them
+     - 8 more frames taken as seen (``FRAMES_SENT``)
+     - ``FRAMES_SENT 0 reads 436, 441 to 436 frames seen``
+   * - ``FLOW_ERROR`` at the end
+     - bit 31 expected (``FLOW_ERROR_FINAL``)
+     - ``FLOW_ERROR reads 00000000, expected 80000000``
+   * - ``SLIP_COUNT`` zero, ``AUDIO_LOST_COUNT`` equal to the falls of ``audio_valid``
+     - one more expected in each (``SLIP_COUNT``, ``AUDIO_LOST_COUNT``)
+     - ``SLIP_COUNT reads 00000000, expected 00000001``, ``AUDIO_LOST_COUNT reads 00000000, expected 00000001``
+   * - the floor of frames per port
+     - the floor put above the frames seen (``FRAMES_FLOOR``)
+     - ``453 and 453 frames seen, at least 907 expected per port``
+   * - TDM frames 7 to 9 audio cycles behind their tick in ``slip``
+     - at least 8.5 required (``SLIP_LAG``)
+     - ``frames started 7.62 to 8.01 audio cycles after their tick, not held at 8``
+   * - the watchdog
+     - 500 µs (``WATCHDOG``, ``watchdog``)
+     - ``watchdog expired in stage configuration``
+   * - an unknown case stops the run
+     - ``+case=no_such_case`` (``unknown_case``)
+     - ``tb_top: unknown case no_such_case``
+   * - ``IRQ_N`` never falls while ``IRQ_ENABLE`` is zero
+     - the set bits enabled again behind the testbench's record (``IRQ_ENABLE_ZERO``, ``resume_limit``)
+     - ``IRQ_N asserted with IRQ_ENABLE at zero``
+   * - ``IRQ_N`` fell after an event
+     - ``IRQ_ENABLE`` left at zero (``IRQ_NEVER_FELL``)
+     - ``audio clock stop: IRQ_N never fell, IRQ_STATUS 00000260``
+   * - no forbidden bit in ``IRQ_STATUS``
+     - the expected bits forbidden too (``IRQ_FORBIDDEN``)
+     - ``audio clock stop: IRQ_STATUS 00000260 has bits 00000260 set``
+   * - ``IRQ_N`` high after ``IRQ_STATUS`` is cleared
+     - status and enable left as they are (``IRQ_CLEARED``, ``zero_fill``)
+     - ``audio clock stop: IRQ_N low after IRQ_STATUS was cleared``
+   * - ``STATUS`` audio clock present and ``audio_valid`` clear while the audio clock is stopped
+     - each expected set (``STATUS_BIT2``, ``STATUS_BIT5``, ``resume_limit``)
+     - ``audio clock stopped: STATUS 000000db, bit 2 should be 1``, and bit 5
+   * - ``STATUS`` audio clock present set and ``audio_valid`` clear during an audio reset
+     - each inverted (``STATUS_BIT2``, ``STATUS_BIT5``, ``irq_bits``)
+     - ``audio reset: STATUS 000001df, bit 2 should be 0``, ``bit 5 should be 1``
+   * - ``STATUS`` rx clock present and link clear while an RXC is stopped
+     - each expected set (``STATUS_BIT3``, ``STATUS_BIT6``, ``STATUS_BIT4``, ``STATUS_BIT7``, ``rxc_stop_checks``)
+     - ``rx0 clock stopped: STATUS 000001b7, bit 3 should be 1``, bit 6, and ``rx1 clock stopped: STATUS 0000016f, bit 4 should be 1``, bit 7
+   * - ``PORT_STATUS`` link clear while the link is down
+     - link expected up (``PORT_STATUS_DOWN``, ``outage_window``)
+     - ``PORT_STATUS 0 reads 00000000 with the link down``
+   * - ``RX_CUT`` counts the frame arriving at an rx reset
+     - outcome inverted (``+expect_wrong``, ``rx_counters``)
+     - ``rx0 reset: RX_CUT went from 0 to 1, one frame was arriving at the reset (outcome inverted by +expect_wrong)``
+   * - ``READY`` clear while hram is held, and set 500 µs after the release
+     - each inverted (``READY_HELD``, ``READY_AFTER``, ``cut_frame``)
+     - ``TRACE_STATUS 00000000 with the hram domain held, READY expected clear``, ``TRACE_STATUS 00000010 500 us after the hram reset, READY expected``
+   * - ``FLOW_STATUS`` zero while the core is held
+     - 1 expected (``FLOW_STATUS_IN_RESET``, ``core_flow_status``)
+     - ``FLOW_STATUS reads 00000000 while the core is in reset, zero expected``
+   * - ``STATUS`` and a ``FLOW_RTP`` read back under SPI load
+     - bit 0 of ``STATUS`` expected clear, bit 0 of the read back changed (``STATUS_SPI_LOAD``, ``FLOW_RTP``, ``spi_load_checks``)
+     - ``STATUS reads 000001ff under SPI load``, ``flow 3 FLOW_RTP reads 00112e60 under SPI load, written 00112e61``
+   * - good transit frames not forwarded equal the chip's drops
+     - one more missing (``TRANSIT_GAP``, ``rx_error_counters``)
+     - ``transit from port 0: 252 good frames missing, chip counts 191 queue drops, 60 aged, 0 discarded``
+   * - switch ``RX_FCS_ERRORS``, ``RX_RUNTS`` and ``RX_OVERSIZE`` equal the bad transit frames sent
+     - one more expected in each (``TRANSIT_FCS``, ``TRANSIT_RUNTS``, ``TRANSIT_OVERSIZE``)
+     - ``RX_FCS_ERRORS 0 reads 31, 32 sent``, and the same for ``RX_RUNTS`` and ``RX_OVERSIZE``
+   * - some transit frame forwarded
+     - the forwarded count taken as zero (``TRANSIT_NONE``)
+     - ``no transit frame from port 0 forwarded``
+   * - no transit frame wrong, repeated or out of order
+     - the four PHY model inputs below
+     - ``2 transit frames from port 0 wrong, repeated or out of order``
+   * - PHY model: TXD and TX_CTL hold 2 ns after each TXC edge
+     - TXD seen moving 1 ns after a rising edge (``RGMII_HOLD``, ``second_checks``)
+     - ``rgmii0: TXD/TX_CTL changed 1000 ps after TXC edge``
+   * - PHY model: setup 2 ns before each TXC edge
+     - TXD seen moving 1 ns before a falling edge (``RGMII_SETUP``)
+     - ``rgmii0: TXC edge 1000 ps after TXD/TX_CTL change``
+   * - PHY model: no TX_ER
+     - TX_CTL seen high from a rising edge's half period to the falling edge's (``RGMII_TX_ER``)
+     - ``rgmii0: TX_ER asserted``
+   * - PHY model: a gap of 12 bytes
+     - the gap before one frame taken as 11 bytes (``RGMII_GAP``)
+     - ``rgmii0: inter-frame gap of 11 bytes``
+   * - PHY model: seven 0x55 and the SFD
+     - the third preamble byte changed as decoded (``RGMII_PREAMBLE``)
+     - ``rgmii0: preamble byte 54 after 2 bytes of 0x55``
+   * - PHY model: no frame under 64 bytes outside a reset
+     - one frame cut to 50 bytes as decoded (``RGMII_RUNT``)
+     - ``rgmii1: frame of 50 bytes``
+   * - PHY model: the FCS of every frame
+     - byte 60 of port 1's audio frame 150 flipped (``+corrupt_port=1 +corrupt_frame=150``)
+     - ``rgmii1: frame 150 FCS 487d86dd, expected 271fdd13``
+   * - PHY model: no frame of the error kind forwarded
+     - one sent without RX_ER (``ERROR_FORWARDED``, ``rx_errors``)
+     - ``rgmii1: frame received with an error forwarded, 104 bytes``
+   * - PHY model: no probe frame forwarded
+     - the second probe of the rx0 reset sent to an address nobody holds (``PROBE_FORWARDED``, ``rx_counters``)
+     - ``rgmii1: frame for the host alone forwarded, 128 bytes``
+   * - PHY model: transit frames in order and not repeated
+     - one frame's expectation forgotten (``TRANSIT_ORDER``, ``rx_error_counters``)
+     - ``rgmii0: transit frame 0 from port 1 out of order or repeated``
+   * - PHY model: no bad transit frame forwarded
+     - a good frame taken as bad (``TRANSIT_BAD``)
+     - ``rgmii1: bad transit frame 0 from port 0 forwarded``
+   * - PHY model: transit frame length and bytes
+     - one byte more expected, byte 30 changed in the expectation (``TRANSIT_LENGTH``, ``TRANSIT_BYTES``)
+     - ``rgmii0: transit frame 1 from port 1: 969 bytes, sent 970``, ``rgmii1: transit frame 1 from port 0 differs at byte 30``
+   * - TDM model: the four lane groups in phase
+     - group 3's BCLK seen low once, 5 ms into the run (``TDM_PHASE``, ``second_checks``)
+     - ``tdm: groups out of phase, BCLK 0111 FS 0000``
+   * - SPI host model: the MOSI change time keeps 10 ns of setup and hold
+     - 5 ns after SCLK rises (``+spi_mosi_change=5000``, ``spi_mosi``)
+     - ``spi_host_model: MOSI change at 5000 ps breaks the 10 ns setup or hold``
+   * - scoreboard: runt, at the top level
+     - ``RGMII_RUNT`` above
+     - ``aoip_sb: port 1: runt frame of 50 bytes``
+   * - scoreboard: runt, FCS, unknown flow, wrong port, bytes, order, late
+     - one frame cut to 40 bytes, its last FCS byte flipped, an unknown SSRC, a flow of the other port, a payload byte changed, two frames swapped, a frame 3.1 µs late (``model-test``: ``scoreboard_runt``, ``scoreboard_bad_fcs``, ``scoreboard_unknown_frame``, ``scoreboard_wrong_port``, ``scoreboard_flipped_payload_byte``, ``scoreboard_out_of_order``, ``scoreboard_late_frame``)
+     - the frame's errors hold ``runt``, ``fcs``, ``unknown flow``, ``wrong port``, ``bytes``, ``order``, ``late``
+   * - scoreboard: first sample, sequence, duplicate, missing
+     - a timestamp one sample on, a first sequence number one on, a number repeated, a frame left out in the middle and at the end, a commit taken a tick late (``scoreboard_wrong_timestamp``, ``scoreboard_first_frame_sequence``, ``scoreboard_duplicate_sequence``, ``scoreboard_missing_packet``, ``scoreboard_missing_at_end``, ``scoreboard_late_activation``)
+     - ``first sample``, ``sequence``, ``duplicate``, and the missing count
+   * - scoreboard: a frame before its due tick
+     - a frame moved 5 µs early, and one whose last payload byte leaves three byte times before ``D`` (``scoreboard_before_due_tick``, ``scoreboard_before_known_due_tick``)
+     - ``before due tick``, counted at the due tick or returned with the frame
+   * - scoreboard: zeros after a loss or jump
+     - zeros outside the window, and zeros with one sample left in them (``scoreboard_zero_tail_outside_window``, ``scoreboard_zero_tail_gap``)
+     - ``bytes``
+   * - scoreboard: a frame cut by a reset carries its flow's next sequence number
+     - a cut frame numbered five on (``scoreboard_cut_sequence``)
+     - the message ``cut frame carries sequence``
+   * - scoreboard: every flow resumes within the limit
+     - a flow that never sends after the return, and a limit of 1 µs (``scoreboard_resume_never``, ``scoreboard_resume_over_limit``)
+     - one resume error in the total each (``over the limit`` is also the line of ``resume_limit``)
+   * - scoreboard: calls in order and in range, nothing open at the end, some frame checked
+     - a port out of range, a byte and an end outside a frame, two begins on one port, interleaved ports, a flow and a field out of range, a port state out of range, a frame left open, no frame at all (``scoreboard_interface_misuse`` and the two tests after it)
+     - one interface error each, and a failing total for no frame checked
+   * - port queue: a drain's bucket read against an insert's write
+     - ``!draining`` left out of ``insert_ready`` (``test-queue-bad`` fault 1, seeds 4 and 8)
+     - ``port_queue: bucket read and written together``
+   * - port queue: the map word read and written in one cycle
+     - the same fault, default seed
+     - ``port_queue: map word read and written together``
+   * - port queue: no pop without a settled head
+     - ``head_settling`` taken from the pop instead of ``load_link`` (fault 2)
+     - ``port_queue: pop without a settled head``
+   * - port queue: one due tick per batch
+     - ``inserting_previous`` stuck at 0, so no batch closes (fault 3)
+     - ``port_queue: one batch with two due ticks``
+   * - port queue: no index freed twice
+     - ``list_head`` not advanced by a pop (fault 4)
+     - ``port_queue: index 0 freed while not in use``
+   * - port queue: no pop of an empty queue
+     - inserts left out of ``count`` (fault 5)
+     - ``port_queue: pop of an empty queue``
+   * - port queue: an entry read and written in one cycle
+     - the two inputs of the entry read address swapped (fault 6)
+     - ``port_queue: entry read and written together``
+
+Most inputs fail their own check alone. ``TIME_SET`` fails both checks of
+its row. The four transit inputs of the PHY model are also what fails the
+testbench's count of wrong transit frames. ``RGMII_PREAMBLE`` and
+``RGMII_RUNT`` lose one audio frame, so the scoreboard also reports its
+packet missing and the next frame of its flow out of sequence, and the
+flipped byte of frame 150 also fails the scoreboard's FCS and byte checks.
+``ERROR_FORWARDED`` and ``PROBE_FORWARDED`` change the receive and switch
+counts of their runs, whose lines those case files do not expect.
+
+Some checks are not in ``make sim-bad``, or have no bad input:
+
+* ``design probes absent`` needs a testbench built with
+  ``-DAOIP_NO_PROBES``. It was seen failing once by hand on such a build
+  with ``+bad=WATCHDOG``.
+* ``bad input ... never applied``, made for every case in ``finish_run``,
+  was seen failing once by hand with
+  ``+bad=WATCHDOG,NO_SUCH_INPUT``. ``run_bad.sh`` counts such a case as
+  missed by itself, so it cannot be a case file.
+* ``run_bad.sh`` reported two drafts of these cases as missed, and
+  ``run_case.sh`` reported ``unknown_case`` as failed when it was run as a
+  normal case.
+* The ``no events for case`` guards of ``run_robust_case`` and
+  ``run_host_case`` cannot be reached, because an unknown case stops the
+  testbench at the start.
+* The scoreboard's error names ``cut outside a reset`` and ``no resume
+  within 2 ms`` are never set. A damaged frame outside a reset is an FCS or
+  runt error, and resumes are judged at the end. Its notes on a tick
+  without the jump flag, an unknown variant and a missing setup fail
+  nothing.
+* The jitter cleaner model has no check. The HyperRAM model's checks each
+  meet a bad transaction in ``tb_hyperram_model`` (``make test-hram``,
+  ``make test-hram-bad``), and the MDIO PHY model's are in the table of the
+  host cases.
+* The port queue's link, free index, bucket tail and in-use assertions are
+  shown by ``make test-sched-bad``.
 
 Unit testbenches
 ----------------
 
 Each unit has its own testbench under ``tb/unit/``, written with the unit.
 They are development checks. The top-level cases are the acceptance tests.
+
+Verilator 5.046 runs a nonblocking assignment in an ``initial`` block, or in
+a task called from one, as a blocking assignment (its ``INITIALDLY`` warning
+says so). Such a process, woken by ``@(posedge clk)`` or by a delay that
+ends on the edge, can then run before the design's ``always_ff`` blocks, so
+an input it changes there reaches the design at that same edge, a cycle
+earlier than the code reads. Whether it does depends on how the testbench is
+built: it did with the clocks of ``tb_mac_regs`` and ``tb_sample_store``,
+and not with those of ``tb_trace_unit``, which come from ``initial`` blocks.
+``always`` blocks are not affected. The unit testbenches therefore change
+design inputs from such code at a falling edge or 1 ns after the rising edge
+(``#1``), never with ``x <= #1 v``, which in such code blocks the process
+for the delay. We read every unit testbench for the pattern and moved each
+case off the edge. Two show what the race did. In ``tb_mac_regs`` the
+counters counted an event held across the reset release edge, so the access
+meant for the first cycle after reset reached the registers in the second.
+In ``tb_sample_store`` the store saw 19,892 requests withdrawn or changed
+before it took them, and none after the change. Left at the edge are raw
+resets into a synchronizer, SPI pins and clock-run flags, for which either
+edge is legal, and in ``tb_egress_gate`` the writes of ``reset_bench``,
+which the gate sees while it is held in reset, and the port changes of the
+``link`` case, which the testbench's own model samples at the same edge as
+the gate.
 
 * ``tb_tx_bridge`` resets the tx side in mid-traffic with a word offered in
   every core cycle, and fails if a word is taken while either side is in
@@ -481,8 +779,9 @@ They are development checks. The top-level cases are the acceptance tests.
   batches, a full queue, pops across drains (the last entry popped in the
   cycle a bucket is linked), resets in mid-drain and a 220,000-cycle random
   run. ``+bad_model`` orders one wire length by descending flow and must
-  fail the order checks, and ``make test-sched-bad`` plants four faults in
-  copies of the queue that its assertions must report.
+  fail the order checks. ``make test-sched-bad`` plants four faults in
+  copies of the queue that its assertions must report, and ``make
+  test-queue-bad`` six more (see the bad inputs of the testbench above).
 * ``scheduler_tb`` has a stale run: 250 flows of 48 × 8 at one offset on
   port 0 fill its queue with heads that go stale, while 6 flows of 16 × 8
   on port 1 must leave by ``D + 25 µs``. It fails on a dispatcher without
@@ -498,14 +797,22 @@ They are development checks. The top-level cases are the acceptance tests.
   and ``ram_sdp_512x36`` with the same random reads and writes in Icarus
   and compares them every cycle, including a read on the port that
   writes, a read of the word written in the cycle before, and a read of
-  the word the other port writes. The tools have no simulation model of
-  ``DP16KD`` or ``PDPW16KD``, so the ECP5 bodies run against a behavioural
-  model in ``tb/unit/wrap/`` that is only as good as our reading of the
-  Yosys ECP5 block RAM library and the nextpnr ECP5 packer. It takes a
-  read of a word that the other port writes in the same cycle as
-  undefined, where the generic body returns the old word. Two planted
-  mismatches (write-through on port A, the 36-bit halves left unswapped)
-  must fail.
+  the word the other port writes. Yosys installs ``DP16KD`` (in
+  ``ecp5/cells_sim.v``) and ``PDPW16KD`` (in ``ecp5/cells_bb.v``) as black
+  boxes with ports and parameters but no behaviour, so the ECP5 bodies run
+  against a behavioural model in ``tb/unit/wrap/`` that is only as good as
+  our reading of the Yosys ECP5 block RAM library and the nextpnr ECP5
+  packer. It takes a read of a word that the other port writes in the same
+  cycle as undefined, where the generic body returns the old word, and it
+  refuses output registers, which the wrappers do not use. The installed
+  cells are compiled where they lie, and the target fails if either is
+  missing. The model must have their ports in order and their parameter
+  defaults (``compare_cells.py``), both bodies must elaborate against them,
+  and the installed cells must still drive no output, so that a release of
+  Yosys with a real model is noticed. A model copy with one changed default
+  and the model put in place of the installed cells must fail these checks,
+  and two planted mismatches (write-through on port A, the 36-bit halves
+  left unswapped) must fail the comparison.
 * ``make test-hram`` runs the trace unit against ``tb/top/hyperram_model.sv``,
   a model of the 64 Mbit HyperRAM written from the HyperBus Specification
   (section 3, HyperBus Protocol) and the S27KL0641/S27KS0641 HyperRAM
@@ -588,43 +895,57 @@ They are development checks. The top-level cases are the acceptance tests.
   ``tb_egress_gate`` drives the gate with three real ``frame_queue``
   instances, a model of ``audio_egress`` that offers each batch a set
   number of cycles after its tick pulse, a look-ahead model that follows
-  the frames still to start, and a transmit bridge of 32 words read at line
-  rate. For every start it recomputes the line limit from the inputs, with
-  the deadline terms less the reserve, the batch term ``b[j]``, the late
-  remainder worn down only by frames that begin at or after the pulse, and
-  the 6-cycle allowance of the evaluation, and it checks the start rule, the
-  class order, the holds (no decision while entry 0 or the remainder is not
-  zero among them), the age limit and the frame's words at the bridge. A
-  head that meets the rule for 8 unchanged cycles with no hold must have
-  started. Audio must pass in the same cycle with no register, and
-  ``out_frame_start``, ``drop_valid`` and the counters must match. The cases
-  are no audio, random flows with random reserves and look-ahead values
-  that are arbitrary in the cycles after a pulse, batches released late in
-  their tick so that later pulses find frames still to start (``late``),
-  the stated load at reserves of 25, 121 and 122 cycles, each in another
-  phase of the 1041 and 1042-cycle ticks, the flows of review row 14, low
-  age limits, link loss and bridge resets in mid-frame, jumps of the media
-  count, core resets with an access in the first cycle after each, and the
-  cycle count wrapping. At the stated load and in row 14 every batch must
-  begin, by the gate's estimate, where it would without non-audio frames,
-  and every audio frame's last payload byte must leave at least the reserve
-  and 6.4 cycles before its deadline. The stated cases check the Windows
-  table: no deadline term is tighter than ``b[j]``, nothing starts before a
-  3 + 2 batch, no frame over 826 bytes starts and an 826-byte one does,
-  frames that never fit are dropped at a transit age limit of 8,000 cycles
-  and the shorter frames behind them go, and a 580-byte host frame leaves
-  in the window before a 2 + 2 batch while a 581-byte one does not. That
-  last check fails in all three runs. With whole-cycle pulses the 3 + 2
-  batch begins 10.2 or 9.2 cycles late after a tick of 1041 or 1042
-  cycles, so the window is 241.2 or 242.2 cycles and holds 579 or 581
-  bytes (``stated`` has the 1041-cycle tick there, ``stated_121`` and
-  ``stated_122`` the 1042-cycle one), while the table gives the mean of
-  241.9 cycles and 580 bytes. Row 14 checks that frames of 382 bytes fit
-  and longer ones never start, that the full-size host frame is dropped at
-  its age limit and the host frames behind it go, that two 126-byte PTP
-  frames queued during a batch leave in the window after it unless a frame
-  of another class takes the room between them, and that no PTP frame waits
-  more than 1062 cycles at the head of its queue. ``tb_host_frames``
+  the frames still to start and drives ``gate_hold``, and a transmit bridge
+  of 32 words read at line rate. For every start it recomputes the line
+  limit from the inputs, with the deadline terms ``d[1]`` to ``d[3]`` less
+  the reserve, the horizon term ``b[4]`` of 4176 cycles and the 6-cycle
+  allowance of the evaluation, and it checks the start rule, the class
+  order and the holds: no decision while entry 0 or the late remainder is
+  not zero, in the 12 cycles after a pulse, while ``gate_hold`` is high,
+  or before the second pulse after reset or a jump. A head that meets the
+  rule in 8 unchanged decision cycles must have started. Audio must pass in
+  the same cycle with no register, and ``out_frame_start``,
+  ``out_line_delay`` (against the testbench's own line estimate),
+  ``drop_valid`` and the counters must match. A head over its age limit is
+  never started and is dropped within 3 cycles, and a limit of 0 turns the
+  rule off. A head's time and met flag restart in the cycle after
+  ``rd_start`` or ``rd_drop`` and when ``queue_head_valid`` rises. A head
+  over its head limit that has not met the rule is never started, also
+  when it first meets the rule in the cycles before its drop, and at the
+  reset value it is dropped into ``UNFIT`` 25,001 to 25,004 cycles after it
+  became the head. A port loss (``tx_up`` or ``port_up`` falling) in ``c +
+  1``, ``c + 2`` or ``c + 3`` after a decision throws the chosen frame
+  away, counted in ``DISCARDED`` with ``drop_valid`` and not in ``SENT``.
+  The cases are no audio, random flows with random reserves and look-ahead
+  values that are arbitrary in the cycles after a pulse, batches released
+  late in their tick so that later pulses find frames still to start
+  (``late``), the stated load at reserves of 25, 121 and 122 cycles, each
+  in another phase of the 1041 and 1042-cycle ticks and each with the
+  batches offered at the latest and at the earliest hand-over (``D`` + 10
+  and ``D`` - 23 cycles), the flows of review row 14, low age and head
+  limits, link loss and bridge resets in mid-frame and between a decision
+  and its first word, jumps of the media count with ``gate_hold`` high for
+  a set time, core resets with an access in the first cycle after each,
+  and the cycle count wrapping. Every audio frame's last payload byte must
+  leave at least the reserve and 6.4 cycles before its deadline. The stated
+  cases check the window table of the specification's Windows section. At
+  the latest hand-over nothing starts after a 3 + 3 batch, and the longest
+  frame that a window holds starts while one byte more does not: after a 3
+  + 2 batch 1734 bytes when its tick followed a 1041-cycle period and 1736
+  after a 1042-cycle one (703.2 and 704.2 cycles), after a 2 + 2 batch 1131
+  bytes. At the earliest hand-over the window after a 3 + 3 batch holds 993
+  bytes. Full-size frames at line rate must leave at 0.25 a tick at the
+  latest hand-over, and frames that never fit are dropped as unfit at a
+  transit head limit of 8,000 cycles while the shorter frames behind them
+  go. Row 14 checks that host frames of 1120 bytes start at the latest
+  hand-over and of 1202 bytes at the earliest while one byte more never
+  does, that a 1518-byte host frame is dropped into ``HOST_UNFIT`` 25,001
+  to 25,004 cycles after it became the head and the host frames behind it
+  go, that two 126-byte PTP frames queued during a batch leave in the
+  window after it unless a frame of another class takes the room between
+  them, and that a PTP frame that reaches the head in the cycle after a
+  1120-byte host frame is chosen begins on the line no more than 2,270
+  cycles after it reached the head. ``tb_host_frames``
   drives the register bus and two real host receive queues, and models
   both gates and the converted
   SFD times, which follow each frame start by 45 to 70 cycles. It checks

@@ -18,7 +18,6 @@ TRIM_LIMIT_PPM = 100
 EGRESS_LATENCY = 40
 DEADLINE = 1250
 RESERVE = 25
-FIRST_WORD = 10            # first audio word of a batch after its tick pulse
 BRIDGE_WORDS = 32
 BRIDGE_SEEN = 2            # a word read by the MAC frees its place for the writer two cycles later
 FRAME_GAP = 4              # last word of an audio frame to the first word of the next
@@ -33,10 +32,12 @@ SETTLE = 12
 LIMIT_AGE = 6
 DUE_AGE = 2
 SEEN_DELAY = 4             # first word taken to the look-ahead output
-LATE_CLEAR = 208
+DELAY_LIMIT = 512          # out_line_delay stays below this, in units of 4 ns
 
 # SCHEDULER AND ENGINES
-SAMPLE_LEAD = 8            # a sample is readable 8 cycles before the pulse that ends its period
+LATEST_LEAD = 8            # the last sample is readable 8 to 41 cycles before the pulse that ends its period
+EARLIEST_LEAD = 41
+FIRST_CHANNELS = 8         # the first frame of every batch of both loads is a 6 x 8 frame
 BUILD_TAIL = 11            # last read issued to the first word the egress can offer
 DISPATCH_CYCLES = 8
 OFFER_DELAY = 7
@@ -50,6 +51,8 @@ TICKS = 168
 WARM = 56                  # every 48-sample flow has sent by then
 FULL = 1518                # 1522 bytes with FCS, the longest frame a queue holds
 FULL_UNTAGGED = 1514
+PTP_BYTES = 126            # Announce over UDP and IPv6
+QUEUE_STARTS = [0] + list(range(44, 56))   # first tick at which a queue holds frames
 
 
 def nco_increment(trim_ppm):
@@ -67,14 +70,15 @@ def gate_constants():
     # Shortest and longest whole-cycle pulse distances within the trim limit
     fast = PHASE_RANGE / nco_increment(TRIM_LIMIT_PPM)
     slow = PHASE_RANGE / nco_increment(-TRIM_LIMIT_PPM)
-    deadline = {-1: DEADLINE - math.ceil(slow)}
-    for k in range(4):
-        deadline[k] = DEADLINE + math.floor(k * fast)
-    horizon = {depth: FIRST_WORD + EGRESS_LATENCY + math.floor(depth * fast) for depth in (3, 4)}
-    return deadline, horizon
+    deadline = {k: DEADLINE + math.floor(k * fast) for k in range(1, 4)}
+
+    # The earliest first word is a one-channel frame whose last sample is readable at the earliest
+    earliest_word = -EARLIEST_LEAD + 1 + BUILD_TAIL - 1
+    horizon = {depth: math.floor(depth * fast) + earliest_word + EGRESS_LATENCY for depth in (3, 4)}
+    return deadline, horizon, DEADLINE - math.ceil(slow)
 
 
-GATE_DEADLINE, GATE_HORIZON = gate_constants()
+GATE_DEADLINE, GATE_HORIZON, LATE_CLEAR = gate_constants()
 
 
 # LOADS
@@ -121,6 +125,7 @@ class Frame:
         self.job = job
         self.start = None
         self.end = None
+        self.arrival = None
 
 
 class Port:
@@ -138,6 +143,7 @@ class Port:
         self.other_first = 0
         self.other_words = 0
         self.head_from = 0
+        self.ptp_head = None
         self.line_end = 0
         self.bridge = collections.deque()
         self.unstarted = collections.defaultdict(int)
@@ -150,8 +156,13 @@ class Port:
 
 class Simulation:
     def __init__(self, load='stated', frame=FULL, trim=0.0, phase=0, quota=8, buffers=4, jobs=2,
-                 dispatch_open=DISPATCH_OPEN, one_bank=False, ticks=TICKS, horizon=True, depth=4):
+                 dispatch_open=DISPATCH_OPEN, one_bank=False, ticks=TICKS, horizon=True, depth=4,
+                 lead=LATEST_LEAD, first=0, ptp=False):
         self.frame = frame
+        self.lead = lead
+        self.first_word = BUILD_TAIL + FIRST_CHANNELS - 1 - lead
+        self.first = first
+        self.ptp = ptp
         self.quota = quota
         self.jobs_limit = jobs
         self.dispatch_open = dispatch_open
@@ -162,6 +173,8 @@ class Simulation:
         self.pulses = pulse_cycles(ticks + 8, trim, phase)
         self.flows = LOADS[load]()
         self.ports = [Port(p) for p in range(NUM_PORTS)]
+        for port in self.ports:
+            port.head_from = self.pulses[first]
         self.engine_jobs = [[] for _ in range(NUM_ENGINES)]
         self.engine_free = [buffers] * NUM_ENGINES
         self.events = []
@@ -187,6 +200,10 @@ class Simulation:
         self.rooms = []
         self.idle = []
         self.slips = []
+        self.delays = []
+        self.old_terms = 0
+        self.ptp_waits = []
+        self.others = []
 
     def steady(self, due):
         return WARM <= due < self.ticks - 4
@@ -203,7 +220,7 @@ class Simulation:
         heapq.heappush(self.events, (cycle, self.serial, kind, data))
 
     def readable(self, sample):
-        return self.pulses[sample + 1] - SAMPLE_LEAD
+        return self.pulses[sample + 1] - self.lead
 
     # DISPATCH
     def head_open(self, port, c):
@@ -222,7 +239,7 @@ class Simulation:
         return best
 
     def dispatch(self, c):
-        if c < self.dispatch_free:
+        if c < self.dispatch_free or not any(self.head_open(port, c) for port in self.ports):
             return
         chosen = self.dispatch_one(c)
         context = any(len(jobs) < self.jobs_limit for jobs in self.engine_jobs)
@@ -308,25 +325,27 @@ class Simulation:
     # GATE
     def limit(self, port):
         w0, w1, w2, w3, late = port.limit_view[0]
-        sums = [w0, w0 + w1, w0 + w1 + w2, w0 + w1 + w2 + w3]
-        terms = []
-        if late:
-            terms.append(5 * (GATE_DEADLINE[-1] - RESERVE) - late)
-        for k, present in enumerate((w0, w1, w2, w3)[:self.depth]):
-            if present:
-                terms.append(5 * (GATE_DEADLINE[k] - RESERVE - sums[k]) - late)
+        if w0 or late:
+            self.old_terms += 1
+        entries = {1: w1, 2: w2, 3: w3}
+        sums = {1: w1, 2: w1 + w2, 3: w1 + w2 + w3}
+        terms = [5 * (GATE_DEADLINE[k] - RESERVE - sums[k]) for k in range(1, self.depth) if entries[k]]
         if not terms:
             return None
         if self.horizon:
-            terms.append(5 * (GATE_HORIZON[self.depth] - sums[self.depth - 1]) - late)
+            terms.append(5 * (GATE_HORIZON[self.depth] - sums[self.depth - 1]))
         return 5 * self.pulses[self.t] + min(terms)
 
     def take(self, port, c, frame, index):
         if index == 0:
-            if frame.job is not None and port.line_end > 5 * (self.pulses[frame.job.due] + FIRST_WORD + EGRESS_LATENCY) \
+            if frame.job is not None and port.line_end > 5 * (self.pulses[frame.job.due] + self.first_word + EGRESS_LATENCY) \
                     and self.steady(frame.job.due):
                 self.idle.append(5 * (c + EGRESS_LATENCY) - port.line_end)
             frame.start = max(5 * (c + EGRESS_LATENCY), port.line_end)
+            frame.first_cycle = c
+            self.delays.append(frame.start - 5 * (c + EGRESS_LATENCY))
+            if frame.arrival is not None and self.steady(self.t):
+                self.ptp_waits.append(frame.start - 5 * frame.arrival)
             frame.end = frame.start + 2 * (frame.length + OVERHEAD_BYTES)
             port.line_end = frame.end
         leave = -(-(frame.start + 2 * (8 + frame.offsets[index])) // 5)
@@ -342,7 +361,7 @@ class Simulation:
             if job.ready is not None and job.ready <= c:
                 port.tokens.popleft()
                 if job.late and self.steady(job.due):
-                    wanted = max(port.last_word + FRAME_GAP, self.pulses[job.due] + FIRST_WORD)
+                    wanted = max(port.last_word + FRAME_GAP, self.pulses[job.due] + self.first_word)
                     self.slips.append(wanted - job.ready)
                 port.audio = Frame(job.length, BUFFER_LEAD, job)
                 port.audio_words = 0
@@ -389,22 +408,35 @@ class Simulation:
         limit = self.limit(port)
         begin = max(5 * (c + DECISION), port.line_end)
         if limit is not None and self.steady(self.t):
-            self.rooms.append((self.t % 3, begin - 5 * self.pulses[self.t], limit - 5 * self.pulses[self.t]))
-        if self.frame is None:
-            return
-        if limit is None or begin + 2 * (self.frame + OVERHEAD_BYTES) <= limit:
-            frame = Frame(self.frame, 0, None)
-            port.state = 'queue'
-            port.other = frame
-            port.other_first = c + 3
-            port.other_words = 0
-            self.starts.append((port.index, self.t, c, begin, frame, c - port.head_from))
+            self.rooms.append((port.index, self.t, begin - 5 * self.pulses[self.t], limit - 5 * self.pulses[self.t]))
+        heads = []
+        if port.ptp_head is not None and port.ptp_head < c:
+            heads.append(('ptp', PTP_BYTES))
+        if self.frame is not None and self.t >= self.first:
+            heads.append(('queue', self.frame))
+        for kind, length in heads:
+            if limit is None or begin + 2 * (length + OVERHEAD_BYTES) <= limit:
+                frame = Frame(length, 0, None)
+                frame.begin = begin
+                self.others.append(frame)
+                port.state = 'queue'
+                port.other = frame
+                port.other_first = c + 3
+                port.other_words = 0
+                if kind == 'ptp':
+                    frame.arrival = port.ptp_head
+                    port.ptp_head = None
+                else:
+                    self.starts.append((port.index, self.t, c, begin, frame, c - port.head_from))
+                    if self.ptp and port.ptp_head is None:
+                        port.ptp_head = c + 1
+                return
 
     def record(self, port, frame):
         job = frame.job
         payload_end = frame.end - 2 * TAIL_BYTES
         margin = 5 * (self.pulses[job.due] + DEADLINE) - payload_end
-        self.audio_frames.append((port.index, job.due, margin, frame.start, frame.end))
+        self.audio_frames.append((port.index, job.due, margin, frame.start, frame.end, frame.first_cycle))
 
     # CYCLES
     def run(self):
@@ -452,6 +484,15 @@ class Simulation:
         return self.summary()
 
     # RESULTS
+    def windows(self):
+        # The first decision of a window sees all of it
+        best = {}
+        for port, t, begin, limit in self.rooms:
+            key = (port, t)
+            if key not in best or limit - begin > best[key][0]:
+                best[key] = (limit - begin, begin, limit)
+        return {kind: [room for (port, t), room in best.items() if t % 3 == kind] for kind in range(3)}
+
     def summary(self):
         steady_ticks = self.ticks - 4 - WARM
         frames = [f for f in self.audio_frames if self.steady(f[1])]
@@ -459,13 +500,15 @@ class Simulation:
         margins = [f[2] for f in frames]
         late_builds = [job.ready - job.offer for job in self.builds if job.late and job.reads == 192]
         batches = {}
-        for port, due, margin, start, end in frames:
+        for port, due, margin, start, end, word in frames:
             first = batches.get((port, due))
             if first is None:
-                batches[(port, due)] = [start, end, margin]
+                batches[(port, due)] = [start, end, margin, word]
             else:
                 first[1] = end
                 first[2] = min(first[2], margin)
+        worst = min(batches.items(), key=lambda item: item[1][2])
+        (_, due), (start, end, margin, word) = worst
         return {
             'rate': len(starts) / NUM_PORTS / steady_ticks,
             'margin': min(margins),
@@ -478,19 +521,75 @@ class Simulation:
             'late_build': max(late_builds) if late_builds else None,
             'slip': min(self.slips) if self.slips else None,
             'idle': max(self.idle) if self.idle else None,
-            'rooms': {kind: max(((limit - begin, begin, limit) for k, begin, limit in self.rooms if k == kind),
-                                default=None) for kind in range(3)},
+            'rooms': self.windows(),
             'wait': max(s[5] for s in starts) if starts else None,
             'starts': [(p, t, c - self.pulses[t], begin - 5 * self.pulses[t], frame.start - begin)
                        for p, t, c, begin, frame, _ in starts],
             'batches': {key: (value[0] - 5 * self.pulses[key[1]], value[1] - 5 * self.pulses[key[1]], value[2])
                         for key, value in batches.items()},
+            'worst': (word - self.pulses[due], start - 5 * self.pulses[due], end - 2 * TAIL_BYTES - 5 * self.pulses[due],
+                      margin),
+            'misplaced': sum(1 for frame in self.others if frame.start is not None and frame.start > frame.begin),
+            'delay': max(self.delays),
+            'old_terms': self.old_terms,
+            'ptp_wait': max(self.ptp_waits) if self.ptp_waits else None,
+            'ptp_rate': len(self.ptp_waits) / NUM_PORTS / steady_ticks,
         }
+
+
+# RUNS
+LEADS = {'latest': LATEST_LEAD, 'earliest': EARLIEST_LEAD}
+CASES = [('zero trim, pulse phase 0', {}), ('zero trim, pulse phase 1/3', {'phase': 1}),
+         ('zero trim, pulse phase 2/3', {'phase': 2}), ('+100 ppm', {'trim': TRIM_LIMIT_PPM}),
+         ('-100 ppm', {'trim': -TRIM_LIMIT_PPM})]
+RATE_LENGTHS = [64, 300, 826, 1200, FULL_UNTAGGED, FULL]
+ROW14_LENGTHS = [None, 1120, 1121, 1202, 1203, FULL]
+
+
+def runs():
+    todo = {}
+    for lead in LEADS:
+        for phase in range(3):
+            todo[('none', lead, phase)] = {'frame': None, 'lead': LEADS[lead], 'phase': phase}
+            for length in RATE_LENGTHS:
+                for first in QUEUE_STARTS:
+                    todo[('rate', length, lead, phase, first)] = {'frame': length, 'lead': LEADS[lead],
+                                                                  'phase': phase, 'first': first}
+        for label, case in CASES:
+            todo[('full', lead, label)] = dict(case, lead=LEADS[lead])
+            todo[('ptp', lead, label)] = dict(case, lead=LEADS[lead], load='row14', frame=1120, ptp=True)
+            for length in ROW14_LENGTHS:
+                todo[('row14', length, lead, label)] = dict(case, lead=LEADS[lead], load='row14', frame=length)
+    todo[('variant', 'one_bank')] = {'one_bank': True}
+    todo[('variant', 'open_late')] = {'dispatch_open': 863}
+    todo[('variant', 'no_horizon')] = {'horizon': False}
+    todo[('variant', 'three')] = {'depth': 3}
+    todo[('buffers', 'today')] = {'quota': 4, 'buffers': 2}
+    todo[('buffers', 'quota6')] = {'quota': 6, 'buffers': 3}
+    todo[('buffers', 'quota7')] = {'quota': 7}
+    todo[('buffers', 'wide_two')] = {'quota': 16, 'buffers': 8}
+    todo[('buffers', 'wide')] = {'quota': 16, 'buffers': 8, 'jobs': 4}
+    return todo
+
+
+def run_one(item):
+    name, arguments = item
+    return name, Simulation(**arguments).run()
+
+
+def run_all(jobs):
+    with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+        return dict(pool.map(run_one, runs().items(), chunksize=4))
 
 
 # TABLES
 def cycles(units):
     return f'{units / 5:.1f}'
+
+
+def span(values, text):
+    low, high = min(values), max(values)
+    return text(low) if text(low) == text(high) else f'{text(low)} to {text(high)}'
 
 
 def table(title, header, rows):
@@ -506,59 +605,62 @@ def kind_of(due):
     return {0: '3 + 3', 1: '3 + 2', 2: '2 + 2'}[due % 3]
 
 
-VARIANTS = {
-    'chosen': {},
-    'untagged': {'frame': FULL_UNTAGGED},
-    'none': {'frame': None},
-    'trim_up': {'trim': TRIM_LIMIT_PPM},
-    'trim_down': {'trim': -TRIM_LIMIT_PPM},
-    'phase1': {'phase': 1},
-    'phase2': {'phase': 2},
-    'one_bank': {'one_bank': True},
-    'open_late': {'dispatch_open': 863},
-    'no_horizon': {'horizon': False},
-    'three': {'depth': 3},
-    'today': {'quota': 4, 'buffers': 2},
-    'quota7': {'quota': 7},
-    'quota6': {'quota': 6, 'buffers': 3},
-    'wide_two': {'quota': 16, 'buffers': 8},
-    'wide': {'quota': 16, 'buffers': 8, 'jobs': 4},
-    'length64': {'frame': 64},
-    'length300': {'frame': 300},
-    'length826': {'frame': 826},
-    'length1200': {'frame': 1200},
-    'row14': {'load': 'row14'},
-    'row14_fit': {'load': 'row14', 'frame': 1120},
-    'row14_over': {'load': 'row14', 'frame': 1121},
-    'row14_none': {'load': 'row14', 'frame': None},
-}
+def optional(value):
+    return 'none' if value is None else str(value)
 
 
-def run_variant(name):
-    return name, Simulation(**VARIANTS[name]).run()
+def margin_text(units):
+    return f'{cycles(units)} ({units / 250:.2f} µs)'
 
 
-def run_all(jobs):
-    with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
-        return dict(pool.map(run_variant, VARIANTS))
+def rate_text(rate):
+    return f'{rate:.3f}'
 
 
-def open_table(result):
+def longest_frame(room):
+    return room // 2 - OVERHEAD_BYTES
+
+
+def constants_table():
+    rows = [[str(k), str(GATE_DEADLINE[k]), f'``gate_wire_cycles[{k}]``'] for k in (1, 2, 3)]
+    rows.append(['horizon', str(GATE_HORIZON[4]), '``b[4]``, the earliest line start of batch ``t + 4``'])
+    return table('Terms of the line limit', ['``k``', '``d[k]`` (cycles after ``t0``)', '``w[k]``'], rows)
+
+
+def instant(units):
+    sign = '+' if units >= 0 else '-'
+    return f'``D`` {sign} {abs(units) / 250:.2f} µs ({abs(units) / 5:.1f} cycles)'
+
+
+def worst_table(results):
+    columns = [results[('none', lead, 0)]['worst'] for lead in LEADS]
+    rows = [['last sample readable (``written_mc``)'] + [instant(-5 * LEADS[lead]) for lead in LEADS],
+            ['first word of the first frame (its last ``C`` reads, checksum and header)']
+            + [instant(5 * worst[0]) for worst in columns],
+            ['line start (egress, bridge, MAC and RGMII pipeline)'] + [instant(worst[1]) for worst in columns],
+            ['last payload byte of the sixth frame, back to back'] + [instant(worst[2]) for worst in columns],
+            ['margin to ``D`` + 25 µs'] + [margin_text(worst[3]) for worst in columns]]
+    return table('From ``D``, worst tick, one port', ['Step', 'Latest hand-over', 'Earliest hand-over'], rows)
+
+
+def open_table(results):
     rows = []
-    for kind in (0, 1, 2):
-        best = result['rooms'][kind]
-        if best is None:
-            rows.append([kind_of(kind), 'none', '', '', ''])
-            continue
-        room, begin, limit = best
-        rows.append([kind_of(kind), cycles(begin), cycles(limit), cycles(room), str(room // 2 - OVERHEAD_BYTES)])
+    for lead in LEADS:
+        for kind in (0, 1, 2):
+            rooms = [room for phase in range(3) for room in results[('none', lead, phase)]['rooms'][kind]]
+            if not rooms:
+                rows.append([kind_of(kind), lead, 'none', '', '', ''])
+                continue
+            rows.append([kind_of(kind), lead, span([r[1] for r in rooms], cycles), span([r[2] for r in rooms], cycles),
+                         span([r[0] for r in rooms], cycles), span([r[0] for r in rooms], lambda u: str(longest_frame(u)))])
     return table('Windows at the stated load with no batch pushed',
-                 ['After batch ``t``', 'Opens (cycles after ``t``)', 'Frame must end by', 'Length, cycles',
-                  'Longest frame without FCS (bytes)'],
+                 ['After batch ``t``', 'Hand-over', 'Opens (cycles after ``t``)', 'Frame must end by',
+                  'Length, cycles', 'Longest frame without FCS (bytes)'],
                  rows)
 
 
-def window_table(result):
+def window_table(results):
+    result = results[('rate', FULL, 'latest', 0, 0)]
     starts = sorted(s for s in result['starts'] if s[0] == 0)
     batches = result['batches']
     first = next(i for i in range(1, len(starts)) if starts[i][1] - starts[i - 1][1] > 3)
@@ -576,52 +678,60 @@ def window_table(result):
                  rows)
 
 
-def optional(value):
-    return 'none' if value is None else str(value)
-
-
-def margin_text(units):
-    return f'{cycles(units)} ({units / 250:.2f} µs)'
+def rate_results(results, length, lead):
+    return [results[('rate', length, lead, phase, first)] for phase in range(3) for first in QUEUE_STARTS]
 
 
 def rate_table(results):
     rows = []
-    for name, label in (('length64', '64'), ('length300', '300'), ('length826', '826'),
-                        ('length1200', '1200'), ('untagged', '1514 (1518 with FCS)'),
-                        ('chosen', '1518 (1522 with FCS)')):
-        r = results[name]
-        rows.append([label, f"{r['rate']:.3f}", margin_text(r['margin']), str(r['wait'])])
-    r = results['none']
-    rows.append(['none', '0', margin_text(r['margin']), ''])
+    for length in RATE_LENGTHS:
+        label = {FULL_UNTAGGED: '1514 (1518 with FCS)', FULL: '1518 (1522 with FCS)'}.get(length, str(length))
+        every = rate_results(results, length, 'latest') + rate_results(results, length, 'earliest')
+        rows.append([label, span([r['rate'] for r in every], rate_text)]
+                    + [span([r['margin'] for r in rate_results(results, length, lead)], cycles) for lead in LEADS]
+                    + [str(max(r['wait'] for r in every))])
+    rows.append(['none', '0'] + [span([results[('none', lead, phase)]['margin'] for phase in range(3)], cycles)
+                                 for lead in LEADS] + [''])
     return table('Non-audio frames of one length at line rate, stated load',
-                 ['Length without FCS (bytes)', 'Frames a port a tick', 'Smallest audio margin, cycles',
+                 ['Length without FCS (bytes)', 'Frames a port a tick',
+                  'Smallest audio margin, latest hand-over, cycles', 'Smallest audio margin, earliest hand-over, cycles',
                   'Longest wait at the head, cycles'],
                  rows)
 
 
+def variant_rows(results):
+    rows = []
+    for lead in LEADS:
+        for label, _ in CASES:
+            rows.append((f'{label}, {lead} hand-over', results[('full', lead, label)]))
+    for name, label in (('one_bank', 'one-bank channel map'), ('open_late', 'dispatch opens 863 cycles after the pulse'),
+                        ('no_horizon', 'without the horizon term'), ('three', 'three entries, horizon term at ``b[3]``')):
+        rows.append((label, results[('variant', name)]))
+    return rows
+
+
 def variant_table(results):
     rows = []
-    for name, label in (('chosen', 'zero trim, pulse phase 0'), ('phase1', 'zero trim, pulse phase 1/3'),
-                        ('phase2', 'zero trim, pulse phase 2/3'), ('trim_up', '+100 ppm'),
-                        ('trim_down', '-100 ppm'), ('one_bank', 'one-bank channel map'),
-                        ('open_late', 'dispatch opens 863 cycles after the pulse'),
-                        ('no_horizon', 'without the horizon term'),
-                        ('three', 'three entries, horizon term at ``b[3]``')):
-        r = results[name]
-        rows.append([label, f"{r['rate']:.3f}", margin_text(r['margin']), str(r['late_build']),
-                     str(r['slip']), f"{r['held']}, {r['total']}"])
-    return table('Full-size frames under trim, pulse phase, channel map and dispatch time',
+    for label, r in variant_rows(results):
+        rows.append([label, rate_text(r['rate']), margin_text(r['margin']), optional(r['late_build']),
+                     optional(r['slip']), f"{r['held']}, {r['total']}"])
+    return table('Full-size frames under hand-over, trim, pulse phase, channel map and dispatch time',
                  ['Case', 'Frames a port a tick', 'Smallest audio margin, cycles',
                   'Longest late 48 × 4 build', 'Smallest slack of a late frame',
                   'Buffers held, a port and in all'],
                  rows)
 
 
+def buffer_results(results):
+    chosen = results[('rate', FULL, 'latest', 0, 0)]
+    return [('4, 2, 8, 2', results[('buffers', 'today')]), ('6, 3, 12, 2', results[('buffers', 'quota6')]),
+            ('7, 4, 16, 2', results[('buffers', 'quota7')]), ('8, 4, 16, 2', chosen),
+            ('16, 8, 32, 2', results[('buffers', 'wide_two')]), ('16, 8, 32, 4', results[('buffers', 'wide')])]
+
+
 def buffer_table(results):
     rows = []
-    for name, label in (('today', '4, 2, 8, 2'), ('quota6', '6, 3, 12, 2'), ('quota7', '7, 4, 16, 2'),
-                        ('chosen', '8, 4, 16, 2'), ('wide_two', '16, 8, 32, 2'), ('wide', '16, 8, 32, 4')):
-        r = results[name]
+    for label, r in buffer_results(results):
         idle = 'none' if r['idle'] is None or r['idle'] <= 0 else cycles(r['idle'])
         rows.append([label, f"{r['held']}, {r['total']}", str(r['progress']), str(r['waits']),
                      f"{r['late_count']:.2f}", optional(r['late_build']), optional(r['slip']), idle,
@@ -635,28 +745,43 @@ def buffer_table(results):
                  rows)
 
 
+def row14_results(results, length, lead):
+    return [results[('row14', length, lead, label)] for label, _ in CASES]
+
+
 def row14_table(results):
     rows = []
-    for name, label in (('row14_none', 'none'), ('row14_fit', '1120'), ('row14_over', '1121'),
-                        ('row14', '1518 (1522 with FCS)')):
-        r = results[name]
-        rows.append([label, f"{r['rate']:.3f}", margin_text(r['margin'])])
+    for length in ROW14_LENGTHS:
+        label = {None: 'none', FULL: '1518 (1522 with FCS)'}.get(length, str(length))
+        row = [label]
+        for lead in LEADS:
+            every = row14_results(results, length, lead)
+            row += [span([r['rate'] for r in every], rate_text), margin_text(min(r['margin'] for r in every))]
+        rows.append(row)
     return table('Non-audio frames of one length at line rate, row 14 load',
-                 ['Length without FCS (bytes)', 'Frames a port a tick', 'Smallest audio margin, cycles'],
+                 ['Length without FCS (bytes)', 'Frames a port a tick, latest hand-over',
+                  'Smallest audio margin, latest hand-over', 'Frames a port a tick, earliest hand-over',
+                  'Smallest audio margin, earliest hand-over'],
                  rows)
 
 
-def constants_table():
+def ptp_table(results):
     rows = []
-    for k in (-1, 0, 1, 2, 3):
-        rows.append([str(k), str(GATE_DEADLINE[k]), 'the late remainder' if k < 0 else f'``gate_wire_cycles[{k}]``'])
-    rows.append(['horizon', str(GATE_HORIZON[4]), '``b[4]``, the earliest line start of batch ``t + 4``'])
-    return table('Terms of the line limit', ['``k``', '``d[k]`` (cycles after ``t0``)', '``w[k]``'], rows)
+    for label, _ in CASES:
+        row = [label]
+        for lead in LEADS:
+            r = results[('ptp', lead, label)]
+            row += [cycles(r['ptp_wait']), margin_text(r['margin'])]
+        rows.append(row)
+    return table('PTP frames behind 1120-byte host frames, row 14 load',
+                 ['Case', 'Longest PTP wait, latest hand-over', 'Smallest audio margin, latest hand-over',
+                  'Longest PTP wait, earliest hand-over', 'Smallest audio margin, earliest hand-over'],
+                 rows)
 
 
 def tables(results):
-    return [constants_table(), open_table(results['none']), window_table(results['chosen']), rate_table(results),
-            variant_table(results), buffer_table(results), row14_table(results)]
+    return [constants_table(), worst_table(results), open_table(results), window_table(results), rate_table(results),
+            variant_table(results), buffer_table(results), row14_table(results), ptp_table(results)]
 
 
 # CHECK
@@ -676,21 +801,40 @@ def blocks(text):
 
 def invariants(results):
     problems = []
-    chosen = results['chosen']
-    for name in ('chosen', 'untagged', 'trim_up', 'trim_down', 'phase1', 'phase2', 'one_bank', 'open_late',
-                 'length64', 'length300', 'length826', 'length1200', 'row14_fit', 'row14_over'):
-        r = results[name]
+    expected_misses = {('buffers', 'today')}
+    for name, r in results.items():
+        label = ' '.join(str(part) for part in name)
+        if r['misplaced']:
+            problems.append(f'{label}: a non-audio frame began after the gate assumed')
+        if r['delay'] >= DELAY_LIMIT:
+            problems.append(f'{label}: a line start {r["delay"]} units behind the first word and its latency')
+        if r['old_terms']:
+            problems.append(f'{label}: entry 0 or the late remainder was not zero in the view of a decision')
+        if name in expected_misses:
+            continue
         if r['below']:
-            problems.append(f'{name}: {r["below"]} audio frames inside the reserve')
-        late_start = max((s[4] for s in r['starts']), default=0)
-        if late_start > 0:
-            problems.append(f'{name}: a non-audio frame began {cycles(late_start)} cycles after the gate assumed')
+            problems.append(f'{label}: {r["below"]} audio frames inside the reserve')
         if r['idle'] is not None and r['idle'] > 0:
-            problems.append(f'{name}: the line idled inside a batch')
-    if chosen['waits']:
+            problems.append(f'{label}: the line idled inside a batch')
+    if results[('rate', FULL, 'latest', 0, 0)]['waits']:
         problems.append('chosen: dispatch waited for a buffer')
-    if results['row14']['rate'] or results['row14_over']['rate']:
-        problems.append('row14: a frame over 1120 bytes started')
+
+    # Row 14: the longest frame that fits the window after a batch starts, one byte more never does
+    for lead in LEADS:
+        rooms = [room[0] for kind in range(3) for room in results[('none', lead, 0)]['rooms'][kind]]
+        row14 = min(room[0] for label, _ in CASES for kind in range(3)
+                    for room in results[('row14', None, lead, label)]['rooms'][kind])
+        longest = longest_frame(row14)
+        for length in ROW14_LENGTHS:
+            if length is None:
+                continue
+            rate = max(r['rate'] for r in row14_results(results, length, lead))
+            if length <= longest and not rate:
+                problems.append(f'row14 {lead}: {length}-byte frames fit a window of {cycles(row14)} and never started')
+            if length > longest and rate:
+                problems.append(f'row14 {lead}: {length}-byte frames started, longer than a window of {cycles(row14)}')
+        if not rooms:
+            problems.append(f'stated {lead}: no window')
     return problems
 
 
@@ -698,7 +842,7 @@ def main():
     parser = argparse.ArgumentParser(description='Windows of the egress gate at the stated load.')
     parser.add_argument('--check', action='store_true', help='compare the tables with the specification')
     parser.add_argument('--spec', default=str(Path(__file__).with_name('specification.rst')))
-    parser.add_argument('--jobs', type=int, default=min(8, os.cpu_count() or 1))
+    parser.add_argument('--jobs', type=int, default=min(15, os.cpu_count() or 1))
     args = parser.parse_args()
 
     results = run_all(args.jobs)
