@@ -483,8 +483,8 @@ an ideal egress before they are timed.
 Every check below was seen to fail with the line shown (times left out,
 long lines shortened at ``...``), in one run each of ``make sim-bad`` (29
 of 29 caught), ``make test-queue-bad`` and ``make model-test`` (78
-passed), on the testbench that adds these inputs, built over ddf93b8. The
-case file or target is named with the first input of each.
+passed), on the testbench that adds these inputs, built over ddf93b8. A
+case file or target is named at the first of its rows.
 
 .. list-table::
    :header-rows: 1
@@ -699,12 +699,12 @@ case file or target is named with the first input of each.
 
 Most inputs fail their own check alone. ``TIME_SET`` fails both checks of
 its row. The four transit inputs of the PHY model are also what fails the
-testbench's count of wrong transit frames. ``RGMII_PREAMBLE`` and
-``RGMII_RUNT`` lose one audio frame, so the scoreboard also reports its
+testbench's count of wrong transit frames, on each port. ``RGMII_PREAMBLE``
+and ``RGMII_RUNT`` lose one audio frame, so the scoreboard also reports its
 packet missing and the next frame of its flow out of sequence, and the
 flipped byte of frame 150 also fails the scoreboard's FCS and byte checks.
-``ERROR_FORWARDED`` and ``PROBE_FORWARDED`` change the receive and switch
-counts of their runs, whose lines those case files do not expect.
+``ERROR_FORWARDED`` also changes ``RX_GOOD``, ``FORWARDED`` and
+``TO_HOST`` of port 0, whose lines ``rx_errors`` does not expect.
 
 Some checks are not in ``make sim-bad``, or have no bad input:
 
@@ -715,9 +715,10 @@ Some checks are not in ``make sim-bad``, or have no bad input:
   was seen failing once by hand with
   ``+bad=WATCHDOG,NO_SUCH_INPUT``. ``run_bad.sh`` counts such a case as
   missed by itself, so it cannot be a case file.
-* ``run_bad.sh`` reported two drafts of these cases as missed, and
-  ``run_case.sh`` reported ``unknown_case`` as failed when it was run as a
-  normal case.
+* ``run_bad.sh`` reported two earlier versions of these cases as missed
+  (the first frames expected after a long ``FLOW_STATUS`` wait, and an
+  error frame that a full transit queue dropped), and ``run_case.sh``
+  reported ``unknown_case`` as failed when it was run as a normal case.
 * The ``no events for case`` guards of ``run_robust_case`` and
   ``run_host_case`` cannot be reached, because an unknown case stops the
   testbench at the start.
@@ -726,12 +727,13 @@ Some checks are not in ``make sim-bad``, or have no bad input:
   runt error, and resumes are judged at the end. Its notes on a tick
   without the jump flag, an unknown variant and a missing setup fail
   nothing.
-* The jitter cleaner model has no check. The HyperRAM model's checks each
-  meet a bad transaction in ``tb_hyperram_model`` (``make test-hram``,
-  ``make test-hram-bad``), and the MDIO PHY model's are in the table of the
-  host cases.
+* The jitter cleaner model has no check. The HyperRAM model's 20 checks
+  each meet a bad transaction in ``tb_hyperram_model`` (49 passed), and
+  with each check turned off in turn, as in ``make test-hram-bad``, the
+  bench reports ``check ... did not fire on its bad input`` (20 of 20).
+  The MDIO PHY model's checks are in the table of the host cases.
 * The port queue's link, free index, bucket tail and in-use assertions are
-  shown by ``make test-sched-bad``.
+  shown by ``make test-sched-bad``, which passed again on the same build.
 
 Unit testbenches
 ----------------

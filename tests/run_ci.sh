@@ -8,7 +8,7 @@ logs=$build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 
-stages=(lint model-test test-time test-host test-audio test-store test-sched test-engine test-mac sim-short synth-pack
+stages=(lint model-test test-time test-host test-audio test-store test-sched test-queue-bad test-engine test-mac sim-short synth-pack
         flow-check faults test-wrap test-rx test-switch test-gate test-hram)
 
 run_stage() {

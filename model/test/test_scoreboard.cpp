@@ -39,6 +39,7 @@ struct Run {
   bool jump_reported = true;
   bool quiet = true;
   std::function<void(std::array<std::vector<WireFrame>, num_ports> &)> mutate;
+  std::vector<std::pair<int64_t, std::function<void(Scoreboard &)>>> host_events;  // at the given times
 
   Scoreboard board{Variant::stated};
   unsigned errors = 0;
@@ -106,6 +107,8 @@ struct Run {
                       }});
     const int64_t commit_time = tick_time(commit_after - start_mc) + commit_offset;
     events.push_back({commit_time, 0, [this, commit_time] { board.commit(commit_time); }});
+    for (const auto &event : host_events)
+      events.push_back({event.first, 0, [this, call = event.second] { call(board); }});
 
     for (int p = 0; p < num_ports; ++p) {
       int64_t line_free = 0;
@@ -447,7 +450,97 @@ TEST(scoreboard_late_after_jump) {
   CHECK(run.board.stats(0).late >= 1);  // the frames behind it on the line are late too
 }
 
+// A frame too short to hold the headers and the FCS
+TEST(scoreboard_runt) {
+  Run run;
+  run.mutate = [](auto &wire) { frame_of(wire[0], 40).bytes.resize(40); };
+  run.go();
+  CHECK(run.errors & error_runt);
+  // The runt's sequence number is not taken, so the flow's next frame mismatches too
+  CHECK_EQ(run.board.stats(0).mismatched, 2);
+}
+
+// A frame whose last payload byte leaves before its due tick, judged when that tick is already known
+TEST(scoreboard_before_known_due_tick) {
+  Run run;
+  run.mutate = [](auto &wire) {
+    WireFrame &f = frame_of(wire[1], first_worst(wire[1]));
+    // The frame ends one byte time after D, so its last payload byte is three byte times before it
+    f.delay = -egress_start_ps - int64_t(f.bytes.size() + 8) * byte_ps + byte_ps;
+  };
+  run.go();
+  CHECK(run.errors & error_early);
+}
+
+// Resumes: one flow never sends after the return, and a limit that the others miss
+TEST(scoreboard_resume_never) {
+  Run run;
+  const int64_t at = Run::tick_time(80);
+  run.host_events.push_back({at, [at](Scoreboard &board) { board.outage_return("a test return", 1, at); }});
+  run.mutate = [at](auto &wire) {
+    auto &list = wire[0];
+    list.erase(std::remove_if(list.begin(), list.end(),
+                              [at](const WireFrame &f) { return f.packet.flow == 3 && f.packet.due > start_mc + 79; }),
+               list.end());
+  };
+  run.go();
+  // One resume error on top of the missing packets
+  CHECK(run.board.stats(0).missing > 0);
+  CHECK_EQ(run.total - run.board.failed(), 1);
+}
+
+TEST(scoreboard_resume_over_limit) {
+  Run run;
+  const int64_t at = Run::tick_time(80);
+  run.host_events.push_back({at, [at](Scoreboard &board) { board.outage_return("a test return", 2, at, ps_per_us); }});
+  run.go();
+  CHECK_EQ(run.errors, 0u);
+  CHECK_EQ(run.board.failed(), 0);
+  CHECK_EQ(run.total, 1);
+}
+
+// A frame cut by a reset must carry its flow's next sequence number
+TEST(scoreboard_cut_sequence) {
+  Run run;
+  run.host_events.push_back({Run::tick_time(1), [](Scoreboard &board) { board.allow_cuts(0, true); }});
+  run.mutate = [&run](auto &wire) {
+    for (auto &f : wire[0])
+      if (f.packet.flow == 5 && f.packet.due > start_mc + 60) {
+        rebuild(f, run.board.port(0), f.packet.first_mc, uint16_t(f.packet.seq + 5));
+        f.bytes.resize(60);
+        break;
+      }
+  };
+  run.go();
+  bool named = false;
+  for (const std::string &m : run.board.messages()) named |= m.find("cut frame carries sequence") != std::string::npos;
+  CHECK(named);
+  CHECK(run.board.stats(0).other >= 1);
+}
+
 // INTERFACE
+TEST(scoreboard_interface_misuse) {
+  Scoreboard board;
+  board.set_quiet(true);
+  board.frame_begin(2, 100);
+  CHECK_EQ(board.interface_errors(), 1);
+  board.frame_byte(1, 101);
+  CHECK_EQ(board.interface_errors(), 2);
+  board.frame_end(102);
+  CHECK_EQ(board.interface_errors(), 3);
+  board.frame_begin(0, 110);
+  board.frame_begin(0, 120);
+  CHECK_EQ(board.interface_errors(), 4);
+  board.set_flow_field(256, field_ttl, 1);
+  CHECK_EQ(board.interface_errors(), 5);
+  board.set_flow_field(0, 99, 1);
+  CHECK_EQ(board.interface_errors(), 6);
+  board.port_state(2, false, 130, 0);
+  CHECK_EQ(board.interface_errors(), 7);
+  board.finish(200);
+  CHECK_EQ(board.interface_errors(), 8);  // the second frame is still open
+}
+
 TEST(scoreboard_interleaved_calls) {
   Scoreboard board;
   board.set_quiet(true);

@@ -71,29 +71,6 @@
   int     readback_offset      = 0;
   longint ptp_wait_limit       = 25 * Microsecond;
 
-  // Named bad inputs (+bad=NAME,NAME). Each moves one expectation, or disturbs one thing the checks
-  // see, at its first use only, so that exactly one check fails for it.
-  bit bad_inputs [string];
-
-  initial begin
-    string list;
-    int    first;
-    first = 0;
-    if ($value$plusargs("bad=%s", list))
-      for (int k = 0; k <= list.len(); k++)
-        if (k == list.len() || list[k] == ",") begin
-          if (k > first) bad_inputs[list.substr(first, k - 1)] = 1;
-          first = k + 1;
-        end
-  end
-
-  function automatic bit bad(input string name);
-    if (!bad_inputs.exists(name) || !bad_inputs[name]) return 0;
-    bad_inputs[name] = 0;
-    $display("%0t ps tb_top: bad input %s applied", $time, name);
-    return 1;
-  endfunction
-
   function automatic bit is_host_case(input string name);
     return name == "host_frames" || name == "host_aged" || name == "mdio" || name == "rx_errors"
         || name == "trace" || name == "full";
@@ -974,6 +951,12 @@
     // counts once the transit traffic has drained
     phy0.transit_on = 0;
     phy1.transit_on = 0;
+    // A bad input sends one frame of the error kind without RX_ER, so the switch forwards it. It waits
+    // for the transit age limit first, so that the frame finds room in the other port's transit queue.
+    if (bad("ERROR_FORWARDED")) begin
+      wait_us(2100);
+      error_frame(0, 100, -1, -1);
+    end
     wait_stream_empty(0);
     wait_stream_empty(1);
     wait_us(50);
@@ -1343,8 +1326,6 @@
       "full":        case_full();
       default: fail($sformatf("no events for case %s", case_name));
     endcase
-    foreach (bad_inputs[name])
-      if (bad_inputs[name]) fail($sformatf("bad input %s never applied", name));
     if (frames_floor < 0) frames_floor = int'(100 * ($time - started) / (1000 * Microsecond));
     stage = "traffic";
   endtask

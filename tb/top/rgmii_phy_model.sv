@@ -234,11 +234,11 @@ module rgmii_phy_model
   // PROBE FRAME
   // A good frame for the port's own address, so the switch keeps it for the host and never forwards it.
   // The stream is emptied first, so its preamble starts on the next falling edge of RXC.
-  task automatic send_probe(input int length);
+  task automatic send_probe(input int length, input bit elsewhere = 1'b0);
     logic [7:0] bytes [$];
     rx_stream.delete();
     rx_marks.delete();
-    for (int k = 0; k < 6; k++) bytes.push_back(k == 0 ? 8'h02 : k == 5 ? 8'(PORT + 1) : 8'h00);
+    for (int k = 0; k < 6; k++) bytes.push_back(k == 0 ? 8'h02 : k == 5 ? (elsewhere ? 8'h77 : 8'(PORT + 1)) : 8'h00);
     for (int k = 0; k < 6; k++) bytes.push_back(k == 0 ? 8'h02 : k == 1 ? 8'h50 : k == 5 ? 8'(probe_frames) : 8'h00);
     bytes.push_back(8'h88);
     bytes.push_back(8'hB6);
@@ -248,11 +248,45 @@ module rgmii_phy_model
     probe_frames++;
   endtask
 
+  // TRANSMIT PINS AS SEEN
+  // The checks below read the pins through these, so that a bad input can disturb what the model sees.
+  logic [3:0] txd_fault = '0;
+  logic       ctl_fault = 1'b0;
+  wire  [3:0] txd_seen  = txd ^ txd_fault;
+  wire        ctl_seen  = tx_ctl ^ ctl_fault;
+
+  // Bad inputs at port 0's pins while the chip is configured and sends nothing. TXD moves 1 ns after
+  // a TXC edge, then 1 ns before one, and TX_CTL is raised between a rising and a falling edge, each
+  // change halfway between edges except the one under test.
+  initial if (PORT == 0) begin
+    wait (checking);
+    #(20 * 1000000);
+    if (bad("RGMII_HOLD")) begin
+      @(posedge txc);
+      #1000 txd_fault = 4'h1;
+      #1000 txd_fault = 4'h0;
+    end
+    #(10 * 1000000);
+    if (bad("RGMII_SETUP")) begin
+      @(posedge txc);
+      #3000 txd_fault = 4'h1;
+      @(negedge txc);
+      #2000 txd_fault = 4'h0;
+    end
+    #(10 * 1000000);
+    if (bad("RGMII_TX_ER")) begin
+      @(posedge txc);
+      #2000 ctl_fault = 1'b1;
+      @(negedge txc);
+      #2000 ctl_fault = 1'b0;
+    end
+  end
+
   // TRANSMIT PIN TIMING
   longint data_change = 0;
   longint clock_edge  = 0;
 
-  always @(txd or tx_ctl) begin
+  always @(txd_seen or ctl_seen) begin
     if (checking && !timing_waived) begin
       if ($time - clock_edge < hold_seen)
         hold_seen = $time - clock_edge;
@@ -290,9 +324,9 @@ module rgmii_phy_model
   always @(posedge txc) begin
     check_setup();
     rise_time = $time;
-    low_nibble  = txd;
-    enable_rise = tx_ctl;
-    if (!tx_ctl) begin
+    low_nibble  = txd_seen;
+    enable_rise = ctl_seen;
+    if (!ctl_seen) begin
       if (state != IDLE)
         end_frame($time);
       idle_bytes++;
@@ -301,10 +335,21 @@ module rgmii_phy_model
 
   always @(negedge txc) begin
     check_setup();
-    if (checking && !timing_waived && (tx_ctl ^ enable_rise))
+    if (checking && !timing_waived && (ctl_seen ^ enable_rise))
       fail("TX_ER asserted");
     if (enable_rise)
-      take_byte({txd, low_nibble}, $time);
+      take_byte({txd_seen, low_nibble}, $time);
+  end
+
+  // Bad inputs in the decoded bytes, each applied to one frame once traffic runs
+  bit short_gap = 0;
+  bit wrong_preamble = 0;
+  bit short_frame = 0;
+
+  initial begin
+    short_gap      = bad_pending("RGMII_GAP");
+    wrong_preamble = bad_pending("RGMII_PREAMBLE");
+    short_frame    = bad_pending("RGMII_RUNT");
   end
 
   task automatic take_byte(input logic [7:0] value, input longint at);
@@ -313,6 +358,11 @@ module rgmii_phy_model
       return;
     case (state)
       IDLE: begin
+        // A bad input takes the gap before one frame as 11 bytes
+        if (short_gap && frames > 100) begin
+          short_gap = 0;
+          if (bad("RGMII_GAP")) idle_bytes = GapMin - 1;
+        end
         if (checking && frames + transit_frames > 0 && idle_bytes < GapMin && !cut_allowed)
           fail($sformatf("inter-frame gap of %0d bytes", idle_bytes));
         preamble      = 0;
@@ -321,6 +371,11 @@ module rgmii_phy_model
         take_byte(value, at);
       end
       PREAMBLE: begin
+        // A bad input changes the third preamble byte of one frame as it is decoded
+        if (wrong_preamble && preamble == 2 && frames > 200) begin
+          wrong_preamble = 0;
+          if (bad("RGMII_PREAMBLE")) value ^= 8'h01;
+        end
         if (value == 8'h55 && preamble < 7) begin
           preamble++;
         end else if (value == 8'hD5 && preamble == 7) begin
@@ -357,6 +412,12 @@ module rgmii_phy_model
       return;
     end
     state  = IDLE;
+
+    // A bad input cuts one frame to 50 bytes before it is checked
+    if (short_frame && frames > 300 && frame_bytes.size() > 50) begin
+      short_frame = 0;
+      if (bad("RGMII_RUNT")) frame_bytes = frame_bytes[0:49];
+    end
     length = frame_bytes.size();
 
     if (frames == corrupt_frame && length > 60) begin
@@ -471,9 +532,18 @@ module rgmii_phy_model
   task automatic check_transit(input int length);
     int from;
     int index;
+    int expected_length;
+    bit flip;
     from  = 1 - PORT;
     index = {frame_bytes[18], frame_bytes[19], frame_bytes[20], frame_bytes[21]};
     seen_count[from]++;
+    // A bad input forgets the frame's expectation
+    if (bad("TRANSIT_ORDER")) begin
+      int forgotten = -1;
+      foreach (sent[from][n])
+        if (forgotten < 0 && sent[from][n].index == index) forgotten = n;
+      if (forgotten >= 0) sent[from].delete(forgotten);
+    end
     while (sent[from].size() > 0 && sent[from][0].index < index) begin
       if (sent[from][0].good) gap_count[from]++;
       void'(sent[from].pop_front());
@@ -483,15 +553,21 @@ module rgmii_phy_model
       fail($sformatf("transit frame %0d from port %0d out of order or repeated", index, from));
       return;
     end
-    if (!sent[from][0].good) begin
+    // Bad inputs take one good frame as a bad one, expect one byte more, or change one expected byte
+    if (!sent[from][0].good || bad("TRANSIT_BAD")) begin
       mismatches[from]++;
       fail($sformatf("bad transit frame %0d from port %0d forwarded", index, from));
-    end else if (sent[from][0].bytes.size() != length) begin
+      void'(sent[from].pop_front());
+      return;
+    end
+    expected_length = sent[from][0].bytes.size() + int'(bad("TRANSIT_LENGTH"));
+    if (expected_length != length) begin
       mismatches[from]++;
-      fail($sformatf("transit frame %0d from port %0d: %0d bytes, sent %0d", index, from, length, sent[from][0].bytes.size()));
+      fail($sformatf("transit frame %0d from port %0d: %0d bytes, sent %0d", index, from, length, expected_length));
     end else begin
+      flip = bad("TRANSIT_BYTES");
       for (int n = 0; n < length; n++) begin
-        if (frame_bytes[n] != sent[from][0].bytes[n]) begin
+        if (frame_bytes[n] != (sent[from][0].bytes[n] ^ 8'(flip && n == 30))) begin
           mismatches[from]++;
           fail($sformatf("transit frame %0d from port %0d differs at byte %0d", index, from, n));
           break;

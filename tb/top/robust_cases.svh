@@ -113,15 +113,18 @@
     spi.write_word(RegIrqStatus, 32'hFFFF_FFFF);
     irq_low_at = -1;
     irq_mask   = mask;
-    spi.write_word(RegIrqEnable, mask);
+    // A bad input leaves IRQ_ENABLE at zero, so IRQ_N never falls
+    spi.write_word(RegIrqEnable, bad("IRQ_NEVER_FELL") ? 32'd0 : mask);
   endtask
 
   // IRQ_N must have fallen, every expected bit must be set and no forbidden one. The status is then
   // cleared and IRQ_N must rise.
   task automatic irq_check(input logic [31:0] expected, input logic [31:0] forbidden, input string what);
     logic [31:0] status;
+    bit          kept;
     spi.read_word(RegIrqStatus, status);
     if (expect_wrong) expected = ~expected & 32'h0000_0FFF;
+    if (bad("IRQ_FORBIDDEN")) forbidden |= expected;
     if (irq_low_at < 0)
       fail($sformatf("%s: IRQ_N never fell, IRQ_STATUS %08h", what, status));
     if ((status & expected) != expected)
@@ -130,12 +133,30 @@
       fail($sformatf("%s: IRQ_STATUS %08h has bits %08h set", what, status, status & forbidden));
     note($sformatf("%s: IRQ_N fell %0d ns after arming, IRQ_STATUS %08h", what,
                    irq_low_at < 0 ? -1 : (irq_low_at - irq_armed_at) / 1000, status));
-    spi.write_word(RegIrqEnable, 32'd0);
-    irq_mask = '0;
-    spi.write_word(RegIrqStatus, 32'hFFFF_FFFF);
+
+    // A bad input enables the set bits again behind the testbench's back, so IRQ_N falls while the
+    // testbench holds IRQ_ENABLE at zero.
+    if (bad("IRQ_ENABLE_ZERO")) begin
+      spi.write_word(RegIrqEnable, 32'd0);
+      irq_mask = '0;
+      spi.write_word(RegIrqEnable, status);
+    end
+
+    // A bad input leaves the status and the enable as they are through the IRQ_N check
+    kept = bad("IRQ_CLEARED");
+    if (!kept) begin
+      spi.write_word(RegIrqEnable, 32'd0);
+      irq_mask = '0;
+      spi.write_word(RegIrqStatus, 32'hFFFF_FFFF);
+    end
     #(Microsecond);
     if (irq_n !== 1'b1)
       fail($sformatf("%s: IRQ_N low after IRQ_STATUS was cleared", what));
+    if (kept) begin
+      spi.write_word(RegIrqEnable, 32'd0);
+      irq_mask = '0;
+      spi.write_word(RegIrqStatus, 32'hFFFF_FFFF);
+    end
   endtask
 
   task automatic arm(input logic [31:0] mask);
@@ -150,6 +171,7 @@
   task automatic expect_status_bit(input int position, input logic value, input string what);
     logic [31:0] status;
     spi.read_word(RegStatus, status);
+    value ^= bad($sformatf("STATUS_BIT%0d", position));
     if (status[position] !== value)
       fail($sformatf("%s: STATUS %08h, bit %0d should be %0d", what, status, position, value));
   endtask
@@ -290,7 +312,7 @@
     port_change(0, 0, 2 * Microsecond);
     wait_us(outage_us / 2);
     port_register(0, PortStatus, value);
-    if (value[0] !== 1'b0)
+    if (value[0] !== bad("PORT_STATUS_DOWN"))
       fail($sformatf("PORT_STATUS 0 reads %08h with the link down", value));
     wait_us(outage_us - outage_us / 2);
     port_change(0, 1, 10 * Microsecond);
@@ -364,8 +386,9 @@
         else           phy1.send_probe(128);
         note($sformatf("rx%0d released, probe frame started", port));
         wait_us(5);
-        if (port == 0) phy0.send_probe(128);
-        else           phy1.send_probe(128);
+        // A bad input sends the second probe to an address nobody holds, so the switch floods it
+        if (port == 0) phy0.send_probe(128, bad("PROBE_FORWARDED"));
+        else           phy1.send_probe(128, 1'b0);
       end
     join_none
     control_write(32'd0);
@@ -397,13 +420,13 @@
     control_write(bit_of(ControlHram));
     wait_us(hold_us);
     spi.read_word(16'h0A02, status);
-    if (status[4] !== 1'b0)
+    if (status[4] !== bad("READY_HELD"))
       fail($sformatf("TRACE_STATUS %08h with the hram domain held, READY expected clear", status));
     control_write(32'd0);
     stage = "after the hram reset";
     wait_us(500);
     spi.read_word(16'h0A02, status);
-    if (status[4] !== 1'b1)
+    if (status[4] !== !bad("READY_AFTER"))
       fail($sformatf("TRACE_STATUS %08h 500 us after the hram reset, READY expected", status));
   endtask
 
@@ -442,7 +465,7 @@
     control_write(bit_of(ControlCore));
     wait_us(hold_us / 2);
     spi.read_word(RegFlowStatus, value);
-    if (value !== 32'd0)
+    if (value !== 32'(bad("FLOW_STATUS_IN_RESET")))
       fail($sformatf("FLOW_STATUS reads %08h while the core is in reset, zero expected", value));
     wait_us(hold_us - hold_us / 2);
     phy0.cut_allowed = 0; phy0.timing_waived = 0;
@@ -562,7 +585,7 @@
     stage = "SPI load";
     while ($time < stop_at) begin
       spi.read_word(RegStatus, value);
-      if (value !== StatusAllUp)
+      if (value !== (StatusAllUp ^ 32'(bad("STATUS_SPI_LOAD"))))
         fail($sformatf("STATUS reads %08h under SPI load", value));
       spi.read_word(RegIrqStatus, value);
       spi.read_word(RegFlowState + 16'(16 * flow + 1), value);
@@ -571,6 +594,7 @@
       aoip_flow_field(flow, 7, (rounds / 2) % 2 == 0 ? 17 : 16);
       write_flow_words(flow, 1, 1);
       spi.read_word(RegFlowShadow + 16'(16 * flow + 1), value);
+      if (bad("FLOW_RTP")) value ^= 32'h1;
       if (value !== 32'(aoip_flow_word(flow, 1)))
         fail($sformatf("flow %0d FLOW_RTP reads %08h under SPI load, written %08h", flow, value,
                        aoip_flow_word(flow, 1)));

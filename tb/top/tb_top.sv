@@ -230,14 +230,18 @@ module tb_top;
   // BRING-UP
   task automatic bring_up();
     logic [31:0] value;
+    bit          wrong_id;
     stage = "bring-up";
+    // A bad input expects another identifier. The run then goes on, so that later bad inputs apply.
+    wrong_id = bad("ID");
     for (int attempt = 0; ; attempt++) begin
       spi.read_word(RegId, value);
-      if (value == ChipId)
+      if (value == (wrong_id ? ~ChipId : ChipId))
         break;
       if (attempt == 50) begin
         fail($sformatf("ID reads %08h after %0d attempts", value, attempt + 1));
-        finish_run();
+        if (!wrong_id) finish_run();
+        break;
       end
       #(10 * Microsecond);
     end
@@ -247,7 +251,7 @@ module tb_top;
     phy0_mdio_model.checking = 1;
     phy1_mdio_model.checking = 1;
     note("host interface up");
-    expect_register(RegVersion, ChipVersion, "VERSION");
+    expect_register(RegVersion, ChipVersion ^ 32'(bad("VERSION")), "VERSION");
   endtask
 
   // CONFIGURATION
@@ -267,6 +271,7 @@ module tb_top;
         words.push_back(aoip_port_word(port, w));
       spi.write_burst(RegPortBase + 16'(256 * port), words);
       spi.read_burst(RegPortBase + 16'(256 * port), 3, readback);
+      if (bad("PORT_READBACK")) readback[2] ^= 32'h1;
       if (readback != words)
         fail($sformatf("port %0d MAC and IP read back %p, written %p", port, readback, words));
     end
@@ -282,6 +287,7 @@ module tb_top;
         active_expected++;
       if (flow == 0 || flow == 255) begin
         spi.read_burst(RegFlowShadow + 16'(16 * flow), 10, readback);
+        if (bad("SHADOW_READBACK")) readback[9] ^= 32'h1;
         if (readback != words)
           fail($sformatf("flow %0d shadow reads back %p, written %p", flow, readback, words));
       end
@@ -310,50 +316,66 @@ module tb_top;
 
   task automatic wait_status();
     logic [31:0] value;
+    logic [31:0] expected;
+    bit          moved;
     stage = "status";
+    // A bad input expects the jitter cleaner lock bit clear, and the run goes on after the check
+    moved    = bad("STATUS_UP");
+    expected = moved ? StatusAllUp & ~32'h100 : StatusAllUp;
     for (int attempt = 0; ; attempt++) begin
       spi.read_word(RegStatus, value);
-      if (value == StatusAllUp)
+      if (value == expected)
         break;
       if (attempt == 100) begin
-        fail($sformatf("STATUS reads %08h, expected %08h", value, StatusAllUp));
-        finish_run();
+        fail($sformatf("STATUS reads %08h, expected %08h", value, expected));
+        if (!moved) finish_run();
+        break;
       end
       #(20 * Microsecond);
     end
     for (int port = 0; port < 2; port++)
-      expect_register(RegPortBase + 16'(256 * port) + PortStatus, PortUp, $sformatf("PORT_STATUS %0d", port));
+      expect_register(RegPortBase + 16'(256 * port) + PortStatus,
+                      PortUp ^ (port == 0 ? 32'(bad("PORT_STATUS_UP")) : 0), $sformatf("PORT_STATUS %0d", port));
   endtask
 
   task automatic commit();
     logic [31:0] value;
     logic [31:0] expected;
+    bit          moved;
     stage = "commit";
     spi.write_word(RegFlowCommit, 32'd1);
     aoip_commit($time);
     note("flows committed");
 
     expected = active_expected > 0 ? 32'((active_expected - 1) << 8) : 32'h0001_0000;
+    // A bad input expects one active flow more, and the run goes on after the check
+    moved    = bad("FLOW_STATUS_COMMIT");
+    if (moved) expected += 32'h100;
     for (int attempt = 0; ; attempt++) begin
       spi.read_word(RegFlowStatus, value);
       if (value == expected)
         break;
       if (attempt == 100) begin
         fail($sformatf("FLOW_STATUS reads %08h, expected %08h", value, expected));
-        finish_run();
+        if (!moved) finish_run();
+        break;
       end
       #(5 * Microsecond);
     end
-    expect_register(RegFlowError, 32'd0, "FLOW_ERROR");
+    expect_register(RegFlowError, 32'(bad("FLOW_ERROR_COMMIT")), "FLOW_ERROR");
   endtask
 
   task automatic wait_first_frames();
-    longint limit = $time + 3000 * Microsecond;
+    // A bad input allows 1 us instead of 3 ms, and the run goes on after the check
+    bit     moved = bad("FIRST_FRAMES");
+    longint limit = $time + (moved ? 1 : 3000) * Microsecond;
     stage = "first frames";
     while (phy0.frames == 0 || phy1.frames == 0) begin
       if ($time > limit) begin
-        fail($sformatf("no frame within 3 ms of the commit, %0d on port 0, %0d on port 1", phy0.frames, phy1.frames));
-        finish_run();
+        fail($sformatf("no frame within %0d us of the commit, %0d on port 0, %0d on port 1", moved ? 1 : 3000,
+                       phy0.frames, phy1.frames));
+        if (!moved) finish_run();
+        limit = 64'h7fff_ffff_ffff_ffff;
       end
       #(Microsecond);
     end
@@ -371,7 +393,7 @@ module tb_top;
     position = 3 * nanoseconds + 60 * 40;
     while (position % 62500 >= 60)
       position += 60;
-    jump_expected = seconds * 48000 + position / 62500;
+    jump_expected = seconds * 48000 + position / 62500 + longint'(bad("TIME_SET"));
     words.push_back(32'(seconds >> 32));
     words.push_back(32'(seconds));
     words.push_back(32'(nanoseconds));
@@ -392,35 +414,44 @@ module tb_top;
     int          seen_first;
     int          seen_last;
     int          least;
+    bit          late;
+    bit          overload;
 
     stage = "final checks";
-    expect_register(RegStatus, StatusAllUp, "STATUS");
+    // Bad inputs move one expectation each: a STATUS bit, a port's flags and counters, the register counts
+    expect_register(RegStatus, StatusAllUp ^ 32'(bad("STATUS_FINAL")), "STATUS");
     for (int port = 0; port < 2; port++) begin
-      expect_register(RegPortBase + 16'(256 * port) + PortStatus, PortUp, $sformatf("PORT_STATUS %0d", port));
+      expect_register(RegPortBase + 16'(256 * port) + PortStatus,
+                      PortUp ^ (port == 1 ? 32'(bad("PORT_STATUS_FINAL")) << 3 : 0), $sformatf("PORT_STATUS %0d", port));
       port_register(port, PortFramesLate, value);
-      if ((value != 0) != expect_late[port])
-        fail($sformatf("FRAMES_LATE %0d reads %0d, %s expected", port, value, expect_late[port] ? "some" : "none"));
+      late = expect_late[port] ^ bad("FRAMES_LATE");
+      if ((value != 0) != late)
+        fail($sformatf("FRAMES_LATE %0d reads %0d, %s expected", port, value, late ? "some" : "none"));
       if (expect_late[port])
         note($sformatf("FRAMES_LATE %0d reads %0d, the scoreboard saw %0d late", port, value, aoip_port_stat(port, 3)));
       if (!allow_discard[port])
-        expect_register(RegPortBase + 16'(256 * port) + PortDiscarded, 0, $sformatf("FRAMES_DISCARDED %0d", port));
-      expect_register(RegPortBase + 16'(256 * port) + PortStale, 0, $sformatf("FRAMES_STALE %0d", port));
+        expect_register(RegPortBase + 16'(256 * port) + PortDiscarded, 32'(bad("FRAMES_DISCARDED")),
+                        $sformatf("FRAMES_DISCARDED %0d", port));
+      expect_register(RegPortBase + 16'(256 * port) + PortStale, 32'(bad("FRAMES_STALE")),
+                      $sformatf("FRAMES_STALE %0d", port));
       port_register(port, PortOverload, value);
-      if (value[0] != expect_overload[port])
-        fail($sformatf("OVERLOAD %0d reads %08h, flag %0d expected", port, value, expect_overload[port]));
+      overload = expect_overload[port] ^ bad("OVERLOAD");
+      if (value[0] != overload)
+        fail($sformatf("OVERLOAD %0d reads %08h, flag %0d expected", port, value, overload));
 
       // A frame counts as sent when its first word enters the bridge, so
       // up to two may have started without having ended at the pins.
       seen_first = port == 0 ? phy0.frames : phy1.frames;
       port_register(port, PortFramesSent, value);
       seen_last = port == 0 ? phy0.frames : phy1.frames;
+      if (bad("FRAMES_SENT")) seen_first += 8;
       if (int'(value) < seen_first || int'(value) > seen_last + sent_slack[port])
         fail($sformatf("FRAMES_SENT %0d reads %0d, %0d to %0d frames seen", port, value, seen_first, seen_last));
     end
-    expect_register(RegFlowError, flow_error_final, "FLOW_ERROR");
+    expect_register(RegFlowError, flow_error_final ^ 32'(bad("FLOW_ERROR_FINAL")) << 31, "FLOW_ERROR");
     if (case_name != "second") begin
-      expect_register(RegSlipCount, 0, "SLIP_COUNT");
-      expect_register(RegAudioLost, 32'(audio_falls), "AUDIO_LOST_COUNT");
+      expect_register(RegSlipCount, 32'(bad("SLIP_COUNT")), "SLIP_COUNT");
+      expect_register(RegAudioLost, 32'(audio_falls) + 32'(bad("AUDIO_LOST_COUNT")), "AUDIO_LOST_COUNT");
     end
 
     // Floor against a scoreboard that checks nothing. The 48-sample flows
@@ -433,13 +464,15 @@ module tb_top;
       least = traffic_us > 2000 ? 2 * (traffic_us - 2000) / 1000 : 0;
     if (frames_floor >= 0)
       least = frames_floor;
+    if (bad("FRAMES_FLOOR"))
+      least = phy0.frames + phy1.frames + 1;
     if (phy0.frames < least || phy1.frames < least)
       fail($sformatf("%0d and %0d frames seen, at least %0d expected per port", phy0.frames, phy1.frames, least));
 
-    if (case_name == "slip" && (codec.lag_min < 7.0 || codec.lag_max > 9.0))
+    if (case_name == "slip" && (codec.lag_min < (bad("SLIP_LAG") ? 8.5 : 7.0) || codec.lag_max > 9.0))
       fail($sformatf("frames started %.2f to %.2f audio cycles after their tick, not held at 8",
                      codec.lag_min, codec.lag_max));
-    if (case_name == "second" && boundary_ticks != 1)
+    if (case_name == "second" && boundary_ticks != 1 + int'(bad("BOUNDARY")))
       fail($sformatf("the boundary tick %0d was reported %0d times", boundary, boundary_ticks));
   endtask
 
@@ -451,6 +484,7 @@ module tb_top;
     logic [31:0] aged;
     logic [31:0] discarded;
     logic [31:0] counted;
+    int          expected;
     loads[0] = phy0.transit_load;
     loads[1] = phy1.transit_load;
     for (int port = 0; port < 2; port++) begin
@@ -463,23 +497,27 @@ module tb_top;
         foreach (sent[port][n])
           if (sent[port][n].good) gap_count[port]++;
         sent[port].delete();
+        if (bad("TRANSIT_GAP")) gap_count[port]++;
         if (int'(queue_drops + aged + discarded) != gap_count[port])
           fail($sformatf("transit from port %0d: %0d good frames missing, chip counts %0d queue drops, %0d aged, %0d discarded",
                          port, gap_count[port], queue_drops, aged, discarded));
         spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchFcsErrors, counted);
-        if (int'(counted) != bad_kind[port][1])
-          fail($sformatf("RX_FCS_ERRORS %0d reads %0d, %0d sent", port, counted, bad_kind[port][1]));
+        expected = bad_kind[port][1] + int'(bad("TRANSIT_FCS"));
+        if (int'(counted) != expected)
+          fail($sformatf("RX_FCS_ERRORS %0d reads %0d, %0d sent", port, counted, expected));
         spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchRunts, counted);
-        if (int'(counted) != bad_kind[port][2])
-          fail($sformatf("RX_RUNTS %0d reads %0d, %0d sent", port, counted, bad_kind[port][2]));
+        expected = bad_kind[port][2] + int'(bad("TRANSIT_RUNTS"));
+        if (int'(counted) != expected)
+          fail($sformatf("RX_RUNTS %0d reads %0d, %0d sent", port, counted, expected));
         spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchOversize, counted);
-        if (int'(counted) != bad_kind[port][3])
-          fail($sformatf("RX_OVERSIZE %0d reads %0d, %0d sent", port, counted, bad_kind[port][3]));
+        expected = bad_kind[port][3] + int'(bad("TRANSIT_OVERSIZE"));
+        if (int'(counted) != expected)
+          fail($sformatf("RX_OVERSIZE %0d reads %0d, %0d sent", port, counted, expected));
       end
       if (sent_count[port] > 0)
         note($sformatf("transit from port %0d: %0d sent (%0d bad), %0d forwarded, %0d good frames dropped",
                        port, sent_count[port], bad_count[port], seen_count[port], gap_count[port]));
-      if (loads[port] > 0 && seen_count[port] == 0)
+      if (loads[port] > 0 && (seen_count[port] == 0 || bad("TRANSIT_NONE")))
         fail($sformatf("no transit frame from port %0d forwarded", port));
       if (mismatches[port] > 0)
         fail($sformatf("%0d transit frames from port %0d wrong, repeated or out of order", mismatches[port], port));
@@ -494,6 +532,9 @@ module tb_top;
     `ifdef AOIP_NO_PROBES
     fail("design probes absent, media count and audio valid were not read");
     `endif
+    if (!bad_inputs_read) read_bad_inputs();
+    foreach (bad_inputs[name])
+      if (bad_inputs[name]) fail($sformatf("bad input %s never applied", name));
     model_errors = aoip_finish($time);
     total = errors + phy0.errors + phy1.errors + codec.errors + model_errors + hram.errors
           + phy0_mdio_model.errors + phy1_mdio_model.errors;
@@ -535,7 +576,7 @@ module tb_top;
       $fatal(1, "tb_top: unknown case %s", case_name);
 
     aoip_setup(case_name == "one_bank" ? 1 : case_name == "two_large" ? 2 : 0, trim);
-    watchdog = (30000 + 2 * longint'(traffic_us)) * Microsecond;
+    watchdog = (bad("WATCHDOG") ? 500 : 30000 + 2 * longint'(traffic_us)) * Microsecond;
     // Held 0.2 audio cycles inside the slip limit, the model's own jitter
     if (case_name == "slip")
       jitter.hold_lag(7.8 * AudioPeriod - real'(RefDelay));

@@ -1,6 +1,7 @@
 `timescale 1ps/1ps
 module tdm_codec_model
   import aoip_dpi_pkg::*;
+  import transit_pkg::*;
 #(
   parameter longint OUTPUT_DELAY = 15000,  // assumed codec SDATA delay after BCLK fall
   parameter longint REF_DELAY    = 40000
@@ -91,11 +92,22 @@ module tdm_codec_model
   // GROUP PHASE
   // All four groups must run in phase, so every BCLK and FS pin is compared
   // in the middle of each BCLK high phase. A pulse shorter than that is the
-  // reset of randomly initialized flops and is skipped.
+  // reset of randomly initialized flops and is skipped. A bad input takes
+  // BCLK of group 3 as low once, 5 ms into the run.
+  bit phase_fault = 0;
+
+  initial phase_fault = bad_pending("TDM_PHASE");
+
   always @(posedge bclk[0]) begin
+    logic [3:0] bclk_seen;
     #10000;
-    if (bclk[0] && (bclk !== 4'hF || fs !== {4{fs[0]}}))
-      fail($sformatf("groups out of phase, BCLK %b FS %b", bclk, fs));
+    bclk_seen = bclk;
+    if (phase_fault && $time > 64'd5_000_000_000) begin
+      phase_fault = 0;
+      if (bad("TDM_PHASE")) bclk_seen[3] = 1'b0;
+    end
+    if (bclk[0] && (bclk_seen !== 4'hF || fs !== {4{fs[0]}}))
+      fail($sformatf("groups out of phase, BCLK %b FS %b", bclk_seen, fs));
   end
 
 endmodule

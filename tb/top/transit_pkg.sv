@@ -61,4 +61,35 @@ package transit_pkg;
   wire_frame_t wire_log     [2][$];
   bit          wire_logging [2];
 
+  // BAD INPUTS
+  // +bad=NAME,NAME names the bad inputs of a run, shared by the testbench and its board models. Each is
+  // applied at its first use only and says so in the log.
+  bit bad_inputs [string];
+  bit bad_inputs_read = 0;
+
+  function automatic void read_bad_inputs();
+    string list;
+    int    first = 0;
+    bad_inputs_read = 1;
+    if (!$value$plusargs("bad=%s", list)) return;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        if (k > first) bad_inputs[list.substr(first, k - 1)] = 1;
+        first = k + 1;
+      end
+  endfunction
+
+  // Asked for and not yet applied, without applying it. Hot paths test this once and keep the answer.
+  function automatic bit bad_pending(input string name);
+    if (!bad_inputs_read) read_bad_inputs();
+    return bad_inputs.exists(name) && bad_inputs[name];
+  endfunction
+
+  function automatic bit bad(input string name);
+    if (!bad_pending(name)) return 0;
+    bad_inputs[name] = 0;
+    $display("%0t ps tb_top: bad input %s applied", $time, name);
+    return 1;
+  endfunction
+
 endpackage
