@@ -17,7 +17,9 @@ HRAM_TEST_RUNS := tb_hyperram_model:-:1 \
 HRAM_TEST_FULL := tb_trace_unit:full:1
 
 # Planted faults as testbench:case:plusarg:check. Each must make its run fail in the named check:
-# inject= corrupts the testbench's reference, hram_fault= the HyperRAM model.
+# inject= corrupts the testbench's reference, hram_fault= the HyperRAM model. tight_rwr asks for
+# 100 ns of CS# high, which the overflow case never gives less of since the trace FIFO's write
+# pointer crosses through three flops, so it runs in the edges case.
 HRAM_TEST_BAD  := tb_trace_unit:basic:inject=time:wire_time \
                   tb_trace_unit:basic:inject=number:record_number \
                   tb_trace_unit:basic:inject=length:frame_header \
@@ -50,7 +52,7 @@ HRAM_TEST_BAD  := tb_trace_unit:basic:inject=time:wire_time \
                   tb_trace_unit:basic:hram_fault=swap:record_type \
                   tb_trace_unit:basic:hram_fault=late_read:read_pins \
                   tb_trace_unit:basic:hram_fault=early_drive:contention \
-                  tb_trace_unit:overflow:hram_fault=tight_rwr:model_errors \
+                  tb_trace_unit:edges:hram_fault=tight_rwr:model_errors \
                   tb_trace_unit:core_reset:hram_fault=mask:masked_burst \
                   tb_hyperram_model:-:hram_fault=latency:differ \
                   $(foreach check,tcsm ck_idle trwr tvcs trp reset_access tcss cs_ck ck_n ck_period ck_duty setup hold \

@@ -14,11 +14,14 @@ ECP5_LIB     = $(shell yosys-config --datdir)/ecp5
 # The ECP5 primitives are read as library cells so that their parameters are known.
 ECP5_CELLS   = -v $(ECP5_LIB)/cells_bb.v -v $(ECP5_LIB)/cells_sim.v -I $(ECP5_LIB) -Wno-duplicate-definition
 
-MAC_TESTS   := tb_tx_bridge tb_mac_tx tb_wire_start tb_rgmii_rx tb_clock_monitor tb_clock_reset
+MAC_TESTS   := tb_tx_bridge tb_cdc_handshake tb_mac_tx tb_wire_start tb_rgmii_rx tb_clock_monitor tb_clock_reset
 MAC_VERILATE = verilator --binary --timing -O3 -j 3 --timescale 1ns/1ps -Wall -Wno-fatal $(MAC_VLT)
+MAC_PROBE   := tb/unit/common/ready_probe.sv
 
-# Injected faults, one per testbench, each of which must make its testbench fail
-MAC_INJECT  := tb_tx_bridge:dropcount tb_mac_tx:txd tb_wire_start:early tb_rgmii_rx:status tb_clock_monitor:loss tb_clock_reset:order
+# Injected faults, each of which must make its testbench fail
+MAC_INJECT  := tb_tx_bridge:dropcount tb_tx_bridge:duplicate tb_tx_bridge:window \
+               tb_cdc_handshake:order tb_cdc_handshake:latency tb_cdc_handshake:excuse tb_cdc_handshake:window \
+               tb_mac_tx:txd tb_wire_start:early tb_rgmii_rx:status tb_clock_monitor:loss tb_clock_reset:order
 
 .PHONY: test-mac test-mac-inject lint-mac elab-mac
 
@@ -46,7 +49,9 @@ elab-mac:
 	grep -hE '^ +[0-9]+ +(DP16KD|PDPW16KD|EHXPLLL|ODDRX1F|IDDRX1F|DELAYG|DCCA|TRELLIS_DPR16X4)$$' $(MAC_BUILD)/elab/ecp5-*.stat
 
 # UNIT TESTS
-$(MAC_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv tb/unit/mac/tb_tx_bridge.sv
+$(MAC_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv $(MAC_PROBE) tb/unit/mac/tb_tx_bridge.sv
+$(MAC_BUILD)/tb_cdc_handshake: rtl/common/sync_bit.sv rtl/common/settle_counter.sv rtl/common/cdc_handshake.sv \
+  $(MAC_PROBE) tb/unit/common/tb_cdc_handshake.sv
 $(MAC_BUILD)/tb_mac_tx: $(MAC_COMMON) $(MAC_RTL) rtl/wrap/generic/ddr_out.sv tb/unit/mac/tb_mac_tx.sv
 $(MAC_BUILD)/tb_wire_start: $(MAC_COMMON) $(MAC_RTL) rtl/wrap/generic/ddr_out.sv rtl/wrap/generic/ram_sdp_512x36.sv \
   rtl/hram/trace_capture.sv tb/unit/mac/tb_wire_start.sv
@@ -61,6 +66,32 @@ $(addprefix $(MAC_BUILD)/,$(MAC_TESTS)): $(MAC_VLT)
 	$(MAC_VERILATE) --top-module $(@F) --Mdir $(MAC_BUILD)/obj-$(@F) -o ../$(@F) $(filter %.sv,$^) \
 	  > $(MAC_BUILD)/$(@F).build.log 2>&1 || { cat $(MAC_BUILD)/$(@F).build.log; exit 1; }
 
+# PLANTED CROSSINGS
+# Copies of cdc_fifo and cdc_handshake whose ready outputs follow the far reset at once, as
+# before the reset handshake was registered. The ready probes of tb_tx_bridge and
+# tb_cdc_handshake must report them.
+$(MAC_BUILD)/planted/cdc_fifo.sv: rtl/common/cdc_fifo.sv
+	mkdir -p $(@D)
+	sed -e 's/^  assign wr_up    = write_alive && write_peer && write_echo;$$/  assign wr_up    = write_alive \&\& write_peer \&\& write_echo \&\& rd_rst_n;/' \
+	    -e 's/^  assign rd_up    = read_alive && read_peer && read_echo;$$/  assign rd_up    = read_alive \&\& read_peer \&\& read_echo \&\& wr_rst_n;/' $< > $@
+	grep -q 'write_echo && rd_rst_n;' $@ && grep -q 'read_echo && wr_rst_n;' $@
+
+$(MAC_BUILD)/planted/cdc_handshake.sv: rtl/common/cdc_handshake.sv
+	mkdir -p $(@D)
+	sed -e 's/^  assign src_ready = src_alive & src_peer & src_echo;$$/  assign src_ready = src_alive \& src_peer \& src_echo \& rst_dst_n;/' \
+	    -e 's/^  assign dst_ready = dst_alive & dst_peer & dst_echo;$$/  assign dst_ready = dst_alive \& dst_peer \& dst_echo \& rst_src_n;/' $< > $@
+	grep -q 'src_echo & rst_dst_n;' $@ && grep -q 'dst_echo & rst_src_n;' $@
+
+$(MAC_BUILD)/planted/tb_tx_bridge: $(filter-out rtl/common/cdc_fifo.sv,$(MAC_COMMON)) $(MAC_BUILD)/planted/cdc_fifo.sv \
+  rtl/mac/tx_bridge.sv $(MAC_PROBE) tb/unit/mac/tb_tx_bridge.sv
+$(MAC_BUILD)/planted/tb_cdc_handshake: rtl/common/sync_bit.sv rtl/common/settle_counter.sv \
+  $(MAC_BUILD)/planted/cdc_handshake.sv $(MAC_PROBE) tb/unit/common/tb_cdc_handshake.sv
+
+$(MAC_BUILD)/planted/tb_tx_bridge $(MAC_BUILD)/planted/tb_cdc_handshake: $(MAC_VLT)
+	mkdir -p $(@D)/obj-$(@F)
+	$(MAC_VERILATE) --top-module $(@F) --Mdir $(@D)/obj-$(@F) -o ../$(@F) $(filter %.sv,$^) \
+	  > $(@D)/$(@F).build.log 2>&1 || { cat $(@D)/$(@F).build.log; exit 1; }
+
 test-mac: $(addprefix $(MAC_BUILD)/,$(MAC_TESTS))
 	for test in $(MAC_TESTS); do \
 	  $(MAC_BUILD)/$$test > $(MAC_BUILD)/$$test.log 2>&1; status=$$?; \
@@ -70,8 +101,19 @@ test-mac: $(addprefix $(MAC_BUILD)/,$(MAC_TESTS))
 	  fi; \
 	done
 
-# Passes only when every testbench fails on its injected fault
-test-mac-inject: $(addprefix $(MAC_BUILD)/,$(MAC_TESTS))
+# Passes only when every testbench fails on its injected fault, and the planted crossings fail
+# the ready probes
+test-mac-inject: $(addprefix $(MAC_BUILD)/,$(MAC_TESTS)) $(MAC_BUILD)/planted/tb_tx_bridge $(MAC_BUILD)/planted/tb_cdc_handshake
+	for test in tb_tx_bridge tb_cdc_handshake; do \
+	  $(MAC_BUILD)/planted/$$test > $(MAC_BUILD)/planted/$$test.log 2>&1; status=$$?; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(MAC_BUILD)/planted/$$test.log | sed "s/^/$$test on the planted crossing: /"; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL .*between edges' $(MAC_BUILD)/planted/$$test.log \
+	     || ! grep -q '^FAIL .*at the edge and as' $(MAC_BUILD)/planted/$$test.log; then \
+	    echo "$$test did not catch the planted crossing"; exit 1; \
+	  fi; \
+	  grep -m1 '^FAIL .*between edges' $(MAC_BUILD)/planted/$$test.log; \
+	  grep -m1 '^FAIL .*at the edge and as' $(MAC_BUILD)/planted/$$test.log; \
+	done
 	for pair in $(MAC_INJECT); do \
 	  test=$${pair%%:*}; fault=$${pair##*:}; \
 	  $(MAC_BUILD)/$$test +inject=$$fault > $(MAC_BUILD)/$$test.inject.log 2>&1; status=$$?; \

@@ -95,21 +95,31 @@ test-wrap: $(RAM_CHECK_BUILD)/tb.vvp $(RAM_CHECK_BUILD)/tb_planted.vvp $(RAM_CHE
 # close to an edge one edge late at random, on three seeds.
 META_BUILD  := $(BUILD)/metastable
 META_SEEDS  := 1 2 3
-META_TESTS  := tb_tx_bridge tb_wire_start tb_clock_reset tb_clock_monitor tb_audio
+META_TESTS  := tb_tx_bridge tb_cdc_handshake tb_rx_bridge tb_wire_start tb_clock_reset tb_clock_monitor tb_audio
 META_MAC    = verilator --binary --timing -O3 -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -DAOIP_METASTABLE $(MAC_VLT)
 
-$(META_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv tb/unit/mac/tb_tx_bridge.sv
+$(META_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv $(MAC_PROBE) tb/unit/mac/tb_tx_bridge.sv
+$(META_BUILD)/tb_cdc_handshake: rtl/common/sync_bit.sv rtl/common/settle_counter.sv rtl/common/cdc_handshake.sv \
+  $(MAC_PROBE) tb/unit/common/tb_cdc_handshake.sv
 $(META_BUILD)/tb_clock_reset: rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/settle_counter.sv $(TOP_RTL) \
   rtl/wrap/generic/pll_core.sv rtl/wrap/generic/pll_hram.sv rtl/wrap/generic/global_buffer.sv tb/unit/top/tb_clock_reset.sv
 $(META_BUILD)/tb_clock_monitor: rtl/common/sync_bit.sv rtl/top/clock_monitor.sv tb/unit/top/tb_clock_monitor.sv
 $(META_BUILD)/tb_wire_start: $(MAC_COMMON) $(MAC_RTL) rtl/wrap/generic/ddr_out.sv rtl/wrap/generic/ram_sdp_512x36.sv \
   rtl/hram/trace_capture.sv tb/unit/mac/tb_wire_start.sv
 
-$(addprefix $(META_BUILD)/,tb_tx_bridge tb_wire_start tb_clock_reset tb_clock_monitor):
+$(addprefix $(META_BUILD)/,tb_tx_bridge tb_cdc_handshake tb_wire_start tb_clock_reset tb_clock_monitor):
 	mkdir -p $(META_BUILD)/obj-$(@F)
 	$(META_MAC) --top-module $(@F) --Mdir $(META_BUILD)/obj-$(@F) -o ../$(@F) $(filter %.sv,$^) \
 	  > $(META_BUILD)/$(@F).build.log 2>&1 || { tail -20 $(META_BUILD)/$(@F).build.log; exit 1; }
+
+# The receive bridge's rx clock drifts in steps below a picosecond, so it keeps the
+# femtosecond precision of the receive tests.
+$(META_BUILD)/tb_rx_bridge: $(RX_TEST_RTL) $(RX_TEST_PROBE) tb/unit/rx/tb_rx_bridge.sv
+	mkdir -p $(META_BUILD)/obj-tb_rx_bridge
+	verilator --binary --timing -O2 -j 3 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -DAOIP_METASTABLE \
+	  $(RX_TEST_VLT) --top-module tb_rx_bridge --Mdir $(META_BUILD)/obj-tb_rx_bridge -o ../tb_rx_bridge $^ \
+	  > $(META_BUILD)/tb_rx_bridge.build.log 2>&1 || { tail -20 $(META_BUILD)/tb_rx_bridge.build.log; exit 1; }
 
 $(META_BUILD)/tb_audio: $(AUDIO_GENERIC) $(AUDIO_TB)
 	mkdir -p $(META_BUILD)/obj-tb_audio

@@ -169,22 +169,36 @@ module tdm_frontend
   assign {slot_aligned, slot_slip, slot_record} = core_data;
 
   // CHECKS
-  // No slot or re-align request crosses while either domain is in reset.
+  // No slot crosses while its own domain is in reset, nor from the fourth own edge after the
+  // far reset asserted. No re-align request crosses while either domain is in reset.
   // The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  logic settled_clk_audio;
-  logic settled_clk_core;
+  logic       settled_clk_audio;
+  logic       settled_clk_core;
+  logic [1:0] core_reset_edges;
+  logic [1:0] audio_reset_edges;
 
   settle_counter u_settle_audio (.clk (clk_audio), .settled (settled_clk_audio));
   settle_counter u_settle_core  (.clk (clk_core),  .settled (settled_clk_core));
 
+  initial core_reset_edges  = '0;
+  initial audio_reset_edges = '0;
+
   always_ff @(posedge clk_audio) begin
-    if (settled_clk_audio && push && push_ready) assert (rst_audio_n && rst_core_n) else $error("tdm_frontend: slot taken while a domain is in reset");
+    if (settled_clk_audio && push && push_ready) begin
+      assert (rst_audio_n) else $error("tdm_frontend: slot taken while the audio domain is in reset");
+      assert (rst_core_n || core_reset_edges != 2'd3) else $error("tdm_frontend: slot taken four edges into a core reset");
+    end
     if (settled_clk_audio && realign) assert (rst_audio_n && rst_core_n) else $error("tdm_frontend: re-align request taken while a domain is in reset");
+    core_reset_edges <= rst_core_n ? 2'd0 : core_reset_edges + 2'(core_reset_edges != 2'd3);
   end
 
   always_ff @(posedge clk_core) begin
-    if (settled_clk_core && slot_valid) assert (rst_core_n && rst_audio_n) else $error("tdm_frontend: slot delivered while a domain is in reset");
+    if (settled_clk_core && slot_valid) begin
+      assert (rst_core_n) else $error("tdm_frontend: slot delivered while the core domain is in reset");
+      assert (rst_audio_n || audio_reset_edges != 2'd3) else $error("tdm_frontend: slot delivered four edges into an audio reset");
+    end
+    audio_reset_edges <= rst_audio_n ? 2'd0 : audio_reset_edges + 2'(audio_reset_edges != 2'd3);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -23,7 +23,11 @@ module cdc_fifo #(
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_mark,
   output logic [ADDR:0]    rd_words,
-  output logic [ADDR:0]    rd_marks
+  output logic [ADDR:0]    rd_marks,
+  output logic             rd_up,       // both sides out of reset and running
+  output logic             rd_flush,    // one cycle, contents lost to a write side reset
+  output logic [ADDR:0]    rd_marks_pending,
+  output logic             rd_write_alive  // write side out of reset, as seen here
 );
 
   if (DEPTH < 2 || DEPTH != (1 << ADDR)) begin : g_depth_check
@@ -48,46 +52,68 @@ module cdc_fifo #(
   logic [WIDTH:0] storage [DEPTH];
 
   // RESET HANDSHAKE
-  // The read side is reset with either side. The write side has its own reset and flushes
-  // synchronously when it sees the read side go down, which lets it count what was lost.
-  // read_up rises only after the read side has seen write_up low, so the write side never
-  // misses a read side reset however short, and neither side runs until both are up.
-  // The read side reset clears read_up_at_write at once, so wr_ready and wr_up fall in the
-  // write cycle in which it asserts. Its release reaches the write side through u_rd_seen.
-  logic rd_side_rst_n;
-  logic rd_seen_rst_n;
-  logic write_up;
-  logic read_up;
-  logic write_up_at_read;
-  logic read_up_at_write;
+  // Each side clears its alive flag with its own reset and sets it again only after the far
+  // side has seen it clear, so a reset of either side, however short, stops both. A side
+  // sees the far flag, and the far side's view of its own, only through synchronizers of
+  // its own clock, so wr_up and rd_up are registered values of their domain. A far reset
+  // therefore stops the near side two or three near edges after it asserts.
+  logic write_alive;
+  logic write_peer;                     // read side alive, seen here
+  logic write_echo;                     // read side sees the write side alive
+  logic write_ran;
+  logic read_alive;
+  logic read_peer;
+  logic read_echo;
+  logic read_ran;
 
-  reset_sync u_rd_reset (.clk (rd_clk), .rst_in_n (wr_rst_n & rd_rst_n), .rst_out_n (rd_side_rst_n));
-  reset_sync u_rd_seen  (.clk (wr_clk), .rst_in_n (rd_side_rst_n),       .rst_out_n (rd_seen_rst_n));
+  sync_bit #(.RESET_VALUE (1'b0)) u_write_peer (.clk (wr_clk), .rst_n (wr_rst_n), .d (read_alive),  .q (write_peer));
+  sync_bit #(.RESET_VALUE (1'b1)) u_write_echo (.clk (wr_clk), .rst_n (wr_rst_n), .d (read_peer),   .q (write_echo));
+  sync_bit #(.RESET_VALUE (1'b0)) u_read_peer  (.clk (rd_clk), .rst_n (rd_rst_n), .d (write_alive), .q (read_peer));
+  sync_bit #(.RESET_VALUE (1'b1)) u_read_echo  (.clk (rd_clk), .rst_n (rd_rst_n), .d (write_peer),  .q (read_echo));
 
-  sync_bit #(.RESET_VALUE (1'b1)) u_write_up (
-    .clk (rd_clk), .rst_n (rd_side_rst_n), .d (write_up), .q (write_up_at_read)
-  );
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n)       write_alive <= 1'b0;
+    else if (!write_echo) write_alive <= 1'b1;
+  end
 
-  sync_bit #(.RESET_VALUE (1'b0)) u_read_up (
-    .clk (wr_clk), .rst_n (rd_seen_rst_n), .d (read_up), .q (read_up_at_write)
-  );
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n)      read_alive <= 1'b0;
+    else if (!read_echo) read_alive <= 1'b1;
+  end
+
+  assign rd_write_alive = read_peer;
+
+  assign wr_up    = write_alive && write_peer && write_echo;
+  assign rd_up    = read_alive && read_peer && read_echo;
+  assign wr_flush = write_ran && !wr_up;
+  assign rd_flush = read_ran && !rd_up;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) write_ran <= 1'b0;
+    else           write_ran <= wr_up;
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) read_ran <= 1'b0;
+    else           read_ran <= rd_up;
+  end
 
   // POINTERS
   logic [ADDR:0] write_count;
+  logic [ADDR:0] write_gray;
+  logic [ADDR:0] write_marks;
+  logic [ADDR:0] write_marks_gray;
   logic [ADDR:0] read_count;
   logic [ADDR:0] read_gray;
   logic [ADDR:0] read_marks;
   logic [ADDR:0] read_marks_gray;
 
   // WRITE SIDE
-  logic [ADDR:0] write_gray;
-  logic [ADDR:0] write_marks;
-  logic [ADDR:0] write_marks_gray;
-  logic [ADDR:0] read_gray_at_write;
-  logic [ADDR:0] read_marks_gray_at_write;
-  logic [1:0][ADDR:0] read_marks_late; // two cycles behind read_up_at_write
-  logic          write_accept;
-  logic          write_full;
+  logic [ADDR:0]      read_gray_at_write;
+  logic [ADDR:0]      read_marks_gray_at_write;
+  logic [1:0][ADDR:0] read_marks_late;  // two cycles behind the synchronizer
+  logic               write_accept;
+  logic               write_full;
 
   sync_bit #(.WIDTH (ADDR + 1)) u_read_gray (
     .clk (wr_clk), .rst_n (wr_rst_n), .d (read_gray), .q (read_gray_at_write)
@@ -104,15 +130,17 @@ module cdc_fifo #(
   localparam logic [ADDR:0] FULL_FLIP = (ADDR + 1)'(3) << (ADDR - 1);
 
   logic [ADDR:0] write_gray_next;       // gray of write_count + 1
+  logic [ADDR:0] write_marks_gray_next; // gray of write_marks + 1
   logic [ADDR:0] full_pattern;
 
   assign full_pattern = read_gray_at_write ^ FULL_FLIP;
 
   assign wr_ready     = wr_up && !write_full;
   assign write_accept = wr_valid && wr_ready;
-  assign wr_flush     = write_up && !read_up_at_write;
-  assign wr_up        = write_up && read_up_at_write;
 
+  // A read side reset returns its mark count to zero at once, and the synchronizer can show
+  // that a cycle before this side stops. The count used at the flush is two cycles older, so
+  // a mark read just before the reset may be counted as lost.
   assign wr_marks_pending = write_marks - from_gray(read_marks_late[1]);
 
   always_ff @(posedge wr_clk) begin
@@ -121,77 +149,77 @@ module cdc_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_up         <= 1'b0;
-      write_count      <= '0;
-      write_gray       <= '0;
-      write_marks      <= '0;
-      write_marks_gray <= '0;
-      read_marks_late  <= '0;
-      write_gray_next  <= to_gray((ADDR + 1)'(1));
-      write_full       <= 1'b0;
+      write_count           <= '0;
+      write_gray            <= '0;
+      write_gray_next       <= to_gray((ADDR + 1)'(1));
+      write_marks           <= '0;
+      write_marks_gray      <= '0;
+      write_marks_gray_next <= to_gray((ADDR + 1)'(1));
+      write_full            <= 1'b0;
+      read_marks_late       <= '0;
+    end else if (!wr_up) begin
+      write_count           <= '0;
+      write_gray            <= '0;
+      write_gray_next       <= to_gray((ADDR + 1)'(1));
+      write_marks           <= '0;
+      write_marks_gray      <= '0;
+      write_marks_gray_next <= to_gray((ADDR + 1)'(1));
+      write_full            <= 1'b0;
+      read_marks_late       <= '0;
     end else begin
-      if (wr_flush) begin
-        write_up         <= 1'b0;
-        write_count      <= '0;
-        write_gray       <= '0;
-        write_gray_next  <= to_gray((ADDR + 1)'(1));
-        write_full       <= 1'b0;
-        write_marks      <= '0;
-        write_marks_gray <= '0;
-      end else begin
-        if (!write_up && read_up_at_write) write_up <= 1'b1;
-        write_full <= write_accept ? write_gray_next == full_pattern : write_gray == full_pattern;
-        if (write_accept) begin
-          write_count     <= write_count + 1'b1;
-          write_gray      <= write_gray_next;
-          write_gray_next <= to_gray(write_count + (ADDR + 1)'(2));
-          if (wr_mark) write_marks <= write_marks + 1'b1;
+      write_full      <= write_accept ? write_gray_next == full_pattern : write_gray == full_pattern;
+      read_marks_late <= {read_marks_late[0], read_marks_gray_at_write};
+      if (write_accept) begin
+        write_count     <= write_count + 1'b1;
+        write_gray      <= write_gray_next;
+        write_gray_next <= to_gray(write_count + (ADDR + 1)'(2));
+        if (wr_mark) begin
+          write_marks           <= write_marks + 1'b1;
+          write_marks_gray      <= write_marks_gray_next;
+          write_marks_gray_next <= to_gray(write_marks + (ADDR + 1)'(2));
         end
-
-        // The mark count crosses one write cycle after its word. A read side that sees the
-        // mark then sees the word too, provided two read periods fit in one write period
-        // (16 ns against 20 ns from core to tx).
-        write_marks_gray <= to_gray(write_marks);
       end
-
-      // Held at zero while down, so that the stages are settled when the crossing runs.
-      if (write_up) read_marks_late <= {read_marks_late[0], read_marks_gray_at_write};
-      else          read_marks_late <= '0;
     end
   end
 
   // READ SIDE
+  // The write pointers cross through three flops, one more than the write side's alive flag,
+  // so their return to zero at a write reset arrives only after rd_up has fallen.
   logic [ADDR:0] write_gray_at_read;
   logic [ADDR:0] write_marks_gray_at_read;
-  logic          read_run;
   logic          read_accept;
   logic [ADDR:0] write_count_at_read;
   logic [ADDR:0] write_marks_at_read;
+  logic [ADDR:0] marks_left;
 
-  sync_bit #(.WIDTH (ADDR + 1)) u_write_gray (
-    .clk (rd_clk), .rst_n (rd_side_rst_n), .d (write_gray), .q (write_gray_at_read)
+  sync_bit #(.WIDTH (ADDR + 1), .STAGES (3)) u_write_gray (
+    .clk (rd_clk), .rst_n (rd_rst_n), .d (write_gray), .q (write_gray_at_read)
   );
 
-  sync_bit #(.WIDTH (ADDR + 1)) u_write_marks (
-    .clk (rd_clk), .rst_n (rd_side_rst_n), .d (write_marks_gray), .q (write_marks_gray_at_read)
+  sync_bit #(.WIDTH (ADDR + 1), .STAGES (3)) u_write_marks (
+    .clk (rd_clk), .rst_n (rd_rst_n), .d (write_marks_gray), .q (write_marks_gray_at_read)
   );
 
   // rd_valid compares the gray pointers directly, because a gray decode and a
   // subtraction in front of the read enable did not fit the 125 MHz period.
   // The counts are decoded in a register stage of their own and lag by one
-  // read cycle. The word count can only look smaller. The mark count can go
-  // one below zero for up to three read cycles after an end word is read,
-  // as it could before with the mark's own crossing delay, and the MAC's
-  // 12-byte gap keeps it from starting a frame in that window.
-  assign read_run    = read_up && write_up_at_read;
-  assign rd_words    = read_run ? write_count_at_read - read_count : '0;
-  assign rd_marks    = read_run ? write_marks_at_read - read_marks : '0;
-  assign rd_valid    = read_run && write_gray_at_read != read_gray;
+  // read cycle, so a mark is never seen before its word. The word count can
+  // only look smaller. The mark count can go one below zero for a read cycle
+  // or two after a marked word is read, and the MAC's 12-byte gap keeps it
+  // from starting a frame in that window.
+  assign rd_words    = rd_up ? write_count_at_read - read_count : '0;
+  assign rd_marks    = rd_up ? write_marks_at_read - read_marks : '0;
+  assign rd_valid    = rd_up && write_gray_at_read != read_gray;
   assign {rd_mark, rd_data} = storage[read_count[ADDR-1:0]];
   assign read_accept = rd_valid && rd_ready;
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-    if (!rd_side_rst_n) begin
+  // Marks left at a flush. A marked word read before its mark count has crossed makes the
+  // difference negative, and then every mark written was read.
+  assign marks_left       = write_marks_at_read - read_marks;
+  assign rd_marks_pending = marks_left > (ADDR + 1)'(DEPTH) ? '0 : marks_left;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       write_count_at_read <= '0;
       write_marks_at_read <= '0;
     end else begin
@@ -200,42 +228,56 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-    if (!rd_side_rst_n) begin
-      read_up         <= 1'b0;
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       read_count      <= '0;
       read_gray       <= '0;
       read_marks      <= '0;
       read_marks_gray <= '0;
-    end else begin
-      if (!write_up_at_read) read_up <= 1'b1;
-      if (read_accept) begin
-        read_count <= read_count + 1'b1;
-        read_gray  <= to_gray(read_count + 1'b1);
-        if (rd_mark) begin
-          read_marks      <= read_marks + 1'b1;
-          read_marks_gray <= to_gray(read_marks + 1'b1);
-        end
+    end else if (!rd_up) begin
+      read_count      <= '0;
+      read_gray       <= '0;
+      read_marks      <= '0;
+      read_marks_gray <= '0;
+    end else if (read_accept) begin
+      read_count <= read_count + 1'b1;
+      read_gray  <= to_gray(read_count + 1'b1);
+      if (rd_mark) begin
+        read_marks      <= read_marks + 1'b1;
+        read_marks_gray <= to_gray(read_marks + 1'b1);
       end
     end
   end
 
   // CHECKS
-  // No transfer while the logic of either side is in reset.
-  // The resets are sampled on the clock here, which is intended.
+  // No transfer while the own side is in reset, nor from the fourth own edge after the far
+  // reset asserted. The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  logic settled_wr_clk;
-  logic settled_rd_clk;
+  logic       settled_wr_clk;
+  logic       settled_rd_clk;
+  logic [1:0] read_reset_edges;         // write edges with the read reset low, saturating
+  logic [1:0] write_reset_edges;
 
   settle_counter u_settle_wr (.clk (wr_clk), .settled (settled_wr_clk));
   settle_counter u_settle_rd (.clk (rd_clk), .settled (settled_rd_clk));
 
+  initial read_reset_edges  = '0;
+  initial write_reset_edges = '0;
+
   always_ff @(posedge wr_clk) begin
-    if (settled_wr_clk && wr_valid && wr_ready) assert (wr_rst_n && rd_side_rst_n) else $error("cdc_fifo: write taken while a side is in reset");
+    if (settled_wr_clk && wr_valid && wr_ready) begin
+      assert (wr_rst_n) else $error("cdc_fifo: write taken while the write side is in reset");
+      assert (rd_rst_n || read_reset_edges != 2'd3) else $error("cdc_fifo: write taken four edges into a read side reset");
+    end
+    read_reset_edges <= rd_rst_n ? 2'd0 : read_reset_edges + 2'(read_reset_edges != 2'd3);
   end
 
   always_ff @(posedge rd_clk) begin
-    if (settled_rd_clk && rd_valid && rd_ready) assert (rd_side_rst_n && wr_rst_n) else $error("cdc_fifo: read taken while a side is in reset");
+    if (settled_rd_clk && rd_valid && rd_ready) begin
+      assert (rd_rst_n) else $error("cdc_fifo: read taken while the read side is in reset");
+      assert (wr_rst_n || write_reset_edges != 2'd3) else $error("cdc_fifo: read taken four edges into a write side reset");
+    end
+    write_reset_edges <= wr_rst_n ? 2'd0 : write_reset_edges + 2'(write_reset_edges != 2'd3);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -19,11 +19,10 @@ module cdc_handshake #(
 
   // Each side raises its alive flag only after the far side has seen it in
   // reset, so a reset of either side, however short, takes both sides down.
-  // The far side's reset clears the peer flag at once, so neither side is
-  // ready in the cycle it asserts, and its release crosses through a
-  // synchronizer of the near clock.
-  logic src_far_rst_n;                          // destination reset, released on clk_src
-  logic dst_far_rst_n;
+  // A side sees the far flag, and the far side's view of its own, only
+  // through synchronizers of its own clock, so src_ready and dst_ready are
+  // registered values of their domain and fall two or three near edges
+  // after the far reset asserts.
   logic src_alive;
   logic src_peer;                               // destination alive, seen here
   logic src_echo;                               // destination sees the source alive
@@ -38,8 +37,7 @@ module cdc_handshake #(
   logic             arrived;
 
   // SOURCE SIDE
-  sync_bit #(.RESET_VALUE(1'b0)) u_src_far  (.clk(clk_src), .rst_n(rst_src_n & rst_dst_n), .d(1'b1), .q(src_far_rst_n));
-  sync_bit #(.RESET_VALUE(1'b0)) u_src_peer (.clk(clk_src), .rst_n(src_far_rst_n), .d(dst_alive), .q(src_peer));
+  sync_bit #(.RESET_VALUE(1'b0)) u_src_peer (.clk(clk_src), .rst_n(rst_src_n), .d(dst_alive), .q(src_peer));
   sync_bit #(.RESET_VALUE(1'b1)) u_src_echo (.clk(clk_src), .rst_n(rst_src_n), .d(dst_peer),  .q(src_echo));
 
   always_ff @(posedge clk_src or negedge rst_src_n) begin
@@ -59,8 +57,7 @@ module cdc_handshake #(
   end
 
   // DESTINATION SIDE
-  sync_bit #(.RESET_VALUE(1'b0)) u_dst_far    (.clk(clk_dst), .rst_n(rst_src_n & rst_dst_n), .d(1'b1), .q(dst_far_rst_n));
-  sync_bit #(.RESET_VALUE(1'b0)) u_dst_peer   (.clk(clk_dst), .rst_n(dst_far_rst_n), .d(src_alive), .q(dst_peer));
+  sync_bit #(.RESET_VALUE(1'b0)) u_dst_peer   (.clk(clk_dst), .rst_n(rst_dst_n), .d(src_alive), .q(dst_peer));
   sync_bit #(.RESET_VALUE(1'b1)) u_dst_echo   (.clk(clk_dst), .rst_n(rst_dst_n), .d(src_peer),  .q(dst_echo));
   sync_bit #(.RESET_VALUE(1'b0)) u_dst_toggle (.clk(clk_dst), .rst_n(rst_dst_n), .d(toggle),    .q(toggle_seen));
 
@@ -69,7 +66,9 @@ module cdc_handshake #(
     else if (!dst_echo) dst_alive <= 1'b1;
   end
 
-  assign dst_ready = dst_alive & dst_peer;
+  // The echo keeps dst_ready low until the source has seen this side alive,
+  // which is well after any toggle the source moved before it stopped.
+  assign dst_ready = dst_alive & dst_peer & dst_echo;
 
   // While not ready the level follows the toggle, so a toggle that moved
   // during or before the release is never taken as a transfer.
@@ -87,25 +86,39 @@ module cdc_handshake #(
     if (dst_ready && (toggle_seen != level)) dst_data <= held;
   end
 
-  // A source reset drops dst_ready at once, also after a toggle has arrived.
+  // A source reset returns the toggle to zero. That change can arrive in the
+  // cycle in which dst_ready falls, and is held back here.
   assign dst_valid = arrived & dst_ready;
 
   // CHECKS
-  // No transfer while the logic of either side is in reset.
-  // The resets are sampled on the clock here, which is intended.
+  // No transfer while the own side is in reset, nor from the fourth own edge after the far
+  // reset asserted. The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  logic settled_clk_src;
-  logic settled_clk_dst;
+  logic       settled_clk_src;
+  logic       settled_clk_dst;
+  logic [1:0] dst_reset_edges;                  // source edges with the destination reset low
+  logic [1:0] src_reset_edges;
 
   settle_counter u_settle_src (.clk (clk_src), .settled (settled_clk_src));
   settle_counter u_settle_dst (.clk (clk_dst), .settled (settled_clk_dst));
 
+  initial dst_reset_edges = '0;
+  initial src_reset_edges = '0;
+
   always_ff @(posedge clk_src) begin
-    if (settled_clk_src && src_valid && src_ready) assert (rst_src_n && rst_dst_n) else $error("cdc_handshake: source transfer while a side is in reset");
+    if (settled_clk_src && src_valid && src_ready) begin
+      assert (rst_src_n) else $error("cdc_handshake: source transfer while the source is in reset");
+      assert (rst_dst_n || dst_reset_edges != 2'd3) else $error("cdc_handshake: source transfer four edges into a destination reset");
+    end
+    dst_reset_edges <= rst_dst_n ? 2'd0 : dst_reset_edges + 2'(dst_reset_edges != 2'd3);
   end
 
   always_ff @(posedge clk_dst) begin
-    if (settled_clk_dst && dst_valid) assert (rst_dst_n && rst_src_n) else $error("cdc_handshake: delivery while a side is in reset");
+    if (settled_clk_dst && dst_valid) begin
+      assert (rst_dst_n) else $error("cdc_handshake: delivery while the destination is in reset");
+      assert (rst_src_n || src_reset_edges != 2'd3) else $error("cdc_handshake: delivery four edges into a source reset");
+    end
+    src_reset_edges <= rst_src_n ? 2'd0 : src_reset_edges + 2'(src_reset_edges != 2'd3);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -1,7 +1,8 @@
-// Two-flop synchronizer for a slowly changing level or a gray count.
+// Synchronizer of two or more flops for a slowly changing level or a gray count.
 module sync_bit #(
   parameter logic RESET_VALUE = 1'b0,
-  parameter int   WIDTH       = 1
+  parameter int   WIDTH       = 1,
+  parameter int   STAGES      = 2       // a third stage delays a value behind a flag's two
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,7 +10,11 @@ module sync_bit #(
   output logic [WIDTH-1:0] q
 );
 
-  (* async_reg = "true" *) logic [1:0][WIDTH-1:0] stages;
+  (* async_reg = "true" *) logic [STAGES-1:0][WIDTH-1:0] stages;
+
+  if (STAGES < 2) begin : g_stages_check
+    $error("sync_bit STAGES must be at least 2");
+  end
 
 `ifdef AOIP_METASTABLE
   // LATE RESOLUTION, SIMULATION ONLY
@@ -67,7 +72,7 @@ module sync_bit #(
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stages <= {2{{WIDTH{RESET_VALUE}}}};
+    if (!rst_n) stages <= {STAGES{{WIDTH{RESET_VALUE}}}};
     else begin
       random_state = random_state ^ (random_state << 13);
       random_state = random_state ^ (random_state >> 17);
@@ -75,9 +80,9 @@ module sync_bit #(
       if (moved) changes++;
       if (moved && period > 0 && ($realtime - moved_at) * 100 < period * window && random_state[7] && previous != d) begin
         late_changes++;
-        stages <= {stages[0], previous};
+        stages <= {stages[STAGES-2:0], previous};
       end else begin
-        stages <= {stages[0], d};
+        stages <= {stages[STAGES-2:0], d};
       end
     end
     moved = 1'b0;
@@ -89,11 +94,11 @@ module sync_bit #(
   end
 `else
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stages <= {2{{WIDTH{RESET_VALUE}}}};
-    else        stages <= {stages[0], d};
+    if (!rst_n) stages <= {STAGES{{WIDTH{RESET_VALUE}}}};
+    else        stages <= {stages[STAGES-2:0], d};
   end
 `endif
 
-  assign q = stages[1];
+  assign q = stages[STAGES-1];
 
 endmodule

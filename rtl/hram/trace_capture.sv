@@ -46,9 +46,9 @@ module trace_capture
   localparam int          QUEUE_DEPTH  = 16;
   localparam int          MEMORY_WORDS = 1 << 21;
   localparam int          READY_WORDS  = 16;              // the bridge's start threshold
-  localparam logic [15:0] WIRE_LEAD    = 16'd17;          // 68 ns, bridge, MAC and RGMII output
+  localparam logic [15:0] WIRE_LEAD    = 16'd19;          // 76 ns, bridge, MAC and RGMII output
   localparam logic [15:0] CYCLE_UNITS  = 16'd5;           // one core cycle
-  localparam logic [15:0] MARK_LEAD    = WIRE_LEAD + CYCLE_UNITS;
+  localparam logic [15:0] MARK_LEAD    = WIRE_LEAD;
   localparam logic [7:0]  TYPE_FRAME   = 8'h01;
   localparam logic [7:0]  TYPE_GAP     = 8'h02;
 

@@ -162,7 +162,11 @@ module trace_unit
     .rd_data          (stream_data_hram),
     .rd_mark          (stream_mark_hram),
     .rd_words         (stream_words_hram),
-    .rd_marks         ()
+    .rd_marks         (),
+    .rd_up            (),
+    .rd_flush         (),
+    .rd_marks_pending (),
+    .rd_write_alive   ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -24,6 +24,8 @@ module mac_regs
   input  logic [NUM_PORTS-1:0]        event_rx_er,
   input  logic [NUM_PORTS-1:0]        event_cut,
   input  logic [NUM_PORTS-1:0][3:0]   event_overflow,
+  input  logic [NUM_PORTS-1:0][5:0]   event_reset_drops,
+  input  logic [NUM_PORTS-1:0][3:0]   event_down_drops,
 
   // TO PORT_TIME
   output logic [NUM_PORTS-1:0][15:0]  rx_offset_ns,
@@ -32,10 +34,10 @@ module mac_regs
 
   localparam logic [15:0] RX_OFFSET_RESET = 16'd52;
   localparam logic [15:0] TX_OFFSET_RESET = 16'd18;
-  localparam int          COUNTERS        = 7;
+  localparam int          COUNTERS        = 9;
 
   // DECODE
-  // Port p at 0x0780 + 0x10 p, offsets 0 to 9.
+  // Port p at 0x0780 + 0x10 p, offsets 0 to 11.
   logic       block;
   logic       port;
   logic [3:0] offset;
@@ -47,19 +49,22 @@ module mac_regs
   assign access = reg_valid && !reg_ready;
 
   // COUNTERS
-  // Order as in the register map: good, FCS, runt, oversize, RX_ER, cut, overflow.
+  // Good, FCS, runt, oversize, RX_ER, cut and overflow at offsets 0 to 6, then the frames
+  // left in the bridge at an rx reset and those dropped while it was down at 0xA and 0xB.
   logic [NUM_PORTS-1:0][COUNTERS-1:0][31:0] counters;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    logic [COUNTERS-1:0][3:0] increment;
+    logic [COUNTERS-1:0][5:0] increment;
 
-    assign increment[0] = 4'(event_good[p]);
-    assign increment[1] = 4'(event_fcs[p]);
-    assign increment[2] = 4'(event_runt[p]);
-    assign increment[3] = 4'(event_oversize[p]);
-    assign increment[4] = 4'(event_rx_er[p]);
-    assign increment[5] = 4'(event_cut[p]);
-    assign increment[6] = event_overflow[p];
+    assign increment[0] = 6'(event_good[p]);
+    assign increment[1] = 6'(event_fcs[p]);
+    assign increment[2] = 6'(event_runt[p]);
+    assign increment[3] = 6'(event_oversize[p]);
+    assign increment[4] = 6'(event_rx_er[p]);
+    assign increment[5] = 6'(event_cut[p]);
+    assign increment[6] = 6'(event_overflow[p]);
+    assign increment[7] = event_reset_drops[p];
+    assign increment[8] = 6'(event_down_drops[p]);
 
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
       always_ff @(posedge clk or negedge rst_n) begin
@@ -86,10 +91,12 @@ module mac_regs
   always_comb begin
     read_value = '0;
     if (block) begin
-      if (offset < 4'(COUNTERS)) read_value = counters[port][offset[2:0]];
+      if (offset < 4'h7)         read_value = counters[port][offset];
       else if (offset == 4'h7)   read_value = {31'b0, rx_up[port]};
       else if (offset == 4'h8)   read_value = {16'b0, rx_offset_ns[port]};
       else if (offset == 4'h9)   read_value = {16'b0, tx_offset_ns[port]};
+      else if (offset == 4'hA)   read_value = counters[port][7];
+      else if (offset == 4'hB)   read_value = counters[port][8];
     end
   end
 

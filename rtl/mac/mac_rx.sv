@@ -15,7 +15,8 @@ module mac_rx
   output logic        out_valid,
   input  logic        out_ready,
   output rx_word_t    out_word,
-  input  logic        out_up
+  input  logic        out_up,
+  output logic        dropped           // one cycle, a frame dropped because the crossing is down
 );
 
   localparam logic [7:0]  PREAMBLE   = 8'h55;
@@ -61,6 +62,9 @@ module mac_rx
   logic [31:0] status;
   logic        tail_cut;                // the tail's RX_LAST was refused
   logic [2:0]  lost;                    // frames lost whole, not yet in a status word
+  logic        held;                    // a short frame waits for the tail before it
+  logic [31:0] held_first;
+  logic [31:0] held_status;
 
   rx_kind_t    out_kind;
   logic [1:0]  out_lane;
@@ -99,17 +103,26 @@ module mac_rx
   assign tail_busy    = tail != TAIL_IDLE;
   assign refused      = out_up && out_valid && !out_ready;
   assign body_refused = refused && !tail_busy;
-  assign offer_first  = first_due && !frame_drop && out_up && !tail_busy;
-  assign lose_first   = first_due && !frame_drop && out_up && tail_busy;
+  assign offer_first  = first_due && !frame_drop && out_up && !tail_busy && !held;
+  assign lose_first   = first_due && !frame_drop && out_up && (tail_busy || held);
   assign offer_data   = word_done && !first_due && !frame_drop && !frame_cut && out_up;
 
   // END OF FRAME
+  // A short frame can end while the tail of the frame before is still offered. It is held
+  // and its tail follows that one. A second one that ends while the first still waits is
+  // lost whole.
   logic        start_tail;
+  logic        held_start;
+  logic        hold_short;
   logic        lose_short;
+  logic        end_waits;
   logic [31:0] end_status;
 
-  assign start_tail = ending && !frame_drop && out_up && !tail_busy;
-  assign lose_short = ending && !frame_drop && out_up && tail_busy;
+  assign held_start = held && !tail_busy;
+  assign end_waits  = ending && !frame_drop && out_up && (tail_busy || held);
+  assign start_tail = ending && !frame_drop && out_up && !tail_busy && !held;
+  assign hold_short = end_waits && short_frame && (!held || held_start);
+  assign lose_short = end_waits && !hold_short;
 
   always_comb begin
     end_status       = '0;
@@ -119,6 +132,26 @@ module mac_rx
     end_status[28]   = burst_er;
     end_status[27]   = frame_cut;
     end_status[23:0] = stamp;
+  end
+
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n)       held <= 1'b0;
+    else if (!out_up)    held <= 1'b0;
+    else if (hold_short) held <= 1'b1;
+    else if (held_start) held <= 1'b0;
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (hold_short) begin
+      held_first  <= pack;
+      held_status <= end_status;
+    end
+  end
+
+  // DROPPED WHILE DOWN
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) dropped <= 1'b0;
+    else           dropped <= sfd_seen && !out_up;
   end
 
   // LOST FRAMES
@@ -244,8 +277,13 @@ module mac_rx
     end else begin
       unique case (tail)
         TAIL_IDLE: begin
-          out_valid <= start_tail || offer_first || offer_data;
-          if (start_tail) begin
+          out_valid <= held_start || start_tail || offer_first || offer_data;
+          if (held_start) begin
+            tail_cut <= 1'b0;
+            tail     <= TAIL_FIRST;
+            out_kind <= RX_FIRST;
+            out_lane <= 2'd0;
+          end else if (start_tail) begin
             tail_cut <= 1'b0;
             out_lane <= short_frame ? 2'd0 : last_lane;
             if (short_frame) begin
@@ -297,7 +335,10 @@ module mac_rx
   always_ff @(posedge clk_rx) begin
     unique case (tail)
       TAIL_IDLE: begin
-        if (start_tail) begin
+        if (held_start) begin
+          status   <= held_status;
+          out_data <= held_first;
+        end else if (start_tail) begin
           status   <= end_status;
           out_data <= frame_cut && !short_frame ? end_status | {5'b0, lost, 24'b0} : pack;
         end else begin

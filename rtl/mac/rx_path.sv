@@ -28,13 +28,16 @@ module rx_path
   output logic        event_oversize,
   output logic        event_rx_er,
   output logic        event_cut,
-  output logic [3:0]  event_overflow
+  output logic [3:0]  event_overflow,
+  output logic [5:0]  event_reset_drops,
+  output logic [3:0]  event_down_drops
 );
 
   logic        mac_valid;
   logic        mac_ready;
   rx_word_t    mac_word;
   logic        mac_up;
+  logic        mac_dropped;
   logic [23:0] count;
 
   mac_rx u_mac (
@@ -47,7 +50,8 @@ module rx_path
     .out_valid (mac_valid),
     .out_ready (mac_ready),
     .out_word  (mac_word),
-    .out_up    (mac_up)
+    .out_up    (mac_up),
+    .dropped   (mac_dropped)
   );
 
   rx_bridge u_bridge (
@@ -57,6 +61,7 @@ module rx_path
     .in_ready        (mac_ready),
     .in_word         (mac_word),
     .in_up           (mac_up),
+    .in_dropped      (mac_dropped),
     .count           (count),
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
@@ -74,7 +79,9 @@ module rx_path
     .event_oversize  (event_oversize),
     .event_rx_er     (event_rx_er),
     .event_cut       (event_cut),
-    .event_overflow  (event_overflow)
+    .event_overflow  (event_overflow),
+    .event_reset_drops (event_reset_drops),
+    .event_down_drops  (event_down_drops)
   );
 
 endmodule

@@ -49,7 +49,13 @@ module tx_bridge
     .rd_mark          (),
     /* verilator lint_on PINCONNECTEMPTY */
     .rd_words         (words_present),
-    .rd_marks         (frames_present)
+    .rd_marks         (frames_present),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rd_up            (),
+    .rd_flush         (),
+    .rd_marks_pending (),
+    .rd_write_alive   ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // START RULE
@@ -59,6 +65,8 @@ module tx_bridge
 
   // DROPPED FRAMES
   // A flush loses every frame whose end was not yet read out, and the frame being written.
+  // Words taken in the two or three cycles before the core side sees a tx reset are among
+  // them.
   logic        frame_open;
   logic [16:0] dropped_sum;
 
@@ -80,21 +88,34 @@ module tx_bridge
   end
 
   // CHECKS
-  // No word crosses while either domain is in reset.
-  // The resets are sampled on the clock here, which is intended.
+  // No word crosses while its own domain is in reset, nor from the fourth own edge after the
+  // far reset asserted. The resets are sampled on the clock here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  logic settled_clk_core;
-  logic settled_clk_tx;
+  logic       settled_clk_core;
+  logic       settled_clk_tx;
+  logic [1:0] tx_reset_edges;
+  logic [1:0] core_reset_edges;
 
   settle_counter u_settle_core (.clk (clk_core), .settled (settled_clk_core));
   settle_counter u_settle_tx   (.clk (clk_tx),   .settled (settled_clk_tx));
 
+  initial tx_reset_edges   = '0;
+  initial core_reset_edges = '0;
+
   always_ff @(posedge clk_core) begin
-    if (settled_clk_core && in_valid && in_ready) assert (rst_core_n && rst_tx_n) else $error("tx_bridge: word taken while a domain is in reset");
+    if (settled_clk_core && in_valid && in_ready) begin
+      assert (rst_core_n) else $error("tx_bridge: word taken while the core domain is in reset");
+      assert (rst_tx_n || tx_reset_edges != 2'd3) else $error("tx_bridge: word taken four edges into a tx reset");
+    end
+    tx_reset_edges <= rst_tx_n ? 2'd0 : tx_reset_edges + 2'(tx_reset_edges != 2'd3);
   end
 
   always_ff @(posedge clk_tx) begin
-    if (settled_clk_tx && out_valid && out_ready) assert (rst_tx_n && rst_core_n) else $error("tx_bridge: word sent while a domain is in reset");
+    if (settled_clk_tx && out_valid && out_ready) begin
+      assert (rst_tx_n) else $error("tx_bridge: word sent while the tx domain is in reset");
+      assert (rst_core_n || core_reset_edges != 2'd3) else $error("tx_bridge: word sent four edges into a core reset");
+    end
+    core_reset_edges <= rst_core_n ? 2'd0 : core_reset_edges + 2'(core_reset_edges != 2'd3);
   end
   /* verilator lint_on SYNCASYNCNET */
 

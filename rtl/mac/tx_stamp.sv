@@ -57,7 +57,11 @@ module tx_stamp (
     /* verilator lint_off PINCONNECTEMPTY */
     .rd_mark          (),
     .rd_words         (),
-    .rd_marks         ()
+    .rd_marks         (),
+    .rd_up            (),
+    .rd_flush         (),
+    .rd_marks_pending (),
+    .rd_write_alive   ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 

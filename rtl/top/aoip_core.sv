@@ -404,6 +404,8 @@ module aoip_core
   logic [NUM_PORTS-1:0]              rx_event_good, rx_event_fcs, rx_event_runt, rx_event_oversize;
   logic [NUM_PORTS-1:0]              rx_event_rx_er, rx_event_cut;
   logic [NUM_PORTS-1:0][3:0]         rx_event_overflow;
+  logic [NUM_PORTS-1:0][5:0]         rx_event_reset_drops;
+  logic [NUM_PORTS-1:0][3:0]         rx_event_down_drops;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
     logic     egress_valid, egress_ready;
@@ -578,7 +580,9 @@ module aoip_core
       .event_oversize  (rx_event_oversize[port]),
       .event_rx_er     (rx_event_rx_er[port]),
       .event_cut       (rx_event_cut[port]),
-      .event_overflow  (rx_event_overflow[port])
+      .event_overflow  (rx_event_overflow[port]),
+      .event_reset_drops (rx_event_reset_drops[port]),
+      .event_down_drops  (rx_event_down_drops[port])
     );
 
     port_time u_rx_time (
@@ -698,6 +702,8 @@ module aoip_core
     .event_rx_er    (rx_event_rx_er),
     .event_cut      (rx_event_cut),
     .event_overflow (rx_event_overflow),
+    .event_reset_drops (rx_event_reset_drops),
+    .event_down_drops  (rx_event_down_drops),
     .rx_offset_ns   (rx_offset_ns),
     .tx_offset_ns   (tx_offset_ns)
   );

@@ -468,11 +468,12 @@ module tb_trace_unit;
       inside_frame = (!word.sop || b >= word.lane) && (!word.eop || b <= word.lane);
       if (inside_frame) open_frame[p].data.push_back(word.data[31 - 8 * b -: 8]);
     end
-    // A frame of fewer than 16 words starts from its end mark, one core cycle behind its last word.
+    // The end mark crosses with the write pointer, so a frame of fewer than 16 words keeps
+    // the lead of 19 units (76 ns).
     if (open_words[p] == 16 || (word.eop && open_frame[p].ready_cycle < 0)) begin
       int lead;
       int base;
-      lead = (open_words[p] < 16) ? 17 + 5 : 17;
+      lead = 19;
       base = (line_free[p] > lead) ? line_free[p] : lead;
       open_frame[p].ready_cycle = cycle;
       open_frame[p].offset      = base;

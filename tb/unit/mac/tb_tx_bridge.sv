@@ -25,6 +25,41 @@ module tb_tx_bridge;
 
   tx_bridge dut (.*);
 
+  // Near edges after a far reset at which a side may still take a transfer: two, and a third
+  // when the first synchronizer flop resolves late.
+`ifdef AOIP_METASTABLE
+  localparam int WINDOW = 3;
+`else
+  localparam int WINDOW = 2;
+`endif
+
+  // Edges of each clock since the other side's reset last asserted, whether or not it is
+  // still asserted
+  int tx_reset_core_edges = 100;
+  int core_reset_tx_edges = 100;
+  int window_writes = 0;
+  int window_reads  = 0;
+  int window        = WINDOW;
+
+  always @(negedge rst_tx_n)   tx_reset_core_edges = 0;
+  always @(negedge rst_core_n) core_reset_tx_edges = 0;
+
+  // READY CONSUMERS
+  // Each ready-type output is taken by two flops of its domain, one clocked 0.5 ns early. They
+  // must agree at every edge, for a far reset asserted at any phase.
+  int probe_edges[4];
+  int probe_disagree[4];
+  int probe_off_edge[4];
+
+  ready_probe #(.NAME ("in_ready"))  u_probe_in_ready  (.clk (clk_core), .rst_n (rst_core_n), .value (in_ready),
+    .edges (probe_edges[0]), .disagreements (probe_disagree[0]), .changes_off_edge (probe_off_edge[0]));
+  ready_probe #(.NAME ("tx_up"))     u_probe_tx_up     (.clk (clk_core), .rst_n (rst_core_n), .value (tx_up),
+    .edges (probe_edges[1]), .disagreements (probe_disagree[1]), .changes_off_edge (probe_off_edge[1]));
+  ready_probe #(.NAME ("out_valid")) u_probe_out_valid (.clk (clk_tx), .rst_n (rst_tx_n), .value (out_valid),
+    .edges (probe_edges[2]), .disagreements (probe_disagree[2]), .changes_off_edge (probe_off_edge[2]));
+  ready_probe #(.NAME ("out_start")) u_probe_out_start (.clk (clk_tx), .rst_n (rst_tx_n), .value (out_start),
+    .edges (probe_edges[3]), .disagreements (probe_disagree[3]), .changes_off_edge (probe_off_edge[3]));
+
   // RESULTS
   int passed = 0;
   int failed = 0;
@@ -63,10 +98,23 @@ module tb_tx_bridge;
   int          frame_length = 0;
   int          frame_index = 0;
 
+  bit          tx_down_pending = 0;      // a tx reset asserted and tx_up has not fallen yet
+
   always @(posedge clk_core) begin
     bit accepted;
     accepted   = in_valid && in_ready;
     ready_last <= in_ready;
+
+    // Words taken after a tx reset asserted: at its first two or three core edges only, and
+    // lost with the flush
+    tx_reset_core_edges++;
+    if (!tx_up) tx_down_pending = 0;
+    if (accepted && tx_down_pending) begin
+      window_writes++;
+      check(tx_reset_core_edges <= window, $sformatf("word taken at core edge %0d after a tx reset asserted",
+                                                     tx_reset_core_edges));
+    end
+    if (!rst_core_n) check(!in_ready && !tx_up, "in_ready or tx_up while the core side is in reset");
 
     if (accepted) begin
       if (in_word.sop) begin
@@ -125,18 +173,28 @@ module tb_tx_bridge;
   int          mac_epoch     = 0;
 
   always @(posedge clk_tx) begin
+    bit window_read;
     valid_last <= out_valid;
+
+    // Words read after a core reset asserted: at its first two or three tx edges only, and
+    // written before it, in order
+    core_reset_tx_edges++;
+    window_read = core_reset_tx_edges <= window;
+    if (!rst_tx_n) check(!out_valid, "out_valid while the tx side is in reset");
+    if (!rst_core_n && core_reset_tx_edges > window)
+      check(!out_valid, $sformatf("out_valid at tx edge %0d after a core reset asserted", core_reset_tx_edges));
 
     if (out_valid && out_ready) begin
       int id;
       int index;
       id    = int'(out_word.data[23:0]);
       index = int'(out_word.data[31:24]);
-      if (!valid_last && read_epoch != reset_epoch) first_reads_after_reset++;
+      if (window_read) window_reads++;
+      if (!valid_last && read_epoch != reset_epoch && !window_read) first_reads_after_reset++;
       if (inject == "duplicate" && id == 500) id = 499;
 
       // Order, loss and stale words
-      if (read_epoch != reset_epoch) begin
+      if (read_epoch != reset_epoch && !window_read) begin
         check(id >= boundary_id, $sformatf("word %0d read after a reset, first new word is %0d", id, boundary_id));
         read_epoch   = reset_epoch;
         frame_expect = -1;
@@ -196,17 +254,6 @@ module tb_tx_bridge;
     if (eop_read_history.size() > 20) void'(eop_read_history.pop_front());
   end
 
-  // RESET CHECKS
-  // Nothing leaves the bridge while either side is in reset, and nothing enters it.
-  always @(posedge clk_tx) begin
-    if (!rst_tx_n || !rst_core_n) check(!out_valid, "out_valid while a side is in reset");
-  end
-
-  always @(posedge clk_core) begin
-    if (!rst_core_n) check(!in_ready, "in_ready while the core side is in reset");
-    if (in_valid && in_ready && !rst_tx_n) check(0, "word taken while the tx side is in reset");
-  end
-
   // Core edges with a word offered while the tx side is in reset, which the
   // mid-traffic case must reach.
   int offers_in_tx_reset = 0;
@@ -252,18 +299,24 @@ module tb_tx_bridge;
     disable fork;
   endtask
 
-  task automatic reset_tx(input int cycles);
+  // A reset asserts at a random time, or before_edge ns before an edge of the other clock.
+  task automatic reset_tx(input int cycles, input real before_edge = -1.0);
     int completed_before;
     int completed_at;
     int lost_before;
     logic [15:0] dropped_before;
-    #($urandom_range(0, 7000) * 1ps);
+    if (before_edge < 0.0) #($urandom_range(0, 7000) * 1ps);
+    else begin
+      @(posedge clk_core);
+      #(20.0074 - before_edge);
+    end
     off_edges();
     dropped_before   = dropped_frames;
     lost_before      = lost_frames;
     completed_before = eop_read_history[0];
     if (!both_resets) crossing_fell = 0;
     rst_tx_n = 1'b0;
+    tx_down_pending = 1;
     reset_epoch++;
     completed_at = eop_read;
     repeat (cycles) @(posedge clk_tx);
@@ -285,8 +338,12 @@ module tb_tx_bridge;
     resets_done++;
   endtask
 
-  task automatic reset_core(input int cycles);
-    #($urandom_range(0, 7000) * 1ps);
+  task automatic reset_core(input int cycles, input real before_edge = -1.0);
+    if (before_edge < 0.0) #($urandom_range(0, 7000) * 1ps);
+    else begin
+      @(posedge clk_tx);
+      #(7.9942 - before_edge);
+    end
     off_edges();
     if (!both_resets) crossing_fell = 0;
     rst_core_n = 1'b0;
@@ -302,6 +359,7 @@ module tb_tx_bridge;
   // SEQUENCE
   initial begin
     if (!$value$plusargs("inject=%s", inject)) inject = "";
+    if (inject == "window") window = WINDOW - 1;
 
     repeat (3) @(posedge clk_core);
     #1 rst_core_n = 1'b1;
@@ -345,6 +403,26 @@ module tb_tx_bridge;
       check(offers_in_tx_reset - offers_before >= 20,
             $sformatf("only %0d words offered during tx resets in mid-traffic", offers_in_tx_reset - offers_before));
     end
+
+    // Far resets at 40 phases against the near clock, each way, with a word offered in every
+    // core cycle and the reader always ready, so that transfers are due at the first near
+    // edges.
+    begin
+      int writes_before;
+      int reads_before;
+      writes_before = window_writes;
+      reads_before  = window_reads;
+      for (int round = 0; round < 40; round++) begin
+        #($urandom_range(1000, 3000) * 1ns);
+        reset_tx($urandom_range(1, 20), 0.05 + 19.9 * round / 40.0);
+        #($urandom_range(1000, 3000) * 1ns);
+        reset_core($urandom_range(1, 10), 0.05 + 7.9 * round / 40.0);
+      end
+      check(window_writes - writes_before >= 40,
+            $sformatf("only %0d words taken after a tx reset asserted", window_writes - writes_before));
+      check(window_reads - reads_before >= 30,
+            $sformatf("only %0d words read after a core reset asserted", window_reads - reads_before));
+    end
     writer_stalls = 1;
     reader_stalls = 1;
     #20us;
@@ -373,6 +451,13 @@ module tb_tx_bridge;
     check(first_reads_after_reset == reads_expected, $sformatf("%0d reads in the first valid cycle, %0d expected",
           first_reads_after_reset, reads_expected));
     check(frames_read > 1000, $sformatf("only %0d frames read", frames_read));
+    foreach (probe_edges[i]) begin
+      check(probe_edges[i] > 10000 && probe_disagree[i] == 0 && probe_off_edge[i] == 0,
+            $sformatf("ready probe %0d: %0d edges, %0d disagreements, %0d changes between edges", i, probe_edges[i],
+                      probe_disagree[i], probe_off_edge[i]));
+    end
+    $display("window: %0d words taken after a tx reset asserted, %0d read after a core reset asserted",
+             window_writes, window_reads);
     $display("resets %0d, frames read %0d, first-cycle writes and reads after a reset %0d and %0d",
              resets_done, frames_read, first_writes_after_reset, first_reads_after_reset);
     $display("words offered while the tx side was in reset: %0d", offers_in_tx_reset);

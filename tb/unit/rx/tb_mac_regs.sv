@@ -22,6 +22,8 @@ module tb_mac_regs;
   logic [NUM_PORTS-1:0]        event_rx_er    = '0;
   logic [NUM_PORTS-1:0]        event_cut      = '0;
   logic [NUM_PORTS-1:0][3:0]   event_overflow = '0;
+  logic [NUM_PORTS-1:0][5:0]   event_reset_drops = '0;
+  logic [NUM_PORTS-1:0][3:0]   event_down_drops  = '0;
   logic [NUM_PORTS-1:0][15:0]  rx_offset_ns;
   logic [NUM_PORTS-1:0][15:0]  tx_offset_ns;
 
@@ -44,14 +46,16 @@ module tb_mac_regs;
   endtask
 
   // MODEL
-  // counters[p][k] for offsets 0 to 6, and their history by cycle for reads.
-  localparam int COUNTERS = 7;
+  // counters[p][k] for offsets 0 to 6, then RX_RESET_DROPS and RX_DOWN_DROPS at 0xA and 0xB,
+  // and their history by cycle for reads.
+  localparam int COUNTERS = 9;
   int          cycle = 0;
   logic [31:0] counters [2][COUNTERS];
   logic [31:0] history [int][2][COUNTERS];
   logic [15:0] rx_offset_model [2];
   logic [15:0] tx_offset_model [2];
   bit          events_on = 0;
+  bit          drops_full = 0;           // both drop counts at their largest in every cycle
   bit          planted = 0;
   int          offset_settle = 0;        // cycles before which an offset output may still change
 
@@ -63,7 +67,30 @@ module tb_mac_regs;
     end
   endfunction
 
+  // While both drop counts are at their largest, only the cycles are counted, and they are
+  // added when the load ends.
+  longint full_cycles = 0;
+  longint full_added  = 0;
+
   always @(posedge clk) begin
+    if (rst_n && event_reset_drops == {NUM_PORTS{6'd63}} && event_down_drops == {NUM_PORTS{4'd15}} &&
+        event_good == '0 && event_fcs == '0 && event_runt == '0 && event_oversize == '0 &&
+        event_rx_er == '0 && event_cut == '0 && event_overflow == '0 && drops_full) begin
+      full_cycles++;
+      cycle++;
+    end else begin
+      if (full_cycles != full_added) begin
+        for (int p = 0; p < 2; p++) begin
+          counters[p][7] += 32'((full_cycles - full_added) * 63);
+          counters[p][8] += 32'((full_cycles - full_added) * 15);
+        end
+        full_added = full_cycles;
+      end
+      model_cycle();
+    end
+  end
+
+  task automatic model_cycle;
     // Events of the cycle that ends count, and the counters as they stood at its start are kept
     history[cycle] = counters;
     if (history.exists(cycle - 64)) history.delete(cycle - 64);
@@ -82,6 +109,12 @@ module tb_mac_regs;
         counters[p][4] += 32'(event_rx_er[p]);
         counters[p][5] += 32'(event_cut[p]);
         counters[p][6] += 32'(event_overflow[p]);
+        counters[p][7] += 32'(event_reset_drops[p]);
+        counters[p][8] += 32'(event_down_drops[p]);
+        if (inject == "drops" && p == 1 && event_reset_drops[p] > 6'd1 && cycle > 2000 && !planted) begin
+          counters[p][7]--;
+          planted = 1;
+        end
         if (cycle >= offset_settle) begin
           check(rx_offset_ns[p] == rx_offset_model[p], $sformatf("port %0d: rx_offset_ns %0d, expected %0d", p,
                                                                  rx_offset_ns[p], rx_offset_model[p]));
@@ -102,12 +135,20 @@ module tb_mac_regs;
         event_rx_er[p]    <= $urandom_range(0, 6) == 0;
         event_cut[p]      <= $urandom_range(0, 8) == 0;
         event_overflow[p] <= ($urandom_range(0, 5) == 0) ? 4'($urandom_range(1, 8)) : 4'd0;
+        event_reset_drops[p] <= ($urandom_range(0, 7) == 0) ? 6'($urandom_range(1, 63)) : 6'd0;
+        event_down_drops[p]  <= ($urandom_range(0, 5) == 0) ? 4'($urandom_range(1, 15)) : 4'd0;
       end
+    end else if (drops_full) begin
+      event_good <= '0; event_fcs <= '0; event_runt <= '0; event_oversize <= '0;
+      event_rx_er <= '0; event_cut <= '0; event_overflow <= '0;
+      event_reset_drops <= {NUM_PORTS{6'd63}};
+      event_down_drops  <= {NUM_PORTS{4'd15}};
     end else begin
       event_good <= '0; event_fcs <= '0; event_runt <= '0; event_oversize <= '0;
       event_rx_er <= '0; event_cut <= '0; event_overflow <= '0;
+      event_reset_drops <= '0; event_down_drops <= '0;
     end
-  end
+  endtask
 
   // REGISTER ACCESS
   // Inputs change 1 ns after a clock edge, because Verilator lets a task's nonblocking
@@ -138,12 +179,17 @@ module tb_mac_regs;
     return 16'h0780 + 16'(16 * p);
   endfunction
 
+  // Offset of counter k in the register map
+  function automatic logic [15:0] counter_offset(input int k);
+    return (k < 7) ? 16'(k) : 16'(k + 3);
+  endfunction
+
   // A counter read returns its value at the start of the request's first cycle.
   task automatic read_counter(input int p, input int k);
     logic [31:0] value;
     int          request_cycle;
     int          answer_cycle;
-    access(0, base(p) + 16'(k), '0, value, request_cycle, answer_cycle);
+    access(0, base(p) + counter_offset(k), '0, value, request_cycle, answer_cycle);
     if (debug) begin
       string found = "";
       for (int c = request_cycle - 3; c <= answer_cycle + 1; c++)
@@ -204,7 +250,8 @@ module tb_mac_regs;
     // Unlisted addresses read zero and ignore writes
     for (int k = 0; k < 12; k++) begin
       logic [15:0] address;
-      address = (k < 6) ? 16'h0780 + 16'(10 + k) : (k < 10) ? 16'h07A0 + 16'(4 * (k - 6)) : 16'h07F0 + 16'(k);
+      address = (k < 4) ? 16'h0780 + 16'(12 + k) : (k < 6) ? 16'h0790 + 16'(8 + k) :
+                (k < 10) ? 16'h07A0 + 16'(4 * (k - 6)) : 16'h07F0 + 16'(k);
       access(1, address, 32'hFFFF_FFFF, value, request_cycle, answer_cycle);
       access(0, address, '0, value, request_cycle, answer_cycle);
       check(value == '0, $sformatf("%04h reads %08h", address, value));
@@ -220,7 +267,7 @@ module tb_mac_regs;
     // Writes to counters are ignored
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < COUNTERS; k++) begin
-        access(1, base(p) + 16'(k), 32'h5A5A_5A5A, value, request_cycle, answer_cycle);
+        access(1, base(p) + counter_offset(k), 32'h5A5A_5A5A, value, request_cycle, answer_cycle);
         read_counter(p, k);
       end
     end
@@ -247,6 +294,22 @@ module tb_mac_regs;
       read_offsets(p);
     end
 
+    // The drop counters add whole counts and wrap at 32 bits. Both take their largest event in
+    // every cycle, 63 and 15, until RX_DOWN_DROPS has passed 2^32. The model counts these
+    // cycles alone, and every counter is read after the wrap. The load takes 286 million
+    // cycles, about four minutes, so it runs only with +wrap.
+    if ($test$plusargs("wrap")) begin
+      longint cycles;
+      cycles = (64'd1 << 32) / 15 + 64'd1000;
+      drops_full = 1;
+      #(cycles * 20ns);
+      drops_full = 0;
+      repeat (4) @(posedge clk);
+      for (int p = 0; p < 2; p++) for (int k = 0; k < COUNTERS; k++) read_counter(p, k);
+      check(full_cycles * 15 > (64'd1 << 32) && full_cycles * 15 < (64'd1 << 33),
+            $sformatf("RX_DOWN_DROPS took %0d in full-load cycles", full_cycles * 15));
+    end
+
     // A core reset clears the counters and restores the offsets
     events_on = 1;
     repeat (200) @(posedge clk);
@@ -265,7 +328,8 @@ module tb_mac_regs;
   end
 
   initial begin
-    #10ms;
+    if ($test$plusargs("wrap")) #7000ms;
+    else                        #10ms;
     check(0, "time-out");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -16,6 +16,7 @@ module tb_mac_rx;
   logic        out_ready = 1'b1;
   rx_word_t    out_word;
   logic        out_up    = 1'b1;
+  logic        dropped;
 
   mac_rx dut (.*);
 
@@ -52,8 +53,12 @@ module tb_mac_rx;
     LOST_SILENT,     // RX_FIRST falls due while a status word is held, no words
     RESET_MID,       // rx reset in the cycle after RX_FIRST is offered
     DOWN_MID,        // out_up low from the cycle after RX_FIRST until 50 cycles later
-    DOWN_WHOLE,      // out_up low for the whole burst and 12 cycles after it
-    DOWN_HELD        // status word held, then out_up low while it is held
+    DOWN_WHOLE,      // out_up low for the whole burst and 12 cycles after it, or for span cycles
+    DOWN_HELD,       // status word held, then out_up low while it is held
+    DOWN_AT_SFD,     // out_up low in the SFD cycle alone
+    DOWN_TO_SFD,     // out_up low from the first byte to the cycle before the SFD
+    DOWN_AFTER_SFD,  // out_up low in the cycle after the SFD alone
+    NO_WORDS         // gives no words, dropped by a stop that another burst sets up
   } mode_t;
 
   class burst_c;
@@ -64,6 +69,7 @@ module tb_mac_rx;
     int         cut_word = 0;
     int         hold = 0;
     int         lost_before = 0;  // expected lost field of this frame's status
+    int         span = 0;         // DOWN_WHOLE: cycles of out_up low from the first byte, 0 for the burst
     int         frame = 0;
   endclass
 
@@ -109,6 +115,8 @@ module tb_mac_rx;
     int   refuse;              // offers to refuse before the transfer
     bit   lost;                // refused and never taken
     bit   spaced;              // at least 4 cycles after the word before it
+    int   after_last;          // offered exactly at max(earliest, last transfer + after_last), 0 for none
+    int   follow;              // offered exactly this many cycles after the last transfer, 0 for none
     int   frame;
   } expect_t;
 
@@ -117,14 +125,16 @@ module tb_mac_rx;
   function automatic void expect_word(input rx_word_t word, input logic [3:0] mask, input int earliest,
                                       input int latest, input int frame);
     expect_t entry;
-    entry.word      = word;
-    entry.lane_mask = mask;
-    entry.earliest  = earliest;
-    entry.latest    = latest;
-    entry.refuse    = 0;
-    entry.lost      = 0;
-    entry.spaced    = 0;
-    entry.frame     = frame;
+    entry.word       = word;
+    entry.lane_mask  = mask;
+    entry.earliest   = earliest;
+    entry.latest     = latest;
+    entry.refuse     = 0;
+    entry.lost       = 0;
+    entry.spaced     = 0;
+    entry.after_last = 0;
+    entry.follow     = 0;
+    entry.frame      = frame;
     expected.push_back(entry);
   endfunction
 
@@ -144,7 +154,7 @@ module tb_mac_rx;
     logic [23:0] stamp;
     int          first_entry;
 
-    if (burst.mode == IGNORED || burst.mode == LOST_SILENT || burst.mode == DOWN_WHOLE) return;
+    if (burst.mode inside {IGNORED, LOST_SILENT, DOWN_WHOLE, DOWN_AT_SFD, DOWN_AFTER_SFD, NO_WORDS}) return;
 
     sfd = 0;
     while (burst.bytes[sfd] == 8'h55) sfd++;
@@ -176,9 +186,13 @@ module tb_mac_rx;
       last.kind = RX_LAST;
       last.lane = 2'd0;
       last.data = '0;
+      // A short frame that ends while the tail before it is offered is held, and its tail
+      // follows that one: RX_FIRST in the second cycle after the earlier RX_STATUS is taken.
       expect_word(first, 4'b1111, g + 2, g + 2, burst.frame);
-      expect_word(last, 4'b1111, g + 3, g + 3, burst.frame);
-      status_at = g + 4;
+      expected[$].after_last = (inject == "held") ? 1 : 2;
+      expect_word(last, 4'b1111, -1, -1, burst.frame);
+      expected[$].follow = 1;
+      status_at = -1;
     end else begin
       words = (data_bytes + 3) / 4;
       for (int w = 0; w < words; w++) begin
@@ -221,8 +235,11 @@ module tb_mac_rx;
       word.kind = RX_STATUS;
       word.lane = 2'd0;
       word.data = status;
-      if (body > 1522) expect_word(word, 4'b1111, g + 2, g + 3, burst.frame);
-      else             expect_word(word, 4'b1111, status_at, status_at, burst.frame);
+      if (body > 1522)     expect_word(word, 4'b1111, g + 2, g + 3, burst.frame);
+      else if (body <= 8) begin
+        expect_word(word, 4'b1111, -1, -1, burst.frame);
+        expected[$].follow = 1;
+      end else             expect_word(word, 4'b1111, status_at, status_at, burst.frame);
     end
 
     // Overflow forms
@@ -275,6 +292,28 @@ module tb_mac_rx;
   bit      head_offered = 0;
   int      transfers = 0;
   bit      down_held_pending = 0;
+  int      held_frames = 0;          // short frames whose RX_FIRST waited for the tail before them
+
+  // DROPPED
+  // An SFD is the first byte of a burst other than 0x55 when it is 0xD5. A cycle with an SFD
+  // and out_up low must give dropped in the next cycle, and no other cycle may.
+  bit      hunting = 1;
+  bit      sfd_down_before = 0;
+  int      drops_expected = 0;
+  int      drops_seen = 0;
+
+  always @(posedge clk_rx) begin
+    bit sfd_now;
+    check(dropped == sfd_down_before,
+          $sformatf("cycle %0d: dropped %0d, SFD with out_up low in the cycle before %0d", cycle, dropped, sfd_down_before));
+    if (dropped) drops_seen++;
+    sfd_now = rst_rx_n && rx_dv && hunting && rx_data == 8'hD5;
+    sfd_down_before = sfd_now && !out_up;
+    if (inject == "dropped" && sfd_down_before && drops_expected == 2) sfd_down_before = 0;
+    if (sfd_down_before) drops_expected++;
+    if (!rst_rx_n || !rx_dv) hunting = 1;
+    else if (rx_data != 8'h55) hunting = 0;
+  end
 
   always @(posedge clk_rx) begin
     // MONITOR
@@ -293,7 +332,18 @@ module tb_mac_rx;
           check(same, $sformatf("cycle %0d frame %0d: word kind %0d lane %0d data %08h, expected kind %0d lane %0d data %08h",
                                 cycle, head.frame, out_word.kind, out_word.lane, out_word.data,
                                 head.word.kind, head.word.lane, head.word.data));
-          if (!head_offered) begin
+          if (!head_offered && head.after_last > 0) begin
+            int due;
+            due = (last_transfer + head.after_last > head.latest) ? last_transfer + head.after_last : head.latest;
+            check(cycle == due && cycle >= head.earliest,
+                  $sformatf("cycle %0d frame %0d: kind %0d offered, due in cycle %0d (G + 2 is %0d, last transfer %0d)",
+                            cycle, head.frame, head.word.kind, due, head.latest, last_transfer));
+            if (due > head.latest) held_frames++;
+          end else if (!head_offered && head.follow > 0) begin
+            check(cycle == last_transfer + head.follow,
+                  $sformatf("cycle %0d frame %0d: kind %0d offered, due %0d cycles after the transfer in cycle %0d",
+                            cycle, head.frame, head.word.kind, head.follow, last_transfer));
+          end else if (!head_offered) begin
             if (head.earliest >= 0)
               check(cycle >= head.earliest, $sformatf("cycle %0d frame %0d: kind %0d offered before cycle %0d",
                                                       cycle, head.frame, head.word.kind, head.earliest));
@@ -372,7 +422,19 @@ module tb_mac_rx;
           end
           if (current.mode == DOWN_WHOLE) begin
             down_from = cycle;
-            down_to   = cycle + current.bytes.size() + 12;
+            down_to   = cycle + ((current.span > 0) ? current.span : current.bytes.size() + 12);
+          end
+          if (current.mode == DOWN_AT_SFD) begin
+            down_from = cycle + sfd;
+            down_to   = down_from + 1;
+          end
+          if (current.mode == DOWN_TO_SFD) begin
+            down_from = cycle;
+            down_to   = cycle + sfd;
+          end
+          if (current.mode == DOWN_AFTER_SFD) begin
+            down_from = cycle + sfd + 1;
+            down_to   = down_from + 1;
           end
           if (current.mode == DOWN_HELD) down_held_pending = 1;
         end
@@ -436,6 +498,7 @@ module tb_mac_rx;
   endfunction
 
   int long_bodies[12] = '{1517, 1518, 1519, 1520, 1521, 1522, 1523, 1524, 1525, 1526, 1600, 2000};
+  int hold_sweep[6]   = '{0, 1, 2, 3, 5, 9};
 
   initial begin
     burst_c burst;
@@ -601,6 +664,166 @@ module tb_mac_rx;
     push(burst, 1);
     wait_idle();
 
+    // Frames whose SFD comes while the crossing is down are dropped whole, each with a dropped
+    // pulse: five in one stop, one of them only an SFD, with a burst without SFD among them.
+    // Then a stop in the SFD cycle alone (dropped), up to the cycle before the SFD (received)
+    // and in the cycle after it alone (abandoned, not dropped).
+    begin
+      int drops_before;
+      int expected_before;
+      drops_before    = drops_seen;
+      expected_before = drops_expected;
+      burst = make_frame(7, 64, 0, -1);
+      burst.mode = DOWN_WHOLE;
+      burst.span = 400;
+      push(burst, 20);
+      burst = make_frame(0, 0, 0, -1);
+      burst.mode = NO_WORDS;
+      push(burst, 1);
+      burst = make_frame(2, 5, 0, -1);
+      burst.mode = NO_WORDS;
+      push(burst, 1);
+      burst = make_frame(7, 20, 0, -1);
+      burst.mode = NO_WORDS;
+      push(burst, 3);
+      burst = new;
+      burst.bytes  = '{8'h55, 8'h55, 8'h12};
+      burst.errors = '{0, 0, 0};
+      burst.mode   = IGNORED;
+      burst.frame  = frame_number++;
+      push(burst, 2);
+      burst = make_frame(1, 0, 0, -1);
+      burst.mode = NO_WORDS;
+      push(burst, 1);
+      burst = make_frame(7, 64, 0, -1);
+      push(burst, 400);
+      wait_idle();
+      check(drops_seen - drops_before == 5 && drops_expected - expected_before == 5,
+            $sformatf("%0d dropped pulses in a stop with 5 frames, %0d SFDs seen while down",
+                      drops_seen - drops_before, drops_expected - expected_before));
+
+      drops_before = drops_seen;
+      burst = make_frame(7, 64, 0, -1);
+      burst.mode = DOWN_AT_SFD;
+      push(burst, 20);
+      burst = make_frame(5, 64, 0, -1);
+      burst.mode = DOWN_TO_SFD;
+      push(burst, 20);
+      burst = make_frame(3, 64, 0, -1);
+      burst.mode = DOWN_AFTER_SFD;
+      push(burst, 20);
+      burst = make_frame(7, 64, 0, -1);
+      push(burst, 20);
+      wait_idle();
+      check(drops_seen - drops_before == 1,
+            $sformatf("%0d dropped pulses for stops at, before and after one SFD, 1 expected", drops_seen - drops_before));
+    end
+
+    // A frame of 8 bytes or less that ends while the tail before it is offered is held and
+    // delivered byte for byte after that tail. The tail before is a long or a short frame's,
+    // its status word refused for 0 to 9 offers, and the short frame has every body length
+    // and several preambles. A short frame is held when its end cycle G + 1 comes no later
+    // than the cycle in which the status before it is taken.
+    begin
+      int held_before;
+      int held_expected;
+      int status_after;                 // cycle of that status word, from the earlier frame's G
+      held_before   = held_frames;
+      held_expected = 0;
+      foreach (hold_sweep[i]) begin
+        for (bit before_short = 0; ; before_short = 1) begin
+          for (int body = 0; body <= 8; body++) begin
+            for (int preamble = 0; preamble < 8; preamble += 3) begin
+              burst = before_short ? make_frame(0, 4, 0, -1) : make_frame(7, 60 + body, 0, -1);
+              burst.mode = (hold_sweep[i] > 0) ? HOLD_STATUS : NORMAL;
+              burst.hold = hold_sweep[i];
+              push(burst, hold_sweep[i] + 8);
+              status_after = (before_short ? 4 : 3) + hold_sweep[i];
+              burst = make_frame(preamble, body, 0, -1);
+              push(burst, 1);
+              if (1 + preamble + 1 + body + 1 <= status_after) held_expected++;
+            end
+          end
+          if (before_short) break;
+        end
+      end
+      burst = make_frame(7, 64, 0, -1);
+      push(burst, 20);
+      wait_idle();
+      check(held_frames - held_before == held_expected,
+            $sformatf("%0d short frames held behind a tail, %0d expected", held_frames - held_before, held_expected));
+    end
+
+    // Short frames one after another behind a refused status word. The first that ends by the
+    // cycle in which that status is taken is held, and every later one that ends by then is
+    // lost whole and counted in the held frame's status. One that ends later is held behind
+    // the held frame's own tail, or received as usual.
+    begin
+      int lost_expected;
+      int held_expected;
+      int held_before;
+      lost_expected = 0;
+      held_expected = 0;
+      held_before   = held_frames;
+      for (int scenario = 0; scenario < 200; scenario++) begin
+        int     hold;
+        int     shorts;
+        int     end_at;               // G of the latest burst, from the long frame's G
+        int     status_taken;         // cycle in which the last scheduled status is taken
+        int     waits_for;            // status cycle the held frame waits for, -1 for none
+        burst_c holder;
+        hold   = $urandom_range(0, 12);
+        shorts = $urandom_range(2, 4);
+        burst = make_frame(7, 80, 0, -1);
+        burst.mode = (hold > 0) ? HOLD_STATUS : NORMAL;
+        burst.hold = hold;
+        push(burst, 24);
+        end_at       = 0;
+        status_taken = 3 + hold;
+        waits_for    = -1;
+        holder       = null;
+        for (int k = 0; k < shorts; k++) begin
+          int preamble;
+          int body;
+          int gap;
+          preamble = ($urandom_range(0, 1) == 0) ? 0 : $urandom_range(1, 3);
+          body     = ($urandom_range(0, 1) == 0) ? $urandom_range(0, 1) : $urandom_range(0, 8);
+          gap      = $urandom_range(1, 2);
+          burst    = make_frame(preamble, body, 0, -1);
+          end_at   = end_at + gap + preamble + 1 + body;
+          if (end_at + 1 <= waits_for) begin
+            burst.mode = LOST_SILENT;
+            if (inject != "lost_held") holder.lost_before++;
+            lost_expected++;
+          end else begin
+            int first;
+            first = (end_at + 2 > status_taken + 2) ? end_at + 2 : status_taken + 2;
+            if (end_at + 1 <= status_taken) begin
+              waits_for = status_taken;
+              holder    = burst;
+              held_expected++;
+            end else begin
+              waits_for = -1;
+              holder    = null;
+            end
+            status_taken = first + 2;
+          end
+          push(burst, gap);
+        end
+        burst = make_frame(7, 64, 0, -1);
+        push(burst, 30);
+      end
+      wait_idle();
+      check(held_frames - held_before == held_expected,
+            $sformatf("%0d short frames held in runs of short frames, %0d expected", held_frames - held_before,
+                      held_expected));
+      check(lost_expected >= 20 && held_expected >= 100,
+            $sformatf("only %0d short frames lost and %0d held in runs of short frames", lost_expected, held_expected));
+      $display("runs of short frames: %0d held, %0d lost behind a held one", held_expected, lost_expected);
+    end
+
+    check(drops_seen == drops_expected && drops_seen == 7,
+          $sformatf("%0d dropped pulses, %0d SFDs while the crossing was down", drops_seen, drops_expected));
     check(expected.size() == 0, $sformatf("%0d expected words never came", expected.size()));
     $display("%0d frames, %0d words", frame_number, transfers);
     $display("%0d passed, %0d failed", passed, failed);

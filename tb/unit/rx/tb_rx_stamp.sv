@@ -49,6 +49,7 @@ module tb_rx_stamp;
   logic        mac_ready;
   rx_word_t    mac_word;
   logic        mac_up;
+  logic        mac_dropped;
   logic        out_valid;
   rx_word_t    out_word;
   logic        out_abort;
@@ -58,17 +59,19 @@ module tb_rx_stamp;
   logic [15:0] frames_overflow;
   logic        event_good, event_fcs, event_runt, event_oversize, event_rx_er, event_cut;
   logic [3:0]  event_overflow;
+  logic [5:0]  event_reset_drops;
+  logic [3:0]  event_down_drops;
 
   mac_rx mac (
     .clk_rx, .rst_rx_n, .rx_data, .rx_dv, .rx_er, .count(rx_count),
-    .out_valid(mac_valid), .out_ready(mac_ready), .out_word(mac_word), .out_up(mac_up)
+    .out_valid(mac_valid), .out_ready(mac_ready), .out_word(mac_word), .out_up(mac_up), .dropped(mac_dropped)
   );
 
   rx_bridge bridge (
     .clk_rx, .rst_rx_n, .in_valid(mac_valid), .in_ready(mac_ready), .in_word(mac_word), .in_up(mac_up),
-    .count(rx_count), .clk_core, .rst_core_n, .out_valid, .out_ready(1'b1), .out_word, .out_abort, .rx_up,
+    .in_dropped(mac_dropped), .count(rx_count), .clk_core, .rst_core_n, .out_valid, .out_ready(1'b1), .out_word, .out_abort, .rx_up,
     .stamp_now(rx_stamp_now), .frames_cut, .frames_overflow, .event_good, .event_fcs, .event_runt,
-    .event_oversize, .event_rx_er, .event_cut, .event_overflow
+    .event_oversize, .event_rx_er, .event_cut, .event_overflow, .event_reset_drops, .event_down_drops
   );
 
   // A receive stamp is converted in the cycle its status word is read.
