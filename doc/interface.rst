@@ -280,7 +280,7 @@ Port ``p`` at ``0x0300 + 0x100 p``. Counters are 32 bits and wrap.
    * - 0x06
      - ``FRAMES_DISCARDED``
      - RO
-     - built frames discarded on link loss or tx reset
+     - audio frames lost to a down port (link down or tx in reset): built frames the egress discards and queue entries dropped at dispatch
    * - 0x07
      - ``FRAMES_STALE``
      - RO
@@ -396,9 +396,12 @@ Each drop also gives one interrupt event for the port (``gate_drop[p]``).
 Receive MAC
 ~~~~~~~~~~~
 
-Port ``p`` at ``0x0780 + 0x10 p``. Counters are 32 bits, wrap, and count
-when the reader takes a frame's status word (or at ``out_abort`` for
-``RX_CUT``). A core reset clears them. The other addresses of 0x0780–0x07FF
+Port ``p`` at ``0x0780 + 0x10 p``. Counters are 32 bits and wrap. They
+count when the reader takes a frame's status word, at ``out_abort`` for
+``RX_CUT``, two cycles after ``rx_up`` falls for ``RX_RESET_DROPS``, and
+within ten core cycles of the dropped frame's SFD for ``RX_DOWN_DROPS`` (or
+of the core seeing the rx side out of reset again, when it was in reset).
+A core reset clears them. The other addresses of 0x0780–0x07FF
 read as zero and ignore writes.
 
 .. list-table::
@@ -435,7 +438,7 @@ read as zero and ignore writes.
    * - 0x6
      - ``RX_OVERFLOW``
      - RO
-     - frames cut or lost whole by a full bridge: status bit 27 plus bits 26:24
+     - frames cut by a full bridge or lost whole: status bit 27 plus bits 26:24
    * - 0x7
      - ``RX_BRIDGE``
      - RO
@@ -448,13 +451,23 @@ read as zero and ignore writes.
      - ``TX_TS_OFFSET``
      - RW
      - [15:0] signed nanoseconds subtracted from transmit timestamps, reset value 18
+   * - 0xA
+     - ``RX_RESET_DROPS``
+     - RO
+     - frames left in the bridge, not open at the reader, when an rx reset or clock loss stopped it
+   * - 0xB
+     - ``RX_DOWN_DROPS``
+     - RO
+     - frames dropped by the MAC because the bridge was down, with the core out of reset
 
 One frame may count in several of ``RX_FCS_ERRORS``, ``RX_RUNTS``,
 ``RX_OVERSIZE`` and ``RX_ER_FRAMES``. An overflowed frame counts only in
-``RX_OVERFLOW``. A read returns the counter as it stood in the first cycle
-of the request, so a count made in that cycle shows in the next read. A
-new offset is used by every conversion requested from the cycle after the
-write.
+``RX_OVERFLOW``. Apart from that, a frame counts in at most one of
+``RX_GOOD``, the error counters, ``RX_CUT``, ``RX_OVERFLOW``,
+``RX_RESET_DROPS`` and ``RX_DOWN_DROPS``. A read returns the counter as it
+stood in the first cycle of the request, so a count made in that cycle
+shows in the next read. A new offset is used by every conversion requested
+from the cycle after the write.
 
 Host frames
 ~~~~~~~~~~~

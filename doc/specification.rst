@@ -172,7 +172,7 @@ flops and memories have no reset.
    * - audio
      - Slot hand-over stops. ``audio_valid`` falls, flows pause without sending and without using sequence numbers. At release the divider re-aligns and a new ``valid_from`` is recorded.
    * - tx (either port)
-     - The port's transmit bridge is reset as a whole. The frame being sent is cut short (a runt with a bad FCS may leave), frames queued for the port are discarded without using sequence numbers, and the port's flows pause until release.
+     - The port's transmit bridge is reset as a whole. The frame being sent is cut short (a runt with a bad FCS may leave), built frames for the port are discarded and entries still in its port queue are dropped at dispatch, all without using sequence numbers, and the port's flows pause until release.
    * - rx (either port)
      - ``link_up`` of the port falls and is treated as a link loss.
    * - hram
@@ -181,58 +181,85 @@ flops and memories have no reset.
 Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No port of a crossing takes a transfer while the logic of its own side or
-of the far side is in reset. A transfer is taken at a clock edge where
-valid and ready are both high (``dst_valid`` alone on the destination side
-of ``cdc_handshake``). A side is in reset while its domain reset is
-asserted, and the read side of ``cdc_fifo`` also while its own
-synchronized reset, which follows either domain reset, is asserted.
+Each side of a crossing has an alive flag, which its own domain reset
+clears at once. After the release the flag is set again only when the side
+has seen, through the far side's echo, that the far side saw it cleared, so
+a reset of either side, however short, takes both sides down. Each side
+takes in the far side's alive flag and the far side's view of its own flag
+through two-flop synchronizers on its own clock, which only its own reset
+clears. A side runs while its own flag, its view of the far flag and the
+echo are all high. These are registers of its own clock, and ``wr_up``,
+``rd_up``, ``src_ready``, ``dst_ready`` and every ready follow from them,
+so every flop of a domain sees one value of them in each cycle. No side
+sees the far reset through a combinational path.
 
-Each side sees the far side's reset assert at once. The far reset clears
-the synchronizer that carries the far side's state (``read_up`` in
-``cdc_fifo``, the peer flag on each side of ``cdc_handshake``)
-asynchronously, so ready falls in the near cycle in which the far reset
-asserts, and with it ``wr_up`` or ``dst_ready``. The release reaches the
-near side through a reset synchronizer on the near clock, and neither side
-is ready again until both have seen it.
+A transfer is taken at a clock edge where valid and ready are both high
+(``dst_valid`` alone on the destination side of ``cdc_handshake``). A side
+takes no transfer while its own domain reset is asserted, and it stops in
+the cycle in which that reset asserts, because its alive flag is cleared
+at once.
 
-The fall is not timed against the near clock. A reset of one domain alone
-is started by a hold flop in ``clock_reset`` on the core clock, so on the
-core side it follows a core edge by the delay of the asynchronous clears,
-which the flow does not time. A core reset seen from another domain, and
-the pin and PLL lock resets, can assert at any moment. A flop that samples
-ready at the first near edge after the assertion may therefore take either
-value, so the logic in front of a crossing must count a transfer at that
-edge as lost whichever value it saw. The crossings make both outcomes
-equal:
+When the far reset asserts between two near edges, let the next near edges
+be ``e1``, ``e2``, ``e3`` and so on. The near side still runs at ``e1`` and
+``e2``, and at ``e3`` when the first synchronizer flop resolves late. It
+stops at ``e3`` or ``e4`` and takes no transfer from ``e4`` on until the
+crossing has run again. A port therefore takes at most three transfers
+after the far side has entered reset. The logic behind every port is the
+crossing's own side in the port's domain, which is not in reset, and
+nothing it takes in these edges is lost without a count:
 
-* ``cdc_fifo`` flushes its write side at that edge or the next and counts
-  the frame as dropped, and a word taken in that cycle is never read;
-* ``cdc_handshake`` never delivers a record whose toggle had not been
-  delivered when a reset asserted, and ignores a toggle that moved during
-  or before its own release.
+* ``cdc_fifo`` write side: the words are written and then discarded with
+  the rest of the FIFO when the side stops. ``wr_flush`` is high for one
+  cycle, the first cycle in which ``wr_up`` is low, and
+  ``wr_marks_pending`` gives in that cycle the marked words written and not
+  read. The read count it uses is the one the write side held three write
+  cycles earlier, so a marked word read in the last three write cycles
+  before the read reset asserted may be counted as not read.
+* ``cdc_fifo`` read side: the words were written before the write reset
+  asserted and are delivered as usual. The write pointer and the mark count
+  cross through three flops, one more than the alive flag, so their return
+  to zero at a write reset never reaches a read side that runs.
+  ``rd_flush`` is high for one cycle, the first cycle in which ``rd_up`` is
+  low, and ``rd_marks_pending`` gives in that cycle the marked words
+  written and not read. It includes every word written at least three read
+  cycles before the write reset asserted. A word written later may be
+  missing from it.
+* ``cdc_handshake`` source: a record taken in these edges is discarded,
+  because the destination in reset takes up the toggle's level while it is
+  not ready. The loss belongs to the destination's reset, whose effect is
+  given for each user (the core restarts, or a HyperRAM fetch ends with
+  ``FETCH_ERROR``).
+* ``cdc_handshake`` destination: a record whose toggle arrived before the
+  source reset asserted may still be delivered at ``e1`` or ``e2``, or at
+  ``e3`` with late resolution. The toggle's own return to zero at the
+  source reset is never delivered.
+
+After a stop the near side does not run again until both sides have seen
+each other's release, and it clears its pointers, toggle level and marks
+before it runs.
 
 .. list-table:: Checked crossing ports
    :header-rows: 1
 
    * - Port
      - Transfer
-     - Refused while in reset
+     - Refused
    * - ``cdc_fifo`` write, read
      - ``wr_valid && wr_ready``, ``rd_valid && rd_ready``
-     - write side, read side
+     - while the own side is in reset, and from the fourth own edge after the far reset asserted while it stays asserted
    * - ``cdc_handshake`` source, destination
      - ``src_valid && src_ready``, ``dst_valid``
-     - source, destination
+     - as above
    * - ``tx_bridge`` in, out
      - ``in_valid && in_ready``, ``out_valid && out_ready``
-     - core, tx
+     - as above, core and tx
    * - ``tdm_frontend`` slot hand-over, re-align request
      - push taken, ``slot_valid``, re-align event
-     - audio, core
+     - as above, audio and core, except that a re-align request is refused while either domain is in reset
 
-Each row is an assertion in the RTL, on both sides. Simulation stops on a
-failed one.
+Each row is an assertion in the RTL, on both sides. The assertion counts
+the near edges at which the far reset was low in a row, and fails on a
+transfer at the fourth of them or later. Simulation stops on a failed one.
 
 Crossings
 ---------
@@ -260,10 +287,22 @@ Crossings
      - core
      - receive words with a status word per frame
      - ``cdc_fifo`` in ``rx_bridge``
+   * - rx0, rx1
+     - core
+     - frames dropped by ``mac_rx`` while the crossing is down, 4-bit count
+     - gray code through three flops in ``rx_bridge``, one step per dropped frame
+   * - core
+     - rx0, rx1
+     - core out of reset (a core flop set after the release), for the drop count only
+     - ``sync_bit`` in ``rx_bridge``
    * - tx
      - core
      - transmit SFD stamps
      - ``cdc_fifo`` in ``tx_stamp`` per port
+   * - tx
+     - core
+     - ``wr_up`` of the stamp FIFO (``tx_stamp_up``)
+     - ``sync_bit`` in ``tx_stamp``, fed from the AND of three write-side flops
    * - rx0, rx1, tx
      - core
      - 24-bit port cycle counter
@@ -293,9 +332,520 @@ Crossings
      - SPI SCLK, CS#, MOSI
      - ``sync_bit``, oversampled
    * - pins
-     - audio
-     - jitter cleaner lock
-     - ``sync_bit``
+     - core
+     - MDIO input of each port
+     - ``sync_bit`` in ``mdio_master``
+   * - pins
+     - core
+     - jitter cleaner lock (``STATUS[8]``)
+     - ``sync_bit`` in ``host_regs``
+   * - PLL lock outputs
+     - core
+     - PLL 0 and PLL 1 lock (``STATUS[1:0]``)
+     - ``sync_bit`` in ``clock_reset``, not timed
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+nextpnr times no path between two clocks, so every crossing is bounded here
+and checked in the routed delays. ``constraints/crossings.json`` lists each
+crossing with its structure and bound, and the table below must agree with
+it. ``flow/check_crossings.py`` (``make check-crossings``) finds every input
+of the routed netlist that captures a value launched by another clock, a pin
+or a PLL lock output, and assigns it to exactly one listed crossing by the
+names of its cells. It checks the depth of its synchronizer and compares
+nextpnr's routed arrival times with the bound. It fails on a crossing input
+that is not listed, on a listed crossing it cannot find, on a synchronizer
+shallower than listed, on a bound that is not met, on a PLL output that
+differs from the Clocks table, on a row of this table that differs from the
+list and on any input it does not understand. The routed figures column is
+not compared.
+
+A figure is an arrival time at the first flop of the destination, counted
+from the launching clock edge, with the clock-to-out and the flop's setup,
+as nextpnr's detailed timing report gives it. Clock insertion delays are not
+in it. nextpnr's arrivals begin and end at the I/O cells, so a figure from a
+pin adds the pin's input buffer, and the SPI figure adds MISO's output
+buffer, from the Trellis timing database for the pin's I/O type (0.97 ns and
+2.19 ns for LVCMOS33 at speed 8). A figure that the script marks ``*``
+covers an input that paths from several clocks reach, such as a reset LUT
+that combines two domains, because the report does not tell those paths
+apart. ``pin`` and ``pll_lock`` stand for the chip's input pins and the PLL
+lock outputs.
+
+The figures are those of ef52864 seed 1 (``runs/crossings_ef52864_ec66e59.md``,
+report written by loading the routed netlist again). Since that route the
+crossings have changed (Transfers around a reset): each side of a
+``cdc_fifo`` sees the far side through an alive flag and an echo instead of
+a reset synchronizer, its write pointer and mark count cross through three
+flops, the handshakes have no far reset, and the receive bridge has a drop
+count and a view of the core reset. The rows of those crossings are marked
+as not yet measured, and no route of the changed design has been checked.
+
+The bounds follow from the protocol of each crossing:
+
+* A single-bit synchronizer input (a level, a toggle, an alive flag or an
+  echo) must arrive within one destination period. The latencies stated for
+  these crossings count destination cycles as if the change reached the
+  first flop at once, and a delay within one period adds at most one cycle.
+  The budgets that use them have that cycle: the worst tick keeps 3.1 µs
+  after the slot hand-over, MDIO keeps 140 ns, and the handshakes are
+  checked on their own below.
+* The reference edge must arrive within half an audio period. Alignment has
+  the cycle that sees the edge start at most 2.49 audio cycles after the
+  tick, so with less than half a cycle more it still starts within three
+  cycles of it. The figures of Alignment are given for no routing delay and
+  move by the routed delay.
+* A gray count changes one bit per source edge. While the bits reach the
+  first stage within one source period of each other, every sample is a
+  value that the count held, so the skew is bounded by one source period,
+  which for the port counters is the 8 ns of Stamps. The count must also
+  arrive within one destination period, as a level does.
+* The transmit bridge's write pointer and mark count must arrive within
+  7.8 ns. The wire start must be within +13.3 ns of the pin, and a later
+  pointer moves the start later by the same delay. ``tb_wire_start`` gives
+  at most +5.5 ns with no routing delay, at ef52864 and again at b8d9acc
+  (Wire start time).
+* A read side that sees a mark must also see its word. At ef52864 the mark
+  count crossed one core cycle after its word, and with two tx cycles in the
+  synchronizer that held while the write pointer's latest arrival was no
+  more than 20 - 2 × 8 = 4 ns after the mark count's earliest. The mark
+  count is now loaded at the same write edge as the pointer and decoded a
+  read cycle later than the pointer's compare. The 4 ns bound is kept for
+  that structure.
+* A transmit stamp is written one tx cycle after its counter value was
+  loaded, and the stamp's path into the core is as long as the counter's.
+  The stamp never arrives before ``tx_stamp_now`` has passed it while the
+  counter's latest bit arrives less than one tx period (8 ns) after the
+  stamp FIFO's write pointer's earliest.
+* The four link status bits are taken when two core samples agree. A change
+  whose bits reach the first stages within one core period of each other is
+  seen half done in one sample at most, so their skew is bounded by one
+  core period.
+* ``cdc_handshake`` takes the held register two destination cycles after
+  the first stage has seen the toggle, so a data bit may arrive up to two
+  destination periods after the toggle's earliest arrival. The destination
+  has taken the transfer four destination cycles after the toggle at the
+  latest, and the source changes the register only after the hold time of
+  its protocol: 650 ns for the slot record (Slot hand-over) and 16
+  ``clk_hram`` cycles for fetch data and status (Trace capture and
+  HyperRAM, Crossings). The toggle's latest arrival and four destination
+  periods, less the data's earliest arrival, must therefore fit in that
+  time. A fetch request is held until its fetch ends, which cannot happen
+  before the controller has taken it.
+* ``cdc_fifo`` reads a word no earlier than two read cycles after the first
+  stage has seen the write pointer (three since the pointer crosses through
+  three flops), so the word must reach every read-side flop within two read
+  periods. nextpnr gives LUT RAM no delay from the write clock to the read
+  output, so the figure is the Trellis database's write-to-read delay
+  (0.72 ns at speed 8) plus the latest read-side arrival behind the RAM,
+  which also counts the read address and is therefore an upper bound.
+* ``clk_hram90`` falls 7.5 ns after the ``clk_hram`` edge that launches the
+  CK levels and fell 2.5 ns before it, so the levels must arrive within
+  7.5 ns with setup and no earlier than -2.5 ns with hold. The release of
+  the hram reset into the same flops must also arrive within 7.5 ns.
+* A domain held by its ``CONTROL`` bit or by its clock monitor is in reset
+  by the next core edge (Resets), so a hold flop's path into the domain's
+  reset synchronizer is bounded by one core period.
+* The core reset clears the audio side's re-align synchronizer, which must
+  follow within one audio period.
+* The reset pin and the PLL lock outputs have no clock. They assert at any
+  moment and are released through a synchronizer, so their paths have no
+  bound and only the synchronizer depth is checked. nextpnr gives the PLL
+  lock output no timing arc, so the two lock synchronizers have no figure.
+* SCLK's path to its synchronizer and MISO's path from its flop to the pin
+  share the 7 ns that the 87 ns of SPI timing leave after four core cycles.
+* MOSI is taken one core cycle before the cycle that first saw SCLK high, so
+  the 20 ns of setup and hold of SPI timing hold only when both pins reach
+  their synchronizers equally fast. A difference of ``d`` adds ``d`` to the
+  setup or the hold that the host must give. The difference is bounded by
+  2 ns, so the 20 ns of SPI timing leave at least 18 ns of setup and hold at
+  the synchronizers.
+
+Three inputs are captured by their own interface clock and timed by their
+interface budgets: TDM SDATA (TDM format), the RGMII receive data (Receive
+path) and HyperRAM DQ (Read sampling budget). The list names them so that
+they are not taken for crossings, and the table leaves them out.
+
+``tx_stamp_up`` is a synchronizer fed from logic, the AND of three
+write-side flops of the stamp FIFO. The list gives the reason it is
+accepted.
+
+.. list-table:: Crossing bounds
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Structure
+     - Bound
+     - Routed (ef52864 seed 1)
+   * - slot toggle
+     - ``clk_audio``
+     - ``clk_core``
+     - cdc_handshake toggle, sync_bit
+     - delay ≤ 20.00 ns
+     - 1.15 ns
+   * - slot record
+     - ``clk_audio``
+     - ``clk_core``
+     - cdc_handshake held register
+     - data after toggle ≤ 40.00 ns; capture before the next word ≤ 650.00 ns
+     - 0.36 ns; 80.69 ns
+   * - slot flags to core
+     - ``clk_audio``
+     - ``clk_core``
+     - cdc_handshake peer and echo, sync_bit
+     - delay ≤ 20.00 ns
+     - 1.16 ns
+   * - slot flags to audio
+     - ``clk_core``
+     - ``clk_audio``
+     - cdc_handshake peer and echo, sync_bit
+     - delay ≤ 40.69 ns
+     - 1.18 ns
+   * - re-align reset
+     - ``clk_core``
+     - ``clk_audio``
+     - re-align reset, sync_bit, cleared by the core reset
+     - delay ≤ 40.69 ns
+     - structure changed after ef52864, not yet measured
+   * - reference edge
+     - ``clk_core``
+     - ``clk_audio``
+     - ref_48k level, sync_bit
+     - delay ≤ 20.35 ns
+     - 1.59 ns
+   * - re-align request
+     - ``clk_core``
+     - ``clk_audio``
+     - toggle, sync_bit
+     - delay ≤ 40.69 ns
+     - 0.99 ns
+   * - tx bridge write pointer
+     - ``clk_core``
+     - ``clk_tx``
+     - cdc_fifo write pointer, gray, three flops
+     - skew ≤ 20.00 ns; delay ≤ 7.80 ns; later than tx bridge end marks ≤ 4.00 ns
+     - structure changed after ef52864, not yet measured
+   * - tx bridge end marks
+     - ``clk_core``
+     - ``clk_tx``
+     - cdc_fifo mark count, gray, three flops
+     - skew ≤ 20.00 ns; delay ≤ 7.80 ns
+     - structure changed after ef52864, not yet measured
+   * - tx bridge flags to tx
+     - ``clk_core``
+     - ``clk_tx``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 8.00 ns
+     - structure changed after ef52864, not yet measured
+   * - tx bridge read pointer
+     - ``clk_tx``
+     - ``clk_core``
+     - cdc_fifo read pointer, gray
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns
+     - 0.43 ns; 1.14 ns
+   * - tx bridge flags to core
+     - ``clk_tx``
+     - ``clk_core``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - tx bridge words
+     - ``clk_core``
+     - ``clk_tx``
+     - cdc_fifo storage, LUT RAM
+     - word to read ≤ 16.00 ns
+     - 8.64 ns
+   * - rx bridge write pointer
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - cdc_fifo write pointer, gray, three flops
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - rx bridge frame marks
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - cdc_fifo mark count, gray, three flops
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - rx bridge flags to core
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - rx bridge read pointer
+     - ``clk_core``
+     - ``clk_rx0``, ``clk_rx1``
+     - cdc_fifo read pointer, gray
+     - skew ≤ 20.00 ns; delay ≤ 8.00 ns
+     - 0.45 ns; 1.35 ns
+   * - rx bridge flags to rx
+     - ``clk_core``
+     - ``clk_rx0``, ``clk_rx1``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 8.00 ns
+     - structure changed after ef52864, not yet measured
+   * - rx bridge words
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - cdc_fifo storage, LUT RAM
+     - word to read ≤ 40.00 ns
+     - 10.10 ns
+   * - rx drop count
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - rx_bridge drop count, gray, three flops
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - rx core running
+     - ``clk_core``
+     - ``clk_rx0``, ``clk_rx1``
+     - core out of reset, sync_bit
+     - delay ≤ 8.00 ns
+     - structure changed after ef52864, not yet measured
+   * - rx stamp counter
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - stamp_counter, gray
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns
+     - 0.48 ns; 1.19 ns
+   * - link status
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - four quasi-static bits, sync_bit
+     - skew ≤ 20.00 ns; delay ≤ 20.00 ns
+     - 0.42 ns; 1.13 ns
+   * - tx stamp counter
+     - ``clk_tx``
+     - ``clk_core``
+     - stamp_counter, gray
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns; later than tx stamp write pointer ≤ 8.00 ns
+     - 0.70 ns; 1.40 ns; 0.66 ns
+   * - tx stamp write pointer
+     - ``clk_tx``
+     - ``clk_core``
+     - cdc_fifo write pointer, gray, three flops
+     - skew ≤ 8.00 ns; delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - tx stamp flags to core
+     - ``clk_tx``
+     - ``clk_core``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - tx stamp read pointer
+     - ``clk_core``
+     - ``clk_tx``
+     - cdc_fifo read pointer, gray
+     - skew ≤ 20.00 ns; delay ≤ 8.00 ns
+     - 0.49 ns; 1.34 ns
+   * - tx stamp flags to tx
+     - ``clk_core``
+     - ``clk_tx``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 8.00 ns
+     - structure changed after ef52864, not yet measured
+   * - tx stamps
+     - ``clk_tx``
+     - ``clk_core``
+     - cdc_fifo storage, LUT RAM
+     - word to read ≤ 40.00 ns
+     - 3.83 ns
+   * - tx_stamp_up
+     - ``clk_tx``
+     - ``clk_core``
+     - wr_up of the stamp FIFO, sync_bit
+     - delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - trace write pointer
+     - ``clk_core``
+     - ``clk_hram``
+     - cdc_fifo write pointer, gray, three flops
+     - skew ≤ 20.00 ns; delay ≤ 10.00 ns
+     - structure changed after ef52864, not yet measured
+   * - trace stream flags to hram
+     - ``clk_core``
+     - ``clk_hram``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 10.00 ns
+     - structure changed after ef52864, not yet measured
+   * - trace read pointer
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_fifo read pointer, gray
+     - skew ≤ 10.00 ns; delay ≤ 20.00 ns
+     - 0.22 ns; 1.12 ns
+   * - trace stream flags to core
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_fifo alive flag and echo, sync_bit
+     - delay ≤ 20.00 ns
+     - structure changed after ef52864, not yet measured
+   * - trace words
+     - ``clk_core``
+     - ``clk_hram``
+     - cdc_fifo storage, LUT RAM
+     - word to read ≤ 20.00 ns
+     - 8.23 ns
+   * - urgent
+     - ``clk_core``
+     - ``clk_hram``
+     - level, sync_bit
+     - delay ≤ 10.00 ns
+     - 2.44 ns
+   * - fetch request toggle
+     - ``clk_core``
+     - ``clk_hram``
+     - cdc_handshake toggle, sync_bit
+     - delay ≤ 10.00 ns
+     - 1.35 ns
+   * - fetch request
+     - ``clk_core``
+     - ``clk_hram``
+     - cdc_handshake held register
+     - data after toggle ≤ 20.00 ns; held until the fetch ends
+     - 0.08 ns; by protocol
+   * - fetch data toggle
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_handshake toggle, sync_bit
+     - delay ≤ 20.00 ns
+     - 0.91 ns
+   * - fetch data
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_handshake held register
+     - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
+     - 0.50 ns; 80.30 ns
+   * - status toggle
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_handshake toggle, sync_bit
+     - delay ≤ 20.00 ns
+     - 0.91 ns
+   * - status
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_handshake held register
+     - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
+     - 0.79 ns; 80.43 ns
+   * - trace flags to hram
+     - ``clk_core``
+     - ``clk_hram``
+     - cdc_handshake peer and echo, sync_bit
+     - delay ≤ 10.00 ns
+     - 1.40 ns
+   * - trace flags to core
+     - ``clk_hram``
+     - ``clk_core``
+     - cdc_handshake peer and echo, sync_bit
+     - delay ≤ 20.00 ns
+     - 1.13 ns
+   * - CK levels
+     - ``clk_hram``
+     - ``clk_hram90``
+     - flop on the falling edge of clk_hram90
+     - delay ≤ 7.50 ns; earliest ≥ -2.50 ns
+     - 3.02 ns; 2.68 ns
+   * - CK reset
+     - ``clk_hram``
+     - ``clk_hram90``
+     - hram reset into the falling-edge flops
+     - delay ≤ 7.50 ns
+     - 5.66 ns
+   * - audio clock monitor
+     - ``clk_audio``
+     - ``clk_core``
+     - counter bit, sync_bit
+     - delay ≤ 20.00 ns
+     - 0.92 ns
+   * - rx clock monitors
+     - ``clk_rx0``, ``clk_rx1``
+     - ``clk_core``
+     - counter bit, sync_bit
+     - delay ≤ 20.00 ns
+     - 0.97 ns
+   * - PLL lock
+     - ``pll_lock``
+     - ``clk_core``
+     - status level, sync_bit
+     - none
+     - not timed
+   * - host reset
+     - ``pin``, ``pll_lock``
+     - ``clk_core``
+     - pin and PLL lock, reset_sync
+     - none
+     - 9.61 ns
+   * - core reset
+     - ``pin``, ``pll_lock``
+     - ``clk_core``
+     - pin and PLL lock, reset_sync
+     - none
+     - 7.32 ns
+   * - audio reset
+     - ``clk_core``, ``pin``
+     - ``clk_audio``
+     - hold flop and pin, reset_sync
+     - delay ≤ 20.00 ns
+     - 7.96 ns
+   * - tx resets
+     - ``clk_core``, ``pin``, ``pll_lock``
+     - ``clk_tx``
+     - hold flop, pin and PLL lock, reset_sync
+     - delay ≤ 20.00 ns
+     - 9.84 ns
+   * - rx resets
+     - ``clk_core``, ``pin``
+     - ``clk_rx0``, ``clk_rx1``
+     - hold flop and pin, reset_sync
+     - delay ≤ 20.00 ns
+     - 8.70 ns
+   * - hram reset
+     - ``clk_core``, ``pin``, ``pll_lock``
+     - ``clk_hram``
+     - hold flop, pin and PLL lock, reset_sync
+     - delay ≤ 20.00 ns
+     - 14.64 ns
+   * - monitor resets
+     - ``pin``
+     - ``clk_audio``, ``clk_rx0``, ``clk_rx1``
+     - pin, reset_sync
+     - none
+     - 6.13 ns
+   * - SPI SCLK
+     - ``pin``
+     - ``clk_core``
+     - pin, sync_bit
+     - delay with the output ≤ 7.00 ns; later than SPI MOSI ≤ 2.00 ns
+     - 6.46 ns; -0.01 ns
+   * - SPI MOSI
+     - ``pin``
+     - ``clk_core``
+     - pin, sync_bit
+     - later than SPI SCLK ≤ 2.00 ns
+     - 0.01 ns
+   * - SPI CS#
+     - ``pin``
+     - ``clk_core``
+     - pin, sync_bit
+     - delay ≤ 20.00 ns
+     - 2.73 ns
+   * - MDIO in
+     - ``pin``
+     - ``clk_core``
+     - pin, sync_bit
+     - delay ≤ 20.00 ns
+     - 2.60 ns
+   * - jitter cleaner lock
+     - ``pin``
+     - ``clk_core``
+     - pin, sync_bit
+     - delay ≤ 20.00 ns
+     - 3.54 ns
 
 Timebase
 --------
@@ -653,8 +1203,8 @@ scan and the host's flow accesses. No flop vector holds per-flow state.
      - queue entries of the running scan
    * - slot sums
      - ``ram_sdp_512x36``
-     - due tick mod 64
-     - wire cycles inserted per port
+     - due tick mod 128
+     - wire cycles inserted per port, bits 8:7 of the due tick
    * - port queues
      - 7 blocks per port, see Port queue structure
      - entry index, wire length
@@ -737,8 +1287,29 @@ boundaries with the skip bit, keeping the sequence state. The first packet
 after a jump is therefore due at ``t + 8`` at the earliest. Packets already
 in a queue are judged by the stale rule of Port queues and dispatch. A tick that
 comes before the scan of the previous one has started makes the entries
-anew in the same way. Each jump tick toggles the jump epoch, which every
-insert, queue entry and token carries.
+anew in the same way.
+
+Whatever was decided before the last jump tick belongs to the earlier
+count. The scheduler marks it exactly rather than with an epoch number, so
+no number of jumps in a row can make it look current:
+
+* a scan belongs to the earlier count when it started before the last jump
+  tick or in its cycle, and so does every packet it inserts;
+* a queue entry belongs to the earlier count when its scan does;
+* an entry that the dispatcher has taken and not yet finished (its job not
+  yet offered or its drop not yet made) becomes one of the earlier count at
+  a jump tick;
+* a token belongs to the earlier count when its entry does, or when it was
+  outstanding at the last jump tick, including one pushed in that cycle.
+
+The scan after a jump tick starts only once the earlier scans' inserts are
+done, and batches enter the ready list in the order of their scans, so the
+entries of the earlier count are always ahead of the others in their
+queue. Each port counts them when the first scan after the jump tick
+starts, since every entry before that start is of the earlier count, and a
+pop takes one of them while the count is non-zero. A second jump tick
+marks everything then held, entries and tokens of either count, as
+earlier.
 
 Flow pipeline
 ~~~~~~~~~~~~~
@@ -794,9 +1365,17 @@ this wait.
 Wire-time sums and look-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The calendar keeps for each wheel slot and port the wire time of the
-packets inserted for it, in core cycles (``ceil(2 × wire_bytes / 5)``).
-The dispatcher reads it for the latest start.
+The calendar keeps for each due tick mod 128 and port the wire time of
+the packets inserted for that tick, in core cycles (``ceil(2 × wire_bytes /
+5)``), written when the tick's inserts are done, together with bits 8:7 of
+the tick. The dispatcher reads it for the latest start. A slot is written
+again only for a tick 128 later in the same count, which is sealed when the
+count reaches that tick less one, so a head at least 127 ticks old would
+read a newer sum. Such a head is stale for every ``P``, because the stale
+limit ``126 - 2P`` is at most 114 ticks, so every head that is dispatched
+rather than dropped reads the sum of its own tick. After a jump a slot can
+hold a tick of the new count. A head whose tick differs from the slot's in
+bits 8:7 takes its own wire cycles as its remaining sum.
 
 **Overload.** A batch begins after the batches before it have left, so a
 port can be overloaded by a run of ticks each of which is below the limit.
@@ -889,7 +1468,7 @@ Port queues and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has its own deadline queue of up to 256 entries ``{T,
-wire_bytes, flow, epoch, generation}``. The queue gives its entries in
+wire_bytes, flow, generation}``. The queue gives its entries in
 order of due tick, then shorter frame first, then lower flow number. All
 frames due at one tick share the deadline ``D + 25 µs``, so on one port
 this is earliest-deadline-first, and shortest-first inside a batch gets the
@@ -897,17 +1476,24 @@ line busy soonest.
 
 The latest start of a port's head entry is ``tick_cycle(T) + 1250 -
 remaining(T, port)``, where ``remaining`` is the slot's wire-time sum still
-undispatched, head included. The dispatcher takes the head with the
-earlier latest start among the ports whose queue is non-empty and which
-hold fewer than ``PORT_QUOTA`` (8) of the 16 frame buffers. Equal latest
-starts alternate ports. After a stale drop the other port's head goes first when
-both are eligible, because the heads of an overloaded port's backlog
-always have the earlier latest start, and each drop takes the dispatcher
-for five cycles. Without the rule a run of 181 drops on one port left
-three frames of the other port 3.4 µs late (``scheduler_tb`` stale run).
+undispatched, head included. The dispatcher takes a head among the ports
+whose queue is non-empty and whose head is eligible. The head of a port
+that is up (``port_up``, link up and tx out of reset) is eligible when the
+port holds fewer than ``PORT_QUOTA`` (8) of the 16 frame buffers and a
+buffer can be taken (next paragraph). When both heads are eligible:
 
-A head is dispatched only when some engine has a free buffer and fewer
-than two jobs in progress. A job is in progress from the cycle its buffer
+1. if exactly one port is down, the other port's head goes first;
+2. if both are down, port 0 goes first;
+3. after a stale drop the other port's head goes first, because the heads
+   of an overloaded port's backlog always have the earlier latest start,
+   and each stale drop takes the dispatcher for five cycles. Without the
+   rule a run of 181 drops on one port left three frames of the other port
+   3.4 µs late (``scheduler_tb`` stale run);
+4. otherwise the earlier latest start goes first, and equal latest starts
+   alternate ports.
+
+A head of a port that is up is dispatched only when some engine has a
+free buffer and fewer than two jobs in progress. A job is in progress from the cycle its buffer
 is reserved until its frame is sealed (``frame_ready``). A built frame
 waiting for the line holds its buffer and is no job in progress. The job
 goes to the engine with the fewest jobs in progress among those, lower
@@ -915,6 +1501,27 @@ engine number first, and takes that engine's lowest free buffer. Counting
 jobs in progress rather than buffers held keeps a job whose samples are
 all written off an engine whose older job can still read, which would
 double its build time (Packet engines).
+
+**Down ports.** The head of a port that is down is dropped at once. It is
+eligible without a free buffer, without quota and without its wire-time
+sum. It takes no buffer and no engine, reads neither the configuration nor
+the sequence state, uses no sequence number and pushes no token. It counts
+as dispatched in the dispatched counts and is counted in
+``FRAMES_DISCARDED`` of its port, like a built frame that the egress
+discards for a down port. The rule applies to every entry of a down port,
+stale or not, so such an entry is never counted in ``FRAMES_STALE``. The
+port state is sampled one cycle before the choice. A head chosen while its
+port was up is dispatched as usual, and if the port is down when its frame
+is ready the egress discards it (also counted in ``FRAMES_DISCARDED``, its
+sequence number returned as in Sequence numbers).
+
+A drop takes the dispatcher for four cycles: the choice, the pop, the read
+and the write of the dispatched count. A down port's drops follow one
+another every four cycles while the other port has no eligible head. A
+head of a port that is up waits only for a drop chosen before it became
+eligible, never for a second one, so drops hold it back by at most three
+cycles however many entries the other port drops. The bound on the other
+port's delay is derived under Budgets, Scheduler.
 
 A head is dropped instead of dispatched, counted in ``FRAMES_STALE`` and
 flagged, when at its dispatch at media count ``t``:
@@ -924,8 +1531,8 @@ flagged, when at its dispatch at media count ``t``:
   the new count is that far past their due tick, while younger ones are
   dispatched as usual;
 * ``T > t + 1``, which no packet inserted since the last jump can be; or
-* it carries an earlier jump epoch and ``T`` is more than one tick beyond
-  the count the last jump went to. After a backward jump such a packet
+* it belongs to the earlier count (Calendar) and ``T`` is more than one
+  tick beyond the count the last jump went to. After a backward jump such a packet
   would otherwise look current once the new count reaches its due tick,
   and its job would wait for samples the writer reaches only after the
   jump distance.
@@ -937,7 +1544,9 @@ it is dropped, after its configuration and sequence number have been read.
 
 The heads due at ``T = t + 1`` are offered only once both ports' inserts
 for that tick are done, so the per-port order holds and equal latest
-starts meet at the same moment. ``tick_cycle`` of a head is taken as the
+starts meet at the same moment. A head of a down port waits for these
+inserts, and for any head's sum load, in the same way, so a head of a port
+that is up is never passed over. ``tick_cycle`` of a head is taken as the
 current tick's cycle plus 1042 cycles per tick of distance, clamped to 127
 ticks. The calendar counts a port's entries from the scan's decision,
 inserts still waiting included, and skips a packet that would be the
@@ -968,7 +1577,7 @@ LUT4 (``runs/sched_queue.md``).
    * - entries
      - 2 × ``ram_sdp_512x36``
      - entry index (256)
-     - ``{T, wire_bytes, flow, epoch, generation}``
+     - ``{T, wire_bytes, flow, generation}``
    * - links
      - ``ram_tdp_2kx9``
      - entry index
@@ -1026,8 +1635,8 @@ the list's tail, when the read is not made. The queue asserts each of
 these in simulation, because the generic memory bodies return the old word
 where the ECP5 block would not.
 
-Batches enter the ready list in the order of their ticks. After a
-backward jump the entries of the earlier epoch stay ahead of the new ones.
+Batches enter the ready list in the order of their scans. After a jump
+the entries of the earlier count stay ahead of the new ones.
 Those that survive the stale rule are due at most one tick beyond the
 jump's count and the new ones at least eight, so the dispatched order is
 still that of the heap, and only the stale drops come earlier.
@@ -1064,11 +1673,13 @@ Sequence numbers
 
 Live state per flow holds ``seq_sent``, ``seq_next`` and ``in_flight``. With
 each job the dispatcher pushes a token ``{flow, T, wire cycles, seq,
-epoch}`` into its port's token queue. The egress takes tokens in order, so
+earlier}`` into its port's token queue, where ``earlier`` marks a token of
+the earlier count (Calendar) and is set for every outstanding token at each
+jump tick. The egress takes tokens in order, so
 the k-th start or discard of a port belongs to its k-th token. A token is
 outstanding from dispatch to its start or discard, inside the time its
 buffer is held, so a port has at most ``PORT_QUOTA``, eight, and its token
-queue holds eight.
+queue holds eight. A drop for a down port pushes no token.
 
 * A job gets ``seq = seq_next``. ``seq_next`` and ``in_flight`` advance.
 * When a frame carrying ``x`` starts, ``seq_sent`` becomes ``x + 1`` if
@@ -2606,9 +3217,18 @@ Transmit bridge and MAC
 
 The bridge is a 32-entry ``cdc_fifo``. The MAC starts a frame when the
 bridge holds its whole frame or at least 16 words, so at 200 MB/s in and
-125 MB/s out it never runs dry. It sends seven 0x55, 0xD5, the frame
-bytes, the FCS (IEEE 802.3 CRC-32, least significant byte first), and at
-least 12 idle bytes. ``rgmii_tx`` puts each byte on TXD[3:0] as low nibble
+125 MB/s out it never runs dry.
+
+The core side counts in ``dropped_frames`` (16 bits, saturating) every
+frame lost to a tx reset: at the cycle of ``wr_flush``, the frames whose
+last word was written and not read, plus the frame being written. Words
+that the core side takes in the two or three core cycles after the tx
+reset asserts are among them. A frame whose last word was read in the three
+core cycles before the tx reset may be counted too, and its last bytes are
+then cut on the wire in any case. A core reset clears the count.
+
+The MAC sends seven 0x55, 0xD5, the frame bytes, the FCS (IEEE 802.3
+CRC-32, least significant byte first), and at least 12 idle bytes. ``rgmii_tx`` puts each byte on TXD[3:0] as low nibble
 on the rising edge of TXC and high nibble on the falling edge, with TX_CTL
 carrying TX_EN on the rising and ``TX_EN xor TX_ER`` on the falling edge.
 TXC is ``clk_tx90``, so data changes a quarter period before each TXC edge.
@@ -2709,16 +3329,25 @@ The words of a frame leave at most one every four rx cycles while the
 burst lasts, with each full word held until the next data byte shows that
 it is not the last. Let ``G`` be the first cycle with ``rx_dv`` low after
 the burst. The remaining words (at most ``RX_FIRST``, ``RX_LAST`` and
-``RX_STATUS``) are offered in consecutive cycles from ``G + 2``, so
-``RX_STATUS`` is offered in ``G + 3``, or in ``G + 4`` for ``N`` of 8 or
-less. ``RX_FIRST`` falls due nine cycles after the cycle in which
-``rx_data`` holds the SFD, and is offered in the next cycle. For ``N`` of 8
-or less it falls due in ``G + 1``. A new burst may begin in ``G + 1``. A
-following frame of 9 bytes or more then has its ``RX_FIRST`` fall due
-after ``G + 10``, when the words of the frame before have gone, whatever
-the gap and preamble. A frame of 8 bytes or less whose own ``G`` comes
-within three cycles of the previous frame's may be lost whole, as
-described under overflow.
+``RX_STATUS``) form the frame's tail and are offered in consecutive cycles
+from ``G + 2``, so ``RX_STATUS`` is offered in ``G + 3``, or in ``G + 4``
+for ``N`` of 8 or less. ``RX_FIRST`` falls due nine cycles after the cycle
+in which ``rx_data`` holds the SFD, and is offered in the next cycle. For
+``N`` of 8 or less it falls due in ``G + 1``. A new burst may begin in ``G
++ 1``. A following frame of 9 bytes or more then has its ``RX_FIRST`` fall
+due after ``G + 10``, when the tail of the frame before has gone, whatever
+the gap and preamble.
+
+A frame of 8 bytes or less can end while the tail of the frame before is
+still offered (its own ``G`` within three cycles of the previous one). It
+is then held, with its data and status, and its tail follows the one
+before. Its ``RX_FIRST`` is offered in the second cycle after the cycle in
+which the earlier ``RX_STATUS`` is taken, and ``RX_LAST`` and
+``RX_STATUS`` in the two cycles after that. One frame is held at most. A
+frame of 8 bytes or less that ends while another is held, in a cycle in
+which the held one does not start its tail, is lost whole as described
+under overflow. A tail takes four cycles, so with bursts that begin at
+least four cycles apart no frame is lost this way.
 
 Receive bridge
 ~~~~~~~~~~~~~~
@@ -2727,7 +3356,8 @@ The bridge is a ``cdc_fifo`` of 32 receive words from the rx domain to the
 core, reset as a whole. The writer fills it at 31.25 Mwords/s at most,
 0.625 words per core cycle, so a full bridge means the reader has taken
 nothing for about 51 core cycles. The reader must be ready to see
-``out_valid`` low inside a frame.
+``out_valid`` low inside a frame. Every ``RX_FIRST`` word is written as a
+marked word, so the core side can count the frames left in the bridge.
 
 Overflow is handled in ``mac_rx`` and never stalls it:
 
@@ -2736,28 +3366,57 @@ Overflow is handled in ``mac_rx`` and never stalls it:
   cut at or before its ``RX_LAST`` has no ``RX_LAST``.
 * A status word that the bridge refuses is held and offered every cycle
   until it is taken.
-* A frame whose ``RX_FIRST`` falls due while words of an earlier frame are
-  still being offered (a held status word included), or whose
-  ``RX_FIRST`` is refused, is lost whole. It gives no words and is counted
-  in the lost field of the next status word formed after the loss.
+* A frame whose ``RX_FIRST`` falls due while a tail of an earlier frame is
+  still being offered or held (a held status word or a held frame of 8
+  bytes or less included), or whose ``RX_FIRST`` is refused, is lost
+  whole. So is a frame of 8 bytes or less that ends while another is held.
+  It gives no words and is counted in the lost field of the next status
+  word formed after the loss.
 
 The core side counts each status word with bit 27 set, plus its lost
-field, in ``frames_overflow``. While the crossing is not running
-(``cdc_fifo`` ``wr_up`` low) ``mac_rx`` writes nothing: a frame in progress
-is abandoned with no further words, a held status word and the lost count
-are dropped, and a frame whose ``RX_FIRST`` falls due then is dropped.
-None of these is counted, because they happen only while one side is in
-reset.
+field, in ``frames_overflow`` and ``RX_OVERFLOW``.
 
-On the core side the bridge tracks whether a frame is open, from the
-``RX_FIRST`` taken to its ``RX_STATUS``. When the crossing stops with a
-frame open (an rx reset, or the rx clock lost, which holds the rx domain in
-reset), ``out_abort`` is asserted for one cycle within three core cycles of
-the stop and ``frames_cut`` counts it. The reader drops the frame. No word
-of a later frame is offered before that pulse. Complete frames still in the
-bridge when the rx side resets are lost without a count. A core reset
-clears the core side, the counters and the bridge, and ``mac_rx`` abandons
-its frame as above.
+**Crossing down.** While the crossing is not running (``cdc_fifo``
+``wr_up`` low) ``mac_rx`` writes nothing. A frame in progress is abandoned
+with no further words, and a held status word, a held frame and the lost
+count are dropped. This happens only at a core reset, because an rx reset
+restarts ``mac_rx`` itself, and the core's counters restart with it. A
+frame whose SFD ``mac_rx`` sees while ``wr_up`` is low is dropped whole,
+and ``mac_rx`` gives a ``dropped`` pulse in the next cycle. ``rx_bridge``
+counts the pulses in a 4-bit gray count on the rx side, which the core side
+reads through three flops. The rx side counts only while it sees the core
+running, through a two-flop synchronizer (reset to not running) of a core
+flop that the core reset clears and the first core edge after the release
+sets. While it sees the core in reset the count is held at zero. The core
+side adds every step of the count to ``RX_DOWN_DROPS`` while it sees the rx
+side out of reset (``cdc_fifo`` ``rd_write_alive``), and takes the count as
+zero while it does not, so steps made after an rx reset and before that
+view rises are added when it rises. Frames whose SFD comes while the rx
+domain is in reset are not received and are counted nowhere. A count still
+crossing when the core resets (a pulse in the last 8 core cycles before the
+assertion) goes with the core's counters, and so does one made in the last
+5 core cycles before an rx reset, which restarts the rx count.
+
+**Rx reset.** When the rx reset asserts, the core side goes on reading
+words written before it for two or three core cycles, and then ``rx_up``
+falls. In the first cycle with ``rx_up`` low:
+
+* if a frame is open (its ``RX_FIRST`` taken, its ``RX_STATUS`` not),
+  ``out_abort`` is high for that cycle and ``frames_cut`` and ``RX_CUT``
+  count it, and the reader drops the frame;
+* every other frame whose ``RX_FIRST`` was written into the bridge and not
+  taken is counted in ``RX_RESET_DROPS``, through ``event_reset_drops`` in
+  the next cycle. These are the complete frames left in the bridge and the
+  frame ``mac_rx`` was writing.
+
+No word of a later frame is offered before that cycle. A frame whose
+``RX_FIRST`` was written less than three core cycles before the rx reset
+asserted, or not at all because the reset came within its first 9 body
+bytes, may be counted nowhere, because ``mac_rx`` restarts with the rx
+domain. With frames at least 84 byte times apart this is one frame per
+reset at most. A lost rx clock holds the rx domain in reset and has the
+same effect. A core reset clears the core side, the counters and the
+bridge, and ``mac_rx`` abandons its frame as above.
 
 .. list-table:: ``mac_rx`` ports (rx domain)
    :header-rows: 1
@@ -2777,6 +3436,9 @@ its frame as above.
    * - ``out_up``
      - in
      - the crossing runs (``wr_up``)
+   * - ``dropped``
+     - out
+     - one cycle, the cycle after the SFD of a frame dropped because ``out_up`` was low
 
 .. list-table:: ``rx_bridge`` ports
    :header-rows: 1
@@ -2789,6 +3451,10 @@ its frame as above.
      - in, out, in, out
      - rx
      - from ``mac_rx``
+   * - ``in_dropped``
+     - in
+     - rx
+     - from ``mac_rx`` ``dropped``
    * - ``count[23:0]``
      - out
      - rx
@@ -2804,7 +3470,7 @@ its frame as above.
    * - ``rx_up``
      - out
      - core
-     - the crossing runs, both sides out of reset
+     - the core side runs. Falls at the second or third core edge after an rx reset asserts
    * - ``stamp_now[23:0]``
      - out
      - core
@@ -2821,15 +3487,25 @@ its frame as above.
      - out
      - core
      - frames overflowed with the status word taken in the cycle before
+   * - ``event_reset_drops[5:0]``
+     - out
+     - core
+     - frames counted in ``RX_RESET_DROPS``, in the cycle after the first cycle of ``rx_up`` low
+   * - ``event_down_drops[3:0]``
+     - out
+     - core
+     - steps of the drop count taken in this cycle
 
 ``rx_path`` holds ``mac_rx`` and ``rx_bridge`` of one port. Its rx side
 takes ``rx_data``, ``rx_dv`` and ``rx_er`` of ``rgmii_rx``, and its core side
-has the core-domain ports of ``rx_bridge``.
+has the core-domain ports of ``rx_bridge``, ``event_reset_drops`` and
+``event_down_drops`` included. ``mac_regs`` takes both per port.
 
 ``event_good`` is a status word with bits 31 to 27 clear. ``event_fcs`` is
 bit 31 set with bit 27 clear, so an overflow is counted once, as overflow.
 ``event_runt``, ``event_oversize`` and ``event_rx_er`` follow bits 30, 29
-and 28, and one frame may give several of them.
+and 28, and one frame may give several of them. ``event_reset_drops`` and
+``event_down_drops`` are counts, added whole.
 
 Stamps
 ~~~~~~
@@ -2856,10 +3532,10 @@ under one port period (8 ns), which is listed with the crossings.
 
 ``tx_stamp`` holds the transmit counter and a 16-entry ``cdc_fifo`` of tx
 stamps, read every cycle on the core side through one register. Frames
-start at least 84 byte times apart, so it cannot fill. The register makes
-the stamp's path one core cycle longer than the FIFO's own, which is as
-long as the counter's path into ``tx_stamp_now``, so a stamp never reaches
-the core before ``tx_stamp_now`` has passed it. A stamp whose ``sfd`` comes while the crossing is
+start at least 84 byte times apart, so it cannot fill. The FIFO's write
+pointer crosses through three flops and the output register adds a cycle,
+so a stamp reaches the core at least one core cycle after ``tx_stamp_now``
+has passed it. A stamp whose ``sfd`` comes while the crossing is
 not running is dropped. That happens only for a frame already under way
 when the tx or core domain was reset, because a new frame cannot start
 until its words have crossed the transmit bridge after the same reset.
@@ -2974,8 +3650,9 @@ Counters and registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``mac_regs`` counts the bridge events of both ports in 32-bit wrapping
-counters and holds the four offsets. Its registers are listed under
-Receive MAC in ``interface.rst``.
+counters and holds the four offsets. A counter adds the whole count of an
+event in one cycle. Its registers are listed under Receive MAC in
+``interface.rst``.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -2993,8 +3670,16 @@ Crossings and resets
      - ``cdc_fifo`` (32 × 36) in ``rx_bridge``
    * - rx0, rx1
      - core
-     - ``wr_up`` of the bridge
-     - ``sync_bit``, becomes ``rx_up``
+     - write side alive, and its view of the read side
+     - ``sync_bit`` pair inside ``cdc_fifo``, gives ``rx_up``
+   * - rx0, rx1
+     - core
+     - count of frames dropped while the crossing is down
+     - 4-bit gray code, three flops, one step per dropped frame
+   * - core
+     - rx0, rx1
+     - core out of reset, a flop that the core reset clears
+     - ``sync_bit``, gates the drop count
    * - rx0, rx1, tx (per port)
      - core
      - stamp counter
@@ -3010,11 +3695,11 @@ Crossings and resets
    * - Domain
      - Effect
    * - rx (either port)
-     - The bridge and ``mac_rx`` restart. An open frame is aborted with ``out_abort`` and counted as cut, complete frames in the bridge are lost uncounted, ``rx_up`` is low until both sides are up again, and the stamp counter restarts from 0.
+     - The bridge and ``mac_rx`` restart. The core side reads on for two or three core cycles, then ``rx_up`` falls. An open frame is aborted with ``out_abort`` and counted in ``RX_CUT``, the other frames in the bridge are counted in ``RX_RESET_DROPS``, ``rx_up`` is low until both sides are up again, and the stamp counter restarts from 0.
    * - tx (either port)
      - ``tx_stamp`` restarts with its FIFO empty and its counter at 0. ``tx_stamp_up`` falls.
    * - core
-     - Counters, offsets and the core sides restart. ``mac_rx`` abandons its frame and writes nothing until the crossing runs again.
+     - Counters, offsets and the core sides restart. ``mac_rx`` abandons its frame and writes nothing until the crossing runs again. Frames lost while the core is in reset are counted nowhere.
 
 Host interface
 --------------
@@ -3425,8 +4110,7 @@ at -32,768 after reset:
 * in the cycle in which a frame becomes ready, which is the transfer of its
   16th word, or of its last word if it has fewer, the frame's offset is
   ``offset = max(line_free, lead)`` and ``line_free`` takes that value
-  before the decrement. ``lead`` is 17 for a frame of 16 words or more and
-  22 for a frame of fewer;
+  before the decrement. ``lead`` is 19 for every frame;
 * in the cycle of its last word, ``line_free`` goes up by ``2 (L + 24)``,
   the frame, its preamble, FCS and gap at 8 ns a byte.
 
@@ -3437,18 +4121,18 @@ with the nanoseconds carried into the seconds. It must be within -10.7 and
 The rule follows the transmit bridge and the MAC. The MAC starts a frame
 when the bridge holds 16 of its words or its end, and keeps 12 idle bytes
 between frames. The 16th word crosses with the FIFO's write pointer, and
-the first preamble byte is at the pins 42 to 50 ns after the core edge that
+the first preamble byte is at the pins 50 to 58 ns after the core edge that
 ends the ready cycle: up to 8 ns to the first tx edge, which takes the
-pointer into the synchronizer, four tx cycles through the second flop, the
+pointer into the synchronizer, five tx cycles through the third flop, the
 count decode, the MAC's start and its byte register, one through
 ``ddr_out``, and the 2 ns of ``clk_tx90``. The wallclock of the ready cycle
-is the time of the edge that starts it, so a lead of 68 ns is between 2 ns
+is the time of the edge that starts it, so a lead of 76 ns is between 2 ns
 early and 6 ns late.
 
-The end of a frame crosses as a count of end marks, which ``cdc_fifo``
-registers once more on the write side, so it reaches the tx domain exactly
-one core cycle after the word that carries it. A frame of fewer than 16
-words waits for that count and leaves 20 ns later, hence the lead of 22.
+The count of end marks is loaded at the same write edge as the pointer,
+crosses through three flops as well and is decoded in a register like the
+word count. A frame of fewer than 16 words therefore starts as long after
+its last word as a longer frame after its 16th, and one lead serves both.
 Among frames of 60 bytes or more, only a 60-byte frame at lane 0 (15 words)
 is that short. A frame that waits for the gap of the frame before it is
 timed from that frame's estimate and keeps its error. The estimate is
@@ -3481,6 +4165,10 @@ on an idle line, and with egress stalls (``runs/trace_wire_start.md``).
    * - the same, ``-DAOIP_METASTABLE``, seeds 1 to 3
      - -2.5 to +5.5 ns
      - -2.5 to +5.5 ns
+     - 0 of 4,640
+   * - lead 19 for every frame, pointer and marks through three flops (b8d9acc)
+     - -2.0 to +5.5 ns
+     - -2.0 to +5.5 ns
      - 0 of 4,640
 
 With a lead of 17 for every frame, the short frames that the bridge
@@ -4138,6 +4826,20 @@ of the table of trims, phases, maps and dispatch times under Windows, and
 the activation stall of 128 cycles fits inside it with 170 left. The
 look-ahead figures lag by the same stall at most, and only while a start or
 discard waits, so they are then too high.
+
+**Link loss.** A port whose link goes down can hold up to 256 queue
+entries, 128 at the stated load. They are dropped at one per four cycles
+while the other port has no eligible head, 512 cycles (10.2 µs) for 128
+entries and 1,024 cycles (20.5 µs) for 256. The other port's head goes
+first whenever both are eligible, so a drop delays one of its dispatches
+only when the drop was chosen before that head became eligible, and then
+by at most 3 cycles. Its ``k``-th dispatch after the loss is at most ``3k``
+cycles later than with the down port's queue empty. A batch of the stated
+load has at most six frames, so the drops delay its last dispatch by at
+most 18 cycles. With the activation stall of 128 cycles that is 146 cycles
+of the 298 cycles of slack of a late frame, leaving 152. Before this rule
+the entries were dispatched, built and discarded, and a worst case worked
+by hand delayed the other port by up to 7.7 µs.
 
 Pins
 ----
