@@ -6,6 +6,91 @@ bits wide and have 16-bit word addresses. This document gives what is seen
 at the pins and in the registers. Units not yet built are marked so, and
 their addresses read as zero.
 
+Pins
+----
+
+The timing reference is the clock that drives or samples the pin. The
+ball and I/O standard of each pin are in the specification (Pins), and the
+electrical budgets of RGMII, TDM and HyperRAM in their sections of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of ``aoip_top``
+     - Dir
+     - Function
+     - Timing reference
+   * - ``clk_25m``
+     - in
+     - 25 MHz reference of both PLLs
+     -
+   * - ``reset_n``
+     - in
+     - chip reset, low active. It resets the SPI bridge and every register
+     - asynchronous, released through a synchronizer with PLL lock
+   * - ``rgmii<p>_txc``, ``rgmii<p>_txd[3:0]``, ``rgmii<p>_tx_ctl``
+     - out
+     - RGMII transmit of port ``p``
+     - 125 MHz ``clk_tx``, DDR. TXC comes from ``clk_tx90``, so it changes
+       2 ns after the data
+   * - ``rgmii<p>_rxc``, ``rgmii<p>_rxd[3:0]``, ``rgmii<p>_rx_ctl``
+     - in
+     - RGMII receive of port ``p``
+     - data taken on both edges of ``rgmii<p>_rxc`` behind an input delay
+       (specification, Receive path)
+   * - ``phy<p>_mdc``, ``phy<p>_mdio``
+     - out, inout
+     - clause 22 management of PHY ``p``
+     - core clock. MDIO changes with the MDC fall and is read two core
+       cycles before the MDC rise (specification, MDIO)
+   * - ``phy<p>_reset_n``
+     - out
+     - PHY reset, low while the SPI bridge is in reset
+     - core clock
+   * - ``tdm_sdin[31:0]``
+     - in
+     - TDM8 data, lane ``l``
+     - taken in the audio cycle in which ``tdm_bclk[l/8]`` falls
+       (specification, TDM format)
+   * - ``tdm_bclk[3:0]``, ``tdm_fs[3:0]``
+     - out
+     - BCLK (12.288 MHz) and FS of lanes ``8 g`` to ``8 g + 7``
+     - ``audio_clk``
+   * - ``audio_clk``
+     - in
+     - 24.576 MHz audio clock from the jitter cleaner
+     -
+   * - ``jc_lock``
+     - in
+     - jitter cleaner lock, shown in ``STATUS[8]``
+     - asynchronous, two-flop synchronizer
+   * - ``ref_48k``
+     - out
+     - NCO MSB, 48 kHz reference to the jitter cleaner
+     - core clock. It rises one core cycle after the tick cycle
+   * - ``hr_ck``, ``hr_ck_n``, ``hr_cs_n``, ``hr_reset_n``, ``hr_rwds``,
+       ``hr_dq[7:0]``
+     - out, inout
+     - HyperRAM of the trace
+     - 100 MHz ``clk_hram`` (specification, Pin timing)
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - SPI slave
+     - asynchronous, oversampled by the core clock
+   * - ``spi_miso``
+     - out
+     - SPI slave
+     - core clock, see SPI timing
+   * - ``irq_n``
+     - out
+     - interrupt, low active
+     - core clock
+   * - ``pps``
+     - out
+     - high for the first 10 ms of each wallclock second
+     - core clock
+
 SPI protocol
 ------------
 
@@ -70,10 +155,26 @@ The 87 ns are two to three core cycles for the synchronizer, one for the
 register and the output delay. At 125 ns this leaves 38 ns for the board
 and the host's setup time. The host figures are assumed, not measured.
 
+The bridge makes one register access at a time, and every unit answers
+within 32 core cycles, while two accesses are at least 8 SCLK periods (50
+core cycles at 8 MHz) apart. So no two host accesses ever overlap, and
+they take effect in the order of the words on SPI. A write request
+reaches the register bus three or four core cycles after the SCLK rise
+that carries the word's last bit. A read of word ``k`` is made at the rise
+that clocks in the last address bit (``k = 0``), the last dummy bit
+(``k = 1``) or the last bit of word ``k - 2``, so the value sent is the
+register as it stood 8 or 32 SCLK periods before its first bit. The
+bridge therefore reads up to two words past the last word the host clocks
+out. No register has a read side effect, so these extra reads change
+nothing.
+
 Interrupt
 ---------
 
-``IRQ_N`` is low while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero.
+``IRQ_N`` is low while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero. It is
+driven from a core-clock flop and follows the status by one cycle. Each
+source is a one-cycle event in the core domain and sets its
+``IRQ_STATUS`` bit from the next cycle on.
 
 Register map
 ------------
@@ -94,7 +195,7 @@ Register map
    * - 0x0500–0x05FF
      - flow table control
    * - 0x0600–0x06FF
-     - switch
+     - switch: learning table, multicast filters, ingress counters
    * - 0x0700–0x077F
      - egress gates
    * - 0x0780–0x07FF
@@ -109,15 +210,25 @@ Register map
      - host transmit staging window
    * - 0x0E00–0x0FFF
      - host receive window
-   * - 0x0600–0x06FF
-     - switch: learning table, multicast filters, ingress counters
    * - 0x1000–0x1FFF
      - flow shadow configuration, 16 words per flow
    * - 0x2000–0x2FFF
      - flow state, 16 words per flow
 
+Addresses outside these ranges read as zero and ignore writes. The units
+from 0x0500 up are reset by a core reset, which leaves the flow shadow as
+it is (specification, Storage). While the reset lasts, their accesses are
+answered as given under Concurrent requests.
+
 Global
 ~~~~~~
+
+The registers of 0x0000–0x04FF are answered by the host bridge one cycle
+after the request, and a write takes effect in the request cycle. They are
+reset by the reset pin and PLL lock alone, never by ``CONTROL``, and every
+RW register among them resets to zero unless its row gives another value.
+Unused bits and unlisted addresses of these ranges read as zero, and
+writes to them and to RO registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +252,19 @@ Global
    * - 0x0003
      - ``STATUS``
      - RO
-     - [0] PLL 0 lock, [1] PLL 1 lock, [2] audio clock present, [3] rx0 clock present, [4] rx1 clock present, [5] ``audio_valid``, [6] link 0, [7] link 1, [8] jitter cleaner lock pin
+     - [0] core PLL lock, [1] HyperRAM PLL lock, [2] audio clock present, [3] rx0 clock present, [4] rx1 clock present, [5] ``audio_valid``, [6] link 0, [7] link 1, [8] jitter cleaner lock pin
    * - 0x0004
      - ``IRQ_STATUS``
      - RW1C
-     - [0] overload port 0, [1] overload port 1, [2] late frame port 0, [3] late frame port 1, [4] audio slip, [5] audio lost, [6] audio resumed, [7] link change port 0, [8] link change port 1, [9] clock lost, [10] stale packet dropped, [11] flow commit refused, [12] MDIO command ended port 0, [13] port 1, [14] learn refused, [15] received frame ready in the window, [16] host receive queue drop, [17] transmit timestamp stored, [18] host send refused, [19] gate drop port 0, [20] port 1, [21] trace capture ended, [22] trace fetch ended, [23] first trace drop, [27:24] zero
+     - [27:0], write 1 to clear. [0] overload port 0, [1] overload port 1, [2] late frame port 0, [3] late frame port 1, [4] audio slip, [5] audio lost, [6] audio resumed, [7] link change port 0, [8] link change port 1, [9] clock lost, [10] stale packet dropped, [11] flow commit refused, [12] MDIO command ended port 0, [13] port 1, [14] learn refused, [15] received frame ready in the window, [16] host receive queue drop, [17] transmit timestamp stored, [18] host send refused, [19] gate drop port 0, [20] port 1, [21] trace capture ended, [22] trace fetch ended, [23] first trace drop, [27:24] zero
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
-     - as ``IRQ_STATUS``. Reset value 0
+     - [27:0] as ``IRQ_STATUS``
    * - 0x0006
      - ``SCRATCH``
      - RW
-     -
+     - 32 bits, no effect
 
 Timebase
 ~~~~~~~~
@@ -168,7 +279,7 @@ Timebase
    * - 0x0100
      - ``TIME_TRIM``
      - RW
-     - [23:0] signed trim in ppb
+     - [23:0] signed trim in ppb, in use within 64 cycles of the write
    * - 0x0101
      - ``TIME_SET_SEC_HI``
      - RW
@@ -184,11 +295,11 @@ Timebase
    * - 0x0104
      - ``TIME_SET_CTRL``
      - WO
-     - write 1: load the wallclock now, media count 40 cycles later
+     - write 1 to bit 0: the wallclock holds the three registers above from the second cycle after the request, and the media count follows 40 to 1,082 cycles later (specification, Timebase). Reads as zero
    * - 0x0105
      - ``TIME_CAPTURE``
      - WO
-     - write 1: copy wallclock and media count into the five registers below in one cycle
+     - write 1 to bit 0: copy wallclock and media count into the five registers below in the request cycle. Reads as zero
    * - 0x0108
      - ``TIME_SEC_HI``
      - RO
@@ -204,11 +315,11 @@ Timebase
    * - 0x010B
      - ``MEDIA_COUNT_HI``
      - RO
-     -
+     - media count 63:32
    * - 0x010C
      - ``MEDIA_COUNT_LO``
      - RO
-     -
+     - media count 31:0
 
 Audio input
 ~~~~~~~~~~~
@@ -235,16 +346,17 @@ Audio input
    * - 0x0203
      - ``SLIP_COUNT``
      - RO
-     - re-alignments after a slip, saturating
+     - re-alignments after a slip, 32 bits, saturating
    * - 0x0204
      - ``AUDIO_LOST_COUNT``
      - RO
-     - drops of ``audio_valid``, saturating
+     - drops of ``audio_valid``, 32 bits, saturating
 
 Ports
 ~~~~~
 
-Port ``p`` at ``0x0300 + 0x100 p``. Counters are 32 bits and wrap.
+Port ``p`` at ``0x0300 + 0x100 p``. Counters are 32 bits and wrap, and
+like the other registers of this range only the reset pin clears them.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +400,7 @@ Port ``p`` at ``0x0300 + 0x100 p``. Counters are 32 bits and wrap.
    * - 0x08
      - ``OVERLOAD``
      - RW1C
-     - [0] a tick's due wire time, with the carry of the ticks before it, exceeded ``OVERLOAD_LIMIT`` (specification, Wire-time sums and look-ahead), [31:16] low bits of the first such tick
+     - [0] a tick's due wire time, with the carry of the ticks before it, exceeded ``OVERLOAD_LIMIT`` (specification, Wire-time sums and look-ahead), [31:16] low bits of the first such tick since the last clear. Writing 1 to [0] clears both
    * - 0x09
      - ``OVERLOAD_LIMIT``
      - RW
@@ -311,7 +423,7 @@ Flow table control
    * - 0x0500
      - ``FLOW_COMMIT``
      - WO
-     - write 1 to bit 0: every flow with shadow writes since its last commit gets a commit request. Requests are taken at the next tick pulse
+     - write 1 to bit 0: every flow with shadow writes since its last commit gets a commit request. Requests are taken at the first tick pulse after the cycle of the commit (specification, Commit stamps). Reads as zero
    * - 0x0501
      - ``FLOW_STATUS``
      - RO
@@ -319,7 +431,7 @@ Flow table control
    * - 0x0502
      - ``FLOW_ERROR``
      - RW1C
-     - [31] a commit was refused, [7:0] the last refused flow
+     - [31] a commit was refused, write 1 to clear, [7:0] the last refused flow. A core reset clears both
 
 Egress gate
 ~~~~~~~~~~~
@@ -353,7 +465,7 @@ the write on.
    * - 0x03
      - ``GATE_STATUS``
      - RO
-     - [0] ``port_up``, [1] hold: after reset, after a jump, or ``gate_hold`` from the scheduler, [2] line limit active (``w[1]``, ``w[2]`` or ``w[3]`` not zero), [3] a frame in progress, [5:4] class of the frame in progress or of the last one
+     - [0] ``port_up`` and ``tx_up``, [1] hold: after reset, after a jump, or ``gate_hold`` from the scheduler, [2] line limit active (``w[1]``, ``w[2]`` or ``w[3]`` not zero), [3] a frame in progress, [5:4] class of the frame in progress or of the last one
    * - 0x04
      - ``GATE_HEAD_PTP``
      - RW
@@ -587,11 +699,12 @@ two cycles after it. Timestamp port ``p`` is at ``0x0820 + 0x10 p``.
      - RO
      - stamps with no frame in flight
 
-A write to ``HOST_TX_SEND`` while a copy runs is refused and leaves the
-copy unchanged. ``HOST_TX_ERROR`` bits set in the cycle of a clearing write
-stay set. A timestamp stored in the cycle of a ``TS_POP`` write is kept,
-and the pop removes the entry that was at the head. A ``HOST_RX_POP`` in
-the cycle a copy into the window completes releases nothing.
+``HOST_RX_FRAME`` to ``HOST_RX_NANOSECONDS`` read as zero unless a frame
+stands in the window, and ``TS_TAG``, ``TS_SECONDS`` and
+``TS_NANOSECONDS`` read as zero while the timestamp FIFO is empty. A read
+returns the register as it stood in the request cycle. The outcome of
+requests that meet on a queue, the window or a FIFO is given under
+Concurrent requests.
 
 MDIO
 ~~~~
@@ -610,7 +723,7 @@ writes.
    * - 0x0
      - ``MDIO_COMMAND``
      - RW
-     - write: [31] start, [30] 1 write, 0 read, [25:21] PHY address, [20:16] register address, [15:0] write data. Read: [31] busy, [30:0] the last accepted command
+     - write: [31] start, [30] 1 write, 0 read, [25:21] PHY address, [20:16] register address, [15:0] write data. Read: [31] busy, [30:0] the last accepted command with bits 29:26 zero. Reset value 0
    * - 0x1
      - ``MDIO_STATUS``
      - RO
@@ -621,10 +734,12 @@ as 1 from the next access on, and the frame takes 1,536 core cycles
 (30.72 µs). A write with bit 31 clear changes nothing. A write with bit 31
 set while busy is refused: the frame in progress goes on unchanged and
 ``refused`` is set. ``refused`` and ``no response`` are cleared by the next
-accepted command. ``no response`` is set at the end of a read whose second
-turnaround bit was 1. The read data are those of the last read command and
-are loaded when it ends. The end of every command gives one interrupt event
-for the port (``done[p]`` of ``mdio_master``).
+accepted command. ``no response`` is set at the MDC rise of a read's
+second turnaround bit when the pin was 1, so it can be read while busy is
+still 1. The read data are those of the last read command and are loaded
+when it ends. A write command leaves them unchanged. The end of every
+command gives one interrupt event for the port (``done[p]`` of
+``mdio_master``).
 
 Trace capture
 ~~~~~~~~~~~~~
@@ -644,7 +759,7 @@ answered within three core cycles, and no read has a side effect.
    * - 0x0A00
      - ``TRACE_CONTROL``
      - WO
-     - write 1 to [0] ARM, [1] STOP, [2] FETCH. Reads as zero
+     - write 1 to [0] ARM, [1] STOP, [2] FETCH. Reads as zero. FETCH takes ``TRACE_READ_ADDR`` and ``TRACE_READ_COUNT`` as they stand in its request cycle
    * - 0x0A01
      - ``TRACE_PORT``
      - RW
@@ -710,8 +825,8 @@ answered within three core cycles, and no read has a side effect.
      - FETCH while ``READY``
      - all words are in the buffer, or the fetch failed
    * - ``FETCH_ERROR``
-     - FETCH while not ``READY``, or the hram domain went down during a fetch
-     - FETCH
+     - FETCH while neither ``READY`` nor ``FETCH_BUSY``, or the hram domain went down during a fetch
+     - a FETCH that starts a fetch
 
 ARM is ignored while ``RUNNING`` or without ``READY``. It clears
 ``TRACE_DROPPED``, ``TRACE_RECORDS``, ``TRACE_WRITE_POINTER`` and the
@@ -914,13 +1029,194 @@ rules behind these registers (forwarding, learning, ageing, clearing and
 the outcome of requests that meet) are in the specification, section
 Switch.
 
-Ordering
---------
+Concurrent requests
+-------------------
 
-Register writes take effect in the order they arrive. A shadow write that
-arrives after ``FLOW_COMMIT`` belongs to the next commit. The copy from
-shadow to active for one flow happens in one cycle between two register
-accesses, so a commit never sees half of a multi-word update written
-before it. Reads of counters are single-cycle snapshots of one register.
-Reads of the wallclock and media count are coherent only through
-``TIME_CAPTURE``.
+Host accesses never overlap (see SPI protocol), so requests meet only
+between one host access and the hardware. Every write acts in one cycle,
+and every read returns its register as it stood in one cycle, so a read of
+one register is never torn. A value spread over several registers is
+coherent only where a row says so: the wallclock and media count through
+``TIME_CAPTURE``, a received frame while it stands in the window, and the
+head timestamp until it is popped. A commit applies a flow's shadow in one
+pipeline step, so it never sees half of a multi-word update written before
+it.
+
+No register is cleared by a read, so a counter has no read that can meet
+its increment. Counters are RO and ignore writes, so a write cannot meet a
+wrap either. A read in the cycle of an increment returns the old value,
+and a saturating counter stays at 0xFFFF_FFFF. For the RW1C bits
+(``IRQ_STATUS``, ``OVERLOAD``, ``FLOW_ERROR``, ``HOST_TX_ERROR``) an
+event in the cycle of the clearing write wins, so no event is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+   * - clearing write and source event in one cycle
+     - ``IRQ_STATUS`` bit
+     - the bit stays set, and ``IRQ_N`` stays low if it is enabled
+     - ``host_regs``, ``irq_status``
+   * - clearing write and a new overload in one cycle
+     - ``OVERLOAD``
+     - the flag stays set and bits 31:16 take the new tick
+     - ``host_regs``, ``overload_flag``
+   * - clearing write and a refused commit in one cycle
+     - ``FLOW_ERROR``
+     - bit 31 stays set and bits 7:0 take the refused flow
+     - ``scheduler``, ``error_flag``
+   * - clearing write and a refusal in one cycle
+     - ``HOST_TX_ERROR``
+     - the new bits are set
+     - ``host_frames``, ``tx_error``
+   * - shadow write to flow ``f`` while the scan runs
+     - flow pipeline, flow ``f``
+     - The two never share the pipeline, and either may go first with the
+       same result. A request committed before the scan's tick pulse is
+       applied from the shadow as it stood at that commit (a write after it
+       first copies the shadow to the staged copy), and the write belongs
+       to the next commit
+     - ``calendar``, ``host_go``, ``scan_blocked``, ``snapshot_write``
+   * - ``FLOW_COMMIT`` and a tick pulse in one cycle
+     - commit count
+     - the pulse takes the count before the commit, so the commit is taken
+       at the next pulse
+     - ``calendar``, ``pulse_commits``, ``pending_commits``
+   * - ``FLOW_COMMIT`` after a tick pulse, before its scan reaches a flow
+     - commit count
+     - the scan compares stamps with the count of its own pulse, so no flow
+       takes the commit before the next pulse, and every flow takes it then
+     - ``calendar``, ``scan_commits``, ``late``
+   * - commit request for an inactive flow with ``enable = 1``
+     - wheel entry
+     - active from the next tick pulse ``t``, first packet due at
+       ``n0 + P`` (specification, Calendar)
+     - ``calendar``, stage 5
+   * - shadow or state read of a flow while the scan runs
+     - flow pipeline
+     - served between scan steps, within 31 cycles. Reads never write the
+       flow state
+     - ``calendar``, ``host_go``
+   * - register access while a trace fetch runs
+     - trace registers
+     - answered in the next cycle as usual. ``TRACE_READ_ADDR`` and
+       ``TRACE_READ_COUNT`` written now apply to the next FETCH
+     - ``trace_regs``, ``request_data``, ``fetch_target``
+   * - FETCH while ``FETCH_BUSY``
+     - fetch buffer
+     - ignored. The running fetch and ``FETCH_ERROR`` are unchanged
+     - ``trace_regs``, ``request_valid``
+   * - window read while a fetch writes the buffer
+     - fetch buffer
+     - a word already fetched reads new, one not yet fetched reads old, and
+       the word written in the cycle of the read is undefined. Read the
+       window only while ``FETCH_BUSY`` is clear
+     - ``trace_regs``, ``u_buffer``
+   * - ARM and STOP in one write
+     - capture
+     - STOP acts first. ARM then starts a new capture only if ``RUNNING``
+       is clear and ``READY`` set
+     - ``trace_capture``, ``arm_accept``
+   * - ``MDIO_COMMAND`` start while busy, including the cycle in which the
+       frame ends
+     - MDIO master of the port
+     - refused. The frame goes on or ends unchanged, and ``refused`` is set
+     - ``mdio_master``, ``start``
+   * - ``HOST_TX_SEND`` while a copy runs
+     - staging buffer
+     - refused with ``HOST_TX_ERROR[2]``, counted in ``HOST_TX_REFUSED``,
+       interrupt event. The copy goes on unchanged. ``HOST_TX_STATUS[0]``
+       is 1 from the access after an accepted send
+     - ``host_frames``, ``send_refuse``
+   * - ``HOST_TX_SEND`` after the copy ended, while earlier frames wait or
+       are on the wire
+     - transmit queue
+     - accepted if the queue has the words and a descriptor, and queued
+       behind them. A full queue refuses the send (``HOST_TX_ERROR[1]`` or
+       ``[4]``)
+     - ``host_frames``, ``room_short``, ``descriptors_short``
+   * - staging write while a copy runs
+     - staging buffer
+     - taken if the copy has read that word, otherwise dropped with
+       ``HOST_TX_ERROR[3]``, without a count or interrupt
+     - ``host_frames``, ``staging_refused``
+   * - a frame reaches a receive queue head while a frame stands in the
+       window
+     - receive window
+     - it waits in its queue, and the window is unchanged until
+       ``HOST_RX_POP``
+     - ``host_frames``, ``window``
+   * - window read during a copy into the window
+     - receive window
+     - reads as zero, like an empty window
+     - ``host_frames``, ``read_ready``
+   * - ``HOST_RX_POP`` during a copy, in the cycle it completes, or with
+       the window empty
+     - receive window
+     - ignored
+     - ``host_frames``, ``window``
+   * - a second ``HOST_RX_POP``
+     - receive window
+     - releases whatever frame stands in the window by then, which can be
+       the next frame. Pop once per ``HOST_RX_STATUS[0]``
+     - ``host_frames``, ``window``
+   * - ``TS_POP`` and a stored stamp in one cycle
+     - timestamp FIFO
+     - both act. The pop removes the old head, and the stamp joins the tail
+     - ``host_frames``, ``store``, ``remove``
+   * - ``TS_POP`` with the FIFO empty
+     - timestamp FIFO
+     - ignored. A stamp stored in the same cycle is kept
+     - ``host_frames``, ``remove``
+   * - stamp with the FIFO full (16), also in the cycle of a ``TS_POP``
+     - timestamp FIFO
+     - the stamp is lost and counted in ``TS_OVERFLOW``
+     - ``host_frames``, ``lost``
+   * - frame handed to the bridge with 8 entries in flight
+     - in-flight FIFO
+     - no entry is made. A frame that asked for a timestamp counts in
+       ``TS_DROPPED``
+     - ``host_frames``, ``push``, ``dropped_now``
+   * - frame for the host with its receive queue full
+     - host receive queue
+     - refused, counted in ``HOST_RX_OVERFLOW`` of its port, interrupt
+       event
+     - ``switch_core``, ``host_rx_dropped``
+   * - frame to record with no room in the trace buffer
+     - trace capture
+     - dropped, counted in ``TRACE_DROPPED``, ``OVERFLOW`` set and a gap
+       record written (specification, Trace capture and HyperRAM)
+     - ``trace_capture``, ``drops``
+   * - stamp with no entry in flight
+     - in-flight FIFO
+     - discarded and counted in ``TS_UNMATCHED``
+     - ``host_frames``, ``pop``
+   * - ``TIME_SET_CTRL`` while an earlier time set waits for its media
+       count load
+     - timebase
+     - the new set restarts the sequence. The wallclock takes the new
+       value and the earlier load never happens
+     - ``timebase``, ``load_pending``, ``load_countdown``
+   * - a wallclock second in the cycle the time set acts, or after it and
+       before the media count load
+     - timebase
+     - the set wins the cycle. A later second before the load cancels the
+       load, and that second re-aligns the count
+     - ``timebase``, ``advance``, ``media_load``
+   * - ``TIME_TRIM`` while a new trim is being applied
+     - trim multipliers
+     - the pass restarts with the new value, and the earlier value is never
+       used
+     - ``timebase``, ``trim_applied``
+   * - ``LEARN_QUERY`` while a lookup is pending
+     - learning table
+     - ignored
+     - ``switch_regs``, ``query_pending``
+   * - access to 0x0500–0x2FFF or a unit range while the core is in reset
+     - register bus
+     - answered by the host bridge in the next cycle, reads as zero, writes
+       dropped. An access cut by the reset ends the same way
+     - ``host_regs``, ``forward``
