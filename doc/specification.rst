@@ -150,12 +150,15 @@ Clocks
 Every pair of clocks is treated as asynchronous, PLL-related ones too. BCLK
 (12.288 MHz) and FS (48 kHz) are enables inside the audio domain and leave
 on pins from flops.
+``clocks.rst`` gives each clock's PLL settings and phase and the reset of
+each domain with its release order.
 
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released on its
-own clock through ``reset_sync``. A domain is held in reset while any of
+own clock through ``reset_sync`` (``clocks.rst`` lists each synchronizer and
+the release order after power-up and after each host reset). A domain is held in reset while any of
 these holds: the reset pin, PLL lock low (for PLL clocks), its host reset
 bit in ``CONTROL``, or its clock monitor reporting the clock missing. The
 host bridge and ``host_regs`` are reset from the pin and PLL lock only.
@@ -4210,49 +4213,89 @@ HyperRAM device
 
 The part is a 64 Mbit HyperRAM at 1.8 V with a differential clock
 (S27KS0641 class). Its interface follows the HyperBus Specification,
-section 3 (HyperBus Protocol). The figures below are those of the
-S27KL0641/S27KS0641 HyperRAM Self-Refresh DRAM datasheet, sections
-Configuration Register 0 and AC Characteristics. The layout of CR0 and
-its latency codes agree with a public controller's source, but the timing
-figures have not been checked against the datasheet's own tables here,
-and must be before a board is built. We use:
+section 3 (HyperBus Protocol). The copy of the S27KL0641/S27KS0641
+HyperRAM Self-Refresh DRAM datasheet (Cypress) that could be read here
+holds only its first section (Distinctive Characteristics, Performance
+Summary), so only the figures marked read below are from it. Every other
+figure is assumed, with the value this specification used before, and must
+be checked against the datasheet's Configuration Register 0 and AC
+Characteristics sections before a board is built.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source
      - Use here
-   * - initial latency ``L`` for CK up to 100 MHz
-     - 4 clocks
-     - CR0[7:4] = 1111
+   * - maximum CK at 1.8 V
+     - 166 MHz
+     - read, Performance Summary
+     - 100 MHz writes, 25 MHz reads
+   * - ``tACC``, access time at 166 MHz
+     - 36 ns at most
+     - read, Performance Summary
+     - initial latency below
+   * - CS# access time to the first word at 166 MHz, without refresh latency
+     - 56 ns at most
+     - read, Performance Summary
+     -
+   * - initial latency codes, CR0[7:4]
+     - 1110 3 clocks, 1111 4, 0000 5, 0001 6
+     - assumed (before: 4 clocks up to 100 MHz)
+     - 0001, 6 clocks
    * - fixed latency
      - CR0[3] = 1
-     - every memory access takes ``2 L = 8`` latency clocks
+     - assumed
+     - every memory access takes ``2 L = 12`` latency clocks
    * - ``tCSM``, CS# low at most
      - 4 µs
-     - longest burst 1.69 µs
+     - assumed
+     - longest burst 1.85 µs
    * - ``tRWR``, CS# high between transactions
      - 40 ns
-     - 4 cycles
+     - assumed
+     - 5 cycles, 50 ns
    * - ``tCSS``, CS# low to first CK rise
      - 3 ns
-     - 12.5 ns
+     - assumed
+     - 12.5 ns less the pin delays (I/O timing)
    * - ``tRP``, RESET# low
      - 200 ns
+     - assumed
      - 200 ns
    * - ``tVCS``, power-up to first access
      - 150 µs
+     - assumed
      - 150 µs after every RESET# release
    * - ``tCKD``, CK edge to DQ valid
      - 1 to 7 ns
+     - assumed
      - read sampling budget
+
+Latency 4 and a ``tRWR`` of 4 cycles both sit exactly at their limits at 100
+MHz, so a crystal at +100 ppm (``clk_hram`` period 9.999 ns) breaks both on
+paper. We therefore use latency 6 and 5 cycles of ``tRWR``. Six clocks take
+60 ns at 100 MHz, against the 36 ns of ``tACC`` that were read, and the code
+is the one for the part's full 166 MHz. Five cycles of CS# high give 50 ns
+against 40 ns. The cost is four latency clocks a write burst, one cycle of
+recovery and 16 cycles a read burst at 25 MHz, which Rates and capacity
+counts. Note that the arithmetic also holds for latency 4 in terms of the
+figure read: 4 clocks are 39.996 ns at +100 ppm against a ``tACC`` of 36 ns,
+so only the code's frequency label of 100 MHz is crossed. We still take the
+margin, because the latency table itself was not read.
+
+The controller at 6d1c8b0 still writes CR0 = 0x8FFF (latency 4) and keeps
+CS# high for 4 cycles, and the schedules under Pin timing are those of that
+controller. CR0 becomes 0x8F1F: normal operation, default drive strength,
+reserved bits one, latency 6, fixed latency, legacy wrapped bursts of 32
+bytes (not used).
 
 The controller never looks at RWDS during the command, because with fixed
 latency every memory access has the doubled latency whether or not the
 device refreshes in it. Refresh is left to the device, which refreshes
 while CS# is high and inside the latency of each access. No burst holds
-CS# low for more than 1.69 µs, so refresh is never starved.
+CS# low for more than 1.85 µs, so refresh is never starved.
 
 A HyperRAM word is 16 bits. Trace word ``w`` is stored at HyperRAM word
 addresses ``2w`` (bytes 0 and 1) and ``2w + 1`` (bytes 2 and 3). The
@@ -4440,26 +4483,36 @@ reads ahead.
 Rates and capacity
 ~~~~~~~~~~~~~~~~~~
 
+The figures below are those of latency 6 and 5 cycles of ``tRWR`` (HyperRAM
+device). The controller at 6d1c8b0, with latency 4 and 4 cycles, gave 143
+cycles a write burst and 174 a read burst.
+
 * A frame of ``L`` bytes (60 to 1518, FCS excluded) takes ``L + 24`` bytes
   of wire time (preamble and SFD 8, FCS 4, gap 12) and ``16 + 4 ceil(L /
   4) ≤ L + 19`` bytes of trace. The trace therefore never exceeds the line
   rate of 125 MB/s, and at 60-byte frames it is 76 of 84, 113 MB/s.
 * The memory holds 8 MiB, 8,388,608 bytes, which is 67.1 ms at 125 MB/s
   and 74.2 ms at line rate with 60-byte frames, against the 50 ms
-  required.
-* A write burst moves 256 bytes in 143 cycles (CA 3 clocks, latency 8,
-  data 128, CS# setup 1, recovery 4, including the CS# high time): 1.43 µs,
-  179 MB/s, 1.43 times the highest trace rate. The copier fills the
-  crossing at up to 200 MB/s.
-* A read burst holds the bus for 174 cycles (1.74 µs). In that time the
-  trace grows by at most 217 bytes (54 words), and the write surplus of
-  54 MB/s works it off in about 4 µs. The ring holds at most the frame
+  required. The latency does not change this.
+* A write burst moves 256 bytes in 148 cycles (CS# setup 1, CA 3 clocks,
+  latency 12 with clock 3 counted in both, data 128, recovery 5): 1.48 µs,
+  173 MB/s, 1.38 times the highest trace rate. CS# is low for 143 cycles
+  (1.43 µs). The copier fills the crossing at up to 200 MB/s.
+* A read burst at 25 MHz holds the bus for 190 cycles (1.90 µs): CS# setup
+  1, CA on clocks 1 to 3 in 12 cycles, latency clocks 4 to 14 in 44, 32 data
+  clocks in 128, then CS# high for 5 cycles while the last byte passes the
+  input register. CS# is low for 185 cycles (1.85 µs). In that time the
+  trace grows by at most 238 bytes (60 words), and the write surplus of
+  48 MB/s works it off in about 5 µs. The ring holds at most the frame
   under way (380 words for 1,518 bytes), less than 64 words of completed
-  records when the read starts, and 54 words during the read, plus 32
-  words that the bridge can take ahead of the wire: 530 of 1,024 words.
+  records when the read starts, and 60 words during the read, plus 32
+  words that the bridge can take ahead of the wire: 536 of 1,024 words.
 * A fetch of 256 words takes 16 read bursts and 256 transfers of at least
-  16 ``clk_hram`` cycles, about 70 µs with no capture running. Reading 8
+  16 ``clk_hram`` cycles, about 71 µs with no capture running. Reading 8
   MiB over SPI at 8 MHz takes about 8.4 s.
+
+So the 50 ms of one port's egress, the write rate against the worst egress
+rate and the host's reads all still hold with the slower settings.
 
 Crossings
 ~~~~~~~~~
@@ -4841,78 +4894,530 @@ of the 298 cycles of slack of a late frame, leaving 152. Before this rule
 the entries were dispatched, built and discarded, and a worst case worked
 by hand delayed the other port by up to 7.7 µs.
 
+I/O timing
+----------
+
+Every external interface is budgeted below from the launching clock edge to
+the capturing one. The routed part of each path, from the pad to the first
+flop or from the last flop to the pad, is nextpnr's arrival in its detailed
+timing report of ef52864 seed 1 (``runs/pnr_complete_ef52864.md``, report
+written by loading the routed netlist again). The pad buffers and the DDR
+cells, which nextpnr leaves out of those arrivals, are the Trellis timing
+database's figures for speed 8 and the pin's I/O type. ``flow/io_budget.py``
+extracts the arrivals, adds these figures and prints the tables, so they can
+be made again for the release route:
+
+.. code-block:: text
+
+   python3 flow/io_budget.py --routed <route>/routed.json --report <out>/report.json \
+     --lpf constraints/aoip.lpf --run "<commit> seed <n>"
+
+With ``--routed`` and no report yet, the script writes the report itself
+with ``nextpnr-ecp5 --no-pack --no-place --detailed-timing-report`` and
+refuses one whose reload routed any arc. It fails on a port with no routed
+path and returns status 3 when a margin is negative. Every figure of the
+PHYs, codecs, host, HyperRAM and board is assumed and named so in the
+Source column. nextpnr does not model the global clock trees, so the clock
+insertion of each clock is taken as equal at launch and capture inside the
+chip, and the skew between two clocks of one interface is an assumed figure.
+
+The PHYs run RGMII 2.0 with integrated delay split this way:
+
+* Transmit: the chip adds the 2 ns. TXC leaves from ``clk_tx90``, a quarter
+  period after the data, so the PHY's own TX delay must be off.
+* Receive: the PHY adds the 2 ns. Its RX delay must be on, and
+  ``rgmii_rx`` captures with ``DELAY_STEPS`` of 0.
+
+.. list-table:: Worst margins (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Interface
+     - Worst margin
+     - Assumed figures it rests on
+   * - RGMII transmit, both ports
+     - 0.47 ns at our pins, 0.57 ns at the PHY
+     - clock tree skew 0.3 ns, board skew 0.1 ns
+   * - RGMII receive, both ports
+     - setup 0.94 ns, hold -1.75 ns, not met
+     - RXC insertion 1.0 to 3.0 ns, board skew 0.1 ns
+   * - SPI
+     - 0.54 ns of the 7 ns for SCLK in and MISO out, 27.5 ns at the host
+     - host setup 10 ns and hold 5 ns, board 0 to 0.5 ns each way
+   * - MDIO, both ports
+     - 45.2 ns (read hold)
+     - board, the PHY delay of 0 to 300 ns
+   * - HyperRAM
+     - 0.80 ns (write setup and hold against tIS, tIH)
+     - tIS and tIH 1 ns, clock tree skew 0.3 ns, tCSS, tCSH, tCKD
+   * - TDM, 32 lanes
+     - 10.3 ns (SDATA setup)
+     - codec BCLK to SDATA 0 to 20 ns, FS setup and hold 10 ns, board
+   * - 48 kHz reference, PPS
+     - no clocked capture
+     - none
+
+The receive hold fails on paper. The data reach the IDDR 1.43 ns after the
+pins, while RXC reaches it through its PCLK pin, the DCCA and the global
+network, whose delay nextpnr does not report. With the PHY's 1.0 ns of
+hold the budget holds only while that insertion stays below about 1.3 ns,
+and a typical global insertion is longer. This is open. Either the data
+must be delayed by ``io_delay`` (``DELAY_STEPS`` of about 25 ps each) to
+match the insertion, or RXC must reach the IDDR through an edge clock. The
+insertion has to be found first, from the ECP5 data sheet's figures for
+generic DDR inputs or on a board.
+
+The 48 kHz reference and PPS are not captured by a clock. The reference's
+edge leaves 3.22 to 3.66 ns after its core edge and falls on a 20 ns grid of
+core cycles, which the jitter cleaner filters. PPS rises 3.25 to 3.69 ns
+after the core edge that follows the second, and the host takes it with
+that offset. The SPI, MDIO and HyperRAM read figures above refine the
+assumed I/O figures of SPI timing, MDIO and the read sampling budget.
+
+The tables below are generated by ``flow/io_budget.py`` (ef52864 seed 1).
+
+.. list-table:: RGMII transmit, port 0 (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
+     - 3.01
+     -
+     - routed
+   * - TXD, TX_CTL at the pins (ODDR and pad)
+     - 2.51
+     - 2.48
+     - Trellis database
+   * - TXC edge at the pin, 90 degrees later
+     - 4.51
+     - 4.47
+     - Trellis database
+   * - clock tree skew
+     - 0.30
+     - 0.30
+     - skew of the clk_tx and clk_tx90 trees and the PLL output phase, assumed
+   * - setup and hold at our pins
+     - 1.67
+     - 1.67
+     - computed
+   * - required at the transmitter
+     - 1.20
+     - 1.20
+     - TsetupT and TholdT, transmitter with integrated delay, RGMII 2.0
+   * - margin at our pins
+     - 0.47
+     - 0.47
+     - margin
+   * - board skew
+     - 0.10
+     - 0.10
+     - trace length mismatch inside one bus, assumed
+   * - required at the PHY (TX delay off)
+     - 1.00
+     - 1.00
+     - TsetupR and TholdR, receiver with integrated delay, RGMII 2.0
+   * - margin at the PHY
+     - 0.57
+     - 0.57
+     - margin
+
+.. list-table:: RGMII transmit, port 1 (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
+     - 1.91
+     -
+     - routed
+   * - TXD, TX_CTL at the pins (ODDR and pad)
+     - 2.51
+     - 2.48
+     - Trellis database
+   * - TXC edge at the pin, 90 degrees later
+     - 4.51
+     - 4.47
+     - Trellis database
+   * - clock tree skew
+     - 0.30
+     - 0.30
+     - skew of the clk_tx and clk_tx90 trees and the PLL output phase, assumed
+   * - setup and hold at our pins
+     - 1.67
+     - 1.67
+     - computed
+   * - required at the transmitter
+     - 1.20
+     - 1.20
+     - TsetupT and TholdT, transmitter with integrated delay, RGMII 2.0
+   * - margin at our pins
+     - 0.47
+     - 0.47
+     - margin
+   * - board skew
+     - 0.10
+     - 0.10
+     - trace length mismatch inside one bus, assumed
+   * - required at the PHY (TX delay off)
+     - 1.00
+     - 1.00
+     - TsetupR and TholdR, receiver with integrated delay, RGMII 2.0
+   * - margin at the PHY
+     - 0.57
+     - 0.57
+     - margin
+
+.. list-table:: RGMII receive, port 0 (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: RXC edge at the PHY, data valid before and after it (PHY RX delay on)
+     - 1.00
+     - 1.00
+     - TsetupR and TholdR, receiver with integrated delay, RGMII 2.0
+   * - board skew
+     - 0.10
+     - 0.10
+     - trace length mismatch inside one bus, assumed
+   * - RXD, RX_CTL pin to IDDR (pad and routed)
+     - 1.48
+     - 1.43
+     - routed and Trellis database
+   * - RXC pin to IDDR clock
+     - 1.83
+     - 3.88
+     - RXC from its PCLK pin through DCCA to the IDDR clock, not in nextpnr's model, assumed
+   * - IDDR setup, hold
+     - 0.30
+     - 0.20
+     - Trellis database
+   * - margin
+     - 0.94
+     - -1.75
+     - margin
+
+.. list-table:: RGMII receive, port 1 (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: RXC edge at the PHY, data valid before and after it (PHY RX delay on)
+     - 1.00
+     - 1.00
+     - TsetupR and TholdR, receiver with integrated delay, RGMII 2.0
+   * - board skew
+     - 0.10
+     - 0.10
+     - trace length mismatch inside one bus, assumed
+   * - RXD, RX_CTL pin to IDDR (pad and routed)
+     - 1.48
+     - 1.43
+     - routed and Trellis database
+   * - RXC pin to IDDR clock
+     - 1.83
+     - 3.88
+     - RXC from its PCLK pin through DCCA to the IDDR clock, not in nextpnr's model, assumed
+   * - IDDR setup, hold
+     - 0.30
+     - 0.20
+     - Trellis database
+   * - margin
+     - 0.94
+     - -1.75
+     - margin
+
+.. list-table:: SPI (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: SCLK rise at the pin, four core cycles to MISO
+     - 80.00
+     - 40.00
+     - SPI timing, two cycles at the earliest
+   * - SCLK pin to synchronizer (pad and routed)
+     - 2.74
+     - 2.69
+     - routed and Trellis database
+   * - MISO flop to pin (routed and pad)
+     - 3.72
+     - 3.28
+     - routed and Trellis database
+   * - both paths against their 7.00 ns
+     - 6.46
+     -
+     - margin 0.54 ns
+   * - board, both ways
+     - 1.00
+     - 0.00
+     - trace delay one way, assumed
+   * - capture: next SCLK rise at 125 ns, host setup and hold
+     - 10.00
+     - 5.00
+     - assumed
+   * - margin at the host
+     - 27.54
+     - 40.97
+     - margin
+   * - SCLK and MOSI paths differ by
+     - 0.06
+     -
+     - margin 1.94 ns against 2.00 ns
+
+.. list-table:: MDIO, port 0 (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: MDIO stable 240 ns before and after MDC rise, at the flops
+     - 240.00
+     - 240.00
+     - MDIO
+   * - MDC and MDIO flop to pin, skew (routed and pad)
+     - 0.54
+     - 0.54
+     - routed and Trellis database
+   * - board skew
+     - 0.10
+     - 0.10
+     - trace length mismatch inside one bus, assumed
+   * - required at the PHY
+     - 10.00
+     - 10.00
+     - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
+   * - write margin
+     - 229.36
+     - 229.36
+     - margin
+   * - read: MDC flop to pin, board both ways, PHY delay
+     - 304.70
+     - 3.60
+     - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
+   * - MDIO pin to synchronizer (pad and routed)
+     - 1.85
+     - 1.80
+     - routed and Trellis database
+   * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
+     - 440.00
+     - 40.00
+     - MDIO
+   * - read margin
+     - 133.45
+     - 45.18
+     - margin
+
+.. list-table:: MDIO, port 1 (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: MDIO stable 240 ns before and after MDC rise, at the flops
+     - 240.00
+     - 240.00
+     - MDIO
+   * - MDC and MDIO flop to pin, skew (routed and pad)
+     - 0.18
+     - 0.18
+     - routed and Trellis database
+   * - board skew
+     - 0.10
+     - 0.10
+     - trace length mismatch inside one bus, assumed
+   * - required at the PHY
+     - 10.00
+     - 10.00
+     - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
+   * - write margin
+     - 229.72
+     - 229.72
+     - margin
+   * - read: MDC flop to pin, board both ways, PHY delay
+     - 304.37
+     - 3.27
+     - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
+   * - MDIO pin to synchronizer (pad and routed)
+     - 2.60
+     - 2.55
+     - routed and Trellis database
+   * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
+     - 440.00
+     - 40.00
+     - MDIO
+   * - read margin
+     - 133.03
+     - 45.59
+     - margin
+
+.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - write: DQ, RWDS at the pins (ODDR and pad)
+     - 2.48
+     - 2.18
+     - Trellis database
+   * - CK, CK# edge at the pins, 2.50 ns later
+     - 4.98
+     - 4.68
+     - Trellis database
+   * - clock tree skew, board skew
+     - 0.40
+     - 0.40
+     - assumed
+   * - required tIS, tIH
+     - 1.00
+     - 1.00
+     - HyperRAM tIS and tIH, assumed (not found in the datasheet copy read here)
+   * - write margin
+     - 0.80
+     - 0.80
+     - margin
+   * - CS# flop to pin (routed and pad)
+     - 3.31
+     - 2.95
+     - routed and Trellis database
+   * - CS# low to first CK rise, required tCSS
+     - 11.07
+     - 3.00
+     - HyperRAM tCSS, assumed (not found in the datasheet copy read here)
+   * - tCSS margin
+     - 8.07
+     -
+     - margin
+   * - last CK fall to CS# high, required tCSH
+     - 2.68
+     - 0.00
+     - HyperRAM tCSH, assumed (not found in the datasheet copy read here)
+   * - tCSH margin
+     -
+     - 2.68
+     - margin
+   * - read at 25 MHz: CK at the pin, board, tCKD, board
+     - 13.28
+     - 25.38
+     - HyperRAM tCKD, assumed (not found in the datasheet copy read here)
+   * - DQ pin to IDDR (pad, and the path of the input-only IDDR pins)
+     - 1.84
+     - 1.75
+     - Trellis database, routed path of the RGMII inputs
+   * - capture: clk_hram edge at 20 ns, IDDR setup and hold
+     - 19.70
+     - 20.20
+     - Trellis database
+   * - read margin
+     - 4.58
+     - 6.93
+     - margin
+
+.. list-table:: TDM, 32 lanes (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: clk_audio edge, BCLK flop to pin (routed and pad)
+     - 6.16
+     - 4.33
+     - routed and Trellis database
+   * - board to the codec and back
+     - 1.00
+     - 0.00
+     - trace delay one way, assumed
+   * - codec BCLK fall to SDATA
+     - 20.00
+     - 0.00
+     - codec BCLK fall to SDATA valid, assumed
+   * - SDATA pin to capture flop (pad and routed)
+     - 3.24
+     - 1.37
+     - routed and Trellis database
+   * - capture: next clk_audio edge, SDATA changes at the BCLK fall after it
+     - 40.69
+     - 40.92
+     - TDM format
+   * - SDATA margin
+     - 10.30
+     - 46.16
+     - margin
+   * - FS against BCLK at the pins, worst group
+     - 1.20
+     - 1.20
+     - routed and Trellis database
+   * - FS margin at the codec (half a BCLK period)
+     - 29.39
+     - 29.39
+     - codec FS setup and hold at BCLK rise, assumed, trace length mismatch inside one bus, assumed
+
+.. list-table:: 48 kHz reference (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: clk_core edge, flop to pin (routed and pad)
+     - 3.66
+     - 3.22
+     - routed and Trellis database
+   * - edge placement, one core cycle
+     - 20.00
+     - 0.00
+     - Timebase
+   * - capture
+     -
+     -
+     - no clocked capture, so no setup or hold
+
+.. list-table:: PPS (ef52864 seed 1)
+   :header-rows: 1
+
+   * - Step
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - launch: clk_core edge, flop to pin (routed and pad)
+     - 3.69
+     - 3.25
+     - routed and Trellis database
+   * - edge placement, one core cycle
+     - 20.00
+     - 0.00
+     - Timebase
+   * - capture
+     -
+     -
+     - no clocked capture, so no setup or hold
+
 Pins
 ----
 
 The balls come from the Trellis database for the LFE5U-85F in the CABGA554
 package and are placed by ``flow/make_lpf.py``, which writes
-``constraints/aoip.lpf``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port of ``aoip_top``
-     - Dir
-     - Bank, VCCIO
-     - IO_TYPE
-   * - ``clk_25m``
-     - in
-     - 6, 2.5 V, ``LLC_GPLL0T_IN``
-     - LVCMOS25
-   * - ``reset_n``
-     - in
-     - 1, 3.3 V
-     - LVCMOS33
-   * - ``rgmii0_txc``, ``rgmii0_txd[3:0]``, ``rgmii0_tx_ctl``
-     - out
-     - 7, 2.5 V
-     - LVCMOS25
-   * - ``rgmii0_rxc`` (``PCLKT7_0``), ``rgmii0_rxd[3:0]``, ``rgmii0_rx_ctl``
-     - in
-     - 7, 2.5 V
-     - LVCMOS25
-   * - ``phy0_mdc``, ``phy0_mdio`` (inout), ``phy0_reset_n``
-     - out
-     - 7, 2.5 V
-     - LVCMOS25
-   * - port 1 signals, ``rgmii1_rxc`` on ``PCLKT6_0``
-     -
-     - 6, 2.5 V
-     - LVCMOS25
-   * - ``tdm_sdin[31:0]``
-     - in
-     - 2 and 3, 3.3 V
-     - LVCMOS33
-   * - ``tdm_bclk[3:0]``, ``tdm_fs[3:0]``
-     - out
-     - 2 and 3, 3.3 V
-     - LVCMOS33
-   * - ``audio_clk`` (PCLK pin), ``jc_lock``
-     - in
-     - 2 or 3, 3.3 V
-     - LVCMOS33
-   * - ``ref_48k``
-     - out
-     - 2 or 3, 3.3 V
-     - LVCMOS33
-   * - ``hr_ck``, ``hr_ck_n``, ``hr_cs_n``, ``hr_reset_n``
-     - out
-     - 0, 1.8 V
-     - LVCMOS18
-   * - ``hr_rwds``, ``hr_dq[7:0]``
-     - inout
-     - 0, 1.8 V
-     - LVCMOS18
-   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
-     - in
-     - 1, 3.3 V
-     - LVCMOS33
-   * - ``spi_miso``, ``irq_n``, ``pps``
-     - out
-     - 1, 3.3 V
-     - LVCMOS33
-
-Bank 4 is unused. No bank holds two voltages.
+``constraints/aoip.lpf``. ``pins.rst`` lists every port of ``aoip_top`` with
+its ball, bank, side, I/O standard and settings, and the bank voltages. It is
+generated from the LPF by ``flow/pin_table.py``, which fails on a bank with
+two voltages. The PHYs are on the left side (banks 6 and 7, 2.5 V), TDM on
+the right (banks 2 and 3, 3.3 V), and HyperRAM (bank 0, 1.8 V) and the host
+(bank 1, 3.3 V) on the top. Banks 4, 5 and 8 are unused.
 
 Top level
 ---------
