@@ -4285,9 +4285,7 @@ figure read: 4 clocks are 39.996 ns at +100 ppm against a ``tACC`` of 36 ns,
 so only the code's frequency label of 100 MHz is crossed. We still take the
 margin, because the latency table itself was not read.
 
-The controller at 6d1c8b0 still writes CR0 = 0x8FFF (latency 4) and keeps
-CS# high for 4 cycles, and the schedules under Pin timing are those of that
-controller. CR0 becomes 0x8F1F: normal operation, default drive strength,
+CR0 is 0x8F1F: normal operation, default drive strength,
 reserved bits one, latency 6, fixed latency, legacy wrapped bursts of 32
 bytes (not used).
 
@@ -4358,11 +4356,10 @@ While ``rst_hram_n`` is low the pins are idle: CS# high, CK low, CK# high,
 DQ and RWDS not driven, RESET# low. After the release RESET# stays low for
 20 cycles (200 ns), then rises. ``POWER_UP_CYCLES`` (15,000, 150 µs; a
 parameter of ``trace_unit`` that testbenches may shorten) later the
-controller writes CR0 = 0x8FFF: normal operation, default drive strength,
-reserved bits one, latency 4, fixed latency, legacy wrapped bursts of 32
-bytes (not used). The register write has no latency: its data word (0x8F
-on the rising, 0xFF on the falling edge) follows on the fourth clock. Then
-the controller reports ready.
+controller writes CR0 = 0x8F1F (HyperRAM device). The register write has
+no latency: its data word (0x8F on the rising, 0x1F on the falling edge)
+follows on the fourth clock. CS# then stays high for 5 cycles, as after
+every transaction, and the controller reports ready.
 
 Pin timing
 ~~~~~~~~~~
@@ -4390,19 +4387,20 @@ numbered from 1, and clock 1 carries ``CA[47:32]``.
      - CS# low, CK low, DQ driven with ``CA[47:40]``
    * - ``P1``–``P3``
      - clocks 1 to 3, command and address on DQ
-   * - ``P4``–``P10``
-     - latency clocks. The latency count starts with clock 3, so clocks 3 to 10 are the ``2 L`` latency clocks. RWDS driven low from ``P9``
-   * - ``P11``–``P138``
-     - clocks 11 to 138, 256 data bytes. RWDS low (write), or high for a byte whose word the crossing could not deliver
-   * - ``P139``
+   * - ``P4``–``P14``
+     - latency clocks. The latency count starts with clock 3, so clocks 3 to 14 are the ``2 L`` latency clocks. RWDS driven low from ``P13``
+   * - ``P15``–``P142``
+     - clocks 15 to 142, 256 data bytes. RWDS low (write), or high for a byte whose word the crossing could not deliver
+   * - ``P143``
      - CS# high, CK low, DQ and RWDS released
-   * - ``P139``–``P142``
-     - CS# high at least 4 cycles (``tRWR``)
+   * - ``P143``–``P147``
+     - CS# high for at least 5 cycles (``tRWR``)
 
-CS# is low for 1.39 µs and a burst takes 143 cycles.
+CS# is low for 1.43 µs and a burst takes 148 cycles.
 
 The CR0 write has ``P0`` as above, the command on ``P1``–``P3``, the data
-word on ``P4`` (clock 4), CS# high from ``P5``, and RWDS is not driven.
+word on ``P4`` (clock 4), CS# high from ``P5`` for at least 5 cycles, and
+RWDS is not driven.
 
 Reads run at CK = 25 MHz, one CK period in four ``clk_hram`` cycles, so
 that DQ can be sampled by ``clk_hram`` without the RWDS strobe. Clock
@@ -4419,19 +4417,19 @@ before its CK edge.
      - CS# low, CK low, DQ driven with ``CA[47:40]``
    * - ``P0``–``P11``
      - clocks 1 to 3, command and address on DQ. DQ is released from ``P12``
-   * - ``P13``–``P40``
-     - clocks 4 to 10. With clock 3 they are the ``2 L`` latency clocks
-   * - ``P41``–``P168``
-     - clocks 11 to 42, 64 data bytes driven by the device
-   * - ``P169``
+   * - ``P13``–``P56``
+     - clocks 4 to 14. With clock 3 they are the ``2 L`` latency clocks
+   * - ``P57``–``P184``
+     - clocks 15 to 46, 64 data bytes driven by the device
+   * - ``P185``
      - CS# high, CK low
-   * - ``P169``–``P173``
-     - CS# high for 5 cycles, while the last byte passes the input register
+   * - ``P185``–``P189``
+     - CS# high for at least 5 cycles, while the last byte passes the input register
 
 The byte of the rising edge of clock ``n`` is taken by the DQ input
 register (``ddr_in``) on the ``clk_hram`` edge that starts ``P(4n - 1)``,
 20 ns after the edge that launched CK, and the byte of its falling edge on
-the edge that starts ``P(4n + 1)``. CS# is low for 1.69 µs. With the
+the edge that starts ``P(4n + 1)``. CS# is low for 1.85 µs. With the
 assumed figures below, DQ is valid 16 ns after the launching edge at the
 latest and holds until 26 ns at the earliest, which leaves 4 ns of setup
 and 6 ns of hold around the sampling edge. The I/O and board figures are

@@ -35,6 +35,7 @@ HRAM_TEST_BAD  := tb_trace_unit:basic:inject=time:wire_time \
                   $(foreach check,reg_latency pointer write_cs_low write_ck cr0_write burst_count, \
                     tb_trace_unit:basic:inject=$(check):$(check)) \
                   $(foreach check,read_burst read_cs_low read_ck, tb_trace_unit:edges:inject=$(check):$(check)) \
+                  tb_trace_unit:edges:inject=cs_high:cs_high \
                   tb_trace_unit:registers:inject=field_mask:field_mask \
                   tb_trace_unit:hram_reset:inject=idle_pins:idle_pins \
                   tb_trace_unit:core_reset:inject=device_kept:device_kept \

@@ -41,17 +41,17 @@ module hyperram_ctrl #(
   input  logic [7:0]  hr_dq_i
 );
 
-  localparam logic [15:0] CR0_VALUE    = 16'h8FFF;   // latency 4, fixed 2x latency
+  localparam logic [15:0] CR0_VALUE    = 16'h8F1F;   // latency 6, fixed 2x latency
   localparam int          RESET_CYCLES = 20;         // RESET# low for 200 ns
   localparam int          BURST_WORDS  = 64;         // trace words per write burst
   localparam int          READ_WORDS   = 16;         // trace words per read burst
   localparam int          PACE_CYCLES  = 16;         // between two transfers of one handshake
 
   // Last step of each transaction. The idle cycle after it keeps CS# high too,
-  // which makes at least four cycles of recovery.
-  localparam logic [7:0]  WRITE_LAST   = 8'd141;
-  localparam logic [7:0]  READ_LAST    = 8'd172;
-  localparam logic [7:0]  CONFIG_LAST  = 8'd7;
+  // which makes at least five cycles of recovery, 50 ns against a tRWR of 40 ns.
+  localparam logic [7:0]  WRITE_LAST   = 8'd146;
+  localparam logic [7:0]  READ_LAST    = 8'd188;
+  localparam logic [7:0]  CONFIG_LAST  = 8'd8;
 
   // START-UP
   typedef enum logic [1:0] {
@@ -160,14 +160,14 @@ module hyperram_ctrl #(
   end
 
   // WRITE DATA
-  // Word w of a burst leaves on clocks 11 + 2w and 12 + 2w. The head of the
+  // Word w of a burst leaves on clocks 15 + 2w and 16 + 2w. The head of the
   // crossing is taken at the first of them, and its second half is kept.
   logic        data_step;                         // the first clock of a word
   logic        take_word;
   logic [15:0] second_half;
   logic        second_missing;
 
-  assign data_step = mode == WRITE && step >= 8'd11 && step <= 8'd137 && step[0];
+  assign data_step = mode == WRITE && step >= 8'd15 && step <= 8'd141 && step[0];
   assign take_word = data_step && in_valid;
   assign in_ready  = take_word;
 
@@ -225,17 +225,17 @@ module hyperram_ctrl #(
     command_byte   = '0;
 
     case (mode)
-      // Clock n is cycle n. CA on clocks 1 to 3, data on clocks 11 to 138.
+      // Clock n is cycle n. CA on clocks 1 to 3, data on clocks 15 to 142.
       WRITE: begin
-        cs_n_next    = step > 8'd138;
-        ck_rise_next = step >= 8'd1 && step <= 8'd138;
-        dq_oe_next   = step <= 8'd138;
-        rwds_oe_next = step >= 8'd9 && step <= 8'd138;
+        cs_n_next    = step > 8'd142;
+        ck_rise_next = step >= 8'd1 && step <= 8'd142;
+        dq_oe_next   = step <= 8'd142;
+        rwds_oe_next = step >= 8'd13 && step <= 8'd142;
         if (step <= 8'd3) begin
           command_byte = step == '0 ? 3'd0 : {step[1:0] - 2'd1, 1'b0};
           dq_rise_next = command[47 - 8 * command_byte -: 8];
           dq_fall_next = step == '0 ? command[47:40] : command[39 - 8 * command_byte -: 8];
-        end else if (step >= 8'd11) begin
+        end else if (step >= 8'd15) begin
           if (data_step) begin
             dq_rise_next   = in_data[31:24];
             dq_fall_next   = in_data[23:16];
@@ -253,8 +253,8 @@ module hyperram_ctrl #(
       // Clock n is high in cycles 4n - 3 and 4n - 2. A command byte is driven
       // from the cycle before its edge for two cycles.
       READ: begin
-        cs_n_next    = step > 8'd168;
-        ck_rise_next = step >= 8'd1 && step <= 8'd168 && (step[1:0] == 2'd1 || step[1:0] == 2'd2);
+        cs_n_next    = step > 8'd184;
+        ck_rise_next = step >= 8'd1 && step <= 8'd184 && (step[1:0] == 2'd1 || step[1:0] == 2'd2);
         ck_fall_next = ck_rise_next;
         dq_oe_next   = step <= 8'd11;
         command_byte = 3'(step[3:1]);
@@ -370,7 +370,7 @@ module hyperram_ctrl #(
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
-  assign sample_step = mode == READ && step >= 8'd46 && step <= 8'd172 && !step[0];
+  assign sample_step = mode == READ && step >= 8'd62 && step <= 8'd188 && !step[0];
 
   always_ff @(posedge clk_hram or negedge rst_n) begin
     if (!rst_n) read_byte <= '0;

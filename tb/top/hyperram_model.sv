@@ -94,9 +94,10 @@ module hyperram_model
   timeprecision 1ps;
 
   // DEVICE FIGURES
-  // tCSM, tRWR, tCSS, tRP, tVCS, tCKD and latency 4 up to 100 MHz are from the S27KL0641/S27KS0641
-  // HyperRAM Self-Refresh DRAM datasheet, sections Configuration Register 0 and AC Characteristics.
-  // tIS and tIH of 1 ns, the CK limits of the other latency codes and the CR0 reset value are assumed.
+  // Only the 166 MHz CK limit is from the S27KL0641/S27KS0641 HyperRAM Self-Refresh DRAM datasheet
+  // (Performance Summary), which also gives the 36 ns tACC that the latency codes must cover. tCSM,
+  // tRWR, tCSS, tRP, tVCS, tCKD, tIS, tIH, the latency codes with their CK limits and the CR0 reset
+  // value are assumed, because its Configuration Register 0 and AC Characteristics sections were not read.
   localparam int      WORDS        = 1 << 22;    // 16-bit words, 8 MiB
   localparam real     T_CSM        = 4000.0;
   localparam real     T_RWR        = 40.0;
@@ -257,7 +258,7 @@ module hyperram_model
       4'b1110: return 1000.0 / 83.0;
       4'b1111: return 10.0;
       4'b0000: return 7.5;
-      default: return 6.0;
+      default: return 1000.0 / 166.0;
     endcase
   endfunction
 

@@ -227,7 +227,7 @@ module tb_hyperram_model;
     transaction(memory_ca(1'b1, 1'b1, 16), 20.0, 32);
     compare_read(16, "write and read at the reset latency");
 
-    // CR0 as the controller writes it, latency 4, fixed
+    // CR0 at latency 4, fixed, away from the reset value
     write_register(32'h800, 16'h8FFF);
     latency_base = 4;
     check(model.cr0 == 16'h8FFF, $sformatf("CR0 %04h after the write", model.cr0));

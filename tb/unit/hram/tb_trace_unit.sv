@@ -179,11 +179,11 @@ module tb_trace_unit;
     if (hr_cs_n) pin_cycle = 0;
     else begin
       pin_cycle++;
-      if (model.decoded && model.is_read && !model.is_register && pin_cycle >= 4 * 11 - 1 && pin_cycle % 2 == 1 &&
-          pin_cycle <= 4 * 42 + 1) begin
+      if (model.decoded && model.is_read && !model.is_register && pin_cycle >= 4 * 15 - 1 && pin_cycle % 2 == 1 &&
+          pin_cycle <= 4 * 46 + 1) begin
         int index;
         logic [7:0] want;
-        index = (pin_cycle - (4 * 11 - 1)) / 2;
+        index = (pin_cycle - (4 * 15 - 1)) / 2;
         want  = model.peek_byte(2 * int'(model.start_word) + index);
         pin_read_bytes++;
         if (hr_dq !== want) begin
@@ -677,30 +677,33 @@ module tb_trace_unit;
       if (entry.kind == TXN_MEM_WRITE) begin
         logic [47:0] want;
         want = 48'h2000_0000_0000 + (48'(128 * writes + ((inject == "burst") ? 128 : 0)) >> 3 << 16);
-        if (entry.bytes != 256 || entry.ca != want || entry.masked != 0 || entry.latency != 8) begin
+        if (entry.bytes != 256 || entry.ca != want || entry.masked != 0 || entry.latency != 12) begin
           bad++;
           if (bad <= 3)
             check("write_burst", 1'b0, $sformatf("%s: write %0d CA %012h (expected %012h) %0d bytes %0d masked latency %0d",
                                                 what, writes, entry.ca, want, entry.bytes, entry.masked, entry.latency));
         end
         if (entry.low_ps > longest) longest = entry.low_ps;
-        check("write_cs_low", entry.low_ps <= ((inject == "write_cs_low") ? 1_381_000 : 1_391_000), $sformatf("%s: write burst CS# low %0d ps", what, entry.low_ps));
+        check("write_cs_low", entry.low_ps <= ((inject == "write_cs_low") ? 1_421_000 : 1_431_000), $sformatf("%s: write burst CS# low %0d ps", what, entry.low_ps));
         check("write_ck", entry.period_ps >= ((inject == "write_ck") ? 10_100 : 9_999), $sformatf("%s: write CK period %0d ps", what, entry.period_ps));
         writes++;
       end else if (entry.kind == TXN_MEM_READ) begin
         check("read_burst", entry.bytes == ((inject == "read_burst") ? 32 : 64) && entry.ca[47:45] == 3'b101 && entry.ca[2:0] == 0 && entry.ca[16] == 1'b0
-                            && entry.latency == 8,
+                            && entry.latency == 12,
               $sformatf("%s: read CA %012h %0d bytes latency %0d", what, entry.ca, entry.bytes, entry.latency));
-        check("read_cs_low", entry.low_ps <= ((inject == "read_cs_low") ? 1_681_000 : 1_691_000), $sformatf("%s: read burst CS# low %0d ps", what, entry.low_ps));
+        check("read_cs_low", entry.low_ps <= ((inject == "read_cs_low") ? 1_841_000 : 1_851_000), $sformatf("%s: read burst CS# low %0d ps", what, entry.low_ps));
         check("read_ck", entry.period_ps >= ((inject == "read_ck") ? 40_100 : 39_990), $sformatf("%s: read CK period %0d ps", what, entry.period_ps));
         reads++;
       end else if (entry.kind == TXN_REG_WRITE) begin
-        check("cr0_write", entry.ca == 48'h6000_0100_0000 && entry.reg_value == 16'h8FFF,
+        check("cr0_write", entry.ca == 48'h6000_0100_0000 && entry.reg_value == 16'h8F1F,
               $sformatf("%s: register write CA %012h value %04h", what, entry.ca, entry.reg_value));
       end else if (entry.kind == TXN_REG_READ) begin
         check("register_read", 1'b0, $sformatf("%s: register read CA %012h", what, entry.ca));
       end
     end
+    // Five clk_hram cycles of CS# high between transactions, which the model's tRWR of 40 ns would
+    // still pass at four.
+    check("cs_high", shortest_high >= ((inject == "cs_high") ? 60_000 : 49_990), $sformatf("%s: CS# high for %0d ps", what, shortest_high));
     check("burst_count", writes == words / 64 + ((inject == "burst_count") ? 1 : 0), $sformatf("%s: %0d write bursts for %0d words", what, writes, words));
     $display("%s: %0d write bursts, %0d read bursts, longest write CS# low %0d ns, shortest CS# high %0d ps", what, writes,
              reads, longest / 1000, shortest_high);
@@ -765,7 +768,7 @@ module tb_trace_unit;
       check("cr0_write", model.log_size() == 1, $sformatf("%0d transactions before READY", model.log_size()));
       entry = model.log_entry(0);
       check("cr0_write", entry.kind == TXN_REG_WRITE && entry.ca == 48'h6000_0100_0000 &&
-                         entry.reg_value == ((inject == "cr0_write") ? 16'h8FF7 : 16'h8FFF),
+                         entry.reg_value == ((inject == "cr0_write") ? 16'h8F17 : 16'h8F1F),
             $sformatf("first transaction CA %012h value %04h", entry.ca, entry.reg_value));
     end
   endtask
@@ -1058,7 +1061,7 @@ module tb_trace_unit;
       for (int i = 0; i < model.log_size(); i++) begin
         txn_t entry;
         entry = model.log_entry(i);
-        if (entry.kind == TXN_REG_WRITE && entry.ca == 48'h6000_0100_0000 && entry.reg_value == 16'h8FFF)
+        if (entry.kind == TXN_REG_WRITE && entry.ca == 48'h6000_0100_0000 && entry.reg_value == 16'h8F1F)
           register_writes++;
       end
       check("reinit", (register_writes == 2) != planted("reinit"), $sformatf("%0d CR0 writes over start-up and the hram reset", register_writes));
