@@ -8,8 +8,11 @@ package aoip_pkg;
   localparam int NUM_FLOWS      = 256;
   localparam int NUM_PORTS      = 2;
   localparam int NUM_ENGINES    = 4;
-  localparam int NUM_BUFFERS    = 2 * NUM_ENGINES;
-  localparam int PORT_QUOTA     = 4;       // frame buffers one port may hold
+  localparam int ENGINE_BUFFERS = 4;       // frame buffers of one engine
+  localparam int ENGINE_JOBS    = 2;       // jobs in progress in one engine, one gather context each
+  localparam int NUM_BUFFERS    = ENGINE_BUFFERS * NUM_ENGINES;
+  localparam int PORT_QUOTA     = 8;       // frame buffers one port may hold
+  localparam int PORT_JOBS      = NUM_ENGINES;  // jobs in progress one port may have
   localparam int SAMPLE_DEPTH   = 128;     // samples per channel in a bank
   localparam int WHEEL_SLOTS    = 64;
   localparam int SAMPLE_BITS    = 24;
@@ -58,7 +61,7 @@ package aoip_pkg;
 
   // ENGINE JOB
   typedef struct packed {
-    logic             buffer;
+    logic [1:0]       buffer;               // buffer within the engine
     logic [7:0]       flow;
     logic [7:0]       order;
     logic [31:0]      first_mc;
@@ -68,7 +71,7 @@ package aoip_pkg;
 
   // EGRESS TOKEN
   typedef struct packed {
-    logic [2:0]       buffer;               // 2 * engine + buffer
+    logic [3:0]       buffer;               // ENGINE_BUFFERS * engine + buffer
     logic [7:0]       flow;
     logic [31:0]      due_tick;
   } egress_token_t;

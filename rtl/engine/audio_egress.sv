@@ -22,6 +22,7 @@ module audio_egress
   output tx_word_t                           tx_word,
   input  logic                               port_up,
   input  logic                               bridge_reset,
+  input  logic [9:0]                         line_delay,      // the gate's line start less a + EGRESS_LATENCY, 4 ns units
 
   // TIMEBASE
   input  logic                               tick,
@@ -84,7 +85,7 @@ module audio_egress
         buffer_ready[b] <= 1'b0;
       end else if (frame_ready[b]) begin
         buffer_ready[b] <= 1'b1;
-      end else if (token_valid && token.buffer == 3'(b)) begin
+      end else if (token_valid && token.buffer == 4'(b)) begin
         buffer_ready[b] <= 1'b0;
       end
     end
@@ -97,7 +98,7 @@ module audio_egress
   // FRAME CONTROL
   logic          sending;
   logic          started;
-  logic [2:0]    frame_buffer;
+  logic [3:0]    frame_buffer;
   logic [7:0]    frame_flow;
   logic [31:0]   frame_due;
   logic [10:0]   frame_bytes;
@@ -288,9 +289,11 @@ module audio_egress
   end
 
   // LATE ESTIMATE
-  // The first word entered the bridge at start_cycle. The frame is late when
-  // start_cycle + ceil(2 wire / 5) + EGRESS_LATENCY > tick_cycle(T) + DEADLINE_CYCLES,
-  // which is 2 wire > 5 slack with slack = tick_cycle(T) + 1210 - start_cycle.
+  // The first word entered the bridge in cycle a, and the gate puts the
+  // frame's line start line_delay units (4 ns) behind a + EGRESS_LATENCY.
+  // The last payload byte leaves 2 (B + 8) units after that start, so the
+  // frame is late when 2 (B + 8) + line_delay > 5 slack with
+  // slack = tick_cycle(T) + 1210 - a.
   // A due tick not yet reached cannot be late. One older than both stamps is
   // more than a tick period behind, so it is late. A due tick below the
   // count of the last jump belongs to the count before it, whose tick times
@@ -298,13 +301,14 @@ module audio_egress
   logic        check_valid;
   logic [15:0] check_cycle;
   logic [31:0] check_due;
-  logic [11:0] check_wire;
+  logic [11:0] check_bytes;
+  logic [9:0]  check_delay;
   logic        slack_valid;
   logic        slack_future;
   logic        slack_stale;
   logic        slack_known;
   logic [15:0] slack;
-  logic [11:0] slack_wire;
+  logic [13:0] slack_need;
   logic [19:0] slack_times_five;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -316,7 +320,7 @@ module audio_egress
       check_valid <= accept_first;
       slack_valid <= check_valid;
       frame_late  <= slack_valid && !slack_future && !slack_stale
-                  && (!slack_known || $signed({7'd0, slack_wire, 1'b0}) > $signed(slack_times_five));
+                  && (!slack_known || $signed({6'd0, slack_need}) > $signed(slack_times_five));
     end
   end
 
@@ -325,7 +329,8 @@ module audio_egress
   always_ff @(posedge clk) begin
     check_cycle  <= cycle;
     check_due    <= frame_due;
-    check_wire   <= 12'(frame_bytes) + 12'(WIRE_OVERHEAD - HEADER_BYTES);
+    check_bytes  <= 12'(frame_bytes) + 12'd8;
+    check_delay  <= line_delay;
 
     slack_future <= !stamp_valid[0] || earlier(stamp_count[0], check_due);
     slack_stale  <= jump_recent && earlier(check_due, jump_count);
@@ -333,7 +338,7 @@ module audio_egress
                  || (stamp_valid[1] && stamp_count[1] == check_due);
     slack        <= ((stamp_count[0] == check_due) ? stamp_cycle[0] : stamp_cycle[1])
                   + LATE_SLACK - check_cycle;
-    slack_wire   <= check_wire;
+    slack_need   <= {1'b0, check_bytes, 1'b0} + 14'(check_delay);
   end
 
 endmodule

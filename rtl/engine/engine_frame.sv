@@ -1,17 +1,17 @@
-// One frame buffer of a packet engine with its payload packing, header and checksum.
+// Frame build of one gather context: payload packing, header and checksum, written into its buffer.
 module engine_frame
   import aoip_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // JOB, STABLE FROM START UNTIL RELEASE
+  // JOB, STABLE FROM START UNTIL THE FRAME IS READY
   input  logic                   start,
   input  engine_job_t            job,
   input  logic [47:0]            source_mac,
   input  logic [31:0]            source_ip,
 
-  // SAMPLES OF THIS BUFFER
+  // SAMPLES OF THIS CONTEXT
   input  logic                   sample_valid,
   input  logic                   sample_last,
   input  logic [SAMPLE_BITS-1:0] sample_data,
@@ -19,8 +19,9 @@ module engine_frame
   // FRAME
   output logic                   frame_ready,
   output logic [10:0]            frame_length,
-  input  logic [8:0]             buf_rd_addr,
-  output logic [31:0]            buf_rd_data
+  output logic                   buffer_write,
+  output logic [8:0]             buffer_address,
+  output logic [31:0]            buffer_data
 );
 
   localparam logic [8:0] PAYLOAD_WORD = 9'((HEADER_BYTES + BUFFER_LEAD) / 4);
@@ -186,40 +187,20 @@ module engine_frame
     end
   end
 
-  // BUFFER
-  logic        write;
-  logic [8:0]  write_address;
-  logic [31:0] write_data;
-  // verilator lint_off UNUSEDSIGNAL
-  // Bits 35:32 of a buffer word are not used.
-  logic [35:0] read_data;
-  // verilator lint_on UNUSEDSIGNAL
-
+  // BUFFER WRITE
   always_comb begin
-    write         = 1'b1;
-    write_address = 9'(header_address);
-    write_data    = header_data;
+    buffer_write   = 1'b1;
+    buffer_address = 9'(header_address);
+    buffer_data    = header_data;
     if (payload_write) begin
-      write_address = pack_word;
-      write_data    = payload_data;
+      buffer_address = pack_word;
+      buffer_data    = payload_data;
     end else if (flush_pending) begin
-      write_address = pack_word;
-      write_data    = {hold, 8'h00};
+      buffer_address = pack_word;
+      buffer_data    = {hold, 8'h00};
     end else if (!seal && !header_write) begin
-      write = 1'b0;
+      buffer_write = 1'b0;
     end
   end
-
-  ram_sdp_512x36 u_buffer (
-    .clk   (clk),
-    .write (write),
-    .waddr (write_address),
-    .wdata ({4'h0, write_data}),
-    .read  (1'b1),
-    .raddr (buf_rd_addr),
-    .rdata (read_data)
-  );
-
-  assign buf_rd_data = read_data[31:0];
 
 endmodule

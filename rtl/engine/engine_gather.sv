@@ -1,4 +1,4 @@
-// Sample gather for the two jobs of a packet engine through one crossbar read port.
+// Sample gather for the two jobs in progress of a packet engine through one crossbar read port.
 module engine_gather
   import aoip_pkg::*;
 (
@@ -6,7 +6,7 @@ module engine_gather
   input  logic                   rst_n,
 
   // JOBS
-  input  logic [1:0]             start,          // job registered in its slot last cycle
+  input  logic [1:0]             start,          // job registered in its context last cycle
   // verilator lint_off UNUSEDSIGNAL
   // Only the gather fields of the job record are used here.
   input  engine_job_t [1:0]      job,
@@ -33,12 +33,12 @@ module engine_gather
 
   // SAMPLES IN FRAME ORDER
   output logic                   sample_valid,
-  output logic                   sample_slot,
+  output logic                   sample_context,
   output logic                   sample_last,
   output logic [SAMPLE_BITS-1:0] sample_data
 );
 
-  // SLOT COUNTERS
+  // CONTEXT COUNTERS
   logic [1:0]       active;
   logic [1:0][5:0]  sample_index;                // k, sample within the packet
   logic [1:0][2:0]  position;                    // j, channel position
@@ -72,14 +72,14 @@ module engine_gather
                          && ({1'b0, position[s]} == job[s].cfg.channels - 4'd1);
   end
 
-  // SLOT CHOICE
+  // CONTEXT CHOICE
   // The older job goes first whenever both can proceed.
-  logic       slot_one_older;
+  logic       one_older;
   logic       issue;
-  logic       issue_slot;
+  logic       issue_context;
 
-  assign slot_one_older   = earlier({job[1].order, 24'd0}, {job[0].order, 24'd0});
-  assign issue_slot       = can_issue[1] && (!can_issue[0] || slot_one_older);
+  assign one_older        = earlier({job[1].order, 24'd0}, {job[0].order, 24'd0});
+  assign issue_context    = can_issue[1] && (!can_issue[0] || one_older);
 
   // REQUEST QUEUE
   // Two entries, so that issuing depends only on the registered count and
@@ -88,7 +88,7 @@ module engine_gather
   // so it keeps its place among the reads of its job.
   typedef struct packed {
     logic       zero;
-    logic       slot;
+    logic       job_context;
     logic       last;
     logic [7:0] channel;
     logic [6:0] index;
@@ -110,13 +110,13 @@ module engine_gather
   assign push           = issue;
   assign pop            = request_accept;
 
-  assign incoming.zero    = zero[issue_slot];
-  assign incoming.slot    = issue_slot;
-  assign incoming.last    = last_of_job[issue_slot];
-  assign incoming.channel = issue_slot ? channel[1] : channel[0];
-  assign incoming.index   = issue_slot ? sample_mc[1][6:0] : sample_mc[0][6:0];
-  assign incoming.port    = issue_slot ? job[1].cfg.port : job[0].cfg.port;
-  assign incoming.order   = issue_slot ? job[1].order : job[0].order;
+  assign incoming.zero        = zero[issue_context];
+  assign incoming.job_context = issue_context;
+  assign incoming.last        = last_of_job[issue_context];
+  assign incoming.channel     = issue_context ? channel[1] : channel[0];
+  assign incoming.index       = issue_context ? sample_mc[1][6:0] : sample_mc[0][6:0];
+  assign incoming.port        = issue_context ? job[1].cfg.port : job[0].cfg.port;
+  assign incoming.order       = issue_context ? job[1].order : job[0].order;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) count <= '0;
@@ -139,10 +139,10 @@ module engine_gather
   assign rd_req_order   = head.order;
 
   // COUNTER ADVANCE
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < 2; s++) begin : g_context
     logic step;
 
-    assign step = issue && (issue_slot == 1'(s));
+    assign step = issue && (issue_context == 1'(s));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -174,7 +174,7 @@ module engine_gather
   // RESPONSE ALIGNMENT
   logic [XBAR_READ_LATENCY-1:0] tag_valid;
   logic [XBAR_READ_LATENCY-1:0] tag_zero;
-  logic [XBAR_READ_LATENCY-1:0] tag_slot;
+  logic [XBAR_READ_LATENCY-1:0] tag_context;
   logic [XBAR_READ_LATENCY-1:0] tag_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,12 +188,12 @@ module engine_gather
   end
 
   always_ff @(posedge clk) begin
-    tag_zero    <= {tag_zero[XBAR_READ_LATENCY-2:0], head.zero};
-    tag_slot    <= {tag_slot[XBAR_READ_LATENCY-2:0], head.slot};
-    tag_last    <= {tag_last[XBAR_READ_LATENCY-2:0], head.last};
-    sample_slot <= tag_slot[XBAR_READ_LATENCY-1];
-    sample_last <= tag_last[XBAR_READ_LATENCY-1] && tag_valid[XBAR_READ_LATENCY-1];
-    sample_data <= tag_zero[XBAR_READ_LATENCY-1] ? '0 : rd_rsp_data;
+    tag_zero       <= {tag_zero[XBAR_READ_LATENCY-2:0], head.zero};
+    tag_context    <= {tag_context[XBAR_READ_LATENCY-2:0], head.job_context};
+    tag_last       <= {tag_last[XBAR_READ_LATENCY-2:0], head.last};
+    sample_context <= tag_context[XBAR_READ_LATENCY-1];
+    sample_last    <= tag_last[XBAR_READ_LATENCY-1] && tag_valid[XBAR_READ_LATENCY-1];
+    sample_data    <= tag_zero[XBAR_READ_LATENCY-1] ? '0 : rd_rsp_data;
   end
 
 endmodule

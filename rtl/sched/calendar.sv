@@ -310,8 +310,17 @@ module calendar
 
   assign start = scan_state == SCAN_IDLE && pending && !inserting && !sweeping && !scan_ops_in_flight;
 
+  // Whether the pending tick follows the last scanned one is settled at the
+  // tick itself, to keep the 32-bit compare off the issue path. Only a start
+  // moves scan_tick, and a start in the tick's cycle takes the tick before.
   logic rederive;
-  assign rederive = pending_jump || !scanned || pending_count != scan_tick + 32'd1;
+  logic in_step;
+
+  always_ff @(posedge clk) begin
+    if (tick) in_step <= media_count == (start ? pending_count : scan_tick) + 32'd1;
+  end
+
+  assign rederive = pending_jump || !scanned || !in_step;
 
   // HOST ISSUE
   // A host operation takes the issue slot when it has waited for its share
@@ -640,13 +649,13 @@ module calendar
   end
 
   // EXPECTED SUMS
-  // Entries due at t + 3 read by the scan of t are final: entries made by a
+  // Entries due at t + 4 read by the scan of t are final: entries made by a
   // scan lie at least t + 7 ahead, and activations and re-derivations carry
   // the skip bit. Link and audio are left out, so the sum can only be high.
   logic [NUM_PORTS-1:0][16:0] expected_accumulated;
   logic [5:0]                 ahead_slot;
 
-  assign ahead_slot = scan_tick[5:0] + 6'd3;
+  assign ahead_slot = scan_tick[5:0] + 6'd4;
 
   always_ff @(posedge clk) begin
     if (start) expected_accumulated <= '0;
@@ -662,27 +671,34 @@ module calendar
 
   always_ff @(posedge clk) begin
     if (scan_state == SCAN_DRAIN && !scan_ops_in_flight) begin
-      expected_tick  <= scan_tick + 32'd3;
+      expected_tick  <= scan_tick + 32'd4;
       expected_sum   <= scan_jump ? '0 : expected_accumulated;
     end
   end
 
   // STAGE 4: REGISTERED COUNT AND SHADOW, DECISIONS
+  // The packet time and wire length of the flow's current generation are
+  // worked out from the stage 3 word, to keep them off the insert queue's
+  // write path.
   flow_word_t       word_4;
   logic             due_4, eligible_4, snapshot_4, fresh_4;
   logic [4:0]       count_4;
   logic             collision_4;
   logic [9:0][31:0] shadow_4;
+  logic [5:0]       time_4;
+  logic [10:0]      insert_wire_4;
 
   always_ff @(posedge clk) begin
-    word_4      <= word_3;
-    due_4       <= due_3;
-    eligible_4  <= eligible_3;
-    snapshot_4  <= snapshot_3;
-    fresh_4     <= fresh_3;
-    count_4     <= count_data;
-    collision_4 <= count_collision;
-    shadow_4    <= shadow_words;
+    word_4        <= word_3;
+    time_4        <= time_of(word_3.time_index);
+    insert_wire_4 <= wire_of(time_of(word_3.time_index), word_3.channels);
+    due_4         <= due_3;
+    eligible_4    <= eligible_3;
+    snapshot_4    <= snapshot_3;
+    fresh_4       <= fresh_3;
+    count_4       <= count_data;
+    collision_4   <= count_collision;
+    shadow_4      <= shadow_words;
   end
 
   logic [NUM_PORTS-1:0][8:0]  occupancy;
@@ -694,8 +710,6 @@ module calendar
   flow_config_t      config_4;
   logic [3:0]        index_4;
   logic              config_valid_4;
-  logic [5:0]        time_4;
-  logic [10:0]       insert_wire_4;
   logic [NUM_PORTS-1:0] queue_push;
 
   assign scan_4         = stage_valid[4] && stage_kind[4] == OP_SCAN;
@@ -709,8 +723,6 @@ module calendar
   assign config_4       = config_of(shadow_4);
   assign index_4        = time_index(config_4.packet_time);
   assign config_valid_4 = index_4 != NO_TIME && config_4.channels != 4'd0 && config_4.channels <= 4'd8;
-  assign time_4         = time_of(word_4.time_index);
-  assign insert_wire_4  = wire_of(time_4, word_4.channels);
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : push_port
     assign queue_push[port] = push_4 && word_4.port == 1'(port);
@@ -721,14 +733,20 @@ module calendar
   assign snapshot_write = stage_valid[4] && stage_kind[4] == OP_SHADOW_WRITE && snapshot_4;
 
   // STAGE 5: NEXT ENTRY AND WRITES
+  // The phases are looked up in stage 4, to keep the lookup off the path
+  // into the flow state memory. They stay as they are while a scan's
+  // operations are in the pipeline.
   flow_word_t   word_5;
   logic         due_5, copy_5, fresh_5, snapshot_5;
   flow_config_t config_5;
   logic [3:0]   index_5;
   logic         config_valid_5;
   logic [5:0]   config_time_5;
+  logic [5:0]   config_phase_5;       // phase of the new packet time
+  logic [5:0]   due_phase_5;          // that phase, less one, mod the packet time
   logic [5:0]   offset_5;
   logic [5:0]   time_5;
+  logic [5:0]   phase_5;              // phase of the flow's own packet time
   logic [10:0]  config_wire_5;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]  config_cycles_5;       // at most 492
@@ -745,9 +763,13 @@ module calendar
     index_5        <= index_4;
     config_valid_5 <= config_valid_4;
     config_time_5  <= config_valid_4 ? config_4.packet_time : 6'd6;
+    config_phase_5 <= phase_of(index_4);
+    due_phase_5    <= (phase_of(index_4) == 6'd0) ? (config_valid_4 ? config_4.packet_time : 6'd6) - 6'd1
+                                                   : phase_of(index_4) - 6'd1;
     // an offset reduced by an illegal packet time is never used
     offset_5       <= reduce(config_4.offset, config_4.packet_time);
     time_5         <= time_4;
+    phase_5        <= phase_of(word_4.time_index);
     config_wire_5  <= wire_of(config_4.packet_time, config_4.channels);
   end
 
@@ -762,7 +784,6 @@ module calendar
   logic       activation;
   logic       rederive_entry;
   logic       new_generation;
-  logic [5:0] due_phase;
   logic [5:0] step;
 
   assign scan_5          = stage_valid[5] && stage_kind[5] == OP_SCAN;
@@ -771,7 +792,6 @@ module calendar
   assign activation      = !word_5.active && copies;
   assign rederive_entry  = scan_jump && word_5.active;
   assign new_generation  = !word_5.generation;
-  assign due_phase       = (phase_of(index_5) == 6'd0) ? config_time_5 - 6'd1 : phase_of(index_5) - 6'd1;
 
   always_comb begin
     write_word  = word_5;
@@ -781,7 +801,7 @@ module calendar
     case (stage_kind[5])
       OP_SCAN: begin
         if (rederive_entry) begin
-          step            = distance(word_5.offset, phase_of(word_5.time_index), time_5);
+          step            = distance(word_5.offset, phase_5, time_5);
           write_word.slot = scan_tick[5:0] + 6'd2 + step;
           write_word.skip = 1'b1;
         end
@@ -808,14 +828,14 @@ module calendar
         end
 
         if (boundary_commit) begin
-          step = distance(offset_5, due_phase, config_time_5);
+          step = distance(offset_5, due_phase_5, config_time_5);
           write_word.slot = (step == 6'd0) ? due_slot + config_time_5 : due_slot + step;
           write_word.skip = step != 6'd0;
           if (!config_5.enable) write_word.active = 1'b0;
         end
 
         if (activation) begin
-          step = distance(offset_5, phase_of(index_5), config_time_5);
+          step = distance(offset_5, config_phase_5, config_time_5);
           write_word.slot = scan_tick[5:0] + 6'd2 + step;
           write_word.skip = 1'b1;
           if (config_5.enable) write_word.active = 1'b1;
@@ -1023,7 +1043,7 @@ module calendar
     assign head_earlier[port] = all_earlier || earlier[port] != 9'd0;
   end
 
-  // SUMS AND OVERLOAD
+  // SUMS
   // Both ports' sums for a tick are written together once both queues are
   // empty, so that both heads of one tick become eligible in the same cycle.
   logic        seal;
@@ -1034,22 +1054,14 @@ module calendar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inserting      <= 1'b0;
-      overload_event <= '0;
       full_event     <= '0;
       seal_valid     <= 1'b0;
     end else begin
       inserting      <= start ? !rederive : inserting && !seal;
       seal_valid     <= seal && scan_current && !jump;
-      overload_event <= '0;
       full_event     <= '0;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        if (scan_4 && send_4 && word_4.port == 1'(port)) begin
-          if (!room_4) full_event[port] <= 1'b1;
-          else if (accumulated[port] <= 17'(overload_limit[port])
-                   && accumulated[port] + 17'(word_4.cycles) > 17'(overload_limit[port]))
-            overload_event[port] <= 1'b1;
-        end
-      end
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (scan_4 && send_4 && !room_4 && word_4.port == 1'(port)) full_event[port] <= 1'b1;
     end
   end
 
@@ -1065,7 +1077,6 @@ module calendar
       seal_tick <= inserting_tick;
       seal_sum  <= accumulated;
     end
-    for (int port = 0; port < NUM_PORTS; port++) overload_tick[port] <= due_tick;
   end
 
   // Slots cover 128 ticks and carry the next two tick bits, because a head
@@ -1082,6 +1093,51 @@ module calendar
 
   assign sum_data = {sum_read_word[33:17], sum_read_word[16:0]};
   assign sum_tag  = sum_read_word[35:34];
+
+  // OVERLOAD
+  // Each port carries the wire time of its earlier batches that runs past
+  // the start of the next tick. The check of a sealed tick takes two cycles
+  // after seal_valid, and a jump in either cycle still zeroes the carry.
+  // The carry saturates at 2^32 - 1 cycles, which no table reaches in less
+  // than half a minute.
+  localparam logic [32:0] SHORT_TICK = 33'd1041;     // shorter tick period at 100 ppm of trim, cycles
+
+  logic [NUM_PORTS-1:0][31:0] carry;
+  logic [NUM_PORTS-1:0][32:0] backlog;               // carry + sum of the tick being checked
+  logic                       check;
+  logic                       check_carry;           // no jump since the seal
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++)
+      backlog[port] <= 33'(carry[port]) + 33'(seal_sum[port]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry          <= '0;
+      check          <= 1'b0;
+      check_carry    <= 1'b0;
+      overload_event <= '0;
+    end else begin
+      check          <= seal_valid;
+      check_carry    <= seal_valid && !jump;
+      overload_event <= '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (check) begin
+          overload_event[port] <= backlog[port] > 33'(overload_limit[port]);
+          if (check_carry)
+            carry[port] <= (backlog[port] <= SHORT_TICK) ? 32'd0
+                           : (backlog[port][32] && backlog[port][31:0] >= 32'(SHORT_TICK)) ? '1
+                           : 32'(backlog[port] - SHORT_TICK);
+        end
+        if (jump) carry[port] <= '0;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : overload_port
+    assign overload_tick[port] = seal_tick;
+  end
 
   // CHECKS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -47,6 +47,7 @@ module dispatcher
   output logic [NUM_ENGINES-1:0]          job_valid,
   input  logic [NUM_ENGINES-1:0]          job_ready,
   output engine_job_t [NUM_ENGINES-1:0]   job,
+  input  logic [NUM_BUFFERS-1:0]          frame_ready,       // the job in the buffer is sealed
 
   // EGRESS
   output logic [NUM_PORTS-1:0]            token_valid,
@@ -73,11 +74,10 @@ module dispatcher
   output logic [NUM_PORTS-1:0]            drop_event         // an entry of a down port dropped
 );
 
-  localparam int PER_ENGINE  = NUM_BUFFERS / NUM_ENGINES;
   localparam int BUFFER_BITS = $clog2(NUM_BUFFERS);
   localparam int ENGINE_BITS = $clog2(NUM_ENGINES);
-  localparam int HELD_BITS   = $clog2(PORT_QUOTA + 1);
-  localparam int JOBS_BITS   = $clog2(PER_ENGINE + 1);
+  localparam int HELD_BITS   = $clog2(NUM_BUFFERS + 1);
+  localparam int JOBS_BITS   = $clog2(ENGINE_BUFFERS + 1);
 
   typedef enum logic [3:0] {
     DISPATCH_SWEEP,
@@ -95,32 +95,67 @@ module dispatcher
   dispatch_state_t state;
 
   // BUFFER POOL
-  // Buffer PER_ENGINE e + b is buffer b of engine e.
-  logic [NUM_BUFFERS-1:0]              busy;
-  logic [NUM_BUFFERS-1:0]              owner;
-  logic [NUM_PORTS-1:0][HELD_BITS-1:0] held;
-  logic                                buffer_free;
-  logic [BUFFER_BITS-1:0]              free_buffer;
+  // Buffer ENGINE_BUFFERS e + b is buffer b of engine e. A buffer is busy
+  // from its reservation until its release, and its job is in progress from
+  // the reservation until the engine reports the frame ready.
+  logic [NUM_BUFFERS-1:0]                  busy;
+  logic [NUM_BUFFERS-1:0]                  in_progress;
+  logic [NUM_BUFFERS-1:0]                  owner;
+  logic [NUM_PORTS-1:0]                    quota_room;      // fewer than PORT_QUOTA buffers and PORT_JOBS jobs
+  logic [NUM_ENGINES-1:0][JOBS_BITS-1:0]   engine_jobs;
+  logic [NUM_ENGINES-1:0]                  engine_room;     // a free buffer and fewer than ENGINE_JOBS jobs
+  logic [NUM_ENGINES-1:0][BUFFER_BITS-1:0] engine_lowest;   // lowest free buffer
+  logic                                    buffer_free;
+  logic [BUFFER_BITS-1:0]                  free_buffer;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : pool
+    always_comb begin
+      logic any_free;
+      engine_jobs[engine]   = '0;
+      engine_lowest[engine] = '0;
+      any_free              = 1'b0;
+      for (int slot = ENGINE_BUFFERS - 1; slot >= 0; slot--) begin
+        engine_jobs[engine] = engine_jobs[engine] + JOBS_BITS'(in_progress[ENGINE_BUFFERS*engine + slot]);
+        if (!busy[ENGINE_BUFFERS*engine + slot]) begin
+          any_free              = 1'b1;
+          engine_lowest[engine] = BUFFER_BITS'(ENGINE_BUFFERS*engine + slot);
+        end
+      end
+      engine_room[engine] = any_free && engine_jobs[engine] < JOBS_BITS'(ENGINE_JOBS);
+    end
+  end
+
+  // The engine with the fewest jobs in progress, lower engine first. Jobs
+  // are counted rather than buffers, so a job is not put behind an older
+  // one that can still read, which would double its build time.
+  logic [BUFFER_BITS-1:0] lowest_of_fewest;
 
   always_comb begin
-    logic [JOBS_BITS-1:0] fewest;
-    fewest      = JOBS_BITS'(PER_ENGINE);
-    free_buffer = '0;
-    for (int engine = NUM_ENGINES - 1; engine >= 0; engine--) begin
-      logic [JOBS_BITS-1:0]   jobs;
-      logic [BUFFER_BITS-1:0] lowest;
-      jobs   = '0;
-      lowest = '0;
-      for (int slot = PER_ENGINE - 1; slot >= 0; slot--) begin
-        jobs = jobs + JOBS_BITS'(busy[PER_ENGINE*engine + slot]);
-        if (!busy[PER_ENGINE*engine + slot]) lowest = BUFFER_BITS'(PER_ENGINE*engine + slot);
-      end
-      if (jobs <= fewest && jobs != JOBS_BITS'(PER_ENGINE)) begin
-        fewest      = jobs;
-        free_buffer = lowest;
-      end
+    lowest_of_fewest = '0;
+    for (int jobs = ENGINE_JOBS - 1; jobs >= 0; jobs--)
+      for (int engine = NUM_ENGINES - 1; engine >= 0; engine--)
+        if (engine_room[engine] && engine_jobs[engine] == JOBS_BITS'(jobs)) lowest_of_fewest = engine_lowest[engine];
+  end
+
+  // The choice and the quota are registered to keep the pool out of the
+  // port choice, so they lag the pool by a cycle. Only reservations fill the
+  // pool, and the next choice after a reservation is made three cycles
+  // later, so the lag can only hide a buffer, a job or quota room that has
+  // just come free.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_free <= 1'b0;
+      quota_room  <= '0;
+    end else begin
+      buffer_free <= |engine_room;
+      for (int port = 0; port < NUM_PORTS; port++)
+        quota_room[port] <= HELD_BITS'($countones(busy & (port == 0 ? ~owner : owner))) < HELD_BITS'(PORT_QUOTA)
+                            && HELD_BITS'($countones(in_progress & (port == 0 ? ~owner : owner))) < HELD_BITS'(PORT_JOBS);
     end
-    buffer_free = fewest != JOBS_BITS'(PER_ENGINE);
+  end
+
+  always_ff @(posedge clk) begin
+    free_buffer <= lowest_of_fewest;
   end
 
   // PORT STATE
@@ -195,7 +230,7 @@ module dispatcher
                             && !load_pending && !(|needs_load);
     assign eligible[port] = waiting[port]
                             && (down[port] || (remaining_loaded[port] && remaining_tick[port] == head_entry[port][51:20]
-                                               && held[port] < HELD_BITS'(PORT_QUOTA) && buffer_free));
+                                               && quota_room[port] && buffer_free));
   end
 
   always_comb begin
@@ -287,7 +322,7 @@ module dispatcher
       stale <= since_due > stale_limit || since_due < -32'sd1 || (entry_earlier && past_jump > 32'sd1);
   end
 
-  assign entry_engine      = ENGINE_BITS'(entry_buffer / BUFFER_BITS'(PER_ENGINE));
+  assign entry_engine      = ENGINE_BITS'(entry_buffer / BUFFER_BITS'(ENGINE_BUFFERS));
   assign config_read       = state == DISPATCH_FETCH && !entry_drop;
   assign config_flow       = entry_flow;
   assign config_generation = entry_generation;
@@ -357,28 +392,22 @@ module dispatcher
   end
 
   // BUFFER AND QUOTA UPDATES
-  logic [NUM_BUFFERS-1:0]              busy_next;
-  logic [NUM_PORTS-1:0][HELD_BITS-1:0] held_next;
-  logic                                undo;
+  logic [NUM_BUFFERS-1:0] busy_next;
+  logic [NUM_BUFFERS-1:0] in_progress_next;
+  logic                   undo;
 
   assign undo = state == DISPATCH_JUDGE && stale;
 
   always_comb begin
-    busy_next = busy;
-    held_next = held;
-    for (int buffer = 0; buffer < NUM_BUFFERS; buffer++) begin
-      if (buffer_release[buffer] && busy[buffer]) begin
-        busy_next[buffer]        = 1'b0;
-        held_next[owner[buffer]] = held_next[owner[buffer]] - HELD_BITS'(1);
-      end
-    end
+    busy_next        = busy & ~buffer_release;
+    in_progress_next = in_progress & ~frame_ready;
     if (reserve) begin
-      busy_next[decide_buffer] = 1'b1;
-      held_next[decide_port]   = held_next[decide_port] + HELD_BITS'(1);
+      busy_next[decide_buffer]        = 1'b1;
+      in_progress_next[decide_buffer] = 1'b1;
     end
     if (undo) begin
-      busy_next[entry_buffer] = 1'b0;
-      held_next[entry_port]   = held_next[entry_port] - HELD_BITS'(1);
+      busy_next[entry_buffer]        = 1'b0;
+      in_progress_next[entry_buffer] = 1'b0;
     end
   end
 
@@ -388,7 +417,7 @@ module dispatcher
       state            <= DISPATCH_SWEEP;
       sweep_address    <= '0;
       busy             <= '0;
-      held             <= '0;
+      in_progress      <= '0;
       remaining_loaded <= '0;
       load_pending     <= 1'b0;
       tie_next         <= 1'b0;
@@ -398,7 +427,7 @@ module dispatcher
       drop_event       <= '0;
     end else begin
       busy         <= busy_next;
-      held         <= held_next;
+      in_progress  <= in_progress_next;
       stale_event  <= undo ? NUM_PORTS'(1) << entry_port : '0;
       drop_event   <= (state == DISPATCH_DROP) ? NUM_PORTS'(1) << entry_port : '0;
       load_pending <= sum_read;
@@ -458,7 +487,7 @@ module dispatcher
     if (reserve)       owner[decide_buffer] <= decide_port;
 
     if (state == DISPATCH_CHECK) begin
-      built.buffer   <= $bits(built.buffer)'(entry_buffer % BUFFER_BITS'(PER_ENGINE));
+      built.buffer   <= $bits(built.buffer)'(entry_buffer % BUFFER_BITS'(ENGINE_BUFFERS));
       built.flow     <= entry_flow;
       built.order    <= order;
       built.first_mc <= entry_tick - 32'(packet_time);
@@ -493,5 +522,22 @@ module dispatcher
     assign job_valid[engine] = state == DISPATCH_OFFER && entry_engine == ENGINE_BITS'(engine);
     assign job[engine]       = built;
   end
+
+`ifndef SYNTHESIS
+  // POOL CHECKS
+  // The registered choice must never hand out what the pool no longer has.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (reserve) begin
+      assert (!busy[decide_buffer])
+        else $error("dispatcher: buffer %0d reserved while busy", decide_buffer);
+      assert (engine_jobs[ENGINE_BITS'(decide_buffer / BUFFER_BITS'(ENGINE_BUFFERS))] < JOBS_BITS'(ENGINE_JOBS))
+        else $error("dispatcher: buffer %0d reserved on an engine with %0d jobs in progress", decide_buffer,
+                    engine_jobs[ENGINE_BITS'(decide_buffer / BUFFER_BITS'(ENGINE_BUFFERS))]);
+      assert ($countones(busy & (decide_port ? owner : ~owner)) < PORT_QUOTA)
+        else $error("dispatcher: port %0d reserved a buffer above its quota", decide_port);
+    end
+  end
+`endif
 
 endmodule

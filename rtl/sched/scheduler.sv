@@ -31,6 +31,7 @@ module scheduler
   output logic [NUM_ENGINES-1:0]         job_valid,
   input  logic [NUM_ENGINES-1:0]         job_ready,
   output engine_job_t [NUM_ENGINES-1:0]  job,
+  input  logic [NUM_BUFFERS-1:0]         frame_ready,
 
   // EGRESS
   output logic [NUM_PORTS-1:0]           token_valid,
@@ -50,7 +51,8 @@ module scheduler
   output logic [7:0]                     commit_error_flow,
 
   // EGRESS GATE
-  output logic [NUM_PORTS-1:0][2:0][15:0] gate_wire_cycles
+  output logic [NUM_PORTS-1:0][3:0][15:0] gate_wire_cycles,
+  output logic [NUM_PORTS-1:0]           gate_hold
 );
 
   // REGISTER ADDRESSES
@@ -410,6 +412,7 @@ module scheduler
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job               (job),
+    .frame_ready       (frame_ready),
     .token_valid       (token_valid),
     .token             (token),
     .buffer_release    (buffer_release),
@@ -474,7 +477,14 @@ module scheduler
     .dropped_due      (dropped_due),
     .dropped_cycles   (dropped_cycles),
     .dropped_current  (dropped_current),
-    .gate_wire_cycles (gate_wire_cycles)
+    .queued_earlier   (head_earlier),
+    .pop              (pop),
+    .token_push       (token_push),
+    .token_port       (token_port),
+    .token_earlier    (token_earlier),
+    .reported         (frame_started_valid | frame_discarded_valid),
+    .gate_wire_cycles (gate_wire_cycles),
+    .gate_hold        (gate_hold)
   );
 
 endmodule

@@ -192,16 +192,17 @@ module sequence_state
   end
 
   // READ STAGE
-  logic [35:0] read_word;
+  // The state word is {in_flight, seq_next, seq_sent}, 37 bits in two blocks.
+  logic [36:0] read_word;
   logic        stage_granted;
   operation_t  stage_operation;
   logic [7:0]  stage_grant_flow;
   logic [15:0] stage_grant_value;
   logic        bypass;
-  logic [35:0] bypass_word;
+  logic [36:0] bypass_word;
 
   logic        write;
-  logic [35:0] write_word;
+  logic [36:0] write_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) stage_granted <= 1'b0;
@@ -219,18 +220,18 @@ module sequence_state
   end
 
   // UPDATE STAGE
-  logic [35:0] current;
+  logic [36:0] current;
   logic [15:0] seq_sent;
   logic [15:0] seq_next;
-  logic [3:0]  in_flight;
-  logic [3:0]  in_flight_less;
+  logic [4:0]  in_flight;
+  logic [4:0]  in_flight_less;
   logic [15:0] after_start;
 
   assign current        = bypass ? bypass_word : read_word;
   assign seq_sent       = current[15:0];
   assign seq_next       = current[31:16];
-  assign in_flight      = current[35:32];
-  assign in_flight_less = (in_flight == 4'd0) ? 4'd0 : in_flight - 4'd1;
+  assign in_flight      = current[36:32];
+  assign in_flight_less = (in_flight == 5'd0) ? 5'd0 : in_flight - 5'd1;
   assign after_start    = stage_grant_value + 16'd1;
 
   // A start moves seq_sent only forward, so starts out of order (a flow
@@ -245,17 +246,17 @@ module sequence_state
     case (stage_operation)
       OP_STARTED: begin
         write_word[15:0]  = sent;
-        write_word[35:32] = in_flight_less;
-        if (in_flight_less == 4'd0) write_word[31:16] = sent;
+        write_word[36:32] = in_flight_less;
+        if (in_flight_less == 5'd0) write_word[31:16] = sent;
       end
       OP_DISCARDED: begin
-        write_word[35:32] = in_flight_less;
-        if (in_flight_less == 4'd0) write_word[31:16] = seq_sent;
+        write_word[36:32] = in_flight_less;
+        if (in_flight_less == 5'd0) write_word[31:16] = seq_sent;
       end
-      OP_ACTIVATE: write_word = {4'd0, stage_grant_value, stage_grant_value};
+      OP_ACTIVATE: write_word = {5'd0, stage_grant_value, stage_grant_value};
       OP_DISPATCH: begin
         write_word[31:16] = seq_next + 16'd1;
-        write_word[35:32] = (in_flight == 4'd15) ? 4'd15 : in_flight + 4'd1;
+        write_word[36:32] = (in_flight == 5'd31) ? 5'd31 : in_flight + 5'd1;
       end
       default: ;
     endcase
@@ -269,17 +270,36 @@ module sequence_state
   end
 
   always_ff @(posedge clk) begin
-    host_data <= {(in_flight > 4'd7) ? 3'd7 : in_flight[2:0], seq_sent};
+    host_data <= {(in_flight > 5'd7) ? 3'd7 : in_flight[2:0], seq_sent};
   end
 
-  ram_sdp_512x36 memory (
+  // STATE MEMORY
+  // verilator lint_off UNUSEDSIGNAL
+  // The numbers use bits 31:0 of their block and in_flight bits 4:0 of its own.
+  logic [35:0] numbers_word;
+  logic [35:0] in_flight_word;
+  // verilator lint_on UNUSEDSIGNAL
+
+  ram_sdp_512x36 numbers (
     .clk   (clk),
     .write (write),
     .waddr ({1'b0, stage_grant_flow}),
-    .wdata (write_word),
+    .wdata ({4'h0, write_word[31:0]}),
     .read  (grant),
     .raddr ({1'b0, grant_flow}),
-    .rdata (read_word)
+    .rdata (numbers_word)
   );
+
+  ram_sdp_512x36 in_flight_count (
+    .clk   (clk),
+    .write (write),
+    .waddr ({1'b0, stage_grant_flow}),
+    .wdata ({31'd0, write_word[36:32]}),
+    .read  (grant),
+    .raddr ({1'b0, grant_flow}),
+    .rdata (in_flight_word)
+  );
+
+  assign read_word = {in_flight_word[4:0], numbers_word[31:0]};
 
 endmodule

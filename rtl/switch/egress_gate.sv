@@ -1,4 +1,4 @@
-// Egress gate of one port: audio first, then PTP, host and transit frames that leave before the audio due.
+// Egress gate of one port: audio first, then PTP, host and transit frames that fit ahead of the audio due.
 module egress_gate
   import aoip_pkg::*;
 #(
@@ -32,7 +32,8 @@ module egress_gate
   input  logic                           port_up,
 
   // SCHEDULER AND TIMEBASE
-  input  logic [2:0][15:0]               gate_wire_cycles,
+  input  logic [3:0][15:0]               gate_wire_cycles,
+  input  logic                           gate_hold,
   input  logic                           tick,
   input  logic                           tick_jump,
   input  logic [15:0]                    egress_reserve,
@@ -51,6 +52,7 @@ module egress_gate
   output logic                           out_frame_start,
   output logic [1:0]                     out_frame_class,
   output logic [META_BITS-1:0]           out_frame_meta,
+  output logic [9:0]                     out_line_delay,
   output logic [2:0]                     drop_valid,
   output logic [2:0][META_BITS-1:0]      drop_meta,
   output logic                           drop_event
@@ -60,29 +62,32 @@ module egress_gate
   localparam int LATENCY_UNITS  = 5 * EGRESS_LATENCY;
   localparam int START_UNITS    = 5 * (EGRESS_LATENCY + 4);   // decision to first word, then the pipeline
   localparam int OVERHEAD_UNITS = 2 * 24;                     // preamble, SFD, FCS, gap
-  localparam int TICK_THIRDS    = 3125;                       // tick period in thirds of a core cycle
+  localparam int DELAY_LIMIT    = 1023;
   localparam int TICK_SETTLE    = 12;
-  localparam int LIMIT_STAGES   = 5;                          // input register to the decision, less one
-  localparam int BATCH_START    = 10 + EGRESS_LATENCY;        // a batch on the wire after its tick, by the estimate
+  localparam int LATE_CLEAR     = DEADLINE_CYCLES - 1042;     // frames of the previous tick are past their deadline
+  localparam int HEAD_LIMIT_RESET = 25_000;
 
-  // Deadlines of due ticks t - 1 to t + 2, in cycles after the tick of t, rounded down
-  localparam int LATE_DEADLINE = (3 * DEADLINE_CYCLES - TICK_THIRDS) / 3;
-  localparam logic signed [3:0][17:0] DEADLINE = {
-    18'((3 * DEADLINE_CYCLES + 2 * TICK_THIRDS) / 3),
-    18'((3 * DEADLINE_CYCLES + TICK_THIRDS) / 3),
-    18'(DEADLINE_CYCLES),
-    18'(LATE_DEADLINE)
+  // Whole cycles from a pulse to the k-th one after it at 100 ppm, floor(1041.5625 k)
+  localparam int TICK_SIXTEENTHS   = 16665;
+  localparam int EARLIEST_READABLE = 41;                      // last sample readable before its pulse, at the earliest
+  localparam int FIRST_BUILD       = 11;                      // one read, checksum and header of a one-channel frame
+
+  // Every term is kept FOLD cycles low, so that five times a term plus 2 is
+  // the room in units with the frame's overhead already taken off.
+  localparam int FOLD = 10;
+  localparam int DEADLINE_1 = DEADLINE_CYCLES + TICK_SIXTEENTHS / 16 - FOLD;
+  localparam int DEADLINE_2 = DEADLINE_CYCLES + 2 * TICK_SIXTEENTHS / 16 - FOLD;
+  localparam int DEADLINE_3 = DEADLINE_CYCLES + 3 * TICK_SIXTEENTHS / 16 - FOLD;
+  localparam int HORIZON    = 4 * TICK_SIXTEENTHS / 16 - EARLIEST_READABLE + FIRST_BUILD + EGRESS_LATENCY - FOLD;
+
+  // Countdown values in the cycle after a pulse. The deadline terms are read
+  // 5 cycles before the decision they serve and the horizon 4 cycles before.
+  localparam logic [3:0][19:0] COUNTDOWN_START = {
+    20'(HORIZON - 5),
+    20'(DEADLINE_3 - 6),
+    20'(DEADLINE_2 - 6),
+    20'(DEADLINE_1 - 6)
   };
-
-  // Earliest line start of the batches due at t + 1 and t + 2, rounded down
-  localparam logic signed [1:0][17:0] BATCH_BEGIN = {
-    18'((3 * BATCH_START + 2 * TICK_THIRDS) / 3),
-    18'((3 * BATCH_START + TICK_THIRDS) / 3)
-  };
-
-  localparam logic signed [15:0] LATE_END    = 16'(-(LIMIT_STAGES + LATE_DEADLINE - 1));
-  localparam logic signed [15:0] SETTLE_END  = 16'(-(LIMIT_STAGES + TICK_SETTLE));
-  localparam logic signed [15:0] TICK_START  = 16'(-(LIMIT_STAGES + 1));
 
   typedef enum logic [1:0] {
     IDLE,
@@ -93,6 +98,9 @@ module egress_gate
 
   state_t     state;
   logic [1:0] current;                  // queue being sent or drained
+  logic       first_taken;              // the bridge took the queue frame's first word
+  logic       queue_pass;
+  logic       give_up;
 
   // WORD PATH
   logic       pass_audio;
@@ -100,6 +108,8 @@ module egress_gate
   logic [3:0] word_units;
 
   assign pass_audio = (state == AUDIO) || (state == IDLE && audio_valid && audio_word.sop);
+  assign queue_pass = first_taken || (port_up && tx_up);
+  assign give_up    = state == QUEUE && !queue_pass;
 
   always_comb begin
     tx_valid = 1'b0;
@@ -107,7 +117,7 @@ module egress_gate
     if (pass_audio) begin
       tx_valid = audio_valid;
     end else if (state == QUEUE) begin
-      tx_valid = queue_valid[current];
+      tx_valid = queue_valid[current] && queue_pass;
       tx_word  = queue_word[current];
     end
   end
@@ -116,7 +126,7 @@ module egress_gate
   assign taken       = tx_valid && tx_ready;
 
   for (genvar q = 0; q < 3; q++) begin : g_ready
-    assign queue_ready[q] = current == 2'(q) && ((state == QUEUE && tx_ready) || state == DRAIN);
+    assign queue_ready[q] = current == 2'(q) && ((state == QUEUE && tx_ready && queue_pass) || state == DRAIN);
   end
 
   always_comb begin
@@ -130,6 +140,7 @@ module egress_gate
   logic [15:0] busy;
   logic [15:0] busy_floor;              // max(busy, START_UNITS)
   logic [16:0] busy_next;
+  logic [15:0] line_delay;
 
   // taken comes late, through the bridge's ready and the egress, so the
   // three outcomes are formed from registers and taken only selects.
@@ -156,29 +167,30 @@ module egress_gate
     end
   end
 
+  // The bridge and the MAC bound the delay below 512 units, so the clamp never acts.
+  assign line_delay     = (busy > 16'(LATENCY_UNITS)) ? busy - 16'(LATENCY_UNITS) : 16'd0;
+  assign out_line_delay = (line_delay > 16'(DELAY_LIMIT)) ? 10'(DELAY_LIMIT) : line_delay[9:0];
+
   // TICK STATE
-  // elapsed_neg is -LIMIT_STAGES - (cycles since the tick pulse), the
-  // negated distance from the tick to the decision that a value entering the
-  // limit pipeline now will serve.
-  logic signed [15:0] elapsed_neg;
-  logic [1:0]         hold_ticks;
-  logic               settled;
-  logic               hold;
+  logic [15:0] since;                   // cycles since the last pulse, saturating
+  logic [1:0]  hold_ticks;
+  logic        settled;
+  logic        hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      elapsed_neg <= 16'sh8000;
-      hold_ticks  <= 2'd2;
+      since      <= '1;
+      hold_ticks <= 2'd2;
     end else begin
-      if (tick)                           elapsed_neg <= TICK_START;
-      else if (elapsed_neg != 16'sh8000)  elapsed_neg <= elapsed_neg - 16'sd1;
+      if (tick)              since <= 16'd1;
+      else if (since != '1)  since <= since + 16'd1;
 
       if (tick && tick_jump)              hold_ticks <= 2'd2;
       else if (tick && hold_ticks != '0)  hold_ticks <= hold_ticks - 2'd1;
     end
   end
 
-  assign settled = !tick && elapsed_neg <= SETTLE_END;
+  assign settled = !tick && since >= 16'(TICK_SETTLE);
   assign hold    = hold_ticks != '0;
 
   // LATE REMAINDER
@@ -188,14 +200,14 @@ module egress_gate
   // Words of a frame that began before the pulse are not in the entry, so
   // they must not wear it down, or the remainder runs out while frames it
   // stands for still wait.
-  logic [2:0][15:0]  lookahead;
+  logic [3:0][15:0]  wire_ahead;
   logic [19:0]       late;
   logic              late_frame;        // the audio frame on the line began at or after the pulse
   logic              late_word;
   logic [19:0]       late_loaded;
 
   assign late_word   = taken && pass_audio && (tx_word.sop || (late_frame && !tick));
-  assign late_loaded = 20'({lookahead[0], 2'b00}) + 20'(lookahead[0]);
+  assign late_loaded = 20'({wire_ahead[0], 2'b00}) + 20'(wire_ahead[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)                                  late_frame <= 1'b0;
@@ -216,7 +228,7 @@ module egress_gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late <= '0;
-    end else if (!tick && elapsed_neg <= LATE_END) begin
+    end else if (!tick && since >= 16'(LATE_CLEAR - 1)) begin
       late <= '0;
     end else begin
       late <= late_word ? late_worn : late_base;
@@ -224,143 +236,163 @@ module egress_gate
   end
 
   // LINE LIMIT PIPELINE
-  // Stage 1 registers the inputs, stage 6 gives the room left for this
-  // cycle's decision. Between tick pulses the look-ahead and the late
-  // remainder only fall, so older values give an earlier limit.
-  logic signed [17:0]       reserve_term [4];   // deadline less the reserve
-  logic signed [18:0]       base [4];
-  logic [2:0][17:0]         cumulative;
-  logic [2:0]               wire_present_2;
-  logic signed [19:0]       difference [4];
-  logic [2:0]               wire_present_3;
-  logic signed [23:0]       term [4];
-  logic [3:0]               term_valid;
-  logic signed [18:0]       begin_base [2];
-  logic signed [19:0]       begin_difference [2];
-  logic signed [23:0]       begin_term [2];
-  logic signed [23:0]       pair [3];
-  logic [1:0]               pair_valid;
-  logic signed [23:0]       slack;
-  logic                     limit_on;
-  logic                     due_started;    // every audio frame due by the current tick has started
-
-  function automatic logic signed [23:0] smaller(input logic signed [23:0] a, input logic a_valid,
-                                                  input logic signed [23:0] b, input logic b_valid);
-    return (a_valid && (!b_valid || a <= b)) ? a : b;
-  endfunction
+  // The look-ahead and the reserve are registered in cycle c - 6 for the
+  // decision in cycle c, and the head's length joins in c - 1, so the
+  // decision itself is one compare. Between pulses the look-ahead only
+  // falls, so the older values give an earlier limit. Each term's distance
+  // from the pulse is counted down beside the pipeline rather than added in it.
+  logic [15:0]               reserve;
+  logic signed [19:0]        countdown [4]; // deadline terms 1 to 3 and the horizon
+  logic [2:0][17:0]          sum;           // w[1], w[1] + w[2], w[1] + w[2] + w[3]
+  logic signed [19:0]        less_reserve [3];
+  logic [3:0]                present_a;     // [3] the horizon, present whenever the limit is
+  logic signed [19:0]        term [4];
+  logic [3:0]                present_b;
+  logic [3:0][3:0]           not_above;     // [i][j]: term i <= term j, for i < j
+  logic [3:0]                chosen;
+  logic signed [19:0]        nearest_next;
+  logic signed [19:0]        nearest;       // (L - c) - FOLD
+  logic                      limit_c;
+  logic signed [23:0]        limit_units;   // 5 (L - c) - OVERHEAD_UNITS
+  logic                      limit_d;
+  logic signed [23:0]        room [3];      // 5 (L - c) - 2 (B + 24) for each head
+  logic                      limit_on;
+  logic                      due_started;   // every audio frame due by the current tick has started
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookahead      <= '0;
-      wire_present_2 <= '0;
-      wire_present_3 <= '0;
-      term_valid     <= '0;
-      pair_valid     <= '0;
-      limit_on       <= 1'b0;
-      due_started    <= 1'b0;
+      wire_ahead  <= '0;
+      present_a   <= '0;
+      present_b   <= '0;
+      limit_c     <= 1'b0;
+      limit_d     <= 1'b0;
+      limit_on    <= 1'b0;
+      due_started <= 1'b0;
     end else begin
-      lookahead      <= gate_wire_cycles;
-      for (int k = 0; k < 3; k++) wire_present_2[k] <= lookahead[k] != '0;
-      wire_present_3 <= wire_present_2;
-      term_valid     <= {wire_present_3, late != '0};
-      pair_valid[0]  <= term_valid[0] || term_valid[1];
-      pair_valid[1]  <= term_valid[2] || term_valid[3];
-      limit_on       <= |pair_valid;
-      due_started    <= lookahead[0] == '0 && late == '0;
+      wire_ahead  <= gate_wire_cycles;
+      present_a   <= {wire_ahead[3:1] != '0, wire_ahead[3] != '0, wire_ahead[2] != '0, wire_ahead[1] != '0};
+      present_b   <= present_a;
+      limit_c     <= present_b[3];
+      limit_d     <= limit_c;
+      limit_on    <= limit_d;
+      due_started <= wire_ahead[0] == '0 && late == '0;
     end
   end
 
   always_ff @(posedge clk) begin
+    reserve <= egress_reserve;
     for (int k = 0; k < 4; k++) begin
-      reserve_term[k] <= $signed(DEADLINE[k]) - $signed({2'b00, egress_reserve});
-      base[k]         <= 19'(reserve_term[k]) + 19'(elapsed_neg);
-    end
-    cumulative[0] <= 18'(lookahead[0]);
-    cumulative[1] <= 18'(lookahead[0]) + 18'(lookahead[1]);
-    cumulative[2] <= 18'(lookahead[0]) + 18'(lookahead[1]) + 18'(lookahead[2]);
-
-    difference[0] <= 20'(base[0]);
-    for (int k = 0; k < 3; k++) difference[k + 1] <= 20'(base[k + 1]) - $signed({2'b00, cumulative[k]});
-
-    for (int k = 0; k < 4; k++) term[k] <= (24'(difference[k]) <<< 2) + 24'(difference[k]) - $signed({4'd0, late});
-
-    for (int k = 0; k < 2; k++) begin
-      begin_base[k]       <= 19'(BATCH_BEGIN[k]) + 19'(elapsed_neg);
-      begin_difference[k] <= 20'(begin_base[k]);
-      begin_term[k]       <= (24'(begin_difference[k]) <<< 2) + 24'(begin_difference[k]);
+      if (tick)              countdown[k] <= COUNTDOWN_START[k];
+      else if (since != '1)  countdown[k] <= countdown[k] - 20'sd1;
     end
 
-    pair[0] <= smaller(term[0], term_valid[0], term[1], term_valid[1]);
-    pair[1] <= smaller(term[2], term_valid[2], term[3], term_valid[3]);
-    pair[2] <= term_valid[2] ? begin_term[0] : begin_term[1];
-    slack   <= smaller(smaller(pair[0], pair_valid[0], pair[1], pair_valid[1]), pair_valid[0] || pair_valid[1],
-                       pair[2], pair_valid[1]);
+    sum[0] <= 18'(wire_ahead[1]);
+    sum[1] <= 18'(wire_ahead[1]) + 18'(wire_ahead[2]);
+    sum[2] <= 18'(wire_ahead[1]) + 18'(wire_ahead[2]) + 18'(wire_ahead[3]);
+    for (int k = 0; k < 3; k++) less_reserve[k] <= countdown[k] - $signed({4'd0, reserve});
+
+    for (int k = 0; k < 3; k++) term[k] <= less_reserve[k] - $signed({2'd0, sum[k]});
+    term[3] <= countdown[3] - $signed({2'd0, sum[2]});
+
+    nearest     <= nearest_next;
+    limit_units <= 24'($signed({nearest, 2'b10})) + 24'(nearest);
+
+    for (int q = 0; q < 3; q++) room[q] <= limit_units - $signed({12'd0, queue_head_bytes[q], 1'b0});
+  end
+
+  // Smallest present term from all six comparisons at once, the lower index on a tie
+  always_comb begin
+    not_above = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) not_above[i][j] = term[i] <= term[j];
+    end
+    nearest_next = '0;
+    for (int i = 0; i < 4; i++) begin
+      chosen[i] = present_b[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j > i && present_b[j] && !not_above[i][j]) chosen[i] = 1'b0;
+        if (j < i && present_b[j] && not_above[j][i])  chosen[i] = 1'b0;
+      end
+      nearest_next = nearest_next | (term[i] & {20{chosen[i]}});
+    end
   end
 
   // HEADS
-  // A sample is void when it was taken in the cycle of a decision on that
-  // queue or of the resulting strobe, because the queue shows the next head
-  // only from the cycle after the strobe.
+  // The gate judges each head as it stood in the cycle before. A sample is
+  // void when it was taken in the cycle of a decision on that queue or of
+  // the resulting strobe, because the queue shows the next head only from
+  // the cycle after the strobe.
   logic [2:0][23:0]          age_limit;
+  logic [2:0][23:0]          head_limit;
   logic [2:0]                head_valid;
   logic [2:0]                head_old;
-  logic [2:0][12:0]          head_units;
+  logic [2:0][24:0]          head_cycles;   // cycles since the head began, saturating
+  logic [2:0]                head_over;     // longer at the head than its head limit
+  logic [2:0]                head_met;      // met the rule in a decision cycle since it began
+  logic [2:0]                unfit;
   logic [2:0][META_BITS-1:0] head_meta;
   logic                      port_up_seen;
-  logic                      tx_up_seen;
   logic [2:0]                start_now;
   logic [2:0]                drop_now;
+  logic [2:0]                met_now;
 
   for (genvar q = 0; q < 3; q++) begin : g_head
     logic [31:0] age;
+    logic        begins;                    // a new head begins in the next cycle
 
-    assign age = now - queue_head_time[q];
+    assign age    = now - queue_head_time[q];
+    assign begins = queue_start[q] || queue_drop[q] || !queue_head_valid[q];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_valid[q] <= 1'b0;
+        head_valid[q]  <= 1'b0;
+        head_cycles[q] <= '0;
+        head_over[q]   <= 1'b0;
+        head_met[q]    <= 1'b0;
       end else begin
         head_valid[q] <= queue_head_valid[q] && !start_now[q] && !drop_now[q] && !queue_start[q] && !queue_drop[q]
                       && !(state inside {QUEUE, DRAIN} && current == 2'(q));
+        if (begins) begin
+          head_cycles[q] <= '0;
+          head_over[q]   <= 1'b0;
+          head_met[q]    <= 1'b0;
+        end else begin
+          if (head_cycles[q] != '1) head_cycles[q] <= head_cycles[q] + 25'd1;
+          head_over[q] <= head_limit[q] != '0 && head_cycles[q] >= 25'(head_limit[q]);
+          head_met[q]  <= head_met[q] || met_now[q];
+        end
       end
     end
 
+    // Over the limit in the next cycle, in which the age is one more
     always_ff @(posedge clk) begin
-      head_old[q]   <= age[31:24] != '0 || age[23:0] > age_limit[q];
-      head_units[q] <= {12'(queue_head_bytes[q]) + 12'd24, 1'b0};
-      head_meta[q]  <= queue_head_meta[q];
+      head_old[q]  <= age_limit[q] != '0 && (age[31:24] != '0 || age[23:0] >= age_limit[q]);
+      head_meta[q] <= queue_head_meta[q];
     end
+
+    assign unfit[q] = head_over[q] && !head_met[q];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_up_seen <= 1'b0;
-      tx_up_seen   <= 1'b0;
-    end else begin
-      port_up_seen <= port_up;
-      tx_up_seen   <= tx_up;
-    end
+    if (!rst_n) port_up_seen <= 1'b0;
+    else        port_up_seen <= port_up && tx_up;
   end
 
   // DECISION
   // Nothing starts while audio of the current due tick or the one before
-  // waits, and nothing runs past the time the next batch would begin. The
-  // deadline terms take audio to leave back to back, but a port builds only
-  // four frames ahead, so a batch pushed late holds buffers the next one
-  // needs, and the frames built after its tick arrive too late.
+  // waits. A head seen while the port was down is being dropped, so a
+  // decision also needs the port up in the cycle before.
   logic       may_start;
   logic [2:0] eligible;
 
-  assign may_start = state == IDLE && !(audio_valid && audio_word.sop) && settled && !hold && due_started
-                  && port_up_seen && tx_up_seen;
+  assign may_start = state == IDLE && !(audio_valid && audio_word.sop) && settled && !hold && !gate_hold
+                  && due_started && port_up && tx_up && port_up_seen;
 
   for (genvar q = 0; q < 3; q++) begin : g_fit
-    logic [16:0] finish;
-
-    assign finish      = 17'(busy_floor) + 17'(head_units[q]);
-    assign eligible[q] = head_valid[q] && !head_old[q]
-                      && (!limit_on || $signed({7'd0, finish}) <= slack);
-    assign drop_now[q] = head_valid[q] && (head_old[q] || !port_up_seen);
+    assign eligible[q] = head_valid[q] && !head_old[q] && !unfit[q]
+                      && (!limit_on || $signed({8'd0, busy_floor}) <= room[q]);
+    assign met_now[q]  = may_start && eligible[q];
+    assign drop_now[q] = head_valid[q] && (head_old[q] || unfit[q] || !port_up_seen);
   end
 
   always_comb begin
@@ -373,6 +405,9 @@ module egress_gate
   end
 
   // SEQUENCE
+  // A chosen frame that meets the port down before its first word is taken
+  // is read out to nowhere, as is the rest of a started one when the bridge
+  // is reset.
   logic [1:0]           frame_class;
   logic [META_BITS-1:0] frame_meta;
 
@@ -381,6 +416,7 @@ module egress_gate
       state       <= IDLE;
       current     <= '0;
       frame_class <= '0;
+      first_taken <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -391,14 +427,16 @@ module egress_gate
             state       <= QUEUE;
             current     <= start_now[0] ? 2'd0 : (start_now[1] ? 2'd1 : 2'd2);
             frame_class <= start_now[0] ? 2'd1 : (start_now[1] ? 2'd2 : 2'd3);
+            first_taken <= 1'b0;
           end
         end
         AUDIO: begin
           if (!tx_up || (taken && tx_word.eop)) state <= IDLE;
         end
         QUEUE: begin
-          if (!tx_up)                     state <= DRAIN;
+          if (give_up || !tx_up)          state <= DRAIN;
           else if (taken && tx_word.eop)  state <= IDLE;
+          if (taken)                      first_taken <= 1'b1;
         end
         DRAIN: begin
           if (queue_valid[current] && queue_word[current].eop) state <= IDLE;
@@ -414,29 +452,45 @@ module egress_gate
   end
 
   // QUEUE STROBES
-  logic [2:0] dropped_old;
+  logic [2:0]                dropped_down;
+  logic [2:0]                dropped_old;
+  logic [2:0]                given_up;
+  logic [2:0][META_BITS-1:0] dropped_meta;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_start <= '0;
-      queue_drop  <= '0;
-      dropped_old <= '0;
-      drop_event  <= 1'b0;
+      queue_start  <= '0;
+      queue_drop   <= '0;
+      dropped_down <= '0;
+      dropped_old  <= '0;
     end else begin
-      queue_start <= start_now;
-      queue_drop  <= drop_now;
-      dropped_old <= drop_now & {3{port_up_seen}};
-      drop_event  <= |drop_now;
+      queue_start  <= start_now;
+      queue_drop   <= drop_now;
+      dropped_down <= drop_now & {3{!port_up_seen}};
+      dropped_old  <= drop_now & head_old & {3{port_up_seen}};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 3; q++) begin
-      if (drop_now[q]) drop_meta[q] <= head_meta[q];
+      if (drop_now[q]) dropped_meta[q] <= head_meta[q];
     end
   end
 
-  assign drop_valid = queue_drop;
+  for (genvar q = 0; q < 3; q++) begin : g_drop
+    assign given_up[q]   = give_up && current == 2'(q);
+    assign drop_valid[q] = queue_drop[q] || given_up[q];
+    assign drop_meta[q]  = given_up[q] ? frame_meta : dropped_meta[q];
+  end
+
+  logic drop_strobe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) drop_strobe <= 1'b0;
+    else        drop_strobe <= |drop_now;
+  end
+
+  assign drop_event = drop_strobe || give_up;
 
   // TRACE AND TIMESTAMP OUTPUTS
   assign out_frame_start = taken && tx_word.sop;
@@ -447,17 +501,20 @@ module egress_gate
   logic [2:0][31:0] sent;
   logic [2:0][31:0] aged;
   logic [2:0][31:0] discarded;
+  logic [2:0][31:0] unfit_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent      <= '0;
-      aged      <= '0;
-      discarded <= '0;
+      sent        <= '0;
+      aged        <= '0;
+      discarded   <= '0;
+      unfit_count <= '0;
     end else begin
       for (int q = 0; q < 3; q++) begin
         if (out_frame_start && state == QUEUE && current == 2'(q)) sent[q] <= sent[q] + 32'd1;
         if (queue_drop[q] && dropped_old[q])                      aged[q] <= aged[q] + 32'd1;
-        if (queue_drop[q] && !dropped_old[q])                     discarded[q] <= discarded[q] + 32'd1;
+        if ((queue_drop[q] && dropped_down[q]) || given_up[q])    discarded[q] <= discarded[q] + 32'd1;
+        if (queue_drop[q] && !dropped_down[q] && !dropped_old[q]) unfit_count[q] <= unfit_count[q] + 32'd1;
       end
     end
   end
@@ -469,14 +526,16 @@ module egress_gate
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age_limit[0] <= 24'd50_000;
-      age_limit[1] <= 24'd100_000;
-      age_limit[2] <= 24'd100_000;
-      reg_ready    <= 1'b0;
+      age_limit[0]  <= 24'd50_000;
+      age_limit[1]  <= 24'd100_000;
+      age_limit[2]  <= 24'd100_000;
+      head_limit    <= {3{24'(HEAD_LIMIT_RESET)}};
+      reg_ready     <= 1'b0;
     end else begin
       reg_ready <= access;
-      if (access && reg_write && reg_addr[5:2] == 4'd0 && reg_addr[1:0] != 2'd3) begin
-        age_limit[reg_addr[1:0]] <= reg_wdata[23:0];
+      if (access && reg_write && reg_addr[5:3] == 3'd0 && reg_addr[1:0] != 2'd3) begin
+        if (reg_addr[2]) head_limit[reg_addr[1:0]] <= reg_wdata[23:0];
+        else             age_limit[reg_addr[1:0]]  <= reg_wdata[23:0];
       end
     end
   end
@@ -487,16 +546,22 @@ module egress_gate
         6'h00:   reg_rdata <= {8'd0, age_limit[0]};
         6'h01:   reg_rdata <= {8'd0, age_limit[1]};
         6'h02:   reg_rdata <= {8'd0, age_limit[2]};
-        6'h03:   reg_rdata <= {26'd0, frame_class, state != IDLE, limit_on, hold, port_up_seen};
+        6'h03:   reg_rdata <= {26'd0, frame_class, state != IDLE, limit_on, hold || gate_hold, port_up && tx_up};
+        6'h04:   reg_rdata <= {8'd0, head_limit[0]};
+        6'h05:   reg_rdata <= {8'd0, head_limit[1]};
+        6'h06:   reg_rdata <= {8'd0, head_limit[2]};
         6'h08:   reg_rdata <= sent[0];
         6'h09:   reg_rdata <= aged[0];
         6'h0A:   reg_rdata <= discarded[0];
+        6'h0B:   reg_rdata <= unfit_count[0];
         6'h0C:   reg_rdata <= sent[1];
         6'h0D:   reg_rdata <= aged[1];
         6'h0E:   reg_rdata <= discarded[1];
+        6'h0F:   reg_rdata <= unfit_count[1];
         6'h10:   reg_rdata <= sent[2];
         6'h11:   reg_rdata <= aged[2];
         6'h12:   reg_rdata <= discarded[2];
+        6'h13:   reg_rdata <= unfit_count[2];
         default: reg_rdata <= '0;
       endcase
     end

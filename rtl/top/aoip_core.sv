@@ -244,6 +244,7 @@ module aoip_core
   logic [NUM_PORTS-1:0][1:0]           link_speed;
   logic [NUM_ENGINES-1:0]              job_valid, job_ready;
   engine_job_t [NUM_ENGINES-1:0]       job;
+  logic [NUM_BUFFERS-1:0]              frame_ready;
   logic [NUM_PORTS-1:0]                token_valid;
   egress_token_t [NUM_PORTS-1:0]       token;
   logic [NUM_PORTS-1:0]                frame_started_valid, frame_discarded_valid, frame_late;
@@ -254,7 +255,8 @@ module aoip_core
   logic [NUM_PORTS-1:0][15:0]          overload_tick_low;
   logic                                commit_error_event;
   logic [7:0]                          commit_error_flow;
-  logic [NUM_PORTS-1:0][2:0][15:0]     gate_wire_cycles;
+  logic [NUM_PORTS-1:0][3:0][15:0]     gate_wire_cycles;
+  logic [NUM_PORTS-1:0]                gate_hold;
 
   assign port_up = link_up & tx_up;
 
@@ -278,6 +280,7 @@ module aoip_core
     .job_valid             (job_valid),
     .job_ready             (job_ready),
     .job                   (job),
+    .frame_ready           (frame_ready),
     .token_valid           (token_valid),
     .token                 (token),
     .frame_started_valid   (frame_started_valid),
@@ -291,11 +294,11 @@ module aoip_core
     .discard_event         (discard_event),
     .commit_error_event    (commit_error_event),
     .commit_error_flow     (commit_error_flow),
-    .gate_wire_cycles      (gate_wire_cycles)
+    .gate_wire_cycles      (gate_wire_cycles),
+    .gate_hold             (gate_hold)
   );
 
   // PACKET ENGINES
-  logic [NUM_BUFFERS-1:0]                  frame_ready;
   logic [NUM_BUFFERS-1:0][10:0]            frame_length;
   logic [NUM_BUFFERS-1:0][8:0]             buf_rd_addr;
   logic [NUM_BUFFERS-1:0][31:0]            buf_rd_data;
@@ -326,11 +329,11 @@ module aoip_core
       .rd_req_ready   (rd_req_ready[engine]),
       .rd_rsp_valid   (rd_rsp_valid[engine]),
       .rd_rsp_data    (rd_rsp_data[engine]),
-      .frame_ready    (frame_ready[2*engine +: 2]),
-      .frame_length   (frame_length[2*engine +: 2]),
-      .buf_rd_addr    (buf_rd_addr[2*engine +: 2]),
-      .buf_rd_data    (buf_rd_data[2*engine +: 2]),
-      .buffer_release (buffer_release[2*engine +: 2])
+      .frame_ready    (frame_ready[ENGINE_BUFFERS*engine +: ENGINE_BUFFERS]),
+      .frame_length   (frame_length[ENGINE_BUFFERS*engine +: ENGINE_BUFFERS]),
+      .buf_rd_addr    (buf_rd_addr[ENGINE_BUFFERS*engine +: ENGINE_BUFFERS]),
+      .buf_rd_data    (buf_rd_data[ENGINE_BUFFERS*engine +: ENGINE_BUFFERS]),
+      .buffer_release (buffer_release[ENGINE_BUFFERS*engine +: ENGINE_BUFFERS])
     );
   end
 
@@ -419,6 +422,7 @@ module aoip_core
     logic [15:0] rx_frames_cut, rx_frames_overflow;  // counted in mac_regs from the events
     logic [2:0]        gate_drop_valid;
     logic [2:0][15:0]  gate_drop_meta;
+    logic [9:0]        line_delay;
 
     audio_egress u_egress (
       .clk                   (clk_core),
@@ -435,6 +439,7 @@ module aoip_core
       .tx_word               (egress_word),
       .port_up               (port_up[port]),
       .bridge_reset          (!tx_up[port]),
+      .line_delay            (line_delay),
       .tick                  (tick),
       .tick_jump             (tick_jump),
       .media_count           (media_count[31:0]),
@@ -467,6 +472,7 @@ module aoip_core
       .tx_up            (tx_up[port]),
       .port_up          (port_up[port]),
       .gate_wire_cycles (gate_wire_cycles[port]),
+      .gate_hold        (gate_hold[port]),
       .tick             (tick),
       .tick_jump        (tick_jump),
       .egress_reserve   (egress_reserve[port]),
@@ -479,6 +485,7 @@ module aoip_core
       .out_frame_start  (gate_frame_start[port]),
       .out_frame_class  (gate_frame_class[port]),
       .out_frame_meta   (gate_frame_meta[port]),
+      .out_line_delay   (line_delay),
       .drop_valid       (gate_drop_valid),
       .drop_meta        (gate_drop_meta),
       .drop_event       (gate_drop_event[port])
