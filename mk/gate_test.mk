@@ -6,30 +6,34 @@ GATE_TEST_RTL   := rtl/common/aoip_pkg.sv rtl/wrap/generic/ram_sdp_512x36.sv rtl
 GATE_TEST_VERILATE = verilator --binary --timing -O2 -j 3 --timescale 1ns/1ps -Wall -Wno-fatal $(GATE_TEST_VLT)
 
 # Runs as testbench:case[:seed]
-GATE_TEST_RUNS := tb_egress_gate:basic tb_egress_gate:audio_random tb_egress_gate:audio_random:7 \
-                  tb_egress_gate:stated tb_egress_gate:stated_121 tb_egress_gate:stated_122 tb_egress_gate:row14 \
-                  tb_egress_gate:late tb_egress_gate:age tb_egress_gate:link tb_egress_gate:jump tb_egress_gate:reset tb_egress_gate:wrap \
+GATE_TEST_RUNS := tb_egress_gate:basic tb_egress_gate:lookahead tb_egress_gate:lookahead:7 tb_egress_gate:audio_random \
+                  tb_egress_gate:audio_random:7 tb_egress_gate:late tb_egress_gate:full_1518 tb_egress_gate:full_1514 \
+                  tb_egress_gate:full_early tb_egress_gate:windows_0 tb_egress_gate:windows_1 tb_egress_gate:row14 tb_egress_gate:row14_early \
+                  tb_egress_gate:row14_ptp tb_egress_gate:head tb_egress_gate:loss tb_egress_gate:jump tb_egress_gate:jump_1:3 \
+                  tb_egress_gate:jump_2:5 tb_egress_gate:stated_mixed tb_egress_gate:age tb_egress_gate:link tb_egress_gate:reset \
+                  tb_egress_gate:wrap \
                   tb_host_frames:transmit tb_host_frames:receive tb_host_frames:timestamps tb_host_frames:reset
 
 # Planted faults in the checkers and reference models as testbench:case:fault, each of which must
 # make its run fail on the check of the same name (or the one after the equals sign of the fault).
-GATE_TEST_BAD := tb_egress_gate:stated:rule tb_egress_gate:basic:order tb_egress_gate:stated:live \
-                 tb_egress_gate:audio_random:hold_batch tb_egress_gate:audio_random:live_batch=live \
-                 tb_egress_gate:audio_random:batch_term=live tb_egress_gate:late:remainder=hold_batch tb_egress_gate:late:hold_batch \
-                 tb_egress_gate:stated:batch tb_egress_gate:stated:window tb_egress_gate:stated_121:window_22 \
-                 tb_egress_gate:row14:window tb_egress_gate:row14:ptp_pair \
-                 tb_egress_gate:basic:hold=hold_tick tb_egress_gate:basic:hold_progress \
-                 tb_egress_gate:audio_random:hold_audio tb_egress_gate:basic:hold_jump tb_egress_gate:link:hold_port \
-                 tb_egress_gate:age:age_start tb_egress_gate:age:age_drop tb_egress_gate:age:age_wait \
-                 tb_egress_gate:basic:down_wait tb_egress_gate:age:drop_meta tb_egress_gate:age:drop_event \
-                 tb_egress_gate:age:drop_out tb_egress_gate:age:drop tb_egress_gate:basic:start \
+GATE_TEST_BAD := tb_egress_gate:basic:decision tb_egress_gate:lookahead:horizon=decision \
+                 tb_egress_gate:lookahead:zero_terms=decision tb_egress_gate:basic:head_info=decision \
+                 tb_egress_gate:late:remainder=decision tb_egress_gate:basic:hold_tick tb_egress_gate:basic:hold_pulses \
+                 tb_egress_gate:jump:hold_gate tb_egress_gate:link:hold_port tb_egress_gate:full_1518:hold_batch \
+                 tb_egress_gate:basic:hold_progress tb_egress_gate:audio_random:hold_audio tb_egress_gate:full_1518:rule \
+                 tb_egress_gate:age:age_start tb_egress_gate:head:unfit_start tb_egress_gate:basic:order tb_egress_gate:basic:live \
+                 tb_egress_gate:head:drop_reason tb_egress_gate:age:drop_meta tb_egress_gate:age:drop_out \
+                 tb_egress_gate:age:drop_event tb_egress_gate:age:drop tb_egress_gate:age:age_wait tb_egress_gate:head:unfit_wait \
+                 tb_egress_gate:link:down_wait tb_egress_gate:loss:discard tb_egress_gate:link:tx_reset tb_egress_gate:loss:loss \
                  tb_egress_gate:audio_random:audio_path tb_egress_gate:audio_random:audio_first \
-                 tb_egress_gate:audio_random:audio_wait tb_egress_gate:basic:data tb_egress_gate:basic:meta=out_frame \
-                 tb_egress_gate:basic:counter tb_egress_gate:stated:margin tb_egress_gate:stated:stated \
-                 tb_egress_gate:row14:row14 tb_egress_gate:row14:ptp_wait tb_egress_gate:link:tx_reset \
-                 tb_egress_gate:basic:model tb_egress_gate:basic:status tb_egress_gate:basic:reg \
-                 tb_egress_gate:basic:reg_timing tb_egress_gate:reset:reset tb_egress_gate:basic:reset_access \
-                 tb_egress_gate:basic:frame tb_egress_gate:link:link \
+                 tb_egress_gate:audio_random:audio_wait tb_egress_gate:basic:data tb_egress_gate:basic:frame \
+                 tb_egress_gate:basic:out_frame tb_egress_gate:full_1518:line_delay tb_egress_gate:full_1518:queued=line_delay \
+                 tb_egress_gate:basic:counter tb_egress_gate:basic:reg tb_egress_gate:basic:reg_timing tb_egress_gate:reset:reset \
+                 tb_egress_gate:basic:reset_access tb_egress_gate:basic:status tb_egress_gate:full_1518:margin \
+                 tb_egress_gate:full_1518:window tb_egress_gate:full_1518:rate tb_egress_gate:windows_0:probe \
+                 tb_egress_gate:row14:row14 tb_egress_gate:row14:unfit_time tb_egress_gate:row14_ptp:ptp_wait \
+                 tb_egress_gate:head:head_limit tb_egress_gate:head:head_start=unfit_wait tb_egress_gate:head:limits_off \
+                 tb_egress_gate:late:late tb_egress_gate:basic:model tb_egress_gate:basic:start tb_egress_gate:basic:unknown_case=case tb_egress_gate:basic:unlisted=reg \
                  tb_host_frames:transmit:reg_timing tb_host_frames:transmit:tx_meta=tx_head tb_host_frames:transmit:tx_data \
                  tb_host_frames:transmit:free tb_host_frames:transmit:tx_busy tb_host_frames:transmit:tx_dropped \
                  tb_host_frames:transmit:tx_irq tb_host_frames:transmit:tx_count tb_host_frames:transmit:tx_refuse \

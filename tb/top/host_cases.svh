@@ -479,11 +479,12 @@
   endtask
 
   // Every queued frame is seen at the pins or counted by the gate, and nothing is refused
-  task automatic host_checks(input int aged_expected [2][2]);
+  task automatic host_checks(input int aged_expected [2][2], input int unfit_expected [2][2] = '{'{0, 0}, '{0, 0}});
     logic [31:0] value;
     logic [31:0] sent_count_reg;
     logic [31:0] aged;
     logic [31:0] discarded;
+    logic [31:0] unfit;
     logic [31:0] irq;
     int          queued;
     int          expected;
@@ -501,18 +502,22 @@
         gate_register(port, queue == 0 ? GatePtpSent : GateHostSent, sent_count_reg);
         gate_register(port, queue == 0 ? GatePtpAged : GateHostAged, aged);
         gate_register(port, queue == 0 ? GatePtpDiscarded : GateHostDiscarded, discarded);
+        gate_register(port, queue == 0 ? 16'h0B : 16'h0F, unfit);
         host_skipped[port][queue] += host_expected[port][queue].size();
         expected = host_seen[port][queue] + int'(bad("GATE_SENT"));
         if (int'(sent_count_reg) != expected)
           fail($sformatf("port %0d %s queue: the gate counts %0d sent, %0d of %0d queued seen at the pins", port,
                          names[queue], sent_count_reg, expected, host_queued[port][queue]));
         expected = host_skipped[port][queue] + int'(bad("GATE_DROPPED"));
-        if (int'(aged + discarded) != expected)
-          fail($sformatf("port %0d %s queue: the gate counts %0d aged and %0d discarded, %0d queued frames not seen", port,
-                         names[queue], aged, discarded, expected));
+        if (int'(aged + discarded + unfit) != expected)
+          fail($sformatf("port %0d %s queue: the gate counts %0d aged, %0d discarded and %0d unfit, %0d queued frames not seen",
+                         port, names[queue], aged, discarded, unfit, expected));
         if ((int'(aged) != aged_expected[port][queue]) != expect_wrong)
           fail($sformatf("port %0d %s_AGED reads %0d, %0d expected%s", port, names[queue] == "PTP" ? "PTP" : "HOST",
                          aged, aged_expected[port][queue], inverted()));
+        if ((int'(unfit) != unfit_expected[port][queue]) != expect_wrong)
+          fail($sformatf("port %0d %s_UNFIT reads %0d, %0d expected%s", port, names[queue] == "PTP" ? "PTP" : "HOST",
+                         unfit, unfit_expected[port][queue], inverted()));
         wrong = host_wrong[port][queue] + int'(bad("HOST_WRONG"));
         if (wrong > 0)
           fail($sformatf("port %0d %s queue: %0d frames wrong at the pins", port, names[queue], wrong));
@@ -591,7 +596,8 @@
   // A full-size host frame never fits the 162.6-cycle windows of this load. It ages out after 2 ms and the
   // host frames behind it follow, while PTP frames queued after it leave within a tick of reaching the head.
   task automatic case_host_aged();
-    int     aged [2][2] = '{'{0, 1}, '{0, 1}};
+    int     aged [2][2]  = '{'{0, 0}, '{0, 0}};
+    int     unfit [2][2] = '{'{0, 1}, '{0, 1}};
     longint big_queued [2];
     longint first_after [2];
     int     expected;
@@ -643,7 +649,7 @@
       if (tag[7:0] != aged_tag)
         fail($sformatf("port %0d: TS_DROPPED_TAG reads %02h, the aged frame had tag %02h", port, tag[7:0], aged_tag));
     end
-    host_checks(aged);
+    host_checks(aged, unfit);
   endtask
 
   // CASE: MDIO

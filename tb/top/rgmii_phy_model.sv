@@ -192,7 +192,8 @@ module rgmii_phy_model
     kind = 0;
     if (destination.size() == 0 && transit_errors > 0 && transit_index % transit_errors == transit_errors - 1)
       kind = 1 + (transit_index / transit_errors) % 3;
-    length  = kind == 2 ? 40 : kind == 3 ? 1600 : forced_length > 0 ? forced_length : transit_length($urandom());
+    length  = kind == 2 ? 40 : kind == 3 ? 1600 : forced_length > 0 ? forced_length
+                                                   : transit_mix_length(transit_index, transit_length($urandom()));
     bad_fcs = kind == 1;
 
     frame.index = transit_index;

@@ -209,6 +209,7 @@ module tb_top;
 
 `include "robust_cases.svh"
 `include "host_cases.svh"
+`include "full_size_cases.svh"
 
   // INTERRUPT
   always @(negedge irq_n)
@@ -276,7 +277,7 @@ module tb_top;
         fail($sformatf("port %0d MAC and IP read back %p, written %p", port, readback, words));
     end
 
-    if (case_name == "host_aged")
+    if (case_name == "host_aged" || case_name == "host_full_size")
       row_fourteen_load();
     for (int flow = 0; flow < 256; flow++) begin
       words.delete();
@@ -572,7 +573,7 @@ module tb_top;
     void'($value$plusargs("trim=%d", trim));
     if (case_name != "stated" && case_name != "one_bank" && case_name != "slip" && case_name != "second"
         && case_name != "two_large" && case_name != "transit" && !is_robust_case(case_name)
-        && !is_host_case(case_name))
+        && !is_host_case(case_name) && !is_full_size_case(case_name))
       $fatal(1, "tb_top: unknown case %s", case_name);
 
     aoip_setup(case_name == "one_bank" ? 1 : case_name == "two_large" ? 2 : 0, trim);
@@ -605,6 +606,8 @@ module tb_top;
       run_robust_case();
     else if (is_host_case(case_name))
       run_host_case();
+    else if (is_full_size_case(case_name))
+      run_full_size_case();
     else
       #(longint'(traffic_us) * Microsecond);
 
@@ -619,6 +622,7 @@ module tb_top;
 
     final_checks();
     transit_checks();
+    if (is_full_size_case(case_name)) full_size_checks();
     finish_run();
   end
 

@@ -92,4 +92,21 @@ package transit_pkg;
     return 1;
   endfunction
 
+  // FULL-SIZE MIX
+  // +transit_mix=full makes the transit of both PHY models full size, 1522 and 1518 bytes with the FCS in
+  // turn. While short_every is N above zero, every N-th frame is a shorter one of 64 to 1200 bytes.
+  int full_size_mix = -1;
+  int short_every   = 0;
+
+  function automatic int transit_mix_length(input int index, input int drawn);
+    string mix;
+    if (full_size_mix < 0)
+      full_size_mix = int'($value$plusargs("transit_mix=%s", mix) != 0 && mix == "full");
+    if (full_size_mix == 0)
+      return drawn;
+    if (short_every > 0 && index % short_every == short_every - 1)
+      return 64 + (index * 389) % 1137;
+    return index % 2 == 0 ? 1522 : 1518;
+  endfunction
+
 endpackage

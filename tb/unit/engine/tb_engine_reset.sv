@@ -22,9 +22,9 @@ module tb_engine_reset;
   logic [6:0]                  rd_req_index;
   logic                        rd_req_port;
   logic [7:0]                  rd_req_order;
-  logic [1:0]                  frame_ready;
-  logic [1:0][10:0]            frame_length;
-  logic [1:0][31:0]            engine_rd_data;
+  logic [ENGINE_BUFFERS-1:0]   frame_ready;
+  logic [ENGINE_BUFFERS-1:0][10:0] frame_length;
+  logic [ENGINE_BUFFERS-1:0][31:0] engine_rd_data;
 
   // EGRESS OUTPUTS
   logic [NUM_BUFFERS-1:0][8:0] buf_rd_addr;
@@ -60,7 +60,7 @@ module tb_engine_reset;
     .frame_length   (frame_length),
     .buf_rd_addr    ('0),
     .buf_rd_data    (engine_rd_data),
-    .buffer_release (2'b00)
+    .buffer_release ('0)
   );
 
   audio_egress u_egress (
@@ -78,6 +78,7 @@ module tb_engine_reset;
     .tx_word               (tx_word),
     .port_up               (1'b1),
     .bridge_reset          (1'b0),
+    .line_delay            (10'd0),
     .tick                  (1'b0),
     .tick_jump             (1'b0),
     .media_count           (32'd0),
@@ -97,8 +98,11 @@ module tb_engine_reset;
     for (int i = 0; i < 53; i++) begin
       @(negedge clk);
       if (i == 3) rst_n = 1'b1;
-      if ($isunknown({job_ready, rd_req_valid, frame_ready, buf_rd_addr, buffer_release, tx_valid,
-                      started_valid, discarded_valid, late})) begin
+      // Icarus 13 reports a concatenation of these as unknown while every
+      // part is known, so each output is tested alone.
+      if ($isunknown(job_ready) || $isunknown(rd_req_valid) || $isunknown(frame_ready)
+          || $isunknown(buf_rd_addr) || $isunknown(buffer_release) || $isunknown(tx_valid)
+          || $isunknown(started_valid) || $isunknown(discarded_valid) || $isunknown(late)) begin
         failed++;
         if (failed <= 5) $display("FAIL unknown control output at %0t", $time);
       end else begin

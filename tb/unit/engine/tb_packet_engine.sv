@@ -1,12 +1,12 @@
-// Unit testbench of two packet engines and both audio egresses.
+// Unit testbench of the four packet engines and both audio egresses.
 module tb_packet_engine;
   import aoip_pkg::*;
   import frame_golden_pkg::*;
 
-  localparam int ENGINES        = 2;
-  localparam int PORTS          = NUM_PORTS;
-  localparam int ENGINE_BUFFERS = 2 * ENGINES;
-  localparam int LATENCY        = XBAR_READ_LATENCY;
+  localparam int ENGINES      = NUM_ENGINES;
+  localparam int PORTS        = NUM_PORTS;
+  localparam int BUFFERS_USED = ENGINE_BUFFERS * ENGINES;
+  localparam int LATENCY      = XBAR_READ_LATENCY;
 
   // CLOCK AND RESET
   logic   clk = 1'b0;
@@ -20,12 +20,27 @@ module tb_packet_engine;
   int passed = 0;
   int failed = 0;
 
-  function automatic void check(bit ok, string what);
+  // A failing check is shown three times at most, counted by its kind or
+  // else by its text with the digits left out, so a check failing every
+  // cycle does not hide the others.
+  int shown [string];
+
+  function automatic void check(bit ok, string what, string named = "");
+    string kind;
     if (ok) begin
       passed++;
     end else begin
       failed++;
-      if (failed <= 40) $display("FAIL cycle %0d: %s", cycle, what);
+      kind = named;
+      if (kind == "") begin
+        kind = what;
+        for (int i = 0; i < kind.len(); i++) begin
+          if (kind[i] >= "0" && kind[i] <= "9") kind[i] = "#";
+        end
+      end
+      if (!shown.exists(kind)) shown[kind] = 0;
+      if (shown[kind] < 3 && shown.num() <= 100) $display("FAIL cycle %0d: %s", cycle, what);
+      shown[kind]++;
     end
   endfunction
 
@@ -39,7 +54,7 @@ module tb_packet_engine;
     engine_job_t job;
     int          engine;
     int          port;
-    int          buffer;                         // 2 engine + engine buffer
+    int          buffer;                         // ENGINE_BUFFERS engine + engine buffer
     logic [31:0] due;
     byte_queue_t golden;
     int          cursor;                         // next sample index for the read check
@@ -48,6 +63,7 @@ module tb_packet_engine;
     longint      ready_cycle = -1;
     longint      release_cycle = -1;
     longint      accept_cycle = -1;
+    longint      first_word_cycle = -1;
   endclass
 
   // SHARED INPUTS
@@ -85,11 +101,11 @@ module tb_packet_engine;
   logic [ENGINES-1:0]              rd_req_ready = '0;
   logic [ENGINES-1:0]              rd_rsp_valid;
   logic [ENGINES-1:0][23:0]        rd_rsp_data;
-  logic [ENGINES-1:0][1:0]         engine_frame_ready;
-  logic [ENGINES-1:0][1:0][10:0]   engine_frame_length;
-  logic [ENGINES-1:0][1:0][8:0]    engine_rd_addr;
-  logic [ENGINES-1:0][1:0][31:0]   engine_rd_data;
-  logic [ENGINES-1:0][1:0]         engine_release;
+  logic [ENGINES-1:0][ENGINE_BUFFERS-1:0]       engine_frame_ready;
+  logic [ENGINES-1:0][ENGINE_BUFFERS-1:0][10:0] engine_frame_length;
+  logic [ENGINES-1:0][ENGINE_BUFFERS-1:0][8:0]  engine_rd_addr;
+  logic [ENGINES-1:0][ENGINE_BUFFERS-1:0][31:0] engine_rd_data;
+  logic [ENGINES-1:0][ENGINE_BUFFERS-1:0]       engine_release;
 
   // EGRESS SIGNALS
   logic [PORTS-1:0]                      token_valid;
@@ -104,6 +120,7 @@ module tb_packet_engine;
   tx_word_t [PORTS-1:0]                  tx_word;
   logic [PORTS-1:0]                      port_up = '1;
   logic [PORTS-1:0]                      bridge_reset = '0;
+  logic [PORTS-1:0][9:0]                 line_delay = '0;
   logic [PORTS-1:0]                      started_valid;
   logic [PORTS-1:0][7:0]                 started_flow;
   logic [PORTS-1:0]                      discarded_valid;
@@ -138,17 +155,18 @@ module tb_packet_engine;
       .buffer_release (engine_release[e])
     );
 
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
-      assign engine_rd_addr[e][b] = egress_rd_addr[0][2*e+b] | egress_rd_addr[1][2*e+b];
-      assign engine_release[e][b] = egress_release[0][2*e+b] | egress_release[1][2*e+b];
+    for (genvar b = 0; b < ENGINE_BUFFERS; b++) begin : g_buffer
+      localparam int G = ENGINE_BUFFERS * e + b;
+      assign engine_rd_addr[e][b] = egress_rd_addr[0][G] | egress_rd_addr[1][G];
+      assign engine_release[e][b] = egress_release[0][G] | egress_release[1][G];
     end
   end
 
   for (genvar g = 0; g < NUM_BUFFERS; g++) begin : g_all
-    if (g < ENGINE_BUFFERS) begin : g_used
-      assign frame_ready_all[g]  = engine_frame_ready[g/2][g%2];
-      assign frame_length_all[g] = engine_frame_length[g/2][g%2];
-      assign rd_data_all[g]      = engine_rd_data[g/2][g%2];
+    if (g < BUFFERS_USED) begin : g_used
+      assign frame_ready_all[g]  = engine_frame_ready[g/ENGINE_BUFFERS][g%ENGINE_BUFFERS];
+      assign frame_length_all[g] = engine_frame_length[g/ENGINE_BUFFERS][g%ENGINE_BUFFERS];
+      assign rd_data_all[g]      = engine_rd_data[g/ENGINE_BUFFERS][g%ENGINE_BUFFERS];
     end else begin : g_unused
       assign frame_ready_all[g]  = 1'b0;
       assign frame_length_all[g] = '0;
@@ -172,6 +190,7 @@ module tb_packet_engine;
       .tx_word               (tx_word[p]),
       .port_up               (port_up[p]),
       .bridge_reset          (bridge_reset[p]),
+      .line_delay            (line_delay[p]),
       .tick                  (tick),
       .tick_jump             (egress_tick_jump),
       .media_count           (media_count),
@@ -190,7 +209,7 @@ module tb_packet_engine;
     for (int e = 0; e < ENGINES; e++) begin
       if (job_valid[e] && job_ready[e]) begin
         token_valid[job[e].cfg.port]       = 1'b1;
-        token[job[e].cfg.port].buffer      = 3'(2 * e + int'(job[e].buffer));
+        token[job[e].cfg.port].buffer      = 4'(ENGINE_BUFFERS * e + int'(job[e].buffer));
         token[job[e].cfg.port].flow        = job[e].flow;
         token[job[e].cfg.port].due_tick    = job_due[e];
       end
@@ -217,12 +236,23 @@ module tb_packet_engine;
     end
   endtask
 
-  // SLOT BOOKKEEPING
-  Frame   slot_frame [ENGINES][2];
-  Frame   expected [PORTS][$];
-  longint request_log_cycle [$];
-  int     request_log_engine [$];
+  // BUFFER BOOKKEEPING
+  Frame       slot_frame [ENGINES][ENGINE_BUFFERS];
+  Frame       presented [ENGINES];
+  Frame       expected [PORTS][$];
+  longint     request_log_cycle [$];
+  int         request_log_engine [$];
   logic [7:0] request_log_order [$];
+  longint     refusal_log_cycle [$];
+  int         refusal_log_engine [$];
+
+  task automatic clear_logs();
+    request_log_cycle.delete();
+    request_log_engine.delete();
+    request_log_order.delete();
+    refusal_log_cycle.delete();
+    refusal_log_engine.delete();
+  endtask
 
   // CROSSBAR STAND-IN
   int  xbar_ready_percent = 100;
@@ -245,8 +275,9 @@ module tb_packet_engine;
     int   j;
     logic [31:0] mc;
     f = null;
-    for (int s = 0; s < 2; s++) begin
-      if (slot_frame[e][s] != null && slot_frame[e][s].job.order == rd_req_order[e]) f = slot_frame[e][s];
+    for (int b = 0; b < ENGINE_BUFFERS; b++) begin
+      if (slot_frame[e][b] != null && slot_frame[e][b].ready_cycle < 0
+          && slot_frame[e][b].job.order == rd_req_order[e]) f = slot_frame[e][b];
     end
     check(f != null, $sformatf("engine %0d read for an unknown job order %0d", e, rd_req_order[e]));
     if (f == null) return;
@@ -286,6 +317,10 @@ module tb_packet_engine;
         request_log_engine.push_back(e);
         request_log_order.push_back(rd_req_order[e]);
       end
+      if (rd_req_valid[e] && !rd_req_ready[e] && rst_n) begin
+        refusal_log_cycle.push_back(cycle);
+        refusal_log_engine.push_back(e);
+      end
       xbar_valid_pipe[e] <= rst_n ? {xbar_valid_pipe[e][LATENCY-2:0], accept} : '0;
       xbar_data_pipe[e]  <= {xbar_data_pipe[e][LATENCY-2:0], data};
     end
@@ -293,12 +328,81 @@ module tb_packet_engine;
 
   // The engine aligns responses by the fixed latency, so its own tag must
   // agree with rd_rsp_valid.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_tag
+    always @(posedge clk) begin
+      if (rst_n) begin
+        require((g_engine[e].u_engine.u_gather.tag_valid[LATENCY-1] && !g_engine[e].u_engine.u_gather.tag_zero[LATENCY-1])
+              == rd_rsp_valid[e], $sformatf("engine %0d response tag agrees with rd_rsp_valid", e));
+      end
+    end
+  end
+
+  // HAND-OVER MONITOR
+  // A job's bookkeeping is done at the edge that takes it.
   always @(posedge clk) begin
     if (rst_n) begin
-      require((g_engine[0].u_engine.u_gather.tag_valid[LATENCY-1] && !g_engine[0].u_engine.u_gather.tag_zero[LATENCY-1])
-            == rd_rsp_valid[0], "engine 0 response tag agrees with rd_rsp_valid");
-      require((g_engine[1].u_engine.u_gather.tag_valid[LATENCY-1] && !g_engine[1].u_engine.u_gather.tag_zero[LATENCY-1])
-            == rd_rsp_valid[1], "engine 1 response tag agrees with rd_rsp_valid");
+      for (int e = 0; e < ENGINES; e++) begin
+        if (job_valid[e] && job_ready[e]) begin
+          Frame f;
+          f = presented[e];
+          require(f != null && f.accept_cycle < 0 && f.job == job[e],
+                  $sformatf("engine %0d took a job that was not presented", e));
+          if (f != null && f.accept_cycle < 0) begin
+            f.accept_cycle = cycle;
+            slot_frame[e][f.job.buffer] = f;
+            expected[f.port].push_back(f);
+          end
+        end
+      end
+    end
+  end
+
+  // HAND-OVER RULE
+  // job_ready must be high exactly while the job's buffer is free and fewer
+  // than two jobs are in progress, from the second cycle after reset on. A
+  // buffer is held up to its release cycle and a job is in progress up to
+  // its frame_ready cycle, both taken from the engine's own pulses.
+  bit  rule_running;
+  bit  rule_held [ENGINES][ENGINE_BUFFERS];
+  int  rule_in_progress [ENGINES];
+  int  refused_busy [ENGINES];                   // cycles a job was refused for its held buffer alone
+  int  refused_two [ENGINES];                    // and for two jobs in progress alone
+  int  most_held [ENGINES];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rule_running = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        require(!job_ready[e], $sformatf("engine %0d job_ready high during reset", e));
+        rule_in_progress[e] = 0;
+        for (int b = 0; b < ENGINE_BUFFERS; b++) rule_held[e][b] = 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        bit busy;
+        bit two;
+        int held_count;
+        busy = rule_held[e][job[e].buffer];
+        two  = rule_in_progress[e] >= 2;
+        require(job_ready[e] == (rule_running && !busy && !two),
+                $sformatf("engine %0d job_ready %0d, expected %0d (buffer %0d held %0d, %0d jobs in progress)",
+                          e, job_ready[e], rule_running && !busy && !two, job[e].buffer, busy,
+                          rule_in_progress[e]));
+        if (job_valid[e] && !job_ready[e] && busy && !two) refused_busy[e]++;
+        if (job_valid[e] && !job_ready[e] && two && !busy) refused_two[e]++;
+        if (job_valid[e] && job_ready[e]) begin
+          rule_held[e][job[e].buffer] = 1'b1;
+          rule_in_progress[e]++;
+        end
+        for (int b = 0; b < ENGINE_BUFFERS; b++) begin
+          if (engine_frame_ready[e][b] && rule_in_progress[e] > 0) rule_in_progress[e]--;
+          if (engine_release[e][b]) rule_held[e][b] = 1'b0;
+        end
+        held_count = 0;
+        for (int b = 0; b < ENGINE_BUFFERS; b++) held_count += int'(rule_held[e][b]);
+        if (held_count > most_held[e]) most_held[e] = held_count;
+      end
+      rule_running = 1'b1;
     end
   end
 
@@ -306,7 +410,7 @@ module tb_packet_engine;
   always @(posedge clk) begin
     if (rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
-        for (int b = 0; b < 2; b++) begin
+        for (int b = 0; b < ENGINE_BUFFERS; b++) begin
           if (engine_frame_ready[e][b]) begin
             Frame f;
             f = slot_frame[e][b];
@@ -346,14 +450,16 @@ module tb_packet_engine;
   int          frames_late [PORTS];
   longint      tick_cycle [longint];
 
-  function automatic bit expected_late(Frame f, longint start);
+  // The last payload byte, in units of 4 ns, against D + 25 us of the due
+  // tick, with the gate's line delay of the first word's cycle.
+  function automatic bit expected_late(Frame f, longint start, int delay);
     longint due_cycle;
-    longint wire_time;
+    longint last_byte;
     if (jump_ticks_since < 64 && below(f.due, jump_count)) return 1'b0;
     if (!tick_cycle.exists(longint'(f.due)) || tick_cycle[longint'(f.due)] > start) return 1'b0;
     due_cycle = tick_cycle[longint'(f.due)];
-    wire_time = (2 * (longint'(f.golden.size()) + longint'(WIRE_OVERHEAD) - longint'(HEADER_BYTES)) + 4) / 5;
-    return start + wire_time + longint'(EGRESS_LATENCY) > due_cycle + longint'(DEADLINE_CYCLES);
+    last_byte = 5 * (start + longint'(EGRESS_LATENCY)) + longint'(delay) + 2 * (longint'(f.golden.size()) + 8);
+    return last_byte > 5 * (due_cycle + longint'(DEADLINE_CYCLES));
   endfunction
 
   function automatic void take_word(int p);
@@ -368,13 +474,14 @@ module tb_packet_engine;
       check(expected[p].size() != 0, $sformatf("port %0d frame without a token", p));
       if (expected[p].size() == 0) return;
       sending[p]  = expected[p].pop_front();
+      sending[p].first_word_cycle = cycle;
       in_frame[p] = 1'b1;
       received[p].delete();
       first = int'(word.lane);
       started_expect_cycle[p].push_back(cycle + 1);
       started_expect_flow[p].push_back(sending[p].job.flow);
       late_expect_cycle[p].push_back(cycle + 3);
-      late_expect[p].push_back(expected_late(sending[p], cycle));
+      late_expect[p].push_back(expected_late(sending[p], cycle, int'(line_delay[p])));
     end else begin
       check(!word.sop, $sformatf("port %0d sop inside a frame", p));
     end
@@ -494,6 +601,16 @@ module tb_packet_engine;
     do @(negedge clk); while (!tick);
   endtask
 
+  // GATE LINE DELAY
+  // Random below 512 every cycle, or held at a set value for the late points.
+  int line_delay_set [PORTS] = '{-1, -1};
+
+  always @(negedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      line_delay[p] = (line_delay_set[p] >= 0) ? 10'(line_delay_set[p]) : 10'($urandom_range(511));
+    end
+  end
+
   // JOBS
   logic [7:0] next_order = 8'd200;               // wraps during the run
   int         next_flow = 0;
@@ -524,7 +641,7 @@ module tb_packet_engine;
     cfg.dst_udp_port = 16'd5004;
     cfg.ssrc         = 32'h4D41_0000 + 32'(flow);
     j = '0;
-    j.buffer   = 1'(buffer);
+    j.buffer   = 2'(buffer);
     j.flow     = 8'(flow);
     j.order    = next_order;
     j.first_mc = first_mc;
@@ -534,30 +651,51 @@ module tb_packet_engine;
     f.job    = j;
     f.engine = engine;
     f.port   = port;
-    f.buffer = 2 * engine + buffer;
+    f.buffer = ENGINE_BUFFERS * engine + buffer;
     f.due    = due;
     f.cursor = 0;
     f.golden = build_frame(j, port_mac[port], port_ip[port], valid_from);
     return f;
   endfunction
 
-  // Presents the job and returns once the engine has taken it.
+  // A job is presented at a falling edge and held until the hand-over
+  // monitor has seen the engine take it.
+  task automatic present(Frame f);
+    job[f.engine]       = f.job;
+    job_due[f.engine]   = f.due;
+    job_valid[f.engine] = 1'b1;
+    presented[f.engine] = f;
+  endtask
+
+  task automatic wait_taken(Frame f);
+    do @(negedge clk); while (f.accept_cycle < 0);
+  endtask
+
+  // Presents the job and returns once the engine has taken it. With
+  // +late_withdraw the job stays one cycle longer, so the engine may take it
+  // twice, which the hand-over monitor must report.
+  bit late_withdraw = $test$plusargs("late_withdraw");
+
   task automatic dispatch(Frame f);
-    int e;
-    e = f.engine;
     @(negedge clk);
-    job[e]       = f.job;
-    job_due[e]   = f.due;
-    job_valid[e] = 1'b1;
-    forever begin
-      @(posedge clk);
-      if (job_ready[e]) break;
+    present(f);
+    wait_taken(f);
+    if (late_withdraw) @(negedge clk);
+    job_valid[f.engine] = 1'b0;
+  endtask
+
+  // Hands the younger job to the same engine gap cycles after the older.
+  task automatic dispatch_pair(Frame older, Frame younger, int gap);
+    @(negedge clk);
+    present(older);
+    wait_taken(older);
+    if (gap > 1) begin
+      job_valid[older.engine] = 1'b0;
+      repeat (gap - 1) @(negedge clk);
     end
-    slot_frame[e][f.job.buffer] = f;
-    expected[f.port].push_back(f);
-    f.accept_cycle = cycle;
-    @(negedge clk);
-    job_valid[e] = 1'b0;
+    present(younger);
+    wait_taken(younger);
+    job_valid[younger.engine] = 1'b0;
   endtask
 
   task automatic wait_ready(Frame f, int limit = 20000);
@@ -587,7 +725,9 @@ module tb_packet_engine;
     forever begin
       idle = 1'b1;
       for (int p = 0; p < PORTS; p++) idle &= (expected[p].size() == 0) && !in_frame[p];
-      for (int e = 0; e < ENGINES; e++) idle &= (slot_frame[e][0] == null) && (slot_frame[e][1] == null);
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int b = 0; b < ENGINE_BUFFERS; b++) idle &= slot_frame[e][b] == null;
+      end
       if (idle || waited >= limit) break;
       @(negedge clk);
       waited++;
@@ -597,6 +737,18 @@ module tb_packet_engine;
 
   function automatic bit buffer_free(int e, int b);
     return slot_frame[e][b] == null;
+  endfunction
+
+  // A port holds at most PORT_QUOTA buffers, which the egress's token queue
+  // relies on.
+  function automatic int buffers_of_port(int p);
+    int count;
+    count = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int b = 0; b < ENGINE_BUFFERS; b++) count += int'(slot_frame[e][b] != null && slot_frame[e][b].port == p);
+      if (presented[e] != null && presented[e].accept_cycle < 0 && presented[e].port == p) count++;
+    end
+    return count;
   endfunction
 
   // CASES
@@ -617,7 +769,8 @@ module tb_packet_engine;
   endtask
 
   task automatic pre_gathered(int packet_time, int channels, output int cycles);
-    Frame f;
+    Frame   f;
+    longint readable;
     xbar_ready_percent = 100;
     write_samples(written_mc + 4);
     f = make_frame(0, 0, 0, packet_time, channels, written_mc - 32'(packet_time) + 2, media_count + 1);
@@ -625,13 +778,13 @@ module tb_packet_engine;
     repeat (packet_time * channels + 50) @(negedge clk);
     check(f.ready_cycle < 0, "pre-gathered frame waits for its last sample");
     write_samples(written_mc + 1);
-    cycles = -int'(cycle);
+    readable = cycle;
     wait_ready(f);
-    cycles += int'(f.ready_cycle);
-    $display("  pre-gathered %0dx%0d: %0d cycles from written_mc reaching the last sample to frame_ready",
-             packet_time, channels, cycles);
+    cycles = int'(f.ready_cycle - readable);
     check(cycles <= 40, $sformatf("pre-gathered %0dx%0d within the 0.8 us step of the budget", packet_time, channels));
     wait_idle();
+    $display("  pre-gathered %0dx%0d: %0d cycles from written_mc reaching the last sample to frame_ready, %0d to the first word",
+             packet_time, channels, cycles, f.first_word_cycle - readable);
   endtask
 
   task automatic case_pre_gathered();
@@ -666,9 +819,7 @@ module tb_packet_engine;
     $display("case interleave");
     xbar_ready_percent = 70;
     write_samples(written_mc + 60);
-    request_log_cycle.delete();
-    request_log_engine.delete();
-    request_log_order.delete();
+    clear_logs();
     waiting = make_frame(0, 0, 0, 6, 8, written_mc + 1, media_count + 1);
     running = make_frame(0, 1, 0, 48, 8, written_mc - 50, media_count + 1);
     dispatch(waiting);
@@ -730,9 +881,7 @@ module tb_packet_engine;
     $display("case audio_valid");
     xbar_ready_percent = 100;
     write_samples(written_mc + 60);
-    request_log_cycle.delete();
-    request_log_engine.delete();
-    request_log_order.delete();
+    clear_logs();
 
     // job dispatched during the loss, four of six samples written
     audio_valid = 1'b0;
@@ -801,36 +950,237 @@ module tb_packet_engine;
           $sformatf("only the frame of the new count is late after the jump (%0d late)", frames_late[0] - late_before));
   endtask
 
-  task automatic case_both_busy();
-    Frame first;
-    Frame second;
-    Frame third;
-    bit   blocked;
-    $display("case both_busy");
-    xbar_ready_percent = 80;
+  // Two jobs in progress and two built frames waiting fill an engine's four
+  // buffers. A job waits for a context while two are in progress, and for
+  // its buffer while the frame in it waits for the line.
+  task automatic four_buffers(int e, int p);
+    Frame   first;
+    Frame   second;
+    Frame   third;
+    Frame   fourth;
+    Frame   reuse;
+    Frame   in_progress [3];
+    longint sealed;
+    bit     refused;
+    tx_hold[p] = 1'b1;
     write_samples(written_mc + 60);
-    tx_hold[0] = 1'b1;
-    first  = make_frame(1, 0, 0, 12, 4, written_mc - 20, media_count + 1);
-    second = make_frame(1, 1, 0, 10, 6, written_mc - 20, media_count + 1);
-    third  = make_frame(1, 0, 0, 6, 8, written_mc - 20, media_count + 1);
+    first  = make_frame(e, 0, p, 48, 4, written_mc - 50, media_count + 1);
+    second = make_frame(e, 1, p, 48, 4, written_mc - 50, media_count + 1);
+    third  = make_frame(e, 2, p, 6, 8, written_mc - 10, media_count + 1);
+    fourth = make_frame(e, 3, p, 48, 8, written_mc - 50, media_count + 1);
+    reuse  = make_frame(e, 0, p, 12, 3, written_mc - 20, media_count + 1);
+    refused_busy[e] = 0;
+    refused_two[e]  = 0;
+    most_held[e]    = 0;
     dispatch(first);
     dispatch(second);
-    wait_ready(first);
-    wait_ready(second);
-    fork
-      dispatch(third);
-    join_none
-    blocked = 1'b1;
-    repeat (200) begin
-      @(negedge clk);
-      blocked &= !job_ready[1] && third.accept_cycle < 0;
+    dispatch(third);
+    in_progress = '{first, second, third};
+    sealed = first.ready_cycle;
+    if (second.ready_cycle >= 0 && (sealed < 0 || second.ready_cycle < sealed)) sealed = second.ready_cycle;
+    check(sealed >= 0 && third.accept_cycle == sealed + 1,
+          $sformatf("engine %0d third job taken in the cycle after a frame_ready (%0d, %0d)", e,
+                    third.accept_cycle, sealed));
+    dispatch(fourth);
+    sealed = -1;
+    foreach (in_progress[i]) begin
+      if (in_progress[i].ready_cycle > third.accept_cycle && (sealed < 0 || in_progress[i].ready_cycle < sealed))
+        sealed = in_progress[i].ready_cycle;
     end
-    check(blocked, "engine refuses a job for a busy buffer");
-    tx_hold[0] = 1'b0;
+    check(sealed >= 0 && fourth.accept_cycle == sealed + 1,
+          $sformatf("engine %0d fourth job waited for a context until the cycle after a frame_ready (%0d, %0d)", e,
+                    fourth.accept_cycle, sealed));
+    check(refused_two[e] > 0, $sformatf("engine %0d refused a job for two jobs in progress (%0d cycles)", e,
+                                        refused_two[e]));
     wait_ready(third);
-    check(third.accept_cycle > first.release_cycle && first.release_cycle > 0,
-          "job taken only after its buffer is released");
+    wait_ready(fourth);
+    check(first.ready_cycle >= 0 && second.ready_cycle >= 0 && third.ready_cycle >= 0 && fourth.ready_cycle >= 0
+          && first.release_cycle < 0 && second.release_cycle < 0 && third.release_cycle < 0
+          && fourth.release_cycle < 0, $sformatf("engine %0d holds four built frames", e));
+    fork
+      dispatch(reuse);
+    join_none
+    refused = 1'b1;
+    repeat (100) begin
+      @(negedge clk);
+      refused &= !job_ready[e] && reuse.accept_cycle < 0;
+    end
+    check(refused && refused_busy[e] > 0 && most_held[e] == ENGINE_BUFFERS,
+          $sformatf("engine %0d refuses a job for a buffer whose frame waits for the line (%0d cycles, %0d held)", e,
+                    refused_busy[e], most_held[e]));
+    tx_hold[p] = 1'b0;
+    wait_released(first);
+    wait_ready(reuse);
+    check(reuse.accept_cycle == first.release_cycle + 1,
+          $sformatf("engine %0d job taken in the cycle after its buffer's release (%0d, %0d)", e,
+                    reuse.accept_cycle, first.release_cycle));
     wait_idle();
+  endtask
+
+  task automatic case_four_buffers();
+    $display("case four_buffers");
+    xbar_ready_percent = 100;
+    for (int e = 0; e < ENGINES; e++) four_buffers(e, e % PORTS);
+    xbar_ready_percent = 70;
+    four_buffers(1, 0);
+    four_buffers(2, 1);
+  endtask
+
+  // BUILD TIME
+  // A job whose samples are all written at its hand-over must raise
+  // frame_ready within N + 11 cycles of the hand-over, or N_o + N + 11 behind
+  // an older job with N_o reads left, and one cycle later for every read the
+  // crossbar refuses. N_o counts the older job's reads taken after the
+  // hand-over cycle up to the job's own last read, which are all its reads
+  // left when the older job can read throughout. With +tight_bound every
+  // bound is one cycle shorter, which the measured times must break.
+  int tight_bound = $test$plusargs("tight_bound") ? 1 : 0;
+  int build_point_index = 0;
+  int build_points [string];
+  int build_worst [string];
+  int build_worst_bound [string];
+  int build_worst_left [string];
+  int build_margin [string];
+  int build_at_bound [string];
+
+  function automatic int reads_between(int engine, logic [7:0] order, longint after, longint upto);
+    int count;
+    count = 0;
+    foreach (request_log_order[i]) begin
+      if (request_log_engine[i] == engine && request_log_order[i] == order
+          && request_log_cycle[i] > after && request_log_cycle[i] <= upto) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint last_read(int engine, logic [7:0] order);
+    longint last;
+    last = -1;
+    foreach (request_log_order[i]) begin
+      if (request_log_engine[i] == engine && request_log_order[i] == order) last = request_log_cycle[i];
+    end
+    return last;
+  endfunction
+
+  function automatic int refusals_between(int engine, longint after, longint upto);
+    int count;
+    count = 0;
+    foreach (refusal_log_cycle[i]) begin
+      if (refusal_log_engine[i] == engine && refusal_log_cycle[i] > after && refusal_log_cycle[i] <= upto) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void judge_build(string label, Frame f, Frame older);
+    int left;
+    int reads;
+    int refused;
+    int bound;
+    int build;
+    longint last;
+    last    = last_read(f.engine, f.job.order);
+    left    = (older == null) ? 0 : reads_between(f.engine, older.job.order, f.accept_cycle, last);
+    reads   = int'(f.job.cfg.packet_time) * int'(f.job.cfg.channels);
+    refused = refusals_between(f.engine, f.accept_cycle, last);
+    bound   = left + reads + 11 + refused;
+    build   = int'(f.ready_cycle - f.accept_cycle);
+    check(f.ready_cycle >= 0 && build <= bound - tight_bound,
+          $sformatf("%s: built in %0d cycles, bound %0d (%0d older reads left, %0d refused)", label, build,
+                    bound - tight_bound, left, refused), label);
+    if (!build_points.exists(label)) begin
+      build_points[label]      = 0;
+      build_worst[label]       = -1;
+      build_margin[label]      = 1 << 30;
+      build_at_bound[label]    = 0;
+    end
+    build_points[label]++;
+    if (build > build_worst[label]) begin
+      build_worst[label]       = build;
+      build_worst_bound[label] = bound;
+      build_worst_left[label]  = left;
+    end
+    if (bound - build < build_margin[label]) build_margin[label] = bound - build;
+    if (build == bound) build_at_bound[label]++;
+  endfunction
+
+  int first_word_after_ready_least = 1 << 30;
+  int first_word_after_ready_most  = -1;
+
+  // mode 0: the older job can read all along
+  // mode 1: the older job waits for its last sample until the younger is built
+  // mode 2: the older job's last sample is written delay cycles after the hand-over
+  task automatic build_point(int mode, int older_time, int older_channels, int younger_time, int younger_channels,
+                             int gap, int delay = 0);
+    Frame  older;
+    Frame  younger;
+    int    e;
+    int    p;
+    string shapes;
+    string refused;
+    e = build_point_index % ENGINES;
+    p = (build_point_index / ENGINES) % PORTS;
+    write_samples(written_mc + 1);
+    clear_logs();
+    older   = make_frame(e, build_point_index % ENGINE_BUFFERS, p, older_time, older_channels,
+                         (mode == 0) ? written_mc - 110 : written_mc - 32'(older_time) + 2, media_count);
+    younger = make_frame(e, (build_point_index + 1) % ENGINE_BUFFERS, p, younger_time, younger_channels,
+                         written_mc - 60, media_count);
+    build_point_index++;
+    dispatch_pair(older, younger, gap);
+    if (mode == 2) begin
+      repeat (delay) @(negedge clk);
+      write_samples(written_mc + 1);
+    end
+    wait_ready(younger, 2000);
+    if (mode == 1) write_samples(written_mc + 1);
+    wait_ready(older, 2000);
+    wait_idle();
+    if (mode == 0) begin
+      int after_ready;
+      after_ready = int'(older.first_word_cycle - older.ready_cycle);
+      if (after_ready < first_word_after_ready_least) first_word_after_ready_least = after_ready;
+      if (after_ready > first_word_after_ready_most) first_word_after_ready_most = after_ready;
+    end
+    shapes  = $sformatf("%0dx%0d behind %0dx%0d", younger_time, younger_channels, older_time, older_channels);
+    refused = "";
+    if (xbar_ready_percent < 100) refused = ", reads refused";
+    case (mode)
+      0: begin
+        judge_build({$sformatf("%0dx%0d alone", older_time, older_channels), refused}, older, null);
+        judge_build({shapes, refused}, younger, older);
+      end
+      1: judge_build({shapes, " waiting for its last sample"}, younger, older);
+      default: judge_build({shapes, " resuming"}, younger, older);
+    endcase
+  endtask
+
+  task automatic case_build_time();
+    int gaps_48x8 [] = '{1, 2, 3, 4, 100, 200, 300, 380, 383, 384, 385, 386, 387, 390, 400};
+    int gaps_waiting [] = '{1, 2, 3, 50, 100, 150, 180, 185, 188, 189, 190, 191, 192, 200};
+    int delays [] = '{0, 1, 20, 60, 100, 150, 180, 185, 188, 190, 195, 200, 250};
+    int gaps_refused [] = '{1, 2, 50, 100, 150, 190, 195, 200};
+    $display("case build_time");
+    xbar_ready_percent = 100;
+    tx_ready_percent[0] = 100;
+    tx_ready_percent[1] = 100;
+    write_samples(written_mc + 60);
+    for (int gap = 1; gap <= 200; gap++) build_point(0, 48, 4, 48, 4, gap);
+    foreach (gaps_48x8[i]) build_point(0, 48, 8, 48, 8, gaps_48x8[i]);
+    for (int gap = 1; gap <= 52; gap++) build_point(0, 6, 8, 48, 4, gap);
+    for (int gap = 1; gap <= 200; gap += 13) build_point(0, 48, 4, 6, 8, gap);
+    foreach (gaps_waiting[i]) build_point(1, 48, 4, 48, 4, gaps_waiting[i]);
+    foreach (delays[i]) build_point(2, 48, 4, 48, 4, 1, delays[i]);
+    foreach (delays[i]) build_point(2, 48, 4, 48, 4, 190, delays[i]);
+    xbar_ready_percent = 70;
+    foreach (gaps_refused[i]) build_point(0, 48, 4, 48, 4, gaps_refused[i]);
+    xbar_ready_percent = 100;
+    foreach (build_points[label]) begin
+      $display("  build %s: %0d points, worst %0d cycles against %0d with %0d older reads left, smallest margin %0d, %0d at the bound",
+               label, build_points[label], build_worst[label], build_worst_bound[label], build_worst_left[label],
+               build_margin[label], build_at_bound[label]);
+    end
+    $display("  first word into an idle bridge %0d to %0d cycles after frame_ready",
+             first_word_after_ready_least, first_word_after_ready_most);
   endtask
 
   task automatic case_discard();
@@ -903,11 +1253,13 @@ module tb_packet_engine;
     check(after.release_cycle > 0, "frame after the bridge reset is sent");
   endtask
 
-  task automatic late_point(int packet_time, int channels, int due_shift, int start_offset, int expect_late);
+  task automatic late_point(int packet_time, int channels, int due_shift, int start_offset, int delay,
+                            int expect_late);
     Frame   f;
     longint t0;
     longint target;
     int     index;
+    line_delay_set[0] = delay;
     tx_hold[0] = 1'b1;
     wait_tick();
     t0 = tick_cycle[longint'(media_count)];
@@ -922,8 +1274,9 @@ module tb_packet_engine;
     wait_released(f);
     tx_hold[0] = 1'b1;
     check(late_seen[0].size() == index + 1 && late_seen[0][index] == 1'(expect_late),
-          $sformatf("%0dx%0d due %0d first word at tick + %0d: late %0d", packet_time, channels, due_shift,
-                    start_offset, expect_late));
+          $sformatf("%0dx%0d due %0d first word at tick + %0d, line delay %0d: late %0d", packet_time, channels,
+                    due_shift, start_offset, delay, expect_late),
+          $sformatf("late point %0dx%0d", packet_time, channels));
   endtask
 
   task automatic case_late();
@@ -931,12 +1284,22 @@ module tb_packet_engine;
     xbar_ready_percent  = 100;
     tx_ready_percent[0] = 100;
     write_samples(written_mc + 60);
-    // 48x8: 492 wire cycles, late from tick + 719
-    for (int d = -2; d <= 2; d++) late_point(48, 8, 0, 718 + d, int'(d > 0));
-    // 6x1: 39 wire cycles, late from tick + 1172, after the next tick
-    for (int d = -1; d <= 2; d++) late_point(6, 1, 0, 1171 + d, int'(d > 0));
-    late_point(6, 1, -2, 300, 1);
-    late_point(6, 1, 1, 300, 0);
+    // 48x8, 1206 bytes: late when 5 (a - t0) + line_delay > 6050 - 2428 = 3622
+    for (int d = -2; d <= 1; d++) late_point(48, 8, 0, 724 + d, 0, int'(d > 0));
+    late_point(48, 8, 0, 724, 2, 0);
+    late_point(48, 8, 0, 724, 3, 1);
+    late_point(48, 8, 0, 652, 362, 0);
+    late_point(48, 8, 0, 652, 363, 1);
+    late_point(48, 8, 0, 623, 507, 0);
+    late_point(48, 8, 0, 623, 508, 1);
+    // 6x1, 72 bytes: late when 5 (a - t0) + line_delay > 5890, after the next tick
+    for (int d = -1; d <= 2; d++) late_point(6, 1, 0, 1178 + d, 0, int'(d > 0));
+    late_point(6, 1, 0, 1178, 1, 1);
+    late_point(6, 1, 0, 1177, 5, 0);
+    late_point(6, 1, 0, 1177, 6, 1);
+    late_point(6, 1, -2, 300, 0, 1);
+    late_point(6, 1, 1, 300, 511, 0);
+    line_delay_set[0] = -1;
     tx_hold[0] = 1'b0;
     wait_idle();
   endtask
@@ -962,17 +1325,19 @@ module tb_packet_engine;
       for (int i = 0; i < frames_per_round; i++) begin
         int e;
         int b;
+        int p;
         int packet_time;
         int channels;
         Frame f;
         do begin
           @(negedge clk);
           e = $urandom_range(ENGINES - 1);
-          b = $urandom_range(1);
-        end while (!buffer_free(e, b));
+          b = $urandom_range(ENGINE_BUFFERS - 1);
+          p = $urandom_range(PORTS - 1);
+        end while (!buffer_free(e, b) || buffers_of_port(p) >= PORT_QUOTA);
         packet_time = PACKET_TIMES[$urandom_range(12)];
         channels    = 1 + $urandom_range(7);
-        f = make_frame(e, b, $urandom_range(1), packet_time, channels,
+        f = make_frame(e, b, p, packet_time, channels,
                        written_mc + 32'($urandom_range(44)) - 32'd40,
                        media_count + 32'($urandom_range(4)) - 32'd2);
         dispatch(f);
@@ -1005,23 +1370,18 @@ module tb_packet_engine;
       release_allowed[p] = '0;
     end
     for (int e = 0; e < ENGINES; e++) begin
-      slot_frame[e][0] = null;
-      slot_frame[e][1] = null;
+      for (int b = 0; b < ENGINE_BUFFERS; b++) slot_frame[e][b] = null;
+      presented[e] = null;
     end
     repeat (5) @(negedge clk);
     write_samples(written_mc + 60);
-    first = make_frame(0, 0, 0, 6, 8, written_mc - 10, media_count + 1);
-    job[0]       = first.job;
-    job_due[0]   = first.due;
-    job_valid[0] = 1'b1;
-    rst_n        = 1'b1;
+    first = make_frame(0, 2, 0, 6, 8, written_mc - 10, media_count + 1);
+    present(first);
+    rst_n = 1'b1;
     @(posedge clk);
     check(!job_ready[0], "no job taken in the first cycle after reset");
     @(posedge clk);
     check(job_ready[0], "job taken in the second cycle after reset");
-    slot_frame[0][0] = first;
-    expected[0].push_back(first);
-    first.accept_cycle = cycle;
     @(negedge clk);
     job_valid[0] = 1'b0;
     wait_idle();
@@ -1055,11 +1415,12 @@ module tb_packet_engine;
     case_valid_from();
     case_interleave();
     case_audio_valid();
-    case_both_busy();
+    case_four_buffers();
+    case_build_time();
     case_discard();
     case_late();
     case_jump();
-    case_random(rounds, 20);
+    case_random(rounds, 32);
     case_reset();
 
     if (rounds >= 20) check(written_mc < 32'h1000_0000 && media_count < 32'h1000_0000, "sample and media counts wrapped");

@@ -40,7 +40,9 @@ module scheduler_tb;
   logic [NUM_PORTS-1:0]           discard_event;
   logic                           commit_error_event;
   logic [7:0]                     commit_error_flow;
-  logic [NUM_PORTS-1:0][2:0][15:0] gate_wire_cycles;
+  logic [NUM_BUFFERS-1:0]         frame_ready = '0;
+  logic [NUM_PORTS-1:0][3:0][15:0] gate_wire_cycles;
+  logic [NUM_PORTS-1:0]           gate_hold;
 
   scheduler dut (.*);
 
@@ -275,7 +277,7 @@ module scheduler_tb;
       for (int engine = 0; engine < NUM_ENGINES; engine++) begin
         if (job_valid[engine] && job_ready[engine]) begin
           dispatch_t d;
-          automatic int b = 2 * engine + int'(job[engine].buffer);
+          automatic int b = ENGINE_BUFFERS * engine + int'(job[engine].buffer);
           d.cycle       = cycle;
           d.port        = int'(job[engine].cfg.port);
           d.flow        = int'(job[engine].flow);
@@ -316,7 +318,7 @@ module scheduler_tb;
 
   always @(negedge clk) if (tick_jump) last_jump_cycle = cycle;
 
-  function automatic bit frame_ready(int b);
+  function automatic bit frame_built(int b);
     longint due = buffers[b].due;
     if (!buffers[b].busy || cycle < buffers[b].ready_at) return 1'b0;
     if (buffers[b].dispatched < last_jump_cycle) return 1'b1;
@@ -324,6 +326,23 @@ module scheduler_tb;
     if (!tick_cycle.exists(due)) return 1'b1;
     return cycle >= tick_cycle[due] + 30;
   endfunction
+
+  // The engine reports each frame sealed with a one-cycle frame_ready.
+  bit [NUM_BUFFERS-1:0] sealed = '0;
+
+  always @(negedge clk) begin
+    frame_ready <= '0;
+    if (!rst_n) sealed = '0;
+    else begin
+      for (int b = 0; b < NUM_BUFFERS; b++) begin
+        if (!buffers[b].busy) sealed[b] = 1'b0;
+        else if (!sealed[b] && frame_built(b)) begin
+          sealed[b] = 1'b1;
+          frame_ready[b] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // EGRESS STAND-IN
   // Tokens are taken in order; the line is busy for the frame's wire time.
@@ -384,7 +403,7 @@ module scheduler_tb;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (queue[port].size() != 0 && !egress_frozen[port] && cycle >= line_free[port]) begin
           automatic token_model_t head = queue[port][0];
-          if (frame_ready(head.buffer) && release_at[head.buffer] < 0) begin
+          if (frame_built(head.buffer) && release_at[head.buffer] < 0) begin
             automatic int wire_cycles_now = cycles_of(buffers[head.buffer].wire_bytes);
             void'(queue[port].pop_front());
             if (port_up[port]) begin
@@ -451,7 +470,7 @@ module scheduler_tb;
         void'(gate_check_at.pop_front());
         gate_checks++;
         for (int port = 0; port < NUM_PORTS; port++) begin
-          for (int ahead = 0; ahead < 3; ahead++) begin
+          for (int ahead = 0; ahead < 4; ahead++) begin
             longint due;
             int expected;
             due      = longint'(media_count) + ahead;
@@ -1496,7 +1515,7 @@ module scheduler_tb;
     wait (cycle > jump_cycle + 20);
     // no frame of the new count is due before target + 8
     fork
-      while (longint'(media_count) < target + 6) begin
+      while (longint'(media_count) < target + 5) begin
         @(negedge clk);
         if (gate_wire_cycles != '0) nonzero++;
       end
@@ -1524,7 +1543,7 @@ module scheduler_tb;
     check($sformatf("jump -%0d: packets of the old count are dropped and counted stale", distance),
           stale_count[0] > 0 && wrong_grid == 0);
     check($sformatf("jump -%0d: sequence numbers continue by one", distance), wrong_seq == 0);
-    check($sformatf("jump -%0d: look-ahead stays zero for five ticks after the jump", distance), nonzero == 0);
+    check($sformatf("jump -%0d: look-ahead stays zero for five ticks from the jump", distance), nonzero == 0);
   endtask
 
   // JUMP DURING A SCAN OR ITS INSERTS
@@ -1700,6 +1719,7 @@ module scheduler_tb;
   int            model_popped [NUM_PORTS][longint];     // {count number, T} -> wire cycles popped
   int            model_retired [NUM_PORTS][longint];    // {count number, T} -> wire cycles started or discarded
   int            model_sums [NUM_PORTS][longint];       // {count number, T} -> wire cycles due
+  longint        model_first_pop [NUM_PORTS][longint];  // {count number, T} -> count at its first pop
   longint        epoch_tick_cycle [longint];            // {count number, count} -> cycle of its pulse
   count_state_t  count_states [$];
   pop_record_t   pops [NUM_PORTS][$];
@@ -1719,6 +1739,11 @@ module scheduler_tb;
   int            choice_checked = 0;
   int            choice_wrong = 0;
   int            choice_aliased = 0;     // decisions a 64-slot sum would have turned
+  longint        jump_pulse = -1;
+  longint        earlier_seen [NUM_PORTS];  // last cycle with an entry or token of the earlier count
+  int            hold_low_wrong = 0;
+  int            hold_high_wrong = 0;
+  int            hold_checks = 0;
 
   // Checker bad inputs of test-sched-bad
   bit bad_stale_limit = $test$plusargs("bad_stale_limit");     // the model's stale limit one tick lower
@@ -1744,6 +1769,7 @@ module scheduler_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       model_queue[port].delete();
       model_popped[port].delete();
+      model_first_pop[port].delete();
       model_retired[port].delete();
       model_sums[port].delete();
       pops[port].delete();
@@ -1762,6 +1788,11 @@ module scheduler_tb;
     choice_checked     = 0;
     choice_wrong       = 0;
     choice_aliased     = 0;
+    jump_pulse         = -1;
+    earlier_seen       = '{-1, -1};
+    hold_low_wrong     = 0;
+    hold_high_wrong    = 0;
+    hold_checks        = 0;
   endfunction
 
   function automatic bit flow_due(int flow, int epoch, longint due);
@@ -1842,6 +1873,7 @@ module scheduler_tb;
     end
     key = epoch_key(e.epoch, e.due);
     model_popped[port][key] += e.cycles;
+    if (!model_first_pop[port].exists(key)) model_first_pop[port][key] = longint'(media_count);
     pops[port].push_back('{cycle, dropped, e});
     return e;
   endfunction
@@ -1852,7 +1884,7 @@ module scheduler_tb;
     model_entry_t e;
     bit legal;
     int port = int'(job[engine].cfg.port);
-    int b    = 2 * engine + int'(job[engine].buffer);
+    int b    = ENGINE_BUFFERS * engine + int'(job[engine].buffer);
     longint due = longint'(job[engine].first_mc) + longint'(job[engine].cfg.packet_time);
     job_count[port]++;
     e = model_take(port, int'(job[engine].flow), due, 1'b0);
@@ -1870,9 +1902,15 @@ module scheduler_tb;
   endfunction
 
   // A stale event follows the judgement by one cycle and the fetch by three.
+  // A drop of the current count subtracts from the figure of its due tick,
+  // which for a stale packet is at least 31 ticks back and in no figure, so
+  // no figure may change and none is left out of the comparison.
   function automatic void model_drop(int port);
     model_entry_t e;
+    longint key;
     e = model_take(port, -1, -1, 1'b1);
+    key = epoch_key(e.epoch, e.due);
+    if (e.epoch == model_epoch) model_retired[port][key] += e.cycles;
     if (!model_stale(e, state_at(cycle - 1)) && !model_stale(e, state_at(cycle - 2))
         && !model_stale(e, state_at(cycle - 3))) begin
       drops_not_stale++;
@@ -1890,6 +1928,7 @@ module scheduler_tb;
       model_epoch++;
       model_start[model_epoch] = count;
       jump_count = count;
+      jump_pulse = cycle;
     end
     epoch_tick_cycle[epoch_key(model_epoch, count)] = cycle;
     count_states.push_back('{cycle, count, model_epoch, jump_count});
@@ -1927,7 +1966,7 @@ module scheduler_tb;
     if (cycle < last_pulse + 4) return;
     for (int port = 0; port < NUM_PORTS; port++) begin
       if (cycle < figure_quiet[port]) continue;
-      for (int ahead = 0; ahead < 3; ahead++) begin
+      for (int ahead = 0; ahead < 4; ahead++) begin
         longint due = longint'(media_count) + ahead;
         longint key = epoch_key(model_epoch, due);
         int expected = model_sum(port, model_epoch, due) + ((bad_figure && port == 1) ? 1 : 0);
@@ -1945,6 +1984,40 @@ module scheduler_tb;
     end
   endfunction
 
+  // HOLD AFTER A JUMP
+  // gate_hold of a port is set in the cycle after every jump pulse and stays
+  // high while the port holds a queue entry or a token of the earlier count.
+  // It must be low again at a pulse two or more ticks after the jump once
+  // nothing of the earlier count has been held for 16 cycles, which covers
+  // an entry the dispatcher has taken and not yet offered. Without a jump it
+  // stays low.
+  function automatic void model_check_hold();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      bit earlier = 1'b0;
+      foreach (model_queue[port][k]) if (model_queue[port][k].epoch < model_epoch) earlier = 1'b1;
+      foreach (queue[port][k]) if (buffers[queue[port][k].buffer].epoch < model_epoch) earlier = 1'b1;
+      if (earlier) earlier_seen[port] = cycle;
+      if (jump_pulse < 0) begin
+        if (gate_hold[port] !== 1'b0) hold_high_wrong++;
+        continue;
+      end
+      if ((cycle == jump_pulse + 1 || (earlier && cycle > jump_pulse)) && gate_hold[port] !== 1'b1) begin
+        hold_low_wrong++;
+        if (hold_low_wrong <= 3) $display("  hold: cycle %0d (jump + %0d) port %0d low with %s", cycle,
+                                          cycle - jump_pulse, port, earlier ? "an earlier entry or token" : "the jump just made");
+      end
+      if (tick && !tick_jump && longint'(media_count) >= count_states[$].jump_count + 2 && cycle >= jump_pulse + 2000
+          && earlier_seen[port] < cycle - 16) begin
+        hold_checks++;
+        if (gate_hold[port] !== 1'b0) begin
+          hold_high_wrong++;
+          if (hold_high_wrong <= 3) $display("  hold: cycle %0d port %0d still high, nothing of the earlier count since %0d",
+                                             cycle, port, earlier_seen[port]);
+        end
+      end
+    end
+  endfunction
+
   // LATEST START OF BOTH HEADS
   // At a choice with both ports eligible and no stale drop just before, the
   // head with the earlier latest start must be taken. The aliased figure is
@@ -1957,7 +2030,8 @@ module scheduler_tb;
     longint key = epoch_key(e.epoch, e.due);
     int sum = model_sum(e.port, e.epoch, e.due);
     int popped = model_popped[e.port].exists(key) ? model_popped[e.port][key] : 0;
-    if (aliased && popped == 0 && longint'(media_count) >= e.due + 64) sum = model_sum(e.port, e.epoch, e.due + 64);
+    longint loaded = model_first_pop[e.port].exists(key) ? model_first_pop[e.port][key] : longint'(media_count);
+    if (aliased && loaded >= e.due + 64) sum = model_sum(e.port, e.epoch, e.due + 64);
     return (sum > popped) ? sum - popped : 0;
   endfunction
 
@@ -2020,7 +2094,10 @@ module scheduler_tb;
           if (expected_choice >= 0 && choice_of(1'b1) != expected_choice) choice_aliased++;
         end
       end
-      if (model_figures) model_check_figures();
+      if (model_figures) begin
+        model_check_figures();
+        model_check_hold();
+      end
     end
   end
 
@@ -2044,6 +2121,13 @@ module scheduler_tb;
     if (check_choice)
       check($sformatf("%s: with both eligible the earlier latest start goes first (%0d of %0d differ)", name,
                       choice_wrong, choice_checked), choice_wrong == 0 && choice_checked > 0);
+    if (model_epoch > 0)
+      check($sformatf("%s: gate_hold high after the jump while the earlier count holds entries or tokens, low after (%0d, %0d of %0d)",
+                      name, hold_low_wrong, hold_high_wrong, hold_checks),
+            hold_low_wrong == 0 && hold_high_wrong == 0 && hold_checks > 0);
+    else
+      check($sformatf("%s: gate_hold stays low without a jump (%0d cycles high)", name, hold_high_wrong),
+            hold_high_wrong == 0);
   endtask
 
   // Frames of the current count whose due tick came in that count, by port
@@ -2185,7 +2269,7 @@ module scheduler_tb;
                  pops[0][k].cycle >= pulse_drop ? "+" : "", pops[0][k].cycle - pulse_drop, pops[0][k].entry.flow,
                  pops[0][k].entry.due, pops[0][k].entry.epoch == model_epoch ? "current" : "earlier");
     check($sformatf("%s: stale drops on port 0 in the phase %s (%0d)", name, wanted, phases[wanted]),
-          phases.exists(wanted) && (with_jump || stale_count[1] == 0));
+          phases[wanted] > 0 && (with_jump || stale_count[1] == 0));
     model_results(name, 1'b0);
     late1 = late_count(1, 0, judged1, margin1);
     late0 = late_count(0, t_drop + 8, judged0, margin0);
@@ -2198,11 +2282,13 @@ module scheduler_tb;
   endtask
 
   // LINK-DOWN DROPS
-  // Port 0 has 132 flows of 48 x 1 at one offset. Its egress holds the first
-  // four frames of their batch, so 128 entries wait in its queue when the
-  // link goes down. Port 1 carries the stated load less four of its 48 x 4
-  // flows. A baseline run repeats the case with flows 4 to 131 disabled,
-  // so port 1's dispatches can be compared with and without the drops.
+  // Port 0 has 128 + PORT_QUOTA flows of 48 x 1 at one offset. Its egress
+  // holds the first PORT_QUOTA frames of their batch, so 128 entries wait in
+  // its queue when the link goes down. Port 1 carries the stated load less
+  // PORT_QUOTA of its 48 x 4 flows. A baseline run repeats the case with
+  // the 128 flows behind the held ones disabled, so port 1's dispatches can
+  // be compared with and without the drops.
+  localparam int DOWN_FLOWS = 128 + PORT_QUOTA;
   typedef struct {
     longint offset;     // cycles from the end of the unit's reset
     int     flow;
@@ -2235,7 +2321,7 @@ module scheduler_tb;
 
   function automatic flow_setting_t port1_flow(int flow);
     flow_setting_t s;
-    int i = flow - 132;
+    int i = flow - DOWN_FLOWS;
     s.enable      = 1'b1;
     s.port        = 1;
     s.initial_seq = (flow * 1021) % 65536;
@@ -2254,18 +2340,20 @@ module scheduler_tb;
 
   function automatic int port1_frames(longint activation, longint due);
     int frames = 0;
-    for (int flow = 132; flow < NUM_FLOWS; flow++) begin
+    for (int flow = DOWN_FLOWS; flow < NUM_FLOWS; flow++) begin
       flow_setting_t s = setting[flow];
       longint first = first_boundary(activation + 2, s.packet_time, s.offset) + s.packet_time;
-      if (due >= first && due % s.packet_time == s.offset % s.packet_time) frames++;
+      if (s.enable && due >= first && due % s.packet_time == s.offset % s.packet_time) frames++;
     end
     return frames;
   endfunction
 
   // variant 0: the link goes down as port 1's batch of a 3 + 3 tick is inserted
-  // variant 1: it goes down 200 cycles before that tick, so the drops meet the
-  //            dispatches of the batch's fifth and sixth frames
-  // variant 2: both egresses hold their four buffers, the queued entries are
+  // variant 1: port 1 has instead twelve flows of 6 x 8 at one offset, due
+  //            three ticks away from port 0's batch, and the link goes down
+  //            60 cycles after their tick, so the drops meet the dispatches
+  //            that wait for port 1's buffers to come back
+  // variant 2: both egresses hold their quota of buffers, the queued entries are
   //            stale by then, and two later commits of flow 5 show that the
   //            drops count as dispatched
   task automatic link_down(int variant, bit baseline);
@@ -2274,12 +2362,13 @@ module scheduler_tb;
     int stale_before, discarded_before;
     port_dispatch_t mine [$];
     reset_unit(50000);
-    for (int flow = 0; flow < 132; flow++) begin
-      setting[flow] = '{!baseline || flow < 4, 0, 48, 1, 0, 2000 + flow, 32'h4C44_0000 + 32'(flow)};
+    for (int flow = 0; flow < DOWN_FLOWS; flow++) begin
+      setting[flow] = '{!baseline || flow < PORT_QUOTA, 0, 48, 1, 0, 2000 + flow, 32'h4C44_0000 + 32'(flow)};
       write_flow(flow, 1'b1);
     end
-    for (int flow = 132; flow < NUM_FLOWS; flow++) begin
+    for (int flow = DOWN_FLOWS; flow < NUM_FLOWS; flow++) begin
       setting[flow] = port1_flow(flow);
+      if (variant == 1) setting[flow] = '{flow < DOWN_FLOWS + 12, 1, 6, 8, 3, 5000 + flow, 32'h4C44_0000 + 32'(flow)};
       write_flow(flow, 1'b1);
     end
     base = cycle;
@@ -2292,12 +2381,12 @@ module scheduler_tb;
     end
     busy_short = 0;
 
-    // port 0's batch is built and its first four frames are held
+    // port 0's batch is built and its first frames are held
     first_due = first_boundary(commit_tick + 2, 48, 0) + 48;
     wait_tick(first_due - 2);
     egress_frozen[0] = 1'b1;
     worst = first_due + 4;
-    while (port1_frames(commit_tick, worst) != 6) worst++;
+    while (port1_frames(commit_tick, worst) != ((variant == 1) ? 12 : 6) && worst < first_due + 60) worst++;
     if (variant == 2) begin
       wait_tick(first_due + 33);
       egress_frozen[1] = 1'b1;
@@ -2309,7 +2398,7 @@ module scheduler_tb;
     #1;
     case (variant)
       0:       loss = predicted_pulse(worst - 1) + 250;
-      1:       loss = predicted_pulse(worst) - 200;
+      1:       loss = predicted_pulse(worst) + 60;
       default: loss = cycle + 20;
     endcase
     while (cycle < loss) @(negedge clk);
@@ -2349,7 +2438,7 @@ module scheduler_tb;
     end
     begin
       int wrong = 0;
-      for (int flow = 0; flow < 132; flow += 13) begin
+      for (int flow = 0; flow < DOWN_FLOWS; flow += 13) begin
         logic [31:0] value;
         if (!setting[flow].enable) continue;
         reg_read_word(16'h2000 + 16'(16 * flow) + 1, value);
@@ -2375,7 +2464,7 @@ module scheduler_tb;
         int differ = 0;
         int after = 0;
         longint largest = 0;
-        longint fifth [2] = '{-1, -1};
+        longint last [2] = '{-1, -1};
         int batch [2] = '{0, 0};
         foreach (mine[k]) begin
           longint delay;
@@ -2387,7 +2476,7 @@ module scheduler_tb;
             port_dispatch_t d = run ? link_baseline[k] : mine[k];
             if (d.due == worst) begin
               batch[run]++;
-              if (batch[run] == 5) fifth[run] = d.offset;
+              if (batch[run] == 6) last[run] = d.offset;
             end
           end
           if (link_baseline[k].offset < loss - base) continue;
@@ -2396,21 +2485,22 @@ module scheduler_tb;
           if (delay > largest) largest = delay;
           if (delay > 3 * after) worse++;
         end
-        $display("  %s: %0d port 1 dispatches after the loss, largest delay %0d cycles; fifth frame of T %0d at %0d and %0d cycles after the loss",
-                 name, after, largest, worst, fifth[0] - (loss - base), fifth[1] - (loss - base));
+        $display("  %s: %0d port 1 dispatches after the loss, largest delay %0d cycles; sixth frame of T %0d at %0d and %0d cycles after the loss",
+                 name, after, largest, worst, last[0] - (loss - base), last[1] - (loss - base));
         check($sformatf("%s: port 1 dispatches the same packets as without the drops (%0d differ)", name, differ),
               differ == 0 && mine.size() == link_baseline.size() && after >= 6);
         check($sformatf("%s: port 1's k-th dispatch after the loss at most 3k cycles later (%0d over)", name, worse),
               worse == 0);
-        check($sformatf("%s: the fifth frame of the 3 + 3 tick at most 15 cycles later (%0d)", name, fifth[0] - fifth[1]),
-              fifth[0] >= 0 && fifth[1] >= 0 && fifth[0] - fifth[1] <= 15);
+        if (variant == 0)
+          check($sformatf("%s: the last frame of the 3 + 3 tick at most 18 cycles later (%0d)", name, last[0] - last[1]),
+                last[0] >= 0 && last[1] >= 0 && last[0] - last[1] <= 18);
       end
       check($sformatf("%s: port 1 frames by D + 25 us (%0d late, smallest margin %0d)", name, late_frames[1],
                       worst_margin[1]), late_frames[1] == 0 && sent_frames[1] > 0);
     end
 
     // After the return every port 0 flow's next packet carries initial_seq.
-    // Its batch of 132 frames takes twelve ticks of wire.
+    // Its batch takes about twelve ticks of wire.
     wait_tick(first_due + 61);
     if (variant == 2) begin
       setting[5].ssrc = 32'h4C44_5002;
@@ -2420,7 +2510,7 @@ module scheduler_tb;
     begin
       int wrong = 0;
       int seen = 0;
-      for (int flow = 0; flow < 132; flow++) begin
+      for (int flow = 0; flow < DOWN_FLOWS; flow++) begin
         dispatch_t again [$];
         if (!setting[flow].enable) continue;
         again = dispatches.find(d) with (d.flow == flow && d.due == first_due + 48);
@@ -2449,12 +2539,12 @@ module scheduler_tb;
   // HEADS MORE THAN 63 TICKS OLD
   // Both ports have flows of 30 x 8 (798 bytes, 320 cycles) at offsets 0, 4
   // and 28: three, one and one on port 0, two, two and one on port 1. Both
-  // egresses hold their first four frames until the batch due at T is 64
-  // ticks old, then start together, so the buffers come back to both ports
-  // in the same cycle and each port's head is chosen against the other's.
-  // The entries due T - 2 keep T's entries from the head until then, so
-  // their sums are read only once the slot of T has been written for
-  // T + 64. At T port 0 has the larger sum, at T + 64 port 1 does.
+  // egresses hold their first frames until the batch due at T is 64 ticks
+  // old, then start together, so the buffers come back to both ports in the
+  // same cycle and each port's head is chosen against the other's. The
+  // entries due T - 2 keep T's entries from the head until then, so their
+  // sums are read only once the slot of T has been written for T + 64. At T
+  // port 0 has the larger sum, at T + 64 port 1 does.
   task automatic old_heads();
     string name = "heads 64 ticks old";
     int flows [$];
@@ -2478,8 +2568,10 @@ module scheduler_tb;
     model_figures = 1'b1;
     wait_tick(first_due - 1);
     egress_frozen = '1;
-
-    batch = first_due + 30;
+    while (held_now[0] < PORT_QUOTA || held_now[1] < PORT_QUOTA) @(negedge clk);
+    batch = first_due;
+    foreach (buffers[b]) while (buffers[b].busy && buffers[b].due + 2 >= batch) batch += 30;
+    $display("  heads 64 ticks old: first batch at offset 0 due %0d, the one checked due %0d", first_due, batch);
     wait_tick(batch + 64);
     @(posedge clk);
     #1;
@@ -2506,18 +2598,18 @@ module scheduler_tb;
 
   // TWO TIME SETS CLOSE TOGETHER
   // Port 0 has six flows of 6 x 2 (114 bytes, 46 cycles), one due every
-  // tick, and its egress holds four of their frames, due x to x + 3, with
-  // entries due x + 4 and x + 5 queued behind them. A backward jump and a
-  // second jump some cycles later bring the count to x - 7, so that at
-  // x + 3 the held frame due x + 3 falls in the look-ahead of the second
-  // count and the entry due x + 4 is due at t + 1. Both belong to the first
-  // count: the frame's start must leave the figures alone and the entry must
-  // be dropped by the third stale rule.
+  // tick, and its egress holds PORT_QUOTA of their frames, due x to y, with
+  // entries due y + 1 and y + 2 queued behind them. A backward jump and a
+  // second jump some cycles later bring the count to y - 10, so that at y
+  // the held frame due y falls in the look-ahead of the second count and
+  // the entry due y + 1 is due at t + 1. Both belong to the first count:
+  // the frame's start must leave the figures alone and the entry must be
+  // dropped by the third stale rule.
   task automatic double_jump(longint gap);
     string name = $sformatf("two jumps %0d cycles apart", gap);
     int flows [$];
     int held [$];
-    longint commit_tick, x, first_jump, second, release_at;
+    longint commit_tick, x, y, first_jump, second, release_at;
     reset_unit(70000);
     for (int flow = 0; flow < 6; flow++) begin
       setting[flow] = '{1'b1, 0, 6, 2, flow, 4000 + flow, 32'h4A4A_0000 + 32'(flow)};
@@ -2540,22 +2632,23 @@ module scheduler_tb;
     foreach (buffers[b]) if (buffers[b].busy && buffers[b].port == 0) held.push_back(int'(buffers[b].due));
     held.sort();
     x = held[0];
+    y = held[$];
 
-    wait_tick(x + 4);
+    wait_tick(y + 1);
     @(posedge clk);
     #1;
-    first_jump = predicted_pulse(x + 4) + 700;
-    second     = x - 7;
+    first_jump = predicted_pulse(y + 1) + 700;
+    second     = y - 10;
     jump_cycles.push_back(first_jump);
-    jump_targets.push_back(x + 4 - 100);
+    jump_targets.push_back(y + 1 - 100);
     jump_cycles.push_back(first_jump + gap);
     jump_targets.push_back(second);
     wait (cycle > first_jump + gap + 2);
-    wait_tick(x + 3);
+    wait_tick(y);
     release_at = cycle + 100;
     while (cycle < release_at) @(negedge clk);
     egress_frozen[0] = 1'b0;
-    wait_tick(x + 14);
+    wait_tick(y + 11);
     model_figures = 1'b0;
     repeat (200) @(negedge clk);
     model_on = 1'b0;
@@ -2567,14 +2660,14 @@ module scheduler_tb;
     model_results(name, 1'b0);
     begin
       pop_record_t at [$];
-      at = pops[0].find(p) with (p.entry.epoch == 0 && p.entry.due == x + 4);
+      at = pops[0].find(p) with (p.entry.epoch == 0 && p.entry.due == y + 1);
       check($sformatf("%s: the first count's entry due t + 1 after the second jump is dropped (%0d popped)", name,
                       at.size()), at.size() == 1 && at[0].dropped);
     end
     begin
       frame_record_t old [$];
-      old = frame_records.find(r) with (r.port == 0 && r.epoch == 0 && r.due == x + 3 && r.cycle > first_jump + gap);
-      check($sformatf("%s: the held frame due x + 3 started inside the second count's look-ahead (%0d)", name,
+      old = frame_records.find(r) with (r.port == 0 && r.epoch == 0 && r.due == y && r.cycle > first_jump + gap);
+      check($sformatf("%s: the held frame due y started inside the second count's look-ahead (%0d)", name,
                       old.size()), old.size() == 1);
     end
   endtask
@@ -2631,7 +2724,7 @@ module scheduler_tb;
         stale_phase(2, "pulse", 1'b0);
         stale_phase(60, "scan", 1'b0);
         stale_phase(200, "scan", 1'b0);
-        stale_phase(276, "scan", 1'b0);
+        stale_phase(276, "dispatch", 1'b0);
         stale_phase(400, "dispatch", 1'b0);
         stale_phase(830, "late", 1'b0);
         stale_phase(-12, "before", 1'b1);
@@ -2639,7 +2732,7 @@ module scheduler_tb;
         stale_phase(2, "pulse", 1'b1);
         stale_phase(60, "scan", 1'b1);
         stale_phase(200, "scan", 1'b1);
-        stale_phase(276, "scan", 1'b1);
+        stale_phase(276, "dispatch", 1'b1);
         stale_phase(400, "dispatch", 1'b1);
         stale_phase(830, "late", 1'b1);
       end
