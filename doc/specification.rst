@@ -1482,8 +1482,15 @@ remaining(T, port)``, where ``remaining`` is the slot's wire-time sum still
 undispatched, head included. The dispatcher takes a head among the ports
 whose queue is non-empty and whose head is eligible. The head of a port
 that is up (``port_up``, link up and tx out of reset) is eligible when the
-port holds fewer than ``PORT_QUOTA`` (8) of the 16 frame buffers and a
-buffer can be taken (next paragraph). When both heads are eligible:
+port holds fewer than ``PORT_QUOTA`` (8) of the 16 frame buffers, has
+fewer than ``PORT_JOBS`` (4) jobs in progress, and a buffer can be taken
+(next paragraph). ``PORT_JOBS`` leaves each port half of the eight gather
+contexts. Without it an overloaded port, whose heads always have the
+earlier latest start, took every context, and in the ``overload`` case two
+frames of the other port left 2.878 µs late; with it they leave 2.354 µs
+early. The 3 + 3 batch's fifth and sixth frames then take a context when
+the first jobs are sealed, shortly after ``D``, as with the earlier quota
+of four buffers. When both heads are eligible:
 
 1. if exactly one port is down, the other port's head goes first;
 2. if both are down, port 0 goes first;

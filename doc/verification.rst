@@ -37,10 +37,14 @@ Testbench
      - ``PHY*_MDC``, ``PHY*_MDIO``
      - clause 22 register models at PHY addresses 1 and 3 behind a pull-up. They check MDC (period at least 400 ns, high and low at least 160 ns) and a driven MDIO bit 10 ns before and after its rising MDC edge, and drive each read bit 150 ns after the rising edge
 
-The testbench reads two internal signals by hierarchical reference, and
-nothing else inside the design: the media count at each reference edge,
-and ``valid_from`` when ``audio_valid`` rises. Everything else is seen at
-the pins.
+The testbench reads two internal signals by hierarchical reference in
+every case: the media count at each reference edge, and ``valid_from``
+when ``audio_valid`` rises. The cases ``full_size_transit`` to
+``jump_transit`` also sample, at every falling core clock edge, the gates'
+``rd_start`` strobes, the host queues' ``rd_drop`` and head valid, the
+scheduler's ``gate_hold`` and drops at dispatch, the egress discards, the
+tick strobes and port 0's look-ahead figure of the next tick. Everything
+else is seen at the pins.
 
 Scoreboard interface
 --------------------
@@ -215,6 +219,22 @@ Top-level cases
      - the stated load on both ports with line-rate transit, host frames both ways with timestamps, and a 50 ms trace of port 0 in the middle, compared as in ``trace``
      -
      - 200 ms
+   * - ``full_size_transit``
+     - the stated load on both ports under line-rate transit both ways of full-size frames, 1522 and 1518 bytes with the FCS in turn (``+transit_mix=full``). Once every flow has sent, the full-size frames forwarded to each port are counted over a window of ``W`` ticks. They must number from ``floor(0.25 W) - 3`` to ``ceil(0.269 W) + 3``: the rates of the specification's Windows section at the latest and the earliest hand-over, and three frames either side, because a window can cut the 12-tick pattern of three frames at each end. Every fourth frame is then a shorter one of 64 to 1200 bytes. No audio frame may be late or lost, every forwarded frame must equal its sent frame, in order, the good frames not forwarded must equal the transit queue's refusals and the gate's aged and discarded counts, ``TRANSIT_UNFIT`` must read zero and ``TRANSIT_SENT`` must equal the transit frames at the pins (review row 2)
+     - 3 ms window, then 1 ms with shorter frames
+     - 40 ms window, then 8 ms
+   * - ``host_full_size``
+     - review row 14 load as in ``host_aged``, each port in turn. A 1518-byte host frame never starts and is dropped into ``HOST_UNFIT`` 25,001 to 25,004 cycles after it became the head, the two host frames behind it leave after the drop, and PTP frames sent while it waits leave within 25 µs of their send (a tick period for the window after the batch on the line, with the copy and the egress latency). A 1120-byte host frame then waits behind a blocking frame, with the head and age limits off, while a PTP frame is staged. An age limit between the two frames' ages drops the blocker, and the PTP frame is sent as the gate chooses the 1120-byte frame. The 1120-byte frame must leave, and the PTP frame must leave within 47.1 µs of its send, the specification's 2,270 cycles from the head with the copy and 1 µs for the write. ``HOST_AGED`` must count the blockers alone, the other drop counters must read zero and the ``SENT`` counters must equal the frames at the pins (review rows 14, 45 and 49)
+     - one round a port
+     - four rounds a port
+   * - ``link_down_worst``
+     - the worst case of the drops at dispatch for a down port (review rows 39 and 48). At the stated load a port queue holds at most the six entries of one batch, because a packet is inserted a tick before it is due, so port 0's 128 flows are committed again at offset 0, the 48-sample flows first and the 6-sample ones 84 ticks later, and all 128 packets fall due at one tick ``T``, a 3 + 3 tick of port 1. Port 0's in-band status goes down 3.5 µs after the pulse of ``T - 1``, after the scan has inserted the 128 entries and before the first is dispatched. All 128 must be dropped at dispatch, ``FRAMES_DISCARDED`` must rise by those drops and the egress discards, and with the frames started they must account for the 128 entries. Port 0's look-ahead figure of ``T`` must be back at zero at its pulse, and ``OVERLOAD`` must name ``T``. The stated offsets are committed back while the link is down. Port 1 must meet every deadline, and every flow of port 0 must go on after the return with the next sequence number
+     - 1.5 ms down
+     - 20 ms down
+   * - ``jump_transit``
+     - the stated load under line-rate full-size transit both ways, and time sets that move the media count forward by 6 and by 20 ticks, 9 µs after a pulse, and in the long form also 2 and 15 µs after one (review row 42). No non-audio frame may be chosen in a cycle after one with ``gate_hold`` high, nor from a jump pulse to the second pulse after it. ``GATE_STATUS`` must show the hold just after each jump and not 1.5 ms later, and ``gate_hold`` must rise on both ports. Every frame of the batch on the line at the jump must leave, and so must every frame of the batch being built when the jump lands after the scan (within 296 cycles of the pulse), because none is old enough for the stale rule. ``FRAMES_STALE`` must read zero, and no audio frame of either count may be late. A jump inside the scan drops ``audio_valid``, and the flows scanned after it skip the batch being built
+     - +6 and +20 ticks
+     - both at three phases, 3 ms apart
 
 Every robustness case waits 2 ms after the first frames, so every flow has
 sent before its first event. The testbench tells the scoreboard what it does
@@ -735,6 +755,140 @@ Some checks are not in ``make sim-bad``, or have no bad input:
 * The port queue's link, free index, bucket tail and in-use assertions are
   shown by ``make test-sched-bad``, which passed again on the same build.
 
+Full-size, link and jump cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases ``full_size_transit``, ``host_full_size``, ``link_down_worst``
+and ``jump_transit`` (``tb/top/full_size_cases.svh``) were run on a15e7c2
+with the scheduler, engine and gate changes of the full-size windows on
+top of it. Both forms of each case ran on one build, four at a time on
+the 15-core machine at a load of 15 to 21. The short forms took 101 to
+149 s (163 to 192 µs simulated a second) and the long forms 304 to 504 s.
+An earlier build on b8d9acc gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Short form
+     - Long form
+   * - ``full_size_transit``
+     - pass. 37 full-size frames a port in 144 ticks (0.257 a tick, 33 to 42 allowed), smallest audio margin 1.134 µs on each port, 2,017 audio frames a port checked
+     - pass. 492 a port in 1,920 ticks (0.256 a tick, 477 to 520 allowed), forwarded 327 and 329 frames of 1518 bytes, 308 and 302 of 1514 and 96 and 107 shorter, smallest margin 1.134 µs, 12,577 audio frames a port
+   * - ``host_full_size``
+     - pass. Full-size frames dropped 25,002 cycles after becoming the head on both ports, PTP waits at most 13.0 µs behind them and 38.1 µs when sent 7.3 µs after the gate chose the 1120-byte frame, smallest audio margin 1.286 µs
+     - pass. Four rounds a port, every drop at 25,002 cycles, the same waits
+   * - ``link_down_worst``
+     - pass. 128 entries dropped at dispatch, no built frame discarded, ``FRAMES_DISCARDED`` 0 to 128, ``FRAMES_SENT`` unchanged. The figure of tick 816 reached 30,768 cycles and read 0 at its pulse. Port 1's smallest margin 3.710 µs, every flow of port 0 resumed within 1,495 µs of the return with the next sequence number
+     - pass. The same counts, and the resumes within 1,023 µs
+   * - ``jump_transit``
+     - pass. Jumps of +6 and +20 ticks 9.0 µs after a pulse, 223 non-audio decisions a port and none under a hold, ``gate_hold`` high for 1,450 and 757 cycles, smallest margin 1.134 µs
+     - fail. Six jumps at 9, 2 and 15 µs, no decision under a hold, smallest margin 1.131 µs, but ``SLIP_COUNT`` reads 1 after the jump to 1473, which landed 14.98 µs after a pulse
+
+We note three things these runs show.
+
+* ``gate_hold`` fell before the gate's own hold ended after every jump,
+  at most 1,829 cycles after the jump pulse against about 2,083 to the
+  second pulse after it. At the stated load the earlier count's frames
+  have left by then, so these cases cannot tell a gate that honours
+  ``gate_hold`` from one that does not. ``tb_egress_gate`` drives
+  ``gate_hold`` alone.
+* A jump landing in the second half of a tick makes the reference rise at
+  the jump. When that edge reaches the audio domain before the re-align
+  request, the front end counts a slip. One of the two such jumps of the
+  long form did. The specification says a jump forces a re-alignment and
+  does not say whether a slip may be counted with it.
+* A jump 2 µs after a pulse lands inside the scan, and port 1's flows, which
+  the scan takes after port 0's, skipped the batch being built (0 of 6 and
+  0 of 4 frames), while port 0 sent all of its own. ``FRAMES_STALE`` and
+  ``FRAMES_DISCARDED`` stayed zero, so nothing inserted was lost. The
+  check of that batch accepts a partial batch only for a jump inside the
+  scan.
+
+Each check these cases add has a named input under the rules of the host
+cases. Every line below was seen in one run of the five case files
+``full_size_transit_checks``, ``host_full_size_checks``,
+``link_down_worst_checks``, ``jump_transit_checks`` and
+``jump_transit_holds`` (5 of 5 caught) on the build above. Each input
+fails its own check alone, except ``JUMP_LOAD``, which also fails the
+testbench's check of every step of the media count. ``FULL_SIZE_RATE``
+moves the bounds of both ports. ``GATE_HOLD_START`` and
+``JUMP_HOLD_START`` fail on the same decision, each through its own
+lengthened hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure line seen
+   * - full-size frames in the rate window between the rates of Windows
+     - rates of 0.30 and 0.32 (``FULL_SIZE_RATE``)
+     - ``port 0: 37 full-size transit frames in 144.0 ticks, 40 to 50 expected``
+   * - no shorter frame in the rate window, some shorter frame forwarded in the mix
+     - one counted, none counted (``WINDOW_SHORTER``, ``MIX_NONE``)
+     - ``port 0: 1 shorter transit frames inside the rate window``, ``port 0: no shorter transit frame forwarded in the mix``
+   * - ``TRANSIT_SENT`` equals the transit frames at the pins, ``TRANSIT_UNFIT`` zero
+     - one more frame seen, 1 expected (``TRANSIT_SENT``, ``TRANSIT_UNFIT``)
+     - ``port 0: TRANSIT_SENT reads 132, 133 transit frames seen at the pins``, ``port 0: TRANSIT_UNFIT reads 0, 1 expected``
+   * - ``HOST_TX_REFUSED`` zero
+     - 1 expected (``HOST_REFUSED_ZERO``)
+     - ``HOST_TX_REFUSED reads 00000000, expected 00000001``
+   * - no full-size or blocking host frame at the pins
+     - the first of each taken as seen (``FULL_SIZE_LEFT``, ``BLOCKER_LEFT``)
+     - ``port 0: full-size host frame 1 left at the pins``, ``port 0: blocking host frame 8 left at the pins``
+   * - ``HOST_UNFIT`` counts the full-size frames, two host queue drops a round
+     - one more expected in each (``HOST_UNFIT``, ``HOST_DROPS``)
+     - ``port 0: HOST_UNFIT reads 1, 2 expected``, ``port 0: 2 host queue drops seen at the gate, 3 expected``
+   * - the unfit drop 25,001 to 25,004 cycles after the head began
+     - from 25,011 (``UNFIT_TIME``)
+     - ``port 0: host head dropped 25002 cycles after it became the head, 25011 to 25004 expected``
+   * - both frames behind the full-size frame leave, after its drop
+     - the first taken as never seen, the drop taken 1 ms later for the second (``BEHIND_LEFT``, ``BEHIND_EARLY``)
+     - ``port 0: host frame 2 behind the full-size frame never left``, ``port 0: host frame 3 left before the full-size frame ahead of it was dropped``
+   * - the 1120-byte frame leaves
+     - taken as never seen (``FIT_LEFT``)
+     - ``port 0: 1120-byte host frame 9 never left``
+   * - PTP waits within 25 µs behind a full-size frame and 47.1 µs after a 1120-byte frame
+     - 1 µs allowed (``PTP_WAIT_UNPUSHED``, ``PTP_WAIT_PUSHED``)
+     - ``port 0: a PTP frame waited 11830 ns behind a full-size host frame, 1000 ns allowed``, ``port 0: a PTP frame waited 38094 ns after a 1120-byte host frame, 1000 ns allowed``
+   * - ``PTP_SENT`` and ``HOST_SENT`` equal the frames at the pins, none wrong
+     - one more seen, one wrong (``PTP_SENT``, ``HOST_SENT``, ``PTP_FRAMES_WRONG``, ``HOST_FRAMES_WRONG``)
+     - ``port 0: PTP_SENT reads 5, 6 frames seen at the pins``, ``port 0: 1 PTP frames wrong at the pins``, and the same for the host queue
+   * - ``HOST_AGED`` counts the blockers, ``PTP_AGED``, both ``DISCARDED`` and ``PTP_UNFIT`` zero
+     - one more expected in each (``HOST_AGED``, ``PTP_AGED``, ``PTP_DISCARDED``, ``HOST_DISCARDED``, ``PTP_UNFIT_ZERO``)
+     - ``port 0: HOST_AGED reads 1, 2 expected``, ``port 0: PTP_AGED reads 0, 1 expected``, ``port 0: PTP_DISCARDED reads 0``
+   * - every entry of the down port dropped at dispatch
+     - 129 expected (``WORST_DROPS``)
+     - ``port 0: 128 entries dropped at dispatch, all 129 of tick 816 expected``
+   * - ``FRAMES_DISCARDED`` rises by the drops and discards, which with the starts account for every entry
+     - one more in each (``DISCARD_SUM``, ``BATCH_SUM``)
+     - ``port 0: FRAMES_DISCARDED went up by 128, 128 dropped at dispatch and 0 discarded``, ``port 0: 0 started, 128 dropped and 0 discarded of the 129 entries of tick 816``
+   * - the look-ahead figure of the dropped tick zero at its pulse, ``OVERLOAD`` names that tick
+     - 1 expected, bit 0 of the tick changed (``FIGURE_ZERO``, ``OVERLOAD_TICK``)
+     - ``port 0: look-ahead figure of tick 816 reads 0 at its pulse, 1 expected``, ``port 0: OVERLOAD reads 03300001, tick 0330 expected``
+   * - every flow of the down port goes on with the next sequence number
+     - flow 0 taken as broken, one flow taken as missing (``SEQUENCE_STEP``, ``SEQUENCE_MISSING``)
+     - ``port 0 flow 0: sequence 43 before the outage, 44 after it``, ``port 0: 1 flows without a frame before or after the outage``
+   * - the commits land at their ticks and the outage outlasts them
+     - each limit moved (``COMMIT_LATE``, ``COMMIT_BACK_LATE``, ``OUTAGE_SHORT``)
+     - ``commit for tick 720 comes at tick 686, after tick -281``, ``offsets of port 0 committed back at tick 854, after tick 761``, ``outage of 1500 us too short for the commits of port 0``
+   * - no non-audio decision after a cycle with ``gate_hold`` high
+     - ``gate_hold`` taken as high 10,000 cycles past its first fall (``GATE_HOLD_START``, ``jump_transit_holds``)
+     - ``port 0: non-audio decision (starts 100) in a cycle with gate_hold high``
+   * - none from a jump pulse to the second pulse after it
+     - the hold taken to the tenth pulse (``JUMP_HOLD_START``)
+     - ``port 0: non-audio decision (starts 100) before the second pulse after a jump``
+   * - ``GATE_STATUS`` shows the hold just after a jump and not 1.5 ms later, ``gate_hold`` rises
+     - each inverted (``GATE_STATUS_HOLD``, ``GATE_STATUS_FREE``, ``HOLD_SEEN``, ``jump_transit_checks``)
+     - ``port 0: GATE_STATUS 0000000b just after a jump, hold expected``, ``port 0: GATE_STATUS 0000000d 1500 us after a jump, no hold expected``, ``port 0: gate_hold never rose after the jump of 6 ticks``
+   * - every frame of the batches around the jump leaves
+     - one more expected (``OLD_FRAMES``)
+     - ``port 0: 4 frames due at tick 650 before the jump to 656, 5 expected``
+   * - each time set lands as planned
+     - a second boundary, the write late, the count one higher, one pulse more (``SECOND_BOUNDARY``, ``TIME_SET_LATE``, ``JUMP_LOAD``, ``JUMP_PULSES``)
+     - ``jump to 656 lands on a second boundary``, ``time set for a jump to 656 written too late``, ``no tick loaded media count 656, at 657``, ``2 jump pulses seen, 2 jumps made``
+
 Unit testbenches
 ----------------
 
@@ -764,9 +918,40 @@ which the gate sees while it is held in reset, and the port changes of the
 ``link`` case, which the testbench's own model samples at the same edge as
 the gate.
 
-* ``tb_tx_bridge`` resets the tx side in mid-traffic with a word offered in
-  every core cycle, and fails if a word is taken while either side is in
-  reset.
+* ``tb_tx_bridge`` resets each side in mid-traffic, short and long, with a
+  word offered in every core cycle, and 40 times each way with the far
+  reset asserted 0.05 ns to one period before the next near edge. A side
+  may still take a transfer at the first two near edges after the far
+  reset asserts, three with ``-DAOIP_METASTABLE``, and at none later until
+  the crossing is up again. Words read in those edges must follow the
+  words before them, and frames written in them count in
+  ``dropped_frames``. ``+inject=window`` allows one edge less and must
+  fail.
+* ``tb_cdc_handshake`` (``tb/unit/common/``) runs the held register and
+  toggle crossing with the clock pairs hram to core, core to audio, audio
+  to core and core to hram. Every record taken must be delivered once, in
+  order, within four destination periods (five with late resolution),
+  unless a reset of either side asserts while it crosses. A record taken
+  at the first source edges after a destination reset asserts is never
+  delivered, and after a source reset asserts only records taken before it
+  arrive, at the first two destination edges (three with late
+  resolution). In each clock pair each side is reset 10 times at random,
+  40 times at phases across the other clock's period and 12 times within
+  five periods of a transfer.
+* ``tb_tx_bridge``, ``tb_rx_bridge`` and ``tb_cdc_handshake`` give every
+  ready-type output of their crossing (``in_ready``, ``tx_up``,
+  ``out_valid`` and ``out_start``; ``in_ready``, ``in_up``, ``out_valid``
+  and ``rx_up``; ``src_ready``, ``dst_ready`` and ``dst_valid``) to two
+  consumers of its own clock (``tb/unit/common/ready_probe.sv``), one
+  clocked 0.5 ns early. The two must agree at every edge, and the output
+  may change only in the time step of an own edge or at the own reset.
+  ``make test-mac-inject`` and ``make test-rx-bad`` build copies of
+  ``cdc_fifo`` and ``cdc_handshake`` whose ``wr_up``, ``rd_up``,
+  ``src_ready`` and ``dst_ready`` follow the far reset at once, and both
+  checks must fail on them. Built on the crossings as committed at dc6dda6,
+  before the alive flags were synchronized, ``tb_tx_bridge`` saw 3, 3, 2
+  and 0 disagreements and 106, 110, 34 and 6 changes between edges on its
+  four outputs, and ``tb_cdc_handshake`` 9, 8 and 0 and 248, 248 and 31.
 * ``tb_wire_start`` runs ``tx_bridge``, ``mac_tx`` and ``trace_capture``
   with the core and tx clocks at their exact ratio, sixteen tx phases 0.5
   ns apart, and compares the wire start of every one of 4,640 records with
@@ -788,8 +973,110 @@ the gate.
   port 0 fill its queue with heads that go stale, while 6 flows of 16 × 8
   on port 1 must leave by ``D + 25 µs``. It fails on a dispatcher without
   the rule that the other port goes first after a stale drop.
+* ``make test-engine`` runs ``tb_packet_engine`` on the four packet
+  engines and both audio egresses, written from the specification's
+  sections Packet engines, Frame buffers and Audio egress, and
+  ``tb_engine_reset``, a four-state run in Icarus in which no control
+  output of an engine or an egress may be unknown after reset. A crossbar
+  stand-in refuses reads at random, and every frame is compared byte for
+  byte with one built from the Frame format table. ``job_ready`` is compared
+  in every cycle with the rule of Frame buffers. It must be high exactly
+  while the job's buffer is free and fewer than two jobs are in progress,
+  and low in reset and in the first cycle after it. A buffer counts as held
+  up to its ``buffer_release`` cycle, and a job as in progress up to its
+  ``frame_ready`` cycle. Each engine in turn takes jobs into all four
+  buffers while the line is held. The third job must be taken in the cycle
+  after the first ``frame_ready`` and the fourth in the cycle after the
+  next one, the four built frames then wait together, and a job for a
+  buffer whose frame waits for the line is refused until the egress
+  releases that buffer and taken in the cycle after the release. A
+  random case spreads frames over all 16 buffers with at most
+  ``PORT_QUOTA`` held by a port. The late estimate is checked for every
+  frame against the rule of Audio egress, with a random ``line_delay``
+  below 512 in every cycle, and at set points one unit of 4 ns either side
+  of its limit.
+* The build-time case of ``tb_packet_engine`` is the record of the bound
+  in the specification's Scheduler budget. A 48 × 4 job whose samples are
+  all written is handed over after its due tick to an engine that holds an
+  older 48 × 4 job which can read, once at each of the 200 cycles of the
+  older job's gather. The cycles from the hand-over to ``frame_ready`` must
+  be at most ``N + 11`` for the older job, which has the engine to itself,
+  and ``N_o + N + 11`` for the younger one, with one cycle more for every
+  read the crossbar refuses. ``N_o`` counts the older job's reads taken
+  after the hand-over and up to the younger job's last read, which are all
+  its reads left when it can read throughout. The case also runs 48 × 8
+  behind 48 × 8, 48 × 4 behind 6 × 8 and the reverse, an older job that
+  waits for its last sample or receives it during the younger job's
+  gather, and a crossbar that refuses 30 % of the reads. On 280140f with
+  the four-buffer engine applied (``make test-engine``, seed 1):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Job
+       - Points
+       - Longest build, cycles
+       - Its bound
+     * - 48 × 4 alone
+       - 216
+       - 203
+       - 203
+     * - 48 × 4 behind 48 × 4 that can read
+       - 200
+       - 394 (``N_o`` = 192)
+       - 395
+     * - 48 × 4 behind 48 × 4 waiting for its last sample
+       - 14
+       - 390 (``N_o`` = 188)
+       - 391
+     * - 48 × 4 behind 48 × 4 whose last sample is written meanwhile
+       - 26
+       - 394 (``N_o`` = 192)
+       - 395
+     * - 48 × 4 behind 48 × 4, 30 % of reads refused
+       - 8
+       - 575 (181 refused)
+       - 576
+     * - 48 × 8 alone
+       - 15
+       - 395
+       - 395
+     * - 48 × 8 behind 48 × 8
+       - 15
+       - 778 (``N_o`` = 384)
+       - 779
+
+  A job alone is built exactly at its bound. Behind an older job it is one
+  or two cycles under it, because its first read waits two cycles after the
+  hand-over whether or not the older job is still reading. The first word
+  of a frame enters an idle bridge 4 cycles after ``frame_ready``, so
+  ``N + 15`` cycles after the hand-over.
+* ``make test-engine`` also runs its earlier bad inputs: a corrupted
+  sample on the crossbar, engines that never see ``audio_valid`` fall,
+  egresses that never see a jump, and an unknown job record in the
+  four-state run. ``make test-engine-bad`` builds eleven copies of the
+  engine and the egress with one planted fault each, and each must fail
+  the checks named for it. ``job_ready`` that ignores the held buffer fails
+  the per-cycle rule and the refusal of a buffer whose frame waits, and
+  ``job_ready`` that ignores the two contexts fails the rule and the cycles
+  of the third and fourth jobs. ``job_ready`` high in reset fails the reset
+  checks, a buffer freed at ``frame_ready`` fails the rule and the reuse
+  in the cycle after the release, and the buffer number cut to one bit
+  fails the four built frames. Context 1 writing nothing fails the byte
+  comparison, and context 1 never reporting ``frame_ready`` fails the
+  drain. The younger job reading first fails the build time of a job
+  alone, one read every other cycle fails the build time of every case,
+  an egress that drops ``line_delay`` fails the late points, and an egress
+  that cuts the buffer number to three bits fails the byte comparison.
+  The copy whose ``job_ready`` ignores the held buffer also runs with
+  ``+late_withdraw``, which leaves a job presented for one more cycle, and
+  the engine's second hand-over of it must be reported. ``+tight_bound``
+  checks every build time one cycle under its bound and must fail for a
+  job alone and behind an older one. The eleven builds take most of the
+  target's time, so it is not part of CI.
 * ``make test-metastable`` runs the crossing testbenches (``tb_tx_bridge``,
-  ``tb_wire_start``, ``tb_clock_reset``, ``tb_clock_monitor``, ``tb_audio``) built with
+  ``tb_cdc_handshake``, ``tb_rx_bridge``, ``tb_wire_start``,
+  ``tb_clock_reset``, ``tb_clock_monitor``, ``tb_audio``) built with
   ``-DAOIP_METASTABLE`` on three seeds. With that define every
   ``sync_bit`` and ``reset_sync`` takes a change that comes within a tenth
   of a clock period before an edge one edge late at random
@@ -838,7 +1125,7 @@ the gate.
   ``make test-hram-full`` fills the whole memory and is not part of CI.
   ``make test-hram-bad`` plants faults in the testbench's reference and in
   the model, and each must fail in the check it names.
-* ``make test-rx`` runs six testbenches in ``tb/unit/rx/``, written from
+* ``make test-rx`` runs seven testbenches in ``tb/unit/rx/``, written from
   the specification's sections Receive path and timestamps and MDIO and
   connected to the RTL by port lists only. ``tb_mac_rx`` sends every body
   length from 0 to 80 bytes with every preamble length, bodies around 1518
@@ -847,12 +1134,38 @@ the gate.
   It checks every word and its cycle (``RX_FIRST`` ten cycles after the
   SFD, ``RX_LAST`` and the status in ``G + 2`` and ``G + 3``), a refused
   data word, a held status word, the lost count up to its saturation, the
-  crossing going down and an rx reset in mid-frame. ``tb_rx_bridge`` sweeps
-  the rx clock from -100 to +100 ppm, fills the bridge with reader stalls,
-  and resets the rx side, the core side and both in mid-traffic 80 times
-  with a word offered in every cycle. It checks the word order,
-  ``out_abort`` and ``frames_cut``, the counter events, ``frames_overflow``
-  and ``stamp_now`` against the rx count 40 ns earlier. ``tb_rx_stamp``
+  crossing going down and an rx reset in mid-frame. It checks ``dropped``
+  in every cycle against the SFDs sent while ``out_up`` is low, with stops
+  of five frames, of the SFD cycle alone, up to it and just after it. A
+  frame of 8 bytes or less that ends while the tail before it is offered
+  must be held and offered in the second cycle after the earlier status
+  word is taken, over every body of 0 to 8 bytes behind the tails of long
+  and short frames whose status words are refused 0 to 9 times. In 200
+  runs of two to four short frames behind a refused status word, each one
+  that ends while another waits is lost and counted in the waiting frame's
+  lost field. ``tb_rx_bridge`` sweeps the rx clock from -100 to +100 ppm,
+  fills the bridge with reader stalls, and resets the rx side, the core
+  side and both in mid-traffic 80 times with a word offered in every
+  cycle, and each side 40 times at phases across the other clock's period.
+  It checks the word order, with words read at the first two core edges
+  after an rx reset following the words before them, ``out_abort`` in
+  exactly the first cycle with ``rx_up`` low when a frame is open,
+  ``event_reset_drops`` in the next cycle against the ``RX_FIRST`` words
+  taken and not read (exact for those taken 60 ns before the reset),
+  ``frames_cut``, the counter events, ``frames_overflow`` and ``stamp_now``
+  against the rx count 40 ns earlier. It pulses ``in_dropped`` at random
+  and at the highest rate, so the 4-bit drop count wraps, and checks the
+  sum of ``event_down_drops`` since each core reset against the pulses
+  that count, and those that may count, under the specification's rule,
+  each counting pulse ten core cycles after it or after the core side
+  sees the rx side again. ``tb_rx_losses`` chains ``mac_rx``,
+  ``rx_bridge`` and ``mac_regs`` as ``rx_path`` does and reads every
+  receive counter of both ports after each case: frames left in the
+  bridge at an rx reset, with one held open and one being written,
+  frames whose SFD meets the crossing down after an rx or a core release
+  and during a core reset, short frames held behind a tail, and a short
+  frame lost behind a held one, where every frame sent must be read whole
+  or counted in ``RX_OVERFLOW``. ``tb_rx_stamp``
   chains ``mac_rx``, ``rx_bridge``, ``tx_stamp`` and two ``port_time``
   under a drifting rx clock and resets of each domain, and compares every
   converted stamp with the pin time of its frame (within -5 and +4 ns,
@@ -863,7 +1176,11 @@ the gate.
   the rising edge, and checks MDC, ``mdio_oe``, every driven bit, the
   turnaround, busy, refused and no-response, and a core reset in
   mid-frame. ``tb_mac_regs`` checks reset values, counters under random
-  events with back-to-back reads, offsets and unlisted addresses.
+  events with back-to-back reads, ``RX_RESET_DROPS`` and ``RX_DOWN_DROPS``
+  with events of every size, offsets and unlisted addresses. ``make
+  test-rx-wrap`` drives both drop counts at their largest for 286 million
+  cycles, so that both counters pass 2^32, and reads every counter after
+  the wrap. It takes about four minutes and is not in CI.
 * ``make test-switch`` runs ``tb_frame_queue`` with one block and 4
   descriptors and with the transit queue's 8 blocks and 64 descriptors,
   and ``tb_switch`` on ``switch_core``, written from the specification's
@@ -887,67 +1204,101 @@ the gate.
   cycle, a station moving to the other port, disabled learning, a flush,
   and ageing with a 1 ms period (the sweep flag, way replacement after a
   sweep, removal between one and two periods, a period of zero).
-* ``make test-rx-bad`` and ``make test-switch-bad`` plant 19 and 8 faults
+* ``make test-rx-bad`` and ``make test-switch-bad`` plant 30 and 8 faults
   in the checkers and reference models of these testbenches (``+inject``).
   A fault is caught when its run fails more checks than the run without
   it, so the targets still work while a testbench has a known failure.
+  ``make test-rx-bad`` also runs ``tb_rx_bridge`` on the ``cdc_fifo`` copy
+  with asynchronous ready outputs described above.
 * ``make test-gate`` runs ``tb_egress_gate`` and ``tb_host_frames`` in
   ``tb/unit/gate/``, written from the specification's sections Egress gate
   and queues, Windows and Host frames and connected by port lists only.
   ``tb_egress_gate`` drives the gate with three real ``frame_queue``
   instances, a model of ``audio_egress`` that offers each batch a set
-  number of cycles after its tick pulse, a look-ahead model that follows
-  the frames still to start and drives ``gate_hold``, and a transmit bridge
-  of 32 words read at line rate. For every start it recomputes the line
-  limit from the inputs, with the deadline terms ``d[1]`` to ``d[3]`` less
-  the reserve, the horizon term ``b[4]`` of 4176 cycles and the 6-cycle
-  allowance of the evaluation, and it checks the start rule, the class
-  order and the holds: no decision while entry 0 or the late remainder is
-  not zero, in the 12 cycles after a pulse, while ``gate_hold`` is high,
-  or before the second pulse after reset or a jump. A head that meets the
-  rule in 8 unchanged decision cycles must have started. Audio must pass in
-  the same cycle with no register, and ``out_frame_start``,
-  ``out_line_delay`` (against the testbench's own line estimate),
-  ``drop_valid`` and the counters must match. A head over its age limit is
-  never started and is dropped within 3 cycles, and a limit of 0 turns the
-  rule off. A head's time and met flag restart in the cycle after
-  ``rd_start`` or ``rd_drop`` and when ``queue_head_valid`` rises. A head
-  over its head limit that has not met the rule is never started, also
-  when it first meets the rule in the cycles before its drop, and at the
-  reset value it is dropped into ``UNFIT`` 25,001 to 25,004 cycles after it
-  became the head. A port loss (``tx_up`` or ``port_up`` falling) in ``c +
-  1``, ``c + 2`` or ``c + 3`` after a decision throws the chosen frame
-  away, counted in ``DISCARDED`` with ``drop_valid`` and not in ``SENT``.
-  The cases are no audio, random flows with random reserves and look-ahead
-  values that are arbitrary in the cycles after a pulse, batches released
-  late in their tick so that later pulses find frames still to start
-  (``late``), the stated load at reserves of 25, 121 and 122 cycles, each
-  in another phase of the 1041 and 1042-cycle ticks and each with the
-  batches offered at the latest and at the earliest hand-over (``D`` + 10
-  and ``D`` - 23 cycles), the flows of review row 14, low age and head
-  limits, link loss and bridge resets in mid-frame and between a decision
-  and its first word, jumps of the media count with ``gate_hold`` high for
-  a set time, core resets with an access in the first cycle after each,
-  and the cycle count wrapping. Every audio frame's last payload byte must
-  leave at least the reserve and 6.4 cycles before its deadline. The stated
-  cases check the window table of the specification's Windows section. At
-  the latest hand-over nothing starts after a 3 + 3 batch, and the longest
-  frame that a window holds starts while one byte more does not: after a 3
-  + 2 batch 1734 bytes when its tick followed a 1041-cycle period and 1736
-  after a 1042-cycle one (703.2 and 704.2 cycles), after a 2 + 2 batch 1131
-  bytes. At the earliest hand-over the window after a 3 + 3 batch holds 993
-  bytes. Full-size frames at line rate must leave at 0.25 a tick at the
-  latest hand-over, and frames that never fit are dropped as unfit at a
-  transit head limit of 8,000 cycles while the shorter frames behind them
-  go. Row 14 checks that host frames of 1120 bytes start at the latest
-  hand-over and of 1202 bytes at the earliest while one byte more never
-  does, that a 1518-byte host frame is dropped into ``HOST_UNFIT`` 25,001
-  to 25,004 cycles after it became the head and the host frames behind it
-  go, that two 126-byte PTP frames queued during a batch leave in the
-  window after it unless a frame of another class takes the room between
-  them, and that a PTP frame that reaches the head in the cycle after a
-  1120-byte host frame is chosen begins on the line no more than 2,270
-  cycles after it reached the head. ``tb_host_frames``
+  number of cycles after the pulse of its due tick and leaves 3 idle cycles
+  between frames, a look-ahead model that sees each start 4 cycles after
+  its first word and drives ``gate_hold``, and a transmit bridge of 32
+  words from which the MAC takes a word when the line estimate begins its
+  first byte. Tick pulses fall at the NCO's carries, so the 1041 and
+  1042-cycle periods come as in ``doc/windows.py``. The rules fix a
+  decision only up to the age of the values it uses: the limit from the
+  look-ahead and the reserve 0 to 6 cycles old, entry 0 and the late
+  remainder each seen up to 2 cycles late, and the remainder worn down up
+  to 2 cycles after the bridge takes an audio word. The reference model
+  runs all 189 such pipelines, each with its own met flags, and the gate
+  must start exactly what one of them starts, in the same cycle, over a
+  whole run. Every start is also held against the loosest and the strictest
+  view the rules allow: the start rule with the deadline terms ``d[1]`` to
+  ``d[3]`` and the horizon ``b[4]`` of 4176 cycles, the class order, the
+  age and head limits and the holds (entry 0 or the late remainder not
+  zero, a frame in progress, an audio first word offered, the 12 cycles
+  after a pulse, the two pulses after reset or a jump, ``gate_hold``, the
+  port down). A head that meets the rule in 8 unchanged decision cycles
+  must have started. Audio must pass in the same cycle with no register,
+  and ``out_frame_start``, ``out_line_delay`` (against the testbench's own
+  line estimate, and below 512), ``drop_valid``, ``GATE_STATUS`` and the
+  counters must match. A head over its age limit, unfit, or at the head
+  while the port is down must be dropped within 3 cycles, every drop must
+  have one of these reasons, and it is counted in the order the rules give.
+  A head's time and met flag restart in the cycle after ``rd_start`` or
+  ``rd_drop`` and when ``queue_head_valid`` rises. The rules leave open
+  whether a head that was valid while the port was down may still start
+  when the port returns before its drop; the exact pipelines drop it, the
+  loose view allows either.
+
+  The cases are no audio (``basic``); random look-ahead sequences with
+  zeros, saturated figures and falls timed while heads wait, random audio
+  frames, ``gate_hold`` pulses and reserves up to 1,300 cycles
+  (``lookahead``, two seeds); random flows with the look-ahead following
+  their frames, arbitrary figures in the three cycles after a pulse and a
+  random hand-over (``audio_random``, two seeds); batches released late in
+  their tick (``late``); the stated load with 1518 or 1514-byte frames at
+  line rate at the latest hand-over and 1518-byte frames at the earliest
+  (``full_1518``, ``full_1514``, ``full_early``); window probes at pulse
+  phases 0 and 1/3 (``windows_0``, ``windows_1``); the flows of review row
+  14 at both hand-overs (``row14``, ``row14_early``) and with a PTP frame
+  reaching its head after every 1120-byte host decision (``row14_ptp``);
+  head limits (``head``); a port loss after a decision (``loss``); six
+  jumps of the media count, 56 ticks apart, with a backlog of 1 to 6
+  batches of the earlier count and full-size transit at line rate, at each
+  pulse phase and with another seed each (``jump``, ``jump_1``,
+  ``jump_2``); mixed lengths in every class at the stated load
+  and a reserve of 121 cycles (``stated_mixed``); low age limits
+  (``age``); link loss and bridge resets in mid-frame (``link``); core
+  resets with an access in the first cycle after each (``reset``); and the
+  cycle count wrapping (``wrap``). In the stated, row 14 and jump cases
+  every audio frame's last payload byte, of the new count after a jump,
+  must leave at least the reserve and 6.4 cycles before its deadline. The
+  results are run on b8d9acc with ``egress_gate.sv`` as rewritten for
+  review rows 42 to 56, and every case passes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Case
+       - Result
+     * - ``full_1518``
+       - 27 frames in ticks 56 to 163 (0.250 a tick), on the line from 849.8, 883.2 and 916.6 cycles after the tick nine times each, smallest audio margin 55.0 cycles, as in the full-size windows table
+     * - ``full_1514``, ``full_early``
+       - 27 frames (0.250 a tick) from 849.8, 881.6 and 913.4 cycles, margin 59.8; at the earliest hand-over 29 frames (0.269) from 816.8, 850.2, 883.6 and 917.0 cycles, margin 54.6. Both inside the rate table's ranges
+     * - ``windows_0``, ``windows_1``
+       - the longest frame a window holds starts one cycle after the batch's last word, one byte more never starts and is dropped as unfit: after a 3 + 2 batch 1734 and 1736 bytes, after a 2 + 2 batch 1131; at the earliest hand-over 993 after 3 + 3, 1816 and 1819 after 3 + 2, 1214 after 2 + 2. At the latest hand-over a 60-byte frame waits past the 3 + 3 batch for the window after the next one
+     * - ``row14``, ``row14_early``
+       - the 1518-byte host frame and one of 1121 (latest) or 1203 bytes (earliest) never start and leave ``HOST_UNFIT`` 25,001 to 25,004 cycles after they became the head; 1120 and 1202 bytes start and the frames behind go. Longest PTP wait 2,190.8 cycles, smallest margin 33.0 and 33.2
+     * - ``row14_ptp``
+       - 99 PTP frames, longest wait 2,268.8 cycles from the cycle after the host decision, as in the PTP table; smallest margin 33.0
+     * - ``head``
+       - a head limit expiring 0 to 3 cycles before the first decision cycle of a window: never started, dropped as unfit 1 cycle after the head became unfit, each class; expiring 1 cycle after it: started in that cycle. Full-size heads behind a short frame are dropped 2,001 to 2,004 cycles after they became the head, the second one beginning in the cycle after the first one's drop. Limits of 0 drop nothing in 9,000 cycles
+     * - ``loss``
+       - ``port_up`` or ``tx_up`` falling 1, 2 or 3 cycles after a decision: the frame is given up in that cycle, read out and counted in ``DISCARDED``, three times each; 4 cycles after: it was sent
+     * - ``jump``, ``jump_1``, ``jump_2``
+       - the count moving 3 to 41 ahead or 30 back with 1 to 6 batches of the earlier count left: ``gate_hold`` high 844 to 4,928 cycles a jump, no start while it is high, smallest margin of the new count 58.6 cycles
+     * - ``lookahead``, ``late``
+       - the only pipelines left have the limit 6 cycles old and entry 0 2 cycles late (``lookahead``), and the remainder 1 cycle late and worn down 1 cycle after the word (``late``); every other case leaves more than one
+     * - ``make test-gate-bad``
+       - each of 57 faults planted in this testbench's checks and model, and 33 in ``tb_host_frames``, fails the check it names
+
+  ``tb_host_frames``
   drives the register bus and two real host receive queues, and models
   both gates and the converted
   SFD times, which follow each frame start by 45 to 70 cycles. It checks
@@ -958,10 +1309,220 @@ the gate.
   timestamp FIFOs with frames of every class, a full FIFO, unmatched
   stamps, gate drops, the bridge and the stamp crossing going down, a pop
   in the cycles around a store, and core resets with an access in the
-  first cycle after each. ``make test-gate-bad`` plants 79 faults in the
+  first cycle after each. ``make test-gate-bad`` plants 90 faults in the
   checkers and reference models, and each must fail the check it names
   more often than the same case without the fault, so a case with a known
   failure still shows its faults.
+
+The checks of the crossings' far reset window and of the receive losses
+were each seen to fail with the line shown, in one run each of ``make
+test-rx-bad`` and ``make test-mac-inject`` on the tree over 280140f that
+adds them. The ready probes fail on the planted copies as listed above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure line seen
+   * - ``tb_mac_rx``: ``dropped`` in every cycle
+     - the third SFD with ``out_up`` low left out of the reference (``dropped``)
+     - ``cycle 371197: dropped 1, SFD with out_up low in the cycle before 0``
+   * - ``tb_mac_rx``: a held short frame's ``RX_FIRST`` two cycles after the earlier status word is taken
+     - one cycle (``held``)
+     - ``cycle 372240 frame 567: kind 1 offered, due in cycle 372239 (G + 2 is 372239, last transfer 372238)``
+   * - ``tb_mac_rx``: a short frame lost behind a held one counted in the held frame's status
+     - the loss left out of the reference (``lost_held``)
+     - ``... word kind 3 lane 0 data c105fbe4, expected kind 3 lane 0 data c005fbe4``
+   * - ``tb_rx_bridge``: ``event_reset_drops`` at an rx reset
+     - one more frame counted in the lower bound (``drops``)
+     - ``event_reset_drops 8 at an rx reset, 8 to 8 frames left in the bridge``
+   * - ``tb_rx_bridge``: ``out_abort`` in the first cycle with ``rx_up`` low
+     - the second cycle (``abort``)
+     - ``out_abort 1, frame open 1, rx_up 0 after 1``
+   * - ``tb_rx_bridge``: the sum of ``event_down_drops`` against the ``in_dropped`` pulses
+     - the 100th pulse taken as never counted (``down``)
+     - ``event_down_drops add up to 101 since the core reset, 99 to 100 pulses``
+   * - ``tb_rx_bridge``, ``tb_tx_bridge``, ``tb_cdc_handshake``: no transfer after the first two far reset edges
+     - one edge (``window``)
+     - ``out_valid or rx_up at core edge 2 after the rx reset asserted``, ``word taken at core edge 2 after a tx reset asserted``, ``dst_ready or dst_valid at destination edge 2 after the source reset asserted``
+   * - ``tb_mac_regs``: ``RX_RESET_DROPS`` and ``RX_DOWN_DROPS``
+     - one count left out of the model (``drops``)
+     - ``port 1 counter 7 reads 7591, expected 7590``
+   * - ``tb_rx_losses``: ``RX_RESET_DROPS``, ``RX_DOWN_DROPS`` and ``RX_RUNTS`` as read
+     - one more, one fewer and one fewer expected (``reset_drops``, ``down_drops``, ``held``)
+     - ``rx reset with 1 frames in the bridge: RX_RESET_DROPS reads 1, expected 2``, ``SFDs with the crossing down after an rx release: RX_DOWN_DROPS reads 3, expected 2``, ``short frame held: RX_RUNTS reads 3, expected 2``
+   * - ``tb_rx_losses``: every frame read whole or counted in ``RX_OVERFLOW``
+     - 13 frames taken as sent (``conserve``)
+     - ``12 frames read whole and 2 counted in RX_OVERFLOW, 14 sent``
+   * - ``tb_cdc_handshake``: order, latency, and delivery of every record not excused by a reset
+     - a record delivered again (``order``), one period less (``latency``), no record excused (``excuse``)
+     - ``record 503 delivered, never taken``, ``record 1 delivered 65.2 ns after it was taken``, ``record 389 taken 823.2 ns ago never delivered, ...``
+
+Four-state run
+--------------
+
+``make four-state`` runs the top level in Icarus with four-state values and
+fails if a control output is unknown once every domain has left reset.
+Icarus 13 does not take the RTL's SystemVerilog (packed array parameters,
+``inside``), so ``read_slang --no-proc`` elaborates the RTL and
+``write_verilog`` writes it out as one flat module in the build folder. The
+processes keep their ``if`` and ``case`` statements, so an unknown condition
+takes the branch it takes in the RTL. The wrappers are black boxes in that
+step, and their generic bodies are compiled as they are. ``FOUR_STATE_WRAP``
+can name other bodies.
+
+Icarus takes neither the DPI scoreboard of ``tb_top.sv`` nor the unpacked
+structs, queues and automatic variables of its PHY, codec, SPI, MDIO and
+jitter cleaner models, so ``tb/top/tb_four_state.sv`` replaces them. It keeps the
+HyperRAM model and has small models of its own:
+
+* two RGMII PHYs at +50 and -50 ppm with in-band status. Each sends six
+  transit frames of 64 to 304 bytes, and port 0's PHY one frame to the
+  port's own address. On the transmit side they check preamble, SFD and FCS
+  and count audio, transit and host frames;
+* codecs that drive pseudo-random bits on every falling BCLK edge;
+* a free-running 24.576 MHz audio clock, with ``JC_LOCK`` high after 50 µs;
+* an 8 MHz SPI host.
+
+The host writes four flows (6 × 8 at offset 0 and 6 × 2 at offset 3 on each
+port), commits them and writes both ports' addresses. It then sends a
+60-byte host frame with a timestamp request on port 1, reads register 2 of
+an absent PHY on port 0 and expects ``no response``, takes the frame for
+the host out of the receive window and checks its length and first word,
+and reads and clears ``IRQ_STATUS``. The run ends when each port has sent
+two audio frames and a transit frame and port 1 the host frame, about 450
+µs after reset, and fails at 600 µs.
+
+Checking starts in the first core cycle in which all eight domain resets
+are released, 25.86 µs after the reset pin rises. The pins are sampled 1 ns
+after every edge of ``clk_tx`` and ``clk_hram``, when the DDR outputs and
+their clocks are stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Must be 0 or 1
+   * - ``RGMII*_TXC``, ``RGMII*_TX_CTL``, ``PHY*_MDC``, ``PHY*_RESET_N``, ``TDM_BCLK``, ``TDM_FS``, ``REF_48K``, ``HR_CK``, ``HR_CK_N``, ``HR_CS_N``, ``HR_RESET_N``, ``SPI_MISO``, ``IRQ_N``, ``PPS``
+     - always
+   * - ``PHY*_MDIO``
+     - always, as the level on the wire with the board's pull-up
+   * - ``RGMII*_TXD``
+     - while ``TX_CTL`` is high, because RGMII gives TXD no meaning otherwise
+   * - ``HR_DQ``, ``HR_RWDS``
+     - while the chip drives them. The HyperRAM drives them in reads and nothing drives them between transactions. The chip's two output enables are checked always
+
+Every net of ``aoip_core`` whose name ends in ``_valid``, ``_ready``,
+``_start``, ``_drop``, ``_dropped``, ``_release``, ``_abort``, ``_event``,
+``_events``, ``_up``, ``_late``, ``_oe``, ``_done`` or ``_jump``, and
+``tick``, ``host_reset`` and ``clock_status``, is sampled in the low half
+of every core cycle as well. The build takes this list from the converted
+design (79 nets at 280140f). The run also fails on a wrong register value,
+a frame with a bad preamble or FCS, and a HyperRAM model error after reset.
+
+It leaves out the scoreboard, so no frame is compared with the model or
+timed against ``D + 25 µs``. It also leaves out 252 of the 256 flows, the
+stated TDM pattern, the jitter cleaner's loop, the PHYs' pin timing checks,
+errored frames, every robustness case, trace capture beyond the HyperRAM's
+configuration write, and an MDIO PHY that answers. The RTL's assertions
+reach Icarus as immediate assertions without their messages. Two
+workarounds concern the HyperRAM model. It keeps the last CK level unknown
+until CK changes between two known levels, which never happens when CK
+starts unknown, so the testbench gives it CK's first known level. Its CK#
+check fires on the unknown levels before reset, so its errors count from
+the end of reset.
+
+``make four-state-bad`` removes the reset of ``mdc[p]`` from a copy of
+``mdio_master.sv``. The run must fail with ``phy0_mdc is X after reset``.
+The register, frame and HyperRAM checks have no bad input of their own and
+have not been seen failing.
+
+Each run below is a clean export of 280140f with the new files added, made
+while other builds kept the load average between 17 and 50.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make four-state``
+     - fail, 102 passed, 4 failed. ``RGMII0_TX_CTL`` and ``RGMII1_TX_CTL`` are unknown from the first check to the end, and ``HR_DQ`` whenever the chip drives it, from the first HyperRAM transaction at 155.52 µs on. No frame can be decoded, so the traffic checks fail at 600 µs
+     - 431 s in ``vvp``
+   * - ``make four-state-bad``
+     - fails as required, with ``PHY0_MDC`` and ``PHY1_MDC`` unknown besides the three pins above
+     - 631 s for the target
+   * - ``make four-state`` with the stand-in ``ddr_out`` below
+     - pass, 106 passed, 448 µs simulated
+     - 155 s in ``vvp``, 181 s for the target
+
+The three unknown pins come from the generic ``ddr_out`` body. Its output is
+the XOR of two flops, each loaded with its input XOR the other, so once an
+unknown value has been clocked in, neither flop is ever known again. At the
+first ``clk_tx`` edge the ``tx_en`` flop of ``mac_tx`` is still unknown,
+because PLL lock holds the tx reset synchronizer's input low from time zero
+and the synchronizer clears only on that edge. The DQ output registers of
+``hyperram_ctrl`` have no reset. In hardware both settle after one clock.
+With a stand-in body that loads its flops from ``d0`` and ``d1`` and
+selects between them by the clock level, given through ``FOUR_STATE_WRAP``
+from the build folder, no pin or net is unknown after reset.
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs ``tests/cases/top/short/host_frames.args`` on
+the synthesized netlist with ``tb_top.sv`` and the scoreboard: the stated
+load on both ports, transit at half line rate, and host frames both ways.
+``flow/synth.sh`` writes the netlist into the build folder as the flow does,
+and Yosys writes the JSON out as Verilog under the name
+``aoip_top_netlist``. ``tb/gate/netlist_top.sv`` gives it the top level's
+name and the nets that the testbench probes. ``valid_from`` keeps no name
+through synthesis, so the sample writer's ``tag`` stands in for it.
+``valid_from`` is loaded from ``tag`` in the cycle ``audio_valid`` rises,
+and ``tag`` holds for at least a slot after that, so the two are equal when
+the testbench reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - Yosys's installed ``ecp5/cells_sim.v``, read as a library
+   * - ``$_TBUF_`` (the tri-state pins)
+     - Yosys's installed ``simcells.v``, read as a library
+   * - ``DP16KD``, ``PDPW16KD``
+     - ``tb/unit/wrap/ecp5_ebr_model.sv``, which takes the place of the black box ``DP16KD`` in ``cells_sim.v``. ``tb/gate/netlist_ram_params.py`` first drops the parameters the model does not declare (pin multiplexers, ``INITVAL_*``, ``INIT_DATA``, ``WID``) and fails unless each holds its default
+   * - ``EHXPLLL``
+     - ``tb/gate/ecp5_clock_io_models.sv``. The outputs follow the divider and phase parameters and the measured ``CLKI`` period from the third ``CLKI`` edge on, and lock rises 5.12 µs later
+   * - ``DCCA``, ``DELAYG``
+     - the same file, passing the signal through as the generic bodies do
+   * - ``IDDRX1F``, ``ODDRX1F``
+     - the same file, with the timing of the generic ``ddr_in`` and ``ddr_out`` bodies
+
+The simulation has no delays, so it checks the logic that synthesis made and
+nothing of its timing. The DDR cells, the PLL and the delay line are our
+models, the PLL never loses lock, and the block RAMs are only as good as the
+RAM model.
+
+The run below is a clean export of 280140f with the new files added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Time
+   * - pass. 3,838 frames checked, none late, missing or mismatched, smallest margin to ``D + 25 µs`` 3.586 µs on port 0 and 3.718 µs on port 1, every host frame byte for byte, 11 transmit and 14 receive timestamps within their limits
+     - synthesis 335 s, Verilator build 72 min with four jobs, run 1,062 s for 20,145 µs (19 µs/s)
+
+Every figure the case prints equals that of the RTL run of the same case at
+280140f except two: the longest PTP wait on port 0 (11,107 ns against
+11,083 ns) and the TDM frame starts after their tick (2.73 to 3.70 audio
+cycles against 2.47 to 3.43). The PLL model starts its outputs on the third
+reference edge and the generic body on the first, so the clocks stand at
+another phase against the testbench. We have not checked that this is the
+whole cause.
 
 Cases not yet built
 -------------------
