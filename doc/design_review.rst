@@ -220,38 +220,38 @@ has run yet.
    * - 39
      - Entries queued for a port whose link is down are dispatched, built and discarded at full build speed, and can delay the other port's frames by up to about 7.7 µs in a worst case worked by hand.
      - medium
-     - Not fixed; listed in the README.
-     - top-level ``link_loss`` keeps the other port on time under the stated load; the worst case is not simulated
+     - Entries of a down port are dropped at dispatch without a buffer, an engine or a sequence number, counted in ``FRAMES_DISCARDED``; the up port goes first, so a drop delays it by at most 3 cycles (294487d).
+     - ``scheduler_tb`` linkdown case: 128 drops in 508 cycles, largest delay 3 cycles; top-level ``link_down_worst``: 128 entries dropped, the other port's smallest margin 3.710 µs
    * - 40
      - The remaining wire time of a head is read from the 64-slot sums, so a head more than 63 ticks old reads a newer tick's sum (an overload of 110 flows of 30 × 8 on one port reaches 64 to 66 ticks).
      - low
-     - Not fixed; listed in the README. Only the latest start of an already late head is affected.
-     - none
+     - The sums cover 128 ticks with a two-bit tick tag; a slot is rewritten only for a head at least 127 ticks old, which the stale rule has dropped (294487d).
+     - A probe on a copy of ``scheduler_tb``: 240 wrong sums among 894 loads before, none after; the tag-mismatch fallback is exercised by no committed test
    * - 41
      - The one-bit jump epoch repeats after two time sets close together, so an old frame can reduce a new batch's look-ahead figure.
      - low
-     - Not fixed; listed in the README.
-     - none
+     - The epoch bit is replaced by marking exactly what was decided before the last jump tick: queue entries, the entry in dispatch and outstanding tokens (294487d).
+     - ``scheduler_tb`` double-jump case (jumps 50, 400 and 900 cycles apart); a probe on a copy showed 4 entries and 3 tokens wrongly taken as current before the fix
    * - 42
      - A forward jump of +6 ticks at the stated load with 1522-byte transit at line rate: six batches of the earlier count are still queued and in no look-ahead figure, the two-tick hold ends, seven transit frames start between them, and batch ``j + 7`` leaves its last payload byte 40.6 µs after ``D`` + 25 µs. Jumps of about +5 to +32 ticks are late.
      - high
      - The scheduler raises ``gate_hold`` of a port while it holds a queue entry or an outstanding token of the earlier count, and the gate takes no decision while it is high, so the old frames leave back to back as audio.
-     - ``scheduler_tb``: ``gate_hold`` against the entries and tokens of the earlier count; ``tb_egress_gate``: no decision while ``gate_hold`` is high; forward jumps of +1 to +40 ticks at each pulse phase with transit at line rate, every frame of the new count on time. Test not yet written
+     - ``tb_egress_gate`` ``jump``, ``jump_1``, ``jump_2``: jumps of +3 to +41 and -30 ticks with 1 to 6 earlier-count batches left, no start while ``gate_hold`` is high, new-count margin at least 58.6 cycles; top-level ``jump_transit`` (+6 and +20 ticks under full-size transit, no start while the hold is high, smallest margin 1.134 µs). ``scheduler_tb`` against the earlier-count entries and tokens: 42 look-ahead and ``gate_hold`` checks pass (37ef1a1)
    * - 43
      - ``OVERLOAD`` compared each tick with 1,145 cycles alone. 18 flows of 6 × 8 and 144 of 48 × 4 on one port put 1,053 cycles at every tick, 9.5 cycles a tick more than the line carries, so the seventeenth batch was late and the flag never set.
      - medium
      - A carry per port, ``max(0, carry + sum - 1041)`` at each tick, and ``OVERLOAD`` when ``carry + sum`` exceeds the limit, here at the ninth tick.
-     - ``scheduler_tb``: that load raises ``OVERLOAD`` at the ninth tick, the stated load never. Test not yet written
+     - Private carry check on a copy of ``scheduler_tb``: that load raises ``OVERLOAD`` at the ninth tick (t + 58), the carry is zero after a jump; not in the committed testbench and not seen failing
    * - 44
      - The egress judged lateness from the first word plus 40 cycles, but a frame queued in the bridge begins at the line estimate. The last frame of a 3 + 3 batch ends 5.6 to 6.2 cycles after its estimate, so a frame up to 0.12 µs late was not counted.
      - medium
      - The gate gives ``out_line_delay`` with every first word, and the egress counts a frame late when ``5 (a + 40) + delay + 2 (B + 8) > 5 (tick_cycle(T) + 1250)`` in 4 ns units.
-     - ``tb_egress_gate``: ``out_line_delay`` against the testbench's own line estimate; ``tb_packet_engine``: frames ending 1 to 7 cycles past the deadline are each counted late and one ending on it is not. Test not yet written
+     - ``tb_egress_gate``: ``out_line_delay`` against the model's line estimate in every case; ``tb_packet_engine``: the late rule with a random delay, set points one 4 ns unit either side of the limit
    * - 45
      - Row 14: a PTP frame that reaches the head just after a 1120-byte host frame was chosen waits for that frame, for the batch it pushes and for batch ``t + 2``, 2,269 cycles (45.4 µs), not under 1,400.
      - medium
      - The wait is generated by ``doc/windows.py`` over three phases, ±100 ppm and both hand-overs, 2,268.8 to 2,269.6 cycles.
-     - ``doc/windows.py --check`` (PTP table); ``tb_egress_gate`` row 14 case with a PTP head one cycle after the host decision. Test not yet written
+     - ``doc/windows.py --check`` (PTP table, 2268.8 cycles); ``tb_egress_gate`` ``row14_ptp``: longest PTP wait 2,268.8 cycles
    * - 46
      - Row 14 with 1120-byte frames: the smallest margin of 34.0 cycles held at one pulse phase only, and after a 1041-cycle tick it is 33.0.
      - medium
@@ -261,32 +261,32 @@ has run yet.
      - ``D`` + 10 is the latest first audio word, and the windows and ``b[4]`` took it as exact. With the last sample readable earlier a window opens after a 3 + 3 batch (``L = t0 + 1475``), and a horizon from the latest word leaves up to 33 cycles of push into batch ``t + 4`` unchecked.
      - medium
      - The last sample is readable 41 to 8 cycles before its pulse. ``b[4]`` is the earliest line start, 4176 cycles, and every window table is generated at both hand-overs.
-     - ``doc/windows.py --check`` at both hand-overs; ``tb_egress_gate`` limit with ``b[4]`` = 4176. Test not yet written
+     - ``doc/windows.py --check`` at both hand-overs; ``tb_egress_gate`` ``full_early``: 0.269 a tick, margin 54.6 cycles
    * - 48
      - A packet dropped at dispatch (stale, or for a down port) never left the look-ahead, so its cycles kept a figure high, and the gate shut, until its tick left. A current-count stale packet is at least 31 ticks old and in no figure, so the case is a down port's drop.
      - medium
      - A drop at dispatch of a current-count entry subtracts its wire cycles like a start.
-     - ``scheduler_tb`` link-loss run: the figure of each dropped entry's tick. Test not yet written
+     - ``scheduler_tb`` linkdown case (294487d); top-level ``link_down_worst``: the figure of the dropped tick falls from 30,768 to 0 by its pulse
    * - 49
      - A new head after a start was not defined. With ``queue_head_valid`` high across a start, a 1200-byte host frame behind a 1000-byte one could inherit its met flag and block the queue for 2 ms instead of 0.5 ms.
      - medium
      - A head begins in the cycle after ``rd_start`` or ``rd_drop``, whatever ``queue_head_valid`` does, and its head time and met flag restart there.
-     - ``tb_egress_gate``: back-to-back host frames at row 14 with the second one unfit, ``HOST_UNFIT`` 25,001 to 25,004 cycles after it became the head. Test not yet written
+     - ``tb_egress_gate`` ``head``: back-to-back full-size heads dropped 2,001 to 2,004 cycles after each became the head with a head limit of 2,000
    * - 50
      - A head that passes its head limit in cycle ``x`` is dropped up to 3 cycles later. If it first meets the rule in ``x + 1`` or ``x + 2``, whether it starts was not defined.
      - medium
      - A head over its head limit that has not met the rule is unfit and is never started, also in the cycle it first meets it.
-     - ``tb_egress_gate``: head limits expiring 0 to 3 cycles before the first decision cycle of a window. Test not yet written
+     - ``tb_egress_gate`` ``head``: limits expiring 0 to 3 cycles before the first decision cycle of a window, never started, dropped one cycle after becoming unfit
    * - 51
      - ``tx_up`` or ``port_up`` falling between a decision and the first word left the chosen frame neither started nor dropped, its counter and ``GATE_STATUS[3]`` undefined.
      - medium
      - The frame is read out and thrown away, counted in ``DISCARDED`` with ``drop_valid``, and not in ``SENT``.
-     - ``tb_egress_gate``: tx reset asserted in ``c + 1``, ``c + 2`` and ``c + 3`` after a decision. Test not yet written
+     - ``tb_egress_gate`` ``loss``: ``port_up`` or ``tx_up`` falling 1, 2 and 3 cycles after a decision, frame read out and counted in ``DISCARDED``; 4 cycles after, sent
    * - 52
      - An age limit of 0 dropped every head of its class.
      - low
      - 0 turns the age limit off, as it does the head limit.
-     - ``tb_egress_gate`` register case: each age limit at 0 and one frame of its class sent. Test not yet written
+     - ``tb_egress_gate`` ``head``: age and head limits of 0 drop nothing
    * - 53
      - The worst-tick table put the line start at ``D`` + 0.9 µs, but its 21.9 µs and 3.1 µs follow from ``D`` + 1.0 µs.
      - low
@@ -296,12 +296,12 @@ has run yet.
      - The terms ``k`` = -1 and ``k`` = 0 of the line limit never bind, because no decision is taken while ``w[-1]`` or entry 0 is non-zero: logic no test can reach, against the 90 % line coverage target.
      - low
      - Both terms are removed. The zero test on entry 0 and ``w[-1]`` stays.
-     - ``doc/windows.py --check`` (no decision with either non-zero in its 6-cycle-old view); line coverage of ``egress_gate``. Test not yet written
+     - ``doc/windows.py --check`` (no decision with either non-zero in its 6-cycle-old view); the terms are removed from the RTL (37ef1a1)
    * - 55
      - 256 flows of 48 × 8 due at one tick, 125,952 cycles, saturated a figure at 65,535, and after 134 starts it read zero with 122 frames still to start.
      - low
      - Figures are kept in 17 bits, which hold the largest possible sum. The output saturates at 0xFFFF, which the gate reads as that much or more.
-     - ``scheduler_tb`` overflow case, the figure checked until the last start. Test not yet written
+     - ``scheduler_tb`` overflow case: not yet written; the RTL keeps 17-bit figures (37ef1a1)
    * - 56
      - 138 blocks of block RAM against the requirements' estimate of 130: the packet engine row there has 8, and the frame buffers alone are now 16.
      - low
