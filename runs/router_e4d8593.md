@@ -46,11 +46,13 @@ seed on a quieter machine:
 | 6,069 | 45,783 | finished at 5,994 |
 | 9,186 | 36,286 | |
 | 10,839 | 32,946 | |
+| 13,063 | 27,706 | |
 
-Late in the run each thousand arcs took 130 to 170 s against 10 to 40 s for
+The run was stopped at 13,063 s (3.6 h) with 27,706 arcs left, to give the
+machine to the 200 ms simulation. Late in the run each thousand arcs took 130 to 170 s against 10 to 40 s for
 ef52864, so most of the difference is the load on the machine and the
 congestion that router1 rips up again and again, not the size of the
-design. The route had not finished when this record was written.
+design.
 
 ## Choice
 
