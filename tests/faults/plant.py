@@ -31,8 +31,10 @@ UNITS = ("time", "audio", "store", "sched", "engine", "mac", "host")
 
 # CHECKS
 FLOW_CHECKS = ["lpf-check", "test-flow", "pack"]
-# Seconds per check, several times a normal run. A unit testbench takes under a minute.
-CHECK_TIMEOUT = {"lint": 300, "lpf-check": 120, "test-flow": 300, "sim-short": 1800, "pack": 1800}
+# Seconds per check, several times a normal run. A unit testbench takes under a minute, but
+# scheduler_tb compiles for several minutes when the machine is busy.
+CHECK_TIMEOUT = {"lint": 300, "lpf-check": 120, "test-flow": 300, "sim-short": 1800, "pack": 1800,
+                 "test-sched": 1500}
 DEFAULT_TIMEOUT = 420
 
 # A fragment is matched as a whole token, never inside a longer name or number.
