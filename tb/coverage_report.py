@@ -27,7 +27,7 @@ REASONS = {
         ("if (rx_dropped[p])", "HOST_RX_OVERFLOW counts a trapped frame dropped by a full receive queue, and the host cases read every frame in time"),
         ("for (genvar p = 0; p < NUM_PORTS; p++) begin : g_stamp", "the points of the stamp counters below, whose block starts on this line"),
         ("if (lost) stamp_overflow", "a timestamp lost to a full FIFO, which the host cases never reach"),
-        ("if (gate_wants[1])", "a stamp dropped with its frame by the gate or flushed; host_aged drops one and failed on this tree without data"),
+        ("else if (gate_wants[0])", "a stamped frame dropped through the gate's drop input 0; host_aged drops its stamped frame through input 1"),
     ],
     "rtl/host/host_regs.sv": [
         ("16'h0006: scratch", "SCRATCH is never written by a top-level case"),
@@ -155,7 +155,6 @@ REASONS = {
         ("if (give_up || !tx_up)", "a queued frame given up or cut by a transmit reset while it is sent"),
         ("DRAIN: begin", "a queued frame given up or cut by a transmit reset while it is sent"),
         ("assign drop_meta[q]", "a queued frame given up while it is sent"),
-        ("discarded[q] <= discarded[q]", "a queued frame discarded on a link loss or given up; host_aged failed on this tree without data"),
         ("6'h00:   reg_rdata", "the age and head limits are never read back by a top-level case"),
         ("6'h02:   reg_rdata", "the age and head limits are never read back by a top-level case"),
         ("6'h06:   reg_rdata", "the age and head limits are never read back by a top-level case"),
