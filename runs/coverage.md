@@ -12,6 +12,7 @@ was that of e45c63d with uncommitted changes to `rtl/common/aoip_pkg.sv`,
 |---|---|---|---|---|
 | 1 | 9f57955 | 24 of 26 (`host_aged`, `overload` failed) | 93.5 % | 97.2 % |
 | 2 | e51afa1 | 25 of 26 (`overload` failed) | 93.5 %, 3849 of 4116 lines | 97.2 %, 3999 of 4116 lines |
+| 3, top level only | 07623ea, `rtl/` of 37ef1a1 and 3 lines uncommitted | 26 of 26 | 93.5 %, 3851 of 4117 lines | not run |
 
 The bar of 90 % is met. The tables of `doc/coverage.rst` come from run 2
 with the unit data of run 1. One case alone (`stated`) gives 76.9 %. The
@@ -21,7 +22,7 @@ testbench changed between the runs (`tb/top/host_cases.svh`), and
 | Step (4 jobs, machine load 13 to 19) | Time |
 |---|---|
 | top-level build with coverage | 4.5 min |
-| 26 short cases, run 1 and run 2 | 15.5 and 19 min |
+| 26 short cases, runs 1, 2 and 3 | 15.5, 19 and 18 min |
 | unit testbench builds | 20 min, of which `scheduler_tb` alone 18 min |
 | 61 unit runs | 1 min |
 
