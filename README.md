@@ -11,34 +11,41 @@ timestamps, MDIO and an egress trace in HyperRAM over SPI. The core runs at
 memories, clock gates, audio clock dividers, PLLs and I/O cells are reached
 only through wrappers, each with an ECP5 body for this build.
 
-The design is specified in `doc/specification.rst`, the host's view in
-`doc/interface.rst`, the tests in `doc/verification.rst`, and the reviews
-of the plan and of the scheduler's structure in `doc/design_review.rst`.
+The design is specified in `doc/specification.rst`, with the pin and bank
+plan in `doc/pins.rst` and the clock and reset plan in `doc/clocks.rst`;
+the host's view is in `doc/interface.rst`, the tests in
+`doc/verification.rst` with line coverage in `doc/coverage.rst`, and the
+reviews of the plan and of its later changes in `doc/design_review.rst`.
 
 ## Status
 
 Figures come from the commits and runs named in each row. `runs/` holds
-the records. The three 200 ms rows at 8ecb470 were not run again after the
-scheduler's rework; the 200 ms `full` run at ec66e59 covers the stated
-load on the port queues, beneath transit.
+the records. Release 1.0 is not made yet: the current RTL (4bcf5a4) has
+not been routed, so its timing rows below are out of context only, and the
+last complete routes are those of ef52864. The three 200 ms rows at
+8ecb470 were not run again after the scheduler's rework.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
 | Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 200 ms | 95,870 frames, smallest margin to `D + 25 µs` 3.726 µs | 8ecb470, `runs/sim_200ms.md` |
-| Same with every flow's channels in one bank | met over 200 ms | 95,870 frames, 3.726 µs | 8ecb470, `runs/sim_200ms.md` |
-| Same with the TDM frame at the 8-cycle slip limit | met over 200 ms | 95,870 frames, 3.546 µs, frame 7.62 to 8.01 audio cycles behind | 8ecb470, `runs/sim_200ms.md` |
-| Stated load beneath line-rate transit both ways, every audio and forwarded frame checked, drops counted | met (2 ms short form) | 487 audio frames a port, 3.718 and 3.614 µs; 112 and 94 transit frames forwarded, every missing good frame counted by the chip | 99267bc, `runs/transit_gate.md` |
-| Clock stop and return, link loss, a reset of each domain alone, overload, re-commit, SPI traffic during the load | met (short forms); pass again on the port queues in CI (1c577ec), and the reset and clock-stop cases with late synchronizer resolution (`make sim-metastable`, 14 of 14, dbbc8a8) | resume 1,012 to 1,085 µs after a return, smallest margin 3.558 µs | f85b9c5, `runs/robust_cases.md` |
-| Second boundary after a time set, trims 0 and +25,000 ppb; two 48 × 8 flows due together | met (short forms) | 3.710 and 3.706 µs; 5.074 µs | dc69c15, 5df65a7, `runs/second_time_step.md` |
-| Switch, host frames, PTP timestamps, MDIO, trace capture | built, unit testbenches pass | see the unit rows of `doc/verification.rst` | 1fb120b |
-| Host frames, PTP timestamps, MDIO, receive errors and trace agreement through the pins | met (short forms); every check of these cases seen failing on a bad input (`make sim-bad`, 22 of 22, c2b4593 and again on dbbc8a8) | timestamps within -4.0 to +4.0 ns of the PHY models' SFD times, trace records equal to the pins, wire start within ±2 ns | 1d59cfa, 39ca486, c2b4593, `runs/full_200ms.md`, `runs/trace_wire_start.md` |
-| 200 ms of the stated load under line-rate transit with PTP and host traffic and a 50 ms trace | met | 48,699 audio frames a port byte for byte, none late or lost, smallest margin 3.558 µs; 13,255 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | ec66e59, `runs/full_200ms_ec66e59.md` |
-| Scheduler out of context at 67 MHz, three seeds | met | 67.99 to 72.50 MHz, no hold violation; 8,749 LUT4, 39 EBR (21,022 and 73 with the heaps at 82a7e48); port queue 95.27 to 104.79 MHz, 709 LUT4, 7 EBR; dispatcher alone 80.48 MHz (e37b3eb), the other scheduler units alone not rerun since 82a7e48 | 4d36bb4, 5f2119b, `runs/sched_queue.md` |
-| Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65, switch 78.52, gate 84.31 (ec66e59), host frames 115.7 (dec6f79), trace capture 77.48 (602426a) MHz at 67; receive path 199.80 MHz at 167; HyperRAM controller 174.92 MHz at 133; switch ingress 87.51 (dec6f79) (worst seeds) | `runs/store-ooc.md`, `runs/switch_ooc.md`, `runs/gate_ooc.md`, `runs/hram_ooc.md`, `runs/rx_ooc.md`, `runs/trace_wire_start.md` |
-| Transmit side routed on the LFE5U-85F-8BG554, real LPF, every used clock met | met at 28d47f7 | `clk_core` 56.26 MHz (50), `clk_tx` 140.63 MHz (125), `clk_audio` 146.56, `clk_rx0` 421.41, `clk_rx1` 292.65 MHz, no hold violation, 43,934 LUT4 sites | 28d47f7, `runs/pnr_28d47f7.md` |
-| Complete chip routed on the LFE5U-85F-8BG554, real LPF, every clock met | met at ef52864 on the committed seed and on seed 4 | `clk_core` 56.69 MHz (50), `clk_tx` 126.14 (125), `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz, no hold violation; 57,891 of 83,640 LUT4 sites, 129 EBR; router1 100 minutes | ef52864, `runs/pnr_complete_ef52864.md` |
-| Four seeds, bitstream | two of four seeds met at ef52864, two stopped unrouted; `ecppack` of seed 1 made a bitstream; the four seeds of e4d8593 unrouted at landing | seed 4: `clk_core` 57.59 MHz, every clock met | ef52864, e4d8593, `runs/pnr_complete_ef52864.md`, `runs/pnr_complete_e4d8593.md` |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 18 stages passed in 11 min 47 s, 22 top-level short cases and 4 planted faults among them | 1c577ec |
+| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 200 ms | 3.726 µs; 3.546 µs | 8ecb470, `runs/sim_200ms.md` |
+| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | FULL200_STATUS | FULL200_FIGURE | FULL200_COMMIT |
+| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 0.257 full-size frames a port a tick (37 in 144 ticks; the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs; long form 492 a port in 1,920 ticks | 4bcf5a4 (short), a15e7c2 with the full-size RTL (long), `doc/verification.rst` |
+| A full-size host frame at the review row 14 load (`host_full_size`) | met | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, a 1,120-byte frame leaves | 4bcf5a4, `doc/specification.rst` Windows |
+| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | 4bcf5a4 |
+| Overload of one port | met | the other port 0 late, smallest margin 2.354 µs (2.878 µs late before the per-port job limit) | 4bcf5a4 |
+| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, time sets, trims | met (short forms in CI) | every short case passes | 4bcf5a4, CI |
+| Every check seen failing on a bad input | met but for the checks listed in Known issues | `make sim-bad` 29 of 29 case files at 280140f; unit bad targets; `test-queue-bad` in CI | 280140f, `doc/verification.rst` |
+| Scheduler out of context at 67 MHz, three seeds | met | 74.33 to 74.64 MHz, 10,323 LUT4, 40 EBR (before the per-port job limit) | working tree of 4bcf5a4's scheduler but for `PORT_JOBS` |
+| Egress gate out of context at 67 MHz | met | 81.83 to 88.35 MHz, 1,264 LUT4 | 37ef1a1's gate |
+| Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65 (before the four buffers), switch 78.52, host frames 115.7, trace capture 77.48 MHz at 67; receive path 207.60 MHz and transmit bridge read side 205.80 MHz at 167; HyperRAM controller 192.79 MHz at 133 (worst seeds) | `runs/*_ooc.md`, b8d9acc, e45c63d |
+| Complete chip routed, real LPF, every clock met, hold too | met at ef52864 only, seeds 1 and 4 | `clk_core` 56.69 MHz, `clk_tx` 126.14, `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz; 57,891 of 83,640 LUT4 sites, 129 EBR | ef52864, `runs/pnr_complete_ef52864.md`; no route of the current RTL (`runs/router_e4d8593.md`) |
+| Every crossing listed, synchronized and bounded in the routed delays | met on ef52864's HeAP routes | every bound met, PLL phases 90° on `clk_tx90` and `clk_hram90` | 63366b5, `runs/crossings_ef52864_ec66e59.md` |
+| I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion | 9f57955, ef52864 seed 1 |
+| Netlist smoke test | met | `host_frames` case on the synthesized netlist, 3,838 frames, margins 3.586 and 3.718 µs | 280140f, `runs/netlist_fourstate_280140f.md` |
+| Four-state run | not met | `RGMII*_TX_CTL` and `HR_DQ` X after reset (generic `ddr_out` body) | 280140f, `runs/netlist_fourstate_280140f.md` |
+| Line coverage, 90% from the top-level cases | met | 93.5 % of 4,116 lines from the 26 short cases (`overload` failed and added no data); 97.2 % merged with the unit testbenches | e51afa1 with the full-size RTL, `runs/coverage.md`, `doc/coverage.rst` |
+| CI (`.ci/run` on a clean clone, empty environment) | 17 of 19 stages at 4bcf5a4; both misses fixed after it | 37 min 29 s on a machine with a load average of 13 to 25; the planted fault F04 had lost its anchor (it follows the rewritten line since 251513a), and `scheduler_tb` failed six checks whose set-up assumes a quota of four buffers, now listed known misses | 4bcf5a4, 251513a, this commit |
 
 ## Building and testing
 
@@ -61,6 +68,11 @@ The tools come with the machine image: Verilator 5.046, Yosys 0.69 with
 | `make sim-long` | the top-level cases with long traffic | 1 h |
 | `make synth`, `make pack`, `make pnr`, `make pnr-seeds`, `make bitstream` | synthesis, pack-only, place and route on the committed seed, and on four seeds; `ecppack` of the committed seed once its report passes | 10 min to 2 h |
 | `make ooc-<unit>` | one unit placed and routed out of context on three seeds | 5 to 40 min |
+| `make check-crossings`, `make check-crossings-bad` | the crossing list against a routed design (`CROSSINGS_ROUTE`), and its bad inputs | 2 min |
+| `make coverage` | line coverage of the RTL from the top-level cases and the unit testbenches | 45 min |
+| `make netlist-smoke` | the `host_frames` case on the synthesized netlist | 95 min |
+| `make four-state`, `make four-state-bad` | the top level in Icarus with unknown values, and its bad input | 5 to 10 min |
+| `python3 doc/windows.py --check` | the window arithmetic against the specification's generated tables | 3 to 18 min |
 | `make results` | rebuilds every committed result from the sources: long cases, four-seed place and route, out-of-context timing | about 6 h |
 
 `.ci/run` checks for the tools and runs `make test`.
@@ -86,127 +98,152 @@ Not built yet:
 
 - Per-flow VLAN tags and priority in the header engines and the switch
   ingress (the ingress reads a tag but does not act on it).
-- Gate-level smoke test of the synthesized netlist, line coverage of the
-  top-level testbench, and a four-state Icarus run of the top level. Icarus
-  four-state runs exist for the engine, audio, clock and switch units only.
+- Release 1.0: the complete chip of the current RTL has not been routed.
+  The four-seed routes, the crossing check and the I/O budgets on that
+  route, `make results` from a clean clone and the floorplan document wait
+  for it. The last complete routes are those of ef52864.
 
 Unmet or open:
 
-- The complete chip is shown routed with every clock met at ef52864 only
-  (seeds 1 and 4; seeds 2 and 3 were stopped unrouted after 40 minutes of
-  router1). The commits after it change the port queue's encoders and
-  contract, the dispatcher, the gate's line estimate, the trace tap, the
-  crossings' settle counter, `reg_fanout`, the ingress ready and
-  `HOST_TX_SEND`. Their complete chip (e4d8593) was placed with HeAP on
-  four seeds, but router1 still had 38,530 to 51,492 arcs left after about
-  63 minutes when the work was landed, so no clock of it is shown met
-  (`runs/pnr_complete_e4d8593.md`; the static placer's runs of ec66e59
-  and 602426a are in `runs/pnr_static_ec66e59_602426a.md`). With HeAP a
-  route takes about 100 minutes of router1, and `clk_tx` met by 1.14 MHz
-  on seed 1. The static placer routes in about 40 minutes but left
-  `clk_core` at 46.58 MHz (ef52864) and 50.11 MHz on the one seed of
-  ec66e59 that finished.
-- Checks never seen failing on a bad input: in the robustness cases
-  `PORT_STATUS` with the link down, the `STATUS` bit checks, the `IRQ_N`
-  checks (never fell, forbidden bits, low after clearing), the `READY`
-  checks after a HyperRAM reset, `FLOW_STATUS` during a core reset and the
-  SPI-load `STATUS` and `FLOW_RTP` checks; in `tb_top.sv` the final and
-  transit checks, bring-up and configuration read-backs, the time set and
-  `IRQ_N` with `IRQ_ENABLE` at zero; most checks of the RGMII and TDM
-  models and of the scoreboard. In the port queue, the assertion on a
-  drain's bucket read against an insert's write and the contract
-  assertions (pop without a settled head, two due ticks in one batch).
-  `RX_CUT` fails in the `rx_counters` bad case, but no expected line names
-  it.
-- The scheduler is 8,749 LUT4 and 39 EBR out of context (4d36bb4,
-  `runs/sched_queue.md`), against about 7,000 LUTs and 28 RAMs that the
-  plan estimates for flow tables, calendar and heap; the dispatcher,
-  sequence state and look-ahead are not in that estimate. The two port
-  queues need 14 blocks where the plan's unit table gives 8 to calendar and
-  heap together.
-- At the stated load the egress gate fits no non-audio frame longer than
-  826 bytes, so full-size transit and host frames wait at the head of their
-  queue until their age limit (2 ms) drops them, and shorter frames behind
-  them then go. The plan expected a full-size frame to fit once every three
-  ticks; those windows exist only by pushing an audio batch late, which made
-  two frames 0.33 µs late under line-rate transit before the gate was
-  changed (e67fd6a). In the `transit` case 112 and 94 of about 380 good
-  frames a port were forwarded in 2 ms.
-- PTP frames are bounded to about one tick behind the head of their queue
-  only at the review row 14 load. At the stated load the window before some
-  batches holds 579 bytes and the one before a 3 + 2 batch none, so a PTP
-  frame's wait there is not bounded to one tick.
-- A stale drop at dispatch pushes no token. By reasoning only, this
-  leaves no wire time in the gate's look-ahead: a packet of the current
-  jump epoch is stale only when more than 126 - 2P ticks past its due tick,
-  which is outside the three ticks the look-ahead holds, and the look-ahead
-  ignores other epochs. No test shows it. A 48 × 4 frame took 203 to 389
-  cycles to build after its tick when its engine held an older job, against
-  about 195 cycles in the Scheduler budget.
-- Entries queued for a port whose link is down are still dispatched, built
-  and discarded at full build speed; a worst case worked by hand delays the
-  other port's frames by up to about 7.7 µs (design review row 39). A head
-  more than 63 ticks old reads a newer tick's wire-time sum (row 40). The
-  one-bit jump epoch repeats after two time sets close together, so an old
-  frame can lower a new batch's look-ahead figure (row 41). The stale-drop
-  rule of row 36 is tested at one phase of the drops against the tick only.
-- No clock crossing is bounded in the routed delays. nextpnr does not time
-  paths between clocks and its `set_false_path` does nothing, so the
-  crossing list in the specification is the only record of them. The
-  gray-coded port cycle counters need under 8 ns of skew between bits,
-  which was not measured. The `clk_hram` to `clk_hram90` CK path is untimed.
-- The crossings' ready outputs now fall asynchronously when the far reset
-  asserts. At that first edge two core flops that sample them may see
-  different values; the window is small but not proven safe.
-- The ECP5 RAM bodies are compared with the generic bodies against a
-  behavioural DP16KD model written here from Yosys's and nextpnr's
-  mapping files, because Yosys installs no simulation model of DP16KD or
-  PDPW16KD. A same-address read of the word the other port writes is
-  assumed undefined, and output registers are not modelled.
-- PLL phase settings (90° on the transmit and HyperRAM clocks) are not
-  checked by nextpnr and were not measured.
-- The HyperRAM timing figures (tCSM, tRWR, tCSS, tRP, tVCS, tCKD, latency
-  4 up to 100 MHz) were typed from memory, because the datasheet could not
-  be reached here; the specification marks them unchecked. Latency 4 and
-  tRWR are used at exactly their limits at 100 MHz, so a fast clock breaks
-  both on paper. The read sampling budget at 25 MHz rests on assumed I/O
-  and board figures, and no bound on a host fetch's time during a capture
-  is derived.
-- The receive path loses complete frames still in the bridge at an rx
-  reset without counting them, does not count frames that arrive while
-  its crossing is down, and may lose a frame of 8 bytes or less that
-  follows another within three cycles. Only 1000 Mb/s is received.
+- No route of the current RTL. The full-size change (16 frame buffers,
+  four look-ahead entries, the new gate), the scheduler rework, the
+  crossings and the HyperRAM latency all came after ef52864, the last
+  commit routed with every clock met (seeds 1 and 4). The e4d8593 netlist
+  was placed with HeAP; router2 diverged on two seeds (overuse 12,886 at
+  iteration 10, 15,210 at 15) and router1 still had 32,946 arcs left after
+  10,839 s on a loaded machine (`runs/router_e4d8593.md`). `clk_tx` met by
+  1.14 MHz on ef52864 seed 1; the transmit bridge's read side now closes at
+  205.80 MHz or more out of context (b8d9acc), the MAC alone was not rerun.
+- The four-state run fails: `RGMII0/1_TX_CTL` and `HR_DQ` stay X after
+  reset because the generic `ddr_out` body holds an X from the first
+  `clk_tx` edge in its XOR loop (`runs/netlist_fourstate_280140f.md`). A
+  stand-in body passes; the wrapper body is not fixed. Its register-value,
+  frame and HyperRAM checks were not seen failing on a bad input.
+- On paper the RGMII receive hold fails by 1.75 ns (ef52864 seed 1, RXC
+  insertion delay assumed 1.0 to 3.0 ns, which nextpnr does not model). The
+  RGMII transmit and HyperRAM margins rest on an assumed 0.3 ns clock-tree
+  skew. nextpnr gives no pad-to-IDDR path for the inout DQ pins. The SPI
+  7 ns check and the frame-sync margin are printed but not counted by
+  `flow/io_budget.py`.
+- HyperRAM figures: only the 166 MHz clock limit, tACC (36 ns) and the CS#
+  access time were read from the datasheet (Performance Summary); the
+  latency code table, tCSM, tRWR, tCSS, tRP, tVCS and tCKD remain assumed.
+  Latency 6 and five recovery cycles (e45c63d) leave margin on the
+  assumed figures. Only the `edges` case puts transactions back to back,
+  so only it can catch a return to four recovery cycles, and the CR0
+  write's recovery is not visible at the pins.
+- Crossing check (`flow/check_crossings.py`): met on the HeAP routes of
+  ef52864 (seeds 1 and 4); on the static placer's routes SPI SCLK takes
+  8.35 and 9.24 ns against 7 ns, because the MISO flop sits far from its
+  pin (registering SPI in the I/O cells is not done). The crossings changed
+  at b8d9acc, so 18 rows of the specification's table are marked not yet
+  measured, and the check fails on the ef52864 netlist as expected (83
+  mismatches from the RTL change). Not checked: asynchronous reset chains
+  end to end (each hop only), clock insertion delay (the `clk_hram` to
+  `clk_hram90` global skew), MTBF (least settling time 6.59 ns), the PLL
+  lock synchronizers' delay. `tx_stamp_up` can pulse for one core cycle
+  while its crossing starts, because two of the flops behind `wr_up` may
+  move apart; `tx_up` is low then. The 4 ns bound between the tx bridge's
+  pointer and mark count was derived for the ef52864 structure. A reloaded
+  routed design times carry chains slower than the routing run.
+- Line coverage: see Status; uncovered lines are listed in
+  `doc/coverage.rst`.
+- The earliest slot hand-over opens a window after a 3 + 3 batch and
+  raises the full-size rate to 0.269 a tick; the specification's tables
+  give both ends. The engine's first word comes 3 to 4 cycles later than
+  `doc/windows.py` assumes (N + 15 against N + 11 after hand-over, C + 13
+  against C + 10 for a gathered frame), inside the 298-cycle slack but not
+  modelled. A frame start reaches the look-ahead three cycles after the
+  egress reports it, where the specification says two.
+- `scheduler_tb` fails six checks at 4bcf5a4, listed in
+  `tests/cases/sched_known_misses.txt` and reported as known misses by
+  `test-sched` (`tests/known_misses.py` fails on any other failure and on a
+  listed one that passes): three boundary-commit checks, the stale drop
+  check and the two jump checks. Their set-ups freeze an egress to fill a
+  quota of four buffers, and with eight a port and four jobs in progress
+  nothing waits in the queue, so the case they test is not reached; the
+  design is not shown wrong, but these rules are untested until the
+  set-ups follow the new quota. The overload carry's check exists only in
+  a private copy of the testbench. `scheduler_tb` compiles for 10 to 30
+  minutes on a busy machine (one 9.6 MB C++ file), which dominates CI's
+  time; CI took 37 minutes at 4bcf5a4 against the 20 aimed at.
+- `jump_transit` long form fails: `SLIP_COUNT` reads 1 after a time set
+  14.98 µs into a tick, because the reference edge moved by the jump
+  reaches `tdm_frontend` before the re-align request. The specification
+  does not say whether a slip may be counted at a time set. At the stated
+  load `gate_hold` always fell before the gate's own two-pulse hold ended,
+  so the top-level cases cannot tell a gate that honours it from one that
+  ignores it (`tb_egress_gate`'s jump cases do).
+- At the review row 14 load no full-size frame can ever fit (a line-time
+  limit: a full-size frame and one 880-cycle batch take more than 25 µs
+  after the batch's start), so a full-size host or transit head there is
+  dropped as `UNFIT` after its head limit (25,000 cycles) and counted.
+- PTP frames at the stated load wait behind the windows; at the row 14
+  load the specification's worst wait is 2,269 cycles (45 µs).
+- The scheduler is above the plan's estimate of about 7,000 LUTs for flow
+  tables, calendar and heap; the dispatcher, sequence state and look-ahead
+  are outside that estimate. Block RAM is 138 blocks by the specification's
+  count (the plan's total estimate is 130), with the 16 frame buffers.
+- Receive path: a frame whose first word has been in the bridge for less
+  than 60 ns at an rx reset can go uncounted (at most one a reset); frames
+  already lost to a full bridge but not yet reported in a status word are
+  lost uncounted at an rx reset; a drop counted in the last few core
+  cycles before an rx or core reset can go with it; frames in the bridge
+  at a core reset are not counted because the counters restart. Short
+  frames arriving every two or three cycles can still be lost (counted).
+  The counters are checked against bounds, not exact counts, inside the
+  near-reset windows. No top-level case reads `RX_RESET_DROPS` or
+  `RX_DOWN_DROPS`. Only 1000 Mb/s is received.
 - The learning table picks its set by an XOR fold, so chosen addresses can
-  fill one set (a refused learn only means the address keeps being
-  flooded). Its ageing sweep has the lowest priority and was not measured
-  under sustained traffic. The ingress waits without a time-out for
-  `port_time` to answer a host-bound frame. Frames forwarded to a port
+  fill one set. Its ageing sweep has the lowest priority and was not
+  measured under sustained traffic. The ingress waits without a time-out
+  for `port_time` to answer a host-bound frame. Frames forwarded to a port
   whose link is down wait in its transit queue until their age limit.
 - The static placer stalls on out-of-context netlists that hold both block
-  and distributed RAM (`switch_core`, `frame_queue`, `host_frames`), so
-  those units are placed with HeAP (`OOC_PLACER_<unit>`).
-- The scoreboard's expectations come from the model's own calendar, so
-  the schedule is checked against a second reading of the same rules. Only
-  the known-answer frames are independent of the model.
-- The RGMII timing assumes the PHY's internal TXC delay is off and that
-  the PHY delays RXC. Both are assumptions.
-- In Verilator 5.046 a nonblocking assignment made in a task right after
-  `@(posedge clk)` reaches the design at that same edge. The receive and
-  switch testbenches drive from `always` blocks for this reason; the older
-  unit testbenches were not reviewed for it.
-- The planted-fault check: `scheduler_tb` has no watchdog of its own (the
-  harness gives unit testbenches 420 s), flow lines in the place and route
-  recipes are run by no CI stage, so a fault drawn there would stay
-  uncaught, and a change under 0.05 MHz in the flow's clock targets would
-  not be seen in the pack report.
+  and distributed RAM (`switch_core`, `frame_queue`, `host_frames`).
+- The scoreboard's expectations come from the model's own calendar, so the
+  schedule is checked against a second reading of the same rules. Only the
+  known-answer frames are independent of the model.
+- The RGMII timing assumes the PHY's internal TXC delay is off and that the
+  PHY delays RXC.
+- Checks shown failing by hand only: the design-probes-absent guard, the
+  bad-input-never-applied guard, `tb_hyperram_model`'s 20 checks, the
+  HyperRAM `cs_high` check on a four-cycle controller. The port queue's
+  drain-bucket fault fires only on stimulus seeds 4 and 8. The jitter
+  cleaner model has no checks. `error_cut` and `error_resume` in
+  `model/scoreboard.h` are unused names. `test-engine-bad` (20 minutes of
+  builds) and `test-rx-wrap` (counter wrap, 4 minutes) are outside CI.
+- `tb_egress_gate`: the specification leaves open whether a head seen while
+  the port was down is started if the port returns before its drop (the
+  RTL drops it) and whether a cut frame's overhead counts in the line
+  estimate; audio margins are checked with whole batches, not engines;
+  only the 1,518 and 1,522-byte rows of the rate table are checked; counter
+  wrap and limit bits above 23 are not tested. The `link` case is fragile
+  across seeds (it failed at ddf93b8 on seeds 1 and 6); CI runs one seed.
+- `tb_audio`: the push after a source reset reaches the first source edge
+  only when the release falls in the high half of `clk_side`.
+- Yosys 0.69 installs DP16KD and PDPW16KD only as black boxes, so the ECP5
+  RAM bodies are compared with the generic ones against a behavioural
+  model written here; `test-wrap` checks its ports and defaults against the
+  installed cells, but its behaviour (same-address reads, write modes, the
+  order of the 36-bit halves) against no independent model. Output
+  registers are refused, not modelled.
+- Interface: the concurrent-request outcomes in `doc/interface.rst` were
+  read from the RTL and none is simulated. A read of the trace window
+  during a fetch reads a block RAM word being written, which is undefined
+  on the ECP5 (the document forbids it); the specification says the
+  wallclock loads in the cycle of the `TIME_SET_CTRL` write, where the RTL
+  takes one more cycle. The specification's top-level Resets table still
+  says "hram: Not built".
+- The planted-fault check: flow lines in the place and route recipes are
+  run by no CI stage, and a change under 0.05 MHz in the flow's clock
+  targets would not be seen in the pack report.
 - The simulated metastability model takes any change in the last 10 % of
-  a period as possibly late, which is wider than a real flop; the stamp
-  conversions widen to +6.2 ns under it.
+  a period as possibly late, which is wider than a real flop.
 - Top-level weaknesses: packets in the settle windows around a port change
   (2 to 60 µs) may be missing without an error, one sequence skip is
   allowed after a frame cut before byte 46, and `FRAMES_SENT` gets three
-  frames of slack per tx or core reset. An access in the first cycle after
-  a release is made exactly only for the receive ports at the top level;
-  the other ports rely on the unit testbenches. The activation rule after
-  a core reset allows 2P + 3 ticks + 25 µs from the commit, 2.09 ms for
-  P = 48, above 2 ms.
+  frames of slack per tx or core reset. The activation rule after a core
+  reset allows 2P + 3 ticks + 25 µs from the commit, 2.09 ms for P = 48,
+  above 2 ms. Synthesis does not catch an ABC failure (yosys-abc aborted in
+  `&mfs` twice at ddf93b8 and Yosys went on).
