@@ -29,7 +29,7 @@ last complete routes are those of ef52864. The three 200 ms rows at
 |---|---|---|---|
 | Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 200 ms | 95,870 frames, smallest margin to `D + 25 µs` 3.726 µs | 8ecb470, `runs/sim_200ms.md` |
 | Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 200 ms | 3.726 µs; 3.546 µs | 8ecb470, `runs/sim_200ms.md` |
-| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | FULL200_STATUS | FULL200_FIGURE | FULL200_COMMIT |
+| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | 4bcf5a4, `runs/full_200ms_4bcf5a4.md` |
 | Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 0.257 full-size frames a port a tick (37 in 144 ticks; the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs; long form 492 a port in 1,920 ticks | 4bcf5a4 (short), a15e7c2 with the full-size RTL (long), `doc/verification.rst` |
 | A full-size host frame at the review row 14 load (`host_full_size`) | met | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, a 1,120-byte frame leaves | 4bcf5a4, `doc/specification.rst` Windows |
 | Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | 4bcf5a4 |
