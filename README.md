@@ -36,9 +36,9 @@ last complete routes are those of ef52864. The three 200 ms rows at
 | Overload of one port | met | the other port 0 late, smallest margin 2.354 µs (2.878 µs late before the per-port job limit) | 4bcf5a4 |
 | Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, time sets, trims | met (short forms in CI) | every short case passes | 4bcf5a4, CI |
 | Every check seen failing on a bad input | met but for the checks listed in Known issues | `make sim-bad` 29 of 29 case files at 280140f; unit bad targets; `test-queue-bad` in CI | 280140f, `doc/verification.rst` |
-| Scheduler out of context at 67 MHz, three seeds | met | 74.33 to 74.64 MHz, 10,323 LUT4, 40 EBR (before the per-port job limit) | working tree of 4bcf5a4's scheduler but for `PORT_JOBS` |
+| Scheduler out of context at 67 MHz, three seeds | met | 74.68 to 80.65 MHz, 10,287 LUT4, 40 EBR; dispatcher alone 117.45 to 127.47 MHz; engine with four buffers 120.38 to 122.52 MHz; whole design 138 block RAMs and 39,470 LUT4 after synthesis | 07623ea's RTL (the same logic as 4bcf5a4) |
 | Egress gate out of context at 67 MHz | met | 81.83 to 88.35 MHz, 1,264 LUT4 | 37ef1a1's gate |
-| Other units out of context, a third above their clock | met | store 125.82 MHz, engine 122.65 (before the four buffers), switch 78.52, host frames 115.7, trace capture 77.48 MHz at 67; receive path 207.60 MHz and transmit bridge read side 205.80 MHz at 167; HyperRAM controller 192.79 MHz at 133 (worst seeds) | `runs/*_ooc.md`, b8d9acc, e45c63d |
+| Other units out of context, a third above their clock | met | store 125.82 MHz, switch 78.52, host frames 115.7, trace capture 77.48 MHz at 67; receive path 207.60 MHz and transmit bridge read side 205.80 MHz at 167; HyperRAM controller 192.79 MHz at 133 (worst seeds) | `runs/*_ooc.md`, b8d9acc, e45c63d |
 | Complete chip routed, real LPF, every clock met, hold too | met at ef52864 only, seeds 1 and 4 | `clk_core` 56.69 MHz, `clk_tx` 126.14, `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz; 57,891 of 83,640 LUT4 sites, 129 EBR | ef52864, `runs/pnr_complete_ef52864.md`; no route of the current RTL (`runs/router_e4d8593.md`) |
 | Every crossing listed, synchronized and bounded in the routed delays | met on ef52864's HeAP routes | every bound met, PLL phases 90° on `clk_tx90` and `clk_hram90` | 63366b5, `runs/crossings_ef52864_ec66e59.md` |
 | I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion | 9f57955, ef52864 seed 1 |
@@ -166,7 +166,19 @@ Unmet or open:
   set-ups follow the new quota. The overload carry's check exists only in
   a private copy of the testbench. `scheduler_tb` compiles for 10 to 30
   minutes on a busy machine (one 9.6 MB C++ file), which dominates CI's
-  time; CI took 37 minutes at 4bcf5a4 against the 20 aimed at.
+  time; CI took 37 minutes at 4bcf5a4 against the 20 aimed at. The working
+  tree left after this commit holds a set-up fix for these checks that made
+  them pass in one run; it was not verified in time and is not committed.
+- The dispatcher's reservation checks (buffer not busy, engine under two
+  jobs, port under its quota and under `PORT_JOBS`) were seen firing only
+  on faults planted by hand; no make target plants them. `test-engine-bad`
+  (outside CI) catches every planted fault but misses one expected line
+  for fault 7 and for `+tight_bound`, because the testbench folds digits in
+  repeated messages. The egress token queue's depth is a literal 8, not
+  tied to `PORT_QUOTA`, and `packet_engine` serves exactly two contexts.
+  A dispatch after a `frame_ready` or a release can start one cycle later
+  since the pool choice is registered; the specification gives no
+  dispatcher latency.
 - `jump_transit` long form fails: `SLIP_COUNT` reads 1 after a time set
   14.98 µs into a tick, because the reference edge moved by the jump
   reaches `tdm_frontend` before the re-align request. The specification
