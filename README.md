@@ -45,7 +45,7 @@ last complete routes are those of ef52864. The three 200 ms rows at
 | Netlist smoke test | met | `host_frames` case on the synthesized netlist, 3,838 frames, margins 3.586 and 3.718 µs | 280140f, `runs/netlist_fourstate_280140f.md` |
 | Four-state run | not met | `RGMII*_TX_CTL` and `HR_DQ` X after reset (generic `ddr_out` body) | 280140f, `runs/netlist_fourstate_280140f.md` |
 | Line coverage, 90% from the top-level cases | met | 93.5 % of 4,116 lines from the 26 short cases (`overload` failed and added no data); 97.2 % merged with the unit testbenches | e51afa1 with the full-size RTL, `runs/coverage.md`, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | 17 of 19 stages at 4bcf5a4; both misses fixed after it | 37 min 29 s on a machine with a load average of 13 to 25; the planted fault F04 had lost its anchor (it follows the rewritten line since 251513a), and `scheduler_tb` failed six checks whose set-up assumes a quota of four buffers, now listed known misses | 4bcf5a4, 251513a, this commit |
+| CI (`.ci/run` on a clean clone, empty environment) | met in two parts | `.ci/run` at 4bcf5a4: 17 of 19 stages in 37 min 29 s on a loaded machine; its two failures (F04's lost anchor, six `scheduler_tb` set-ups assuming four buffers) fixed and listed after it, and `test-sched` (398 passed, 6 known misses) and `test-faults-bad test-faults` (4 of 4 caught, 1,053 s) rerun on a clean clone of cfe9ccc; the commits after cfe9ccc change only documents | 4bcf5a4, cfe9ccc |
 
 ## Building and testing
 
