@@ -12,7 +12,7 @@ package aoip_pkg;
   localparam int ENGINE_JOBS    = 2;       // jobs in progress in one engine, one gather context each
   localparam int NUM_BUFFERS    = ENGINE_BUFFERS * NUM_ENGINES;
   localparam int PORT_QUOTA     = 8;       // frame buffers one port may hold
-  localparam int PORT_JOBS      = NUM_ENGINES;  // jobs in progress one port may have
+  localparam int PORT_JOBS      = ENGINE_JOBS * NUM_ENGINES / NUM_PORTS;  // jobs in progress one port may have
   localparam int SAMPLE_DEPTH   = 128;     // samples per channel in a bank
   localparam int WHEEL_SLOTS    = 64;
   localparam int SAMPLE_BITS    = 24;

@@ -536,6 +536,8 @@ module dispatcher
                     engine_jobs[ENGINE_BITS'(decide_buffer / BUFFER_BITS'(ENGINE_BUFFERS))]);
       assert ($countones(busy & (decide_port ? owner : ~owner)) < PORT_QUOTA)
         else $error("dispatcher: port %0d reserved a buffer above its quota", decide_port);
+      assert ($countones(in_progress & (decide_port ? owner : ~owner)) < PORT_JOBS)
+        else $error("dispatcher: port %0d given a job above its PORT_JOBS", decide_port);
     end
   end
 `endif
