@@ -179,7 +179,7 @@ flops and memories have no reset.
    * - rx (either port)
      - ``link_up`` of the port falls and is treated as a link loss.
    * - hram
-     - Not built.
+     - The HyperRAM is reset through RESET# and its content is taken as lost. A capture under way ends with ``LOST``, a fetch under way with ``FETCH_ERROR``, and ``READY`` stays low until the device has been initialised again, about 150 µs after the release (Trace capture and HyperRAM, Resets).
 
 Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,17 +888,18 @@ is not the count before this cycle plus one. So a tick is issued exactly once fo
 wrap falls one cycle before, in, or one cycle after the second, and the
 once-a-second re-alignment never swallows a tick.
 
-A time set loads the wallclock with ``(S, N)`` in the cycle the host writes
-``TIME_SET_CTRL`` and clears its fraction. The media count follows at a
+A time set loads the wallclock with ``(S, N)`` and clears its fraction one
+cycle after the host writes ``TIME_SET_CTRL``, because ``host_regs``
+registers the request (``time_set``). The media count follows at a
 sample boundary of the new time, so the NCO starts in step with the
 wallclock. We follow the nominal wallclock in thirds of a nanosecond, where
 a sample is 62,500 units and a core cycle 60. In cycle ``k`` after the
-write its position is ``A + 60 k`` with ``A = 3 N``. The count is loaded in
+wallclock load its position is ``A + 60 k`` with ``A = 3 N``. The count is loaded in
 the first cycle ``k ≥ TIME_SET_DELAY`` (40) in which ``floor((A + 60 k) /
 62500)`` is greater than ``floor((A + 60 (k - 1)) / 62500)``. In that cycle
 the media count becomes ``S × 48000 + floor((A + 60 k) / 62500)``, the
 phase zero, and a tick with ``tick_jump`` is issued. The load comes 40 to
-1,082 cycles after the write, and the old count runs on until then.
+1,082 cycles after the wallclock load, and the old count runs on until then.
 
 A wallclock second in the load cycle or before it cancels the load, and
 the second's own re-alignment sets the count. A new time set restarts the
