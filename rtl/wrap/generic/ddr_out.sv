@@ -6,26 +6,22 @@ module ddr_out (
   output logic q
 );
 
-  logic rise_data;
   logic fall_data;
-  logic fall_hold;
 
-  // Only one flop changes at each edge and the output is their XOR, so q never glitches
-  // when d0 and d1 differ, as an I/O cell's output does not. A multiplexer on the clock
-  // level put zero-width pulses on a slow HyperRAM CK.
   initial begin
-    rise_data = 1'b0;
+    q         = 1'b0;
     fall_data = 1'b0;
-    fall_hold = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    rise_data <= d0 ^ fall_hold;
-    fall_data <= d1;
-  end
-
-  always_ff @(negedge clk) fall_hold <= fall_data ^ rise_data;
-
-  assign q = rise_data ^ fall_hold;
+  // One register on both edges, so q changes once per edge and never shows a zero-width pulse,
+  // which a multiplexer on the clock level put on a slow HyperRAM CK. Yosys reads this process as
+  // a latch, so only the ECP5 body is fit for synthesis.
+  always_ff @(posedge clk or negedge clk)
+    if (clk) begin
+      q         <= d0;
+      fall_data <= d1;
+    end else begin
+      q <= fall_data;
+    end
 
 endmodule
