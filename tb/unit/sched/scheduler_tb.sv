@@ -51,6 +51,11 @@ module scheduler_tb;
   int passed = 0;
   int failed = 0;
 
+  // BAD INPUTS OF THE CHECKERS
+  bit bad_deadline  = $test$plusargs("bad_deadline");     // frames judged 500 cycles before D + 25 us
+  bit bad_drop_pace = $test$plusargs("bad_drop_pace");    // 128 drops expected within 507 cycles
+  bit bad_coverage  = $test$plusargs("bad_coverage");     // each case's own condition looked for elsewhere
+
   task automatic check(string name, bit condition);
     if (condition) begin
       passed++;
@@ -186,19 +191,21 @@ module scheduler_tb;
 
   task automatic write_flow(int flow, bit all_words);
     logic [15:0] base;
+    logic [31:0] control;
+    logic [31:0] words [10];
     base = 16'h1000 + 16'(16 * flow);
-    reg_write_word(base + 0, control_word(setting[flow]));
-    if (all_words) begin
-      reg_write_word(base + 1, {8'b0, 8'd16, 2'b0, 6'd46, 1'b0, 7'd97});
-      reg_write_word(base + 2, 32'(setting[flow].initial_seq));
-      reg_write_word(base + 3, {8'(flow + 3), 8'(flow + 2), 8'(flow + 1), 8'(flow)});
-      reg_write_word(base + 4, {8'(flow + 7), 8'(flow + 6), 8'(flow + 5), 8'(flow + 4)});
-      reg_write_word(base + 5, 32'h0000_0100);
-      reg_write_word(base + 6, {8'h5e, 8'h40, 8'(setting[flow].port), 8'(flow)});
-      reg_write_word(base + 7, {8'd239, 8'd64, 8'(setting[flow].port), 8'(flow)});
-      reg_write_word(base + 8, {16'd5004, 16'd5004});
-      reg_write_word(base + 9, setting[flow].ssrc);
-    end
+    control = control_word(setting[flow]);
+    words = '{control,
+              {8'b0, 8'd16, 2'b0, 6'd46, 1'b0, 7'd97},
+              32'(setting[flow].initial_seq),
+              {8'(flow + 3), 8'(flow + 2), 8'(flow + 1), 8'(flow)},
+              {8'(flow + 7), 8'(flow + 6), 8'(flow + 5), 8'(flow + 4)},
+              32'h0000_0100,
+              {8'h5e, 8'h40, 8'(setting[flow].port), 8'(flow)},
+              {8'd239, 8'd64, 8'(setting[flow].port), 8'(flow)},
+              {16'd5004, 16'd5004},
+              setting[flow].ssrc};
+    for (int word = 0; word < (all_words ? 10 : 1); word++) reg_write_word(base + 16'(word), words[word]);
   endtask
 
   task automatic commit();
@@ -408,7 +415,7 @@ module scheduler_tb;
             void'(queue[port].pop_front());
             if (port_up[port]) begin
               automatic longint last_byte = cycle + wire_cycles_now + EGRESS_LATENCY;
-              automatic longint margin = tick_cycle[head.due] + DEADLINE_CYCLES - last_byte;
+              automatic longint margin = tick_cycle[head.due] + DEADLINE_CYCLES - (bad_deadline ? 500 : 0) - last_byte;
               frame_started_valid[port] <= 1'b1;
               frame_started_flow[port]  <= 8'(head.flow);
               line_free[port]           = cycle + wire_cycles_now;
@@ -755,7 +762,7 @@ module scheduler_tb;
   task automatic commit_at_boundary();
     logic [31:0] value;
     dispatch_t mine [$];
-    longint start = 560;
+    longint start = 560 - 6 * (PORT_QUOTA - 4);
     longint commit_tick;
     reset_unit(start);
     setting[3] = '{1'b1, 0, 6, 8, 0, 500, 32'h4D41_0003};
@@ -763,8 +770,8 @@ module scheduler_tb;
     commit();
     commit_tick = longint'(media_count) + 1;
 
-    // Port 0 stops draining, four frames fill its quota and T = 600 waits
-    wait_tick(574);
+    // Port 0 stops draining, its frames fill its quota and T = 600 waits
+    wait_tick(574 - 6 * (PORT_QUOTA - 4));
     egress_frozen[0] = 1'b1;
     wait_tick(601);
     setting[3].packet_time = 48;
@@ -871,9 +878,9 @@ module scheduler_tb;
     commit();
     wait_tick(3020);
     egress_frozen[0] = 1'b1;
-    wait_tick(3180);
+    wait_tick(3180 + 6 * (PORT_QUOTA - 4));
     egress_frozen[0] = 1'b0;
-    wait_tick(3220);
+    wait_tick(3220 + 6 * (PORT_QUOTA - 4));
     repeat (200) @(posedge clk);
     mine = dispatches.find(d) with (d.flow == 7);
     dropped = 0;
@@ -1453,7 +1460,7 @@ module scheduler_tb;
     setting[7] = '{1'b1, 0, 6, 8, 1, 900, 32'h4D41_0007};
     write_flow(7, 1'b1);
     commit();
-    wait_tick(19030);
+    wait_tick(19030 - 6 * (PORT_QUOTA - 4));
     egress_frozen[0] = 1'b1;
     wait_tick(19060);
     jumped = 19060 + distance;
@@ -1745,10 +1752,6 @@ module scheduler_tb;
   int            hold_high_wrong = 0;
   int            hold_checks = 0;
 
-  // Checker bad inputs of test-sched-bad
-  bit bad_stale_limit = $test$plusargs("bad_stale_limit");     // the model's stale limit one tick lower
-  bit bad_figure      = $test$plusargs("bad_figure");          // one cycle more in the model's port 1 sums
-  bit bad_deadline    = $test$plusargs("bad_deadline");        // frames judged against D + 15 us
 
   function automatic longint epoch_key(int epoch, longint count);
     return (longint'(epoch) << 40) + count;
@@ -1846,7 +1849,7 @@ module scheduler_tb;
   endfunction
 
   function automatic bit model_stale(model_entry_t e, count_state_t state);
-    int limit = 126 - 2 * e.packet_time - (bad_stale_limit ? 1 : 0);
+    int limit = 126 - 2 * e.packet_time;
     return state.count - e.due > limit || e.due > state.count + 1
            || (e.epoch < state.epoch && e.due - state.jump_count > 1);
   endfunction
@@ -1969,7 +1972,7 @@ module scheduler_tb;
       for (int ahead = 0; ahead < 4; ahead++) begin
         longint due = longint'(media_count) + ahead;
         longint key = epoch_key(model_epoch, due);
-        int expected = model_sum(port, model_epoch, due) + ((bad_figure && port == 1) ? 1 : 0);
+        int expected = model_sum(port, model_epoch, due);
         if (model_retired[port].exists(key)) expected -= model_retired[port][key];
         if (expected < 0) expected = 0;
         if (expected > 16'hFFFF) expected = 16'hFFFF;
@@ -2031,7 +2034,7 @@ module scheduler_tb;
     int sum = model_sum(e.port, e.epoch, e.due);
     int popped = model_popped[e.port].exists(key) ? model_popped[e.port][key] : 0;
     longint loaded = model_first_pop[e.port].exists(key) ? model_first_pop[e.port][key] : longint'(media_count);
-    if (aliased && loaded >= e.due + 64) sum = model_sum(e.port, e.epoch, e.due + 64);
+    if (aliased && !bad_coverage && loaded >= e.due + 64) sum = model_sum(e.port, e.epoch, e.due + 64);
     return (sum > popped) ? sum - popped : 0;
   endfunction
 
@@ -2268,6 +2271,7 @@ module scheduler_tb;
         $display("    drop at pulse %s%0d: flow %0d T %0d (%s count)",
                  pops[0][k].cycle >= pulse_drop ? "+" : "", pops[0][k].cycle - pulse_drop, pops[0][k].entry.flow,
                  pops[0][k].entry.due, pops[0][k].entry.epoch == model_epoch ? "current" : "earlier");
+    if (bad_coverage) wanted = (wanted == "before" || wanted == "pulse") ? "late" : "before";
     check($sformatf("%s: stale drops on port 0 in the phase %s (%0d)", name, wanted, phases[wanted]),
           phases[wanted] > 0 && (with_jump || stale_count[1] == 0));
     model_results(name, 1'b0);
@@ -2354,13 +2358,15 @@ module scheduler_tb;
   //            60 cycles after their tick, so the drops meet the dispatches
   //            that wait for port 1's buffers to come back
   // variant 2: both egresses hold their quota of buffers, the queued entries are
-  //            stale by then, and two later commits of flow 5 show that the
-  //            drops count as dispatched
+  //            stale by then, and two later commits of flow PORT_QUOTA, the
+  //            first whose entry is dropped, show that the drops count as
+  //            dispatched
   task automatic link_down(int variant, bit baseline);
     string name = $sformatf("link down %0d%s", variant, baseline ? " (baseline)" : "");
     longint base, commit_tick, first_due, worst, loss, back;
     int stale_before, discarded_before;
     port_dispatch_t mine [$];
+    int commit_flow = PORT_QUOTA;    // early in every port 0 batch
     reset_unit(50000);
     for (int flow = 0; flow < DOWN_FLOWS; flow++) begin
       setting[flow] = '{!baseline || flow < PORT_QUOTA, 0, 48, 1, 0, 2000 + flow, 32'h4C44_0000 + 32'(flow)};
@@ -2417,7 +2423,7 @@ module scheduler_tb;
                       discard_pulses[0], busy_short), discard_pulses[0] == 128 && busy_short == 0);
       check($sformatf("%s: the drops follow one another every four cycles (%0d cycles for 128)", name,
                       discard_last[0] - discard_first[0]),
-            discard_pulses[0] == 128 && discard_last[0] - discard_first[0] <= 4 * 127);
+            discard_pulses[0] == 128 && discard_last[0] - discard_first[0] <= 4 * 127 - (bad_drop_pace ? 1 : 0));
       egress_frozen = '0;
     end
     wait_tick(longint'(media_count) + 8);
@@ -2448,8 +2454,8 @@ module scheduler_tb;
                       wrong), wrong == 0);
     end
     if (variant == 2) begin
-      setting[5].ssrc = 32'h4C44_5001;
-      write_flow(5, 1'b1);
+      setting[commit_flow].ssrc = 32'h4C44_5001;
+      write_flow(commit_flow, 1'b1);
       commit();
     end
 
@@ -2503,8 +2509,8 @@ module scheduler_tb;
     // Its batch takes about twelve ticks of wire.
     wait_tick(first_due + 61);
     if (variant == 2) begin
-      setting[5].ssrc = 32'h4C44_5002;
-      write_flow(5, 1'b1);
+      setting[commit_flow].ssrc = 32'h4C44_5002;
+      write_flow(commit_flow, 1'b1);
       commit();
     end
     begin
@@ -2521,15 +2527,15 @@ module scheduler_tb;
                       name, wrong, seen), wrong == 0 && seen > 0);
     end
 
-    // The first commit of flow 5 applies after the packet due first_due + 48,
+    // The first commit of the flow applies after the packet due first_due + 48,
     // the second after the one due first_due + 96, unless the dropped entry
     // of the first generation still counts as undispatched.
     if (variant == 2) begin
       dispatch_t at [$];
       wait_tick(first_due + 146);
       repeat (300) @(negedge clk);
-      at = dispatches.find(d) with (d.flow == 5 && d.due > first_due);
-      foreach (at[k]) $display("    flow 5: T %0d ssrc %08x seq %0d", at[k].due, at[k].ssrc, at[k].seq);
+      at = dispatches.find(d) with (d.flow == commit_flow && d.due > first_due);
+      foreach (at[k]) $display("    flow %0d: T %0d ssrc %08x seq %0d", commit_flow, at[k].due, at[k].ssrc, at[k].seq);
       at = at.find(d) with (d.due == first_due + 96 || d.due == first_due + 144);
       check($sformatf("%s: a dropped entry counts as dispatched, so a second commit switches back at the next boundary",
                       name), at.size() == 2 && at[0].ssrc == 32'h4C44_5001 && at[1].ssrc == 32'h4C44_5002);
@@ -2666,11 +2672,28 @@ module scheduler_tb;
     end
     begin
       frame_record_t old [$];
-      old = frame_records.find(r) with (r.port == 0 && r.epoch == 0 && r.due == y && r.cycle > first_jump + gap);
+      old = frame_records.find(r) with (r.port == 0 && r.epoch == 0 && r.due == y + (bad_coverage ? 1 : 0)
+                                         && r.cycle > first_jump + gap);
       check($sformatf("%s: the held frame due y started inside the second count's look-ahead (%0d)", name,
                       old.size()), old.size() == 1);
     end
   endtask
+
+  // CASE SEQUENCE
+  // Repeated cases loop over their settings, so that each case body is
+  // inlined once into the sequence and the model compiles in a few minutes.
+  typedef struct { longint distance; bit expect_stale; } forward_jump_t;
+  typedef struct { longint distance; int frozen_ticks; } backward_jump_t;
+  typedef struct { int delay; longint distance; bit twice; } scan_jump_t;
+  typedef struct { int phase; string wanted; } stale_phase_t;
+
+  forward_jump_t  forward_jumps [2]  = '{'{1000, 1'b1}, '{20, 1'b0}};
+  backward_jump_t backward_jumps [2] = '{'{60, 70}, '{2, 2}};
+  scan_jump_t     scan_jumps [5]     = '{'{1, 1000, 1'b0}, '{50, -200, 1'b0}, '{290, 1000, 1'b0},
+                                         '{500, -200, 1'b0}, '{5, 1000, 1'b1}};
+  stale_phase_t   stale_phases [8]   = '{'{-12, "before"}, '{0, "pulse"}, '{2, "pulse"}, '{60, "scan"},
+                                         '{200, "scan"}, '{276, "dispatch"}, '{400, "dispatch"}, '{830, "late"}};
+  longint         jump_gaps [3]      = '{50, 400, 900};
 
   initial begin
     string only;
@@ -2701,54 +2724,23 @@ module scheduler_tb;
       if (run_all || only == "discard")     seq_discard_start();
       if (run_all || only == "reactivate")  seq_reactivate();
       if (run_all || only == "port")        port_change();
-      if (run_all || only == "forward") begin
-        forward_jump_stale(1000, 1'b1);
-        forward_jump_stale(20, 1'b0);
-      end
-      if (run_all || only == "backward") begin
-        backward_jump(60, 70);
-        backward_jump(2, 2);
-      end
-      if (run_all || only == "jumpscan") begin
-        jump_during_scan(1, 1000, 1'b0);
-        jump_during_scan(50, -200, 1'b0);
-        jump_during_scan(290, 1000, 1'b0);
-        jump_during_scan(500, -200, 1'b0);
-        jump_during_scan(5, 1000, 1'b1);
-      end
+      if (run_all || only == "forward")
+        foreach (forward_jumps[k]) forward_jump_stale(forward_jumps[k].distance, forward_jumps[k].expect_stale);
+      if (run_all || only == "backward")
+        foreach (backward_jumps[k]) backward_jump(backward_jumps[k].distance, backward_jumps[k].frozen_ticks);
+      if (run_all || only == "jumpscan")
+        foreach (scan_jumps[k]) jump_during_scan(scan_jumps[k].delay, scan_jumps[k].distance, scan_jumps[k].twice);
       if (run_all || only == "burst")       activation_burst();
       if (run_all || only == "overflow")    gate_overflow();
-      if (run_all || only == "stalephase") begin
-        stale_phase(-12, "before", 1'b0);
-        stale_phase(0, "pulse", 1'b0);
-        stale_phase(2, "pulse", 1'b0);
-        stale_phase(60, "scan", 1'b0);
-        stale_phase(200, "scan", 1'b0);
-        stale_phase(276, "dispatch", 1'b0);
-        stale_phase(400, "dispatch", 1'b0);
-        stale_phase(830, "late", 1'b0);
-        stale_phase(-12, "before", 1'b1);
-        stale_phase(0, "pulse", 1'b1);
-        stale_phase(2, "pulse", 1'b1);
-        stale_phase(60, "scan", 1'b1);
-        stale_phase(200, "scan", 1'b1);
-        stale_phase(276, "dispatch", 1'b1);
-        stale_phase(400, "dispatch", 1'b1);
-        stale_phase(830, "late", 1'b1);
-      end
-      if (run_all || only == "linkdown") begin
-        link_down(0, 1'b1);
-        link_down(0, 1'b0);
-        link_down(1, 1'b1);
-        link_down(1, 1'b0);
-        link_down(2, 1'b0);
-      end
+      if (run_all || only == "stalephase")
+        for (int with_jump = 0; with_jump < 2; with_jump++)
+          foreach (stale_phases[k]) stale_phase(stale_phases[k].phase, stale_phases[k].wanted, with_jump);
+      if (run_all || only == "linkdown")
+        for (int variant = 0; variant < 3; variant++)
+          for (int baseline = (variant < 2); baseline >= 0; baseline--) link_down(variant, baseline);
       if (run_all || only == "oldheads")    old_heads();
-      if (run_all || only == "doublejump") begin
-        double_jump(50);
-        double_jump(400);
-        double_jump(900);
-      end
+      if (run_all || only == "doublejump")
+        foreach (jump_gaps[k]) double_jump(jump_gaps[k]);
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "scheduler_tb failed");
