@@ -72,8 +72,12 @@ done
 exec $(shell command -v verilator) "$${coverage[@]}" "$${arguments[@]}"
 endef
 
-coverage-units:
-	mkdir -p $(COV_BUILD)/shim
+# The shim folder is a prerequisite because make expands $(file) before the
+# recipe's first line runs.
+$(COV_BUILD)/shim:
+	mkdir -p $@
+
+coverage-units: | $(COV_BUILD)/shim
 	$(file >$(COV_BUILD)/shim/verilator,$(COV_SHIM))
 	chmod +x $(COV_BUILD)/shim/verilator
 	PATH=$(abspath $(COV_BUILD))/shim:$$PATH $(MAKE) --no-print-directory -j $(COV_JOBS) BUILD=$(COV_UNITS) \

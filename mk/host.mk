@@ -21,9 +21,11 @@ $(HOST_BUILD)/tb_host: $(HOST_RTL) $(HOST_TB) $(HOST_VLT)
 	  --top-module tb_host --Mdir $(HOST_BUILD)/obj -o ../tb_host > $(HOST_BUILD)/build.log 2>&1 \
 	  || { cat $(HOST_BUILD)/build.log; exit 1; }
 
+# The testbench ends with $finish, which writes coverage data, or with $fatal
+# on a failure, so the summary is not its last line.
 test-host: lint-host $(HOST_BUILD)/tb_host
-	$(HOST_BUILD)/tb_host | tee $(HOST_BUILD)/test.log
-	tail -n 1 $(HOST_BUILD)/test.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
+	set -o pipefail; $(HOST_BUILD)/tb_host | tee $(HOST_BUILD)/test.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(HOST_BUILD)/test.log
 
 synth-host:
 	mkdir -p $(HOST_BUILD)

@@ -19,17 +19,19 @@ $(TIME_BUILD)/tb_timebase: $(TIME_RTL) $(TIME_TB) $(TIME_VLT)
 
 # CI form: one second crossed per time set. The second run holds the NCO
 # for forty cycles after each time-set load and must fail the reference shift check.
+# The testbench ends with $finish, which writes coverage data, or with $fatal on
+# a failure, so the summary is not its last line.
 test-time: lint-time $(TIME_BUILD)/tb_timebase
-	$(TIME_BUILD)/tb_timebase +short | tee $(TIME_BUILD)/test.log
-	tail -n 1 $(TIME_BUILD)/test.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
+	set -o pipefail; $(TIME_BUILD)/tb_timebase +short | tee $(TIME_BUILD)/test.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TIME_BUILD)/test.log
 	! $(TIME_BUILD)/tb_timebase +short +stall_after_set > $(TIME_BUILD)/test_stall.log 2>&1
 	grep -q 'FAIL .*moves the reference edge' $(TIME_BUILD)/test_stall.log
-	tail -n 1 $(TIME_BUILD)/test_stall.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TIME_BUILD)/test_stall.log
 
 # adds three seconds in a row at +25,000 ppb
 test-time-long: lint-time $(TIME_BUILD)/tb_timebase
-	$(TIME_BUILD)/tb_timebase | tee $(TIME_BUILD)/test-long.log
-	tail -n 1 $(TIME_BUILD)/test-long.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
+	set -o pipefail; $(TIME_BUILD)/tb_timebase | tee $(TIME_BUILD)/test-long.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TIME_BUILD)/test-long.log
 
 synth-time:
 	mkdir -p $(TIME_BUILD)

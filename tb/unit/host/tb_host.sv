@@ -4,7 +4,6 @@ module tb_host;
   timeprecision 1ps;
 
   import aoip_pkg::*;
-  import "DPI-C" function void exit(input int code);
 
   localparam realtime SCLK_HALF     = 62.5ns;   // 8 MHz
   localparam realtime MISO_BOUND    = 60ns;     // three core edges after the SCLK rise
@@ -821,14 +820,15 @@ module tb_host;
     check(set_unsteady == 0, "time-set levels held from two cycles before each pulse");
     $display("MISO valid at most %0.1f ns after SCLK rise, register bus worst %0d cycles", miso_worst, bus_worst);
     $display("%0d passed, %0d failed", passed, failed);
-    exit(failed == 0 ? 0 : 1);
+    if (failed != 0) $fatal(1, "tb_host failed");
+    $finish;
   end
 
   initial begin
     #200ms;
     $display("time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
-    exit(1);
+    $fatal(1, "tb_host timed out");
   end
 
 endmodule

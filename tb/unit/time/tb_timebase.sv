@@ -4,7 +4,6 @@ module tb_timebase;
   timeprecision 1ps;
 
   import aoip_pkg::*;
-  import "DPI-C" function void exit(input int code);
 
   localparam longint NS_PER_SECOND = 1_000_000_000;
   localparam longint CYCLES_SECOND = 50_000_000;
@@ -622,7 +621,8 @@ module tb_timebase;
     $display("%0d cycles compared, trim latency worst %0d cycles, %0d ref_48k edges, %0d of them at a reset",
              compared, trim_latency_worst, ref_edges + ref_edges_reset, ref_edges_reset);
     $display("%0d passed, %0d failed", passed, failed);
-    exit(failed == 0 ? 0 : 1);
+    if (failed != 0) $fatal(1, "tb_timebase failed");
+    $finish;
   end
 
 endmodule
