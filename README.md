@@ -20,10 +20,12 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 ## Status
 
 Figures come from the commits and runs named in each row. `runs/` holds
-the records. Release 1.0 is not made yet: the current RTL (4bcf5a4) has
-not been routed, so its timing rows below are out of context only, and the
-last complete routes are those of ef52864. The three 200 ms rows at
-8ecb470 were not run again after the scheduler's rework.
+the records. The current RTL is that of ca5e8b5 (the commits after it
+change only the generic `ddr_out` body, testbenches, make files and
+documents), and ca5e8b5 is routed on four seeds with every clock met on
+all four (`runs/release_ca5e8b5.md`). Release 1.0 is not named yet: the
+crossing check on the new route, `make results` as one target and the
+other items in Known issues are open.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
@@ -39,13 +41,13 @@ last complete routes are those of ef52864. The three 200 ms rows at
 | Scheduler out of context at 67 MHz, three seeds | met | 74.68 to 80.65 MHz, 10,287 LUT4, 40 EBR; dispatcher alone 117.45 to 127.47 MHz; engine with four buffers 120.38 to 122.52 MHz; whole design 138 block RAMs and 39,470 LUT4 after synthesis | 07623ea's RTL (the same logic as 4bcf5a4) |
 | Egress gate out of context at 67 MHz | met | 81.83 to 88.35 MHz, 1,264 LUT4 | 37ef1a1's gate |
 | Other units out of context, a third above their clock | met | store 125.82 MHz, switch 78.52, host frames 115.7, trace capture 77.48 MHz at 67; receive path 207.60 MHz and transmit bridge read side 205.80 MHz at 167; HyperRAM controller 192.79 MHz at 133 (worst seeds) | `runs/*_ooc.md`, b8d9acc, e45c63d |
-| Complete chip routed, real LPF, every clock met, hold too | met at ef52864 only, seeds 1 and 4 | `clk_core` 56.69 MHz, `clk_tx` 126.14, `clk_rx0` 163.96, `clk_rx1` 165.18, `clk_audio` 148.10, `clk_hram` 137.38, `clk_hram90` 300.84 MHz; 57,891 of 83,640 LUT4 sites, 129 EBR | ef52864, `runs/pnr_complete_ef52864.md`; no route of the current RTL (`runs/router_e4d8593.md`) |
+| Complete chip routed, real LPF, every clock met, hold too | met on all four seeds | seed 1 (committed): `clk_core` 59.78 MHz, `clk_tx` 126.98, `clk_rx0` 159.03, `clk_rx1` 154.54, `clk_audio` 151.56, `clk_hram` 125.33, `clk_hram90` 272.33 MHz, no hold violation; seeds 2 to 4 met too; 62,657 of 83,640 LUT4 sites, 138 EBR; router1 5,279 to 10,355 s a seed; bitstream packs | ca5e8b5, `runs/release_ca5e8b5.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | met on ef52864's HeAP routes | every bound met, PLL phases 90° on `clk_tx90` and `clk_hram90` | 63366b5, `runs/crossings_ef52864_ec66e59.md` |
 | I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion | 9f57955, ef52864 seed 1 |
 | Netlist smoke test | met | `host_frames` case on the synthesized netlist, 3,838 frames, margins 3.586 and 3.718 µs | 280140f, `runs/netlist_fourstate_280140f.md` |
-| Four-state run | not met | `RGMII*_TX_CTL` and `HR_DQ` X after reset (generic `ddr_out` body) | 280140f, `runs/netlist_fourstate_280140f.md` |
+| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; `make four-state-bad` fails as required | 9ef3d34 |
 | Line coverage, 90% from the top-level cases | met | 93.5 % of 4,116 lines from the 26 short cases (`overload` failed and added no data); 97.2 % merged with the unit testbenches | e51afa1 with the full-size RTL, `runs/coverage.md`, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | met in two parts | `.ci/run` at 4bcf5a4: 17 of 19 stages in 37 min 29 s on a loaded machine; its two failures (F04's lost anchor, six `scheduler_tb` set-ups assuming four buffers) fixed and listed after it, and `test-sched` (398 passed, 6 known misses) and `test-faults-bad test-faults` (4 of 4 caught, 1,053 s) rerun on a clean clone of cfe9ccc; the commits after cfe9ccc change only documents | 4bcf5a4, cfe9ccc |
+| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in 493 s | f27e74f |
 
 ## Building and testing
 
@@ -98,27 +100,26 @@ Not built yet:
 
 - Per-flow VLAN tags and priority in the header engines and the switch
   ingress (the ingress reads a tag but does not act on it).
-- Release 1.0: the complete chip of the current RTL has not been routed.
-  The four-seed routes, the crossing check and the I/O budgets on that
-  route, `make results` from a clean clone and the floorplan document wait
-  for it. The last complete routes are those of ef52864.
 
 Unmet or open:
 
-- No route of the current RTL. The full-size change (16 frame buffers,
-  four look-ahead entries, the new gate), the scheduler rework, the
-  crossings and the HyperRAM latency all came after ef52864, the last
-  commit routed with every clock met (seeds 1 and 4). The e4d8593 netlist
-  was placed with HeAP; router2 diverged on two seeds (overuse 12,886 at
-  iteration 10, 15,210 at 15) and router1 still had 32,946 arcs left after
-  10,839 s on a loaded machine (`runs/router_e4d8593.md`). `clk_tx` met by
-  1.14 MHz on ef52864 seed 1; the transmit bridge's read side now closes at
-  205.80 MHz or more out of context (b8d9acc), the MAC alone was not rerun.
-- The four-state run fails: `RGMII0/1_TX_CTL` and `HR_DQ` stay X after
-  reset because the generic `ddr_out` body holds an X from the first
-  `clk_tx` edge in its XOR loop (`runs/netlist_fourstate_280140f.md`). A
-  stand-in body passes; the wrapper body is not fixed. Its register-value,
-  frame and HyperRAM checks were not seen failing on a bad input.
+- Crossing check on the ca5e8b5 routes: seeds 2, 3 and 4 meet every bound,
+  seed 1 (committed) misses one: the hram reset reaches the CK flops on the
+  falling `clk_hram90` edge in 7.55 ns against 7.50 ns, through one
+  inverter that fans out to 221 flops (5.66 ns at ef52864). A separate
+  release for those two flops is the fix, not made. The specification's
+  crossing table still holds the ef52864 figures. SPI SCLK keeps 0.14 ns on
+  seed 3; the least settling time is 5.88 ns (seed 4).
+- `make results` has not been run as one target; its parts ran by hand on
+  ca5e8b5 (`runs/release_ca5e8b5.md`). Coverage and the netlist smoke test
+  were not rerun on ca5e8b5. The transmit MAC has no out-of-context target.
+- `test-sched-bad` fails on one of 17 planted faults: `stale_seq` is caught
+  by its FLOW_SEQ_STATE check, but its second named check (jobs numbered
+  on across the drops) ends 20 ticks after the drop, before a dropped flow
+  sends again, so that check's title claims more than it checks.
+- The generic `ddr_out` body is read by Yosys as a latch (synthesis uses
+  the ECP5 body), and the gate-level ODDRX1F model in the netlist smoke
+  test still has the XOR loop that holds an X.
 - On paper the RGMII receive hold fails by 1.75 ns (ef52864 seed 1, RXC
   insertion delay assumed 1.0 to 3.0 ns, which nextpnr does not model). The
   RGMII transmit and HyperRAM margins rest on an assumed 0.3 ns clock-tree
@@ -155,20 +156,6 @@ Unmet or open:
   against C + 10 for a gathered frame), inside the 298-cycle slack but not
   modelled. A frame start reaches the look-ahead three cycles after the
   egress reports it, where the specification says two.
-- `scheduler_tb` fails six checks at 4bcf5a4, listed in
-  `tests/cases/sched_known_misses.txt` and reported as known misses by
-  `test-sched` (`tests/known_misses.py` fails on any other failure and on a
-  listed one that passes): three boundary-commit checks, the stale drop
-  check and the two jump checks. Their set-ups freeze an egress to fill a
-  quota of four buffers, and with eight a port and four jobs in progress
-  nothing waits in the queue, so the case they test is not reached; the
-  design is not shown wrong, but these rules are untested until the
-  set-ups follow the new quota. The overload carry's check exists only in
-  a private copy of the testbench. `scheduler_tb` compiles for 10 to 30
-  minutes on a busy machine (one 9.6 MB C++ file), which dominates CI's
-  time; CI took 37 minutes at 4bcf5a4 against the 20 aimed at. The working
-  tree left after this commit holds a set-up fix for these checks that made
-  them pass in one run; it was not verified in time and is not committed.
 - The dispatcher's reservation checks (buffer not busy, engine under two
   jobs, port under its quota and under `PORT_JOBS`) were seen firing only
   on faults planted by hand; no make target plants them. `test-engine-bad`
