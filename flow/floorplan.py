@@ -7,24 +7,12 @@ import json
 import statistics
 import sys
 
+from placement_png import tile_of, unit_of
+
 
 def fail(message):
     sys.stderr.write(f"floorplan: {message}\n")
     sys.exit(1)
-
-
-def unit_of(name, depth, strip):
-    parts = name.split(".")[:-1]
-    if strip and parts and parts[0] == strip:
-        parts = parts[1:]
-    return ".".join(parts[:depth]) or "(top)"
-
-
-def tile_of(bel):
-    fields = bel.split("/")
-    if len(fields) < 3 or not fields[0].startswith("X") or not fields[1].startswith("Y"):
-        raise ValueError(bel)
-    return int(fields[0][1:]), int(fields[1][1:])
 
 
 def spread(values):
