@@ -756,7 +756,7 @@ accepted.
    * - CK reset
      - ``clk_hram``
      - ``clk_hram90``
-     - hram reset into the falling-edge flops
+     - hram reset through a release flop into the falling-edge flops
      - delay ≤ 7.50 ns
      - 5.66 ns
    * - audio clock monitor
@@ -964,8 +964,12 @@ request the divider waits for a rising edge of the synchronized reference
 and starts a frame on it, so the frame for media count ``m`` starts within
 four audio cycles of tick ``m``. After that it measures, at each reference
 edge, how far its frame start lies from the tick. When the distance
-exceeds eight audio cycles it raises ``slip``, re-aligns on that edge and
-counts the event. The first frame after an alignment whose FS pulse was
+exceeds eight audio cycles it re-aligns on that edge and holds a slip for
+eight audio cycles. A re-align request that arrives in that time drops
+it, otherwise ``slip`` is raised and counted. A time set moves the
+reference edge one or two core cycles before the sample writer sends its
+request, and the two cross on separate synchronizers, so without the hold
+the moved edge could be counted as a slip. The first frame after an alignment whose FS pulse was
 issued after the alignment is the first valid frame.
 
 The reference reaches the audio domain one core cycle after the tick

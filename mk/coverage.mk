@@ -96,6 +96,7 @@ coverage-units: | $(COV_BUILD)/shim
 	   echo "$$verdict $$binary $$options: $${result:-no result line}, exit $$code"' | tee $(COV_UNITS)/runs.log
 	@echo "coverage-units: $$(grep -c '^pass' $(COV_UNITS)/runs.log) passed, $$(grep -c '^fail' $(COV_UNITS)/runs.log) failed," \
 	  "$$(grep -c '^no-data' $(COV_UNITS)/runs.log) passed without a data file"
+	@test -s $(COV_UNITS)/runs.log && ! grep -qv '^pass' $(COV_UNITS)/runs.log
 
 # REPORT
 # Fails when a case or a unit run fails or leaves no data, when the data cannot be read,

@@ -19,7 +19,7 @@ else
 CROSSINGS_REPORT ?= $(CROSSINGS_ROUTE)/report.json
 endif
 
-.PHONY: check-crossings check-crossings-bad
+.PHONY: check-crossings check-crossings-seeds check-crossings-bad
 
 crossings_reload = if [ "$(CROSSINGS_RELOAD)" = 1 ] && [ ! $(CROSSINGS_REPORT) -nt $(CROSSINGS_ROUTE)/routed.json ]; then \
     mkdir -p $(CROSSINGS_OUT) && \
@@ -35,6 +35,12 @@ check-crossings:
 	$(crossings_reload)
 	$(CROSSINGS_CHECK) --routed $(CROSSINGS_ROUTE)/routed.json --report $(CROSSINGS_REPORT) --check-spec \
 	  --run "$(CROSSINGS_RUN)" --table $(CROSSINGS_OUT)/table.rst --out $(CROSSINGS_OUT)/crossings.txt
+
+# Every seed's route, each checked to its end
+check-crossings-seeds:
+	@status=0; for seed in $(FLOW_SEEDS); do \
+	  $(MAKE) --no-print-directory check-crossings CROSSINGS_ROUTE=$(FLOW_BUILD)/seed$$seed || status=1; \
+	done; exit $$status
 
 # BAD INPUTS
 # Each bad input must fail with its own status and message, and the unchanged route must pass first,

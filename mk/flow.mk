@@ -101,11 +101,12 @@ pnr-seeds: $(SYNTH_STAMP)
 
 # OUT-OF-CONTEXT TIMING
 # A unit file sets OOC_TOP_<unit>, OOC_SRC_<unit> and OOC_FREQ_<unit>, and
-# optionally OOC_SEEDS_<unit>, OOC_CLOCK_<unit> and OOC_PLACER_<unit> (static unless set).
+# optionally OOC_SEEDS_<unit>, OOC_CLOCK_<unit>, OOC_PLACER_<unit> (static unless set) and
+# OOC_CLOCKS_<unit>, further clocks as NET=MHZ that are timed at their own frequency.
 ooc_dir    = $(FLOW_BUILD)/ooc/$(1)
 ooc_seeds  = $(or $(OOC_SEEDS_$(1)),1 2 3)
 ooc_placer = $(or $(OOC_PLACER_$(1)),static)
-ooc_hash   = $(call flow_hash,$(YOSYS_VERSION) $(NEXTPNR_VERSION) $(OOC_TOP_$(1)) $(OOC_FREQ_$(1)) $(call ooc_placer,$(1)) $(OOC_SRC_$(1)),$(OOC_SRC_$(1)) flow/synth.sh flow/ooc.sh flow/ecp5_stubs.py)
+ooc_hash   = $(call flow_hash,$(YOSYS_VERSION) $(NEXTPNR_VERSION) $(OOC_TOP_$(1)) $(OOC_FREQ_$(1)) $(call ooc_placer,$(1)) $(OOC_CLOCKS_$(1)) $(OOC_SRC_$(1)),$(OOC_SRC_$(1)) flow/synth.sh flow/ooc.sh flow/ecp5_stubs.py)
 
 ooc-%:
 	@test -n "$(OOC_TOP_$*)" || { echo "ooc-$*: OOC_TOP_$* is not set"; exit 1; }
@@ -114,10 +115,12 @@ ooc-%:
 	  rm -f $(call ooc_dir,$*)/done-*; \
 	  flow/synth.sh $(OOC_TOP_$*) $(call ooc_dir,$*)/$*.json $(OOC_SRC_$*) || exit 1; \
 	  printf '%s\n' $(call ooc_seeds,$*) | xargs -P $(FLOW_JOBS) -I{} \
-	    flow/ooc.sh $(call ooc_dir,$*)/$*.json $(OOC_FREQ_$*) {} $(call ooc_dir,$*)/seed{} $(call ooc_placer,$*); \
+	    flow/ooc.sh $(call ooc_dir,$*)/$*.json $(OOC_FREQ_$*) {} $(call ooc_dir,$*)/seed{} $(call ooc_placer,$*) \
+	      $(OOC_CLOCKS_$*); \
 	  touch $(call ooc_dir,$*)/done-$(call ooc_hash,$*); \
 	fi
 	python3 flow/report.py --mode ooc --need 1 --expect $(or $(OOC_CLOCK_$*),clk)=$(OOC_FREQ_$*) \
+	  $(addprefix --expect ,$(OOC_CLOCKS_$*)) \
 	  --out $(call ooc_dir,$*)/timing.txt $(foreach s,$(call ooc_seeds,$*),$(call ooc_dir,$*)/seed$(s))
 
 # FLOW SELF-TEST

@@ -32,6 +32,7 @@ lint-mac:
 	  verilator --lint-only -Wall $(MAC_VLT) --top-module $$top $(MAC_SOURCES) || exit 1; \
 	done
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(MAC_VLT) --top-module clock_reset $(MAC_SOURCES)
+	verilator --lint-only -Wall $(MAC_VLT) --top-module tx_timing_harness $(MAC_SOURCES) tb/unit/mac/tx_timing_harness.sv
 
 # ELABORATION
 # Units with generic bodies through hierarchy and proc, then every ECP5 body through synth_ecp5.
@@ -47,6 +48,38 @@ elab-mac:
 	    tee -q -o $(MAC_BUILD)/elab/ecp5-$$top.stat stat" || exit 1; \
 	done
 	grep -hE '^ +[0-9]+ +(DP16KD|PDPW16KD|EHXPLLL|ODDRX1F|IDDRX1F|DELAYG|DCCA|TRELLIS_DPR16X4)$$' $(MAC_BUILD)/elab/ecp5-*.stat
+
+# OUT-OF-CONTEXT TIMING
+# The clk_tx side at 167 MHz and the core side at 67 MHz, each a third above its clock.
+# tx_side joins the bridge and the MAC as the core does, so the MAC's combinational ready into
+# the bridge's read pointer is timed. The RGMII output cells need pads, so the fabric stand-in
+# of the HyperRAM runs takes their place, and paths into them end at flops on the same clock
+# edge. tx_side is placed by HeAP like the complete chip. The static placer gave 160.88 to
+# 173.34 MHz on clk_tx for the same netlist (runs/tx_side_ooc.md).
+OOC_TX_RTL         := $(MAC_COMMON) rtl/mac/crc32_byte.sv rtl/mac/tx_bridge.sv rtl/mac/mac_tx.sv \
+                      rtl/mac/rgmii_tx.sv rtl/hram/ooc/ddr_out.sv
+
+OOC_TOP_tx_side    := tx_timing_harness
+OOC_SRC_tx_side    := $(OOC_TX_RTL) tb/unit/mac/tx_timing_harness.sv
+OOC_FREQ_tx_side   := 167
+OOC_CLOCK_tx_side  := clk_tx
+OOC_CLOCKS_tx_side := clk_core=67
+OOC_PLACER_tx_side := heap
+
+OOC_TOP_tx_bridge   := tx_bridge
+OOC_SRC_tx_bridge   := $(MAC_COMMON) rtl/mac/tx_bridge.sv
+OOC_FREQ_tx_bridge   := 167
+OOC_CLOCK_tx_bridge  := clk_tx
+OOC_CLOCKS_tx_bridge := clk_core=67
+
+OOC_TOP_mac_tx     := mac_tx
+OOC_SRC_mac_tx     := rtl/common/aoip_pkg.sv rtl/mac/crc32_byte.sv rtl/mac/mac_tx.sv rtl/mac/rgmii_tx.sv \
+                      rtl/hram/ooc/ddr_out.sv
+OOC_FREQ_mac_tx    := 167
+OOC_CLOCK_mac_tx   := clk_tx
+
+.PHONY: ooc-mac
+ooc-mac: ooc-tx_side ooc-tx_bridge ooc-mac_tx
 
 # UNIT TESTS
 $(MAC_BUILD)/tb_tx_bridge: $(MAC_COMMON) rtl/mac/tx_bridge.sv $(MAC_PROBE) tb/unit/mac/tb_tx_bridge.sv

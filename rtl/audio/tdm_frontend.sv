@@ -50,6 +50,9 @@ module tdm_frontend
   logic              locked;                    // frame started on a reference edge
   logic              frame_valid;               // its FS came after the alignment
   logic              slip;
+  logic              slip_held;                 // waits for a re-align request
+  logic [2:0]        slip_wait;
+  logic              slip_confirmed;
   logic              slip_pending;
   logic [7:0]        frame_count;
   logic signed [8:0] offset;
@@ -142,16 +145,37 @@ module tdm_frontend
   // SLOT HAND-OVER
   assign push = ~capture && (bit_index == 5'(SAMPLE_BITS - 1));
 
+  // A time set moves the reference edge a core cycle or two before its
+  // re-align request is sent, and the two cross on separate synchronizers.
+  // A slip is therefore held for eight audio cycles and dropped if the
+  // request arrives meanwhile, so a time set is never counted as a slip.
+  always_ff @(posedge clk_audio or negedge rst_audio_n) begin
+    if (!rst_audio_n) begin
+      slip_held <= 1'b0;
+      slip_wait <= '0;
+    end else if (realign) begin
+      slip_held <= 1'b0;
+    end else if (slip) begin
+      slip_held <= 1'b1;
+      slip_wait <= '0;
+    end else if (slip_held) begin
+      slip_wait <= slip_wait + 3'd1;
+      if (&slip_wait) slip_held <= 1'b0;
+    end
+  end
+
+  assign slip_confirmed = slip_held & (&slip_wait) & ~realign;
+
   always_ff @(posedge clk_audio or negedge rst_audio_n) begin
     if (!rst_audio_n)            slip_pending <= 1'b0;
     else if (push && push_ready) slip_pending <= 1'b0;
-    else if (slip)               slip_pending <= 1'b1;
+    else if (slip_confirmed)     slip_pending <= 1'b1;
   end
 
   assign push_record.slot    = slot;
   assign push_record.frame   = frame_count;
   assign push_record.samples = samples;
-  assign push_data = {frame_valid & ~realign, slip_pending | slip, push_record};
+  assign push_data = {frame_valid & ~realign, slip_pending | slip_confirmed, push_record};
 
   cdc_handshake #(.WIDTH(RECORD_BITS)) u_crossing (
     .clk_src   (clk_audio),

@@ -341,9 +341,18 @@ module hyperram_ctrl #(
   // CK is high in the middle of the first DQ half of the same pin cycle.
   logic ck_rise_90;
   logic ck_fall_90;
+  logic ck_rst_n;                                 // release of the two falling-edge flops
 
-  always_ff @(negedge clk_hram90 or negedge rst_n) begin
-    if (!rst_n) begin
+  // The falling-edge flops get a reset flop of their own. The shared reset
+  // fans out to some 220 flops, and its routed delay can pass the 7.5 ns
+  // that their release has.
+  always_ff @(posedge clk_hram or negedge rst_n) begin
+    if (!rst_n) ck_rst_n <= 1'b0;
+    else        ck_rst_n <= 1'b1;
+  end
+
+  always_ff @(negedge clk_hram90 or negedge ck_rst_n) begin
+    if (!ck_rst_n) begin
       ck_rise_90 <= 1'b0;
       ck_fall_90 <= 1'b0;
     end else begin

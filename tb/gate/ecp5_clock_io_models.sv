@@ -216,19 +216,20 @@ module ODDRX1F (
 
   parameter GSR = "ENABLED";
 
-  reg rise_data = 1'b0;
+  reg q_data    = 1'b0;
   reg fall_data = 1'b0;
-  reg fall_hold = 1'b0;
 
   initial if (GSR != "ENABLED" && GSR != "DISABLED") $fatal(1, "ODDRX1F model: GSR %s", GSR);
 
-  always @(posedge SCLK) begin
-    rise_data <= (RST ? 1'b0 : D0) ^ fall_hold;
-    fall_data <= RST ? 1'b0 : D1;
-  end
+  // One register on both edges, as in the generic body, so Q holds no unknown from a loop
+  always @(posedge SCLK or negedge SCLK)
+    if (SCLK) begin
+      q_data    <= RST ? 1'b0 : D0;
+      fall_data <= RST ? 1'b0 : D1;
+    end else begin
+      q_data <= fall_data;
+    end
 
-  always @(negedge SCLK) fall_hold <= fall_data ^ rise_data;
-
-  assign Q = rise_data ^ fall_hold;
+  assign Q = q_data;
 
 endmodule

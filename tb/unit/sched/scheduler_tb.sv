@@ -2199,6 +2199,8 @@ module scheduler_tb;
     int phases [string];
     int late0, late1, judged0, judged1;
     longint margin0, margin1;
+    int starts_at_drop [3];
+    int resent = 0;
     reset_unit(40000);
     for (int flow = 0; flow < 48; flow++) begin
       setting[flow] = '{1'b1, 0, 48, 1, flow, 1000 + 7 * flow, 32'h5354_0000 + 32'(flow)};
@@ -2257,10 +2259,14 @@ module scheduler_tb;
       check($sformatf("%s: FLOW_SEQ_STATE of %0d dropped flows is the last started seq + 1 or initial_seq, none in flight (%0d wrong)",
                       name, dropped_flows.size(), wrong), wrong == 0 && dropped_flows.size() != 0);
     end
-    wait_tick(t_drop + 20);
+    // Run on until each dropped flow has had its next packet time (P = 48)
+    foreach (dropped_flows[k]) starts_at_drop[k] = started_seq.exists(dropped_flows[k]) ? started_seq[dropped_flows[k]].size() : 0;
+    wait_tick(t_drop + 60);
     model_figures = 1'b0;
     repeat (200) @(negedge clk);
     model_on = 1'b0;
+    foreach (dropped_flows[k])
+      if (started_seq.exists(dropped_flows[k]) && started_seq[dropped_flows[k]].size() > starts_at_drop[k]) resent++;
 
     foreach (pops[0][k]) if (pops[0][k].dropped) phases[phase_of(pops[0][k].cycle)]++;
     $display("  %s: pulse of mc %0d predicted at %0d, came at %0d; drops %0d before, %0d at, %0d in the scan, %0d after it, %0d late",
@@ -2281,8 +2287,9 @@ module scheduler_tb;
              name, judged1, late1, margin1, t_drop + 8, judged0, late0, margin0);
     check($sformatf("%s: later frames of both ports by D + 25 us (%0d and %0d late)", name, late0, late1),
           late0 == 0 && late1 == 0 && judged0 > 0 && judged1 > 50);
-    check($sformatf("%s: each flow's jobs number on by one across the drops (%0d gaps)", name, seq_gaps(flows)),
-          seq_gaps(flows) == 0);
+    check($sformatf("%s: each flow's jobs number on by one across the drops (%0d gaps, %0d of %0d dropped flows sent again)",
+                    name, seq_gaps(flows), resent, dropped_flows.size()),
+          seq_gaps(flows) == 0 && resent == dropped_flows.size() && resent != 0);
   endtask
 
   // LINK-DOWN DROPS
