@@ -9,7 +9,7 @@ AUDIO_TB      := tb/unit/audio/tb_audio.sv
 AUDIO_SIM     := $(AUDIO_BUILD)/sim/Vtb_audio
 AUDIO_TOPS    := tdm_frontend sample_writer
 
-.PHONY: test-audio xcheck-audio lint-audio synth-audio
+.PHONY: test-audio test-audio-bad xcheck-audio lint-audio synth-audio
 
 lint-audio:
 	verilator --lint-only -Wall $(AUDIO_VLT) $(AUDIO_GENERIC) --top-module tdm_frontend
@@ -37,6 +37,34 @@ test-audio: $(AUDIO_SIM)
 	    echo "test-audio: the planted bit error was not detected"; exit 1; \
 	  fi; \
 	  grep -m1 'FAIL .*bank data' $(AUDIO_BUILD)/test_bad.log; echo "test-audio: the planted bit error was detected"
+
+# Faults: each file in tb/unit/audio/faults edits a copy of the file it
+# names. The run must fail, and every failure printed must be a check that
+# the file expects, so the count of FAIL lines must equal the failed count.
+AUDIO_FAULTS := $(basename $(notdir $(wildcard tb/unit/audio/faults/*.sed)))
+
+$(AUDIO_BUILD)/fault_%/Vtb_audio: tb/unit/audio/faults/%.sed $(AUDIO_TB) $(AUDIO_GENERIC)
+	mkdir -p $(@D)
+	target=$$(sed -n 's/^# file: //p' $<); copy=$(@D)/$$(basename $$target); \
+	  sed -f $< $$target > $$copy; \
+	  ! cmp -s $$target $$copy || { echo "$<: no line changed in $$target"; exit 1; }; \
+	  sources=$$(for source in $(AUDIO_GENERIC); do if [ $$source = $$target ]; then echo $$copy; else echo $$source; fi; done); \
+	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_audio \
+	    --Mdir $(@D) -o Vtb_audio $$sources $(AUDIO_TB) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+test-audio-bad: $(foreach fault,$(AUDIO_FAULTS),$(AUDIO_BUILD)/fault_$(fault)/Vtb_audio)
+	test -n "$(AUDIO_FAULTS)"
+	for fault in $(AUDIO_FAULTS); do \
+	  log=$(AUDIO_BUILD)/fault_$$fault.log; \
+	  expect=$$(sed -n 's/^# expect: //p' tb/unit/audio/faults/$$fault.sed | paste -sd '|'); \
+	  ! $(AUDIO_BUILD)/fault_$$fault/Vtb_audio > $$log 2>&1 || { echo "$$fault: tb_audio passed"; exit 1; }; \
+	  failed=$$(sed -nE 's/^[0-9]+ passed, ([0-9]+) failed$$/\1/p' $$log); \
+	  [ -n "$$failed" ] && [ "$$failed" -eq "$$(grep -c '^FAIL' $$log)" ] || { echo "$$fault: no summary, or more failures than printed"; exit 1; }; \
+	  grep -Eq "^FAIL [0-9]+ ps: ($$expect)" $$log || { echo "$$fault: no failure of: $$expect"; exit 1; }; \
+	  ! grep '^FAIL' $$log | grep -Ev "^FAIL [0-9]+ ps: ($$expect)" || { echo "$$fault: other checks failed"; exit 1; }; \
+	  echo "caught $$fault: $$failed failed, all of: $$expect"; \
+	done
 
 # Four-state run in Icarus: no control output may be unknown after reset.
 # The second run makes audio_present unknown and must fail.

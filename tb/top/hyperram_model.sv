@@ -462,8 +462,8 @@ module hyperram_model
     end
   end
 
-  // A CK level must last 1 ps to count. The generic ddr_out body passes a zero-width pulse of its
-  // previous rising-edge value at each clock edge, which no pad would show.
+  // A CK level must last 1 ps to count, so a zero-width pulse from a simulation body of the
+  // output cell, which no pad would show, is not taken as a clock edge.
   always @(ck) begin
     #0.001;
     if ((ck_before === 1'b0 && ck === 1'b1) || (ck_before === 1'b1 && ck === 1'b0)) begin

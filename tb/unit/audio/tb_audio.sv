@@ -77,28 +77,49 @@ module tb_audio;
   logic [31:0] jump_target;
   longint      last_tick_time = 0;
   logic [31:0] last_tick_mc   = MC_START;
+  int          request_lag    = 1;                // core cycles from the moved edge to the re-align request
+  int          tick_wait      = -1;
+  int          phase_wait     = -1;
+  bit          step_only      = 1'b0;             // move the edge with an ordinary tick and no jump
 
+  // The writer sends its re-align request two cycles after the jump tick is
+  // set, and the reference rises one cycle after the phase restarts. The jump
+  // tick is set one cycle late for a request 2 cycles behind the edge, and
+  // the phase restarts one cycle late for a request at the edge itself. The
+  // monitors take the tick at the restart, one cycle before the edge.
   always @(posedge clk_core) begin
     logic [48:0] sum;
+    bit          restart;
+    bit          jump_now;
+    bit          step;
     sum = {1'b0, nco_phase} + 49'(NCO_NOMINAL);
     if (jump_request) begin
-      nco_phase    <= '0;
+      jump_request = 1'b0;
+      tick_wait    = (request_lag > 1 && !step_only) ? request_lag - 1 : 0;
+      phase_wait   = (request_lag == 0 && !step_only) ? 1 : 0;
+    end
+    restart  = phase_wait == 0;
+    jump_now = tick_wait == 0;
+    if (phase_wait >= 0) phase_wait--;
+    if (tick_wait >= 0)  tick_wait--;
+
+    nco_phase <= restart ? '0 : sum[47:0];
+    if (jump_now && !step_only) begin
       media_count  <= jump_target;
       tick         <= 1'b1;
       tick_jump    <= 1'b1;
-      jump_request = 1'b0;
-      last_tick_time = $time;
-      last_tick_mc   = jump_target;
+      last_tick_mc = jump_target;
     end else begin
-      nco_phase <= sum[47:0];
-      tick      <= sum[48];
+      step = jump_now || (!restart && tick_wait < 0 && phase_wait < 0 && sum[48]);
+      tick      <= step;
       tick_jump <= 1'b0;
-      if (sum[48]) begin
+      if (step) begin
         media_count    <= media_count + 32'd1;
         last_tick_time = $time;
         last_tick_mc   = media_count + 32'd1;
       end
     end
+    if (restart) last_tick_time = $time;
     ref_pipe <= ~nco_phase[47];
   end
 
@@ -106,10 +127,11 @@ module tb_audio;
 
   longint      last_ref_time = -100000000;
   logic [31:0] last_ref_mc   = MC_START;
+  longint      request_time  = 0;
 
   always @(posedge ref_48k) begin
     last_ref_time = $time;
-    last_ref_mc   = media_count;
+    last_ref_mc   = tick_wait >= 0 ? jump_target : media_count;
   end
 
   // RESETS AND CLOCK MONITOR MODEL
@@ -428,6 +450,86 @@ module tb_audio;
     audio_shift_target = audio_shift_target + cycles * AUDIO_PERIOD;
     wait (audio_shift == audio_shift_target);
     wait_ticks(2);
+  endtask
+
+  // TIME SET
+  // A time set about 15 us into a tick, as in the top-level case that
+  // counted a slip. The jump is moved by up to 59 core cycles so that the
+  // moved edge lands at the wanted fraction of the audio period.
+  localparam int TIME_SET_CYCLES = 749;
+
+  int  time_sets = 0;
+  bit  phase_seen [3][8];
+  real edge_phase_min = 1.0;
+  real edge_phase_max = 0.0;
+
+  always @(posedge realign_toggle or negedge realign_toggle) request_time = $time;
+
+  // Fraction of the audio period from the last audio rise
+  function automatic real audio_phase(input longint when);
+    real cycles;
+    cycles = (real'(when) - audio_base - audio_shift) / AUDIO_PERIOD;
+    return cycles - $floor(cycles);
+  endfunction
+
+  task automatic time_set(input int lag, input int phase_bin);
+    longint now;
+    longint jump_time;
+    longint edge_time;
+    int     best_offset;
+    real    best_error;
+    real    error;
+    real    phase;
+    int     slips_before;
+    int     lost_before;
+
+    lag_check    = 1'b0;
+    margin_phase = 2;
+    slips_before = slip_events;
+    lost_before  = lost_events;
+    request_lag  = lag;
+
+    // Pick the jump cycle
+    @(posedge clk_core iff tick);
+    now         = $time;
+    best_offset = 0;
+    best_error  = 2.0;
+    for (int offset = 0; offset < 60; offset++) begin
+      error = audio_phase(now + longint'(TIME_SET_CYCLES + offset + int'(lag == 0)) * CORE_PERIOD) - (real'(phase_bin) + 0.5) / 8.0;
+      if (error < 0.0) error = -error;
+      if (error > 0.5) error = 1.0 - error;
+      if (error < best_error) begin
+        best_error  = error;
+        best_offset = offset;
+      end
+    end
+    wait_core(TIME_SET_CYCLES - 2 + best_offset);
+    @(negedge clk_core);
+    jump_target  = media_count + 32'd48000;
+    jump_request = 1'b1;
+    jump_time    = $time;
+
+    // The moved edge and the request
+    wait_core(lag + 4);
+    edge_time = last_ref_time;
+    phase     = audio_phase(edge_time);
+    time_sets++;
+    phase_seen[lag][int'($floor(phase * 8.0)) % 8] = 1'b1;
+    if (phase < edge_phase_min) edge_phase_min = phase;
+    if (phase > edge_phase_max) edge_phase_max = phase;
+    check(edge_time > jump_time && request_time - edge_time == longint'(lag) * CORE_PERIOD,
+          $sformatf("time set: re-align request %0d core cycles after the moved edge", lag));
+    check(!audio_valid && lost_events == lost_before + 1, "time set: audio_valid dropped");
+
+    // Re-alignment without a slip
+    wait_valid(6, $sformatf("time set: audio_valid back, request %0d core cycles late, edge %.2f audio cycles after an audio rise", lag, phase));
+    check(valid_from - jump_target < 32'd4, "time set: valid_from follows the new media count");
+    margin_phase = 0;
+    lag_check    = 1'b1;
+    wait_ticks(3);
+    check(slip_events == slips_before,
+          $sformatf("time set: no slip_event, request %0d core cycles late, edge %.2f audio cycles after an audio rise", lag, phase));
+    request_lag = 1;
   endtask
 
   // CDC HANDSHAKE ALONE
@@ -933,6 +1035,55 @@ module tb_audio;
     check(valid_from - jump_target < 32'd4, "jump: valid_from follows the new media count");
     lag_check = 1'b1;
     wait_ticks(10);
+
+    // Time sets, the re-align request 0 to 2 core cycles behind the moved edge
+    $display("[%0t ps] time sets", $time);
+    for (int lag = 0; lag < 3; lag++)
+      for (int phase_bin = 0; phase_bin < 8; phase_bin++) time_set(lag, phase_bin);
+    $display("  %0d time sets, moved edge %.2f to %.2f audio cycles after an audio rise", time_sets, edge_phase_min, edge_phase_max);
+    for (int lag = 0; lag < 3; lag++)
+      check(phase_seen[lag].and() == 1'b1, $sformatf("time set: request %0d core cycles late in every eighth of the audio period", lag));
+
+    // Request after the hold
+    $display("[%0t ps] time set with the request 24 core cycles late", $time);
+    slips_before = slip_events;
+    request_lag  = 24;
+    lag_check    = 1'b0;
+    margin_phase = 2;
+    @(posedge clk_core iff tick);
+    wait_core(TIME_SET_CYCLES - 2);
+    @(negedge clk_core);
+    jump_target  = media_count + 32'd48000;
+    jump_request = 1'b1;
+    wait_core(30);
+    request_lag = 1;
+    check(request_time - last_ref_time == 24 * CORE_PERIOD, "late time set: re-align request 24 core cycles after the moved edge");
+    wait_valid(6, "late time set: audio_valid back after re-alignment");
+    margin_phase = 0;
+    lag_check    = 1'b1;
+    wait_ticks(3);
+    check(slip_events == slips_before + 1, "late time set: one slip_event for a request after the hold");
+
+    // Same edge move with no jump
+    $display("[%0t ps] reference step with no jump", $time);
+    lag_check    = 1'b0;
+    margin_phase = 2;
+    slips_before = slip_events;
+    lost_before  = lost_events;
+    @(posedge clk_core iff tick);
+    wait_core(690);
+    @(negedge clk_core);
+    step_only    = 1'b1;
+    jump_request = 1'b1;
+    wait_ticks(2);
+    step_only = 1'b0;
+    check(slip_events == slips_before + 1, "reference step: one slip_event with no re-align request");
+    check(lost_events == lost_before + 1, "reference step: audio_valid dropped once");
+    wait_valid(4, "reference step: audio_valid back after re-alignment");
+    margin_phase = 0;
+    lag_check    = 1'b1;
+    wait_ticks(5);
+    check(slip_events == slips_before + 1, "reference step: no further slip");
 
     // Units alone
     test_handshake();
