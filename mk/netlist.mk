@@ -46,7 +46,7 @@ $(NETLIST_BIN): $(NETLIST_V) $(NETLIST_MODELS) $(wildcard tb/top/*.sv tb/top/*.s
 	@mkdir -p $(NETLIST_OBJ)
 	verilator --binary --timing --top-module tb_top --timescale 1ps/1ps -O3 --x-assign unique --x-initial unique \
 	  -Wno-fatal --threads $(NETLIST_THREADS) --build-jobs $(NETLIST_JOBS) -CFLAGS "-O2 -I$(MODEL_INC)" \
-	  -Itb/top -I$(NETLIST_LIB)/ecp5 -Mdir $(NETLIST_OBJ) \
+	  -DAOIP_NETLIST -Itb/top -I$(NETLIST_LIB)/ecp5 -Mdir $(NETLIST_OBJ) \
 	  -v $(NETLIST_LIB)/ecp5/cells_sim.v -v $(NETLIST_LIB)/simcells.v $(NETLIST_MODELS) $(NETLIST_V) \
 	  $(SIM_TB) $(MODEL_DPI_SRC) > $(NETLIST_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_DIR)/build.log; exit 1; }
 	@printf 'netlist-build: %s Verilator warnings in %s\n' "$$(grep -c '%Warning' $(NETLIST_DIR)/build.log)" \

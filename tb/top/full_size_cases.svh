@@ -35,8 +35,15 @@
 
   // DESIGN PROBES OF THESE CASES
   // The gate's queue strobes, gate_hold and the look-ahead, the scheduler's drops at dispatch and the
-  // egress discards. Under AOIP_NO_PROBES the run fails in finish_run.
+  // egress discards. The synthesized netlist (AOIP_NETLIST) keeps none of these nets. Without them
+  // these cases fail in finish_run.
+`ifdef AOIP_NETLIST
+  `define AOIP_NO_CASE_PROBES
+`endif
 `ifdef AOIP_NO_PROBES
+  `define AOIP_NO_CASE_PROBES
+`endif
+`ifdef AOIP_NO_CASE_PROBES
   wire        probe_core_clock    = 1'b0;
   wire        probe_tick          = 1'b0;
   wire        probe_tick_jump     = 1'b0;

@@ -533,6 +533,9 @@ module tb_top;
     `ifdef AOIP_NO_PROBES
     fail("design probes absent, media count and audio valid were not read");
     `endif
+    `ifdef AOIP_NO_CASE_PROBES
+    if (is_full_size_case(case_name)) fail("design probes of the full-size cases absent");
+    `endif
     if (!bad_inputs_read) read_bad_inputs();
     foreach (bad_inputs[name])
       if (bad_inputs[name]) fail($sformatf("bad input %s never applied", name));
