@@ -89,8 +89,13 @@ module tb_four_state;
 
   four_state_spi spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
+  // With +four_state_hram_reset_glitch the HyperRAM sees RESET# low for 100 ns, 2 us after checking
+  // starts, as a bad input for its tRP and tVCS checks. The chip's own pin is left alone.
+  logic hram_reset_glitch = 1'b0;
+  wire  hram_reset_n      = hram_reset_glitch ? 1'b0 : hr_reset_n;
+
   hyperram_model hram (
-    .ck(hr_ck), .ck_n(hr_ck_n), .cs_n(hr_cs_n), .reset_n(hr_reset_n), .rwds(hr_rwds), .dq(hr_dq)
+    .ck(hr_ck), .ck_n(hr_ck_n), .cs_n(hr_cs_n), .reset_n(hram_reset_n), .rwds(hr_rwds), .dq(hr_dq)
   );
 
   // RESET END
@@ -124,6 +129,16 @@ module tb_four_state;
       checking = 1;
       hram_errors_before = hram.errors;
       note("every domain reset released, checking starts");
+    end
+
+  initial
+    if ($test$plusargs("four_state_hram_reset_glitch")) begin
+      wait (checking);
+      #(2 * Microsecond);
+      note("HyperRAM RESET# pulled low for 100 ns");
+      hram_reset_glitch = 1'b1;
+      #100000;
+      hram_reset_glitch = 1'b0;
     end
 
   // UNKNOWN VALUES
