@@ -918,6 +918,27 @@ which the gate sees while it is held in reset, and the port changes of the
 ``link`` case, which the testbench's own model samples at the same edge as
 the gate.
 
+* ``tb_audio`` sets the time 24 times about 15 µs into a tick, so that the
+  reference edge moves far outside the window together with the jump tick.
+  The re-align request follows the moved edge by 0, 1 and 2 core cycles,
+  eight times each, with the edge placed once in every eighth of the audio
+  period. No ``slip_event`` may be counted, ``audio_valid`` must return with
+  ``valid_from`` at the new count, and the frames must then start in the
+  aligned window. A time set whose request comes 24 core cycles after the
+  edge, after the hold has ended, must count exactly one ``slip_event``, and
+  so must the same edge move with no jump. The slips at 9 cycles behind and
+  ahead of the tick are kept. ``make test-audio-bad`` builds ``tb_audio``
+  against copies of ``tdm_frontend`` edited by the files in
+  ``tb/unit/audio/faults/``, and each run must fail on the checks its file
+  names and on no other. Without the hold (``slip_unheld``) 12 of the 24
+  time sets count a slip: every one with the request 2 cycles late, those
+  1 cycle late with the edge 0.56 to 0.94 audio cycles after an audio rise,
+  and none at 0 cycles, so the 0-cycle cases cannot tell the two apart.
+  With a 32-cycle hold (``slip_held_long``) the late time set counts none.
+  The 0- and 2-cycle lags are made by moving the stand-in timebase's jump
+  tick or phase restart by one core cycle. At 86897a8 ``test-audio`` gave
+  13,220 passed, 0 failed, and the fault runs 12 and 1 failures, each only
+  on its own check.
 * ``tb_tx_bridge`` resets each side in mid-traffic, short and long, with a
   word offered in every core cycle, and 40 times each way with the far
   reset asserted 0.05 ns to one period before the next near edge. A side
@@ -972,7 +993,18 @@ the gate.
 * ``scheduler_tb`` has a stale run: 250 flows of 48 × 8 at one offset on
   port 0 fill its queue with heads that go stale, while 6 flows of 16 × 8
   on port 1 must leave by ``D + 25 µs``. It fails on a dispatcher without
-  the rule that the other port goes first after a stale drop.
+  the rule that the other port goes first after a stale drop. Its stale
+  phases hold port 0's egress until a few queued packets pass the stale
+  limit and release it at eight distances from a tick pulse, with and
+  without a jump. Each runs 60 ticks past the drop tick, so that every
+  dropped flow (P = 48) sends again, and then checks ``FLOW_SEQ_STATE`` of
+  the dropped flows and that every flow's jobs number on by one, with every
+  dropped flow sent again. ``make test-sched-bad`` plants 18 scheduler
+  faults from ``tb/unit/sched/faults/``, each of which must fail the checks
+  its file names. ``stale_seq`` (a drop that requests a number) leaves its
+  flow in flight and fails the ``FLOW_SEQ_STATE`` check, but its later jobs
+  were numbered on by one in every phase, so the numbering check is shown
+  failing by ``seq_skip`` (546 gaps at ccf8b3f).
 * ``make test-engine`` runs ``tb_packet_engine`` on the four packet
   engines and both audio egresses, written from the specification's
   sections Packet engines, Frame buffers and Audio egress, and
@@ -1433,13 +1465,59 @@ starts unknown, so the testbench gives it CK's first known level. Its CK#
 check fires on the unknown levels before reset, so its errors count from
 the end of reset.
 
-``make four-state-bad`` removes the reset of ``mdc[p]`` from a copy of
-``mdio_master.sv``. The run must fail with ``phy0_mdc is X after reset``.
-The register, frame and HyperRAM checks have no bad input of their own and
-have not been seen failing.
+Each check of the run has a bad input, and ``make four-state-bad`` runs
+all of them. Four cases change one line in a copy of an RTL file in the
+build folder, and ``sed`` must have changed exactly that line. The HyperRAM
+case runs the unchanged design with a plusarg of the testbench, which
+holds ``RESET#`` low at the HyperRAM model for 100 ns, 2 µs after checking
+starts. The chip's own ``HR_RESET_N`` is not touched. The HyperRAM sees
+only one transaction in this run (the CR0 write at 155.52 µs), so the
+pulse is placed before it.
 
-Each run below is a clean export of 280140f with the new files added, made
-while other builds kept the load average between 17 and 50.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Check
+     - Required message
+   * - ``mdc``
+     - the reset of ``mdc[p]`` removed from ``mdio_master.sv``
+     - unknown pin
+     - ``phy0_mdc is X after reset``
+   * - ``queued``
+     - ``tx_queued`` of ``host_frames.sv`` resets to 2
+     - register value
+     - ``HOST_TX_QUEUED reads 3, 1 expected``
+   * - ``preamble``
+     - ``mac_tx.sv`` sends 57 for every preamble byte
+     - frame preamble
+     - ``preamble byte 0 is 57`` from either PHY
+   * - ``fcs``
+     - ``mac_tx.sv`` sends the last FCS byte without its inversion
+     - frame FCS
+     - ``FCS ..., expected ...`` from either PHY
+   * - ``hram``
+     - ``+four_state_hram_reset_glitch``
+     - HyperRAM model
+     - ``ERROR trp: RESET# low for 100`` from the model
+
+The unchanged design runs in the same target, and six simulations run
+three at a time. The target fails unless the unchanged design passes and
+every case ends with a failing exit status (not the time-out), its own
+message and its own summary line of testbench, PHY and HyperRAM error
+counts and final stage. Every case except ``mdc`` must also leave every
+watched pin and net known, so none of them fails on the unknown-value
+check. The ``mdc`` case must show no testbench, PHY or HyperRAM error, so
+it fails on the unknown pins alone.
+
+A frame case spoils every frame of both ports, so the ``traffic`` stage
+never ends and the run also stops at the 600 µs limit. Its summary line
+must therefore read ``1 testbench`` error and stage ``traffic``, with at
+least one PHY error.
+
+We ran both targets on df45b07's RTL with the testbench and make file of
+c15b2d1, with the load average between 11 and 15.
 
 .. list-table::
    :header-rows: 1
@@ -1448,25 +1526,46 @@ while other builds kept the load average between 17 and 50.
      - Result
      - Time
    * - ``make four-state``
-     - fail, 102 passed, 4 failed. ``RGMII0_TX_CTL`` and ``RGMII1_TX_CTL`` are unknown from the first check to the end, and ``HR_DQ`` whenever the chip drives it, from the first HyperRAM transaction at 155.52 µs on. No frame can be decoded, so the traffic checks fail at 600 µs
-     - 431 s in ``vvp``
-   * - ``make four-state-bad``
-     - fails as required, with ``PHY0_MDC`` and ``PHY1_MDC`` unknown besides the three pins above
-     - 631 s for the target
-   * - ``make four-state`` with the stand-in ``ddr_out`` below
-     - pass, 106 passed, 448 µs simulated
-     - 155 s in ``vvp``, 181 s for the target
+     - pass, 106 passed, 0 failed, 448 µs simulated
+     - 169 s in ``vvp``
+   * - ``make four-state-bad``, unchanged design
+     - pass, 106 passed, 0 failed
+     - six runs in 405 s, 8 min 22 s for the target with its builds
+   * - ``mdc``
+     - fails as required, 104 passed, 2 failed. ``PHY0_MDC`` and ``PHY1_MDC`` are unknown from 25.861 µs. No other error, stage ``done``
+     -
+   * - ``queued``
+     - fails as required, 105 passed, 1 failed. ``HOST_TX_QUEUED reads 3, 1 expected`` at 400.76 µs, stage ``done``
+     -
+   * - ``preamble``
+     - fails as required, 105 passed, 1 failed. 17 PHY errors (``preamble byte 0 is 57`` from 49.02 µs on) and the run limit in stage ``traffic``
+     -
+   * - ``fcs``
+     - fails as required, 105 passed, 1 failed. 17 PHY errors (the first is ``FCS 916cc4e2, expected 6e6cc4e2, in a frame of 160 bytes``) and the run limit in stage ``traffic``
+     -
+   * - ``hram``
+     - fails as required, 105 passed, 1 failed. 2 HyperRAM errors: ``trp`` at 27.96 µs and ``tvcs`` at 155.52 µs (``CS# low 127560.0 ns after RESET# release``), stage ``done``
+     -
 
-The three unknown pins come from the generic ``ddr_out`` body. Its output is
-the XOR of two flops, each loaded with its input XOR the other, so once an
-unknown value has been clocked in, neither flop is ever known again. At the
-first ``clk_tx`` edge the ``tx_en`` flop of ``mac_tx`` is still unknown,
-because PLL lock holds the tx reset synchronizer's input low from time zero
-and the synchronizer clears only on that edge. The DQ output registers of
-``hyperram_ctrl`` have no reset. In hardware both settle after one clock.
-With a stand-in body that loads its flops from ``d0`` and ``d1`` and
-selects between them by the clock level, given through ``FOUR_STATE_WRAP``
-from the build folder, no pin or net is unknown after reset.
+Some parts of the checks still have no bad input. The register case
+fails only the ``HOST_TX_QUEUED`` compare. The ``wait_register`` checks
+(``ID``, ``FLOW_STATUS``, ``STATUS``, ``HOST_RX_STATUS``, ``MDIO_STATUS``)
+and the ``HOST_RX_FRAME``, receive window and ``IRQ_STATUS`` compares go
+through the same ``fail`` task but have not been seen failing on their
+own. A ``wait_register`` bad input would also need a shorter retry count,
+because 40 or 50 reads of about 13 µs each can run past the 600 µs limit. The
+PHY decoder's frame length, SFD and unknown-kind messages are not
+exercised. Of the HyperRAM model's checks, only ``trp`` and ``tvcs`` are
+seen failing in this run.
+
+Before 9ef3d34 the run failed (102 passed, 4 failed at 280140f, recorded
+in ``runs/netlist_fourstate_280140f.md``). ``RGMII0_TX_CTL``,
+``RGMII1_TX_CTL`` and ``HR_DQ`` were unknown after reset, because the
+generic ``ddr_out`` body then took its output as the XOR of two flops,
+which never became known again once an unknown value had been clocked
+in. 9ef3d34 rewrote the body as one register written on both edges, so an
+unknown input leaves the output at the next known edge. The run passes
+there with 106 passed, 0 failed, and at df45b07 as above.
 
 Netlist smoke test
 ------------------
