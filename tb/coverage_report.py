@@ -18,6 +18,10 @@ EXCLUDED_FILES = [
 # Reasons for lines that no case reaches, matched on a fragment of the first line of an
 # uncovered run of lines.
 REASONS = {
+    "rtl/audio/tdm_frontend.sv": [
+        ("end else if (slip_held)", "a slip held for its eight audio cycles; no top-level case moves the TDM frame past the slip limit, and a time set's moved edge is dropped by its re-align request (tb_audio reaches it)"),
+        ("else if (slip_confirmed)", "a confirmed slip, which no top-level case makes (tb_audio reaches it)"),
+    ],
     "rtl/host/host_frames.sv": [
         ("if (|queue_dropped)", "HOST_TX_DROPPED counts a queued host frame dropped by its queue, which no run makes"),
         ("else if (gate_frame_start[p] && push_wants && !push)", "a stamped frame started while the in-flight FIFO is full, which no run makes"),
@@ -36,6 +40,7 @@ REASONS = {
         ("8'h09:   limit", "a port's OVERLOAD_LIMIT is never written by a top-level case"),
         ("frames_late      <= frames_late", "FRAMES_LATE counts late frames, which only overload makes, and it failed in this run"),
         ("frames_stale     <= frames_stale", "FRAMES_STALE counts only under overload; not reached by overload even where it passes (07623ea)"),
+        ("if (slip_event && slip_count", "SLIP_COUNT counts a slip, which no top-level case makes"),
         ("end else if (overload_clear)", "OVERLOAD cleared by the host after a flag, which overload does not reach even where it passes (07623ea)"),
     ],
     "rtl/host/reg_fanout.sv": [
@@ -120,6 +125,7 @@ REASONS = {
         ("if (snapshot_write)", "the commit snapshot, which needs a commit while the sweep is under way"),
         ("if (stage_valid[3] && stage_kind[3] == OP_STATE_READ)", "a FLOW_STATE read of word 0, which no top-level case makes"),
         ("if (word_5.pending && word_5.stamp == commits)", "a pending request consumed in the same tick as it was merged"),
+        ("end else if (!word_5.pending)", "a request consumed while still pending from an older commit, which needs two commits within one tick"),
         ("if (word_5.request) merged_next", "a host write to a flow with a request pending"),
         ("full_event[port] <= 1'b1", "the port queue full, which needs more than 256 entries due at once"),
         ("if (check_carry)", "the backlog carry between ticks, which needs more than one tick of backlog; not reached by overload even where it passes (07623ea)"),
