@@ -1605,23 +1605,26 @@ nothing of its timing. The DDR cells, the PLL and the delay line are our
 models, the PLL never loses lock, and the block RAMs are only as good as the
 RAM model.
 
-The run below is a clean export of 280140f with the new files added.
+The netlist of the run below is that of df45b07 (the RTL of the release
+routes), built with the testbench of ccf8b3f, which ties off the probes of
+the full-size cases under ``AOIP_NETLIST``. The build at df45b07 itself
+failed on those probes, which the netlist does not keep
+(``runs/release_df45b07.md``).
 
 .. list-table::
    :header-rows: 1
 
    * - Result
      - Time
-   * - pass. 3,838 frames checked, none late, missing or mismatched, smallest margin to ``D + 25 µs`` 3.586 µs on port 0 and 3.718 µs on port 1, every host frame byte for byte, 11 transmit and 14 receive timestamps within their limits
-     - synthesis 335 s, Verilator build 72 min with four jobs, run 1,062 s for 20,145 µs (19 µs/s)
+   * - pass. 1,925 frames a port checked, none late, missing or mismatched, smallest margin to ``D + 25 µs`` 1.114 µs on port 0 and 1.130 µs on port 1, every host and PTP frame byte for byte, 403 and 373 transit frames forwarded, 11 transmit and 14 receive timestamps within their limits
+     - run 1,165 s for 20,179 µs (17 µs/s) on one thread
 
-Every figure the case prints equals that of the RTL run of the same case at
-280140f except two: the longest PTP wait on port 0 (11,107 ns against
-11,083 ns) and the TDM frame starts after their tick (2.73 to 3.70 audio
-cycles against 2.47 to 3.43). The PLL model starts its outputs on the third
-reference edge and the generic body on the first, so the clocks stand at
-another phase against the testbench. We have not checked that this is the
-whole cause.
+Every line the case prints equals that of the RTL run of the same case at
+df45b07 (``make sim-short``) except the TDM frame starts after their tick
+(2.73 to 3.70 audio cycles against 2.47 to 3.43), as at 280140f. The PLL
+model starts its outputs on the third reference edge and the generic body
+on the first, so the clocks stand at another phase against the testbench.
+We have not checked that this is the whole cause.
 
 Cases not yet built
 -------------------

@@ -113,13 +113,13 @@ Unmet or open:
 - `make results` has not been run as one target; its parts ran by hand on
   ca5e8b5 (`runs/release_ca5e8b5.md`). Coverage and the netlist smoke test
   were not rerun on ca5e8b5. The transmit MAC has no out-of-context target.
-- `test-sched-bad` fails on one of 17 planted faults: `stale_seq` is caught
-  by its FLOW_SEQ_STATE check, but its second named check (jobs numbered
-  on across the drops) ends 20 ticks after the drop, before a dropped flow
-  sends again, so that check's title claims more than it checks.
+- `test-sched-bad` failed in the df45b07 results run on the planted fault
+  `stale_seq`, which leaves its flow in flight but numbers every later job
+  on by one, so the numbering check did not fail with it. That check got its
+  own fault (`seq_skip`), and the target passes at ccf8b3f.
 - The generic `ddr_out` body is read by Yosys as a latch (synthesis uses
-  the ECP5 body), and the gate-level ODDRX1F model in the netlist smoke
-  test still has the XOR loop that holds an X.
+  the ECP5 body). The gate-level ODDRX1F model of the netlist smoke test
+  now has the same one-register structure (df45b07).
 - On paper the RGMII receive hold fails by 1.75 ns (ef52864 seed 1, RXC
   insertion delay assumed 1.0 to 3.0 ns, which nextpnr does not model). The
   RGMII transmit and HyperRAM margins rest on an assumed 0.3 ns clock-tree
@@ -166,13 +166,15 @@ Unmet or open:
   A dispatch after a `frame_ready` or a release can start one cycle later
   since the pool choice is registered; the specification gives no
   dispatcher latency.
-- `jump_transit` long form fails: `SLIP_COUNT` reads 1 after a time set
-  14.98 µs into a tick, because the reference edge moved by the jump
-  reaches `tdm_frontend` before the re-align request. The specification
-  does not say whether a slip may be counted at a time set. At the stated
+- `jump_transit`: a time set moves the reference edge one or two core
+  cycles before its re-align request, so the front end now holds a slip for
+  eight audio cycles and drops it when the request follows (df45b07). The
+  long form passes with `SLIP_COUNT` 0 after all six jumps. At the stated
   load `gate_hold` always fell before the gate's own two-pulse hold ended,
   so the top-level cases cannot tell a gate that honours it from one that
-  ignores it (`tb_egress_gate`'s jump cases do).
+  ignores it (`tb_egress_gate`'s jump cases do). In `tb_audio` the 0- and
+  2-cycle request lags are made by moving the stand-in timebase's tick, and
+  the 0-cycle cases cannot tell a front end with the hold from one without.
 - At the review row 14 load no full-size frame can ever fit (a line-time
   limit: a full-size frame and one 880-cycle batch take more than 25 µs
   after the batch's start), so a full-size host or transit head there is
@@ -207,11 +209,17 @@ Unmet or open:
   PHY delays RXC.
 - Checks shown failing by hand only: the design-probes-absent guard, the
   bad-input-never-applied guard, `tb_hyperram_model`'s 20 checks, the
-  HyperRAM `cs_high` check on a four-cycle controller. The port queue's
+  HyperRAM `cs_high` check on a four-cycle controller, the full-size
+  cases' probes-absent check (on an RTL build with `AOIP_NETLIST`). In the
+  four-state run the `wait_register` checks, the `HOST_RX_FRAME`, receive
+  window and `IRQ_STATUS` compares and the PHY decoder's length, SFD and
+  kind messages have never failed, and of the HyperRAM model's checks only
+  `trp` and `tvcs` were seen failing there. The port queue's
   drain-bucket fault fires only on stimulus seeds 4 and 8. The jitter
   cleaner model has no checks. `error_cut` and `error_resume` in
   `model/scoreboard.h` are unused names. `test-engine-bad` (20 minutes of
-  builds) and `test-rx-wrap` (counter wrap, 4 minutes) are outside CI.
+  builds), `test-rx-wrap` (counter wrap, 4 minutes) and `test-audio-bad`
+  are outside CI; `make results` runs them.
 - `tb_egress_gate`: the specification leaves open whether a head seen while
   the port was down is started if the port returns before its drop (the
   RTL drops it) and whether a cut frame's overhead counts in the line
@@ -230,10 +238,7 @@ Unmet or open:
 - Interface: the concurrent-request outcomes in `doc/interface.rst` were
   read from the RTL and none is simulated. A read of the trace window
   during a fetch reads a block RAM word being written, which is undefined
-  on the ECP5 (the document forbids it); the specification says the
-  wallclock loads in the cycle of the `TIME_SET_CTRL` write, where the RTL
-  takes one more cycle. The specification's top-level Resets table still
-  says "hram: Not built".
+  on the ECP5 (the document forbids it).
 - The planted-fault check: flow lines in the place and route recipes are
   run by no CI stage, and a change under 0.05 MHz in the flow's clock
   targets would not be seen in the pack report.
