@@ -1,29 +1,33 @@
 Floorplan
 =========
 
-The release route (ca5e8b5, committed seed 1, ``runs/release_ca5e8b5.md``)
-is placed by HeAP with no region constraints. Each unit's cells stay
+The routes of the release commit (df45b07, ``runs/release_df45b07.md``)
+are placed by HeAP with no region constraints. Each unit's cells stay
 together without them. The sample store and the TDM lanes sit on the right,
 next to the TDM pins in banks 2 and 3, the four engines lie between the
 store and the middle of the die, and the two ports, the switch and the
 scheduler fill the left two thirds, next to the PHY pins in banks 6 and 7.
 The trace capture runs along the top, next to the HyperRAM pins in bank 0.
+The picture and the tables are of seed 3, the route that met every clock.
+The committed seed's route did not finish.
 
-.. image:: ../runs/pnr_release_ca5e8b5_seed1.png
+.. image:: ../runs/pnr_df45b07_seed3.png
 
-We use no region constraints, because all four seeds of the release met
-every clock without them (``runs/release_ca5e8b5.md``), and because the
-block RAM rows are fixed by the device, so the units that hold most of the
-blocks (store, scheduler, switch) spread along those rows in any case. A
-region was not tried.
+No region constraint has been tried. At ca5e8b5 all four seeds met every
+clock without one. At df45b07 router1 had not finished the committed seed
+after 11,000 s, while seeds 2 and 3 finished in 8,657 and 10,395 s, so a
+floorplan that keeps each port's receive and transmit logic near its pins
+is the next step to try against router time. The block RAM rows are fixed
+by the device, so the units that hold most of the blocks (store,
+scheduler, switch) spread along those rows in any case.
 
 Units
 -----
 
 The table gives each unit's cells and the middle 80 % of its cells' tile
 coordinates (X from the left, Y from the top, on the 127 × 96 tile grid).
-It is written by ``flow/floorplan.py`` from the routed netlist of ca5e8b5
-seed 1:
+It is written by ``flow/floorplan.py`` from the routed netlist of df45b07
+seed 3:
 
 .. code-block:: text
 
@@ -32,36 +36,36 @@ seed 1:
 .. code-block:: text
 
    ===============  ==========  ====  ===  =============  ==========  ========
-   Unit             LUT4 sites  FF    EBR  Centre (X, Y)  X, 80 %     Y, 80 % 
+   Unit             LUT4 sites  FF    EBR  Centre (X, Y)  X, 80 %     Y, 80 %
    ===============  ==========  ====  ===  =============  ==========  ========
-   u_scheduler      9039        4758  40   49, 37         5 to 104    15 to 65
-   g_port[0]        8010        4123  0    44, 50         13 to 87    17 to 85
-   u_switch         7205        3312  23   46, 52         23 to 63    27 to 78
-   g_port[1]        5775        3647  0    45, 59         11 to 74    9 to 91 
-   u_host_frames    5856        2321  8    41, 38         13 to 90    12 to 63
-   u_store          3802        1868  48   112, 68        103 to 121  52 to 84
-   (top)            4573        261   0    52, 45         7 to 100    5 to 85 
-   g_engine[0]      3232        1588  4    89, 48         76 to 105   37 to 59
-   u_trace          3277        1473  3    64, 8          26 to 116   3 to 12 
-   g_engine[1]      3050        1573  4    89, 65         79 to 102   45 to 86
-   g_engine[3]      2992        1568  4    98, 38         78 to 112   27 to 49
-   g_engine[2]      2992        1559  4    95, 73         77 to 102   44 to 91
-   u_timebase       1422        1046  0    79, 27         28 to 111   4 to 86 
-   u_tdm            72          2372  0    116, 72        106 to 123  47 to 90
-   u_spi            727         267   0    87, 15         56 to 113   3 to 20 
-   u_clock_reset    314         246   0    51, 13         6 to 96     2 to 42 
-   u_host_regs      134         164   0    90, 16         82 to 98    6 to 25 
-   u_mdio           143         144   0    37, 27         9 to 63     12 to 67
-   u_sample_writer  41          51    0    113, 39        106 to 122  24 to 47
-   u_mac_regs       1           12    0    26, 41         20 to 29    33 to 48
+   u_scheduler      8946        4738  40   52, 35         7 to 105    15 to 57
+   g_port[1]        7780        4306  0    45, 52         10 to 78    16 to 85
+   u_switch         7404        3429  23   46, 55         23 to 64    19 to 89
+   g_port[0]        6557        3613  0    37, 49         9 to 73     8 to 84
+   u_host_frames    4226        1768  8    37, 50         27 to 47    25 to 78
+   u_store          3818        1868  48   112, 68        103 to 121  53 to 84
+   (top)            4551        252   0    51, 47         6 to 100    8 to 83
+   u_trace          3288        1485  3    60, 7          18 to 98    2 to 12
+   g_engine[0]      3221        1561  4    98, 47         80 to 115   35 to 59
+   g_engine[2]      3094        1603  4    92, 75         77 to 101   43 to 91
+   g_engine[3]      3024        1577  4    98, 38         79 to 116   25 to 51
+   g_engine[1]      3025        1562  4    92, 62         80 to 102   42 to 76
+   u_timebase       1465        1066  0    71, 32         11 to 98    8 to 91
+   u_tdm            77          2377  0    116, 69        106 to 123  41 to 90
+   u_clock_reset    1190        511   0    64, 20         3 to 90     7 to 44
+   u_spi            728         269   0    82, 16         40 to 107   6 to 21
+   u_host_regs      160         169   0    79, 22         70 to 89    15 to 35
+   u_mdio           138         148   0    24, 18         6 to 41     13 to 20
+   u_sample_writer  8           36    0    102, 39        102 to 103  18 to 87
+   u_mac_regs       9           20    0    26, 46         21 to 34    23 to 59
    ===============  ==========  ====  ===  =============  ==========  ========
 
 Block RAM rows
 --------------
 
 The LFE5U-85F has four rows of DP16KD blocks. The store's 48 blocks are
-spread over all four rows, and row 22 holds 36 of the scheduler's 40. The
-table counts the blocks that each unit holds on each row (ca5e8b5 seed 1).
+spread over all four rows, and row 22 holds 33 of the scheduler's 40. The
+table counts the blocks that each unit holds on each row (df45b07 seed 3).
 
 .. code-block:: text
 

@@ -376,14 +376,11 @@ that combines two domains, because the report does not tell those paths
 apart. ``pin`` and ``pll_lock`` stand for the chip's input pins and the PLL
 lock outputs.
 
-The figures are those of ef52864 seed 1 (``runs/crossings_ef52864_ec66e59.md``,
-report written by loading the routed netlist again). Since that route the
-crossings have changed (Transfers around a reset): each side of a
-``cdc_fifo`` sees the far side through an alive flag and an echo instead of
-a reset synchronizer, its write pointer and mark count cross through three
-flops, the handshakes have no far reset, and the receive bridge has a drop
-count and a view of the core reset. The rows of those crossings are marked
-as not yet measured, and no route of the changed design has been checked.
+The figures are those of df45b07 seed 3 (``runs/release_df45b07.md``,
+report written by the routing run), the route of the release commit that
+met every clock. ``make check-crossings`` passed on it, and on seed 2 every
+bound held but SPI SCLK (7.01 ns against 7 ns). The committed seed's route
+did not finish.
 
 The bounds follow from the protocol of each crossing:
 
@@ -482,139 +479,139 @@ accepted.
      - To
      - Structure
      - Bound
-     - Routed (ef52864 seed 1)
+     - Routed (df45b07 seed 3)
    * - slot toggle
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 20.00 ns
-     - 1.15 ns
+     - 1.16 ns
    * - slot record
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 650.00 ns
-     - 0.36 ns; 80.69 ns
+     - 0.31 ns; 80.70 ns
    * - slot flags to core
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.16 ns
+     - 1.11 ns
    * - slot flags to audio
      - ``clk_core``
      - ``clk_audio``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 40.69 ns
-     - 1.18 ns
+     - 1.12 ns
    * - re-align reset
      - ``clk_core``
      - ``clk_audio``
      - re-align reset, sync_bit, cleared by the core reset
      - delay ≤ 40.69 ns
-     - structure changed after ef52864, not yet measured
+     - 3.40 ns
    * - reference edge
      - ``clk_core``
      - ``clk_audio``
      - ref_48k level, sync_bit
      - delay ≤ 20.35 ns
-     - 1.59 ns
+     - 1.16 ns
    * - re-align request
      - ``clk_core``
      - ``clk_audio``
      - toggle, sync_bit
      - delay ≤ 40.69 ns
-     - 0.99 ns
+     - 0.91 ns
    * - tx bridge write pointer
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 7.80 ns; later than tx bridge end marks ≤ 4.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.29 ns; 1.14 ns; 0.27 ns
    * - tx bridge end marks
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo mark count, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 7.80 ns
-     - structure changed after ef52864, not yet measured
+     - 0.29 ns; 1.15 ns
    * - tx bridge flags to tx
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - structure changed after ef52864, not yet measured
+     - 1.13 ns
    * - tx bridge read pointer
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo read pointer, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.43 ns; 1.14 ns
+     - 0.40 ns; 1.11 ns
    * - tx bridge flags to core
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 1.10 ns
    * - tx bridge words
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 16.00 ns
-     - 8.64 ns
+     - 7.97 ns
    * - rx bridge write pointer
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.42 ns; 1.13 ns
    * - rx bridge frame marks
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo mark count, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.29 ns; 1.14 ns
    * - rx bridge flags to core
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.94 ns
    * - rx bridge read pointer
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - cdc_fifo read pointer, gray
      - skew ≤ 20.00 ns; delay ≤ 8.00 ns
-     - 0.45 ns; 1.35 ns
+     - 0.78 ns; 1.49 ns
    * - rx bridge flags to rx
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - structure changed after ef52864, not yet measured
+     - 1.32 ns
    * - rx bridge words
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 40.00 ns
-     - 10.10 ns
+     - 11.28 ns
    * - rx drop count
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - rx_bridge drop count, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.28 ns; 1.15 ns
    * - rx core running
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - core out of reset, sync_bit
      - delay ≤ 8.00 ns
-     - structure changed after ef52864, not yet measured
+     - 2.11 ns
    * - rx stamp counter
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - stamp_counter, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.48 ns; 1.19 ns
+     - 0.52 ns; 1.22 ns
    * - link status
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
@@ -626,103 +623,103 @@ accepted.
      - ``clk_core``
      - stamp_counter, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns; later than tx stamp write pointer ≤ 8.00 ns
-     - 0.70 ns; 1.40 ns; 0.66 ns
+     - 0.54 ns; 1.24 ns; 0.53 ns
    * - tx stamp write pointer
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.28 ns; 1.14 ns
    * - tx stamp flags to core
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 1.13 ns
    * - tx stamp read pointer
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo read pointer, gray
      - skew ≤ 20.00 ns; delay ≤ 8.00 ns
-     - 0.49 ns; 1.34 ns
+     - 0.41 ns; 1.12 ns
    * - tx stamp flags to tx
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.97 ns
    * - tx stamps
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 40.00 ns
-     - 3.83 ns
+     - 4.44 ns
    * - tx_stamp_up
      - ``clk_tx``
      - ``clk_core``
      - wr_up of the stamp FIFO, sync_bit
      - delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 1.37 ns
    * - trace write pointer
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 10.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.13 ns; 0.97 ns
    * - trace stream flags to hram
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 10.00 ns
-     - structure changed after ef52864, not yet measured
+     - 1.15 ns
    * - trace read pointer
      - ``clk_hram``
      - ``clk_core``
      - cdc_fifo read pointer, gray
      - skew ≤ 10.00 ns; delay ≤ 20.00 ns
-     - 0.22 ns; 1.12 ns
+     - 0.25 ns; 0.96 ns
    * - trace stream flags to core
      - ``clk_hram``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - structure changed after ef52864, not yet measured
+     - 0.92 ns
    * - trace words
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 20.00 ns
-     - 8.23 ns
+     - 7.71 ns
    * - urgent
      - ``clk_core``
      - ``clk_hram``
      - level, sync_bit
      - delay ≤ 10.00 ns
-     - 2.44 ns
+     - 0.96 ns
    * - fetch request toggle
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 10.00 ns
-     - 1.35 ns
+     - 0.92 ns
    * - fetch request
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake held register
      - data after toggle ≤ 20.00 ns; held until the fetch ends
-     - 0.08 ns; by protocol
+     - 0.27 ns; by protocol
    * - fetch data toggle
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 20.00 ns
-     - 0.91 ns
+     - 0.76 ns
    * - fetch data
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
-     - 0.50 ns; 80.30 ns
+     - 0.48 ns; 80.30 ns
    * - status toggle
      - ``clk_hram``
      - ``clk_core``
@@ -734,43 +731,43 @@ accepted.
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
-     - 0.79 ns; 80.43 ns
+     - 0.26 ns; 80.44 ns
    * - trace flags to hram
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 10.00 ns
-     - 1.40 ns
+     - 1.18 ns
    * - trace flags to core
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.13 ns
+     - 1.12 ns
    * - CK levels
      - ``clk_hram``
      - ``clk_hram90``
      - flop on the falling edge of clk_hram90
      - delay ≤ 7.50 ns; earliest ≥ -2.50 ns
-     - 3.02 ns; 2.68 ns
+     - 1.19 ns; 0.86 ns
    * - CK reset
      - ``clk_hram``
      - ``clk_hram90``
      - hram reset through a release flop into the falling-edge flops
      - delay ≤ 7.50 ns
-     - 5.66 ns
+     - 1.71 ns
    * - audio clock monitor
      - ``clk_audio``
      - ``clk_core``
      - counter bit, sync_bit
      - delay ≤ 20.00 ns
-     - 0.92 ns
+     - 0.91 ns
    * - rx clock monitors
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - counter bit, sync_bit
      - delay ≤ 20.00 ns
-     - 0.97 ns
+     - 1.13 ns
    * - PLL lock
      - ``pll_lock``
      - ``clk_core``
@@ -782,73 +779,73 @@ accepted.
      - ``clk_core``
      - pin and PLL lock, reset_sync
      - none
-     - 9.61 ns
+     - 9.59 ns
    * - core reset
      - ``pin``, ``pll_lock``
      - ``clk_core``
      - pin and PLL lock, reset_sync
      - none
-     - 7.32 ns
+     - 9.67 ns
    * - audio reset
      - ``clk_core``, ``pin``
      - ``clk_audio``
      - hold flop and pin, reset_sync
      - delay ≤ 20.00 ns
-     - 7.96 ns
+     - 8.43 ns
    * - tx resets
      - ``clk_core``, ``pin``, ``pll_lock``
      - ``clk_tx``
      - hold flop, pin and PLL lock, reset_sync
      - delay ≤ 20.00 ns
-     - 9.84 ns
+     - 9.52 ns
    * - rx resets
      - ``clk_core``, ``pin``
      - ``clk_rx0``, ``clk_rx1``
      - hold flop and pin, reset_sync
      - delay ≤ 20.00 ns
-     - 8.70 ns
+     - 8.51 ns
    * - hram reset
      - ``clk_core``, ``pin``, ``pll_lock``
      - ``clk_hram``
      - hold flop, pin and PLL lock, reset_sync
      - delay ≤ 20.00 ns
-     - 14.64 ns
+     - 11.22 ns
    * - monitor resets
      - ``pin``
      - ``clk_audio``, ``clk_rx0``, ``clk_rx1``
      - pin, reset_sync
      - none
-     - 6.13 ns
+     - 5.79 ns
    * - SPI SCLK
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay with the output ≤ 7.00 ns; later than SPI MOSI ≤ 2.00 ns
-     - 6.46 ns; -0.01 ns
+     - 5.80 ns; -0.83 ns
    * - SPI MOSI
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - later than SPI SCLK ≤ 2.00 ns
-     - 0.01 ns
+     - 0.83 ns
    * - SPI CS#
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 2.73 ns
+     - 2.64 ns
    * - MDIO in
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 2.60 ns
+     - 2.38 ns
    * - jitter cleaner lock
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 3.54 ns
+     - 3.38 ns
 
 Timebase
 --------
@@ -4910,8 +4907,10 @@ I/O timing
 Every external interface is budgeted below from the launching clock edge to
 the capturing one. The routed part of each path, from the pad to the first
 flop or from the last flop to the pad, is nextpnr's arrival in its detailed
-timing report of the release route, ca5e8b5 seed 1 (``runs/release_ca5e8b5.md``,
-report written by the routing run). The pad buffers and the DDR
+timing report of a route of the release commit, df45b07 seed 3
+(``runs/release_df45b07.md``, report written by the routing run). The
+committed seed's route of df45b07 did not finish, and seed 3 is the one that
+met every clock. The pad buffers and the DDR
 cells, which nextpnr leaves out of those arrivals, are the Trellis timing
 database's figures for speed 8 and the pin's I/O type. ``flow/io_budget.py``
 extracts the arrivals, adds these figures and prints the tables, so they can
@@ -4938,7 +4937,7 @@ The PHYs run RGMII 2.0 with integrated delay split this way:
 * Receive: the PHY adds the 2 ns. Its RX delay must be on, and
   ``rgmii_rx`` captures with ``DELAY_STEPS`` of 0.
 
-.. list-table:: Worst margins (ca5e8b5 seed 1)
+.. list-table:: Worst margins (df45b07 seed 3)
    :header-rows: 1
 
    * - Interface
@@ -4951,16 +4950,16 @@ The PHYs run RGMII 2.0 with integrated delay split this way:
      - setup 0.94 ns, hold -1.75 ns, not met
      - RXC insertion 1.0 to 3.0 ns, board skew 0.1 ns
    * - SPI
-     - 0.99 ns of the 7 ns for SCLK in and MISO out, 27.99 ns at the host
+     - 1.20 ns of the 7 ns for SCLK in and MISO out, 28.20 ns at the host
      - host setup 10 ns and hold 5 ns, board 0 to 0.5 ns each way
    * - MDIO, both ports
-     - 44.98 ns (read hold)
+     - 44.63 ns (read hold)
      - board, the PHY delay of 0 to 300 ns
    * - HyperRAM
      - 0.80 ns (write setup and hold against tIS, tIH)
      - tIS and tIH 1 ns, clock tree skew 0.3 ns, tCSS, tCSH, tCKD
    * - TDM, 32 lanes
-     - 9.27 ns (SDATA setup)
+     - 9.75 ns (SDATA setup)
      - codec BCLK to SDATA 0 to 20 ns, FS setup and hold 10 ns, board
    * - 48 kHz reference, PPS
      - no clocked capture
@@ -4977,16 +4976,16 @@ insertion has to be found first, from the ECP5 data sheet's figures for
 generic DDR inputs or on a board.
 
 The 48 kHz reference and PPS are not captured by a clock. The reference's
-edge leaves 3.22 to 3.66 ns after its core edge and falls on a 20 ns grid of
-core cycles, which the jitter cleaner filters. PPS rises 3.25 to 3.69 ns
+edge leaves 4.44 to 4.88 ns after its core edge and falls on a 20 ns grid of
+core cycles, which the jitter cleaner filters. PPS rises 3.10 to 3.54 ns
 after the core edge that follows the second, and the host takes it with
 that offset. The SPI, MDIO and HyperRAM read figures above refine the
 assumed I/O figures of SPI timing, MDIO and the read sampling budget.
 
-The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
-``runs/release_ca5e8b5.md``).
+The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
+``runs/release_df45b07.md``).
 
-.. list-table:: RGMII transmit, port 0 (ca5e8b5 seed 1)
+.. list-table:: RGMII transmit, port 0 (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -4994,7 +4993,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
-     - 4.25
+     - 3.97
      - 
      - routed
    * - TXD, TX_CTL at the pins (ODDR and pad)
@@ -5034,7 +5033,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 0.57
      - margin
 
-.. list-table:: RGMII transmit, port 1 (ca5e8b5 seed 1)
+.. list-table:: RGMII transmit, port 1 (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5042,7 +5041,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
-     - 2.14
+     - 2.43
      - 
      - routed
    * - TXD, TX_CTL at the pins (ODDR and pad)
@@ -5082,7 +5081,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 0.57
      - margin
 
-.. list-table:: RGMII receive, port 0 (ca5e8b5 seed 1)
+.. list-table:: RGMII receive, port 0 (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5114,7 +5113,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - -1.75
      - margin
 
-.. list-table:: RGMII receive, port 1 (ca5e8b5 seed 1)
+.. list-table:: RGMII receive, port 1 (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5146,7 +5145,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - -1.75
      - margin
 
-.. list-table:: SPI (ca5e8b5 seed 1)
+.. list-table:: SPI (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5158,17 +5157,17 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 40.00
      - SPI timing, two cycles at the earliest
    * - SCLK pin to synchronizer (pad and routed)
-     - 1.95
-     - 1.90
+     - 1.74
+     - 1.70
      - routed and Trellis database
    * - MISO flop to pin (routed and pad)
-     - 4.07
-     - 3.63
+     - 4.05
+     - 3.61
      - routed and Trellis database
    * - both paths against their 7.00 ns
-     - 6.01
+     - 5.80
      - 
-     - margin 0.99 ns
+     - margin 1.20 ns
    * - board, both ways
      - 1.00
      - 0.00
@@ -5178,15 +5177,15 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 5.00
      - assumed
    * - margin at the host
-     - 27.99
-     - 40.53
+     - 28.20
+     - 40.31
      - margin
    * - SCLK and MOSI paths differ by
-     - 0.71
+     - 0.88
      - 
-     - margin 1.29 ns against 2.00 ns
+     - margin 1.12 ns against 2.00 ns
 
-.. list-table:: MDIO, port 0 (ca5e8b5 seed 1)
+.. list-table:: MDIO, port 0 (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5198,8 +5197,8 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 240.00
      - MDIO
    * - MDC and MDIO flop to pin, skew (routed and pad)
-     - 0.10
-     - 0.10
+     - 0.62
+     - 0.62
      - routed and Trellis database
    * - board skew
      - 0.10
@@ -5210,27 +5209,27 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 10.00
      - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
    * - write margin
-     - 229.80
-     - 229.80
+     - 229.28
+     - 229.28
      - margin
    * - read: MDC flop to pin, board both ways, PHY delay
-     - 304.63
-     - 3.54
+     - 304.00
+     - 2.91
      - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
    * - MDIO pin to synchronizer (pad and routed)
-     - 2.46
-     - 2.41
+     - 2.01
+     - 1.96
      - routed and Trellis database
    * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
      - 440.00
      - 40.00
      - MDIO
    * - read margin
-     - 132.91
-     - 45.71
+     - 133.99
+     - 44.63
      - margin
 
-.. list-table:: MDIO, port 1 (ca5e8b5 seed 1)
+.. list-table:: MDIO, port 1 (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5242,8 +5241,8 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 240.00
      - MDIO
    * - MDC and MDIO flop to pin, skew (routed and pad)
-     - 0.14
-     - 0.14
+     - 0.44
+     - 0.44
      - routed and Trellis database
    * - board skew
      - 0.10
@@ -5254,27 +5253,27 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 10.00
      - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
    * - write margin
-     - 229.76
-     - 229.76
+     - 229.46
+     - 229.46
      - margin
    * - read: MDC flop to pin, board both ways, PHY delay
-     - 304.13
-     - 3.04
+     - 304.48
+     - 3.38
      - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
    * - MDIO pin to synchronizer (pad and routed)
-     - 2.23
-     - 2.18
+     - 2.38
+     - 2.33
      - routed and Trellis database
    * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
      - 440.00
      - 40.00
      - MDIO
    * - read margin
-     - 133.64
-     - 44.98
+     - 133.14
+     - 45.48
      - margin
 
-.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (ca5e8b5 seed 1)
+.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5302,24 +5301,24 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 0.80
      - margin
    * - CS# flop to pin (routed and pad)
-     - 3.09
-     - 2.73
+     - 3.90
+     - 3.54
      - routed and Trellis database
    * - CS# low to first CK rise, required tCSS
-     - 11.29
+     - 10.48
      - 3.00
      - HyperRAM tCSS, assumed (not found in the datasheet copy read here)
    * - tCSS margin
-     - 8.29
+     - 7.48
      - 
      - margin
    * - last CK fall to CS# high, required tCSH
-     - 2.46
+     - 3.26
      - 0.00
      - HyperRAM tCSH, assumed (not found in the datasheet copy read here)
    * - tCSH margin
      - 
-     - 2.46
+     - 3.26
      - margin
    * - read at 25 MHz: CK at the pin, board, tCKD, board
      - 13.28
@@ -5338,7 +5337,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 6.93
      - margin
 
-.. list-table:: TDM, 32 lanes (ca5e8b5 seed 1)
+.. list-table:: TDM, 32 lanes (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5346,8 +5345,8 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_audio edge, BCLK flop to pin (routed and pad)
-     - 6.19
-     - 4.11
+     - 6.49
+     - 3.99
      - routed and Trellis database
    * - board to the codec and back
      - 1.00
@@ -5358,7 +5357,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 0.00
      - codec BCLK fall to SDATA valid, assumed
    * - SDATA pin to capture flop (pad and routed)
-     - 4.23
+     - 3.45
      - 1.36
      - routed and Trellis database
    * - capture: next clk_audio edge, SDATA changes at the BCLK fall after it
@@ -5366,19 +5365,19 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 40.92
      - TDM format
    * - SDATA margin
-     - 9.27
-     - 45.93
+     - 9.75
+     - 45.81
      - margin
    * - FS against BCLK at the pins, worst group
-     - 0.80
-     - 0.80
+     - 1.73
+     - 1.73
      - routed and Trellis database
    * - FS margin at the codec (half a BCLK period)
-     - 29.79
-     - 29.79
+     - 28.86
+     - 28.86
      - codec FS setup and hold at BCLK rise, assumed, trace length mismatch inside one bus, assumed
 
-.. list-table:: 48 kHz reference (ca5e8b5 seed 1)
+.. list-table:: 48 kHz reference (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5386,8 +5385,8 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_core edge, flop to pin (routed and pad)
-     - 3.20
-     - 2.76
+     - 4.88
+     - 4.44
      - routed and Trellis database
    * - edge placement, one core cycle
      - 20.00
@@ -5398,7 +5397,7 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - 
      - no clocked capture, so no setup or hold
 
-.. list-table:: PPS (ca5e8b5 seed 1)
+.. list-table:: PPS (df45b07 seed 3)
    :header-rows: 1
 
    * - Step
@@ -5406,8 +5405,8 @@ The tables below are generated by ``flow/io_budget.py`` (ca5e8b5 seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_core edge, flop to pin (routed and pad)
-     - 4.09
-     - 3.65
+     - 3.54
+     - 3.10
      - routed and Trellis database
    * - edge placement, one core cycle
      - 20.00

@@ -19,35 +19,34 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 
 ## Status
 
-Figures come from the commits and runs named in each row. `runs/` holds
-the records. The current RTL is that of ca5e8b5 (the commits after it
-change only the generic `ddr_out` body, testbenches, make files and
-documents), and ca5e8b5 is routed on four seeds with every clock met on
-all four (`runs/release_ca5e8b5.md`). Release 1.0 is not named yet: the
-crossing check on the new route, `make results` as one target and the
-other items in Known issues are open.
+Figures come from the commits and runs named in each row. `runs/` holds the
+records. The current RTL is that of df45b07 (the commits after it change
+testbenches, make files, a report script and documents), and `make results`
+ran on a clean clone of df45b07 (`runs/release_df45b07.md`). Release 1.0 is
+not named: the committed seed's route had not finished when this landed, and
+seed 2 misses `clk_rx0`. Everything else of the release ran on df45b07, and
+what failed there is fixed in later commits or listed in Known issues.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 200 ms | 95,870 frames, smallest margin to `D + 25 µs` 3.726 µs | 8ecb470, `runs/sim_200ms.md` |
-| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 200 ms | 3.726 µs; 3.546 µs | 8ecb470, `runs/sim_200ms.md` |
-| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | 4bcf5a4, `runs/full_200ms_4bcf5a4.md` |
-| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 0.257 full-size frames a port a tick (37 in 144 ticks; the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs; long form 492 a port in 1,920 ticks | 4bcf5a4 (short), a15e7c2 with the full-size RTL (long), `doc/verification.rst` |
-| A full-size host frame at the review row 14 load (`host_full_size`) | met | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, a 1,120-byte frame leaves | 4bcf5a4, `doc/specification.rst` Windows |
-| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | 4bcf5a4 |
-| Overload of one port | met | the other port 0 late, smallest margin 2.354 µs (2.878 µs late before the per-port job limit) | 4bcf5a4 |
-| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, time sets, trims | met (short forms in CI) | every short case passes | 4bcf5a4, CI |
-| Every check seen failing on a bad input | met but for the checks listed in Known issues | `make sim-bad` 29 of 29 case files at 280140f; unit bad targets; `test-queue-bad` in CI | 280140f, `doc/verification.rst` |
-| Scheduler out of context at 67 MHz, three seeds | met | 74.68 to 80.65 MHz, 10,287 LUT4, 40 EBR; dispatcher alone 117.45 to 127.47 MHz; engine with four buffers 120.38 to 122.52 MHz; whole design 138 block RAMs and 39,470 LUT4 after synthesis | 07623ea's RTL (the same logic as 4bcf5a4) |
-| Egress gate out of context at 67 MHz | met | 81.83 to 88.35 MHz, 1,264 LUT4 | 37ef1a1's gate |
-| Other units out of context, a third above their clock | met | store 125.82 MHz, switch 78.52, host frames 115.7, trace capture 77.48 MHz at 67; receive path 207.60 MHz and transmit bridge read side 205.80 MHz at 167; HyperRAM controller 192.79 MHz at 133 (worst seeds) | `runs/*_ooc.md`, b8d9acc, e45c63d |
-| Complete chip routed, real LPF, every clock met, hold too | met on all four seeds | seed 1 (committed): `clk_core` 59.78 MHz, `clk_tx` 126.98, `clk_rx0` 159.03, `clk_rx1` 154.54, `clk_audio` 151.56, `clk_hram` 125.33, `clk_hram90` 272.33 MHz, no hold violation; seeds 2 to 4 met too; 62,657 of 83,640 LUT4 sites, 138 EBR; router1 5,279 to 10,355 s a seed; bitstream packs | ca5e8b5, `runs/release_ca5e8b5.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | met on ef52864's HeAP routes | every bound met, PLL phases 90° on `clk_tx90` and `clk_hram90` | 63366b5, `runs/crossings_ef52864_ec66e59.md` |
-| I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion | 9f57955, ef52864 seed 1 |
-| Netlist smoke test | met | `host_frames` case on the synthesized netlist, 3,838 frames, margins 3.586 and 3.718 µs | 280140f, `runs/netlist_fourstate_280140f.md` |
-| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; `make four-state-bad` fails as required | 9ef3d34 |
-| Line coverage, 90% from the top-level cases | met | 93.5 % of 4,116 lines from the 26 short cases (`overload` failed and added no data); 97.2 % merged with the unit testbenches | e51afa1 with the full-size RTL, `runs/coverage.md`, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in 493 s | f27e74f |
+| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | df45b07, `runs/release_df45b07.md` |
+| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | df45b07, `runs/release_df45b07.md` |
+| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | df45b07, `runs/release_df45b07.md` |
+| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs | df45b07 |
+| A full-size host frame at the review row 14 load (`host_full_size`) | met as the arithmetic allows | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, smallest audio margin 1.286 µs | df45b07, `doc/specification.rst` Windows |
+| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | df45b07 |
+| Time sets under full-size transit (`jump_transit`) | met (short and long forms) | six jumps, no decision under a hold, `SLIP_COUNT` 0, smallest margin 1.131 µs | df45b07 |
+| Overload of one port | met | the other port none late, smallest margin 1.126 µs | df45b07 |
+| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases | df45b07 |
+| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34 at df45b07; unit bad targets; `four-state-bad` five cases (c15b2d1); `test-audio-bad` (86897a8); `test-sched-bad` 18 faults (ccf8b3f) | `doc/verification.rst` |
+| Units out of context, a third above their clock | met on every seed | scheduler 74.68 to 80.65 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 125.82 MHz at 67 (worst seeds); receive path 204.75 MHz, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | df45b07, `runs/release_df45b07.md`, `runs/tx_side_ooc.md` |
+| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | seed 1 (committed): router1 not finished at landing; seed 2: `clk_rx0` 120.70 MHz, every other clock met; seed 3: every clock met, `clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation; seed 4: not finished at landing; 62,709 of 83,640 LUT4 sites, 138 EBR; seed 3's configuration packs (2,247,609 bytes) | df45b07, `runs/release_df45b07.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | met on seed 3 | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; seed 2 misses SPI SCLK by 0.01 ns | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
+| I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 1.20 of 7 ns, MDIO 44.63 ns, HyperRAM 0.80 ns, TDM 9.75 ns | df45b07 seed 3 |
+| Netlist smoke test | met | `host_frames` on df45b07's synthesized netlist, 1,925 frames a port, margins 1.114 and 1.130 µs, every printed line equal to the RTL run but the TDM phase | df45b07's netlist, ccf8b3f's testbench |
+| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs | df45b07 |
+| Line coverage, 90% from the top-level cases | met | 93.4 % of 4,133 lines from the 26 short cases, 98.6 % merged with the unit testbenches | df45b07, `doc/coverage.rst` |
+| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 21 min while `make results` ran beside it | df45b07 |
 
 ## Building and testing
 
@@ -103,16 +102,27 @@ Not built yet:
 
 Unmet or open:
 
-- Crossing check on the ca5e8b5 routes: seeds 2, 3 and 4 meet every bound,
-  seed 1 (committed) misses one: the hram reset reaches the CK flops on the
-  falling `clk_hram90` edge in 7.55 ns against 7.50 ns, through one
-  inverter that fans out to 221 flops (5.66 ns at ef52864). A separate
-  release for those two flops is the fix, not made. The specification's
-  crossing table still holds the ef52864 figures. SPI SCLK keeps 0.14 ns on
-  seed 3; the least settling time is 5.88 ns (seed 4).
-- `make results` has not been run as one target; its parts ran by hand on
-  ca5e8b5 (`runs/release_ca5e8b5.md`). Coverage and the netlist smoke test
-  were not rerun on ca5e8b5. The transmit MAC has no out-of-context target.
+- The release routes of df45b07 (`runs/release_df45b07.md`): router1 had
+  not finished the committed seed 1, nor seed 4, when this landed (seed 1
+  had about 34,000 arcs left after 11,600 s, slowing to 50 to 350 s per
+  1,000 iterations), so the release bar of the committed seed and one other
+  is not met. Seed 3 met every clock and every crossing bound. Seed 2
+  misses `clk_rx0` at 120.70 MHz: ten LUT levels from the receive FIFO's
+  `write_alive` through `mac_rx`'s offer and cut logic into the status word
+  register, 6.09 ns of it routing; registering the bridge's up and ready
+  terms at the MAC is the fix, not made. Seed 2 also misses the SPI SCLK
+  bound by 0.01 ns (7.01 ns for SCLK in and MISO out against 7 ns);
+  registering both in the I/O cells is the fix, not made. `make bitstream`
+  packs the committed seed only and did not run; seed 3's configuration
+  packs by hand. A region floorplan or router2 (tried on seed 1's placement
+  beside the release run, see the record) are the next steps for router
+  time.
+- `make results` ran as one target on a clean clone of df45b07. Two steps
+  failed: `netlist-smoke` at its build (the full-size cases' probes, fixed
+  at ccf8b3f and rerun by hand on the same netlist) and `test-sched-bad`
+  (see below). `pnr-seeds` waits for all four routes, so the steps after it
+  (crossings on every seed, their bad inputs, I/O budget, floorplan) ran by
+  hand on the finished seeds 2 and 3.
 - `test-sched-bad` failed in the df45b07 results run on the planted fault
   `stale_seq`, which leaves its flow in flight but numbers every later job
   on by one, so the numbering check did not fail with it. That check got its
@@ -120,7 +130,7 @@ Unmet or open:
 - The generic `ddr_out` body is read by Yosys as a latch (synthesis uses
   the ECP5 body). The gate-level ODDRX1F model of the netlist smoke test
   now has the same one-register structure (df45b07).
-- On paper the RGMII receive hold fails by 1.75 ns (ef52864 seed 1, RXC
+- On paper the RGMII receive hold fails by 1.75 ns (df45b07 seed 3, RXC
   insertion delay assumed 1.0 to 3.0 ns, which nextpnr does not model). The
   RGMII transmit and HyperRAM margins rest on an assumed 0.3 ns clock-tree
   skew. nextpnr gives no pad-to-IDDR path for the inout DQ pins. The SPI
@@ -133,20 +143,22 @@ Unmet or open:
   assumed figures. Only the `edges` case puts transactions back to back,
   so only it can catch a return to four recovery cycles, and the CR0
   write's recovery is not visible at the pins.
-- Crossing check (`flow/check_crossings.py`): met on the HeAP routes of
-  ef52864 (seeds 1 and 4); on the static placer's routes SPI SCLK takes
-  8.35 and 9.24 ns against 7 ns, because the MISO flop sits far from its
-  pin (registering SPI in the I/O cells is not done). The crossings changed
-  at b8d9acc, so 18 rows of the specification's table are marked not yet
-  measured, and the check fails on the ef52864 netlist as expected (83
-  mismatches from the RTL change). Not checked: asynchronous reset chains
-  end to end (each hop only), clock insertion delay (the `clk_hram` to
-  `clk_hram90` global skew), MTBF (least settling time 6.59 ns), the PLL
-  lock synchronizers' delay. `tx_stamp_up` can pulse for one core cycle
-  while its crossing starts, because two of the flops behind `wr_up` may
-  move apart; `tx_up` is low then. The 4 ns bound between the tx bridge's
-  pointer and mark count was derived for the ef52864 structure. A reloaded
-  routed design times carry chains slower than the routing run.
+- Crossing check (`flow/check_crossings.py`): not checked are asynchronous
+  reset chains end to end (each hop only), clock insertion delay (the
+  `clk_hram` to `clk_hram90` global skew), MTBF (least settling time
+  6.43 ns on df45b07 seed 3) and the PLL lock synchronizers' delay.
+  `tx_stamp_up` can pulse for one core cycle while its crossing starts,
+  because two of the flops behind `wr_up` may move apart; `tx_up` is low
+  then. The 4 ns bound between the tx bridge's pointer and mark count was
+  derived for the ef52864 structure. A reloaded routed design times carry
+  chains slower than the routing run. On the static placer's routes of
+  ec66e59 SPI SCLK took 8.35 and 9.24 ns against 7 ns.
+- The transmit side out of context (`tx_side`, bridge and MAC joined) is
+  placed by HeAP as the complete chip is and meets 167 MHz on `clk_tx`
+  (181.62 MHz worst seed); the static placer gave 160.88 to 173.34 MHz on
+  the same netlist (`runs/tx_side_ooc.md`). The path, from the read gray
+  pointer through `rd_valid`, the MAC's `in_ready` and `read_accept`, is
+  unchanged.
 - Line coverage: see Status; uncovered lines are listed in
   `doc/coverage.rst`.
 - The earliest slot hand-over opens a window after a 3 + 3 batch and
