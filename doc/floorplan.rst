@@ -15,7 +15,8 @@ The committed seed's route did not finish.
 
 No region constraint has been tried. At ca5e8b5 all four seeds met every
 clock without one. At df45b07 router1 had not finished the committed seed
-after 11,000 s, while seeds 2 and 3 finished in 8,657 and 10,395 s, so a
+after 12,900 s, while seeds 2, 3 and 4 finished in 8,657, 10,395 and
+12,831 s, so a
 floorplan that keeps each port's receive and transmit logic near its pins
 is the next step to try against router time. The block RAM rows are fixed
 by the device, so the units that hold most of the blocks (store,

@@ -378,8 +378,8 @@ lock outputs.
 
 The figures are those of df45b07 seed 3 (``runs/release_df45b07.md``,
 report written by the routing run), the route of the release commit that
-met every clock. ``make check-crossings`` passed on it, and on seed 2 every
-bound held but SPI SCLK (7.01 ns against 7 ns). The committed seed's route
+met every clock. ``make check-crossings`` passed on it, and on seeds 2 and
+4 every bound held but SPI SCLK (7.01 and 7.22 ns against 7 ns). The committed seed's route
 did not finish.
 
 The bounds follow from the protocol of each crossing:

@@ -24,7 +24,7 @@ records. The current RTL is that of df45b07 (the commits after it change
 testbenches, make files, a report script and documents), and `make results`
 ran on a clean clone of df45b07 (`runs/release_df45b07.md`). Release 1.0 is
 not named: the committed seed's route had not finished when this landed, and
-seed 2 misses `clk_rx0`. Everything else of the release ran on df45b07, and
+seeds 2 and 4 miss `clk_rx0`. Everything else of the release ran on df45b07, and
 what failed there is fixed in later commits or listed in Known issues.
 
 | Target | Status | Figure | Commit, record |
@@ -40,13 +40,13 @@ what failed there is fixed in later commits or listed in Known issues.
 | Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases | df45b07 |
 | Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34 at df45b07; unit bad targets; `four-state-bad` five cases (c15b2d1); `test-audio-bad` (86897a8); `test-sched-bad` 18 faults (ccf8b3f) | `doc/verification.rst` |
 | Units out of context, a third above their clock | met on every seed | scheduler 74.68 to 80.65 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 125.82 MHz at 67 (worst seeds); receive path 204.75 MHz, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | df45b07, `runs/release_df45b07.md`, `runs/tx_side_ooc.md` |
-| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | seed 1 (committed): router1 not finished at landing; seed 2: `clk_rx0` 120.70 MHz, every other clock met; seed 3: every clock met, `clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation; seed 4: not finished at landing; 62,709 of 83,640 LUT4 sites, 138 EBR; seed 3's configuration packs (2,247,609 bytes) | df45b07, `runs/release_df45b07.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | met on seed 3 | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; seed 2 misses SPI SCLK by 0.01 ns | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
+| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | seed 1 (committed): router1 not finished at landing; seeds 2 and 4: `clk_rx0` 120.70 and 122.91 MHz, every other clock met; seed 3: every clock met, `clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation; 62,709 of 83,640 LUT4 sites, 138 EBR; seed 3's configuration packs (2,247,609 bytes) | df45b07, `runs/release_df45b07.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | met on seed 3 | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; seeds 2 and 4 miss SPI SCLK (7.01 and 7.22 ns of 7) | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
 | I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 1.20 of 7 ns, MDIO 44.63 ns, HyperRAM 0.80 ns, TDM 9.75 ns | df45b07 seed 3 |
 | Netlist smoke test | met | `host_frames` on df45b07's synthesized netlist, 1,925 frames a port, margins 1.114 and 1.130 µs, every printed line equal to the RTL run but the TDM phase | df45b07's netlist, ccf8b3f's testbench |
 | Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs | df45b07 |
 | Line coverage, 90% from the top-level cases | met | 93.4 % of 4,133 lines from the 26 short cases, 98.6 % merged with the unit testbenches | df45b07, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 21 min while `make results` ran beside it | df45b07 |
+| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 14 min (c097bdc) and 21 min (df45b07), each while place and route ran beside it | c097bdc, df45b07 |
 
 ## Building and testing
 
@@ -103,15 +103,16 @@ Not built yet:
 Unmet or open:
 
 - The release routes of df45b07 (`runs/release_df45b07.md`): router1 had
-  not finished the committed seed 1, nor seed 4, when this landed (seed 1
-  had about 34,000 arcs left after 11,600 s, slowing to 50 to 350 s per
-  1,000 iterations), so the release bar of the committed seed and one other
-  is not met. Seed 3 met every clock and every crossing bound. Seed 2
-  misses `clk_rx0` at 120.70 MHz: ten LUT levels from the receive FIFO's
-  `write_alive` through `mac_rx`'s offer and cut logic into the status word
-  register, 6.09 ns of it routing; registering the bridge's up and ready
-  terms at the MAC is the fix, not made. Seed 2 also misses the SPI SCLK
-  bound by 0.01 ns (7.01 ns for SCLK in and MISO out against 7 ns);
+  not finished the committed seed 1 when this landed (about 33,000 arcs
+  left after 12,900 s, slowing to 50 to 350 s per 1,000 iterations), so
+  the release bar of the committed seed and one other is not met. Seed 3
+  met every clock and every crossing bound. Seeds 2 and 4 miss `clk_rx0`
+  at 120.70 and 122.91 MHz, and seed 4's `clk_rx1` keeps 1.25 MHz: ten
+  LUT levels from the receive FIFO's `write_alive` (or `write_echo`)
+  through `mac_rx`'s offer and cut logic into the status word register,
+  about 6 ns of it routing; registering the bridge's up and ready terms at
+  the MAC is the fix, not made. Seeds 2 and 4 also miss the SPI SCLK bound
+  (7.01 and 7.22 ns for SCLK in and MISO out against 7 ns);
   registering both in the I/O cells is the fix, not made. `make bitstream`
   packs the committed seed only and did not run; seed 3's configuration
   packs by hand. A region floorplan or router2 (tried on seed 1's placement
@@ -122,7 +123,7 @@ Unmet or open:
   at ccf8b3f and rerun by hand on the same netlist) and `test-sched-bad`
   (see below). `pnr-seeds` waits for all four routes, so the steps after it
   (crossings on every seed, their bad inputs, I/O budget, floorplan) ran by
-  hand on the finished seeds 2 and 3.
+  hand on the finished seeds 2, 3 and 4.
 - `test-sched-bad` failed in the df45b07 results run on the planted fault
   `stale_seq`, which leaves its flow in flight but numbers every later job
   on by one, so the numbering check did not fail with it. That check got its

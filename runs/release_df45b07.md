@@ -21,10 +21,11 @@ allow-fail or allow-unconstrained option:
 | 1 (committed) | not finished | | | | | | | | 584 s | 561 s | not finished, 11,782 s at landing |
 | 2 | 59.05 | 135.67 | **120.70** | 152.91 | 148.26 | 124.18 | 234.30 | 0 | 746 s | 572 s | 8,657 s |
 | 3 | 59.34 | 137.91 | 144.20 | 139.65 | 141.94 | 122.64 | 248.39 | 0 | 703 s | 675 s | 10,395 s |
-| 4 | not finished | | | | | | | | 710 s | 542 s | not finished, 11,556 s at landing |
+| 4 | 56.43 | 143.39 | **122.91** | 126.25 | 162.23 | 123.98 | 260.15 | 0 | 710 s | 542 s | 12,831 s |
 
 Targets in MHz: 50, 125, 125, 125, 24.576, 100, 100. Seed 3 meets every
-clock, setup and hold. Seed 2 misses `clk_rx0` by 4.3 MHz. The release bar
+clock, setup and hold. Seed 2 misses `clk_rx0` by 4.3 MHz and seed 4 by
+2.1 MHz, and seed 4's `clk_rx1` keeps only 1.25 MHz. The release bar
 (the committed seed and one other) is not met, because the committed seed's
 route had not finished.
 
@@ -45,12 +46,16 @@ eleventh), the same flat tail that router2 showed at
 82a7e48. So router2 gives no evidence of a faster finish here, and the flow
 keeps router1.
 
-Seed 2's failing path runs from the receive FIFO's `write_alive` flop
+Seeds 2 and 4 fail on the same cone. Seed 2's failing path runs from the
+receive FIFO's `write_alive` flop
 (`wr_up` of `cdc_fifo`) through `mac_rx`'s offer and cut logic into the
 runt and status word register: ten LUT levels, 2.19 ns of logic and
 6.09 ns of routing, 8.28 ns in all. The MAC was placed across tiles 5 to 16
 of row 87. `rx_path` alone meets 207.73 MHz at 167 MHz out of context, so
-the full chip's routing turns a deep cone into a miss. The fix is at the
+the full chip's routing turns a deep cone into a miss. Seed 4's
+`clk_rx0` path starts at the same `write_alive` (10 LUT levels, 5.94 ns of
+routing), and its `clk_rx1` path at port 1's `write_echo` (5.73 ns). The
+fix is at the
 cause: register the up and ready terms the MAC takes from the bridge, or
 move the status word's cone behind a register. Not made, because it needs
 a new route of all four seeds.
@@ -69,8 +74,8 @@ and within its bound, no unlisted crossing, PLL phases 90° on `clk_tx90` and
 reset, which failed on ca5e8b5 seed 1 at 7.55 ns, takes 1.71 ns (1.66 ns on
 seed 2). SPI SCLK 5.80 ns of its 7 ns, the least settling time of a first
 stage 6.43 ns. `make check-crossings-bad` on seed 3: all ten bad inputs
-rejected. On seed 2 every bound held but one: SPI SCLK 7.01 ns against
-7 ns, the SCLK input and MISO output paths sharing 7 ns (listed in the
+rejected. On seeds 2 and 4 every bound held but one: SPI SCLK 7.01 and
+7.22 ns against 7 ns, the SCLK input and MISO output paths sharing 7 ns (listed in the
 README with the fix, registers in the I/O cells).
 
 ## I/O budgets
@@ -137,9 +142,10 @@ ccf8b3f with all 18 faults.
 
 ## Not run or not met
 
-- The committed seed's and seed 4's routes did not finish before landing,
-  and the session's stop ends them. The release bar is not met.
+- The committed seed's route did not finish before landing, and the
+  session's stop ends it. The release bar is not met.
 - `make bitstream`, and the route chain's crossing, I/O and floorplan
-  steps, wait for all four routes; they ran by hand on seeds 2 and 3.
+  steps, wait for all four routes; they ran by hand on seeds 2, 3 and 4.
 - CI (`.ci/run`) on a clean clone of df45b07 passed 19 of 19 stages in about
-  21 minutes while `make results` ran beside it.
+  21 minutes while `make results` ran beside it, and on a clean clone of
+  c097bdc in about 14 minutes while the routes ran.
