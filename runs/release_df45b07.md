@@ -18,7 +18,7 @@ allow-fail or allow-unconstrained option:
 
 | Seed | clk_core | clk_tx | clk_rx0 | clk_rx1 | clk_audio | clk_hram | clk_hram90 | Hold | HeAP | SA | Router1 |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | not finished | | | | | | | | 584 s | 561 s | not finished, 11,782 s at landing |
+| 1 (committed) | not finished | | | | | | | | 584 s | 561 s | not finished, 12,979 s at landing |
 | 2 | 59.05 | 135.67 | **120.70** | 152.91 | 148.26 | 124.18 | 234.30 | 0 | 746 s | 572 s | 8,657 s |
 | 3 | 59.34 | 137.91 | 144.20 | 139.65 | 141.94 | 122.64 | 248.39 | 0 | 703 s | 675 s | 10,395 s |
 | 4 | 56.43 | 143.39 | **122.91** | 126.25 | 162.23 | 123.98 | 260.15 | 0 | 710 s | 542 s | 12,831 s |
@@ -30,7 +30,7 @@ clock, setup and hold. Seed 2 misses `clk_rx0` by 4.3 MHz and seed 4 by
 route had not finished.
 
 ```
-Info:     728000 |   236728     484848 |  518   477 |     33825|     180.19   11781.68|
+Info:     735000 |   240300     488092 |  472   528 |     33180|     155.19   12979.39|
 ```
 
 Router1 on seed 1 slowed from about 20 s to between 50 and 350 s per 1,000
@@ -42,7 +42,7 @@ sets the time, the same placement (seed 1, identical HeAP and SA figures)
 was routed with router2 and 6 threads beside the release run:
 router2's overuse fell from 103,906 wires at its first iteration to
 20,546 at the sixth and then by about 2 % an iteration (15,920 at the
-eleventh), the same flat tail that router2 showed at
+eleventh), and rose again to 18,112 at the fifteenth, the same flat tail that router2 showed at
 82a7e48. So router2 gives no evidence of a faster finish here, and the flow
 keeps router1.
 
