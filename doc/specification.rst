@@ -3391,7 +3391,11 @@ field, in ``frames_overflow`` and ``RX_OVERFLOW``.
 **Crossing down.** While the crossing is not running (``cdc_fifo``
 ``wr_up`` low) ``mac_rx`` writes nothing. A frame in progress is abandoned
 with no further words, and a held status word, a held frame and the lost
-count are dropped. This happens only at a core reset, because an rx reset
+count are dropped. ``mac_rx`` reads ``wr_up`` directly only at an SFD and
+uses a registered copy everywhere else, to keep the FIFO's gate out of its
+offer and tail logic. A word can therefore be offered in the first cycle
+with ``wr_up`` low, and the FIFO refuses it because ``wr_ready`` holds
+``wr_up``. This happens only at a core reset, because an rx reset
 restarts ``mac_rx`` itself, and the core's counters restart with it. A
 frame whose SFD ``mac_rx`` sees while ``wr_up`` is low is dropped whole,
 and ``mac_rx`` gives a ``dropped`` pulse in the next cycle. ``rx_bridge``

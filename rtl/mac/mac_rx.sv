@@ -66,9 +66,24 @@ module mac_rx
   logic [31:0] held_first;
   logic [31:0] held_status;
 
+  logic        up;                      // out_up one cycle late: the crossing's state as used here
+
   rx_kind_t    out_kind;
   logic [1:0]  out_lane;
   logic [31:0] out_data;
+
+  // CROSSING STATE
+  // The bridge's up flag is a gate of three flops in the FIFO. Only the decision taken at an
+  // SFD (drop the frame whole, and the dropped pulse) reads it directly. The offer, tail and
+  // status logic read it registered once, so it reaches them through no gate. In the first
+  // cycle with the crossing down a word may still be offered: the FIFO refuses it, because
+  // its ready holds the up flag, and the next cycle clears every offer, the held words and
+  // the lost count here. The crossing stays down for more than one cycle (cdc_fifo), and a
+  // frame that starts while it is down is dropped at its SFD, so nothing else differs.
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) up <= 1'b0;
+    else           up <= out_up;
+  end
 
   // BURST
   logic sfd_seen;
@@ -101,11 +116,11 @@ module mac_rx
   logic lose_first;
 
   assign tail_busy    = tail != TAIL_IDLE;
-  assign refused      = out_up && out_valid && !out_ready;
+  assign refused      = up && out_valid && !out_ready;
   assign body_refused = refused && !tail_busy;
-  assign offer_first  = first_due && !frame_drop && out_up && !tail_busy && !held;
-  assign lose_first   = first_due && !frame_drop && out_up && (tail_busy || held);
-  assign offer_data   = word_done && !first_due && !frame_drop && !frame_cut && out_up;
+  assign offer_first  = first_due && !frame_drop && up && !tail_busy && !held;
+  assign lose_first   = first_due && !frame_drop && up && (tail_busy || held);
+  assign offer_data   = word_done && !first_due && !frame_drop && !frame_cut && up;
 
   // END OF FRAME
   // A short frame can end while the tail of the frame before is still offered. It is held
@@ -119,8 +134,8 @@ module mac_rx
   logic [31:0] end_status;
 
   assign held_start = held && !tail_busy;
-  assign end_waits  = ending && !frame_drop && out_up && (tail_busy || held);
-  assign start_tail = ending && !frame_drop && out_up && !tail_busy && !held;
+  assign end_waits  = ending && !frame_drop && up && (tail_busy || held);
+  assign start_tail = ending && !frame_drop && up && !tail_busy && !held;
   assign hold_short = end_waits && short_frame && (!held || held_start);
   assign lose_short = end_waits && !hold_short;
 
@@ -136,7 +151,7 @@ module mac_rx
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n)       held <= 1'b0;
-    else if (!out_up)    held <= 1'b0;
+    else if (!up)        held <= 1'b0;
     else if (hold_short) held <= 1'b1;
     else if (held_start) held <= 1'b0;
   end
@@ -156,7 +171,8 @@ module mac_rx
 
   // LOST FRAMES
   // Losses are registered before they are added, and the count is copied into a status word
-  // when the word is formed, so the bridge's ready reaches no adder. A loss in the cycle of
+  // when the word is formed. The sum is formed from registers only and the copy selects last,
+  // so neither the bridge's ready nor the tail logic reaches the adder. A loss in the cycle of
   // the copy goes to the next status word.
   logic       status_load;
   logic [1:0] lost_events;
@@ -167,17 +183,19 @@ module mac_rx
   assign lost_events = 2'(lose_first) + 2'(lose_short)
                      + 2'(body_refused && out_kind == RX_FIRST)
                      + 2'(refused && tail == TAIL_FIRST);
-  assign lost_sum    = (status_load ? 4'd0 : {1'b0, lost}) + 4'(lost_events_late);
+  assign lost_sum    = {1'b0, lost} + 4'(lost_events_late);
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       lost             <= '0;
       lost_events_late <= '0;
-    end else if (!out_up) begin
+    end else if (!up) begin
       lost             <= '0;
       lost_events_late <= '0;
     end else begin
-      lost             <= lost_sum > 4'd7 ? 3'd7 : lost_sum[2:0];
+      if (status_load)         lost <= 3'(lost_events_late);
+      else if (lost_sum > 4'd7) lost <= 3'd7;
+      else                     lost <= lost_sum[2:0];
       lost_events_late <= lost_events;
     end
   end
@@ -234,7 +252,7 @@ module mac_rx
           if (body_count == 11'(MIN_BODY - 1))  runt        <= 1'b0;
           if (body_count == 11'(MAX_BODY))      oversize    <= 1'b1;
         end
-        if (lose_first || (body_refused && out_kind == RX_FIRST) || (!out_up && burst == BODY)) begin
+        if (lose_first || (body_refused && out_kind == RX_FIRST) || (!up && burst == BODY)) begin
           frame_drop <= 1'b1;
         end
         if (body_refused && out_kind == RX_DATA) frame_cut <= 1'b1;
@@ -271,7 +289,7 @@ module mac_rx
       out_valid <= 1'b0;
       out_kind  <= RX_DATA;
       out_lane  <= '0;
-    end else if (!out_up) begin
+    end else if (!up) begin
       tail      <= TAIL_IDLE;
       out_valid <= 1'b0;
     end else begin
