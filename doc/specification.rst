@@ -333,7 +333,7 @@ Crossings
    * - pins
      - core
      - SPI SCLK, CS#, MOSI
-     - ``sync_bit``, oversampled
+     - ``sync_bit``, oversampled, SCLK and MOSI from the pins' input registers
    * - pins
      - core
      - MDIO input of each port
@@ -368,9 +368,12 @@ A figure is an arrival time at the first flop of the destination, counted
 from the launching clock edge, with the clock-to-out and the flop's setup,
 as nextpnr's detailed timing report gives it. Clock insertion delays are not
 in it. nextpnr's arrivals begin and end at the I/O cells, so a figure from a
-pin adds the pin's input buffer, and the SPI figure adds MISO's output
-buffer, from the Trellis timing database for the pin's I/O type (0.97 ns and
-2.19 ns for LVCMOS33 at speed 8). A figure that the script marks ``*``
+pin adds the pin's input buffer from the Trellis timing database for the
+pin's I/O type (0.97 ns for LVCMOS33 at speed 8). SCLK and MOSI are taken in
+their pins' input registers and MISO leaves from its pin's output register.
+nextpnr reports no path between a pad and its I/O register, so these figures
+are the database's pad buffer and register delays, which do not depend on
+placement. The script marks them ``fixed``. A figure that the script marks ``*``
 covers an input that paths from several clocks reach, such as a reset LUT
 that combines two domains, because the report does not tell those paths
 apart. ``pin`` and ``pll_lock`` stand for the chip's input pins and the PLL
@@ -453,14 +456,24 @@ The bounds follow from the protocol of each crossing:
   moment and are released through a synchronizer, so their paths have no
   bound and only the synchronizer depth is checked. nextpnr gives the PLL
   lock output no timing arc, so the two lock synchronizers have no figure.
-* SCLK's path to its synchronizer and MISO's path from its flop to the pin
+* SCLK's path to its first stage and MISO's path from its flop to the pin
   share the 7 ns that the 87 ns of SPI timing leave after four core cycles.
+  Both flops are I/O registers, so the share is fixed at 4.50 ns: 1.29 ns
+  from the SCLK pad to its input register with setup, and 3.21 ns from the
+  MISO output register to its pad. nextpnr stops when it cannot pack one of
+  the three flops into its I/O cell, and the check fails when a first stage
+  is a fabric flop, when MISO is not driven from its output register, or
+  when the input register does not feed the second stage directly. The
+  synchronizers keep two stages, the input register and one fabric flop, so
+  the latency of SPI timing is unchanged.
 * MOSI is taken one core cycle before the cycle that first saw SCLK high, so
   the 20 ns of setup and hold of SPI timing hold only when both pins reach
-  their synchronizers equally fast. A difference of ``d`` adds ``d`` to the
+  their first stages equally fast. A difference of ``d`` adds ``d`` to the
   setup or the hold that the host must give. The difference is bounded by
   2 ns, so the 20 ns of SPI timing leave at least 18 ns of setup and hold at
-  the synchronizers.
+  the synchronizers. With both first stages in input registers of one I/O
+  type the checked figure, one pin's latest arrival with setup less the
+  other's earliest, is 0.37 ns.
 
 Three inputs are captured by their own interface clock and timed by their
 interface budgets: TDM SDATA (TDM format), the RGMII receive data (Receive
@@ -819,13 +832,13 @@ accepted.
    * - SPI SCLK
      - ``pin``
      - ``clk_core``
-     - pin, sync_bit
+     - pin input register, sync_bit
      - delay with the output ≤ 7.00 ns; later than SPI MOSI ≤ 2.00 ns
      - 5.80 ns; -0.83 ns
    * - SPI MOSI
      - ``pin``
      - ``clk_core``
-     - pin, sync_bit
+     - pin input register, sync_bit
      - later than SPI SCLK ≤ 2.00 ns
      - 0.83 ns
    * - SPI CS#

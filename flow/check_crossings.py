@@ -26,6 +26,7 @@ FF_DATA_PORTS = ("DI", "M", "CE")
 DPRAM_WRITE_PORTS = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
 IOLOGIC_INPUTS = ("TXDATA0", "TXDATA1", "TSDATA0", "CE", "LSR", "PADDI", "DI")
 IOLOGIC_OUTPUTS = ("RXDATA0", "RXDATA1", "INFF")
+IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
 KNOWN_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA",
                "EHXPLLL")
@@ -132,6 +133,11 @@ class Netlist:
             if bit is not None:
                 return port, bit
         return None, None
+
+    def io_register(self, cell_name, mode):
+        """Whether a cell is an I/O cell with its input (FF.INREGMODE) or output (OUTREG.OUTREGMODE) flop in use."""
+        cell = self.cells[cell_name]
+        return cell["type"] in IO_LOGIC and cell["parameters"].get(mode, "").strip() == "FF"
 
     def parameter(self, cell_name, name):
         value = self.cells[cell_name]["parameters"].get(name)
@@ -274,12 +280,16 @@ def reset_chains(netlist, flops):
 
 
 def sync_depth(netlist, name):
-    """Flops in a row from a first stage, each the only load of the one before."""
-    clock = netlist.clock(name)
+    """Flops in a row from a first stage, each the only load of the one before.
+
+    A first stage in an I/O cell is its input register, whose output is INFF."""
+    output = "INFF" if netlist.cells[name]["type"] in IO_LOGIC else "Q"
+    clock = netlist.clock(name, output)
     depth = 1
     seen = {name}
     while True:
-        loads = netlist.sinks.get(netlist.net(name, "Q"), [])
+        loads = netlist.sinks.get(netlist.net(name, output), [])
+        output = "Q"
         if len(loads) != 1:
             return depth
         load, port = loads[0]
@@ -348,7 +358,8 @@ class Report:
 
 
 class CellTiming:
-    """Setup and hold of slice flops and the DPRAM write-to-read delay from the Trellis database."""
+    """Setup and hold of slice flops, the DPRAM write-to-read delay, pad buffers and I/O registers
+    from the Trellis database."""
 
     def __init__(self, path):
         if not os.path.isfile(path):
@@ -367,13 +378,29 @@ class CellTiming:
             # Pad buffers, which nextpnr leaves out of the arrival at and from an I/O cell
             self.pad_in = {}
             self.pad_out = {}
+            self.pad_in_least = {}
+            self.pad_out_least = {}
             for key, rows in cells.items():
                 match = re.fullmatch(r"PIO:IOTYPE=(\w+)", key)
                 for row in rows if match else ():
+                    least = min(row["rising"][0], row["falling"][0]) / 1000 if row["type"] == "IOPath" else None
                     if row["type"] == "IOPath" and (row["from_pin"], row["to_pin"]) == ("PAD", "PADDI"):
                         self.pad_in[match.group(1)] = max(row["rising"][2], row["falling"][2]) / 1000
+                        self.pad_in_least[match.group(1)] = least
                     if row["type"] == "IOPath" and (row["from_pin"], row["to_pin"]) == ("PADDO", "PAD"):
                         self.pad_out[match.group(1)] = max(row["rising"][2], row["falling"][2]) / 1000
+                        self.pad_out_least[match.group(1)] = least
+
+            # I/O registers, whose paths to and from the pad nextpnr does not report
+            self.input_register = {}
+            for row in cells.get("IOLOGIC:MODE=IREG", []):
+                if row["type"] == "SetupHold" and row["pin"] == "DI":
+                    self.input_register = {"setup": row["setup"][2] / 1000, "hold": row["hold"][2] / 1000}
+            self.output_register = None
+            for row in cells.get("IOLOGIC:MODE=OREG", []):
+                if row["type"] == "IOPath" and (row["from_pin"], row["to_pin"]) == ("CLK", "IOLDO"):
+                    self.output_register = (min(row["rising"][0], row["falling"][0]) / 1000,
+                                            max(row["rising"][2], row["falling"][2]) / 1000)
         except (json.JSONDecodeError, KeyError, TypeError, ValueError) as error:
             raise CheckError(f"{path}: not understood ({error})") from None
         for pin in ("DI", "M", "CE", "LSR"):
@@ -381,12 +408,29 @@ class CellTiming:
                 raise CheckError(f"{path}: no setup figure for flop pin {pin}")
         self.path = path
 
-    def pad(self, netlist, cell, direction):
+    def pad(self, netlist, cell, direction, least=False):
         io_type = netlist.cells[cell]["attributes"].get("IO_TYPE")
-        table = self.pad_in if direction == "in" else self.pad_out
+        if direction == "in":
+            table = self.pad_in_least if least else self.pad_in
+        else:
+            table = self.pad_out_least if least else self.pad_out
         if io_type not in table:
             raise CheckError(f"{self.path}: no pad delay for {cell} ({io_type})")
         return table[io_type]
+
+    def pad_to_register(self, netlist, pin):
+        """Earliest and latest arrival from the pad at a pin's input register, and its setup and hold."""
+        if not self.input_register:
+            raise CheckError(f"{self.path}: no setup figure for the I/O input register (IOLOGIC:MODE=IREG)")
+        return (self.pad(netlist, pin, "in", least=True), self.pad(netlist, pin, "in"),
+                self.input_register["setup"], self.input_register["hold"])
+
+    def register_to_pad(self, netlist, pin):
+        """Earliest and latest time from the clock edge at a pin's output register to its pad."""
+        if self.output_register is None:
+            raise CheckError(f"{self.path}: no clock-to-out figure for the I/O output register (IOLOGIC:MODE=OREG)")
+        return (self.output_register[0] + self.pad(netlist, pin, "out", least=True),
+                self.output_register[1] + self.pad(netlist, pin, "out"))
 
 
 # SPECIFICATION TABLES
@@ -594,8 +638,9 @@ KINDS = {
     "io": {"role": "data"},
 }
 ENTRY_KEYS = {"name", "kind", "from", "to", "role", "source", "destination", "instances", "bits", "sources", "depth",
-              "input", "checks", "structure", "basis", "reason", "toggle", "untimed", "hold"}
-CHECK_KEYS = {"figure", "limit", "at_least", "over", "plus"}
+              "input", "first_stage", "checks", "structure", "basis", "reason", "toggle", "untimed", "hold"}
+CHECK_KEYS = {"figure", "limit", "at_least", "over", "plus", "plus_register"}
+PLACES = ("fabric", "io")
 FIGURES = {"max_delay", "min_delay", "skew", "lead", "handshake_setup", "handshake_hold", "fifo_data"}
 LIMIT_TERM = re.compile(r"\s*([+-]?)\s*(?:([\d.]+)\s*\*\s*)?(period:(\w+)|[\d.]+)\s*")
 
@@ -665,6 +710,11 @@ def load_list(path):
             raise CheckError(f"{where}: input {entry['input']!r} not understood")
         if entry.get("input") == "logic" and not entry.get("reason"):
             raise CheckError(f"{where}: a synchronizer fed from logic needs a reason")
+        if entry.get("first_stage", "fabric") not in PLACES:
+            raise CheckError(f"{where}: first_stage {entry['first_stage']!r} not understood")
+        if entry.get("first_stage") == "io" and (entry["kind"] != "sync" or entry.get("from") != ["pin"]
+                                                 or "source" not in entry or not entry.get("depth")):
+            raise CheckError(f"{where}: a first stage in an I/O cell needs a sync from a pin, its source pin and a depth")
         checks = entry.get("checks", [])
         if not isinstance(checks, list):
             raise CheckError(f"{where}: checks is not a list")
@@ -674,6 +724,8 @@ def load_list(path):
                 raise CheckError(f"{where}: check {check!r} not understood")
             if check["figure"] in ("lead",) and "over" not in check:
                 raise CheckError(f"{where}: a lead needs the crossing it leads over")
+            if check.get("plus_register", "fabric") not in PLACES or ("plus_register" in check and "plus" not in check):
+                raise CheckError(f"{where}: check {check!r} not understood")
         if entry["kind"] == "handshake" and "toggle" not in entry:
             raise CheckError(f"{where}: a handshake needs its toggle crossing")
         if not checks and entry["kind"] != "io" and not entry.get("reason"):
@@ -705,14 +757,21 @@ def match_crossings(netlist, domains, entries):
     chains = reset_chains(netlist, reset_flops)
     members = {entry["name"]: collections.defaultdict(dict) for entry in entries}
     unlisted = []
+
+    # A pin's synchronizer listed with its first stage in the I/O cell is still assigned to its
+    # entry when that stage is a fabric flop, so that the check names the misplaced stage.
+    def placed(entry, identity):
+        if entry["destination_pattern"].match(identity):
+            return True
+        return entry.get("first_stage") == "io" and netlist.cells[identity]["type"] == "TRELLIS_FF"
+
     for name, port, role, own, foreign in found:
         identity = chains[name][0] if role == "reset" and name in chains else name
         for domain in sorted(foreign):
             for start in sorted(domains.starts(name, port, domain)):
                 candidates = [entry for entry in entries
                               if entry["role"] == role and domain in entry["from"] and own in entry["to"]
-                              and entry["source_pattern"].match(start)
-                              and entry["destination_pattern"].match(identity)]
+                              and entry["source_pattern"].match(start) and placed(entry, identity)]
                 if len(candidates) > 1:
                     raise CheckError(f"{name}.{port} from {start} fits {len(candidates)} listed crossings: "
                                      + ", ".join(entry["name"] for entry in candidates))
@@ -737,17 +796,26 @@ class CrossingFigures:
         self.problems = []
         self.shared = False
         self.untimed = False
+        self.fixed_figures = set()
         self.arrivals = {}
+        routed = False
         for key, records in found.items():
             self.arrivals[key] = {}
             for (cell, port), record in records.items():
+                pins = [start for start in record["starts"] if netlist.cells[start]["type"] == "TRELLIS_IO"]
+                if entry.get("first_stage") == "io" and port == "PADDI" and netlist.io_register(cell, "FF.INREGMODE") \
+                        and pins:
+                    figures = [timing.pad_to_register(netlist, pin) for pin in pins]
+                    self.arrivals[key][(cell, port)] = tuple(function(values) for function, values in
+                                                             zip((min, max, max, max), zip(*figures)))
+                    continue
+                routed = True
                 arrival = report.arrival(cell, port, record["own"])
                 if arrival is None:
                     self.untimed = True
                     continue
                 earliest, latest, shared = arrival
                 self.shared |= shared
-                pins = [start for start in record["starts"] if netlist.cells[start]["type"] == "TRELLIS_IO"]
                 if pins:
                     pad = max(timing.pad(netlist, pin, "in") for pin in pins)
                     latest += pad
@@ -756,6 +824,9 @@ class CrossingFigures:
                 setup = timing.setup.get(port, 0.0) if netlist.cells[cell]["type"] == "TRELLIS_FF" else 0.0
                 hold = timing.hold.get(port, 0.0) if netlist.cells[cell]["type"] == "TRELLIS_FF" else 0.0
                 self.arrivals[key][(cell, port)] = (earliest, latest, setup, hold)
+
+        # Figures of I/O registers are the database's pad and register delays, with no routing
+        self.fixed = bool(found) and not routed
         self.depth = None
         if entry.get("depth"):
             depths = []
@@ -763,7 +834,7 @@ class CrossingFigures:
                 for (cell, port), record in records.items():
                     if entry["role"] == "reset":
                         depths.append(chains[cell][1] if cell in chains else 1)
-                    elif netlist.cells[cell]["type"] == "TRELLIS_FF":
+                    elif netlist.cells[cell]["type"] in ("TRELLIS_FF",) + IO_LOGIC:
                         depths.append(sync_depth(netlist, cell))
             self.depth = min(depths) if depths else 0
 
@@ -772,7 +843,8 @@ class CrossingFigures:
         if entry["kind"] in ("sync", "gray", "bus") and entry.get("depth"):
             for records in found.values():
                 for (cell, port), record in records.items():
-                    loads = netlist.sinks.get(netlist.net(cell, "Q"), [])
+                    output = "INFF" if netlist.cells[cell]["type"] in IO_LOGIC else "Q"
+                    loads = netlist.sinks.get(netlist.net(cell, output), [])
                     if len(loads) != 1:
                         continue
                     load, load_port = loads[0]
@@ -790,6 +862,36 @@ class CrossingFigures:
     def earliest(self, key=None, with_hold=False):
         rows = [row for k, values in self.arrivals.items() if key is None or k == key for row in values.values()]
         return min((row[0] - (row[3] if with_hold else 0) for row in rows), default=None)
+
+
+def output_delay(check, item, report, timing):
+    """Latest time from the clock edge to the pad of the outputs that a max_delay check adds, and
+    whether it is the fixed figure of their output registers."""
+    netlist = item.netlist
+    if check.get("plus_register") == "io":
+        pins = sorted(name for name, cell in netlist.cells.items()
+                      if cell["type"] == "TRELLIS_IO" and re.fullmatch(check["plus"], name))
+        if not pins:
+            raise CheckError(f"{item.entry['name']}: no pin {check['plus']} in {netlist.path}")
+        values = []
+        for pin in pins:
+            bit = netlist.net(pin, "IOLDO")
+            driver = netlist.driver.get(bit, (None, None))[0] if bit is not None else None
+            if driver is None or not netlist.io_register(driver, "OUTREG.OUTREGMODE"):
+                bit = netlist.net(pin, "I")
+                source = netlist.driver.get(bit, ("nothing", None))[0] if bit is not None else "nothing"
+                item.problems.append(f"{pin} is driven from {source}, not from its output register")
+                values = None
+                break
+            values.append(timing.register_to_pad(netlist, pin)[1])
+        if values:
+            return max(values), True
+    extra = [row[2] + timing.pad(netlist, cell, "out")
+             for (cell, port), arrivals in report.arrivals.items()
+             if re.fullmatch(check["plus"], cell) for row in arrivals]
+    if not extra:
+        raise CheckError(f"{item.entry['name']}: no output {check['plus']} in the report")
+    return max(extra), False
 
 
 def entry_figures(item, items, report, timing, clocks):
@@ -812,15 +914,13 @@ def entry_figures(item, items, report, timing, clocks):
         figure = check["figure"]
         values = []
         keys = sorted(item.arrivals)
+        fixed = item.fixed
         if figure == "max_delay":
             value = item.latest()
             if "plus" in check:
-                extra = [row[2] + timing.pad(item.netlist, cell, "out")
-                         for (cell, port), arrivals in report.arrivals.items()
-                         if re.fullmatch(check["plus"], cell) for row in arrivals]
-                if not extra:
-                    raise CheckError(f"{entry['name']}: no output {check['plus']} in the report")
-                value += max(extra)
+                extra, output_fixed = output_delay(check, item, report, timing)
+                value = None if value is None else value + extra
+                fixed = fixed and output_fixed
             values.append(value)
         elif figure == "min_delay":
             values.append(item.earliest(with_hold=True))
@@ -832,6 +932,7 @@ def entry_figures(item, items, report, timing, clocks):
                 if key not in other.arrivals:
                     raise CheckError(f"{entry['name']}: instance {key!r} has no counterpart in {check['over']}")
                 values.append(item.latest(key) - other.earliest(key))
+            fixed = item.fixed and other.fixed
         elif figure == "handshake_setup":
             toggle = items[entry["toggle"]]
             values.append(item.latest() - toggle.earliest())
@@ -855,6 +956,8 @@ def entry_figures(item, items, report, timing, clocks):
             verdict = "PASS" if value >= bound else "FAIL"
         if verdict == "FAIL":
             item.problems.append(f"{figure} {value:.2f} ns against {bound:.2f} ns")
+        if fixed:
+            item.fixed_figures.add(figure)
         rows.append((figure, check.get("limit", check.get("at_least")), value, bound, verdict))
     if entry.get("hold"):
         rows.append(("handshake_hold", "", None, None, "BY PROTOCOL"))
@@ -913,7 +1016,7 @@ def check_spec_table(text, entries, clocks):
     return problems
 
 
-def table_rows(entries, results, clocks, run):
+def table_rows(entries, results, items, clocks, run):
     """The specification's table, with this run's figures."""
     out = [".. list-table:: Crossing bounds", "   :header-rows: 1", ""]
     for cell in ("Crossing", "From", "To", "Structure", "Bound", f"Routed ({run})"):
@@ -922,8 +1025,10 @@ def table_rows(entries, results, clocks, run):
         if entry["kind"] == "io":
             continue
         figures = results[entry["name"]]
+        fixed = items[entry["name"]].fixed_figures
         routed = "; ".join("by protocol" if verdict == "BY PROTOCOL" else "not timed" if value is None
-                           else f"{value:.2f} ns" for _, _, value, _, verdict in figures)
+                           else f"{value:.2f} ns" + (" (I/O registers)" if figure in fixed else "")
+                           for figure, _, value, _, verdict in figures)
         cells = [entry["name"], ", ".join(f"``{c}``" for c in entry["from"]), ", ".join(f"``{c}``" for c in entry["to"]),
                  entry["structure"], bound_text(entry, clocks), routed or "-"]
         for position, cell in enumerate(cells):
@@ -973,7 +1078,16 @@ def run_check(args):
                 item.problems.append(f"instance {key or '-'}: {len(starts)} sources, the list says {entry['sources']}")
         if entry.get("depth") and item.depth < entry["depth"]:
             item.problems.append(f"synchronizer depth {item.depth}, the list says {entry['depth']}")
-        if entry["kind"] in ("sync", "gray", "bus"):
+        if entry.get("first_stage") == "io":
+            for records in found.values():
+                for (cell, port), record in records.items():
+                    pins = sorted(record["starts"])
+                    if netlist.cells[cell]["type"] == "TRELLIS_FF":
+                        item.problems.append(f"first stage {cell} is a fabric flop, the list places it in the "
+                                             f"input register of {', '.join(pins)}")
+                    elif port != "PADDI" or not netlist.io_register(cell, "FF.INREGMODE"):
+                        item.problems.append(f"{cell}.{port} is not the input register of {', '.join(pins)}")
+        elif entry["kind"] in ("sync", "gray", "bus"):
             for records in found.values():
                 for (cell, port), record in records.items():
                     _, bit = netlist.flop_d(cell)
@@ -1008,7 +1122,8 @@ def run_check(args):
         if item.structure_problems:
             figures.append(("structure", "", None, None, "FAIL"))
         for position, (figure, _, value, bound, verdict) in enumerate(figures):
-            label = figure + ("*" if item.shared and value is not None else "")
+            label = figure + (" fixed" if figure in item.fixed_figures else "") \
+                + ("*" if item.shared and value is not None else "")
             value_text = "-" if value is None else f"{value:.2f}"
             bound_text_ = "-" if bound is None else f"{bound:.2f}"
             head = (entry["name"], route, f"{count}/{len(found)}", depth) if position == 0 else ("", "", "", "")
@@ -1028,6 +1143,9 @@ def run_check(args):
     out.append("Found: destination inputs and instances. Figures and limits in ns.")
     out.append("* the inputs have paths from more than one launching clock, which the report does not tell apart,")
     out.append("  so the figure covers all of them")
+    if any(item.fixed_figures for item in items.values()):
+        out.append("fixed: the first stage or the output is the pin's I/O register, and the figure is the Trellis")
+        out.append(f"  database's pad buffer and register delays (speed {speed}), with no routing")
     out.append("")
     out.append(f"unlisted crossings: {len(unlisted)}")
     for line in unlisted:
@@ -1053,7 +1171,7 @@ def run_check(args):
     text = "\n".join(out) + "\n"
     if args.table:
         with open(args.table, "w", encoding="utf-8") as handle:
-            handle.write(table_rows(entries, results, clocks, args.run))
+            handle.write(table_rows(entries, results, items, clocks, args.run))
     return text, failures
 
 

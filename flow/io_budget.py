@@ -79,6 +79,12 @@ def cell_timing(path):
                              max(r["rising"][2] for r in oddr if r["type"] == "IOPath") / 1000]
         table["flop_hold"] = max(r["hold"][2] for r in cells["SLOGICB"]
                                  if r["type"] == "SetupHold" and r["pin"].startswith("M")) / 1000
+        ireg = cells["IOLOGIC:MODE=IREG"]
+        oreg = cells["IOLOGIC:MODE=OREG"]
+        table["ireg_setup"] = max(r["setup"][2] for r in ireg if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
+        table["ireg_hold"] = max(r["hold"][2] for r in ireg if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
+        table["oreg_out"] = [min(r["rising"][0] for r in oreg if r["type"] == "IOPath") / 1000,
+                             max(r["rising"][2] for r in oreg if r["type"] == "IOPath") / 1000]
     except (KeyError, ValueError) as error:
         raise BudgetError(f"{path}: I/O logic figures not understood ({error})") from None
     return table
@@ -95,7 +101,25 @@ def reload_report(routed, lpf, out):
     os.replace(out + ".part", out)
 
 
-def io_delays(report_path, ports):
+def io_registers(routed, ports):
+    """Ports whose input (FF.INREGMODE) or output (OUTREG.OUTREGMODE) flop is in the I/O cell."""
+    if not os.path.isfile(routed):
+        raise BudgetError(f"missing {routed}")
+    cells = json.load(open(routed, encoding="utf-8"))["modules"]["top"]["cells"]
+    found = {}
+    for name, cell in cells.items():
+        match = re.fullmatch(r"(.+)\$tr_io\$IOL", name)
+        if not match or match.group(1) not in ports or cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        params = cell["parameters"]
+        if params.get("FF.INREGMODE", "").strip() == "FF":
+            found[(match.group(1), "ireg")] = name
+        if params.get("OUTREG.OUTREGMODE", "").strip() == "FF":
+            found[(match.group(1), "oreg")] = name
+    return found
+
+
+def io_delays(report_path, ports, registers):
     """Routed arrivals at and from every I/O cell, per port."""
     report = json.load(open(report_path, encoding="utf-8"))
     if "detailed_net_timings" not in report:
@@ -123,15 +147,27 @@ def io_delays(report_path, ports):
                 found[source].append(("iddr", capture.group(2), low, high))
             elif sink and endpoint["port"] == "I":
                 found[sink].append(("out", launch.group(2), low, high))
-            elif sink and sink_iol and endpoint["port"] in ("TXDATA0", "TXDATA1"):
+            elif sink and sink_iol and endpoint["port"] in ("TXDATA0", "TXDATA1") and (sink, "oreg") not in registers:
                 found[sink].append(("oddr", capture.group(2), low, high))
             elif sink and endpoint["port"] == "T":
                 found[sink].append(("enable", launch.group(2), low, high))
     return found
 
 
-def summarize(found, ports, timing):
+def summarize(found, ports, registers, timing):
     rows = {}
+
+    # I/O registers: the database's pad and register delays, with no routing
+    for port, kind in sorted(registers):
+        io_type = ports[port]
+        if kind == "ireg":
+            pad = timing["pad_in"][io_type]
+            pin = list(pad)
+        else:
+            pad = timing["pad_out"][io_type]
+            pin = [timing["oreg_out"][0] + pad[0], timing["oreg_out"][1] + pad[1]]
+        rows[(port, kind)] = {"clocks": [], "fabric": None, "pad": pad, "pin": pin, "io_type": io_type}
+
     for port, io_type in sorted(ports.items()):
         paths = found.get(port)
         if not paths:
@@ -156,6 +192,9 @@ def summarize(found, ports, timing):
 
 
 def need(rows, port, kind):
+    if (port, kind) not in rows and kind in ("ireg", "oreg"):
+        register = "input" if kind == "ireg" else "output"
+        raise BudgetError(f"{port} has no {register} register in its I/O cell in the routed netlist")
     if (port, kind) not in rows:
         raise BudgetError(f"no routed {kind} path for {port} in the report")
     return rows[(port, kind)]
@@ -221,26 +260,30 @@ def rgmii_rx(rows, port):
     ]
 
 
+# SCLK and MOSI are taken in their pins' input registers and MISO leaves from its pin's output
+# register, so these paths have no routing and their figures are the database's.
 def spi(rows):
-    sclk = need(rows, "spi_sclk", "in")["pin"]
-    mosi = need(rows, "spi_mosi", "in")["pin"]
-    miso = need(rows, "spi_miso", "out")["pin"]
+    sclk = need(rows, "spi_sclk", "ireg")["pin"]
+    mosi = need(rows, "spi_mosi", "ireg")["pin"]
+    miso = need(rows, "spi_miso", "oreg")["pin"]
+    register_setup = TIMING["ireg_setup"]
     flight = value("board_flight")
-    own = sclk[1] + miso[1]
+    own = sclk[1] + register_setup + miso[1]
     valid = 80.0 + own
     setup = 125.0 - valid - 2 * flight[1] - value("spi_host_setup")
     hold = 40.0 + sclk[0] + miso[0] + 2 * flight[0] - value("spi_host_hold")
     skew = max(abs(sclk[1] - mosi[0]), abs(mosi[1] - sclk[0]))
     return [
         ("launch: SCLK rise at the pin, four core cycles to MISO", 80.0, 40.0, "SPI timing, two cycles at the earliest"),
-        ("SCLK pin to synchronizer (pad and routed)", sclk[1], sclk[0], "routed and Trellis database"),
-        ("MISO flop to pin (routed and pad)", miso[1], miso[0], "routed and Trellis database"),
+        ("SCLK pin to its input register (pad and register setup)", sclk[1] + register_setup, sclk[0],
+         "Trellis database, I/O register"),
+        ("MISO output register to pin (register and pad)", miso[1], miso[0], "Trellis database, I/O register"),
         ("both paths against their 7.00 ns", own, None, "margin %.2f ns" % (7.0 - own)),
         ("board, both ways", 2 * flight[1], 2 * flight[0], ASSUMED["board_flight"][1]),
         ("capture: next SCLK rise at 125 ns, host setup and hold", value("spi_host_setup"), value("spi_host_hold"),
          "assumed"),
         ("margin at the host", setup, hold, "margin"),
-        ("SCLK and MOSI paths differ by", skew, None, "margin %.2f ns against 2.00 ns" % (2.0 - skew)),
+        ("SCLK and MOSI pads differ by", skew, None, "margin %.2f ns against 2.00 ns" % (2.0 - skew)),
     ]
 
 
@@ -363,7 +406,7 @@ def print_table(title, rows, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--routed", help="routed.json, to write the report by loading it again")
+    parser.add_argument("--routed", help="routed.json, for the I/O registers and to write a missing report")
     parser.add_argument("--report", required=True, help="nextpnr report with --detailed-timing-report")
     parser.add_argument("--lpf", default="constraints/aoip.lpf")
     parser.add_argument("--timing", default=os.environ.get("TRELLIS_TIMING", TIMING_DB))
@@ -379,7 +422,8 @@ def main():
         ports = lpf_ports(args.lpf)
         TIMING.update(cell_timing(args.timing))
         TIMING["io_types"] = ports
-        rows = summarize(io_delays(args.report, ports), ports, TIMING)
+        registers = io_registers(args.routed, ports) if args.routed else {}
+        rows = summarize(io_delays(args.report, ports, registers), ports, registers, TIMING)
         budgets = [(f"RGMII transmit, port {p}", rgmii_tx(rows, p)) for p in (0, 1)]
         budgets += [(f"RGMII receive, port {p}", rgmii_rx(rows, p)) for p in (0, 1)]
         budgets += [("SPI", spi(rows))]
@@ -398,8 +442,9 @@ def main():
         with open(args.delays, "w", encoding="utf-8") as handle:
             handle.write(f"{'Port':<18} {'Path':<7} {'Clock':<20} {'Fabric':>13} {'Pin':>13}\n")
             for (port, kind), row in sorted(rows.items()):
+                fabric = "-" if row["fabric"] is None else f"{row['fabric'][0]:6.2f}{row['fabric'][1]:7.2f}"
                 handle.write(f"{port:<18} {kind:<7} {','.join(row['clocks']) or '-':<20} "
-                             f"{row['fabric'][0]:6.2f}{row['fabric'][1]:7.2f} {row['pin'][0]:6.2f}{row['pin'][1]:7.2f}\n")
+                             f"{fabric:>13} {row['pin'][0]:6.2f}{row['pin'][1]:7.2f}\n")
             for port in unplaced:
                 handle.write(f"{port:<18} none\n")
     margins = [(title, min(v for row in table if row[3] == "margin" for v in row[1:3] if v is not None))

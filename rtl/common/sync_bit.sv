@@ -2,7 +2,8 @@
 module sync_bit #(
   parameter logic RESET_VALUE = 1'b0,
   parameter int   WIDTH       = 1,
-  parameter int   STAGES      = 2       // a third stage delays a value behind a flag's two
+  parameter int   STAGES      = 2,      // a third stage delays a value behind a flag's two
+  parameter bit   PIN_STAGE   = 1'b0    // first stage in the input register of d's pin
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,10 +11,17 @@ module sync_bit #(
   output logic [WIDTH-1:0] q
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0][WIDTH-1:0] stages;
+  localparam logic [WIDTH-1:0] RESET_WORD    = {WIDTH{RESET_VALUE}};
+  localparam int               FABRIC_STAGES = PIN_STAGE ? STAGES - 1 : STAGES;
+
+  (* async_reg = "true" *) logic [FABRIC_STAGES-1:0][WIDTH-1:0] stages;
 
   if (STAGES < 2) begin : g_stages_check
     $error("sync_bit STAGES must be at least 2");
+  end
+
+  if (PIN_STAGE && STAGES != 2) begin : g_pin_stage_check
+    $error("sync_bit with PIN_STAGE has exactly two stages");
   end
 
 `ifdef AOIP_METASTABLE
@@ -71,34 +79,52 @@ module sync_bit #(
     edge_at = $realtime;
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stages <= {STAGES{{WIDTH{RESET_VALUE}}}};
-    else begin
-      random_state = random_state ^ (random_state << 13);
-      random_state = random_state ^ (random_state >> 17);
-      random_state = random_state ^ (random_state << 5);
-      if (moved) changes++;
-      if (moved && period > 0 && ($realtime - moved_at) * 100 < period * window && random_state[7] && previous != d) begin
-        late_changes++;
-        stages <= {stages[STAGES-2:0], previous};
-      end else begin
-        stages <= {stages[STAGES-2:0], d};
-      end
-    end
+  // Value the first stage takes at this edge
+  function automatic logic [WIDTH-1:0] sampled();
+    logic late;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    late = moved && period > 0 && ($realtime - moved_at) * 100 < period * window && random_state[7] && previous != d;
+    if (moved) changes++;
+    if (late)  late_changes++;
     moved = 1'b0;
-  end
+    return late ? previous : d;
+  endfunction
 
   final begin
     if ($test$plusargs("metastable_report"))
       $display("metastable %m: %0d of %0d changes taken one edge late", late_changes, changes);
   end
 `else
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stages <= {STAGES{{WIDTH{RESET_VALUE}}}};
-    else        stages <= {stages[STAGES-2:0], d};
-  end
+  function automatic logic [WIDTH-1:0] sampled();
+    return d;
+  endfunction
 `endif
 
-  assign q = stages[STAGES-1];
+  // STAGES
+  // With PIN_STAGE the first stage is pin_stage, which nextpnr packs into the I/O cell of d's pin
+  // (syn_useioff) and stops on if d does not come straight from an input pin. stages then holds
+  // only the fabric stage behind it.
+  if (PIN_STAGE) begin : g_pin
+    (* syn_useioff = 1 *) logic [WIDTH-1:0] pin_stage;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_stage <= RESET_WORD;
+        stages    <= RESET_WORD;
+      end else begin
+        pin_stage <= sampled();
+        stages    <= pin_stage;
+      end
+    end
+  end else begin : g_fabric
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) stages <= {STAGES{RESET_WORD}};
+      else        stages <= {stages[STAGES-2:0], sampled()};
+    end
+  end
+
+  assign q = stages[FABRIC_STAGES-1];
 
 endmodule

@@ -31,10 +31,13 @@ module spi_slave (
   } phase_t;
 
   // PIN SYNCHRONIZERS
+  // The first stages of SCLK and MOSI are the pins' input registers, and MISO leaves from its
+  // pin's output register, so the pin delays inside the 87 ns of MISO valid are fixed and do
+  // not depend on where the placer puts the flops.
   logic sclk_sync, cs_n_sync, mosi_sync;
 
-  sync_bit #(.RESET_VALUE(1'b0)) u_sync_sclk (.clk, .rst_n, .d(spi_sclk), .q(sclk_sync));
-  sync_bit #(.RESET_VALUE(1'b0)) u_sync_mosi (.clk, .rst_n, .d(spi_mosi), .q(mosi_sync));
+  sync_bit #(.RESET_VALUE(1'b0), .PIN_STAGE(1'b1)) u_sync_sclk (.clk, .rst_n, .d(spi_sclk), .q(sclk_sync));
+  sync_bit #(.RESET_VALUE(1'b0), .PIN_STAGE(1'b1)) u_sync_mosi (.clk, .rst_n, .d(spi_mosi), .q(mosi_sync));
 
   // The CS# synchronizer keeps running through reset, so at release it shows
   // the pin. A transaction that began before the release is then ignored,
@@ -65,7 +68,8 @@ module spi_slave (
   logic        is_read;
   logic [4:0]  bit_count;
   logic [30:0] shift_in;
-  logic [31:0] shift_out;
+  logic [30:0] shift_out;
+  (* syn_useioff = 1 *) logic miso_bit;  // top of shift_out, in the MISO output register
   logic [15:0] address;               // next bus access
   logic [31:0] read_data;
 
@@ -111,13 +115,13 @@ module spi_slave (
       armed     <= 1'b0;
       is_read   <= 1'b0;
       bit_count <= '0;
-      shift_out <= '0;
       address   <= '0;
+      {miso_bit, shift_out} <= '0;
     end else if (cs_n_sync || !armed) begin
       phase     <= PHASE_OPCODE;
       armed     <= armed | cs_n_sync;
       bit_count <= '0;
-      shift_out <= '0;
+      {miso_bit, shift_out} <= '0;
     end else if (sclk_rise) begin
       bit_count <= bit_count + 5'd1;
       unique case (phase)
@@ -135,15 +139,15 @@ module spi_slave (
         end
         PHASE_DUMMY: if (bit_count == 5'd7) begin
           bit_count <= '0;
-          shift_out <= read_data;
           address   <= address + 16'd1;
           phase     <= PHASE_READ;
+          {miso_bit, shift_out} <= read_data;
         end
         PHASE_READ: if (bit_count == 5'd31) begin
-          shift_out <= read_data;
-          address   <= address + 16'd1;
+          address <= address + 16'd1;
+          {miso_bit, shift_out} <= read_data;
         end else begin
-          shift_out <= {shift_out[30:0], 1'b0};
+          {miso_bit, shift_out} <= {shift_out, 1'b0};
         end
         PHASE_WRITE: if (bit_count == 5'd31) address <= address + 16'd1;
         default: ;
@@ -158,7 +162,7 @@ module spi_slave (
   // MISO changes on the third core edge after the SCLK rise reaches the pin,
   // or the fourth when the synchronizer resolves late, so at most 60 or 80 ns
   // before the output delay.
-  assign spi_miso = shift_out[31];
+  assign spi_miso = miso_bit;
 
   // REGISTER BUS MASTER
   always_ff @(posedge clk or negedge rst_n) begin
