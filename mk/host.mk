@@ -5,7 +5,7 @@ HOST_RTL   := rtl/common/aoip_pkg.sv rtl/common/sync_bit.sv rtl/host/spi_slave.s
 HOST_TB    := tb/unit/host/tb_host.sv
 HOST_VLT   := tb/unit/host/lint.vlt
 
-.PHONY: test-host lint-host synth-host
+.PHONY: test-host test-host-metastable lint-host synth-host
 
 lint-host:
 	verilator --lint-only -Wall $(HOST_VLT) $(HOST_RTL) --top-module spi_slave
@@ -26,6 +26,20 @@ $(HOST_BUILD)/tb_host: $(HOST_RTL) $(HOST_TB) $(HOST_VLT)
 test-host: lint-host $(HOST_BUILD)/tb_host
 	set -o pipefail; $(HOST_BUILD)/tb_host | tee $(HOST_BUILD)/test.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(HOST_BUILD)/test.log
+
+# LATE RESOLUTION
+# The same testbench with every synchronizer free to resolve one edge late. Outside CI, and a
+# listed miss: MOSI is taken one core cycle before SCLK is seen high, so it needs a little more
+# than one core period of setup, and the 21 ns cases fail.
+$(HOST_BUILD)/metastable/tb_host: $(HOST_RTL) $(HOST_TB) $(HOST_VLT)
+	mkdir -p $(HOST_BUILD)/metastable
+	verilator --binary --timing -j 3 --output-split-cfuncs 0 -Wno-TIMESCALEMOD -Wno-ZERODLY -DAOIP_METASTABLE \
+	  $(HOST_VLT) $(HOST_RTL) $(HOST_TB) --top-module tb_host --Mdir $(HOST_BUILD)/metastable/obj -o ../tb_host \
+	  > $(HOST_BUILD)/metastable/build.log 2>&1 || { cat $(HOST_BUILD)/metastable/build.log; exit 1; }
+
+test-host-metastable: $(HOST_BUILD)/metastable/tb_host
+	set -o pipefail; $(HOST_BUILD)/metastable/tb_host +metastable_report | tee $(HOST_BUILD)/metastable/test.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(HOST_BUILD)/metastable/test.log
 
 synth-host:
 	mkdir -p $(HOST_BUILD)

@@ -6,7 +6,11 @@ module tb_host;
   import aoip_pkg::*;
 
   localparam realtime SCLK_HALF     = 62.5ns;   // 8 MHz
+`ifdef AOIP_METASTABLE
+  localparam realtime MISO_BOUND    = 80ns;     // four core edges, the SCLK synchronizer one late
+`else
   localparam realtime MISO_BOUND    = 60ns;     // three core edges after the SCLK rise
+`endif
   localparam int      PHASE_STEPS   = 25;
   localparam realtime PHASE_STEP    = 0.8ns;
 
