@@ -16,11 +16,19 @@ The committed seed's route did not finish.
 No region constraint has been tried. At ca5e8b5 all four seeds met every
 clock without one. At df45b07 router1 had not finished the committed seed
 after 12,900 s, while seeds 2, 3 and 4 finished in 8,657, 10,395 and
-12,831 s, so a
-floorplan that keeps each port's receive and transmit logic near its pins
-is the next step to try against router time. The block RAM rows are fixed
-by the device, so the units that hold most of the blocks (store,
-scheduler, switch) spread along those rows in any case.
+12,831 s, and at 21bec75 no seed had finished after 8,500 s
+(``runs/release_21bec75.md``). A router2 congestion map of 21bec75 seed 1's
+placement shows where the routes stall: 39 % of the overused wires lie in
+the bottom-right eighth of the die, around the sample store, its 48 block
+RAMs and the store crossbar's response logic, with the TDM front end and
+two engines beside them. The block RAM rows are fixed by the device, so
+the store cannot simply be spread; the crossbar's response path is the
+cause to remove (select per group of banks beside their block RAMs, and
+register the result). A floorplan that keeps each port's receive and
+transmit logic near its pins is a second step, for the receive clocks'
+margin rather than for router time.
+
+.. image:: ../runs/router2_congestion_21bec75_seed1.png
 
 Units
 -----

@@ -89,7 +89,8 @@ REASONS = {
     "rtl/mac/mac_rx.sv": [
         ("else if (hold_short) held", "a short frame ending while the tail of the frame before it is offered, which needs frames under 9 bytes back to back"),
         ("if (hold_short) begin", "a short frame ending while the tail of the frame before it is offered, which needs frames under 9 bytes back to back"),
-        ("lost             <= lost_sum", "more than seven frames lost behind a refused status word"),
+        ("else if (lost_sum > 4'd7) lost", "more than seven frames lost behind a refused status word"),
+        ("if (lose_first || (body_refused", "a frame body received while the crossing is down, or a first word lost or refused; before 6ea463f each case reached it once, in the evaluation before reset from random initial values"),
         ("else if (rx_data == PREAMBLE)", "a burst whose first byte is neither preamble nor SFD, which the PHY models never send"),
         ("SKIP: if (!rx_dv)", "a burst whose first byte is neither preamble nor SFD, which the PHY models never send"),
         ("if (body_refused && out_kind == RX_DATA)", "a data word refused by the receive bridge, which the bridge never does while it is up"),

@@ -20,32 +20,35 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 ## Status
 
 Figures come from the commits and runs named in each row. `runs/` holds the
-records. The current RTL is that of df45b07 (the commits after it change
-testbenches, make files, a report script and documents), and `make results`
-ran on a clean clone of df45b07 (`runs/release_df45b07.md`). Release 1.0 is
-not named: the committed seed's route had not finished when this landed, and
-seeds 2 and 4 miss `clk_rx0`. Everything else of the release ran on df45b07, and
-what failed there is fixed in later commits or listed in Known issues.
+records. The current RTL is that of 21bec75 (the commits after it change a
+testbench, make files, a picture script and documents), and `make results`
+ran on a clean clone of 21bec75 (`runs/release_21bec75.md`). Every step of
+it outside the route chain passed, with the same long-case figures as
+df45b07. Release 1.0 is not named: none of the four routes of 21bec75 had
+finished when this landed (39,000 to 59,000 arcs left after 8,400 s), so no
+clock of the current RTL is shown met on the complete chip. The last
+finished routes are those of df45b07 (`runs/release_df45b07.md`), given in
+the rows below with their commit.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | df45b07, `runs/release_df45b07.md` |
-| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | df45b07, `runs/release_df45b07.md` |
-| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | df45b07, `runs/release_df45b07.md` |
-| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs | df45b07 |
-| A full-size host frame at the review row 14 load (`host_full_size`) | met as the arithmetic allows | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, smallest audio margin 1.286 µs | df45b07, `doc/specification.rst` Windows |
-| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | df45b07 |
-| Time sets under full-size transit (`jump_transit`) | met (short and long forms) | six jumps, no decision under a hold, `SLIP_COUNT` 0, smallest margin 1.131 µs | df45b07 |
-| Overload of one port | met | the other port none late, smallest margin 1.126 µs | df45b07 |
-| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases | df45b07 |
-| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34 at df45b07; unit bad targets; `four-state-bad` five cases (c15b2d1); `test-audio-bad` (86897a8); `test-sched-bad` 18 faults (ccf8b3f) | `doc/verification.rst` |
-| Units out of context, a third above their clock | met on every seed | scheduler 74.68 to 80.65 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 125.82 MHz at 67 (worst seeds); receive path 204.75 MHz, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | df45b07, `runs/release_df45b07.md`, `runs/tx_side_ooc.md` |
-| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | seed 1 (committed): router1 not finished at landing; seeds 2 and 4: `clk_rx0` 120.70 and 122.91 MHz, every other clock met; seed 3: every clock met, `clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation; 62,709 of 83,640 LUT4 sites, 138 EBR; seed 3's configuration packs (2,247,609 bytes) | df45b07, `runs/release_df45b07.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | met on seed 3 | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; seeds 2 and 4 miss SPI SCLK (7.01 and 7.22 ns of 7) | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
+| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | 21bec75, `runs/release_21bec75.md` |
+| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | 21bec75 |
+| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | 21bec75 |
+| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs | 21bec75 |
+| A full-size host frame at the review row 14 load (`host_full_size`) | met as the arithmetic allows | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, smallest audio margin 1.286 µs | 21bec75, `doc/specification.rst` Windows |
+| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | 21bec75 |
+| Time sets under full-size transit (`jump_transit`) | met (short and long forms) | six jumps, no decision under a hold, `SLIP_COUNT` 0, smallest margin 1.131 µs | 21bec75 |
+| Overload of one port | met | the other port none late, smallest margin 1.126 µs | 21bec75 |
+| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases | 21bec75 |
+| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34 at 21bec75; unit bad targets; `four-state-bad` five cases; `test-audio-bad`; `test-sched-bad` 18 faults | 21bec75, `doc/verification.rst` |
+| Units out of context, a third above their clock | met on every seed | scheduler 74.68 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 125.82 MHz at 67 (worst seeds); receive path 190.99, receive MAC 212.18, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | 21bec75, `runs/release_21bec75.md`, `runs/tx_side_ooc.md` |
+| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | 21bec75: no seed finished at landing (39,311 to 58,798 arcs left after 8,300 to 8,500 s of router1), the stall traced to the sample store's crossbar (router2 congestion map). Last finished: df45b07 seed 3 met every clock (`clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation), seeds 2 and 4 missed `clk_rx0` (fixed in RTL at 6ea463f, not yet routed), seed 1 did not finish; 62,661 of 83,640 LUT4 sites, 138 EBR at 21bec75 | `runs/release_21bec75.md`, `runs/release_df45b07.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | met on df45b07 seed 3 with the list of its RTL | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; the SPI flops are I/O registers since 21bec75 (4.50 ns of 7 by the database); no route of 21bec75 checked | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
 | I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 1.20 of 7 ns, MDIO 44.63 ns, HyperRAM 0.80 ns, TDM 9.75 ns | df45b07 seed 3 |
-| Netlist smoke test | met | `host_frames` on df45b07's synthesized netlist, 1,925 frames a port, margins 1.114 and 1.130 µs, every printed line equal to the RTL run but the TDM phase | df45b07's netlist, ccf8b3f's testbench |
-| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs | df45b07 |
-| Line coverage, 90% from the top-level cases | met | 93.4 % of 4,133 lines from the 26 short cases, 98.6 % merged with the unit testbenches | df45b07, `doc/coverage.rst` |
+| Netlist smoke test | met | `host_frames` on 21bec75's synthesized netlist, 1,925 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | 21bec75, `runs/release_21bec75.md` |
+| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; five bad cases detected | 21bec75 |
+| Line coverage, 90% from the top-level cases | met | 93.4 % of 4,133 lines from the 26 short cases, 98.6 % merged with the unit testbenches | 21bec75, `doc/coverage.rst` |
 | CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 14 min (c097bdc) and 21 min (df45b07), each while place and route ran beside it | c097bdc, df45b07 |
 
 ## Building and testing
@@ -102,28 +105,40 @@ Not built yet:
 
 Unmet or open:
 
-- The release routes of df45b07 (`runs/release_df45b07.md`): router1 had
-  not finished the committed seed 1 when this landed (about 33,000 arcs
-  left after 12,900 s, slowing to 50 to 350 s per 1,000 iterations), so
-  the release bar of the committed seed and one other is not met. Seed 3
-  met every clock and every crossing bound. Seeds 2 and 4 miss `clk_rx0`
-  at 120.70 and 122.91 MHz, and seed 4's `clk_rx1` keeps 1.25 MHz: ten
-  LUT levels from the receive FIFO's `write_alive` (or `write_echo`)
-  through `mac_rx`'s offer and cut logic into the status word register,
-  about 6 ns of it routing; registering the bridge's up and ready terms at
-  the MAC is the fix, not made. Seeds 2 and 4 also miss the SPI SCLK bound
-  (7.01 and 7.22 ns for SCLK in and MISO out against 7 ns);
-  registering both in the I/O cells is the fix, not made. `make bitstream`
-  packs the committed seed only and did not run; seed 3's configuration
-  packs by hand. A region floorplan or router2 (tried on seed 1's placement
-  beside the release run, see the record) are the next steps for router
-  time.
-- `make results` ran as one target on a clean clone of df45b07. Two steps
-  failed: `netlist-smoke` at its build (the full-size cases' probes, fixed
-  at ccf8b3f and rerun by hand on the same netlist) and `test-sched-bad`
-  (see below). `pnr-seeds` waits for all four routes, so the steps after it
-  (crossings on every seed, their bad inputs, I/O budget, floorplan) ran by
-  hand on the finished seeds 2, 3 and 4.
+- The release routes of 21bec75 (`runs/release_21bec75.md`): none of the
+  four seeds had finished when this landed. After 8,300 to 8,500 s router1
+  had 39,311 to 58,798 arcs left and took 8 to 130 s per 1,000 iterations;
+  at df45b07 three seeds finished in 8,657 to 12,831 s and the committed
+  seed did not. So the release bar (the committed seed and one other with
+  every clock met) is not met, and the `mac_rx` fix for df45b07's `clk_rx0`
+  misses (6ea463f) has no routed figure yet. A router2 congestion map of
+  seed 1's placement puts 39 % of the overused wires in the bottom-right
+  eighth of the die, where the sample store and its 48 block RAMs sit; the
+  store's nets carry a third of the congestion, led by the crossbar's
+  `data_select` bits, because each engine's response is an AND-OR of all
+  32 bank ports. The fix is to select per group of banks beside their block
+  RAMs and register the result (one more read cycle for the engines and the
+  window arithmetic); not made. `pnr`, `bitstream`, `check-crossings-seeds`,
+  `check-crossings-bad`, `io-budget` and `floorplan` wait for the routes
+  and did not run on 21bec75. The crossing table, I/O budgets and
+  floorplan in the documents are still those of df45b07 seed 3.
+- Placer settings tried against router time on df45b07's netlist:
+  `--placer-heap-beta 0.75` left the placement unchanged (router log equal
+  to the default's), and the static placer was ahead early but not in the
+  tail (41,000 to 44,000 arcs left after 5,500 s). A placed netlist keeps
+  the placing run's router setting, which overrides `--router` on a later
+  run. No region floorplan has been tried.
+- SPI: the first stages of SCLK and MOSI and the MISO flop are the pins' I/O
+  registers since 21bec75, so the SPI crossing bound is fixed at 4.50 ns of
+  7 ns by the Trellis database. The check's failure on a fabric first stage
+  was shown by hand on df45b07 seed 3's route; `check-crossings-bad` has no
+  committed bad input for it. MOSI setup: SPI timing's 20 ns is exactly the
+  design's limit, because MOSI is taken one core cycle before the cycle
+  that first sees SCLK high, so it needs a core period plus the pads'
+  difference and the aperture. `make test-host-metastable` (outside CI)
+  fails five reads made with 21 ns of setup (272 passed, 5 failed). Taking
+  MOSI's first stage on the falling core edge would centre the 20 ns
+  sampling range in the 40 ns of setup and hold; not made.
 - `test-sched-bad` failed in the df45b07 results run on the planted fault
   `stale_seq`, which leaves its flow in flight but numbers every later job
   on by one, so the numbering check did not fail with it. That check got its
