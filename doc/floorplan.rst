@@ -16,7 +16,7 @@ The committed seed's route did not finish.
 No region constraint has been tried. At ca5e8b5 all four seeds met every
 clock without one. At df45b07 router1 had not finished the committed seed
 after 12,900 s, while seeds 2, 3 and 4 finished in 8,657, 10,395 and
-12,831 s, and at 21bec75 no seed had finished after 8,500 s
+12,831 s, and at 21bec75 no seed had finished after 9,200 s
 (``runs/release_21bec75.md``). A router2 congestion map of 21bec75 seed 1's
 placement shows where the routes stall: 39 % of the overused wires lie in
 the bottom-right eighth of the die, around the sample store, its 48 block

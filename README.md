@@ -25,7 +25,7 @@ testbench, make files, a picture script and documents), and `make results`
 ran on a clean clone of 21bec75 (`runs/release_21bec75.md`). Every step of
 it outside the route chain passed, with the same long-case figures as
 df45b07. Release 1.0 is not named: none of the four routes of 21bec75 had
-finished when this landed (39,000 to 59,000 arcs left after 8,400 s), so no
+finished when this landed (35,000 to 54,000 arcs left after 9,400 s), so no
 clock of the current RTL is shown met on the complete chip. The last
 finished routes are those of df45b07 (`runs/release_df45b07.md`), given in
 the rows below with their commit.
@@ -43,7 +43,7 @@ the rows below with their commit.
 | Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases | 21bec75 |
 | Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34 at 21bec75; unit bad targets; `four-state-bad` five cases; `test-audio-bad`; `test-sched-bad` 18 faults | 21bec75, `doc/verification.rst` |
 | Units out of context, a third above their clock | met on every seed | scheduler 74.68 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 125.82 MHz at 67 (worst seeds); receive path 190.99, receive MAC 212.18, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | 21bec75, `runs/release_21bec75.md`, `runs/tx_side_ooc.md` |
-| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | 21bec75: no seed finished at landing (39,311 to 58,798 arcs left after 8,300 to 8,500 s of router1), the stall traced to the sample store's crossbar (router2 congestion map). Last finished: df45b07 seed 3 met every clock (`clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation), seeds 2 and 4 missed `clk_rx0` (fixed in RTL at 6ea463f, not yet routed), seed 1 did not finish; 62,661 of 83,640 LUT4 sites, 138 EBR at 21bec75 | `runs/release_21bec75.md`, `runs/release_df45b07.md` |
+| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | 21bec75: no seed finished at landing (35,558 to 53,288 arcs left after 9,259 to 9,521 s of router1), the stall traced to the sample store's crossbar (router2 congestion map). Last finished: df45b07 seed 3 met every clock (`clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation), seeds 2 and 4 missed `clk_rx0` (fixed in RTL at 6ea463f, not yet routed), seed 1 did not finish; 62,661 of 83,640 LUT4 sites, 138 EBR at 21bec75 | `runs/release_21bec75.md`, `runs/release_df45b07.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | met on df45b07 seed 3 with the list of its RTL | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; the SPI flops are I/O registers since 21bec75 (4.50 ns of 7 by the database); no route of 21bec75 checked | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
 | I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 1.20 of 7 ns, MDIO 44.63 ns, HyperRAM 0.80 ns, TDM 9.75 ns | df45b07 seed 3 |
 | Netlist smoke test | met | `host_frames` on 21bec75's synthesized netlist, 1,925 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | 21bec75, `runs/release_21bec75.md` |
@@ -106,8 +106,8 @@ Not built yet:
 Unmet or open:
 
 - The release routes of 21bec75 (`runs/release_21bec75.md`): none of the
-  four seeds had finished when this landed. After 8,300 to 8,500 s router1
-  had 39,311 to 58,798 arcs left and took 8 to 130 s per 1,000 iterations;
+  four seeds had finished when this landed. After 9,259 to 9,521 s router1
+  had 35,558 to 53,288 arcs left and took 40 to 95 s per 1,000 iterations;
   at df45b07 three seeds finished in 8,657 to 12,831 s and the committed
   seed did not. So the release bar (the committed seed and one other with
   every clock met) is not met, and the `mac_rx` fix for df45b07's `clk_rx0`

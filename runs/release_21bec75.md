@@ -19,8 +19,7 @@ df45b07 release routes:
 
 We ran `make results` on a clean clone of 21bec75 at 00:55, its five chains
 side by side. Every step outside the route chain passed (49 of the 56
-steps had a status at landing, all 0; `netlist-smoke` and
-`test-engine-bad` were still running). The four routes did not finish.
+steps, all with status 0). The four routes did not finish.
 
 ## Complete chip on four seeds
 
@@ -31,10 +30,10 @@ sets them, committed LPF, no allow option.
 
 | Seed | HeAP | SA | Router1 at landing | Arcs left |
 |---|---|---|---|---|
-| 1 (committed) | 420 s | 636 s | not finished, 8,511 s | 48,990 |
-| 2 | 473 s | 674 s | not finished, 8,414 s | 52,132 |
-| 3 | 444 s | 691 s | not finished, 8,442 s | 58,798 |
-| 4 | 515 s | 770 s | not finished, 8,317 s | 39,311 |
+| 1 (committed) | 420 s | 636 s | not finished, 9,521 s | 45,090 |
+| 2 | 473 s | 674 s | not finished, 9,435 s | 50,404 |
+| 3 | 444 s | 691 s | not finished, 9,412 s | 53,288 |
+| 4 | 515 s | 770 s | not finished, 9,259 s | 35,558 |
 
 Arcs left every 100,000 iterations:
 
@@ -46,8 +45,8 @@ Arcs left every 100,000 iterations:
 | 601,000 | 62,837 | 61,904 | 63,879 | 47,081 |
 
 The routes of df45b07 finished seeds 2, 3 and 4 in 8,657 to 12,831 s, and
-at ca5e8b5 all four finished in 5,279 to 10,355 s. At 8,400 s these four
-had 39,000 to 59,000 arcs left and were taking 8 to 130 s per 1,000
+at ca5e8b5 all four finished in 5,279 to 10,355 s. At about 9,400 s these
+four had 35,000 to 54,000 arcs left and were taking 40 to 95 s per 1,000
 iterations. No clock of 21bec75's complete chip is shown met, so the
 release bar is not met. Placement estimates before routing gave `clk_rx0`
 139.16 to 149.48 MHz and `clk_rx1` 149.48 to 181.46 MHz, against 123.21 to
@@ -55,7 +54,7 @@ release bar is not met. Placement estimates before routing gave `clk_rx0`
 show the `mac_rx` fix.
 
 ```
-Info:     708000 |   213711     489352 |  538   462 |     48990|     134.17    8510.87|
+Info:     728000 |   222281     500542 |  542   458 |     45090|      54.33    9520.58|
 ```
 
 ## Where the router fights
@@ -66,7 +65,8 @@ placement with router2, 8 threads and `--router2-heatmap`. A placed
 netlist keeps the placing run's `router` setting, which overrides the
 command line, so the setting was changed to router2 in a copy. Router2's
 overuse fell from 105,905 wires at its first iteration to 18,666 at the
-seventh, the same slow tail as on earlier netlists.
+seventh and 16,634 at the tenth, when it was stopped: the same slow tail as
+on earlier netlists.
 
 The congestion map of its seventh iteration
 (`flow/congestion_png.py`, red is 12 or more overused wires in a tile):
