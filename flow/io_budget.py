@@ -70,21 +70,23 @@ def cell_timing(path):
                 table["pad_in"][match.group(1)] = value
             if pins == ("PADDO", "PAD"):
                 table["pad_out"][match.group(1)] = value
+    # Capture at DI and clock to pad output of each I/O logic mode
+    def capture(mode, figure):
+        return max(r[figure][2] for r in cells[mode] if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
+
+    def launch(mode):
+        return [min(r["rising"][0] for r in cells[mode] if r["type"] == "IOPath") / 1000,
+                max(r["rising"][2] for r in cells[mode] if r["type"] == "IOPath") / 1000]
+
     try:
-        iddr = cells["IOLOGIC:MODE=IDDRX1F"]
-        oddr = cells["IOLOGIC:MODE=ODDRX1F"]
-        table["iddr_setup"] = max(r["setup"][2] for r in iddr if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
-        table["iddr_hold"] = max(r["hold"][2] for r in iddr if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
-        table["oddr_out"] = [min(r["rising"][0] for r in oddr if r["type"] == "IOPath") / 1000,
-                             max(r["rising"][2] for r in oddr if r["type"] == "IOPath") / 1000]
+        table["iddr_setup"] = capture("IOLOGIC:MODE=IDDRX1F", "setup")
+        table["iddr_hold"] = capture("IOLOGIC:MODE=IDDRX1F", "hold")
+        table["oddr_out"] = launch("IOLOGIC:MODE=ODDRX1F")
         table["flop_hold"] = max(r["hold"][2] for r in cells["SLOGICB"]
                                  if r["type"] == "SetupHold" and r["pin"].startswith("M")) / 1000
-        ireg = cells["IOLOGIC:MODE=IREG"]
-        oreg = cells["IOLOGIC:MODE=OREG"]
-        table["ireg_setup"] = max(r["setup"][2] for r in ireg if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
-        table["ireg_hold"] = max(r["hold"][2] for r in ireg if r["type"] == "SetupHold" and r["pin"] == "DI") / 1000
-        table["oreg_out"] = [min(r["rising"][0] for r in oreg if r["type"] == "IOPath") / 1000,
-                             max(r["rising"][2] for r in oreg if r["type"] == "IOPath") / 1000]
+        table["ireg_setup"] = capture("IOLOGIC:MODE=IREG", "setup")
+        table["ireg_hold"] = capture("IOLOGIC:MODE=IREG", "hold")
+        table["oreg_out"] = launch("IOLOGIC:MODE=OREG")
     except (KeyError, ValueError) as error:
         raise BudgetError(f"{path}: I/O logic figures not understood ({error})") from None
     return table
