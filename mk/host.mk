@@ -15,11 +15,14 @@ lint-host:
 
 # Verilator 5.046 splits the long initial block across files and loses a
 # fork's join variable on the way, so function splitting is turned off.
+# $(call host_tb_build,folder,extra options)
+host_tb_build = mkdir -p $(1) && \
+  verilator --binary --timing -j 3 --output-split-cfuncs 0 -Wno-TIMESCALEMOD -Wno-ZERODLY $(2) \
+    $(HOST_VLT) $(HOST_RTL) $(HOST_TB) --top-module tb_host --Mdir $(1)/obj -o ../tb_host > $(1)/build.log 2>&1 \
+  || { cat $(1)/build.log; exit 1; }
+
 $(HOST_BUILD)/tb_host: $(HOST_RTL) $(HOST_TB) $(HOST_VLT)
-	mkdir -p $(HOST_BUILD)
-	verilator --binary --timing -j 3 --output-split-cfuncs 0 -Wno-TIMESCALEMOD -Wno-ZERODLY $(HOST_VLT) $(HOST_RTL) $(HOST_TB) \
-	  --top-module tb_host --Mdir $(HOST_BUILD)/obj -o ../tb_host > $(HOST_BUILD)/build.log 2>&1 \
-	  || { cat $(HOST_BUILD)/build.log; exit 1; }
+	$(call host_tb_build,$(HOST_BUILD),)
 
 # The testbench ends with $finish, which writes coverage data, or with $fatal
 # on a failure, so the summary is not its last line.
@@ -32,10 +35,7 @@ test-host: lint-host $(HOST_BUILD)/tb_host
 # listed miss: MOSI is taken one core cycle before SCLK is seen high, so it needs a little more
 # than one core period of setup, and the 21 ns cases fail.
 $(HOST_BUILD)/metastable/tb_host: $(HOST_RTL) $(HOST_TB) $(HOST_VLT)
-	mkdir -p $(HOST_BUILD)/metastable
-	verilator --binary --timing -j 3 --output-split-cfuncs 0 -Wno-TIMESCALEMOD -Wno-ZERODLY -DAOIP_METASTABLE \
-	  $(HOST_VLT) $(HOST_RTL) $(HOST_TB) --top-module tb_host --Mdir $(HOST_BUILD)/metastable/obj -o ../tb_host \
-	  > $(HOST_BUILD)/metastable/build.log 2>&1 || { cat $(HOST_BUILD)/metastable/build.log; exit 1; }
+	$(call host_tb_build,$(HOST_BUILD)/metastable,-DAOIP_METASTABLE)
 
 test-host-metastable: $(HOST_BUILD)/metastable/tb_host
 	set -o pipefail; $(HOST_BUILD)/metastable/tb_host +metastable_report | tee $(HOST_BUILD)/metastable/test.log
