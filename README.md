@@ -21,7 +21,7 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 
 Figures come from the commits and runs named in each row. `runs/` holds the
 records. The current RTL is that of 21bec75 (the commits after it change a
-testbench, make files, a picture script, the coverage report's reasons and documents), and `make results`
+testbench, make files, a picture script, the coverage report's reasons, the I/O budget script's database reader and documents), and `make results`
 ran on a clean clone of 21bec75 (`runs/release_21bec75.md`). Every step of
 it outside the route chain passed, with the same long-case figures as
 df45b07. Release 1.0 is not named: none of the four routes of 21bec75 had
