@@ -1109,9 +1109,13 @@ wins. When only one egress port is waiting, its two oldest jobs get the two
 bank ports. A port whose request lost is served first in the next cycle on
 the same bank, so no engine starves.
 
-The crossbar grants in the request cycle, registers the grant, drives the
-bank address in the next cycle, registers the block output beside the
-bank, and returns the data through an AND-OR of the 32 bank ports. A
+The crossbar grants in the request cycle, registers the grant, and drives
+the bank address in the next cycle. The block outputs are taken
+unregistered: each group of four banks selects, per engine, among its eight
+bank ports into a group register beside its blocks (zero when the engine
+reads elsewhere), and the response register is the OR of the four group
+registers. Only the 384 group register bits run across the store to the
+engines, not the 768 block outputs four times over. A
 request accepted in the cycle of ``bank_wr_valid`` returns the old word. A
 request for the address being written in the next cycle is held one cycle,
 because the two would collide inside the block RAM. ``rd_req_ready`` is

@@ -1,4 +1,4 @@
-// One sample bank: three 2K x 9 blocks with a write stage, port selection and a read register.
+// One sample bank: three 2K x 9 blocks with a write stage and port selection.
 module sample_bank
   import aoip_pkg::*;
 #(
@@ -18,7 +18,8 @@ module sample_bank
   input  logic [NUM_ENGINES-1:0]                grant_bank_port,   // 0 is port A
   input  logic [NUM_ENGINES-1:0][10:0]          grant_addr,
 
-  // READ DATA, PORT A AND B
+  // READ DATA, PORT A AND B, straight from the blocks: valid in the cycle
+  // after the read and held until the port's next read
   output logic [1:0][SAMPLE_BITS-1:0]           rd_data
 );
 
@@ -84,10 +85,7 @@ module sample_bank
     );
   end
 
-  // READ REGISTER
-  always_ff @(posedge clk) begin
-    rd_data[0] <= a_rdata[SAMPLE_BITS-1:0];
-    rd_data[1] <= b_rdata[SAMPLE_BITS-1:0];
-  end
+  assign rd_data[0] = a_rdata[SAMPLE_BITS-1:0];
+  assign rd_data[1] = b_rdata[SAMPLE_BITS-1:0];
 
 endmodule

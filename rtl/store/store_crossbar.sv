@@ -140,11 +140,21 @@ module store_crossbar
   end
 
   // RESPONSE PIPELINE
-  // The bank port is decoded to one-hot a stage early, so the return path
-  // is an AND-OR of the 32 bank ports rather than a mux tree.
-  logic [NUM_ENGINES-1:0]                   read_valid, data_valid;
-  logic [NUM_ENGINES-1:0][4:0]              read_source;          // {bank, bank port}
-  logic [NUM_ENGINES-1:0][2*NUM_BANKS-1:0]  data_select;
+  // The block outputs are taken unregistered. Each group of four banks
+  // selects, per engine, among its eight bank ports into a group register
+  // placed beside its blocks; a group that does not hold the engine's read
+  // registers zero, so the response is the OR of the four group registers.
+  // Only the group registers cross the store, not the 768 block outputs.
+  localparam int GROUP_BANKS = 4;
+  localparam int GROUPS      = NUM_BANKS / GROUP_BANKS;
+
+  if (NUM_BANKS % GROUP_BANKS != 0) begin : g_group_check
+    $error("store_crossbar needs NUM_BANKS to be a multiple of GROUP_BANKS");
+  end
+
+  logic [NUM_ENGINES-1:0]                                read_valid, data_valid;
+  logic [NUM_ENGINES-1:0][2*NUM_BANKS-1:0]               data_select;   // aligned with the block outputs
+  logic [GROUPS-1:0][NUM_ENGINES-1:0][SAMPLE_BITS-1:0]   group_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,10 +168,25 @@ module store_crossbar
     end
   end
 
+  // The blocks take the address in the cycle after the grant register and
+  // drive their outputs one cycle later, with this select.
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      read_source[e] <= {grant_bank[e], grant_bank_port[e]};
-      data_select[e] <= (2 * NUM_BANKS)'(1) << read_source[e];
+      data_select[e] <= (2 * NUM_BANKS)'(1) << {grant_bank[e], grant_bank_port[e]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        logic [SAMPLE_BITS-1:0] data;
+        data = '0;
+        for (int k = 0; k < 2 * GROUP_BANKS; k++) begin
+          data = data | (bank_data[g * GROUP_BANKS + k / 2][k % 2]
+                         & {SAMPLE_BITS{data_select[e][2 * GROUP_BANKS * g + k]}});
+        end
+        group_data[g][e] <= data;
+      end
     end
   end
 
@@ -169,11 +194,7 @@ module store_crossbar
     for (int e = 0; e < NUM_ENGINES; e++) begin
       logic [SAMPLE_BITS-1:0] data;
       data = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        for (int p = 0; p < 2; p++) begin
-          data = data | (bank_data[b][p] & {SAMPLE_BITS{data_select[e][2 * b + p]}});
-        end
-      end
+      for (int g = 0; g < GROUPS; g++) data = data | group_data[g][e];
       rd_rsp_data[e] <= data;
     end
   end
