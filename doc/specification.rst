@@ -466,14 +466,17 @@ The bounds follow from the protocol of each crossing:
   when the input register does not feed the second stage directly. The
   synchronizers keep two stages, the input register and one fabric flop, so
   the latency of SPI timing is unchanged.
-* MOSI is taken one core cycle before the cycle that first saw SCLK high, so
-  the 20 ns of setup and hold of SPI timing hold only when both pins reach
-  their first stages equally fast. A difference of ``d`` adds ``d`` to the
-  setup or the hold that the host must give. The difference is bounded by
-  2 ns, so the 20 ns of SPI timing leave at least 18 ns of setup and hold at
-  the synchronizers. With both first stages in input registers of one I/O
-  type the checked figure, one pin's latest arrival with setup less the
-  other's earliest, is 0.37 ns.
+* MOSI's input register runs on the falling core edge, half a cycle before
+  the edge that first sees SCLK high, so MOSI is sampled within 10 ns either
+  side of the SCLK rise at the pins. The 20 ns of setup and hold of SPI
+  timing then leave 10 ns on each side for the aperture and for the
+  difference between the two pins' paths to their input registers. The
+  difference is bounded by 2 ns. With both first stages in input registers
+  of one I/O type the checked figure, one pin's latest arrival with setup
+  less the other's earliest, is 0.37 ns. The check also fails when the MOSI
+  input register is not clocked on the falling edge (``CLKIMUX`` ``INV``).
+  The half-cycle path from that register to the fabric stage is timed by
+  nextpnr within ``clk_core``.
 
 Three inputs are captured by their own interface clock and timed by their
 interface budgets: TDM SDATA (TDM format), the RGMII receive data (Receive
@@ -838,7 +841,7 @@ accepted.
    * - SPI MOSI
      - ``pin``
      - ``clk_core``
-     - pin input register, sync_bit
+     - pin input register on the falling edge, sync_bit
      - later than SPI SCLK ≤ 2.00 ns
      - 0.83 ns
    * - SPI CS#

@@ -1114,14 +1114,15 @@ the gate.
   of a clock period before an edge one edge late at random
   (``+metastable_seed=N``, ``+metastable_window=N`` in percent,
   ``+metastable_report`` for the counts). Synthesis never sees the define.
-* ``make test-host-metastable`` builds ``tb_host`` with the same define and
-  fails. MOSI is taken one core cycle before the cycle that first sees SCLK
-  high, so it needs a core period (20 ns) of setup plus the pads' difference
-  and the aperture, and SPI timing's 20 ns sits exactly at that limit. The
-  five SCRATCH reads made with 21 ns of MOSI setup return wrong words when
-  the MOSI stage resolves late (272 passed, 5 failed at 8d5e295). The build
+* ``make test-host-metastable`` builds ``tb_host`` with the same define.
+  MOSI is taken on the falling core edge, within 10 ns of the SCLK rise, so
+  SCRATCH writes and reads made with 21 ns of MOSI setup, and again with
+  21 ns of hold, must pass whichever edge the MOSI stage resolves on. With
+  MOSI taken one core cycle before SCLK is seen high (8d5e295) five of the
+  setup reads failed (297 passed, 5 failed with this testbench), and with
+  MOSI taken in the cycle that sees SCLK high the hold reads fail. The build
   allows MISO four core edges (80 ns) after the SCLK rise. The target is
-  outside CI and ``make results`` and stands as a known miss.
+  outside CI and runs in ``make results``.
 * ``make test-wrap`` drives the ECP5 and generic bodies of ``ram_tdp_2kx9``
   and ``ram_sdp_512x36`` with the same random reads and writes in Icarus
   and compares them every cycle, including a read on the port that

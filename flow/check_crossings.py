@@ -638,9 +638,10 @@ KINDS = {
     "io": {"role": "data"},
 }
 ENTRY_KEYS = {"name", "kind", "from", "to", "role", "source", "destination", "instances", "bits", "sources", "depth",
-              "input", "first_stage", "checks", "structure", "basis", "reason", "toggle", "untimed", "hold"}
+              "input", "first_stage", "first_stage_edge", "checks", "structure", "basis", "reason", "toggle", "untimed", "hold"}
 CHECK_KEYS = {"figure", "limit", "at_least", "over", "plus", "plus_register"}
 PLACES = ("fabric", "io")
+EDGES = {"rising": "CLK", "falling": "INV"}     # an I/O register's CLKIMUX setting
 FIGURES = {"max_delay", "min_delay", "skew", "lead", "handshake_setup", "handshake_hold", "fifo_data"}
 LIMIT_TERM = re.compile(r"\s*([+-]?)\s*(?:([\d.]+)\s*\*\s*)?(period:(\w+)|[\d.]+)\s*")
 
@@ -715,6 +716,9 @@ def load_list(path):
         if entry.get("first_stage") == "io" and (entry["kind"] != "sync" or entry.get("from") != ["pin"]
                                                  or "source" not in entry or not entry.get("depth")):
             raise CheckError(f"{where}: a first stage in an I/O cell needs a sync from a pin, its source pin and a depth")
+        if entry.get("first_stage_edge", "rising") not in EDGES \
+                or ("first_stage_edge" in entry and entry.get("first_stage") != "io"):
+            raise CheckError(f"{where}: first_stage_edge {entry['first_stage_edge']!r} not understood")
         checks = entry.get("checks", [])
         if not isinstance(checks, list):
             raise CheckError(f"{where}: checks is not a list")
@@ -1087,6 +1091,12 @@ def run_check(args):
                                              f"input register of {', '.join(pins)}")
                     elif port != "PADDI" or not netlist.io_register(cell, "FF.INREGMODE"):
                         item.problems.append(f"{cell}.{port} is not the input register of {', '.join(pins)}")
+                    else:
+                        edge = entry.get("first_stage_edge", "rising")
+                        clock = netlist.cells[cell]["parameters"].get("CLKIMUX", "CLK").strip()
+                        if clock != EDGES[edge]:
+                            item.problems.append(f"input register {cell} takes CLKIMUX {clock}, the list says "
+                                                 f"the {edge} edge ({EDGES[edge]})")
         elif entry["kind"] in ("sync", "gray", "bus"):
             for records in found.values():
                 for (cell, port), record in records.items():

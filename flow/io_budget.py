@@ -263,7 +263,8 @@ def rgmii_rx(rows, port):
 
 
 # SCLK and MOSI are taken in their pins' input registers and MISO leaves from its pin's output
-# register, so these paths have no routing and their figures are the database's.
+# register, so these paths have no routing and their figures are the database's. MOSI's register
+# runs on the falling core edge.
 def spi(rows):
     sclk = need(rows, "spi_sclk", "ireg")["pin"]
     mosi = need(rows, "spi_mosi", "ireg")["pin"]
@@ -286,6 +287,11 @@ def spi(rows):
          "assumed"),
         ("margin at the host", setup, hold, "margin"),
         ("SCLK and MOSI pads differ by", skew, None, "margin %.2f ns against 2.00 ns" % (2.0 - skew)),
+        ("MOSI taken on the falling core edge, from the SCLK rise", 10.0, 10.0, "half of the 20 ns core period"),
+        ("MOSI input register setup, hold and the pads' difference", TIMING["ireg_setup"] + skew,
+         TIMING["ireg_hold"] + skew, "Trellis database and routed"),
+        ("margin against SPI timing's 20 ns setup and hold", 10.0 - TIMING["ireg_setup"] - skew,
+         10.0 - TIMING["ireg_hold"] - skew, "margin"),
     ]
 
 

@@ -47,7 +47,8 @@ check-crossings-seeds:
 # so that a failure is the bad input's and not the route's: a synchronizer with its second stage
 # removed, a list without one of its entries, a listed crossing that is not in the netlist, a field
 # and a report line not understood, a report without its detailed timing, a gray counter bit 9 ns
-# late, the HyperRAM CK clock at 60 degrees, and a bound of the specification's table changed.
+# late, the HyperRAM CK clock at 60 degrees, a bound of the specification's table changed, SCLK's
+# first stage taken out of its input register, and MOSI's listed on the rising edge.
 CROSSINGS_BAD  = $(CROSSINGS_OUT)/bad
 MAKE_BAD       = python3 tests/cases/crossings/make_bad.py
 GOOD_ROUTE     = --routed $(CROSSINGS_ROUTE)/routed.json --report $(CROSSINGS_REPORT)
@@ -79,6 +80,10 @@ check-crossings-bad:
 	  --parameter CLKOS_FPHASE --value 0 --out $(CROSSINGS_BAD)/pll.json
 	$(MAKE_BAD) spec-table --spec $(CROSSINGS_BAD)/spec_good.rst --table $(CROSSINGS_BAD)/table.rst \
 	  --change 'slot toggle' --out $(CROSSINGS_BAD)/spec_changed.rst
+	$(MAKE_BAD) set-parameter --routed $(CROSSINGS_ROUTE)/routed.json --cell 'spi_sclk$$tr_io$$IOL' \
+	  --parameter FF.INREGMODE --value NONE --text --out $(CROSSINGS_BAD)/io_stage.json
+	$(MAKE_BAD) edit-entry --list constraints/crossings.json --name 'SPI MOSI' --field first_stage_edge \
+	  --value rising --out $(CROSSINGS_BAD)/list_edge.json
 	@$(call crossings_expect,stage_removed,1,slot toggle: synchronizer depth 1,--routed $(CROSSINGS_BAD)/stage.json --report $(CROSSINGS_BAD)/stage_report.json)
 	@$(call crossings_expect,entry_deleted,1,unlisted crossing clk_tx -> clk_core,$(GOOD_ROUTE) --list $(CROSSINGS_BAD)/list_missing.json)
 	@$(call crossings_expect,not_found,1,urgent: not found,$(GOOD_ROUTE) --list $(CROSSINGS_BAD)/list_absent.json)
@@ -88,4 +93,6 @@ check-crossings-bad:
 	@$(call crossings_expect,over_bound,1,tx stamp counter: skew,--routed $(CROSSINGS_ROUTE)/routed.json --report $(CROSSINGS_BAD)/report_skew.json)
 	@$(call crossings_expect,pll_phase,1,clk_hram90: 60.0 degrees,--routed $(CROSSINGS_BAD)/pll.json --report $(CROSSINGS_REPORT))
 	@$(call crossings_expect,spec_table,1,slot toggle: Bound is,$(GOOD_ROUTE) --check-spec --spec $(CROSSINGS_BAD)/spec_changed.rst)
+	@$(call crossings_expect,io_stage,1,SPI SCLK: .*is not the input register,--routed $(CROSSINGS_BAD)/io_stage.json --report $(CROSSINGS_REPORT))
+	@$(call crossings_expect,io_edge,1,SPI MOSI: input register .*the list says the rising edge,$(GOOD_ROUTE) --list $(CROSSINGS_BAD)/list_edge.json)
 	@echo "check-crossings-bad: every bad input was rejected"

@@ -31,9 +31,8 @@ test-host: lint-host $(HOST_BUILD)/tb_host
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(HOST_BUILD)/test.log
 
 # LATE RESOLUTION
-# The same testbench with every synchronizer free to resolve one edge late. Outside CI, and a
-# listed miss: MOSI is taken one core cycle before SCLK is seen high, so it needs a little more
-# than one core period of setup, and the 21 ns cases fail.
+# The same testbench with every synchronizer free to resolve one edge late, outside CI. The
+# 21 ns MOSI setup and hold cases must pass with MOSI's first stage late as well.
 $(HOST_BUILD)/metastable/tb_host: $(HOST_RTL) $(HOST_TB) $(HOST_VLT)
 	$(call host_tb_build,$(HOST_BUILD)/metastable,-DAOIP_METASTABLE)
 

@@ -20,7 +20,7 @@ RESULTS_OOC_UNITS   := tx_side tx_bridge mac_tx rx_path mac_rx tx_stamp port_tim
 RESULTS_OOC_STEPS   := $(addprefix ooc-,$(RESULTS_OOC_UNITS)) ooc-engine pnr-time
 RESULTS_SIM_STEPS   := sim-long sim-bad sim-metastable four-state four-state-bad
 RESULTS_COV_STEPS   := coverage netlist-smoke
-RESULTS_CHECK_STEPS := model-test pin-table windows-check test-metastable test-mac-inject test-audio-bad test-rx-bad \
+RESULTS_CHECK_STEPS := model-test pin-table windows-check test-metastable test-host-metastable test-mac-inject test-audio-bad test-rx-bad \
                        test-rx-wrap test-switch-bad test-gate-bad test-hram-bad test-store-mutants \
                        test-sched-bad test-engine-bad
 RESULTS_STEPS        = $(RESULTS_ROUTE_STEPS) $(RESULTS_OOC_STEPS) $(RESULTS_SIM_STEPS) $(RESULTS_COV_STEPS) \

@@ -3,7 +3,8 @@ module sync_bit #(
   parameter logic RESET_VALUE = 1'b0,
   parameter int   WIDTH       = 1,
   parameter int   STAGES      = 2,      // a third stage delays a value behind a flag's two
-  parameter bit   PIN_STAGE   = 1'b0    // first stage in the input register of d's pin
+  parameter bit   PIN_STAGE   = 1'b0,   // first stage in the input register of d's pin
+  parameter bit   PIN_FALLING = 1'b0    // that register on the falling clock edge
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +23,10 @@ module sync_bit #(
 
   if (PIN_STAGE && STAGES != 2) begin : g_pin_stage_check
     $error("sync_bit with PIN_STAGE has exactly two stages");
+  end
+
+  if (PIN_FALLING && !PIN_STAGE) begin : g_pin_falling_check
+    $error("sync_bit PIN_FALLING needs PIN_STAGE");
   end
 
 `ifdef AOIP_METASTABLE
@@ -106,7 +111,19 @@ module sync_bit #(
   // With PIN_STAGE the first stage is pin_stage, which nextpnr packs into the I/O cell of d's pin
   // (syn_useioff) and stops on if d does not come straight from an input pin. stages then holds
   // only the fabric stage behind it.
-  if (PIN_STAGE) begin : g_pin
+  if (PIN_STAGE && PIN_FALLING) begin : g_pin_falling
+    (* syn_useioff = 1 *) logic [WIDTH-1:0] pin_stage;
+
+    always_ff @(negedge clk or negedge rst_n) begin
+      if (!rst_n) pin_stage <= RESET_WORD;
+      else        pin_stage <= sampled();
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) stages <= RESET_WORD;
+      else        stages <= pin_stage;
+    end
+  end else if (PIN_STAGE) begin : g_pin
     (* syn_useioff = 1 *) logic [WIDTH-1:0] pin_stage;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -37,15 +37,19 @@ module spi_slave (
   logic sclk_sync, cs_n_sync, mosi_sync;
 
   sync_bit #(.RESET_VALUE(1'b0), .PIN_STAGE(1'b1)) u_sync_sclk (.clk, .rst_n, .d(spi_sclk), .q(sclk_sync));
-  sync_bit #(.RESET_VALUE(1'b0), .PIN_STAGE(1'b1)) u_sync_mosi (.clk, .rst_n, .d(spi_mosi), .q(mosi_sync));
+  sync_bit #(.RESET_VALUE(1'b0), .PIN_STAGE(1'b1), .PIN_FALLING(1'b1)) u_sync_mosi (
+    .clk, .rst_n, .d(spi_mosi), .q(mosi_sync)
+  );
 
   // The CS# synchronizer keeps running through reset, so at release it shows
   // the pin. A transaction that began before the release is then ignored,
   // and one that begins in the first cycle after it is taken.
   sync_bit #(.RESET_VALUE(1'b1)) u_sync_cs_n (.clk, .rst_n(1'b1), .d(spi_cs_n), .q(cs_n_sync));
 
-  // MOSI is taken one core cycle before the cycle that first saw SCLK high, so
-  // the host needs 20 ns of setup and 20 ns of hold around the SCLK rise.
+  // MOSI is taken on the falling core edge half a cycle before the edge that
+  // first saw SCLK high. That instant lies within 10 ns either side of the
+  // SCLK rise, so the 20 ns of setup and hold leave 10 ns on each side for
+  // the pads and the aperture.
   logic sclk_previous;
   logic mosi_previous;
 

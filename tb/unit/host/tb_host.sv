@@ -239,6 +239,7 @@ module tb_host;
   // SPI HOST
   realtime phase = 0;
   realtime mosi_setup = SCLK_HALF;               // MOSI changes on the falling edge
+  realtime mosi_hold  = 0;                       // when set, MOSI changes this long after each rise
   int      cut_after_bits = -1;                  // end the transaction early
 
   task automatic spi_transfer(input logic [7:0] tx [], output logic [7:0] rx []);
@@ -251,13 +252,25 @@ module tb_host;
     for (int b = 0; b < tx.size(); b++) begin
       for (int i = 7; i >= 0; i--) begin
         if (bits == cut_after_bits) break;
-        #(SCLK_HALF - mosi_setup);
-        mosi = tx[b][i];
-        #(mosi_setup);
+        if (mosi_hold == 0) begin
+          #(SCLK_HALF - mosi_setup);
+          mosi = tx[b][i];
+          #(mosi_setup);
+        end else begin
+          if (bits == 0) mosi = tx[b][i];
+          #(SCLK_HALF);
+        end
         rx[b][i] = miso;
         sclk = 1'b1;
         last_rise = $realtime;
-        #(SCLK_HALF);
+        if (mosi_hold == 0) begin
+          #(SCLK_HALF);
+        end else begin
+          #(mosi_hold);
+          if (i > 0)                 mosi = tx[b][i - 1];
+          else if (b + 1 < tx.size()) mosi = tx[b + 1][7];
+          #(SCLK_HALF - mosi_hold);
+        end
         sclk = 1'b0;
         bits++;
       end
@@ -347,7 +360,7 @@ module tb_host;
 
   task automatic test_mosi_setup();
     logic [31:0] value;
-    // MOSI changes 21 ns before each rise, just above the 20 ns the bridge needs
+    // MOSI changes 21 ns before each rise, just above the 20 ns of setup SPI timing gives
     mosi_setup = 21ns;
     for (int step = 0; step < PHASE_STEPS; step++) begin
       phase = step * PHASE_STEP;
@@ -356,6 +369,20 @@ module tb_host;
       expect_word(16'h0006, value, $sformatf("SCRATCH, 21 ns MOSI setup, phase %0.1f ns", phase));
     end
     mosi_setup = SCLK_HALF;
+    phase = 0;
+  endtask
+
+  task automatic test_mosi_hold();
+    logic [31:0] value;
+    // MOSI changes 21 ns after each rise, just above the 20 ns of hold SPI timing gives
+    mosi_hold = 21ns;
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      phase = step * PHASE_STEP;
+      value = $urandom();
+      write_word(16'h0006, value);
+      expect_word(16'h0006, value, $sformatf("SCRATCH, 21 ns MOSI hold, phase %0.1f ns", phase));
+    end
+    mosi_hold = 0;
     phase = 0;
   endtask
 
@@ -804,6 +831,7 @@ module tb_host;
     test_identity();
     test_phase_sweep();
     test_mosi_setup();
+    test_mosi_hold();
     test_bursts();
     test_partial_words();
     test_unknown_opcode();

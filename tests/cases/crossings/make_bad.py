@@ -53,9 +53,13 @@ def set_parameter(args):
     if args.cell not in cells or args.parameter not in cells[args.cell]["parameters"]:
         sys.exit(f"make_bad: no parameter {args.parameter} on {args.cell}")
     old = cells[args.cell]["parameters"][args.parameter]
-    cells[args.cell]["parameters"][args.parameter] = format(int(args.value), "032b")
+    if args.text:
+        cells[args.cell]["parameters"][args.parameter] = args.value
+    else:
+        cells[args.cell]["parameters"][args.parameter] = format(int(args.value), "032b")
+        old = int(old, 2)
     save(design, args.out)
-    print(f"{args.cell} {args.parameter}: {int(old, 2)} -> {args.value}")
+    print(f"{args.cell} {args.parameter}: {old} -> {args.value}")
 
 
 def drop_entry(args):
@@ -137,6 +141,7 @@ def main():
     command.add_argument("--cell", required=True)
     command.add_argument("--parameter", required=True)
     command.add_argument("--value", required=True)
+    command.add_argument("--text", action="store_true", help="store the value as text, not as a number")
     command.add_argument("--out", required=True)
     command.set_defaults(run=set_parameter)
 
