@@ -475,8 +475,12 @@ The bounds follow from the protocol of each crossing:
   of one I/O type the checked figure, one pin's latest arrival with setup
   less the other's earliest, is 0.37 ns. The check also fails when the MOSI
   input register is not clocked on the falling edge (``CLKIMUX`` ``INV``).
-  The half-cycle path from that register to the fabric stage is timed by
-  nextpnr within ``clk_core``.
+  nextpnr times an I/O register on the rising edge whatever its
+  ``CLKIMUX``, so it gives the path from the MOSI register to the fabric
+  stage a whole period. The check bounds that path by half the core period
+  and counts the first stage's settling time over the half period. MOSI is
+  stable around every sample that is used, so the shorter settling time
+  matters only when the host breaks SPI timing.
 
 Three inputs are captured by their own interface clock and timed by their
 interface budgets: TDM SDATA (TDM format), the RGMII receive data (Receive

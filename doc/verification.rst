@@ -1117,7 +1117,7 @@ the gate.
 * ``make test-host-metastable`` builds ``tb_host`` with the same define.
   MOSI is taken on the falling core edge, within 10 ns of the SCLK rise, so
   SCRATCH writes and reads made with 21 ns of MOSI setup, and again with
-  21 ns of hold, must pass whichever edge the MOSI stage resolves on. With
+  21 ns of hold, must pass whichever edge the SCLK stage resolves on. With
   MOSI taken one core cycle before SCLK is seen high (8d5e295) five of the
   setup reads failed (297 passed, 5 failed with this testbench), and with
   MOSI taken in the cycle that sees SCLK high the hold reads fail. The build

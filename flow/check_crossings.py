@@ -282,7 +282,8 @@ def reset_chains(netlist, flops):
 def sync_depth(netlist, name):
     """Flops in a row from a first stage, each the only load of the one before.
 
-    A first stage in an I/O cell is its input register, whose output is INFF."""
+    A first stage in an I/O cell is its input register, whose output is INFF. A first stage on
+    the falling edge may feed a second stage on the rising edge of the same clock."""
     output = "INFF" if netlist.cells[name]["type"] in IO_LOGIC else "Q"
     clock = netlist.clock(name, output)
     depth = 1
@@ -293,12 +294,22 @@ def sync_depth(netlist, name):
         if len(loads) != 1:
             return depth
         load, port = loads[0]
-        if netlist.cells[load]["type"] != "TRELLIS_FF" or port not in ("M", "DI") or load in seen \
-                or netlist.clock(load) != clock:
+        if netlist.cells[load]["type"] != "TRELLIS_FF" or port not in ("M", "DI") or load in seen:
             return depth
+        load_clock = netlist.clock(load)
+        if load_clock != clock:
+            if depth != 1 or load_clock != (clock[0], "posedge") or clock[1] != "negedge":
+                return depth
+            clock = load_clock
         seen.add(load)
         name = load
         depth += 1
+
+
+def half_cycle(netlist, first, second):
+    """Whether a first stage on the falling edge feeds a second stage on the rising edge."""
+    output = "INFF" if netlist.cells[first]["type"] in IO_LOGIC else "Q"
+    return netlist.clock(first, output)[1] == "negedge" and netlist.clock(second)[1] == "posedge"
 
 
 # ROUTED DELAYS
@@ -855,7 +866,14 @@ class CrossingFigures:
                     arrival = report.arrival(load, load_port, record["own"])
                     if arrival is None:
                         continue
-                    left = period(clocks, record["own"]) - arrival[1] - timing.setup.get(load_port, 0.0)
+                    # nextpnr times an I/O register on the rising edge whatever its CLKIMUX, so a
+                    # falling first stage has half the period, checked here
+                    share = 0.5 if half_cycle(netlist, cell, load) else 1.0
+                    left = share * period(clocks, record["own"]) - arrival[1] - timing.setup.get(load_port, 0.0)
+                    if share < 1.0 and left < 0.0:
+                        self.problems.append(f"{cell} to {load} takes "
+                                             f"{arrival[1] + timing.setup.get(load_port, 0.0):.2f} ns with setup, "
+                                             f"more than half the period")
                     if self.settle is None or left < self.settle[0]:
                         self.settle = (left, cell)
 
@@ -1093,7 +1111,7 @@ def run_check(args):
                         item.problems.append(f"{cell}.{port} is not the input register of {', '.join(pins)}")
                     else:
                         edge = entry.get("first_stage_edge", "rising")
-                        clock = netlist.cells[cell]["parameters"].get("CLKIMUX", "CLK").strip()
+                        clock = netlist.parameter(cell, "CLKIMUX")
                         if clock != EDGES[edge]:
                             item.problems.append(f"input register {cell} takes CLKIMUX {clock}, the list says "
                                                  f"the {edge} edge ({EDGES[edge]})")

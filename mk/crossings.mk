@@ -48,7 +48,8 @@ check-crossings-seeds:
 # removed, a list without one of its entries, a listed crossing that is not in the netlist, a field
 # and a report line not understood, a report without its detailed timing, a gray counter bit 9 ns
 # late, the HyperRAM CK clock at 60 degrees, a bound of the specification's table changed, SCLK's
-# first stage taken out of its input register, and MOSI's listed on the rising edge.
+# first stage taken out of its input register, MOSI's listed on the rising edge, and MOSI's
+# half-cycle path to its fabric stage 10 ns late.
 CROSSINGS_BAD  = $(CROSSINGS_OUT)/bad
 MAKE_BAD       = python3 tests/cases/crossings/make_bad.py
 GOOD_ROUTE     = --routed $(CROSSINGS_ROUTE)/routed.json --report $(CROSSINGS_REPORT)
@@ -84,6 +85,8 @@ check-crossings-bad:
 	  --parameter FF.INREGMODE --value NONE --text --out $(CROSSINGS_BAD)/io_stage.json
 	$(MAKE_BAD) edit-entry --list constraints/crossings.json --name 'SPI MOSI' --field first_stage_edge \
 	  --value rising --out $(CROSSINGS_BAD)/list_edge.json
+	$(MAKE_BAD) raise-delay --report $(CROSSINGS_REPORT) --cell 'u_core\.u_spi\.u_sync_mosi\.stages' \
+	  --launch 'posedge clk_core' --ns 10 --out $(CROSSINGS_BAD)/report_half.json
 	@$(call crossings_expect,stage_removed,1,slot toggle: synchronizer depth 1,--routed $(CROSSINGS_BAD)/stage.json --report $(CROSSINGS_BAD)/stage_report.json)
 	@$(call crossings_expect,entry_deleted,1,unlisted crossing clk_tx -> clk_core,$(GOOD_ROUTE) --list $(CROSSINGS_BAD)/list_missing.json)
 	@$(call crossings_expect,not_found,1,urgent: not found,$(GOOD_ROUTE) --list $(CROSSINGS_BAD)/list_absent.json)
@@ -95,4 +98,5 @@ check-crossings-bad:
 	@$(call crossings_expect,spec_table,1,slot toggle: Bound is,$(GOOD_ROUTE) --check-spec --spec $(CROSSINGS_BAD)/spec_changed.rst)
 	@$(call crossings_expect,io_stage,1,SPI SCLK: .*is not the input register,--routed $(CROSSINGS_BAD)/io_stage.json --report $(CROSSINGS_REPORT))
 	@$(call crossings_expect,io_edge,1,SPI MOSI: input register .*the list says the rising edge,$(GOOD_ROUTE) --list $(CROSSINGS_BAD)/list_edge.json)
+	@$(call crossings_expect,half_cycle,1,SPI MOSI: .*more than half the period,--routed $(CROSSINGS_ROUTE)/routed.json --report $(CROSSINGS_BAD)/report_half.json)
 	@echo "check-crossings-bad: every bad input was rejected"

@@ -44,11 +44,13 @@ test-store: $(STORE_SIM)
 	done
 
 # Each mutant changes one rule of the crossbar in a copy and must fail the testbench.
-STORE_MUTANTS := hazard favour age latency
-STORE_MUTATE_hazard  := s/ \&\& !(write_pending \&\& addr\[e\] == write_addr);/;/
-STORE_MUTATE_favour  := s/favoured <= favoured ^ favour_flip;/favoured <= favoured;/
-STORE_MUTATE_age     := s/(distance\[7\] ||/(!distance[7] ||/
-STORE_MUTATE_latency := s/rd_rsp_valid <= data_valid;/rd_rsp_valid <= read_valid;/
+STORE_MUTANTS := hazard favour age latency port_swap group_index
+STORE_MUTATE_hazard      := s/ \&\& !(write_pending \&\& addr\[e\] == write_addr);/;/
+STORE_MUTATE_favour      := s/favoured <= favoured ^ favour_flip;/favoured <= favoured;/
+STORE_MUTATE_age         := s/(distance\[7\] ||/(!distance[7] ||/
+STORE_MUTATE_latency     := s/rd_rsp_valid <= data_valid;/rd_rsp_valid <= read_valid;/
+STORE_MUTATE_port_swap   := s/<< {grant_bank\[e\], grant_bank_port\[e\]};/<< {grant_bank[e], !grant_bank_port[e]};/
+STORE_MUTATE_group_index := s/data_select\[e\]\[2 \* GROUP_BANKS \* g + k\]/data_select[e][GROUP_BANKS * g + k]/
 
 test-store-mutants:
 	@for mutant in $(STORE_MUTANTS); do \
@@ -58,6 +60,8 @@ test-store-mutants:
 	    favour)  rule='$(STORE_MUTATE_favour)';; \
 	    age)     rule='$(STORE_MUTATE_age)';; \
 	    latency) rule='$(STORE_MUTATE_latency)';; \
+	    port_swap)   rule='$(STORE_MUTATE_port_swap)';; \
+	    group_index) rule='$(STORE_MUTATE_group_index)';; \
 	  esac; \
 	  sed "$$rule" rtl/store/store_crossbar.sv > $$dir/store_crossbar.sv; \
 	  if cmp -s rtl/store/store_crossbar.sv $$dir/store_crossbar.sv; then echo "mutant $$mutant: rule did not apply"; exit 1; fi; \
