@@ -916,6 +916,11 @@ def output_delay(check, item, report, timing):
     return max(extra), False
 
 
+def difference(later, earlier):
+    """later - earlier, or None when either has no figure."""
+    return None if later is None or earlier is None else later - earlier
+
+
 def entry_figures(item, items, report, timing, clocks):
     """Each check of an entry as (figure text, limit text, value, limit, verdict)."""
     entry = item.entry
@@ -947,21 +952,22 @@ def entry_figures(item, items, report, timing, clocks):
         elif figure == "min_delay":
             values.append(item.earliest(with_hold=True))
         elif figure == "skew":
-            values += [item.latest(key) - item.earliest(key) for key in keys]
+            values += [difference(item.latest(key), item.earliest(key)) for key in keys]
         elif figure == "lead":
             other = items[check["over"]]
             for key in keys:
                 if key not in other.arrivals:
                     raise CheckError(f"{entry['name']}: instance {key!r} has no counterpart in {check['over']}")
-                values.append(item.latest(key) - other.earliest(key))
+                values.append(difference(item.latest(key), other.earliest(key)))
             fixed = item.fixed and other.fixed
         elif figure == "handshake_setup":
             toggle = items[entry["toggle"]]
-            values.append(item.latest() - toggle.earliest())
+            values.append(difference(item.latest(), toggle.earliest()))
         elif figure == "handshake_hold":
             toggle = items[entry["toggle"]]
             capture = 4 * period(clocks, entry["to"][0])
-            values.append(toggle.latest() + capture - item.earliest(with_hold=True))
+            latest = toggle.latest()
+            values.append(difference(None if latest is None else latest + capture, item.earliest(with_hold=True)))
         elif figure == "fifo_data":
             values.append(timing.write_to_read + item.latest())
         if not values or any(value is None for value in values):
