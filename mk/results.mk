@@ -28,21 +28,29 @@ RESULTS_STEPS        = $(RESULTS_ROUTE_STEPS) $(RESULTS_OOC_STEPS) $(RESULTS_SIM
 
 # $(call results_step,step,make arguments)
 # The lines that call it start with + so that make -n results shows every step's commands.
+# make runs those lines under -n as well, so a dry run prints each step's commands and
+# writes no log or status: a dry run beside a real one once replaced every step's log.
+RESULTS_DRY := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+ifneq ($(RESULTS_DRY),)
+results_step = $(MAKE) --no-print-directory $(2) $(1)
+else
 results_step = mkdir -p $(RESULTS_DIR)/status; \
   $(MAKE) --no-print-directory $(2) $(1) > $(RESULTS_DIR)/$(1).log 2>&1; \
   echo "$$? $(1)" > $(RESULTS_DIR)/status/$(1); cat $(RESULTS_DIR)/status/$(1)
+endif
 
 .PHONY: results results-route results-ooc results-sim results-coverage results-checks io-budget floorplan \
         pin-table windows-check
 
 results:
-	+rm -rf $(RESULTS_DIR)/status
-	+mkdir -p $(RESULTS_DIR)/status
+	rm -rf $(RESULTS_DIR)/status
+	mkdir -p $(RESULTS_DIR)/status
 	+-$(MAKE) --no-print-directory -k -j 5 results-route results-ooc results-sim results-coverage results-checks
-	+@for step in $(RESULTS_STEPS); do \
+	@for step in $(RESULTS_STEPS); do \
 	  test -f $(RESULTS_DIR)/status/$$step || echo "999 $$step" > $(RESULTS_DIR)/status/$$step; \
 	done
-	+@cd $(RESULTS_DIR)/status && \
+	@cd $(RESULTS_DIR)/status && \
 	  echo "results at $(RESULTS_COMMIT): $$(cat * | grep -c '^0 ') passed, $$(cat * | grep -vc '^0 ') failed" && \
 	  for step in $(RESULTS_STEPS); do read status name < $$step; \
 	    [ "$$status" = 0 ] || echo "FAIL $$step (status $$status, $(RESULTS_DIR)/$$step.log)"; done && \
