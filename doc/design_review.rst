@@ -11,7 +11,11 @@ independent review of the port queues that replaced the plan's pipelined
 heaps, rows 36 to 41 from a review of that change that read only the
 requirements, the plan and the changed sections of the specification, and
 rows 42 to 56 from an independent review of the full-size windows change
-(ece981f) that read only the requirements and the changed sections. Unit
+(ece981f) that read only the requirements and the changed sections, and
+rows 57 to 63 from an independent review of the store's grouped response
+path (47b5611) and MOSI's falling-edge input register (a9cda10), which
+read the requirements, the specification and the diffs and ran the unit
+testbenches and probes. Unit
 testbench results of rows 1 to 14 are from commit 28e48ac unless a row
 names another; the top-level cases and rows 15 to 26 are from 99267bc and
 the commits after it, and rows 27 to 41 from 0785275 and the commits after
@@ -307,3 +311,38 @@ has run yet.
      - low
      - A block RAM table by unit in the Budgets, 138 of 208, with the reason.
      - synthesis utilization report with 16 buffers, 138 blocks. Not yet run
+   * - 57
+     - The crossing check's synchronizer depth compared the clock edge as well as the net, so MOSI's falling first stage ended its chain at depth 1 against the list's 2 and every route of a9cda10 would have failed.
+     - high
+     - A falling first stage may feed a rising second stage of the same clock (3077390).
+     - ``check-crossings-seeds`` on c23d34a's four routes (MOSI depth 3); a small routed design with ``spi_slave`` gave SCLK 2 and MOSI 1 before the fix
+   * - 58
+     - nextpnr times an I/O register on the rising edge whatever its ``CLKIMUX``, so the half-cycle path from MOSI's register to its fabric stage was timed against a whole period, where the specification said nextpnr timed it.
+     - medium
+     - The check bounds that path by half the period and counts the settling time over it; the specification says so.
+     - ``check-crossings-bad`` ``half_cycle`` (the path 10 ns late: 11.23 ns with setup, more than half the period)
+   * - 59
+     - The new bad inputs had never been seen to fail, and the first run on a route crashed on a missing figure instead of giving its message.
+     - medium
+     - A difference with a missing side is a failed figure, not a crash (c23d34a).
+     - ``check-crossings-bad`` on c23d34a seed 1: all twelve bad inputs rejected
+   * - 60
+     - A missing ``CLKIMUX`` was taken as the rising edge.
+     - low
+     - A missing parameter is an error.
+     - reading of ``flow/check_crossings.py``; no bad input
+   * - 61
+     - The MOSI budget's 10 ns rests on a 50 % duty cycle of ``clk_core`` that was not marked as assumed.
+     - low
+     - Marked as assumed in ``flow/io_budget.py`` and the Worst margins table.
+     - ``io-budget`` on c23d34a seed 1
+   * - 62
+     - No store mutant touched the new response path.
+     - low
+     - ``test-store-mutants`` gets ``port_swap`` and ``group_index``.
+     - ``test-store-mutants``: 294,478 and 179,866 failures
+   * - 63
+     - The group registers are not kept beside their block RAMs by any constraint, and the bank's port comment says that an output holds until the next read, which a later change could rely on.
+     - low
+     - Listed in the README known issues; the RTL comment was left so that the release netlist stays that of a9cda10.
+     - not covered

@@ -1,42 +1,42 @@
 Floorplan
 =========
 
-The routes of the release commit (df45b07, ``runs/release_df45b07.md``)
-are placed by HeAP with no region constraints. Each unit's cells stay
-together without them. The sample store and the TDM lanes sit on the right,
-next to the TDM pins in banks 2 and 3, the four engines lie between the
-store and the middle of the die, and the two ports, the switch and the
-scheduler fill the left two thirds, next to the PHY pins in banks 6 and 7.
-The trace capture runs along the top, next to the HyperRAM pins in bank 0.
-The picture and the tables are of seed 3, the route that met every clock.
-The committed seed's route did not finish.
+The routes of release 1.0 (c23d34a, ``runs/release_c23d34a.md``) are
+placed by HeAP with no region constraints. Each unit's cells stay together
+without them. The sample store and the TDM lanes sit on the right, next to
+the TDM pins in banks 2 and 3, the four engines lie between the store and
+the middle of the die, and the two ports, the switch and the scheduler fill
+the left two thirds, next to the PHY pins in banks 6 and 7. The trace
+capture runs along the top, next to the HyperRAM pins in bank 0. The
+picture and the tables are of the committed seed, seed 1.
 
-.. image:: ../runs/pnr_df45b07_seed3.png
+.. image:: ../runs/pnr_release_c23d34a_seed1.png
 
-No region constraint has been tried. At ca5e8b5 all four seeds met every
-clock without one. At df45b07 router1 had not finished the committed seed
-after 12,900 s, while seeds 2, 3 and 4 finished in 8,657, 10,395 and
-12,831 s, and at 21bec75 no seed had finished after 9,200 s
-(``runs/release_21bec75.md``). A router2 congestion map of 21bec75 seed 1's
-placement shows where the routes stall: 39 % of the overused wires lie in
-the bottom-right eighth of the die, around the sample store, its 48 block
-RAMs and the store crossbar's response logic, with the TDM front end and
-two engines beside them. The block RAM rows are fixed by the device, so
-the store cannot simply be spread; the crossbar's response path is the
-cause to remove (select per group of banks beside their block RAMs, and
-register the result). A floorplan that keeps each port's receive and
-transmit logic near its pins is a second step, for the receive clocks'
-margin rather than for router time.
+No region constraint is used. At 21bec75 no seed had finished routing after
+9,200 s of router1 (``runs/release_21bec75.md``), and a router2 congestion
+map of its seed 1 placement put 39 % of the overused wires in the
+bottom-right eighth of the die, around the sample store's 48 block RAMs and
+the crossbar's response logic. The block RAM rows are fixed by the device,
+so the store cannot simply be spread. The cause was removed in the RTL
+(47b5611): each group of four banks selects its engines' words into a
+group register, and only those registers cross the store. On the same
+seed's placement of 3077390, whose netlist c23d34a keeps, the corner holds 27.6 % of the overused wires
+at router2's seventh iteration, against 39.4 %, and the store crossbar's
+nets carry 1,611 of the congestion counts against 5,082. All four seeds
+routed in 6,303 to 7,685 s of router1. The engines are now the most
+congested nets (7,582 of 27,956 counts). A floorplan that keeps each port's
+receive and transmit logic near its pins is a possible next step, for the
+receive clocks' margin rather than for router time.
 
-.. image:: ../runs/router2_congestion_21bec75_seed1.png
+.. image:: ../runs/router2_congestion_3077390_seed1.png
 
 Units
 -----
 
 The table gives each unit's cells and the middle 80 % of its cells' tile
 coordinates (X from the left, Y from the top, on the 127 × 96 tile grid).
-It is written by ``flow/floorplan.py`` from the routed netlist of df45b07
-seed 3:
+It is written by ``flow/floorplan.py`` from the routed netlist of c23d34a
+seed 1:
 
 .. code-block:: text
 
@@ -45,44 +45,45 @@ seed 3:
 .. code-block:: text
 
    ===============  ==========  ====  ===  =============  ==========  ========
-   Unit             LUT4 sites  FF    EBR  Centre (X, Y)  X, 80 %     Y, 80 %
+   Unit             LUT4 sites  FF    EBR  Centre (X, Y)  X, 80 %     Y, 80 % 
    ===============  ==========  ====  ===  =============  ==========  ========
-   u_scheduler      8946        4738  40   52, 35         7 to 105    15 to 57
-   g_port[1]        7780        4306  0    45, 52         10 to 78    16 to 85
-   u_switch         7404        3429  23   46, 55         23 to 64    19 to 89
-   g_port[0]        6557        3613  0    37, 49         9 to 73     8 to 84
-   u_host_frames    4226        1768  8    37, 50         27 to 47    25 to 78
-   u_store          3818        1868  48   112, 68        103 to 121  53 to 84
-   (top)            4551        252   0    51, 47         6 to 100    8 to 83
-   u_trace          3288        1485  3    60, 7          18 to 98    2 to 12
-   g_engine[0]      3221        1561  4    98, 47         80 to 115   35 to 59
-   g_engine[2]      3094        1603  4    92, 75         77 to 101   43 to 91
-   g_engine[3]      3024        1577  4    98, 38         79 to 116   25 to 51
-   g_engine[1]      3025        1562  4    92, 62         80 to 102   42 to 76
-   u_timebase       1465        1066  0    71, 32         11 to 98    8 to 91
-   u_tdm            77          2377  0    116, 69        106 to 123  41 to 90
-   u_clock_reset    1190        511   0    64, 20         3 to 90     7 to 44
-   u_spi            728         269   0    82, 16         40 to 107   6 to 21
-   u_host_regs      160         169   0    79, 22         70 to 89    15 to 35
-   u_mdio           138         148   0    24, 18         6 to 41     13 to 20
-   u_sample_writer  8           36    0    102, 39        102 to 103  18 to 87
-   u_mac_regs       9           20    0    26, 46         21 to 34    23 to 59
+   u_scheduler      9034        4768  40   54, 31         6 to 106    9 to 52 
+   u_switch         7130        3336  23   46, 60         24 to 63    26 to 89
+   g_port[0]        6663        3670  0    38, 52         8 to 75     14 to 84
+   g_port[1]        6425        3784  0    42, 55         10 to 76    6 to 89 
+   u_trace          4745        2112  3    68, 17         42 to 90    3 to 35 
+   u_host_frames    4372        1778  8    31, 47         14 to 45    25 to 68
+   u_store          3596        1464  48   113, 70        104 to 121  50 to 86
+   (top)            4570        230   0    50, 47         6 to 99     6 to 83 
+   g_engine[2]      3220        1568  4    96, 64         83 to 111   44 to 85
+   g_engine[1]      3156        1578  4    97, 64         88 to 109   43 to 86
+   g_engine[3]      3025        1556  4    101, 36        86 to 113   26 to 44
+   g_engine[0]      2989        1559  4    84, 56         73 to 107   43 to 73
+   u_timebase       1452        1068  0    69, 29         10 to 98    6 to 89 
+   u_tdm            81          2376  0    116, 70        106 to 123  40 to 91
+   u_host_regs      865         448   0    72, 18         30 to 88    9 to 27 
+   u_spi            698         262   0    85, 15         43 to 108   4 to 20 
+   u_clock_reset    429         201   0    51, 34         3 to 98     3 to 73 
+   u_mdio           140         141   0    34, 16         10 to 47    8 to 20 
+   u_sample_writer  11          38    0    101, 44        99 to 106   25 to 88
+   u_mac_regs       7           16    0    31, 50         25 to 35    44 to 57
    ===============  ==========  ====  ===  =============  ==========  ========
 
 Block RAM rows
 --------------
 
-The LFE5U-85F has four rows of DP16KD blocks. The store's 48 blocks are
-spread over all four rows, and row 22 holds 33 of the scheduler's 40. The
-table counts the blocks that each unit holds on each row (df45b07 seed 3).
+The LFE5U-85F has four rows of DP16KD blocks. The store's 48 blocks lie on
+the lower three rows, row 70 is full, and row 22 holds 31 of the
+scheduler's 40. The table counts the blocks that each unit holds on each
+row (c23d34a seed 1).
 
 .. code-block:: text
 
-   ===========  ======  ====================================================================================================
-   EBR row (Y)  Blocks  Units                                                                                               
-   ===========  ======  ====================================================================================================
-   22           52      u_scheduler 36, u_store 10, u_trace 3, u_host_frames 2, u_switch 1                                  
-   46           17      u_store 8, u_switch 4, u_scheduler 4, u_host_frames 1                                               
-   70           49      u_store 22, u_switch 15, g_engine[3] 4, g_engine[0] 3, u_host_frames 2, g_engine[1] 2, g_engine[2] 1
-   82           20      u_store 8, u_switch 3, g_engine[2] 3, u_host_frames 3, g_engine[1] 2, g_engine[0] 1                 
-   ===========  ======  ====================================================================================================
+   ===========  ======  ====================================================================================
+   EBR row (Y)  Blocks  Units                                                                               
+   ===========  ======  ====================================================================================
+   22           41      u_scheduler 31, u_switch 4, u_trace 3, u_host_frames 3                              
+   46           28      u_store 12, g_engine[3] 4, g_engine[0] 4, u_scheduler 3, u_switch 3, u_host_frames 2
+   70           52      u_store 29, u_switch 12, u_scheduler 4, g_engine[2] 4, u_host_frames 3              
+   82           17      u_store 7, u_switch 4, g_engine[1] 4, u_scheduler 2                                 
+   ===========  ======  ====================================================================================

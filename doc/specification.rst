@@ -359,10 +359,12 @@ or a PLL lock output, and assigns it to exactly one listed crossing by the
 names of its cells. It checks the depth of its synchronizer and compares
 nextpnr's routed arrival times with the bound. It fails on a crossing input
 that is not listed, on a listed crossing it cannot find, on a synchronizer
-shallower than listed, on a bound that is not met, on a PLL output that
-differs from the Clocks table, on a row of this table that differs from the
-list and on any input it does not understand. The routed figures column is
-not compared.
+shallower than listed, on a bound that is not met, on a first stage that
+is not the listed I/O register or runs on the other edge, on a PLL output
+that differs from the Clocks table, on a row of this table that differs
+from the list and on any input it does not understand. The routed figures
+column is not compared. ``make check-crossings-bad`` shows each of these
+failures once on a bad copy of the route, the list or this document.
 
 A figure is an arrival time at the first flop of the destination, counted
 from the launching clock edge, with the clock-to-out and the flop's setup,
@@ -379,11 +381,9 @@ that combines two domains, because the report does not tell those paths
 apart. ``pin`` and ``pll_lock`` stand for the chip's input pins and the PLL
 lock outputs.
 
-The figures are those of df45b07 seed 3 (``runs/release_df45b07.md``,
-report written by the routing run), the route of the release commit that
-met every clock. ``make check-crossings`` passed on it, and on seeds 2 and
-4 every bound held but SPI SCLK (7.01 and 7.22 ns against 7 ns). The committed seed's route
-did not finish.
+The figures are those of c23d34a seed 1 (``runs/release_c23d34a.md``,
+report written by the routing run), the committed seed of release 1.0.
+``make check-crossings`` passed on all four seeds of that commit.
 
 The bounds follow from the protocol of each crossing:
 
@@ -499,25 +499,25 @@ accepted.
      - To
      - Structure
      - Bound
-     - Routed (df45b07 seed 3)
+     - Routed (c23d34a seed 1)
    * - slot toggle
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 20.00 ns
-     - 1.16 ns
+     - 0.91 ns
    * - slot record
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 650.00 ns
-     - 0.31 ns; 80.70 ns
+     - 0.53 ns; 80.45 ns
    * - slot flags to core
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.11 ns
+     - 0.91 ns
    * - slot flags to audio
      - ``clk_core``
      - ``clk_audio``
@@ -529,13 +529,13 @@ accepted.
      - ``clk_audio``
      - re-align reset, sync_bit, cleared by the core reset
      - delay ≤ 40.69 ns
-     - 3.40 ns
+     - 2.84 ns
    * - reference edge
      - ``clk_core``
      - ``clk_audio``
      - ref_48k level, sync_bit
      - delay ≤ 20.35 ns
-     - 1.16 ns
+     - 0.97 ns
    * - re-align request
      - ``clk_core``
      - ``clk_audio``
@@ -547,37 +547,37 @@ accepted.
      - ``clk_tx``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 7.80 ns; later than tx bridge end marks ≤ 4.00 ns
-     - 0.29 ns; 1.14 ns; 0.27 ns
+     - 0.39 ns; 1.26 ns; 0.39 ns
    * - tx bridge end marks
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo mark count, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 7.80 ns
-     - 0.29 ns; 1.15 ns
+     - 0.50 ns; 1.37 ns
    * - tx bridge flags to tx
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - 1.13 ns
+     - 1.21 ns
    * - tx bridge read pointer
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo read pointer, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.40 ns; 1.11 ns
+     - 0.46 ns; 1.16 ns
    * - tx bridge flags to core
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.10 ns
+     - 0.94 ns
    * - tx bridge words
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 16.00 ns
-     - 7.97 ns
+     - 8.32 ns
    * - rx bridge write pointer
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
@@ -589,187 +589,187 @@ accepted.
      - ``clk_core``
      - cdc_fifo mark count, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.29 ns; 1.14 ns
+     - 0.46 ns; 1.17 ns
    * - rx bridge flags to core
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 0.94 ns
+     - 1.00 ns
    * - rx bridge read pointer
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - cdc_fifo read pointer, gray
      - skew ≤ 20.00 ns; delay ≤ 8.00 ns
-     - 0.78 ns; 1.49 ns
+     - 0.45 ns; 1.38 ns
    * - rx bridge flags to rx
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - 1.32 ns
+     - 1.25 ns
    * - rx bridge words
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 40.00 ns
-     - 11.28 ns
+     - 10.37 ns
    * - rx drop count
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - rx_bridge drop count, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.28 ns; 1.15 ns
+     - 0.26 ns; 1.14 ns
    * - rx core running
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - core out of reset, sync_bit
      - delay ≤ 8.00 ns
-     - 2.11 ns
+     - 2.04 ns
    * - rx stamp counter
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - stamp_counter, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.52 ns; 1.22 ns
+     - 0.44 ns; 1.14 ns
    * - link status
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - four quasi-static bits, sync_bit
      - skew ≤ 20.00 ns; delay ≤ 20.00 ns
-     - 0.42 ns; 1.13 ns
+     - 0.26 ns; 1.14 ns
    * - tx stamp counter
      - ``clk_tx``
      - ``clk_core``
      - stamp_counter, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns; later than tx stamp write pointer ≤ 8.00 ns
-     - 0.54 ns; 1.24 ns; 0.53 ns
+     - 0.46 ns; 1.17 ns; 0.45 ns
    * - tx stamp write pointer
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.28 ns; 1.14 ns
+     - 0.42 ns; 1.14 ns
    * - tx stamp flags to core
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.13 ns
+     - 1.02 ns
    * - tx stamp read pointer
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo read pointer, gray
      - skew ≤ 20.00 ns; delay ≤ 8.00 ns
-     - 0.41 ns; 1.12 ns
+     - 0.28 ns; 1.12 ns
    * - tx stamp flags to tx
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - 0.97 ns
+     - 0.94 ns
    * - tx stamps
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 40.00 ns
-     - 4.44 ns
+     - 4.06 ns
    * - tx_stamp_up
      - ``clk_tx``
      - ``clk_core``
      - wr_up of the stamp FIFO, sync_bit
      - delay ≤ 20.00 ns
-     - 1.37 ns
+     - 1.36 ns
    * - trace write pointer
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 10.00 ns
-     - 0.13 ns; 0.97 ns
+     - 0.31 ns; 1.20 ns
    * - trace stream flags to hram
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 10.00 ns
-     - 1.15 ns
+     - 0.93 ns
    * - trace read pointer
      - ``clk_hram``
      - ``clk_core``
      - cdc_fifo read pointer, gray
      - skew ≤ 10.00 ns; delay ≤ 20.00 ns
-     - 0.25 ns; 0.96 ns
+     - 0.28 ns; 1.13 ns
    * - trace stream flags to core
      - ``clk_hram``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 0.92 ns
+     - 0.94 ns
    * - trace words
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 20.00 ns
-     - 7.71 ns
+     - 8.09 ns
    * - urgent
      - ``clk_core``
      - ``clk_hram``
      - level, sync_bit
      - delay ≤ 10.00 ns
-     - 0.96 ns
+     - 1.01 ns
    * - fetch request toggle
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 10.00 ns
-     - 0.92 ns
+     - 1.12 ns
    * - fetch request
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake held register
      - data after toggle ≤ 20.00 ns; held until the fetch ends
-     - 0.27 ns; by protocol
+     - 0.50 ns; by protocol
    * - fetch data toggle
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 20.00 ns
-     - 0.76 ns
+     - 0.77 ns
    * - fetch data
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
-     - 0.48 ns; 80.30 ns
+     - 0.45 ns; 80.31 ns
    * - status toggle
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 20.00 ns
-     - 0.91 ns
+     - 0.93 ns
    * - status
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
-     - 0.26 ns; 80.44 ns
+     - 0.30 ns; 80.46 ns
    * - trace flags to hram
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 10.00 ns
-     - 1.18 ns
+     - 1.16 ns
    * - trace flags to core
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.12 ns
+     - 1.13 ns
    * - CK levels
      - ``clk_hram``
      - ``clk_hram90``
      - flop on the falling edge of clk_hram90
      - delay ≤ 7.50 ns; earliest ≥ -2.50 ns
-     - 1.19 ns; 0.86 ns
+     - 1.43 ns; 0.98 ns
    * - CK reset
      - ``clk_hram``
      - ``clk_hram90``
@@ -781,13 +781,13 @@ accepted.
      - ``clk_core``
      - counter bit, sync_bit
      - delay ≤ 20.00 ns
-     - 0.91 ns
+     - 1.12 ns
    * - rx clock monitors
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - counter bit, sync_bit
      - delay ≤ 20.00 ns
-     - 1.13 ns
+     - 0.91 ns
    * - PLL lock
      - ``pll_lock``
      - ``clk_core``
@@ -799,73 +799,73 @@ accepted.
      - ``clk_core``
      - pin and PLL lock, reset_sync
      - none
-     - 9.59 ns
+     - 9.44 ns
    * - core reset
      - ``pin``, ``pll_lock``
      - ``clk_core``
      - pin and PLL lock, reset_sync
      - none
-     - 9.67 ns
+     - 12.24 ns
    * - audio reset
      - ``clk_core``, ``pin``
      - ``clk_audio``
      - hold flop and pin, reset_sync
      - delay ≤ 20.00 ns
-     - 8.43 ns
+     - 9.25 ns
    * - tx resets
      - ``clk_core``, ``pin``, ``pll_lock``
      - ``clk_tx``
      - hold flop, pin and PLL lock, reset_sync
      - delay ≤ 20.00 ns
-     - 9.52 ns
+     - 10.91 ns
    * - rx resets
      - ``clk_core``, ``pin``
      - ``clk_rx0``, ``clk_rx1``
      - hold flop and pin, reset_sync
      - delay ≤ 20.00 ns
-     - 8.51 ns
+     - 9.73 ns
    * - hram reset
      - ``clk_core``, ``pin``, ``pll_lock``
      - ``clk_hram``
      - hold flop, pin and PLL lock, reset_sync
      - delay ≤ 20.00 ns
-     - 11.22 ns
+     - 13.08 ns
    * - monitor resets
      - ``pin``
      - ``clk_audio``, ``clk_rx0``, ``clk_rx1``
      - pin, reset_sync
      - none
-     - 5.79 ns
+     - 5.71 ns
    * - SPI SCLK
      - ``pin``
      - ``clk_core``
      - pin input register, sync_bit
      - delay with the output ≤ 7.00 ns; later than SPI MOSI ≤ 2.00 ns
-     - 5.80 ns; -0.83 ns
+     - 4.50 ns (I/O registers); 0.37 ns (I/O registers)
    * - SPI MOSI
      - ``pin``
      - ``clk_core``
      - pin input register on the falling edge, sync_bit
      - later than SPI SCLK ≤ 2.00 ns
-     - 0.83 ns
+     - 0.37 ns (I/O registers)
    * - SPI CS#
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 2.64 ns
+     - 2.38 ns
    * - MDIO in
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 2.38 ns
+     - 2.01 ns
    * - jitter cleaner lock
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 3.38 ns
+     - 3.61 ns
 
 Timebase
 --------
@@ -4935,10 +4935,9 @@ I/O timing
 Every external interface is budgeted below from the launching clock edge to
 the capturing one. The routed part of each path, from the pad to the first
 flop or from the last flop to the pad, is nextpnr's arrival in its detailed
-timing report of a route of the release commit, df45b07 seed 3
-(``runs/release_df45b07.md``, report written by the routing run). The
-committed seed's route of df45b07 did not finish, and seed 3 is the one that
-met every clock. The pad buffers and the DDR
+timing report of the committed seed's route of release 1.0, c23d34a seed 1
+(``runs/release_c23d34a.md``, report written by the routing run). The pad
+buffers and the DDR
 cells, which nextpnr leaves out of those arrivals, are the Trellis timing
 database's figures for speed 8 and the pin's I/O type. ``flow/io_budget.py``
 extracts the arrivals, adds these figures and prints the tables, so they can
@@ -4965,7 +4964,7 @@ The PHYs run RGMII 2.0 with integrated delay split this way:
 * Receive: the PHY adds the 2 ns. Its RX delay must be on, and
   ``rgmii_rx`` captures with ``DELAY_STEPS`` of 0.
 
-.. list-table:: Worst margins (df45b07 seed 3)
+.. list-table:: Worst margins (c23d34a seed 1)
    :header-rows: 1
 
    * - Interface
@@ -4978,16 +4977,16 @@ The PHYs run RGMII 2.0 with integrated delay split this way:
      - setup 0.94 ns, hold -1.75 ns, not met
      - RXC insertion 1.0 to 3.0 ns, board skew 0.1 ns
    * - SPI
-     - 1.20 ns of the 7 ns for SCLK in and MISO out, 28.20 ns at the host
-     - host setup 10 ns and hold 5 ns, board 0 to 0.5 ns each way
+     - 2.50 ns of the 7 ns for SCLK in and MISO out, 29.50 ns at the host, 9.63 ns of MOSI setup and hold
+     - host setup 10 ns and hold 5 ns, board 0 to 0.5 ns each way, ``clk_core`` duty cycle 50 %
    * - MDIO, both ports
-     - 44.63 ns (read hold)
+     - 44.80 ns (read hold)
      - board, the PHY delay of 0 to 300 ns
    * - HyperRAM
      - 0.80 ns (write setup and hold against tIS, tIH)
      - tIS and tIH 1 ns, clock tree skew 0.3 ns, tCSS, tCSH, tCKD
    * - TDM, 32 lanes
-     - 9.75 ns (SDATA setup)
+     - 9.79 ns (SDATA setup)
      - codec BCLK to SDATA 0 to 20 ns, FS setup and hold 10 ns, board
    * - 48 kHz reference, PPS
      - no clocked capture
@@ -5004,16 +5003,16 @@ insertion has to be found first, from the ECP5 data sheet's figures for
 generic DDR inputs or on a board.
 
 The 48 kHz reference and PPS are not captured by a clock. The reference's
-edge leaves 4.44 to 4.88 ns after its core edge and falls on a 20 ns grid of
-core cycles, which the jitter cleaner filters. PPS rises 3.10 to 3.54 ns
+edge leaves 3.78 to 4.22 ns after its core edge and falls on a 20 ns grid of
+core cycles, which the jitter cleaner filters. PPS rises 2.91 to 3.35 ns
 after the core edge that follows the second, and the host takes it with
 that offset. The SPI, MDIO and HyperRAM read figures above refine the
 assumed I/O figures of SPI timing, MDIO and the read sampling budget.
 
-The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
-``runs/release_df45b07.md``).
+The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
+``runs/release_c23d34a.md``).
 
-.. list-table:: RGMII transmit, port 0 (df45b07 seed 3)
+.. list-table:: RGMII transmit, port 0 (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5021,7 +5020,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - Hold side (ns)
      - Source
    * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
-     - 3.97
+     - 3.10
      - 
      - routed
    * - TXD, TX_CTL at the pins (ODDR and pad)
@@ -5061,7 +5060,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 0.57
      - margin
 
-.. list-table:: RGMII transmit, port 1 (df45b07 seed 3)
+.. list-table:: RGMII transmit, port 1 (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5069,7 +5068,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - Hold side (ns)
      - Source
    * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
-     - 2.43
+     - 2.19
      - 
      - routed
    * - TXD, TX_CTL at the pins (ODDR and pad)
@@ -5109,7 +5108,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 0.57
      - margin
 
-.. list-table:: RGMII receive, port 0 (df45b07 seed 3)
+.. list-table:: RGMII receive, port 0 (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5141,7 +5140,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - -1.75
      - margin
 
-.. list-table:: RGMII receive, port 1 (df45b07 seed 3)
+.. list-table:: RGMII receive, port 1 (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5173,7 +5172,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - -1.75
      - margin
 
-.. list-table:: SPI (df45b07 seed 3)
+.. list-table:: SPI (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5184,18 +5183,18 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 80.00
      - 40.00
      - SPI timing, two cycles at the earliest
-   * - SCLK pin to synchronizer (pad and routed)
-     - 1.74
-     - 1.70
-     - routed and Trellis database
-   * - MISO flop to pin (routed and pad)
-     - 4.05
-     - 3.61
-     - routed and Trellis database
+   * - SCLK pin to its input register (pad and register setup)
+     - 1.29
+     - 0.92
+     - Trellis database, I/O register
+   * - MISO output register to pin (register and pad)
+     - 3.21
+     - 2.84
+     - Trellis database, I/O register
    * - both paths against their 7.00 ns
-     - 5.80
+     - 4.50
      - 
-     - margin 1.20 ns
+     - margin 2.50 ns
    * - board, both ways
      - 1.00
      - 0.00
@@ -5205,15 +5204,27 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 5.00
      - assumed
    * - margin at the host
-     - 28.20
-     - 40.31
+     - 29.50
+     - 38.76
      - margin
-   * - SCLK and MOSI paths differ by
-     - 0.88
+   * - SCLK and MOSI pads differ by
+     - 0.05
      - 
-     - margin 1.12 ns against 2.00 ns
+     - margin 1.95 ns against 2.00 ns
+   * - MOSI taken on the falling core edge, from the SCLK rise
+     - 10.00
+     - 10.00
+     - half of the 20 ns core period, PLL output duty cycle 50 % assumed
+   * - MOSI input register setup, hold and the pads' difference
+     - 0.37
+     - 0.31
+     - Trellis database and routed
+   * - margin against SPI timing's 20 ns setup and hold
+     - 9.63
+     - 9.69
+     - margin
 
-.. list-table:: MDIO, port 0 (df45b07 seed 3)
+.. list-table:: MDIO, port 0 (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5225,8 +5236,8 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 240.00
      - MDIO
    * - MDC and MDIO flop to pin, skew (routed and pad)
-     - 0.62
-     - 0.62
+     - 0.63
+     - 0.63
      - routed and Trellis database
    * - board skew
      - 0.10
@@ -5237,12 +5248,12 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 10.00
      - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
    * - write margin
-     - 229.28
-     - 229.28
+     - 229.27
+     - 229.27
      - margin
    * - read: MDC flop to pin, board both ways, PHY delay
-     - 304.00
-     - 2.91
+     - 304.16
+     - 3.07
      - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
    * - MDIO pin to synchronizer (pad and routed)
      - 2.01
@@ -5253,11 +5264,11 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 40.00
      - MDIO
    * - read margin
-     - 133.99
-     - 44.63
+     - 133.82
+     - 44.80
      - margin
 
-.. list-table:: MDIO, port 1 (df45b07 seed 3)
+.. list-table:: MDIO, port 1 (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5269,8 +5280,8 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 240.00
      - MDIO
    * - MDC and MDIO flop to pin, skew (routed and pad)
-     - 0.44
-     - 0.44
+     - 0.14
+     - 0.14
      - routed and Trellis database
    * - board skew
      - 0.10
@@ -5281,27 +5292,27 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 10.00
      - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
    * - write margin
-     - 229.46
-     - 229.46
+     - 229.76
+     - 229.76
      - margin
    * - read: MDC flop to pin, board both ways, PHY delay
-     - 304.48
-     - 3.38
+     - 304.56
+     - 3.46
      - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
    * - MDIO pin to synchronizer (pad and routed)
-     - 2.38
-     - 2.33
+     - 1.84
+     - 1.79
      - routed and Trellis database
    * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
      - 440.00
      - 40.00
      - MDIO
    * - read margin
-     - 133.14
-     - 45.48
+     - 133.61
+     - 45.02
      - margin
 
-.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (df45b07 seed 3)
+.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5329,24 +5340,24 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 0.80
      - margin
    * - CS# flop to pin (routed and pad)
-     - 3.90
-     - 3.54
+     - 3.46
+     - 3.10
      - routed and Trellis database
    * - CS# low to first CK rise, required tCSS
-     - 10.48
+     - 10.92
      - 3.00
      - HyperRAM tCSS, assumed (not found in the datasheet copy read here)
    * - tCSS margin
-     - 7.48
+     - 7.92
      - 
      - margin
    * - last CK fall to CS# high, required tCSH
-     - 3.26
+     - 2.83
      - 0.00
      - HyperRAM tCSH, assumed (not found in the datasheet copy read here)
    * - tCSH margin
      - 
-     - 3.26
+     - 2.83
      - margin
    * - read at 25 MHz: CK at the pin, board, tCKD, board
      - 13.28
@@ -5365,7 +5376,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 6.93
      - margin
 
-.. list-table:: TDM, 32 lanes (df45b07 seed 3)
+.. list-table:: TDM, 32 lanes (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5373,8 +5384,8 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - Hold side (ns)
      - Source
    * - launch: clk_audio edge, BCLK flop to pin (routed and pad)
-     - 6.49
-     - 3.99
+     - 7.19
+     - 4.38
      - routed and Trellis database
    * - board to the codec and back
      - 1.00
@@ -5385,27 +5396,27 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 0.00
      - codec BCLK fall to SDATA valid, assumed
    * - SDATA pin to capture flop (pad and routed)
-     - 3.45
-     - 1.36
+     - 2.70
+     - 1.44
      - routed and Trellis database
    * - capture: next clk_audio edge, SDATA changes at the BCLK fall after it
      - 40.69
      - 40.92
      - TDM format
    * - SDATA margin
-     - 9.75
-     - 45.81
+     - 9.79
+     - 46.28
      - margin
    * - FS against BCLK at the pins, worst group
-     - 1.73
-     - 1.73
+     - 1.22
+     - 1.22
      - routed and Trellis database
    * - FS margin at the codec (half a BCLK period)
-     - 28.86
-     - 28.86
+     - 29.37
+     - 29.37
      - codec FS setup and hold at BCLK rise, assumed, trace length mismatch inside one bus, assumed
 
-.. list-table:: 48 kHz reference (df45b07 seed 3)
+.. list-table:: 48 kHz reference (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5413,8 +5424,8 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - Hold side (ns)
      - Source
    * - launch: clk_core edge, flop to pin (routed and pad)
-     - 4.88
-     - 4.44
+     - 4.22
+     - 3.78
      - routed and Trellis database
    * - edge placement, one core cycle
      - 20.00
@@ -5425,7 +5436,7 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - 
      - no clocked capture, so no setup or hold
 
-.. list-table:: PPS (df45b07 seed 3)
+.. list-table:: PPS (c23d34a seed 1)
    :header-rows: 1
 
    * - Step
@@ -5433,8 +5444,8 @@ The tables below are generated by ``flow/io_budget.py`` (df45b07 seed 3,
      - Hold side (ns)
      - Source
    * - launch: clk_core edge, flop to pin (routed and pad)
-     - 3.54
-     - 3.10
+     - 3.35
+     - 2.91
      - routed and Trellis database
    * - edge placement, one core cycle
      - 20.00

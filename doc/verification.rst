@@ -1525,8 +1525,9 @@ never ends and the run also stops at the 600 µs limit. Its summary line
 must therefore read ``1 testbench`` error and stage ``traffic``, with at
 least one PHY error.
 
-We ran both targets on df45b07's RTL with the testbench and make file of
-c15b2d1, with the load average between 11 and 15.
+Both targets last ran in ``make results`` on c23d34a
+(``runs/release_c23d34a.md``): 106 passed, 0 failed over 448 µs, and all
+five bad cases detected.
 
 .. list-table::
    :header-rows: 1
@@ -1574,7 +1575,7 @@ generic ``ddr_out`` body then took its output as the XOR of two flops,
 which never became known again once an unknown value had been clocked
 in. 9ef3d34 rewrote the body as one register written on both edges, so an
 unknown input leaves the output at the next known edge. The run passes
-there with 106 passed, 0 failed, and at df45b07 as above.
+there with 106 passed, 0 failed, and at c23d34a as above.
 
 Netlist smoke test
 ------------------

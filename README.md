@@ -19,37 +19,33 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 
 ## Status
 
-Figures come from the commits and runs named in each row. `runs/` holds the
-records. The current RTL is that of 21bec75 (the commits after it change a
-testbench, make files, a picture script, the coverage report's reasons, the I/O budget script's database reader and documents), and `make results`
-ran on a clean clone of 21bec75 (`runs/release_21bec75.md`). Every step of
-it outside the route chain passed, with the same long-case figures as
-df45b07. Release 1.0 is not named: none of the four routes of 21bec75 had
-finished when this landed (35,000 to 54,000 arcs left after 9,400 s), so no
-clock of the current RTL is shown met on the complete chip. The last
-finished routes are those of df45b07 (`runs/release_df45b07.md`), given in
-the rows below with their commit.
+Release 1.0 is c23d34a. Its figures come from `make results` on a clean
+clone (`runs/release_c23d34a.md`): the complete chip met every clock,
+setup and hold, on all four seeds, and every step passed except
+`io-budget`, which fails on the RGMII receive hold on paper (listed below).
+The commits after c23d34a change only documents, run records and the
+`make results` dry run (219f958).
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | 21bec75, `runs/release_21bec75.md` |
-| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | 21bec75 |
-| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | 21bec75 |
-| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs | 21bec75 |
-| A full-size host frame at the review row 14 load (`host_full_size`) | met as the arithmetic allows | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave, smallest audio margin 1.286 µs | 21bec75, `doc/specification.rst` Windows |
-| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | 21bec75 |
-| Time sets under full-size transit (`jump_transit`) | met (short and long forms) | six jumps, no decision under a hold, `SLIP_COUNT` 0, smallest margin 1.131 µs | 21bec75 |
-| Overload of one port | met | the other port none late, smallest margin 1.126 µs | 21bec75 |
-| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases | 21bec75 |
-| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34 at 21bec75; unit bad targets; `four-state-bad` five cases; `test-audio-bad`; `test-sched-bad` 18 faults | 21bec75, `doc/verification.rst` |
-| Units out of context, a third above their clock | met on every seed | scheduler 74.68 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 125.82 MHz at 67 (worst seeds); receive path 190.99, receive MAC 212.18, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | 21bec75, `runs/release_21bec75.md`, `runs/tx_side_ooc.md` |
-| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | not met | 21bec75: no seed finished at landing (35,558 to 53,288 arcs left after 9,259 to 9,521 s of router1), the stall traced to the sample store's crossbar (router2 congestion map). Last finished: df45b07 seed 3 met every clock (`clk_core` 59.34, `clk_tx` 137.91, `clk_rx0` 144.20, `clk_rx1` 139.65, `clk_audio` 141.94, `clk_hram` 122.64, `clk_hram90` 248.39 MHz, no hold violation), seeds 2 and 4 missed `clk_rx0` (fixed in RTL at 6ea463f, not yet routed), seed 1 did not finish; 62,661 of 83,640 LUT4 sites, 138 EBR at 21bec75 | `runs/release_21bec75.md`, `runs/release_df45b07.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | met on df45b07 seed 3 with the list of its RTL | every bound met (CK reset 1.71 ns of 7.50), PLL phases 90° on `clk_tx90` and `clk_hram90`, ten bad inputs rejected; the SPI flops are I/O registers since 21bec75 (4.50 ns of 7 by the database); no route of 21bec75 checked | df45b07 seed 3, `doc/specification.rst` Crossing bounds |
-| I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 1.20 of 7 ns, MDIO 44.63 ns, HyperRAM 0.80 ns, TDM 9.75 ns | df45b07 seed 3 |
-| Netlist smoke test | met | `host_frames` on 21bec75's synthesized netlist, 1,925 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | 21bec75, `runs/release_21bec75.md` |
-| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; five bad cases detected | 21bec75 |
-| Line coverage, 90% from the top-level cases | met | 93.4 % of 4,133 lines from the 26 short cases, 98.6 % merged with the unit testbenches | 21bec75, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 14 min (c097bdc) and 21 min (df45b07), each while place and route ran beside it | c097bdc, df45b07 |
+| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | c23d34a, `runs/release_c23d34a.md` |
+| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | c23d34a |
+| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | c23d34a |
+| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs | c23d34a |
+| A full-size host frame at the review row 14 load (`host_full_size`) | met as the arithmetic allows | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave | c23d34a, `doc/specification.rst` Windows |
+| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | c23d34a |
+| Time sets under full-size transit (`jump_transit`) | met (short and long forms) | six jumps, no decision under a hold, `SLIP_COUNT` 0 | c23d34a |
+| Overload of one port | met | the other port none late, smallest margin 1.126 µs | c23d34a |
+| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases, `test-host-metastable` 302 passed | c23d34a |
+| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34; `check-crossings-bad` 12 of 12; unit bad targets; `four-state-bad` five cases; `test-store-mutants` six mutants; `test-sched-bad` 18 faults | c23d34a, `doc/verification.rst` |
+| Units out of context, a third above their clock | met on every seed | scheduler 74.68 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 115.71 MHz at 67 (worst seeds); receive path 190.99, receive MAC 212.18, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | c23d34a, `runs/release_c23d34a.md`, `runs/tx_side_ooc.md` |
+| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | met on all four seeds | seed 1 (committed): `clk_core` 62.54, `clk_tx` 131.61, `clk_rx0` 193.84, `clk_rx1` 176.74, `clk_audio` 141.52, `clk_hram` 124.58, `clk_hram90` 272.33 MHz; seeds 2 to 4: `clk_core` 56.12 to 61.64, `clk_tx` 132.45 to 134.19 MHz, the others further above target; no hold violation; router1 6,303 to 7,685 s a seed; 62,608 of 83,640 LUT4 sites, 138 of 208 EBR; the bitstream packs | c23d34a, `runs/release_c23d34a.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | every bound met, no unlisted crossing, PLL phases 90° on `clk_tx90` and `clk_hram90`; SPI 4.50 ns of 7 (I/O registers); 12 bad inputs rejected | c23d34a, `doc/specification.rst` Crossing bounds |
+| I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 9.63 ns (MOSI setup), MDIO 44.80 ns, HyperRAM 0.80 ns, TDM 9.79 ns | c23d34a seed 1, `doc/specification.rst` I/O timing |
+| Netlist smoke test | see `runs/release_c23d34a.md` | `host_frames` on the synthesized netlist of c23d34a | c23d34a |
+| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; five bad cases detected | c23d34a |
+| Line coverage, 90% from the top-level cases | met | 93.4 % of 4,155 lines from the 26 short cases, 98.6 % merged with the unit testbenches | c23d34a, `doc/coverage.rst` |
+| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 16 min (a9cda10, beside the release routes) | a9cda10 |
 
 ## Building and testing
 
@@ -70,14 +66,14 @@ The tools come with the machine image: Verilator 5.046, Yosys 0.69 with
 | `make sim-short` | the top-level cases in their CI form | 6 min |
 | `make sim-bad`, `make sim-metastable` | the top-level checks on bad inputs, and the reset and clock-stop cases with late synchronizer resolution | 15 min, 10 min |
 | `make sim-long` | the top-level cases with long traffic | 1 h |
-| `make synth`, `make pack`, `make pnr`, `make pnr-seeds`, `make bitstream` | synthesis, pack-only, place and route on the committed seed, and on four seeds; `ecppack` of the committed seed once its report passes | 10 min to 2 h |
+| `make synth`, `make pack`, `make pnr`, `make pnr-seeds`, `make bitstream` | synthesis, pack-only, place and route on the committed seed, and on four seeds; `ecppack` of the committed seed once its report passes | 10 min to 2.5 h |
 | `make ooc-<unit>` | one unit placed and routed out of context on three seeds | 5 to 40 min |
 | `make check-crossings`, `make check-crossings-bad` | the crossing list against a routed design (`CROSSINGS_ROUTE`), and its bad inputs | 2 min |
 | `make coverage` | line coverage of the RTL from the top-level cases and the unit testbenches | 45 min |
 | `make netlist-smoke` | the `host_frames` case on the synthesized netlist | 95 min |
 | `make four-state`, `make four-state-bad` | the top level in Icarus with unknown values, and its bad input | 5 to 10 min |
 | `python3 doc/windows.py --check` | the window arithmetic against the specification's generated tables | 3 to 18 min |
-| `make results` | rebuilds every committed result from the sources: long cases, four-seed place and route, out-of-context timing | about 6 h |
+| `make results` | rebuilds every committed result from the sources: long cases, four-seed place and route, out-of-context timing | about 4 h |
 
 `.ci/run` checks for the tools and runs `make test`.
 
@@ -105,49 +101,36 @@ Not built yet:
 
 Unmet or open:
 
-- The release routes of 21bec75 (`runs/release_21bec75.md`): none of the
-  four seeds had finished when this landed. After 9,259 to 9,521 s router1
-  had 35,558 to 53,288 arcs left and took 40 to 95 s per 1,000 iterations;
-  at df45b07 three seeds finished in 8,657 to 12,831 s and the committed
-  seed did not. So the release bar (the committed seed and one other with
-  every clock met) is not met, and the `mac_rx` fix for df45b07's `clk_rx0`
-  misses (6ea463f) has no routed figure yet. A router2 congestion map of
-  seed 1's placement puts 39 % of the overused wires in the bottom-right
-  eighth of the die, where the sample store and its 48 block RAMs sit; the
-  store's nets carry a third of the congestion, led by the crossbar's
-  `data_select` bits, because each engine's response is an AND-OR of all
-  32 bank ports. The fix is to select per group of banks beside their block
-  RAMs and register the result (one more read cycle for the engines and the
-  window arithmetic); not made. `pnr`, `bitstream`, `check-crossings-seeds`,
-  `check-crossings-bad`, `io-budget` and `floorplan` wait for the routes
-  and did not run on 21bec75. The crossing table, I/O budgets and
-  floorplan in the documents are still those of df45b07 seed 3.
-- Placer settings tried against router time on df45b07's netlist:
-  `--placer-heap-beta 0.75` left the placement unchanged (router log equal
-  to the default's), and the static placer was ahead early but not in the
-  tail (41,000 to 44,000 arcs left after 5,500 s). A placed netlist keeps
-  the placing run's router setting, which overrides `--router` on a later
-  run. No region floorplan has been tried.
+- Router time: router1 took 6,303 to 7,685 s a seed at c23d34a, after the
+  store's response path was regrouped (47b5611); at 21bec75 no seed had
+  finished after 9,400 s. The router fights longest in the bottom-right of
+  the die, where the four engines now carry the most congested nets
+  (router2 map, `runs/release_c23d34a.md`). router2 does not converge on
+  this design (its overuse levels off near 11,000 wires), with or without
+  `--router2-alt-weights`. A placed netlist keeps the placing run's router
+  setting, which overrides `--router` on a later run. `--placer-heap-beta
+  0.75` left df45b07's placement unchanged. No region floorplan is used.
+- The store's group registers are not placed beside their block RAMs by
+  any constraint (out of context they sit 16 tiles from their blocks on
+  average), and `sample_bank`'s port comment states that a block output
+  holds until the port's next read, which nothing relies on.
 - SPI: the first stages of SCLK and MOSI and the MISO flop are the pins' I/O
-  registers since 21bec75, so the SPI crossing bound is fixed at 4.50 ns of
-  7 ns by the Trellis database. The check's failure on a fabric first stage
-  was shown by hand on df45b07 seed 3's route; `check-crossings-bad` has no
-  committed bad input for it. MOSI setup: SPI timing's 20 ns is exactly the
-  design's limit, because MOSI is taken one core cycle before the cycle
-  that first sees SCLK high, so it needs a core period plus the pads'
-  difference and the aperture. `make test-host-metastable` (outside CI)
-  fails five reads made with 21 ns of setup (272 passed, 5 failed). Taking
-  MOSI's first stage on the falling core edge would centre the 20 ns
-  sampling range in the 40 ns of setup and hold; not made.
-- `test-sched-bad` failed in the df45b07 results run on the planted fault
-  `stale_seq`, which leaves its flow in flight but numbers every later job
-  on by one, so the numbering check did not fail with it. That check got its
-  own fault (`seq_skip`), and the target passes at ccf8b3f.
+  registers, so the SPI crossing bound is fixed at 4.50 ns of 7 ns by the
+  Trellis database. Since a9cda10 MOSI's input register runs on the falling
+  core edge, which puts its sampling instant within 10 ns of the SCLK rise
+  and leaves 10 ns of the 20 ns setup and hold for the pads and the
+  aperture; `make test-host-metastable` passes its 21 ns setup and hold
+  reads (302 passed). nextpnr times that register on the rising edge, so
+  the half-period path to its fabric stage is bounded by
+  `flow/check_crossings.py`, not by nextpnr. The 50 % duty cycle of
+  `clk_core` behind the half period is assumed. The first stage has half a
+  period to settle, which matters only when the host breaks SPI timing.
 - The generic `ddr_out` body is read by Yosys as a latch (synthesis uses
   the ECP5 body). The gate-level ODDRX1F model of the netlist smoke test
   now has the same one-register structure (df45b07).
-- On paper the RGMII receive hold fails by 1.75 ns (df45b07 seed 3, RXC
-  insertion delay assumed 1.0 to 3.0 ns, which nextpnr does not model). The
+- On paper the RGMII receive hold fails by 1.75 ns (c23d34a seed 1, RXC
+  insertion delay assumed 1.0 to 3.0 ns, which nextpnr does not model), so
+  the `io-budget` step of `make results` fails with status 2. The
   RGMII transmit and HyperRAM margins rest on an assumed 0.3 ns clock-tree
   skew. nextpnr gives no pad-to-IDDR path for the inout DQ pins. The SPI
   7 ns check and the frame-sync margin are printed but not counted by
@@ -162,7 +145,7 @@ Unmet or open:
 - Crossing check (`flow/check_crossings.py`): not checked are asynchronous
   reset chains end to end (each hop only), clock insertion delay (the
   `clk_hram` to `clk_hram90` global skew), MTBF (least settling time
-  6.43 ns on df45b07 seed 3) and the PLL lock synchronizers' delay.
+  6.42 ns on c23d34a seed 1) and the PLL lock synchronizers' delay.
   `tx_stamp_up` can pulse for one core cycle while its crossing starts,
   because two of the flops behind `wr_up` may move apart; `tx_up` is low
   then. The 4 ns bound between the tx bridge's pointer and mark count was
