@@ -1615,11 +1615,8 @@ nothing of its timing. The DDR cells, the PLL and the delay line are our
 models, the PLL never loses lock, and the block RAMs are only as good as the
 RAM model.
 
-The netlist of the run below is that of df45b07 (the RTL of the release
-routes), built with the testbench of ccf8b3f, which ties off the probes of
-the full-size cases under ``AOIP_NETLIST``. The build at df45b07 itself
-failed on those probes, which the netlist does not keep
-(``runs/release_df45b07.md``).
+The netlist of the run below is that of release 1.0, c23d34a, from
+``make results`` (``runs/release_c23d34a.md``).
 
 .. list-table::
    :header-rows: 1
@@ -1627,10 +1624,11 @@ failed on those probes, which the netlist does not keep
    * - Result
      - Time
    * - pass. 1,925 frames a port checked, none late, missing or mismatched, smallest margin to ``D + 25 µs`` 1.114 µs on port 0 and 1.130 µs on port 1, every host and PTP frame byte for byte, 403 and 373 transit frames forwarded, 11 transmit and 14 receive timestamps within their limits
-     - run 1,165 s for 20,179 µs (17 µs/s) on one thread
+     - run 2,365 s for 20,179 µs (8.6 µs/s) on one thread, beside the other steps of ``make results``
 
-Every line the case prints equals that of the RTL run of the same case at
-df45b07 (``make sim-short``) except the TDM frame starts after their tick
+Every line the case prints equals that of the RTL run of the same case in
+``make test`` at a9cda10, whose RTL c23d34a keeps (compared with ``diff``),
+except the TDM frame starts after their tick
 (2.73 to 3.70 audio cycles against 2.47 to 3.43), as at 280140f. The PLL
 model starts its outputs on the third reference edge and the generic body
 on the first, so the clocks stand at another phase against the testbench.

@@ -21,8 +21,8 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 
 Release 1.0 is c23d34a. Its figures come from `make results` on a clean
 clone (`runs/release_c23d34a.md`): the complete chip met every clock,
-setup and hold, on all four seeds, and every step passed except
-`io-budget`, which fails on the RGMII receive hold on paper (listed below).
+setup and hold, on all four seeds, and 56 of its 57 steps passed; `io-budget`
+fails on the RGMII receive hold on paper (listed below).
 The commits after c23d34a change only documents, run records and the
 `make results` dry run (219f958).
 
@@ -42,7 +42,7 @@ The commits after c23d34a change only documents, run records and the
 | Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | met on all four seeds | seed 1 (committed): `clk_core` 62.54, `clk_tx` 131.61, `clk_rx0` 193.84, `clk_rx1` 176.74, `clk_audio` 141.52, `clk_hram` 124.58, `clk_hram90` 272.33 MHz; seeds 2 to 4: `clk_core` 56.12 to 61.64, `clk_tx` 132.45 to 134.19 MHz, the others further above target; no hold violation; router1 6,303 to 7,685 s a seed; 62,608 of 83,640 LUT4 sites, 138 of 208 EBR; the bitstream packs | c23d34a, `runs/release_c23d34a.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | every bound met, no unlisted crossing, PLL phases 90° on `clk_tx90` and `clk_hram90`; SPI 4.50 ns of 7 (I/O registers); 12 bad inputs rejected | c23d34a, `doc/specification.rst` Crossing bounds |
 | I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 9.63 ns (MOSI setup), MDIO 44.80 ns, HyperRAM 0.80 ns, TDM 9.79 ns | c23d34a seed 1, `doc/specification.rst` I/O timing |
-| Netlist smoke test | see `runs/release_c23d34a.md` | `host_frames` on the synthesized netlist of c23d34a | c23d34a |
+| Netlist smoke test | met | `host_frames` on the synthesized netlist of c23d34a, 1,925 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | c23d34a, `runs/release_c23d34a.md` |
 | Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; five bad cases detected | c23d34a |
 | Line coverage, 90% from the top-level cases | met | 93.4 % of 4,155 lines from the 26 short cases, 98.6 % merged with the unit testbenches | c23d34a, `doc/coverage.rst` |
 | CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 16 min (a9cda10, beside the release routes) | a9cda10 |

@@ -137,12 +137,15 @@ finished every seed.
 | `sim-bad`, `sim-metastable` | 34 of 34 bad inputs caught; 14 of 14 |
 | `four-state`, `four-state-bad` | 106 passed, 0 failed over 448 µs; all five bad cases detected |
 | `coverage` | 93.4 % (3,882 of 4,155 lines) from the top-level cases, 98.6 % merged |
-| `netlist-smoke` | see below |
+| `netlist-smoke` | `host_frames` on the synthesized netlist: pass, 1,925 frames a port, none late, missing or mismatched, margins 1.114 and 1.130 µs, every host and PTP frame byte for byte, 403 and 373 transit frames forwarded, 11 transmit and 14 receive timestamps within their limits; 2,365 s for 20,179 µs on one thread |
 | Out of context, worst seed | scheduler 74.68, gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 115.71 MHz at 67; `rx_path` 190.99, `mac_rx` 212.18, `tx_side` (HeAP) 181.62, `tx_bridge` 205.80, `mac_tx` 226.04 MHz at 167; HyperRAM controller 182.65 MHz at 133; timebase 100.09 MHz at 67 |
 | `test-host-metastable` | 302 passed, 0 failed (new in `make results`) |
 | Unit bad targets, `test-metastable`, `windows-check`, `pin-table`, `model-test` | all pass; `test-store-mutants` all six mutants detected, the two new ones of the response path with 294,478 and 179,866 failures |
 
-Results: NETLIST_RESULT
+The target ran from 04:41 to 07:56 (3 h 15 min). Its summary line reads
+"results at a9cda10: 56 passed, 1 failed" and names `io-budget`; make
+expanded the commit into the recipe when the target started, before the two
+fast-forwards.
 
 ## Step logs lost
 
