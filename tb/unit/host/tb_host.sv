@@ -358,32 +358,23 @@ module tb_host;
     phase = 0;
   endtask
 
-  task automatic test_mosi_setup();
+  // MOSI changes 21 ns before each rise, then 21 ns after it, just above the 20 ns of setup
+  // and hold that SPI timing gives
+  task automatic test_mosi_timing(input bit hold_side);
     logic [31:0] value;
-    // MOSI changes 21 ns before each rise, just above the 20 ns of setup SPI timing gives
-    mosi_setup = 21ns;
+    string       side;
+    side = hold_side ? "hold" : "setup";
+    if (hold_side) mosi_hold = 21ns;
+    else           mosi_setup = 21ns;
     for (int step = 0; step < PHASE_STEPS; step++) begin
       phase = step * PHASE_STEP;
       value = $urandom();
       write_word(16'h0006, value);
-      expect_word(16'h0006, value, $sformatf("SCRATCH, 21 ns MOSI setup, phase %0.1f ns", phase));
+      expect_word(16'h0006, value, $sformatf("SCRATCH, 21 ns MOSI %s, phase %0.1f ns", side, phase));
     end
     mosi_setup = SCLK_HALF;
-    phase = 0;
-  endtask
-
-  task automatic test_mosi_hold();
-    logic [31:0] value;
-    // MOSI changes 21 ns after each rise, just above the 20 ns of hold SPI timing gives
-    mosi_hold = 21ns;
-    for (int step = 0; step < PHASE_STEPS; step++) begin
-      phase = step * PHASE_STEP;
-      value = $urandom();
-      write_word(16'h0006, value);
-      expect_word(16'h0006, value, $sformatf("SCRATCH, 21 ns MOSI hold, phase %0.1f ns", phase));
-    end
-    mosi_hold = 0;
-    phase = 0;
+    mosi_hold  = 0;
+    phase      = 0;
   endtask
 
   task automatic test_bursts();
@@ -830,8 +821,8 @@ module tb_host;
 
     test_identity();
     test_phase_sweep();
-    test_mosi_setup();
-    test_mosi_hold();
+    test_mosi_timing(1'b0);
+    test_mosi_timing(1'b1);
     test_bursts();
     test_partial_words();
     test_unknown_opcode();
