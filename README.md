@@ -23,8 +23,8 @@ Release 1.0 is c23d34a. Its figures come from `make results` on a clean
 clone (`runs/release_c23d34a.md`): the complete chip met every clock,
 setup and hold, on all four seeds, and 56 of its 57 steps passed; `io-budget`
 fails on the RGMII receive hold on paper (listed below).
-The commits after c23d34a change only documents, run records and the
-`make results` dry run (219f958).
+The commits after c23d34a change only documents, run records, the
+`make results` dry run (219f958) and one task of `tb_host` (8d417e6).
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
@@ -45,7 +45,7 @@ The commits after c23d34a change only documents, run records and the
 | Netlist smoke test | met | `host_frames` on the synthesized netlist of c23d34a, 1,925 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | c23d34a, `runs/release_c23d34a.md` |
 | Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; five bad cases detected | c23d34a |
 | Line coverage, 90% from the top-level cases | met | 93.4 % of 4,155 lines from the 26 short cases, 98.6 % merged with the unit testbenches | c23d34a, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in about 16 min (a9cda10, beside the release routes) | a9cda10 |
+| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in 19 min at 646dc3d (beside the end of the release run) and in 19 min at 8d417e6 | 646dc3d, 8d417e6 |
 
 ## Building and testing
 
@@ -110,6 +110,10 @@ Unmet or open:
   `--router2-alt-weights`. A placed netlist keeps the placing run's router
   setting, which overrides `--router` on a later run. `--placer-heap-beta
   0.75` left df45b07's placement unchanged. No region floorplan is used.
+- The step logs of the release's `make results` run were replaced by a dry
+  run made beside it before it ended; its figures are read from the
+  build folders and its statuses from a reading made just before
+  (`runs/release_c23d34a.md`). A dry run no longer writes them (219f958).
 - The store's group registers are not placed beside their block RAMs by
   any constraint (out of context they sit 16 tiles from their blocks on
   average), and `sample_bank`'s port comment states that a block output
