@@ -279,12 +279,22 @@ def reset_chains(netlist, flops):
     return result
 
 
+def stage_output(netlist, name):
+    """The output of a first stage: INFF for an I/O cell's input register, else Q."""
+    return "INFF" if netlist.cells[name]["type"] in IO_LOGIC else "Q"
+
+
+def half_cycle(first_clock, second_clock):
+    """Whether a first stage on the falling edge feeds a second stage on the rising edge of its clock."""
+    return first_clock[1] == "negedge" and second_clock == (first_clock[0], "posedge")
+
+
 def sync_depth(netlist, name):
     """Flops in a row from a first stage, each the only load of the one before.
 
     A first stage in an I/O cell is its input register, whose output is INFF. A first stage on
     the falling edge may feed a second stage on the rising edge of the same clock."""
-    output = "INFF" if netlist.cells[name]["type"] in IO_LOGIC else "Q"
+    output = stage_output(netlist, name)
     clock = netlist.clock(name, output)
     depth = 1
     seen = {name}
@@ -298,18 +308,12 @@ def sync_depth(netlist, name):
             return depth
         load_clock = netlist.clock(load)
         if load_clock != clock:
-            if depth != 1 or load_clock != (clock[0], "posedge") or clock[1] != "negedge":
+            if depth != 1 or not half_cycle(clock, load_clock):
                 return depth
             clock = load_clock
         seen.add(load)
         name = load
         depth += 1
-
-
-def half_cycle(netlist, first, second):
-    """Whether a first stage on the falling edge feeds a second stage on the rising edge."""
-    output = "INFF" if netlist.cells[first]["type"] in IO_LOGIC else "Q"
-    return netlist.clock(first, output)[1] == "negedge" and netlist.clock(second)[1] == "posedge"
 
 
 # ROUTED DELAYS
@@ -858,7 +862,7 @@ class CrossingFigures:
         if entry["kind"] in ("sync", "gray", "bus") and entry.get("depth"):
             for records in found.values():
                 for (cell, port), record in records.items():
-                    output = "INFF" if netlist.cells[cell]["type"] in IO_LOGIC else "Q"
+                    output = stage_output(netlist, cell)
                     loads = netlist.sinks.get(netlist.net(cell, output), [])
                     if len(loads) != 1:
                         continue
@@ -868,11 +872,11 @@ class CrossingFigures:
                         continue
                     # nextpnr times an I/O register on the rising edge whatever its CLKIMUX, so a
                     # falling first stage has half the period, checked here
-                    share = 0.5 if half_cycle(netlist, cell, load) else 1.0
-                    left = share * period(clocks, record["own"]) - arrival[1] - timing.setup.get(load_port, 0.0)
+                    share = 0.5 if half_cycle(netlist.clock(cell, output), netlist.clock(load)) else 1.0
+                    taken = arrival[1] + timing.setup.get(load_port, 0.0)
+                    left = share * period(clocks, record["own"]) - taken
                     if share < 1.0 and left < 0.0:
-                        self.problems.append(f"{cell} to {load} takes "
-                                             f"{arrival[1] + timing.setup.get(load_port, 0.0):.2f} ns with setup, "
+                        self.problems.append(f"{cell} to {load} takes {taken:.2f} ns with setup, "
                                              f"more than half the period")
                     if self.settle is None or left < self.settle[0]:
                         self.settle = (left, cell)
