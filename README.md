@@ -24,7 +24,9 @@ clone (`runs/release_c23d34a.md`): the complete chip met every clock,
 setup and hold, on all four seeds, and 56 of its 57 steps passed; `io-budget`
 fails on the RGMII receive hold on paper (listed below).
 The commits after c23d34a change only documents, run records, the
-`make results` dry run (219f958) and one task of `tb_host` (8d417e6).
+`make results` dry run (219f958), one task of `tb_host` (8d417e6) and the
+crossing check's structure (de4600b, the same reports on the four release
+routes).
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
