@@ -1024,23 +1024,23 @@ cycle after its request.
    * - 0x03
      - ``RX_FCS_ERRORS``
      - RO
-     - status FCS error
+     - status FCS error, bit 27 clear
    * - 0x04
      - ``RX_RUNTS``
      - RO
-     - status runt
+     - status runt, bit 27 clear
    * - 0x05
      - ``RX_OVERSIZE``
      - RO
-     - status oversize
+     - status oversize, bit 27 clear
    * - 0x06
      - ``RX_ERRORS``
      - RO
-     - status RX_ER
+     - status RX_ER, bit 27 clear
    * - 0x07
      - ``RX_CUT``
      - RO
-     - frames cut by the bridge or malformed
+     - frames cut by the bridge or malformed, an overflowed frame (status bit 27) among them and in no other counter
    * - 0x08
      - ``FORWARDED``
      - RO

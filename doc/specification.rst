@@ -2225,7 +2225,13 @@ A cycle in which none of these holds is a decision cycle. In a decision
 cycle the classes are tried in order, and the first one whose head is
 valid, neither over its age limit nor unfit, and meets the rule is
 started. A large head that does not meet the rule does not stop a smaller
-head of a later class, unless it blocks (below). So a high-class frame
+head of a later class, unless it blocks (below). The gate's sample of a
+queue's head is void when it was taken in a cycle in which that queue's
+frame was in progress, or the gate decided on, dropped or strobed its head,
+since the queue shows its next head only from the cycle after. A void
+sample, and a head being dropped, start nothing and hold back the later
+classes in that cycle, as a valid head would, so a backlog leaves in strict
+class order, also right after a frame or a drop. So a high-class frame
 never waits behind a low-class frame that has not started. A head that has met the rule in 8 decision cycles
 in a row, with the inputs unchanged, has been started, or a head of an
 earlier class has started or blocks. A decision in cycle ``c`` is always followed by
@@ -3621,7 +3627,8 @@ Counters
 ~~~~~~~~
 
 Each ingress counts in 32-bit registers that wrap. A frame with several
-status error bits counts in each of their counters.
+status error bits counts in each of their counters. A frame with status
+bit 27, cut at a full bridge, counts only in ``RX_CUT``.
 
 .. list-table:: Ingress counters
    :header-rows: 1
@@ -3631,9 +3638,9 @@ status error bits counts in each of their counters.
    * - ``RX_GOOD``
      - frames with no status error and not cut
    * - ``RX_FCS_ERRORS``, ``RX_RUNTS``, ``RX_OVERSIZE``, ``RX_ERRORS``
-     - frames with status bit 31, 30, 29, 28 set
+     - frames with status bit 31, 30, 29, 28 set and bit 27 clear
    * - ``RX_CUT``
-     - cut frames
+     - cut frames: no ``RX_LAST``, malformed, or status bit 27
    * - ``FORWARDED``
      - commits to either transit queue of the other port
    * - ``FORWARDED_HIGH``
@@ -4011,10 +4018,10 @@ takes ``rx_data``, ``rx_dv`` and ``rx_er`` of ``rgmii_rx``, and its core side
 has the core-domain ports of ``rx_bridge``, ``event_reset_drops`` and
 ``event_down_drops`` included. ``mac_regs`` takes both per port.
 
-``event_good`` is a status word with bits 31 to 27 clear. ``event_fcs`` is
-bit 31 set with bit 27 clear, so an overflow is counted once, as overflow.
-``event_runt``, ``event_oversize`` and ``event_rx_er`` follow bits 30, 29
-and 28, and one frame may give several of them. ``event_reset_drops`` and
+``event_good`` is a status word with bits 31 to 27 clear. ``event_fcs``,
+``event_runt``, ``event_oversize`` and ``event_rx_er`` are bits 31, 30, 29
+and 28 each with bit 27 clear, so an overflowed frame counts once, as
+overflow, and one other frame may give several of them. ``event_reset_drops`` and
 ``event_down_drops`` are counts, added whole.
 
 Stamps

@@ -118,7 +118,7 @@ test-gate-bad: $(GATE_TEST_BUILD)/tb_egress_gate $(GATE_TEST_BUILD)/tb_host_fram
 # named after the colon more often than on the unchanged gate.
 GATE_RTL_BAD_BUILD := $(GATE_TEST_BUILD)/rtl_bad
 GATE_RTL_BAD       := block_off:six_ticks block_late:six_ticks order_swapped:order head_register:reg \
-                      block_all:earlier_class high_sent:counter
+                      block_all:earlier_class high_sent:counter void_passed:backlog drop_passed:after_drop
 
 GATE_RTL_SED_block_off     := s/^\(    assign blocks\[q\] = \).*;/\11'b0;/
 GATE_RTL_SED_block_late    := s/BLOCK_TICKS *= 6;/BLOCK_TICKS = 7;/
@@ -128,6 +128,10 @@ GATE_RTL_LINES_order_swapped := 2
 GATE_RTL_SED_block_all     := s/^\(      start_now\[0\] = eligible\[0\]\);/\1 \&\& blocks == '0;/
 GATE_RTL_SED_high_sent     := s/6'h14:   reg_rdata <= sent\[2\];/6'h14:   reg_rdata <= sent[3];/
 GATE_RTL_SED_head_register := s/6'h18:   head_limit\[2\] <=/6'h18:   head_limit[3] <=/
+# The mend of the void head sample undone, each half alone: a void sample, or a head being
+# dropped, taken for an empty queue.
+GATE_RTL_SED_void_passed   := s/ \& ~head_void / /
+GATE_RTL_SED_drop_passed   := s/ \& ~drop_now\[QUEUES-2:0\];/;/
 
 $(GATE_RTL_BAD_BUILD)/%/tb_gate_classes: rtl/switch/egress_gate.sv tb/unit/gate/tb_gate_classes.sv $(GATE_TEST_RTL) $(GATE_TEST_VLT) mk/gate_test.mk
 	rm -rf $(@D)

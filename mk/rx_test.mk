@@ -18,7 +18,8 @@ RX_TEST_BAD   := tb_mac_rx:fcs tb_mac_rx:data tb_mac_rx:lane tb_mac_rx:timing tb
                  tb_port_time:borrow tb_port_time:latency \
                  tb_mdio:data tb_mdio:turnaround tb_mdio:mdc tb_mdio:busy \
                  tb_mac_regs:counter tb_mac_regs:reset_value tb_mac_regs:drops \
-                 tb_rx_losses:reset_drops tb_rx_losses:down_drops tb_rx_losses:held tb_rx_losses:conserve
+                 tb_rx_losses:reset_drops tb_rx_losses:down_drops tb_rx_losses:held tb_rx_losses:conserve \
+                 tb_rx_losses:runts_once
 
 .PHONY: test-rx test-rx-bad test-rx-wrap
 
@@ -41,6 +42,20 @@ $(RX_TEST_BUILD)/planted/tb_rx_bridge: tb/unit/rx/tb_rx_bridge.sv $(RX_TEST_BUIL
 	$(RX_VERILATE) --top-module tb_rx_bridge --Mdir $(@D)/obj -o ../tb_rx_bridge \
 	  $(subst rtl/common/cdc_fifo.sv,$(RX_TEST_BUILD)/planted/cdc_fifo.sv,$(RX_TEST_RTL)) $(RX_TEST_PROBE) $< \
 	  > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
+# A copy of rx_bridge whose runt, oversize and rx_er events ignore the overflow bit, so that an
+# overflowed runt counts twice. tb_rx_losses must fail its runts-into-a-full-bridge sum.
+$(RX_TEST_BUILD)/planted/rx_bridge.sv: rtl/mac/rx_bridge.sv
+	mkdir -p $(@D)
+	sed '/event_runt\|event_oversize\|event_rx_er/s/ \&\& !status_bits\[3\];$$/;/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 3
+
+$(RX_TEST_BUILD)/planted/tb_rx_losses: tb/unit/rx/tb_rx_losses.sv $(RX_TEST_BUILD)/planted/rx_bridge.sv $(RX_TEST_RTL) \
+  $(RX_TEST_PROBE) $(RX_TEST_VLT)
+	mkdir -p $(@D)/obj-losses
+	$(RX_VERILATE) --top-module tb_rx_losses --Mdir $(@D)/obj-losses -o ../tb_rx_losses \
+	  $(subst rtl/mac/rx_bridge.sv,$(RX_TEST_BUILD)/planted/rx_bridge.sv,$(RX_TEST_RTL)) $(RX_TEST_PROBE) $< \
+	  > $(@D)/build-losses.log 2>&1 || { cat $(@D)/build-losses.log; exit 1; }
 
 # A copy of tx_stamp whose synchronizer takes wr_up itself, as release 1.0 did
 $(RX_TEST_BUILD)/planted/tx_stamp.sv: rtl/mac/tx_stamp.sv
@@ -69,8 +84,17 @@ test-rx: $(addprefix $(RX_TEST_BUILD)/,$(RX_TESTS))
 # A fault is caught when its run fails more checks than the run without it. The planted
 # cdc_fifo copy must fail both checks of the ready probes in tb_rx_bridge.
 test-rx-bad: $(addprefix $(RX_TEST_BUILD)/,$(RX_TESTS)) $(RX_TEST_BUILD)/planted/tb_rx_bridge \
-  $(RX_TEST_BUILD)/planted/tb_tx_stamp_up
+  $(RX_TEST_BUILD)/planted/tb_tx_stamp_up $(RX_TEST_BUILD)/planted/tb_rx_losses
 	status=0; \
+	$(RX_TEST_BUILD)/planted/tb_rx_losses > $(RX_TEST_BUILD)/planted/tb_rx_losses.log 2>&1; code=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RX_TEST_BUILD)/planted/tb_rx_losses.log); \
+	if [ $$code -eq 0 ] && grep -q '^FAIL .*RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by' $(RX_TEST_BUILD)/planted/tb_rx_losses.log; then \
+	  echo "caught tb_rx_losses on the rx_bridge copy that counts an overflowed runt as a runt too: $$result"; \
+	  grep -m1 '^FAIL .*RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by' $(RX_TEST_BUILD)/planted/tb_rx_losses.log; \
+	else \
+	  echo "NOT CAUGHT tb_rx_losses on the rx_bridge copy that counts an overflowed runt as a runt too: $${result:-no result line}"; \
+	  status=1; \
+	fi; \
 	$(RX_TEST_BUILD)/planted/tb_tx_stamp_up > $(RX_TEST_BUILD)/planted/tb_tx_stamp_up.log 2>&1; \
 	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RX_TEST_BUILD)/planted/tb_tx_stamp_up.log); \
 	if echo "$$result" | grep -Eq ', [1-9][0-9]* failed$$'; then \

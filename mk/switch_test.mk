@@ -42,9 +42,31 @@ test-switch: $(addprefix $(SWITCH_TEST_BUILD)/,$(SWITCH_TESTS))
 	done; \
 	exit $$status
 
+# A copy of switch_ingress that counts an overflowed frame (status bit 27) in the status error
+# counters as well as in RX_CUT, as it did before its mend. tb_switch must fail its counter check.
+$(SWITCH_TEST_BUILD)/planted/switch_ingress.sv: rtl/switch/switch_ingress.sv
+	mkdir -p $(@D)
+	sed -e 's/ \&\& !status_overflow;$$/;/' -e 's/^\(  assign frame_cut  = !last_seen || malformed\) || status_overflow;/\1;/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 5
+
+$(SWITCH_TEST_BUILD)/planted/tb_switch: tb/unit/switch/tb_switch.sv $(SWITCH_TEST_BUILD)/planted/switch_ingress.sv \
+  $(SWITCH_TEST_RTL) $(SWITCH_TEST_VLT)
+	mkdir -p $(@D)/obj
+	$(SWITCH_VERILATE) --top-module tb_switch --Mdir $(@D)/obj -o ../tb_switch \
+	  $(subst rtl/switch/switch_ingress.sv,$(@D)/switch_ingress.sv,$(SWITCH_TEST_RTL)) $< \
+	  > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
 # A fault is caught when its run fails more checks than the run without it.
-test-switch-bad: $(addprefix $(SWITCH_TEST_BUILD)/,$(SWITCH_TESTS))
+test-switch-bad: $(addprefix $(SWITCH_TEST_BUILD)/,$(SWITCH_TESTS)) $(SWITCH_TEST_BUILD)/planted/tb_switch
 	status=0; \
+	$(SWITCH_TEST_BUILD)/planted/tb_switch > $(SWITCH_TEST_BUILD)/planted/tb_switch.log 2>&1; code=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SWITCH_TEST_BUILD)/planted/tb_switch.log); \
+	if [ $$code -eq 0 ] && grep -q '^FAIL .*errors and cuts: port 0 counter at offset 07' $(SWITCH_TEST_BUILD)/planted/tb_switch.log; then \
+	  echo "caught tb_switch on the switch_ingress copy that counts an overflowed frame twice: $$result"; \
+	else \
+	  echo "NOT CAUGHT tb_switch on the switch_ingress copy that counts an overflowed frame twice: $${result:-no result line}"; \
+	  status=1; \
+	fi; \
 	for pair in $(SWITCH_TEST_BAD); do \
 	  test=$${pair%%:*}; fault=$${pair##*:}; \
 	  $(SWITCH_TEST_BUILD)/$$test > $(SWITCH_TEST_BUILD)/$$test.base.log 2>&1; \

@@ -107,6 +107,7 @@ module rx_bridge
 
   // COUNTERS
   // The status bits are registered first, so the adders do not follow the FIFO read.
+  // An overflowed frame (bit 3) counts only as overflow, whatever else its status says.
   logic       status_taken;
   logic [7:0] status_bits;
   logic [3:0] overflowed;
@@ -129,9 +130,9 @@ module rx_bridge
 
   assign event_good     = status_taken && status_bits[7:3] == '0;
   assign event_fcs      = status_taken && status_bits[7] && !status_bits[3];
-  assign event_runt     = status_taken && status_bits[6];
-  assign event_oversize = status_taken && status_bits[5];
-  assign event_rx_er    = status_taken && status_bits[4];
+  assign event_runt     = status_taken && status_bits[6] && !status_bits[3];
+  assign event_oversize = status_taken && status_bits[5] && !status_bits[3];
+  assign event_rx_er    = status_taken && status_bits[4] && !status_bits[3];
   assign overflowed     = status_taken ? 4'(status_bits[3]) + 4'(status_bits[2:0]) : 4'd0;
   assign event_overflow = overflowed;
 

@@ -322,11 +322,16 @@ module egress_gate
   // HEADS
   // The gate judges each head as it stood in the cycle before. A sample is
   // void when it was taken in the cycle of a decision on that queue or of
-  // the resulting strobe, because the queue shows the next head only from
-  // the cycle after the strobe.
+  // the resulting strobe, or while the queue's own frame was in progress,
+  // because the queue shows the next head only from the cycle after the
+  // strobe or the last word. A void sample is not an empty queue: it holds
+  // back the later classes for that cycle (passed_over), so no later class
+  // passes a head that is about to be shown.
   logic [QUEUES-1:0][23:0]          age_limit;
   logic [QUEUES-1:0][23:0]          head_limit;
   logic [QUEUES-1:0]                head_valid;
+  logic [QUEUES-2:0]                head_void;     // the sample in head_valid was void
+  logic [QUEUES-1:0]                void_now;
   logic [QUEUES-1:0]                head_old;
   logic [QUEUES-1:0][24:0]          head_cycles;   // cycles since the head began, saturating
   logic [QUEUES-1:0]                head_over;     // longer at the head than its head limit
@@ -344,6 +349,8 @@ module egress_gate
 
     assign age            = now - queue_head_time[q];
     assign head_begins[q] = queue_start[q] || queue_drop[q] || !queue_head_valid[q];
+    assign void_now[q]    = start_now[q] || drop_now[q] || queue_start[q] || queue_drop[q]
+                         || (state inside {QUEUE, DRAIN} && current == 2'(q));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -352,8 +359,7 @@ module egress_gate
         head_over[q]   <= 1'b0;
         head_met[q]    <= 1'b0;
       end else begin
-        head_valid[q] <= queue_head_valid[q] && !start_now[q] && !drop_now[q] && !queue_start[q] && !queue_drop[q]
-                      && !(state inside {QUEUE, DRAIN} && current == 2'(q));
+        head_valid[q] <= queue_head_valid[q] && !void_now[q];
         if (head_begins[q]) begin
           head_cycles[q] <= '0;
           head_over[q]   <= 1'b0;
@@ -388,6 +394,11 @@ module egress_gate
 
   for (genvar q = 0; q < QUEUES - 1; q++) begin : g_block
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) head_void[q] <= 1'b0;
+      else        head_void[q] <= void_now[q];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)                                        head_ticks[q] <= '0;
       else if (head_begins[q])                           head_ticks[q] <= '0;
       else if (tick && head_ticks[q] != 3'(BLOCK_TICKS)) head_ticks[q] <= head_ticks[q] + 3'd1;
@@ -414,7 +425,9 @@ module egress_gate
     assign drop_now[q] = head_valid[q] && (head_old[q] || unfit[q] || !port_up_seen);
   end
 
-  assign passed_over = ~eligible[QUEUES-2:0] & ~blocks;
+  // A head being dropped holds back the later classes too, since the frame
+  // behind it is shown only after the drop.
+  assign passed_over = ~eligible[QUEUES-2:0] & ~blocks & ~head_void & ~drop_now[QUEUES-2:0];
 
   // A head held back by a blocking one still sets its met flag where it fits,
   // so it is not dropped as unfit while it waits.

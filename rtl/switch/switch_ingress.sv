@@ -390,6 +390,7 @@ module switch_ingress
   // STATUS
   logic        status_held;
   logic [3:0]  status_errors;           // FCS error, runt, oversize, RX_ER
+  logic        status_overflow;         // cut at a full bridge: counts only as cut
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,7 +404,8 @@ module switch_ingress
 
   always_ff @(posedge clk) begin
     if (word_status) begin
-      status_errors <= word.data[31:28];
+      status_errors   <= word.data[31:28];
+      status_overflow <= word.data[27];
       stamp         <= word.data[23:0];
     end
   end
@@ -468,7 +470,7 @@ module switch_ingress
   logic counted_filtered;
 
   assign decide     = state == SETTLE && status_held && !lookup_open && !member_open && !learn_valid;
-  assign frame_cut  = !last_seen || malformed;
+  assign frame_cut  = !last_seen || malformed || status_overflow;
   assign frame_good = status_errors == '0 && !frame_cut;
   assign frame_ptp  = frame_class >= 3'd3;
   assign filtered   = !destination_group && lookup_hit && lookup_port == PORT;
@@ -543,10 +545,10 @@ module switch_ingress
       stamp_valid        <= decide && host_copy && !stamp_full;
 
       count_good      <= decide && frame_good;
-      count_fcs_error <= decide && status_errors[3];
-      count_runt      <= decide && status_errors[2];
-      count_oversize  <= decide && status_errors[1];
-      count_rx_error  <= decide && status_errors[0];
+      count_fcs_error <= decide && status_errors[3] && !status_overflow;
+      count_runt      <= decide && status_errors[2] && !status_overflow;
+      count_oversize  <= decide && status_errors[1] && !status_overflow;
+      count_rx_error  <= decide && status_errors[0] && !status_overflow;
       count_cut       <= (decide && frame_cut) || cut_done || orphan_start;
       count_forwarded <= decide && transit_copy;
       count_filtered  <= decide && frame_good && !vlan_drop && counted_filtered;

@@ -641,6 +641,7 @@ module tb_egress_gate;
     longint      tick_number;
     int          hold_pulses;
     bit          in_prog;
+    int          prog_q;          // queue whose frame is in progress, from its start strobe to its last word, -1 none
     longint      busy_lo;
     longint      busy_hi;
     longint      late;            // w[-1] in units at the end of the cycle
@@ -819,6 +820,7 @@ module tb_egress_gate;
     H[x].tick_number = tick_number;
     H[x].hold_pulses = 2;
     H[x].in_prog = 0;
+    H[x].prog_q = -1;
     H[x].busy_lo = 0;
     H[x].busy_hi = 0;
     H[x].late = 0;
@@ -940,10 +942,15 @@ module tb_egress_gate;
     y = hx(c - 1);
     begin
       int  left;
+      int  dropping;
+      // A head dropped by the decision of cycle c - 1 holds back the later classes in that cycle.
+      dropping = -1;
+      for (int i = 2; i >= 0; i--) if (queue_drop[i]) dropping = i;
       left = 0;
       for (int p = 0; p < PIPELINES; p++) begin
         bit same;
         if (!alive[p]) continue;
+        if (dropping >= 0 && pipe_choice[p] > dropping) pipe_choice[p] = -1;
         same = pipe_choice[p] == started || pipe_choice[p] == -2;
         if (planted("decision") && started >= 0) same = 0;
         if (alive[p] && !same) alive[p] = 0;
@@ -1081,12 +1088,14 @@ module tb_egress_gate;
     bit      transfer;
     bit      audio_taken;
     bit      prog_before;
+    int      prog_q;
     int      started;
     bit      given_up[3];
     x = hx(c);
     transfer    = tx_valid && tx_ready;
     audio_taken = audio_valid && audio_ready;
     prog_before = sq_state != SQ_IDLE || bridge_class == 0;
+    prog_q      = (sq_state != SQ_IDLE) ? sq_q : -1;
     given_up    = '{0, 0, 0};
 
     // HEADS
@@ -1315,6 +1324,7 @@ module tb_egress_gate;
     H[x].late     = late;
     H[x].late_lag = late_lag;
     H[x].in_prog = prog_before || started >= 0 || (audio_taken && audio_word.sop);
+    H[x].prog_q  = (prog_q >= 0) ? prog_q : started;
   endtask
 
   // MODEL
@@ -1439,6 +1449,10 @@ module tb_egress_gate;
       if (H[x].may[q]) flag_lenient[q] = 1;
       if (H[x].must[q]) flag_strict[q] = 1;
       if (head_pulses[q] >= 6 && H[hx(c - 1)].hv[q] && head_since[q] <= c - 1 && !H[x].start_or_drop[q]) blocking = 1;
+      // The gate's sample of this head is void in cycle c when it was taken while the queue's
+      // frame was in progress or in the cycle of a decision, drop or strobe on the queue. A void
+      // sample holds back the later classes.
+      if (H[hx(c - 1)].prog_q == q || H[hx(c - 1)].start_or_drop[q] || H[x].start_or_drop[q]) blocking = 1;
       if (H[x].hv[q] && !H[x].port_ok) doomed[q] = 1;
 
       // DROPS THAT MUST HAPPEN
@@ -2568,8 +2582,13 @@ module tb_egress_gate;
         feed_rate = '{400, 200, 8};
         depth = '{2, 3, 3};
         wait_ticks(50);
-        for (int cycle = 0; cycle < 90000; cycle++) begin
-          keep_fed(1, depth);
+        // PTP and host frames come faster than the line takes them, so under strict class order
+        // few transit frames start while they are fed. Then only transit frames are fed until
+        // GATE_STATUS has been read during one, for up to 150,000 cycles: a full-size transit
+        // head that met the rule once, while an earlier class started, waits for its age limit
+        // of 100,000 cycles when no window holds it again.
+        for (int cycle = 0; cycle < 240000 && (cycle < 90000 || !status_seen); cycle++) begin
+          keep_fed(1, (cycle < 90000) ? depth : '{0, 0, 3});
           if (queued(2) < 3) queue_frame(2, random_length(2), 16'(cycle));
           if (!status_seen && bridge_class == 3 && bridge_bytes > 200) begin
             reg_read(3, value, q);

@@ -124,6 +124,7 @@ module tb_gate_classes;
 
   start_t      starts[$];
   int          drops [4] = '{0, 0, 0, 0};
+  int          drop_cycles [4][$];
   int          sent_frames [4] = '{0, 0, 0, 0};
 
   function automatic int push_frame(input int queue, input int bytes, input logic [15:0] meta);
@@ -161,6 +162,7 @@ module tb_gate_classes;
           if (trace) $display("drop %0d: queue %0d frame %0d", cycle, q, pending[q][0].id);
           void'(pending[q].pop_front());
           drops[q]++;
+          drop_cycles[q].push_back(cycle);
           head_shown = 0;
         end else if (queue_start[q] && queue_head_valid[q]) begin
           current[q]    = pending[q].pop_front();
@@ -548,6 +550,82 @@ module tb_gate_classes;
     expected_counts[HIGH][1]++;
     check_counters("age limit");
     gate_wire_cycles[1] = 16'd0;
+
+    // STRICT ORDER UNDER A BACKLOG
+    // Five frames of each class queued while EGRESS_RESERVE holds every head, in the order
+    // low, high, host, PTP, then let go: each class leaves whole before the next one starts.
+    // A small look-ahead entry keeps the line limit on, so that the reserve holds the heads.
+    gate_wire_cycles[1] = 16'd100;
+    egress_reserve = 16'd5000;
+    wait_cycles(20);
+    begin
+      int first;
+      first = starts.size();
+      for (int n = 0; n < 5; n++) begin
+        void'(push_frame(LOW,  60 + 30 * n, meta_for(LOW, 10 + n)));
+        void'(push_frame(HIGH, 60 + 30 * n, meta_for(HIGH, 10 + n)));
+        void'(push_frame(HOST, 60 + 30 * n, meta_for(HOST, 10 + n)));
+        void'(push_frame(PTP,  60 + 30 * n, meta_for(PTP, 10 + n)));
+      end
+      wait_tick();
+      wait_tick();
+      check(starts.size() == first, "backlog", "a frame started while EGRESS_RESERVE held every head");
+      egress_reserve = 16'd25;
+      wait_idle();
+      check(starts.size() == first + 20, "backlog", $sformatf("%0d frames started of 20", starts.size() - first));
+      for (int i = 0; i < 20 && first + i < starts.size(); i++) begin
+        check(starts[first + i].queue == i / 5, "backlog",
+              $sformatf("frame %0d of the backlog came from queue %0d, expected %0d", i, starts[first + i].queue, i / 5));
+      end
+      for (int q = 0; q < 4; q++) expected_counts[q][0] += 5;
+      check_counters("backlog");
+    end
+    gate_wire_cycles[1] = 16'd0;
+
+    // STRICT ORDER AFTER A DROP
+    // A PTP head that fits no window (w[1] = 1616 leaves 650 cycles after each pulse, a
+    // 1514-byte frame needs 659) is dropped at its age limit, about 100 cycles after a pulse,
+    // while the window is open. A short PTP frame waits behind it, and a short host frame is
+    // queued so that its head is first seen within a few cycles of the drop, stepped by one
+    // cycle from 8 before to 8 after. A host frame may pass the head before its drop, but
+    // never the PTP frame behind it once the head is dropped.
+    gate_wire_cycles[1] = 16'd1616;
+    write_reg('h00, 32'(3 * (TICK_PERIOD + 1) + 100));
+    wait_cycles(20);
+    for (int step = -8; step <= 8; step++) begin
+      int a_id, b_id, h_id, c0, drop_at, b_at, h_at, drops_before;
+      wait_tick();
+      wait_cycles(5);
+      drops_before = drops[PTP];
+      c0   = cycle;
+      a_id = push_frame(PTP, 1514, meta_for(PTP, 60 + step));
+      wait_cycles(1500);
+      b_id = push_frame(PTP, 60, meta_for(PTP, 80 + step));
+      while (cycle < c0 + 3 * (TICK_PERIOD + 1) + 100 - 2 + step) @(posedge clk);
+      h_id = push_frame(HOST, 60, meta_for(HOST, 80 + step));
+      while (drops[PTP] == drops_before && cycle < c0 + 5000) @(posedge clk);
+      check(drops[PTP] == drops_before + 1, "after_drop", $sformatf("step %0d: the PTP head was not dropped", step));
+      drop_at = (drop_cycles[PTP].size() > 0) ? drop_cycles[PTP][$] : -1;
+      wait_idle();
+      b_at = -1;
+      h_at = -1;
+      foreach (starts[i]) begin
+        if (starts[i].id == b_id) b_at = starts[i].cycle;
+        if (starts[i].id == h_id) h_at = starts[i].cycle;
+      end
+      check(b_at >= 0 && h_at >= 0, "after_drop", $sformatf("step %0d: PTP frame started %0d, host frame %0d", step, b_at, h_at));
+      // Both are seen by their strobes, a cycle after the decision, so a host frame decided in
+      // the cycle of the drop shows in the same cycle as the drop.
+      check(!(h_at >= drop_at && h_at < b_at), "after_drop",
+            $sformatf("step %0d: the host frame started in cycle %0d, after the PTP head dropped in cycle %0d and before the PTP frame behind it (%0d)",
+                      step, h_at, drop_at, b_at));
+      expected_counts[PTP][1]++;
+      expected_counts[PTP][0]++;
+      expected_counts[HOST][0]++;
+    end
+    gate_wire_cycles[1] = 16'd0;
+    write_reg('h00, 32'd50_000);
+    check_counters("after a drop");
 
     foreach (failures[name]) $display("check %s failed %0d times", name, failures[name]);
     $display("%0d passed, %0d failed", passed, failed);

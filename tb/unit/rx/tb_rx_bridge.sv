@@ -354,9 +354,10 @@ module tb_rx_bridge;
             overflow_expected += overflowed;
             if (flags[7:3] == 5'b0) pending_good++;
             if (flags[7] && !flags[3]) pending_fcs++;
-            if (flags[6]) pending_runt++;
-            if (flags[5]) pending_oversize++;
-            if (flags[4]) pending_rx_er++;
+            // An overflowed frame counts only as overflow
+            if (flags[6] && !flags[3]) pending_runt++;
+            if (flags[5] && !flags[3]) pending_oversize++;
+            if (flags[4] && !flags[3]) pending_rx_er++;
             overflow_now = overflowed;
           end
         end

@@ -257,13 +257,14 @@ module tb_rx_losses;
     end
   endtask
 
-  // The status flags of a frame as the reader counts them
+  // The status flags of a frame as the reader counts them. An overflowed frame (bit 27)
+  // counts only in RX_OVERFLOW.
   function automatic void count_status(input logic [31:0] status);
     if (status[31:27] == 5'b0) expected[0]++;
     if (status[31] && !status[27]) expected[1]++;
-    if (status[30]) expected[2]++;
-    if (status[29]) expected[3]++;
-    if (status[28]) expected[4]++;
+    if (status[30] && !status[27]) expected[2]++;
+    if (status[29] && !status[27]) expected[3]++;
+    if (status[28] && !status[27]) expected[4]++;
     expected[6] += int'(status[27]) + int'(status[26:24]);
   endfunction
 
@@ -487,6 +488,68 @@ module tb_rx_losses;
             $sformatf("%0d frames read whole and %0d counted in RX_OVERFLOW, 14 sent", whole,
                       expected[6] - overflow_before));
       check_counters("short frame lost behind a held one");
+      delivered.delete();
+    end
+
+    // RUNTS INTO A FULL BRIDGE
+    // 120 bursts of 1 to 8 bytes after the SFD, each after 1 to 4 idle cycles and 0 to 2
+    // preamble bytes, then a good 64-byte frame, while the reader takes one word every
+    // 60 ns (first round) or takes words in short spells with pauses of up to 160 ns (second
+    // round), so that the bridge stays full and each burst is cut or lost by it, but never
+    // more than 7 in a row, the most the lost field of a status word holds. Once the reader
+    // runs again a second good frame carries any loss still owed. Every burst counts once,
+    // in RX_RUNTS or in RX_OVERFLOW, so RX_RUNTS, RX_OVERFLOW and RX_GOOD add up to 122.
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] runts, overflow, good;
+      int          start_count [3];
+      int          overflowed;
+      read_register(16'h0782, runts);
+      read_register(16'h0786, overflow);
+      read_register(16'h0780, good);
+      start_count = '{int'(good), int'(runts), int'(overflow)};
+      reader_on  = 1;
+      take_limit = 0;
+      for (int k = 0; k < 120; k++) begin
+        bursts.push_back(make_frame($urandom_range(0, 2), $urandom_range(1, 8), $urandom_range(1, 4)));
+      end
+      bursts.push_back(make_frame(7, 64, 12));
+      while (bursts.size() > 0 || driving) begin
+        if (round == 0) begin
+          take_limit = 1;
+          #20;
+          take_limit = 0;
+          #40;
+        end else begin
+          take_limit = $urandom_range(3, 8);
+          #($urandom_range(60, 200) * 1.0);
+          take_limit = 0;
+          #($urandom_range(60, 160) * 1.0);
+        end
+      end
+      take_limit = -1;
+      #2us;
+      bursts.push_back(make_frame(7, 64, 12));
+      wait_sent();
+      #2us;
+      overflowed = 0;
+      foreach (delivered[i]) begin
+        count_status(delivered[i].status);
+        if (delivered[i].status[27]) overflowed++;
+        check(delivered[i].status[26:24] != 3'd7,
+              $sformatf("round %0d: a lost field at its saturation value 7 (testbench placement)", round));
+      end
+      read_register(16'h0782, runts);
+      read_register(16'h0786, overflow);
+      read_register(16'h0780, good);
+      $display("runts into a full bridge, round %0d: %0d frames read (%0d overflowed), RX_GOOD +%0d, RX_RUNTS +%0d, RX_OVERFLOW +%0d",
+               round, delivered.size(), overflowed, int'(good) - start_count[0], int'(runts) - start_count[1],
+               int'(overflow) - start_count[2]);
+      check(int'(overflow) - start_count[2] > 0, $sformatf("round %0d: no burst overflowed, so the case tests nothing", round));
+      check((int'(good) - start_count[0]) + (int'(runts) - start_count[1]) + (int'(overflow) - start_count[2])
+              - ((inject == "runts_once") ? 1 : 0) == 122,
+            $sformatf("round %0d: RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by %0d, %0d and %0d for 122 frames sent",
+                      round, int'(good) - start_count[0], int'(runts) - start_count[1], int'(overflow) - start_count[2]));
+      check_counters($sformatf("runts into a full bridge, round %0d", round));
       delivered.delete();
     end
 

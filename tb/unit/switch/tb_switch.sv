@@ -288,12 +288,13 @@ module tb_switch;
       counters[p][RX_CUT]++;
       return;
     end
-    if (frame.delivery != SEND) counters[p][RX_CUT]++;
+    if (frame.delivery != SEND || frame.flags[3]) counters[p][RX_CUT]++;
     if (frame.delivery == SEND || frame.delivery == CUT_NO_LAST || frame.delivery == CUT_AFTER_LAST) begin
-      if (frame.flags[7]) counters[p][RX_FCS]++;
-      if (frame.flags[6]) counters[p][RX_RUNTS]++;
-      if (frame.flags[5]) counters[p][RX_OVERSIZE]++;
-      if (frame.flags[4]) counters[p][RX_ERRORS]++;
+      // A frame cut at a full bridge (bit 3) counts only in RX_CUT
+      if (frame.flags[7] && !frame.flags[3]) counters[p][RX_FCS]++;
+      if (frame.flags[6] && !frame.flags[3]) counters[p][RX_RUNTS]++;
+      if (frame.flags[5] && !frame.flags[3]) counters[p][RX_OVERSIZE]++;
+      if (frame.flags[4] && !frame.flags[3]) counters[p][RX_ERRORS]++;
     end
     if (frame.delivery == SEND && frame.flags[7:3] == 5'b0) counters[p][RX_GOOD]++;
     if (frame.to_transit) begin
