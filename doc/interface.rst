@@ -271,6 +271,10 @@ writes to them and to RO registers are ignored.
 Timebase
 ~~~~~~~~
 
+A core reset (``CONTROL[6]``) restarts the wallclock at 0 s 0 ns and the
+media count at 0 with the NCO phase at zero, so the host sets the time
+again. ``TIME_TRIM`` and the captured ``TIME_*`` registers keep their values.
+
 .. list-table::
    :header-rows: 1
 
@@ -358,7 +362,10 @@ Ports
 ~~~~~
 
 Port ``p`` at ``0x0300 + 0x100 p``. Counters are 32 bits and wrap, and
-like the other registers of this range only the reset pin clears them.
+like the other registers of this range only the reset pin clears them. An audio frame carries ``PORT_MAC`` and
+``PORT_IP`` as they stand when its job is dispatched (specification, Packet
+engines), so a frame dispatched between two of these writes carries the old
+value of one register and the new value of the other.
 
 .. list-table::
    :header-rows: 1

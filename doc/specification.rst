@@ -172,7 +172,7 @@ flops and memories have no reset.
    * - Domain
      - Effect
    * - core
-     - Everything in the core restarts: flow tables keep their memory contents but every flow is inactive, so the host must commit again. Crossings to every other domain are reset as a whole.
+     - Everything in the core restarts: flow tables keep their memory contents but every flow is inactive, so the host must commit again. Crossings to every other domain are reset as a whole. The timebase restarts too: wallclock, NCO phase and media count return to zero, and the host sets the time again. ``TIME_TRIM`` and the captured ``TIME_*`` registers keep their values.
    * - audio
      - Slot hand-over stops. ``audio_valid`` falls, flows pause without sending and without using sequence numbers. At release the divider re-aligns and a new ``valid_from`` is recorded.
    * - tx (either port)
@@ -6066,6 +6066,12 @@ Top level
 reset and the three clock monitors. ``aoip_core`` holds every unit and
 drives the pins through the I/O wrappers ``ddr_out``, ``ddr_in`` and
 ``io_delay``.
+``clock_gate`` (``clk_in``, ``enable``, ``test_enable``, ``clk_out``,
+``enable_out``) is used by no unit. A flop on ``clk_out`` with
+``enable_out`` as its clock enable sees the same edges from either body:
+the generic body gates ``clk_in`` with ``enable | test_enable`` latched
+while ``clk_in`` is low and ties ``enable_out`` to 1, the ECP5 body passes
+``clk_in`` and gives ``enable_out = enable | test_enable``.
 
 .. list-table:: Between ``clock_reset`` and ``aoip_core``
    :header-rows: 1
