@@ -1432,7 +1432,14 @@ the gate.
   frames whose SFD meets the crossing down after an rx or a core release
   and during a core reset, short frames held behind a tail, and a short
   frame lost behind a held one, where every frame sent must be read whole
-  or counted in ``RX_OVERFLOW``. ``tb_rx_stamp``
+  or counted in ``RX_OVERFLOW``. Its last case sends 120 runts of 1 to 8
+  bytes, 1 to 4 idle cycles apart, and a good 64-byte frame while the
+  reader takes one word every 60 ns, and again with the reader taking
+  words in short spells, then one more good frame once the reader runs.
+  The bridge stays full, so most runts are cut or lost, and
+  ``RX_GOOD``, ``RX_RUNTS`` and ``RX_OVERFLOW`` must rise by exactly 122.
+  A lost field at its saturation value 7 fails the run as a placement
+  fault of the testbench. ``tb_rx_stamp``
   chains ``mac_rx``, ``rx_bridge``, ``tx_stamp`` and two ``port_time``
   under a drifting rx clock and resets of each domain, and compares every
   converted stamp with the pin time of its frame (within -5 and +4 ns,
@@ -1524,7 +1531,15 @@ the gate.
   with asynchronous ready outputs described above, and ``tb_tx_stamp_up``
   on a copy of ``tx_stamp`` whose synchronizer takes ``wr_up`` itself, as
   release 1.0 did. That copy must fail, and was caught with 1097 passed,
-  115 failed on the working tree of the VLAN change.
+  115 failed on the working tree of the VLAN change. It also runs
+  ``tb_rx_losses`` on a copy of ``rx_bridge`` whose runt, oversize and
+  ``RX_ER`` events ignore bit 27, so an overflowed runt counts twice: at
+  80ecbe0 it failed the sum of the runts case (71 runts, 92 overflows and
+  one good frame against 29, 92 and one). ``make test-switch-bad`` runs
+  ``tb_switch`` on a copy of ``switch_ingress`` whose status error counters
+  count a frame with bit 27 beside ``RX_CUT``; at 80ecbe0 it failed the
+  counter check after the errors and cuts on both ports (``RX_RUNTS`` of
+  port 0 read 28 against 17, ``RX_CUT`` 46 against 57).
 * ``make test-rx`` also runs ``tb_tx_stamp_up``, which resets the tx side, the core side
   or both 4,000 times at random phases, each reset at least 3 core or 3 tx
   edges long, many of them while the stamp crossing is still starting. A
@@ -1592,7 +1607,15 @@ the gate.
   Without this change of the model ``stated_mixed`` failed 3,192 checks
   (``decision`` and ``live``) on the working tree of the VLAN change,
   because a 1,510-byte PTP head that had waited 6,588 cycles held back an
-  861-byte host head that the old model started. The probes of unlisted
+  861-byte host head that the old model started. The model also takes a
+  void head sample as the gate does: in cycle ``c`` a class whose frame was
+  in progress in ``c - 1``, or whose start or drop strobe came in ``c - 1``
+  or ``c``, holds back the later classes, and a drop strobe in ``c`` ends
+  every pipeline's choice of a later class in ``c - 1``. Under that rule
+  ``stated_mixed`` feeds PTP and host frames faster than the line takes
+  them, so few transit frames start, and after 90,000 cycles it feeds
+  transit frames alone until ``GATE_STATUS`` has been read during one. The
+  probes of unlisted
   offsets moved from 0x07 and 0x14 to 0x1A and 0x3F. Nothing in
   ``tb_egress_gate`` reads the new registers.
 
@@ -1613,7 +1636,7 @@ the gate.
   batches of the earlier count and full-size transit at line rate, at each
   pulse phase and with another seed each (``jump``, ``jump_1``,
   ``jump_2``); mixed lengths in every class at the stated load
-  and a reserve of 121 cycles (``stated_mixed``); low age limits
+  and a reserve of 121 cycles, then transit alone (``stated_mixed``); low age limits
   (``age``); link loss and bridge resets in mid-frame (``link``); core
   resets with an access in the first cycle after each (``reset``); and the
   cycle count wrapping (``wrap``). In the stated, row 14 and jump cases
@@ -1680,7 +1703,17 @@ the gate.
   opens and once at a head limit of 8000 cycles (``TRANSIT_HIGH_UNFIT``).
   The testbench also checks ``GATE_STATUS`` [5:4] and [7] after a low and a
   high frame, ``TRANSIT_HIGH_DISCARDED`` at a link loss and
-  ``TRANSIT_HIGH_AGED`` with an age limit of 3000 cycles.
+  ``TRANSIT_HIGH_AGED`` with an age limit of 3000 cycles. Two cases check
+  the strict class order under a backlog. In ``backlog`` five frames of
+  each class, 60 to 180 bytes, are queued in the order low, high, host,
+  PTP while a reserve of 5,000 cycles holds every head, and once the
+  reserve is 25 they must leave as five PTP, five host, five high and
+  five low frames. In ``after_drop`` a 1514-byte PTP head that no window
+  holds is dropped at its age limit about 100 cycles after a pulse, with a
+  short PTP frame behind it and a short host frame whose head is first
+  seen from 8 cycles before to 8 cycles after the drop, one step each. A
+  host frame may pass the head before the drop, but never the PTP frame
+  behind it.
 * ``make test-gate-rtl-bad`` builds ``tb_gate_classes`` on six copies of
   ``egress_gate.sv`` edited by ``sed``, under the rules of
   ``test-switch-rtl-bad``: no head ever blocks, a head blocks only after 7
@@ -1688,7 +1721,13 @@ the gate.
   ``GATE_HEAD_TRANSIT_HIGH`` written into the low-class limit, a blocking
   head stopping PTP too, and ``TRANSIT_HIGH_SENT`` reading the low-class
   count. On the working tree of the VLAN change all six were caught, by 2
-  to 6 failing checks each against none without the fault.
+  to 6 failing checks each against none without the fault. Two more
+  copies undo each half of the void-sample rule: a void sample taken for
+  an empty queue (``void_passed``), and a head being dropped that does not
+  hold back the later classes (``drop_passed``). At 80ecbe0 they were
+  caught by ``backlog`` (8 failures) and ``after_drop`` (1), and the
+  egress gate of 5614f5a, before the rule, failed ``backlog`` 8 times and
+  ``after_drop`` 3 times.
 
 Some checks of ``tb_switch_vlan`` and ``tb_gate_classes`` have no planted
 fault and have not been seen failing:
