@@ -5,7 +5,8 @@ SIM_BIN     := $(SIM_OBJ)/Vtb_top
 SIM_TB      := tb/top/aoip_dpi_pkg.sv tb/top/transit_pkg.sv tb/top/rgmii_phy_model.sv tb/top/tdm_codec_model.sv \
                tb/top/jitter_cleaner_model.sv tb/top/spi_host_model.sv tb/top/hyperram_model.sv \
                tb/top/mdio_phy_model.sv tb/top/tb_top.sv
-SIM_INCLUDES := tb/top/robust_cases.svh tb/top/host_cases.svh tb/top/full_size_cases.svh tb/top/vlan_cases.svh
+SIM_INCLUDES := tb/top/robust_cases.svh tb/top/host_cases.svh tb/top/full_size_cases.svh tb/top/vlan_cases.svh \
+                tb/top/order_cases.svh
 SIM_THREADS       ?= 1
 SIM_JOBS          ?= 3
 SIM_SHORT_TIMEOUT ?= 1800

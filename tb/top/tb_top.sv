@@ -213,6 +213,7 @@ module tb_top;
 `include "host_cases.svh"
 `include "full_size_cases.svh"
 `include "vlan_cases.svh"
+`include "order_cases.svh"
 
   // INTERRUPT
   always @(negedge irq_n)
@@ -284,6 +285,8 @@ module tb_top;
       row_fourteen_load();
     if (is_vlan_case(case_name))
       vlan_flow_tags();
+    if (is_order_case(case_name))
+      order_flows();
     // Every shadow word is written, FLOW_VLAN included, because the shadow RAM holds no reset value
     for (int flow = 0; flow < 256; flow++) begin
       words.delete();
@@ -601,7 +604,8 @@ module tb_top;
     void'($value$plusargs("trim=%d", trim));
     if (case_name != "stated" && case_name != "one_bank" && case_name != "slip" && case_name != "second"
         && case_name != "two_large" && case_name != "transit" && !is_robust_case(case_name)
-        && !is_host_case(case_name) && !is_full_size_case(case_name) && !is_vlan_case(case_name))
+        && !is_host_case(case_name) && !is_full_size_case(case_name) && !is_vlan_case(case_name)
+        && !is_order_case(case_name))
       $fatal(1, "tb_top: unknown case %s", case_name);
 
     aoip_setup(case_name == "one_bank" || case_name == "vlan_one_bank" ? 1 : case_name == "two_large" ? 2
@@ -640,6 +644,8 @@ module tb_top;
       run_full_size_case();
     else if (is_vlan_case(case_name))
       run_vlan_case();
+    else if (is_order_case(case_name))
+      run_order_case();
     else
       #(longint'(traffic_us) * Microsecond);
 
