@@ -43,7 +43,8 @@ COV_UNIT_TIMEOUT ?= 900
 COV_UNIT_BINS     = audio/sim/Vtb_audio engine/tb/tb_packet_engine host/tb_host time/tb_timebase \
                     store/sim/Vtb_sample_store sched/queue_tb/port_queue_tb sched/unit_tb/scheduler_tb \
                     $(addprefix mac/,$(MAC_TESTS)) $(addprefix rx_test/,$(RX_TESTS)) \
-                    $(addprefix switch_test/,$(SWITCH_TESTS)) gate_test/tb_egress_gate gate_test/tb_host_frames \
+                    $(addprefix switch_test/,$(SWITCH_TESTS)) gate_test/tb_egress_gate gate_test/tb_gate_classes \
+                    gate_test/tb_host_frames \
                     hram_test/tb_trace_unit
 
 # Runs as binary:plusarg,plusarg, with the plusargs of each unit's own test target
