@@ -462,6 +462,13 @@ module hyperram_model
     end
   end
 
+  // The level before the first change is read off the pin. A two-state simulator gives the
+  // unknown start value a random level, which could hide the first edge.
+  initial begin
+    #0.001;
+    ck_before = ck;
+  end
+
   // A CK level must last 1 ps to count, so a zero-width pulse from a simulation body of the
   // output cell, which no pad would show, is not taken as a clock edge.
   always @(ck) begin
