@@ -494,6 +494,7 @@ module tb_top;
     logic [31:0] queue_drops;
     logic [31:0] aged;
     logic [31:0] discarded;
+    logic [31:0] unfit;
     logic [31:0] down_drops;
     logic [31:0] counted;
     int          expected;
@@ -516,20 +517,21 @@ module tb_top;
           end
         sent[port].delete();
         if (bad("TRANSIT_GAP")) gap_count[port]++;
-        // The high-class queue's drops join the sum where the cases can send high-class frames
-        if (is_vlan_case(case_name)) begin
-          logic [31:0] high_aged, high_discarded, unfit, high_unfit;
+        // Both transit classes, their unfit heads included; the high-class counters stay at zero
+        // where a case sends no high-class frame
+        begin
+          logic [31:0] high_aged, high_discarded, high_unfit;
           spi.read_word(RegGate + 16'(64 * (1 - port)) + GateHighAged, high_aged);
           spi.read_word(RegGate + 16'(64 * (1 - port)) + GateHighDiscarded, high_discarded);
           spi.read_word(RegGate + 16'(64 * (1 - port)) + GateLowUnfit, unfit);
           spi.read_word(RegGate + 16'(64 * (1 - port)) + GateHighUnfit, high_unfit);
           aged      += high_aged;
-          discarded += high_discarded + unfit + high_unfit;
+          discarded += high_discarded;
+          unfit     += high_unfit;
         end
-        if (int'(queue_drops + down_drops + aged + discarded) != gap_count[port])
-          fail($sformatf("transit from port %0d: %0d good frames missing, chip counts %0d queue drops, %0d down drops, %0d aged, %0d discarded%s",
-                         port, gap_count[port], queue_drops, down_drops, aged, discarded,
-                         is_vlan_case(case_name) ? " or unfit, both classes" : ""));
+        if (int'(queue_drops + down_drops + aged + discarded + unfit) != gap_count[port])
+          fail($sformatf("transit from port %0d: %0d good frames missing, chip counts %0d queue drops, %0d down drops, %0d aged, %0d discarded, %0d unfit (both classes)",
+                         port, gap_count[port], queue_drops, down_drops, aged, discarded, unfit));
         spi.read_word(RegSwitchPort + 16'(32 * port) + SwitchFcsErrors, counted);
         expected = bad_kind[port][1] + int'(bad("TRANSIT_FCS"));
         if (int'(counted) != expected)

@@ -39,6 +39,7 @@
   int     figure_stuck     [2];
   longint figure_least     [2] = '{-1, -1};
   longint figure_worst     [2];
+  realtime figure_worst_at [2];
   int     figure_cycle     = 0;
 
   task automatic watch_figures();
@@ -50,7 +51,10 @@
             figure_periods[p]++;
             if (figure_least[p] > 0) begin
               figure_stuck[p]++;
-              if (figure_least[p] > figure_worst[p]) figure_worst[p] = figure_least[p];
+              if (figure_least[p] > figure_worst[p]) begin
+                figure_worst[p]    = figure_least[p];
+                figure_worst_at[p] = $realtime;
+              end
             end
           end
           figure_least[p] = -1;
@@ -501,8 +505,8 @@
       if (figure_periods[port] == 0)
         fail($sformatf("port %0d: no tick period of the look-ahead watched", port));
       if (expected > 0)
-        fail($sformatf("port %0d: look-ahead entry 0 stayed above zero in %0d tick periods, at least %0d cycles",
-                       port, expected, figure_worst[port]));
+        fail($sformatf("port %0d: look-ahead entry 0 stayed above zero in %0d tick periods, at least %0d cycles (worst in the period ending at %0t)",
+                       port, expected, figure_worst[port], figure_worst_at[port]));
       note($sformatf("port %0d: smallest audio margin %.3f us, %.3f us over 3 + 3 batches, %0d of %0d audio frames tagged",
                      port, real'(aoip_port_stat(port, 6)) / 1.0e6, real'(aoip_port_stat(port, 7)) / 1.0e6,
                      port == 0 ? phy0.audio_tagged : phy1.audio_tagged, port == 0 ? phy0.frames : phy1.frames));
