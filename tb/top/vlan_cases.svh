@@ -40,6 +40,7 @@
   longint figure_least     [2] = '{-1, -1};
   longint figure_worst     [2];
   realtime figure_worst_at [2];
+  int     figure_cut       [2];
   int     figure_cycle     = 0;
 
   task automatic watch_figures();
@@ -47,7 +48,10 @@
       @(negedge probe_core_clock);
       if (probe_tick) begin
         for (int p = 0; p < 2; p++) begin
-          if (figure_least[p] >= 0) begin
+          // A jump pulse cuts its period short, and the frames still due then belong to the earlier count
+          if (figure_least[p] >= 0 && probe_tick_jump) begin
+            figure_cut[p]++;
+          end else if (figure_least[p] >= 0) begin
             figure_periods[p]++;
             if (figure_least[p] > 0) begin
               figure_stuck[p]++;
@@ -310,7 +314,8 @@
 
     // Port 0 in VID 10 in all three kinds, so its sources are learned. Then a frame from one of port 0's
     // addresses enters port 1 in VID 40, where port 1 is no member: it is dropped and not learned, and
-    // frames from port 1 to that address are still forwarded (review row 12).
+    // frames from port 1 to that address are still forwarded (review row 12). Those go in the high class,
+    // because port 1's low-class stream leaves port 0's low-class queue full for up to its age limit.
     stage = "membership, no learning from a dropped frame";
     transit_pause();
     phy0.tag_mode = 2;
@@ -327,7 +332,7 @@
     wait_stream_empty(1);
     wait_us(5);
     destination = '{8'h02, 8'h54, 8'h52, 8'h00, 8'h00, 8'h05};
-    tcis = '{16'h000A};
+    tcis = '{16'hA00A};
     for (int n = 0; n < 4; n++) begin
       send_explicit(1, destination, 128, tcis, 1, index);
       must_forward[1][index] = 1;
@@ -500,8 +505,8 @@
     // Look-ahead entry 0 back at zero in every tick period
     for (int port = 0; port < 2; port++) begin
       expected = figure_stuck[port] + int'(port == 0 && bad("FIGURE_STUCK"));
-      note($sformatf("port %0d: look-ahead entry 0 reached zero in %0d of %0d tick periods", port,
-                     figure_periods[port] - figure_stuck[port], figure_periods[port]));
+      note($sformatf("port %0d: look-ahead entry 0 reached zero in %0d of %0d tick periods, %0d cut short by a jump not judged", port,
+                     figure_periods[port] - figure_stuck[port], figure_periods[port], figure_cut[port]));
       if (figure_periods[port] == 0)
         fail($sformatf("port %0d: no tick period of the look-ahead watched", port));
       if (expected > 0)
