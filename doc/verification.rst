@@ -324,7 +324,10 @@ missing:
   packets of the ticks inside the settling time, may be missing. Every
   other packet is required. A port coming back is reported 8 µs before its
   link or clock returns, so that a scan which sees it rise halfway finds
-  its packets expected.
+  its packets expected. After a link loss the settling time is 24 µs,
+  because ``rgmii_rx`` reads the in-band link status only between frames,
+  and the PHY model may start a transit frame of up to 1,600 bytes
+  (12.9 µs) as the link returns.
 * An audio loss is seen from ``audio_valid``, as before.
 * Inside a tx or core reset a frame on the wire may be cut. A cut frame
   that reached its sequence field must carry the flow's next number. One

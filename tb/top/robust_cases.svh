@@ -315,7 +315,9 @@
     if (value[0] !== bad("PORT_STATUS_DOWN"))
       fail($sformatf("PORT_STATUS 0 reads %08h with the link down", value));
     wait_us(outage_us - outage_us / 2);
-    port_change(0, 1, 10 * Microsecond);
+    // The in-band status shows only between frames, and the PHY may start a transit frame of up to
+    // 1,600 bytes (12.9 us) as the link returns, so the chip can see the link that much later.
+    port_change(0, 1, 24 * Microsecond);
     wait_us(8);
     phy0.link_up = 1;
     aoip_return("the port 0 link loss", 1, $time, resume_limit);

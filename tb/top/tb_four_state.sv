@@ -281,7 +281,8 @@ module tb_four_state;
   endtask
 
   // FLOWS
-  // Two flows of six samples on each port, eight and two channels, at offsets 0 and 3.
+  // Two flows of six samples on each port, eight and two channels, at offsets 0 and 3, untagged. Every
+  // shadow word is written, FLOW_VLAN included, because the shadow RAM holds no reset value.
   task automatic write_flow(input int flow, input int channels, input int offset);
     int port;
     port = flow / 128;
@@ -295,7 +296,8 @@ module tb_four_state;
     spi.words[7] = 32'hEF40_0000 | (port << 8) | (flow % 128);
     spi.words[8] = {16'd5004, 16'd5004};
     spi.words[9] = 32'h4D41_0000 + flow;
-    spi.write(RegFlowShadow + 16'(16 * flow), 10);
+    spi.words[10] = 32'h0000_0000;
+    spi.write(RegFlowShadow + 16'(16 * flow), 11);
   endtask
 
   // HOST FRAME
