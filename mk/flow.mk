@@ -6,7 +6,9 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_LPF    := constraints/aoip.lpf
 FLOW_JSON   := $(FLOW_BUILD)/aoip.json
 FLOW_IODB   ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
-FLOW_SEED   := 1
+# The committed seed is the one whose route the bitstream, I/O budgets, crossing bound
+# and floorplan are read from. Seed 3 since 80ecbe0, whose seeds 1 and 4 miss clk_tx.
+FLOW_SEED   := 3
 FLOW_SEEDS  := 1 2 3 4
 FLOW_JOBS   ?= 3
 FLOW_CLOCKS := clk_core=50 clk_tx=125 clk_audio=24.576 clk_rx0=125 clk_rx1=125 clk_hram=100 clk_hram90=100
