@@ -34,6 +34,7 @@ REASONS = {
         ("else if (gate_wants[0])", "a stamped frame dropped through the gate's drop input 0; host_aged drops its stamped frame through input 1"),
     ],
     "rtl/host/host_regs.sv": [
+        ('default: ;', 'a write to a port address without a writable field, which no top-level case makes'),
         ("16'h0006: scratch", "SCRATCH is never written by a top-level case"),
         ("end else if (time_capture_write)", "TIME_CAPTURE is never written by a top-level case"),
         ("16'h0108: local_data", "the captured time registers are never read by a top-level case"),
@@ -157,6 +158,7 @@ REASONS = {
         ("write_word[36:32] = (in_flight == 5'd31)", "31 frames of one flow in flight, the saturation of the count"),
     ],
     "rtl/switch/egress_gate.sv": [
+        ('default: ;', 'a write to a gate address without a writable field, which no top-level case makes'),
         ("busy       <= busy_next[16]", "saturation of the line estimate at 65,535 units"),
         ("if (head_cycles[q] != '1)", "saturation of the head age counter, which needs a head to wait 2^25 cycles"),
         ("if (give_up || !tx_up)", "a queued frame given up or cut by a transmit reset while it is sent"),
@@ -181,10 +183,18 @@ REASONS = {
         ("write_aged", "ageing, which no top-level case turns on (AGEING_PERIOD)"),
     ],
     "rtl/switch/switch_ingress.sv": [
+        ('if (member_busy) member_stale', "a frame ending while its membership lookup is still in the table's queue"),
+        ('if (!member_stale) member', "a frame ending while its membership lookup is still in the table's queue"),
+        ('if (stamp_forget) stamp_owed', 'owed stamp requests given up after 256 quiet cycles, which needs a lost port_time answer; port_time answers every request'),
         ("if (last_seen)            malformed", "a word after the last word of a frame, which the receive MAC never gives"),
         ("if (lookup_busy) lookup_stale", "a frame ending while its address lookup is still in the table's queue"),
         ("if (!lookup_stale) begin", "a frame ending while its address lookup is still in the table's queue"),
         ("default: state <= RECEIVE", "default arm of a state machine with every state listed, unreachable"),
+    ],
+    "rtl/switch/vlan_table.sv": [
+        ('if (host_write_grant) begin', 'a host write to the membership table in a cycle with a port lookup, which no run made'),
+        ('default: host_state <= HOST_IDLE', 'default arm of a state machine with every state listed, unreachable'),
+        ('host_rdata <= host_cleared', 'a host read of the membership table during its clear after a core reset, which no top-level case makes'),
     ],
     "rtl/switch/switch_regs.sv": [
         ("16'h0600: learn_enable", "the learning registers are never written by a top-level case"),
