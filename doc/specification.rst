@@ -382,9 +382,9 @@ that combines two domains, because the report does not tell those paths
 apart. ``pin`` and ``pll_lock`` stand for the chip's input pins and the PLL
 lock outputs.
 
-The figures are those of c23d34a seed 1 (``runs/release_c23d34a.md``,
-report written by the routing run), the committed seed of release 1.0.
-``make check-crossings`` passed on all four seeds of that commit.
+The figures are those of 80ecbe0's RTL, seed 3 (``runs/release_80ecbe0.md``,
+report written by the routing run), the committed seed of release 1.1.
+``make check-crossings`` passed on all four seeds of that RTL.
 
 The bounds follow from the protocol of each crossing:
 
@@ -494,8 +494,7 @@ flops, and two of them move in opposite directions at one edge when the tx
 side is reset while its crossing starts (``write_alive`` and ``write_peer``
 fall as ``write_echo`` rises). A LUT of them can then pulse for the skew of
 the flops, so the synchronizer takes a flop instead, and ``tx_stamp_up``
-rises and falls one tx cycle later than in release 1.0. Its routed figure
-below is that of release 1.0's structure and must be taken again.
+rises and falls one tx cycle later than in release 1.0.
 
 .. list-table:: Crossing bounds
    :header-rows: 1
@@ -505,205 +504,205 @@ below is that of release 1.0's structure and must be taken again.
      - To
      - Structure
      - Bound
-     - Routed (c23d34a seed 1)
+     - Routed (80ecbe0 seed 3)
    * - slot toggle
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 20.00 ns
-     - 0.91 ns
+     - 1.14 ns
    * - slot record
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 650.00 ns
-     - 0.53 ns; 80.45 ns
+     - 0.52 ns; 80.67 ns
    * - slot flags to core
      - ``clk_audio``
      - ``clk_core``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 0.91 ns
+     - 1.37 ns
    * - slot flags to audio
      - ``clk_core``
      - ``clk_audio``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 40.69 ns
-     - 1.12 ns
+     - 1.40 ns
    * - re-align reset
      - ``clk_core``
      - ``clk_audio``
      - re-align reset, sync_bit, cleared by the core reset
      - delay ≤ 40.69 ns
-     - 2.84 ns
+     - 3.64 ns
    * - reference edge
      - ``clk_core``
      - ``clk_audio``
      - ref_48k level, sync_bit
      - delay ≤ 20.35 ns
-     - 0.97 ns
+     - 1.20 ns
    * - re-align request
      - ``clk_core``
      - ``clk_audio``
      - toggle, sync_bit
      - delay ≤ 40.69 ns
-     - 0.91 ns
+     - 1.36 ns
    * - tx bridge write pointer
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 7.80 ns; later than tx bridge end marks ≤ 4.00 ns
-     - 0.39 ns; 1.26 ns; 0.39 ns
+     - 0.40 ns; 1.11 ns; 0.31 ns
    * - tx bridge end marks
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo mark count, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 7.80 ns
-     - 0.50 ns; 1.37 ns
+     - 0.22 ns; 1.33 ns
    * - tx bridge flags to tx
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - 1.21 ns
+     - 1.34 ns
    * - tx bridge read pointer
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo read pointer, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.46 ns; 1.16 ns
+     - 0.48 ns; 1.32 ns
    * - tx bridge flags to core
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 0.94 ns
+     - 1.11 ns
    * - tx bridge words
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 16.00 ns
-     - 8.32 ns
+     - 8.22 ns
    * - rx bridge write pointer
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.42 ns; 1.13 ns
+     - 0.33 ns; 1.17 ns
    * - rx bridge frame marks
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo mark count, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.46 ns; 1.17 ns
+     - 0.43 ns; 1.13 ns
    * - rx bridge flags to core
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.00 ns
+     - 0.97 ns
    * - rx bridge read pointer
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - cdc_fifo read pointer, gray
      - skew ≤ 20.00 ns; delay ≤ 8.00 ns
-     - 0.45 ns; 1.38 ns
+     - 0.52 ns; 1.37 ns
    * - rx bridge flags to rx
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - 1.25 ns
+     - 1.36 ns
    * - rx bridge words
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 40.00 ns
-     - 10.37 ns
+     - 12.82 ns
    * - rx drop count
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - rx_bridge drop count, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.26 ns; 1.14 ns
+     - 0.41 ns; 1.11 ns
    * - rx core running
      - ``clk_core``
      - ``clk_rx0``, ``clk_rx1``
      - core out of reset, sync_bit
      - delay ≤ 8.00 ns
-     - 2.04 ns
+     - 2.34 ns
    * - rx stamp counter
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - stamp_counter, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.44 ns; 1.14 ns
+     - 0.57 ns; 1.34 ns
    * - link status
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - four quasi-static bits, sync_bit
      - skew ≤ 20.00 ns; delay ≤ 20.00 ns
-     - 0.26 ns; 1.14 ns
+     - 0.55 ns; 1.26 ns
    * - tx stamp counter
      - ``clk_tx``
      - ``clk_core``
      - stamp_counter, gray
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns; later than tx stamp write pointer ≤ 8.00 ns
-     - 0.46 ns; 1.17 ns; 0.45 ns
+     - 0.76 ns; 1.47 ns; 0.62 ns
    * - tx stamp write pointer
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 8.00 ns; delay ≤ 20.00 ns
-     - 0.42 ns; 1.14 ns
+     - 0.31 ns; 1.16 ns
    * - tx stamp flags to core
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.02 ns
+     - 1.15 ns
    * - tx stamp read pointer
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo read pointer, gray
      - skew ≤ 20.00 ns; delay ≤ 8.00 ns
-     - 0.28 ns; 1.12 ns
+     - 0.41 ns; 1.15 ns
    * - tx stamp flags to tx
      - ``clk_core``
      - ``clk_tx``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 8.00 ns
-     - 0.94 ns
+     - 1.12 ns
    * - tx stamps
      - ``clk_tx``
      - ``clk_core``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 40.00 ns
-     - 4.06 ns
+     - 4.61 ns
    * - tx_stamp_up
      - ``clk_tx``
      - ``clk_core``
      - tx flop behind wr_up of the stamp FIFO, sync_bit
      - delay ≤ 20.00 ns
-     - 1.36 ns
+     - 1.20 ns
    * - trace write pointer
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo write pointer, gray, three flops
      - skew ≤ 20.00 ns; delay ≤ 10.00 ns
-     - 0.31 ns; 1.20 ns
+     - 0.26 ns; 1.19 ns
    * - trace stream flags to hram
      - ``clk_core``
      - ``clk_hram``
      - cdc_fifo alive flag and echo, sync_bit
      - delay ≤ 10.00 ns
-     - 0.93 ns
+     - 1.12 ns
    * - trace read pointer
      - ``clk_hram``
      - ``clk_core``
      - cdc_fifo read pointer, gray
      - skew ≤ 10.00 ns; delay ≤ 20.00 ns
-     - 0.28 ns; 1.13 ns
+     - 0.09 ns; 0.94 ns
    * - trace stream flags to core
      - ``clk_hram``
      - ``clk_core``
@@ -715,25 +714,25 @@ below is that of release 1.0's structure and must be taken again.
      - ``clk_hram``
      - cdc_fifo storage, LUT RAM
      - word to read ≤ 20.00 ns
-     - 8.09 ns
+     - 9.18 ns
    * - urgent
      - ``clk_core``
      - ``clk_hram``
      - level, sync_bit
      - delay ≤ 10.00 ns
-     - 1.01 ns
+     - 0.91 ns
    * - fetch request toggle
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake toggle, sync_bit
      - delay ≤ 10.00 ns
-     - 1.12 ns
+     - 0.96 ns
    * - fetch request
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake held register
      - data after toggle ≤ 20.00 ns; held until the fetch ends
-     - 0.50 ns; by protocol
+     - 0.28 ns; by protocol
    * - fetch data toggle
      - ``clk_hram``
      - ``clk_core``
@@ -757,43 +756,43 @@ below is that of release 1.0's structure and must be taken again.
      - ``clk_core``
      - cdc_handshake held register
      - data after toggle ≤ 40.00 ns; capture before the next word ≤ 160.00 ns
-     - 0.30 ns; 80.46 ns
+     - 0.33 ns; 80.32 ns
    * - trace flags to hram
      - ``clk_core``
      - ``clk_hram``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 10.00 ns
-     - 1.16 ns
+     - 1.15 ns
    * - trace flags to core
      - ``clk_hram``
      - ``clk_core``
      - cdc_handshake peer and echo, sync_bit
      - delay ≤ 20.00 ns
-     - 1.13 ns
+     - 1.10 ns
    * - CK levels
      - ``clk_hram``
      - ``clk_hram90``
      - flop on the falling edge of clk_hram90
      - delay ≤ 7.50 ns; earliest ≥ -2.50 ns
-     - 1.43 ns; 0.98 ns
+     - 1.59 ns; 1.18 ns
    * - CK reset
      - ``clk_hram``
      - ``clk_hram90``
      - hram reset through a release flop into the falling-edge flops
      - delay ≤ 7.50 ns
-     - 1.71 ns
+     - 2.01 ns
    * - audio clock monitor
      - ``clk_audio``
      - ``clk_core``
      - counter bit, sync_bit
      - delay ≤ 20.00 ns
-     - 1.12 ns
+     - 0.92 ns
    * - rx clock monitors
      - ``clk_rx0``, ``clk_rx1``
      - ``clk_core``
      - counter bit, sync_bit
      - delay ≤ 20.00 ns
-     - 0.91 ns
+     - 0.92 ns
    * - PLL lock
      - ``pll_lock``
      - ``clk_core``
@@ -805,43 +804,43 @@ below is that of release 1.0's structure and must be taken again.
      - ``clk_core``
      - pin and PLL lock, reset_sync
      - none
-     - 9.44 ns
+     - 8.71 ns
    * - core reset
      - ``pin``, ``pll_lock``
      - ``clk_core``
      - pin and PLL lock, reset_sync
      - none
-     - 12.24 ns
+     - 8.90 ns
    * - audio reset
      - ``clk_core``, ``pin``
      - ``clk_audio``
      - hold flop and pin, reset_sync
      - delay ≤ 20.00 ns
-     - 9.25 ns
+     - 7.92 ns
    * - tx resets
      - ``clk_core``, ``pin``, ``pll_lock``
      - ``clk_tx``
      - hold flop, pin and PLL lock, reset_sync
      - delay ≤ 20.00 ns
-     - 10.91 ns
+     - 8.83 ns
    * - rx resets
      - ``clk_core``, ``pin``
      - ``clk_rx0``, ``clk_rx1``
      - hold flop and pin, reset_sync
      - delay ≤ 20.00 ns
-     - 9.73 ns
+     - 9.31 ns
    * - hram reset
      - ``clk_core``, ``pin``, ``pll_lock``
      - ``clk_hram``
      - hold flop, pin and PLL lock, reset_sync
      - delay ≤ 20.00 ns
-     - 13.08 ns
+     - 10.58 ns
    * - monitor resets
      - ``pin``
      - ``clk_audio``, ``clk_rx0``, ``clk_rx1``
      - pin, reset_sync
      - none
-     - 5.71 ns
+     - 6.19 ns
    * - SPI SCLK
      - ``pin``
      - ``clk_core``
@@ -859,19 +858,19 @@ below is that of release 1.0's structure and must be taken again.
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 2.38 ns
+     - 2.97 ns
    * - MDIO in
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 2.01 ns
+     - 2.19 ns
    * - jitter cleaner lock
      - ``pin``
      - ``clk_core``
      - pin, sync_bit
      - delay ≤ 20.00 ns
-     - 3.61 ns
+     - 3.31 ns
 
 Timebase
 --------
@@ -5403,15 +5402,17 @@ synthesis report.
 Per-flow VLAN tags and priority add 10 blocks: 8 for the high-class
 transit queues, 1 for the membership table and 1 for the eleventh shadow
 word of the flow table. The switch core then takes 32 blocks and the
-scheduler 41, and the chip 148. A full-design synthesis and pack of the
-working tree, measured before it was committed (commit to be named), gives
-148 of 208 EBR and 66,917 of 83,640 LUT4 sites, against 138 EBR and 62,608
+scheduler 41, and the chip 148. The route of release 1.1 (80ecbe0) packs
+148 of 208 EBR and 66,975 of 83,640 LUT4 sites, against 138 EBR and 62,608
 LUT4 for release 1.0 (c23d34a). The plan estimated about 11 blocks and
 1,500 LUTs for the change. The blocks agree, while the LUT4 count grew by
-4,309, about three times the estimate. Synthesized out of context on the
-same working tree, the units grew as follows:
+4,367, about three times the estimate; 58 of them come from the egress
+gate's and the receive counters' mends of 80ecbe0, the rest from the VLAN
+change (66,917 in a pack of its working tree before the commit).
+Synthesized out of context on that working tree, the units grew as
+follows:
 
-.. list-table:: Growth by unit for VLAN tags and priority, out of context (commit to be named)
+.. list-table:: Growth by unit for VLAN tags and priority, out of context (working tree of the VLAN change)
    :header-rows: 1
 
    * - Unit
@@ -5484,8 +5485,9 @@ I/O timing
 Every external interface is budgeted below from the launching clock edge to
 the capturing one. The routed part of each path, from the pad to the first
 flop or from the last flop to the pad, is nextpnr's arrival in its detailed
-timing report of the committed seed's route of release 1.0, c23d34a seed 1
-(``runs/release_c23d34a.md``, report written by the routing run). The pad
+timing report of the committed seed's route of release 1.1, seed 3 of
+80ecbe0's RTL (``runs/release_80ecbe0.md``, report written by the routing
+run). The pad
 buffers and the DDR
 cells, which nextpnr leaves out of those arrivals, are the Trellis timing
 database's figures for speed 8 and the pin's I/O type. ``flow/io_budget.py``
@@ -5517,7 +5519,7 @@ The PHYs run RGMII 2.0 with integrated delay split this way:
   clocked from a PCLK pin, so that the data reach the IDDRs about as late
   as RXC does through its PCLK pin and the primary clock network.
 
-.. list-table:: Worst margins (c23d34a seed 1)
+.. list-table:: Worst margins (80ecbe0 seed 3)
    :header-rows: 1
 
    * - Interface
@@ -5527,19 +5529,19 @@ The PHYs run RGMII 2.0 with integrated delay split this way:
      - 0.47 ns at our pins, 0.57 ns at the PHY
      - clock tree skew 0.3 ns, board skew 0.1 ns
    * - RGMII receive, both ports
-     - setup -0.03 ns, hold -0.77 ns, not met (39 taps, from a copy of c23d34a seed 1's route)
+     - setup -0.03 ns, hold -0.77 ns, not met (39 taps)
      - RXC insertion 1.0 to 3.0 ns, delay step 25 ps, board skew 0.1 ns
    * - SPI
      - 2.50 ns of the 7 ns for SCLK in and MISO out, 29.50 ns at the host, 9.63 ns of MOSI setup and hold
      - host setup 10 ns and hold 5 ns, board 0 to 0.5 ns each way, ``clk_core`` duty cycle 50 %
    * - MDIO, both ports
-     - 44.80 ns (read hold)
+     - 44.55 ns (read hold)
      - board, the PHY delay of 0 to 300 ns
    * - HyperRAM
      - 0.80 ns (write setup and hold against tIS, tIH)
      - tIS and tIH 1 ns, clock tree skew 0.3 ns, tCSS, tCSH, tCKD
    * - TDM, 32 lanes
-     - 9.79 ns (SDATA setup)
+     - 10.74 ns (SDATA setup)
      - codec BCLK to SDATA 0 to 20 ns, FS setup and hold 10 ns, board
    * - 48 kHz reference, PPS
      - no clocked capture
@@ -5558,12 +5560,8 @@ when a receive pin has none.
 
 The receive budget is still not met on paper. With the 39 taps at an
 assumed 25 ps (0.98 ns) and the assumed RXC insertion of 1.0 to 3.0 ns,
-c23d34a's routed data paths give a setup margin of -0.03 ns and a hold
-margin of -0.77 ns. These come from a copy of c23d34a seed 1's routed
-netlist with ``DELAY.DEL_VALUE`` set to 39 on the ten receive pins, since
-no route of the present RTL exists yet. The RGMII receive tables below
-are those of c23d34a without the delay, and they must be made again from
-the release route. The insertion range alone, 2.0 ns wide, is wider than
+the routed data paths of 80ecbe0 seed 3 give a setup margin of -0.03 ns
+and a hold margin of -0.77 ns. The insertion range alone, 2.0 ns wide, is wider than
 the whole window that the PHY leaves after board skew, the IDDR's setup
 and hold and the spreads of the data and RXC pad paths (2.0 - 0.2 - 0.5 -
 0.05 - 0.05 = 1.20 ns), so no fixed delay closes the budget on these
@@ -5598,10 +5596,11 @@ after the core edge that follows the second, and the host takes it with
 that offset. The SPI, MDIO and HyperRAM read figures above refine the
 assumed I/O figures of SPI timing, MDIO and the read sampling budget.
 
-The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
-``runs/release_c23d34a.md``).
+The tables below are generated by ``flow/io_budget.py`` on the route of
+80ecbe0's RTL, seed 3, in a checkout of 8a2814e, which changes no input of
+synthesis or place and route (``runs/release_80ecbe0.md``).
 
-.. list-table:: RGMII transmit, port 0 (c23d34a seed 1)
+.. list-table:: RGMII transmit, port 0 (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5609,7 +5608,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
-     - 3.10
+     - 3.13
      - 
      - routed
    * - TXD, TX_CTL at the pins (ODDR and pad)
@@ -5649,7 +5648,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.57
      - margin
 
-.. list-table:: RGMII transmit, port 1 (c23d34a seed 1)
+.. list-table:: RGMII transmit, port 1 (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5657,7 +5656,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_tx edge, fabric to ODDR (routed, 8.00 ns period)
-     - 2.19
+     - 2.59
      - 
      - routed
    * - TXD, TX_CTL at the pins (ODDR and pad)
@@ -5697,7 +5696,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.57
      - margin
 
-.. list-table:: RGMII receive, port 0 (c23d34a seed 1)
+.. list-table:: RGMII receive, port 0 (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5712,10 +5711,14 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.10
      - 0.10
      - trace length mismatch inside one bus, assumed
-   * - RXD, RX_CTL pin to IDDR (pad and routed)
+   * - RXD, RX_CTL pin to the delay line (pad and routed)
      - 1.48
      - 1.43
      - routed and Trellis database
+   * - input delay, 39 taps (DELAY.DEL_VALUE of the routed netlist)
+     - 0.98
+     - 0.98
+     - input delay per tap (DELAYG), assumed (the ECP5 data sheet figure was not read)
    * - RXC pin to IDDR clock
      - 1.83
      - 3.88
@@ -5725,11 +5728,15 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.20
      - Trellis database
    * - margin
-     - 0.94
-     - -1.75
+     - -0.03
+     - -0.77
      - margin
+   * - RXC insertion for which both margins hold, lowest and highest
+     - 1.03
+     - 2.23
+     - computed
 
-.. list-table:: RGMII receive, port 1 (c23d34a seed 1)
+.. list-table:: RGMII receive, port 1 (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5744,10 +5751,14 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.10
      - 0.10
      - trace length mismatch inside one bus, assumed
-   * - RXD, RX_CTL pin to IDDR (pad and routed)
+   * - RXD, RX_CTL pin to the delay line (pad and routed)
      - 1.48
      - 1.43
      - routed and Trellis database
+   * - input delay, 39 taps (DELAY.DEL_VALUE of the routed netlist)
+     - 0.98
+     - 0.98
+     - input delay per tap (DELAYG), assumed (the ECP5 data sheet figure was not read)
    * - RXC pin to IDDR clock
      - 1.83
      - 3.88
@@ -5757,11 +5768,15 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.20
      - Trellis database
    * - margin
-     - 0.94
-     - -1.75
+     - -0.03
+     - -0.77
      - margin
+   * - RXC insertion for which both margins hold, lowest and highest
+     - 1.03
+     - 2.23
+     - computed
 
-.. list-table:: SPI (c23d34a seed 1)
+.. list-table:: SPI (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5813,7 +5828,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 9.69
      - margin
 
-.. list-table:: MDIO, port 0 (c23d34a seed 1)
+.. list-table:: MDIO, port 0 (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5825,8 +5840,8 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 240.00
      - MDIO
    * - MDC and MDIO flop to pin, skew (routed and pad)
-     - 0.63
-     - 0.63
+     - 0.22
+     - 0.22
      - routed and Trellis database
    * - board skew
      - 0.10
@@ -5837,27 +5852,27 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 10.00
      - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
    * - write margin
-     - 229.27
-     - 229.27
+     - 229.68
+     - 229.68
      - margin
    * - read: MDC flop to pin, board both ways, PHY delay
-     - 304.16
-     - 3.07
+     - 304.13
+     - 3.04
      - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
    * - MDIO pin to synchronizer (pad and routed)
-     - 2.01
-     - 1.96
+     - 1.80
+     - 1.75
      - routed and Trellis database
    * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
      - 440.00
      - 40.00
      - MDIO
    * - read margin
-     - 133.82
-     - 44.80
+     - 134.07
+     - 44.55
      - margin
 
-.. list-table:: MDIO, port 1 (c23d34a seed 1)
+.. list-table:: MDIO, port 1 (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5869,8 +5884,8 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 240.00
      - MDIO
    * - MDC and MDIO flop to pin, skew (routed and pad)
-     - 0.14
-     - 0.14
+     - 0.15
+     - 0.15
      - routed and Trellis database
    * - board skew
      - 0.10
@@ -5881,27 +5896,27 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 10.00
      - MDIO setup and hold at the PHY, IEEE 802.3 clause 22.3.4
    * - write margin
-     - 229.76
-     - 229.76
+     - 229.75
+     - 229.75
      - margin
    * - read: MDC flop to pin, board both ways, PHY delay
-     - 304.56
-     - 3.46
+     - 303.88
+     - 2.79
      - PHY MDC to MDIO output delay, IEEE 802.3 clause 22.3.4
    * - MDIO pin to synchronizer (pad and routed)
-     - 1.84
-     - 1.79
+     - 2.19
+     - 2.14
      - routed and Trellis database
    * - capture: pin as it stood 40 ns before the next MDC rise (480 ns period)
      - 440.00
      - 40.00
      - MDIO
    * - read margin
-     - 133.61
-     - 45.02
+     - 133.93
+     - 44.69
      - margin
 
-.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (c23d34a seed 1)
+.. list-table:: HyperRAM at 100 MHz, reads at 25 MHz (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5929,24 +5944,24 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.80
      - margin
    * - CS# flop to pin (routed and pad)
-     - 3.46
-     - 3.10
+     - 3.19
+     - 2.83
      - routed and Trellis database
    * - CS# low to first CK rise, required tCSS
-     - 10.92
+     - 11.19
      - 3.00
      - HyperRAM tCSS, assumed (not found in the datasheet copy read here)
    * - tCSS margin
-     - 7.92
+     - 8.19
      - 
      - margin
    * - last CK fall to CS# high, required tCSH
-     - 2.83
+     - 2.55
      - 0.00
      - HyperRAM tCSH, assumed (not found in the datasheet copy read here)
    * - tCSH margin
      - 
-     - 2.83
+     - 2.55
      - margin
    * - read at 25 MHz: CK at the pin, board, tCKD, board
      - 13.28
@@ -5965,7 +5980,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 6.93
      - margin
 
-.. list-table:: TDM, 32 lanes (c23d34a seed 1)
+.. list-table:: TDM, 32 lanes (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -5973,8 +5988,8 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_audio edge, BCLK flop to pin (routed and pad)
-     - 7.19
-     - 4.38
+     - 5.54
+     - 3.39
      - routed and Trellis database
    * - board to the codec and back
      - 1.00
@@ -5985,27 +6000,27 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 0.00
      - codec BCLK fall to SDATA valid, assumed
    * - SDATA pin to capture flop (pad and routed)
-     - 2.70
-     - 1.44
+     - 3.41
+     - 1.36
      - routed and Trellis database
    * - capture: next clk_audio edge, SDATA changes at the BCLK fall after it
      - 40.69
      - 40.92
      - TDM format
    * - SDATA margin
-     - 9.79
-     - 46.28
+     - 10.74
+     - 45.21
      - margin
    * - FS against BCLK at the pins, worst group
-     - 1.22
-     - 1.22
+     - 0.58
+     - 0.58
      - routed and Trellis database
    * - FS margin at the codec (half a BCLK period)
-     - 29.37
-     - 29.37
+     - 30.01
+     - 30.01
      - codec FS setup and hold at BCLK rise, assumed, trace length mismatch inside one bus, assumed
 
-.. list-table:: 48 kHz reference (c23d34a seed 1)
+.. list-table:: 48 kHz reference (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -6013,8 +6028,8 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_core edge, flop to pin (routed and pad)
-     - 4.22
-     - 3.78
+     - 3.51
+     - 3.07
      - routed and Trellis database
    * - edge placement, one core cycle
      - 20.00
@@ -6025,7 +6040,7 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - 
      - no clocked capture, so no setup or hold
 
-.. list-table:: PPS (c23d34a seed 1)
+.. list-table:: PPS (8a2814e seed 3)
    :header-rows: 1
 
    * - Step
@@ -6033,8 +6048,8 @@ The tables below are generated by ``flow/io_budget.py`` (c23d34a seed 1,
      - Hold side (ns)
      - Source
    * - launch: clk_core edge, flop to pin (routed and pad)
-     - 3.35
-     - 2.91
+     - 4.48
+     - 4.04
      - routed and Trellis database
    * - edge placement, one core cycle
      - 20.00

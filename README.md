@@ -19,54 +19,35 @@ reviews of the plan and of its later changes in `doc/design_review.rst`.
 
 ## Status
 
-Release 1.0 is c23d34a. Its figures come from `make results` on a clean
-clone (`runs/release_c23d34a.md`): the complete chip met every clock,
-setup and hold, on all four seeds, and 56 of its 57 steps passed; `io-budget`
-fails on the RGMII receive hold on paper (listed below).
-The commits after c23d34a up to 214fda2 change only documents, run records,
-the `make results` dry run (219f958), one task of `tb_host` (8d417e6) and
-the crossing check's structure (de4600b, the same reports on the four
-release routes). From 8bc272b on, the RTL holds per-flow VLAN tags and
-priority and the fixes of three release 1.0 items (RGMII receive input
-delay, `tx_stamp_up`, ingress stamp time-out and down-port rule). That RTL
-has not been placed and routed and is not a release; its figures are in
-the second table and `runs/vlan_0e8ed19.md`, and the rows of the first
-table are release 1.0's.
+Release 1.1 is the RTL of 80ecbe0: per-flow VLAN tags and priority, and
+the mends of the egress gate's class order and of the receive counts of an
+overflowed frame. Its figures come from `make results` on a clean clone of
+80ecbe0 (`runs/release_80ecbe0.md`). The commits after it change no RTL:
+the committed seed is 3 from 5fe7204, and testbench, coverage and document
+commits mended the failures of that run, each of which was run again as
+the table says. Release 1.0 was c23d34a (`runs/release_c23d34a.md`).
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | c23d34a, `runs/release_c23d34a.md` |
-| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | c23d34a |
-| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,715 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | c23d34a |
-| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), no audio frame late, smallest margin 1.134 µs | c23d34a |
-| A full-size host frame at the review row 14 load (`host_full_size`) | met as the arithmetic allows | no window can exist (line-time limit); dropped as `HOST_UNFIT` 25,002 cycles after reaching the head, the frames behind it leave | c23d34a, `doc/specification.rst` Windows |
-| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch without a buffer or sequence number, the other port's smallest margin 3.710 µs | c23d34a |
-| Time sets under full-size transit (`jump_transit`) | met (short and long forms) | six jumps, no decision under a hold, `SLIP_COUNT` 0 | c23d34a |
-| Overload of one port | met | the other port none late, smallest margin 1.126 µs | c23d34a |
-| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | 20 of 20 long cases, 14 of 14 metastable cases, `test-host-metastable` 302 passed | c23d34a |
-| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 34 of 34; `check-crossings-bad` 12 of 12; unit bad targets; `four-state-bad` five cases; `test-store-mutants` six mutants; `test-sched-bad` 18 faults | c23d34a, `doc/verification.rst` |
-| Units out of context, a third above their clock | met on every seed | scheduler 74.68 MHz at 67; gate 81.83, switch 77.08, trace capture 83.38, host frames 115.73, store 115.71 MHz at 67 (worst seeds); receive path 190.99, receive MAC 212.18, transmit side (bridge and MAC, HeAP) 181.62, bridge alone 205.80 MHz at 167; HyperRAM controller 182.65 MHz at 133 | c23d34a, `runs/release_c23d34a.md`, `runs/tx_side_ooc.md` |
-| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | met on all four seeds | seed 1 (committed): `clk_core` 62.54, `clk_tx` 131.61, `clk_rx0` 193.84, `clk_rx1` 176.74, `clk_audio` 141.52, `clk_hram` 124.58, `clk_hram90` 272.33 MHz; seeds 2 to 4: `clk_core` 56.12 to 61.64, `clk_tx` 132.45 to 134.19 MHz, the others further above target; no hold violation; router1 6,303 to 7,685 s a seed; 62,608 of 83,640 LUT4 sites, 138 of 208 EBR; the bitstream packs | c23d34a, `runs/release_c23d34a.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | every bound met, no unlisted crossing, PLL phases 90° on `clk_tx90` and `clk_hram90`; SPI 4.50 ns of 7 (I/O registers); 12 bad inputs rejected | c23d34a, `doc/specification.rst` Crossing bounds |
-| I/O timing budgets | written, RGMII receive hold not met on paper | RGMII RX hold -1.75 ns with assumed RXC insertion; RGMII TX 0.47 ns, SPI 9.63 ns (MOSI setup), MDIO 44.80 ns, HyperRAM 0.80 ns, TDM 9.79 ns | c23d34a seed 1, `doc/specification.rst` I/O timing |
-| Netlist smoke test | met | `host_frames` on the synthesized netlist of c23d34a, 1,925 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | c23d34a, `runs/release_c23d34a.md` |
-| Four-state run | met | 106 passed, 0 failed, no unknown control output after reset, 448 µs; five bad cases detected | c23d34a |
-| Line coverage, 90% from the top-level cases | met | 93.4 % of 4,155 lines from the 26 short cases, 98.6 % merged with the unit testbenches | c23d34a, `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages in 19 min at 646dc3d (beside the end of the release run) and in 19 min at 8d417e6 | 646dc3d, 8d417e6 |
-
-Per-flow VLAN tags and priority (RTL of 80ea6f0, cases of 0e8ed19, not
-placed and routed):
-
-| Target | Status | Figure | Commit, record |
-|---|---|---|---|
-| 200 ms with every flow of port 0 tagged and port 1 mixed, line-rate full-size transit in both classes, PTP and host traffic, 50 ms trace | met | 48,780 audio frames a port byte for byte, none late or lost, smallest margin 1.222 µs; 12,640 trace records equal to the pins; tagged and untagged timestamps within 4 ns | 0e8ed19, `runs/vlan_0e8ed19.md` |
-| Tagged stated load, also with every channel in one bank; tag re-commit in the calendar | met (short forms) | byte for byte, none late; look-ahead back to zero every tick; VID 4095 refused | 0e8ed19 |
-| Two classes at once (review row 65) | met (short forms) | 10 of 10 high-class frames forwarded within the derived head wait, none aged; full-size host frames behind short transit sent | 0e8ed19 |
-| Membership, PVID, no learning from filtered frames (rows 66, 67) | met (short form and `tb_switch_vlan`) | drop counters equal to the model's rule | 0e8ed19 |
-| Independent review of the specification | done, 10 findings | rows 68 to 77, six not fixed (listed below) | 39bf3ba, `doc/design_review.rst` |
-| Units out of context, a third above their clock | met | scheduler 74.79, packet engine 115.47, switch 74.44, gate 83.51 MHz worst at 67 | 80ea6f0, `runs/vlan_0e8ed19.md` |
-| Size against the plan's estimate | EBR as estimated, LUTs above | 148 of 208 EBR (+10), 66,917 LUT4 sites (+4,309 against about +1,500) | 80ea6f0 |
-| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages at 0e8ed19 (`sim-short` 1,247 s on a shared machine) | 0e8ed19 |
+| Stated load, 256 flows, both ports, every frame byte for byte, none late or lost | met over 211.6 ms | 47,935 frames a port, smallest margin to `D + 25 µs` 3.710 µs | 80ecbe0, `runs/release_80ecbe0.md` |
+| Same with every flow's channels in one bank; with the TDM frame at the 8-cycle slip limit | met over 211.6 ms | 3.710 µs; 3.530 µs | 80ecbe0 |
+| 200 ms of the stated load under line-rate full-size transit with PTP and host traffic and a 50 ms trace | met | 48,721 audio frames a port byte for byte, none late or lost, smallest margin 1.134 µs; 2,506 and 2,528 transit frames forwarded, every other good frame dropped and counted; 12,719 trace records equal to the pins, wire start within ±2 ns; 335 transmit and 462 receive timestamps within 4 ns | 80ecbe0 |
+| The same with every flow of port 0 tagged and port 1 mixed, full-size transit in both classes (`vlan_full`) | met | 48,780 audio frames a port, none late or lost, smallest margins 1.222 and 1.394 µs; 12,640 trace records equal to the pins; tagged and untagged timestamps within 4 ns | 80ecbe0 |
+| Full-size transit frames beneath the stated load (`full_size_transit`) | met (short and long forms) | 492 full-size frames a port in 1,920 ticks, 0.2562 a tick (the specification's arithmetic gives 0.250 to 0.269), smallest margin 1.134 µs | 80ecbe0 |
+| Egress order: PTP, host, high-class and low-class transit in strict order under a backlog, also right after a frame or a drop | met | `gate_order` at the pins: PTP x3 host x3, then PTP x5 host x5 high x5 low x5 on both ports; `tb_gate_classes` `backlog` and `after_drop`; the pre-mend gate fails all three | 6eb797b, 80ecbe0, `doc/verification.rst` |
+| An overflowed frame counts once | met | `rx_runts` at the pins: 40 runts and 81 overflows for 121 frames (the pre-mend RTL: 150); `tb_rx_losses` sums exactly 122 in two reader patterns; the switch ingress counts it only in `RX_CUT` | 6eb797b, 80ecbe0 |
+| Two classes, membership, tag re-commit, tagged PTP (short forms) | met | 10 of 10 high-class frames within the derived head wait; drop counters equal to the model's rule; VID 4095 refused | 80ecbe0 |
+| Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch, the other port's smallest margin 3.710 µs | 80ecbe0 |
+| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met but for the three long cases mended after the run | `sim-long` 25 of 28 at 80ecbe0 (`overload`, `membership`, `link_loss` failed on testbench faults, mended in 8ade46b, 25b13c2, 577c49e); 14 of 14 metastable cases; rerun of `sim-long` on 5fe7204: see Known issues | 80ecbe0, `runs/release_80ecbe0.md` |
+| Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 40 of 40; `check-crossings-bad` every bad input; every unit bad target and planted RTL fault caught | 80ecbe0 |
+| Units out of context, a third above their clock | met on every seed | scheduler 74.79, switch 80.32, gate 85.32, trace capture 83.38, host frames 115.73, store 115.71, packet engine 115.47 MHz worst at 67; receive path 211.10, receive MAC 212.18 MHz at 167; HyperRAM controller 182.65 MHz at 133 | 80ecbe0 |
+| Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | met on seeds 3 (committed) and 2; seeds 1 and 4 miss `clk_tx` | seed 3: `clk_core` 62.74, `clk_tx` 133.26, `clk_rx0` 182.55, `clk_rx1` 166.06, `clk_audio` 171.06, `clk_hram` 114.05, `clk_hram90` 264.97 MHz; seed 2: `clk_core` 59.76, `clk_tx` 133.83 MHz; seeds 1 and 4: `clk_tx` 117.74 and 119.03 MHz; no hold violation; router1 4,471 to 6,339 s a seed; 66,975 of 83,640 LUT4 sites, 148 of 208 EBR; the bitstream packs | 80ecbe0, 5fe7204, `runs/release_80ecbe0.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | every bound met, no unlisted crossing, PLL phases 90° on `clk_tx90` and `clk_hram90`; SPI 4.50 ns of 7 (I/O registers); least settling time 6.37 ns | 80ecbe0, `doc/specification.rst` Crossing bounds |
+| I/O timing budgets | written, RGMII receive not met on paper | RGMII RX setup -0.03 ns, hold -0.77 ns with 39 taps and assumed RXC insertion; RGMII TX 0.47 ns, SPI 9.63 ns (MOSI setup), MDIO 44.55 ns, HyperRAM 0.80 ns, TDM 10.74 ns | 80ecbe0 seed 3, `doc/specification.rst` I/O timing |
+| Netlist smoke test | met | `host_frames` on the synthesized netlist of 80ecbe0, 1,930 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | 80ecbe0 |
+| Four-state run | met after a testbench mend | failed at 80ecbe0 (the testbench left `FLOW_VLAN` unwritten); 111 passed, 0 failed with it written (577c49e) | 577c49e |
+| Line coverage, 90% from the top-level cases | met | 94.6 % of 4,330 lines from the 35 short cases, 98.6 % merged with the unit testbenches | 0b790a3 (RTL of 80ecbe0), `doc/coverage.rst` |
+| CI (`.ci/run` on a clean clone, empty environment) | see the last line of Known issues | | |
 
 ## Building and testing
 
@@ -115,16 +96,22 @@ The tools come with the machine image: Verilator 5.046, Yosys 0.69 with
 Each entry says what is missing, unmet or weak, and why. Figures name the
 commit or record they come from.
 
-Not built yet:
-
-- Release 1.1: the VLAN change has not been placed and routed, so no
-  clock, crossing bound, I/O budget, coverage, netlist smoke or four-state
-  figure exists for it; those rows of Status are release 1.0's.
-
 Unmet or open:
 
-- Router time: router1 took 6,303 to 7,685 s a seed at c23d34a, after the
-  store's response path was regrouped (47b5611); at 21bec75 no seed had
+- `clk_tx` on seeds 1 and 4 of release 1.1 (80ecbe0): 117.74 and
+  119.03 MHz against 125, on port 1's transmit bridge. The path runs from
+  the bridge FIFO's read gray pointer through `rd_valid`, the distributed
+  RAM word, the MAC's `in_ready` and `read_accept` into the read counter's
+  clock enable: 12 LUT levels, 2.19 ns of logic and 6.2 to 6.3 ns of
+  routing. It met 131.61 to 134.19 MHz on every seed of release 1.0 and
+  181.62 MHz out of context. Seeds 2 and 3 meet, so the bar (the committed
+  seed and one other) holds with seed 3 committed (5fe7204), but half of
+  the seeds miss. The fix at the cause, a registered read stage in the
+  transmit bridge or a region that keeps each port's transmit side near
+  its pins, needs a new route of all four seeds and was not made.
+- Router time: router1 took 4,471 to 6,339 s a seed for release 1.1, at
+  80 % of the LUT4 sites, and 6,303 to 7,685 s a seed at c23d34a, after
+  the store's response path was regrouped (47b5611); at 21bec75 no seed had
   finished after 9,400 s. The router fights longest in the bottom-right of
   the die, where the four engines now carry the most congested nets
   (router2 map, `runs/release_c23d34a.md`). router2 does not converge on
@@ -154,12 +141,11 @@ Unmet or open:
   the ECP5 body). The gate-level ODDRX1F model of the netlist smoke test
   now has the same one-register structure (df45b07).
 - On paper the RGMII receive budget is not met. `rgmii_rx` delays RXD and
-  RX_CTL by 39 taps in their input cells (80ea6f0; a pack shows
-  `DEL_VALUE` 39 on all ten receive pins). With an assumed 25 ps a tap and
-  an assumed RXC insertion of 1.0 to 3.0 ns (nextpnr does not model it),
-  c23d34a seed 1's data paths give setup -0.03 ns and hold -0.77 ns
-  (without the delay 0.94 and -1.75 ns); both would hold for an insertion
-  of 1.03 to 2.23 ns. The insertion range alone is wider than the window
+  RX_CTL by 39 taps in their input cells (80ea6f0). With an assumed 25 ps
+  a tap and an assumed RXC insertion of 1.0 to 3.0 ns (nextpnr does not
+  model it), 80ecbe0 seed 3's data paths give setup -0.03 ns and hold
+  -0.77 ns (c23d34a without the delay: 0.94 and -1.75 ns); both would hold
+  for an insertion of 1.03 to 2.23 ns. The insertion range alone is wider than the window
   the PHY leaves (1.20 ns), so no fixed delay closes the budget on these
   assumptions. The ECP5 data sheet's rows for generic DDR X1 centred
   inputs on a PCLK pin and its delay step were not found by the
@@ -181,7 +167,7 @@ Unmet or open:
 - Crossing check (`flow/check_crossings.py`): not checked are asynchronous
   reset chains end to end (each hop only), clock insertion delay (the
   `clk_hram` to `clk_hram90` global skew), MTBF (least settling time
-  6.42 ns on c23d34a seed 1) and the PLL lock synchronizers' delay.
+  6.37 ns on 80ecbe0 seed 3) and the PLL lock synchronizers' delay.
   `tx_stamp_up` now comes from a tx flop behind `wr_up` (80ea6f0), whose
   LUT could pulse when two of its flops moved apart. A probe found a second
   cause, not fixed: `cdc_fifo`'s reset handshake can take a stale echo of
@@ -293,14 +279,14 @@ Unmet or open:
   installed cells, but its behaviour (same-address reads, write modes, the
   order of the 36-bit halves) against no independent model. Output
   registers are refused, not modelled.
-- VLAN change, size: a pack of the whole design gives 66,917 of 83,640
-  LUT4 sites and 148 of 208 EBR (d0802ca's RTL), against 62,608 and 138 at
-  c23d34a. The plan estimated about 1,500 LUTs and 11 EBR; the EBR count
+- VLAN change, size: release 1.1 packs 66,975 of 83,640 LUT4 sites and
+  148 of 208 EBR (80ecbe0; 66,917 before the egress gate and receive count
+  mends), against 62,608 and 138 at c23d34a. The plan estimated about 1,500 LUTs and 11 EBR; the EBR count
   matches (8 high-class queue blocks, the membership table and one shadow
   block) and the LUT growth is about three times the estimate (out of
   context: switch +2,684, each gate +693, each engine +223, scheduler
-  +168). Nothing was cut to meet it. At 80 % of the LUT sites the release
-  route is expected to take longer than release 1.0's.
+  +168). Nothing was cut to meet it. At 80 % of the LUT sites router1
+  took less time than at release 1.0, but two seeds miss `clk_tx` (above).
 - VLAN change, tests: these checks have no planted fault and were never
   seen failing: `tb_switch_vlan` `ptp`, `filter_off`, `data`, `meta`,
   `reg_timing`, `member_reg`, `query`, `member_counters`, `timeout_sim`;
@@ -330,17 +316,34 @@ Unmet or open:
   transmit bridge has used its number; the skip is not tied to the flow
   that lost it. A skip left unused stays available to a later frame of
   the port.
+- Strict class order at the egress gate (80ecbe0): after every queued
+  frame and every head drop the gate takes one or two cycles before its
+  next decision, because the head sample of that queue is void until the
+  queue shows its next head. A head that met the start rule once, while an
+  earlier class started in its place, is never dropped as unfit and waits
+  for its age limit when no window holds it again: in `tb_egress_gate`
+  `stated_mixed` a full-size low-class head waited more than 30,000 cycles
+  (the case now feeds transit alone after 90,000 cycles to read
+  `GATE_STATUS` during a transit frame). `gate_order` checks the order at
+  the pins with the age and head limits off, so the hold after a drop is
+  checked only in `tb_gate_classes` `after_drop`.
+- `rx_runts` sends one burst pattern (the case's random draws do not depend
+  on the simulator seed), in which the good frame is itself overflowed, so
+  `RX_GOOD` = 1 is reached only by its spaced bad input. The switch's
+  `RX_CUT` is checked against a bound (at most `RX_OVERFLOW`), because
+  frames lost whole never reach the switch.
+- Link changes in the top-level cases: the testbench reports a link return
+  with a 24 µs settle, because `rgmii_rx` reads the in-band status only
+  between frames and the PHY model may be sending a frame of up to 1,600
+  bytes (577c49e). The 2 µs settle at a link loss rests on the same
+  assumption in reverse, and `link_loss` passes only because its loss is
+  placed about 20 µs before the next scan (not tested otherwise). Before
+  fc0091d every top-level case failed on any simulator seed but 1 (the
+  HyperRAM model's first CK edge); CI and `make results` run seed 1 only.
 - Release 1.0 items still open: no top-level case reads `RX_RESET_DROPS` or
   `RX_DOWN_DROPS`; the concurrent-request outcomes of `doc/interface.rst`
   (see Interface below) are not each given a test; the RGMII receive
   budget and the HyperRAM figures (above).
-- `test-engine-bad` was run on 0e8ed19's tree up to its known-answer step,
-  which edited nothing (fixed in 39bf3ba); that step was then run by hand
-  and failed as it must, and the whole target was not run again.
-  `test-sched-bad` passed on 0e8ed19's tree (22 faults caught);
-  `test-switch-bad` and `test-gate-bad` were not run on the final tree,
-  and the new rtl-bad targets were run by their writers on the working
-  tree (10 and 6 faults caught).
 - Review row 65 (the two classes) was reproduced only in part by
   `doc/windows.py`: the gate takes no decision while entry 0 is non-zero,
   so short low-class frames push the batches by 30 to 90 cycles rather
