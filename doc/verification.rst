@@ -302,7 +302,7 @@ Top-level cases
      - 2 frames
      - 12 frames
    * - ``membership``
-     - transit both ways while the rules change. Each change is made with the PHY models' transit streams empty, while audio runs. In turn: filtering off with VID 20 frames from port 0 (forwarded); filtering on with port 0 no member of VID 20 (dropped, ``VLAN_INGRESS_DROPS``); a frame from a port 0 address entering port 1 in VID 40, of which port 1 is no member (dropped and not learned, and four frames from port 1 to that address are still forwarded, review row 12); untagged and VID 0 frames with unequal PVIDs (withheld, ``VLAN_PORT_DROPS``) and with equal PVIDs (forwarded, review row 13); double-tagged frames with the outer VID a member and not; VID 4095 a member and then not; broadcasts in a VID without and with the host member bit (``VLAN_HOST_DROPS``, and the host copies read back through the window with their TCI); and filtering off again. ``PCP_CLASS``, ``PORT_VLAN`` and ``VLAN_MEMBER`` are read after reset and after each write. Every frame is judged by the model's switch rule, no withheld frame may be forwarded, and the three drop counters, ``TO_HOST`` and ``FORWARDED_HIGH`` must equal the rule's counts
+     - transit both ways while the rules change. Each change is made with the PHY models' transit streams empty, while audio runs. In turn: filtering off with VID 20 frames from port 0 (forwarded); filtering on with port 0 no member of VID 20 (dropped, ``VLAN_INGRESS_DROPS``); a frame from a port 0 address entering port 1 in VID 40, of which port 1 is no member (dropped and not learned, and four frames from port 1 to that address, in the high class because port 1's low-class stream keeps port 0's low-class queue full, are still forwarded, review row 12); untagged and VID 0 frames with unequal PVIDs (withheld, ``VLAN_PORT_DROPS``) and with equal PVIDs (forwarded, review row 13); double-tagged frames with the outer VID a member and not; VID 4095 a member and then not; broadcasts in a VID without and with the host member bit (``VLAN_HOST_DROPS``, and the host copies read back through the window with their TCI); and filtering off again. ``PCP_CLASS``, ``PORT_VLAN`` and ``VLAN_MEMBER`` are read after reset and after each write. Every frame is judged by the model's switch rule, no withheld frame may be forwarded, and the three drop counters, ``TO_HOST`` and ``FORWARDED_HIGH`` must equal the rule's counts
      - 3.2 ms, transit at 40 %
      - 20 ms, transit at line rate
    * - ``vlan_ptp``
@@ -313,6 +313,14 @@ Top-level cases
      - as ``full`` with the tagged load, full-size transit of both classes at line rate both ways (every seventh frame double-tagged), tagged PTP frames from the host, and a 50 ms trace of port 0
      -
      - 200 ms
+   * - ``gate_order``
+     - six flows a port (P = 6, C 1 to 4, offsets 0 to 5), so the look-ahead is never zero, and the gate's PTP and host age and head limits at 0. With ``EGRESS_RESERVE`` 5,000 holding every head, six 64-byte host frames are sent, host and PTP in turn, and two ticks later the reserve returns to 25: they must leave PTP, PTP, PTP, host, host, host. Then five frames of each class (60 to 180 bytes, transit received on the other port with PCP 5 and PCP 1) must leave as five PTP, five host, five high-class and five low-class frames. Both ports; the gate's sent counts must equal the frames at the pins, and transit frames leave byte for byte
+     - both backlogs
+     -
+   * - ``rx_runts``
+     - 120 bursts of 1 to 8 bytes after the SFD into port 0, each after 0 to 2 preamble bytes and before 1 to 4 idle bytes, then a good 64-byte frame. ``RX_OVERFLOW`` must be above zero, ``RX_RUNTS``, ``RX_OVERFLOW`` and ``RX_GOOD`` must add up to 120 or 121, and the switch ingress's ``RX_RUNTS``, ``RX_FCS_ERRORS`` and ``RX_GOOD`` must equal the MAC's, with its ``RX_CUT`` at most ``RX_OVERFLOW``
+     - 121 frames
+     -
 
 Every robustness case waits 2 ms after the first frames, so every flow has
 sent before its first event. The testbench tells the scoreboard what it does
