@@ -38,16 +38,16 @@ the table says. Release 1.0 was c23d34a (`runs/release_c23d34a.md`).
 | An overflowed frame counts once | met | `rx_runts` at the pins: 40 runts and 81 overflows for 121 frames (the pre-mend RTL: 150); `tb_rx_losses` sums exactly 122 in two reader patterns; the switch ingress counts it only in `RX_CUT` | 6eb797b, 80ecbe0 |
 | Two classes, membership, tag re-commit, tagged PTP (short forms) | met | 10 of 10 high-class frames within the derived head wait; drop counters equal to the model's rule; VID 4095 refused | 80ecbe0 |
 | Link loss with 128 entries queued (`link_down_worst`) | met | all 128 dropped at dispatch, the other port's smallest margin 3.710 µs | 80ecbe0 |
-| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met but for the three long cases mended after the run | `sim-long` 25 of 28 at 80ecbe0 (`overload`, `membership`, `link_loss` failed on testbench faults, mended in 8ade46b, 25b13c2, 577c49e); 14 of 14 metastable cases; rerun of `sim-long` on 5fe7204: see Known issues | 80ecbe0, `runs/release_80ecbe0.md` |
+| Clock stop and return, link loss, a reset of each domain alone, re-commit, SPI traffic, trims, with late synchronizer resolution | met | `sim-long` 28 of 28 on a clean clone of 5fe7204 (RTL of 80ecbe0); at 80ecbe0 `overload`, `membership` and `link_loss` had failed on testbench faults, mended in 8ade46b, 25b13c2 and 577c49e; 14 of 14 metastable cases | 5fe7204, `runs/release_80ecbe0.md` |
 | Every check seen failing on a bad input | met but for the checks listed in Known issues | `sim-bad` 40 of 40; `check-crossings-bad` every bad input; every unit bad target and planted RTL fault caught | 80ecbe0 |
 | Units out of context, a third above their clock | met on every seed | scheduler 74.79, switch 80.32, gate 85.32, trace capture 83.38, host frames 115.73, store 115.71, packet engine 115.47 MHz worst at 67; receive path 211.10, receive MAC 212.18 MHz at 167; HyperRAM controller 182.65 MHz at 133 | 80ecbe0 |
 | Complete chip routed, real LPF, every clock met, hold too, committed seed and one other | met on seeds 3 (committed) and 2; seeds 1 and 4 miss `clk_tx` | seed 3: `clk_core` 62.74, `clk_tx` 133.26, `clk_rx0` 182.55, `clk_rx1` 166.06, `clk_audio` 171.06, `clk_hram` 114.05, `clk_hram90` 264.97 MHz; seed 2: `clk_core` 59.76, `clk_tx` 133.83 MHz; seeds 1 and 4: `clk_tx` 117.74 and 119.03 MHz; no hold violation; router1 4,471 to 6,339 s a seed; 66,975 of 83,640 LUT4 sites, 148 of 208 EBR; the bitstream packs | 80ecbe0, 5fe7204, `runs/release_80ecbe0.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | every bound met, no unlisted crossing, PLL phases 90° on `clk_tx90` and `clk_hram90`; SPI 4.50 ns of 7 (I/O registers); least settling time 6.37 ns | 80ecbe0, `doc/specification.rst` Crossing bounds |
 | I/O timing budgets | written, RGMII receive not met on paper | RGMII RX setup -0.03 ns, hold -0.77 ns with 39 taps and assumed RXC insertion; RGMII TX 0.47 ns, SPI 9.63 ns (MOSI setup), MDIO 44.55 ns, HyperRAM 0.80 ns, TDM 10.74 ns | 80ecbe0 seed 3, `doc/specification.rst` I/O timing |
 | Netlist smoke test | met | `host_frames` on the synthesized netlist of 80ecbe0, 1,930 frames a port, margins 1.114 and 1.130 µs, the same figures as the RTL run | 80ecbe0 |
-| Four-state run | met after a testbench mend | failed at 80ecbe0 (the testbench left `FLOW_VLAN` unwritten); 111 passed, 0 failed with it written (577c49e) | 577c49e |
+| Four-state run | met after a testbench mend | failed at 80ecbe0 (the testbench left `FLOW_VLAN` unwritten); 111 passed, 0 failed on a clean clone of 5fe7204, and all five bad cases detected | 5fe7204 |
 | Line coverage, 90% from the top-level cases | met | 94.6 % of 4,330 lines from the 35 short cases, 98.6 % merged with the unit testbenches | 0b790a3 (RTL of 80ecbe0), `doc/coverage.rst` |
-| CI (`.ci/run` on a clean clone, empty environment) | see the last line of Known issues | | |
+| CI (`.ci/run` on a clean clone, empty environment) | met | 19 of 19 stages, `sim-short` 35 of 35, in about 12.5 minutes at 8a2814e, beside a `sim-long` run | 8a2814e |
 
 ## Building and testing
 

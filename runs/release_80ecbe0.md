@@ -135,5 +135,14 @@ records; `full_size_transit` 492 full-size frames a port in 1,920 ticks,
 Three of the long failures were present before 80ecbe0: `overload`,
 `membership` and `link_loss` failed in the same way on 5614f5a, whose
 egress gate and receive counters are the old ones. The long cases after the
-testbench mends were run again on a clean clone of 5fe7204 (`sim-long`,
-`four-state`, `four-state-bad`), see the README for the result.
+testbench mends were run again on a clean clone of 5fe7204, whose RTL is
+80ecbe0's:
+
+| Step | Result at 5fe7204 |
+|---|---|
+| `sim-long` | 28 of 28 passed; `link_loss` latest resume 1,044.6 µs; `full` 48,737 frames a port, margin 1.134 µs; `vlan_full` pass |
+| `four-state` | 111 passed, 0 failed, vvp 85 s |
+| `four-state-bad` | the good run passed and all five bad cases (`mdc`, `queued`, `preamble`, `fcs`, `hram`) were detected |
+
+CI (`.ci/run` with an empty environment) on a clean clone of 8a2814e, beside
+that run: 19 of 19 stages, `sim-short` 35 of 35, about 12.5 minutes.
