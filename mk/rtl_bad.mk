@@ -21,3 +21,18 @@ define rtl_bad_runs
   done; \
   exit $$status
 endef
+
+# $(call planted_copy_caught,testbench,FAIL pattern,description) runs a testbench built on a planted
+# RTL copy and sets status=1 in the calling recipe unless it ends normally with a FAIL line matching
+# the pattern. The recipe must start with status=0.
+define planted_copy_caught
+$(1) > $(1).log 2>&1; code=$$?; \
+  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1).log); \
+  if [ $$code -eq 0 ] && grep -q '^FAIL .*$(2)' $(1).log; then \
+    echo "caught $(notdir $(1)) on $(3): $$result"; \
+    grep -m1 '^FAIL .*$(2)' $(1).log; \
+  else \
+    echo "NOT CAUGHT $(notdir $(1)) on $(3): $${result:-no result line}"; status=1; \
+  fi
+endef
+

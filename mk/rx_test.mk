@@ -50,6 +50,8 @@ $(RX_TEST_BUILD)/planted/rx_bridge.sv: rtl/mac/rx_bridge.sv
 	sed '/event_runt\|event_oversize\|event_rx_er/s/ \&\& !status_bits\[3\];$$/;/' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 3
 
+RX_PLANTED_SUM := RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by
+
 $(RX_TEST_BUILD)/planted/tb_rx_losses: tb/unit/rx/tb_rx_losses.sv $(RX_TEST_BUILD)/planted/rx_bridge.sv $(RX_TEST_RTL) \
   $(RX_TEST_PROBE) $(RX_TEST_VLT)
 	mkdir -p $(@D)/obj-losses
@@ -86,15 +88,7 @@ test-rx: $(addprefix $(RX_TEST_BUILD)/,$(RX_TESTS))
 test-rx-bad: $(addprefix $(RX_TEST_BUILD)/,$(RX_TESTS)) $(RX_TEST_BUILD)/planted/tb_rx_bridge \
   $(RX_TEST_BUILD)/planted/tb_tx_stamp_up $(RX_TEST_BUILD)/planted/tb_rx_losses
 	status=0; \
-	$(RX_TEST_BUILD)/planted/tb_rx_losses > $(RX_TEST_BUILD)/planted/tb_rx_losses.log 2>&1; code=$$?; \
-	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RX_TEST_BUILD)/planted/tb_rx_losses.log); \
-	if [ $$code -eq 0 ] && grep -q '^FAIL .*RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by' $(RX_TEST_BUILD)/planted/tb_rx_losses.log; then \
-	  echo "caught tb_rx_losses on the rx_bridge copy that counts an overflowed runt as a runt too: $$result"; \
-	  grep -m1 '^FAIL .*RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by' $(RX_TEST_BUILD)/planted/tb_rx_losses.log; \
-	else \
-	  echo "NOT CAUGHT tb_rx_losses on the rx_bridge copy that counts an overflowed runt as a runt too: $${result:-no result line}"; \
-	  status=1; \
-	fi; \
+	$(call planted_copy_caught,$(RX_TEST_BUILD)/planted/tb_rx_losses,$(RX_PLANTED_SUM),the rx_bridge copy that counts an overflowed runt as a runt too); \
 	$(RX_TEST_BUILD)/planted/tb_tx_stamp_up > $(RX_TEST_BUILD)/planted/tb_tx_stamp_up.log 2>&1; \
 	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RX_TEST_BUILD)/planted/tb_tx_stamp_up.log); \
 	if echo "$$result" | grep -Eq ', [1-9][0-9]* failed$$'; then \

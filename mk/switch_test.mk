@@ -59,14 +59,7 @@ $(SWITCH_TEST_BUILD)/planted/tb_switch: tb/unit/switch/tb_switch.sv $(SWITCH_TES
 # A fault is caught when its run fails more checks than the run without it.
 test-switch-bad: $(addprefix $(SWITCH_TEST_BUILD)/,$(SWITCH_TESTS)) $(SWITCH_TEST_BUILD)/planted/tb_switch
 	status=0; \
-	$(SWITCH_TEST_BUILD)/planted/tb_switch > $(SWITCH_TEST_BUILD)/planted/tb_switch.log 2>&1; code=$$?; \
-	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SWITCH_TEST_BUILD)/planted/tb_switch.log); \
-	if [ $$code -eq 0 ] && grep -q '^FAIL .*errors and cuts: port 0 counter at offset 07' $(SWITCH_TEST_BUILD)/planted/tb_switch.log; then \
-	  echo "caught tb_switch on the switch_ingress copy that counts an overflowed frame twice: $$result"; \
-	else \
-	  echo "NOT CAUGHT tb_switch on the switch_ingress copy that counts an overflowed frame twice: $${result:-no result line}"; \
-	  status=1; \
-	fi; \
+	$(call planted_copy_caught,$(SWITCH_TEST_BUILD)/planted/tb_switch,errors and cuts: port 0 counter at offset 07,the switch_ingress copy that counts an overflowed frame twice); \
 	for pair in $(SWITCH_TEST_BAD); do \
 	  test=$${pair%%:*}; fault=$${pair##*:}; \
 	  $(SWITCH_TEST_BUILD)/$$test > $(SWITCH_TEST_BUILD)/$$test.base.log 2>&1; \

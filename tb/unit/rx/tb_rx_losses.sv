@@ -280,6 +280,17 @@ module tb_rx_losses;
     return 1;
   endfunction
 
+  // RX_GOOD, RX_RUNTS and RX_OVERFLOW of port 0 as read
+  task automatic read_sums(output int counts [3]);
+    logic [31:0] value;
+    read_register(16'h0780, value);
+    counts[0] = int'(value);
+    read_register(16'h0782, value);
+    counts[1] = int'(value);
+    read_register(16'h0786, value);
+    counts[2] = int'(value);
+  endtask
+
   // RESETS
   // Asserted between edges, released 1 ns after an edge of the own clock
   task automatic reset_rx(input real length_ns);
@@ -500,13 +511,11 @@ module tb_rx_losses;
     // runs again a second good frame carries any loss still owed. Every burst counts once,
     // in RX_RUNTS or in RX_OVERFLOW, so RX_RUNTS, RX_OVERFLOW and RX_GOOD add up to 122.
     for (int round = 0; round < 2; round++) begin
-      logic [31:0] runts, overflow, good;
-      int          start_count [3];
-      int          overflowed;
-      read_register(16'h0782, runts);
-      read_register(16'h0786, overflow);
-      read_register(16'h0780, good);
-      start_count = '{int'(good), int'(runts), int'(overflow)};
+      int start_count [3];
+      int end_count [3];
+      int rise [3];
+      int overflowed;
+      read_sums(start_count);
       reader_on  = 1;
       take_limit = 0;
       for (int k = 0; k < 120; k++) begin
@@ -538,17 +547,14 @@ module tb_rx_losses;
         check(delivered[i].status[26:24] != 3'd7,
               $sformatf("round %0d: a lost field at its saturation value 7 (testbench placement)", round));
       end
-      read_register(16'h0782, runts);
-      read_register(16'h0786, overflow);
-      read_register(16'h0780, good);
+      read_sums(end_count);
+      foreach (rise[k]) rise[k] = end_count[k] - start_count[k];
       $display("runts into a full bridge, round %0d: %0d frames read (%0d overflowed), RX_GOOD +%0d, RX_RUNTS +%0d, RX_OVERFLOW +%0d",
-               round, delivered.size(), overflowed, int'(good) - start_count[0], int'(runts) - start_count[1],
-               int'(overflow) - start_count[2]);
-      check(int'(overflow) - start_count[2] > 0, $sformatf("round %0d: no burst overflowed, so the case tests nothing", round));
-      check((int'(good) - start_count[0]) + (int'(runts) - start_count[1]) + (int'(overflow) - start_count[2])
-              - ((inject == "runts_once") ? 1 : 0) == 122,
+               round, delivered.size(), overflowed, rise[0], rise[1], rise[2]);
+      check(rise[2] > 0, $sformatf("round %0d: no burst overflowed, so the case tests nothing", round));
+      check(rise[0] + rise[1] + rise[2] - ((inject == "runts_once") ? 1 : 0) == 122,
             $sformatf("round %0d: RX_GOOD, RX_RUNTS and RX_OVERFLOW rose by %0d, %0d and %0d for 122 frames sent",
-                      round, int'(good) - start_count[0], int'(runts) - start_count[1], int'(overflow) - start_count[2]));
+                      round, rise[0], rise[1], rise[2]));
       check_counters($sformatf("runts into a full bridge, round %0d", round));
       delivered.delete();
     end
